@@ -1,0 +1,248 @@
+Front end
+---------
+
+The front end takes one symbol per cycle from the west pins, finds its place in the frame,
+decodes the physical-layer header and estimates phase, gain and residual frequency. It passes
+the data symbols of accepted frames to the demapper lanes, each with the rotation word ``z``
+that removes phase and gain. Three modules make it up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``frx_sym_in``
+     - input registers, frame position counters, holding buffer, output frame state, events
+   * - ``frx_hdr_dec``
+     - soft values of the 64 PLS symbols, Walsh sums, maximum search, MODCOD, TYPE and reject cause
+   * - ``frx_track``
+     - reference correlation, block normalisation, vectoring CORDIC, gain divider, phase accumulator,
+       sine and cosine table, rotation word
+
+Every port of the block that the front end receives (``sym_valid``, ``sym_sof``, ``sym_iq``) is
+registered in ``frx_sym_in`` beside its pin. All outputs to the lanes and all events are
+registered. The model of the unit is ``frx_model.frontend``, and the RTL matches it bit for bit.
+
+Pipeline
+~~~~~~~~
+
+The input register is stage 0. The holding buffer is a shift register of ten stages that
+advances every cycle, so a gap in ``sym_valid`` travels through it as a bubble. The header
+decoder taps stage 1, the phase accumulator works between stages 8 and 9, the sine and cosine
+table between stages 9 and 10, and the rotation product and the output frame state load the
+``fe_*`` registers from stage 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the one that samples header symbol 89
+     - Step
+   * - 1
+     - symbol 89 in stage 1, products of the soft value registered
+   * - 3
+     - soft value registered, Walsh sums of the b7 = 0 hypothesis updated
+   * - 4
+     - b7 = 1 sums updated, first group of eight metrics registered
+   * - 5 to 8
+     - four groups of eight metrics, running maximum
+   * - 10
+     - MODCOD, accept and cause registered
+   * - 11
+     - symbol 90 (the first data symbol) in stage 10, state latched when symbol 89 passed it
+   * - 12
+     - ``fe_valid``, ``fe_sof`` and ``fe_modcod`` asserted
+
+The MODCOD therefore reaches the lanes 12 cycles after header symbol 89 is sampled at the pins,
+against the specification's limit of 16. The unit testbench measures this figure on every
+accepted frame, with the source giving symbol 90 in the cycle after symbol 89. A gap in the
+source at that point delays ``fe_sof`` by the length of the gap.
+
+Frame position
+~~~~~~~~~~~~~~
+
+A position counter restarts at every ``sym_sof`` and advances on every valid symbol. Header
+symbols are positions 0 to 89. After the header, a group counter runs over groups of 1476
+symbols, 1440 data symbols (16 slots) followed by a pilot block of 36. Group positions 0 to 1439
+are data and 1440 to 1475 are pilots. The frame ends with its last data symbol, which always
+falls inside a group's data part, so the group counter needs no frame length. The position of
+each symbol travels through the holding buffer as tag bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Slots S
+     - Pilot blocks
+     - Data symbols
+     - Frame symbols
+   * - QPSK
+     - 90
+     - 5
+     - 8100
+     - 8370
+   * - 8PSK
+     - 60
+     - 3
+     - 5400
+     - 5598
+   * - 16APSK
+     - 45
+     - 2
+     - 4050
+     - 4212
+   * - 32APSK
+     - 36
+     - 2
+     - 3240
+     - 3402
+
+Header decoder
+~~~~~~~~~~~~~~
+
+The 26 SOF symbols are correlated with their known pi/2-BPSK values. The correlation ``C`` is
+normalised to a block exponent ``s`` and an 11-bit mantissa ``C'`` (see Tracking), and the phasor
+``P = C' >> 6`` (5-bit components) rotates the PLS symbols. For PLS symbol ``n`` (header symbol
+``26 + n``), with pattern ``p = 1 + j`` for even ``n`` and ``p = -1 + j`` for odd ``n``, the soft
+value is
+
+``r[n] = sat31((Re(y) * Re(q) + Im(y) * Im(q)) >> (s + 6 + h)),  q = (-1)^s[n] * p * P``
+
+where ``s[n]`` is the scrambling bit and ``h`` is 1 when the larger mantissa component is 724 or
+more. The extra shift keeps the nominal soft value between about 2.5 and 10 for any input
+amplitude. Positive values favour bit 0. The pair values are ``v0[i] = r[2i] + r[2i+1]`` for
+b7 = 0 and ``v1[i] = r[2i] - r[2i+1]`` for b7 = 1.
+
+Sixteen add/subtract units accumulate the Walsh sums of each half of the 32 pairs,
+``X[a] = sum over i < 16`` and ``Y[a] = sum over i >= 16`` of ``(-1)^popcount(a & i) v[i]``
+(a = 0 to 15), for both hypotheses in alternate cycles. The Walsh sum of the full code is
+``X[a] + Y[a]`` for a4 = 0 and ``X[a] - Y[a]`` for a4 = 1, so its larger magnitude is
+``|X[a]| + |Y[a]|``, with a4 = 1 exactly when the two signs differ and b6 = 1 when ``X[a]`` is
+negative. The search scans the 32 candidates (b7 = 0 first, then a ascending), eight per cycle,
+and keeps the first maximum. The Walsh index gives ``MODCOD = b1..b5 = a0 a1 a2 a3 a4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+   * - ``r[n]``
+     - signed 6 bit, -31 to 31
+   * - ``v0``, ``v1``
+     - signed 7 bit
+   * - ``X``, ``Y``
+     - signed 11 bit, at most 992
+   * - metric
+     - unsigned 12 bit
+
+Accepted frames are short with pilots (TYPE = 3) and MODCOD 1 to 10, 12 to 16, 18 to 22 or 24
+to 27. Every other header is rejected with the lowest cause that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause (``ev_reject`` bit)
+     - Header
+   * - 0
+     - MODCOD 0 (dummy frame)
+   * - 1
+     - MODCOD 11, 17, 23 or 28 (no short code)
+   * - 2
+     - MODCOD 29 to 31 (reserved)
+   * - 3
+     - b6 = 0 (normal FECFRAME)
+   * - 4
+     - b7 = 0 (no pilots)
+
+Tracking
+~~~~~~~~
+
+Each reference block gives one estimate. The SOF block uses its pi/2-BPSK values and every
+pilot block of an accepted frame uses ``1 + j``. The correlation ``C = sum y * conj(ref)`` (17-bit
+components) is normalised by the smallest ``s`` for which the larger component magnitude,
+shifted right by ``s``, is at most 1023, giving ``C' = C >>> s``. A vectoring CORDIC of 12 steps
+on ``4 * C'`` gives the phase (16 bits per turn) and the magnitude ``x``. A restoring divider of
+15 steps then gives the gain
+
+``g = min(2047, (floor(8 * G_N / x) + 2^s) >> (s + 1))``, and ``g = 2047`` when ``s = 0``,
+
+where ``G_N = round(131072 * N * sqrt(2) * K)`` with ``K = 1.64676`` the CORDIC gain, so
+``G_26 = 7936493`` and ``G_36 = 10988990``. For a unit-energy symbol received with amplitude
+``A`` this is ``g = 512 * 256 / A``. The estimate is ready about 30 cycles after the block's last
+symbol.
+
+The phase accumulator ``theta`` (24 bits per turn) advances by the frequency word ``f`` (signed
+24 bit) on every valid symbol at stage 8, in every frame and between frames. When the middle
+symbol of a block passes (SOF position 13, pilot group position 1458), the predicted phase at the
+block centre, ``theta - f/2``, is captured. The residual ``e`` is the wrapped difference between
+the measured phase and that prediction. Each estimate takes effect 65 symbols after the last
+symbol of its block (position 90 for the SOF, group position 64 for pilot blocks), which is long
+after the estimate is ready. There ``theta`` steps by ``e``, the gain takes the new ``g``, and after
+a pilot block ``f`` steps by ``e >> 11``. The SOF never changes ``f``, because the time since the
+previous block is not known across frames. The loop gain of 2^-11 per residual is 0.72 for the
+1476-symbol pilot spacing and 0.75 for the 1535 symbols from the SOF to the first pilot block.
+Reset clears ``theta``, ``f`` and ``g``.
+
+For each symbol the table index is ``theta`` rounded to 9 bits. A quarter-wave table of 129
+entries (``round(512 * cos(2 pi k / 512))``) gives ``c`` and ``s``, and
+
+``zr = (g * c + 256) >> 9``, ``zi = (-g * s + 256) >> 9``,
+
+both within -2047 to 2047 without saturation.
+
+Frame rules
+~~~~~~~~~~~
+
+A frame is taken when ``cfg_rx_enable`` is 1 and ``bist_active`` is 0 in the cycle in which its
+``sym_sof`` is in the input register. A frame that is not taken produces no output and no event.
+Its symbols still advance ``theta``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lanes
+     - Event
+   * - header accepted
+     - every data symbol, ``fe_sof`` on the first and ``fe_eof`` on the last
+     - ``ev_frame_mod`` by modulation
+   * - header rejected
+     - nothing
+     - ``ev_reject`` by cause
+   * - ``sym_sof`` before header symbol 89
+     - nothing
+     - ``ev_truncated``
+   * - ``sym_sof`` after header symbol 89 of an accepted frame, before its last symbol
+     - data symbols up to the cut, without ``fe_eof``
+     - ``ev_frame_mod``, then ``ev_truncated``
+   * - ``bist_active`` while a frame is in flight
+     - nothing from then on, without ``fe_eof``
+     - ``ev_abort_fe``
+
+A truncated or aborted frame can have reached the lanes in part, because the holding buffer is
+far shorter than a frame. It never ends with ``fe_eof``, so the next ``fe_sof`` or
+``bist_active`` tells the deinterleaver to drop it. A header whose frame is cut after symbol 89
+is still decoded and counted. While ``bist_active`` is high no frame starts, and the first
+``sym_sof`` after it falls starts the next frame. ``st_fe_busy`` is high while a taken frame is
+in its header or an accepted frame is still being sent.
+
+Verification
+~~~~~~~~~~~~
+
+The model tests (``model/tests/test_frontend.py``) build headers with their own encoder and
+check every one of the 128 codewords, decoding at 0 dB SNR with amplitude, phase and frequency
+offsets, the reject causes, the gain and phase estimates, and tracking over several frames with a
+frequency offset. The unit testbench (``tb/unit/fe_tb.sv``) runs the three modules on vectors from
+``tb/unit/fe_vectors.py``. These vectors hold frames of all four modulations with noise, phase and
+frequency offset and random gaps in ``sym_valid``, a rejected MODCOD 28 header, a header without
+pilots, a frame cut in its data, a frame cut in its header and a frame sent with
+``cfg_rx_enable`` low. The bench compares every ``fe_*`` value of every data symbol and every
+event pulse with the model, checks that no control output is unknown after reset, and prints the
+header latency.
+
+Limits
+~~~~~~
+
+The front end handles one symbol per cycle and is verified at ``LANES`` = 1 only. At
+``LANES`` = 2 the ports have their full width, but the header decoder and the tracking still
+take lane 0 alone, so that setting is not supported. The ``bist_active`` abort is not exercised
+by the unit testbench.

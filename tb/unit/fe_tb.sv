@@ -1,0 +1,228 @@
+module fe_tb;
+
+  localparam int LANES = 1;
+  localparam int MAX_LINES = 1 << 17;
+
+  logic sym_clk = 1'b0;
+  logic rst_sym_n = 1'b0;
+  logic sym_valid = 1'b0;
+  logic sym_sof = 1'b0;
+  logic [20*LANES-1:0] sym_iq = '0;
+  logic cfg_rx_enable = 1'b1;
+  logic bist_active = 1'b0;
+  logic line_marker = 1'b0;
+
+  logic fe_valid;
+  logic fe_sof;
+  logic fe_eof;
+  logic [4:0] fe_modcod;
+  logic [20*LANES-1:0] fe_iq;
+  logic [24*LANES-1:0] fe_rot;
+  logic [3:0] ev_frame_mod;
+  logic [4:0] ev_reject;
+  logic ev_truncated;
+  logic ev_abort_fe;
+  logic st_fe_busy;
+
+  always #4 sym_clk = ~sym_clk;
+
+  // front end as connected at the top
+  logic fe_dec_accept;
+  logic [4:0] fe_dec_modcod;
+  logic [4:0] fe_dec_cause;
+  logic fe_ref_valid;
+  logic fe_ref_first;
+  logic fe_ref_last;
+  logic fe_ref_pilot;
+  logic fe_ref_odd;
+  logic fe_ref_negative;
+  logic [19:0] fe_ref_iq;
+  logic fe_hdr_valid;
+  logic [5:0] fe_hdr_index;
+  logic [19:0] fe_hdr_iq;
+  logic fe_trk_valid;
+  logic fe_trk_center;
+  logic fe_trk_load;
+  logic signed [4:0] fe_phasor_re;
+  logic signed [4:0] fe_phasor_im;
+  logic [3:0] fe_soft_shift;
+
+  frx_sym_in #(.LANES(LANES)) u_sym_in (
+    .sym_clk(sym_clk),
+    .rst_sym_n(rst_sym_n),
+    .sym_valid(sym_valid),
+    .sym_sof(sym_sof),
+    .sym_iq(sym_iq),
+    .cfg_rx_enable(cfg_rx_enable),
+    .bist_active(bist_active),
+    .dec_accept(fe_dec_accept),
+    .dec_modcod(fe_dec_modcod),
+    .dec_cause(fe_dec_cause),
+    .ref_valid(fe_ref_valid),
+    .ref_first(fe_ref_first),
+    .ref_last(fe_ref_last),
+    .ref_pilot(fe_ref_pilot),
+    .ref_odd(fe_ref_odd),
+    .ref_negative(fe_ref_negative),
+    .ref_iq(fe_ref_iq),
+    .hdr_valid(fe_hdr_valid),
+    .hdr_index(fe_hdr_index),
+    .hdr_iq(fe_hdr_iq),
+    .trk_valid(fe_trk_valid),
+    .trk_center(fe_trk_center),
+    .trk_load(fe_trk_load),
+    .fe_valid(fe_valid),
+    .fe_sof(fe_sof),
+    .fe_eof(fe_eof),
+    .fe_modcod(fe_modcod),
+    .fe_iq(fe_iq),
+    .ev_frame_mod(ev_frame_mod),
+    .ev_reject(ev_reject),
+    .ev_truncated(ev_truncated),
+    .ev_abort_fe(ev_abort_fe),
+    .st_fe_busy(st_fe_busy)
+  );
+
+  frx_hdr_dec u_hdr_dec (
+    .sym_clk(sym_clk),
+    .rst_sym_n(rst_sym_n),
+    .hdr_valid(fe_hdr_valid),
+    .hdr_index(fe_hdr_index),
+    .hdr_iq(fe_hdr_iq),
+    .phasor_re(fe_phasor_re),
+    .phasor_im(fe_phasor_im),
+    .soft_shift(fe_soft_shift),
+    .dec_accept(fe_dec_accept),
+    .dec_modcod(fe_dec_modcod),
+    .dec_cause(fe_dec_cause)
+  );
+
+  frx_track #(.LANES(LANES)) u_track (
+    .sym_clk(sym_clk),
+    .rst_sym_n(rst_sym_n),
+    .ref_valid(fe_ref_valid),
+    .ref_first(fe_ref_first),
+    .ref_last(fe_ref_last),
+    .ref_pilot(fe_ref_pilot),
+    .ref_odd(fe_ref_odd),
+    .ref_negative(fe_ref_negative),
+    .ref_iq(fe_ref_iq),
+    .trk_valid(fe_trk_valid),
+    .trk_center(fe_trk_center),
+    .trk_load(fe_trk_load),
+    .phasor_re(fe_phasor_re),
+    .phasor_im(fe_phasor_im),
+    .soft_shift(fe_soft_shift),
+    .fe_rot(fe_rot)
+  );
+
+  // vectors from the model
+  logic [23:0] sym_lines [MAX_LINES];
+  logic [50:0] out_lines [MAX_LINES];
+  logic [10:0] event_lines [256];
+  logic [31:0] lengths [3];
+
+  int cycle = 0;
+  int marked_cycle = -1;
+  int latency_worst = -1;
+  int latency_count = 0;
+  int out_count = 0;
+  int event_count = 0;
+  int errors = 0;
+  bit busy_seen = 1'b0;
+
+  always @(posedge sym_clk) begin
+    cycle = cycle + 1;
+    if (sym_valid && line_marker) begin
+      marked_cycle = cycle;
+    end
+  end
+
+  // output and event checks
+  always @(negedge sym_clk) begin
+    logic [10:0] event_word;
+    if (rst_sym_n && fe_valid) begin
+      logic [50:0] got;
+      got = {fe_sof, fe_eof, fe_modcod, fe_iq[19:0], fe_rot[23:0]};
+      if (out_count >= lengths[1]) begin
+        errors++;
+        if (errors <= 10) $display("extra data symbol %0d: %013h", out_count, got);
+      end else if (got !== out_lines[out_count]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("data symbol %0d: got %013h expected %013h", out_count, got, out_lines[out_count]);
+        end
+      end
+      out_count++;
+    end
+    if (rst_sym_n && fe_valid && fe_sof) begin
+      if (marked_cycle < 0) begin
+        errors++;
+        $display("fe_sof without a marked header end");
+      end else begin
+        latency_count++;
+        if (cycle - marked_cycle > latency_worst) latency_worst = cycle - marked_cycle;
+        marked_cycle = -1;
+      end
+    end
+    event_word = {ev_frame_mod, ev_reject, ev_truncated, ev_abort_fe};
+    if (rst_sym_n && event_word != '0) begin
+      if (event_count >= lengths[2] || event_word !== event_lines[event_count]) begin
+        errors++;
+        $display("event %0d: got %03h expected %03h", event_count, event_word,
+                 event_count < lengths[2] ? event_lines[event_count] : 11'h0);
+      end
+      event_count++;
+    end
+    if (st_fe_busy) busy_seen = 1'b1;
+    if ($isunknown({fe_valid, fe_sof, fe_eof, ev_frame_mod, ev_reject, ev_truncated, ev_abort_fe,
+                    st_fe_busy}) && rst_sym_n) begin
+      errors++;
+      if (errors <= 10) $display("unknown control output at cycle %0d", cycle);
+    end
+  end
+
+  initial begin
+    $readmemh("build/fe/fe_len.hex", lengths);
+    $readmemh("build/fe/fe_sym.hex", sym_lines, 0, lengths[0] - 1);
+    if (lengths[1] > 0) $readmemh("build/fe/fe_out.hex", out_lines, 0, lengths[1] - 1);
+    if (lengths[2] > 0) $readmemh("build/fe/fe_events.hex", event_lines, 0, lengths[2] - 1);
+
+    repeat (4) @(negedge sym_clk);
+    rst_sym_n = 1'b1;
+    repeat (3) @(negedge sym_clk);
+
+    for (int line = 0; line < lengths[0]; line++) begin
+      line_marker = sym_lines[line][23];
+      cfg_rx_enable = sym_lines[line][22];
+      sym_valid = sym_lines[line][21];
+      sym_sof = sym_lines[line][20];
+      sym_iq = sym_lines[line][19:0];
+      @(negedge sym_clk);
+    end
+    sym_valid = 1'b0;
+    sym_sof = 1'b0;
+    repeat (30) @(negedge sym_clk);
+
+    if (out_count != lengths[1]) begin
+      errors++;
+      $display("data symbols: got %0d expected %0d", out_count, lengths[1]);
+    end
+    if (event_count != lengths[2]) begin
+      errors++;
+      $display("events: got %0d expected %0d", event_count, lengths[2]);
+    end
+    if (!busy_seen) begin
+      errors++;
+      $display("st_fe_busy never asserted");
+    end
+    $display("FIGURE header_latency_cycles %0d (over %0d frames)", latency_worst, latency_count);
+    $display("data symbols %0d, events %0d, mismatches %0d", out_count, event_count, errors);
+    if (errors != 0) begin
+      $fatal(1, "front end unit test failed");
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
+
+from frx_model import constants as c  # noqa: E402
+from frx_model import frontend as fe  # noqa: E402
+
+
+def header_bits(modcod, frame_type):
+    b = [(modcod >> (4 - k)) & 1 for k in range(5)] + [(frame_type >> 1) & 1, frame_type & 1]
+    code = []
+    for i in range(32):
+        bit = b[5]
+        for row in range(5):
+            bit ^= b[row] & ((c.PLS_ROWS[row] >> (31 - i)) & 1)
+        code += [bit, bit ^ b[6]]
+    pls = [code[n] ^ ((c.PLS_SCRAMBLE >> (63 - n)) & 1) for n in range(64)]
+    return [(c.SOF_BITS >> (25 - k)) & 1 for k in range(26)] + pls
+
+
+def frame(modcod, frame_type, rng, length=None):
+    symbols = []
+    for k, bit in enumerate(header_bits(modcod, frame_type)):
+        base = (1 + 1j) if k % 2 == 0 else (-1 + 1j)
+        symbols.append((1 - 2 * bit) * base / math.sqrt(2))
+    full = fe.frame_layout(modcod)[0] if modcod in c.VALID_MODCODS else 400
+    order = 2 ** c.BITS_PER_SYMBOL[c.modulation(modcod)] if modcod in c.MODCODS else 4
+    for position in range(c.HEADER_SYMBOLS, full):
+        if (position - c.HEADER_SYMBOLS) % fe.GROUP_SYMBOLS >= fe.GROUP_DATA:
+            symbols.append((1 + 1j) / math.sqrt(2))
+        else:
+            symbols.append(cmath.exp(2j * math.pi * (rng.randrange(order) + 0.5) / order))
+    return symbols[:length] if length else symbols
+
+
+def impair(symbols, rng, amplitude, phase, freq, snr_db):
+    sigma = amplitude / math.sqrt(2) * 10 ** (-snr_db / 20)
+    out = []
+    for k, s in enumerate(symbols):
+        y = amplitude * s * cmath.exp(1j * (phase + 2 * math.pi * freq * k))
+        y += complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        out.append((max(-512, min(511, round(y.real))), max(-512, min(511, round(y.imag)))))
+    return out
+
+
+# (modcod, type, length or None, rx enabled)
+SCHEDULE = [
+    (4, 3, None, True),
+    (13, 3, None, True),
+    (28, 3, None, True),
+    (20, 3, None, True),
+    (8, 3, 2100, True),
+    (25, 3, 60, True),
+    (16, 3, None, False),
+    (6, 2, None, True),
+    (25, 3, None, True),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/fe")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+
+    clean = [frame(m, t, rng, n) for m, t, n, _ in SCHEDULE]
+    stream = impair([s for f in clean for s in f], rng, amplitude=170.0, phase=-2.2,
+                    freq=1.8e-5, snr_db=18.0)
+    frames, start = [], 0
+    for f in clean:
+        frames.append(stream[start:start + len(f)])
+        start += len(f)
+    results = fe.run_frontend(frames, take=[e for *_, e in SCHEDULE])
+
+    # one line per cycle: {marker, rx_enable, valid, sof, i, q}
+    lines = []
+    for (modcod, frame_type, length, enabled), symbols, result in zip(SCHEDULE, frames, results):
+        for position, (i, q) in enumerate(symbols):
+            # no gap between header symbols 89 and 90, so the latency figure is the front end's own
+            while position != c.HEADER_SYMBOLS and rng.random() < 0.04:
+                lines.append((int(enabled) << 22))
+            marker = int(position == c.HEADER_SYMBOLS - 1 and result["accepted"])
+            word = (marker << 23) | (int(enabled) << 22) | (1 << 21) | (int(position == 0) << 20)
+            lines.append(word | ((i & 0x3FF) << 10) | (q & 0x3FF))
+    lines += [1 << 22] * 40
+
+    beats = []
+    events = []
+    for (modcod, frame_type, length, enabled), result in zip(SCHEDULE, results):
+        if not result["taken"]:
+            continue
+        if result["accepted"]:
+            events.append(1 << (7 + c.modulation(result["modcod"])))
+            total = fe.frame_layout(result["modcod"])[1]
+            for k, ((i, q), (zr, zi)) in enumerate(zip(result["data"], result["rot"])):
+                word = (int(k == 0) << 50) | (int(k == total - 1) << 49) | (result["modcod"] << 44)
+                word |= ((i & 0x3FF) << 34) | ((q & 0x3FF) << 24) | ((zr & 0xFFF) << 12) | (zi & 0xFFF)
+                beats.append(word)
+        elif result["reject_cause"] is not None:
+            events.append(1 << (2 + result["reject_cause"]))
+        if result["truncated"]:
+            events.append(1 << 1)
+
+    with open(os.path.join(args.out, "fe_sym.hex"), "w") as handle:
+        handle.writelines(f"{v:06x}\n" for v in lines)
+    with open(os.path.join(args.out, "fe_out.hex"), "w") as handle:
+        handle.writelines(f"{v:013x}\n" for v in beats)
+    with open(os.path.join(args.out, "fe_events.hex"), "w") as handle:
+        handle.writelines(f"{v:03x}\n" for v in events)
+    with open(os.path.join(args.out, "fe_len.hex"), "w") as handle:
+        handle.write(f"{len(lines):08x}\n{len(beats):08x}\n{len(events):08x}\n")
+    summary = ", ".join(
+        f"{m}/{t}:{'acc' if r['accepted'] else 'rej' if r['reject_cause'] is not None else '-'}"
+        f"{'/trunc' if r['truncated'] else ''}{'' if r['taken'] else '/off'}"
+        for (m, t, *_), r in zip(SCHEDULE, results))
+    print(f"{len(lines)} cycles, {len(beats)} data symbols, {len(events)} events: {summary}")
+
+
+if __name__ == "__main__":
+    main()
