@@ -1,0 +1,22 @@
+SYNTHESIZE = gatesyn tools/synth.tcl
+PNR = laypnr -exit
+SIMULATE = poppy sim
+PROVE = $(PYTHON) tools/equiv.py
+
+# unit benches: tb/unit/NAME.f lists the files of a bench, whose top is the first module of tb/unit/NAME_tb.sv
+UNIT_LISTS := $(wildcard tb/unit/*.f)
+UNIT_PASSES := $(UNIT_LISTS:tb/unit/%.f=$(FLOW)/unit/%.pass)
+
+$(FLOW)/unit/%.pass: tb/unit/%.f FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $(@D)/$*.sum @$<
+	@if [ ! -e $@ ] || [ $(@D)/$*.sum -nt $@ ]; then \
+	    echo "unit $*"; \
+	    $(SIMULATE) -f $< --top $$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/unit/$*_tb.sv | head -1) --seed 1 > $(@D)/$*.log 2>&1 && touch $@ || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }; \
+	fi
+
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck openroad klayout; do \
+	    command -v $$tool >/dev/null || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
+	done
