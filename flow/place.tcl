@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set out_dir $::env(FLOW_OUT)
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+global_placement -density $place_density
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_setup -verbose
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v

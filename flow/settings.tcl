@@ -1,0 +1,59 @@
+set design_top frx
+set thread_count 8
+
+# libraries; the layout uses the flow platform's LEF views, which sign-off reads too
+set pdk_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $lef_dir/sg13g2_tech.lef
+set cell_lef $lef_dir/sg13g2_stdcell.lef
+set slow_lib $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp}
+
+# floorplan
+set core_utilization 0.46
+set core_aspect 1.4
+set planned_cell_area_um2 640000
+set core_margin_x_um 10.08
+set core_margin_y_um 11.34
+set site_name CoreSite
+set channel_height_um 110.0
+set pair_gap_um 11.34
+set macro_halo_um 5.0
+set mouth_blockage_um 40.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set clock_pin_offset_um 20.0
+set pin_corner_avoidance_um 30.0
+
+# routing layers and tracks
+set signal_layers Metal1-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width_um 0.44
+set strap_m5_width_um 4.0
+set strap_m5_pitch_um 60.0
+set strap_top_width_um 6.0
+set strap_top_pitch_um 80.0
+
+# scan
+set scan_chain_count 8
+set scan_cfg_chain 7
+set scan_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_out_buffer sg13g2_buf_2
+set asynchronous_ports {sym_rst_n cfg_rst_n}
+
+# placement
+set place_density 0.62
+set setup_margin_ns 0.0

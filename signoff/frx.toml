@@ -1,0 +1,56 @@
+include = "signoff/frx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/frx.v"
+def = "build/flow/final/frx.def"
+gds = "build/flow/final/frx.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["sym_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each raw reset reaches only the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["sym_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets on the shift clock"
+
+# register port handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.sym_req_q", "u_regs.xfer_req_q"]
+reason = "request levels from cfg_clk into sym_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.sym_ack_q", "u_regs.xfer_ack_q", "u_regs.alive_q"]
+reason = "acknowledge and alive levels from sym_clk into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.sym_index_q", "u_regs.sym_clear_q", "u_regs.xfer_rx_enable_q", "u_regs.xfer_llr_shift_q", "u_regs.sym_rdata_q"]
+reason = "held while the request or acknowledge that qualifies them crosses, and taken only after its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
