@@ -1,0 +1,389 @@
+`timescale 1ns/1ps
+
+module dint_tb;
+
+  localparam int LANES = 1;
+  localparam int MAX_FRAMES = 32;
+  localparam int MAX_ROWS = 1 << 18;
+  localparam int BEATS = 675;
+  localparam int STALL_FRAME = 5;
+  localparam int BIST_FRAME = 12;
+  localparam int BIST_ROW = 200;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4.235 clk = ~clk;
+
+  // lanes side
+  logic                ln_valid = 1'b0;
+  logic                ln_sof = 1'b0;
+  logic                ln_eof = 1'b0;
+  logic [4:0]          ln_modcod = 5'd0;
+  logic [25*LANES-1:0] ln_llr = '0;
+  logic                bist_active = 1'b0;
+
+  // ldpc side
+  logic         ldpc_llr_valid;
+  logic         ldpc_llr_ready = 1'b0;
+  logic         ldpc_llr_sof;
+  logic         ldpc_llr_eof;
+  logic [4:0]   ldpc_llr_modcod;
+  logic [119:0] ldpc_llr_data;
+
+  // banks
+  logic [5:0]   bank_req;
+  logic [5:0]   bank_write;
+  logic [53:0]  bank_addr;
+  logic [383:0] bank_wdata;
+  logic [383:0] bank_rdata;
+
+  logic ev_drop_busy;
+  logic ev_abort_dint;
+  logic st_dint_busy;
+
+  // between the units
+  logic        dint_set_busy;
+  logic        dint_wr_req;
+  logic [1:0]  dint_wr_member;
+  logic [8:0]  dint_wr_addr;
+  logic [59:0] dint_wr_data;
+  logic        dint_wr_done;
+  logic [4:0]  dint_wr_modcod;
+  logic        dint_wr_active;
+  logic [2:0]  dint_rd_read;
+  logic [26:0] dint_rd_addr;
+  logic        dint_rd_done;
+  logic        dint_rd_pending;
+  logic        dint_rd_start;
+  logic        dint_rd_set;
+  logic [4:0]  dint_rd_modcod;
+
+  frx_dint_wr #(
+    .LANES (LANES)
+  ) u_dint_wr (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .bist_active  (bist_active),
+    .ln_valid     (ln_valid),
+    .ln_sof       (ln_sof),
+    .ln_eof       (ln_eof),
+    .ln_modcod    (ln_modcod),
+    .ln_llr       (ln_llr),
+    .set_busy     (dint_set_busy),
+    .wr_req       (dint_wr_req),
+    .wr_member    (dint_wr_member),
+    .wr_addr      (dint_wr_addr),
+    .wr_data      (dint_wr_data),
+    .wr_done      (dint_wr_done),
+    .wr_modcod    (dint_wr_modcod),
+    .wr_active    (dint_wr_active),
+    .ev_drop_busy (ev_drop_busy)
+  );
+
+  frx_dint_rd u_dint_rd (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bist_active     (bist_active),
+    .rd_start        (dint_rd_start),
+    .rd_set          (dint_rd_set),
+    .rd_modcod       (dint_rd_modcod),
+    .rd_read         (dint_rd_read),
+    .rd_addr         (dint_rd_addr),
+    .rd_done         (dint_rd_done),
+    .rd_pending      (dint_rd_pending),
+    .bank_rdata      (bank_rdata),
+    .ldpc_llr_valid  (ldpc_llr_valid),
+    .ldpc_llr_ready  (ldpc_llr_ready),
+    .ldpc_llr_sof    (ldpc_llr_sof),
+    .ldpc_llr_eof    (ldpc_llr_eof),
+    .ldpc_llr_modcod (ldpc_llr_modcod),
+    .ldpc_llr_data   (ldpc_llr_data)
+  );
+
+  frx_dint_ctl u_dint_ctl (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bist_active   (bist_active),
+    .wr_req        (dint_wr_req),
+    .wr_member     (dint_wr_member),
+    .wr_addr       (dint_wr_addr),
+    .wr_data       (dint_wr_data),
+    .wr_done       (dint_wr_done),
+    .wr_modcod     (dint_wr_modcod),
+    .wr_active     (dint_wr_active),
+    .set_busy      (dint_set_busy),
+    .rd_read       (dint_rd_read),
+    .rd_addr       (dint_rd_addr),
+    .rd_done       (dint_rd_done),
+    .rd_pending    (dint_rd_pending),
+    .rd_start      (dint_rd_start),
+    .rd_set        (dint_rd_set),
+    .rd_modcod     (dint_rd_modcod),
+    .bank_req      (bank_req),
+    .bank_write    (bank_write),
+    .bank_addr     (bank_addr),
+    .bank_wdata    (bank_wdata),
+    .ev_abort_dint (ev_abort_dint),
+    .st_dint_busy  (st_dint_busy)
+  );
+
+  for (genvar i = 0; i < 6; i++) begin : g_bank
+    frx_sram_512x64 u_bank (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (1'b0),
+      .req        (bank_req[i]),
+      .write      (bank_write[i]),
+      .addr       (bank_addr[9*i +: 9]),
+      .wdata      (bank_wdata[64*i +: 64]),
+      .bist_en    (1'b0),
+      .bist_block (1'b0),
+      .bist_hold  (1'b0),
+      .bist_men   (1'b0),
+      .bist_wen   (1'b0),
+      .bist_ren   (1'b0),
+      .bist_addr  (9'd0),
+      .bist_din   (64'd0),
+      .bist_bm    (64'd0),
+      .rdata      (bank_rdata[64*i +: 64])
+    );
+  end
+
+  // vectors from the model
+  logic [23:0]  frame_info [MAX_FRAMES];
+  logic [24:0]  row_values [MAX_ROWS];
+  logic [119:0] beat_values [MAX_FRAMES*BEATS];
+  int           frames;
+  string        vectors;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors))
+      vectors = "build/dint";
+    $readmemh({vectors, "/frames.hex"}, frame_info);
+    $readmemh({vectors, "/rows.hex"}, row_values);
+    $readmemh({vectors, "/beats.hex"}, beat_values);
+    frames = 0;
+    while (frames < MAX_FRAMES && !$isunknown(frame_info[frames]) && frame_info[frames] != 24'd0)
+      frames++;
+    if (frames == 0)
+      $fatal(1, "no vectors in %s", vectors);
+  end
+
+  int errors = 0;
+  int drops = 0;
+  int aborts = 0;
+  int delivered = 0;
+  int started = 0;
+  int frames_sent = 0;
+  int input_frame = -1;
+  int dropped_frame = -1;
+  bit feeding_done = 0;
+
+  task automatic report(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at %0t: %s", $time, message);
+  endtask
+
+  // lanes side: header gap, data rows, a pilot gap after every 16 slots
+  initial begin
+    int row_base;
+    row_base = 0;
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (20) @(posedge clk);
+    for (int f = 0; f < frames; f++) begin
+      int rows;
+      logic [4:0] modcod;
+      modcod = frame_info[f][20:16];
+      rows = int'(frame_info[f][15:0]);
+      repeat (90) @(posedge clk);
+      input_frame = f;
+      for (int r = 0; r < rows; r++) begin
+        if (r > 0 && r % 1440 == 0) begin
+          ln_valid <= 1'b0;
+          repeat (36) @(posedge clk);
+        end
+        ln_valid <= 1'b1;
+        ln_sof <= r == 0;
+        ln_eof <= r == rows - 1;
+        ln_modcod <= modcod;
+        ln_llr <= row_values[row_base + r];
+        @(posedge clk);
+        if (f == BIST_FRAME && r == BIST_ROW) begin
+          ln_valid <= 1'b0;
+          bist_active <= 1'b1;
+          repeat (40) @(posedge clk);
+          bist_active <= 1'b0;
+          break;
+        end
+      end
+      ln_valid <= 1'b0;
+      ln_sof <= 1'b0;
+      ln_eof <= 1'b0;
+      row_base += rows;
+      frames_sent++;
+    end
+    feeding_done = 1;
+  end
+
+  // ldpc side: free flow, random back-pressure, one long stall that must cost a frame
+  int stall_release = -1;
+
+  always @(posedge clk) begin
+    if (stall_release > 0) begin
+      ldpc_llr_ready <= 1'b0;
+      stall_release <= stall_release - 1;
+    end else if (started == STALL_FRAME + 1 && drops == 0) begin
+      ldpc_llr_ready <= 1'b0;
+      if (ev_drop_busy)
+        stall_release <= 100;
+    end else if (started < 2 || (started >= STALL_FRAME + 2 && started < STALL_FRAME + 5)) begin
+      ldpc_llr_ready <= 1'b1;
+    end else if (started <= STALL_FRAME) begin
+      ldpc_llr_ready <= ($urandom % 10) < 7;
+    end else begin
+      ldpc_llr_ready <= ($urandom % 10) < 9;
+    end
+  end
+
+  // beat check
+  int  next_frame = 0;
+  int  current = -1;
+  int  beat = 0;
+  bit  in_frame = 0;
+  bit  held_valid = 0;
+  logic [127:0] held_beat;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ($isunknown({ldpc_llr_valid, ldpc_llr_sof, ldpc_llr_eof, ldpc_llr_modcod, st_dint_busy,
+                      ev_drop_busy, ev_abort_dint, bank_req, bank_write}))
+        report("control output unknown");
+
+      if (ev_drop_busy) begin
+        drops++;
+        dropped_frame = input_frame;
+      end
+      if (ev_abort_dint)
+        aborts++;
+
+      if (held_valid && !bist_active
+          && {ldpc_llr_valid, ldpc_llr_sof, ldpc_llr_eof, ldpc_llr_modcod, ldpc_llr_data} !== held_beat)
+        report("beat changed while valid and not ready");
+      held_valid = ldpc_llr_valid && !ldpc_llr_ready;
+      held_beat = {ldpc_llr_valid, ldpc_llr_sof, ldpc_llr_eof, ldpc_llr_modcod, ldpc_llr_data};
+
+      if (ldpc_llr_valid && ldpc_llr_ready) begin
+        if (ldpc_llr_sof) begin
+          int found;
+          found = -1;
+          if (in_frame)
+            report($sformatf("sof at beat %0d of frame %0d", beat, current));
+          for (int k = next_frame; k < frames && k < next_frame + 4 && found < 0; k++) begin
+            if (beat_values[k*BEATS] === ldpc_llr_data && frame_info[k][20:16] == ldpc_llr_modcod)
+              found = k;
+          end
+          if (found < 0) begin
+            report($sformatf("first beat matches no frame from %0d", next_frame));
+          end else begin
+            current = found;
+            next_frame = found + 1;
+            in_frame = 1;
+            beat = 0;
+            started++;
+          end
+        end
+        if (in_frame) begin
+          if (ldpc_llr_data !== beat_values[current*BEATS + beat])
+            report($sformatf("frame %0d beat %0d: %h, expected %h", current, beat, ldpc_llr_data,
+                             beat_values[current*BEATS + beat]));
+          if (ldpc_llr_modcod != frame_info[current][20:16])
+            report($sformatf("frame %0d beat %0d: modcod %0d", current, beat, ldpc_llr_modcod));
+          if (ldpc_llr_eof != (beat == BEATS - 1))
+            report($sformatf("frame %0d beat %0d: eof %b", current, beat, ldpc_llr_eof));
+          if (ldpc_llr_sof != (beat == 0))
+            report($sformatf("frame %0d beat %0d: sof %b", current, beat, ldpc_llr_sof));
+          beat++;
+          if (ldpc_llr_eof) begin
+            in_frame = 0;
+            delivered++;
+          end
+        end else if (!ldpc_llr_sof) begin
+          report("beat outside a frame");
+        end
+      end
+
+      // a frame cut by bist is never completed
+      if (bist_active)
+        in_frame = 0;
+    end
+  end
+
+  // bank rules
+  logic bist_seen = 1'b0;
+
+  always @(posedge clk) begin
+    bist_seen <= bist_active;
+    if (rst_n) begin
+      if (|(u_dint_ctl.write_select & u_dint_ctl.read_select))
+        report("write and read to one bank in one cycle");
+      if (bist_seen && (bank_req != 6'd0 || ldpc_llr_valid))
+        report("bank request or valid beat during bist");
+    end
+  end
+
+  // window figures
+  int  cycle = 0;
+  int  write_start = 0;
+  int  read_start = 0;
+  int  rewinds = 0;
+  int  stalled = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (ln_valid && ln_sof)
+      write_start = cycle;
+    if (dint_wr_done)
+      $display("frame modcod %0d written in %0d cycles", dint_wr_modcod, cycle - write_start);
+    if (dint_rd_start)
+      read_start = cycle;
+    if (dint_rd_done)
+      $display("frame modcod %0d read in %0d cycles", u_dint_rd.frame_modcod, cycle - read_start);
+    if (u_dint_rd.rewind)
+      rewinds++;
+    if (ldpc_llr_valid && !ldpc_llr_ready)
+      stalled++;
+  end
+
+  // end of run
+  initial begin
+    int idle;
+    wait (feeding_done);
+    idle = 0;
+    while (idle < 200) begin
+      @(posedge clk);
+      idle = (st_dint_busy || ldpc_llr_valid) ? 0 : idle + 1;
+    end
+    $display("frames %0d, delivered %0d, dropped busy %0d (frame %0d), aborted %0d",
+             frames, delivered, drops, dropped_frame, aborts);
+    $display("stalled beats %0d, replays %0d", stalled, rewinds);
+    if (drops != 1)
+      report($sformatf("expected exactly one busy drop, saw %0d", drops));
+    if (aborts < 1)
+      report("bist aborted no frame");
+    if (delivered + drops + aborts != frames)
+      report($sformatf("%0d frames unaccounted", frames - delivered - drops - aborts));
+    if (errors != 0)
+      $fatal(1, "FAIL: %0d errors", errors);
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "FAIL: timeout");
+  end
+
+endmodule

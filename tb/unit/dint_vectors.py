@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from frx_model import dint  # noqa: E402
+from frx_model.constants import BITS_PER_SYMBOL, FRAME_BITS, modulation  # noqa: E402
+
+# every modulation, 8PSK rate 3/5 twice, several frames back to back
+FRAMES = [18, 12, 24, 4, 13, 20, 27, 12, 1, 22, 26, 18, 15, 24, 5, 19]
+
+
+def random_rows(modcod, rng):
+    m = BITS_PER_SYMBOL[modulation(modcod)]
+    rows = []
+    for _ in range(FRAME_BITS // m):
+        rows.append([rng.randint(-15, 15) for _ in range(m)] + [0] * (5 - m))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "build" / "dint"))
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    rng = random.Random(args.seed)
+
+    frame_lines, row_lines, beat_lines = [], [], []
+    for modcod in FRAMES:
+        rows = random_rows(modcod, rng)
+        m = BITS_PER_SYMBOL[modulation(modcod)]
+        frame_lines.append(f"{modcod << 16 | len(rows):06x}")
+        row_lines += [f"{dint.pack(row):07x}" for row in rows]
+        beats = dint.ldpc_beats(dint.deinterleave([row[:m] for row in rows], modcod))
+        beat_lines += [f"{beat:030x}" for beat in beats]
+
+    (out / "frames.hex").write_text("\n".join(frame_lines) + "\n")
+    (out / "rows.hex").write_text("\n".join(row_lines) + "\n")
+    (out / "beats.hex").write_text("\n".join(beat_lines) + "\n")
+    print(f"{len(FRAMES)} frames, {len(row_lines)} rows, {len(beat_lines)} beats in {out}")
+
+
+if __name__ == "__main__":
+    main()
