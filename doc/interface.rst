@@ -1,0 +1,577 @@
+Himlung-FRX interface specification
+===================================
+
+Himlung-FRX (top module ``frx``, parameter ``LANES`` = 1 or 2, default 1) takes ``LANES``
+symbols per ``sym_clk`` cycle from the timing-recovery and frame-sync stage, sends LLRs in
+codeword order to the LDPC decoder core, takes the core's hard bits back, and sends the
+BCH-decoded information bits to the deframer. A register port on ``cfg_clk`` controls it and
+reports counters and status, and a BIST port gives the chip's memory test controller access to
+the eight SRAM macros. This document specifies what is seen at the ports and registers. The
+frame format, header rules and decoding are specified in the sections of the specification named
+below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Ports timed by it
+   * - ``sym_clk``
+     - 8.47 ns (118 MHz)
+     - symbol, LDPC, deframer and BIST ports
+   * - ``cfg_clk``
+     - 40 ns (25 MHz), asynchronous to ``sym_clk``
+     - register port
+
+Every input is sampled and every output is launched on the rising edge of its clock. Inputs and
+outputs are registered next to their pins. In scan shift both clocks run at 40 ns with
+``scan_en`` = 1 and ``test_mode`` = 1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``sym_clk``
+     - in
+     - 1
+     -
+     - symbol clock
+   * - ``sym_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``sym_clk`` domain, active low
+   * - ``sym_valid``
+     - in
+     - 1
+     - sym
+     - the cycle carries ``LANES`` symbols
+   * - ``sym_sof``
+     - in
+     - 1
+     - sym
+     - with ``sym_valid``: header symbol 0 is on lane 0
+   * - ``sym_iq``
+     - in
+     - 20 x LANES
+     - sym
+     - lane l: I in [20l+19:20l+10], Q in [20l+9:20l], signed 10 bit
+   * - ``ldpc_llr_valid``
+     - out
+     - 1
+     - sym
+     - an LLR beat is offered
+   * - ``ldpc_llr_ready``
+     - in
+     - 1
+     - sym
+     - the LDPC core takes the beat
+   * - ``ldpc_llr_sof``, ``ldpc_llr_eof``
+     - out
+     - 1, 1
+     - sym
+     - first (beat 0) and last (beat 674) beat of a frame
+   * - ``ldpc_llr_modcod``
+     - out
+     - 5
+     - sym
+     - MODCOD of the frame, on every beat
+   * - ``ldpc_llr_data``
+     - out
+     - 120
+     - sym
+     - 24 LLRs, see `LLRs to the LDPC core`_
+   * - ``ldpc_hard_valid``
+     - in
+     - 1
+     - sym
+     - a hard-bit beat is offered
+   * - ``ldpc_hard_ready``
+     - out
+     - 1
+     - sym
+     - frx takes the beat
+   * - ``ldpc_hard_sof``, ``ldpc_hard_eof``
+     - in
+     - 1, 1
+     - sym
+     - first and last beat of a return
+   * - ``ldpc_hard_modcod``
+     - in
+     - 5
+     - sym
+     - MODCOD echoed by the core, read with ``ldpc_hard_sof``
+   * - ``ldpc_hard_data``
+     - in
+     - 16
+     - sym
+     - 16 hard bits, see `Hard bits from the LDPC core`_
+   * - ``dfr_valid``
+     - out
+     - 1
+     - sym
+     - a deframer beat is offered
+   * - ``dfr_ready``
+     - in
+     - 1
+     - sym
+     - the deframer takes the beat
+   * - ``dfr_sof``, ``dfr_eof``
+     - out
+     - 1, 1
+     - sym
+     - first and last beat of a frame
+   * - ``dfr_pass``
+     - out
+     - 1
+     - sym
+     - on the ``dfr_eof`` beat: the BCH codeword decoded, 0 on other beats
+   * - ``dfr_modcod``
+     - out
+     - 5
+     - sym
+     - MODCOD of the frame, on every beat
+   * - ``dfr_data``
+     - out
+     - 16
+     - sym
+     - 16 information bits, see `Deframer`_
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg
+     - access request
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg
+     - access acknowledge, ``cfg_rdata`` valid while high
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg
+     - 1: write, 0: read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - cfg
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg
+     - read data (0 for a write)
+   * - ``bist_en``
+     - in
+     - 1
+     - sym
+     - BIST mode, see `BIST port`_
+   * - ``bist_sel``
+     - in
+     - 3
+     - sym
+     - memory: 0 to 5 deinterleaver banks 0 to 5, 6 and 7 BCH buffers 0 and 1
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1, 1, 1
+     - sym
+     - access, write and read enables
+   * - ``bist_addr``
+     - in
+     - 9
+     - sym
+     - word address (bit 8 is ignored for the BCH buffers)
+   * - ``bist_din``, ``bist_bm``
+     - in
+     - 64, 64
+     - sym
+     - write data and bit mask (1: the bit is written)
+   * - ``bist_dout``
+     - out
+     - 64
+     - sym
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - test mode: each synchronised reset follows its pin
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - both
+     - scan chains 0 to 7 (chain 7 on ``cfg_clk``), stitched after placement
+
+The port budgets are counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+   * - Symbol input
+     - 3.4 ns
+     -
+   * - LDPC ports, both directions
+     - 3.8 ns
+     - 3.8 ns
+   * - Deframer
+     - 4.2 ns
+     - 4.2 ns (25 fF load)
+   * - Register port
+     - 20 ns
+     - 20 ns
+   * - BIST port
+     - 4.2 ns
+     - 4.2 ns
+   * - Scan, and every port in scan shift
+     - 20 ns
+     - 20 ns
+
+Transfer rules
+--------------
+
+Symbols have no back-pressure. A cycle with ``sym_valid`` = 1 carries ``LANES`` symbols, lane 0
+first in time, and a cycle with ``sym_valid`` = 0 carries nothing. Gaps can occur anywhere.
+
+The LLR, hard-bit and deframer ports use valid/ready. A beat moves on a rising edge of
+``sym_clk`` at which valid and ready are both high. The sender never waits for ready before it
+raises valid, and while valid is high and ready is low it holds the beat and all its side bits
+unchanged. Ready may rise and fall at any time.
+
+The register port is a four-phase request/acknowledge port:
+
+1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable,
+   and holds all four until ``cfg_ack`` is high.
+2. frx raises ``cfg_ack`` with ``cfg_rdata`` valid. For a write, ``cfg_rdata`` is 0.
+3. The master drops ``cfg_req``.
+4. frx drops ``cfg_ack``. The master raises no new request before ``cfg_ack`` is low.
+
+``cfg_ack`` rises after the second ``cfg_clk`` edge that samples ``cfg_req`` high for a register
+on ``cfg_clk``, and after the fifth (the sixth if a synchroniser resolves late) for a register on
+``sym_clk``. It falls after the second edge that samples ``cfg_req`` low. The master must hold
+``cfg_req`` until the acknowledge. ``cfg_ack`` is never high without ``cfg_req``.
+
+Symbol input
+------------
+
+``sym_sof`` marks header symbol 0 of a frame and is valid only with ``sym_valid``. At
+``LANES`` = 2 it marks header symbol 0 on lane 0. The upstream stage aligns every frame so that
+its header symbol 0 falls on lane 0, because all frame lengths are even and one misplaced frame
+would shift every later one. A frame whose ``sym_sof`` arrives before the previous frame's last
+symbol truncates that frame. The frame format, the PL header, the accepted MODCODs and the five
+reject causes are specified in the sections Frame format and Front end of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reject cause
+     - Header
+   * - 0 dummy
+     - MODCOD 0
+   * - 1 no short code
+     - MODCOD 11, 17, 23, 28
+   * - 2 reserved
+     - MODCOD 29 to 31
+   * - 3 normal size
+     - PLS bit b6 = 0 (normal FECFRAME)
+   * - 4 pilots off
+     - PLS bit b7 = 0 (no pilots)
+
+A header is counted under the lowest cause that applies. A rejected, truncated or aborted frame
+never produces LLRs.
+
+LLRs to the LDPC core
+---------------------
+
+A frame leaves as 675 beats of 24 LLRs, in LDPC codeword order:
+
+* ``ldpc_llr_data[5k+4:5k]`` is the LLR of codeword bit 24j+k in beat j (k = 0 to 23).
+* An LLR is signed 5 bit, positive when bit 0 is more likely, saturated to -15 to +15.
+* ``ldpc_llr_sof`` is high on beat 0, ``ldpc_llr_eof`` on beat 674, and ``ldpc_llr_modcod`` is
+  valid on every beat.
+
+A frame whose bank set is still being read when its first data word is due is dropped whole and
+counted in DROP_BUSY, so a long stall of ``ldpc_llr_ready`` costs frames but never corrupts
+one. The codeword order of each modulation is specified in the section Deinterleaver of the
+specification.
+
+Hard bits from the LDPC core
+----------------------------
+
+The core returns the N_bch information bits of the LDPC codeword (the BCH codeword in
+transmission order), 16 per beat:
+
+* ``ldpc_hard_data[k]`` is bit 16j+k of beat j.
+* A return has ceil(N_bch/16) beats. A half-full last beat (N_bch = 3240, 5400, 9720, 11880,
+  12600 and 13320) carries its 8 bits in [7:0], and frx ignores [15:8].
+* ``ldpc_hard_sof`` is high on beat 0 with ``ldpc_hard_modcod``, and ``ldpc_hard_eof`` on the
+  last beat. frx takes the code length from ``ldpc_hard_modcod``.
+
+A return whose beat count differs from its MODCOD's fails and is counted in LEN_ERROR and in
+BCH_FAIL. Beats that arrive without a start of frame (after a reset, or after a failed or
+aborted return, until the next ``ldpc_hard_sof``) are dropped, and each such return is counted
+in RET_DROPPED at its ``ldpc_hard_eof``. ``ldpc_hard_ready`` is low while no BCH buffer is free.
+
+Deframer
+--------
+
+A frame leaves as ceil(K_bch/16) beats:
+
+* ``dfr_data[k]`` is information bit 16j+k of beat j.
+* A half-full last beat (K_bch = 6312, 7032, 10632 and 14232) has ``dfr_data[15:8]`` = 0.
+* ``dfr_sof`` is high on beat 0. ``dfr_eof`` and ``dfr_pass`` are on the last beat, and
+  ``dfr_pass`` is 0 on every other beat. ``dfr_modcod`` is valid on every beat.
+
+Corrections found by the Chien search are applied to the output bits even when the frame fails.
+The code sizes and the pass rule are specified in the section BCH decoder of the specification.
+
+Registers
+---------
+
+Every address holds one 32-bit register. A read of an address not listed returns 0, and a write
+to it, or to a read-only register, is ignored and acknowledged. Bits not listed read 0.
+Registers on ``sym_clk`` are read through a handshake into that domain (see `Where requests
+meet`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 8 18 40
+
+   * - Address
+     - Name
+     - Access
+     - Clock
+     - Reset value
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - cfg
+     - 0x4652_5801
+     - fixed value ("FRX", version 1)
+   * - 0x01
+     - CONTROL
+     - RW
+     - cfg
+     - 0x0000_0001
+     - [0] RX_ENABLE: 1 accepts new frames, taken at the next ``sym_sof``
+   * - 0x02
+     - LLR_SHIFT
+     - RW
+     - cfg
+     - 0x0000_ABBD
+     - [3:0] QPSK, [7:4] 8PSK, [11:8] 16APSK, [15:12] 32APSK: arithmetic right shift of the
+       demapper's distance difference before saturation (reset 13, 11, 11 and 10)
+   * - 0x03
+     - COUNT_CLEAR
+     - WO
+     - sym
+     - reads 0
+     - a write of any value sets every counter to 0 before it is acknowledged
+   * - 0x04
+     - STATUS
+     - RO
+     - sym
+     - 0x0000_0010
+     - [0] FE_BUSY, [1] DINT_BUSY, [2] BCH_BUSY (a frame in flight in that unit), [3]
+       BIST_ACTIVE, [4] SYM_ALIVE (1, the whole register reads 0 while ``sym_clk`` is in reset)
+   * - 0x20 to 0x23
+     - FRAMES_QPSK, FRAMES_8PSK, FRAMES_16APSK, FRAMES_32APSK
+     - RO
+     - sym
+     - 0
+     - headers accepted, by modulation
+   * - 0x24 to 0x28
+     - REJECT_DUMMY, REJECT_NO_SHORT, REJECT_RESERVED, REJECT_NORMAL, REJECT_NO_PILOTS
+     - RO
+     - sym
+     - 0
+     - headers rejected, by cause 0 to 4
+   * - 0x29
+     - TRUNCATED
+     - RO
+     - sym
+     - 0
+     - frames cut short by an early ``sym_sof`` and dropped
+   * - 0x2A
+     - DROP_BUSY
+     - RO
+     - sym
+     - 0
+     - frames dropped because their bank set was still being read
+   * - 0x2B
+     - ABORTED
+     - RO
+     - sym
+     - 0
+     - frames dropped by BIST entry, one per frame in each unit that held it
+   * - 0x2C
+     - BCH_PASS
+     - RO
+     - sym
+     - 0
+     - frames decoded with ``dfr_pass`` = 1
+   * - 0x2D
+     - BCH_FAIL
+     - RO
+     - sym
+     - 0
+     - frames sent with ``dfr_pass`` = 0, length errors included
+   * - 0x2E
+     - CORRECTED
+     - RO
+     - sym
+     - 0
+     - corrected bits (information and parity) of the frames that passed
+   * - 0x2F
+     - LEN_ERROR
+     - RO
+     - sym
+     - 0
+     - returns whose beat count differed from their MODCOD's
+   * - 0x30
+     - RET_DROPPED
+     - RO
+     - sym
+     - 0
+     - returns dropped for lack of a start of frame
+
+The counters are 32 bits wide and saturate at 0xFFFF_FFFF. The reset value of LLR_SHIFT is the
+reference model's ``LLR_SHIFT_DEFAULT``. Note that CONTROL and LLR_SHIFT read back the
+``cfg_clk`` registers. Their ``sym_clk`` copies follow within 10 ``cfg_clk`` cycles of the
+acknowledge. Because the lanes use LLR_SHIFT as it arrives, it should be changed only while
+RX_ENABLE is 0 and STATUS shows no frame in flight.
+
+BIST port
+---------
+
+``bist_en`` puts all eight macros in BIST mode. The port is registered in two stages. Let edge a
+be the first ``sym_clk`` edge that samples ``bist_en`` high and edge f the first that samples it
+low again.
+
+* The functional units stop from edge a on. Frames in flight are dropped and counted in ABORTED,
+  ``ldpc_llr_valid``, ``ldpc_hard_ready`` and ``dfr_valid`` are low, and STATUS.BIST_ACTIVE is
+  1. Functional traffic restarts at the first ``sym_sof`` sampled after edge f+2.
+* An access whose ``bist_men`` is sampled high at edge n is carried out if and only if
+  ``bist_en`` is sampled high at edges n-1, n and n+1. The controller therefore starts one
+  cycle after raising ``bist_en`` and ends one cycle before dropping it. Other accesses are
+  ignored.
+* ``bist_wen`` writes ``bist_din`` to the bits where ``bist_bm`` is 1. ``bist_ren`` reads. With
+  both high the macro writes and returns the written word.
+* Read latency is 4 cycles: the word read by an access sampled at edge n is on ``bist_dout``
+  after edge n+4. ``bist_dout`` holds it until the next read's word arrives, and is 0 after
+  ``sym_rst_n``.
+* One access per cycle is allowed, to any memory, including back-to-back accesses to one memory.
+
+The macro datasheet forbids an access on the clock edge before and the edge after A_BIST_EN
+changes. frx closes every macro clock on those two edges, which fall at edges a+1 and a+2 on
+entry and f+1 and f+2 on exit.
+
+Resets
+------
+
+Each reset acts on its own domain. Both clocks must run while either reset is asserted. A reset
+pin is synchronised, so the domain enters reset on the second edge of its clock after the pin
+falls and leaves it on the second edge after the pin rises. With ``test_mode`` = 1 the domain
+follows the pin directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 42 43
+
+   * - Reset
+     - Its own domain
+     - What the other domain sees
+   * - ``cfg_rst_n`` alone
+     - CONTROL and LLR_SHIFT return to their reset values. An access in progress is abandoned,
+       ``cfg_ack`` is low and no request is taken. A request still held when the reset ends is
+       then served in full.
+     - The counters, status and BIST keep running. ``cfg_rx_enable`` and ``cfg_llr_shift``
+       keep their values until the reset values arrive through the normal transfer, within 10
+       ``cfg_clk`` cycles after the reset ends.
+   * - ``sym_rst_n`` alone
+     - Every counter is 0, every unit drops its frame, ``ldpc_llr_valid``, ``ldpc_hard_ready``
+       and ``dfr_valid`` are low, BIST stages and ``bist_dout`` are 0. The RX_ENABLE copy is 0
+       until the ``cfg_clk`` values arrive again, within 10 ``cfg_clk`` cycles after the reset
+       ends. The LLR_SHIFT copy returns to its reset value until then.
+     - CONTROL and LLR_SHIFT keep their values. An access to a ``sym_clk`` register while the
+       reset is seen completes with ``cfg_rdata`` = 0, and a COUNT_CLEAR is lost (the counters
+       are 0 anyway). An access that the reset cuts completes with 0 or with the value read
+       before the reset. An access started within about 3 ``cfg_clk`` cycles of the release can
+       still see the reset and read 0.
+   * - Both
+     - As above in each domain.
+     - Every register is at its reset value once both domains are out of reset and one
+       transfer has completed.
+
+``sym_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles (160 ns) for the register port
+to see it. A shorter pulse resets the ``sym_clk`` domain all the same, but an access that it cuts
+may then return any value, and it may complete after the release with the value read then.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - COUNT_CLEAR and a counter event
+     - The counters are cleared in one ``sym_clk`` cycle. An event that reaches the counters in
+       that cycle is lost, and later events count from 0.
+   * - A read of a counter or STATUS and updates in ``sym_clk``
+     - The read returns the whole 32-bit value of one ``sym_clk`` cycle, taken when the request
+       reaches that domain. Events of the cycle before are not yet included, because events are
+       registered once before they are counted.
+   * - A write of CONTROL or LLR_SHIFT and frames in flight
+     - RX_ENABLE is taken by the front end at the next ``sym_sof``. LLR_SHIFT is used as it
+       arrives (see `Registers`_).
+   * - Register access and BIST
+     - Independent. STATUS.BIST_ACTIVE reads 1 for a copy taken in a ``sym_clk`` cycle from
+       edge a to edge f+2, with the edges defined in `BIST port`_.
+   * - BIST and functional traffic on a memory
+     - BIST wins. A functional request taken at a macro edge from a+1 to f+2 is ignored, and
+       the units drop their frames, so no frame is sent with data from BIST.
+   * - An LDPC return and ``sym_rst_n``
+     - ``ldpc_hard_ready`` is low while the ``sym_clk`` domain is in reset. After it, beats are
+       dropped until the next ``ldpc_hard_sof``, and that return is counted in RET_DROPPED.
+   * - An LDPC return and BIST
+     - ``ldpc_hard_ready`` is low while BIST is active. The return in progress is dropped and
+       counted in ABORTED, its remaining beats after BIST are dropped as after a reset, and the
+       next return with ``ldpc_hard_sof`` is decoded.
+   * - A register access and either reset
+     - See `Resets`_.

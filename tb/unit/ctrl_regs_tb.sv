@@ -1,0 +1,565 @@
+`timescale 1ns/1ps
+
+module ctrl_regs_tb;
+
+  localparam real SYM_HALF = 4.235;
+  localparam real CFG_HALF = 20.0;
+  localparam logic [15:0] LLR_DEFAULT = 16'hABBD;
+  localparam int COUNTERS = 17;
+
+  logic        sym_clk = 1'b0;
+  logic        cfg_clk = 1'b0;
+  logic        sym_rst_n_raw = 1'b0;
+  logic        cfg_rst_n_raw = 1'b0;
+  logic        rst_sym_n;
+  logic        rst_cfg_n;
+
+  logic        cfg_req = 1'b0;
+  logic        cfg_ack;
+  logic        cfg_write = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+
+  logic        cfg_rx_enable;
+  logic [15:0] cfg_llr_shift;
+
+  logic [3:0]  ev_frame_mod = '0;
+  logic [4:0]  ev_reject = '0;
+  logic        ev_truncated = 1'b0;
+  logic        ev_abort_fe = 1'b0;
+  logic        ev_abort_dint = 1'b0;
+  logic        ev_abort_bch = 1'b0;
+  logic        ev_drop_busy = 1'b0;
+  logic        ev_bch_pass = 1'b0;
+  logic        ev_bch_fail = 1'b0;
+  logic [4:0]  ev_bch_corrected = '0;
+  logic        ev_bch_len_error = 1'b0;
+  logic        ev_bch_dropped = 1'b0;
+  logic        st_fe_busy = 1'b0;
+  logic        st_dint_busy = 1'b0;
+  logic        st_bch_busy = 1'b0;
+  logic        bist_active = 1'b0;
+
+  int          errors = 0;
+  int          checks = 0;
+  logic [31:0] expected [COUNTERS];
+  bit          events_on = 1'b0;
+
+  // asynchronous clocks, the symbol clock starts with an odd phase
+  initial begin
+    #1.37;
+    forever #SYM_HALF sym_clk = ~sym_clk;
+  end
+
+  always #CFG_HALF cfg_clk = ~cfg_clk;
+
+  frx_reset_sync u_rst_sym (
+    .clk        (sym_clk),
+    .rst_n_raw  (sym_rst_n_raw),
+    .test_mode  (1'b0),
+    .rst_n_sync (rst_sym_n)
+  );
+
+  frx_reset_sync u_rst_cfg (
+    .clk        (cfg_clk),
+    .rst_n_raw  (cfg_rst_n_raw),
+    .test_mode  (1'b0),
+    .rst_n_sync (rst_cfg_n)
+  );
+
+  frx_regs #(
+    .LLR_SHIFT_DEFAULT (LLR_DEFAULT)
+  ) u_regs (
+    .cfg_clk          (cfg_clk),
+    .rst_cfg_n        (rst_cfg_n),
+    .cfg_req          (cfg_req),
+    .cfg_ack          (cfg_ack),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_rdata        (cfg_rdata),
+    .sym_clk          (sym_clk),
+    .rst_sym_n        (rst_sym_n),
+    .cfg_rx_enable    (cfg_rx_enable),
+    .cfg_llr_shift    (cfg_llr_shift),
+    .ev_frame_mod     (ev_frame_mod),
+    .ev_reject        (ev_reject),
+    .ev_truncated     (ev_truncated),
+    .ev_abort_fe      (ev_abort_fe),
+    .ev_abort_dint    (ev_abort_dint),
+    .ev_abort_bch     (ev_abort_bch),
+    .ev_drop_busy     (ev_drop_busy),
+    .ev_bch_pass      (ev_bch_pass),
+    .ev_bch_fail      (ev_bch_fail),
+    .ev_bch_corrected (ev_bch_corrected),
+    .ev_bch_len_error (ev_bch_len_error),
+    .ev_bch_dropped   (ev_bch_dropped),
+    .st_fe_busy       (st_fe_busy),
+    .st_dint_busy     (st_dint_busy),
+    .st_bch_busy      (st_bch_busy),
+    .bist_active      (bist_active)
+  );
+
+  task automatic fail(input string text);
+    $error("%s", text);
+    errors++;
+  endtask
+
+  function automatic logic [31:0] saturate(input logic [31:0] count, input int add);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(add);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
+  // port rules: no acknowledge in reset or without a request
+  always @(posedge cfg_clk) begin
+    #1;
+    if (!rst_cfg_n && cfg_ack !== 1'b0) begin
+      fail("cfg_ack high while the cfg domain is in reset");
+    end
+    if (rst_cfg_n !== 1'bx && cfg_ack === 1'bx) begin
+      fail("cfg_ack unknown");
+    end
+  end
+
+  // accesses that a sym reset cut in the handshake
+  int          sym_aborts = 0;
+  int          cut_zero = 0;
+  int          cut_value = 0;
+
+  always @(posedge cfg_clk) begin
+    if (u_regs.state_q == u_regs.ACCESS_SYM && !u_regs.sym_ack_sync && !u_regs.sym_alive_sync) begin
+      sym_aborts++;
+    end
+  end
+
+  // acknowledge latency in cfg_clk edges after the request is raised, by kind of register
+  int          local_min = 1000;
+  int          local_max = 0;
+  int          sym_min = 1000;
+  int          sym_max = 0;
+  bit          measure = 1'b0;
+  int          copy_max = 0;
+
+  // four-phase master; a negative timeout waits without limit
+  task automatic access(input logic is_write, input logic [7:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, input int timeout = 200);
+    int cycles;
+    @(posedge cfg_clk);
+    #2;
+    cfg_req = 1'b1;
+    cfg_write = is_write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b1 && (timeout < 0 || cycles < timeout));
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("access to %02h hangs", addr));
+    end
+    rdata = cfg_rdata;
+    if (measure) begin
+      if ((addr == 8'h04 && !is_write) || (addr >= 8'h20 && addr <= 8'h30 && !is_write) || (addr == 8'h03 && is_write)) begin
+        sym_min = cycles < sym_min ? cycles : sym_min;
+        sym_max = cycles > sym_max ? cycles : sym_max;
+      end else begin
+        local_min = cycles < local_min ? cycles : local_min;
+        local_max = cycles > local_max ? cycles : local_max;
+      end
+    end
+    #2;
+    cfg_req = 1'b0;
+    cfg_write = 1'bx;
+    cfg_addr = 'x;
+    cfg_wdata = 'x;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b0 && cycles < 20);
+    if (cfg_ack !== 1'b0) begin
+      fail("cfg_ack stays high after cfg_req falls");
+    end
+  endtask
+
+  task automatic check_read(input logic [7:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] rdata;
+    access(1'b0, addr, 32'd0, rdata);
+    checks++;
+    if (rdata !== value) begin
+      fail($sformatf("%s (%02h) reads %h, expected %h", name, addr, rdata, value));
+    end
+  endtask
+
+  task automatic write(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] rdata;
+    access(1'b1, addr, value, rdata);
+    checks++;
+    if (rdata !== 32'd0) begin
+      fail($sformatf("write to %02h returns %h", addr, rdata));
+    end
+  endtask
+
+  task automatic check_counters(input string when);
+    for (int index = 0; index < COUNTERS; index++) begin
+      check_read(8'h20 + 8'(index), expected[index], $sformatf("counter %0d %s", index, when));
+    end
+  endtask
+
+  task automatic clear_expected();
+    for (int index = 0; index < COUNTERS; index++) begin
+      expected[index] = '0;
+    end
+  endtask
+
+  // the sym copies must reach the cfg values within 16 cfg cycles
+  task automatic check_sym_copies(input logic rx_enable, input logic [15:0] llr_shift, input string when);
+    int cycles;
+    cycles = 0;
+    while ((cfg_rx_enable !== rx_enable || cfg_llr_shift !== llr_shift) && cycles < 16) begin
+      @(posedge cfg_clk);
+      cycles++;
+    end
+    checks++;
+    copy_max = cycles > copy_max ? cycles : copy_max;
+    if (cfg_rx_enable !== rx_enable || cfg_llr_shift !== llr_shift) begin
+      fail($sformatf("sym copies %b %h, expected %b %h %s", cfg_rx_enable, cfg_llr_shift, rx_enable, llr_shift, when));
+    end
+  endtask
+
+  // random events on sym_clk, counted by the bench
+  always @(posedge sym_clk) begin
+    int aborts;
+    #0.5;
+    ev_frame_mod = '0;
+    ev_reject = '0;
+    ev_truncated = 1'b0;
+    ev_abort_fe = 1'b0;
+    ev_abort_dint = 1'b0;
+    ev_abort_bch = 1'b0;
+    ev_drop_busy = 1'b0;
+    ev_bch_pass = 1'b0;
+    ev_bch_fail = 1'b0;
+    ev_bch_corrected = '0;
+    ev_bch_len_error = 1'b0;
+    ev_bch_dropped = 1'b0;
+    if (events_on) begin
+      if ($urandom_range(3) == 0) begin
+        ev_frame_mod[$urandom_range(3)] = 1'b1;
+      end
+      if ($urandom_range(7) == 0) begin
+        ev_reject[$urandom_range(4)] = 1'b1;
+      end
+      ev_truncated = ($urandom_range(9) == 0);
+      ev_abort_fe = ($urandom_range(5) == 0);
+      ev_abort_dint = ($urandom_range(5) == 0);
+      ev_abort_bch = ($urandom_range(5) == 0);
+      ev_drop_busy = ($urandom_range(11) == 0);
+      ev_bch_pass = ($urandom_range(2) == 0);
+      ev_bch_fail = !ev_bch_pass && ($urandom_range(3) == 0);
+      ev_bch_corrected = 5'($urandom_range(31));
+      ev_bch_len_error = ev_bch_fail && ($urandom_range(1) == 0);
+      ev_bch_dropped = ($urandom_range(13) == 0);
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        expected[bit_index] = saturate(expected[bit_index], int'(ev_frame_mod[bit_index]));
+      end
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        expected[4 + bit_index] = saturate(expected[4 + bit_index], int'(ev_reject[bit_index]));
+      end
+      aborts = int'(ev_abort_fe) + int'(ev_abort_dint) + int'(ev_abort_bch);
+      expected[9] = saturate(expected[9], int'(ev_truncated));
+      expected[10] = saturate(expected[10], int'(ev_drop_busy));
+      expected[11] = saturate(expected[11], aborts);
+      expected[12] = saturate(expected[12], int'(ev_bch_pass));
+      expected[13] = saturate(expected[13], int'(ev_bch_fail));
+      expected[14] = saturate(expected[14], ev_bch_pass ? int'(ev_bch_corrected) : 0);
+      expected[15] = saturate(expected[15], int'(ev_bch_len_error));
+      expected[16] = saturate(expected[16], int'(ev_bch_dropped));
+    end
+  end
+
+  task automatic run_events(input int cycles);
+    @(posedge sym_clk);
+    events_on = 1'b1;
+    repeat (cycles) @(posedge sym_clk);
+    events_on = 1'b0;
+    repeat (2) @(posedge sym_clk);
+  endtask
+
+  task automatic check_status(input logic [3:0] bits);
+    @(posedge sym_clk);
+    #0.5;
+    {bist_active, st_bch_busy, st_dint_busy, st_fe_busy} = bits;
+    check_read(8'h04, {27'd0, 1'b1, bits}, $sformatf("status %b", bits));
+  endtask
+
+  task automatic sym_reset(input real low_ns);
+    sym_rst_n_raw = 1'b0;
+    #(low_ns);
+    sym_rst_n_raw = 1'b1;
+  endtask
+
+  task automatic cfg_reset(input real low_ns);
+    cfg_rst_n_raw = 1'b0;
+    #(low_ns);
+    cfg_rst_n_raw = 1'b1;
+  endtask
+
+  initial begin
+    logic [31:0] rdata;
+    int          first_ok;
+
+    clear_expected();
+    #200;
+    sym_rst_n_raw = 1'b1;
+    cfg_rst_n_raw = 1'b1;
+
+    // reset values
+    measure = 1'b1;
+    check_read(8'h00, 32'h4652_5801, "id");
+    check_read(8'h01, 32'd1, "control");
+    check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift");
+    check_read(8'h03, 32'd0, "count_clear");
+    check_read(8'h04, 32'h10, "status");
+    check_counters("after reset");
+    check_read(8'h05, 32'd0, "unmapped 05");
+    check_read(8'h31, 32'd0, "unmapped 31");
+    check_read(8'hFF, 32'd0, "unmapped ff");
+    check_sym_copies(1'b1, LLR_DEFAULT, "after reset");
+
+    // control registers
+    write(8'h01, 32'hFFFF_FFFE);
+    write(8'h02, 32'h1234_A5C3);
+    check_sym_copies(1'b0, 16'hA5C3, "right after the write");
+    check_read(8'h01, 32'd0, "control written");
+    check_read(8'h02, 32'h0000_A5C3, "llr_shift written");
+    check_sym_copies(1'b0, 16'hA5C3, "after writes");
+
+    // read-only and unmapped writes are ignored
+    write(8'h00, 32'hDEAD_BEEF);
+    write(8'h04, 32'hFFFF_FFFF);
+    write(8'h21, 32'h0000_0055);
+    write(8'h77, 32'h0000_0055);
+    check_read(8'h00, 32'h4652_5801, "id after write");
+    check_read(8'h04, 32'h10, "status after write");
+    check_counters("after ignored writes");
+
+    // status bits
+    for (int bits = 1; bits < 16; bits = bits * 2) begin
+      check_status(4'(bits));
+    end
+    check_status(4'hF);
+    check_status(4'h0);
+
+    // counters
+    run_events(3000);
+    check_counters("after events");
+
+    // reads while events run stay between the counts before and after
+    fork
+      run_events(400);
+      begin
+        logic [31:0] count_before;
+        repeat (3) @(posedge cfg_clk);
+        count_before = expected[12];
+        access(1'b0, 8'h2C, 32'd0, rdata);
+        checks++;
+        if (rdata < count_before || rdata > expected[12]) begin
+          fail($sformatf("pass count %0d read in flight outside %0d..%0d", rdata, count_before, expected[12]));
+        end
+      end
+    join
+    check_counters("after reads in flight");
+
+    // counter clear
+    write(8'h03, 32'd1);
+    clear_expected();
+    check_counters("after clear");
+
+    // saturation
+    run_events(200);
+    force u_regs.count_q[14] = 32'hFFFF_FF00;
+    force u_regs.count_q[0] = 32'hFFFF_FFFE;
+    #1;
+    release u_regs.count_q[14];
+    release u_regs.count_q[0];
+    expected[14] = 32'hFFFF_FF00;
+    expected[0] = 32'hFFFF_FFFE;
+    run_events(400);
+    check_read(8'h20, 32'hFFFF_FFFF, "frames qpsk saturated");
+    check_read(8'h2E, 32'hFFFF_FFFF, "corrected saturated");
+    write(8'h03, 32'd0);
+    clear_expected();
+    check_counters("after second clear");
+
+    // sym reset alone: counters cleared, control kept, sym copies repaired
+    measure = 1'b0;
+    run_events(500);
+    sym_reset(300.0);
+    clear_expected();
+    check_read(8'h02, 32'h0000_A5C3, "llr_shift after sym reset");
+    check_counters("after sym reset");
+    check_sym_copies(1'b0, 16'hA5C3, "after sym reset");
+    write(8'h01, 32'd1);
+    sym_rst_n_raw = 1'b0;
+    #100;
+    if (cfg_rx_enable !== 1'b0) begin
+      fail("rx enable not low in sym reset");
+    end
+    sym_rst_n_raw = 1'b1;
+    check_sym_copies(1'b1, 16'hA5C3, "after second sym reset");
+
+    // accesses while sym is held in reset complete with zero
+    run_events(300);
+    sym_rst_n_raw = 1'b0;
+    clear_expected();
+    #100;
+    check_read(8'h04, 32'd0, "status in sym reset");
+    check_read(8'h2C, 32'd0, "pass count in sym reset");
+    write(8'h03, 32'd1);
+    check_read(8'h01, 32'd1, "control in sym reset");
+    check_read(8'h00, 32'h4652_5801, "id in sym reset");
+
+    // first cycle after the sym reset ends: zero or the value, never a hang
+    @(posedge cfg_clk);
+    sym_rst_n_raw = 1'b1;
+    access(1'b0, 8'h04, 32'd0, rdata);
+    checks++;
+    if (rdata !== 32'd0 && rdata !== 32'h10) begin
+      fail($sformatf("status right after sym reset reads %h", rdata));
+    end
+    check_read(8'h04, 32'h10, "status after sym reset");
+
+    // sym reset cutting a counter read, at every offset over the access
+    for (int offset = 0; offset < 60; offset++) begin
+      logic [31:0] count_before;
+      run_events(100);
+      count_before = expected[12];
+      fork
+        access(1'b0, 8'h2C, 32'd0, rdata);
+        begin
+          #(3.0 + offset * 5.3);
+          sym_reset(170.0);
+        end
+      join
+      clear_expected();
+      checks++;
+      if (rdata === 32'd0) begin
+        cut_zero++;
+      end else begin
+        cut_value++;
+      end
+      if (rdata !== 32'd0 && rdata !== count_before) begin
+        fail($sformatf("read cut by sym reset at %0d returns %0d, expected 0 or %0d", offset, rdata, count_before));
+      end
+      check_read(8'h2C, 32'd0, "pass count after cut");
+    end
+
+    // sym reset cutting a counter clear
+    for (int offset = 0; offset < 40; offset++) begin
+      run_events(100);
+      fork
+        write(8'h03, 32'd1);
+        begin
+          #(3.0 + offset * 7.1);
+          sym_reset(170.0);
+        end
+      join
+      clear_expected();
+      check_counters("after clear cut by sym reset");
+    end
+
+    // cfg reset alone: control back to defaults, counters kept
+    run_events(500);
+    write(8'h02, 32'h0000_5A5A);
+    write(8'h01, 32'd0);
+    check_sym_copies(1'b0, 16'h5A5A, "before cfg reset");
+    cfg_reset(100.0);
+    check_read(8'h01, 32'd1, "control after cfg reset");
+    check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift after cfg reset");
+    check_sym_copies(1'b1, LLR_DEFAULT, "after cfg reset");
+    check_counters("after cfg reset");
+
+    // cfg reset cutting a sym read: the held request completes after the release
+    for (int offset = 0; offset < 30; offset++) begin
+      fork
+        access(1'b0, 8'h2C, 32'd0, rdata, -1);
+        begin
+          #(3.0 + offset * 9.7);
+          cfg_reset(80.0 + offset);
+        end
+      join
+      checks++;
+      if (rdata !== expected[12]) begin
+        fail($sformatf("read cut by cfg reset at %0d returns %0d, expected %0d", offset, rdata, expected[12]));
+      end
+    end
+
+    // cfg reset cutting a control write: either the write or the default stands
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        write(8'h02, 32'h0000_3C3C);
+        begin
+          #(3.0 + offset * 7.0);
+          cfg_reset(60.0);
+        end
+      join
+      access(1'b0, 8'h02, 32'd0, rdata);
+      checks++;
+      if (rdata !== 32'h0000_3C3C && rdata !== {16'd0, LLR_DEFAULT}) begin
+        fail($sformatf("llr_shift after cut write reads %h", rdata));
+      end
+      check_sym_copies(1'b1, rdata[15:0], "after cut write");
+    end
+
+    // first cycle after the cfg reset ends
+    cfg_rst_n_raw = 1'b0;
+    #100;
+    @(posedge cfg_clk);
+    #2;
+    cfg_rst_n_raw = 1'b1;
+    check_read(8'h2C, expected[12], "pass count right after cfg reset");
+    cfg_rst_n_raw = 1'b0;
+    #100;
+    @(posedge cfg_clk);
+    #2;
+    cfg_rst_n_raw = 1'b1;
+    wait (rst_cfg_n === 1'b1);
+    #1;
+    check_read(8'h00, 32'h4652_5801, "id in the first cycle after cfg reset");
+
+    // both resets
+    fork
+      sym_reset(200.0);
+      cfg_reset(200.0);
+    join
+    clear_expected();
+    check_counters("after both resets");
+    check_sym_copies(1'b1, LLR_DEFAULT, "after both resets");
+
+    $display("ctrl_regs_tb: reads cut by a sym reset: %0d gave 0, %0d the value; %0d handshakes aborted", cut_zero, cut_value, sym_aborts);
+    if (sym_aborts == 0) begin
+      fail("no handshake was cut by a sym reset");
+    end
+    $display("ctrl_regs_tb: acknowledge after %0d to %0d cfg_clk edges (cfg registers), %0d to %0d (sym registers)", local_min, local_max, sym_min, sym_max);
+    $display("ctrl_regs_tb: sym copies settled at most %0d cfg_clk cycles after the acknowledge or reset", copy_max);
+    $display("ctrl_regs_tb: %0d checks, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #3ms;
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
