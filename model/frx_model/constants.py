@@ -73,7 +73,7 @@ APSK32_RING3 = {0b11000: 0, 0b01000: 1, 0b01001: 2, 0b11001: 3, 0b11101: 4, 0b01
                 0b11011: 12, 0b01011: 13, 0b01010: 14, 0b11010: 15}
 
 # llr right shift per modulation (register default); set with the demapper's tables
-LLR_SHIFT_DEFAULT = {QPSK: 0, PSK8: 0, APSK16: 0, APSK32: 0}
+LLR_SHIFT_DEFAULT = {QPSK: 13, PSK8: 11, APSK16: 11, APSK32: 10}
 
 
 def modulation(modcod):

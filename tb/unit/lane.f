@@ -1,0 +1,2 @@
+rtl/frx_lane.sv
+tb/unit/lane_tb.sv
