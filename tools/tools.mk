@@ -12,6 +12,7 @@ $(FLOW)/unit/%.pass: tb/unit/%.f FORCE
 	@$(PYTHON) scripts/stamp.py $(@D)/$*.sum @$<
 	@if [ ! -e $@ ] || [ $(@D)/$*.sum -nt $@ ]; then \
 	    echo "unit $*"; \
+	    if [ -e tb/unit/$*_vectors.py ]; then $(PYTHON) tb/unit/$*_vectors.py > $(@D)/$*.vectors.log 2>&1 || { tail -20 $(@D)/$*.vectors.log; exit 1; }; fi; \
 	    $(SIMULATE) -f $< --top $$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/unit/$*_tb.sv | head -1) --seed 1 > $(@D)/$*.log 2>&1 && touch $@ || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }; \
 	fi
 

@@ -44,7 +44,7 @@ table between stages 9 and 10, and the rotation product and the output frame sta
    * - 4
      - b7 = 1 sums updated, first group of eight metrics registered
    * - 5 to 8
-     - four groups of eight metrics, running maximum
+     - four steps of eight metrics, running maximum
    * - 10
      - MODCOD, accept and cause registered
    * - 11
@@ -114,11 +114,20 @@ b7 = 0 and ``v1[i] = r[2i] - r[2i+1]`` for b7 = 1.
 
 Sixteen add/subtract units accumulate the Walsh sums of each half of the 32 pairs,
 ``X[a] = sum over i < 16`` and ``Y[a] = sum over i >= 16`` of ``(-1)^popcount(a & i) v[i]``
-(a = 0 to 15), for both hypotheses in alternate cycles. The Walsh sum of the full code is
-``X[a] + Y[a]`` for a4 = 0 and ``X[a] - Y[a]`` for a4 = 1, so its larger magnitude is
-``|X[a]| + |Y[a]|``, with a4 = 1 exactly when the two signs differ and b6 = 1 when ``X[a]`` is
-negative. The search scans the 32 candidates (b7 = 0 first, then a ascending), eight per cycle,
-and keeps the first maximum. The Walsh index gives ``MODCOD = b1..b5 = a0 a1 a2 a3 a4``.
+(a = 0 to 15), for both hypotheses in alternate cycles. The two hypothesis banks form a ring of
+two. On every update the bank at the units is written into the other place and the other bank
+moves to the units, so the units never select between banks. At pair 16 the two first-half banks
+are shifted into a store of the same size.
+
+The Walsh sum of the full code is ``X[a] + Y[a]`` for a4 = 0 and ``X[a] - Y[a]`` for a4 = 1, so
+its larger magnitude is ``|X[a]| + |Y[a]|``, with a4 = 1 exactly when the two signs differ and
+b6 = 1 when ``X[a]`` is negative. The search takes eight candidates per cycle in four steps:
+b7 = 0 with a = 0 to 7, b7 = 1 with a = 0 to 7, b7 = 0 with a = 8 to 15 and b7 = 1 with a = 8 to
+15. The ring keeps turning during the search, so each step reads the second-half sums from one
+fixed place. The result is the first maximum in the order of ``k = 16 b7 + a``. Within a step the
+lower a wins a tie, a later step wins only with a larger metric, and the third step also wins a
+tie against the second, because its indices are lower. The Walsh index gives
+``MODCOD = b1..b5 = a0 a1 a2 a3 a4``.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +141,7 @@ and keeps the first maximum. The Walsh index gives ``MODCOD = b1..b5 = a0 a1 a2 
    * - ``X``, ``Y``
      - signed 11 bit, at most 992
    * - metric
-     - unsigned 12 bit
+     - unsigned 11 bit, at most 1984
 
 Accepted frames are short with pilots (TYPE = 3) and MODCOD 1 to 10, 12 to 16, 18 to 22 or 24
 to 27. Every other header is rejected with the lowest cause that applies:
@@ -187,7 +196,11 @@ entries (``round(512 * cos(2 pi k / 512))``) gives ``c`` and ``s``, and
 
 ``zr = (g * c + 256) >> 9``, ``zi = (-g * s + 256) >> 9``,
 
-both within -2047 to 2047 without saturation.
+both within -2047 to 2047 without saturation. One table of 128 entries gives the pair
+``round(512 * cos(2 pi k / 512))`` and ``round(512 * cos(2 pi (128 - k) / 512))``, and the quadrant
+chooses which is the cosine and which the sine and sets their signs. The products are formed on
+the magnitudes ``m`` (0 to 512), and the sign is applied after the shift, which gives the same
+values because ``(256 - g * m) >> 9 = -((g * m + 255) >> 9)``.
 
 Frame rules
 ~~~~~~~~~~~
@@ -225,13 +238,48 @@ is still decoded and counted. While ``bist_active`` is high no frame starts, and
 ``sym_sof`` after it falls starts the next frame. ``st_fe_busy`` is high while a taken frame is
 in its header or an accepted frame is still being sent.
 
+Size
+~~~~
+
+Cells are counted by synthesis of each module alone at the slow corner (1.08 V, 125 C) without
+clock gating, so every register with a load condition carries its own multiplexer. The synthesis
+trades spare time for area and always ends close to the period, so the modules are also built at
+7.97 ns to keep 0.5 ns for placement. Both builds meet their period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells at 8.47 ns
+     - Cells at 7.97 ns
+     - Registers
+   * - ``frx_sym_in``
+     - 695
+     - 695
+     - 387
+   * - ``frx_hdr_dec``
+     - 5942
+     - 5988
+     - 916
+   * - ``frx_track``
+     - 4555
+     - 4548
+     - 356
+
+With the clock gating of the block flow, the load multiplexers give way to gates. The storage of
+the Walsh sums (704 register bits) is the largest single cost, followed by the two rotation
+products and the 24-bit phase arithmetic.
+
 Verification
 ~~~~~~~~~~~~
 
 The model tests (``model/tests/test_frontend.py``) build headers with their own encoder and
 check every one of the 128 codewords, decoding at 0 dB SNR with amplitude, phase and frequency
 offsets, the reject causes, the gain and phase estimates, and tracking over several frames with a
-frequency offset. The unit testbench (``tb/unit/fe_tb.sv``) runs the three modules on vectors from
+frequency offset. A second testbench (``tb/unit/fe_hdr_tb.sv``) drives the header decoder alone with 2000 headers
+from ``tb/unit/fe_hdr_vectors.py``, with random gaps between symbols. A third of them have tied
+metrics, which checks the search order against the model. The unit testbench
+(``tb/unit/fe_tb.sv``) runs the three modules on vectors from
 ``tb/unit/fe_vectors.py``. These vectors hold frames of all four modulations with noise, phase and
 frequency offset and random gaps in ``sym_valid``, a rejected MODCOD 28 header, a header without
 pilots, a frame cut in its data, a frame cut in its header and a frame sent with

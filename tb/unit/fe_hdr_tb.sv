@@ -1,0 +1,77 @@
+module fe_hdr_tb;
+
+  localparam int MAX_HEADERS = 4096;
+
+  logic sym_clk = 1'b0;
+  logic rst_sym_n = 1'b0;
+  logic hdr_valid = 1'b0;
+  logic [5:0] hdr_index = '0;
+  logic [19:0] hdr_iq = '0;
+  logic dec_accept;
+  logic [4:0] dec_modcod;
+  logic [4:0] dec_cause;
+
+  always #4 sym_clk = ~sym_clk;
+
+  frx_hdr_dec u_hdr_dec (
+    .sym_clk(sym_clk),
+    .rst_sym_n(rst_sym_n),
+    .hdr_valid(hdr_valid),
+    .hdr_index(hdr_index),
+    .hdr_iq(hdr_iq),
+    .phasor_re(5'sd1),
+    .phasor_im(5'sd0),
+    .soft_shift(4'd0),
+    .dec_accept(dec_accept),
+    .dec_modcod(dec_modcod),
+    .dec_cause(dec_cause)
+  );
+
+  logic [25:0] sym_lines [64*MAX_HEADERS];
+  logic [10:0] dec_lines [MAX_HEADERS];
+  logic [31:0] lengths [1];
+  int errors = 0;
+  int seed = 1;
+
+  initial begin
+    $readmemh("build/fe/hdr/hdr_len.hex", lengths);
+    $readmemh("build/fe/hdr/hdr_sym.hex", sym_lines, 0, 64 * lengths[0] - 1);
+    $readmemh("build/fe/hdr/hdr_dec.hex", dec_lines, 0, lengths[0] - 1);
+    repeat (3) @(negedge sym_clk);
+    rst_sym_n = 1'b1;
+    @(negedge sym_clk);
+
+    // random gaps inside the header, and headers back to back with the least spacing
+    for (int header = 0; header < lengths[0]; header++) begin
+      for (int n = 0; n < 64; n++) begin
+        while (n != 0 && $urandom(seed) % 8 == 0) begin
+          hdr_valid = 1'b0;
+          seed++;
+          @(negedge sym_clk);
+        end
+        seed++;
+        hdr_valid = 1'b1;
+        hdr_index = sym_lines[64*header + n][25:20];
+        hdr_iq = sym_lines[64*header + n][19:0];
+        @(negedge sym_clk);
+      end
+      hdr_valid = 1'b0;
+      repeat (12) @(negedge sym_clk);
+      if ({dec_accept, dec_modcod, dec_cause} !== dec_lines[header]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("header %0d: got %03h expected %03h", header, {dec_accept, dec_modcod, dec_cause},
+                   dec_lines[header]);
+        end
+      end
+    end
+
+    $display("headers %0d, mismatches %0d", lengths[0], errors);
+    if (errors != 0) begin
+      $fatal(1, "header decoder unit test failed");
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
