@@ -119,22 +119,31 @@ Berlekamp-Massey
    Lambda, gamma becomes d and L becomes 2r+1-L; otherwise B becomes x^2 B. Lambda and B start
    at 1, gamma at 1 and L at 0. Lambda and B are 13-coefficient registers, and higher terms are
    dropped, which only happens in frames that fail. Two general multipliers serve the whole
-   algorithm. The discrepancy takes 14 cycles and the update 13, one coefficient a cycle, while
-   both polynomials rotate through a fixed register.
+   algorithm, one coefficient a cycle, while both polynomials rotate through a fixed register.
+   Both take their operands straight from registers: the first multiplies Lambda_0 by a factor
+   register that holds the syndrome during the discrepancy and gamma during the update, the
+   second multiplies d by the B coefficient. The syndrome read is pipelined. The index
+   2r+1-i is decoded into an odd syndrome and a number of squarings in one cycle, and the
+   squared syndrome is read into the factor register in the next, so the discrepancy takes
+   15 cycles and the update 13.
 
 Scaling
    The search starts at transmitted position 0, where the locator is evaluated at
    beta = alpha^-(N'-1). Thirteen more cycles multiply Lambda_k by beta^k, with beta taken from a
-   table of ten constants, one for each code size.
+   table of ten constants, one for each code size. During the scaling beta is held in the
+   discrepancy register and beta^k in both the factor register and the B coefficient register,
+   so the same two multipliers give Lambda_k beta^k and beta^(k+1) without operand muxes.
 
 Search
    The search holds twelve registers T_k = Lambda_k beta^k alpha^(8kc) for step c and a copy of
-   Lambda_0. Position 8c+m (m = 0..7) is a root when Lambda_0 + sum of T_k alpha^(km) is zero. The
-   terms alpha^(km) are formed by chains of constant multipliers by alpha^k, so each register
-   drives only the first link of its chain and the fanout of the locator registers stays small.
-   The eight sums are registered before the zero test, and the flags are registered after it,
-   so a flag arrives exactly two cycles after its step is issued. The last link of each chain
-   gives the next T_k = T_k alpha^(8k).
+   Lambda_0. Position 8c+m (m = 0..7) is a root when Lambda_0 + sum of T_k alpha^(km) is zero.
+   The terms of even m are formed by constant multipliers from T_k, and those of odd m by one
+   more constant multiplier by alpha^k from the even term before them, so no sum has more than
+   two multipliers in front of its XOR tree. Each register drives five constant multipliers
+   (alpha^k, alpha^2k, alpha^4k, alpha^6k and alpha^8k) and its sum. The eight sums are
+   registered before the zero test, and the flags are registered after it, so a flag arrives
+   exactly two cycles after its step is issued. The next T_k = T_k alpha^(8k) is one constant
+   multiplier from the register.
 
 Correction and output
    The information bits wait in one of the two 256 x 64 BCH buffers. The syndrome unit writes
@@ -173,7 +182,7 @@ at ``LANES`` = 1, measured in the unit testbench:
    * - hand-off to Berlekamp-Massey
      - 3
    * - Berlekamp-Massey with scaling
-     - 338
+     - 350 (12 steps of 28 cycles, 13 of scaling, 1 to start)
    * - first buffer read before the search
      - 1
    * - search
@@ -184,7 +193,7 @@ at ``LANES`` = 1, measured in the unit testbench:
 The search of one frame overlaps the return and the syndromes of the next one, and the
 Berlekamp-Massey algorithm of a frame runs while the previous frame is still searched, so the
 period is set by the search. The period of 1804 cycles is well within the 3402 cycles of the
-shortest frame. From the last return beat of a frame to its last deframer beat takes about 2150
+shortest frame. From the last return beat of a frame to its last deframer beat takes about 2160
 cycles when the decoder is idle, and at most 2711 cycles in a back-to-back stream where the
 frame waits for the search of the one before it.
 
@@ -198,9 +207,14 @@ Ports
 
 Every output is driven by a register. ``ldpc_hard_valid`` and the return data are registered
 at the pins before any logic, and ``ldpc_hard_ready`` comes from a register, so a beat may still
-arrive in the cycle after ready falls. The three-entry skid buffer takes it. ``dfr_ready``
-drives only the load enable of the deframer output registers, because a refused beat must hold
-in the very next cycle.
+arrive in the cycle after ready falls. The three-entry skid buffer takes it.
+
+``dfr_ready`` drives only the load enables of the deframer output registers and of one skid
+register behind them, because a refused beat must hold in the very next cycle and the input
+arrives late. The beat FIFO moves on registered state alone: it gives a beat to the output
+stage only while the skid register is empty. A beat that leaves the FIFO while the deframer
+refuses waits in the skid register and goes out next. While ``dfr_ready`` stays high the skid
+register is never used and the beats leave as they would without it.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +297,8 @@ Events are one-cycle pulses from registers.
    * - ``ev_bch_dropped``
      - after the ``ldpc_hard_eof`` beat of a return without a start of frame
    * - ``ev_abort_bch``
-     - one pulse for each frame in flight, on successive cycles from the third cycle of
-       ``bist_active``
+     - one pulse for each frame in flight at the second edge of ``bist_active``, on
+       successive cycles from its fourth cycle
    * - ``st_bch_busy``
      - level, while a frame is received, waits or is searched
 
@@ -317,6 +331,17 @@ While ``bist_active`` is high, every frame in flight is dropped and counted on
 the first edge that sees it, and no buffer request is made. A frame that was being sent to the
 deframer ends without its ``dfr_eof`` beat. After ``bist_active`` falls, the decoder starts
 clean with the next ``ldpc_hard_sof``, and the rest of an aborted return is dropped as above.
+
+``bist_active`` reaches every unit of the block, so only the port registers (``ldpc_hard_ready``,
+``dfr_valid``, ``buf_req`` and ``buf_write``) take it directly. Each of the syndrome,
+Berlekamp-Massey and output units registers its own copy and stops on that copy, one edge
+later. In the first cycle of ``bist_active`` a unit can therefore still take a beat, start or
+finish a frame, or raise an event for it. Such a frame is dropped at the next edge like any
+other frame in flight, and the frames counted on ``ev_abort_bch`` are those held at that edge.
+A ``dfr_eof`` beat that the deframer takes in the first cycle of ``bist_active`` still gives
+``ev_bch_pass`` or ``ev_bch_fail``. Because every unit stops on a copy of the same age, a
+``bist_active`` pulse of a single cycle also drops every frame in flight whole, and no beat of
+an aborted frame reaches the deframer after it.
 
 Reference model
 ---------------
@@ -359,34 +384,58 @@ holds, that no control output is unknown after reset, and that the ports stay id
      - ``bist_active`` for 30 cycles with one frame in the search and the next one half
        received, then a frame with 12 errors
 
+It also fails on a beat that reaches the deframer after BIST before the first ``dfr_sof``,
+and on a Berlekamp-Massey run longer than the budget of 400 cycles.
+
 The bench passes in the four-state simulator and in Verilator at ``LANES`` = 1. With ``LANES``
-= 2 it also passes in the four-state simulator, with a frame period of 1038 cycles for
+= 2 it also passes in the four-state simulator, with a frame period of 1043 cycles for
 back-to-back returns of N = 14400 against the 1701 cycles of the shortest frame. That build has
-not been synthesized.
+not been synthesized. A ``bist_active`` pulse of one cycle is not in the bench.
 
 Size and timing
 ---------------
 
-Synthesis for the slow corner (1.08 V, 125 C) at 8.47 ns gave, at ``LANES`` = 1:
+Each unit was synthesized alone for the slow corner (1.08 V, 125 C) at 8.47 ns, with 0.25 ns
+of setup uncertainty, inputs and outputs at a fifth of the period, ideal clocks and wires by
+fanout, at ``LANES`` = 1. Slack is that of the worst path of the unit.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells
+     - registers
+     - worst slack (ns)
+     - worst path
    * - ``frx_bch_syn``
-     - 3211
+     - 3183
+     - 412
+     - 2.41
+     - ``write_select_q`` to ``proc_write_q``
    * - ``frx_bch_bm``
-     - 3815
+     - 3799
+     - 655
+     - 1.66
+     - syndrome read into the factor register
    * - ``frx_bch_chien``
-     - 4405
+     - 4552
+     - 304
+     - 2.07
+     - ``load`` to the search registers
    * - ``frx_bch_out``
-     - 1495
+     - 1547
+     - 282
+     - 0.97
+     - ``flags_valid`` to the beat FIFO
    * - total
-     - 12926
+     - 13081
+     - 1653
+     -
+     -
 
-The estimate with wires and clock tree meets the clock with 0.12 ns to spare. With ideal clocks
-and no repair, the worst path misses by 0.04 ns. It runs through the chain of eight multipliers
-by alpha^12 that updates the last search register. Should it stay short after placement, that
-register can take the update as one multiplier by alpha^48 from the fourth link, for about 80
-more cells.
+The four units synthesized together, with the block's port delays, ``bist_active`` arriving
+4.5 ns after the clock edge and hierarchy kept, give 13428 cells and a worst slack of 1.69 ns,
+on the ``load`` net from the Berlekamp-Massey state through the output unit to the 182 search
+registers. Placement typically costs 0.6 to 1 ns against these figures. The ``load`` and
+``search_step`` nets each drive the enables of 182 search registers, and their buffer trees
+should be watched after placement.

@@ -275,6 +275,10 @@ module bch_tb;
       if (bist_phase && bist_done && !checking && dfr_sof) begin
         checking <= 1'b1;
       end
+      if (bist_phase && bist_done && !checking && !dfr_sof) begin
+        errors++;
+        $error("a beat of an aborted frame left after bist");
+      end
       if (checking || bist_phase && bist_done && dfr_sof) begin
         logic [23:0] want;
         logic [23:0] got;
@@ -417,6 +421,10 @@ module bch_tb;
       $display("FIGURE bch_latency_eof_to_eof_14400 %0d", latency_max);
     end
     $display("FIGURE bch_bm_cycles %0d", bm_cycles_max);
+    if (bm_cycles_max > 400) begin
+      errors++;
+      $error("berlekamp-massey takes %0d cycles, more than 400", bm_cycles_max);
+    end
     if (st_bch_busy) begin
       errors++;
       $error("busy after the last frame");

@@ -1,0 +1,42 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - first integrated RTL
+     - synthesis
+     - -1.32 (ideal, unrepaired)
+     - -517.5
+     - n/a
+     - n/a
+     - n/a
+     - 58,803 cells, 838,817 um2
+   * - R02
+     - R01
+     - placement, no timing repair
+     - -2.05
+     - -57.05
+     - -0.72
+     - n/a
+     - n/a
+     - 48% of 4.40 mm2
+   * - R02a
+     - R01
+     - placement with setup repair (trial)
+     - +0.29
+     - 0.00
+     - not repaired
+     - n/a
+     - n/a
+     - 48% of 4.40 mm2
