@@ -485,7 +485,8 @@ low again.
 * From edge a+1 on, ``ldpc_llr_valid``, ``ldpc_hard_ready`` and ``dfr_valid`` are low and
   STATUS.BIST_ACTIVE is 1. The functional units stop by edge a+2, and the frames then in flight
   are dropped and counted in ABORTED. A beat that moved at edge a+1 or earlier belongs to its
-  frame as usual. Functional traffic restarts at the first ``sym_sof`` sampled after edge f+2.
+  frame as usual, so a frame that had started at the LDPC or deframer port ends there without
+  its eof beat. Functional traffic restarts at the first ``sym_sof`` sampled after edge f+2.
 * An access whose ``bist_men`` is sampled high at edge n is carried out if and only if
   ``bist_en`` is sampled high at edges n-1, n and n+1. The controller therefore starts one
   cycle after raising ``bist_en`` and ends one cycle before dropping it. Other accesses are
