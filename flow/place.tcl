@@ -16,6 +16,11 @@ repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement
+
+# setup repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 global_connect
 check_placement -verbose
 
