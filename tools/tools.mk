@@ -1,5 +1,5 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
-PNR = laypnr -exit
+PNR = FLOW_HOOKS=tools/pnr_hooks.tcl laypnr -exit
 SIMULATE = poppy sim
 PROVE = $(PYTHON) tools/equiv.py
 
@@ -21,3 +21,4 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck openroad klayout; do \
 	    command -v $$tool >/dev/null || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
 	done
+include tools/verif.mk
