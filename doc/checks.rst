@@ -1,0 +1,165 @@
+Project checks
+==============
+
+Three checks cover what the sign-off command does not measure: a scan shift through every
+chain of a gate-level netlist, the state of the control outputs around each reset, and the
+header latency. Each is a Python script under ``verif/`` that writes its inputs, runs one
+simulation in four states, and ends with a line ``NAME PASS`` or ``NAME FAIL`` and a matching
+exit code. The simulator commands stand in ``tools/verif.mk``, and every output goes under
+``build/verif/``.
+
+=================================== ========================= ==================================
+Target                              Design                    Passes when
+=================================== ========================= ==================================
+``make verif-scan``                 ``VERIF_NETLIST``         every chain returns its pattern
+                                                              after exactly its length, and no
+                                                              macro clock or enable moves
+``make verif-reset``                RTL                       every control output is 0 or 1
+                                                              and at its idle value after reset
+``make verif-latency-rtl``          RTL                       every frame's MODCOD is presented
+                                                              within 16 cycles
+``make verif-latency-gates``        ``VERIF_NETLIST``         as above, at the lane's first stage
+``make verif-reset-gates``          ``VERIF_NETLIST``         as ``verif-reset``, with the
+                                                              netlist rule for ``scan_out``
+=================================== ========================= ==================================
+
+``make verif`` runs the first four. ``VERIF_NETLIST`` is the placed netlist
+(``build/flow/place/place.v``, made by ``make place``) until the flow writes a routed one. Each
+script copies the netlist into its work folder first, because the flow may rewrite it during a
+run. A missing netlist is a failure.
+
+Gate-level simulation uses the kit's cell models with their specify blocks off, the kit's
+functional SRAM models, and the simulator's four-state mode, starting from X. The cell models
+are copied into ``build/verif/`` with a clock-to-Q delay of 0.1 ns on every flip-flop, so that
+a clock tree of zero-delay buffers can't let a flop see data launched on the same edge.
+
+Scan shift
+----------
+
+``verif/scan/chains.py`` traces each chain in the netlist from ``scan_out[n]`` back to
+``scan_in[n]`` through the scan data pins (SCD), buffers and inverters. It fails if a chain is
+broken, starts elsewhere, mixes clocks, or if any scan flip-flop is on no chain. It writes the
+lengths, the inversion of each chain and the macro pin names for the testbench.
+
+The testbench holds ``scan_en`` = 1, ``test_mode`` = 1 and both resets high, and runs both
+clocks at 40 ns, with ``cfg_clk`` 13 ns behind ``sym_clk``. Every chain shifts its own
+pseudo-random pattern at once, on its own clock. A chain passes when the 256 bits that follow
+its length emerge at ``scan_out`` exactly that many shifts after they entered. Throughout the
+run, no A_CLK or A_BIST_CLK pin of the eight macros may change, and all of them must end known
+and low (design review, DR-06). A_MEN and A_BIST_MEN must stay low as well.
+
+Result on the placed netlist, 6,863 scan flip-flops:
+
+======== ========= ======== ========
+Chain    Clock     Length   Result
+======== ========= ======== ========
+0 to 5   sym_clk   965      pass
+6        sym_clk   962      pass
+7        cfg_clk   111      pass
+======== ========= ======== ========
+
+No macro clock pin moved and no macro enable rose in 1,221 shift cycles. The run takes about
+10 s.
+
+Reset outputs
+-------------
+
+The testbench drives the RTL with both clocks running at their functional periods (8.47 ns and
+40 ns) and every other input idle: ``ldpc_llr_ready`` and ``dfr_ready`` high, all valid,
+request, BIST, scan and test inputs low. It then steps through these phases, each reset held for
+10 ``cfg_clk`` cycles and each release for 40:
+
+#. both resets from power-up, then release
+#. ``sym_rst_n`` alone, then release
+#. ``cfg_rst_n`` alone, then release
+#. both resets again, then release
+
+From the fifth edge of its own clock after power-up, each output is sampled on every falling
+edge of its clock and must hold its idle value:
+
+======================================================= =====================================
+Outputs                                                 Idle value
+======================================================= =====================================
+``ldpc_llr_valid``, ``ldpc_llr_sof``, ``ldpc_llr_eof``  0
+``dfr_valid``, ``dfr_sof``, ``dfr_eof``, ``dfr_pass``   0
+``cfg_ack``                                             0
+``scan_out[7:0]``                                       0 (RTL), known (netlist)
+``ldpc_hard_ready``                                     known, 0 from the third edge after
+                                                        ``sym_rst_n`` falls, 1 from the 17th
+                                                        edge after it rises
+======================================================= =====================================
+
+On the RTL all 15,187 samples pass, with ``ldpc_hard_ready`` judged low in 131 samples in reset
+and high in 754 after it.
+
+The same testbench runs on a netlist with ``make verif-reset-gates``. There the stitched chains
+drive ``scan_out`` from their last flip-flop, which the design review (DR-05) allows, so the
+testbench only asks that it be known. On the placed netlist this fails: ``scan_out[1]`` to
+``scan_out[3]``, ``scan_out[5]`` and ``scan_out[6]`` stay X after every reset, because those
+chains end on flip-flops without a reset (``u_hdr_dec.first_half``, ``u_regs.sym_rdata_q``,
+``u_dint_rd.skid_data``). Every other control output passes on the netlist.
+
+Header latency
+--------------
+
+``verif/latency/frames.py`` builds one frame for each modulation with the reference model
+(``tx.build_frame``, then ``channel.impair`` with a phase offset and noise), from the list in
+``tests/cases/checks/frames.txt``, and writes them back to back with ``sym_valid`` high inside a
+frame and a gap of 5 cycles between frames. The testbench applies both resets, waits 16
+``cfg_clk`` cycles for the control values to cross, and plays the symbols.
+
+The latency of a frame is the number of ``sym_clk`` edges from the edge that samples header
+symbol 89 at ``sym_iq`` to the edge after which ``fe_valid`` and ``fe_sof`` are high. The
+MODCOD presented with it must be the frame's own. On the RTL the testbench reads ``fe_valid``,
+``fe_sof`` and ``fe_modcod`` inside the design. These nets are gone from a netlist, so there it
+reads the Q outputs of the lane's first-stage registers ``u_lane_0.sof_q[0]`` (which registers
+``fe_valid & fe_sof``) and ``u_lane_0.modcod_q[0]`` and takes one cycle off. The RTL run reads
+both points and fails if they disagree by anything but that cycle. A frame without a start
+within 16 cycles fails.
+
+============================= ======== =============== =================
+Frame                         MODCOD   RTL (cycles)    Placed netlist
+============================= ======== =============== =================
+QPSK 1/2                      4        12              12
+8PSK 3/5                      12       12              12
+16APSK 3/4                    19       12              12
+32APSK 4/5                    25       12              12
+============================= ======== =============== =================
+
+Each run prints ``FIGURE header_latency_cycles 12``, against the limit of 16. The latency was
+measured with an unbroken symbol stream only. Gaps in ``sym_valid`` during the header, or a
+second lane, were not simulated.
+
+Failure inputs
+--------------
+
+Each check has a small bad input that it must fail on. ``make test-verif`` runs all three and
+passes only when each check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Target
+     - Bad input
+     - Failure seen
+   * - ``test-verif-scan``
+     - ``tests/cases/checks/bad_netlist.v``: eight short chains, with one flip-flop whose scan enable is
+       tied low, one chain behind a clock gate without a test enable, and a macro whose clock
+       and enable come from scan flip-flops
+     - chains 2 and 5 wrong in all 256 bits, 250 macro clock changes and 121 cycles of macro
+       enable in shift
+   * - ``test-verif-reset``
+     - ``tests/cases/checks/no_pass_reset.patch``: ``dfr_pass`` loses its reset in a copy of the RTL
+     - ``dfr_pass`` is X in every phase
+   * - ``test-verif-latency``
+     - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
+       payload, and one with MODCOD 11, which is rejected
+     - wrong MODCOD on the first frame, no start within 16 cycles on the second
+
+Not yet run
+-----------
+
+The routed netlist does not exist yet, so the scan and latency checks have run on the placed
+netlist only, which has no clock tree. Scan capture is not simulated. The reset check does not
+start traffic before a reset, which the top-level testbench covers.
