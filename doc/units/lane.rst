@@ -23,7 +23,7 @@ signal             width  dir  meaning
 ``fe_iq``          20     in   I in [19:10], Q in [9:0], signed
 ``fe_rot``         24     in   zr in [23:12], zi in [11:0], signed
 ``cfg_llr_shift``  16     in   LLR shift, 4 bits per modulation
-``ln_valid``       1      out  ``fe_valid`` delayed by 5 cycles
+``ln_valid``       1      out  ``fe_valid`` delayed by 6 cycles
 ``ln_sof``         1      out  ``fe_sof`` delayed, qualified by valid
 ``ln_eof``         1      out  ``fe_eof`` delayed, qualified by valid
 ``ln_modcod``      5      out  ``fe_modcod`` delayed
@@ -49,7 +49,7 @@ Every constellation is held in polar form: a ring radius per MODCOD and a table 
 unit directions. A point p lies at radius r in the direction (C, S)/128, where C and S
 are the rounded cosine and sine of its angle times 128. The metric of a point is
 
-   m = r (r - 2P),   P = floor((C u + S v) / 128),
+   m = r (r - 2P) = r^2 - 2rP,   P = floor((C u + S v) / 128),
 
 which is ``|y' - p|^2 - |y'|^2`` in the scale of 256 per unit amplitude, with the
 magnitude of p taken as r. Here (u, v) is the symbol in the frame of the ring. D_v is the least metric over the
@@ -122,29 +122,42 @@ For 32APSK ring c the folded symbol is also compared with the diagonal: the poin
 the axis (11.25 or 78.75 degrees) and the inner point (33.75 or 56.25 degrees) are taken
 from the symbol's side, which sets the last label bit. For 8PSK the two slots hold the
 points at 22.5 and 67.5 degrees of the turned frame. Each candidate costs one multiply
-r (r - 2P). Each D_v is then the least of one term per ring, selected by the modulation,
-the half-plane signs and the diagonal side. The model instead takes the least metric over
-every point of the constellation, so the testbench checks the folding as well as the
-arithmetic.
+2rP, to which the square of the radius is added as one more row of the same adder tree,
+so no adder stands before the multiplier. Each D_v is then the least of one term per ring,
+selected by the modulation, the half-plane signs and the diagonal side. The model instead
+takes the least metric over every point of the constellation, so the testbench checks the
+folding as well as the arithmetic.
 
 Pipeline and widths
 -------------------
 
-=====  ===================================================  ===============================
-stage  work                                                 registers
-=====  ===================================================  ===============================
-1      complex product, rounding, saturation                y' (2 x 11 bits)
-2      folds, ring c frame, projections, radius table       13 projections of 12 bits, radii
-3      r - 2P (14 bits) and 13 products                     13 metrics of 21 bits
-4      subset minimums per ring, one term per ring per D    10 distances of 21 bits
-5      difference (22 bits), shift, saturation              ``ln_llr``
-=====  ===================================================  ===============================
+=====  ====================================================  ======================================
+stage  work                                                  registers
+=====  ====================================================  ======================================
+1      complex product and rounding constant, modulation     2 x 14 bits, modulation (2 bits)
+2      saturation, main fold, product into the ring c frame  x, w (2 x 10 bits), u, v (2 x 12 bits)
+3      ring c fold, 13 projections, diagonal side            12 projections of 12 bits
+4      radius and square lookup, r^2 - 2rP                   13 metrics of 21 bits
+5      subset minimums, D_1 - D_0                            5 differences of 22 bits
+6      shift and saturation                                  ``ln_llr``
+=====  ====================================================  ======================================
 
-The latency is 5 cycles from a symbol at the inputs to its LLRs at the outputs, for
-every modulation. Gaps in ``fe_valid`` pass through the pipeline unchanged. Metrics lie
-between -880,000 and +440,000, so 21 bits hold them, and an unused term is set to
-2^20 - 1. ``cfg_llr_shift`` is read in stage 5 and is expected to be static while
-frames are demapped.
+The latency is 6 cycles from a symbol at the inputs to its LLRs at the outputs, for
+every modulation. Gaps in ``fe_valid`` pass through the pipeline unchanged. The
+modulation is decoded from ``fe_modcod`` into its own 2-bit pipeline register in stage 1,
+so the ring c constants in stages 2 and 3 and the term selection in stage 5 start at a
+register. The radii and their squares are looked up from the MODCOD register at the
+start of stage 4 and are not piped. Ring b at 45 degrees shares the ring a projection,
+because both use (91, 91).
+
+In stage 5 the least of three terms is taken with its three comparisons side by side,
+so every D_v is two comparators deep. The five differences are registered in place of
+the ten distances. Metrics lie between -880,000 and +440,000,
+so 21 bits hold them, and an unused term is set to 2^20 - 1. ``cfg_llr_shift`` is read in
+stage 6 and is expected to be static while frames are demapped.
+
+The header latency measurement probes ``sof_q[0]`` and ``modcod_q[0]``, the stage 1
+control registers, in the RTL and in the netlist, so these names must stay.
 
 LLR scale and default shifts
 ----------------------------
@@ -181,10 +194,38 @@ default. Noise at the 32APSK operating points is far larger.
 Synthesis
 ---------
 
-The lane alone at 8.47 ns at the slow corner (1.08 V, 125 C), with 0.25 ns setup
-uncertainty and 0.5 ns of input and output delay, gives 16,014 cells, 733 of them
-flip-flops, and an area of 181,313 um2, with 0.17 ns of estimated slack. The 13 radius
-products account for about 30% of the area and the correction for about 10%.
+The lane was synthesized alone at the slow corner (1.08 V, 125 C) with a clock of
+8.47 ns, 0.25 ns setup uncertainty, 5% derates on cells and wires, and 0.5 ns of input
+and output delay. Slack is from the netlist timing with ideal clocks and wires
+estimated by fan-out. It is given at the synthesis default aim and with synthesis aimed
+at 0.78 of the period, which leaves room for the wires and buffers of placement.
+
+=====================  ======  =========  ==========  ==========  ===========
+RTL and aim            cells   registers  area (um2)  worst (ns)  stage
+=====================  ======  =========  ==========  ==========  ===========
+5 stages, default      16,253  733        184,406     -1.26       1
+6 stages, default      15,111  677        168,494     -0.90       3
+5 stages, 0.78         17,188  733        194,257     +0.11       3
+6 stages, 0.78         15,750  677        174,267     +0.83       1
+=====================  ======  =========  ==========  ==========  ===========
+
+At the default aim synthesis spends every spare nanosecond on area and meets its own
+layout estimate with about 0.1 ns left, so the netlist timing misses by about 1 ns
+whatever the depth of the logic. At 0.88 and at 0.78 of the period the 5-stage lane
+stops at about 1.0 ns of estimated spare time, and its netlist timing at +0.11 ns.
+The 6-stage lane reaches +0.83 ns on its worst path at 0.78 of the period and is still
+smaller than the 5-stage lane at the default aim. Its worst slack per stage at that aim:
+
+=====  ======  ==================================
+stage  slack   worst endpoint
+=====  ======  ==================================
+1      +0.83   ``s1_im`` from ``fe_iq``
+2      +1.06   ``s2_u``, ``s2_v``
+3      +0.97   ``s3_ci``, ``s3_cx``
+4      +1.08   metrics
+5      +1.14   ``s5_difference``
+6      +1.31   ``ln_llr``
+=====  ======  ==================================
 
 Verification
 ------------

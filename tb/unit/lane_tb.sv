@@ -1,6 +1,6 @@
 module tb;
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
   localparam int DEPTH = 65536;
 
   logic        sym_clk = 1'b0;
