@@ -1,6 +1,6 @@
 PYTHON ?= python3
 TOP := frx
-FLOW := build/flow
+FLOW ?= build/flow
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py)
 CELL_AREA ?= netlist
 FUNC_SDC := constraints/func.sdc
@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow ci FORCE
+.PHONY: all synth floorplan place cts route global-route gds clock-report ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow ci FORCE
 
 all: place
 
@@ -51,6 +51,94 @@ $(FLOW)/place/place.odb: $(FLOW)/place.sum
 	    $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
 	grep -E "^(worst slack|tns)" $(@D)/place.log
 
+# clock trees, timing repair at both corners
+cts: $(FLOW)/cts/cts.odb
+
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl
+
+$(FLOW)/cts.sum: $(FLOW)/place/place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/place/place.def $(FUNC_SDC) $(CTS_SCRIPTS)
+
+$(FLOW)/cts/cts.odb: $(FLOW)/cts.sum
+	@mkdir -p $(@D)
+	FLOW_IN=$(FLOW)/place/place.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
+	    $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(@D)/cts.log
+
+# global and detailed routing, antennas, fill
+route: $(FLOW)/route/route.odb
+global-route: $(FLOW)/global/global.odb
+
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl
+
+$(FLOW)/route.sum: $(FLOW)/cts/cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/cts/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS)
+
+$(FLOW)/route/route.odb: $(FLOW)/route.sum
+	@mkdir -p $(@D)
+	FLOW_IN=$(FLOW)/cts/cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
+	    $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(@D)/route.log
+
+$(FLOW)/global/global.odb: $(FLOW)/route.sum
+	@mkdir -p $(@D)
+	FLOW_IN=$(FLOW)/cts/cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_GLOBAL_ONLY=1 \
+	    $(PNR) flow/route.tcl > $(@D)/global.log 2>&1 || { tail -30 $(@D)/global.log; exit 1; }
+	grep -E "^(worst slack|tns)|overflow" $(@D)/global.log
+
+# layout stream with the kit's cell and sram views, and a small picture
+gds: $(FLOW)/gds/frx.gds
+
+$(FLOW)/gds/frx.gds: $(FLOW)/route/route.odb flow/gds.py
+	@mkdir -p $(@D)
+	GDS_DEF=$(FLOW)/route/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	PICTURE_GDS=$@ PICTURE_PNG=$(FLOW)/gds/frx.png klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# clock insertion and skew, and static drop, on the routed layout
+clock-report: $(FLOW)/route/route.odb
+	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(FLOW)/route/clock.log 2>&1; \
+	    status=$$?; grep -E "^(clock|FIGURE)" $(FLOW)/route/clock.log; exit $$status
+
+ir: $(FLOW)/route/route.odb
+	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/route $(PNR) flow/ir.tcl > $(FLOW)/route/ir.log 2>&1; \
+	    status=$$?; grep -E "^(ir|FIGURE)" $(FLOW)/route/ir.log; exit $$status
+
+# hand-off views; each Liberty corner in a session of its own, from constraints without the driving cell,
+# which would otherwise be counted into every arc of the model
+VIEWS ?= build/views
+
+views: $(VIEWS)/$(TOP).lef
+
+$(VIEWS)/$(TOP).lef: $(FLOW)/gds/$(TOP).gds flow/views.tcl
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(FUNC_SDC) > $(@D)/$(TOP)_model.sdc
+	for corner in fast slow; do \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(@D)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
+	        $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FUNC_SDC) $(@D)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(@D)/$(TOP)_shift.sdc
+	cp $(FLOW)/gds/$(TOP).gds $(@D)/$(TOP).gds
+	ls $(@D)
+
+# full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own figures
+RESULTS ?= build/results
+
+signoff:
+	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
+	@mkdir -p $(RESULTS)
+	$(MAKE) --no-print-directory gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) > $(RESULTS)/signoff.log 2>&1 || status=1; \
+	tail -1 $(RESULTS)/signoff.log; \
+	for target in clock-report ir check-floorplan; do \
+	    if $(MAKE) --no-print-directory $$target > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
+	    else echo "$$target: FAIL"; status=1; fi; \
+	done > $(RESULTS)/summary.txt; \
+	cat $(RESULTS)/summary.txt; \
+	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
+	exit $$status
+
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb
 	FLOW_IN=$(FLOW)/place/place.odb FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
@@ -61,10 +149,9 @@ check-floorplan: $(FLOW)/place/place.odb
 	$(PYTHON) flow/check_floorplan.py --cell-area $(CELL_AREA) $(FLOW)/place/place.def
 
 test-check-floorplan:
-	$(PYTHON) flow/check_floorplan.py --expect-failure flow/tests/bad_floorplan.def
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/bad_floorplan.def
 
-picture: $(FLOW)/place/place.odb
-	PICTURE_DEF=$(FLOW)/place/place.def PICTURE_PNG=$(FLOW)/frx.png klayout -zz -r flow/picture.py
+picture: $(FLOW)/gds/frx.gds
 
 equiv: $(FLOW)/place/place.odb
 	$(PROVE) --top $(TOP) --netlist $(FLOW)/place/place.v --stages $(FLOW)/synth/stages \

@@ -105,13 +105,22 @@ class Design:
         return None
 
 
+# buffers and the delay cells that hold repair adds on chain links
+REPEATERS = ("sg13g2_buf", "sg13g2_dlygate")
+
+
 def loads(design, net, depth=0):
     found = []
     for instance, pin in design.nets.get(net, []):
         if instance == "PIN":
             found.append((instance, pin))
-        elif design.components[instance]["master"].startswith("sg13g2_buf") and pin == "A" and depth < 16:
+        elif design.components[instance]["master"].startswith(REPEATERS) and pin == "A" and depth < 16:
             found.extend(loads(design, design.net_of.get((instance, "X")), depth + 1))
+        elif design.components[instance]["master"].startswith("sg13g2_inv") and pin == "A" and depth < 16:
+            # timing repair splits loads behind inverter pairs; only loads behind both inverters keep the polarity
+            for second, second_pin in design.nets.get(design.net_of.get((instance, "Y")), []):
+                if second != "PIN" and design.components[second]["master"].startswith("sg13g2_inv") and second_pin == "A":
+                    found.extend(loads(design, design.net_of.get((second, "Y")), depth + 2))
         elif pin not in OUTPUT_PINS:
             found.append((instance, pin))
     return found
@@ -119,8 +128,17 @@ def loads(design, net, depth=0):
 
 def source(design, net):
     driver = design.driver(net) if net else None
-    while driver and driver[0] != "PIN" and design.components[driver[0]]["master"].startswith("sg13g2_buf"):
-        driver = design.driver(design.net_of.get((driver[0], "A"), ""))
+    while driver and driver[0] != "PIN":
+        master = design.components[driver[0]]["master"]
+        if master.startswith(REPEATERS):
+            driver = design.driver(design.net_of.get((driver[0], "A"), ""))
+            continue
+        if not master.startswith("sg13g2_inv"):
+            break
+        first = design.driver(design.net_of.get((driver[0], "A"), ""))
+        if not first or first[0] == "PIN" or not design.components[first[0]]["master"].startswith("sg13g2_inv"):
+            break
+        driver = design.driver(design.net_of.get((first[0], "A"), ""))
     return driver
 
 

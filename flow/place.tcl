@@ -12,7 +12,7 @@ global_placement -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement

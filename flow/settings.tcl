@@ -7,8 +7,12 @@ set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $lef_dir/sg13g2_tech.lef
 set cell_lef $lef_dir/sg13g2_stdcell.lef
 set slow_lib $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_lib $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_slow_suffix slow_1p08V_125C
+set sram_fast_suffix fast_1p32V_m55C
 set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp}
 
 # floorplan
@@ -18,7 +22,7 @@ set planned_cell_area_um2 640000
 set core_margin_x_um 10.08
 set core_margin_y_um 11.34
 set site_name CoreSite
-set channel_height_um 110.0
+set channel_height_um 200.0
 set pair_gap_um 11.34
 set macro_halo_um 5.0
 set mouth_blockage_um 40.0
@@ -36,10 +40,15 @@ set track_pitch_y 0.42
 
 # power grid
 set rail_width_um 0.44
-set strap_m5_width_um 4.0
-set strap_m5_pitch_um 60.0
+set strap_m5_width_um 2.4
+set strap_m5_row_pairs 8
+set sram_strap_width_um 2.0
+set sram_strap_row_pairs 4
 set strap_top_width_um 6.0
 set strap_top_pitch_um 80.0
+set slow_supply_volts 1.08
+set ir_activity 0.2
+set ir_limit_percent 3.0
 
 # scan
 set scan_chain_count 8
@@ -57,3 +66,21 @@ set asynchronous_ports {sym_rst_n cfg_rst_n}
 # placement
 set place_density 0.62
 set setup_margin_ns 0.0
+
+# clock trees
+set clock_cluster_size 8
+set clock_max_skew_ns 0.3
+set clock_trunk_levels 2
+set clock_trunk_layers Metal4-Metal5
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin_ns 0.1
+set clock_insertion_limit_ns 2.7
+set clock_skew_limit_ns 0.6
+
+# routing
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

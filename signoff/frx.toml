@@ -1,10 +1,13 @@
 include = "signoff/frx.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/frx.v"
-def = "build/flow/final/frx.def"
-gds = "build/flow/final/frx.gds"
+synth = "$flow/synth/frx.v"
+def = "$flow/route/frx.def"
+gds = "$flow/gds/frx.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set out_dir $::env(FLOW_OUT)
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# layers and capacity; Metal2 and Metal3 are cut most because the cells' pins crowd them
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global routing
+if {[catch {global_route -congestion_report_file $out_dir/congestion.rpt} message]} {
+    puts "route: global routing left overflow, see $out_dir/congestion.rpt"
+    exit 1
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# hold slips by a few tenths once wires are routed, so both checks are repaired again on the global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $out_dir/global.odb
+
+# the real design stops here until placement meets timing and global routing has no overflow
+if {[info exists ::env(FLOW_GLOBAL_ONLY)] && $::env(FLOW_GLOBAL_ONLY)} {
+    exit
+}
+
+# antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+# detailed routing, signals up to Metal5
+detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 0
+check_antennas -report_file $out_dir/antenna.rpt
+
+# fill without decap cells, which break Metal1 spacing
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $out_dir/route.odb
+write_def $out_dir/frx.def
+write_verilog $out_dir/frx.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/frx.spef
+read_spef $out_dir/frx.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators

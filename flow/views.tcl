@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set out_dir $::env(FLOW_OUT)
+set corner $::env(FLOW_CORNER)
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/$design_top.spef
+read_spef $out_dir/$design_top.spef
+
+# timing model of this corner alone, so that it carries its own clock to output
+write_timing_model -corner $corner -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef $out_dir/$design_top.lef
+    write_verilog $out_dir/$design_top.v
+}
