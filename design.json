@@ -24,19 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sym_clk", "period_ns": 8.47, "target_ns": 8.47},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "sym_clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "sym_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "sym_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "frx_tb",
+    "files": [
+      "tb/frx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=7",
+      "+test=bch_errors",
+      "+test=bist",
+      "+test=returns",
+      "+test=rejects",
+      "+test=resets",
+      "+test=control",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/frx_model/frx.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_msym_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_msym_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

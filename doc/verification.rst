@@ -1,0 +1,351 @@
+Verification
+============
+
+The top-level testbench ``frx_tb`` (``tb/frx_tb.sv``) checks ``frx`` at its ports against the
+reference model. It was written from the interface specification and the specification, not
+from the RTL. It instantiates the design once as ``dut`` with its default parameters (LANES =
+1), never reaches inside it, and uses no DPI and no file output. The unit testbenches under
+``tb/unit`` cover what the ports cannot show, such as the header latency at the lanes.
+
+Testbench
+---------
+
+The bench plays the three neighbours of the block and the chip's controllers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Role
+     - Behaviour
+   * - Symbol source
+     - Drives ``sym_valid``, ``sym_sof`` and ``sym_iq`` from the run's symbol stream, one word
+       per cycle. The stream also carries control words that reset, enter BIST, stall the LDPC
+       core or write a register at a fixed point of a frame.
+   * - LDPC core
+     - Takes LLR beats with the run's ``ldpc_llr_ready`` pattern. After the last beat of a
+       frame it returns that frame's hard bits, 16 a beat, as the case file gives them. It
+       holds at most the run's number of frames whose return is unfinished and drops
+       ``ldpc_llr_ready`` while it is full, so a slow BCH decoder backs up to the LLR port as
+       it would with a real core.
+   * - Deframer
+     - Takes deframer beats with the run's ``dfr_ready`` pattern.
+   * - Register master
+     - Runs the four-phase handshake on ``cfg_clk``, one access at a time.
+   * - Memory test controller
+     - Drives the BIST port in the ``bist`` run.
+
+``sym_clk`` runs at the ``+period_ns`` plusarg (8.47 ns by default) and ``cfg_clk`` at 40 ns
+with a phase of 13.7 ns, so at 8.47 ns the two never share an edge. Both resets are asserted from time
+zero and released between edges. The ready and valid patterns come from a xorshift generator
+seeded by ``+seed`` (default 1), so a run repeats exactly.
+
+Every input that a task drives changes a quarter period after the edge (4 ns for
+``cfg_clk``), and tasks read outputs at that point too. The always blocks that act as the LDPC
+core and the deframer sample at the edge and drive with non-blocking assignments. This keeps
+the order of events the same in the four-state simulator and in Verilator, which otherwise
+lets a task's write at an edge reach the design in that same edge.
+
+Checks
+------
+
+A run passes when every check below holds. It then prints ``BENCH PASS`` as its last line.
+The first failed check prints ``BENCH FAIL`` with the run name, the reason and the cycle, and
+ends the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port or item
+     - Check
+   * - LLR port
+     - Every beat equals the expected word (sof, eof, MODCOD and 24 LLRs). Frames arrive in
+       order, and only frames marked optional may be missing or cut short. A held beat stays
+       unchanged until it is taken.
+   * - LDPC return port
+     - Beats move only when ``ldpc_hard_ready`` is high. The effect of each return shows at the
+       deframer and in the counters.
+   * - Deframer port
+     - Every beat equals the expected word (sof, eof, pass, MODCOD and 16 bits). Frames arrive
+       in order, and only frames marked optional may be missing or cut short. A held beat stays
+       unchanged until it is taken.
+   * - Output timing
+     - Every output changes only at an edge of its own clock, since all outputs are
+       registered. This also catches a reset that reaches an output between edges (DR-07).
+   * - Resets and BIST
+     - ``ldpc_llr_valid``, ``ldpc_hard_ready`` and ``dfr_valid`` are low from the third edge
+       after ``sym_rst_n`` falls or after ``bist_en`` rises, until the pin changes back.
+       ``cfg_ack`` is low from the third edge after ``cfg_rst_n`` falls.
+   * - Register port
+     - ``cfg_ack`` rises after the second edge that samples the request for a ``cfg_clk``
+       register, after the fifth or sixth for a read of STATUS or a counter and for a write of
+       COUNT_CLEAR, and falls after the second edge without the request. ``cfg_rdata`` is 0 on
+       writes. ``cfg_ack`` never rises without a request. An access that starts within
+       20 ``cfg_clk`` cycles of a reset pin change is not timed.
+   * - Counters
+     - At the end of the run all 17 counters (0x20 to 0x30) are read and each must lie in the
+       range that the case gives. STATUS must then read 0x10, with no frame in flight.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 26 12
+
+   * - Run
+     - Content
+     - Also checks
+     - Findings
+   * - ``workload``
+     - All 24 valid MODCODs back to back at one symbol per cycle with no gaps, 32APSK 8/9 twice
+       in a row, 25 frames and 149,760 symbols. Noise at 9, 13, 17 and 21 dB Es/N0 by
+       modulation, a frequency offset of 2e-6 cycles per symbol, 0 to 12 errors in each
+       return. Prints the throughput figure and gives the activity for power.
+     - every LLR and deframer beat, counters
+     - DR-02
+   * - ``backpressure``
+     - Random ``ldpc_llr_ready`` (70%), ``dfr_ready`` (60%) and ``ldpc_hard_valid`` (80%), and a
+       stall of ``ldpc_llr_ready`` that must drop exactly frame 2 of seven.
+     - DROP_BUSY = 1, held beats
+     -
+   * - ``bch_errors``
+     - Returns with 0 errors, 1 error on the first transmitted bit, 12 errors that include the
+       first and last bit, 12 errors in the parity, 13 and 30 errors, 12 errors in QPSK 1/4.
+       The symbol input has gaps.
+     - pass flags, corrections in failed frames, CORRECTED
+     -
+   * - ``bist``
+     - ``bist_en`` rises while a return is half taken, an LLR frame is being read and a frame
+       is in the front end. The BIST port then writes, masks, and reads back 64 words in all
+       8 macros back to back, and ``bist_en`` falls so that the next ``sym_sof`` is sampled at
+       the first edge at which traffic may restart.
+     - no frame from before BIST reaches the deframer, BIST read data, STATUS.BIST_ACTIVE,
+       ABORTED, RET_DROPPED
+     - DR-01
+   * - ``returns``
+     - A truncated return, a long return, a missing return and a return preceded by beats
+       without a start of frame, each followed by frames that must decode.
+     - LEN_ERROR = 2, BCH_FAIL = 2, RET_DROPPED = 1
+     - DR-03
+   * - ``rejects``
+     - One header of each rejected kind: MODCOD 0, 11, 17, 23, 28, 29 and 31, a normal-size
+       TYPE, pilots off, and MODCOD 30 with both TYPE bits 0. Each is followed by a frame that
+       must decode.
+     - REJECT counters by cause
+     - DR-04
+   * - ``resets``
+     - ``sym_rst_n`` alone while a return is half taken and an LLR frame is being read. The
+       next ``sym_sof`` comes in the first cycle after the domain leaves reset, when the
+       RX_ENABLE copy is still 0, so that frame must be skipped. ``cfg_rst_n`` alone in the
+       next frame, with a request raised during the reset and held over the release.
+     - STATUS reads 0 during ``sym_rst_n``, CONTROL intact after it, ``bist_dout`` = 0,
+       LLR_SHIFT at its reset value after ``cfg_rst_n``, counters from 0 after
+       ``sym_rst_n``
+     - DR-03, DR-07
+   * - ``control``
+     - RX_ENABLE off for one frame, LLR_SHIFT one step above its reset value for two frames
+       (changed with RX_ENABLE at 0 and STATUS idle), and a frame cut short by the next
+       ``sym_sof``.
+     - TRUNCATED = 1, LLRs under a changed shift
+     -
+   * - ``registers``
+     - Every register's reset value, writes and read-back of CONTROL and LLR_SHIFT with four
+       patterns, writes to ID, STATUS, COUNT_CLEAR, the counters and five unmapped addresses,
+       then one frame with STATUS read while it is in the front end, then COUNT_CLEAR.
+     - handshake timing, counters after COUNT_CLEAR
+     -
+
+DR-05, DR-06 and DR-09 are covered by equivalence, the scan shift simulation and the clock
+tree script. DR-08 needs LANES = 2, which is not built, so it has no bench case. ``workload``
+covers DR-02 at LANES = 1 only.
+
+Expected counts are exact except ABORTED in ``bist`` (3 or 4). Frame 2 is in the front end
+when BIST starts, and it may also have its first words in the deinterleaver, and each unit that
+holds a frame counts it.
+
+Where a frame follows an abort, a skipped frame or a truncated frame, the tracking history it
+inherits is the front end's own choice. The generator checks that such a frame gives the same
+LLRs from a fresh start, which holds in the noise-free channels of ``bist``, ``resets``,
+``control`` and ``registers``.
+
+Throughput figure
+-----------------
+
+``workload`` prints ``FIGURE throughput_msym_s``, which sign-off reads as
+``bench_throughput_msym_s``. It is the number of symbols of correctly delivered frames divided
+by the input window, in symbols per microsecond. A frame counts when every one of its LLR
+beats and deframer beats has matched. The window runs from the cycle that carries the first
+symbol to the cycle that carries the last symbol, inclusive, times the ``sym_clk`` period.
+
+The stream has no gaps, so the figure equals 1000 / period (118.06 at 8.47 ns) exactly when no
+frame is lost, and each lost frame takes its share off. The input has no back-pressure, so a
+downstream stage that falls behind must drop frames, which lowers the figure. This includes
+the BCH decoder, because the LDPC core holds only two frames. The run also prints the time from
+the last symbol in to the last deframer beat out (3768 cycles at the revision below). That
+pipeline delay is left out of the window, because it does not repeat frame after frame.
+
+Case files
+----------
+
+``tests/gen_cases.py`` writes the case files of every run into ``tests/cases/RUN/`` from the
+reference model. It builds frames with ``tx.build_frame``, impairs them with
+``channel.impair``, takes the LLRs from the front end, lane and deinterleaver models (as
+``frx.expected_llr`` does, with the skipped frames and the LLR shift of each frame passed on),
+and takes the deframer beats and BCH events from ``bch.run_returns``, checked against
+``frx.expected_dfr``. Seeds are fixed, so the files are the same on every run of the
+generator. ``python3 tests/gen_cases.py [RUN ...]`` rewrites them.
+
+Each file holds one hexadecimal value per line after a first comment line that names the
+generator. The bench reads them with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - File
+     - One line per
+     - Value
+   * - ``sym.hex``
+     - input cycle
+     - {valid, sof, iq[19:0]}. A word with valid = 0 and sof = 1 is a control word instead,
+       with the opcode in [19:16] and the argument in [15:0], and takes no cycle itself.
+   * - ``llr.hex``
+     - expected LLR beat
+     - {sof, eof, modcod[4:0], data[119:0]}, 675 beats per frame
+   * - ``llf.hex``
+     - expected LLR frame
+     - {flags[7:0], return delay in cycles[15:0], first return beat[23:0], return beats[15:0]}
+   * - ``ret.hex``
+     - return beat
+     - {sof, eof, modcod[4:0], data[15:0]}, with any errors and faults of the run
+   * - ``dfr.hex``
+     - expected deframer beat
+     - {sof, eof, pass, modcod[4:0], data[15:0]}
+   * - ``dff.hex``
+     - expected deframer frame
+     - {flags[7:0], frame symbols[15:0], first beat[23:0], beats[15:0]}
+   * - ``cnt.hex``
+     - counter, 0x20 to 0x30
+     - {lowest[31:0], highest[31:0]}, with 0xFFFFFFFF as highest for no upper bound
+   * - ``par.hex``
+     - run parameter
+     - frames the LDPC core holds, ``ldpc_llr_ready`` %, ``dfr_ready`` %, ``ldpc_hard_valid`` %
+   * - ``reg.hex``
+     - register action
+     - {role[7:0], value[31:0]}. Role 0 sets RX_ENABLE, role 1 sets LLR_SHIFT, and role 2
+       reads STATUS and expects value[15:8] in the bits of value[7:0].
+   * - ``len.hex``
+     - file
+     - the number of lines of each file above, in this order
+
+Frame flag bit 0 marks a frame that may be missing or cut short. Bit 1 makes the LDPC core
+stop the frame's return halfway until the next reset or BIST entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Opcode
+     - Control word
+     - Action
+   * - 1
+     - sym reset
+     - Waits as the argument's bits 15 and 14 ask (a held return, an LLR frame at beat 100 or
+       later), asserts ``sym_rst_n`` for argument[11:0] cycles and resumes the stream in the
+       cycle after the domain leaves reset.
+   * - 2
+     - cfg reset
+     - Asserts ``cfg_rst_n`` for argument ``cfg_clk`` cycles beside the stream.
+   * - 3
+     - BIST on
+     - Waits as for opcode 1, raises ``bist_en`` and starts the BIST sequence.
+   * - 4
+     - BIST off
+     - Waits for the BIST sequence to end and drops ``bist_en``.
+   * - 5, 6
+     - stall on, off
+     - Forces ``ldpc_llr_ready`` low, or releases it.
+   * - 7
+     - register write
+     - Carries out line argument of ``reg.hex`` with the stream held.
+   * - 8
+     - wait
+     - Holds the stream for argument cycles.
+   * - 9
+     - register check
+     - Carries out line argument of ``reg.hex`` beside the stream.
+
+The files take 5.1 MB. ``workload`` holds 1.8 MB of them, and the rejected frames of
+``rejects`` are cut to 540 symbols because the front end drops them at the header anyway.
+
+Running
+-------
+
+The ``bench`` entry of ``design.json`` lists the file, the data folder and the plusargs of the
+nine runs. Each run starts from the repository root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - sym_clk cycles
+     - Simulated time
+   * - ``+test=workload``
+     - 158,303
+     - 1.34 ms
+   * - ``+test=backpressure +seed=7``
+     - 39,238
+     - 0.33 ms
+   * - ``+test=bch_errors``
+     - 45,973
+     - 0.39 ms
+   * - ``+test=bist``
+     - 29,307
+     - 0.25 ms
+   * - ``+test=returns``
+     - 35,290
+     - 0.30 ms
+   * - ``+test=rejects``
+     - 53,208
+     - 0.45 ms
+   * - ``+test=resets``
+     - 31,319
+     - 0.27 ms
+   * - ``+test=control``
+     - 45,033
+     - 0.38 ms
+   * - ``+test=registers``
+     - 15,040
+     - 0.13 ms
+
+All nine runs together take 12 to 14 s of processor time in Verilator. The cycle counts
+are those of runs that go to the end (see Status). The SRAM macros and the
+clock gate cell come from the kit's Verilog models with ``FUNCTIONAL`` defined.
+
+Status
+------
+
+On the first integrated RTL, ``bist``, ``resets`` and ``registers`` pass. The other six runs
+fail at an LLR beat, and they also fail at an LLR beat in noise-free copies of their cases.
+
+* After the second pilot block of a frame the LLRs differ from the model. In a noise-free
+  QPSK 1/4 frame without frequency offset, both bits of every symbol from data symbol 2944 on
+  change sign. That is where the model loads the second pilot block's estimate. In 32APSK a
+  few LLRs differ by one step from data symbol 2928 on. Some frames come through their second
+  pilot block unchanged, which is why ``bist`` and ``resets`` pass.
+* In ``control`` the 8PSK 3/5 frame that follows a truncated frame and one full frame differs
+  from beat 0. Single 8PSK 3/5 frames match the model, so the column order is right, and the
+  difference comes from the tracking state that the frame inherits.
+
+With the comparison of LLR values turned off, and every other check kept, all nine runs pass.
+``workload`` then gives 118.06 Msym/s, with all 25 frames decoded. The differences therefore
+point to the front end's tracking, and the other units agree with the model.
+
+Not covered
+-----------
+
+The bench does not cover LANES = 2, the header latency at the lanes, scan, counter saturation,
+or a COUNT_CLEAR that meets an event. It writes 3 words per macro in BIST, and the unit bench
+of the memory test covers every word.

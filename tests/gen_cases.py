@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench's case files from the reference model."""
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from frx_model import bch, channel, dint, frontend, frx, lane, tx  # noqa: E402
+from frx_model import constants as c  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+HEADER = "// made by tests/gen_cases.py from the reference model, do not edit\n"
+LLR_BEATS = c.FRAME_BITS // 24
+
+# stream control words: valid = 0, sof = 1, opcode in iq[19:16], argument in iq[15:0]; a reset
+# or BIST entry can first wait for a held return (WAIT_RETURN) and for an LLR frame that is
+# partly out (WAIT_LLR), so that both are certain to be in flight
+OP_SYM_RESET = 1
+OP_CFG_RESET = 2
+OP_BIST_ON = 3
+OP_BIST_OFF = 4
+OP_STALL_ON = 5
+OP_STALL_OFF = 6
+OP_REG_WRITE = 7
+OP_WAIT = 8
+OP_REG_CHECK = 9
+WAIT_RETURN = 1 << 15
+WAIT_LLR = 1 << 14
+
+# register roles of reg.hex; the bench holds the addresses
+ROLE_RX_ENABLE = 0
+ROLE_LLR_SHIFT = 1
+ROLE_STATUS = 2
+
+# frame flags of llf.hex and dff.hex; HOLD stops a return halfway until the next reset or BIST
+OPTIONAL = 1
+HOLD = 2
+
+# counters of cnt.hex in register order
+COUNTERS = (
+    "frames_qpsk", "frames_8psk", "frames_16apsk", "frames_32apsk",
+    "reject_dummy", "reject_no_short_code", "reject_reserved", "reject_normal_size",
+    "reject_no_pilots", "truncated", "drop_busy", "aborted",
+    "bch_pass", "bch_fail", "bch_corrected", "bch_len_error", "bch_dropped",
+)
+FRAME_COUNTERS = COUNTERS[0:4]
+REJECT_COUNTERS = COUNTERS[4:9]
+
+# run parameters of par.hex, in this order
+PARAMETERS = ("queue_depth", "llr_ready_pct", "dfr_ready_pct", "hard_valid_pct")
+
+
+def expected_cause(modcod, frame_type):
+    if modcod == 0:
+        return c.REJECT_DUMMY
+    if modcod in c.NO_SHORT_CODE:
+        return c.REJECT_NO_SHORT_CODE
+    if modcod in c.RESERVED:
+        return c.REJECT_RESERVED
+    if not frame_type & 2:
+        return c.REJECT_NORMAL_SIZE
+    if not frame_type & 1:
+        return c.REJECT_NO_PILOTS
+    return None
+
+
+def expected_llr(records):
+    """LLR beats of each frame from the front end, lane and deinterleaver models.
+
+    This follows frx.expected_llr but passes the frames that the front end must skip and the
+    LLR shift that each frame sees.
+    """
+    take = [record["counted"] for record in records]
+    results = frontend.run_frontend([record["iq"] for record in records], take=take)
+    for record, result in zip(records, results):
+        result["beats"] = []
+        if result["accepted"] and result["taken"] and not result["truncated"]:
+            modcod = result["modcod"]
+            rows = [lane.demap(i, q, zr, zi, modcod, llr_shift=record["shift"])
+                    for (i, q), (zr, zi) in zip(result["data"], result["rot"])]
+            result["beats"] = dint.ldpc_beats(dint.deinterleave(rows, modcod))
+    return results
+
+
+def shift_register(shifts):
+    return sum(shifts[mod] << (4 * mod) for mod in range(4))
+
+
+class Run:
+    """One bench run: the symbol stream, the expected port traffic and the counters."""
+
+    def __init__(self, name, seed, frequency=0.0, noisy=True):
+        self.name = name
+        self.rng = numpy.random.default_rng(seed)
+        self.frequency = frequency
+        self.noisy = noisy
+        self.phase = float(self.rng.uniform(-math.pi, math.pi))
+        self.symbols_sent = 0
+        self.shift = dict(c.LLR_SHIFT_DEFAULT)
+        self.epoch = 0
+
+        self.stream = []
+        self.frames = []
+        self.segments = [[]]
+        self.reg_writes = []
+        self.parameters = dict(queue_depth=2, llr_ready_pct=100, dfr_ready_pct=100,
+                               hard_valid_pct=100)
+        self.return_delay = 8
+        self.overrides = {}
+
+    # symbol stream
+
+    def control(self, opcode, argument=0):
+        self.stream.append((0, 1, (opcode << 16) | (argument & 0xFFFF)))
+
+    def wait(self, cycles):
+        while cycles > 0:
+            step = min(cycles, 0xFFFF)
+            self.control(OP_WAIT, step)
+            cycles -= step
+
+    def frame(self, modcod, pls_modcod=None, pls_type=3, llr="required", dfr="required",
+              errors=0, error_positions=None, ret="normal", keep=None,
+              gap_pct=0, counted=True, fresh_check=False, hold=False, marks=()):
+        """Stream one frame and return its record.
+
+        llr and dfr are "required", "optional" (may be missing or cut) or "none" (must not
+        appear). ret is "normal", "truncated", "long", "none" (the core returns nothing)
+        or "stray" (start-less beats ahead of the normal return). keep cuts the frame after
+        that many symbols. counted is False for a frame whose header the front end must
+        ignore. hold stops the frame's return halfway until the next reset or BIST entry.
+        marks are (symbol, opcode, argument) control words inside the frame.
+        """
+        seed = int(self.rng.integers(0, 2 ** 31))
+        built = tx.build_frame(modcod, seed, pls_modcod=pls_modcod, pls_type=pls_type)
+        amplitude = float(self.rng.uniform(130.0, 180.0))
+        phase = self.phase + 2.0 * math.pi * self.frequency * self.symbols_sent
+        snr = None
+        if self.noisy:
+            snr = (9.0, 13.0, 17.0, 21.0)[c.modulation(modcod)]
+        iq = channel.impair(built["symbols"], seed + 1, phase_rad=phase,
+                            freq_cycles_per_symbol=self.frequency, amplitude=amplitude,
+                            snr_db=snr)
+        if keep is not None:
+            iq = iq[:keep]
+        self.symbols_sent += len(iq)
+
+        controls = {symbol: (opcode, argument) for symbol, opcode, argument in marks}
+        for index, (i, q) in enumerate(iq):
+            if index in controls:
+                self.control(*controls[index])
+            while gap_pct and self.rng.uniform(0, 100) < gap_pct:
+                self.stream.append((0, 0, 0))
+            self.stream.append((1, int(index == 0), ((i & 0x3FF) << 10) | (q & 0x3FF)))
+
+        record = dict(built=built, iq=iq, modcod=modcod, pls_modcod=pls_modcod,
+                      pls_type=pls_type, llr=llr, dfr=dfr, errors=errors,
+                      error_positions=error_positions, ret=ret,
+                      truncated=keep is not None, counted=counted, fresh_check=fresh_check,
+                      hold=hold, shift=dict(self.shift), epoch=self.epoch)
+        self.frames.append(record)
+        self.segments[-1].append(record)
+        return record
+
+    def sym_reset(self, cycles=100, wait=0):
+        self.control(OP_SYM_RESET, wait | cycles)
+
+        # tracking restarts from reset, so the model starts a new list, and the counters
+        # start again from 0
+        self.segments.append([])
+        self.epoch += 1
+
+    def reg_write(self, role, value):
+        self.control(OP_REG_WRITE, len(self.reg_writes))
+        self.reg_writes.append((role, value))
+        if role == ROLE_LLR_SHIFT:
+            self.shift = {mod: (value >> (4 * mod)) & 0xF for mod in range(4)}
+
+    def status_mark(self, mask, value):
+        """Control word that reads STATUS and expects value in the bits of mask."""
+        self.reg_writes.append((ROLE_STATUS, (value << 8) | mask))
+        return (OP_REG_CHECK, len(self.reg_writes) - 1)
+
+    def count(self, name, low, high=None):
+        self.overrides[name] = (low, low if high is None else high)
+
+    # expected traffic
+
+    def model_llr(self):
+        for segment in self.segments:
+            if segment:
+                results = expected_llr(segment)
+                for record, result in zip(segment, results):
+                    record["model"] = result
+
+            # after an abort or a skipped frame the tracking history is the front end's own
+            # choice, so such a frame must come out the same from a fresh start
+            for record in segment:
+                if record["fresh_check"]:
+                    alone = expected_llr([record])[0]
+                    if alone["beats"] != record["model"]["beats"]:
+                        raise SystemExit(f"{self.name}: a frame after an abort depends on the "
+                                         "tracking history, use a clean channel")
+
+    def check_header(self, record):
+        model = record["model"]
+        header = record["modcod"] if record["pls_modcod"] is None else record["pls_modcod"]
+        cause = expected_cause(header, record["pls_type"])
+        if cause is None:
+            if not model["accepted"] or model["modcod"] != record["modcod"]:
+                raise SystemExit(f"{self.name}: the model rejects MODCOD {record['modcod']}")
+        elif model["accepted"] or model["reject_cause"] != cause:
+            raise SystemExit(f"{self.name}: header {header} type {record['pls_type']} gives "
+                             f"cause {model['reject_cause']}, not {cause}")
+        return cause
+
+    def return_bits(self, record):
+        bits = list(record["built"]["bch"])
+        positions = record["error_positions"]
+        if positions is None:
+            positions = self.rng.choice(len(bits), size=record["errors"], replace=False)
+        for position in positions:
+            bits[int(position)] ^= 1
+        return bits
+
+    def return_words(self, record, bits):
+        modcod = record["modcod"]
+        hard = bch.hard_beats(bits)
+        words = [(modcod << 16) | beat for beat in hard]
+        words[0] |= 1 << 22
+        words[-1] |= 1 << 21
+        kind = record["ret"]
+        if kind == "truncated":
+            words = words[:len(words) // 3]
+            words[-1] |= 1 << 21
+        elif kind == "long":
+            words[-1] &= ~(1 << 21)
+            words += [(modcod << 16) | int(value) for value in self.rng.integers(0, 1 << 16, 40)]
+            words[-1] |= 1 << 21
+        elif kind == "none":
+            words = []
+        elif kind == "stray":
+            stray = [(modcod << 16) | int(value) for value in self.rng.integers(0, 1 << 16, 60)]
+            stray[-1] |= 1 << 21
+            words = stray + words
+        return words
+
+    def build(self):
+        self.model_llr()
+        counts = {name: [0, 0] for name in COUNTERS}
+
+        def add(name, low, high=None):
+            counts[name][0] += low
+            counts[name][1] += low if high is None else high
+
+        self.llr_frames = []
+        self.dfr_frames = []
+        for record in self.frames:
+            modcod = record["modcod"]
+            if not record["counted"]:
+                continue
+            cause = self.check_header(record)
+
+            # a sym_clk reset clears the counters, so only the last epoch counts
+            live = int(record["epoch"] == self.epoch)
+            if cause is not None:
+                add(REJECT_COUNTERS[cause], live)
+                continue
+            add(FRAME_COUNTERS[c.modulation(modcod)], live)
+            if record["truncated"]:
+                add("truncated", live)
+                continue
+            if record["llr"] == "none":
+                continue
+
+            beats = record["model"]["beats"]
+            if len(beats) != LLR_BEATS:
+                raise SystemExit(f"{self.name}: {len(beats)} LLR beats in a frame")
+            llr_words = [(int(index == 0) << 126) | (int(index == LLR_BEATS - 1) << 125)
+                         | (modcod << 120) | beat for index, beat in enumerate(beats)]
+            bits = self.return_bits(record)
+            ret_words = self.return_words(record, bits)
+            flags = (0 if record["llr"] == "required" else OPTIONAL) | (HOLD * record["hold"])
+            self.llr_frames.append(dict(words=llr_words, ret=ret_words, flags=flags))
+            if record["dfr"] == "none":
+                continue
+
+            # the BCH model of a stream of returns gives the deframer beats and the events
+            sure = int(record["dfr"] == "required")
+            returned = [dict(sof=word >> 22 & 1, eof=word >> 21 & 1, modcod=word >> 16 & 31,
+                             data=word & 0xFFFF) for word in ret_words]
+            output, events = bch.run_returns(returned)
+            for name in ("pass", "fail", "len_error", "dropped", "corrected"):
+                add(f"bch_{name}", live * sure * events[name], live * events[name])
+            if not output:
+                continue
+            words = [(beat["sof"] << 23) | (beat["eof"] << 22) | (beat["pass"] << 21)
+                     | (beat["modcod"] << 16) | beat["data"] for beat in output]
+            flags = 0 if sure else OPTIONAL
+            self.dfr_frames.append(dict(words=words, flags=flags, symbols=len(record["iq"])))
+
+            # the stream model and the frame model must agree
+            expected = frx.expected_dfr(bits, modcod)
+            if record["ret"] in ("normal", "stray") and \
+                    [word & 0xFFFF for word in words] != expected["beats"]:
+                raise SystemExit(f"{self.name}: BCH stream and frame models disagree")
+
+        counts.update({name: list(value) for name, value in self.overrides.items()})
+        self.counts = counts
+
+    # files
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        for old in folder.glob("*.hex"):
+            old.unlink()
+
+        sym = [f"{(valid << 21) | (sof << 20) | iq:06x}" for valid, sof, iq in self.stream]
+
+        llr, ret, llf = [], [], []
+        for frame in self.llr_frames:
+            llf.append(f"{frame['flags']:02x}{self.return_delay:04x}{len(ret):06x}"
+                       f"{len(frame['ret']):04x}")
+            llr += [f"{word:032x}" for word in frame["words"]]
+            ret += [f"{word:06x}" for word in frame["ret"]]
+
+        dfr, dff = [], []
+        for frame in self.dfr_frames:
+            dff.append(f"{frame['flags']:02x}{frame['symbols']:04x}{len(dfr):06x}"
+                       f"{len(frame['words']):04x}")
+            dfr += [f"{word:06x}" for word in frame["words"]]
+
+        cnt = [f"{low:08x}{high:08x}" for low, high in (self.counts[n] for n in COUNTERS)]
+        par = [f"{self.parameters[name]:08x}" for name in PARAMETERS]
+        reg = [f"{role:02x}{value:08x}" for role, value in self.reg_writes]
+
+        files = dict(sym=sym, llr=llr, ret=ret, dfr=dfr, llf=llf, dff=dff, cnt=cnt, par=par,
+                     reg=reg)
+        for name, lines in files.items():
+            (folder / f"{name}.hex").write_text(HEADER + "".join(f"{line}\n" for line in lines))
+        (folder / "len.hex").write_text(
+            HEADER + "".join(f"{len(lines):08x}\n" for lines in files.values()))
+
+        required = sum(1 for frame in self.dfr_frames if not frame["flags"] & OPTIONAL)
+        print(f"{self.name}: {len(sym)} stream words, {len(self.llr_frames)} LLR frames, "
+              f"{len(self.dfr_frames)} deframer frames ({required} required)")
+
+
+# runs
+
+def run_workload():
+    # every valid MODCOD back to back at one symbol per cycle; 32APSK 8/9 twice in a row,
+    # the shortest frame with the longest BCH code
+    run = Run("workload", 101, frequency=2.0e-6)
+    order = (1, 24, 12, 2, 18, 3, 25, 13, 4, 19, 5, 26, 14, 6, 20, 7, 27, 27, 15, 8, 21, 9,
+             16, 22, 10)
+    for modcod in order:
+        run.frame(modcod, errors=int(run.rng.integers(0, c.BCH_T + 1)))
+    return run
+
+
+def run_backpressure():
+    # ldpc_llr_ready is forced low from the cycle after frame 0's last symbol, before any LLR
+    # of frame 0 can have left, until 1000 symbols into frame 2. Frame 0 holds one bank set
+    # and frame 1 finds the other free. When frame 2's first data word is due, a few hundred
+    # cycles after its header, frame 0's set is still being read, so the specification's
+    # rule drops frame 2 whole. After the stall frames 0 and 1 need about 2 x 675 / 0.7 =
+    # 1930 cycles of read-out, well inside the 4600 symbols left of frame 2 (8PSK), so
+    # frame 3 finds a free set whichever set it is given.
+    run = Run("backpressure", 202)
+    run.parameters.update(queue_depth=3, llr_ready_pct=70, dfr_ready_pct=60, hard_valid_pct=80)
+    run.frame(25, errors=3)
+    run.control(OP_STALL_ON)
+    run.frame(19, errors=12)
+    run.frame(13, llr="none", marks=[(1000, OP_STALL_OFF, 0)])
+    run.count("drop_busy", 1)
+    run.frame(27, errors=5)
+    run.frame(21, errors=0)
+    run.frame(24, errors=8)
+    run.frame(14, errors=1)
+    return run
+
+
+def run_bch_errors():
+    # returns with 0, 1, 12 and 13 or more bit errors; gaps in the symbol input
+    run = Run("bch_errors", 303)
+    k_bch, n_bch = c.bch_sizes(24)
+    spread = [0, n_bch - 1] + [int(p) for p in run.rng.choice(range(1, n_bch - 1), 10,
+                                                                 replace=False)]
+    parity = [int(p) for p in run.rng.choice(range(k_bch, n_bch), 12, replace=False)]
+    run.frame(24, errors=0, gap_pct=8)
+    run.frame(18, error_positions=[0], gap_pct=8)
+    run.frame(24, error_positions=spread, gap_pct=8)
+    run.frame(24, error_positions=parity, gap_pct=8)
+    run.frame(27, errors=13, gap_pct=8)
+    run.frame(26, errors=30, gap_pct=8)
+    run.frame(1, errors=12, gap_pct=8)
+    run.frame(12, errors=0, gap_pct=8)
+    return run
+
+
+def run_bist():
+    # Frame 0's return stops halfway, and bist_en rises 120 symbols into frame 2 (its header
+    # is decoded by then) once frame 1's LLRs are partly out. So BIST entry finds a return,
+    # an LLR read-out and a frame in the front end, and none of frames 0 to 2 may reach the
+    # deframer. Frame 3 streams during BIST and is never seen. bist_en falls 2 symbols before
+    # frame 4, whose sym_sof is then sampled at the third edge after the first edge that
+    # samples bist_en low, the earliest at which traffic restarts. Frames 4 and 5 must decode.
+    run = Run("bist", 404, noisy=False)
+    last = c.frame_symbols(c.APSK32) - 2
+    run.frame(24, errors=4, hold=True, dfr="none")
+    run.frame(26, errors=2, llr="optional", dfr="none")
+    run.frame(25, llr="none", marks=[(120, OP_BIST_ON, WAIT_RETURN | WAIT_LLR)])
+    run.frame(27, llr="none", counted=False, marks=[(last, OP_BIST_OFF, 0)])
+    run.frame(19, errors=6, fresh_check=True)
+    run.frame(24, errors=12)
+
+    # the rest of the held return is dropped after BIST; frames 0, 1 and 2 are aborted in
+    # the units that hold them, frame 2 maybe in the deinterleaver as well
+    run.count("bch_dropped", 1)
+    run.count("aborted", 3, 4)
+    return run
+
+
+def run_returns():
+    # truncated, long, missing and start-less LDPC returns, each followed by good frames
+    run = Run("returns", 505)
+    run.frame(24, errors=2)
+    run.frame(25, errors=3, ret="truncated")
+    run.frame(26, errors=1)
+    run.frame(24, errors=0, ret="long")
+    run.frame(27, errors=4)
+    run.frame(25, errors=5, ret="none")
+    run.frame(26, errors=6, ret="stray")
+    run.frame(24, errors=12)
+    return run
+
+
+def run_rejects():
+    # One header of every rejected kind, each followed by a frame that must decode. The
+    # front end drops a rejected frame and waits for the next sym_sof, so each rejected frame
+    # is cut to 5 slots to keep the case small.
+    run = Run("rejects", 606)
+    headers = ((0, 3), (11, 3), (17, 3), (23, 3), (28, 3), (29, 3), (31, 3), (20, 1),
+               (26, 2), (30, 0))
+    valid = (24, 18, 25, 13, 26, 19, 27, 20, 24, 21)
+    for (pls_modcod, pls_type), modcod in zip(headers, valid):
+        run.frame(24, pls_modcod=pls_modcod, pls_type=pls_type, keep=540)
+        run.frame(modcod, errors=int(run.rng.integers(0, 5)))
+    return run
+
+
+def run_resets():
+    # Frame 0's return stops halfway, and sym_rst_n falls 120 symbols into frame 2 once frame
+    # 1's LLRs are partly out, so the reset cuts a return, an LLR read-out and a frame in the
+    # front end. Frame 3 starts in the first cycle after the reset ends, when the RX_ENABLE
+    # copy is still 0, so the front end must skip it. The rest of frame 0's return must be
+    # dropped and counted. cfg_rst_n then pulses during frame 4 and must not disturb any
+    # frame. The counters start from 0 at the sym_clk reset.
+    run = Run("resets", 707, noisy=False)
+    run.frame(24, errors=3, hold=True, dfr="none")
+    run.frame(25, errors=4, llr="optional", dfr="none")
+    run.frame(26, llr="none", keep=120)
+    run.sym_reset(wait=WAIT_RETURN | WAIT_LLR)
+    run.frame(24, counted=False)
+    run.frame(27, errors=7, fresh_check=True, marks=[(1200, OP_CFG_RESET, 6)])
+    run.frame(19, errors=12)
+    run.frame(12, errors=0)
+    run.count("bch_dropped", 1)
+    return run
+
+
+def run_control():
+    # RX_ENABLE off for one frame, a changed LLR shift for two frames, and a frame cut short
+    # by the next sym_sof
+    run = Run("control", 808, noisy=False)
+    shifts = {mod: value + 1 for mod, value in c.LLR_SHIFT_DEFAULT.items()}
+    run.frame(24, errors=1)
+    run.reg_write(ROLE_RX_ENABLE, 0)
+    run.frame(25, llr="none", counted=False)
+    run.reg_write(ROLE_RX_ENABLE, 1)
+    run.frame(18, errors=2, fresh_check=True)
+    run.reg_write(ROLE_LLR_SHIFT, shift_register(shifts))
+    run.frame(26, errors=3)
+    run.frame(13, errors=4)
+    run.reg_write(ROLE_LLR_SHIFT, shift_register(c.LLR_SHIFT_DEFAULT))
+    run.frame(24, keep=1700)
+    run.frame(24, errors=3, fresh_check=True)
+    run.frame(12, errors=0)
+    return run
+
+
+def run_registers():
+    # reset values and access rules (in the bench), then one frame with STATUS read while
+    # the frame is in the front end
+    run = Run("registers", 909, noisy=False)
+    run.wait(64)
+    run.frame(24, errors=5, marks=[(1500, *run.status_mark(0x11, 0x11))])
+    return run
+
+
+RUNS = dict(workload=run_workload, backpressure=run_backpressure, bch_errors=run_bch_errors,
+            bist=run_bist, returns=run_returns, rejects=run_rejects, resets=run_resets,
+            control=run_control, registers=run_registers)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("runs", nargs="*", help=f"runs to write (default all: {', '.join(RUNS)})")
+    arguments = parser.parse_args()
+    for name in arguments.runs or RUNS:
+        if name not in RUNS:
+            parser.error(f"no run {name}")
+        run = RUNS[name]()
+        run.build()
+        run.write()
+
+
+if __name__ == "__main__":
+    main()
