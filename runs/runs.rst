@@ -40,3 +40,12 @@ Runs
      - n/a
      - n/a
      - 48% of 4.40 mm2
+   * - R03
+     - six-stage lane, pipelined BCH
+     - detailed route, GDS (flow's extraction)
+     - +0.41
+     - 0.00
+     - +0.01
+     - 0 (after channel fix)
+     - 0 router, DRC deck not run
+     - 54,632 cells, 795,171 um2

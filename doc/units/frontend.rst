@@ -276,16 +276,20 @@ Verification
 The model tests (``model/tests/test_frontend.py``) build headers with their own encoder and
 check every one of the 128 codewords, decoding at 0 dB SNR with amplitude, phase and frequency
 offsets, the reject causes, the gain and phase estimates, and tracking over several frames with a
-frequency offset. A second testbench (``tb/unit/fe_hdr_tb.sv``) drives the header decoder alone with 2000 headers
+positive and with a negative frequency offset. A second testbench (``tb/unit/fe_hdr_tb.sv``) drives the header decoder alone with 2000 headers
 from ``tb/unit/fe_hdr_vectors.py``, with random gaps between symbols. A third of them have tied
 metrics, which checks the search order against the model. The unit testbench
 (``tb/unit/fe_tb.sv``) runs the three modules on vectors from
 ``tb/unit/fe_vectors.py``. These vectors hold frames of all four modulations with noise, phase and
 frequency offset and random gaps in ``sym_valid``, a rejected MODCOD 28 header, a header without
 pilots, a frame cut in its data, a frame cut in its header and a frame sent with
-``cfg_rx_enable`` low. The bench compares every ``fe_*`` value of every data symbol and every
-event pulse with the model, checks that no control output is unknown after reset, and prints the
-header latency.
+``cfg_rx_enable`` low. A second part follows with no gaps and a negative frequency offset, so
+that ``f`` turns negative. It holds a QPSK frame with five pilot blocks, a 32APSK frame, and a
+rejected header, a frame cut in its data and a frame cut in its header, each followed directly
+by a good frame. The generator stops with an error if ``f`` never changes sign at a block
+centre. The bench compares every ``fe_*`` value of every data symbol and every event pulse with
+the model, checks that no control output is unknown after reset, and prints the header latency.
+It reads the vectors from ``build/fe``, or from the folder given by ``+vectors=DIR``.
 
 Limits
 ~~~~~~

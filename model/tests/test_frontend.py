@@ -121,9 +121,9 @@ def phase_errors(result, clean):
     return errors
 
 
-def test_tracking_follows_frequency_over_frames():
+@pytest.mark.parametrize("freq", [1.5e-5, -1.5e-5])
+def test_tracking_follows_frequency_over_frames(freq):
     rng = random.Random(9)
-    freq = 1.5e-5
     frames, clean = [], []
     start = 0
     for modcod in (4, 4, 13, 20, 25):

@@ -1,7 +1,7 @@
 module fe_tb;
 
   localparam int LANES = 1;
-  localparam int MAX_LINES = 1 << 17;
+  localparam int MAX_LINES = 1 << 18;
 
   logic sym_clk = 1'b0;
   logic rst_sym_n = 1'b0;
@@ -183,10 +183,12 @@ module fe_tb;
   end
 
   initial begin
-    $readmemh("build/fe/fe_len.hex", lengths);
-    $readmemh("build/fe/fe_sym.hex", sym_lines, 0, lengths[0] - 1);
-    if (lengths[1] > 0) $readmemh("build/fe/fe_out.hex", out_lines, 0, lengths[1] - 1);
-    if (lengths[2] > 0) $readmemh("build/fe/fe_events.hex", event_lines, 0, lengths[2] - 1);
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) folder = "build/fe";
+    $readmemh({folder, "/fe_len.hex"}, lengths);
+    $readmemh({folder, "/fe_sym.hex"}, sym_lines, 0, lengths[0] - 1);
+    if (lengths[1] > 0) $readmemh({folder, "/fe_out.hex"}, out_lines, 0, lengths[1] - 1);
+    if (lengths[2] > 0) $readmemh({folder, "/fe_events.hex"}, event_lines, 0, lengths[2] - 1);
 
     repeat (4) @(negedge sym_clk);
     rst_sym_n = 1'b1;

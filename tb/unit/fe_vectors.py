@@ -62,6 +62,19 @@ SCHEDULE = [
     (25, 3, None, True),
 ]
 
+# Back to back, with a negative frequency offset, so that the frequency word is negative at
+# most block centres. A rejected and a truncated frame each come before a good one.
+BACK_TO_BACK = [
+    (1, 3, None, True),
+    (24, 3, None, True),
+    (17, 3, 540, True),
+    (12, 3, None, True),
+    (24, 3, 1700, True),
+    (12, 3, None, True),
+    (26, 3, 60, True),
+    (18, 3, None, True),
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -71,21 +84,42 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
-    clean = [frame(m, t, rng, n) for m, t, n, _ in SCHEDULE]
-    stream = impair([s for f in clean for s in f], rng, amplitude=170.0, phase=-2.2,
+    schedule = SCHEDULE + BACK_TO_BACK
+    clean = [frame(m, t, rng, n) for m, t, n, _ in schedule]
+    first = clean[:len(SCHEDULE)]
+    second = clean[len(SCHEDULE):]
+    stream = impair([s for f in first for s in f], rng, amplitude=170.0, phase=-2.2,
                     freq=1.8e-5, snr_db=18.0)
+    stream += impair([s for f in second for s in f], rng, amplitude=150.0, phase=2.9,
+                     freq=-1.2e-5, snr_db=12.0)
     frames, start = [], 0
     for f in clean:
         frames.append(stream[start:start + len(f)])
         start += len(f)
-    results = fe.run_frontend(frames, take=[e for *_, e in SCHEDULE])
+
+    # frequency word at every block centre, to see that both signs occur
+    centre_frequencies = []
+    capture = fe.Tracker.capture
+
+    def recording_capture(tracker):
+        centre_frequencies.append(tracker.freq)
+        capture(tracker)
+
+    fe.Tracker.capture = recording_capture
+    results = fe.run_frontend(frames, take=[e for *_, e in schedule])
+    fe.Tracker.capture = capture
+    negative = sum(1 for f in centre_frequencies if f < 0)
+    if negative == 0 or negative == len(centre_frequencies):
+        raise SystemExit("the frequency word never changes sign at a block centre")
 
     # one line per cycle: {marker, rx_enable, valid, sof, i, q}
     lines = []
-    for (modcod, frame_type, length, enabled), symbols, result in zip(SCHEDULE, frames, results):
+    for number, (symbols, result) in enumerate(zip(frames, results)):
+        enabled = schedule[number][3]
+        gaps = 0.04 if number < len(SCHEDULE) else 0.0
         for position, (i, q) in enumerate(symbols):
             # no gap between header symbols 89 and 90, so the latency figure is the front end's own
-            while position != c.HEADER_SYMBOLS and rng.random() < 0.04:
+            while position != c.HEADER_SYMBOLS and rng.random() < gaps:
                 lines.append((int(enabled) << 22))
             marker = int(position == c.HEADER_SYMBOLS - 1 and result["accepted"])
             word = (marker << 23) | (int(enabled) << 22) | (1 << 21) | (int(position == 0) << 20)
@@ -94,7 +128,7 @@ def main():
 
     beats = []
     events = []
-    for (modcod, frame_type, length, enabled), result in zip(SCHEDULE, results):
+    for result in results:
         if not result["taken"]:
             continue
         if result["accepted"]:
@@ -120,8 +154,9 @@ def main():
     summary = ", ".join(
         f"{m}/{t}:{'acc' if r['accepted'] else 'rej' if r['reject_cause'] is not None else '-'}"
         f"{'/trunc' if r['truncated'] else ''}{'' if r['taken'] else '/off'}"
-        for (m, t, *_), r in zip(SCHEDULE, results))
-    print(f"{len(lines)} cycles, {len(beats)} data symbols, {len(events)} events: {summary}")
+        for (m, t, *_), r in zip(schedule, results))
+    print(f"{len(lines)} cycles, {len(beats)} data symbols, {len(events)} events, "
+          f"{negative} of {len(centre_frequencies)} block centres with f < 0: {summary}")
 
 
 if __name__ == "__main__":
