@@ -1,5 +1,5 @@
 BCH decoder
-===========
+-----------
 
 The BCH decoder takes the hard information bits of each LDPC codeword back from the LDPC core,
 corrects up to 12 errors with the short FECFRAME BCH code of ETSI EN 302 307-1, clause 5.3.1,
@@ -29,7 +29,7 @@ Field elements are 14-bit words in the polynomial basis, bit i holding the coeff
 alpha^i. The package ``frx_gf_pkg`` holds the field arithmetic and the code size table.
 
 Operation
----------
+~~~~~~~~~
 
 Bit 16j+k of a codeword in transmission order is ``ldpc_hard_data[k]`` of beat j. The first
 transmitted bit is the coefficient of x^(N-1). Each frame takes its code size from
@@ -156,7 +156,7 @@ Correction and output
    positions included, have been searched, and carries ``dfr_eof`` and the verdict.
 
 Verdict
--------
+~~~~~~~
 
 A frame passes when L <= 12, the degree of Lambda equals L, and the search found exactly L roots
 among the N transmitted positions. A frame without errors has L = 0 and passes. Corrections
@@ -166,7 +166,7 @@ is given with ``ev_bch_pass`` only. Because a locator of degree 12 or less has a
 the count never exceeds 12.
 
 Schedule
---------
+~~~~~~~~
 
 Returns are taken at one beat per cycle. The search issues one step per cycle while the
 deframer keeps up, which gives one deframer beat every two cycles at ``LANES`` = 1. Cycle counts
@@ -203,7 +203,7 @@ previous frame have been taken by the Berlekamp-Massey unit. ``ldpc_hard_ready``
 the skid buffer holds three beats.
 
 Ports
------
+~~~~~
 
 Every output is driven by a register. ``ldpc_hard_valid`` and the return data are registered
 at the pins before any logic, and ``ldpc_hard_ready`` comes from a register, so a beat may still
@@ -277,7 +277,7 @@ register is never used and the beats leave as they would without it.
      - first BIST register stage, aborts traffic
 
 Events
-------
+~~~~~~
 
 Events are one-cycle pulses from registers.
 
@@ -306,7 +306,7 @@ Decoder failures and failed returns share ``ev_bch_fail``. When both fall in one
 failure of the return is held and given in the next cycle without a decoder failure.
 
 Failed and dropped returns
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A return that fails its checks is dropped whole and never reaches the deframer. The deframer
 sees only complete frames of the expected length.
@@ -344,7 +344,7 @@ A ``dfr_eof`` beat that the deframer takes in the first cycle of ``bist_active``
 an aborted frame reaches the deframer after it.
 
 Reference model
----------------
+~~~~~~~~~~~~~~~
 
 ``frx_model.bch`` follows the hardware step by step: padded odd syndromes, the same
 Berlekamp-Massey steps with 13-coefficient registers, the scaled locator and the search over
@@ -356,7 +356,7 @@ ends of the codeword, failure with 13 to 28 errors, agreement with a plain textb
 all 24 steps, and the stream rules.
 
 Verification
-------------
+~~~~~~~~~~~~
 
 The unit testbench ``tb/unit/bch_tb.sv`` drives the four units with both buffer wrappers and the
 macro models of the PDK. Its vectors come from ``tb/unit/bch_vectors.py``, which uses the model.
@@ -393,7 +393,7 @@ back-to-back returns of N = 14400 against the 1701 cycles of the shortest frame.
 not been synthesized. A ``bist_active`` pulse of one cycle is not in the bench.
 
 Size and timing
----------------
+~~~~~~~~~~~~~~~
 
 Each unit was synthesized alone for the slow corner (1.08 V, 125 C) at 8.47 ns, with 0.25 ns
 of setup uncertainty, inputs and outputs at a fifth of the period, ideal clocks and wires by

@@ -1,5 +1,5 @@
 Demapper lane
-=============
+-------------
 
 ``frx_lane`` takes one data symbol per cycle, removes the phase and gain with the
 rotation that the tracking unit supplies, and computes max-log LLRs for every label
@@ -9,7 +9,7 @@ energy. The reference model is ``model/frx_model/lane.py``, and the RTL matches 
 for bit.
 
 Ports
------
+~~~~~
 
 =================  =====  ===  ===============================================
 signal             width  dir  meaning
@@ -36,14 +36,14 @@ zero. The top level connects lane 0 as ``u_lane_0``. At two lanes the second one
 ``g_lane_1.u_lane_1`` and its control outputs are left open.
 
 Correction
-----------
+~~~~~~~~~~
 
 The corrected symbol is y' = round(y z / 512), with rounding by adding 256 before an
 arithmetic shift by 9, and each component is saturated to -1023..1023. A unit-energy
 point then lies at radius 256.
 
 Constellation tables
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Every constellation is held in polar form: a ring radius per MODCOD and a table of
 unit directions. A point p lies at radius r in the direction (C, S)/128, where C and S
@@ -97,7 +97,7 @@ and other quadrants change signs only). The radii are the rounded exact values, 
 every ring ratio holds to within the rounding of the inner radius.
 
 Demapping by quadrant folding
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the frame of each ring the labels are symmetric about both axes: one label bit gives
 the left half and one the lower half, and the other bits depend only on the position
@@ -129,7 +129,7 @@ takes the least metric over every point of the constellation, so the testbench c
 folding as well as the arithmetic.
 
 Pipeline and widths
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =====  ====================================================  ======================================
 stage  work                                                  registers
@@ -160,7 +160,7 @@ The header latency measurement probes ``sof_q[0]`` and ``modcod_q[0]``, the stag
 control registers, in the RTL and in the netlist, so these names must stay.
 
 LLR scale and default shifts
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shift for modulation k is ``cfg_llr_shift[4k+3:4k]`` (0 QPSK, 1 8PSK, 2 16APSK,
 3 32APSK). The reset value is ``LLR_SHIFT_DEFAULT`` in the model constants, written to
@@ -183,7 +183,7 @@ to 6 (16APSK) or 9 (32APSK) between its bits. Their shifts place the weakest bit
 half scale, so that its LLR still grades the noise while the stronger bits saturate.
 
 Accuracy
---------
+~~~~~~~~
 
 The rounded radii, the 1/128 direction constants and the floor of each projection
 move the metric differences away from the exact constellation by at most about 2,000
@@ -192,7 +192,7 @@ below one LLR step for the PSK modes and up to about three steps of the 32APSK
 default. Noise at the 32APSK operating points is far larger.
 
 Synthesis
----------
+~~~~~~~~~
 
 The lane was synthesized alone at the slow corner (1.08 V, 125 C) with a clock of
 8.47 ns, 0.25 ns setup uncertainty, 5% derates on cells and wires, and 0.5 ns of input
@@ -228,7 +228,7 @@ stage  slack   worst endpoint
 =====  ======  ==================================
 
 Verification
-------------
+~~~~~~~~~~~~
 
 ``model/tests/test_lane.py`` checks the radius and direction tables against the ring
 ratios and angles, the LLR signs of every noiseless point of every MODCOD at four

@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, for ordinary operation, for
+limits, errors and mode changes, and for its budgets. Each finding below has a failing case that
+was worked through on the plan. The plan was changed for every finding but DR-05. No requirement
+was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - DR-01
+     - ``bist_en`` rises while banks are read and written. The macro forbids an access on the
+       edge before and after A_BIST_EN changes, functional writes are lost, and a BCH buffer
+       partly filled with the BIST pattern would leave with ``dfr_pass`` = 1.
+     - high
+     - Two BIST register stages. Stage 1 aborts traffic (frames in flight are dropped and
+       counted, the LDPC and deframer ports go idle) and keeps every wrapper's clock gate closed
+       on the edge before and the edge after each A_BIST_EN change. Traffic restarts at the
+       first ``sym_sof`` after ``bist_en`` falls.
+     - Bench run ``bist``. Assertion on the access-free edges in the BIST block.
+   * - DR-02
+     - LANES = 2, 32APSK 8/9: a search-then-readout BCH schedule needs 1802 cycles against a
+       1701-cycle frame, so a backlog builds up.
+     - medium
+     - The Chien search runs in transmission order and each corrected bit leaves as it is
+       searched. ``dfr_pass`` comes with ``dfr_eof``.
+     - Bench run ``workload`` (throughput figure) and the BCH unit bench's cycle count.
+   * - DR-03
+     - The LDPC return carried no MODCOD, so rates with equal prefixes could not be told apart
+       and a lost or truncated return shifted every later frame's MODCOD.
+     - medium
+     - ``ldpc_hard_modcod`` is echoed with ``ldpc_hard_sof``. The beat count is checked against
+       it, and a mismatch fails the frame and is counted. Returns without a start of frame after
+       a reset are dropped.
+     - Bench run ``returns`` (truncated, long and dropped returns) and run ``resets``.
+   * - DR-04
+     - Soft decoding always returns a codeword, so a header decoding to MODCOD 28 or 29 to 31
+       was accepted without a short code.
+     - medium
+     - MODCOD 0, 11, 17, 23, 28 to 31, normal-size and pilot-free TYPE are rejected and counted
+       by cause.
+     - Bench run ``rejects``.
+   * - DR-05
+     - Scan outputs tied low in the RTL differ from the stitched netlist in functional mode, so
+       an equivalence run that compares them fails.
+     - medium
+     - None in the design. The scan ports are listed as inserted ports that are not compared,
+       and the equivalence run removes them from both sides.
+     - Equivalence of the final netlist with ``scan_en`` and ``test_mode`` held at 0.
+   * - DR-06
+     - An SRAM wrapper gate without a test enable follows its functional enable, which comes
+       from scan flops, so shift would clock the macros with random controls.
+     - medium
+     - The gate's enable is the access request, blocked while ``scan_en`` is high, and
+       A_MEN and A_BIST_MEN are forced low while ``scan_en`` is high.
+     - Scan shift simulation through every chain, which also checks that no A_CLK or
+       A_BIST_CLK edge occurs while ``scan_en`` is high.
+   * - DR-07
+     - ``sym_rst_n`` asserted asynchronously drops ``ldpc_hard_ready`` or ``dfr_valid`` inside
+       the neighbour's capture window.
+     - medium
+     - Both clocks run during reset, and the reset synchroniser synchronises assertion as well
+       as release, so handshake outputs change on a clock edge within their budgets.
+     - Bench run ``resets``. Timing of the reset-to-output paths in ``func``. A crossing entry
+       for each raw reset.
+   * - DR-08
+     - LANES = 2 with the frame's first symbol on lane 1 shifts every header symbol by one.
+     - medium
+     - ``sym_sof`` marks header symbol 0 on lane 0, and the upstream stage aligns to it.
+     - Header reject counter for a misaligned source. LANES = 2 is not built, so no bench case.
+   * - DR-09
+     - About 3.8 mm of clock wire from the southwest pin to the far end of the east column at
+       0.44 ns/mm on Metal2 and Metal3 gives 2.6 to 2.85 ns against the 2.7 ns insertion limit.
+     - medium
+     - Trunk and first two branch levels on Metal4 and Metal5 at double width and spacing. At
+       most one clock gate between root and flip-flop.
+     - The clock insertion and skew script on the routed database at the slow corner.
