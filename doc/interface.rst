@@ -328,6 +328,12 @@ counted in DROP_BUSY, so a long stall of ``ldpc_llr_ready`` costs frames but nev
 one. The codeword order of each modulation is specified in the section Deinterleaver of the
 specification.
 
+Within a frame the read-out restarts from the banks after a stall. When ``ldpc_llr_ready`` has
+refused a beat at 8 or more edges in a row and is then high, the port first sends the beat it
+holds and the next one. ``ldpc_llr_valid`` is then low for at most 5 cycles before the beat
+after them is offered, or 6 cycles when that is beat 169 of a 16APSK frame, where one bank read
+of the column alignment carries no beat.
+
 Hard bits from the LDPC core
 ----------------------------
 
@@ -354,6 +360,9 @@ A frame leaves as ceil(K_bch/16) beats:
 * A half-full last beat (K_bch = 6312, 7032, 10632 and 14232) has ``dfr_data[15:8]`` = 0.
 * ``dfr_sof`` is high on beat 0. ``dfr_eof`` and ``dfr_pass`` are on the last beat, and
   ``dfr_pass`` is 0 on every other beat. ``dfr_modcod`` is valid on every beat.
+
+After a reset of the ``sym_clk`` domain, ``dfr_sof``, ``dfr_eof``, ``dfr_pass``, ``dfr_modcod``
+and ``dfr_data`` are 0 until the first beat, unless BIST starts before it.
 
 Corrections found by the Chien search are applied to the output bits even when the frame fails.
 The code sizes and the pass rule are specified in the section BCH decoder of the specification.

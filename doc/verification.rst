@@ -69,7 +69,13 @@ ends the run.
    * - Deframer port
      - Every beat equals the expected word (sof, eof, pass, MODCOD and 16 bits). Frames arrive
        in order, and only frames marked optional may be missing or cut short. A held beat stays
-       unchanged until it is taken.
+       unchanged until it is taken. From the third edge after ``sym_rst_n`` falls until the
+       first beat or BIST, every ``dfr_`` output but ``dfr_valid`` is 0, in every cycle.
+   * - LLR read-out restart
+     - After ``ldpc_llr_ready`` has refused a beat at 8 or more edges in a row, the first pause
+       inside the frame that follows lasts at most 5 cycles, or 6 before beat 169 of a 16APSK
+       frame. This is checked wherever such a stall occurs, and ``returns`` makes them on
+       purpose.
    * - Output timing
      - Every output changes only at an edge of its own clock, since all outputs are
        registered. This also catches a reset that reaches an output between edges (DR-07).
@@ -113,7 +119,9 @@ Runs
    * - ``bch_errors``
      - Returns with 0 errors, 1 error on the first transmitted bit, 12 errors that include the
        first and last bit, 12 errors in the parity, 13 and 30 errors, 12 errors in QPSK 1/4.
-       The symbol input has gaps.
+       The symbol input has gaps. The return of frame 8 (32APSK 8/9, 12 errors) is held back
+       until the LLRs of frame 9 are out, so the two returns come back to back and the
+       syndromes of frame 9 build up while Berlekamp-Massey works on frame 8.
      - pass flags, corrections in failed frames, CORRECTED
      -
    * - ``bist``
@@ -126,7 +134,9 @@ Runs
      - DR-01
    * - ``returns``
      - A truncated return, a long return, a missing return and a return preceded by beats
-       without a start of frame, each followed by frames that must decode.
+       without a start of frame, each followed by frames that must decode. ``ldpc_llr_ready``
+       is low for 8 to 15 cycles in every 101, the length stepping by one from stall to stall,
+       so that the read-out restarts after stalls of both even and odd length.
      - LEN_ERROR = 2, BCH_FAIL = 2, RET_DROPPED = 1
      - DR-03
    * - ``rejects``
@@ -216,7 +226,9 @@ generator. The bench reads them with ``$readmemh``.
      - {sof, eof, modcod[4:0], data[119:0]}, 675 beats per frame
    * - ``llf.hex``
      - expected LLR frame
-     - {flags[7:0], return delay in cycles[15:0], first return beat[23:0], return beats[15:0]}
+     - {flags[7:0], return delay in cycles[15:0], first return beat[23:0], return beats[15:0]}.
+       The delay counts from the last LLR beat to the earliest start of the return, and
+       returns keep their order.
    * - ``ret.hex``
      - return beat
      - {sof, eof, modcod[4:0], data[15:0]}, with any errors and faults of the run
@@ -231,7 +243,8 @@ generator. The bench reads them with ``$readmemh``.
      - {lowest[31:0], highest[31:0]}, with 0xFFFFFFFF as highest for no upper bound
    * - ``par.hex``
      - run parameter
-     - frames the LDPC core holds, ``ldpc_llr_ready`` %, ``dfr_ready`` %, ``ldpc_hard_valid`` %
+     - frames the LDPC core holds, ``ldpc_llr_ready`` %, ``dfr_ready`` %, ``ldpc_hard_valid``
+       %, stall period and shortest stall in cycles (0 for no periodic stall)
    * - ``reg.hex``
      - register action
      - {role[7:0], value[31:0]}. Role 0 sets RX_ENABLE, role 1 sets LLR_SHIFT, and role 2
@@ -277,7 +290,7 @@ stop the frame's return halfway until the next reset or BIST entry.
      - register check
      - Carries out line argument of ``reg.hex`` beside the stream.
 
-The files take 5.1 MB. ``workload`` holds 1.8 MB of them, and the rejected frames of
+The files take 5.2 MB. ``workload`` holds 1.8 MB of them, and the rejected frames of
 ``rejects`` are cut to 540 symbols because the front end drops them at the header anyway.
 
 Running
@@ -299,13 +312,13 @@ nine runs. Each run starts from the repository root:
      - 39,238
      - 0.33 ms
    * - ``+test=bch_errors``
-     - 45,973
-     - 0.39 ms
+     - 56,636
+     - 0.48 ms
    * - ``+test=bist``
      - 29,307
      - 0.25 ms
    * - ``+test=returns``
-     - 35,290
+     - 35,423
      - 0.30 ms
    * - ``+test=rejects``
      - 53,208
@@ -320,28 +333,49 @@ nine runs. Each run starts from the repository root:
      - 15,040
      - 0.13 ms
 
-All nine runs together take 12 to 14 s of processor time in Verilator. The cycle counts
-are those of runs that go to the end (see Status). The SRAM macros and the
+All nine runs together take about 16 s of processor time in Verilator. The SRAM macros and the
 clock gate cell come from the kit's Verilog models with ``FUNCTIONAL`` defined.
 
 Status
 ------
 
-On the first integrated RTL, ``bist``, ``resets`` and ``registers`` pass. The other six runs
-fail at an LLR beat, and they also fail at an LLR beat in noise-free copies of their cases.
+All nine runs pass on the RTL, and ``workload`` gives 118.06 Msym/s with all 25 frames
+decoded. The first integrated RTL gave wrong LLRs after the second pilot block of a frame. That
+came from the sign of the frequency term in the tracked phase, and it was corrected in the RTL.
 
-* After the second pilot block of a frame the LLRs differ from the model. In a noise-free
-  QPSK 1/4 frame without frequency offset, both bits of every symbol from data symbol 2944 on
-  change sign. That is where the model loads the second pilot block's estimate. In 32APSK a
-  few LLRs differ by one step from data symbol 2928 on. Some frames come through their second
-  pilot block unchanged, which is why ``bist`` and ``resets`` pass.
-* In ``control`` the 8PSK 3/5 frame that follows a truncated frame and one full frame differs
-  from beat 0. Single 8PSK 3/5 frames match the model, so the column order is right, and the
-  difference comes from the tracking state that the frame inherits.
+Mutants
+-------
 
-With the comparison of LLR values turned off, and every other check kept, all nine runs pass.
-``workload`` then gives 118.06 Msym/s, with all 25 frames decoded. The differences therefore
-point to the front end's tracking, and the other units agree with the model.
+The mutants check of sign-off catches 29 of 30 mutants drawn over all modules and 19 of 20 in
+control logic. Two mutants of the first draw change only idle SRAM pins and one of the second
+was proved equivalent, and sign-off replaced all three. Five mutants had survived an earlier
+revision of the bench. Three are now caught, and the other two change no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - ``frx_bch_out.sv`` line 329, ``dfr_modcod`` without its reset
+     - Caught by the check of the deframer outputs after reset, at the start of every run.
+   * - ``frx_dint_rd.sv`` line 244, ``issue_end`` inverted where it holds its value
+     - Caught by the restart check. ``issue_end`` then toggles while no pair is issued, so
+       after a stall of odd length the read-out restarts one cycle late and the pause lasts
+       6 cycles. ``returns`` makes such stalls, and ``backpressure`` has a few.
+   * - ``frx_bch_bm.sv`` line 221, the ``IDLE`` match inverted for ``odd_q``
+     - Caught by the back-to-back returns of ``bch_errors``. The syndromes are then reloaded
+       in every cycle of Berlekamp-Massey instead of in ``IDLE``, so those of the next return
+       reach frame 8, which is corrected wrongly.
+   * - ``frx_lane.sv`` line 172, bit 0 of ``fold_wc * sin_c`` stuck at 0
+     - No output changes. ``cos_c`` is 118 or 126, so ``fold_xc * cos_c`` is even and bit 0 of
+       the other product cannot carry into the sum. Only bit 0 of ``axis_c`` changes, and only
+       ``axis_c >>> 7`` is used.
+   * - ``frx_track.sv`` line 268, ``correlation_done`` stuck at 1 for ``normal_re``
+     - No output changes. ``normal_re`` then follows the running correlation, but it is read
+       only in the estimator's load cycle, which follows ``correlation_done``, and by the
+       header decoder for header symbols 26 to 89. In both cases no reference symbol has
+       entered since ``correlation_done``, so the value equals the one loaded then.
 
 Not covered
 -----------

@@ -52,8 +52,12 @@ COUNTERS = (
 FRAME_COUNTERS = COUNTERS[0:4]
 REJECT_COUNTERS = COUNTERS[4:9]
 
+# ldpc_llr_ready low for this many cycles or more lets the read-out drain
+LONG_STALL = 8
+
 # run parameters of par.hex, in this order
-PARAMETERS = ("queue_depth", "llr_ready_pct", "dfr_ready_pct", "hard_valid_pct")
+PARAMETERS = ("queue_depth", "llr_ready_pct", "dfr_ready_pct", "hard_valid_pct", "stall_period",
+              "stall_cycles")
 
 
 def expected_cause(modcod, frame_type):
@@ -110,8 +114,7 @@ class Run:
         self.segments = [[]]
         self.reg_writes = []
         self.parameters = dict(queue_depth=2, llr_ready_pct=100, dfr_ready_pct=100,
-                               hard_valid_pct=100)
-        self.return_delay = 8
+                               hard_valid_pct=100, stall_period=0, stall_cycles=0)
         self.overrides = {}
 
     # symbol stream
@@ -127,7 +130,7 @@ class Run:
 
     def frame(self, modcod, pls_modcod=None, pls_type=3, llr="required", dfr="required",
               errors=0, error_positions=None, ret="normal", keep=None,
-              gap_pct=0, counted=True, fresh_check=False, hold=False, marks=()):
+              gap_pct=0, counted=True, fresh_check=False, hold=False, delay=8, marks=()):
         """Stream one frame and return its record.
 
         llr and dfr are "required", "optional" (may be missing or cut) or "none" (must not
@@ -135,6 +138,8 @@ class Run:
         or "stray" (start-less beats ahead of the normal return). keep cuts the frame after
         that many symbols. counted is False for a frame whose header the front end must
         ignore. hold stops the frame's return halfway until the next reset or BIST entry.
+        delay is the number of cycles from the frame's last LLR beat to the earliest start of
+        its return, and returns keep their order.
         marks are (symbol, opcode, argument) control words inside the frame.
         """
         seed = int(self.rng.integers(0, 2 ** 31))
@@ -163,7 +168,7 @@ class Run:
                       pls_type=pls_type, llr=llr, dfr=dfr, errors=errors,
                       error_positions=error_positions, ret=ret,
                       truncated=keep is not None, counted=counted, fresh_check=fresh_check,
-                      hold=hold, shift=dict(self.shift), epoch=self.epoch)
+                      hold=hold, delay=delay, shift=dict(self.shift), epoch=self.epoch)
         self.frames.append(record)
         self.segments[-1].append(record)
         return record
@@ -287,7 +292,8 @@ class Run:
             bits = self.return_bits(record)
             ret_words = self.return_words(record, bits)
             flags = (0 if record["llr"] == "required" else OPTIONAL) | (HOLD * record["hold"])
-            self.llr_frames.append(dict(words=llr_words, ret=ret_words, flags=flags))
+            self.llr_frames.append(dict(words=llr_words, ret=ret_words, flags=flags,
+                                        delay=record["delay"]))
             if record["dfr"] == "none":
                 continue
 
@@ -326,7 +332,7 @@ class Run:
 
         llr, ret, llf = [], [], []
         for frame in self.llr_frames:
-            llf.append(f"{frame['flags']:02x}{self.return_delay:04x}{len(ret):06x}"
+            llf.append(f"{frame['flags']:02x}{frame['delay']:04x}{len(ret):06x}"
                        f"{len(frame['ret']):04x}")
             llr += [f"{word:032x}" for word in frame["words"]]
             ret += [f"{word:06x}" for word in frame["ret"]]
@@ -403,6 +409,11 @@ def run_bch_errors():
     run.frame(26, errors=30, gap_pct=8)
     run.frame(1, errors=12, gap_pct=8)
     run.frame(12, errors=0, gap_pct=8)
+
+    # The return of frame 8 waits until the LLRs of frame 9 are out, so the return of frame 9
+    # follows it at once and its syndromes build up while Berlekamp-Massey works on frame 8.
+    run.frame(27, errors=12, gap_pct=8, delay=4600)
+    run.frame(24, errors=5, gap_pct=8)
     return run
 
 
@@ -430,8 +441,11 @@ def run_bist():
 
 
 def run_returns():
-    # truncated, long, missing and start-less LDPC returns, each followed by good frames
+    # Truncated, long, missing and start-less LDPC returns, each followed by good frames.
+    # ldpc_llr_ready also stalls for 8 to 15 cycles in every 101, so the read-out restarts
+    # after stalls of even and odd length.
     run = Run("returns", 505)
+    run.parameters.update(stall_period=101, stall_cycles=LONG_STALL)
     run.frame(24, errors=2)
     run.frame(25, errors=3, ret="truncated")
     run.frame(26, errors=1)
