@@ -121,17 +121,19 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/gds/$(TOP).gds flow/views.tcl
 	cp $(FLOW)/gds/$(TOP).gds $(@D)/$(TOP).gds
 	ls $(@D)
 
-# full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own figures
+# full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := verif verif-reset-gates clock-report ir check-floorplan
 
 signoff:
 	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
 	@mkdir -p $(RESULTS)
 	$(MAKE) --no-print-directory gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) > $(RESULTS)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) > $(RESULTS)/signoff.log 2>&1 || status=1; \
 	tail -1 $(RESULTS)/signoff.log; \
-	for target in clock-report ir check-floorplan; do \
+	for target in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
 	done > $(RESULTS)/summary.txt; \
@@ -158,7 +160,7 @@ equiv: $(FLOW)/place/place.odb
 	    --work $(FLOW)/equiv $(DESIGN_FILES)
 
 early: $(FLOW)/place/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/place.def | tee $(FLOW)/place/early.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW)/place/place.def | tee $(FLOW)/place/early.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(FLOW)/place/early.log
 
 unit:

@@ -109,37 +109,20 @@ class Design:
 REPEATERS = ("sg13g2_buf", "sg13g2_dlygate")
 
 
-def loads(design, net, depth=0):
-    found = []
-    for instance, pin in design.nets.get(net, []):
-        if instance == "PIN":
-            found.append((instance, pin))
-        elif design.components[instance]["master"].startswith(REPEATERS) and pin == "A" and depth < 16:
-            found.extend(loads(design, design.net_of.get((instance, "X")), depth + 1))
-        elif design.components[instance]["master"].startswith("sg13g2_inv") and pin == "A" and depth < 16:
-            # timing repair splits loads behind inverter pairs; only loads behind both inverters keep the polarity
-            for second, second_pin in design.nets.get(design.net_of.get((instance, "Y")), []):
-                if second != "PIN" and design.components[second]["master"].startswith("sg13g2_inv") and second_pin == "A":
-                    found.extend(loads(design, design.net_of.get((second, "Y")), depth + 2))
-        elif pin not in OUTPUT_PINS:
-            found.append((instance, pin))
-    return found
-
-
 def source(design, net):
-    driver = design.driver(net) if net else None
-    while driver and driver[0] != "PIN":
+    """Driver of a net behind any mix of repeaters and inverters, and whether it arrives inverted."""
+    inverted = False
+    for _ in range(64):
+        driver = design.driver(net) if net else None
+        if driver is None or driver[0] == "PIN":
+            return driver, inverted
         master = design.components[driver[0]]["master"]
-        if master.startswith(REPEATERS):
-            driver = design.driver(design.net_of.get((driver[0], "A"), ""))
-            continue
-        if not master.startswith("sg13g2_inv"):
-            break
-        first = design.driver(design.net_of.get((driver[0], "A"), ""))
-        if not first or first[0] == "PIN" or not design.components[first[0]]["master"].startswith("sg13g2_inv"):
-            break
-        driver = design.driver(design.net_of.get((first[0], "A"), ""))
-    return driver
+        if master.startswith("sg13g2_inv"):
+            inverted = not inverted
+        elif not master.startswith(REPEATERS):
+            return driver, inverted
+        net = design.net_of.get((driver[0], "A"))
+    return None, inverted
 
 
 def macro_box(design, name):
@@ -270,39 +253,39 @@ def check(design, settings, cell_area_mode):
     expect("TopMetal1" in design.special_layers, "no TopMetal1 supply straps")
     expect("Metal5" in design.special_layers, "no Metal5 supply straps")
 
-    # scan chains
+    # scan chains, traced back from each scan output; repair may put buffers and inverters on any link
     chains = int(settings["scan_chain_count"])
     cfg_chain = int(settings["scan_cfg_chain"])
     flops = {name for name, component in design.components.items() if component["master"] in SCAN_FLOPS}
     seen = set()
     for chain in range(chains):
-        net = design.net_of.get(("PIN", f"scan_in[{chain}]"))
+        driver, inverted = source(design, design.net_of.get(("PIN", f"scan_out[{chain}]")))
         members = []
-        while net is not None:
-            following = [instance for instance, pin in loads(design, net) if pin == "SCD"]
-            if len(following) != 1:
-                break
-            members.append(following[0])
-            net = design.net_of.get((following[0], "Q"))
-            if len(members) > len(flops):
-                break
-        out_driver = source(design, design.net_of.get(("PIN", f"scan_out[{chain}]")))
+        while driver is not None and driver[0] in flops and driver[0] not in members:
+            members.append(driver[0])
+            driver, flip = source(design, design.net_of.get((driver[0], "SCD")))
+            inverted ^= flip
+        members.reverse()
         expect(bool(members), f"chain {chain} is empty")
         if not members:
             continue
-        expect(out_driver is not None and out_driver[0] == members[-1],
-               f"chain {chain} does not reach scan_out[{chain}]")
+        expect(driver == ("PIN", f"scan_in[{chain}]"),
+               f"chain {chain} does not start at scan_in[{chain}] but at {driver} before {members[0]}")
         clocks = {clock_root(design, member) for member in members}
         wanted = "cfg_clk" if chain == cfg_chain else "sym_clk"
         expect(clocks == {wanted}, f"chain {chain} on clocks {sorted(map(str, clocks))}, not {wanted}")
         last = members[-1]
-        data_driver = source(design, design.net_of.get((last, "D")))
+        data_driver, _ = source(design, design.net_of.get((last, "D")))
         first_stage = data_driver is not None and (
             (data_driver[0] == "PIN" and data_driver[1] in settings["asynchronous_ports"].split()) or
             (data_driver[0] in flops and clock_root(design, data_driver[0]) != wanted))
         expect(not first_stage, f"chain {chain} ends on a synchronizer's first stage {last}")
+        reset_driver, _ = source(design, design.net_of.get((last, "RESET_B")))
+        no_reset = reset_driver is None or (
+            reset_driver[0] != "PIN" and design.components[reset_driver[0]]["master"].startswith("sg13g2_tie"))
+        expect(not no_reset, f"chain {chain} ends on {last}, which has no reset")
         seen.update(members)
-        print(f"chain {chain}: {len(members)} flops on {wanted}")
+        print(f"chain {chain}: {len(members)} flops on {wanted}{', inverting' if inverted else ''}, ends at {last}")
     expect(seen == flops, f"{len(flops - seen)} scan flops in no chain")
     return failures
 

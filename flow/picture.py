@@ -43,4 +43,4 @@ properties.dither_pattern = 1
 view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], 1400, 1000)
+view.save_image(os.environ["PICTURE_PNG"], 980, 700)

@@ -9,8 +9,8 @@ set_routing_layers -signal $signal_layers
 
 global_placement -density $place_density
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
-
+# every port that switches gets a buffer of its own; the scan ports get theirs when the chains are stitched
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
@@ -20,6 +20,13 @@ detailed_placement
 # setup repair with ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+detailed_placement
+
+# chains are stitched after repair, which would otherwise hang scan links on the inverters and delay
+# cells that it puts on functional nets; a second design repair buffers the long links
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design
 detailed_placement
 global_connect
 check_placement -verbose

@@ -23,10 +23,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# hold slips by a few tenths once wires are routed, so both checks are repaired again on the global routes
+# hold slips by a few tenths once wires are routed, so both checks are repaired again on the global routes;
+# the margins cover what detailed routes add: with 0.1 ns of hold here, sign-off read -0.014 ns into an
+# sram address pin, and a few drivers went over their capacitance limit
 global_route -start_incremental
+repair_design -cap_margin $route_cap_margin_percent -slew_margin $route_slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $route_hold_margin_ns
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -44,8 +47,10 @@ if {[info exists ::env(FLOW_GLOBAL_ONLY)] && $::env(FLOW_GLOBAL_ONLY)} {
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement -verbose
 
-# detailed routing, signals up to Metal5
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+# detailed routing on the global routing layers; Metal1 serves pin access alone, because a Metal1 wire that
+# the router ran 0.18 um under an sram edge broke the kit's wide-metal spacing (M1.e), which its checker skips
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter 64 -verbose 0
 check_antennas -report_file $out_dir/antenna.rpt
 

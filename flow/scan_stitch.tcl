@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
     dict set domain_of [$inst getName] $root
 }
 set follower {}
+set first_stages {}
 foreach inst [concat {*}[dict values $flops]] {
     set data_net [[$inst findITerm D] getNet]
     if {$data_net eq "NULL"} {
@@ -83,6 +84,7 @@ foreach inst [concat {*}[dict values $flops]] {
     if {!$foreign} {
         continue
     }
+    lappend first_stages [$inst getName]
     set output_net [[$inst findITerm Q] getNet]
     if {$output_net eq "NULL"} {
         continue
@@ -124,15 +126,42 @@ proc insert_followers {chain} {
     return $result
 }
 
+# a chain must end on a flop that reset clears, or scan_out is unknown after reset, and never on a
+# synchronizer stage; the nearest such flop before the end is moved there
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    lassign [net_driver $net] kind driver
+    while {$kind eq "pin" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lassign [net_driver [[[$driver getInst] findITerm A] getNet]] kind driver
+    }
+    return [expr {$kind eq "pin" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc end_on_reset {chain} {
+    upvar first_stages first_stages followers followers
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        set name [$inst getName]
+        if {$name in $first_stages || $name in $followers || ![has_reset $inst]} {
+            continue
+        }
+        return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+    error "scan: no flop with a reset to end a chain on"
+}
+
 set chains {}
 set sym_flops [lsort -integer -index 1 [lmap inst [dict get $flops sym_clk] { list $inst {*}[flop_center $inst] }]]
 set sym_chains [expr {$scan_chain_count - 1}]
 set per_chain [expr {int(ceil(double([llength $sym_flops]) / $sym_chains))}]
 for {set chain 0} {$chain < $sym_chains} {incr chain} {
     set strip [lmap entry [lrange $sym_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 0 }]
-    dict set chains $chain [insert_followers [order_chain $strip]]
+    dict set chains $chain [end_on_reset [insert_followers [order_chain $strip]]]
 }
-dict set chains $scan_cfg_chain [insert_followers [order_chain [dict get $flops cfg_clk]]]
+dict set chains $scan_cfg_chain [end_on_reset [insert_followers [order_chain [dict get $flops cfg_clk]]]]
 
 # stitch
 proc output_net {inst} {
@@ -150,11 +179,21 @@ dict for {chain insts} $chains {
     }
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set net [$in_port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in_$chain"]
-        $in_port connect $net
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $in_port connect $port_net
     }
+
+    # the chain hangs behind a port buffer, so the port sees one known load
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    lassign [[lindex $insts 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
     foreach inst $insts {
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
@@ -176,7 +215,7 @@ dict for {chain insts} $chains {
             odb::dbNet_destroy $tie_net
         }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
     lassign [[lindex $insts end] getLocation] x y

@@ -60,7 +60,7 @@ set scan_map {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
-set scan_out_buffer sg13g2_buf_2
+set scan_port_buffer sg13g2_buf_2
 set asynchronous_ports {sym_rst_n cfg_rst_n}
 
 # placement
@@ -81,6 +81,9 @@ set clock_skew_limit_ns 0.6
 # routing
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_cap_margin_percent 20
+set route_slew_margin_percent 10
+set route_hold_margin_ns 0.15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

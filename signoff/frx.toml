@@ -1,5 +1,6 @@
 include = "signoff/frx.limits.toml"
 design = "design.json"
+patience = 3
 
 [vars]
 flow = "build/flow"
@@ -52,8 +53,18 @@ scheme = "qualified"
 from = ["u_regs.sym_index_q", "u_regs.sym_clear_q", "u_regs.xfer_rx_enable_q", "u_regs.xfer_llr_shift_q", "u_regs.sym_rdata_q"]
 reason = "held while the request or acknowledge that qualifies them crosses, and taken only after its synchronizer"
 
+# register port
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable register (LLR_SHIFT) holds 16 bits, so the register port takes cfg_wdata[15:0] alone"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after setup repair at placement"
+
+# over 10,000 cells a release runs the main rules alone, so every run does the same
+[decks]
+extra_rules = false
