@@ -158,8 +158,9 @@ Outline
 The eight macros cover 1.087 mm2 (six 512x64 macros of 784.48 x 191.34 um and two 256x64
 macros of 784.48 x 118.78 um). With the planned 32,000 standard cells at about 20 um2 each
 (0.64 mm2), a starting utilization of 46% gives a core of 3.75 mm2, or 2.29 x 1.64 mm at 1.4:1.
-The floorplan script computes the outline from the synthesized netlist's cell area, and the
-outline is fixed at RTL freeze.
+The outline was computed from the synthesized netlist's cell area (with scan flip-flops) until
+RTL freeze and is fixed since: a core of 2455.68 x 1753.92 um inside a die of 2475.84 x 1776.60
+um (4.3986 mm2), which gives 46.0% starting utilization at an aspect of 1.400 (run R04).
 
 Clock tree
 ~~~~~~~~~~
@@ -236,3 +237,10 @@ the southwest corner), LDPC ports on the east edge, the deframer on the north ed
 register, BIST and scan ports on the south edge. Signals use Metal1 to Metal5. The power grid
 has Metal1 rails, Metal5 horizontal straps that also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 belongs to the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that recorded the first passing sign-off run (R04). The
+outline is fixed at that point, and coverage runs in continuous integration. Every later RTL
+change needs a reason from a report, a review finding or a failing test, named in its commit.

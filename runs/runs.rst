@@ -49,3 +49,12 @@ Runs
      - 0 (after channel fix)
      - 0 router, DRC deck not run
      - 54,632 cells, 795,171 um2
+   * - R04
+     - frozen RTL (54,718 cells)
+     - whole sign-off, SIGNOFF PASS on the fourth run
+     - +0.017 (sign-off, slow)
+     - 0.00
+     - +0.057 (sign-off, fast)
+     - 0
+     - 0 (kit deck, main rules)
+     - 48.7% of 4.31 mm2 core

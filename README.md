@@ -1,0 +1,81 @@
+# Himlung-FRX
+
+Himlung-FRX is the CCSDS 131.3 frame receiver of an X-band downlink demodulator. It takes short
+FECFRAMEs with pilots from the timing-recovery and frame-sync stage, decodes each PL header,
+tracks phase and gain, demaps the data symbols to 5-bit LLRs, deinterleaves them through six
+512x64 SRAM banks into codeword order for the LDPC decoder core, and BCH-decodes the hard bits
+that the core returns, through two 256x64 buffers, for the deframer. A request/acknowledge
+register port on its own clock gives control, counters and status. It is one flat IHP SG13G2
+block, to be signed off at 118 MHz (8.47 ns) at the slow corner, with LANES = 1.
+
+![Layout of the routed block](runs/frx.png)
+
+**Status.** The RTL is frozen. The whole sign-off run on the routed layout (run R04 in
+[runs/runs.rst](runs/runs.rst)) gave SIGNOFF PASS. One of the project's own checks, the
+gate-level reset check, is still open in `signoff/pending`, so the block is not yet signed off
+as a whole.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at 8.47 ns, slow corner, 5% OCV | 0 ns | +0.017 ns | R04, sign-off timing |
+| Hold, fast corner | 0 ns | +0.057 ns | R04, sign-off timing |
+| Sustained throughput (workload run) | 118 Msym/s | 118.06 Msym/s | R04, bench `test=workload` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and placed netlist | `make verif-latency` |
+| sym_clk insertion delay, slow corner | 2.7 ns | 2.033 ns | R04, `make clock-report` |
+| sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.357 ns | R04, `make clock-report` |
+| Static IR drop per rail | 3% | 0.045% at 57.4 mW | R04, sign-off ir |
+| Standard cells (planned about 32,000) | 64,000 | 54,718 | R04, synthesis |
+| Outline, starting utilization, aspect | 46%, 1.4:1 | 2475.84 x 1776.60 um die, 46.0%, 1.400 | R04, floorplan |
+| Coverage, lines and branches | 90% | 98.6% and 97.4% | R04, sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | R04, sign-off mutants |
+
+## Use
+
+The project needs the installed sign-off command `signoff`, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with the IHP
+SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: the sign-off's lock, design and bench checks, the unit benches, the flow through placement with its checks, equivalence and the early sign-off |
+| `make unit` | Unit testbenches under `tb/unit` |
+| `make synth place cts route gds` | The flow, a database saved after each stage |
+| `make views` | Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| `make signoff` | Rebuilds to GDS and runs the whole sign-off and the project's own checks |
+| `make verif` | Scan shift, reset and header latency checks |
+| `cd model && python3 -m pytest -q tests` | Reference model tests |
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the specification, with its floorplan, clocking and budgets
+- [doc/interface.rst](doc/interface.rst): ports, registers, BIST and reset behaviour
+- [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
+- [doc/verification.rst](doc/verification.rst) and [doc/checks.rst](doc/checks.rst): the testbench and the project's own checks
+- [runs/runs.rst](runs/runs.rst): the runs, with a record of each that decided something
+
+## Known weaknesses
+
+- The block has 54,718 cells, 1.7 times the planned 32,000 (within the specification's
+  ceiling of 64,000). The demapper lane (about 15,000) and the front end (about 11,000) are the
+  largest units.
+- Setup slack at the slow corner is +0.017 ns, on an SRAM read path whose read-data flip-flop
+  was not placed beside the macro pin.
+- Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
+  synthesized nor simulated as a whole.
+- The constellation labels, ring ratios and PL header constants were typed from ETSI EN
+  302 307-1 (clauses 5.4 and 5.5) and have not been compared with the standard's text on this
+  machine. Model, bench and RTL share them, so a misreading would not show in any test here.
+- The demapper stores ring directions to 1/128, so its metric differences can be off from
+  exact max-log by up to about three LLR steps for 32APSK.
+- The frequency estimate starts at zero after reset, so the first frame after reset tolerates
+  less residual frequency offset (about 1.5e-5 cycles per symbol at 32APSK 8/9) than later
+  frames.
+- Two mutants survive: a low product bit whose partner product is always even, and a held
+  normalisation value that is only read when it equals the correlation. Both were argued to
+  change no output, not proved.
+- The static drop of 0.045% feeds the grid over every TopMetal1 supply pin, which is
+  optimistic against the chip's real bumps.
+- Equivalence of the placed netlist takes about 22 minutes, so the CI run exceeds its
+  20-minute aim.
