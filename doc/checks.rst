@@ -23,10 +23,11 @@ Target                              Design                    Passes when
                                                               netlist rule for ``scan_out``
 =================================== ========================= ==================================
 
-``make verif`` runs the first four. ``VERIF_NETLIST`` is the placed netlist
-(``build/flow/place/place.v``, made by ``make place``) until the flow writes a routed one. Each
-script copies the netlist into its work folder first, because the flow may rewrite it during a
-run. A missing netlist is a failure.
+``make verif`` runs the first four. ``VERIF_NETLIST`` defaults to the routed netlist
+(``build/flow/route/frx.v``), which the route stage writes beside the DEF that sign-off reads.
+Another netlist, such as the placed one (``build/flow/place/place.v``), can be given on the make
+command line. Each script copies the netlist into its work folder first, because the flow may
+rewrite it during a run. A missing netlist is a failure.
 
 Gate-level simulation uses the kit's cell models with their specify blocks off, the kit's
 functional SRAM models, and the simulator's four-state mode, starting from X. The cell models
@@ -37,9 +38,13 @@ Scan shift
 ----------
 
 ``verif/scan/chains.py`` traces each chain in the netlist from ``scan_out[n]`` back to
-``scan_in[n]`` through the scan data pins (SCD), buffers and inverters. It fails if a chain is
-broken, starts elsewhere, mixes clocks, or if any scan flip-flop is on no chain. It writes the
-lengths, the inversion of each chain and the macro pin names for the testbench.
+``scan_in[n]`` through the scan data pins (SCD). Between two flip-flops it follows buffers,
+inverters and delay cells (``sg13g2_dlygate4sd1`` to ``sg13g2_dlygate4sd3``), and counts the
+inverters to find the polarity of each chain. The delay cells come from the hold repair on the
+global routes, which treats short scan links like any other hold path. Any other cell on a link
+breaks the chain. The script fails if a chain is broken, starts elsewhere, mixes clocks, or if
+any scan flip-flop is on no chain. It writes the lengths, the inversion of each chain and the
+macro pin names for the testbench.
 
 The testbench holds ``scan_en`` = 1, ``test_mode`` = 1 and both resets high, and runs both
 clocks at 40 ns, with ``cfg_clk`` 13 ns behind ``sym_clk``. Every chain shifts its own
@@ -48,18 +53,20 @@ its length emerge at ``scan_out`` exactly that many shifts after they entered. T
 run, no A_CLK or A_BIST_CLK pin of the eight macros may change, and all of them must end known
 and low (design review, DR-06). A_MEN and A_BIST_MEN must stay low as well.
 
-Result on the placed netlist, 6,863 scan flip-flops:
+Result on the routed netlist, 6,789 scan flip-flops:
 
-======== ========= ======== ========
-Chain    Clock     Length   Result
-======== ========= ======== ========
-0 to 5   sym_clk   965      pass
-6        sym_clk   962      pass
-7        cfg_clk   111      pass
-======== ========= ======== ========
+======== ========= ======== ========= ========
+Chain    Clock     Length   Inverted  Result
+======== ========= ======== ========= ========
+0 to 6   sym_clk   954      no        pass
+7        cfg_clk   111      no        pass
+======== ========= ======== ========= ========
 
-No macro clock pin moved and no macro enable rose in 1,221 shift cycles. The run takes about
-10 s.
+The links of the routed netlist pass through 224 buffers and 85 delay cells (70
+``sg13g2_dlygate4sd1_1``, 12 ``sg13g2_dlygate4sd2_1`` and 3 ``sg13g2_dlygate4sd3_1``), and
+through no inverter. The placed and clock tree netlists (``place.v`` and ``cts.v``) hold the
+same chains with 95 buffers on their links and no delay cell, and pass as well. No macro clock
+pin moved and no macro enable rose in 1,210 shift cycles. A run takes about 6 s.
 
 Reset outputs
 -------------
@@ -74,30 +81,39 @@ request, BIST, scan and test inputs low. It then steps through these phases, eac
 #. ``cfg_rst_n`` alone, then release
 #. both resets again, then release
 
-From the fifth edge of its own clock after power-up, each output is sampled on every falling
-edge of its clock and must hold its idle value:
+Both resets are asserted from power-up. Each output is sampled in the clock domain that drives
+it, on every falling edge of that clock from its fifth rising edge on, and must hold its idle
+value:
 
-======================================================= =====================================
-Outputs                                                 Idle value
-======================================================= =====================================
-``ldpc_llr_valid``, ``ldpc_llr_sof``, ``ldpc_llr_eof``  0
-``dfr_valid``, ``dfr_sof``, ``dfr_eof``, ``dfr_pass``   0
-``cfg_ack``                                             0
-``scan_out[7:0]``                                       0 (RTL), known (netlist)
-``ldpc_hard_ready``                                     known, 0 from the third edge after
-                                                        ``sym_rst_n`` falls, 1 from the 17th
-                                                        edge after it rises
-======================================================= =====================================
+======================================================= ========== ==============================
+Outputs                                                 Clock      Idle value
+======================================================= ========== ==============================
+``ldpc_llr_valid``, ``ldpc_llr_sof``, ``ldpc_llr_eof``  sym_clk    0
+``dfr_valid``, ``dfr_sof``, ``dfr_eof``, ``dfr_pass``   sym_clk    0
+``scan_out[6:0]``                                       sym_clk    0 (RTL), known (netlist)
+``ldpc_hard_ready``                                     sym_clk    known, 0 from the third edge
+                                                                   after ``sym_rst_n`` falls, 1
+                                                                   from the 17th edge after it
+                                                                   rises
+``cfg_ack``                                             cfg_clk    0
+``scan_out[7]``                                         cfg_clk    0 (RTL), known (netlist)
+======================================================= ========== ==============================
 
-On the RTL all 15,187 samples pass, with ``ldpc_hard_ready`` judged low in 131 samples in reset
-and high in 754 after it.
+``scan_out[7]`` must be sampled on ``cfg_clk`` because chain 7 ends on a ``cfg_clk`` flip-flop.
+The synchronized ``cfg_clk`` reset asserts only at the second ``cfg_clk`` edge (60 ns), so the
+output is X before that. Sampled on ``sym_clk`` from its fifth edge, the routed netlist failed in
+3 samples between 42 and 59 ns.
+
+A run takes 937 samples on ``sym_clk`` and 195 on ``cfg_clk``, 14,445 in all. On the RTL every
+sample passes, with ``ldpc_hard_ready`` judged low in 131 samples in reset and high in 754 after
+it.
 
 The same testbench runs on a netlist with ``make verif-reset-gates``. There the stitched chains
 drive ``scan_out`` from their last flip-flop, which the design review (DR-05) allows, so the
-testbench only asks that it be known. On the placed netlist this fails: ``scan_out[1]`` to
-``scan_out[3]``, ``scan_out[5]`` and ``scan_out[6]`` stay X after every reset, because those
-chains end on flip-flops without a reset (``u_hdr_dec.first_half``, ``u_regs.sym_rdata_q``,
-``u_dint_rd.skid_data``). Every other control output passes on the netlist.
+testbench only asks that it be known. On the routed netlist all 14,445 samples pass, with the
+same 131 and 754 samples of ``ldpc_hard_ready``. To see the netlist rule fail, the reset pin of
+the last flip-flop of chain 7 (``u_regs.rdata_q[18]``) was tied high in a copy of the routed
+netlist. All 195 samples of ``scan_out[7]`` were then X, the first at 200 ns.
 
 Header latency
 --------------
@@ -118,7 +134,7 @@ both points and fails if they disagree by anything but that cycle. A frame witho
 within 16 cycles fails.
 
 ============================= ======== =============== =================
-Frame                         MODCOD   RTL (cycles)    Placed netlist
+Frame                         MODCOD   RTL (cycles)    Routed netlist
 ============================= ======== =============== =================
 QPSK 1/2                      4        12              12
 8PSK 3/5                      12       12              12
@@ -147,19 +163,20 @@ passes only when each check fails.
      - ``tests/cases/checks/bad_netlist.v``: eight short chains, with one flip-flop whose scan enable is
        tied low, one chain behind a clock gate without a test enable, and a macro whose clock
        and enable come from scan flip-flops
-     - chains 2 and 5 wrong in all 256 bits, 250 macro clock changes and 121 cycles of macro
-       enable in shift
+     - chain 2 wrong in 138 and chain 5 in all 256 bits, 250 macro clock changes and 121 cycles
+       of macro enable in shift
    * - ``test-verif-reset``
      - ``tests/cases/checks/no_pass_reset.patch``: ``dfr_pass`` loses its reset in a copy of the RTL
-     - ``dfr_pass`` is X in every phase
+     - ``dfr_pass`` is X in all 937 of its samples
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected
      - wrong MODCOD on the first frame, no start within 16 cycles on the second
 
-Not yet run
+Not covered
 -----------
 
-The routed netlist does not exist yet, so the scan and latency checks have run on the placed
-netlist only, which has no clock tree. Scan capture is not simulated. The reset check does not
-start traffic before a reset, which the top-level testbench covers.
+The gate-level runs have no cell or wire delays, so they check function only and leave timing
+to sign-off. Scan capture is not simulated. The reset check does not start traffic before a
+reset, which the top-level testbench covers. ``make test-verif`` holds no bad netlist for the
+reset check, whose netlist rule was seen to fail only by hand, as described above.

@@ -5,6 +5,7 @@ module reset_tb;
   localparam real SYM_PERIOD_NS = 8.47;
   localparam real CFG_PERIOD_NS = 40.0;
   localparam int GRACE = 4;
+  localparam int CFG_CHAIN = 7;
   localparam int READY_AFTER = 16;
 
   logic          sym_clk = 1'b0;
@@ -75,6 +76,18 @@ module reset_tb;
     end
   endtask
 
+  // stitched chains drive scan_out from their last flop, so a netlist need only keep it known
+  task automatic check_scan_out(int chain);
+    checks++;
+`ifdef NETLIST
+    if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
+      report($sformatf("scan_out[%0d]", chain), scan_out[chain], "unknown");
+    end
+`else
+    if (scan_out[chain] !== 1'b0) report($sformatf("scan_out[%0d]", chain), scan_out[chain], "expected 0");
+`endif
+  endtask
+
   // sym_clk outputs
   int sym_edges = 0;
   int sym_low_edges = 0;
@@ -114,18 +127,8 @@ module reset_tb;
         ready_out_of_reset++;
         if (ldpc_hard_ready !== 1'b1) report("ldpc_hard_ready", ldpc_hard_ready, "expected 1 when idle");
       end
-      // stitched chains drive scan_out from their last flop, so a netlist need only keep it known
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        checks++;
-`ifdef NETLIST
-        if (scan_out[bit_index] !== 1'b0 && scan_out[bit_index] !== 1'b1) begin
-          report($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index], "unknown");
-        end
-`else
-        if (scan_out[bit_index] !== 1'b0) begin
-          report($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index], "expected 0");
-        end
-`endif
+      for (int chain = 0; chain < 8; chain++) begin
+        if (chain != CFG_CHAIN) check_scan_out(chain);
       end
     end
   end
@@ -139,6 +142,7 @@ module reset_tb;
     if (cfg_edges > GRACE) begin
       checks++;
       if (cfg_ack !== 1'b0) report("cfg_ack", cfg_ack, "expected 0 when idle");
+      check_scan_out(CFG_CHAIN);
     end
   end
 

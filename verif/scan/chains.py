@@ -9,12 +9,13 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 from netlist import Netlist  # noqa: E402
 
 SCAN_FLOP = r"sg13g2_sdfrbpq_\d+"
-PASS_CELLS = {"sg13g2_buf": False, "sg13g2_inv": True}
+# cells that pass a scan link on, and whether they invert it
+PASS_CELLS = {r"sg13g2_buf_\d+": False, r"sg13g2_inv_\d+": True, r"sg13g2_dlygate4sd\d_\d+": False}
 
 
 def pass_cell(cell):
-    for prefix, inverts in PASS_CELLS.items():
-        if re.fullmatch(prefix + r"_\d+", cell):
+    for pattern, inverts in PASS_CELLS.items():
+        if re.fullmatch(pattern, cell):
             return inverts
     return None
 
