@@ -11,9 +11,8 @@ block, to be signed off at 118 MHz (8.47 ns) at the slow corner, with LANES = 1.
 ![Layout of the routed block](runs/frx.png)
 
 **Status.** The RTL is frozen. The whole sign-off run on the routed layout (run R04 in
-[runs/runs.rst](runs/runs.rst)) gave SIGNOFF PASS. One of the project's own checks, the
-gate-level reset check, is still open in `signoff/pending`, so the block is not yet signed off
-as a whole.
+[runs/runs.rst](runs/runs.rst)) gave SIGNOFF PASS, and the project's own checks (scan shift,
+reset, header latency, clock insertion and skew, floorplan) pass on the same routed netlist.
 
 ## Targets
 
@@ -22,7 +21,7 @@ as a whole.
 | Setup at 8.47 ns, slow corner, 5% OCV | 0 ns | +0.017 ns | R04, sign-off timing |
 | Hold, fast corner | 0 ns | +0.057 ns | R04, sign-off timing |
 | Sustained throughput (workload run) | 118 Msym/s | 118.06 Msym/s | R04, bench `test=workload` |
-| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and placed netlist | `make verif-latency` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and routed netlist | R04, `make verif-latency` |
 | sym_clk insertion delay, slow corner | 2.7 ns | 2.033 ns | R04, `make clock-report` |
 | sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.357 ns | R04, `make clock-report` |
 | Static IR drop per rail | 3% | 0.045% at 57.4 mW | R04, sign-off ir |
