@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove a placed netlist equal to the RTL with eqcheck, scan outputs removed and scan_en held low."""
+"""Prove a placed netlist equal to the RTL with eqcheck in two steps, through the synthesized netlist."""
 import argparse
 import os
 import re
@@ -23,13 +23,48 @@ def without_port(text, port):
     return text
 
 
+COMMON = f"""verilog_design1_top: '{{top}}'
+verilog_design2_top: '{{top}}'
+liberty_files: [{", ".join(repr(str(library)) for library in LIBRARIES)}]
+clock: ['sym_clk', 'cfg_clk']
+control_rule: off
+constants: {{{{scan_en: 0}}}}
+threads: 8
+budget_wall_s: {{wall}}
+report_json: {{name}}.json
+log_file: {{name}}.log
+"""
+
+# the rtl against the synthesized netlist, guided by the synthesis hints, which also name the inferred clock gates
+SYNTHESIS_JOB = """input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
+mode: replace
+clock_gates: as_enables
+golden_x: free
+coarse_cells: true
+hints: ['in/hints']
+"""
+
+# the synthesized netlist against the placed one, where every register keeps its name
+LAYOUT_JOB = """input_paths:
+  - ['in/synth.v', 'in/ref.v.boxes']
+  - ['in/placed.v', 'in/ref.v.boxes']
+registers: paired
+"""
+
+VERDICTS = {0: "equivalent", 1: "NOT equivalent", 2: "no answer", 3: "netlist refused", 4: "job refused",
+            5: "could not run"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
+    parser.add_argument("--synth", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--hints", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--wall", type=int, default=600)
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
@@ -43,34 +78,19 @@ def main():
     subprocess.run(["gatesyn", "ref", "--top", arguments.top, *libraries, "--remove-port", "scan_out",
                     "--findings", str(inputs / "findings.txt"), "-o", str(inputs / "ref.v"), *sources],
                    check=True, stdout=open(work / "ref.log", "w"), stderr=subprocess.STDOUT)
-    netlist = Path(arguments.netlist).read_text()
-    (inputs / "net.v").write_text(without_port(netlist, "scan_out"))
-    shutil.copytree(Path(arguments.stages).resolve(), inputs / "st")
+    (inputs / "synth.v").write_text(without_port(Path(arguments.synth).read_text(), "scan_out"))
+    (inputs / "placed.v").write_text(without_port(Path(arguments.netlist).read_text(), "scan_out"))
+    shutil.copytree(Path(arguments.hints).resolve(), inputs / "hints")
 
-    job = f"""input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '{arguments.top}'
-verilog_design2_top: '{arguments.top}'
-liberty_files: [{", ".join(repr(str(library)) for library in LIBRARIES)}]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['sym_clk', 'cfg_clk']
-control_rule: off
-constants: {{scan_en: 0}}
-hints: ['in/st']
-threads: 8
-budget_wall_s: {arguments.wall}
-report_json: report.json
-log_file: eqcheck.log
-"""
-    (work / "job.yaml").write_text(job)
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
-    verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer", 3: "netlist refused", 4: "job refused",
-               5: "could not run"}.get(result.returncode, "failed")
-    print(f"equivalence: {verdict} (exit {result.returncode}), report in {work / 'report.json'}")
-    sys.exit(result.returncode)
+    status = 0
+    for name, job in (("synthesis", SYNTHESIS_JOB), ("layout", LAYOUT_JOB)):
+        (work / f"{name}.yaml").write_text(job + COMMON.format(top=arguments.top, wall=arguments.wall, name=name))
+        result = subprocess.run(["eqcheck", "--config", f"{name}.yaml"], cwd=work)
+        print(f"equivalence of {name}: {VERDICTS.get(result.returncode, 'failed')} (exit {result.returncode}), "
+              f"report in {work / name}.json")
+        if result.returncode and not status:
+            status = result.returncode
+    sys.exit(status)
 
 
 if __name__ == "__main__":

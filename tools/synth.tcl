@@ -35,6 +35,9 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out_dir/stages
 write_verilog $out_dir/$top.v
 
+# gated and kept registers for the equivalence proof, which then pairs them one to one
+write_hints $out_dir/hints
+
 report_results
 report_design_area
 report_cell_usage -flat
