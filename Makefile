@@ -2,14 +2,13 @@ PYTHON ?= python3
 TOP := frx
 FLOW ?= build/flow
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py)
-CELL_AREA ?= netlist
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route gds clock-report ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow ci FORCE
+.PHONY: all synth floorplan place cts route global-route gds clock-report ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -30,17 +29,17 @@ floorplan: $(FLOW)/floorplan/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) CELL_AREA=$(CELL_AREA)
+	@$(PYTHON) scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
 
 $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 	@mkdir -p $(@D)
-	FLOW_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CELL_AREA=$(CELL_AREA) \
+	FLOW_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
 	    $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 
 # global placement, scan chains, repair and detailed placement
 place: $(FLOW)/place/place.odb
 
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)
@@ -148,15 +147,15 @@ flow-checks: $(FLOW)/place/place.odb
 	grep -E "^check" $(FLOW)/place/checks.log
 
 check-floorplan: $(FLOW)/place/place.odb
-	$(PYTHON) flow/check_floorplan.py --cell-area $(CELL_AREA) $(FLOW)/place/place.def
+	$(PYTHON) flow/check_floorplan.py --netlist $(FLOW)/synth/$(TOP).v $(FLOW)/place/place.def
 
-test-check-floorplan:
-	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/bad_floorplan.def
+test-check-floorplan: $(FLOW)/synth/$(TOP).v
+	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
 
 picture: $(FLOW)/gds/frx.gds
 
 equiv: $(FLOW)/place/place.odb
-	$(PROVE) --top $(TOP) --netlist $(FLOW)/place/place.v --stages $(FLOW)/synth/stages \
+	$(PROVE) --top $(TOP) --synth $(FLOW)/synth/$(TOP).v --netlist $(FLOW)/place/place.v --hints $(FLOW)/synth/hints \
 	    --work $(FLOW)/equiv $(DESIGN_FILES)
 
 early: $(FLOW)/place/place.odb
@@ -170,5 +169,19 @@ unit:
 
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
+# every landing: each step runs even when one before it fails, and prints its time
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan equiv early unit
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+
 ci:
-	bash .ci/run
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=pass; \
+	    else failed=$$((failed + 1)); result=FAIL; fi; \
+	    echo "=== $$step: $$result ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

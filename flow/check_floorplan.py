@@ -32,12 +32,22 @@ def cell_areas():
             re.findall(r"^MACRO (\S+).*?^\s*SIZE (\S+) BY (\S+) ;", lef.read_text(), re.S | re.M)}
 
 
+def netlist_area(path, scan_map):
+    """Cell and macro area of a synthesized netlist, with each flop counted at its scan twin's area."""
+    sizes = cell_areas()
+    cells = macros = 0.0
+    for master in re.findall(r"^\s*(sg13g2_\w+|RM_\w+)\s+\S+\s*\(", Path(path).read_text(), re.M):
+        if master in MACRO_SIZES:
+            macros += MACRO_SIZES[master][0] * MACRO_SIZES[master][1]
+        else:
+            cells += sizes[scan_map.get(master, master)]
+    return cells, macros
+
+
 def read_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"set (\w+) (.+)$", line.strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for name, braced, plain in re.findall(r"^set (\w+) (?:\{(.*?)\}|([^\n]+))$", Path(path).read_text(), re.M | re.S):
+        settings[name] = " ".join(braced.split()) if braced else plain.strip()
     return settings
 
 
@@ -153,7 +163,7 @@ def clock_root(design, instance):
     return None
 
 
-def check(design, settings, cell_area_mode):
+def check(design, settings, netlist):
     failures = []
 
     def expect(condition, message):
@@ -173,23 +183,22 @@ def check(design, settings, cell_area_mode):
         design.die[2] - float(settings["core_margin_x_um"]), design.die[3] - float(settings["core_margin_y_um"])
     core_width, core_height = x1 - x0, y1 - y0
 
-    # outline
+    # outline, fixed at rtl freeze
+    for name, value in (("core_width_um", core_width), ("core_height_um", core_height),
+                        ("die_width_um", design.die[2] - design.die[0]), ("die_height_um", design.die[3] - design.die[1])):
+        expect(abs(value - float(settings[name])) < 0.01, f"{name} {value:.2f} against {settings[name]}")
     aspect = core_width / core_height
     expect(abs(aspect - float(settings["core_aspect"])) < 0.01, f"core aspect {aspect:.3f}")
     macros = [name for name, component in design.components.items() if component["master"].startswith("RM_")]
-    macro_area = sum(MACRO_SIZES[design.components[name]["master"]][0] * MACRO_SIZES[design.components[name]["master"]][1]
-                     for name in macros)
-    target = float(settings["core_utilization"])
-    if cell_area_mode == "planned":
-        planned = (float(settings["planned_cell_area_um2"]) + macro_area) / (core_width * core_height)
-        expect(abs(planned - target) < 0.01, f"planned utilization {planned:.3f} against {target}")
-    else:
-        sizes = cell_areas()
-        cells = sum(sizes.get(component["master"], 0.0) for component in design.components.values()
-                    if not component["master"].startswith(("RM_", "sg13g2_fill", "sg13g2_decap")))
+    if netlist:
+        words = settings["scan_map"].split()
+        cells, macro_area = netlist_area(netlist, dict(zip(words[0::2], words[1::2])))
         utilization = (cells + macro_area) / (core_width * core_height)
-        expect(target - 0.01 <= utilization <= target + 0.10, f"utilization {utilization:.3f} against {target}")
-        print(f"utilization: {utilization:.3f}")
+        target = float(settings["core_utilization"])
+        tolerance = float(settings["core_utilization_tolerance"])
+        expect(abs(utilization - target) <= tolerance,
+               f"starting utilization {utilization:.3f} against {target} +- {tolerance}")
+        print(f"starting utilization: {utilization:.3f} ({cells:.0f} um2 of cells, {macro_area:.0f} um2 of macros)")
     print(f"outline: core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, {len(macros)} macros")
 
     # macros: columns, orientation, flush edges
@@ -294,10 +303,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
-    parser.add_argument("--cell-area", default="netlist", choices=("netlist", "planned"))
+    parser.add_argument("--netlist", help="synthesized netlist for the starting utilization")
     parser.add_argument("--expect-failure", action="store_true")
     arguments = parser.parse_args()
-    failures = check(Design(arguments.def_file), read_settings(arguments.settings), arguments.cell_area)
+    failures = check(Design(arguments.def_file), read_settings(arguments.settings), arguments.netlist)
     for failure in failures:
         print(f"floorplan check: {failure}")
     if arguments.expect_failure:

@@ -11,48 +11,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# outline from the netlist, with flops counted at their scan twins' area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $scan_map [$master getName]]} {
-        set master [$db findMaster [dict get $scan_map [$master getName]]]
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-puts [format "floorplan: netlist cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-if {[info exists ::env(FLOW_CELL_AREA)] && $::env(FLOW_CELL_AREA) eq "planned"} {
-    set cell_area $planned_cell_area_um2
-    puts [format "floorplan: planned cell area %.0f um2 stands in for the netlist" $cell_area]
-}
-
-foreach lib [$db getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_margin_x_um}]
-set die_height [expr {$core_height + 2 * $core_margin_y_um}]
-initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+# fixed outline
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width_um $die_height_um] \
     -core_area [list $core_margin_x_um $core_margin_y_um \
-        [expr {$die_width - $core_margin_x_um}] [expr {$die_height - $core_margin_y_um}]]
+        [expr {$die_width_um - $core_margin_x_um}] [expr {$die_height_um - $core_margin_y_um}]]
 set core [$block getCoreArea]
 lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }] \
     core_x0 core_y0 core_x1 core_y1
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" \
-    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $die_width $die_height]
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $die_width_um $die_height_um]
 
 # tracks on the cells' pin grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -151,7 +118,7 @@ set_io_pin_constraint -pin_names [dict get $groups east] \
     -region right:$pin_corner_avoidance_um-[expr {$band_top(east) - $macro_halo_um}]
 set_io_pin_constraint -pin_names [dict get $groups north] -region top:$spine_x0-$spine_x1
 set_io_pin_constraint -pin_names [dict get $groups south] \
-    -region bottom:$pin_corner_avoidance_um-[expr {$die_width - $pin_corner_avoidance_um}]
+    -region bottom:$pin_corner_avoidance_um-[expr {$die_width_um - $pin_corner_avoidance_um}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance $pin_corner_avoidance_um -min_distance 2 -min_distance_in_tracks
 

@@ -7,6 +7,8 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# sram read flops first, so that the placer draws their enable muxes to the macro pins
+source [file join [file dirname [info script]] read_flops.tcl]
 global_placement -density $place_density
 
 # every port that switches gets a buffer of its own; the scan ports get theirs when the chains are stitched

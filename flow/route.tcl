@@ -25,7 +25,7 @@ report_worst_slack -min
 
 # hold slips by a few tenths once wires are routed, so both checks are repaired again on the global routes;
 # the margins cover what detailed routes add: with 0.1 ns of hold here, sign-off read -0.014 ns into an
-# sram address pin, and a few drivers went over their capacitance limit
+# sram address pin, and with 0.15 ns the extracted wires gave -0.02 ns into an sram data pin
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin_percent -slew_margin $route_slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ns

@@ -185,7 +185,8 @@ dict for {chain insts} $chains {
         $in_port connect $port_net
     }
 
-    # the chain hangs behind a port buffer, so the port sees one known load
+    # the chain hangs behind a port buffer, so the port sees one known load; timing repair would
+    # otherwise remove it as a buffer on a short path
     set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
     [$buffer findITerm A] connect $port_net
@@ -193,6 +194,7 @@ dict for {chain insts} $chains {
     lassign [[lindex $insts 0] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     foreach inst $insts {
         set scan_data [$inst findITerm SCD]
@@ -221,6 +223,7 @@ dict for {chain insts} $chains {
     lassign [[lindex $insts end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     set last [lindex $insts end]
     puts "scan: chain $chain has [llength $insts] flops on [dict get $domain_of [[lindex $insts 0] getName]], ends at [$last getName]"
 }

@@ -15,10 +15,15 @@ set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp}
 
-# floorplan
+# floorplan; the outline is fixed since the rtl froze, at 46% starting utilization of cells (flops at their
+# scan twins' area) and macros, 1.400:1
+set core_width_um 2455.68
+set core_height_um 1753.92
+set die_width_um 2475.84
+set die_height_um 1776.60
 set core_utilization 0.46
+set core_utilization_tolerance 0.02
 set core_aspect 1.4
-set planned_cell_area_um2 640000
 set core_margin_x_um 10.08
 set core_margin_y_um 11.34
 set site_name CoreSite
@@ -81,9 +86,9 @@ set clock_skew_limit_ns 0.6
 # routing
 set route_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-set route_cap_margin_percent 20
+set route_cap_margin_percent 30
 set route_slew_margin_percent 10
-set route_hold_margin_ns 0.15
+set route_hold_margin_ns 0.2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
