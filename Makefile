@@ -125,12 +125,15 @@ RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := verif verif-reset-gates clock-report ir check-floorplan
 
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
 	@mkdir -p $(RESULTS)
 	$(MAKE) --no-print-directory gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) > $(RESULTS)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) $(SIGNOFF_FLAGS) > $(RESULTS)/signoff.log 2>&1 || status=1; \
 	tail -1 $(RESULTS)/signoff.log; \
 	for target in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
