@@ -58,3 +58,21 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 48.7% of 4.31 mm2 core
+   * - R05
+     - frozen RTL, read flops at the pins
+     - route; sign-off slack, electrical, clocks only
+     - +0.823 (sign-off, slow)
+     - 0.00
+     - +0.075 (sign-off, fast)
+     - 0
+     - not run
+     - fixed outline, 4.31 mm2 core
+   * - R06
+     - frozen RTL, read flops at the pins, clean checkout
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.823 (sign-off, slow)
+     - 0.00
+     - +0.072 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 49.2% of 4.31 mm2 core

@@ -10,25 +10,26 @@ block, to be signed off at 118 MHz (8.47 ns) at the slow corner, with LANES = 1.
 
 ![Layout of the routed block](runs/frx.png)
 
-**Status.** The RTL is frozen. The whole sign-off run on the routed layout (run R04 in
-[runs/runs.rst](runs/runs.rst)) gave SIGNOFF PASS, and the project's own checks (scan shift,
-reset, header latency, clock insertion and skew, floorplan) pass on the same routed netlist.
+**Status: signed off.** The RTL is frozen. `make signoff` from a clean checkout (run R06 in
+[runs/runs.rst](runs/runs.rst)) rebuilt the block to GDS, and the sign-off gave SIGNOFF PASS.
+The project's own checks (scan shift, reset, header latency, clock insertion and skew, IR
+drop, floorplan) passed in the same run, and `signoff/pending` is empty.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 8.47 ns, slow corner, 5% OCV | 0 ns | +0.017 ns | R04, sign-off timing |
-| Hold, fast corner | 0 ns | +0.057 ns | R04, sign-off timing |
-| Sustained throughput (workload run) | 118 Msym/s | 118.06 Msym/s | R04, bench `test=workload` |
-| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and routed netlist | R04, `make verif-latency` |
-| sym_clk insertion delay, slow corner | 2.7 ns | 2.033 ns | R04, `make clock-report` |
-| sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.357 ns | R04, `make clock-report` |
-| Static IR drop per rail | 3% | 0.045% at 57.4 mW | R04, sign-off ir |
-| Standard cells (planned about 32,000) | 64,000 | 54,718 | R04, synthesis |
-| Outline, starting utilization, aspect | 46%, 1.4:1 | 2475.84 x 1776.60 um die, 46.0%, 1.400 | R04, floorplan |
-| Coverage, lines and branches | 90% | 98.6% and 97.4% | R04, sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | R04, sign-off mutants |
+| Setup at 8.47 ns, slow corner, 5% OCV | 0 ns | +0.823 ns | R06, sign-off timing |
+| Hold, every mode and corner | 0 ns | +0.072 ns | R06, sign-off timing |
+| Sustained throughput (workload run) | 118 Msym/s | 118.06 Msym/s | R06, bench `test=workload` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and routed netlist | R06, `make verif` |
+| sym_clk insertion delay, slow corner | 2.7 ns | 1.882 ns | R06, `make clock-report` |
+| sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.347 ns | R06, `make clock-report` |
+| Static IR drop per rail | 3% | 0.07% at 58.3 mW (sign-off); 0.74% at 105 mW (own) | R06, sign-off ir and `make ir` |
+| Standard cells (planned about 32,000) | 64,000 | 54,718 | R06, synthesis |
+| Outline, starting utilization, aspect | 46%, 1.4:1 | 2475.84 x 1776.60 um die, 46.0%, 1.400 | R06, floorplan check |
+| Coverage, lines and branches | 90% | 98.6% and 97.4% | R06, sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | R06, sign-off mutants |
 
 ## Use
 
@@ -59,8 +60,6 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 - The block has 54,718 cells, 1.7 times the planned 32,000 (within the specification's
   ceiling of 64,000). The demapper lane (about 15,000) and the front end (about 11,000) are the
   largest units.
-- Setup slack at the slow corner is +0.017 ns, on an SRAM read path whose read-data flip-flop
-  was not placed beside the macro pin.
 - Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
   synthesized nor simulated as a whole.
 - The constellation labels, ring ratios and PL header constants were typed from ETSI EN
@@ -74,7 +73,9 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 - Two mutants survive: a low product bit whose partner product is always even, and a held
   normalisation value that is only read when it equals the correlation. Both were argued to
   change no output, not proved.
-- The static drop of 0.045% feeds the grid over every TopMetal1 supply pin, which is
-  optimistic against the chip's real bumps.
-- Equivalence of the placed netlist takes about 22 minutes, so the CI run exceeds its
-  20-minute aim.
+- Both static-drop figures feed the grid over every TopMetal1 supply pin, which is optimistic
+  against the chip's real bumps.
+- The synchronized sym_clk reset reaches its flops through a chain of slew buffers, about
+  5.4 ns of its 8.47 ns, which meets recovery but leaves the reset tree for later work.
+- DRC ran the kit's main rules only. The extra and density rules were left out, as the
+  sign-off allows above 10,000 cells.
