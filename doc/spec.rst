@@ -66,7 +66,8 @@ Size and lanes
 positions per cycle (8 x ``LANES``). The requirements plan the block at about 32,000 standard
 cells and accept 1 or 2 lanes once trial synthesis gives the area. The first synthesis of the
 whole block at LANES = 1 gave 58,803 cells (run R01), so LANES = 1 is the value nearest the
-plan and is the one built and verified. A second lane would add about 16,000 cells.
+plan and is the one built and verified. The same RTL synthesized at LANES = 2 gave 76,159
+cells, for the count alone.
 
 Frame format
 ------------

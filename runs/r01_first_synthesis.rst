@@ -30,10 +30,11 @@ Lanes
 -----
 
 The requirements plan the block at about 32,000 cells and accept LANES = 1 or 2 once trial
-synthesis gives the area. LANES = 1 already gives 58,803 cells. LANES = 2 adds a second lane of
-about 16,000 cells, doubles the Chien search's positions per cycle and widens the gather, so it
-would be at least 75,000 cells. LANES = 1 is the nearer to 32,000 and is kept. LANES = 2 was not
-synthesized.
+synthesis gives the area. LANES = 1 gives 58,803 cells. LANES = 2 adds a second lane, doubles
+the Chien search's positions per cycle and widens the gather. The frozen RTL was later
+synthesized once at LANES = 2 with the same script, for the count alone: 76,159 cells, 7,885
+registers and a worst slack of -1.22 ns by ideal clocks before repair. Its function was not
+simulated. LANES = 1 is the nearer to 32,000 and is kept.
 
 The count is 1.8 times the planned figure, within the specification's ceiling of 64,000 cells
 and its synthesis allowance of 1.5 times that. The lane (16,014) and the front end (11,682) are
