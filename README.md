@@ -51,6 +51,7 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 
 - [doc/spec.rst](doc/spec.rst): the specification, with its floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, BIST and reset behaviour
+- [doc/integration.rst](doc/integration.rst): hand-off views, pins, clocks, power and test for the chip
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [doc/verification.rst](doc/verification.rst) and [doc/checks.rst](doc/checks.rst): the testbench and the project's own checks
 - [runs/runs.rst](runs/runs.rst): the runs, with a record of each that decided something
