@@ -68,8 +68,8 @@ was eased.
      - medium
      - Both clocks run during reset, and the reset synchroniser synchronises assertion as well
        as release, so handshake outputs change on a clock edge within their budgets.
-     - Bench run ``resets``. Timing of the reset-to-output paths in ``func``. A crossing entry
-       for each raw reset.
+     - Bench run ``resets``. A crossing entry for each raw reset. The reset-to-output paths
+       were not timed until DR-11.
    * - DR-08
      - LANES = 2 with the frame's first symbol on lane 1 shifts every header symbol by one.
      - medium
@@ -82,3 +82,46 @@ was eased.
      - Trunk and first two branch levels on Metal4 and Metal5 at double width and spacing. At
        most one clock gate between root and flip-flop.
      - The clock insertion and skew script on the routed database at the slow corner.
+   * - DR-10
+     - Every symbol after the header, pilots included, carries the physical-layer scrambling,
+       but only the PLS code was descrambled. A real QPSK frame decodes its header, then the
+       pilot average and every data symbol fall in random quadrants, and the frame is lost.
+       A model and stimulus written from the same plan left the scrambling out too.
+     - high
+     - The symbol input descrambles every symbol after the header with the Gold sequence,
+       restarted at each header, from the register SCRAMBLE (ROOT, and BYPASS for an upstream
+       stage that descrambles). The model's transmitter scrambles.
+     - Every bench run sends scrambled frames. Run ``control`` adds a non-default Gold code and
+       a bypassed frame, run ``registers`` the register. Model tests of the sequence.
+   * - DR-11
+     - The handshake outputs were cleared through asynchronous clear pins, whose arcs the
+       timer skips. With those arcs timed, the routed database of run R06 reached
+       ``ldpc_hard_ready`` at -1.864 ns and ``dfr_valid`` at -0.458 ns of slack against their
+       port budgets, so a reset could move them inside the LDPC core's or the deframer's capture
+       window.
+     - high
+     - Output port registers have no asynchronous clear. They are reset through their data
+       inputs from the second and third synchroniser stages, so they fall on the edge that starts
+       the domain's clear and rise one edge after the domain leaves reset.
+     - The project's reset path check (no output reached through a clear or preset) on the
+       routed database, with its bad input. Bench assertions on the edges in every reset.
+   * - DR-12
+     - A header misread as a longer frame, or an upstream resynchronisation, makes the next
+       ``sym_sof`` arrive before the frame is complete. Ignoring it would lose further frames,
+       and a deinterleaver that kept its write position would join two frames' LLRs.
+     - medium
+     - Already handled: every taken ``sym_sof`` starts a new frame in the front end, the cut
+       frame is dropped and counted in TRUNCATED, and the deinterleaver restarts its write
+       position and reuses the bank set at the new frame's first symbol. The rule now stands in
+       the interface specification.
+     - Bench run ``control``: a 32APSK frame under a QPSK header and a QPSK frame under a 32APSK
+       header, each followed by frames that must decode.
+   * - DR-13
+     - After a reset of one domain alone, the ``sym_clk`` copy of the configuration and the
+       registers could disagree if the configuration were sent only on a write.
+     - medium
+     - Already handled: the configuration crosses in a transfer that repeats without end, and
+       after ``sym_rst_n`` the receive enable copy stays 0 until the transfer arrives. Both rules
+       now stand in the specification.
+     - Bench run ``reset_config``: each reset alone with non-default settings, read-back of the
+       registers and frames decoded with the settings that the registers show.

@@ -290,9 +290,21 @@ Symbol input
 ``sym_sof`` marks header symbol 0 of a frame and is valid only with ``sym_valid``. At
 ``LANES`` = 2 it marks header symbol 0 on lane 0. The upstream stage aligns every frame so that
 its header symbol 0 falls on lane 0, because all frame lengths are even and one misplaced frame
-would shift every later one. A frame whose ``sym_sof`` arrives before the previous frame's last
-symbol truncates that frame. The frame format, the PL header, the accepted MODCODs and the five
+would shift every later one. The frame format, the PL header, the accepted MODCODs and the five
 reject causes are specified in the sections Frame format and Front end of the specification.
+
+Every symbol after the 90 header symbols, data and pilots alike, arrives with the physical-layer
+scrambling of ETSI EN 302 307-1, clause 5.5.4, and frx removes it. The Gold sequence restarts
+with the first symbol after each header, from the x-register state in SCRAMBLE.ROOT. A frame is
+descrambled with the SCRAMBLE copy that is present when its header symbol 89 is taken. With
+SCRAMBLE.BYPASS = 1 the symbols after the header are used as they arrive, for an upstream stage
+that has already descrambled them.
+
+``sym_sof`` always starts a new frame. A frame whose ``sym_sof`` arrives before the previous
+frame's last symbol truncates that frame: the truncated frame is dropped whole and counted in
+TRUNCATED, and the new frame is decoded as usual. This also holds when noise turns a header into
+a valid MODCOD with a longer frame than the one sent, so that the next ``sym_sof`` arrives early.
+Only the damaged frame is lost.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +429,14 @@ meet`_).
      - 0x0000_0010
      - [0] FE_BUSY, [1] DINT_BUSY, [2] BCH_BUSY (a frame in flight in that unit), [3]
        BIST_ACTIVE, [4] SYM_ALIVE (1, the whole register reads 0 while ``sym_clk`` is in reset)
+   * - 0x05
+     - SCRAMBLE
+     - RW
+     - cfg
+     - 0x0000_0001
+     - [17:0] ROOT: start state of the x register of the physical-layer scrambling sequence,
+       bit k = x(k) (1 for Gold code 0), [31] BYPASS: 1 leaves the symbols after the header
+       unchanged
    * - 0x20 to 0x23
      - FRAMES_QPSK, FRAMES_8PSK, FRAMES_16APSK, FRAMES_32APSK
      - RO
@@ -479,10 +499,14 @@ meet`_).
      - returns dropped for lack of a start of frame
 
 The counters are 32 bits wide and saturate at 0xFFFF_FFFF. The reset value of LLR_SHIFT is the
-reference model's ``LLR_SHIFT_DEFAULT``. Note that CONTROL and LLR_SHIFT read back the
-``cfg_clk`` registers. Their ``sym_clk`` copies follow within 10 ``cfg_clk`` cycles of the
-acknowledge. Because the lanes use LLR_SHIFT as it arrives, it should be changed only while
-RX_ENABLE is 0 and STATUS shows no frame in flight.
+reference model's ``LLR_SHIFT_DEFAULT``. Note that CONTROL, LLR_SHIFT and SCRAMBLE read back the
+``cfg_clk`` registers. Their ``sym_clk`` copies are sent again and again in one transfer, and
+follow within 10 ``cfg_clk`` cycles of the acknowledge. Because the lanes use LLR_SHIFT as it
+arrives, it should be changed only while RX_ENABLE is 0 and STATUS shows no frame in flight.
+SCRAMBLE is taken with each header.
+
+The ROOT of Gold code n is the x-register state after n steps from x(0) = 1 and x(1) to x(17) =
+0. The reference model computes it (``root_from_code``).
 
 BIST port
 ---------
@@ -515,9 +539,20 @@ Resets
 ------
 
 Each reset acts on its own domain. Both clocks must run while either reset is asserted. A reset
-pin is synchronised, so the domain enters reset on the second edge of its clock after the pin
-falls and leaves it on the second edge after the pin rises. With ``test_mode`` = 1 the domain
-follows the pin directly.
+pin is synchronised and acts in two steps, so that no port accepts a transfer while the logic
+behind it is in reset. Counting edges of the domain's clock from the pin's change:
+
+* The output port registers of the domain are reset through their data inputs, so they take
+  their reset values at the third edge after the pin falls. ``ldpc_llr_valid``,
+  ``ldpc_hard_ready``, ``dfr_valid`` and ``cfg_ack`` are then low, and every output changes on a
+  clock edge within its port budget.
+* The rest of the domain is cleared just after that same edge and leaves reset at the third edge
+  after the pin rises. A transfer that moves at the third edge after the pin falls is taken by
+  logic that is not yet in reset, and is then lost with the rest of the domain's state.
+* The output port registers leave reset at the fourth edge after the pin rises, when they first
+  sample the idle logic. The first transfer can move at the fifth edge.
+
+With ``test_mode`` = 1 both steps follow the pin directly.
 
 .. list-table::
    :header-rows: 1

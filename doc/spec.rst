@@ -31,7 +31,8 @@ leave at the north edge.
      - Function
    * - Symbol input
      - ``frx_sym_in``
-     - Input registers, frame position counters, holding buffer
+     - Input registers, frame position counters, descrambling of data and pilots, holding
+       buffer
    * - Header decoder
      - ``frx_hdr_dec``
      - PLS descrambling, soft Reed-Muller decoding, MODCOD and TYPE, rejects
@@ -73,8 +74,12 @@ Frame format
 ------------
 
 A frame is a PL header of 90 symbols (SOF of 26, PLS code of 64) followed by S slots of 90 data
-symbols, with a pilot block of 36 symbols after every 16 slots while slots remain. The payload
-arrives with the physical-layer scrambling already removed by the frame-sync stage.
+symbols, with a pilot block of 36 symbols after every 16 slots while slots remain. Every symbol
+after the header, data and pilots alike, carries the physical-layer scrambling of ETSI EN 302
+307-1, clause 5.5.4, which the symbol input removes before the tracking and the lanes see it. The
+Gold code is set by the register SCRAMBLE, and a bypass serves an upstream stage that has
+already descrambled. A ``sym_sof`` always starts a new frame, and a frame that it cuts short is
+dropped and counted, so that a header misread as a longer frame costs that frame alone.
 
 .. list-table::
    :header-rows: 1
@@ -188,11 +193,23 @@ side of ``frx_regs``. The two are asynchronous. Configuration reaches ``sym_clk`
 reaches ``cfg_clk`` only through handshakes built on ``frx_sync``.
 
 ``sym_rst_n`` and ``cfg_rst_n`` are active low. Each passes through ``frx_reset_sync``, which
-synchronises assertion as well as release, so outputs change on a clock edge. ``test_mode``
-makes each synchronised reset follow its pin. Both clocks must run during reset. A reset acts on
-its own domain alone, and while a domain is in reset its ports accept no transfer and its valid,
-ready and acknowledge outputs are low. The interface specification states what the other domain
-sees meanwhile.
+synchronises assertion as well as release in three stages. The output port registers are reset
+through their data inputs from the second and third stages, so they change on a clock edge and
+their reset-to-output paths are timed like any other path against the port budgets. They have no
+asynchronous clear, because static timing does not time a clear-to-output arc, and a clear that
+the reset tree delivers late in the cycle would move a handshake output inside the neighbour's
+capture window. The rest of the domain is cleared asynchronously from the third stage, just
+after the port registers have taken their reset values, and the port registers leave reset one
+edge after the domain. ``test_mode`` makes both follow the pin. Both clocks must run during
+reset. A reset acts on its own domain alone, and while a domain is in reset its ports accept no
+transfer and its valid, ready and acknowledge outputs are low.
+
+The configuration (CONTROL, LLR_SHIFT and SCRAMBLE) crosses to ``sym_clk`` in one transfer that
+repeats without end. After a reset of either domain alone the ``sym_clk`` copy therefore agrees
+with the registers again within 10 ``cfg_clk`` cycles. After ``sym_rst_n`` the receive enable
+copy is 0 until that transfer arrives, so the first frame taken after the reset is decoded with
+the programmed settings. The interface specification states what the other domain sees
+meanwhile.
 
 Test
 ----
