@@ -13,13 +13,16 @@ chains the unit models are described here. The testbench's case generator calls 
    * - File
      - Contents
    * - ``constants.py``
-     - MODCOD table, frame sizes, BCH sizes, ring ratios, labels, SOF and PLS constants
+     - MODCOD table, frame sizes, BCH sizes, ring ratios, labels, SOF and PLS constants, default
+       scrambling root
+   * - ``scrambler.py``
+     - physical-layer scrambling sequence, scrambling and descrambling
    * - ``tx.py``
      - transmitter of a short FECFRAME with pilots
    * - ``channel.py``
      - phase, frequency, amplitude, noise and 10-bit quantisation
    * - ``frontend.py``
-     - header decoder and tracking
+     - descrambling, header decoder and tracking
    * - ``lane.py``
      - demapper
    * - ``dint.py``
@@ -42,7 +45,7 @@ below.
    * - Key
      - Value
    * - ``symbols``
-     - complex symbols of the whole frame, unit average energy
+     - complex symbols of the whole frame, unit average energy, scrambled after the header
    * - ``info``
      - the K_bch information bits
    * - ``bch``
@@ -53,6 +56,8 @@ below.
      - MODCOD of the payload
    * - ``pls_modcod``, ``type``
      - MODCOD and TYPE sent in the PLS code
+   * - ``root``
+     - scrambling root of the frame, or None when it is sent unscrambled
 
 A NumPy generator seeded with ``seed`` draws the K_bch information bits first and then the
 16200 - N_bch parity bits, so a seed fixes the frame. The LDPC code itself lies outside the
@@ -161,10 +166,47 @@ follows every 16 slots while slots remain. Pilot block k occupies symbols 1530 +
      - 2
      - 3402
 
+Every symbol after the header, data and pilots alike, is then scrambled with
+``scrambler.scramble`` and the root given as ``root``, ``SCRAMBLE_ROOT_DEFAULT`` (Gold code 0)
+unless another is given. ``root=None`` sends the frame unscrambled.
+
 The header fields can be overridden with ``pls_modcod`` and ``pls_type`` to build frames that
 the block must reject. The payload is then still built for ``modcod``, with pilots and the
 short frame's length, whatever the header says. ``modcod`` itself must have a short frame, so
 MODCOD 0, 11, 17, 23 and 28 to 31 can be sent only through ``pls_modcod``.
+
+Scrambler
+---------
+
+``scrambler.py`` follows ETSI EN 302 307-1, clause 5.5.4. The x and y sequences start from
+x(0) = 1, x(1) = ... = x(17) = 0 and y(0) = ... = y(17) = 1, with
+x(i+18) = x(i+7) + x(i) and y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i) (modulo 2). A root is
+the 18-bit start state of the x register, bit k being x(k) at the first symbol after the header,
+and y always starts from all ones. Symbol i after the header is rotated by j^R(i), with
+R(i) = 2 z(i+131072) + z(i) and z(i) = x(i) + y(i), and i restarts with every frame.
+
+The register bits that give z(i+131072) are derived as t^131072 modulo
+t^18 + t^7 + 1 for x and modulo t^18 + t^10 + t^7 + t^5 + 1 for y, which is the way the RTL
+forms the late term. They are not typed in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Result
+   * - ``root_from_code(n)``
+     - root of Gold code n, the state of x after n steps (1 for code 0)
+   * - ``taps()``
+     - register bits of x and of y whose sum is z(i+131072), as two tuples
+   * - ``sequence(root, length)``
+     - R(i) for i = 0 to length - 1
+   * - ``scramble(symbols, root)``
+     - the complex symbols after a header, each multiplied by j^R(i)
+   * - ``descramble(i, q, r)``
+     - the sample (i, q) multiplied by j^-r, with -(-512) saturated to 511
+   * - ``descramble_frame(samples, root)``
+     - a received frame with every sample after the header descrambled, unchanged for
+       ``root=None``
 
 Channel
 -------
@@ -182,16 +224,18 @@ Top-level model
 ---------------
 
 ``frx.expected_llr(frames_iq)`` runs the list of received frames through
-``frontend.run_frontend``, demaps every data symbol with ``lane.demap`` and the rotation that
-the front end gives for it, and deinterleaves and packs the frame with ``dint.deinterleave``
-and ``dint.ldpc_beats``. Register defaults are used unless ``llr_shift`` is given. Tracking
-state carries over from one frame of the list to the next, as it does in the block after a
-reset. Each frame gives a dictionary with ``accepted``, ``reject_cause``, ``modcod``,
+``frontend.run_frontend``, which first descrambles the symbols after each header. It demaps
+every data symbol with ``lane.demap`` and the rotation that the front end gives for it, and
+deinterleaves and packs the frame with ``dint.deinterleave`` and ``dint.ldpc_beats``.
+Register defaults are used unless ``llr_shift`` is given. Tracking state carries over from one
+frame of the list to the next, as it does in the block after a reset. Each frame gives a dictionary with ``accepted``, ``reject_cause``, ``modcod``,
 ``truncated``, ``taken`` and ``beats``, the 675 values of ``ldpc_llr_data``. A rejected,
 truncated or skipped frame has no beats. The optional ``take`` list is passed to the front end.
 It holds 0 for a frame that the block does not take because ``cfg_rx_enable`` was low or BIST
-was active at its ``sym_sof``. ``frx.llr_from_beats`` unpacks
-beats into signed LLRs in codeword order.
+was active at its ``sym_sof``. The optional ``scramble`` list, also passed to the front end,
+holds for each frame the root of the SCRAMBLE register at its header, or None where the bypass
+is set. Without it every frame is descrambled with ``SCRAMBLE_ROOT_DEFAULT``.
+``frx.llr_from_beats`` unpacks beats into signed LLRs in codeword order.
 
 ``frx.expected_dfr(bits, modcod)`` decodes a returned BCH codeword with ``bch.decode`` and
 gives the deframer beats from ``bch.dfr_beats``, with ``pass`` and ``corrected``.
@@ -209,6 +253,15 @@ PLS code built from the bit strings of the generator rows, and a correlation ove
 MODCOD and TYPE pairs picks the one that was sent. Every constellation has energy 1 and the
 standard's ring ratios, and the frame lengths and pilot positions are those of the table
 above. Codewords are checked to vanish at alpha^1 to alpha^24.
+
+``model/tests/test_scrambler.py`` builds x and y from their recurrences over two periods and
+checks that the derived register bits give z(i+131072) at every i of a period, that
+``root_from_code`` agrees with stepping x, and that ``sequence`` agrees with the definition for
+Gold codes 0, 1, 1000 and 262142. Descrambling undoes scrambling, and the -512 cases saturate.
+A scrambled frame gives exactly the LLRs of the same frame sent unscrambled and received with
+the bypass. A frame received with the wrong root, or with the bypass, is still taken, because
+the header is not scrambled, but about half its LLR signs are wrong and its pilots no longer
+add up.
 
 ``model/tests/test_frx.py`` runs frames through the channel (phase 0.3 rad, frequency
 5e-6 cycles per symbol, amplitude 160, no noise) and the top-level model. For every frame the

@@ -72,6 +72,9 @@ APSK32_RING3 = {0b11000: 0, 0b01000: 1, 0b01001: 2, 0b11001: 3, 0b11101: 4, 0b01
                 0b01100: 6, 0b11100: 7, 0b11110: 8, 0b01110: 9, 0b01111: 10, 0b11111: 11,
                 0b11011: 12, 0b01011: 13, 0b01010: 14, 0b11010: 15}
 
+# start state of the x register for Gold code 0 (register default), clause 5.5.4
+SCRAMBLE_ROOT_DEFAULT = 1
+
 # llr right shift per modulation (register default); set with the demapper's tables
 LLR_SHIFT_DEFAULT = {QPSK: 13, PSK8: 11, APSK16: 11, APSK32: 10}
 

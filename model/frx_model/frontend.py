@@ -1,6 +1,7 @@
 import math
 
 from . import constants as c
+from . import scrambler
 
 SOFT_MAX = 31
 CORDIC_STEPS = 12
@@ -188,10 +189,16 @@ class Tracker:
         self.theta = (self.theta + self.freq) & ((1 << PHASE_BITS) - 1)
 
 
-def run_frontend(frames_in, take=None):
+def run_frontend(frames_in, take=None, scramble=None):
+    # scramble holds one root per frame, None meaning bypass; by default every frame has the reset root
+    if scramble is None:
+        scramble = [c.SCRAMBLE_ROOT_DEFAULT] * len(frames_in)
+    if len(scramble) != len(frames_in):
+        raise ValueError(f"{len(scramble)} scrambling roots for {len(frames_in)} frames")
     tracker = Tracker()
     results = []
-    for number, symbols in enumerate(frames_in):
+    for number, received in enumerate(frames_in):
+        symbols = scrambler.descramble_frame(received, scramble[number])
         length = len(symbols)
         taken = True if take is None else bool(take[number])
         result = {"accepted": False, "reject_cause": None, "modcod": 0, "type": 0,

@@ -16,13 +16,12 @@ def llr_from_beats(beats):
     return llrs
 
 
-def expected_llr(frames_iq, llr_shift=None, take=None):
+def expected_llr(frames_iq, llr_shift=None, take=None, scramble=None):
     frontend = _unit("frontend")
     lane = _unit("lane")
     dint = _unit("dint")
     options = {} if llr_shift is None else {"llr_shift": llr_shift}
-    frames = frontend.run_frontend(frames_iq) if take is None else \
-        frontend.run_frontend(frames_iq, take)
+    frames = frontend.run_frontend(frames_iq, take=take, scramble=scramble)
 
     results = []
     for frame in frames:

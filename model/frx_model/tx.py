@@ -5,6 +5,7 @@ import math
 import numpy
 
 from . import constants as c
+from . import scrambler
 
 
 # bch code, ETSI EN 302 307-1 clause 5.3.1
@@ -222,7 +223,8 @@ def frame_layout(mod):
     return layout
 
 
-def build_frame(modcod, seed, pls_modcod=None, pls_type=3, info_bits=None):
+def build_frame(modcod, seed, pls_modcod=None, pls_type=3, info_bits=None,
+                root=c.SCRAMBLE_ROOT_DEFAULT):
     if modcod not in c.VALID_MODCODS:
         raise ValueError(f"modcod {modcod} has no short frame")
     generator = numpy.random.default_rng(seed)
@@ -255,5 +257,9 @@ def build_frame(modcod, seed, pls_modcod=None, pls_type=3, info_bits=None):
         else:
             symbols.append(next(data))
 
+    # physical layer scrambling of data and pilots, clause 5.5.4
+    if root is not None:
+        symbols[c.HEADER_SYMBOLS:] = scrambler.scramble(symbols[c.HEADER_SYMBOLS:], root)
+
     return {"symbols": symbols, "info": info, "bch": codeword, "ldpc": ldpc,
-            "modcod": modcod, "pls_modcod": header_modcod, "type": pls_type}
+            "modcod": modcod, "pls_modcod": header_modcod, "type": pls_type, "root": root}

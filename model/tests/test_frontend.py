@@ -6,6 +6,7 @@ import pytest
 
 from frx_model import constants as c
 from frx_model import frontend as fe
+from frx_model import scrambler
 
 
 def header_bits(modcod, frame_type):
@@ -46,6 +47,10 @@ def frame_symbols(modcod, frame_type, rng):
     return symbols
 
 
+def scrambled(symbols, root=c.SCRAMBLE_ROOT_DEFAULT):
+    return symbols[:c.HEADER_SYMBOLS] + scrambler.scramble(symbols[c.HEADER_SYMBOLS:], root)
+
+
 def impair(symbols, rng, amplitude=160.0, phase=0.0, freq=0.0, snr_db=None, start=0):
     sigma = amplitude / math.sqrt(2) * 10 ** (-snr_db / 20) if snr_db is not None else 0.0
     out = []
@@ -59,7 +64,7 @@ def impair(symbols, rng, amplitude=160.0, phase=0.0, freq=0.0, snr_db=None, star
 @pytest.mark.parametrize("modcod", [1, 4, 10, 12, 16, 18, 22, 24, 27])
 def test_clean_header_decodes(modcod):
     rng = random.Random(modcod)
-    frame = impair(frame_symbols(modcod, 3, rng), rng, phase=1.1)
+    frame = impair(scrambled(frame_symbols(modcod, 3, rng)), rng, phase=1.1)
     result = fe.run_frontend([frame])[0]
     assert result["accepted"]
     assert (result["modcod"], result["type"]) == (modcod, 3)
@@ -96,7 +101,7 @@ def test_noisy_header_with_phase_and_frequency():
     (29, 0, c.REJECT_RESERVED)])
 def test_reject_causes(modcod, frame_type, cause):
     rng = random.Random(11)
-    frame = impair(frame_symbols(modcod, frame_type, rng), rng, phase=0.4)
+    frame = impair(scrambled(frame_symbols(modcod, frame_type, rng)), rng, phase=0.4)
     result = fe.run_frontend([frame])[0]
     assert not result["accepted"]
     assert result["reject_cause"] == cause
@@ -128,7 +133,8 @@ def test_tracking_follows_frequency_over_frames(freq):
     start = 0
     for modcod in (4, 4, 13, 20, 25):
         symbols = frame_symbols(modcod, 3, rng)
-        frames.append(impair(symbols, rng, amplitude=150.0, phase=0.7, freq=freq, start=start))
+        frames.append(impair(scrambled(symbols), rng, amplitude=150.0, phase=0.7, freq=freq,
+                             start=start))
         data = [s for p, s in enumerate(symbols) if p >= 90
                 and (p - 90) % fe.GROUP_SYMBOLS < fe.GROUP_DATA]
         clean.append(data)
@@ -145,8 +151,8 @@ def test_tracking_follows_frequency_over_frames(freq):
 
 def test_truncated_and_skipped_frames():
     rng = random.Random(2)
-    first = impair(frame_symbols(4, 3, rng), rng)
-    second = impair(frame_symbols(12, 3, rng), rng)
+    first = impair(scrambled(frame_symbols(4, 3, rng)), rng)
+    second = impair(scrambled(frame_symbols(12, 3, rng)), rng)
     results = fe.run_frontend([first[:50], first[:200], second], take=[1, 1, 0])
     assert results[0]["truncated"] and not results[0]["accepted"]
     assert results[1]["truncated"] and results[1]["accepted"] and len(results[1]["data"]) == 110

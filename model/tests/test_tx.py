@@ -8,7 +8,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from frx_model import channel, tx  # noqa: E402
+from frx_model import channel, scrambler, tx  # noqa: E402
 from frx_model import constants as c  # noqa: E402
 
 MODULATION_MODCODS = {c.QPSK: 4, c.PSK8: 13, c.APSK16: 19, c.APSK32: 25}
@@ -53,7 +53,7 @@ def test_frame_length(mod, length):
 
 @pytest.mark.parametrize("mod,blocks", [(c.QPSK, 5), (c.PSK8, 3), (c.APSK16, 2), (c.APSK32, 2)])
 def test_pilot_positions(mod, blocks):
-    frame = tx.build_frame(MODULATION_MODCODS[mod], seed=2)
+    frame = tx.build_frame(MODULATION_MODCODS[mod], seed=2, root=None)
     expected = set()
     for block in range(blocks):
         start = c.HEADER_SYMBOLS + (block + 1) * 16 * c.SLOT_SYMBOLS + block * c.PILOT_SYMBOLS
@@ -63,6 +63,18 @@ def test_pilot_positions(mod, blocks):
     for index in expected:
         assert frame["symbols"][index] == pytest.approx(complex(1, 1) / math.sqrt(2.0))
     assert layout[-1] == "data"
+
+
+def test_scrambling_after_header():
+    plain = tx.build_frame(25, seed=7, root=None)
+    sent = tx.build_frame(25, seed=7)
+    assert sent["root"] == c.SCRAMBLE_ROOT_DEFAULT
+    assert sent["symbols"][:c.HEADER_SYMBOLS] == plain["symbols"][:c.HEADER_SYMBOLS]
+    rotations = scrambler.sequence(c.SCRAMBLE_ROOT_DEFAULT, len(sent["symbols"]) - c.HEADER_SYMBOLS)
+    assert set(rotations) == {0, 1, 2, 3}
+    for symbol, original, r in zip(sent["symbols"][c.HEADER_SYMBOLS:],
+                                   plain["symbols"][c.HEADER_SYMBOLS:], rotations):
+        assert symbol == pytest.approx(original * 1j ** r, abs=1e-12)
 
 
 # header
