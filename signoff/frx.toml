@@ -29,7 +29,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["sym_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each raw reset reaches only the two-stage synchronizer of its own domain"
+reason = "each raw reset reaches only the first stage of the three-stage synchronizer of its own domain"
 
 [[crossing]]
 scheme = "other"
@@ -50,14 +50,14 @@ reason = "acknowledge and alive levels from sym_clk into cfg_clk, each through a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.sym_index_q", "u_regs.sym_clear_q", "u_regs.xfer_rx_enable_q", "u_regs.xfer_llr_shift_q", "u_regs.sym_rdata_q"]
+from = ["u_regs.sym_index_q", "u_regs.sym_clear_q", "u_regs.xfer_rx_enable_q", "u_regs.xfer_llr_shift_q", "u_regs.xfer_scramble_root_q", "u_regs.xfer_scramble_bypass_q", "u_regs.sym_rdata_q"]
 reason = "held while the request or acknowledge that qualifies them crosses, and taken only after its synchronizer"
 
 # register port
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the widest writable register (LLR_SHIFT) holds 16 bits, so the register port takes cfg_wdata[15:0] alone"
+names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no writable register has a field in bits 30 to 18 (SCRAMBLE holds [17:0] and [31], the others fewer), so the register port leaves them unread"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -13,11 +13,36 @@ Register block
 ~~~~~~~~~~~~~~
 
 The register port is registered at its pins (``cfg_req``, ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata`` in, ``cfg_ack`` and ``cfg_rdata`` out). A small access sequence on ``cfg_clk``
-takes one request at a time. An access to a register that lives on ``cfg_clk`` (ID, CONTROL,
-LLR_SHIFT, and every write that is ignored) is answered on the next edge. An access that needs
-the ``sym_clk`` domain (a read of STATUS or of a counter, a write of COUNT_CLEAR) goes through
-the access handshake and is answered when the handshake returns.
+``cfg_wdata`` in, ``cfg_ack`` and ``cfg_rdata`` out). Only ``cfg_wdata[17:0]`` and
+``cfg_wdata[31]`` are registered, because no writable field lies elsewhere. A small access
+sequence on ``cfg_clk`` takes one request at a time. An access to a register that lives on
+``cfg_clk`` (ID, CONTROL, LLR_SHIFT, SCRAMBLE, and every write that is ignored) is answered on
+the next edge. An access that needs the ``sym_clk`` domain (a read of STATUS or of a counter, a
+write of COUNT_CLEAR) goes through the access handshake and is answered when the handshake
+returns. The sequence decides in each cycle whether to answer, and ``ack_q`` and ``rdata_q``
+load from that decision in a block of their own, because they take the port reset (see
+`Resets`_).
+
+The writable registers live on ``cfg_clk`` and are read back from there. Each has a copy on
+``sym_clk`` that the rest of the design uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``cfg_clk`` flip-flops and reset
+     - ``sym_clk`` output and reset
+   * - CONTROL
+     - ``rx_enable_q``, 1
+     - ``cfg_rx_enable``, 0
+   * - LLR_SHIFT
+     - ``llr_shift_q``, 0xABBD
+     - ``cfg_llr_shift``, 0xABBD
+   * - SCRAMBLE
+     - ``scramble_root_q`` (ROOT, bits [17:0]), 1, and ``scramble_bypass_q`` (BYPASS, bit 31), 0
+     - ``cfg_scramble_root`` 1, ``cfg_scramble_bypass`` 0
+
+SCRAMBLE reads back as ``{BYPASS, 13'd0, ROOT}``. The front end takes the copy with each header.
 
 Two four-phase handshakes cross between the domains. Every request and acknowledge bit passes
 through its own ``frx_sync``. The data that goes with them is held in flip-flops of the sending
@@ -38,15 +63,17 @@ receiving domain samples it only under a synchronised qualifier.
    * - Control transfer
      - ``xfer_req_q``
      - ``xfer_ack_q``
-     - ``xfer_rx_enable_q`` and ``xfer_llr_shift_q``
+     - ``xfer_rx_enable_q``, ``xfer_llr_shift_q``, ``xfer_scramble_root_q`` and
+       ``xfer_scramble_bypass_q``
 
 The control transfer runs without end: ``xfer_req_q`` follows the inverse of its synchronised
-acknowledge, and a new copy of CONTROL and LLR_SHIFT is loaded each time both are low. A round
-takes about 8 ``cfg_clk`` cycles, so a written value reaches ``cfg_rx_enable`` and
-``cfg_llr_shift`` within 10 ``cfg_clk`` cycles. Because the loop never stops, either domain's
-reset is repaired by the next round without a special case. The ``sym_clk`` copy of RX_ENABLE
-resets to 0, so no frame is accepted after a ``sym_rst_n`` reset before the ``cfg_clk`` value
-has arrived.
+acknowledge, and a new copy of CONTROL, LLR_SHIFT and SCRAMBLE is loaded each time both are
+low. A round takes about 8 ``cfg_clk`` cycles, so a written value reaches its ``sym_clk`` copy
+within 10 ``cfg_clk`` cycles. Because the loop never stops, either domain's reset is repaired by
+the next round without a special case. A ``cfg_rst_n`` reset alone sends the reset values, and a
+``sym_rst_n`` reset alone puts the copies at their own reset values until the next round brings
+the ``cfg_clk`` values again. The copy of RX_ENABLE resets to 0, so no frame is accepted after a
+``sym_rst_n`` reset before the ``cfg_clk`` value has arrived.
 
 The ``sym_clk`` side also drives ``alive_q``, which is 0 in reset and 1 otherwise. The access
 sequence reads it through ``u_sync_alive``. An access that needs ``sym_clk`` while ``alive_q``
@@ -128,18 +155,77 @@ An assertion in each wrapper (``bist_en_change_no_access``) fails if the gate is
 edge that changes ``bist_en`` or on the edge after it. Yosys reads it only with
 ``--ignore-assertions``, as its SVA support stops at the implication.
 
-Synchronisers and resets
-~~~~~~~~~~~~~~~~~~~~~~~~
+Synchronisers
+~~~~~~~~~~~~~
 
 ``frx_sync`` is a two-flop synchroniser with stages ``stage1_q`` and ``stage2_q``, an
 asynchronous active-low reset and a ``RESET_VALUE`` parameter (default 0). Every bit that crosses
 between ``cfg_clk`` and ``sym_clk`` is a single-bit level through its own instance.
 
-``frx_reset_sync`` samples the raw reset pin with two plain flip-flops, so assertion and release
-both fall on a clock edge, two edges after the pin changes. ``test_mode`` selects the raw pin.
-The synchronised reset drives the asynchronous resets of its domain. Before the clock has run
-two edges after power-up the synchronised reset is unknown, which is why both clocks must run
-during reset.
+Resets
+~~~~~~
+
+``frx_reset_sync`` samples the raw reset pin with three plain flip-flops (``stage1_q``,
+``stage2_q`` and ``stage3_q``), so assertion and release both fall on a clock edge. It gives two
+resets, and ``test_mode`` replaces both with the raw pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Function mode
+     - Acts on
+   * - ``rst_n_sync`` (``rst_sym_n``, ``rst_cfg_n``)
+     - ``stage3_q``
+     - the asynchronous clear of every flip-flop of the domain that has a reset, except the
+       output port registers
+   * - ``port_rst_n`` (``rst_port_n`` of the units)
+     - ``stage2_q & stage3_q``
+     - the output port registers, reset through their D input
+
+An output port register with an asynchronous clear would fall whenever the clear arrived through
+the reset tree. Static timing does not time that arc to the pin, so a handshake output could fall
+inside the neighbour's capture window. Reset through D, it falls on a clock edge and is timed
+against its port budget like any other output.
+
+Counting edges of the domain clock from the pin's change, ``stage2_q`` falls at edge 2, so the
+port registers take their reset values at edge 3. ``stage3_q`` falls at the same edge and its
+clear reaches the rest of the domain after it, so no port accepts a transfer while the logic
+behind it is in reset. A beat that moves at edge 3 is taken by logic that is still running and
+is then lost with the rest of the domain's state. On release both resets rise after edge 3. The
+port registers sampled their reset low at edge 3, so they first load at edge 4, from the idle
+state that the domain holds until then. ``ldpc_llr_valid``, ``dfr_valid`` and ``cfg_ack`` are
+therefore still 0 after edge 4, ``ldpc_hard_ready`` can rise at edge 4, and the first transfer
+moves at edge 5. A pin that is sampled low at a single edge runs the whole sequence. Before the
+third edge after power-up the resets can be unknown, which is why both clocks must run during
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Port registers reset through D (reset value 0)
+     - Clock
+   * - ``frx_dint_rd``
+     - ``ldpc_llr_valid``, ``ldpc_llr_sof``, ``ldpc_llr_eof``, ``ldpc_llr_modcod``
+     - ``sym_clk``
+   * - ``frx_bch_syn``
+     - ``ready_q`` (``ldpc_hard_ready``)
+     - ``sym_clk``
+   * - ``frx_bch_out``
+     - ``dfr_valid``, ``dfr_sof``, ``dfr_eof``, ``dfr_pass``, ``dfr_modcod``, ``dfr_data``
+     - ``sym_clk``
+   * - ``frx_regs``
+     - ``ack_q`` (``cfg_ack``), ``rdata_q`` (``cfg_rdata``)
+     - ``cfg_clk``
+   * - ``frx_bist``
+     - ``dout_q`` (``bist_dout``)
+     - ``sym_clk``
+
+These are every output port register with a reset value. ``ldpc_llr_data`` has no reset and
+keeps none, and ``scan_out`` is tied low. The skid registers behind the ports (``skid_full`` in
+``frx_dint_rd``, ``skid_valid_q`` in ``frx_bch_out``) and the input pin registers belong to the
+domain and keep the asynchronous clear.
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -156,14 +242,14 @@ budgets of the specification, gave:
      - Area (um2)
      - Worst setup slack (ns)
    * - ``frx_regs``
-     - 3597
-     - 731
-     - 62,314
-     - +0.35 (built for 7.0 ns)
+     - 3811
+     - 791
+     - 66,417
+     - +0.41 (built for 7.0 ns)
    * - ``frx_bist``
-     - 1193
+     - 1212
      - 368
-     - 26,170
+     - 26,186
      - +3.71
 
 The counters' adders set the ``frx_regs`` path. Built for the 8.47 ns period, synthesis chose
@@ -174,7 +260,7 @@ wrappers add the gate cell, the read flag and the 64 read-data flip-flops to eac
 Verification
 ~~~~~~~~~~~~
 
-Three unit testbenches run in the four-state simulator and in Verilator. Each prints
+Four unit testbenches run in the four-state simulator and in Verilator. Each prints
 ``BENCH PASS`` when all its checks hold.
 
 .. list-table::
@@ -187,10 +273,21 @@ Three unit testbenches run in the four-state simulator and in Verilator. Each pr
        latency 2, data held through writes, no write in scan shift
    * - ``tb/unit/ctrl_regs_tb.sv``
      - ``frx_regs`` with both reset synchronisers, clocks at 8.47 ns and 40 ns with an odd phase:
-       every register and its reset value, ignored writes, every status bit, all counters against
-       a reference count under random events, reads during events, clear, saturation, each reset
-       alone in mid-access at 60 (sym) and 30 (cfg) offsets, accesses while the sym domain is
-       held in reset, and an access in the first cycle after each reset
+       every register and its reset value, SCRAMBLE written, read back and followed by its
+       ``sym_clk`` copy, ignored writes, every status bit, all counters against a reference count
+       under random events, reads during events, clear, saturation, each reset alone in
+       mid-access at 60 (sym) and 30 (cfg) offsets, accesses while the sym domain is held in
+       reset, an access in the first cycle after each reset, ``cfg_ack`` and ``cfg_rdata`` edge
+       by edge through a ``cfg_rst_n`` pulse with a request held over it (in function and test
+       mode), and every change of ``cfg_ack`` or ``cfg_rdata`` on a ``cfg_clk`` edge
+   * - ``tb/unit/ctrl_reset_tb.sv``
+     - every ``sym_clk`` output port register (``frx_dint_rd``, ``frx_bch_syn``,
+       ``frx_bch_out``, ``frx_bist``) behind one reset synchroniser: each loaded with a held
+       first beat, a held last beat and a BIST word, then taken through a pulse of the pin edge
+       by edge, with every input asking for a transfer during the reset. Values hold through
+       edges 1 and 2, are 0 from edge 3, and after edge 4 show the idle logic. A pin sampled
+       low at one edge runs the same sequence. In test mode they hold until the edge after the
+       pin falls. Every change is on a clock edge.
    * - ``tb/unit/ctrl_bist_tb.sv``
      - ``frx_bist`` with the eight wrappers and the PDK SRAM models: two BIST sessions entered
        and left in mid-traffic, a pattern written and read back in every word of all 8 macros,

@@ -2,9 +2,10 @@ Front end
 ---------
 
 The front end takes one symbol per cycle from the west pins, finds its place in the frame,
-decodes the physical-layer header and estimates phase, gain and residual frequency. It passes
-the data symbols of accepted frames to the demapper lanes, each with the rotation word ``z``
-that removes phase and gain. Three modules make it up:
+descrambles the symbols after the physical-layer header, decodes the header and estimates
+phase, gain and residual frequency. It passes the data symbols of accepted frames to the
+demapper lanes, each with the rotation word ``z`` that removes phase and gain. Three modules
+make it up:
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +13,8 @@ that removes phase and gain. Three modules make it up:
    * - Module
      - Contents
    * - ``frx_sym_in``
-     - input registers, frame position counters, holding buffer, output frame state, events
+     - input registers, frame position counters, descrambler, holding buffer, output frame state,
+       events
    * - ``frx_hdr_dec``
      - soft values of the 64 PLS symbols, Walsh sums, maximum search, MODCOD, TYPE and reject cause
    * - ``frx_track``
@@ -26,11 +28,12 @@ registered. The model of the unit is ``frx_model.frontend``, and the RTL matches
 Pipeline
 ~~~~~~~~
 
-The input register is stage 0. The holding buffer is a shift register of ten stages that
-advances every cycle, so a gap in ``sym_valid`` travels through it as a bubble. The header
-decoder taps stage 1, the phase accumulator works between stages 8 and 9, the sine and cosine
-table between stages 9 and 10, and the rotation product and the output frame state load the
-``fe_*`` registers from stage 10.
+The input register is stage 0. Body symbols are descrambled on their way from stage 0 into
+stage 1 and into the tracking reference, without a stage of their own. The holding buffer is a
+shift register of ten stages that advances every cycle, so a gap in ``sym_valid`` travels
+through it as a bubble. The header decoder taps stage 1, the phase accumulator works between
+stages 8 and 9, the sine and cosine table between stages 9 and 10, and the rotation product and
+the output frame state load the ``fe_*`` registers from stage 10.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +98,71 @@ each symbol travels through the holding buffer as tag bits.
      - 2
      - 3240
      - 3402
+
+Descrambling
+~~~~~~~~~~~~
+
+Every symbol after the PL header, pilots included, is scrambled by the complex sequence of
+ETSI EN 302 307-1, clause 5.5.4, which restarts at the first symbol after each header.
+``frx_sym_in`` removes it before the tracking reference (``ref_iq``) and before the holding
+buffer, so the tracking, the lanes and the model's ``data`` all see descrambled symbols. Header
+symbols pass unchanged, and the header decoder reads them from the input register.
+
+Two 18-bit registers, X and Y, hold the x and y sequences, bit k being x(i+k) and y(i+k) for
+body symbol i. Every valid header symbol loads X with ``cfg_scramble_root`` and Y with all ones,
+and every valid body symbol steps both registers once (``LANES`` steps per cycle). A step
+shifts toward bit 0 and feeds x(i+7) + x(i) into X[17] and y(i+10) + y(i+7) + y(i+5) + y(i)
+into Y[17]. The rotation of symbol i is R = 2 z(i+131072) + z(i), with z(i) = X[0] + Y[0]
+(sums modulo 2). The late term needs no register of its own. Because t^131072 modulo each
+feedback polynomial is a fixed sum of lower powers, it is a fixed sum of register bits:
+
+``z(i+131072) = X[4] + X[6] + X[15] + Y[5] + Y[6] + Y[8] + Y[9] + Y[10] + Y[11] + Y[12] + Y[13] + Y[14] + Y[15]``
+
+The received symbol is multiplied by j^-R. Negation saturates, so -(-512) gives 511, in the RTL
+and in the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - I out
+     - Q out
+   * - 0
+     - I
+     - Q
+   * - 1
+     - Q
+     - -I
+   * - 2
+     - -I
+     - -Q
+   * - 3
+     - -Q
+     - I
+
+R is worked out one symbol ahead, from the state that the registers take at the same edge, and
+kept in a 2-bit register per lane, so only the swap and the negation lie between the input
+register and ``ref_iq``. The negation forms each bit as the bit itself exclusive-or any lower
+bit, which avoids a carry chain on that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Width
+     - Meaning
+   * - ``cfg_scramble_root``
+     - 18
+     - start state of X, bit k = x(k) at the first body symbol (1 after reset, Gold code 0)
+   * - ``cfg_scramble_bypass``
+     - 1
+     - 1: body symbols pass unchanged, for a source that already descrambles (0 after reset)
+
+Both inputs come from the SCRAMBLE register through ``frx_regs``. They are taken on every
+header symbol, so a frame is descrambled with the values present while its header symbol 89 is
+in the input register, and a change during the body takes effect with the next header. Gold
+code n has as its root the state of x after n steps from x(0) = 1, x(1) = ... = x(17) = 0
+(Gold code 1000 gives ``0x05522``).
 
 Header decoder
 ~~~~~~~~~~~~~~
@@ -254,9 +322,9 @@ trades spare time for area and always ends close to the period, so the modules a
      - Cells at 7.97 ns
      - Registers
    * - ``frx_sym_in``
-     - 695
-     - 695
-     - 387
+     - 1022
+     - 1029
+     - 447
    * - ``frx_hdr_dec``
      - 5942
      - 5988
@@ -266,9 +334,11 @@ trades spare time for area and always ends close to the period, so the modules a
      - 4548
      - 356
 
-With the clock gating of the block flow, the load multiplexers give way to gates. The storage of
-the Walsh sums (704 register bits) is the largest single cost, followed by the two rotation
-products and the 24-bit phase arithmetic.
+The descrambler adds 39 registers to ``frx_sym_in`` (X, Y, the bypass and the two bits of R).
+Synthesis of the module alone also keeps 20 more for ``hdr_iq``, which it had merged with the
+first buffer stage while both held the raw symbol. With the clock gating of the block flow, the
+load multiplexers give way to gates. The storage of the Walsh sums (704 register bits) is the
+largest single cost, followed by the two rotation products and the 24-bit phase arithmetic.
 
 Verification
 ~~~~~~~~~~~~
@@ -286,15 +356,23 @@ pilots, a frame cut in its data, a frame cut in its header and a frame sent with
 ``cfg_rx_enable`` low. A second part follows with no gaps and a negative frequency offset, so
 that ``f`` turns negative. It holds a QPSK frame with five pilot blocks, a 32APSK frame, and a
 rejected header, a frame cut in its data and a frame cut in its header, each followed directly
-by a good frame. The generator stops with an error if ``f`` never changes sign at a block
-centre. The bench compares every ``fe_*`` value of every data symbol and every event pulse with
-the model, checks that no control output is unknown after reset, and prints the header latency.
-It reads the vectors from ``build/fe``, or from the folder given by ``+vectors=DIR``.
+by a good frame. A third part sends two frames loud enough for the outer 32APSK ring to clip.
+The generator stops with an error if ``f`` never changes sign at a block centre, or if no
+sample of -512 in an accepted frame is negated by the descrambler.
+
+Most frames are scrambled with Gold code 0. Three accepted frames are scrambled with Gold code
+1000 or 262142, and two frames are sent unscrambled and received with ``cfg_scramble_bypass``
+set. The settings on the bench's inputs change to those of the next frame from body symbol 91
+on, so every frame must keep the values that it took with its header. The bench compares every
+``fe_*`` value of every data symbol and every event pulse with the model, checks that no
+control output is unknown after reset, and prints the header latency. It reads the vectors from
+``build/fe``, or from the folder given by ``+vectors=DIR``.
 
 Limits
 ~~~~~~
 
 The front end handles one symbol per cycle and is verified at ``LANES`` = 1 only. At
 ``LANES`` = 2 the ports have their full width, but the header decoder and the tracking still
-take lane 0 alone, so that setting is not supported. The ``bist_active`` abort is not exercised
-by the unit testbench.
+take lane 0 alone, so that setting is not supported. The descrambler steps ``LANES`` times per
+cycle and gives lane l the rotation of step l, which elaborates at ``LANES`` = 2 but is not
+simulated there. The ``bist_active`` abort is not exercised by the unit testbench.

@@ -68,6 +68,7 @@ module bch_tb;
   frx_bch_syn u_bch_syn (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_port_n       (rst_n),
     .bist_active      (bist_active),
     .ldpc_hard_valid  (ldpc_hard_valid),
     .ldpc_hard_ready  (ldpc_hard_ready),
@@ -127,6 +128,7 @@ module bch_tb;
   frx_bch_out #(.LANES(LANES)) u_bch_out (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_port_n       (rst_n),
     .bist_active      (bist_active),
     .lambda_valid     (bch_lambda_valid),
     .lambda_taken     (bch_lambda_taken),

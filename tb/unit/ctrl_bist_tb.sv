@@ -57,6 +57,7 @@ module ctrl_bist_tb;
   frx_bist u_bist (
     .clk           (sym_clk),
     .rst_n         (rst_sym_n),
+    .rst_port_n    (rst_sym_n),
     .bist_en       (bist_en),
     .bist_sel      (bist_sel),
     .bist_men      (bist_men),

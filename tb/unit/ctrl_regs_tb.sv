@@ -5,6 +5,7 @@ module ctrl_regs_tb;
   localparam real SYM_HALF = 4.235;
   localparam real CFG_HALF = 20.0;
   localparam logic [15:0] LLR_DEFAULT = 16'hABBD;
+  localparam logic [31:0] SCRAMBLE_DEFAULT = 32'h0000_0001;
   localparam int COUNTERS = 17;
 
   logic        sym_clk = 1'b0;
@@ -13,6 +14,9 @@ module ctrl_regs_tb;
   logic        cfg_rst_n_raw = 1'b0;
   logic        rst_sym_n;
   logic        rst_cfg_n;
+  logic        rst_port_sym_n;
+  logic        rst_port_cfg_n;
+  logic        test_mode = 1'b0;
 
   logic        cfg_req = 1'b0;
   logic        cfg_ack;
@@ -23,6 +27,8 @@ module ctrl_regs_tb;
 
   logic        cfg_rx_enable;
   logic [15:0] cfg_llr_shift;
+  logic [17:0] cfg_scramble_root;
+  logic        cfg_scramble_bypass;
 
   logic [3:0]  ev_frame_mod = '0;
   logic [4:0]  ev_reject = '0;
@@ -57,15 +63,17 @@ module ctrl_regs_tb;
   frx_reset_sync u_rst_sym (
     .clk        (sym_clk),
     .rst_n_raw  (sym_rst_n_raw),
-    .test_mode  (1'b0),
-    .rst_n_sync (rst_sym_n)
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_sym_n),
+    .port_rst_n (rst_port_sym_n)
   );
 
   frx_reset_sync u_rst_cfg (
     .clk        (cfg_clk),
     .rst_n_raw  (cfg_rst_n_raw),
-    .test_mode  (1'b0),
-    .rst_n_sync (rst_cfg_n)
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_cfg_n),
+    .port_rst_n (rst_port_cfg_n)
   );
 
   frx_regs #(
@@ -73,6 +81,7 @@ module ctrl_regs_tb;
   ) u_regs (
     .cfg_clk          (cfg_clk),
     .rst_cfg_n        (rst_cfg_n),
+    .rst_port_n       (rst_port_cfg_n),
     .cfg_req          (cfg_req),
     .cfg_ack          (cfg_ack),
     .cfg_write        (cfg_write),
@@ -83,6 +92,8 @@ module ctrl_regs_tb;
     .rst_sym_n        (rst_sym_n),
     .cfg_rx_enable    (cfg_rx_enable),
     .cfg_llr_shift    (cfg_llr_shift),
+    .cfg_scramble_root   (cfg_scramble_root),
+    .cfg_scramble_bypass (cfg_scramble_bypass),
     .ev_frame_mod     (ev_frame_mod),
     .ev_reject        (ev_reject),
     .ev_truncated     (ev_truncated),
@@ -120,6 +131,41 @@ module ctrl_regs_tb;
     end
     if (rst_cfg_n !== 1'bx && cfg_ack === 1'bx) begin
       fail("cfg_ack unknown");
+    end
+  end
+
+  // the port registers are at their reset values after every edge that samples the port reset
+  // low, and after the first edge that follows the domain's release, which samples idle logic
+  logic        domain_at_last_edge = 1'bx;
+
+  always @(posedge cfg_clk) begin
+    logic port_now;
+    logic domain_before;
+    port_now = rst_port_cfg_n;
+    domain_before = domain_at_last_edge;
+    domain_at_last_edge = rst_cfg_n;
+    #0.5;
+    if (port_now === 1'b0 || domain_before === 1'b0) begin
+      checks++;
+      if (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0) begin
+        fail($sformatf("cfg port registers %b %h, expected 0 (port reset %b, domain before %b)",
+                       cfg_ack, cfg_rdata, port_now, domain_before));
+      end
+    end
+  end
+
+  // port outputs change on cfg_clk edges only, never through an asynchronous clear
+  realtime     cfg_edge_time = -1.0;
+  int          port_changes = 0;
+
+  always @(posedge cfg_clk) cfg_edge_time = $realtime;
+
+  always @(cfg_ack or cfg_rdata) begin
+    if ($realtime > 0.0) begin
+      port_changes++;
+      if ($realtime != cfg_edge_time) begin
+        fail($sformatf("cfg_ack or cfg_rdata changed at %0.3f ns, off a cfg_clk edge", $realtime));
+      end
     end
   end
 
@@ -216,17 +262,24 @@ module ctrl_regs_tb;
   endtask
 
   // the sym copies must reach the cfg values within 16 cfg cycles
-  task automatic check_sym_copies(input logic rx_enable, input logic [15:0] llr_shift, input string when);
+  function automatic logic [31:0] scramble_copy();
+    return {cfg_scramble_bypass, 13'd0, cfg_scramble_root};
+  endfunction
+
+  task automatic check_sym_copies(input logic rx_enable, input logic [15:0] llr_shift, input logic [31:0] scramble,
+                                  input string when);
     int cycles;
     cycles = 0;
-    while ((cfg_rx_enable !== rx_enable || cfg_llr_shift !== llr_shift) && cycles < 16) begin
+    while ((cfg_rx_enable !== rx_enable || cfg_llr_shift !== llr_shift || scramble_copy() !== scramble)
+           && cycles < 16) begin
       @(posedge cfg_clk);
       cycles++;
     end
     checks++;
     copy_max = cycles > copy_max ? cycles : copy_max;
-    if (cfg_rx_enable !== rx_enable || cfg_llr_shift !== llr_shift) begin
-      fail($sformatf("sym copies %b %h, expected %b %h %s", cfg_rx_enable, cfg_llr_shift, rx_enable, llr_shift, when));
+    if (cfg_rx_enable !== rx_enable || cfg_llr_shift !== llr_shift || scramble_copy() !== scramble) begin
+      fail($sformatf("sym copies %b %h %h, expected %b %h %h %s", cfg_rx_enable, cfg_llr_shift, scramble_copy(),
+                     rx_enable, llr_shift, scramble, when));
     end
   endtask
 
@@ -308,6 +361,90 @@ module ctrl_regs_tb;
     cfg_rst_n_raw = 1'b1;
   endtask
 
+  // the ID read is held with cfg_ack high while cfg_rst_n falls, stays low and rises, and the
+  // request is kept up throughout, so the first edge that may answer it is visible
+  task automatic expect_port(input string when, input logic port_n, input logic domain_n, input logic ack,
+                             input logic [31:0] rdata);
+    checks++;
+    if (rst_port_cfg_n !== port_n || rst_cfg_n !== domain_n || cfg_ack !== ack || cfg_rdata !== rdata) begin
+      fail($sformatf("%s: port reset %b domain reset %b cfg_ack %b cfg_rdata %h, expected %b %b %b %h", when,
+                     rst_port_cfg_n, rst_cfg_n, cfg_ack, cfg_rdata, port_n, domain_n, ack, rdata));
+    end
+  endtask
+
+  task automatic port_reset_edges(input logic bypass);
+    string mode;
+    mode = bypass ? "test mode" : "function mode";
+    test_mode = bypass;
+    @(posedge cfg_clk);
+    #2;
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_wdata = '0;
+    repeat (3) @(posedge cfg_clk);
+    #2;
+    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, 32'h4652_5801);
+
+    // assertion
+    #10;
+    cfg_rst_n_raw = 1'b0;
+    if (bypass) begin
+      #1;
+      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, 32'h4652_5801);
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 1 after the pin falls"}, 1'b0, 1'b0, 1'b0, 32'd0);
+    end else begin
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, 32'h4652_5801);
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, 32'h4652_5801);
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 3, ports reset and domain cleared"}, 1'b0, 1'b0, 1'b0, 32'd0);
+    end
+    repeat (4) begin
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", in reset"}, 1'b0, 1'b0, 1'b0, 32'd0);
+    end
+
+    // release, the request still held
+    #10;
+    cfg_rst_n_raw = 1'b1;
+    if (bypass) begin
+      #1;
+      expect_port({mode, ", pin high, before the next edge"}, 1'b1, 1'b1, 1'b0, 32'd0);
+    end else begin
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 1 after the pin rises"}, 1'b0, 1'b0, 1'b0, 32'd0);
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 2 after the pin rises"}, 1'b0, 1'b0, 1'b0, 32'd0);
+      @(posedge cfg_clk);
+      #0.5;
+      expect_port({mode, ", edge 3, domain released"}, 1'b1, 1'b1, 1'b0, 32'd0);
+    end
+    @(posedge cfg_clk);
+    #0.5;
+    expect_port({mode, ", first edge of the port registers, idle logic"}, 1'b1, 1'b1, 1'b0, 32'd0);
+    @(posedge cfg_clk);
+    #0.5;
+    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, 32'h4652_5801);
+
+    #2;
+    cfg_req = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    #2;
+    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, 32'h4652_5801);
+    test_mode = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+  endtask
+
   initial begin
     logic [31:0] rdata;
     int          first_ok;
@@ -324,19 +461,32 @@ module ctrl_regs_tb;
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift");
     check_read(8'h03, 32'd0, "count_clear");
     check_read(8'h04, 32'h10, "status");
+    check_read(8'h05, SCRAMBLE_DEFAULT, "scramble");
     check_counters("after reset");
-    check_read(8'h05, 32'd0, "unmapped 05");
+    check_read(8'h06, 32'd0, "unmapped 06");
     check_read(8'h31, 32'd0, "unmapped 31");
     check_read(8'hFF, 32'd0, "unmapped ff");
-    check_sym_copies(1'b1, LLR_DEFAULT, "after reset");
+    check_sym_copies(1'b1, LLR_DEFAULT, SCRAMBLE_DEFAULT, "after reset");
 
     // control registers
     write(8'h01, 32'hFFFF_FFFE);
     write(8'h02, 32'h1234_A5C3);
-    check_sym_copies(1'b0, 16'hA5C3, "right after the write");
+    check_sym_copies(1'b0, 16'hA5C3, SCRAMBLE_DEFAULT, "right after the write");
     check_read(8'h01, 32'd0, "control written");
     check_read(8'h02, 32'h0000_A5C3, "llr_shift written");
-    check_sym_copies(1'b0, 16'hA5C3, "after writes");
+    check_sym_copies(1'b0, 16'hA5C3, SCRAMBLE_DEFAULT, "after writes");
+
+    // scramble: root and bypass, other bits read 0
+    write(8'h05, 32'hFFFF_FFFF);
+    check_read(8'h05, 32'h8003_FFFF, "scramble all ones");
+    check_sym_copies(1'b0, 16'hA5C3, 32'h8003_FFFF, "after scramble all ones");
+    write(8'h05, 32'h7FFE_A5A5);
+    check_read(8'h05, 32'h0002_A5A5, "scramble root only");
+    check_sym_copies(1'b0, 16'hA5C3, 32'h0002_A5A5, "after scramble root only");
+    write(8'h05, 32'h8001_2345);
+    check_sym_copies(1'b0, 16'hA5C3, 32'h8001_2345, "right after the scramble write");
+    check_read(8'h05, 32'h8001_2345, "scramble written");
+    check_read(8'h02, 32'h0000_A5C3, "llr_shift after scramble writes");
 
     // read-only and unmapped writes are ignored
     write(8'h00, 32'hDEAD_BEEF);
@@ -345,6 +495,7 @@ module ctrl_regs_tb;
     write(8'h77, 32'h0000_0055);
     check_read(8'h00, 32'h4652_5801, "id after write");
     check_read(8'h04, 32'h10, "status after write");
+    check_read(8'h05, 32'h8001_2345, "scramble after ignored writes");
     check_counters("after ignored writes");
 
     // status bits
@@ -401,16 +552,19 @@ module ctrl_regs_tb;
     sym_reset(300.0);
     clear_expected();
     check_read(8'h02, 32'h0000_A5C3, "llr_shift after sym reset");
+    check_read(8'h05, 32'h8001_2345, "scramble after sym reset");
     check_counters("after sym reset");
-    check_sym_copies(1'b0, 16'hA5C3, "after sym reset");
+    check_sym_copies(1'b0, 16'hA5C3, 32'h8001_2345, "after sym reset");
     write(8'h01, 32'd1);
     sym_rst_n_raw = 1'b0;
     #100;
-    if (cfg_rx_enable !== 1'b0) begin
-      fail("rx enable not low in sym reset");
+    checks++;
+    if (cfg_rx_enable !== 1'b0 || cfg_llr_shift !== LLR_DEFAULT || scramble_copy() !== SCRAMBLE_DEFAULT) begin
+      fail($sformatf("sym copies %b %h %h in sym reset, expected 0 and the reset values",
+                     cfg_rx_enable, cfg_llr_shift, scramble_copy()));
     end
     sym_rst_n_raw = 1'b1;
-    check_sym_copies(1'b1, 16'hA5C3, "after second sym reset");
+    check_sym_copies(1'b1, 16'hA5C3, 32'h8001_2345, "after second sym reset");
 
     // accesses while sym is held in reset complete with zero
     run_events(300);
@@ -476,11 +630,12 @@ module ctrl_regs_tb;
     run_events(500);
     write(8'h02, 32'h0000_5A5A);
     write(8'h01, 32'd0);
-    check_sym_copies(1'b0, 16'h5A5A, "before cfg reset");
+    check_sym_copies(1'b0, 16'h5A5A, 32'h8001_2345, "before cfg reset");
     cfg_reset(100.0);
     check_read(8'h01, 32'd1, "control after cfg reset");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift after cfg reset");
-    check_sym_copies(1'b1, LLR_DEFAULT, "after cfg reset");
+    check_read(8'h05, SCRAMBLE_DEFAULT, "scramble after cfg reset");
+    check_sym_copies(1'b1, LLR_DEFAULT, SCRAMBLE_DEFAULT, "after cfg reset");
     check_counters("after cfg reset");
 
     // cfg reset cutting a sym read: the held request completes after the release
@@ -512,7 +667,7 @@ module ctrl_regs_tb;
       if (rdata !== 32'h0000_3C3C && rdata !== {16'd0, LLR_DEFAULT}) begin
         fail($sformatf("llr_shift after cut write reads %h", rdata));
       end
-      check_sym_copies(1'b1, rdata[15:0], "after cut write");
+      check_sym_copies(1'b1, rdata[15:0], SCRAMBLE_DEFAULT, "after cut write");
     end
 
     // first cycle after the cfg reset ends
@@ -532,13 +687,20 @@ module ctrl_regs_tb;
     check_read(8'h00, 32'h4652_5801, "id in the first cycle after cfg reset");
 
     // both resets
+    write(8'h05, 32'h8000_0F0F);
+    check_sym_copies(1'b1, LLR_DEFAULT, 32'h8000_0F0F, "before both resets");
     fork
       sym_reset(200.0);
       cfg_reset(200.0);
     join
     clear_expected();
     check_counters("after both resets");
-    check_sym_copies(1'b1, LLR_DEFAULT, "after both resets");
+    check_read(8'h05, SCRAMBLE_DEFAULT, "scramble after both resets");
+    check_sym_copies(1'b1, LLR_DEFAULT, SCRAMBLE_DEFAULT, "after both resets");
+
+    // cfg port registers around a cfg reset, edge by edge, with a read of ID held over it
+    port_reset_edges(1'b0);
+    port_reset_edges(1'b1);
 
     $display("ctrl_regs_tb: reads cut by a sym reset: %0d gave 0, %0d the value; %0d handshakes aborted", cut_zero, cut_value, sym_aborts);
     if (sym_aborts == 0) begin
@@ -546,6 +708,7 @@ module ctrl_regs_tb;
     end
     $display("ctrl_regs_tb: acknowledge after %0d to %0d cfg_clk edges (cfg registers), %0d to %0d (sym registers)", local_min, local_max, sym_min, sym_max);
     $display("ctrl_regs_tb: sym copies settled at most %0d cfg_clk cycles after the acknowledge or reset", copy_max);
+    $display("ctrl_regs_tb: %0d changes of cfg_ack or cfg_rdata, every one on a cfg_clk edge", port_changes);
     $display("ctrl_regs_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

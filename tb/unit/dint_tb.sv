@@ -84,6 +84,7 @@ module dint_tb;
   frx_dint_rd u_dint_rd (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_port_n      (rst_n),
     .bist_active     (bist_active),
     .rd_start        (dint_rd_start),
     .rd_set          (dint_rd_set),

@@ -9,6 +9,8 @@ module fe_tb;
   logic sym_sof = 1'b0;
   logic [20*LANES-1:0] sym_iq = '0;
   logic cfg_rx_enable = 1'b1;
+  logic [17:0] cfg_scramble_root = 18'd1;
+  logic cfg_scramble_bypass = 1'b0;
   logic bist_active = 1'b0;
   logic line_marker = 1'b0;
 
@@ -54,6 +56,8 @@ module fe_tb;
     .sym_sof(sym_sof),
     .sym_iq(sym_iq),
     .cfg_rx_enable(cfg_rx_enable),
+    .cfg_scramble_root(cfg_scramble_root),
+    .cfg_scramble_bypass(cfg_scramble_bypass),
     .bist_active(bist_active),
     .dec_accept(fe_dec_accept),
     .dec_modcod(fe_dec_modcod),
@@ -117,7 +121,7 @@ module fe_tb;
   );
 
   // vectors from the model
-  logic [23:0] sym_lines [MAX_LINES];
+  logic [42:0] sym_lines [MAX_LINES];
   logic [50:0] out_lines [MAX_LINES];
   logic [10:0] event_lines [256];
   logic [31:0] lengths [3];
@@ -195,6 +199,8 @@ module fe_tb;
     repeat (3) @(negedge sym_clk);
 
     for (int line = 0; line < lengths[0]; line++) begin
+      cfg_scramble_bypass = sym_lines[line][42];
+      cfg_scramble_root = sym_lines[line][41:24];
       line_marker = sym_lines[line][23];
       cfg_rx_enable = sym_lines[line][22];
       sym_valid = sym_lines[line][21];

@@ -1,0 +1,7 @@
+rtl/frx_gf_pkg.sv
+rtl/frx_reset_sync.sv
+rtl/frx_dint_rd.sv
+rtl/frx_bch_syn.sv
+rtl/frx_bch_out.sv
+rtl/frx_bist.sv
+tb/unit/ctrl_reset_tb.sv
