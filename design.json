@@ -67,7 +67,7 @@
       "+test=rejects",
       "+test=resets",
       "+test=control",
-      "+test=registers"
+      "+test=registers", "+test=reset_config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,8 +20,10 @@ The bench plays the three neighbours of the block and the chip's controllers.
      - Behaviour
    * - Symbol source
      - Drives ``sym_valid``, ``sym_sof`` and ``sym_iq`` from the run's symbol stream, one word
-       per cycle. The stream also carries control words that reset, enter BIST, stall the LDPC
-       core or write a register at a fixed point of a frame.
+       per cycle. Every frame is sent with the physical-layer scrambling that the receiver is
+       set to, unless the run says otherwise. The stream also carries control words that
+       reset, enter BIST, stall the LDPC core or access a register at a fixed point of a
+       frame.
    * - LDPC core
      - Takes LLR beats with the run's ``ldpc_llr_ready`` pattern. After the last beat of a
        frame it returns that frame's hard bits, 16 a beat, as the case file gives them. It
@@ -69,8 +71,9 @@ ends the run.
    * - Deframer port
      - Every beat equals the expected word (sof, eof, pass, MODCOD and 16 bits). Frames arrive
        in order, and only frames marked optional may be missing or cut short. A held beat stays
-       unchanged until it is taken. From the third edge after ``sym_rst_n`` falls until the
-       first beat or BIST, every ``dfr_`` output but ``dfr_valid`` is 0, in every cycle.
+       unchanged until it is taken. Once the port registers have taken their reset values after
+       ``sym_rst_n`` falls, every ``dfr_`` output but ``dfr_valid`` is 0 until the first beat or
+       BIST, in every cycle.
    * - LLR read-out restart
      - After ``ldpc_llr_ready`` has refused a beat at 8 or more edges in a row, the first pause
        inside the frame that follows lasts at most 5 cycles, or 6 before beat 169 of a 16APSK
@@ -79,10 +82,17 @@ ends the run.
    * - Output timing
      - Every output changes only at an edge of its own clock, since all outputs are
        registered. This also catches a reset that reaches an output between edges (DR-07).
-   * - Resets and BIST
+   * - Resets
+     - Counting edges of the domain's clock from the pin's change, ``ldpc_llr_valid``,
+       ``ldpc_hard_ready`` and ``dfr_valid`` are low from the third edge after ``sym_rst_n``
+       falls until the fourth edge after it rises, and so is ``cfg_ack`` for ``cfg_rst_n``.
+       This is checked at every reset, the first one included. A return beat that the LDPC
+       core offers over the release of ``sym_rst_n`` must move at the fifth edge, and a
+       register request raised during ``cfg_rst_n`` and held over its release must be
+       acknowledged after the fifth edge.
+   * - BIST
      - ``ldpc_llr_valid``, ``ldpc_hard_ready`` and ``dfr_valid`` are low from the third edge
-       after ``sym_rst_n`` falls or after ``bist_en`` rises, until the pin changes back.
-       ``cfg_ack`` is low from the third edge after ``cfg_rst_n`` falls.
+       after ``bist_en`` rises until it falls.
    * - Register port
      - ``cfg_ack`` rises after the second edge that samples the request for a ``cfg_clk``
        register, after the fifth or sixth for a read of STATUS or a counter and for a write of
@@ -150,20 +160,40 @@ Runs
        next ``sym_sof`` comes in the first cycle after the domain leaves reset, when the
        RX_ENABLE copy is still 0, so that frame must be skipped. ``cfg_rst_n`` alone in the
        next frame, with a request raised during the reset and held over the release.
-     - STATUS reads 0 during ``sym_rst_n``, CONTROL intact after it, ``bist_dout`` = 0,
-       LLR_SHIFT at its reset value after ``cfg_rst_n``, counters from 0 after
-       ``sym_rst_n``
+     - STATUS reads 0 during ``sym_rst_n``, the registers intact after it, ``bist_dout`` =
+       0, the reset values after ``cfg_rst_n``, counters from 0 after ``sym_rst_n``, the
+       reset timing at the ports
      - DR-03, DR-07
+   * - ``reset_config``
+     - LLR_SHIFT and SCRAMBLE (Gold code 90001) programmed away from their reset values and
+       CONTROL written. ``sym_rst_n`` alone then cuts a held return, an LLR read-out and a
+       frame in the front end. The frame that starts as the domain leaves reset is skipped,
+       and the two after it must come out with the programmed settings. A second
+       ``sym_rst_n`` with RX_ENABLE at 0 must leave it at 0, so a frame that starts 400 cycles
+       later is skipped as well. ``cfg_rst_n`` alone follows with the stream held, while the
+       last frame's LLRs and return are in flight, and the two frames after it are sent with
+       the default Gold code and checked under the default LLR shift.
+     - CONTROL, LLR_SHIFT and SCRAMBLE read back after each reset, the reset timing at the
+       ports, counters from 0 after the second ``sym_rst_n``
+     - DR-07
    * - ``control``
      - RX_ENABLE off for one frame, LLR_SHIFT one step above its reset value for two frames
        (changed with RX_ENABLE at 0 and STATUS idle), and a frame cut short by the next
-       ``sym_sof``.
-     - TRUNCATED = 1, LLRs under a changed shift
+       ``sym_sof``. Then two misread headers: a 32APSK frame whose header says QPSK 1/2,
+       which the next ``sym_sof`` cuts, and a QPSK frame whose header says 32APSK 5/6, of
+       which the block decodes the first 3402 symbols and ignores the rest. Each is followed
+       by frames that must decode. Then SCRAMBLE: two frames under Gold code 4711, written
+       with RX_ENABLE at 0 and STATUS idle, two frames sent unscrambled with BYPASS set
+       between frames, and two frames under the default Gold code, written 1500 symbols into
+       the second unscrambled frame, which must still be taken unscrambled.
+     - TRUNCATED = 2, FRAMES_QPSK = 1 for the misread header, LLRs under a changed shift
+       and under each SCRAMBLE setting
      -
    * - ``registers``
-     - Every register's reset value, writes and read-back of CONTROL and LLR_SHIFT with four
-       patterns, writes to ID, STATUS, COUNT_CLEAR, the counters and five unmapped addresses,
-       then one frame with STATUS read while it is in the front end, then COUNT_CLEAR.
+     - Every register's reset value, writes and read-back of CONTROL, LLR_SHIFT and SCRAMBLE
+       with four patterns, writes to ID, STATUS, COUNT_CLEAR, the counters and five unmapped
+       addresses, then one frame with STATUS read while it is in the front end, then
+       COUNT_CLEAR.
      - handshake timing, counters after COUNT_CLEAR
      -
 
@@ -175,10 +205,15 @@ Expected counts are exact except ABORTED in ``bist`` (3 or 4). Frame 2 is in the
 when BIST starts, and it may also have its first words in the deinterleaver, and each unit that
 holds a frame counts it.
 
-Where a frame follows an abort, a skipped frame or a truncated frame, the tracking history it
-inherits is the front end's own choice. The generator checks that such a frame gives the same
-LLRs from a fresh start, which holds in the noise-free channels of ``bist``, ``resets``,
-``control`` and ``registers``.
+Where a frame follows an abort, a skipped frame, a truncated frame or the ignored rest of a
+frame whose header promised fewer symbols, the tracking history it inherits is the front end's
+own choice. The generator checks that such a frame gives the same LLRs from a fresh start, which
+holds in the noise-free channels of ``bist``, ``resets``, ``reset_config``, ``control`` and
+``registers``.
+
+The LLRs of the QPSK frame read as 32APSK 5/6 are the reference model's for that header, and
+the LDPC core returns a codeword of MODCOD 26 for it, as a core that converged would. The pilot
+blocks fall at the same positions in every modulation, so its tracking sees real pilots.
 
 Throughput figure
 -----------------
@@ -200,11 +235,13 @@ Case files
 ----------
 
 ``tests/gen_cases.py`` writes the case files of every run into ``tests/cases/RUN/`` from the
-reference model. It builds frames with ``tx.build_frame``, impairs them with
+reference model. It builds frames with ``tx.build_frame``, scrambled with the root that the
+receiver is set to (``root=None`` for a frame sent unscrambled), impairs them with
 ``channel.impair``, takes the LLRs from the front end, lane and deinterleaver models (as
-``frx.expected_llr`` does, with the skipped frames and the LLR shift of each frame passed on),
-and takes the deframer beats and BCH events from ``bch.run_returns``, checked against
-``frx.expected_dfr``. Seeds are fixed, so the files are the same on every run of the
+``frx.expected_llr`` does, with the skipped frames, the LLR shift and the SCRAMBLE setting of
+each frame passed on), and takes the deframer beats and BCH events from ``bch.run_returns``,
+checked against ``frx.expected_dfr``. A frame takes the SCRAMBLE setting that is in force when
+its header passes, so a write beside the stream reaches the next frame. Seeds are fixed, so the files are the same on every run of the
 generator. ``python3 tests/gen_cases.py [RUN ...]`` rewrites them.
 
 Each file holds one hexadecimal value per line after a first comment line that names the
@@ -247,8 +284,8 @@ generator. The bench reads them with ``$readmemh``.
        %, stall period and shortest stall in cycles (0 for no periodic stall)
    * - ``reg.hex``
      - register action
-     - {role[7:0], value[31:0]}. Role 0 sets RX_ENABLE, role 1 sets LLR_SHIFT, and role 2
-       reads STATUS and expects value[15:8] in the bits of value[7:0].
+     - {role[7:0], value[31:0]}. Role 0 is RX_ENABLE, role 1 LLR_SHIFT, role 3 SCRAMBLE, and
+       role 2 reads STATUS and expects value[15:8] in the bits of value[7:0].
    * - ``len.hex``
      - file
      - the number of lines of each file above, in this order
@@ -270,7 +307,8 @@ stop the frame's return halfway until the next reset or BIST entry.
        cycle after the domain leaves reset.
    * - 2
      - cfg reset
-     - Asserts ``cfg_rst_n`` for argument ``cfg_clk`` cycles beside the stream.
+     - Asserts ``cfg_rst_n`` for argument[11:0] ``cfg_clk`` cycles beside the stream, or with
+       argument bit 15 with the stream held until the ``sym_clk`` copies have followed.
    * - 3
      - BIST on
      - Waits as for opcode 1, raises ``bist_en`` and starts the BIST sequence.
@@ -282,22 +320,28 @@ stop the frame's return halfway until the next reset or BIST entry.
      - Forces ``ldpc_llr_ready`` low, or releases it.
    * - 7
      - register write
-     - Carries out line argument of ``reg.hex`` with the stream held.
+     - Writes line argument of ``reg.hex`` with the stream held. LLR_SHIFT and SCRAMBLE are
+       written with RX_ENABLE at 0 once STATUS shows no frame in flight.
    * - 8
      - wait
      - Holds the stream for argument cycles.
    * - 9
-     - register check
-     - Carries out line argument of ``reg.hex`` beside the stream.
+     - register beside
+     - Carries out line argument of ``reg.hex`` beside the stream: a STATUS check, or a write.
+   * - 10
+     - register set
+     - Writes line argument of ``reg.hex`` at once with the stream held, and resumes once the
+       ``sym_clk`` copy has followed.
 
-The files take 5.2 MB. ``workload`` holds 1.8 MB of them, and the rejected frames of
-``rejects`` are cut to 540 symbols because the front end drops them at the header anyway.
+The files take 6.2 MB. ``workload`` holds 1.8 MB of them and ``control`` 1.1 MB, and the
+rejected frames of ``rejects`` are cut to 540 symbols because the front end drops them at the
+header anyway.
 
 Running
 -------
 
 The ``bench`` entry of ``design.json`` lists the file, the data folder and the plusargs of the
-nine runs. Each run starts from the repository root:
+ten runs. Each run starts from the repository root:
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +353,7 @@ nine runs. Each run starts from the repository root:
      - 158,303
      - 1.34 ms
    * - ``+test=backpressure +seed=7``
-     - 39,238
+     - 39,243
      - 0.33 ms
    * - ``+test=bch_errors``
      - 56,636
@@ -327,19 +371,22 @@ nine runs. Each run starts from the repository root:
      - 31,319
      - 0.27 ms
    * - ``+test=control``
-     - 45,033
-     - 0.38 ms
+     - 95,966
+     - 0.81 ms
    * - ``+test=registers``
-     - 15,040
+     - 15,300
      - 0.13 ms
+   * - ``+test=reset_config``
+     - 55,838
+     - 0.47 ms
 
-All nine runs together take about 16 s of processor time in Verilator. The SRAM macros and the
+All ten runs together take about 16 s of processor time in Verilator. The SRAM macros and the
 clock gate cell come from the kit's Verilog models with ``FUNCTIONAL`` defined.
 
 Status
 ------
 
-All nine runs pass on the RTL, and ``workload`` gives 118.06 Msym/s with all 25 frames
+All ten runs pass on the RTL, and ``workload`` gives 118.06 Msym/s with all 25 frames
 decoded. The first integrated RTL gave wrong LLRs after the second pilot block of a frame. That
 came from the sign of the frequency term in the tracked phase, and it was corrected in the RTL.
 
@@ -347,9 +394,12 @@ Mutants
 -------
 
 The mutants check of sign-off catches 29 of 30 mutants drawn over all modules and 19 of 20 in
-control logic. Two mutants of the first draw change only idle SRAM pins and one of the second
-was proved equivalent, and sign-off replaced all three. Five mutants had survived an earlier
-revision of the bench. Three are now caught, and the other two change no output.
+control logic, with the ten runs on the RTL that descrambles. Two mutants of the first draw
+change only idle SRAM pins and one of the second was proved equivalent, and sign-off replaced
+all three. The draw now holds a mutant of the descrambler's saturating negation, caught by
+``registers``, and one of the request of the configuration transfer (``frx_regs.sv`` line 252),
+caught by ``reset_config``. Five mutants had survived an earlier revision of the bench. Three
+are now caught, and the other two change no output.
 
 .. list-table::
    :header-rows: 1
@@ -382,4 +432,6 @@ Not covered
 
 The bench does not cover LANES = 2, the header latency at the lanes, scan, counter saturation,
 or a COUNT_CLEAR that meets an event. It writes 3 words per macro in BIST, and the unit bench
-of the memory test covers every word.
+of the memory test covers every word. Two Gold codes besides the default are used, and no frame
+is sent with a code other than the one the receiver is set to. A ROOT of 0 is written only in
+``registers``, where no frame is taken under it.

@@ -11,7 +11,7 @@ import numpy
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from frx_model import bch, channel, dint, frontend, frx, lane, tx  # noqa: E402
+from frx_model import bch, channel, dint, frontend, frx, lane, scrambler, tx  # noqa: E402
 from frx_model import constants as c  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -29,14 +29,19 @@ OP_STALL_ON = 5
 OP_STALL_OFF = 6
 OP_REG_WRITE = 7
 OP_WAIT = 8
-OP_REG_CHECK = 9
+OP_REG_BESIDE = 9
+OP_REG_SET = 10
 WAIT_RETURN = 1 << 15
 WAIT_LLR = 1 << 14
+CFG_RESET_HELD = 1 << 15
 
 # register roles of reg.hex; the bench holds the addresses
 ROLE_RX_ENABLE = 0
 ROLE_LLR_SHIFT = 1
 ROLE_STATUS = 2
+ROLE_SCRAMBLE = 3
+
+SCRAMBLE_BYPASS = 1 << 31
 
 # frame flags of llf.hex and dff.hex; HOLD stops a return halfway until the next reset or BIST
 OPTIONAL = 1
@@ -78,10 +83,12 @@ def expected_llr(records):
     """LLR beats of each frame from the front end, lane and deinterleaver models.
 
     This follows frx.expected_llr but passes the frames that the front end must skip and the
-    LLR shift that each frame sees.
+    LLR shift and scrambling setting that each frame sees.
     """
     take = [record["counted"] for record in records]
-    results = frontend.run_frontend([record["iq"] for record in records], take=take)
+    scramble = [record["scramble"] for record in records]
+    results = frontend.run_frontend([record["iq"] for record in records], take=take,
+                                    scramble=scramble)
     for record, result in zip(records, results):
         result["beats"] = []
         if result["accepted"] and result["taken"] and not result["truncated"]:
@@ -96,6 +103,11 @@ def shift_register(shifts):
     return sum(shifts[mod] << (4 * mod) for mod in range(4))
 
 
+def scramble_setting(value):
+    """Receiver setting of a SCRAMBLE value as the model takes it: a ROOT, or None for BYPASS."""
+    return None if value & SCRAMBLE_BYPASS else value & ((1 << 18) - 1)
+
+
 class Run:
     """One bench run: the symbol stream, the expected port traffic and the counters."""
 
@@ -107,6 +119,8 @@ class Run:
         self.phase = float(self.rng.uniform(-math.pi, math.pi))
         self.symbols_sent = 0
         self.shift = dict(c.LLR_SHIFT_DEFAULT)
+        self.scramble = c.SCRAMBLE_ROOT_DEFAULT
+        self.scramble_next = None
         self.epoch = 0
 
         self.stream = []
@@ -130,7 +144,8 @@ class Run:
 
     def frame(self, modcod, pls_modcod=None, pls_type=3, llr="required", dfr="required",
               errors=0, error_positions=None, ret="normal", keep=None,
-              gap_pct=0, counted=True, fresh_check=False, hold=False, delay=8, marks=()):
+              gap_pct=0, counted=True, fresh_check=False, hold=False, delay=8, marks=(),
+              root="receiver"):
         """Stream one frame and return its record.
 
         llr and dfr are "required", "optional" (may be missing or cut) or "none" (must not
@@ -140,10 +155,14 @@ class Run:
         ignore. hold stops the frame's return halfway until the next reset or BIST entry.
         delay is the number of cycles from the frame's last LLR beat to the earliest start of
         its return, and returns keep their order.
-        marks are (symbol, opcode, argument) control words inside the frame.
+        marks are (symbol, opcode, argument) control words inside the frame. root is the
+        transmitter's scrambling root (None sends the frame unscrambled), by default the one
+        that the receiver is set to.
         """
         seed = int(self.rng.integers(0, 2 ** 31))
-        built = tx.build_frame(modcod, seed, pls_modcod=pls_modcod, pls_type=pls_type)
+        if root == "receiver":
+            root = self.scramble
+        built = tx.build_frame(modcod, seed, pls_modcod=pls_modcod, pls_type=pls_type, root=root)
         amplitude = float(self.rng.uniform(130.0, 180.0))
         phase = self.phase + 2.0 * math.pi * self.frequency * self.symbols_sent
         snr = None
@@ -167,10 +186,15 @@ class Run:
         record = dict(built=built, iq=iq, modcod=modcod, pls_modcod=pls_modcod,
                       pls_type=pls_type, llr=llr, dfr=dfr, errors=errors,
                       error_positions=error_positions, ret=ret,
-                      truncated=keep is not None, counted=counted, fresh_check=fresh_check,
-                      hold=hold, delay=delay, shift=dict(self.shift), epoch=self.epoch)
+                      counted=counted, fresh_check=fresh_check, hold=hold, delay=delay,
+                      shift=dict(self.shift), scramble=self.scramble, epoch=self.epoch)
         self.frames.append(record)
         self.segments[-1].append(record)
+
+        # a SCRAMBLE write inside the frame reaches the next header
+        if self.scramble_next is not None:
+            self.scramble = scramble_setting(self.scramble_next)
+            self.scramble_next = None
         return record
 
     def sym_reset(self, cycles=100, wait=0):
@@ -181,16 +205,50 @@ class Run:
         self.segments.append([])
         self.epoch += 1
 
-    def reg_write(self, role, value):
-        self.control(OP_REG_WRITE, len(self.reg_writes))
-        self.reg_writes.append((role, value))
+    def cfg_reset(self, cycles):
+        """cfg_rst_n for cycles of cfg_clk with the stream held until the copies follow."""
+        self.control(OP_CFG_RESET, CFG_RESET_HELD | cycles)
+        self.shift = dict(c.LLR_SHIFT_DEFAULT)
+        self.scramble = c.SCRAMBLE_ROOT_DEFAULT
+
+    def cfg_reset_mark(self, cycles):
+        """Control word for cfg_rst_n beside the stream.
+
+        The sym_clk copies return to the reset values within 10 cfg_clk cycles, somewhere in
+        the frame, so the settings must be the defaults already.
+        """
+        if self.shift != c.LLR_SHIFT_DEFAULT or self.scramble != c.SCRAMBLE_ROOT_DEFAULT:
+            raise SystemExit(f"{self.name}: cfg_rst_n beside the stream changes the settings")
+        return (OP_CFG_RESET, cycles)
+
+    def settings(self, role, value):
         if role == ROLE_LLR_SHIFT:
             self.shift = {mod: (value >> (4 * mod)) & 0xF for mod in range(4)}
+        elif role == ROLE_SCRAMBLE:
+            self.scramble = scramble_setting(value)
+
+    def reg_write(self, role, value):
+        """Write with RX_ENABLE at 0 and no frame in flight (RX_ENABLE itself at once)."""
+        self.control(OP_REG_WRITE, len(self.reg_writes))
+        self.reg_writes.append((role, value))
+        self.settings(role, value)
+
+    def reg_set(self, role, value):
+        """Write between frames with the stream held until the sym_clk copy has followed."""
+        self.control(OP_REG_SET, len(self.reg_writes))
+        self.reg_writes.append((role, value))
+        self.settings(role, value)
+
+    def scramble_mark(self, value):
+        """Control word that writes SCRAMBLE beside the stream, for the next frame on."""
+        self.reg_writes.append((ROLE_SCRAMBLE, value))
+        self.scramble_next = value
+        return (OP_REG_BESIDE, len(self.reg_writes) - 1)
 
     def status_mark(self, mask, value):
         """Control word that reads STATUS and expects value in the bits of mask."""
         self.reg_writes.append((ROLE_STATUS, (value << 8) | mask))
-        return (OP_REG_CHECK, len(self.reg_writes) - 1)
+        return (OP_REG_BESIDE, len(self.reg_writes) - 1)
 
     def count(self, name, low, high=None):
         self.overrides[name] = (low, low if high is None else high)
@@ -218,15 +276,24 @@ class Run:
         header = record["modcod"] if record["pls_modcod"] is None else record["pls_modcod"]
         cause = expected_cause(header, record["pls_type"])
         if cause is None:
-            if not model["accepted"] or model["modcod"] != record["modcod"]:
-                raise SystemExit(f"{self.name}: the model rejects MODCOD {record['modcod']}")
+            if not model["accepted"] or model["modcod"] != header:
+                raise SystemExit(f"{self.name}: the model does not decode header {header}")
         elif model["accepted"] or model["reject_cause"] != cause:
             raise SystemExit(f"{self.name}: header {header} type {record['pls_type']} gives "
                              f"cause {model['reject_cause']}, not {cause}")
         return cause
 
-    def return_bits(self, record):
-        bits = list(record["built"]["bch"])
+    def return_bits(self, record, modcod):
+        """The LDPC core's hard bits: the frame's BCH codeword, with the run's errors.
+
+        A frame whose header names another MODCOD is returned as a codeword of that MODCOD,
+        as a core that converged would return it.
+        """
+        if modcod == record["modcod"]:
+            bits = list(record["built"]["bch"])
+        else:
+            k_bch = c.bch_sizes(modcod)[0]
+            bits = bch.encode([int(bit) for bit in self.rng.integers(0, 2, k_bch)], modcod)
         positions = record["error_positions"]
         if positions is None:
             positions = self.rng.choice(len(bits), size=record["errors"], replace=False)
@@ -234,8 +301,7 @@ class Run:
             bits[int(position)] ^= 1
         return bits
 
-    def return_words(self, record, bits):
-        modcod = record["modcod"]
+    def return_words(self, record, bits, modcod):
         hard = bch.hard_beats(bits)
         words = [(modcod << 16) | beat for beat in hard]
         words[0] |= 1 << 22
@@ -267,7 +333,6 @@ class Run:
         self.llr_frames = []
         self.dfr_frames = []
         for record in self.frames:
-            modcod = record["modcod"]
             if not record["counted"]:
                 continue
             cause = self.check_header(record)
@@ -277,8 +342,11 @@ class Run:
             if cause is not None:
                 add(REJECT_COUNTERS[cause], live)
                 continue
+
+            # the frame goes on as its header says
+            modcod = record["model"]["modcod"]
             add(FRAME_COUNTERS[c.modulation(modcod)], live)
-            if record["truncated"]:
+            if record["model"]["truncated"]:
                 add("truncated", live)
                 continue
             if record["llr"] == "none":
@@ -289,8 +357,8 @@ class Run:
                 raise SystemExit(f"{self.name}: {len(beats)} LLR beats in a frame")
             llr_words = [(int(index == 0) << 126) | (int(index == LLR_BEATS - 1) << 125)
                          | (modcod << 120) | beat for index, beat in enumerate(beats)]
-            bits = self.return_bits(record)
-            ret_words = self.return_words(record, bits)
+            bits = self.return_bits(record, modcod)
+            ret_words = self.return_words(record, bits, modcod)
             flags = (0 if record["llr"] == "required" else OPTIONAL) | (HOLD * record["hold"])
             self.llr_frames.append(dict(words=llr_words, ret=ret_words, flags=flags,
                                         delay=record["delay"]))
@@ -484,7 +552,7 @@ def run_resets():
     run.frame(26, llr="none", keep=120)
     run.sym_reset(wait=WAIT_RETURN | WAIT_LLR)
     run.frame(24, counted=False)
-    run.frame(27, errors=7, fresh_check=True, marks=[(1200, OP_CFG_RESET, 6)])
+    run.frame(27, errors=7, fresh_check=True, marks=[(1200, *run.cfg_reset_mark(6))])
     run.frame(19, errors=12)
     run.frame(12, errors=0)
     run.count("bch_dropped", 1)
@@ -508,6 +576,66 @@ def run_control():
     run.frame(24, keep=1700)
     run.frame(24, errors=3, fresh_check=True)
     run.frame(12, errors=0)
+
+    # Headers misread as another valid MODCOD. A 32APSK frame whose header says QPSK 1/2 is
+    # cut by the next sym_sof after 3402 of the 8370 symbols it promises, so it is dropped
+    # and counted as truncated. A QPSK frame whose header says 32APSK 5/6 ends after 3402
+    # symbols, whose LLRs are the model's, and the other 4968 are ignored. The pilot blocks
+    # fall at the same places in both, so the tracking sees real pilots.
+    run.frame(25, pls_modcod=4)
+    run.frame(27, errors=6, fresh_check=True)
+    run.frame(5, pls_modcod=26, errors=2)
+    run.frame(19, errors=5, fresh_check=True)
+    run.frame(24, errors=1)
+
+    # Scrambling. Gold code 4711 is written with RX_ENABLE at 0 and the units idle. BYPASS is
+    # set between frames with the stream held, and the default is written beside the stream
+    # 1500 symbols into a bypassed frame, which keeps the setting taken with its header.
+    run.reg_write(ROLE_SCRAMBLE, scrambler.root_from_code(4711))
+    run.frame(25, errors=7)
+    run.frame(19, errors=2)
+    run.reg_set(ROLE_SCRAMBLE, SCRAMBLE_BYPASS | scrambler.root_from_code(4711))
+    run.frame(26, errors=4)
+    run.frame(20, errors=9, marks=[(1500, *run.scramble_mark(c.SCRAMBLE_ROOT_DEFAULT))])
+    run.frame(24, errors=3)
+    run.frame(14, errors=0)
+    return run
+
+
+def run_reset_config():
+    # Non-default LLR_SHIFT and SCRAMBLE, and CONTROL written, before sym_rst_n alone cuts a
+    # held return, an LLR read-out and a frame in the front end, as in resets. The frame that
+    # starts as the domain leaves reset is skipped, and the frames after it must come out
+    # with the programmed settings. A second sym_rst_n with RX_ENABLE at 0 must leave it at 0,
+    # so a frame that starts well after the reset is skipped too. cfg_rst_n alone then comes
+    # with the stream held while the last frame's LLRs and return are in flight, and the
+    # frames after it are sent with the default root and decoded with the default shift.
+    run = Run("reset_config", 1010, noisy=False)
+    shifts = {c.QPSK: 12, c.PSK8: 12, c.APSK16: 10, c.APSK32: 11}
+    run.reg_write(ROLE_LLR_SHIFT, shift_register(shifts))
+    run.reg_write(ROLE_SCRAMBLE, scrambler.root_from_code(90001))
+    run.reg_write(ROLE_RX_ENABLE, 1)
+    run.frame(24, errors=3)
+    run.frame(26, errors=4, hold=True, dfr="none")
+    run.frame(19, errors=2, llr="optional", dfr="none")
+    run.frame(25, llr="none", keep=120)
+    run.sym_reset(wait=WAIT_RETURN | WAIT_LLR)
+    run.frame(24, counted=False)
+    run.frame(27, errors=7, fresh_check=True)
+    run.frame(12, errors=12)
+
+    run.wait(6000)
+    run.reg_write(ROLE_RX_ENABLE, 0)
+    run.sym_reset()
+    run.wait(400)
+    run.frame(25, llr="none", counted=False)
+    run.reg_write(ROLE_RX_ENABLE, 1)
+    run.frame(18, errors=5, fresh_check=True)
+
+    run.wait(300)
+    run.cfg_reset(6)
+    run.frame(26, errors=6)
+    run.frame(13, errors=1)
     return run
 
 
@@ -522,7 +650,7 @@ def run_registers():
 
 RUNS = dict(workload=run_workload, backpressure=run_backpressure, bch_errors=run_bch_errors,
             bist=run_bist, returns=run_returns, rejects=run_rejects, resets=run_resets,
-            control=run_control, registers=run_registers)
+            control=run_control, registers=run_registers, reset_config=run_reset_config)
 
 
 def main():
