@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route gds clock-report ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -98,6 +98,18 @@ clock-report: $(FLOW)/route/route.odb
 	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(FLOW)/route/clock.log 2>&1; \
 	    status=$$?; grep -E "^(clock|FIGURE)" $(FLOW)/route/clock.log; exit $$status
 
+# no output port may change through an asynchronous clear or preset; the bad input must fail
+reset-paths: $(FLOW)/route/route.odb
+	FLOW_CORNER=slow FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/reset_paths.tcl > $(FLOW)/route/reset_paths.log 2>&1; \
+	    status=$$?; grep -E "^reset" $(FLOW)/route/reset_paths.log | tail -20; exit $$status
+
+test-reset-paths:
+	@mkdir -p $(FLOW)
+	! FLOW_CORNER=slow FLOW_IN=tests/cases/checks/reset_paths_bad.v FLOW_TOP=reset_paths_bad FLOW_SDC=tests/cases/checks/reset_paths_bad.sdc \
+	    $(PNR) flow/reset_paths.tcl > $(FLOW)/reset_paths_bad.log 2>&1
+	grep -q "^reset: q is driven through a clear or preset" $(FLOW)/reset_paths_bad.log
+	@echo "reset path check failed on tests/cases/checks/reset_paths_bad.v as it must"
+
 ir: $(FLOW)/route/route.odb
 	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/route $(PNR) flow/ir.tcl > $(FLOW)/route/ir.log 2>&1; \
 	    status=$$?; grep -E "^(ir|FIGURE)" $(FLOW)/route/ir.log; exit $$status
@@ -123,7 +135,7 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/gds/$(TOP).gds flow/views.tcl
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report ir check-floorplan
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths ir check-floorplan
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -173,7 +185,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan equiv early unit
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths equiv early unit
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants

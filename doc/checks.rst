@@ -6,7 +6,8 @@ chain of a gate-level netlist, the state of the control outputs around each rese
 header latency. Each is a Python script under ``verif/`` that writes its inputs, runs one
 simulation in four states, and ends with a line ``NAME PASS`` or ``NAME FAIL`` and a matching
 exit code. The simulator commands stand in ``tools/verif.mk``, and every output goes under
-``build/verif/``.
+``build/verif/``. A fourth check, ``flow/reset_paths.tcl``, is a timing script on the routed
+database (section Reset paths).
 
 =================================== ========================= ==================================
 Target                              Design                    Passes when
@@ -146,11 +147,28 @@ Each run prints ``FIGURE header_latency_cycles 12``, against the limit of 16. Th
 measured with an unbroken symbol stream only. Gaps in ``sym_valid`` during the header, or a
 second lane, were not simulated.
 
+Reset paths
+-----------
+
+``make reset-paths`` loads the routed database at the slow corner, extracts it, and turns on
+the timer's clear and preset arcs, which static timing leaves out by default. It then searches
+for a path from any asynchronous clear or preset pin to an output port. Every output but
+``scan_out`` must have none, because an output that a reset clears directly would fall wherever
+the reset tree delivers the clear, outside its port budget (design review DR-11). ``scan_out``
+carries nothing in the functional mode, and in shift the resets follow their pins. The script
+fails when it finds no asynchronous pin or no output port.
+
+On the routed database of run R06, whose port registers still had asynchronous clears, the
+check found 131 outputs reached through a clear, among them ``ldpc_hard_ready`` at -1.864 ns
+and ``dfr_valid`` at -0.458 ns of slack. On run R07 it checks 6,890 asynchronous pins and 251
+outputs and finds none.
+
 Failure inputs
 --------------
 
-Each check has a small bad input that it must fail on. ``make test-verif`` runs all three and
-passes only when each check fails.
+Each check has a small bad input that it must fail on. ``make test-verif`` runs the three
+simulations and passes only when each check fails. ``make test-reset-paths`` does the same for
+the reset path check and runs in continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +186,10 @@ passes only when each check fails.
    * - ``test-verif-reset``
      - ``tests/cases/checks/no_pass_reset.patch``: ``dfr_pass`` loses its reset in a copy of the RTL
      - ``dfr_pass`` is X in all 937 of its samples
+   * - ``test-reset-paths``
+     - ``tests/cases/checks/reset_paths_bad.v``: a flip-flop cleared by a synchronised reset
+       drives an output through a buffer
+     - the output is reported as driven through a clear, and the script exits 1
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected
