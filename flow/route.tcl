@@ -29,6 +29,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin_percent -slew_margin $route_slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ns
+
+# setup repair rebuffers without the capacitance margin, and sign-off then read 327 fF on one such
+# driver against 300 fF, so the design rules are repaired once more before hold
+repair_design -cap_margin $route_cap_margin_percent -slew_margin $route_slew_margin_percent
 repair_timing -hold -hold_margin $route_hold_margin_ns
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
