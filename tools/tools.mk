@@ -9,7 +9,7 @@ UNIT_PASSES := $(UNIT_LISTS:tb/unit/%.f=$(FLOW)/unit/%.pass)
 
 $(FLOW)/unit/%.pass: tb/unit/%.f FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stamp.py $(@D)/$*.sum @$<
+	@$(PYTHON) scripts/stamp.py $(@D)/$*.sum @$< $(wildcard tb/unit/$*_vectors.py) $(wildcard model/frx_model/*.py)
 	@if [ ! -e $@ ] || [ $(@D)/$*.sum -nt $@ ]; then \
 	    echo "unit $*"; \
 	    if [ -e tb/unit/$*_vectors.py ]; then $(PYTHON) tb/unit/$*_vectors.py > $(@D)/$*.vectors.log 2>&1 || { tail -20 $(@D)/$*.vectors.log; exit 1; }; fi; \

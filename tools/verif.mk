@@ -36,7 +36,10 @@ test-verif-scan:
 	@echo "scan check failed on tests/cases/checks/bad_netlist.v as it must"
 
 test-verif-reset:
-	! $(PYTHON) verif/reset/run.py --patch tests/cases/checks/no_pass_reset.patch --work $(VERIF)/reset_bad
+	@mkdir -p $(VERIF)
+	! $(PYTHON) verif/reset/run.py --patch tests/cases/checks/no_pass_reset.patch --work $(VERIF)/reset_bad > $(VERIF)/reset_bad.txt 2>&1
+	! grep -q "does not apply" $(VERIF)/reset_bad.txt
+	grep "dfr_pass" $(VERIF)/reset_bad.txt | head -3
 	@echo "reset check failed on tests/cases/checks/no_pass_reset.patch as it must"
 
 test-verif-latency:
