@@ -54,16 +54,17 @@ its length emerge at ``scan_out`` exactly that many shifts after they entered. T
 run, no A_CLK or A_BIST_CLK pin of the eight macros may change, and all of them must end known
 and low (design review, DR-06). A_MEN and A_BIST_MEN must stay low as well.
 
-Result on the routed netlist, 6,789 scan flip-flops:
+Result on the routed netlist of run R07, 6,890 scan flip-flops:
 
 ======== ========= ======== ========= ========
 Chain    Clock     Length   Inverted  Result
 ======== ========= ======== ========= ========
-0 to 6   sym_clk   954      no        pass
-7        cfg_clk   111      no        pass
+0 to 5   sym_clk   963      no        pass
+6        sym_clk   959      no        pass
+7        cfg_clk   153      no        pass
 ======== ========= ======== ========= ========
 
-The links of the routed netlist pass through 224 buffers and 85 delay cells (70
+In run R06 (6,789 scan flip-flops) the links of the routed netlist passed through 224 buffers and 85 delay cells (70
 ``sg13g2_dlygate4sd1_1``, 12 ``sg13g2_dlygate4sd2_1`` and 3 ``sg13g2_dlygate4sd3_1``), and
 through no inverter. The placed and clock tree netlists (``place.v`` and ``cts.v``) hold the
 same chains with 95 buffers on their links and no delay cell, and pass as well. No macro clock
@@ -101,9 +102,9 @@ Outputs                                                 Clock      Idle value
 ======================================================= ========== ==============================
 
 ``scan_out[7]`` must be sampled on ``cfg_clk`` because chain 7 ends on a ``cfg_clk`` flip-flop.
-The synchronized ``cfg_clk`` reset asserts only at the second ``cfg_clk`` edge (60 ns), so the
-output is X before that. Sampled on ``sym_clk`` from its fifth edge, the routed netlist failed in
-3 samples between 42 and 59 ns.
+The synchronized ``cfg_clk`` reset asserts only at the third ``cfg_clk`` edge (100 ns), so the
+output is X before that. Sampled on ``sym_clk`` from its fifth edge, the routed netlist of run
+R06 failed in 3 samples between 42 and 59 ns.
 
 A run takes 937 samples on ``sym_clk`` and 195 on ``cfg_clk``, 14,445 in all. On the RTL every
 sample passes, with ``ldpc_hard_ready`` judged low in 131 samples in reset and high in 754 after
@@ -112,9 +113,9 @@ it.
 The same testbench runs on a netlist with ``make verif-reset-gates``. There the stitched chains
 drive ``scan_out`` from their last flip-flop, which the design review (DR-05) allows, so the
 testbench only asks that it be known. On the routed netlist all 14,445 samples pass, with the
-same 131 and 754 samples of ``ldpc_hard_ready``. To see the netlist rule fail, the reset pin of
-the last flip-flop of chain 7 (``u_regs.rdata_q[18]``) was tied high in a copy of the routed
-netlist. All 195 samples of ``scan_out[7]`` were then X, the first at 200 ns.
+same 131 and 754 samples of ``ldpc_hard_ready`` (run R07). To see the netlist rule fail, the
+reset pin of the last flip-flop of chain 7 (``u_regs.rdata_q[18]``) was tied high in a copy of
+the routed netlist of run R06. All 195 samples of ``scan_out[7]`` were then X, the first at 200 ns.
 
 Header latency
 --------------

@@ -3,7 +3,7 @@ Integration notes
 
 Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This page gives
 what the chip needs around it. Port behaviour is in the interface specification and the
-budgets behind these figures are in the specification. The figures come from run R06.
+budgets behind these figures are in the specification. The figures come from run R07.
 
 Views
 -----
@@ -61,32 +61,40 @@ and south edges and on Metal3 on the east and west edges.
 Clocks and timing
 -----------------
 
-``sym_clk`` reaches the block's registers 1.79 ns after its pin at the slow corner (mean
-arrival, skew 0.27 ns over the registers), and reaches every flip-flop and SRAM clock pin
-within 1.88 ns. ``cfg_clk`` reaches its registers about 0.5 ns after its pin. The port
+In run R07, ``sym_clk`` reaches the block's port registers 1.60 ns after its pin at the slow
+corner (mean arrival, port skew 0.09 ns), and reaches every flip-flop and SRAM clock pin within
+1.75 ns. ``cfg_clk`` reaches its port registers 0.81 ns after its pin. The port
 budgets of the specification count from these mean arrivals, so the neighbours' clock trees
 must be balanced to the same arrival. ``sym_clk`` and ``cfg_clk`` are asynchronous and need no
 balancing against each other.
 
 Both clocks must run while either reset is asserted, because each reset is synchronised in its
-own domain and takes effect on a clock edge. ``sym_rst_n`` must be held low for at least four
-``cfg_clk`` cycles for a register access that it cuts to complete as the interface
-specification says.
+own domain and takes effect on a clock edge. The output port registers have no asynchronous
+clear. They take their reset values on the third edge after the reset pin falls, so every
+output, the handshakes included, changes within its port budget during a reset too, and the
+first transfer after a reset can move on the fifth edge after the pin rises. ``sym_rst_n`` must
+be held low for at least four ``cfg_clk`` cycles for a register access that it cuts to complete
+as the interface specification says.
+
+The receiver descrambles the symbols after each header with Gold code 0 from reset. The chip's
+software sets another code, or the bypass for a source that has already descrambled, in the
+register SCRAMBLE.
 
 Power
 -----
 
-The block draws 58.3 mW at the typical corner on the sustained workload (sign-off power
-check), 13.6 mW of it in the clock network. The static drop limit of 3% per rail belongs to
-the block alone because it is flat; the chip's own drop above TopMetal1 adds to it. The block
-reads 0.07% when fed over all its TopMetal1 straps, and the flow's estimate at 105 mW reads
-0.35% on VDD and 0.74% on VSS.
+The block draws 58.7 mW at the typical corner on the sustained workload (sign-off power check,
+run R07). The static drop limit of 3% per rail belongs to the block alone because it is flat.
+The chip's own drop above TopMetal1 adds to it. The block reads 0.05% on VDD and 0.18% on VSS
+when fed over all its TopMetal1 straps, and the flow's estimate at 105 mW reads 0.39% on VDD
+and 1.08% on VSS (run R07).
 
 Test
 ----
 
-Scan is full, in eight chains: chains 0 to 6 hold 954 ``sym_clk`` flip-flops each and chain 7
-holds 111 ``cfg_clk`` flip-flops. Shift runs at 40 ns on both clocks with ``scan_en`` = 1 and
-``test_mode`` = 1, which also makes each synchronised reset follow its pin. The SRAM macros are
-never clocked while ``scan_en`` is high. The chip's memory test controller reaches all eight
-macros through the BIST port, with a read latency of 4 cycles.
+Scan is full, in eight chains. In run R07 chains 0 to 5 hold 963 ``sym_clk`` flip-flops each,
+chain 6 holds 959 and chain 7 holds 153 ``cfg_clk`` flip-flops. Shift runs at 40 ns on both
+clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which also makes each synchronised reset
+follow its pin. The SRAM macros are never clocked while ``scan_en`` is high. The chip's memory
+test controller reaches all eight macros through the BIST port, with a read latency of 4
+cycles.

@@ -76,3 +76,12 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 49.2% of 4.31 mm2 core
+   * - R07
+     - RTL after the second review (descrambling, port resets), clean checkout
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.542 (sign-off, slow)
+     - 0.00
+     - +0.102 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.2% of 4.31 mm2 core

@@ -10,26 +10,28 @@ block, to be signed off at 118 MHz (8.47 ns) at the slow corner, with LANES = 1.
 
 ![Layout of the routed block](runs/frx.png)
 
-**Status: signed off.** The RTL is frozen. `make signoff` from a clean checkout (run R06 in
-[runs/runs.rst](runs/runs.rst)) rebuilt the block to GDS, and the sign-off gave SIGNOFF PASS.
-The project's own checks (scan shift, reset, header latency, clock insertion and skew, IR
-drop, floorplan) passed in the same run, and `signoff/pending` is empty.
+**Status: signed off.** The RTL is frozen, and was changed once since for two findings of a
+second plan review (descrambling and the reset of the port registers, run R07). `make signoff`
+from a clean checkout (run R07 in [runs/runs.rst](runs/runs.rst)) rebuilt the block to GDS, and
+the sign-off gave SIGNOFF PASS. The project's own checks (scan shift, reset, header latency,
+reset paths to the outputs, clock insertion and skew, IR drop, floorplan) passed in the same
+run, and `signoff/pending` is empty.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 8.47 ns, slow corner, 5% OCV | 0 ns | +0.823 ns | R06, sign-off timing |
-| Hold, every mode and corner | 0 ns | +0.072 ns | R06, sign-off timing |
-| Sustained throughput (workload run) | 118 Msym/s | 118.06 Msym/s | R06, bench `test=workload` |
-| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and routed netlist | R06, `make verif` |
-| sym_clk insertion delay, slow corner | 2.7 ns | 1.882 ns | R06, `make clock-report` |
-| sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.347 ns | R06, `make clock-report` |
-| Static IR drop per rail | 3% | 0.07% at 58.3 mW (sign-off); 0.74% at 105 mW (own) | R06, sign-off ir and `make ir` |
-| Standard cells (planned about 32,000) | 64,000 | 54,718 | R06, synthesis |
-| Outline, starting utilization, aspect | 46%, 1.4:1 | 2475.84 x 1776.60 um die, 46.0%, 1.400 | R06, floorplan check |
-| Coverage, lines and branches | 90% | 98.6% and 97.4% | R06, sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | R06, sign-off mutants |
+| Setup at 8.47 ns, slow corner, 5% OCV | 0 ns | +0.542 ns | R07, sign-off timing |
+| Hold, every mode and corner | 0 ns | +0.102 ns | R07, sign-off timing |
+| Sustained throughput (workload run) | 118 Msym/s | 118.06 Msym/s | R07, bench `test=workload` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and routed netlist | R07, `make verif` |
+| sym_clk insertion delay, slow corner | 2.7 ns | 1.746 ns | R07, `make clock-report` |
+| sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.336 ns | R07, `make clock-report` |
+| Static IR drop per rail | 3% | 0.18% at 58.7 mW (sign-off); 1.08% at 105 mW (own) | R07, sign-off ir and `make ir` |
+| Standard cells (planned about 32,000) | 64,000 | 55,403 | R07, synthesis |
+| Outline, starting utilization, aspect | 46%, 1.4:1 | 2475.84 x 1776.60 um die, 46.0% at freeze (46.3% now), 1.400 | R07, floorplan check |
+| Coverage, lines and branches | 90% | 98.9% and 97.5% | R07, sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | R07, sign-off mutants |
 
 ## Use
 
@@ -58,14 +60,16 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 
 ## Known weaknesses
 
-- The block has 54,718 cells, 1.7 times the planned 32,000 (within the specification's
+- The block has 55,403 cells, 1.7 times the planned 32,000 (within the specification's
   ceiling of 64,000). The demapper lane (about 15,000) and the front end (about 11,000) are the
   largest units.
 - Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
   synthesized nor simulated as a whole.
-- The constellation labels, ring ratios and PL header constants were typed from ETSI EN
-  302 307-1 (clauses 5.4 and 5.5) and have not been compared with the standard's text on this
-  machine. Model, bench and RTL share them, so a misreading would not show in any test here.
+- The constellation labels, ring ratios, PL header constants and the scrambling recurrences
+  and rotation were typed from ETSI EN 302 307-1 (clauses 5.4 and 5.5) and have not been
+  compared with the standard's text on this machine. Model, bench and RTL share them, so a
+  misreading (such as the direction of the scrambling rotation) would not show in any test
+  here. The taps for z(i+131072) are derived from the recurrences, not typed.
 - The demapper stores ring directions to 1/128, so its metric differences can be off from
   exact max-log by up to about three LLR steps for 32APSK.
 - The frequency estimate starts at zero after reset, so the first frame after reset tolerates
@@ -76,7 +80,11 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
   change no output, not proved.
 - Both static-drop figures feed the grid over every TopMetal1 supply pin, which is optimistic
   against the chip's real bumps.
-- The synchronized sym_clk reset reaches its flops through a chain of slew buffers, about
-  5.4 ns of its 8.47 ns, which meets recovery but leaves the reset tree for later work.
+- Until R07 the output port registers were cleared asynchronously, and their reset-to-output
+  paths were untimed (ldpc_hard_ready missed its budget by 1.86 ns in R06). The routed
+  block now has none, by the project's reset path check. A transfer that moves on the edge
+  where the reset takes effect is taken and then lost with the domain's state.
+- Headers misread as another frame length are tested in a noise-free channel only, and no
+  top-level frame is sent under a Gold code other than the one the receiver is set to.
 - DRC ran the kit's main rules only. The extra and density rules were left out, as the
   sign-off allows above 10,000 cells.
