@@ -85,6 +85,10 @@ checks, the new reset path check included, passed in the same run.
      - 0, pass
      - 0, pass
 
+Run R08 repeated ``make signoff SIGNOFF_FLAGS=--record`` on the landed commit in a clean clone
+inside the project folder. It ended SIGNOFF PASS with 29 checks passed, the lock included, and
+every recorded figure equal to R07's (``runs/signoff_excerpt.txt``).
+
 The bench gained the run ``reset_config`` and new cases in ``control`` and ``registers``, and
 all ten runs send scrambled frames. Not covered by this run: frames sent under a Gold code
 other than the one the receiver is set to (the model tests cover it), misread headers in a

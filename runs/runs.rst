@@ -85,3 +85,12 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.2% of 4.31 mm2 core
+   * - R08
+     - R07's RTL and flow, landed commit, clean checkout
+     - whole sign-off, SIGNOFF PASS (lock compared), own checks pass
+     - +0.542 (sign-off, slow)
+     - 0.00
+     - +0.102 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.2% of 4.31 mm2 core

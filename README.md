@@ -12,8 +12,8 @@ block, to be signed off at 118 MHz (8.47 ns) at the slow corner, with LANES = 1.
 
 **Status: signed off.** The RTL is frozen, and was changed once since for two findings of a
 second plan review (descrambling and the reset of the port registers, run R07). `make signoff`
-from a clean checkout (run R07 in [runs/runs.rst](runs/runs.rst)) rebuilt the block to GDS, and
-the sign-off gave SIGNOFF PASS. The project's own checks (scan shift, reset, header latency,
+from a clean checkout (runs R07 and R08 in [runs/runs.rst](runs/runs.rst), with equal figures)
+rebuilt the block to GDS, and the sign-off gave SIGNOFF PASS. The project's own checks (scan shift, reset, header latency,
 reset paths to the outputs, clock insertion and skew, IR drop, floorplan) passed in the same
 run, and `signoff/pending` is empty.
 
