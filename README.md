@@ -86,5 +86,6 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
   where the reset takes effect is taken and then lost with the domain's state.
 - Headers misread as another frame length are tested in a noise-free channel only, and no
   top-level frame is sent under a Gold code other than the one the receiver is set to.
+- The ID register still reads version 1, although SCRAMBLE joined the register map in R07.
 - DRC ran the kit's main rules only. The extra and density rules were left out, as the
   sign-off allows above 10,000 cells.
