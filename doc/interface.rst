@@ -401,8 +401,8 @@ meet`_).
      - ID
      - RO
      - cfg
-     - 0x4652_5801
-     - fixed value ("FRX", version 1)
+     - 0x4652_5802
+     - fixed value ("FRX", version 2)
    * - 0x01
      - CONTROL
      - RW

@@ -384,24 +384,24 @@ module ctrl_regs_tb;
     cfg_wdata = '0;
     repeat (3) @(posedge cfg_clk);
     #2;
-    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, 32'h4652_5801);
+    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, 32'h4652_5802);
 
     // assertion
     #10;
     cfg_rst_n_raw = 1'b0;
     if (bypass) begin
       #1;
-      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, 32'h4652_5801);
+      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, 32'h4652_5802);
       @(posedge cfg_clk);
       #0.5;
       expect_port({mode, ", edge 1 after the pin falls"}, 1'b0, 1'b0, 1'b0, 32'd0);
     end else begin
       @(posedge cfg_clk);
       #0.5;
-      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, 32'h4652_5801);
+      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, 32'h4652_5802);
       @(posedge cfg_clk);
       #0.5;
-      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, 32'h4652_5801);
+      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, 32'h4652_5802);
       @(posedge cfg_clk);
       #0.5;
       expect_port({mode, ", edge 3, ports reset and domain cleared"}, 1'b0, 1'b0, 1'b0, 32'd0);
@@ -434,13 +434,13 @@ module ctrl_regs_tb;
     expect_port({mode, ", first edge of the port registers, idle logic"}, 1'b1, 1'b1, 1'b0, 32'd0);
     @(posedge cfg_clk);
     #0.5;
-    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, 32'h4652_5801);
+    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, 32'h4652_5802);
 
     #2;
     cfg_req = 1'b0;
     repeat (2) @(posedge cfg_clk);
     #2;
-    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, 32'h4652_5801);
+    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, 32'h4652_5802);
     test_mode = 1'b0;
     repeat (4) @(posedge cfg_clk);
   endtask
@@ -456,7 +456,7 @@ module ctrl_regs_tb;
 
     // reset values
     measure = 1'b1;
-    check_read(8'h00, 32'h4652_5801, "id");
+    check_read(8'h00, 32'h4652_5802, "id");
     check_read(8'h01, 32'd1, "control");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift");
     check_read(8'h03, 32'd0, "count_clear");
@@ -493,7 +493,7 @@ module ctrl_regs_tb;
     write(8'h04, 32'hFFFF_FFFF);
     write(8'h21, 32'h0000_0055);
     write(8'h77, 32'h0000_0055);
-    check_read(8'h00, 32'h4652_5801, "id after write");
+    check_read(8'h00, 32'h4652_5802, "id after write");
     check_read(8'h04, 32'h10, "status after write");
     check_read(8'h05, 32'h8001_2345, "scramble after ignored writes");
     check_counters("after ignored writes");
@@ -575,7 +575,7 @@ module ctrl_regs_tb;
     check_read(8'h2C, 32'd0, "pass count in sym reset");
     write(8'h03, 32'd1);
     check_read(8'h01, 32'd1, "control in sym reset");
-    check_read(8'h00, 32'h4652_5801, "id in sym reset");
+    check_read(8'h00, 32'h4652_5802, "id in sym reset");
 
     // first cycle after the sym reset ends: zero or the value, never a hang
     @(posedge cfg_clk);
@@ -684,7 +684,7 @@ module ctrl_regs_tb;
     cfg_rst_n_raw = 1'b1;
     wait (rst_cfg_n === 1'b1);
     #1;
-    check_read(8'h00, 32'h4652_5801, "id in the first cycle after cfg reset");
+    check_read(8'h00, 32'h4652_5802, "id in the first cycle after cfg reset");
 
     // both resets
     write(8'h05, 32'h8000_0F0F);
