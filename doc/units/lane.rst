@@ -77,8 +77,9 @@ MODCOD      ring a  ring b  ring c
 Ring a carries the four points at odd multiples of 45 degrees (QPSK, the inner ring of
 16APSK, the first ring of 32APSK). Ring b carries twelve points at odd multiples of 15
 degrees. Ring c carries the 32APSK outer ring and 8PSK. It is demapped in a frame turned
-by 11.25 degrees for 32APSK and 22.5 degrees for 8PSK, with
-u = floor((C y'_I - S y'_Q) / 128) and v = floor((S y'_I + C y'_Q) / 128).
+by 11.25 degrees for 32APSK and -22.5 degrees for 8PSK, with
+u = floor((C y'_I - S y'_Q) / 128) and v = floor((S y'_I + C y'_Q) / 128), where S is
+negative for 8PSK.
 
 Direction constants of the first quadrant:
 
@@ -102,7 +103,9 @@ Demapping by quadrant folding
 In the frame of each ring the labels are symmetric about both axes: one label bit gives
 the left half and one the lower half, and the other bits depend only on the position
 inside the quadrant. 32APSK ring c and 8PSK have this symmetry only in the turned frame,
-which is why that ring has its own frame. The symbol is therefore folded into the first
+which is why that ring has its own frame. For 8PSK, label bit 1 gives the left half and
+bit 2 the lower half of that frame, and bit 0 is 1 for the point nearer the vertical
+axis. The symbol is therefore folded into the first
 quadrant (x = ``|u|``, w = ``|v|``), and because the direction constants are exactly symmetric,
 the projection of the folded symbol onto a first-quadrant direction is the largest
 projection over the four mirror images. The nearest point on the other side of an axis is
@@ -118,10 +121,14 @@ b     15, 45, 75 degrees, the mirror of 75 across the vertical axis, the mirror 
 c     near the axis, inner, inner across the diagonal, left mirror, lower mirror
 ====  ===============================================================
 
-For 32APSK ring c the folded symbol is also compared with the diagonal: the point near
-the axis (11.25 or 78.75 degrees) and the inner point (33.75 or 56.25 degrees) are taken
-from the symbol's side, which sets the last label bit. For 8PSK the two slots hold the
-points at 22.5 and 67.5 degrees of the turned frame. Each candidate costs one multiply
+For 32APSK ring c the quadrant's four points at 11.25, 33.75, 56.25 and 78.75 degrees
+carry label bit 0 as 1, 0, 1, 0 and the last label bit as 0, 0, 1, 1. The slot for bit 0
+equal to 1 holds the nearer of 11.25 and 56.25 degrees, and the slot for bit 0 equal to 0
+the nearer of 33.75 and 78.75. Each choice is made on the exact sign of the difference of
+the two projections (55x - 81w and 81x - 55w), in parallel with the projections, so it
+always keeps the larger floored projection. The diagonal side sets the last label bit,
+whose other half is represented by its point next to the diagonal. For 8PSK the two
+slots hold the points at 22.5 and 67.5 degrees of the turned frame. Each candidate costs one multiply
 2rP, to which the square of the radius is added as one more row of the same adder tree,
 so no adder stands before the multiplier. Each D_v is then the least of one term per ring,
 selected by the modulation, the half-plane signs and the diagonal side. The model instead
@@ -136,7 +143,7 @@ stage  work                                                  registers
 =====  ====================================================  ======================================
 1      complex product and rounding constant, modulation     2 x 14 bits, modulation (2 bits)
 2      saturation, main fold, product into the ring c frame  x, w (2 x 10 bits), u, v (2 x 12 bits)
-3      ring c fold, 13 projections, diagonal side            12 projections of 12 bits
+3      ring c fold, 13 projections, diagonal side, choices   12 projections of 12 bits
 4      radius and square lookup, r^2 - 2rP                   13 metrics of 21 bits
 5      subset minimums, D_1 - D_0                            5 differences of 22 bits
 6      shift and saturation                                  ``ln_llr``

@@ -17,7 +17,7 @@ SLOTS_PER_PILOT = 16
 FRAME_BITS = 16200
 
 SOF_BITS = 0x18D2E82
-PLS_SCRAMBLE = 0x719D83C953422DF2
+PLS_SCRAMBLE = 0x719D83C953422DFA
 PLS_ROWS = (0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF, 0x0000FFFF, 0xFFFFFFFF)
 
 # modcod: (modulation, rate name); 29 to 31 are reserved
@@ -61,16 +61,16 @@ APSK32_GAMMA = {"3/4": (2.84, 5.27), "4/5": (2.72, 4.87), "5/6": (2.64, 4.64),
 # constellation labels (MSB = label bit 0) against the point's angle in units of pi/4 (QPSK,
 # 8PSK), pi/4 (16APSK inner, 32APSK ring 1), pi/12 (outer 12-point rings) and pi/8 (32APSK ring 3)
 QPSK_LABELS = {0b00: 1, 0b10: 3, 0b11: 5, 0b01: 7}
-PSK8_LABELS = {0b100: 0, 0b000: 1, 0b001: 2, 0b101: 3, 0b111: 4, 0b011: 5, 0b010: 6, 0b110: 7}
+PSK8_LABELS = {0b001: 0, 0b000: 1, 0b100: 2, 0b110: 3, 0b010: 4, 0b011: 5, 0b111: 6, 0b101: 7}
 APSK16_INNER = {0b1100: 1, 0b1110: 3, 0b1111: 5, 0b1101: 7}
 APSK16_OUTER = {0b0100: 1, 0b0000: 3, 0b1000: 5, 0b1010: 7, 0b0010: 9, 0b0110: 11,
                 0b0111: 13, 0b0011: 15, 0b1011: 17, 0b1001: 19, 0b0001: 21, 0b0101: 23}
 APSK32_RING1 = {0b10001: 1, 0b10101: 3, 0b10111: 5, 0b10011: 7}
 APSK32_RING2 = {0b10000: 1, 0b00000: 3, 0b00001: 5, 0b00101: 7, 0b00100: 9, 0b10100: 11,
                 0b10110: 13, 0b00110: 15, 0b00111: 17, 0b00011: 19, 0b00010: 21, 0b10010: 23}
-APSK32_RING3 = {0b11000: 0, 0b01000: 1, 0b01001: 2, 0b11001: 3, 0b11101: 4, 0b01101: 5,
-                0b01100: 6, 0b11100: 7, 0b11110: 8, 0b01110: 9, 0b01111: 10, 0b11111: 11,
-                0b11011: 12, 0b01011: 13, 0b01010: 14, 0b11010: 15}
+APSK32_RING3 = {0b11000: 0, 0b01000: 1, 0b11001: 2, 0b01001: 3, 0b01101: 4, 0b11101: 5,
+                0b01100: 6, 0b11100: 7, 0b11110: 8, 0b01110: 9, 0b11111: 10, 0b01111: 11,
+                0b01011: 12, 0b11011: 13, 0b01010: 14, 0b11010: 15}
 
 # start state of the x register for Gold code 0 (register default), clause 5.5.4
 SCRAMBLE_ROOT_DEFAULT = 1

@@ -27,8 +27,9 @@ RADIUS = {
     24: (62, 176, 327), 25: (67, 181, 325), 26: (70, 184, 323), 27: (74, 188, 321),
 }
 
-# ring c is demapped in a frame turned by this many pi/48 units
-RING_C_TURN = {PSK8: 6, APSK32: 3}
+# ring c is demapped in a frame turned by this many pi/48 units, so that no point lies on an axis
+# and each label bit splits the turned plane along an axis or by the quadrant
+RING_C_TURN = {PSK8: -6, APSK32: 3}
 
 # (ring, labels, angle unit in pi/48) per modulation
 RINGS = {
@@ -50,7 +51,7 @@ def correct(i, q, zr, zi):
 
 
 def turn(i, q, units):
-    cos, sin = DIRECTION[units]
+    cos, sin = direction(units)
     return (cos * i - sin * q) >> DIRECTION_SHIFT, (sin * i + cos * q) >> DIRECTION_SHIFT
 
 

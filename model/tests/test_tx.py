@@ -137,8 +137,8 @@ def test_constellation_energy(modcod):
 def test_constellation_labels():
     assert tx.constellation(4)[0b00] == pytest.approx(cmath.rect(1, math.pi / 4))
     assert tx.constellation(4)[0b11] == pytest.approx(cmath.rect(1, 5 * math.pi / 4))
-    assert tx.constellation(13)[0b100] == pytest.approx(1.0)
-    assert tx.constellation(13)[0b010] == pytest.approx(-1j)
+    assert tx.constellation(13)[0b001] == pytest.approx(1.0)
+    assert tx.constellation(13)[0b111] == pytest.approx(-1j)
     outer = tx.constellation(19)[0b0100]
     assert cmath.phase(outer) == pytest.approx(math.pi / 12)
     ring3 = tx.constellation(25)[0b11000]
