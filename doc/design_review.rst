@@ -91,8 +91,9 @@ was eased.
      - The symbol input descrambles every symbol after the header with the Gold sequence,
        restarted at each header, from the register SCRAMBLE (ROOT, and BYPASS for an upstream
        stage that descrambles). The model's transmitter scrambles.
-     - Every bench run sends scrambled frames. Run ``control`` adds a non-default Gold code and
-       a bypassed frame, run ``registers`` the register. Model tests of the sequence.
+     - Every bench run sends scrambled frames. Run ``control`` adds a non-default Gold code, a
+       bypassed frame and a frame sent under another code than the receiver's, run
+       ``registers`` the register. Model tests of the sequence.
    * - DR-11
      - The handshake outputs were cleared through asynchronous clear pins, whose arcs the
        timer skips. With those arcs timed, the routed database of run R06 reached
@@ -125,3 +126,54 @@ was eased.
        now stand in the specification.
      - Bench run ``reset_config``: each reset alone with non-default settings, read-back of the
        registers and frames decoded with the settings that the registers show.
+
+Findings on the implementation
+------------------------------
+
+A review of the landed block after run R08 read the model's typed constants against the
+text of ETSI EN 302 307-1 V1.4.1 and the specification against the measured design. Model,
+bench and RTL shared the constants, so no test could show the first three findings. The RTL
+was changed after freeze for R-01 to R-03 and R-08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - R-01
+     - A noise-free 8PSK 3/4 frame from a transmitter that labels as the standard's clause
+       5.4.2 does. The model's 8PSK labels were the standard's mirrored about the pi/4 axis, so
+       six of every eight symbols came out with two of their three LLR signs wrong, and the
+       frame would fail in the LDPC core.
+     - high
+     - Model labels corrected. The lane demaps 8PSK in a frame turned by -22.5 degrees, in
+       which bit 1 gives the left half, bit 2 the lower half, and bit 0 the point nearer the
+       vertical axis.
+     - Model test of every label table against figures typed from the standard (failed on
+       the old constants). Every bench run and the lane unit bench, bit-exact to the model.
+   * - R-02
+     - A noise-free 32APSK 3/4 frame. The model's outer-ring labels at k = 2 and 3, 4 and 5,
+       10 and 11, 12 and 13 (k x pi/8, clause 5.4.4) were swapped, so a quarter of the symbols
+       came out with the sign of their first LLR wrong.
+     - high
+     - Model labels corrected. Bit 0 now alternates across the ring's quadrant, so the lane
+       keeps the nearer of each parity's two directions by the exact sign of their projection
+       difference.
+     - As R-01.
+   * - R-03
+     - Every header: the PLS scrambling sequence (clause 5.5.2.4) was typed as
+       719D83C953422DF2 against the standard's 719D83C953422DFA, so the true codeword scored
+       62 of 64 and noisy headers lost part of their decision margin.
+     - high
+     - Model and header decoder use 719D83C953422DFA.
+     - Model tests of the PLS code and the receiver's sequence against the typed sequence.
+       Header unit bench and every bench run.
+   * - R-08
+     - The ID register read version 1 although the register map grew by SCRAMBLE.
+     - low
+     - ID reads 0x4652_5802 (version 2).
+     - Bench run ``registers`` and the register unit bench.

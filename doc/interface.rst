@@ -300,6 +300,16 @@ descrambled with the SCRAMBLE copy that is present when its header symbol 89 is 
 SCRAMBLE.BYPASS = 1 the symbols after the header are used as they arrive, for an upstream stage
 that has already descrambled them.
 
+The Gold code that a frame was sent with cannot be checked by frx. The header carries only the
+fixed PLS scrambling, so a frame sent with another Gold code than the one that SCRAMBLE.ROOT
+gives has its header decoded as usual, and its data and pilots are then descrambled with the
+wrong sequence. The frame is counted under its modulation and leaves as 675 LLR beats, and no
+register or port shows the wrong code. Its LLRs are the ones that the reference model gives for
+the received symbols under the receiver's ROOT, so they are wrong but repeatable. The LDPC core
+will fail to decode it, and the BCH decoder takes whatever hard bits the core returns as for any
+other frame. The wrong pilots also move the frequency word of the tracking, which the next frame
+inherits until its own pilot blocks correct it.
+
 ``sym_sof`` always starts a new frame. A frame whose ``sym_sof`` arrives before the previous
 frame's last symbol truncates that frame: the truncated frame is dropped whole and counted in
 TRUNCATED, and the new frame is decoded as usual. This also holds when noise turns a header into

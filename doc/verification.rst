@@ -185,9 +185,12 @@ Runs
        by frames that must decode. Then SCRAMBLE: two frames under Gold code 4711, written
        with RX_ENABLE at 0 and STATUS idle, two frames sent unscrambled with BYPASS set
        between frames, and two frames under the default Gold code, written 1500 symbols into
-       the second unscrambled frame, which must still be taken unscrambled.
-     - TRUNCATED = 2, FRAMES_QPSK = 1 for the misread header, LLRs under a changed shift
-       and under each SCRAMBLE setting
+       the second unscrambled frame, which must still be taken unscrambled. Last, a QPSK frame
+       sent under Gold code 4711 with the receiver at the default, which the LDPC core fails,
+       followed by a QPSK and a 16APSK frame under the default code that must decode.
+     - TRUNCATED = 2, the misread header counted as QPSK, LLRs under a changed shift and
+       under each SCRAMBLE setting, the wrong-code frame's LLRs under the receiver's code,
+       its count in FRAMES_QPSK and BCH_FAIL = 1
      -
    * - ``registers``
      - Every register's reset value, writes and read-back of CONTROL, LLR_SHIFT and SCRAMBLE
@@ -215,6 +218,14 @@ The LLRs of the QPSK frame read as 32APSK 5/6 are the reference model's for that
 the LDPC core returns a codeword of MODCOD 26 for it, as a core that converged would. The pilot
 blocks fall at the same positions in every modulation, so its tracking sees real pilots.
 
+The frame sent under Gold code 4711 is expected with the LLRs that the model gives under the
+default code, about half of whose signs are wrong. The LDPC core returns the hard decisions of
+those LLRs (bit 1 for a negative LLR), as a core that failed might, and the generator stops if
+they pass BCH. The wrong pilots leave the frequency word at -1260 in the model, about 40 degrees
+of drift by the first pilot block of the next frame. The generator checks that every nonzero LLR
+sign of the two frames after it gives the sent codeword. A 16APSK frame in the first place has
+717 wrong signs in the model, so a QPSK frame comes first.
+
 Throughput figure
 -----------------
 
@@ -236,13 +247,14 @@ Case files
 
 ``tests/gen_cases.py`` writes the case files of every run into ``tests/cases/RUN/`` from the
 reference model. It builds frames with ``tx.build_frame``, scrambled with the root that the
-receiver is set to (``root=None`` for a frame sent unscrambled), impairs them with
-``channel.impair``, takes the LLRs from the front end, lane and deinterleaver models (as
-``frx.expected_llr`` does, with the skipped frames, the LLR shift and the SCRAMBLE setting of
-each frame passed on), and takes the deframer beats and BCH events from ``bch.run_returns``,
-checked against ``frx.expected_dfr``. A frame takes the SCRAMBLE setting that is in force when
-its header passes, so a write beside the stream reaches the next frame. Seeds are fixed, so the files are the same on every run of the
-generator. ``python3 tests/gen_cases.py [RUN ...]`` rewrites them.
+receiver is set to unless the run gives another (``root=None`` for a frame sent unscrambled),
+impairs them with ``channel.impair``, takes the LLRs from the front end, lane and deinterleaver
+models (as ``frx.expected_llr`` does, with the skipped frames, the LLR shift and the SCRAMBLE
+setting of each frame passed on), and takes the deframer beats and BCH events from
+``bch.run_returns``, checked against ``frx.expected_dfr``. A frame takes the SCRAMBLE setting
+that is in force when its header passes, so a write beside the stream reaches the next frame.
+Seeds are fixed, so the files are the same on every run of the generator.
+``python3 tests/gen_cases.py [RUN ...]`` rewrites them.
 
 Each file holds one hexadecimal value per line after a first comment line that names the
 generator. The bench reads them with ``$readmemh``.
@@ -333,7 +345,7 @@ stop the frame's return halfway until the next reset or BIST entry.
      - Writes line argument of ``reg.hex`` at once with the stream held, and resumes once the
        ``sym_clk`` copy has followed.
 
-The files take 6.2 MB. ``workload`` holds 1.8 MB of them and ``control`` 1.1 MB, and the
+The files take 6.5 MB. ``workload`` holds 1.8 MB of them and ``control`` 1.3 MB, and the
 rejected frames of ``rejects`` are cut to 540 symbols because the front end drops them at the
 header anyway.
 
@@ -371,8 +383,8 @@ ten runs. Each run starts from the repository root:
      - 31,319
      - 0.27 ms
    * - ``+test=control``
-     - 95,966
-     - 0.81 ms
+     - 116,924
+     - 0.99 ms
    * - ``+test=registers``
      - 15,300
      - 0.13 ms
@@ -380,7 +392,7 @@ ten runs. Each run starts from the repository root:
      - 55,838
      - 0.47 ms
 
-All ten runs together take about 16 s of processor time in Verilator. The SRAM macros and the
+All ten runs together take about 22 s of processor time in Verilator. The SRAM macros and the
 clock gate cell come from the kit's Verilog models with ``FUNCTIONAL`` defined.
 
 Status
@@ -432,6 +444,7 @@ Not covered
 
 The bench does not cover LANES = 2, the header latency at the lanes, scan, counter saturation,
 or a COUNT_CLEAR that meets an event. It writes 3 words per macro in BIST, and the unit bench
-of the memory test covers every word. Two Gold codes besides the default are used, and no frame
-is sent with a code other than the one the receiver is set to. A ROOT of 0 is written only in
+of the memory test covers every word. Two Gold codes besides the default are used, and one frame
+is sent with a code other than the one the receiver is set to. No frame is sent scrambled while
+BYPASS is set, or unscrambled while it is clear. A ROOT of 0 is written only in
 ``registers``, where no frame is taken under it.

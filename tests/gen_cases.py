@@ -145,7 +145,7 @@ class Run:
     def frame(self, modcod, pls_modcod=None, pls_type=3, llr="required", dfr="required",
               errors=0, error_positions=None, ret="normal", keep=None,
               gap_pct=0, counted=True, fresh_check=False, hold=False, delay=8, marks=(),
-              root="receiver"):
+              root="receiver", core="converged", check_signs=False):
         """Stream one frame and return its record.
 
         llr and dfr are "required", "optional" (may be missing or cut) or "none" (must not
@@ -157,7 +157,10 @@ class Run:
         its return, and returns keep their order.
         marks are (symbol, opcode, argument) control words inside the frame. root is the
         transmitter's scrambling root (None sends the frame unscrambled), by default the one
-        that the receiver is set to.
+        that the receiver is set to. core is "converged" (the LDPC core returns the sent
+        codeword with the run's errors) or "failed" (it returns the signs of the frame's own
+        LLRs, which must then fail BCH). check_signs asks that the signs of the frame's LLRs
+        give the sent codeword.
         """
         seed = int(self.rng.integers(0, 2 ** 31))
         if root == "receiver":
@@ -187,6 +190,7 @@ class Run:
                       pls_type=pls_type, llr=llr, dfr=dfr, errors=errors,
                       error_positions=error_positions, ret=ret,
                       counted=counted, fresh_check=fresh_check, hold=hold, delay=delay,
+                      core=core, check_signs=check_signs,
                       shift=dict(self.shift), scramble=self.scramble, epoch=self.epoch)
         self.frames.append(record)
         self.segments[-1].append(record)
@@ -287,8 +291,13 @@ class Run:
         """The LDPC core's hard bits: the frame's BCH codeword, with the run's errors.
 
         A frame whose header names another MODCOD is returned as a codeword of that MODCOD,
-        as a core that converged would return it.
+        as a core that converged would return it. A core that failed returns the hard
+        decisions of the frame's LLRs (bit 1 for a negative LLR).
         """
+        if record["core"] == "failed":
+            n_bch = c.bch_sizes(modcod)[1]
+            llrs = frx.llr_from_beats(record["model"]["beats"])
+            return [int(value < 0) for value in llrs[:n_bch]]
         if modcod == record["modcod"]:
             bits = list(record["built"]["bch"])
         else:
@@ -355,6 +364,13 @@ class Run:
             beats = record["model"]["beats"]
             if len(beats) != LLR_BEATS:
                 raise SystemExit(f"{self.name}: {len(beats)} LLR beats in a frame")
+            if record["check_signs"]:
+                llrs = frx.llr_from_beats(beats)
+                wrong = sum(1 for value, bit in zip(llrs, record["built"]["ldpc"])
+                            if value and (value < 0) != bool(bit))
+                if wrong:
+                    raise SystemExit(f"{self.name}: {wrong} LLR signs of a MODCOD {modcod} "
+                                     "frame disagree with the sent codeword")
             llr_words = [(int(index == 0) << 126) | (int(index == LLR_BEATS - 1) << 125)
                          | (modcod << 120) | beat for index, beat in enumerate(beats)]
             bits = self.return_bits(record, modcod)
@@ -370,6 +386,9 @@ class Run:
             returned = [dict(sof=word >> 22 & 1, eof=word >> 21 & 1, modcod=word >> 16 & 31,
                              data=word & 0xFFFF) for word in ret_words]
             output, events = bch.run_returns(returned)
+            if record["core"] == "failed" and events["fail"] != 1:
+                raise SystemExit(f"{self.name}: the hard decisions of a frame that the LDPC "
+                                 "core failed pass BCH")
             for name in ("pass", "fail", "len_error", "dropped", "corrected"):
                 add(f"bch_{name}", live * sure * events[name], live * events[name])
             if not output:
@@ -599,6 +618,14 @@ def run_control():
     run.frame(20, errors=9, marks=[(1500, *run.scramble_mark(c.SCRAMBLE_ROOT_DEFAULT))])
     run.frame(24, errors=3)
     run.frame(14, errors=0)
+
+    # A QPSK frame sent under Gold code 4711 with the receiver back at the default. Its header
+    # decodes, its data and pilots are descrambled with the wrong sequence, and the LDPC core
+    # fails it. The frames after it must decode, the first one from the frequency word that
+    # the wrong pilots left.
+    run.frame(5, root=scrambler.root_from_code(4711), core="failed")
+    run.frame(6, errors=8, check_signs=True)
+    run.frame(19, errors=11, check_signs=True)
     return run
 
 
