@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -110,6 +110,23 @@ test-reset-paths:
 	grep -q "^reset: q is driven through a clear or preset" $(FLOW)/reset_paths_bad.log
 	@echo "reset path check failed on tests/cases/checks/reset_paths_bad.v as it must"
 
+# no path launched and captured by sym_clk may lie under an exception, in either mode; the bad input must fail
+exceptions: $(FLOW)/route/route.odb
+	status=0; \
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    log=$(FLOW)/route/exceptions_$$(basename $$sdc .sdc).log; \
+	    FLOW_CORNER=slow FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$$sdc $(PNR) flow/exceptions.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^exceptions" $$log | grep -v ":     "; \
+	done; \
+	exit $$status
+
+test-exceptions:
+	@mkdir -p $(FLOW)
+	! FLOW_CORNER=slow FLOW_IN=tests/cases/checks/exceptions_bad.v FLOW_TOP=exceptions_bad FLOW_SDC=tests/cases/checks/exceptions_bad.sdc \
+	    $(PNR) flow/exceptions.tcl > $(FLOW)/exceptions_bad.log 2>&1
+	grep -q "^exceptions: .* covers the sym_clk path from launch_reg/Q to capture_reg/D" $(FLOW)/exceptions_bad.log
+	@echo "exception check failed on tests/cases/checks/exceptions_bad.sdc as it must"
+
 ir: $(FLOW)/route/route.odb
 	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/route $(PNR) flow/ir.tcl > $(FLOW)/route/ir.log 2>&1; \
 	    status=$$?; grep -E "^(ir|FIGURE)" $(FLOW)/route/ir.log; exit $$status
@@ -135,7 +152,7 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/gds/$(TOP).gds flow/views.tcl
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths ir check-floorplan
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir check-floorplan
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -185,7 +202,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths equiv early unit
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions equiv early unit
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants

@@ -7,7 +7,9 @@ header latency. Each is a Python script under ``verif/`` that writes its inputs,
 simulation in four states, and ends with a line ``NAME PASS`` or ``NAME FAIL`` and a matching
 exit code. The simulator commands stand in ``tools/verif.mk``, and every output goes under
 ``build/verif/``. A fourth check, ``flow/reset_paths.tcl``, is a timing script on the routed
-database (section Reset paths).
+database (section Reset paths). A fifth, ``flow/exceptions.tcl``, shows on the same database that
+no ``sym_clk`` to ``sym_clk`` path lies under a timing exception (specification, section Timing
+exceptions).
 
 =================================== ========================= ==================================
 Target                              Design                    Passes when
@@ -168,8 +170,8 @@ Failure inputs
 --------------
 
 Each check has a small bad input that it must fail on. ``make test-verif`` runs the three
-simulations and passes only when each check fails. ``make test-reset-paths`` does the same for
-the reset path check and runs in continuous integration.
+simulations and passes only when each check fails. The targets ``test-reset-paths`` and
+``test-exceptions`` do the same for the two timing scripts and run in continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +193,11 @@ the reset path check and runs in continuous integration.
      - ``tests/cases/checks/reset_paths_bad.v``: a flip-flop cleared by a synchronised reset
        drives an output through a buffer
      - the output is reported as driven through a clear, and the script exits 1
+   * - ``test-exceptions``
+     - ``tests/cases/checks/exceptions_bad.v`` and ``exceptions_bad.sdc``: a false path between
+       two ``sym_clk`` flip-flops, beside a bounded crossing and a bounded reset pin
+     - the path from ``launch_reg/Q`` to ``capture_reg/D`` is reported on both sides, and the
+       script exits 1
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected
@@ -202,4 +209,6 @@ Not covered
 The gate-level runs have no cell or wire delays, so they check function only and leave timing
 to sign-off. Scan capture is not simulated. The reset check does not start traffic before a
 reset, which the top-level testbench covers. ``make test-verif`` holds no bad netlist for the
-reset check, whose netlist rule was seen to fail only by hand, as described above.
+reset check, whose netlist rule was seen to fail only by hand, as described above. The
+exception check judges path exceptions alone. It does not look at the case settings or at arcs
+that the timer disables, and it looks at ``sym_clk`` only, not at paths inside ``cfg_clk``.

@@ -64,11 +64,140 @@ Size and lanes
 --------------
 
 ``LANES`` sets the symbols taken per cycle, one demapper lane each, and the Chien search's
-positions per cycle (8 x ``LANES``). The requirements plan the block at about 32,000 standard
-cells and accept 1 or 2 lanes once trial synthesis gives the area. The first synthesis of the
-whole block at LANES = 1 gave 58,803 cells (run R01), so LANES = 1 is the value nearest the
-plan and is the one built and verified. The same RTL synthesized at LANES = 2 gave 76,159
-cells, for the count alone.
+positions per cycle (8 x ``LANES``). The requirements estimated the block at about 32,000
+standard cells and accept 1 or 2 lanes once trial synthesis gives the area. LANES = 1 is the
+value nearest the estimate and is the one built and verified. The same RTL synthesized at
+LANES = 2 gave 76,159 cells, for the count alone.
+
+The planned size is the measured one. At LANES = 1 the block synthesizes to 56,094 standard
+cells and eight SRAM macros (run R09), 1.75 times the estimate:
+
+.. list-table:: Standard cells by unit, synthesis of run R09
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+     - Area (um2)
+     - Part of all cells
+   * - Symbol input
+     - ``u_sym_in``
+     - 1,103
+     - 450
+     - 27,774
+     - 2.0%
+   * - Header decoder
+     - ``u_hdr_dec``
+     - 6,210
+     - 917
+     - 93,860
+     - 11.1%
+   * - Tracking
+     - ``u_track``
+     - 4,625
+     - 356
+     - 57,482
+     - 8.2%
+   * - Demapper lanes
+     - ``u_lane_0``
+     - 17,046
+     - 694
+     - 187,240
+     - 30.4%
+   * - Deinterleaver
+     - ``u_dint_ctl``, ``u_dint_rd``, ``u_dint_wr``
+     - 5,470
+     - 1,115
+     - 93,178
+     - 9.8%
+   * - BCH decoder
+     - ``u_bch_bm``, ``u_bch_chien``, ``u_bch_out``, ``u_bch_syn``
+     - 14,204
+     - 1,673
+     - 218,216
+     - 25.3%
+   * - Registers
+     - ``u_regs``
+     - 4,317
+     - 791
+     - 71,843
+     - 7.7%
+   * - Memory test
+     - ``u_bist``
+     - 1,281
+     - 368
+     - 26,535
+     - 2.3%
+   * - SRAM wrappers
+     - ``u_bank_0``, ``u_bank_1``, ``u_bank_2``, ``u_bank_3``, ``u_bank_4``, ``u_bank_5``, ``u_bchbuf_0``, ``u_bchbuf_1``
+     - 1,813
+     - 520
+     - 36,281
+     - 3.2%
+   * - Reset synchronisers
+     - ``u_rst_cfg``, ``u_rst_sym``
+     - 12
+     - 6
+     - 348
+     - 0.0%
+   * - Top level
+     - ``frx``
+     - 13
+     - 0
+     - 91
+     - 0.0%
+   * - Total
+     -
+     - 56,094
+     - 6,890
+     - 812,849
+     - 100.0%
+
+The 8 SRAM macros add 1,086,975 um2. Of the 49,196 cells without a unit in their name, 273 feed
+more than one unit.
+
+Synthesis flattens the block and keeps hierarchical names on registers, clock gates and macros
+only. Every other cell is counted with the unit whose named cells it feeds, and a cell that
+feeds several units with the unit that feeds it. Area is the Liberty area at the slow corner,
+before the flip-flops become scan flip-flops. ``scripts/count_cells.py --units RUN`` prints the
+table from the synthesized netlist (``build/flow/synth/frx.v``), and ``--groups INSTANCE``
+divides one instance by register group in the same way, which gives the figures below.
+
+The estimate was made before the units were designed and was not divided among them. Three
+units hold 43,188 cells, three quarters of the count: the demapper lane, the front end
+(symbol input, header decoder and tracking, 11,938 cells) and the BCH decoder. Each has to
+finish its arithmetic for one symbol or one return beat in every cycle, so no multiplier or
+adder is shared over cycles.
+
+The demapper lane computes 13 candidate metrics for every symbol in six stages. Stage 4 takes
+about 5,280 cells. Each of its metrics multiplies a 12-bit projection by a 9-bit ring radius,
+which changes with the MODCOD and so can't be reduced to shifts, and subtracts twice the
+product from the 17-bit square of the radius. Stage 5 takes about 4,630 cells for the ten least-of-three
+selections over 21-bit metrics and the five 22-bit differences, and stage 1 about 1,970 for
+the complex product (four 10 x 12-bit multiplications). The fold and the turn into the ring c
+frame (stage 2) take about 1,070 cells and the LLR shift and saturation about 890. The
+rest of the lane's cells feed more than one stage.
+
+In the front end, the header decoder (6,210 cells) keeps the Walsh sums of both hypotheses and
+the store of first-half sums in 704 register bits, which with the 16 add/subtract units that
+update them take about 3,280 cells. Its search forms eight 11-bit metrics ``|X| + |Y|`` per
+cycle and their maximum (about 1,500 cells). Tracking (4,625 cells) forms the rotation word of
+every symbol from two 11 x 10-bit products of the gain and the table magnitudes (about 1,060
+cells). Its 24-bit phase accumulator, frequency word, captured phase and residual take about
+1,270 cells, the 16-bit vectoring CORDIC, whose shifts change at every step, about 680, the
+17-bit complex correlation about 440 and the gain divider about 180. The symbol input (1,103
+cells) is mostly the holding buffer, which holds 200 of its 450 registers.
+
+The BCH decoder (14,204 cells) is large for the same reason. The Chien search multiplies 12
+locator terms by fixed powers of alpha in GF(2^14) for 8 positions in every cycle and sums
+them (about 4,820 cells), Berlekamp-Massey holds the 13-term locator and its shifted copy with
+two full GF(2^14) multipliers, and the syndromes take 16 bits per beat into 12 sums of 14 bits
+(about 2,170 cells). Among the other units, the registers' 17 saturating event counters of 32
+bits take about 3,030 cells.
+
+The cells average 14.5 um2, against the 20 um2 assumed with the estimate, so the cell area of
+0.813 mm2 is 1.27 times the estimated 0.64 mm2 while the count is 1.75 times.
 
 Frame format
 ------------
@@ -162,11 +291,16 @@ Outline
 ~~~~~~~
 
 The eight macros cover 1.087 mm2 (six 512x64 macros of 784.48 x 191.34 um and two 256x64
-macros of 784.48 x 118.78 um). With the planned 32,000 standard cells at about 20 um2 each
-(0.64 mm2), a starting utilization of 46% gives a core of 3.75 mm2, or 2.29 x 1.64 mm at 1.4:1.
-The outline was computed from the synthesized netlist's cell area (with scan flip-flops) until
-RTL freeze and is fixed since: a core of 2455.68 x 1753.92 um inside a die of 2475.84 x 1776.60
-um (4.3986 mm2), which gives 46.0% starting utilization at an aspect of 1.400 (run R04).
+macros of 784.48 x 118.78 um). The measured cells take 0.908 mm2 once their flip-flops are scan
+flip-flops, so cells and macros need 1.995 mm2, and a starting utilization of 46% asks for a
+core of 4.34 mm2, or 2.46 x 1.76 mm at 1.4:1.
+
+The outline was computed in the same way from each synthesized netlist until RTL freeze and
+is fixed since (run R04): a core of 2455.68 x 1753.92 um (4.307 mm2) inside a die of 2475.84
+x 1776.60 um (4.3986 mm2), at an aspect of 1.400. The measured count fits it. The floorplan
+check of run R08 gives a starting utilization of 46.3% (907,674 um2 of cells and 1,086,975 um2
+of macros), within the 2 points that it allows around 46%. After the clock tree and repair, the
+detailed placement of R08's routing stage reports 50.2%.
 
 Clock tree
 ~~~~~~~~~~
@@ -210,6 +344,140 @@ with the registers again within 10 ``cfg_clk`` cycles. After ``sym_rst_n`` the r
 copy is 0 until that transfer arrives, so the first frame taken after the reset is decoded with
 the programmed settings. The interface specification states what the other domain sees
 meanwhile.
+
+Timing exceptions
+-----------------
+
+Every path inside one clock domain is timed at that clock's period in both modes. Exceptions
+cover only the crossings between ``sym_clk`` and ``cfg_clk`` and the two reset pins, and case
+settings hold the test inputs. Sign-off counts 14 exceptions in run R08, four case settings and
+ten path exceptions. The path exceptions cover 2,608 endpoints when each one's endpoints are
+added up, so an endpoint under a bound and under the matching hold exception counts twice.
+
+.. list-table:: Exceptions of the functional mode (``constraints/func.sdc``)
+   :header-rows: 1
+   :widths: 28 9 38 25
+
+   * - Exception
+     - Endpoints
+     - Endpoints covered
+     - Written reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode`` (lines 13 and 14)
+     - none
+     - a constant, not a path
+     - scan stays idle, so shift paths and the reset bypass are left to the shift mode
+   * - ``set_max_delay 3.0 -ignore_clock_latency -from`` ``sym_rst_n`` and ``cfg_rst_n``
+       (line 81)
+     - 6
+     - D of ``u_rst_sym.stage1_q`` and ``u_rst_cfg.stage1_q``, and two gate inputs of each
+       synchronizer's ``test_mode`` bypass, where ``test_mode`` = 0 ends the path
+     - the reset pins are asynchronous and reach only the first stage of their own
+       synchronizer, so their delay is bounded to the synchronizer beside the pin
+   * - ``set_false_path -hold`` from the same pins (line 82)
+     - 6
+     - as line 81
+     - as line 81, and hold is not checked
+   * - ``set_max_delay`` of one ``sym_clk`` period ``-ignore_clock_latency`` from
+       ``cfg_clk`` to ``sym_clk`` (line 86)
+     - 614
+     - ``u_regs``: the 17 event counters ``count_q`` (544), cleared by a request held on
+       ``cfg_clk``, the read word ``sym_rdata_q`` (32), the configuration copies
+       ``llr_shift_sym_q`` (16), ``scramble_root_sym_q`` (18), ``rx_enable_sym_q`` and
+       ``scramble_bypass_sym_q``, and the first stages of ``u_sync_sym_req`` and
+       ``u_sync_xfer_req``
+     - configuration and status cross through two-flop synchronizers and held data, so each
+       path is bounded to one symbol clock period
+   * - ``set_false_path -hold`` from ``cfg_clk`` to ``sym_clk`` (line 87)
+     - 614
+     - as line 86
+     - as line 86, and hold is not checked
+   * - ``set_max_delay`` of one ``sym_clk`` period ``-ignore_clock_latency`` from
+       ``sym_clk`` to ``cfg_clk`` (line 88)
+     - 35
+     - ``u_regs``: the port read data ``rdata_q`` (32) and the first stages of
+       ``u_sync_alive``, ``u_sync_sym_ack`` and ``u_sync_xfer_ack``
+     - as line 86
+   * - ``set_false_path -hold`` from ``sym_clk`` to ``cfg_clk`` (line 89)
+     - 35
+     - as line 88
+     - as line 86, and hold is not checked
+
+.. list-table:: Exceptions of the shift mode (``constraints/shift.sdc``)
+   :header-rows: 1
+   :widths: 28 9 38 25
+
+   * - Exception
+     - Endpoints
+     - Endpoints covered
+     - Written reason
+   * - ``set_case_analysis 1`` on ``scan_en`` and on ``test_mode`` (lines 13 and 14)
+     - none
+     - a constant, not a path
+     - scan shift with the reset synchronizers bypassed
+   * - ``set_max_delay`` of one shift period (40 ns) ``-ignore_clock_latency`` from
+       ``cfg_clk`` to ``sym_clk`` (line 48)
+     - 614
+     - as line 86 of the functional mode
+     - functional data still crosses the clocks through the scan flip-flops' data inputs,
+       which ``scan_en`` deselects, so what remains is bounded to one shift period
+   * - ``set_false_path -hold`` from ``cfg_clk`` to ``sym_clk`` (line 49)
+     - 614
+     - as line 48
+     - as line 48, and hold is not checked
+   * - ``set_max_delay`` of one shift period ``-ignore_clock_latency`` from ``sym_clk`` to
+       ``cfg_clk`` (line 50)
+     - 35
+     - as line 88 of the functional mode
+     - as line 48
+   * - ``set_false_path -hold`` from ``sym_clk`` to ``cfg_clk`` (line 51)
+     - 35
+     - as line 50
+     - as line 48, and hold is not checked
+
+The shift mode has no exception on the reset pins, because ``test_mode`` = 1 passes them
+straight to the flip-flops and they are timed as ``sym_clk`` and ``cfg_clk`` inputs with the
+tester's half period.
+
+``make exceptions`` (``flow/exceptions.tcl``) shows from the timer that no path launched and
+captured by ``sym_clk`` lies under an exception. It loads the routed database in the layout tool
+at the slow corner, once for each mode, and reads the mode's constraints with the path
+exceptions held back. Each exception is then applied alone as a maximum or minimum delay of
+1000 ns over its own ``-from``, ``-through`` and ``-to`` points, on the side that it constrains
+(setup, hold or both). No real path of either mode comes near a slack of 500 ns, so the paths
+above it are exactly those that the exception covers. The script counts their endpoints and
+fails, with a line starting ``exceptions:`` and exit code 1, when one of them is launched and
+captured by ``sym_clk``. It also fails when the exceptions that it records differ in number
+from those in the file, when no path runs from ``sym_clk`` to ``sym_clk``, when an exception
+covers no endpoint, and on clock groups, which it can't apply in this way. The path from
+``sym_rst_n`` to ``u_rst_sym.stage1_q`` is launched by ``sym_clk`` only in the timer's terms,
+because the pin's input delay gives the bound a reference edge. The script reports paths from
+the asynchronous pins of the flow settings (``asynchronous_ports``) apart and does not fail on
+them.
+
+.. list-table:: ``make exceptions`` on the routed database of run R08
+   :header-rows: 1
+
+   * - Mode
+     - Endpoints timed from ``sym_clk`` to ``sym_clk``
+     - Path exceptions
+     - Endpoints covered, added up
+     - ``sym_clk`` to ``sym_clk`` paths covered
+   * - func
+     - 16,830
+     - 6
+     - 1,310
+     - 0
+   * - shift
+     - 15,114
+     - 4
+     - 1,298
+     - 0
+
+Each exception covers the same number of endpoints as the sign-off run of R08 records for it,
+and the two modes add up to its 2,608. Each mode takes about 5 s. The bad input of ``make test-exceptions``
+(``tests/cases/checks/exceptions_bad.v`` and ``exceptions_bad.sdc``) holds a false path between
+two ``sym_clk`` flip-flops beside a bounded crossing and a bounded reset pin. The check reports
+the path from ``launch_reg/Q`` to ``capture_reg/D`` on both sides and exits 1.
 
 Test
 ----

@@ -1,0 +1,23 @@
+module exceptions_bad (sym_clk, cfg_clk, sym_rst_n, d, cfg_d, q, cfg_q);
+  input sym_clk;
+  input cfg_clk;
+  input sym_rst_n;
+  input d;
+  input cfg_d;
+  output q;
+  output cfg_q;
+  wire launch_q;
+  wire other_q;
+  wire capture_d;
+  wire capture_q;
+  wire cfg_launch_q;
+  wire reset_q;
+  sg13g2_dfrbpq_1 launch_reg (.CLK(sym_clk), .D(d), .RESET_B(1'b1), .Q(launch_q));
+  sg13g2_dfrbpq_1 other_reg (.CLK(sym_clk), .D(d), .RESET_B(1'b1), .Q(other_q));
+  sg13g2_xor2_1 join_gate (.A(launch_q), .B(other_q), .X(capture_d));
+  sg13g2_dfrbpq_1 capture_reg (.CLK(sym_clk), .D(capture_d), .RESET_B(1'b1), .Q(capture_q));
+  sg13g2_buf_1 out_buf (.A(capture_q), .X(q));
+  sg13g2_dfrbpq_1 cfg_launch_reg (.CLK(cfg_clk), .D(cfg_d), .RESET_B(1'b1), .Q(cfg_launch_q));
+  sg13g2_dfrbpq_1 cross_reg (.CLK(sym_clk), .D(cfg_launch_q), .RESET_B(1'b1), .Q(cfg_q));
+  sg13g2_dfrbpq_1 reset_reg (.CLK(sym_clk), .D(sym_rst_n), .RESET_B(1'b1), .Q(reset_q));
+endmodule
