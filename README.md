@@ -60,16 +60,22 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 
 ## Known weaknesses
 
-- The block has 55,403 cells, 1.7 times the planned 32,000 (within the specification's
-  ceiling of 64,000). The demapper lane (about 15,000) and the front end (about 11,000) are the
-  largest units.
+- The block has 56,094 cells, 1.75 times the estimate of 32,000 (within the specification's
+  ceiling of 64,000). The specification now plans the measured count, with a table by unit:
+  the demapper lane (17,046), the BCH decoder (14,204) and the front end (11,938) are the
+  largest.
 - Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
   synthesized nor simulated as a whole.
-- The constellation labels, ring ratios, PL header constants and the scrambling recurrences
-  and rotation were typed from ETSI EN 302 307-1 (clauses 5.4 and 5.5) and have not been
-  compared with the standard's text on this machine. Model, bench and RTL share them, so a
-  misreading (such as the direction of the scrambling rotation) would not show in any test
-  here. The taps for z(i+131072) are derived from the recurrences, not typed.
+- The standard's constants were typed from ETSI EN 302 307-1 V1.4.1. A review after run R08
+  compared them with the standard's text and found three wrong (8PSK labels, the 32APSK outer
+  ring and chip 61 of the PLS scrambling), which model, bench and RTL had shared. They are
+  corrected (findings R-01 to R-03 in the design review). Compared with the text and found to
+  agree: the QPSK and 16APSK labels, the 32APSK inner and middle rings, the ring ratios, SOF,
+  the rows of the PLS code's generator, the pi/2-BPSK rule, the Gold sequence (polynomials,
+  start states, R(i) and the rotation table), the bit interleaver with the 8PSK 3/5 read-out
+  and the pilot block count. The model test `test_standard.py` now holds every label table,
+  the ring ratios, SOF, the generator rows and the PLS sequence to figures typed in the test.
+  Not compared with the standard's text: the short-frame BCH sizes and the BCH polynomial.
 - The demapper stores ring directions to 1/128, so its metric differences can be off from
   exact max-log by up to about three LLR steps for 32APSK.
 - The frequency estimate starts at zero after reset, so the first frame after reset tolerates
@@ -84,8 +90,8 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
   paths were untimed (ldpc_hard_ready missed its budget by 1.86 ns in R06). The routed
   block now has none, by the project's reset path check. A transfer that moves on the edge
   where the reset takes effect is taken and then lost with the domain's state.
-- Headers misread as another frame length are tested in a noise-free channel only, and no
-  top-level frame is sent under a Gold code other than the one the receiver is set to.
-- The ID register still reads version 1, although SCRAMBLE joined the register map in R07.
+- Headers misread as another frame length are tested in a noise-free channel only. One
+  top-level frame is sent under another Gold code than the receiver's (run control), and no
+  frame is sent scrambled while BYPASS is set, or unscrambled while it is clear.
 - DRC ran the kit's main rules only. The extra and density rules were left out, as the
   sign-off allows above 10,000 cells.
