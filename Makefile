@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -127,9 +127,26 @@ test-exceptions:
 	grep -q "^exceptions: .* covers the sym_clk path from launch_reg/Q to capture_reg/D" $(FLOW)/exceptions_bad.log
 	@echo "exception check failed on tests/cases/checks/exceptions_bad.sdc as it must"
 
+# static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The feed points are
+# the sign-off's, so the check stops when that list differs from the routed layout's crossings.
+FEED_POINTS := signoff/frx.sources.toml
+
+feed-points: $(FLOW)/route/route.odb
+	$(PYTHON) flow/feed_points.py $(FLOW)/route/frx.def -o $(FEED_POINTS)
+
 ir: $(FLOW)/route/route.odb
-	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/route $(PNR) flow/ir.tcl > $(FLOW)/route/ir.log 2>&1; \
-	    status=$$?; grep -E "^(ir|FIGURE)" $(FLOW)/route/ir.log; exit $$status
+	$(PYTHON) flow/feed_points.py $(FLOW)/route/frx.def -o $(FLOW)/route/feed_points.toml
+	@cmp -s $(FLOW)/route/feed_points.toml $(FEED_POINTS) || { echo "ir: $(FEED_POINTS) differs from the crossings of this layout (make feed-points)"; exit 1; }
+	FLOW_FEED=$(FEED_POINTS) FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/route $(PNR) flow/ir.tcl > $(FLOW)/route/ir.log 2>&1; \
+	    status=$$?; grep -E "^(ir|FIGURE|Error)" $(FLOW)/route/ir.log; exit $$status
+
+test-ir: $(FLOW)/route/route.odb
+	@mkdir -p $(FLOW)/ir_bad
+	! FLOW_FEED=tests/cases/checks/ir_bad_feed.toml FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/ir_bad \
+	    $(PNR) flow/ir.tcl > $(FLOW)/ir_bad/ir.log 2>&1
+	grep -q "^ir: VDD drops over its limit" $(FLOW)/ir_bad/ir.log
+	grep -q "ir: VSS feed point .* lies on no TopMetal1 strap of VSS" $(FLOW)/ir_bad/ir.log
+	@echo "drop check failed on tests/cases/checks/ir_bad_feed.toml as it must"
 
 # hand-off views; each Liberty corner in a session of its own, from constraints without the driving cell,
 # which would otherwise be counted into every arc of the model
@@ -152,7 +169,7 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/gds/$(TOP).gds flow/views.tcl
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir check-floorplan
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir check-floorplan
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=

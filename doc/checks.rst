@@ -6,10 +6,10 @@ chain of a gate-level netlist, the state of the control outputs around each rese
 header latency. Each is a Python script under ``verif/`` that writes its inputs, runs one
 simulation in four states, and ends with a line ``NAME PASS`` or ``NAME FAIL`` and a matching
 exit code. The simulator commands stand in ``tools/verif.mk``, and every output goes under
-``build/verif/``. A fourth check, ``flow/reset_paths.tcl``, is a timing script on the routed
-database (section Reset paths). A fifth, ``flow/exceptions.tcl``, shows on the same database that
-no ``sym_clk`` to ``sym_clk`` path lies under a timing exception (specification, section Timing
-exceptions).
+``build/verif/``. Three more checks are layout scripts on the routed database:
+``flow/reset_paths.tcl`` (section Reset paths), ``flow/exceptions.tcl``, which shows that no
+``sym_clk`` to ``sym_clk`` path lies under a timing exception (specification, section Timing
+exceptions), and ``flow/ir.tcl`` (section Static drop).
 
 =================================== ========================= ==================================
 Target                              Design                    Passes when
@@ -166,12 +166,33 @@ check found 131 outputs reached through a clear, among them ``ldpc_hard_ready`` 
 and ``dfr_valid`` at -0.458 ns of slack. On run R07 it checks 6,890 asynchronous pins and 251
 outputs and finds none.
 
+Static drop
+-----------
+
+``make ir`` loads the routed database at the slow corner, extracts it, and sets every net to 0.2
+toggles a ``sym_clk`` cycle, which gives 105 mW. It then solves each rail's grid with ideal
+sources only where the chip's TopMetal2 straps cross that rail's TopMetal1 straps, as the
+integration notes place them. The points come from ``signoff/frx.sources.toml``, the list that the
+sign-off's ir check reads as well. Before the run ``flow/feed_points.py`` finds the crossings in
+the routed DEF again, and the check stops if they differ from that list (``make feed-points``
+writes it anew). The solver moves a source that misses its net to the nearest node of the net,
+so the script also stops on a point that lies on no TopMetal1 strap of its own net. The worst
+drop over all pins of a rail, taken from the solver's pin voltages, must not exceed 3% of 1.08 V.
+The script prints ``FIGURE ir_drop_VDD_pct`` and ``FIGURE ir_drop_VSS_pct`` and exits 1 above the
+limit or when it cannot run.
+
+On the routed database of run R08 it reads 0.395% on ``VDD`` and 1.086% on ``VSS``, from 279 and
+270 points. Fed over the whole TopMetal1 straps, as in the sign-off of run R08, it read 0.394%
+and 1.083%.
+
 Failure inputs
 --------------
 
 Each check has a small bad input that it must fail on. ``make test-verif`` runs the three
 simulations and passes only when each check fails. The targets ``test-reset-paths`` and
-``test-exceptions`` do the same for the two timing scripts and run in continuous integration.
+``test-exceptions`` do the same for two of the layout scripts and run in continuous integration.
+``make test-ir`` needs the routed database, so it runs with the other checks after
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +219,11 @@ simulations and passes only when each check fails. The targets ``test-reset-path
        two ``sym_clk`` flip-flops, beside a bounded crossing and a bounded reset pin
      - the path from ``launch_reg/Q`` to ``capture_reg/D`` is reported on both sides, and the
        script exits 1
+   * - ``test-ir``
+     - ``tests/cases/checks/ir_bad_feed.toml``: one ``VDD`` point at the southwest corner, and a
+       ``VSS`` point on a ``VDD`` strap
+     - ``VDD`` drops 27.5% and is reported over its limit, then the ``VSS`` point is reported on
+       no strap of its net, and the script exits 1
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected

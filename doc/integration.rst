@@ -84,10 +84,86 @@ Power
 -----
 
 The block draws 58.7 mW at the typical corner on the sustained workload (sign-off power check,
-run R07). The static drop limit of 3% per rail belongs to the block alone because it is flat.
-The chip's own drop above TopMetal1 adds to it. The block reads 0.05% on VDD and 0.18% on VSS
-when fed over all its TopMetal1 straps, and the flow's estimate at 105 mW reads 0.39% on VDD
-and 1.08% on VSS (run R07).
+run R07). The static drop limit of 3% per rail belongs to the block alone because it
+is flat. The chip's own drop above TopMetal1 adds to it.
+
+The block's supply pins are vertical TopMetal1 straps, 6 um wide, from about 11 um to 1765.5 um
+above the block's origin. ``VDD`` has 31 of them, centred at x = 30.08 um + k x 80 um, and
+``VSS`` has 30, centred at x = 70.08 um + k x 80 um. The chip feeds them through horizontal
+TopMetal2 straps that run over the whole width of the block, with a TopVia2 array wherever a
+strap crosses a pin of its own net. Both ends of every strap must be fed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 strap centres, above the block's origin (orientation N)
+     - Width
+     - Crossings
+   * - ``VDD``
+     - y = 40 um + k x 200 um, k = 0 to 8
+     - 10 um
+     - 279
+   * - ``VSS``
+     - y = 140 um + k x 200 um, k = 0 to 8
+     - 10 um
+     - 270
+
+The straps are sized for the flow's estimate of 105 mW at the slow corner (0.2 toggles a cycle
+on every net), which is 97 mA at 1.08 V and nearly twice the workload's current. Each of the
+nine straps of a net then carries 10.8 mA into the block. The technology LEF allows 16 mA per
+um of TopMetal2 width, so the block's share needs only 0.7 um, which is below the minimum width
+of 2 um. The width is set by the drop along the strap instead. At the LEF's 0.0145 ohm per
+square (the kit's typical extraction data give 0.011), a 10 um strap has 3.6 ohm across the
+block. With the
+block's current drawn evenly along it and both ends fed, it drops 4.9 mV (0.45%) at the middle,
+and fed from one end only it drops 19 mV (1.8%). A strap of the minimum width would drop 24 mV
+even when fed from both ends. The 10 um strap may carry 160 mA, which leaves about 150 mA for
+the chip's loads beyond the block.
+
+The block's own drop hardly depends on the pitch, because a TopMetal1 pin (0.021 ohm per
+square, 6 um wide) carries only about 3 mA on average. On the routed database of run R08 the
+flow's estimate gives 1.09% on ``VSS`` at a pitch of 200 um, 1.12% at 800 um and 1.20% with one
+strap pair across the middle. The pitch is therefore set by the chip's drop, which grows with the pitch
+over the width. At 200 um it is the 0.45% above, and the straps take 10% of the TopMetal2 area
+over the block. The offsets of 40 um and 140 um give each net nine straps that lie wholly
+within the pins' length (the outer straps span 35 to 45 um and 1735 to 1745 um). A crossing of
+6 x 10 um holds 15 TopVia2 cuts (3 x 5). The technology LEF rates TopVia2 at 10 mA per um2 of
+cut, or 8.1 mA for a 0.9 um cut, while the average crossing carries 0.35 mA.
+
+The sign-off's ir check and ``make ir`` both feed the block at these crossings alone.
+``flow/feed_points.py`` finds them in the routed DEF and writes them into
+``signoff/frx.sources.toml`` (``make feed-points``), which the sign-off configuration includes,
+and ``make ir`` reads the same list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Power
+     - ``VDD``
+     - ``VSS``
+   * - sign-off ir check, crossings only
+     - 58.7 mW, typical corner (1.2 V)
+     - 0.056%
+     - 0.184%
+   * - ``make ir``, crossings only
+     - 105 mW, slow corner (1.08 V)
+     - 0.395%
+     - 1.086%
+   * - sign-off ir check, whole pins (run R08 as signed off)
+     - 58.7 mW, typical corner (1.2 V)
+     - 0.054%
+     - 0.18%
+   * - ``make ir``, whole pins (run R08 as signed off)
+     - 105 mW, slow corner (1.08 V)
+     - 0.394%
+     - 1.083%
+
+All four figures are from the routed database of run R08. The crossings rows come from
+``signoff run signoff/frx.toml --only ir,power`` and ``make ir`` on it. The worst ``VSS`` pin in every case
+lies at the west edge of the central cell area, near (805, 624) um, beside the ``sym_clk``
+buffer ``clkbuf_4_0__f_sym_clk``.
 
 Test
 ----

@@ -1,4 +1,4 @@
-include = "signoff/frx.limits.toml"
+include = ["signoff/frx.limits.toml", "signoff/frx.sources.toml"]
 design = "design.json"
 patience = 3
 

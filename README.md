@@ -27,7 +27,7 @@ run, and `signoff/pending` is empty.
 | Header latency, MODCOD at the lanes | 16 cycles | 12 cycles, RTL and routed netlist | R07, `make verif` |
 | sym_clk insertion delay, slow corner | 2.7 ns | 1.746 ns | R07, `make clock-report` |
 | sym_clk skew, flops and SRAM clock pins | 0.6 ns | 0.336 ns | R07, `make clock-report` |
-| Static IR drop per rail | 3% | 0.18% at 58.7 mW (sign-off); 1.08% at 105 mW (own) | R07, sign-off ir and `make ir` |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 3% | 0.18% at 58.7 mW (sign-off); 1.09% at 105 mW (own) | R08 layout, sign-off ir and `make ir` |
 | Standard cells (planned about 32,000) | 64,000 | 55,403 | R07, synthesis |
 | Outline, starting utilization, aspect | 46%, 1.4:1 | 2475.84 x 1776.60 um die, 46.0% at freeze (46.3% now), 1.400 | R07, floorplan check |
 | Coverage, lines and branches | 90% | 98.9% and 97.5% | R07, sign-off coverage |
