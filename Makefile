@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -151,20 +151,48 @@ test-ir: $(FLOW)/route/route.odb
 # hand-off views; each Liberty corner in a session of its own, from constraints without the driving cell,
 # which would otherwise be counted into every arc of the model
 VIEWS ?= build/views
+VIEWS_WORK ?= $(FLOW)/views
+STA ?= sta
 
-views: $(VIEWS)/$(TOP).lef
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-$(VIEWS)/$(TOP).lef: $(FLOW)/gds/$(TOP).gds flow/views.tcl
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(FUNC_SDC) > $(@D)/$(TOP)_model.sdc
+$(VIEWS)/$(TOP).lef: $(FLOW)/route/route.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/$(TOP)_model.sdc
 	for corner in fast slow; do \
-	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(@D)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
-	        $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
+	        $(PNR) flow/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FUNC_SDC) $(@D)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(@D)/$(TOP)_shift.sdc
 	cp $(FLOW)/gds/$(TOP).gds $(@D)/$(TOP).gds
-	ls $(@D)
+
+# constraints for the chip with the clock arrivals of the routed tree as numbers, read once at each
+# corner in plain OpenSTA with the views' netlist and parasitics, where any warning fails
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
+	for corner in slow fast; do \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/route/route.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
+	        $(PNR) flow/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/arrivals_$*_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff_sdc.py $< slow=$(VIEWS_WORK)/$*_slow.txt fast=$(VIEWS_WORK)/$*_fast.txt \
+	    --routed $(FLOW)/route/route.odb -o $(VIEWS_WORK)/$(TOP)_$*.sdc
+	for corner in slow fast; do \
+	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP).spef) || exit 1; \
+	done
+	cp $(VIEWS_WORK)/$(TOP)_$*.sdc $@
+
+# netlist, top, constraints, corner, log and optional parasitics
+read_sdc_alone = { SDC_NETLIST=$(1) SDC_TOP=$(2) SDC_FILE=$(3) SDC_CORNER=$(4) $(if $(6),SDC_SPEF=$(6)) \
+    $(STA) -no_init -exit flow/sdc_read.tcl > $(5) 2>&1 && ! grep -E "^(Warning|Error)" $(5); }
+
+test-handoff-sdc:
+	@mkdir -p $(FLOW)
+	! $(call read_sdc_alone,tests/cases/checks/reset_paths_bad.v,reset_paths_bad,tests/cases/checks/handoff_bad.sdc,slow,$(FLOW)/handoff_bad.log)
+	grep -q 'invalid command name "at_mean_arrival"' $(FLOW)/handoff_bad.log
+	@echo "constraints read check failed on tests/cases/checks/handoff_bad.sdc as it must"
+
+# interface tables of the integration notes, from the views of the run named by RUN (make view-tables RUN=R08)
+view-tables:
+	@test -n "$(RUN)" || { echo "view-tables: name the run of $(VIEWS) with RUN=NAME"; exit 1; }
+	$(PYTHON) scripts/view_tables.py --views $(VIEWS) --run $(RUN) -o doc/view_tables.rst
 
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
@@ -219,7 +247,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions equiv early unit
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc equiv early unit
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants

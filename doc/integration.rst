@@ -3,7 +3,9 @@ Integration notes
 
 Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This page gives
 what the chip needs around it. Port behaviour is in the interface specification and the
-budgets behind these figures are in the specification. The figures come from run R07.
+budgets behind these figures are in the specification. The interface tables, pins, clock
+arrivals and libraries are generated from the views and name their run. The other figures
+come from run R07.
 
 Views
 -----
@@ -27,21 +29,36 @@ Views
    * - ``frx.spef``
      - parasitics of the routed layout
    * - ``frx_func.sdc``, ``frx_shift.sdc``
-     - constraints of the two modes as the block was closed
-   * - ``frx_model.sdc``
-     - the functional constraints without the driving cell, as the timing models were made
+     - constraints of the two modes, with the clock arrivals of the routed tree as numbers
 
-The constraints source the sign-off command's helper for the port budgets (the mean clock
-arrival at the port registers), so a chip flow without that command needs the budgets written
-out as numbers. The reference model is ``model/frx_model`` (Python 3.11 with NumPy).
+The project's constraints count each port budget from the clock arrival at the register
+nearest the mean arrival, which the sign-off command's ``at_mean_arrival`` gives as a reference
+pin. The views step evaluates it in the routed layout at each corner, with the views' own
+parasitics, and ``scripts/handoff_sdc.py`` writes each use out as a plain ``-clock`` with that
+arrival added to the input delay or taken from the output delay. The early arrival goes into the
+``-min`` delays and the late one into the ``-max`` delays, as the reference pin does in the
+sign-off timing. Read in OpenROAD with the views of run R08, the worst setup and hold slacks
+from the inputs and to the outputs under ``frx_func.sdc`` agreed with those under the
+functional constraints within 2 ps at both corners. The shift constraints were not compared.
+The first line of each file names its source. The arrivals hold for the routed tree, so the
+files propagate the clocks.
+
+The Tcl variable ``frx_corner`` picks the arrivals of the ``slow`` corner (the default) or of
+the ``fast`` one, and must be set before the file is read for the fast corner, because the
+arrivals differ between the corners (Clock arrivals in the constraints). ``make views`` fails unless each file reads
+in plain OpenSTA (``sta``) at both corners with ``frx.v``, ``frx.spef`` and the kit's Liberty,
+without an error or warning and with a clean ``check_setup``. ``make test-handoff-sdc`` shows the
+same read failing on constraints that still call ``at_mean_arrival``.
+
+The reference model is ``model/frx_model`` (Python 3.11 with NumPy), and its README says how to
+compare it with captured ports.
 
 Physical
 --------
 
 The die is 2475.84 x 1776.60 um (4.3986 mm2). Signals use Metal1 to Metal5. The block's supply
 pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 6 um wide at an 80 um pitch over the
-whole core height, and TopMetal2 is free for the chip. Signal pins lie on Metal2 on the north
-and south edges and on Metal3 on the east and west edges.
+whole core height, and TopMetal2 is free for the chip.
 
 .. list-table::
    :header-rows: 1
@@ -58,14 +75,17 @@ and south edges and on Metal3 on the east and west edges.
    * - South
      - ``cfg_*``, ``bist_*``, ``scan_*``, ``test_mode``
 
+.. include:: view_tables.rst
+
 Clocks and timing
 -----------------
 
 In run R07, ``sym_clk`` reaches the block's port registers 1.60 ns after its pin at the slow
 corner (mean arrival, port skew 0.09 ns), and reaches every flip-flop and SRAM clock pin within
-1.75 ns. ``cfg_clk`` reaches its port registers 0.81 ns after its pin. The port
-budgets of the specification count from these mean arrivals, so the neighbours' clock trees
-must be balanced to the same arrival. ``sym_clk`` and ``cfg_clk`` are asynchronous and need no
+1.75 ns. ``cfg_clk`` reaches its port registers 0.81 ns after its pin. The port budgets of the
+specification count from the mean arrival over the clock's registers, so the neighbours' clock
+trees must be balanced to that arrival. The constraints for the chip give it at each corner
+(Clock arrivals in the constraints). ``sym_clk`` and ``cfg_clk`` are asynchronous and need no
 balancing against each other.
 
 Both clocks must run while either reset is asserted, because each reset is synchronised in its

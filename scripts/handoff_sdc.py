@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Write a mode's constraints for the chip with the mean clock arrivals of the routed layout as numbers.
+
+The project's constraints count port budgets from at_mean_arrival, which only the sign-off command
+defines: the clock arrival at the register nearest the mean, late for -max and early for -min delays.
+Each use becomes a plain -clock with that arrival added to the delay (inputs) or taken from it
+(outputs), picked per corner by the Tcl variable frx_corner (slow unless set).
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
+DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+)( -max| -min)? (.*)$")
+SOURCE = re.compile(r"^source\s+\S*/signoff/sdc\.tcl$")
+HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "{*}$")
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for line in Path(path).read_text().splitlines():
+        if line.strip():
+            clock, mean, early, late, _ = line.split()
+            arrivals[clock] = {"mean": float(mean), "-min": float(early), "-max": float(late)}
+    return arrivals
+
+
+def split_delay(text):
+    """The delay argument and the rest of the line: a number, a variable or one bracketed command."""
+    if text.startswith("["):
+        depth = 0
+        for index, char in enumerate(text):
+            depth += {"[": 1, "]": -1}.get(char, 0)
+            if depth == 0:
+                return text[: index + 1], text[index + 1 :]
+        raise ValueError(f"unbalanced bracket in {text!r}")
+    delay, _, rest = text.partition(" ")
+    return delay, " " + rest
+
+
+def shifted(delay, variable, sign):
+    if re.fullmatch(r"0(\.0*)?", delay):
+        return f"${variable}" if sign == "+" else f"[expr {{-${variable}}}]"
+    if delay.startswith("[expr {") and delay.endswith("}]"):
+        delay = "(" + delay[len("[expr {") : -2] + ")"
+    return f"[expr {{{delay} {sign} ${variable}}}]"
+
+
+def convert(lines, corners, source_name, routed_name):
+    clocks = {}
+    out = [
+        f"# generated from {source_name} by scripts/handoff_sdc.py, with the clock arrivals of {routed_name}",
+        "",
+    ]
+    skip_blank = False
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if SOURCE.match(text):
+            skip_blank = True
+            continue
+        if skip_blank and not text:
+            skip_blank = False
+            continue
+        skip_blank = False
+
+        match = ARRIVAL.match(text)
+        if match:
+            variable, clock = match.groups()
+            clocks[variable] = clock
+            if len(clocks) == 1:
+                names = " or ".join(corners)
+                out.append("# the arrivals below are those of the routed clock tree, so its clocks are propagated")
+                out.append("set_propagated_clock [all_clocks]")
+                out.append("")
+                out.append("# clock arrival in ns at the register nearest the mean arrival of all registers,")
+                out.append("# early for the -min delays and late for the -max delays; set frx_corner to")
+                out.append(f"# {names} before reading")
+                out.append("if {![info exists frx_corner]} {")
+                out.append(f"    set frx_corner {next(iter(corners))}")
+                out.append("}")
+            for side, word in (("-min", "early"), ("-max", "late")):
+                table = " ".join(f"{corner} {values[clock][side]:.4f}" for corner, values in corners.items())
+                out.append(f"set {variable}_{word} [dict get {{{table}}} $frx_corner]")
+            continue
+
+        match = DELAY.match(text)
+        if match:
+            command, variable, side, rest = match.groups()
+            if side is None:
+                raise ValueError(f"line {number}: give -max and -min apart, since they count from different arrivals")
+            if variable not in clocks:
+                raise ValueError(f"line {number}: ${variable} was not set from at_mean_arrival")
+            delay, targets = split_delay(rest)
+            sign = "+" if command == "set_input_delay" else "-"
+            indent = line[: len(line) - len(line.lstrip())]
+            word = "late" if side == " -max" else "early"
+            out.append(f"{indent}{command} -clock {clocks[variable]}{side} "
+                       f"{shifted(delay, f'{variable}_{word}', sign)}{targets}")
+            continue
+
+        for word in HELPER_WORDS:
+            if word in line:
+                raise ValueError(f"line {number}: {word!r} is left in {text!r}")
+        out.append(line)
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("constraints")
+    parser.add_argument("arrivals", nargs="+", help="CORNER=FILE, with one 'CLOCK NS' line a clock")
+    parser.add_argument("--routed", required=True, help="routed database named in the first line")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    corners = {}
+    for item in args.arrivals:
+        corner, _, path = item.partition("=")
+        corners[corner] = read_arrivals(path)
+    source = Path(args.constraints)
+    try:
+        lines = convert(source.read_text().splitlines(), corners, args.constraints, args.routed)
+    except (ValueError, KeyError) as error:
+        sys.exit(f"handoff_sdc: {args.constraints}: {error}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
