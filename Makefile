@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -85,23 +85,37 @@ $(FLOW)/global/global.odb: $(FLOW)/route.sum
 	    $(PNR) flow/route.tcl > $(@D)/global.log 2>&1 || { tail -30 $(@D)/global.log; exit 1; }
 	grep -E "^(worst slack|tns)|overflow" $(@D)/global.log
 
+# eco on the routed database for the last design rule misses
+eco: $(FLOW)/final/final.odb
+
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/spef_scale.py
+
+$(FLOW)/final.sum: $(FLOW)/route/route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/route/frx.def $(FUNC_SDC) $(ECO_SCRIPTS)
+
+$(FLOW)/final/final.odb: $(FLOW)/final.sum
+	@mkdir -p $(@D)
+	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
+	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	grep -E "^(eco: [0-9]|worst slack|tns)" $(@D)/eco.log
+
 # layout stream with the kit's cell and sram views, and a small picture
 gds: $(FLOW)/gds/frx.gds
 
-$(FLOW)/gds/frx.gds: $(FLOW)/route/route.odb flow/gds.py
+$(FLOW)/gds/frx.gds: $(FLOW)/final/final.odb flow/gds.py
 	@mkdir -p $(@D)
-	GDS_DEF=$(FLOW)/route/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	GDS_DEF=$(FLOW)/final/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	PICTURE_GDS=$@ PICTURE_PNG=$(FLOW)/gds/frx.png klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # clock insertion and skew, and static drop, on the routed layout
-clock-report: $(FLOW)/route/route.odb
-	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(FLOW)/route/clock.log 2>&1; \
-	    status=$$?; grep -E "^(clock|FIGURE)" $(FLOW)/route/clock.log; exit $$status
+clock-report: $(FLOW)/final/final.odb
+	FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(FLOW)/final/clock.log 2>&1; \
+	    status=$$?; grep -E "^(clock|FIGURE)" $(FLOW)/final/clock.log; exit $$status
 
 # no output port may change through an asynchronous clear or preset; the bad input must fail
-reset-paths: $(FLOW)/route/route.odb
-	FLOW_CORNER=slow FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/reset_paths.tcl > $(FLOW)/route/reset_paths.log 2>&1; \
-	    status=$$?; grep -E "^reset" $(FLOW)/route/reset_paths.log | tail -20; exit $$status
+reset-paths: $(FLOW)/final/final.odb
+	FLOW_CORNER=slow FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/reset_paths.tcl > $(FLOW)/final/reset_paths.log 2>&1; \
+	    status=$$?; grep -E "^reset" $(FLOW)/final/reset_paths.log | tail -20; exit $$status
 
 test-reset-paths:
 	@mkdir -p $(FLOW)
@@ -111,11 +125,11 @@ test-reset-paths:
 	@echo "reset path check failed on tests/cases/checks/reset_paths_bad.v as it must"
 
 # no path launched and captured by sym_clk may lie under an exception, in either mode; the bad input must fail
-exceptions: $(FLOW)/route/route.odb
+exceptions: $(FLOW)/final/final.odb
 	status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-	    log=$(FLOW)/route/exceptions_$$(basename $$sdc .sdc).log; \
-	    FLOW_CORNER=slow FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$$sdc $(PNR) flow/exceptions.tcl > $$log 2>&1 || status=1; \
+	    log=$(FLOW)/final/exceptions_$$(basename $$sdc .sdc).log; \
+	    FLOW_CORNER=slow FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$$sdc $(PNR) flow/exceptions.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^exceptions" $$log | grep -v ":     "; \
 	done; \
 	exit $$status
@@ -131,18 +145,18 @@ test-exceptions:
 # the sign-off's, so the check stops when that list differs from the routed layout's crossings.
 FEED_POINTS := signoff/frx.sources.toml
 
-feed-points: $(FLOW)/route/route.odb
-	$(PYTHON) flow/feed_points.py $(FLOW)/route/frx.def -o $(FEED_POINTS)
+feed-points: $(FLOW)/final/final.odb
+	$(PYTHON) flow/feed_points.py $(FLOW)/final/frx.def -o $(FEED_POINTS)
 
-ir: $(FLOW)/route/route.odb
-	$(PYTHON) flow/feed_points.py $(FLOW)/route/frx.def -o $(FLOW)/route/feed_points.toml
-	@cmp -s $(FLOW)/route/feed_points.toml $(FEED_POINTS) || { echo "ir: $(FEED_POINTS) differs from the crossings of this layout (make feed-points)"; exit 1; }
-	FLOW_FEED=$(FEED_POINTS) FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/route $(PNR) flow/ir.tcl > $(FLOW)/route/ir.log 2>&1; \
-	    status=$$?; grep -E "^(ir|FIGURE|Error)" $(FLOW)/route/ir.log; exit $$status
+ir: $(FLOW)/final/final.odb
+	$(PYTHON) flow/feed_points.py $(FLOW)/final/frx.def -o $(FLOW)/final/feed_points.toml
+	@cmp -s $(FLOW)/final/feed_points.toml $(FEED_POINTS) || { echo "ir: $(FEED_POINTS) differs from the crossings of this layout (make feed-points)"; exit 1; }
+	FLOW_FEED=$(FEED_POINTS) FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/final $(PNR) flow/ir.tcl > $(FLOW)/final/ir.log 2>&1; \
+	    status=$$?; grep -E "^(ir|FIGURE|Error)" $(FLOW)/final/ir.log; exit $$status
 
-test-ir: $(FLOW)/route/route.odb
+test-ir: $(FLOW)/final/final.odb
 	@mkdir -p $(FLOW)/ir_bad
-	! FLOW_FEED=tests/cases/checks/ir_bad_feed.toml FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/ir_bad \
+	! FLOW_FEED=tests/cases/checks/ir_bad_feed.toml FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/ir_bad \
 	    $(PNR) flow/ir.tcl > $(FLOW)/ir_bad/ir.log 2>&1
 	grep -q "^ir: VDD drops over its limit" $(FLOW)/ir_bad/ir.log
 	grep -q "ir: VSS feed point .* lies on no TopMetal1 strap of VSS" $(FLOW)/ir_bad/ir.log
@@ -156,11 +170,11 @@ STA ?= sta
 
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-$(VIEWS)/$(TOP).lef: $(FLOW)/route/route.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
+$(VIEWS)/$(TOP).lef: $(FLOW)/final/final.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/$(TOP)_model.sdc
 	for corner in fast slow; do \
-	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
 	        $(PNR) flow/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(FLOW)/gds/$(TOP).gds $(@D)/$(TOP).gds
@@ -169,11 +183,11 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/route/route.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) 
 # corner in plain OpenSTA with the views' netlist and parasitics, where any warning fails
 $(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
 	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/route/route.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/final/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
 	        $(PNR) flow/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/arrivals_$*_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/handoff_sdc.py $< slow=$(VIEWS_WORK)/$*_slow.txt fast=$(VIEWS_WORK)/$*_fast.txt \
-	    --routed $(FLOW)/route/route.odb -o $(VIEWS_WORK)/$(TOP)_$*.sdc
+	    --routed $(FLOW)/final/final.odb -o $(VIEWS_WORK)/$(TOP)_$*.sdc
 	for corner in slow fast; do \
 	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP).spef) || exit 1; \
 	done

@@ -27,7 +27,7 @@ Target                              Design                    Passes when
 =================================== ========================= ==================================
 
 ``make verif`` runs the first four. ``VERIF_NETLIST`` defaults to the routed netlist
-(``build/flow/route/frx.v``), which the route stage writes beside the DEF that sign-off reads.
+(``build/flow/final/frx.v``), which the ECO stage writes beside the DEF that sign-off reads.
 Another netlist, such as the placed one (``build/flow/place/place.v``), can be given on the make
 command line. Each script copies the netlist into its work folder first, because the flow may
 rewrite it during a run. A missing netlist is a failure.

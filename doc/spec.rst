@@ -524,6 +524,27 @@ register, BIST and scan ports on the south edge. Signals use Metal1 to Metal5. T
 has Metal1 rails, Metal5 horizontal straps that also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps, which are the block's supply pins. TopMetal2 belongs to the chip.
 
+Layout stages
+-------------
+
+Each stage reads the database of the one before and saves its own, so a run restarts from the
+stage whose inputs changed. Synthesis maps the RTL at the slow corner. The floorplan stage fixes
+the outline, places the macros and pins, swaps the flip-flops for scan flip-flops and builds the
+power grid. Placement places and repairs the cells and stitches the chains by location. The
+clock tree stage builds the ``sym_clk`` trunk and tree and repairs setup and hold at both
+corners. Routing repairs design rules, setup and hold once more on the global routes, adds
+antenna diodes, routes in detail and fills.
+
+The last stage is an ECO on the routed database. Sign-off times the slow corner with the
+extracted capacitance multiplied by 1.12 and the fast corner with it multiplied by 0.88, while
+the flow's own extraction is nominal. Weak cells that drive long wires are the most sensitive
+to that factor: in run R09 sign-off read 305 fF on a buffer whose limit is 300 fF, and +0.02 ns
+of setup slack on a path for which the routed flow reported +0.45 ns. The ECO therefore
+extracts the routed wires, scales them per corner as sign-off does (``flow/spef_scale.py``),
+repairs capacitance, setup and hold on the scaled wires with small margins, and routes again only
+the nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage
+are the ones handed off and signed off.
+
 RTL freeze
 ----------
 

@@ -92,3 +92,11 @@ set route_hold_margin_ns 0.2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco on the routed database; sign-off takes the extracted capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one, so the eco times and repairs the same scaled wires
+set eco_slow_cap_factor 1.12
+set eco_fast_cap_factor 0.88
+set eco_cap_margin_percent 5
+set eco_setup_margin_ns 0.05
+set eco_hold_margin_ns 0.05

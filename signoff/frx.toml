@@ -7,7 +7,7 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/synth/frx.v"
-def = "$flow/route/frx.def"
+def = "$flow/final/frx.def"
 gds = "$flow/gds/frx.gds"
 
 [[macro]]

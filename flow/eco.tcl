@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set out_dir $::env(FLOW_OUT)
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set spef_scale [file join [file dirname [info script]] spef_scale.py]
+
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# wires as routed, scaled per corner as sign-off scales them
+proc read_scaled_parasitics {out_dir name} {
+    global rc_rules eco_slow_cap_factor eco_fast_cap_factor spef_scale
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $out_dir/$name.spef
+    foreach corner {slow fast} {
+        set factor [set eco_${corner}_cap_factor]
+        exec python3 $spef_scale $out_dir/$name.spef $factor \
+            -o $out_dir/${name}_$corner.spef
+        read_spef -corner $corner $out_dir/${name}_$corner.spef
+    }
+}
+
+read_scaled_parasitics $out_dir before
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_capacitance -max_slew -max_fanout -violators
+
+# design rules and setup on the scaled wires, then hold; only cells near misses change
+set before [cell_states $block]
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin_percent
+repair_timing -setup -setup_margin $eco_setup_margin_ns
+repair_timing -hold -hold_margin $eco_hold_margin_ns
+detailed_placement
+set after [cell_states $block]
+
+# every net of a new, resized or moved cell is routed again
+set changed 0
+set touched {}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    incr changed
+    set was [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]
+    puts "eco: $name $was -> [lindex $state 0]"
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: $changed cells changed, [dict size $touched] nets routed again"
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+lassign [split $route_layers -] bottom_layer top_layer
+if {[dict size $touched]} {
+    detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_end_iter 64 -verbose 0
+}
+
+# rerouted nets can break the antenna rule again
+if {[check_antennas -report_file $out_dir/antenna.rpt] > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_end_iter 64 -verbose 0
+    check_antennas -report_file $out_dir/antenna.rpt
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $out_dir/final.odb
+write_def $out_dir/frx.def
+write_verilog $out_dir/frx.v
+
+# timing and limits on the scaled extracted wires; frx.spef stays as extracted
+read_scaled_parasitics $out_dir frx
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_check_types -max_capacitance -max_slew -max_fanout -violators

@@ -43,7 +43,7 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 |---|---|
 | `make ci` | The test command: the sign-off's lock, design and bench checks, the unit benches, the flow through placement with its checks, equivalence and the early sign-off |
 | `make unit` | Unit testbenches under `tb/unit` |
-| `make synth place cts route gds` | The flow, a database saved after each stage |
+| `make synth place cts route eco gds` | The flow, a database saved after each stage |
 | `make views` | Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
 | `make signoff` | Rebuilds to GDS and runs the whole sign-off and the project's own checks |
 | `make verif` | Scan shift, reset and header latency checks |
