@@ -1,5 +1,5 @@
 VERIF ?= build/verif
-VERIF_NETLIST ?= $(FLOW)/route/frx.v
+VERIF_NETLIST ?= $(FLOW)/final/frx.v
 export PYTHONDONTWRITEBYTECODE = 1
 
 # the scripts fill in {top} and {files}, and gate-level runs drop the cells' specify blocks
