@@ -211,7 +211,7 @@ view-tables:
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir check-floorplan
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -261,7 +261,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc equiv early unit
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants

@@ -193,6 +193,9 @@ simulations and passes only when each check fails. The targets ``test-reset-path
 ``test-exceptions`` do the same for two of the layout scripts and run in continuous integration.
 ``make test-ir`` needs the routed database, so it runs with the other checks after
 ``make signoff``.
+The two mutant targets, which prove a mutant equivalent to its unit or show that a unit
+testbench catches it (Verification, section Mutant proofs), have their bad inputs in the same
+table, and the four run in continuous integration too.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +231,14 @@ simulations and passes only when each check fails. The targets ``test-reset-path
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected
      - wrong MODCOD on the first frame, no start within 16 cycles on the second
+   * - ``test-prove-mutants``
+     - ``tests/cases/checks/lane_axis_bit1.patch``: bit 1 of ``fold_wc * sin_c`` stuck at 0 in
+       ``axis_c`` of a copy of the lane
+     - not equivalent to the original lane, ``ln_llr[2]`` differs in a trace of 12 cycles
+   * - ``test-catch-mutants``
+     - ``tests/cases/checks/track_sine_sign.patch``: the sine sign of the rotation word
+       inverted in a copy of the tracking unit
+     - the tracking unit bench passes on it, so it is reported as not caught
 
 Not covered
 -----------

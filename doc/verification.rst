@@ -411,7 +411,9 @@ change only idle SRAM pins and one of the second was proved equivalent, and sign
 all three. The draw now holds a mutant of the descrambler's saturating negation, caught by
 ``registers``, and one of the request of the configuration transfer (``frx_regs.sv`` line 252),
 caught by ``reset_config``. Five mutants had survived an earlier revision of the bench. Three
-are now caught, and the other two change no output.
+are now caught by the bench. Of the other two, one is proved equivalent to the RTL. The other
+changes an output of the tracking unit, though no output of the block in any bench run, and
+the tracking unit's testbench now catches it (see Mutant proofs below).
 
 .. list-table::
    :header-rows: 1
@@ -430,14 +432,80 @@ are now caught, and the other two change no output.
        in every cycle of Berlekamp-Massey instead of in ``IDLE``, so those of the next return
        reach frame 8, which is corrected wrongly.
    * - ``frx_lane.sv`` line 172, bit 0 of ``fold_wc * sin_c`` stuck at 0
-     - No output changes. ``cos_c`` is 118 or 126, so ``fold_xc * cos_c`` is even and bit 0 of
-       the other product cannot carry into the sum. Only bit 0 of ``axis_c`` changes, and only
-       ``axis_c >>> 7`` is used.
+     - Proved equivalent to ``frx_lane``, register by register. ``cos_c`` is 118 or 126 and
+       ``sin_c`` is 49 or 25, so the sum is odd whenever the lost bit is 1, and taking 1 from
+       an odd sum never changes ``axis_c >>> 7``, the only use of ``axis_c``.
    * - ``frx_track.sv`` line 268, ``correlation_done`` stuck at 1 for ``normal_re``
-     - No output changes. ``normal_re`` then follows the running correlation, but it is read
-       only in the estimator's load cycle, which follows ``correlation_done``, and by the
-       header decoder for header symbols 26 to 89. In both cases no reference symbol has
-       entered since ``correlation_done``, so the value equals the one loaded then.
+     - Not equivalent to ``frx_track``, and caught by its unit testbench. ``normal_re`` then
+       follows the running correlation, so ``phasor_re`` changes while a block accumulates.
+       The block's outputs do not change in any bench run. The estimator reads ``normal_re``
+       only in its load cycle, when the mutant still holds the loaded value, and the header
+       decoder reads the phasor only for header symbols 26 to 89, while no reference symbol
+       enters.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+Each mutant that survives is kept as a patch of one RTL file in ``tests/cases/mutants/``,
+whose first line says that it is a deliberate mutant, and it is judged on the module that it
+changes. ``make prove-mutants`` applies every patch of ``MUTANTS_EQUAL`` to a copy of the
+design files, synthesizes the changed module alone with the flow's synthesis script and the
+functional constraints, and has the equivalence tool prove that netlist equal to the original
+RTL of the module and to the mutated RTL. Both proofs pair registers by name, so every
+register input and every output must be the same function of the inputs and registers, and
+the original and the mutated RTL then agree from any state. Only a pass of both proofs
+counts. A timeout or an open result of the tool fails the target.
+
+``make catch-mutants`` runs the unit testbench given for each patch of ``MUTANTS_CAUGHT`` on a
+copy of the original files, where it must pass, and on a mutated copy, where the bench's own
+check must stop it. ``make test-prove-mutants`` gives the proof the bad input
+``tests/cases/checks/lane_axis_bit1.patch``, which sticks bit 1 of the same product at 0, and
+passes only when the tool finds that netlist unequal to the original RTL. ``make
+test-catch-mutants`` gives ``catch-mutants`` a mutant of the tracking unit that its bench
+cannot see (``tests/cases/checks/track_sine_sign.patch``) and passes only when it is reported
+as not caught. The lane patch touches one line with one line of context, so it still applies
+while the lines around it change. The targets find the module from the file that the patch
+changes, so they can be rerun as they are on a later RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 42 12
+
+   * - Patch
+     - Target
+     - Result
+     - Time
+   * - ``lane_axis_bit0``
+     - ``prove-mutants``
+     - The mutated netlist equals the original and the mutated ``frx_lane``.
+     - 16 s each
+   * - ``track_normal_load``
+     - ``catch-mutants``
+     - The tracking bench passes on the original RTL. On the mutant ``phasor_re`` follows the
+       sum from the first block on, and 139 of its 187 cycles differ.
+     - under 1 s
+   * - ``track_normal_load``
+     - ``prove-mutants`` with ``MUTANTS_EQUAL`` set to it
+     - Not equal to the original ``frx_track``. ``phasor_re[0]`` differs in a trace of 3 cycles.
+     - 9 s
+   * - ``lane_axis_bit1`` (bad input)
+     - ``test-prove-mutants``
+     - Not equal to the original ``frx_lane``. ``ln_llr[2]`` differs in a trace of 12 cycles
+       from any start state.
+     - 13 s
+   * - ``track_sine_sign`` (bad input)
+     - ``test-catch-mutants``
+     - Not caught. The sine sign of the rotation word is inverted, which the tracking bench
+       does not look at.
+     - under 1 s
+
+Sign-off's mutants check runs the top-level bench only, so it still lists both mutants as
+survivors. For the tracking mutant the whole block was also tried by hand, with the mutated
+block synthesized as in the flow and the job of the flow's own equivalence proof, registers
+free. The tool gave no answer and found no trace that reaches a port, once without a reset
+after 696 s, and once after 812 s of a 900 s budget with both resets held for 4 cycles and
+``scan_en`` and ``test_mode`` at 0. That the mutant changes no output of the block therefore
+stays argued, not proved.
 
 Not covered
 -----------

@@ -247,6 +247,10 @@ where ``G_N = round(131072 * N * sqrt(2) * K)`` with ``K = 1.64676`` the CORDIC 
 ``A`` this is ``g = 512 * 256 / A``. The estimate is ready about 30 cycles after the block's last
 symbol.
 
+``C'``, ``s`` and ``h`` are loaded in the cycle after the block's last symbol and hold until the
+next block ends, also while that block accumulates. The header decoder reads its phasor and
+shift from these registers, and reset sets them to 0, which gives a phasor of 0 and a shift of 6.
+
 The phase accumulator ``theta`` (24 bits per turn) advances by the frequency word ``f`` (signed
 24 bit) on every valid symbol at stage 8, in every frame and between frames. When the middle
 symbol of a block passes (SOF position 13, pilot group position 1458), the predicted phase at the
@@ -367,6 +371,12 @@ on, so every frame must keep the values that it took with its header. The bench 
 ``fe_*`` value of every data symbol and every event pulse with the model, checks that no
 control output is unknown after reset, and prints the header latency. It reads the vectors from
 ``build/fe``, or from the folder given by ``+vectors=DIR``.
+
+A fourth testbench (``tb/unit/track_tb.sv``) drives the tracking unit alone with four
+directed reference blocks: two pilot blocks of opposite sign, the second with a gap of 7
+cycles, then an odd, negated SOF block and another pilot block, each starting in the cycle
+after the last symbol of the block before. In every cycle it checks the phasor and
+``soft_shift`` against the values of the last finished block, worked out by hand.
 
 Limits
 ~~~~~~

@@ -81,9 +81,11 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 - The frequency estimate starts at zero after reset, so the first frame after reset tolerates
   less residual frequency offset (about 1.5e-5 cycles per symbol at 32APSK 8/9) than later
   frames.
-- Two mutants survive: a low product bit whose partner product is always even, and a held
-  normalisation value that is only read when it equals the correlation. Both were argued to
-  change no output, not proved.
+- Two mutants survive the top-level bench. The low product bit whose partner product is
+  always even is proved equivalent to its lane. The held normalisation value changes the
+  tracking unit's phasor while the next block accumulates, and the tracking unit bench
+  catches it. That it changes no output of the block is argued, not proved
+  (Verification, Mutant proofs).
 - Both static-drop figures feed the grid over every TopMetal1 supply pin, which is optimistic
   against the chip's real bumps.
 - Until R07 the output port registers were cleared asynchronously, and their reset-to-output
