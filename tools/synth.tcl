@@ -4,7 +4,12 @@ set files [lrange $argv 3 end]
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-set_thread_count 8
+# SYNTH_THREADS lets a run beside others take fewer cores; the netlist is the same at any count
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # libraries, slow corner, macros last
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -45,3 +45,38 @@ test-verif-reset:
 test-verif-latency:
 	! $(PYTHON) verif/latency/run.py --frames tests/cases/checks/bad_frames.txt --work $(VERIF)/latency_bad
 	@echo "latency check failed on tests/cases/checks/bad_frames.txt as it must"
+
+# deliberate mutants on copies of the rtl: each of the first list is proved equal to its unit by the
+# equivalence tool, and each of the second, given as patch:bench, must fail that unit bench
+MUTANTS_EQUAL ?= tests/cases/mutants/lane_axis_bit0.patch
+MUTANTS_CAUGHT ?= tests/cases/mutants/track_normal_load.patch:track
+MUTATE = $(PYTHON) tools/mutant.py
+
+.PHONY: prove-mutants catch-mutants test-prove-mutants test-catch-mutants
+
+prove-mutants:
+	@for patch in $(MUTANTS_EQUAL); do \
+	    $(MUTATE) prove --patch $$patch --work $(VERIF)/mutants/$$(basename $$patch .patch) --sdc $(FUNC_SDC) \
+	        --clock sym_clk --clock cfg_clk $(DESIGN_FILES) || exit 1; \
+	done
+
+catch-mutants:
+	@for pair in $(MUTANTS_CAUGHT); do \
+	    patch=$${pair%%:*}; \
+	    $(MUTATE) catch --patch $$patch --bench $${pair##*:} --simulate "$(SIMULATE)" \
+	        --work $(VERIF)/mutants/$$(basename $$patch .patch)_catch || exit 1; \
+	done
+
+test-prove-mutants:
+	@mkdir -p $(VERIF)
+	! $(MUTATE) prove --patch tests/cases/checks/lane_axis_bit1.patch --work $(VERIF)/mutants/lane_axis_bit1 --sdc $(FUNC_SDC) \
+	    --clock sym_clk --clock cfg_clk $(DESIGN_FILES) > $(VERIF)/mutants_bad.txt 2>&1
+	grep "against the original RTL: NOT equivalent (exit 1)" $(VERIF)/mutants_bad.txt
+	@echo "mutant proof failed on tests/cases/checks/lane_axis_bit1.patch as it must"
+
+test-catch-mutants:
+	@mkdir -p $(VERIF)
+	! $(MUTATE) catch --patch tests/cases/checks/track_sine_sign.patch --bench track --simulate "$(SIMULATE)" \
+	    --work $(VERIF)/mutants/track_sine_sign_catch > $(VERIF)/mutants_uncaught.txt 2>&1
+	grep "track_sine_sign.patch NOT caught" $(VERIF)/mutants_uncaught.txt
+	@echo "mutant catch failed on tests/cases/checks/track_sine_sign.patch as it must"
