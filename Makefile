@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -230,6 +230,10 @@ signoff:
 	cat $(RESULTS)/summary.txt; \
 	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
+
+# the same rebuild and sign-off, judged by the release bars
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb

@@ -133,7 +133,8 @@ Findings on the implementation
 A review of the landed block after run R08 read the model's typed constants against the
 text of ETSI EN 302 307-1 V1.4.1 and the specification against the measured design. Model,
 bench and RTL shared the constants, so no test could show the first three findings. The RTL
-was changed after freeze for R-01 to R-03 and R-08.
+was changed after freeze for R-01 to R-03 and R-08. The flow gained an ECO stage in the run
+that followed (run R09, specification section Layout stages).
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +173,48 @@ was changed after freeze for R-01 to R-03 and R-08.
      - Model and header decoder use 719D83C953422DFA.
      - Model tests of the PLS code and the receiver's sequence against the typed sequence.
        Header unit bench and every bench run.
+   * - R-04
+     - The specification derived its outline from 32,000 cells at 20 um2, while synthesis at
+       LANES = 1 gave 55,403 cells.
+     - medium
+     - The specification plans the measured count, with a table of cells and area by unit
+       from the synthesized netlist and the reason each large unit exceeds its share. No
+       function was cut and no logic added. The outline fixed at freeze holds the count.
+     - ``scripts/count_cells.py --units`` on each synthesis. The floorplan check's starting
+       utilization.
+   * - R-05
+     - Sign-off reported 14 exceptions over 2,608 of 32,824 endpoints, and no document said
+       which endpoints they were or that none lay inside ``sym_clk``.
+     - medium
+     - The specification lists every exception by mode with its endpoints and reason.
+     - ``make exceptions`` on the final routed database: no ``sym_clk`` to ``sym_clk`` path
+       under an exception in either mode. Its bad input fails in CI.
+   * - R-06
+     - Both drop figures fed the grid at every TopMetal1 strap, which the chip's real
+       connection does not do.
+     - medium
+     - The integration notes state the TopMetal2 straps that the chip must run across the
+       block. The sign-off's power sources and the project's own estimate feed the grid only
+       where those straps cross the block's TopMetal1 straps.
+     - Sign-off ir and ``make ir`` (and its bad feed, ``make test-ir``) in every full run.
+   * - R-07
+     - Two mutants survived the bench and were only argued to change no output.
+     - low
+     - None in the design. The lane mutant is proved equivalent to its unit. The tracking
+       mutant changes the unit's phasor and is caught by a new tracking unit bench; that it
+       changes no output of the block is argued, not proved (two top-level proofs gave no
+       answer).
+     - ``make prove-mutants`` and ``make catch-mutants``, with bad inputs in CI.
    * - R-08
      - The ID register read version 1 although the register map grew by SCRAMBLE.
      - low
      - ID reads 0x4652_5802 (version 2).
      - Bench run ``registers`` and the register unit bench.
+   * - R-09
+     - No top-level frame was sent under another Gold code than the receiver's.
+     - low
+     - The interface specification states the outcome (the header decodes, the frame is
+       counted and leaves with the model's LLRs under the receiver's code, the LDPC core fails
+       it), then the bench was extended.
+     - Bench run ``control``: a QPSK frame under Gold code 4711, then a QPSK and a 16APSK
+       frame under the receiver's code that must decode.

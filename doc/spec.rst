@@ -551,5 +551,7 @@ RTL freeze
 The RTL is frozen from the commit that recorded the first passing sign-off run (R04). The
 outline is fixed at that point, and coverage runs in continuous integration. Every later RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
-The second review of the plan changed the RTL once since (findings DR-10 and DR-11, run R07),
-with the outline unchanged.
+The second review of the plan changed the RTL once since (findings DR-10 and DR-11, run R07).
+The review of the implementation changed it again (findings R-01 to R-03 and R-08): the lane's
+8PSK frame and 32APSK outer-ring choice, the header decoder's scrambling constant and the ID
+version. The outline stayed unchanged both times.

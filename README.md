@@ -45,7 +45,8 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 | `make unit` | Unit testbenches under `tb/unit` |
 | `make synth place cts route eco gds` | The flow, a database saved after each stage |
 | `make views` | Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
-| `make signoff` | Rebuilds to GDS and runs the whole sign-off and the project's own checks |
+| `make signoff` | Rebuilds to GDS and the views, and runs the whole sign-off and the project's own checks |
+| `make release` | The same, with the sign-off's release bars |
 | `make verif` | Scan shift, reset and header latency checks |
 | `cd model && python3 -m pytest -q tests` | Reference model tests |
 
