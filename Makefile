@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/frx.toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
 
 all: place
 
@@ -257,6 +257,9 @@ early: $(FLOW)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW)/place/place.def | tee $(FLOW)/place/early.log
 	! grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(FLOW)/place/early.log
 
+model:
+	cd model && $(PYTHON) -m pytest -q tests
+
 unit:
 	@$(MAKE) --no-print-directory -k $(UNIT_PASSES); status=$$?; \
 	    echo "unit: $$(ls $(FLOW)/unit/*.pass 2>/dev/null | wc -l) passed, $$(( $(words $(UNIT_LISTS)) - $$(ls $(FLOW)/unit/*.pass 2>/dev/null | wc -l) )) failed"; \
@@ -265,7 +268,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants

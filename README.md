@@ -41,14 +41,14 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off's lock, design and bench checks, the unit benches, the flow through placement with its checks, equivalence and the early sign-off |
+| `make ci` | The test command: the sign-off's lock, design, bench, coverage and mutant checks, the unit benches and model tests, the flow through placement with its checks and the bad inputs of the project's checks, equivalence and the early sign-off |
 | `make unit` | Unit testbenches under `tb/unit` |
 | `make synth place cts route eco gds` | The flow, a database saved after each stage |
 | `make views` | Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
 | `make signoff` | Rebuilds to GDS and the views, and runs the whole sign-off and the project's own checks |
 | `make release` | The same, with the sign-off's release bars |
 | `make verif` | Scan shift, reset and header latency checks |
-| `cd model && python3 -m pytest -q tests` | Reference model tests |
+| `make model` | Reference model tests |
 
 ## Documents
 
