@@ -56,15 +56,20 @@ its length emerge at ``scan_out`` exactly that many shifts after they entered. T
 run, no A_CLK or A_BIST_CLK pin of the eight macros may change, and all of them must end known
 and low (design review, DR-06). A_MEN and A_BIST_MEN must stay low as well.
 
-Result on the routed netlist of run R07, 6,890 scan flip-flops:
+Result on the routed netlist of run R10, 6,890 scan flip-flops:
 
 ======== ========= ======== ========= ========
 Chain    Clock     Length   Inverted  Result
 ======== ========= ======== ========= ========
-0 to 5   sym_clk   963      no        pass
+0, 1     sym_clk   963      no        pass
+2        sym_clk   964      no        pass
+3        sym_clk   962      no        pass
+4, 5     sym_clk   963      no        pass
 6        sym_clk   959      no        pass
 7        cfg_clk   153      no        pass
 ======== ========= ======== ========= ========
+
+No clock pin of the 16 on the macros moved, and A_MEN and A_BIST_MEN stayed low.
 
 In run R06 (6,789 scan flip-flops) the links of the routed netlist passed through 224 buffers and 85 delay cells (70
 ``sg13g2_dlygate4sd1_1``, 12 ``sg13g2_dlygate4sd2_1`` and 3 ``sg13g2_dlygate4sd3_1``), and
@@ -115,7 +120,7 @@ it.
 The same testbench runs on a netlist with ``make verif-reset-gates``. There the stitched chains
 drive ``scan_out`` from their last flip-flop, which the design review (DR-05) allows, so the
 testbench only asks that it be known. On the routed netlist all 14,445 samples pass, with the
-same 131 and 754 samples of ``ldpc_hard_ready`` (run R07). To see the netlist rule fail, the
+same 131 and 754 samples of ``ldpc_hard_ready`` (run R10). To see the netlist rule fail, the
 reset pin of the last flip-flop of chain 7 (``u_regs.rdata_q[18]``) was tied high in a copy of
 the routed netlist of run R06. All 195 samples of ``scan_out[7]`` were then X, the first at 200 ns.
 
@@ -146,9 +151,9 @@ QPSK 1/2                      4        12              12
 32APSK 4/5                    25       12              12
 ============================= ======== =============== =================
 
-Each run prints ``FIGURE header_latency_cycles 12``, against the limit of 16. The latency was
-measured with an unbroken symbol stream only. Gaps in ``sym_valid`` during the header, or a
-second lane, were not simulated.
+In run R10 both runs print ``FIGURE header_latency_cycles 12``, against the limit of 16. The
+latency was measured with an unbroken symbol stream only. Gaps in ``sym_valid`` during the
+header, or a second lane, were not simulated.
 
 Reset paths
 -----------
@@ -163,7 +168,7 @@ fails when it finds no asynchronous pin or no output port.
 
 On the routed database of run R06, whose port registers still had asynchronous clears, the
 check found 131 outputs reached through a clear, among them ``ldpc_hard_ready`` at -1.864 ns
-and ``dfr_valid`` at -0.458 ns of slack. On run R07 it checks 6,890 asynchronous pins and 251
+and ``dfr_valid`` at -0.458 ns of slack. On run R10 it checks 6,890 asynchronous pins and 251
 outputs and finds none.
 
 Static drop
@@ -181,9 +186,9 @@ drop over all pins of a rail, taken from the solver's pin voltages, must not exc
 The script prints ``FIGURE ir_drop_VDD_pct`` and ``FIGURE ir_drop_VSS_pct`` and exits 1 above the
 limit or when it cannot run.
 
-On the routed database of run R08 it reads 0.395% on ``VDD`` and 1.086% on ``VSS``, from 279 and
-270 points. Fed over the whole TopMetal1 straps, as in the sign-off of run R08, it read 0.394%
-and 1.083%.
+On the routed database of run R10 it reads 0.741% on ``VDD`` and 1.130% on ``VSS``, from 279 and
+270 points. On run R08, fed over the whole TopMetal1 straps as that run's sign-off was, it read
+0.394% and 1.083%.
 
 Failure inputs
 --------------
@@ -225,8 +230,8 @@ table, and the four run in continuous integration too.
    * - ``test-ir``
      - ``tests/cases/checks/ir_bad_feed.toml``: one ``VDD`` point at the southwest corner, and a
        ``VSS`` point on a ``VDD`` strap
-     - ``VDD`` drops 27.5% and is reported over its limit, then the ``VSS`` point is reported on
-       no strap of its net, and the script exits 1
+     - ``VDD`` drops 27.8% (run R10) and is reported over its limit, then the ``VSS`` point is
+       reported on no strap of its net, and the script exits 1
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected

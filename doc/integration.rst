@@ -5,7 +5,7 @@ Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This p
 what the chip needs around it. Port behaviour is in the interface specification and the
 budgets behind these figures are in the specification. The interface tables, pins, clock
 arrivals and libraries are generated from the views and name their run. The other figures
-come from run R07.
+come from run R10 unless another run is named.
 
 Views
 -----
@@ -39,7 +39,8 @@ arrival added to the input delay or taken from the output delay. The early arriv
 ``-min`` delays and the late one into the ``-max`` delays, as the reference pin does in the
 sign-off timing. Read in OpenROAD with the views of run R08, the worst setup and hold slacks
 from the inputs and to the outputs under ``frx_func.sdc`` agreed with those under the
-functional constraints within 2 ps at both corners. The shift constraints were not compared.
+functional constraints within 2 ps at both corners. This comparison was not repeated on the
+views of run R10, and the shift constraints were not compared.
 The first line of each file names its source. The arrivals hold for the routed tree, so the
 files propagate the clocks.
 
@@ -80,9 +81,9 @@ whole core height, and TopMetal2 is free for the chip.
 Clocks and timing
 -----------------
 
-In run R07, ``sym_clk`` reaches the block's port registers 1.60 ns after its pin at the slow
-corner (mean arrival, port skew 0.09 ns), and reaches every flip-flop and SRAM clock pin within
-1.75 ns. ``cfg_clk`` reaches its port registers 0.81 ns after its pin. The port budgets of the
+In run R10, ``sym_clk`` reaches the block's port registers 1.59 ns after its pin at the slow
+corner (mean arrival, port skew 0.07 ns), and reaches every flip-flop and SRAM clock pin within
+1.64 ns. ``cfg_clk`` reaches its port registers 0.72 ns after its pin. The port budgets of the
 specification count from the mean arrival over the clock's registers, so the neighbours' clock
 trees must be balanced to that arrival. The constraints for the chip give it at each corner
 (Clock arrivals in the constraints). ``sym_clk`` and ``cfg_clk`` are asynchronous and need no
@@ -103,8 +104,8 @@ register SCRAMBLE.
 Power
 -----
 
-The block draws 58.7 mW at the typical corner on the sustained workload (sign-off power check,
-run R07). The static drop limit of 3% per rail belongs to the block alone because it
+The block draws 58.9 mW at the typical corner on the sustained workload (sign-off power check,
+run R10). The static drop limit of 3% per rail belongs to the block alone because it
 is flat. The chip's own drop above TopMetal1 adds to it.
 
 The block's supply pins are vertical TopMetal1 straps, 6 um wide, from about 11 um to 1765.5 um
@@ -163,14 +164,14 @@ and ``make ir`` reads the same list.
      - Power
      - ``VDD``
      - ``VSS``
-   * - sign-off ir check, crossings only
-     - 58.7 mW, typical corner (1.2 V)
-     - 0.056%
-     - 0.184%
-   * - ``make ir``, crossings only
+   * - sign-off ir check, crossings only (run R10)
+     - 58.9 mW, typical corner (1.2 V)
+     - 0.0605%
+     - 0.131%
+   * - ``make ir``, crossings only (run R10)
      - 105 mW, slow corner (1.08 V)
-     - 0.395%
-     - 1.086%
+     - 0.741%
+     - 1.130%
    * - sign-off ir check, whole pins (run R08 as signed off)
      - 58.7 mW, typical corner (1.2 V)
      - 0.054%
@@ -180,17 +181,19 @@ and ``make ir`` reads the same list.
      - 0.394%
      - 1.083%
 
-All four figures are from the routed database of run R08. The crossings rows come from
-``signoff run signoff/frx.toml --only ir,power`` and ``make ir`` on it. The worst ``VSS`` pin in every case
-lies at the west edge of the central cell area, near (805, 624) um, beside the ``sym_clk``
-buffer ``clkbuf_4_0__f_sym_clk``.
+The crossings rows come from the sign-off of run R10 and from ``make ir`` on its routed
+database. The whole-pin rows are from the routed database of run R08. In run R10 the worst
+``VSS`` pin lies at the west edge of the central cell area, near (805, 1258) um, on the
+``sym_clk`` buffer ``clkbuf_4_1__f_sym_clk`` in the sign-off and on a cell beside it in
+``make ir``. In all four checks of run R08 it lay near (805, 624) um, beside the buffer
+``clkbuf_4_0__f_sym_clk``.
 
 Test
 ----
 
-Scan is full, in eight chains. In run R07 chains 0 to 5 hold 963 ``sym_clk`` flip-flops each,
-chain 6 holds 959 and chain 7 holds 153 ``cfg_clk`` flip-flops. Shift runs at 40 ns on both
-clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which also makes each synchronised reset
-follow its pin. The SRAM macros are never clocked while ``scan_en`` is high. The chip's memory
-test controller reaches all eight macros through the BIST port, with a read latency of 4
-cycles.
+Scan is full, in eight chains. In run R10 chains 0, 1, 4 and 5 hold 963 ``sym_clk`` flip-flops
+each, chain 2 holds 964, chain 3 holds 962, chain 6 holds 959 and chain 7 holds 153 ``cfg_clk``
+flip-flops. Shift runs at 40 ns on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which
+also makes each synchronised reset follow its pin. The SRAM macros are never clocked while
+``scan_en`` is high. The chip's memory test controller reaches all eight macros through the BIST
+port, with a read latency of 4 cycles.

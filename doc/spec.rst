@@ -70,7 +70,9 @@ value nearest the estimate and is the one built and verified. The same RTL synth
 LANES = 2 gave 76,159 cells, for the count alone.
 
 The planned size is the measured one. At LANES = 1 the block synthesizes to 56,094 standard
-cells and eight SRAM macros (run R09), 1.75 times the estimate:
+cells and eight SRAM macros, 1.75 times the estimate. The table comes from the synthesis of run
+R09, whose totals the synthesis of run R10 reproduced exactly (56,094 cells, 6,890 registers
+and 812,849 um2):
 
 .. list-table:: Standard cells by unit, synthesis of run R09
    :header-rows: 1
@@ -291,16 +293,17 @@ Outline
 ~~~~~~~
 
 The eight macros cover 1.087 mm2 (six 512x64 macros of 784.48 x 191.34 um and two 256x64
-macros of 784.48 x 118.78 um). The measured cells take 0.908 mm2 once their flip-flops are scan
-flip-flops, so cells and macros need 1.995 mm2, and a starting utilization of 46% asks for a
-core of 4.34 mm2, or 2.46 x 1.76 mm at 1.4:1.
+macros of 784.48 x 118.78 um). The measured cells take 0.913 mm2 once their flip-flops are scan
+flip-flops, so cells and macros need 2.000 mm2, and a starting utilization of 46% asks for a
+core of 4.35 mm2, or 2.47 x 1.76 mm at 1.4:1.
 
 The outline was computed in the same way from each synthesized netlist until RTL freeze and
 is fixed since (run R04): a core of 2455.68 x 1753.92 um (4.307 mm2) inside a die of 2475.84
 x 1776.60 um (4.3986 mm2), at an aspect of 1.400. The measured count fits it. The floorplan
-check of run R08 gives a starting utilization of 46.3% (907,674 um2 of cells and 1,086,975 um2
+check of run R10 gives a starting utilization of 46.4% (913,197 um2 of cells and 1,086,975 um2
 of macros), within the 2 points that it allows around 46%. After the clock tree and repair, the
-detailed placement of R08's routing stage reports 50.2%.
+detailed placement of R10's routing stage reports 50.2%. On the final layout of run R10, after
+the ECO, sign-off counts 49.8% of the core in cells and macros.
 
 Clock tree
 ~~~~~~~~~~
@@ -350,7 +353,7 @@ Timing exceptions
 
 Every path inside one clock domain is timed at that clock's period in both modes. Exceptions
 cover only the crossings between ``sym_clk`` and ``cfg_clk`` and the two reset pins, and case
-settings hold the test inputs. Sign-off counts 14 exceptions in run R08, four case settings and
+settings hold the test inputs. Sign-off counts 14 exceptions in run R10, four case settings and
 ten path exceptions. The path exceptions cover 2,608 endpoints when each one's endpoints are
 added up, so an endpoint under a bound and under the matching hold exception counts twice.
 
@@ -454,7 +457,7 @@ because the pin's input delay gives the bound a reference edge. The script repor
 the asynchronous pins of the flow settings (``asynchronous_ports``) apart and does not fail on
 them.
 
-.. list-table:: ``make exceptions`` on the routed database of run R08
+.. list-table:: ``make exceptions`` on the routed database of run R10
    :header-rows: 1
 
    * - Mode
@@ -473,7 +476,7 @@ them.
      - 1,298
      - 0
 
-Each exception covers the same number of endpoints as the sign-off run of R08 records for it,
+Each exception covers the same number of endpoints as the sign-off of run R10 records for it,
 and the two modes add up to its 2,608. Each mode takes about 5 s. The bad input of ``make test-exceptions``
 (``tests/cases/checks/exceptions_bad.v`` and ``exceptions_bad.sdc``) holds a false path between
 two ``sym_clk`` flip-flops beside a bounded crossing and a bounded reset pin. The check reports

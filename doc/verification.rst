@@ -239,7 +239,7 @@ The stream has no gaps, so the figure equals 1000 / period (118.06 at 8.47 ns) e
 frame is lost, and each lost frame takes its share off. The input has no back-pressure, so a
 downstream stage that falls behind must drop frames, which lowers the figure. This includes
 the BCH decoder, because the LDPC core holds only two frames. The run also prints the time from
-the last symbol in to the last deframer beat out (3768 cycles at the revision below). That
+the last symbol in to the last deframer beat out (3768 cycles in run R10). That
 pipeline delay is left out of the window, because it does not repeat frame after frame.
 
 Case files
@@ -353,7 +353,8 @@ Running
 -------
 
 The ``bench`` entry of ``design.json`` lists the file, the data folder and the plusargs of the
-ten runs. Each run starts from the repository root:
+ten runs. Each run starts from the repository root. The cycle counts and times below are those
+of the sign-off of run R10:
 
 .. list-table::
    :header-rows: 1
@@ -398,22 +399,24 @@ clock gate cell come from the kit's Verilog models with ``FUNCTIONAL`` defined.
 Status
 ------
 
-All ten runs pass on the RTL, and ``workload`` gives 118.06 Msym/s with all 25 frames
-decoded. The first integrated RTL gave wrong LLRs after the second pilot block of a frame. That
-came from the sign of the frequency term in the tracked phase, and it was corrected in the RTL.
+In the sign-off of run R10 all ten runs pass on the RTL, and ``workload`` gives 118.06 Msym/s
+with all 25 frames decoded. The coverage check of that sign-off counts 99.06% of the lines
+(1,900 of 1,918) and 97.84% of the branches (905 of 925) as covered. The first integrated RTL
+gave wrong LLRs after the second pilot block of a frame. That came from the sign of the
+frequency term in the tracked phase, and it was corrected in the RTL.
 
 Mutants
 -------
 
-The mutants check of sign-off catches 29 of 30 mutants drawn over all modules and 19 of 20 in
-control logic, with the ten runs on the RTL that descrambles. Two mutants of the first draw
-change only idle SRAM pins and one of the second was proved equivalent, and sign-off replaced
-all three. The draw now holds a mutant of the descrambler's saturating negation, caught by
-``registers``, and one of the request of the configuration transfer (``frx_regs.sv`` line 252),
-caught by ``reset_config``. Five mutants had survived an earlier revision of the bench. Three
-are now caught by the bench. Of the other two, one is proved equivalent to the RTL. The other
-changes an output of the tracking unit, though no output of the block in any bench run, and
-the tracking unit's testbench now catches it (see Mutant proofs below).
+In run R10 the mutants check of sign-off catches 29 of 30 mutants drawn over all modules and 19
+of 20 in control logic, with the ten runs on the RTL that descrambles. Two mutants of the first
+draw change only idle SRAM pins and one of the second was proved equivalent, and sign-off
+replaced all three. The draw now holds a mutant of the descrambler's saturating negation, caught
+by ``registers``, and one of the request of the configuration transfer (``frx_regs.sv`` line
+252), caught by ``reset_config``. Five mutants had survived an earlier revision of the bench.
+Three are now caught by the bench. Of the other two, one is proved equivalent to the RTL. The
+other changes an output of the tracking unit, though no output of the block in any bench run,
+and the tracking unit's testbench now catches it (see Mutant proofs below).
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +434,7 @@ the tracking unit's testbench now catches it (see Mutant proofs below).
      - Caught by the back-to-back returns of ``bch_errors``. The syndromes are then reloaded
        in every cycle of Berlekamp-Massey instead of in ``IDLE``, so those of the next return
        reach frame 8, which is corrected wrongly.
-   * - ``frx_lane.sv`` line 172, bit 0 of ``fold_wc * sin_c`` stuck at 0
+   * - ``frx_lane.sv`` line 176, bit 0 of ``fold_wc * sin_c`` stuck at 0
      - Proved equivalent to ``frx_lane``, register by register. ``cos_c`` is 118 or 126 and
        ``sin_c`` is 49 or 25, so the sum is odd whenever the lost bit is 1, and taking 1 from
        an odd sum never changes ``axis_c >>> 7``, the only use of ``axis_c``.
@@ -478,7 +481,7 @@ changes, so they can be rerun as they are on a later RTL.
    * - ``lane_axis_bit0``
      - ``prove-mutants``
      - The mutated netlist equals the original and the mutated ``frx_lane``.
-     - 16 s each
+     - 18 s and 20 s
    * - ``track_normal_load``
      - ``catch-mutants``
      - The tracking bench passes on the original RTL. On the mutant ``phasor_re`` follows the
@@ -498,6 +501,9 @@ changes, so they can be rerun as they are on a later RTL.
      - Not caught. The sine sign of the rotation word is inverted, which the tracking bench
        does not look at.
      - under 1 s
+
+Run R10 gives the results of the first two rows and the time of the first. The other three
+rows were not run in R10.
 
 Sign-off's mutants check runs the top-level bench only, so it still lists both mutants as
 survivors. For the tracking mutant the whole block was also tried by hand, with the mutated

@@ -94,3 +94,24 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.2% of 4.31 mm2 core
+   * - R09
+     - RTL after the implementation review (8PSK, 32APSK outer ring, PLS sequence, ID), clean
+       checkout
+     - whole sign-off, SIGNOFF FAIL: capacitance 304.9 fF against 300 fF, setup +0.023 ns
+       against its record; own checks pass
+     - +0.023 (sign-off, slow)
+     - 0.00
+     - +0.077 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 49.8% of 4.31 mm2 core
+   * - R10
+     - R09's RTL, ECO stage, chip's feed for the drop, exception and mutant checks, clean
+       checkout, lock compared
+     - ``make release``: whole sign-off with the release bars, SIGNOFF PASS, own checks pass
+     - +0.520 (sign-off, slow)
+     - 0.00
+     - +0.077 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 49.8% of 4.31 mm2 core
