@@ -10,7 +10,8 @@ come from run R10 unless another run is named.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the routed layout.
+``make views`` writes the hand-off views into ``build/views`` from the final routed layout, the
+database of the ECO stage.
 
 .. list-table::
    :header-rows: 1
