@@ -16,8 +16,9 @@ SIGNOFF PASS with 30 checks passed. The project's own checks (scan shift, reset,
 reset paths to the outputs, timing exceptions, clock insertion and skew, static drop with its
 bad feed, mutant proofs, floorplan) passed in the same run, and `signoff/pending` is empty. The
 RTL was changed after freeze for the second plan review (run R07) and for the review of the
-implementation, whose findings R-01 to R-09 stand in the design review. Release 1.0 is run from
-its tagged commit, and its record in [runs/](runs/runs.rst) compares its figures with these.
+implementation, whose findings R-01 to R-09 stand in the design review. Release 1.0 (tag v1.0,
+commit b38695a) was run the same way as run R11, gave SIGNOFF PASS with nothing open, and
+repeated every figure below exactly ([runs/r11_release.rst](runs/r11_release.rst)).
 
 ## Targets
 
