@@ -134,7 +134,9 @@ A review of the landed block after run R08 read the model's typed constants agai
 text of ETSI EN 302 307-1 V1.4.1 and the specification against the measured design. Model,
 bench and RTL shared the constants, so no test could show the first three findings. The RTL
 was changed after freeze for R-01 to R-03 and R-08. The flow gained an ECO stage in the run
-that followed (run R09, specification section Layout stages).
+that followed (run R09, specification section Layout stages). A review of release 1.0 gave
+R-10 to R-13, which changed documents, hand-off files and tests but neither the RTL nor the
+flow's layout stages.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +220,15 @@ that followed (run R09, specification section Layout stages).
        it), then the bench was extended.
      - Bench run ``control``: a QPSK frame under Gold code 4711, then a QPSK and a 16APSK
        frame under the receiver's code that must decode.
+   * - R-13
+     - The short-frame BCH sizes and the BCH generator had never been compared with the
+       standard's text. A wrong size or polynomial power shared by model, bench and RTL would
+       have passed every test, as the constants of R-01 to R-03 did.
+     - low
+     - None needed. The model agrees with Table 5b (K_bch and N_bch for all ten rates) and
+       Table 6b of ETSI EN 302 307-1 V1.4.1: its field polynomial is g1 and its generator
+       equals the product of g1 to g12. The RTL's size table and field polynomial, read
+       against the same figures, agree as well.
+     - Model test of the sizes by rate and by MODCOD, the field polynomial, the generator and
+       an encoded codeword of each rate divided by the table's product (fails on a copy of the
+       constants with one power or one size changed).

@@ -1,5 +1,6 @@
 import cmath
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -7,7 +8,8 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from frx_model import frontend, tx  # noqa: E402
+from frx_model import bch, frontend, tx  # noqa: E402
+from frx_model import constants as c  # noqa: E402
 
 # figures typed from ETSI EN 302 307-1 V1.4.1, independent of the model's constants:
 # labels MSB first against angle counter-clockwise from the I axis, in units of the ring's step
@@ -42,6 +44,25 @@ SOF = "01100011010010111010000010"
 PLS_SCRAMBLE = "0111000110011101100000111100100101010011010000100010110111111010"
 PLS_ROWS = ["01" * 16, "0011" * 8, "00001111" * 4, ("0" * 8 + "1" * 8) * 2,
             "0" * 16 + "1" * 16, "1" * 32]
+
+# short frame bch, table 5b (K_bch, N_bch) by nominal rate and table 6b by powers of x
+BCH_SHORT = {"1/4": (3072, 3240), "1/3": (5232, 5400), "2/5": (6312, 6480), "1/2": (7032, 7200),
+             "3/5": (9552, 9720), "2/3": (10632, 10800), "3/4": (11712, 11880),
+             "4/5": (12432, 12600), "5/6": (13152, 13320), "8/9": (14232, 14400)}
+BCH_SHORT_POLYNOMIALS = [
+    (0, 1, 3, 5, 14),
+    (0, 6, 8, 11, 14),
+    (0, 1, 2, 6, 9, 10, 14),
+    (0, 4, 7, 8, 10, 12, 14),
+    (0, 2, 4, 6, 8, 9, 11, 13, 14),
+    (0, 3, 7, 8, 9, 13, 14),
+    (0, 2, 5, 6, 7, 10, 11, 13, 14),
+    (0, 5, 8, 9, 10, 11, 14),
+    (0, 1, 2, 3, 9, 10, 14),
+    (0, 3, 6, 9, 11, 12, 14),
+    (0, 4, 11, 12, 14),
+    (0, 1, 2, 3, 5, 6, 7, 8, 10, 13, 14),
+]
 
 
 def angle_units(point, step):
@@ -126,3 +147,63 @@ def test_pls_code(modcod, frame_type):
 
 def test_pls_scramble_receiver():
     assert "".join(str(frontend.scramble_bit(n)) for n in range(64)) == PLS_SCRAMBLE
+
+
+def polynomial(powers):
+    return sum(1 << power for power in powers)
+
+
+def gf2_product(a, b):
+    product = 0
+    while b:
+        if b & 1:
+            product ^= a
+        a <<= 1
+        b >>= 1
+    return product
+
+
+def gf2_remainder(dividend, divisor):
+    width = divisor.bit_length()
+    while dividend.bit_length() >= width:
+        dividend ^= divisor << (dividend.bit_length() - width)
+    return dividend
+
+
+def standard_generator():
+    generator = 1
+    for powers in BCH_SHORT_POLYNOMIALS:
+        generator = gf2_product(generator, polynomial(powers))
+    return generator
+
+
+def test_bch_sizes_by_rate():
+    assert c.BCH_SIZES == BCH_SHORT
+
+
+@pytest.mark.parametrize("modcod", c.VALID_MODCODS)
+def test_bch_sizes_by_modcod(modcod):
+    assert bch.sizes(modcod) == BCH_SHORT[c.rate(modcod)]
+
+
+def test_bch_field():
+    assert c.BCH_PRIMITIVE == polynomial(BCH_SHORT_POLYNOMIALS[0])
+
+
+def test_bch_generator():
+    generator = standard_generator()
+    assert generator.bit_length() - 1 == 168
+    assert bch.generator_polynomial() == generator
+
+
+@pytest.mark.parametrize("rate", sorted(BCH_SHORT))
+def test_bch_codeword_divisible(rate):
+    modcod = min(m for m in c.VALID_MODCODS if c.rate(m) == rate)
+    k_bch, n_bch = BCH_SHORT[rate]
+    rng = random.Random(modcod)
+    info = [rng.randrange(2) for _ in range(k_bch)]
+    codeword = bch.encode(info, modcod)
+    assert len(codeword) == n_bch
+    assert codeword[:k_bch] == info
+    value = int("".join(map(str, codeword)), 2)
+    assert gf2_remainder(value, standard_generator()) == 0

@@ -81,16 +81,6 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
   largest.
 - Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
   synthesized nor simulated as a whole.
-- The standard's constants were typed from ETSI EN 302 307-1 V1.4.1. A review after run R08
-  compared them with the standard's text and found three wrong (8PSK labels, the 32APSK outer
-  ring and chip 61 of the PLS scrambling), which model, bench and RTL had shared. They are
-  corrected (findings R-01 to R-03 in the design review). Compared with the text and found to
-  agree: the QPSK and 16APSK labels, the 32APSK inner and middle rings, the ring ratios, SOF,
-  the rows of the PLS code's generator, the pi/2-BPSK rule, the Gold sequence (polynomials,
-  start states, R(i) and the rotation table), the bit interleaver with the 8PSK 3/5 read-out
-  and the pilot block count. The model test `test_standard.py` now holds every label table,
-  the ring ratios, SOF, the generator rows and the PLS sequence to figures typed in the test.
-  Not compared with the standard's text: the short-frame BCH sizes and the BCH polynomial.
 - The demapper stores ring directions to 1/128, so its metric differences can be off from
   exact max-log by up to about three LLR steps for 32APSK.
 - The frequency estimate starts at zero after reset, so the first frame after reset tolerates
