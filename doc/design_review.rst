@@ -220,6 +220,15 @@ flow's layout stages.
        it), then the bench was extended.
      - Bench run ``control``: a QPSK frame under Gold code 4711, then a QPSK and a 16APSK
        frame under the receiver's code that must decode.
+   * - R-10
+     - The README and the runs named a release tag, but the repository as delivered holds the
+       main branch only and no tag, so an integrator could not find the commit that release 1.0
+       was signed off from.
+     - low
+     - Releases are named by commit. The releases document gives each release with its
+       commit, its changes and the run that signed it off (1.0 is b38695a, signed off by R11),
+       and every mention of the tag now names the commit.
+     - Run R11, made from a clean clone of b38695a.
    * - R-13
      - The short-frame BCH sizes and the BCH generator had never been compared with the
        standard's text. A wrong size or polynomial power shared by model, bench and RTL would

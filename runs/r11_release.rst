@@ -1,9 +1,9 @@
 R11: release 1.0
 ================
 
-R11 is the release run of version 1.0. It was made from commit b38695a, which carries the tag
-v1.0, in a fresh clone next to the project folder with an empty build folder, by following the
-README: ``make release``. That rebuilt the block from the RTL through synthesis, floorplan,
+R11 is the release run of version 1.0, which is commit b38695a. It was made in a fresh clone of
+that commit next to the project folder with an empty build folder, by following the README:
+``make release``. That rebuilt the block from the RTL through synthesis, floorplan,
 placement, clock tree, routing and the ECO stage to GDS, wrote every hand-off view (GDS, LEF,
 Liberty at slow and fast, routed netlist, SPEF, and the stand-alone constraints of both modes,
 each read back in plain OpenSTA at both corners), ran ``signoff run signoff/frx.toml --release``

@@ -116,7 +116,7 @@ Runs
      - 0 (kit deck, main rules)
      - 49.8% of 4.31 mm2 core
    * - R11
-     - release 1.0, tagged commit b38695a, clean checkout, lock compared
+     - release 1.0, commit b38695a, clean checkout, lock compared
      - ``make release``: SIGNOFF PASS with nothing open, own checks pass, figures equal to R10
      - +0.520 (sign-off, slow)
      - 0.00

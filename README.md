@@ -16,9 +16,10 @@ SIGNOFF PASS with 30 checks passed. The project's own checks (scan shift, reset,
 reset paths to the outputs, timing exceptions, clock insertion and skew, static drop with its
 bad feed, mutant proofs, floorplan) passed in the same run, and `signoff/pending` is empty. The
 RTL was changed after freeze for the second plan review (run R07) and for the review of the
-implementation, whose findings R-01 to R-09 stand in the design review. Release 1.0 (tag v1.0,
-commit b38695a) was run the same way as run R11, gave SIGNOFF PASS with nothing open, and
-repeated every figure below exactly ([runs/r11_release.rst](runs/r11_release.rst)).
+implementation, whose findings R-01 to R-09 stand in the design review. Release 1.0, commit
+b38695a, was run the same way as run R11, gave SIGNOFF PASS with nothing open, and repeated
+every figure below exactly ([runs/r11_release.rst](runs/r11_release.rst)). Releases are named
+by their commits ([doc/releases.rst](doc/releases.rst)).
 
 ## Targets
 
@@ -70,6 +71,7 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 - [doc/interface.rst](doc/interface.rst): ports, registers, BIST and reset behaviour
 - [doc/integration.rst](doc/integration.rst): hand-off views, pins, clocks, power and test for the chip
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
+- [doc/releases.rst](doc/releases.rst): each release with its commit, changes and sign-off run
 - [doc/verification.rst](doc/verification.rst) and [doc/checks.rst](doc/checks.rst): the testbench and the project's own checks
 - [runs/runs.rst](runs/runs.rst): the runs, with a record of each that decided something
 
