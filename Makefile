@@ -168,7 +168,7 @@ VIEWS ?= build/views
 VIEWS_WORK ?= $(FLOW)/views
 STA ?= sta
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+views: $(VIEWS)/$(TOP).lef $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_slow.sdc $(VIEWS)/$(TOP)_$(mode)_fast.sdc)
 
 $(VIEWS)/$(TOP).lef: $(FLOW)/final/final.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
@@ -179,19 +179,18 @@ $(VIEWS)/$(TOP).lef: $(FLOW)/final/final.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) 
 	done
 	cp $(FLOW)/gds/$(TOP).gds $(@D)/$(TOP).gds
 
-# constraints for the chip with the clock arrivals of the routed tree as numbers, read once at each
-# corner in plain OpenSTA with the views' netlist and parasitics, where any warning fails
-$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
+# constraints for the chip, one file for each mode and corner with the clock arrivals of the routed
+# tree at that corner as numbers, each read at its corner in plain OpenSTA with the views' netlist
+# and parasitics, where any warning fails
+$(VIEWS)/$(TOP)_%_slow.sdc $(VIEWS)/$(TOP)_%_fast.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
 	for corner in slow fast; do \
 	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/final/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
 	        $(PNR) flow/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/arrivals_$*_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/handoff_sdc.py $< $$corner=$(VIEWS_WORK)/$*_$$corner.txt \
+	        --routed $(FLOW)/final/final.odb -o $(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc || exit 1; \
+	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP).spef) || exit 1; \
 	done
-	$(PYTHON) scripts/handoff_sdc.py $< slow=$(VIEWS_WORK)/$*_slow.txt fast=$(VIEWS_WORK)/$*_fast.txt \
-	    --routed $(FLOW)/final/final.odb -o $(VIEWS_WORK)/$(TOP)_$*.sdc
-	for corner in slow fast; do \
-	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP).spef) || exit 1; \
-	done
-	cp $(VIEWS_WORK)/$(TOP)_$*.sdc $@
+	cp $(VIEWS_WORK)/$(TOP)_$*_slow.sdc $(VIEWS_WORK)/$(TOP)_$*_fast.sdc $(@D)/
 
 # netlist, top, constraints, corner, log and optional parasitics
 read_sdc_alone = { SDC_NETLIST=$(1) SDC_TOP=$(2) SDC_FILE=$(3) SDC_CORNER=$(4) $(if $(6),SDC_SPEF=$(6)) \

@@ -229,6 +229,19 @@ flow's layout stages.
        commit, its changes and the run that signed it off (1.0 is b38695a, signed off by R11),
        and every mention of the tag now names the commit.
      - Run R11, made from a clean clone of b38695a.
+   * - R-12
+     - Each handed-off constraint file held the arrivals of both corners and took the slow ones
+       unless the Tcl variable ``frx_corner`` was set first. Read at the fast corner in plain
+       OpenSTA as a chip's timer would read it, ``frx_func.sdc`` gave hold slacks of -0.534 ns
+       at ``ldpc_llr_data`` and -0.151 ns at ``cfg_rdata``, against +0.235 ns and +0.226 ns
+       with the fast arrivals.
+     - medium
+     - One file for each mode and corner (``frx_func_slow.sdc``, ``frx_func_fast.sdc``,
+       ``frx_shift_slow.sdc``, ``frx_shift_fast.sdc``), each with the arrivals of its own corner
+       only and no variable.
+     - ``make views`` reads each file at its corner in plain OpenSTA, where any warning fails,
+       and ``make test-handoff-sdc`` keeps its bad input. Slacks under each file agreed with
+       the project's constraints within 1 ps on the views rebuilt from release 1.0.
    * - R-13
      - The short-frame BCH sizes and the BCH generator had never been compared with the
        standard's text. A wrong size or polynomial power shared by model, bench and RTL would

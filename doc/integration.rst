@@ -29,8 +29,10 @@ database of the ECO stage.
      - routed netlist, scan chains stitched
    * - ``frx.spef``
      - parasitics of the routed layout
-   * - ``frx_func.sdc``, ``frx_shift.sdc``
-     - constraints of the two modes, with the clock arrivals of the routed tree as numbers
+   * - ``frx_func_slow.sdc``, ``frx_func_fast.sdc``, ``frx_shift_slow.sdc``,
+       ``frx_shift_fast.sdc``
+     - constraints of each mode at each corner, with that corner's clock arrivals of the routed
+       tree as numbers
 
 The project's constraints count each port budget from the clock arrival at the register
 nearest the mean arrival, which the sign-off command's ``at_mean_arrival`` gives as a reference
@@ -38,19 +40,21 @@ pin. The views step evaluates it in the routed layout at each corner, with the v
 parasitics, and ``scripts/handoff_sdc.py`` writes each use out as a plain ``-clock`` with that
 arrival added to the input delay or taken from the output delay. The early arrival goes into the
 ``-min`` delays and the late one into the ``-max`` delays, as the reference pin does in the
-sign-off timing. Read in OpenROAD with the views of run R08, the worst setup and hold slacks
-from the inputs and to the outputs under ``frx_func.sdc`` agreed with those under the
-functional constraints within 2 ps at both corners. This comparison was not repeated on the
-views of run R10, and the shift constraints were not compared.
-The first line of each file names its source. The arrivals hold for the routed tree, so the
-files propagate the clocks.
+sign-off timing. The first line of each file names its source. The arrivals hold for the
+routed tree, so the files propagate the clocks.
 
-The Tcl variable ``frx_corner`` picks the arrivals of the ``slow`` corner (the default) or of
-the ``fast`` one, and must be set before the file is read for the fast corner, because the
-arrivals differ between the corners (Clock arrivals in the constraints). ``make views`` fails unless each file reads
-in plain OpenSTA (``sta``) at both corners with ``frx.v``, ``frx.spef`` and the kit's Liberty,
-without an error or warning and with a clean ``check_setup``. ``make test-handoff-sdc`` shows the
-same read failing on constraints that still call ``at_mean_arrival``.
+The arrivals differ between the corners (Clock arrivals in the constraints), so each file holds
+the arrivals of its own corner only and is read as it is, with no variable set beforehand. The
+``_slow`` files go with ``frx_slow.lib`` and the ``_fast`` files with ``frx_fast.lib``.
+``make views`` fails unless each file reads in plain OpenSTA (``sta``) at its own corner with
+``frx.v``, ``frx.spef`` and the kit's Liberty, without an error or warning and with a clean
+``check_setup``. ``make test-handoff-sdc`` shows the same read failing on constraints that
+still call ``at_mean_arrival``.
+
+The files were compared with the project's constraints on the views rebuilt from release 1.0,
+in plain OpenSTA with the sign-off command's ``at_mean_arrival`` sourced for the project's
+side. For each mode, corner and clock, the worst setup and hold slacks from the inputs and to
+the outputs agreed within 1 ps.
 
 The reference model is ``model/frx_model`` (Python 3.11 with NumPy), and its README says how to
 compare it with captured ports.

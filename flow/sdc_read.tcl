@@ -11,7 +11,6 @@ if {[info exists ::env(SDC_SPEF)]} {
     read_spef $::env(SDC_SPEF)
 }
 
-set frx_corner $corner
 read_sdc $::env(SDC_FILE)
 check_setup -verbose
 puts "sdc: read $::env(SDC_FILE) at the $corner corner"

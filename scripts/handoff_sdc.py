@@ -4,7 +4,7 @@
 The project's constraints count port budgets from at_mean_arrival, which only the sign-off command
 defines: the clock arrival at the register nearest the mean, late for -max and early for -min delays.
 Each use becomes a plain -clock with that arrival added to the delay (inputs) or taken from it
-(outputs), picked per corner by the Tcl variable frx_corner (slow unless set).
+(outputs). Arrivals differ between corners, so each corner gets a file of its own.
 """
 import argparse
 import re
@@ -47,10 +47,10 @@ def shifted(delay, variable, sign):
     return f"[expr {{{delay} {sign} ${variable}}}]"
 
 
-def convert(lines, corners, source_name, routed_name):
+def convert(lines, corner, arrivals, source_name, routed_name):
     clocks = {}
     out = [
-        f"# generated from {source_name} by scripts/handoff_sdc.py, with the clock arrivals of {routed_name}",
+        f"# generated from {source_name} by scripts/handoff_sdc.py, with the {corner} corner's clock arrivals of {routed_name}",
         "",
     ]
     skip_blank = False
@@ -69,19 +69,13 @@ def convert(lines, corners, source_name, routed_name):
             variable, clock = match.groups()
             clocks[variable] = clock
             if len(clocks) == 1:
-                names = " or ".join(corners)
                 out.append("# the arrivals below are those of the routed clock tree, so its clocks are propagated")
                 out.append("set_propagated_clock [all_clocks]")
                 out.append("")
-                out.append("# clock arrival in ns at the register nearest the mean arrival of all registers,")
-                out.append("# early for the -min delays and late for the -max delays; set frx_corner to")
-                out.append(f"# {names} before reading")
-                out.append("if {![info exists frx_corner]} {")
-                out.append(f"    set frx_corner {next(iter(corners))}")
-                out.append("}")
+                out.append(f"# clock arrival in ns at the {corner} corner, at the register nearest the mean arrival")
+                out.append("# of all registers, early for the -min delays and late for the -max delays")
             for side, word in (("-min", "early"), ("-max", "late")):
-                table = " ".join(f"{corner} {values[clock][side]:.4f}" for corner, values in corners.items())
-                out.append(f"set {variable}_{word} [dict get {{{table}}} $frx_corner]")
+                out.append(f"set {variable}_{word} {arrivals[clock][side]:.4f}")
             continue
 
         match = DELAY.match(text)
@@ -109,18 +103,15 @@ def convert(lines, corners, source_name, routed_name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("constraints")
-    parser.add_argument("arrivals", nargs="+", help="CORNER=FILE, with one 'CLOCK NS' line a clock")
+    parser.add_argument("arrivals", help="CORNER=FILE, with one line a clock as flow/arrivals.tcl writes it")
     parser.add_argument("--routed", required=True, help="routed database named in the first line")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    corners = {}
-    for item in args.arrivals:
-        corner, _, path = item.partition("=")
-        corners[corner] = read_arrivals(path)
+    corner, _, path = args.arrivals.partition("=")
     source = Path(args.constraints)
     try:
-        lines = convert(source.read_text().splitlines(), corners, args.constraints, args.routed)
+        lines = convert(source.read_text().splitlines(), corner, read_arrivals(path), args.constraints, args.routed)
     except (ValueError, KeyError) as error:
         sys.exit(f"handoff_sdc: {args.constraints}: {error}")
     Path(args.output).write_text("\n".join(lines) + "\n")

@@ -285,16 +285,15 @@ def lef_tables(path):
 def arrival_rows(views):
     rows = []
     for mode in ("func", "shift"):
-        text = (views / f"frx_{mode}.sdc").read_text()
-        found = {}
-        for variable, side, table in re.findall(r"^set (\w+)_(early|late) \[dict get \{([^}]*)\} \$frx_corner\]", text, re.M):
-            clock = re.search(rf"-clock (\w+) -(?:max|min) [^\n]*?\${variable}_(?:early|late)\b", text)
-            clock = clock.group(1) if clock else variable
-            pairs = table.split()
-            for corner, value in zip(pairs[::2], pairs[1::2]):
-                found.setdefault((clock, corner), {})[side] = float(value)
-        for (clock, corner), sides in found.items():
-            rows.append([mode, f"``{clock}``", corner, f"{sides['early']:.3f}", f"{sides['late']:.3f}"])
+        for corner in ("slow", "fast"):
+            text = (views / f"frx_{mode}_{corner}.sdc").read_text()
+            found = {}
+            for variable, side, value in re.findall(r"^set (\w+)_(early|late) ([-\d.]+)$", text, re.M):
+                clock = re.search(rf"-clock (\w+) -(?:max|min) [^\n]*?\${variable}_(?:early|late)\b", text)
+                clock = clock.group(1) if clock else variable
+                found.setdefault(clock, {})[side] = float(value)
+            for clock, sides in found.items():
+                rows.append([mode, f"``{clock}``", corner, f"{sides['early']:.3f}", f"{sides['late']:.3f}"])
     return rows
 
 
@@ -376,10 +375,11 @@ def main():
     lines += ["Pins and obstructions", "---------------------", ""]
     lines += lef_tables(views / "frx.lef")
     lines += ["Clock arrivals in the constraints", "---------------------------------", ""]
-    lines += ["``frx_func.sdc`` and ``frx_shift.sdc`` count the port budgets from these clock arrivals,",
-              "in ns after the edge at the clock pin, at the register nearest the mean arrival over the",
-              "clock's registers. The early arrival goes into the -min delays and the late one into the",
-              "-max delays, added at the inputs and taken off at the outputs.", ""]
+    lines += ["The constraints of each mode and corner (``frx_func_slow.sdc`` and the three like it) count",
+              "the port budgets from these clock arrivals of their own corner, in ns after the edge at the",
+              "clock pin, at the register nearest the mean arrival over the clock's registers. The early",
+              "arrival goes into the -min delays and the late one into the -max delays, added at the",
+              "inputs and taken off at the outputs.", ""]
     lines += list_table(["Mode", "Clock", "Corner", "Early (ns)", "Late (ns)"], arrival_rows(views))
     lines += ["Libraries behind the views", "--------------------------", ""]
     lines += ["Each model was written with these Liberty files of the PDK (``libs.ref`` of ihp-sg13g2).", ""]

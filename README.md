@@ -59,7 +59,7 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 | `make ci` | The test command: the sign-off's lock, design, bench, coverage and mutant checks, the unit benches and model tests, the flow through placement with its checks and the bad inputs of the project's checks, equivalence and the early sign-off |
 | `make unit` | Unit testbenches under `tb/unit` |
 | `make synth place cts route eco gds` | The flow, a database saved after each stage |
-| `make views` | Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| `make views` | Hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC for each mode and corner |
 | `make signoff` | Rebuilds to GDS and the views, and runs the whole sign-off and the project's own checks |
 | `make release` | The same, with the sign-off's release bars |
 | `make verif` | Scan shift, reset and header latency checks |
@@ -110,8 +110,7 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 - A frame under another Gold code leaves the tracking's frequency word disturbed, and the
   next frame starts from it until its pilot blocks correct it (about 40 degrees of drift by
   the first pilot block in the bench case).
-- The handed-off constraints hold the clock arrivals of both corners, chosen by the Tcl
-  variable `frx_corner`, and the views carry one nominal SPEF for both corners. The Liberty
-  tables of the integration notes are read at 0.1 ns transition.
+- The views carry one nominal SPEF for both corners. The Liberty tables of the integration
+  notes are read at 0.1 ns transition.
 - DRC ran the kit's main rules only. The extra and density rules were left out, as the
   sign-off allows above 10,000 cells.
