@@ -99,13 +99,17 @@ $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
 	grep -E "^(eco: [0-9]|worst slack|tns)" $(@D)/eco.log
 
-# layout stream with the kit's cell and sram views, and a small picture
-gds: $(FLOW)/gds/frx.gds
+# layout stream with the kit's cell and sram views, and a small picture of units, macros, straps and pins
+gds: $(FLOW)/gds/frx.gds $(FLOW)/gds/frx.png
 
 $(FLOW)/gds/frx.gds: $(FLOW)/final/final.odb flow/gds.py
 	@mkdir -p $(@D)
 	GDS_DEF=$(FLOW)/final/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	PICTURE_GDS=$@ PICTURE_PNG=$(FLOW)/gds/frx.png klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+$(FLOW)/gds/frx.png: $(FLOW)/final/final.odb flow/picture.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW)/final/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	tail -1 $(@D)/picture.log
 
 # clock insertion and skew, and static drop, on the routed layout
 clock-report: $(FLOW)/final/final.odb
@@ -246,7 +250,7 @@ check-floorplan: $(FLOW)/place/place.odb
 test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
 
-picture: $(FLOW)/gds/frx.gds
+picture: $(FLOW)/gds/frx.png
 
 equiv: $(FLOW)/place/place.odb
 	$(PROVE) --top $(TOP) --synth $(FLOW)/synth/$(TOP).v --netlist $(FLOW)/place/place.v --hints $(FLOW)/synth/hints \

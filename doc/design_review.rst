@@ -229,6 +229,18 @@ flow's layout stages.
        commit, its changes and the run that signed it off (1.0 is b38695a, signed off by R11),
        and every mention of the tag now names the commit.
      - Run R11, made from a clean clone of b38695a.
+   * - R-11
+     - The README's layout picture, drawn from the GDS with every routing layer in dark
+       colours, showed a mass of wires in which the SRAM macros, the units and the supply grid
+       could not be told apart.
+     - low
+     - The picture is drawn from the routed DEF and the LEF views. Standard cells are coloured
+       by the unit of the specification's size table, taken from the register names and
+       carried to the other cells over nets of up to 40 pins, or else from the cells placed
+       around them. SRAM macros, the TopMetal1 and Metal5 straps and the signal pins are drawn
+       over them, with a legend.
+     - ``make picture`` (part of ``make gds``) on the database of release 1.0: 12,850 cells by
+       name, 59,972 by nets and none by place, of 72,822.
    * - R-12
      - Each handed-off constraint file held the arrivals of both corners and took the slow ones
        unless the Tcl variable ``frx_corner`` was set first. Read at the fast corner in plain

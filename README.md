@@ -10,6 +10,9 @@ block, to be signed off at 118 MHz (8.47 ns) at the slow corner, with LANES = 1.
 
 ![Layout of the routed block](runs/frx.png)
 
+Standard cells coloured by unit, SRAM macros, supply straps and signal pins of the routed
+database of release 1.0 (commit b38695a), rebuilt as in run R11 and drawn by `make picture`.
+
 **Status: signed off.** `make release` from a clean checkout (run R10, commit 51f8b23) rebuilt
 the block to GDS and the hand-off views, and the sign-off, judged by its release bars, gave
 SIGNOFF PASS with 30 checks passed. The project's own checks (scan shift, reset, header latency,
