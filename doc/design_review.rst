@@ -218,3 +218,125 @@ that followed (run R09, specification section Layout stages).
        it), then the bench was extended.
      - Bench run ``control``: a QPSK frame under Gold code 4711, then a QPSK and a 16APSK
        frame under the receiver's code that must decode.
+
+Review of the FREQUENCY change
+------------------------------
+
+Release 1.1 adds the FREQUENCY register to the released block as an ECO. Its specification was
+reviewed in the same way as the plan, by a review that worked from the requirements and the
+change's specification only. The specification was changed for every finding but F-6 and F-8,
+and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - F-1
+     - Write W0 is acknowledged at A0, W1 at A0 + 11 ``cfg_clk`` cycles, and a taken frame's
+       ``sym_sof`` is sampled at A0 + 12. The rule that a second write replaces the seed gave
+       one load of W1, the timing rule a load of W0, and the crossing two loads.
+     - medium
+     - Loads are defined at ``sym_clk``. A write whose round arrives before an earlier write's
+       load has been made replaces the seed, and the two give one load of the later value.
+       Otherwise each is loaded in turn by successive taken frames. The timing window applies
+       to each write.
+     - Planned run with a seed written mid-frame.
+   * - F-2
+     - A frame whose ``sym_sof`` is sampled 10 ``sym_clk`` cycles before the write's
+       acknowledge was to keep its word, but the load is decided when header symbol 0 reaches
+       the tracking, an unstated delay later, so the frame could take the seed.
+     - medium
+     - The delay is stated. The tracking takes header symbol 0 at the ninth edge after edge S
+       and loads if the request has arrived by edge S+8 (67.8 ns), while the request arrives
+       56.9 ns after the acknowledge at the earliest. A frame sampled 10 ``cfg_clk`` cycles or
+       more after the acknowledge takes the seed, and one sampled 2 ``sym_clk`` cycles or more
+       before it keeps its word.
+     - Planned run with a seed written mid-frame.
+   * - F-3
+     - A round carrying SEED1 and RX_ENABLE 1 is held across ``sym_rst_n`` while FREQUENCY is
+       written to SEED2 during the reset. After the release the first frame loads SEED1, not the
+       last SEED written as stated, and a frame after it loads SEED2.
+     - high
+     - The specification states that a round captured before the release is delivered after
+       it, for the seed and for RX_ENABLE, LLR_SHIFT and SCRAMBLE as in release 1.0. The first
+       frame starts from the seed of the latest round to arrive, and a write made during the
+       reset or within about one round before the release is loaded by a later taken frame under
+       its own load request.
+     - Planned run with ``sym_rst_n`` alone and a FREQUENCY write in the first cycle after the
+       reset ends.
+   * - F-4
+     - ``cfg_rst_n`` clears the ``cfg_clk`` domain in mid-round while the ``sym_clk`` side may
+       still take the round's data, so the 24-bit seed could mix old bits with 0 and be loaded.
+     - medium
+     - RTL changed. The round's seed register has no reset and is not loaded while the
+       ``cfg_clk`` domain is in reset. The first round after the reset carries CANCEL, so its
+       seed, which may be the old one, is never loaded.
+     - Planned run with ``cfg_rst_n`` alone and a FREQUENCY access in the first cycle after the
+       reset ends.
+   * - F-5
+     - A seeded frame is truncated after its first pilot block. The next frame starts from the
+       corrected F, not from the seed as stated, and whether a rejected frame's pilot blocks
+       correct F was not said.
+     - medium
+     - A truncated frame keeps the corrections of the pilot blocks that took effect before the
+       early ``sym_sof``, and a rejected frame has no pilot blocks processed. F keeps the seed
+       into the next frame only when the loading frame was rejected or truncated before its
+       first pilot block took effect.
+     - Specification text.
+   * - F-6
+     - A FREQUENCY read while the ``sym_clk`` domain is in reset completes with 0, which was
+       read as a port accepting a transfer into logic in reset (STATUS behaves the same).
+     - medium
+     - None. The register port's logic on ``cfg_clk`` is not in reset and answers for the
+       ``sym_clk`` registers, as it has for STATUS and the counters since release 1.0 and as the
+       interface specification states. No port accepts a transfer into logic that is in reset.
+     - The register unit testbench's accesses while the ``sym_clk`` domain is held in reset.
+   * - F-7
+     - The sign of F was not defined. Software that seeds +f where -f is meant starts 2f away,
+       and the first frame fails from about 126 steps (890 Hz).
+     - medium
+     - Positive F means that the received symbols turn from +I towards +Q from one symbol to
+       the next, as for a carrier above its nominal frequency, and the tracking removes that
+       turn. This is the reference model's convention.
+     - Planned 32APSK 8/9 run with the first frame seeded and unseeded.
+   * - F-8
+     - FREQUENCY was marked RW but SEED does not read back, so a write and read-back test
+       fails, and software cannot tell which frame took the seed.
+     - medium
+     - None in the function. The change request defines FREQUENCY as SEED written and F read,
+       and F equals the seed from header symbol 1 of the loading frame until its first pilot
+       block. The access is marked "W: SEED, R: F" and the text says that SEED cannot be read
+       back. A load-pending status bit was left out to keep the change to the requested
+       function.
+     - Planned run that reads FREQUENCY back after frames.
+   * - F-9
+     - The step and range held at 118 Msym/s only, the range was given as +-2^23, and the
+       tolerances were rounded past their bounds (252 steps for 1.5e-5 cycles per symbol,
+       which is 251.7).
+     - low
+     - One step is Rs / 2^24 Hz (7.03 Hz at 118 Msym/s), the range is -2^23 to 2^23 - 1
+       steps, and the tolerances are whole steps inside their bounds (251, 335 and 1,677).
+     - Specification text. Planned 32APSK 8/9 run with the first frame seeded and unseeded.
+   * - F-10
+     - "Each write is loaded at most once" against the load after ``sym_rst_n``, "a read never
+       returns SEED" although F equals SEED after a load, "all of the ``sym_clk`` domain is 0"
+       against the pending flag's reset value of 1, and "about 3 ``cfg_clk`` cycles" as a
+       figure that a testbench cannot check.
+     - low
+     - The load after ``sym_rst_n`` is the reset's own request, not a write's. SEED cannot be
+       read back. A load is pending after ``sym_rst_n``. The window in which a read can still
+       see the ``sym_clk`` reset keeps its wording, because it is unchanged from release 1.0
+       and the specification gives no exact count for it.
+     - Specification text.
+   * - F-11
+     - CONTROL (RX_ENABLE 1) and FREQUENCY written 4 ``cfg_clk`` cycles apart can cross in
+       different rounds, so the first frame taken runs unseeded.
+     - low
+     - The interface specification notes that FREQUENCY should be written before RX_ENABLE is
+       set to 1, and again after ``sym_rst_n`` if the seed must be current.
+     - Specification text.

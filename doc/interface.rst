@@ -411,8 +411,8 @@ meet`_).
      - ID
      - RO
      - cfg
-     - 0x4652_5802
-     - fixed value ("FRX", version 2)
+     - 0x4652_5803
+     - fixed value ("FRX", version 3)
    * - 0x01
      - CONTROL
      - RW
@@ -447,6 +447,13 @@ meet`_).
      - [17:0] ROOT: start state of the x register of the physical-layer scrambling sequence,
        bit k = x(k) (1 for Gold code 0), [31] BYPASS: 1 leaves the symbols after the header
        unchanged
+   * - 0x06
+     - FREQUENCY
+     - W: SEED, R: F
+     - W cfg, R sym
+     - 0
+     - Write: [23:0] SEED, the seed of the tracking's frequency word, [31:24] ignored. Read:
+       [31:0] F, the frequency word, sign-extended from 24 bits (see `Frequency word`_)
    * - 0x20 to 0x23
      - FRAMES_QPSK, FRAMES_8PSK, FRAMES_16APSK, FRAMES_32APSK
      - RO
@@ -513,10 +520,77 @@ reference model's ``LLR_SHIFT_DEFAULT``. Note that CONTROL, LLR_SHIFT and SCRAMB
 ``cfg_clk`` registers. Their ``sym_clk`` copies are sent again and again in one transfer, and
 follow within 10 ``cfg_clk`` cycles of the acknowledge. Because the lanes use LLR_SHIFT as it
 arrives, it should be changed only while RX_ENABLE is 0 and STATUS shows no frame in flight.
-SCRAMBLE is taken with each header.
+SCRAMBLE is taken with each header. FREQUENCY is written on ``cfg_clk`` and read from
+``sym_clk``, and SEED cannot be read back.
 
 The ROOT of Gold code n is the x-register state after n steps from x(0) = 1 and x(1) to x(17) =
 0. The reference model computes it (``root_from_code``).
+
+Frequency word
+--------------
+
+The tracking follows the residual carrier frequency with a frequency word F, a signed 24-bit
+number in units of 2^-24 cycles per symbol. One step is Rs / 2^24 Hz at a symbol rate of Rs
+(7.03 Hz at 118 Msym/s), and F covers -2^23 to 2^23 - 1 steps. Positive F means that the
+received symbols turn from +I towards +Q (counterclockwise) from one symbol to the next, as they
+do when the received carrier is above its nominal frequency, and the tracking removes that turn.
+Each pilot block of an accepted frame corrects F, and a frame starts from the F that the frames
+before it left unless a seed is loaded. FREQUENCY is present from ID version 3.
+
+A read of FREQUENCY returns F sign-extended to 32 bits, as the tracking holds it in one
+``sym_clk`` cycle, taken when the read request reaches that domain. It is acknowledged as a
+register on ``sym_clk``.
+
+A write stores ``cfg_wdata[23:0]`` in SEED and requests one load. It is acknowledged as a
+register on ``cfg_clk``. SEED and the load request cross to ``sym_clk`` in the repeating transfer
+of the configuration. The ``sym_clk`` copy of SEED follows SEED with every transfer, and a load
+takes the copy as it stands.
+
+A taken frame loads the seed when a load is pending at the moment its header symbol 0 reaches the
+tracking, and the load is then no longer pending. Header symbol 0 still advances the phase by the
+old F, and every later symbol by the seed, until the frame's first pilot block corrects F. A read
+in that time returns the seed. Frames that are not taken leave the load pending. A rejected or
+truncated frame uses the load like any other taken frame. A pilot block corrects F at the 65th
+symbol after its last one (symbol 1630 of the frame for the first block), if the frame is still
+running there, and a rejected frame has no pilot blocks processed. The next frame therefore
+starts from the seed only when the loading frame was rejected or was truncated before its symbol
+1630.
+
+Loads are decided in the ``sym_clk`` domain. Let edge A be the ``cfg_clk`` edge at which
+``cfg_ack`` of the write rises, and edge S the ``sym_clk`` edge that samples a frame's
+``sym_sof``. The load request travels in the first transfer round captured after edge A, at the
+``cfg_clk`` edge after A at the earliest, and reaches ``sym_clk`` at the third ``sym_clk`` edge
+after that capture. It therefore arrives no earlier than 40 + 2 x 8.47 = 56.9 ns after edge A, and
+no later than 10 ``cfg_clk`` cycles after it. The tracking takes header symbol 0 at edge S+9, and
+the frame loads if the request has arrived by edge S+8, which is 8 x 8.47 = 67.8 ns after edge S.
+For each write this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge S
+     - Load
+   * - 10 ``cfg_clk`` cycles or more after edge A
+     - this frame, unless an earlier taken frame has made the load
+   * - 2 ``sym_clk`` cycles or more before edge A
+     - not this frame, which keeps its word, but a later taken frame
+   * - in between
+     - this frame or the next taken one, once
+
+A frame whose ``sym_sof`` is sampled up to 10.8 ns before edge A can still load the seed, and the
+bound of 2 ``sym_clk`` cycles (16.9 ns) leaves the rest as margin for the synchroniser.
+
+A write whose round arrives before the load of an earlier write has been made replaces the seed,
+and the two give one load of the later value. Otherwise the writes are loaded in turn by
+successive taken frames. What the resets do to F, SEED and a pending load is given in
+`Resets`_.
+
+To have the first frame after the receiver is enabled start from the seed, FREQUENCY should be
+written before RX_ENABLE is set to 1. Transfer rounds arrive in order, so the seed then reaches
+``sym_clk`` no later than RX_ENABLE does. RX_ENABLE resets to 1, so after ``cfg_rst_n`` this
+means writing CONTROL to 0 first. After ``sym_rst_n`` FREQUENCY should be written again if the
+seed must be current.
 
 BIST port
 ---------
@@ -572,26 +646,41 @@ With ``test_mode`` = 1 both steps follow the pin directly.
      - Its own domain
      - What the other domain sees
    * - ``cfg_rst_n`` alone
-     - CONTROL and LLR_SHIFT return to their reset values. An access in progress is abandoned,
-       ``cfg_ack`` is low and no request is taken. A request still held when the reset ends is
-       then served in full.
+     - CONTROL, LLR_SHIFT, SCRAMBLE and SEED return to their reset values. An access in
+       progress is abandoned, ``cfg_ack`` is low and no request is taken. A request still held
+       when the reset ends is then served in full, and a FREQUENCY write after the reset is
+       loaded as any write.
      - The counters, status and BIST keep running. ``cfg_rx_enable`` and ``cfg_llr_shift``
        keep their values until the reset values arrive through the normal transfer, within 10
-       ``cfg_clk`` cycles after the reset ends.
+       ``cfg_clk`` cycles after the reset ends. F keeps its value. The first transfer after the
+       reset drops a pending load, and the seed that it carries, which may be the old one, is
+       not loaded. A taken frame whose header symbol 0 reaches the tracking before that
+       transfer arrives can still load the old seed once.
    * - ``sym_rst_n`` alone
      - Every counter is 0, every unit drops its frame, ``ldpc_llr_valid``, ``ldpc_hard_ready``
        and ``dfr_valid`` are low, BIST stages and ``bist_dout`` are 0. The RX_ENABLE copy is 0
-       until the ``cfg_clk`` values arrive again, within 10 ``cfg_clk`` cycles after the reset
-       ends. The LLR_SHIFT copy returns to its reset value until then.
-     - CONTROL and LLR_SHIFT keep their values. An access to a ``sym_clk`` register while the
-       reset is seen completes with ``cfg_rdata`` = 0, and a COUNT_CLEAR is lost (the counters
-       are 0 anyway). An access that the reset cuts completes with 0 or with the value read
-       before the reset. An access started within about 3 ``cfg_clk`` cycles of the release can
-       still see the reset and read 0.
+       until the first transfer arrives after the reset ends. The LLR_SHIFT copy returns to its
+       reset value and the seed copy to 0 until then. F is 0, and one load is pending, requested
+       by the reset itself and not by a write. The first transfer to arrive can have been
+       captured before or during the reset, because its request is held until it is
+       acknowledged. A value written during the reset, or within about one round before its
+       release, then arrives with the next transfer, within 10 ``cfg_clk`` cycles after the
+       reset ends. The first frame taken starts from the seed of the last transfer to arrive
+       before its header symbol 0 reaches the tracking. That is the last SEED written unless a
+       write came in that time, and such a write is then loaded under its own load request,
+       possibly by a later taken frame.
+     - CONTROL, LLR_SHIFT, SCRAMBLE and SEED keep their values. An access to a ``sym_clk``
+       register (a FREQUENCY read included) while the reset is seen completes with
+       ``cfg_rdata`` = 0, and a COUNT_CLEAR is lost (the counters are 0 anyway). An access
+       that the reset cuts completes with 0 or with the value read before the reset. An access
+       started within about 3 ``cfg_clk`` cycles of the release can still see the reset and
+       read 0.
    * - Both
      - As above in each domain.
      - Every register is at its reset value once both domains are out of reset and one
-       transfer has completed.
+       transfer has completed. F and SEED are 0, the first transfer drops the load that the
+       ``sym_clk`` reset requested, and the first frame starts from F = 0 unless FREQUENCY is
+       written after the resets.
 
 ``sym_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles (160 ns) for the register port
 to see it. A shorter pulse resets the ``sym_clk`` domain all the same, but an access that it cuts
@@ -616,6 +705,18 @@ Where requests meet
    * - A write of CONTROL or LLR_SHIFT and frames in flight
      - RX_ENABLE is taken by the front end at the next ``sym_sof``. LLR_SHIFT is used as it
        arrives (see `Registers`_).
+   * - A FREQUENCY write and a frame start
+     - The frame loads the seed, keeps its word, or does either, by the window given in
+       `Frequency word`_. Each load request is used by one frame.
+   * - A FREQUENCY read and a change of F at a load or a pilot block
+     - The read returns F of one ``sym_clk`` cycle, before or after the change.
+   * - A FREQUENCY write and a write of CONTROL, LLR_SHIFT or SCRAMBLE
+     - All cross in the same repeating transfer, and rounds arrive in the order in which they
+       were captured, so a value written later never reaches ``sym_clk`` earlier. Each then
+       takes effect by its own rule. A seed and an RX_ENABLE of 1 that arrive in the same round
+       act at the same ``sym_sof``.
+   * - A FREQUENCY write and either reset
+     - See `Resets`_. A pending load is dropped by ``cfg_rst_n`` and not by ``sym_rst_n``.
    * - Register access and BIST
      - Independent. STATUS.BIST_ACTIVE reads 1 for a copy taken in a ``sym_clk`` cycle from
        edge a to edge f+2, with the edges defined in `BIST port`_.

@@ -251,6 +251,39 @@ LANES = 1 (1701 at LANES = 2).
 
 .. include:: units/frontend.rst
 
+Frequency seed
+~~~~~~~~~~~~~~
+
+Release 1.1 adds the register FREQUENCY as an ECO to the frozen design. A write seeds the
+tracking's frequency word ``f`` (F in the interface specification) at the start of a later
+frame, and a read returns ``f``. The change touches ``frx_regs``, ``frx_track``, ``frx_sym_in``
+and the top level.
+
+On ``cfg_clk`` a write stores SEED in ``seed_q`` (reset 0) and sets ``seed_written_q``, and
+``cfg_rst_n`` sets ``seed_fresh_q``. Each transfer round takes ``seed_q`` into ``xfer_seed_q``,
+``seed_written_q`` into ``xfer_seed_load_q`` (LOAD) and ``seed_fresh_q`` into
+``xfer_seed_cancel_q`` (CANCEL), and clears both flags. A write stored at the edge of a take sets
+``seed_written_q`` again, so its load goes with the next round together with its value. On
+``sym_clk`` every arriving round updates the seed copy ``seed_sym_q`` (reset 0). The flag
+``seed_pending_q`` resets to 1, which is the load that ``sym_rst_n`` requests, and on each
+arrival becomes LOAD when CANCEL is set and LOAD or its old value otherwise.
+
+``frx_sym_in`` marks header symbol 0 of a taken frame as it reaches the tracking at stage 8
+(``trk_start``). In that symbol's cycle ``frx_track`` loads ``f`` with ``seed_sym_q`` if
+``seed_pending_q`` is set, while the phase still advances by the old ``f``, and the pending flag
+clears. A round that arrives at the same edge is not seen by that frame and leaves the flag at
+its LOAD. A FREQUENCY read goes through the access handshake like a STATUS read.
+``sym_frequency_q`` takes ``f`` at the edge at which the request reaches ``sym_clk``, and the
+``cfg_clk`` side answers with it sign-extended. Like ``sym_rdata_q`` it has no reset.
+
+The seed matters for the first frame after a reset, before any pilot block has corrected ``f``.
+In the reference model, without noise and at 32APSK 8/9, which has the least margin, a frame
+decodes with every LLR sign right when the word it starts from is within 251 steps (1.5e-5
+cycles per symbol) of the true offset, and it does not at 335 steps (2e-5). Later frames at
+the same offset have learned it from the pilot blocks and decode up to 1e-4 cycles per symbol
+(1,677 steps). An unseeded first frame therefore tolerates an offset of 251 steps, and a seeded
+one an error of 251 steps around its seed.
+
 .. include:: units/lane.rst
 
 .. include:: units/dint.rst
@@ -342,11 +375,19 @@ reset. A reset acts on its own domain alone, and while a domain is in reset its 
 transfer and its valid, ready and acknowledge outputs are low.
 
 The configuration (CONTROL, LLR_SHIFT and SCRAMBLE) crosses to ``sym_clk`` in one transfer that
-repeats without end. After a reset of either domain alone the ``sym_clk`` copy therefore agrees
-with the registers again within 10 ``cfg_clk`` cycles. After ``sym_rst_n`` the receive enable
-copy is 0 until that transfer arrives, so the first frame taken after the reset is decoded with
-the programmed settings. The interface specification states what the other domain sees
-meanwhile.
+repeats without end. From release 1.1 the same transfer carries the frequency seed with its LOAD
+and CANCEL bits (``xfer_seed_q``, ``xfer_seed_load_q`` and ``xfer_seed_cancel_q``, see Frequency
+seed). After a reset of either domain alone the ``sym_clk`` copy therefore agrees with the
+registers again within 10 ``cfg_clk`` cycles. After ``sym_rst_n`` the receive enable copy is 0
+until a transfer arrives, so no frame is taken before the configuration has arrived. A round
+captured before or during that reset is held by its request and delivered after the release,
+so a value written during the reset, or within about one round before its release, arrives with
+the round after it. The interface specification states what the other domain sees meanwhile.
+
+``xfer_seed_q`` has no reset and is not loaded while the ``cfg_clk`` domain is in reset, nor at
+the first edge after it (``seed_running_q`` is 0 until then), so a ``cfg_rst_n`` in mid-round cannot tear the 24-bit seed that the
+``sym_clk`` side may still take. The first round after that reset carries CANCEL, so its seed,
+which may be the old one, is never loaded.
 
 Timing exceptions
 -----------------
