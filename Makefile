@@ -5,6 +5,8 @@ DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/frx.toml
+FINAL ?= $(FLOW)/final
+GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
@@ -100,26 +102,26 @@ $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	grep -E "^(eco: [0-9]|worst slack|tns)" $(@D)/eco.log
 
 # layout stream with the kit's cell and sram views, and a small picture of units, macros, straps and pins
-gds: $(FLOW)/gds/frx.gds $(FLOW)/gds/frx.png
+gds: $(GDS_DIR)/frx.gds $(GDS_DIR)/frx.png
 
-$(FLOW)/gds/frx.gds: $(FLOW)/final/final.odb flow/gds.py
+$(GDS_DIR)/frx.gds: $(FINAL)/final.odb flow/gds.py
 	@mkdir -p $(@D)
-	GDS_DEF=$(FLOW)/final/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	GDS_DEF=$(FINAL)/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-$(FLOW)/gds/frx.png: $(FLOW)/final/final.odb flow/picture.py
+$(GDS_DIR)/frx.png: $(FINAL)/final.odb flow/picture.py
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW)/final/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	PICTURE_DEF=$(FINAL)/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	tail -1 $(@D)/picture.log
 
 # clock insertion and skew, and static drop, on the routed layout
-clock-report: $(FLOW)/final/final.odb
-	FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(FLOW)/final/clock.log 2>&1; \
-	    status=$$?; grep -E "^(clock|FIGURE)" $(FLOW)/final/clock.log; exit $$status
+clock-report: $(FINAL)/final.odb
+	FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/clock_report.tcl > $(FINAL)/clock.log 2>&1; \
+	    status=$$?; grep -E "^(clock|FIGURE)" $(FINAL)/clock.log; exit $$status
 
 # no output port may change through an asynchronous clear or preset; the bad input must fail
-reset-paths: $(FLOW)/final/final.odb
-	FLOW_CORNER=slow FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/reset_paths.tcl > $(FLOW)/final/reset_paths.log 2>&1; \
-	    status=$$?; grep -E "^reset" $(FLOW)/final/reset_paths.log | tail -20; exit $$status
+reset-paths: $(FINAL)/final.odb
+	FLOW_CORNER=slow FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/reset_paths.tcl > $(FINAL)/reset_paths.log 2>&1; \
+	    status=$$?; grep -E "^reset" $(FINAL)/reset_paths.log | tail -20; exit $$status
 
 test-reset-paths:
 	@mkdir -p $(FLOW)
@@ -129,11 +131,11 @@ test-reset-paths:
 	@echo "reset path check failed on tests/cases/checks/reset_paths_bad.v as it must"
 
 # no path launched and captured by sym_clk may lie under an exception, in either mode; the bad input must fail
-exceptions: $(FLOW)/final/final.odb
+exceptions: $(FINAL)/final.odb
 	status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-	    log=$(FLOW)/final/exceptions_$$(basename $$sdc .sdc).log; \
-	    FLOW_CORNER=slow FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$$sdc $(PNR) flow/exceptions.tcl > $$log 2>&1 || status=1; \
+	    log=$(FINAL)/exceptions_$$(basename $$sdc .sdc).log; \
+	    FLOW_CORNER=slow FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$$sdc $(PNR) flow/exceptions.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^exceptions" $$log | grep -v ":     "; \
 	done; \
 	exit $$status
@@ -149,18 +151,18 @@ test-exceptions:
 # the sign-off's, so the check stops when that list differs from the routed layout's crossings.
 FEED_POINTS := signoff/frx.sources.toml
 
-feed-points: $(FLOW)/final/final.odb
-	$(PYTHON) flow/feed_points.py $(FLOW)/final/frx.def -o $(FEED_POINTS)
+feed-points: $(FINAL)/final.odb
+	$(PYTHON) flow/feed_points.py $(FINAL)/frx.def -o $(FEED_POINTS)
 
-ir: $(FLOW)/final/final.odb
-	$(PYTHON) flow/feed_points.py $(FLOW)/final/frx.def -o $(FLOW)/final/feed_points.toml
-	@cmp -s $(FLOW)/final/feed_points.toml $(FEED_POINTS) || { echo "ir: $(FEED_POINTS) differs from the crossings of this layout (make feed-points)"; exit 1; }
-	FLOW_FEED=$(FEED_POINTS) FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/final $(PNR) flow/ir.tcl > $(FLOW)/final/ir.log 2>&1; \
-	    status=$$?; grep -E "^(ir|FIGURE|Error)" $(FLOW)/final/ir.log; exit $$status
+ir: $(FINAL)/final.odb
+	$(PYTHON) flow/feed_points.py $(FINAL)/frx.def -o $(FINAL)/feed_points.toml
+	@cmp -s $(FINAL)/feed_points.toml $(FEED_POINTS) || { echo "ir: $(FEED_POINTS) differs from the crossings of this layout (make feed-points)"; exit 1; }
+	FLOW_FEED=$(FEED_POINTS) FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FINAL) $(PNR) flow/ir.tcl > $(FINAL)/ir.log 2>&1; \
+	    status=$$?; grep -E "^(ir|FIGURE|Error)" $(FINAL)/ir.log; exit $$status
 
-test-ir: $(FLOW)/final/final.odb
+test-ir: $(FINAL)/final.odb
 	@mkdir -p $(FLOW)/ir_bad
-	! FLOW_FEED=tests/cases/checks/ir_bad_feed.toml FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/ir_bad \
+	! FLOW_FEED=tests/cases/checks/ir_bad_feed.toml FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FLOW)/ir_bad \
 	    $(PNR) flow/ir.tcl > $(FLOW)/ir_bad/ir.log 2>&1
 	grep -q "^ir: VDD drops over its limit" $(FLOW)/ir_bad/ir.log
 	grep -q "ir: VSS feed point .* lies on no TopMetal1 strap of VSS" $(FLOW)/ir_bad/ir.log
@@ -174,24 +176,24 @@ STA ?= sta
 
 views: $(VIEWS)/$(TOP).lef $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_slow.sdc $(VIEWS)/$(TOP)_$(mode)_fast.sdc)
 
-$(VIEWS)/$(TOP).lef: $(FLOW)/final/final.odb $(FLOW)/gds/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
+$(VIEWS)/$(TOP).lef: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/$(TOP)_model.sdc
 	for corner in fast slow; do \
-	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
 	        $(PNR) flow/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FLOW)/gds/$(TOP).gds $(@D)/$(TOP).gds
+	cp $(GDS_DIR)/$(TOP).gds $(@D)/$(TOP).gds
 
 # constraints for the chip, one file for each mode and corner with the clock arrivals of the routed
 # tree at that corner as numbers, each read at its corner in plain OpenSTA with the views' netlist
 # and parasitics, where any warning fails
 $(VIEWS)/$(TOP)_%_slow.sdc $(VIEWS)/$(TOP)_%_fast.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
 	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner FLOW_IN=$(FLOW)/final/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
 	        $(PNR) flow/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/arrivals_$*_$$corner.log; exit 1; }; \
 	    $(PYTHON) scripts/handoff_sdc.py $< $$corner=$(VIEWS_WORK)/$*_$$corner.txt \
-	        --routed $(FLOW)/final/final.odb -o $(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc || exit 1; \
+	        --routed $(FINAL)/final.odb -o $(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc || exit 1; \
 	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP).spef) || exit 1; \
 	done
 	cp $(VIEWS_WORK)/$(TOP)_$*_slow.sdc $(VIEWS_WORK)/$(TOP)_$*_fast.sdc $(@D)/
@@ -211,6 +213,69 @@ view-tables:
 	@test -n "$(RUN)" || { echo "view-tables: name the run of $(VIEWS) with RUN=NAME"; exit 1; }
 	$(PYTHON) scripts/view_tables.py --views $(VIEWS) --run $(RUN) -o doc/view_tables.rst
 
+# release 1.1: the FREQUENCY register as a functional eco on release 1.0's routed database. The
+# patches apply to copies of the rtl and bench, whose synthesis is the eco's netlist.
+ECO ?= build/eco/frequency
+ECO_PATCHES := eco/frequency/rtl.patch eco/frequency/tb.patch
+ECO_DESIGN := eco/frequency/design.json
+ECO_CONFIG := signoff/frx_frequency.toml
+ECO_FILES = $(shell $(PYTHON) scripts/design_files.py --design $(ECO_DESIGN))
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir check-floorplan
+ECO_VARIABLES = FINAL=$(ECO)/final GDS_DIR=$(ECO)/gds VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/views_work \
+    VERIF=$(ECO)/verif VERIF_NETLIST=$(ECO)/final/$(TOP).v VERIF_DESIGN=$(ECO_DESIGN) \
+    FLOORPLAN_DEF=$(ECO)/final/$(TOP).def FLOORPLAN_NETLIST=$(ECO)/synth/$(TOP).v
+
+.PHONY: eco-sources eco-synth eco-frequency eco-views eco-checks eco-frozen
+
+eco-sources: $(ECO)/src/applied
+
+$(ECO)/src.sum: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_FILES) tb/frx_tb.sv $(ECO_PATCHES)
+
+$(ECO)/src/applied: $(ECO)/src.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth/$(TOP).v: $(ECO)/src/applied $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
+
+# the changed and new registers' cones, found by simulating both netlists
+$(ECO)/patch.tcl: $(FLOW)/synth/$(TOP).v $(ECO)/synth/$(TOP).v flow/eco_patch.py flow/eco_cones.py flow/netlist.py
+	$(PYTHON) flow/eco_patch.py --start $(FLOW)/synth/$(TOP).v --changed $(ECO)/synth/$(TOP).v \
+	    --liberty $(ECO_LIBERTY) --prefix eco_frequency -o $@ --report $(ECO)/patch.txt
+
+eco-frequency: $(ECO)/final/final.odb
+
+$(ECO)/final/final.odb: $(FLOW)/final/final.odb $(ECO)/patch.tcl flow/functional_eco.tcl flow/settings.tcl flow/load.tcl flow/spef_scale.py
+	@mkdir -p $(@D)
+	FLOW_PATCH=$(ECO)/patch.tcl FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
+	    $(PNR) flow/functional_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	grep -E "^(eco: [0-9]|eco: repair|worst slack|tns)" $(@D)/eco.log
+	$(PYTHON) flow/eco_frozen.py --changes $(@D)/changes.txt --check $(ECO_CONFIG)
+
+# the [frozen] exceptions of the eco's configuration, from the cells that the eco removed
+eco-frozen: $(ECO)/final/final.odb
+	$(PYTHON) flow/eco_frozen.py --changes $(ECO)/final/changes.txt --write $(ECO_CONFIG)
+
+eco-views: $(ECO)/final/final.odb
+	$(MAKE) --no-print-directory gds views $(ECO_VARIABLES)
+
+eco-checks:
+	@status=0; \
+	for target in $(ECO_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$target $(ECO_VARIABLES) > $(RESULTS)/eco_$$target.log 2>&1; then echo "eco $$target: pass"; \
+	    else echo "eco $$target: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
@@ -220,7 +285,7 @@ OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir tes
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
+	rm -rf $(FLOW) $(VIEWS) $(RESULTS) $(ECO)
 	@mkdir -p $(RESULTS)
 	$(MAKE) --no-print-directory gds views
 	status=0; \
@@ -230,6 +295,11 @@ signoff:
 	    if $(MAKE) --no-print-directory $$target > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
 	done > $(RESULTS)/summary.txt; \
+	if $(MAKE) --no-print-directory eco-views > $(RESULTS)/eco_build.log 2>&1; then \
+	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) -D eco=$(ECO) $(SIGNOFF_FLAGS) > $(RESULTS)/eco_signoff.log 2>&1 || status=1; \
+	    tail -1 $(RESULTS)/eco_signoff.log; \
+	    $(MAKE) --no-print-directory eco-checks >> $(RESULTS)/summary.txt || status=1; \
+	else echo "eco build: FAIL" >> $(RESULTS)/summary.txt; tail -20 $(RESULTS)/eco_build.log; status=1; fi; \
 	cat $(RESULTS)/summary.txt; \
 	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
@@ -244,13 +314,16 @@ flow-checks: $(FLOW)/place/place.odb
 	    $(PNR) flow/checks.tcl > $(FLOW)/place/checks.log 2>&1 || { grep -E "^check" $(FLOW)/place/checks.log; exit 1; }
 	grep -E "^check" $(FLOW)/place/checks.log
 
-check-floorplan: $(FLOW)/place/place.odb
-	$(PYTHON) flow/check_floorplan.py --netlist $(FLOW)/synth/$(TOP).v $(FLOW)/place/place.def
+FLOORPLAN_DEF ?= $(FLOW)/place/place.def
+FLOORPLAN_NETLIST ?= $(FLOW)/synth/$(TOP).v
+
+check-floorplan: $(FLOORPLAN_DEF)
+	$(PYTHON) flow/check_floorplan.py --netlist $(FLOORPLAN_NETLIST) $(FLOORPLAN_DEF)
 
 test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
 
-picture: $(FLOW)/gds/frx.png
+picture: $(GDS_DIR)/frx.png
 
 equiv: $(FLOW)/place/place.odb
 	$(PROVE) --top $(TOP) --synth $(FLOW)/synth/$(TOP).v --netlist $(FLOW)/place/place.v --hints $(FLOW)/synth/hints \

@@ -42,6 +42,7 @@ proc touch {net} {
 }
 
 # an input port reaches logic through its buffer where it has one, and an unread port gets one here
+set port_buffer_cell sg13g2_buf_2
 set port_buffers 0
 proc port_buffer {net} {
     global block db port_buffer_cell port_buffers
@@ -126,11 +127,11 @@ set new_registers {}
 foreach entry $eco_registers {
     lassign $entry key master root pins enables
     set escaped [string map {[ \\[ ] \\]} $key]
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_of $master]] "$escaped\$eco"]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_of $master]] "${escaped}_eco"]
     dict set register_of $key $inst
     set q_net [odb::dbNet_create $block $escaped]
     [$inst findITerm Q] connect $q_net
-    lappend new_registers [list $inst $root $pins $enables]
+    lappend new_registers [list $inst $root $pins $enables $key]
     lappend new_cells $inst
 }
 
@@ -175,8 +176,7 @@ foreach entry $eco_rewired {
 
 # new registers take their cones
 foreach entry $new_registers {
-    lassign $entry inst root pins enables
-    set key [string map {\\ {}} [lindex [split [$inst getName] \$] 0]]
+    lassign $entry inst root pins enables key
     foreach {pin reference} $pins {
         if {$pin eq "D"} {
             set reference [enabled_data $reference $enables [list register $key Q]]
@@ -333,6 +333,7 @@ foreach net [$block getNets] {
 }
 # a flop joins the nearest leaf with room; where none lies within reach, the flops are grouped
 # under a new leaf buffer hung from the nearest branch net with room
+set clock_leaf_reach_um 100
 set far {}
 foreach entry $new_registers {
     lassign $entry inst root

@@ -100,7 +100,3 @@ set eco_fast_cap_factor 0.88
 set eco_cap_margin_percent 5
 set eco_setup_margin_ns 0.05
 set eco_hold_margin_ns 0.05
-
-# functional eco: a new flop joins an existing clock leaf only within this reach
-set clock_leaf_reach_um 100
-set port_buffer_cell sg13g2_buf_2
