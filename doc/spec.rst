@@ -589,6 +589,64 @@ repairs capacitance, setup and hold on the scaled wires with small margins, and 
 the nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage
 are the ones handed off and signed off.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a functional ECO on release 1.0's routed database, which make rebuilds
+from the release's own RTL and scripts. The RTL change and the testbench change are patches
+(``eco/frequency``) that make applies to copies. Synthesis of the patched copy gives the ECO's
+netlist, 56,606 cells against release 1.0's 56,102 (108 more registers and 4 more clock gates).
+
+Synthesis restructures logic far from the change, so the netlists are not compared gate by gate.
+``flow/eco_patch.py`` instead simulates every register's next state in both netlists on 65,536
+random patterns, with registers, ports and macro outputs as inputs matched by name and clock
+gates taken as enables. 66 registers change their next state (the 32 read-data bits, the 24 bits
+of the frequency word, the access state and request, the sym index, clear and acknowledge), and
+108 registers are new. Their fan-in cones are copied from the new netlist down to registers,
+ports and macro outputs, which the database finds by name: 689 cells. Together with the 108
+registers this is the patch as synthesized, 797 cells. The old cones of the 66 registers hold
+370 cells in release 1.0's netlist. A register that synthesis puts behind a new clock gate gets
+a hold multiplexer instead, so that the clock tree keeps its gates. The sign-off's equivalence
+check then proves the final netlist equal to the ECO's netlist, which covers a register that the
+random patterns might miss.
+
+``flow/functional_eco.tcl`` adds the cones and the registers (as scan flops) to the database,
+removes every cell that no longer drives anything, and places the new cells in free sites with
+every start cell held in place. Each new flop joins the nearest leaf of its clock's tree that has
+room under the fanout limit of 8 within 100 um. Where none has, up to 8 new flops share a new
+leaf buffer, of the leaf buffers' size, on the nearest branch net that has room. Each new flop
+enters the scan chain of its clock just ahead of the nearest flop there, never between a
+synchronizer's two stages. The nets of new cells and every net that gained or lost a pin are
+routed again. Design rules, setup and hold are then repaired on the extracted wires scaled per
+corner as the release's ECO stage does, with the start cells neither resized nor moved, and
+antennas and fill follow.
+
+The ECO's sign-off configuration has the release's limits and a ``[frozen]`` table whose start is
+release 1.0's routed DEF. Pins, pin order, outline, placement and the clock tree must stay, except
+for the new flops and leaf buffers and the cells that the ECO removes (listed by ``make
+eco-frozen`` and checked by the ECO stage). Its goals bound the ECO's size:
+
+.. list-table:: Goals of the ECO
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - At most
+     - Reason
+   * - ``cells_added``
+     - 1,200
+     - 1.5 times the patch as synthesized (797 cells), for the hold multiplexers, tie cells,
+       leaf and port buffers and repair buffers that come with it
+   * - ``cells_removed``
+     - 450
+     - the 370 cells of the old cones and the repair buffers that the release placed in them
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - no start cell changes or moves
+   * - ``nets_rerouted``
+     - 2,400
+     - two nets for each added cell, its own and one start net that it joins
+
 RTL freeze
 ----------
 
@@ -598,4 +656,5 @@ change needs a reason from a report, a review finding or a failing test, named i
 The second review of the plan changed the RTL once since (findings DR-10 and DR-11, run R07).
 The review of the implementation changed it again (findings R-01 to R-03 and R-08): the lane's
 8PSK frame and 32APSK outer-ring choice, the header decoder's scrambling constant and the ID
-version. The outline stayed unchanged both times.
+version. The outline stayed unchanged both times. Since release 1.0 the RTL is locked, and
+release 1.1 changes it only through the ECO's patch.

@@ -14,7 +14,8 @@ Register block
 
 The register port is registered at its pins (``cfg_req``, ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` in, ``cfg_ack`` and ``cfg_rdata`` out). Only ``cfg_wdata[17:0]`` and
-``cfg_wdata[31]`` are registered, because no writable field lies elsewhere. A small access
+``cfg_wdata[31]`` are registered in release 1.0, and ``cfg_wdata[23:0]`` and ``cfg_wdata[31]`` from
+release 1.1 on, because no writable field lies elsewhere. A small access
 sequence on ``cfg_clk`` takes one request at a time. An access to a register that lives on
 ``cfg_clk`` (ID, CONTROL, LLR_SHIFT, SCRAMBLE, and every write that is ignored) is answered on
 the next edge. An access that needs the ``sym_clk`` domain (a read of STATUS or of a counter, a
@@ -41,6 +42,9 @@ The writable registers live on ``cfg_clk`` and are read back from there. Each ha
    * - SCRAMBLE
      - ``scramble_root_q`` (ROOT, bits [17:0]), 1, and ``scramble_bypass_q`` (BYPASS, bit 31), 0
      - ``cfg_scramble_root`` 1, ``cfg_scramble_bypass`` 0
+   * - FREQUENCY (release 1.1, written only)
+     - ``seed_q`` (SEED, bits [23:0]), 0
+     - ``cfg_seed`` 0 and ``cfg_seed_load`` 1, loaded by the tracking at header symbol 0
 
 SCRAMBLE reads back as ``{BYPASS, 13'd0, ROOT}``. The front end takes the copy with each header.
 
@@ -59,12 +63,14 @@ receiving domain samples it only under a synchronised qualifier.
    * - Access
      - ``sym_req_q``
      - ``sym_ack_q``
-     - ``sym_clear_q`` and ``sym_index_q`` to ``sym_clk``, ``sym_rdata_q`` back to ``cfg_clk``
+     - ``sym_clear_q`` and ``sym_index_q`` to ``sym_clk``, ``sym_rdata_q`` (and from release
+       1.1 ``sym_frequency_q``) back to ``cfg_clk``
    * - Control transfer
      - ``xfer_req_q``
      - ``xfer_ack_q``
      - ``xfer_rx_enable_q``, ``xfer_llr_shift_q``, ``xfer_scramble_root_q`` and
-       ``xfer_scramble_bypass_q``
+       ``xfer_scramble_bypass_q``, and from release 1.1 ``xfer_seed_q``, ``xfer_seed_load_q`` and
+       ``xfer_seed_cancel_q``
 
 The control transfer runs without end: ``xfer_req_q`` follows the inverse of its synchronised
 acknowledge, and a new copy of CONTROL, LLR_SHIFT and SCRAMBLE is loaded each time both are
