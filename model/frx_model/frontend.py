@@ -189,25 +189,51 @@ class Tracker:
         self.theta = (self.theta + self.freq) & ((1 << PHASE_BITS) - 1)
 
 
-def run_frontend(frames_in, take=None, scramble=None):
+def frequency_at(result, position):
+    """F of a frame's result as it stands after the frame's symbol at position has passed."""
+    value = result["frequency_before"]
+    for change, word in result["frequency_changes"]:
+        if change <= position:
+            value = word
+    return value
+
+
+def run_frontend(frames_in, take=None, scramble=None, seeds=None):
     # scramble holds one root per frame, None meaning bypass; by default every frame has the reset root
     if scramble is None:
         scramble = [c.SCRAMBLE_ROOT_DEFAULT] * len(frames_in)
     if len(scramble) != len(frames_in):
         raise ValueError(f"{len(scramble)} scrambling roots for {len(frames_in)} frames")
+
+    # seeds holds a FREQUENCY load requested before each frame, None for none; a request waits
+    # for the next taken frame, and a later one replaces its value
+    if seeds is None:
+        seeds = [None] * len(frames_in)
+    if len(seeds) != len(frames_in):
+        raise ValueError(f"{len(seeds)} seeds for {len(frames_in)} frames")
     tracker = Tracker()
+    pending = None
     results = []
     for number, received in enumerate(frames_in):
         symbols = scrambler.descramble_frame(received, scramble[number])
         length = len(symbols)
         taken = True if take is None else bool(take[number])
+        if seeds[number] is not None:
+            pending = wrap(seeds[number], PHASE_BITS)
         result = {"accepted": False, "reject_cause": None, "modcod": 0, "type": 0,
-                  "data": [], "rot": [], "truncated": False, "taken": taken}
+                  "data": [], "rot": [], "truncated": False, "taken": taken,
+                  "seed": None, "frequency_before": tracker.freq, "frequency_changes": []}
         results.append(result)
         if not taken:
             for _ in range(length):
                 tracker.step()
+            result["frequency"] = tracker.freq
             continue
+
+        # header symbol 0 still advances by the old word, every later symbol by the seed
+        seed = pending
+        pending = None
+        result["seed"] = seed
 
         sof = estimate(symbols[:c.SOF_SYMBOLS], False) if length >= c.SOF_SYMBOLS else None
         if length < c.HEADER_SYMBOLS:
@@ -239,6 +265,8 @@ def run_frontend(frames_in, take=None, scramble=None):
         for position in range(length):
             if position in loads:
                 tracker.load(loads[position])
+                if loads[position]["pilot"]:
+                    result["frequency_changes"].append((position, tracker.freq))
             if result["accepted"] and c.HEADER_SYMBOLS <= position < full:
                 group_position = (position - c.HEADER_SYMBOLS) % GROUP_SYMBOLS
                 if group_position < GROUP_DATA:
@@ -247,4 +275,8 @@ def run_frontend(frames_in, take=None, scramble=None):
             if position in centers:
                 tracker.capture()
             tracker.step()
+            if position == 0 and seed is not None:
+                tracker.freq = seed
+                result["frequency_changes"].append((0, seed))
+        result["frequency"] = tracker.freq
     return results

@@ -16,19 +16,20 @@ def llr_from_beats(beats):
     return llrs
 
 
-def expected_llr(frames_iq, llr_shift=None, take=None, scramble=None):
+def expected_llr(frames_iq, llr_shift=None, take=None, scramble=None, seeds=None):
     frontend = _unit("frontend")
     lane = _unit("lane")
     dint = _unit("dint")
     options = {} if llr_shift is None else {"llr_shift": llr_shift}
-    frames = frontend.run_frontend(frames_iq, take=take, scramble=scramble)
+    frames = frontend.run_frontend(frames_iq, take=take, scramble=scramble, seeds=seeds)
 
     results = []
     for frame in frames:
         truncated = frame.get("truncated", False)
         result = {"accepted": frame["accepted"], "reject_cause": frame["reject_cause"],
                   "modcod": frame["modcod"], "truncated": truncated,
-                  "taken": frame.get("taken", True), "beats": []}
+                  "taken": frame.get("taken", True), "seed": frame["seed"],
+                  "frequency": frame["frequency"], "beats": []}
 
         # a truncated frame never reaches the lanes
         if frame["accepted"] and not truncated:
