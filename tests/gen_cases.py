@@ -31,6 +31,7 @@ OP_REG_WRITE = 7
 OP_WAIT = 8
 OP_REG_BESIDE = 9
 OP_REG_SET = 10
+OP_RELEASE_ACCESS = 11
 WAIT_RETURN = 1 << 15
 WAIT_LLR = 1 << 14
 CFG_RESET_HELD = 1 << 15
@@ -40,12 +41,27 @@ ROLE_RX_ENABLE = 0
 ROLE_LLR_SHIFT = 1
 ROLE_STATUS = 2
 ROLE_SCRAMBLE = 3
+ROLE_FREQUENCY = 4
+ROLE_FREQUENCY_READ = 5
 
 SCRAMBLE_BYPASS = 1 << 31
 
-# frame flags of llf.hex and dff.hex; HOLD stops a return halfway until the next reset or BIST
+# frame flags of llf.hex and dff.hex; HOLD stops a return halfway until the next reset or BIST,
+# SIGNS_RIGHT and SIGNS_WRONG compare the LLR signs with the frame's codeword in cwd.hex
 OPTIONAL = 1
 HOLD = 2
+SIGNS_RIGHT = 4
+SIGNS_WRONG = 8
+
+# FREQUENCY is a 24-bit word in steps of 2^-24 cycles per symbol
+FREQUENCY_BITS = 24
+STEPS_PER_CYCLE = 1 << FREQUENCY_BITS
+
+# cycles the stream is held for a FREQUENCY read between frames, about 30 cfg_clk cycles
+READ_HOLD = 150
+
+# a FREQUENCY read beside the stream must find the word unchanged for this many symbols
+READ_SPAN = 600
 
 # counters of cnt.hex in register order
 COUNTERS = (
@@ -87,8 +103,9 @@ def expected_llr(records):
     """
     take = [record["counted"] for record in records]
     scramble = [record["scramble"] for record in records]
+    seeds = [record["seed"] for record in records]
     results = frontend.run_frontend([record["iq"] for record in records], take=take,
-                                    scramble=scramble)
+                                    scramble=scramble, seeds=seeds)
     for record, result in zip(records, results):
         result["beats"] = []
         if result["accepted"] and result["taken"] and not result["truncated"]:
@@ -101,6 +118,16 @@ def expected_llr(records):
 
 def shift_register(shifts):
     return sum(shifts[mod] << (4 * mod) for mod in range(4))
+
+
+def frequency_word(freq):
+    return round(freq * STEPS_PER_CYCLE)
+
+
+def sign_errors(beats, codeword):
+    # a zero LLR has no sign, so it counts as wrong
+    llrs = frx.llr_from_beats(beats)
+    return sum(1 for value, bit in zip(llrs, codeword) if (value <= 0 if bit == 0 else value >= 0))
 
 
 def scramble_setting(value):
@@ -122,6 +149,13 @@ class Run:
         self.scramble = c.SCRAMBLE_ROOT_DEFAULT
         self.scramble_next = None
         self.epoch = 0
+
+        # SEED as written, and the load that the next taken frame makes (both resets request
+        # one, of SEED 0)
+        self.seed_value = 0
+        self.seed_pending = 0
+        self.after_frame = []
+        self.frame_reads = []
 
         self.stream = []
         self.frames = []
@@ -145,7 +179,8 @@ class Run:
     def frame(self, modcod, pls_modcod=None, pls_type=3, llr="required", dfr="required",
               errors=0, error_positions=None, ret="normal", keep=None,
               gap_pct=0, counted=True, fresh_check=False, hold=False, delay=8, marks=(),
-              root="receiver", core="converged", check_signs=False):
+              root="receiver", core="converged", check_signs=False, signs=None,
+              unlike_seed=None):
         """Stream one frame and return its record.
 
         llr and dfr are "required", "optional" (may be missing or cut) or "none" (must not
@@ -160,7 +195,10 @@ class Run:
         that the receiver is set to. core is "converged" (the LDPC core returns the sent
         codeword with the run's errors) or "failed" (it returns the signs of the frame's own
         LLRs, which must then fail BCH). check_signs asks that the signs of the frame's LLRs
-        give the sent codeword.
+        give the sent codeword. signs is "right" or "wrong" for a frame whose LLR signs the
+        bench compares with its codeword: every sign must be right, or at least one wrong.
+        unlike_seed is a seed whose load in this frame would change its LLRs, which the
+        generator checks.
         """
         seed = int(self.rng.integers(0, 2 ** 31))
         if root == "receiver":
@@ -178,10 +216,12 @@ class Run:
             iq = iq[:keep]
         self.symbols_sent += len(iq)
 
-        controls = {symbol: (opcode, argument) for symbol, opcode, argument in marks}
+        controls = {}
+        for symbol, opcode, argument in marks:
+            controls.setdefault(symbol, []).append((opcode, argument))
         for index, (i, q) in enumerate(iq):
-            if index in controls:
-                self.control(*controls[index])
+            for opcode, argument in controls.get(index, []):
+                self.control(opcode, argument)
             while gap_pct and self.rng.uniform(0, 100) < gap_pct:
                 self.stream.append((0, 0, 0))
             self.stream.append((1, int(index == 0), ((i & 0x3FF) << 10) | (q & 0x3FF)))
@@ -190,10 +230,26 @@ class Run:
                       pls_type=pls_type, llr=llr, dfr=dfr, errors=errors,
                       error_positions=error_positions, ret=ret,
                       counted=counted, fresh_check=fresh_check, hold=hold, delay=delay,
-                      core=core, check_signs=check_signs,
-                      shift=dict(self.shift), scramble=self.scramble, epoch=self.epoch)
+                      core=core, check_signs=check_signs, signs=signs, unlike_seed=unlike_seed,
+                      seed=None, shift=dict(self.shift), scramble=self.scramble,
+                      epoch=self.epoch)
         self.frames.append(record)
         self.segments[-1].append(record)
+
+        # a taken frame makes the pending load, then the writes and resets inside it act
+        if counted:
+            record["seed"] = self.seed_pending
+            self.seed_pending = None
+        for bind in self.frame_reads:
+            bind(record)
+        self.frame_reads = []
+        for action, value in self.after_frame:
+            if action == "seed":
+                self.seed_written(value)
+            else:
+                self.seed_value = 0
+                self.seed_pending = None
+        self.after_frame = []
 
         # a SCRAMBLE write inside the frame reaches the next header
         if self.scramble_next is not None:
@@ -201,13 +257,30 @@ class Run:
             self.scramble_next = None
         return record
 
-    def sym_reset(self, cycles=100, wait=0):
+    def sym_reset(self, cycles=100, wait=0, release=None):
+        """sym_rst_n alone, with a FREQUENCY access at the release if release is given.
+
+        release is ("write", value) or ("read", None), and a read expects 0.
+        """
+        if release is not None:
+            self.release_access(release, lambda: 0)
         self.control(OP_SYM_RESET, wait | cycles)
 
         # tracking restarts from reset, so the model starts a new list, and the counters
-        # start again from 0
+        # start again from 0; the reset requests a load of the last SEED written
         self.segments.append([])
         self.epoch += 1
+        self.seed_pending = self.seed_value
+        if release is not None and release[0] == "write":
+            self.seed_written(release[1])
+
+    def release_access(self, release, expected):
+        kind, value = release
+        if kind == "write":
+            self.reg_writes.append((ROLE_FREQUENCY, value))
+        else:
+            self.reg_writes.append((ROLE_FREQUENCY_READ, expected))
+        self.control(OP_RELEASE_ACCESS, len(self.reg_writes) - 1)
 
     def cfg_reset(self, cycles):
         """cfg_rst_n for cycles of cfg_clk with the stream held until the copies follow."""
@@ -224,6 +297,65 @@ class Run:
         if self.shift != c.LLR_SHIFT_DEFAULT or self.scramble != c.SCRAMBLE_ROOT_DEFAULT:
             raise SystemExit(f"{self.name}: cfg_rst_n beside the stream changes the settings")
         return (OP_CFG_RESET, cycles)
+
+    def cfg_reset_marks(self, symbol, cycles, release):
+        """Control words for cfg_rst_n beside the stream at symbol of the next frame, with a
+        FREQUENCY access held over the release.
+
+        SEED returns to 0 and a pending load is dropped. A write at the release is loaded as
+        any write, and a read returns the word at that point of the frame.
+        """
+        marks = []
+        if release[0] == "write":
+            self.reg_writes.append((ROLE_FREQUENCY, release[1]))
+        else:
+            holder = {}
+            self.reg_writes.append((ROLE_FREQUENCY_READ, lambda: self.word_at(holder, symbol)))
+            self.frame_reads.append(lambda record: holder.update(record=record))
+        marks.append((symbol, OP_RELEASE_ACCESS, len(self.reg_writes) - 1))
+        marks.append((symbol, *self.cfg_reset_mark(cycles)))
+        self.after_frame.append(("cfg_reset", None))
+        if release[0] == "write":
+            self.after_frame.append(("seed", release[1]))
+        return marks
+
+    def word_at(self, holder, symbol):
+        model = holder["record"]["model"]
+        word = frontend.frequency_at(model, symbol)
+        if any(symbol < position <= symbol + READ_SPAN
+               for position, _ in model["frequency_changes"]):
+            raise SystemExit(f"{self.name}: the frequency word changes within {READ_SPAN} "
+                             f"symbols of a read at symbol {symbol}")
+        return word
+
+    # FREQUENCY
+
+    def seed_written(self, value):
+        self.seed_value = frontend.wrap(value, FREQUENCY_BITS)
+        self.seed_pending = self.seed_value
+
+    def frequency_set(self, value):
+        """FREQUENCY written between frames with the stream held until the copy has followed."""
+        self.control(OP_REG_SET, len(self.reg_writes))
+        self.reg_writes.append((ROLE_FREQUENCY, value))
+        self.seed_written(value)
+
+    def frequency_mark(self, value):
+        """Control word that writes FREQUENCY beside the stream, loaded by the next taken frame."""
+        self.reg_writes.append((ROLE_FREQUENCY, value))
+        self.after_frame.append(("seed", value))
+        return (OP_REG_BESIDE, len(self.reg_writes) - 1)
+
+    def frequency_check(self):
+        """FREQUENCY read after the last frame, with the stream held while the read is out."""
+        if self.segments[-1]:
+            record = self.frames[-1]
+            expected = lambda: record["model"]["frequency"]  # noqa: E731
+        else:
+            expected = lambda: 0  # noqa: E731
+        self.reg_writes.append((ROLE_FREQUENCY_READ, expected))
+        self.control(OP_REG_BESIDE, len(self.reg_writes) - 1)
+        self.wait(READ_HOLD)
 
     def settings(self, role, value):
         if role == ROLE_LLR_SHIFT:
@@ -265,6 +397,21 @@ class Run:
                 results = expected_llr(segment)
                 for record, result in zip(segment, results):
                     record["model"] = result
+
+            # a load that a frame makes, or must not make, has to show in its LLRs
+            for index, record in enumerate(segment):
+                seed = record["seed"]
+                if seed is not None and seed != record["model"]["frequency_before"] \
+                        and record["model"]["beats"]:
+                    changed = [dict(other, seed=None) if other is record else other
+                               for other in segment[:index + 1]]
+                    if expected_llr(changed)[index]["beats"] == record["model"]["beats"]:
+                        raise SystemExit(f"{self.name}: the seed load of a frame changes no LLR")
+                if record["unlike_seed"] is not None:
+                    changed = [dict(other, seed=record["unlike_seed"]) if other is record else other
+                               for other in segment[:index + 1]]
+                    if expected_llr(changed)[index]["beats"] == record["model"]["beats"]:
+                        raise SystemExit(f"{self.name}: a seed load would not change the LLRs")
 
             # after an abort or a skipped frame the tracking history is the front end's own
             # choice, so such a frame must come out the same from a fresh start
@@ -371,13 +518,23 @@ class Run:
                 if wrong:
                     raise SystemExit(f"{self.name}: {wrong} LLR signs of a MODCOD {modcod} "
                                      "frame disagree with the sent codeword")
+            signs_flag = 0
+            if record["signs"] is not None:
+                wrong = sign_errors(beats, record["built"]["ldpc"])
+                if (wrong == 0) != (record["signs"] == "right"):
+                    raise SystemExit(f"{self.name}: {wrong} LLR signs of a MODCOD {modcod} "
+                                     f"frame are wrong, but they must be {record['signs']}")
+                signs_flag = SIGNS_RIGHT if record["signs"] == "right" else SIGNS_WRONG
+                print(f"{self.name}: frame {self.frames.index(record)} (MODCOD {modcod}), "
+                      f"{wrong} LLR signs wrong")
             llr_words = [(int(index == 0) << 126) | (int(index == LLR_BEATS - 1) << 125)
                          | (modcod << 120) | beat for index, beat in enumerate(beats)]
             bits = self.return_bits(record, modcod)
             ret_words = self.return_words(record, bits, modcod)
-            flags = (0 if record["llr"] == "required" else OPTIONAL) | (HOLD * record["hold"])
+            flags = (0 if record["llr"] == "required" else OPTIONAL) | (HOLD * record["hold"]) \
+                | signs_flag
             self.llr_frames.append(dict(words=llr_words, ret=ret_words, flags=flags,
-                                        delay=record["delay"]))
+                                        delay=record["delay"], codeword=record["built"]["ldpc"]))
             if record["dfr"] == "none":
                 continue
 
@@ -432,10 +589,21 @@ class Run:
 
         cnt = [f"{low:08x}{high:08x}" for low, high in (self.counts[n] for n in COUNTERS)]
         par = [f"{self.parameters[name]:08x}" for name in PARAMETERS]
-        reg = [f"{role:02x}{value:08x}" for role, value in self.reg_writes]
+        reg = [f"{role:02x}{(value() if callable(value) else value) & 0xFFFFFFFF:08x}"
+               for role, value in self.reg_writes]
+
+        # codeword bits of the frames whose signs are checked, 24 to a line as in llr.hex
+        cwd = []
+        for frame in self.llr_frames:
+            if frame["flags"] & (SIGNS_RIGHT | SIGNS_WRONG):
+                bits = frame["codeword"]
+                cwd += [f"{sum(bits[24 * j + k] << k for k in range(24)):06x}"
+                        for j in range(LLR_BEATS)]
 
         files = dict(sym=sym, llr=llr, ret=ret, dfr=dfr, llf=llf, dff=dff, cnt=cnt, par=par,
                      reg=reg)
+        if cwd:
+            files["cwd"] = cwd
         for name, lines in files.items():
             (folder / f"{name}.hex").write_text(HEADER + "".join(f"{line}\n" for line in lines))
         (folder / "len.hex").write_text(
@@ -675,9 +843,125 @@ def run_registers():
     return run
 
 
+def run_frequency_read():
+    # FREQUENCY read before the first frame and after every frame, with the stream held while
+    # the read is out. The offset is negative, so the word read is sign-extended.
+    run = Run("frequency_read", 1111, frequency=-1.4e-5)
+    run.frequency_check()
+    for modcod in (4, 13, 19, 25, 2, 27, 16):
+        run.frame(modcod, errors=int(run.rng.integers(0, 5)))
+        run.frequency_check()
+    return run
+
+
+def run_frequency_seed():
+    # A seed written between frames is loaded by the next frame. A seed written 1000 symbols
+    # into a frame leaves that frame alone and is loaded by the next frame only. Of two writes
+    # in one frame the second is loaded, with bits 31 to 24 of the word ignored. A seed
+    # written before a frame that is not taken waits for the next taken frame.
+    run = Run("frequency_seed", 1212, frequency=4e-5, noisy=False)
+    word = frequency_word(4e-5)
+    run.frequency_set(word)
+    run.frame(25, errors=2)
+    run.frequency_check()
+    run.frame(19, errors=3, marks=[(1000, *run.frequency_mark(300))], unlike_seed=300)
+    run.frequency_check()
+    run.frame(13, errors=1)
+    run.frequency_check()
+    run.frame(24, errors=4, unlike_seed=300)
+    run.frequency_check()
+    run.frame(26, errors=0, marks=[(600, *run.frequency_mark(100)),
+                                   (2000, *run.frequency_mark(0x5A00_0000 | (-200 & 0xFFFFFF)))])
+    run.frequency_check()
+    run.frame(18, errors=5, unlike_seed=100)
+    run.frequency_check()
+
+    run.frequency_set(word - 150)
+    run.reg_write(ROLE_RX_ENABLE, 0)
+    run.frame(27, llr="none", counted=False)
+    run.frequency_check()
+    run.reg_write(ROLE_RX_ENABLE, 1)
+    run.frame(25, errors=6)
+    run.frequency_check()
+    run.frame(20, errors=1)
+    run.frequency_check()
+    return run
+
+
+def run_frequency_resets():
+    # Each reset alone in mid-traffic, twice, with a FREQUENCY access in the first cfg_clk
+    # cycle in which the register port takes one: a read and then a write at sym_rst_n, a read
+    # and then a write held over the release of cfg_rst_n. After sym_rst_n the frame that
+    # starts as the domain leaves reset is skipped, and the next one loads the last SEED
+    # written, once. cfg_rst_n comes 300 symbols into a frame. The first time a write at
+    # symbol 100 has its load pending, which the reset drops, and the read returns the word
+    # of that frame. SEED is 0 after it, so the frame after the second sym_rst_n starts from 0.
+    run = Run("frequency_resets", 1313, frequency=3e-5, noisy=False)
+    run.frequency_set(frequency_word(3e-5))
+    run.frame(19, errors=2)
+    run.frequency_check()
+
+    run.frame(25, errors=3, llr="optional", dfr="none")
+    run.frame(24, llr="none", keep=120)
+    run.sym_reset(wait=WAIT_LLR, release=("read", None))
+    run.frame(24, counted=False)
+    run.frame(27, errors=4)
+    run.frequency_check()
+    run.frame(18, errors=5, unlike_seed=frequency_word(3e-5))
+    run.frequency_check()
+
+    run.frame(25, errors=1, marks=[(100, *run.frequency_mark(200)),
+                                   *run.cfg_reset_marks(300, 6, ("read", None))])
+    run.frequency_check()
+    run.frame(26, errors=2, unlike_seed=200)
+    run.frequency_check()
+
+    run.frame(24, errors=3, llr="optional", dfr="none")
+    run.frame(25, llr="none", keep=120)
+    run.sym_reset(wait=WAIT_LLR)
+    run.frame(26, counted=False)
+    run.frame(19, errors=4, unlike_seed=200)
+    run.frequency_check()
+
+    run.frame(27, errors=5, marks=run.cfg_reset_marks(300, 6, ("write", 350)))
+    run.frequency_check()
+    run.frame(26, errors=6)
+    run.frequency_check()
+
+    run.frame(24, errors=1, llr="optional", dfr="none")
+    run.frame(25, llr="none", keep=120)
+    run.sym_reset(wait=WAIT_LLR, release=("write", 620))
+    run.frame(24, counted=False)
+    run.frame(27, errors=7)
+    run.frequency_check()
+    run.frame(19, errors=8, unlike_seed=620)
+    run.frequency_check()
+    return run
+
+
+def run_frequency_first():
+    # 32APSK 8/9 at 5e-5 cycles per symbol, between the first frame's tolerance and that of
+    # later frames. The first frame after reset starts from 0 and has wrong LLR signs, and the
+    # second has learned the offset. After sym_rst_n the seed round(5e-5 * 2^24) is written
+    # before the first frame, which then decodes.
+    run = Run("frequency_first", 1414, frequency=5e-5, noisy=False)
+    run.frame(27, errors=2, signs="wrong")
+    run.frequency_check()
+    run.frame(27, errors=3, signs="right")
+    run.frequency_check()
+    run.wait(8000)
+    run.sym_reset()
+    run.frequency_set(frequency_word(5e-5))
+    run.frame(27, errors=1, signs="right")
+    run.frequency_check()
+    return run
+
+
 RUNS = dict(workload=run_workload, backpressure=run_backpressure, bch_errors=run_bch_errors,
             bist=run_bist, returns=run_returns, rejects=run_rejects, resets=run_resets,
-            control=run_control, registers=run_registers, reset_config=run_reset_config)
+            control=run_control, registers=run_registers, reset_config=run_reset_config,
+            frequency_read=run_frequency_read, frequency_seed=run_frequency_seed,
+            frequency_resets=run_frequency_resets, frequency_first=run_frequency_first)
 
 
 def main():
