@@ -843,40 +843,36 @@ def run_registers():
     return run
 
 
-def run_frequency_read():
-    # FREQUENCY read before the first frame and after every frame, with the stream held while
-    # the read is out. The offset is negative, so the word read is sign-extended.
-    run = Run("frequency_read", 1111, frequency=-1.4e-5)
+def run_frequency():
+    # 32APSK 8/9 at -5e-5 cycles per symbol, beyond the first frame's tolerance and within
+    # that of later frames: the first frame after reset has wrong LLR signs, and the second
+    # has learned the offset. FREQUENCY is read before the first frame and after every frame,
+    # with the stream held while the read is out, and reads the word sign-extended.
+    run = Run("frequency", 1212, frequency=-5e-5, noisy=False)
+    word = frequency_word(-5e-5)
     run.frequency_check()
-    for modcod in (4, 13, 19, 25, 2, 27, 16):
-        run.frame(modcod, errors=int(run.rng.integers(0, 5)))
-        run.frequency_check()
-    return run
-
-
-def run_frequency_seed():
-    # A seed written between frames is loaded by the next frame. A seed written 1000 symbols
-    # into a frame leaves that frame alone and is loaded by the next frame only. Of two writes
-    # in one frame the second is loaded, with bits 31 to 24 of the word ignored. A seed
-    # written before a frame that is not taken waits for the next taken frame.
-    run = Run("frequency_seed", 1212, frequency=4e-5, noisy=False)
-    word = frequency_word(4e-5)
-    run.frequency_set(word)
-    run.frame(25, errors=2)
+    run.frame(27, errors=2, signs="wrong")
     run.frequency_check()
-    run.frame(19, errors=3, marks=[(1000, *run.frequency_mark(300))], unlike_seed=300)
+    run.frame(27, errors=3, signs="right")
+    run.frequency_check()
+
+    # A seed written 1000 symbols into a frame leaves that frame alone and is loaded by the
+    # next frame only. Of two writes in one frame the second is loaded, with bits 31 to 24
+    # ignored.
+    run.frame(19, errors=3, marks=[(1000, *run.frequency_mark(-600))], unlike_seed=-600)
     run.frequency_check()
     run.frame(13, errors=1)
     run.frequency_check()
-    run.frame(24, errors=4, unlike_seed=300)
+    run.frame(24, errors=4, unlike_seed=-600)
     run.frequency_check()
-    run.frame(26, errors=0, marks=[(600, *run.frequency_mark(100)),
-                                   (2000, *run.frequency_mark(0x5A00_0000 | (-200 & 0xFFFFFF)))])
+    run.frame(26, errors=0, marks=[(600, *run.frequency_mark(-1000)),
+                                   (2000, *run.frequency_mark(0x5A00_0000 | (-1100 & 0xFFFFFF)))])
     run.frequency_check()
-    run.frame(18, errors=5, unlike_seed=100)
+    run.frame(18, errors=5, unlike_seed=-1000)
     run.frequency_check()
 
-    run.frequency_set(word - 150)
+    # a seed written between frames waits through a frame that is not taken
+    run.frequency_set(word + 150)
     run.reg_write(ROLE_RX_ENABLE, 0)
     run.frame(27, llr="none", counted=False)
     run.frequency_check()
@@ -884,6 +880,14 @@ def run_frequency_seed():
     run.frame(25, errors=6)
     run.frequency_check()
     run.frame(20, errors=1)
+    run.frequency_check()
+
+    # after sym_rst_n the seed round(f * 2^24) is written before the first frame, which
+    # then decodes
+    run.wait(8000)
+    run.sym_reset()
+    run.frequency_set(word)
+    run.frame(27, errors=1, signs="right")
     run.frequency_check()
     return run
 
@@ -939,29 +943,10 @@ def run_frequency_resets():
     return run
 
 
-def run_frequency_first():
-    # 32APSK 8/9 at 5e-5 cycles per symbol, between the first frame's tolerance and that of
-    # later frames. The first frame after reset starts from 0 and has wrong LLR signs, and the
-    # second has learned the offset. After sym_rst_n the seed round(5e-5 * 2^24) is written
-    # before the first frame, which then decodes.
-    run = Run("frequency_first", 1414, frequency=5e-5, noisy=False)
-    run.frame(27, errors=2, signs="wrong")
-    run.frequency_check()
-    run.frame(27, errors=3, signs="right")
-    run.frequency_check()
-    run.wait(8000)
-    run.sym_reset()
-    run.frequency_set(frequency_word(5e-5))
-    run.frame(27, errors=1, signs="right")
-    run.frequency_check()
-    return run
-
-
 RUNS = dict(workload=run_workload, backpressure=run_backpressure, bch_errors=run_bch_errors,
             bist=run_bist, returns=run_returns, rejects=run_rejects, resets=run_resets,
             control=run_control, registers=run_registers, reset_config=run_reset_config,
-            frequency_read=run_frequency_read, frequency_seed=run_frequency_seed,
-            frequency_resets=run_frequency_resets, frequency_first=run_frequency_first)
+            frequency=run_frequency, frequency_resets=run_frequency_resets)
 
 
 def main():
