@@ -513,6 +513,120 @@ after 696 s, and once after 812 s of a 900 s budget with both resets held for 4 
 ``scan_en`` and ``test_mode`` at 0. That the mutant changes no output of the block therefore
 stays argued, not proved.
 
+FREQUENCY register
+------------------
+
+Release 1.1 adds the FREQUENCY register. Its testbench is ``tb/frx_tb.sv`` with
+``eco/frequency/tb.patch`` applied to a copy, and ``eco/frequency/design.json`` lists the
+patched copies of the RTL and the bench under ``build/eco/frequency`` and the twelve runs,
+the ten above and two more. The patch moves ID to 0x4652_5803, takes FREQUENCY (0x06) out of
+the unmapped addresses (0x07 takes its place) and adds the checks below. ``registers`` also
+reads FREQUENCY at reset, writes it with the four patterns and reads 0 each time, because a
+read returns the word of the tracking and never SEED, and last writes 0, so that its frame
+loads a seed of 0 into a word that is 0 and keeps the LLRs of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Check
+   * - FREQUENCY read
+     - The value equals the frequency word of the model, sign-extended, at the point of the
+       stream where the read is made. ``cfg_ack`` follows the timing of a ``sym_clk`` register.
+   * - FREQUENCY write
+     - ``cfg_ack`` follows the timing of a ``cfg_clk`` register and ``cfg_rdata`` is 0. The
+       write shows in the LLRs of the frame that must load it, which the generator checks
+       would differ without the load.
+   * - Access at a reset release
+     - A FREQUENCY write or read is made in the first ``cfg_clk`` cycle after ``sym_rst_n``
+       rises, or is raised during ``cfg_rst_n`` and held over its release. There the write is
+       acknowledged after the fifth edge of the release and the read after the eighth or
+       ninth, with the value of the model.
+   * - LLR signs
+     - In a frame marked for it, the signs of the 16,200 LLRs are compared with the sent
+       codeword (a zero LLR counts as wrong). Either every sign must be right, or at least
+       one must be wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Content
+     - Also checks
+   * - ``frequency``
+     - Noise-free frames at -5e-5 cycles per symbol. Two 32APSK 8/9 frames after reset: the
+       first starts from a word of 0 and must have wrong LLR signs, and the second, which has
+       learned the offset from the first, must have none. A seed written 1000 symbols into a
+       frame, which that frame ignores and the next frame loads, and no further frame. Two
+       writes in one frame, of which the next frame loads the second, with bits 31 to 24 set.
+       A seed written with RX_ENABLE at 0, which waits through a frame that is not taken for
+       the next taken frame. Last, ``sym_rst_n`` with no traffic, the seed -839
+       (round(-5e-5 x 2^24)) written, and a 32APSK 8/9 frame that must have every sign right.
+     - FREQUENCY before the first frame and after every frame, sign extension, LLR signs
+   * - ``frequency_resets``
+     - Noise-free frames at 3e-5 cycles per symbol, first seeded with 503. ``sym_rst_n``
+       alone cuts an LLR read-out and a frame in the front end, twice. The first time
+       FREQUENCY is read in the first ``cfg_clk`` cycle after the release and must read 0,
+       and the first frame taken after it must load the last SEED written. The second time
+       620 is written there, and the first frame taken loads it, once. ``cfg_rst_n`` alone
+       comes 300 symbols into a frame, twice, with a FREQUENCY access held over the release.
+       The first time a write at symbol 100 of that frame has its load pending, the reset
+       drops it, and the read returns the word of the frame. A third ``sym_rst_n`` then shows
+       that SEED is 0, because the frame after it starts from 0 and not from the dropped
+       seed. The second time 350 is written over the release, and the next frame loads it.
+     - FREQUENCY after every frame, the frames skipped as the ``sym_clk`` domain leaves reset,
+       reset timing at the ports
+
+Every write that a frame must load is made at least 12 ``cfg_clk`` cycles before that frame's
+``sym_sof`` (the specification asks for 10), and every write that a frame must not load is made
+at least 100 symbols after that frame's ``sym_sof``. A read beside the stream is made where the
+model's word stays unchanged for the next 600 symbols, and between frames the stream is held
+for 150 cycles while the read is out.
+
+The case files add the following. Files and roles that a run does not use are left out, so
+the files of the ten release 1.0 runs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Meaning
+   * - ``cwd.hex``
+     - The codeword of each frame whose signs are checked, 675 lines of 24 bits per frame
+       in the order of ``llr.hex``, bit k of line j being codeword bit 24j+k. Its length is
+       the tenth line of ``len.hex``.
+   * - Frame flags 2 and 3
+     - Bit 2 of ``llf.hex`` asks that every LLR sign be right, bit 3 that at least one be
+       wrong.
+   * - ``reg.hex`` roles 4 and 5
+     - Role 4 writes value to FREQUENCY. Role 5 reads FREQUENCY and expects value.
+   * - Opcode 11
+     - Release access: line argument of ``reg.hex`` is made at the release of the next
+       reset, in the first ``cfg_clk`` cycle after ``sym_rst_n`` rises or as the request held
+       over the release of ``cfg_rst_n``.
+
+Opcode 9 also carries out roles 4 and 5 beside the stream, and opcode 10 writes role 4 with the
+stream held until the copy has followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - sym_clk cycles
+     - Simulated time
+   * - ``+test=frequency``
+     - 60,740
+     - 0.51 ms
+   * - ``+test=frequency_resets``
+     - 67,881
+     - 0.58 ms
+
+The twelve runs on the patched copy take 18 to 21 s of processor time in Verilator, and
+the bench check of sign-off passes all twelve in 83 s.
+
 Not covered
 -----------
 

@@ -237,6 +237,20 @@ holds for each frame the root of the SCRAMBLE register at its header, or None wh
 is set. Without it every frame is descrambled with ``SCRAMBLE_ROOT_DEFAULT``.
 ``frx.llr_from_beats`` unpacks beats into signed LLRs in codeword order.
 
+The optional ``seeds`` list, passed to the front end as well, gives the FREQUENCY loads of
+release 1.1. Entry n is a seed (24-bit two's complement, wrapped) whose load has been
+requested before frame n starts, or None. A request waits for the next taken frame, and a
+second request before that replaces the value. The taken frame loads the seed at its header
+symbol 0: that symbol still advances the phase by the old frequency word, and every later
+symbol by the seed until the first pilot block corrects it. A frame that is rejected or
+truncated uses the load all the same. Each result gives ``seed`` (the value loaded, or None)
+and ``frequency``, the word that the frame leaves. The front end's results also give
+``frequency_before`` and ``frequency_changes``, the symbol positions at which the word
+changed with the new values, and ``frontend.frequency_at(result, position)`` gives the word as
+it stands after that symbol, which is what a FREQUENCY read returns. A reset is modelled by a
+new call, whose tracker starts with a word of 0, and after ``sym_rst_n`` the first taken frame
+loads the last seed written, so the caller gives that seed to the first frame of the list.
+
 ``frx.expected_dfr(bits, modcod)`` decodes a returned BCH codeword with ``bch.decode`` and
 gives the deframer beats from ``bch.dfr_beats``, with ``pass`` and ``corrected``.
 
@@ -277,3 +291,16 @@ only a small offset. In 32APSK 8/9 (MODCOD 27) at 2e-5 cycles per symbol, 38 dat
 between rows 1303 and 1502, around the first pilot block, come out with wrong LLR signs, and
 the first frame is clean at 1.5e-5. The frames that follow are clean up to 1e-4 cycles per
 symbol in 8PSK, 16APSK and 32APSK.
+
+``model/tests/test_frequency.py`` covers the seed. A seeded frame has the seed as its word
+from symbol 0, symbol 0 steps by the old word and symbol 1 by the seed, and its rotation words
+equal those of a tracker that held the seed from the start of the frame, because the SOF
+estimate removes the phase of symbol 0's step again. A seed requested before a frame that is
+not taken goes to the next taken frame, and a rejected frame uses its load. For 32APSK 8/9
+without noise, at phase 0.3 rad and amplitude 160, the first frame is clean unseeded at
++-1.5e-5 cycles per symbol and not at +-2e-5, and with the seed round(f x 2^24) it is clean at
+5e-5, -5e-5 and 1e-4, where it fails unseeded (about 900 to 1,900 wrong signs). A seed 252
+steps (1.5e-5) off still gives a clean frame, and 336 steps (2e-5) off does not. The second and
+third frames at 5e-5 and +-1e-4 are clean unseeded. In the same setting the first frame was
+clean up to 1.8e-5 and failed from 1.9e-5, and later frames stayed clean up to 3e-4, failing
+at 4e-4, where the phase moves by more than half a turn between pilot blocks.
