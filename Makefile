@@ -226,23 +226,22 @@ ECO_VARIABLES = FINAL=$(ECO)/final GDS_DIR=$(ECO)/gds VIEWS=$(ECO)/views VIEWS_W
     VERIF=$(ECO)/verif VERIF_NETLIST=$(ECO)/final/$(TOP).v VERIF_DESIGN=$(ECO_DESIGN) \
     FLOORPLAN_DEF=$(ECO)/final/$(TOP).def FLOORPLAN_NETLIST=$(ECO)/synth/$(TOP).v
 
-.PHONY: eco-sources eco-synth eco-frequency eco-views eco-checks eco-frozen
+.PHONY: eco-ci eco-sources eco-synth eco-frequency eco-views eco-checks eco-frozen
 
-eco-sources: $(ECO)/src/applied
+eco-sources: $(ECO)/applied
 
-$(ECO)/src.sum: FORCE
+$(ECO)/sources.sum: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_FILES) tb/frx_tb.sv $(ECO_PATCHES)
 
-$(ECO)/src/applied: $(ECO)/src.sum
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl tb $(@D)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+$(ECO)/applied: $(ECO)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
 	touch $@
 
 eco-synth: $(ECO)/synth/$(TOP).v
 
-$(ECO)/synth/$(TOP).v: $(ECO)/src/applied $(FUNC_SDC) tools/synth.tcl
+$(ECO)/synth/$(TOP).v: $(ECO)/applied $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(@D)
 	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
@@ -344,10 +343,14 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+
+# the eco's configuration on the patched copies
+eco-ci: eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
 
 ci:
 	@passed=0; failed=0; \
