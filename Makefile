@@ -226,7 +226,7 @@ ECO_VARIABLES = FINAL=$(ECO)/final GDS_DIR=$(ECO)/gds VIEWS=$(ECO)/views VIEWS_W
     VERIF=$(ECO)/verif VERIF_NETLIST=$(ECO)/final/$(TOP).v VERIF_DESIGN=$(ECO_DESIGN) \
     FLOORPLAN_DEF=$(ECO)/final/$(TOP).def FLOORPLAN_NETLIST=$(ECO)/synth/$(TOP).v
 
-.PHONY: eco-sources eco-synth eco-frequency eco-views eco-checks eco-frozen
+.PHONY: eco-sources eco-synth eco-frequency eco-views eco-picture eco-checks eco-frozen
 
 eco-sources: $(ECO)/src/applied
 
@@ -265,8 +265,17 @@ $(ECO)/final/final.odb: $(FLOW)/final/final.odb $(ECO)/patch.tcl flow/functional
 eco-frozen: $(ECO)/final/final.odb
 	$(PYTHON) flow/eco_frozen.py --changes $(ECO)/final/changes.txt --write $(ECO_CONFIG)
 
-eco-views: $(ECO)/final/final.odb
+eco-views: $(ECO)/final/final.odb $(ECO)/gds/frx_eco.png
 	$(MAKE) --no-print-directory gds views $(ECO_VARIABLES)
+
+# the eco's added and removed cells marked on the greyed block
+eco-picture: $(ECO)/gds/frx_eco.png
+
+$(ECO)/gds/frx_eco.png: $(ECO)/final/final.odb flow/picture.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(ECO)/final/frx.def PICTURE_START=$(FLOW)/final/frx.def PICTURE_MARK=$(ECO)/final/changes.txt PICTURE_PNG=$@ \
+	    klayout -zz -r flow/picture.py > $(@D)/eco_picture.log 2>&1 || { tail -20 $(@D)/eco_picture.log; exit 1; }
+	tail -1 $(@D)/eco_picture.log
 
 eco-checks:
 	@status=0; \
