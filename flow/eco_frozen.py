@@ -6,16 +6,20 @@ import re
 import sys
 from pathlib import Path
 
-ADDED = ["clkbuf_eco_*", "*_eco"]
+ADDED = ["clkbuf_eco_*"]
+SCAN_FLOPS = ("sg13g2_sdfrbp",)
 
 
 def exceptions(changes):
-    removed = []
+    flops, removed = [], []
     for line in Path(changes).read_text().splitlines():
         fields = line.split()
+        name = fields[1].replace("\\", "")
+        if fields[0] == "added" and fields[2].startswith(SCAN_FLOPS):
+            flops.append(name)
         if fields[0] == "removed" and not fields[2].startswith("sg13g2_fill"):
-            removed.append(fields[1])
-    return ADDED + sorted(removed)
+            removed.append(name)
+    return ADDED + sorted(flops) + sorted(removed)
 
 
 def render(names):
@@ -44,7 +48,7 @@ def main():
         return
     if pattern.search(text).group(0) != wanted:
         sys.exit(f"eco: the except list of {config} differs from the cells this eco removed (make eco-frozen)")
-    print(f"eco: {config} excepts the {len(exceptions(args.changes)) - len(ADDED)} removed cells")
+    print(f"eco: {config} excepts the new flops and leaf buffers and the {len(exceptions(args.changes))} cells")
 
 
 if __name__ == "__main__":

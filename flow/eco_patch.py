@@ -27,6 +27,7 @@ class Patch:
         self.nets = {}
         self.cells = []
         self.copied = {}
+        self.renamed = set()
 
     def reference(self, net):
         """The database reference of a net of the new netlist, copying its driving cone."""
@@ -76,7 +77,8 @@ class Patch:
             if pending:
                 stack.extend(pending)
                 continue
-            new_net = f"{self.prefix}_net_{len(self.nets)}"
+            # a register that holds its complement leaves its name on the inverter after it
+            new_net = current if current in self.renamed else f"{self.prefix}_net_{len(self.nets)}"
             self.nets[current] = f"{{new {new_net}}}"
             name = f"{self.prefix}_{len(self.cells)}"
             connections = [f"{pin_name} {ref}" for pin_name, ref in sorted(resolved.items())]
@@ -155,6 +157,7 @@ def main():
         raise SystemExit(f"eco: registers removed by the change are not handled: {removed}")
 
     patch = Patch(changed_design, Simulator(changed_design, functions), args.prefix)
+    patch.renamed = set(added)
     rewired = []
     registers = []
     for key, pins in changed:
@@ -174,8 +177,10 @@ def main():
         root, enables = patch.enable(pins["CLK"])
         connections = [f"{pin} {patch.reference(net)}" for pin, net in sorted(pins.items())
                        if pin not in ("CLK", "Q", "Q_N")]
+        instance = changed_design.registers[key]
+        output = pins["Q"] if pins.get("Q") == key else ""
         registers.append(f"    {{{key} {master} {root} {tcl_list(connections)} "
-                         f"{tcl_list(patch.reference(net) for net in enables)}}}")
+                         f"{tcl_list(patch.reference(net) for net in enables)} {{{instance}}} {{{output}}}}}")
 
     lines = ["# made by flow/eco_patch.py from the start and changed netlists, do not edit",
              "set eco_cells {", *patch.cells, "}",

@@ -74,6 +74,7 @@ proc eco_net {reference} {
     lassign $reference kind name pin
     switch $kind {
         new {
+            set name [string map {[ \\[ ] \\]} $name]
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block $name]
@@ -125,11 +126,13 @@ set new_cells {}
 set scan_of {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set new_registers {}
 foreach entry $eco_registers {
-    lassign $entry key master root pins enables
+    lassign $entry key master root pins enables instance output
     set escaped [string map {[ \\[ ] \\]} $key]
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_of $master]] "${escaped}_eco"]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_of $master]] [string map {[ \\[ ] \\]} $instance]]
     dict set register_of $key $inst
-    set q_net [odb::dbNet_create $block $escaped]
+
+    # names as in synthesis: the output keeps the register's name unless the flop holds its complement
+    set q_net [odb::dbNet_create $block [expr {$output eq "" ? "eco_q_$escaped" : $escaped}]]
     [$inst findITerm Q] connect $q_net
     lappend new_registers [list $inst $root $pins $enables $key]
     lappend new_cells $inst

@@ -17,7 +17,114 @@ start = "$flow/final/frx.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "clkbuf_eco_*",
-    "*_eco",
+    "u_regs.seed_fresh_q$_DFFE_PP1P_",
+    "u_regs.seed_pending_q$_DFFE_PP1P_",
+    "u_regs.seed_q[0]$_DFFE_PP0P_",
+    "u_regs.seed_q[10]$_DFFE_PP0P_",
+    "u_regs.seed_q[11]$_DFFE_PP0P_",
+    "u_regs.seed_q[12]$_DFFE_PP0P_",
+    "u_regs.seed_q[13]$_DFFE_PP0P_",
+    "u_regs.seed_q[14]$_DFFE_PP0P_",
+    "u_regs.seed_q[15]$_DFFE_PP0P_",
+    "u_regs.seed_q[16]$_DFFE_PP0P_",
+    "u_regs.seed_q[17]$_DFFE_PP0P_",
+    "u_regs.seed_q[18]$_DFFE_PP0P_",
+    "u_regs.seed_q[19]$_DFFE_PP0P_",
+    "u_regs.seed_q[1]$_DFFE_PP0P_",
+    "u_regs.seed_q[20]$_DFFE_PP0P_",
+    "u_regs.seed_q[21]$_DFFE_PP0P_",
+    "u_regs.seed_q[22]$_DFFE_PP0P_",
+    "u_regs.seed_q[23]$_DFFE_PP0P_",
+    "u_regs.seed_q[2]$_DFFE_PP0P_",
+    "u_regs.seed_q[3]$_DFFE_PP0P_",
+    "u_regs.seed_q[4]$_DFFE_PP0P_",
+    "u_regs.seed_q[5]$_DFFE_PP0P_",
+    "u_regs.seed_q[6]$_DFFE_PP0P_",
+    "u_regs.seed_q[7]$_DFFE_PP0P_",
+    "u_regs.seed_q[8]$_DFFE_PP0P_",
+    "u_regs.seed_q[9]$_DFFE_PP0P_",
+    "u_regs.seed_running_q$_DFF_PP0_",
+    "u_regs.seed_sym_q[0]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[10]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[11]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[12]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[13]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[14]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[15]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[16]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[17]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[18]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[19]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[1]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[20]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[21]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[22]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[23]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[2]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[3]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[4]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[5]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[6]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[7]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[8]$_DFFE_PP0P_",
+    "u_regs.seed_sym_q[9]$_DFFE_PP0P_",
+    "u_regs.seed_written_q$_DFFE_PP0P_",
+    "u_regs.sym_frequency_q[0]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[10]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[11]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[12]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[13]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[14]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[15]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[16]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[17]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[18]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[19]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[1]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[20]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[21]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[22]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[23]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[2]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[3]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[4]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[5]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[6]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[7]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[8]$_DFFE_PP_",
+    "u_regs.sym_frequency_q[9]$_DFFE_PP_",
+    "u_regs.wdata_q[18]$_DFF_P_",
+    "u_regs.wdata_q[19]$_DFF_P_",
+    "u_regs.wdata_q[20]$_DFF_P_",
+    "u_regs.wdata_q[21]$_DFF_P_",
+    "u_regs.wdata_q[22]$_DFF_P_",
+    "u_regs.wdata_q[23]$_DFF_P_",
+    "u_regs.xfer_seed_cancel_q$_DFFE_PP1P_",
+    "u_regs.xfer_seed_load_q$_DFFE_PP0P_",
+    "u_regs.xfer_seed_q[0]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[10]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[11]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[12]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[13]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[14]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[15]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[16]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[17]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[18]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[19]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[1]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[20]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[21]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[22]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[23]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[2]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[3]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[4]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[5]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[6]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[7]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[8]$_DFFE_PP_",
+    "u_regs.xfer_seed_q[9]$_DFFE_PP_",
     "_052665_",
     "_052668_",
     "_052669_",
