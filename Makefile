@@ -359,7 +359,7 @@ signoff-ci:
 
 # the eco's configuration on the patched copies
 eco-ci: eco-sources
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/signoff_ci
 
 ci:
 	@passed=0; failed=0; \

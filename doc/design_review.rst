@@ -273,7 +273,8 @@ Review of the FREQUENCY change
 Release 1.1 adds the FREQUENCY register to the released block as an ECO. Its specification was
 reviewed in the same way as the plan, by a review that worked from the requirements and the
 change's specification only. The specification was changed for every finding but F-6 and F-8,
-and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
+and the RTL for F-4. The covering runs are the ECO's testbench runs ``frequency`` and
+``frequency_resets`` (Verification, FREQUENCY register), which pass on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,8 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
        load has been made replaces the seed, and the two give one load of the later value.
        Otherwise each is loaded in turn by successive taken frames. The timing window applies
        to each write.
-     - Planned run with a seed written mid-frame.
+     - Run ``frequency``: two writes in one frame, of which the next frame loads the second
+       alone.
    * - F-2
      - A frame whose ``sym_sof`` is sampled 10 ``sym_clk`` cycles before the write's
        acknowledge was to keep its word, but the load is decided when header symbol 0 reaches
@@ -304,7 +306,8 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
        56.9 ns after the acknowledge at the earliest. A frame sampled 10 ``cfg_clk`` cycles or
        more after the acknowledge takes the seed, and one sampled 2 ``sym_clk`` cycles or more
        before it keeps its word.
-     - Planned run with a seed written mid-frame.
+     - Run ``frequency``: a seed written 1000 symbols into a frame, which that frame ignores
+       and the next frame loads. The edges of the window themselves are not driven.
    * - F-3
      - A round carrying SEED1 and RX_ENABLE 1 is held across ``sym_rst_n`` while FREQUENCY is
        written to SEED2 during the reset. After the release the first frame loads SEED1, not the
@@ -315,8 +318,9 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
        frame starts from the seed of the latest round to arrive, and a write made during the
        reset or within about one round before the release is loaded by a later taken frame under
        its own load request.
-     - Planned run with ``sym_rst_n`` alone and a FREQUENCY write in the first cycle after the
-       reset ends.
+     - Run ``frequency_resets``: ``sym_rst_n`` alone in mid-traffic, then a write in the first
+       ``cfg_clk`` cycle after the release, which the first frame taken loads once. A round
+       held across the reset with a newer write behind it is not provoked.
    * - F-4
      - ``cfg_rst_n`` clears the ``cfg_clk`` domain in mid-round while the ``sym_clk`` side may
        still take the round's data, so the 24-bit seed could mix old bits with 0 and be loaded.
@@ -324,8 +328,9 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
      - RTL changed. The round's seed register has no reset and is not loaded while the
        ``cfg_clk`` domain is in reset. The first round after the reset carries CANCEL, so its
        seed, which may be the old one, is never loaded.
-     - Planned run with ``cfg_rst_n`` alone and a FREQUENCY access in the first cycle after the
-       reset ends.
+     - Run ``frequency_resets``: ``cfg_rst_n`` alone drops a pending load, and a write held
+       over the release is loaded by the next frame. A reset in mid-round is not provoked, so
+       the torn seed itself rests on the RTL's structure.
    * - F-5
      - A seeded frame is truncated after its first pilot block. The next frame starts from the
        corrected F, not from the seed as stated, and whether a rejected frame's pilot blocks
@@ -343,7 +348,8 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
      - None. The register port's logic on ``cfg_clk`` is not in reset and answers for the
        ``sym_clk`` registers, as it has for STATUS and the counters since release 1.0 and as the
        interface specification states. No port accepts a transfer into logic that is in reset.
-     - The register unit testbench's accesses while the ``sym_clk`` domain is held in reset.
+     - Run ``frequency_resets``: a FREQUENCY read in the first ``cfg_clk`` cycle after the
+       ``sym_rst_n`` release reads 0.
    * - F-7
      - The sign of F was not defined. Software that seeds +f where -f is meant starts 2f away,
        and the first frame fails from about 126 steps (890 Hz).
@@ -351,7 +357,8 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
      - Positive F means that the received symbols turn from +I towards +Q from one symbol to
        the next, as for a carrier above its nominal frequency, and the tracking removes that
        turn. This is the reference model's convention.
-     - Planned 32APSK 8/9 run with the first frame seeded and unseeded.
+     - Run ``frequency``: frames at -5e-5 cycles per symbol, read back as negative words, and
+       a 32APSK 8/9 frame seeded with -839 that has every LLR sign right.
    * - F-8
      - FREQUENCY was marked RW but SEED does not read back, so a write and read-back test
        fails, and software cannot tell which frame took the seed.
@@ -361,7 +368,8 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
        block. The access is marked "W: SEED, R: F" and the text says that SEED cannot be read
        back. A load-pending status bit was left out to keep the change to the requested
        function.
-     - Planned run that reads FREQUENCY back after frames.
+     - Runs ``frequency`` and ``frequency_resets``: FREQUENCY read after every frame against
+       the model's word.
    * - F-9
      - The step and range held at 118 Msym/s only, the range was given as +-2^23, and the
        tolerances were rounded past their bounds (252 steps for 1.5e-5 cycles per symbol,
@@ -369,7 +377,8 @@ and the RTL for F-4. The covering runs are planned testbench runs of the ECO.
      - low
      - One step is Rs / 2^24 Hz (7.03 Hz at 118 Msym/s), the range is -2^23 to 2^23 - 1
        steps, and the tolerances are whole steps inside their bounds (251, 335 and 1,677).
-     - Specification text. Planned 32APSK 8/9 run with the first frame seeded and unseeded.
+     - Specification text. Run ``frequency``: the 32APSK 8/9 frame after reset fails unseeded
+       and decodes seeded.
    * - F-10
      - "Each write is loaded at most once" against the load after ``sym_rst_n``, "a read never
        returns SEED" although F equals SEED after a load, "all of the ``sym_clk`` domain is 0"
