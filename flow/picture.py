@@ -152,7 +152,7 @@ for line in open(mark) if mark else []:
     leaf = name.split(".")[-1]
     if words[0] == "removed":
         removed.add(name)
-    elif name.endswith("_eco"):
+    elif words[2].startswith("sg13g2_sdf"):
         marked[0].append(name)
     elif leaf.startswith(("eco_frequency_", "eco_hold_mux_", "eco_input_")):
         marked[1].append(name)

@@ -124,3 +124,24 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 49.8% of 4.31 mm2 core
+   * - R12
+     - release 1.1: FREQUENCY ECO on release 1.0's routed database (first version of the eco
+       stage)
+     - release 1.1's sign-off without the testbench checks: FAIL (rtl: three set registers
+       named for their complement; goals: no throughput without the bench)
+     - +0.488 (sign-off, slow)
+     - 0.00
+     - +0.082 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.1% of 4.31 mm2 core
+   * - R13
+     - R12 with the new flops named as synthesis names them
+     - release 1.1's whole sign-off with ``--record``: SIGNOFF PASS, own checks pass on the ECO
+       database
+     - +0.488 (sign-off, slow)
+     - 0.00
+     - +0.082 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.1% of 4.31 mm2 core
