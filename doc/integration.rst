@@ -10,8 +10,15 @@ come from run R10 unless another run is named.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the final routed layout, the
-database of the ECO stage.
+``make views`` writes the hand-off views of release 1.0 into ``build/views`` from the final
+routed layout, the database of the ECO stage. ``make eco-views`` writes release 1.1's views, the
+same files, into ``build/eco/frequency/views`` from the database of the FREQUENCY ECO. The ECO
+keeps the outline, the pins and their order, so release 1.1's LEF has the same pins as release
+1.0's. The six pins ``cfg_wdata[23:18]``, which now reach logic, gain antenna figures, and the
+obstructions follow the ECO's new wires (compared on this project's builds of both releases).
+Its Liberty models and constraints carry the ECO's own arrivals and
+arcs, and the chip should take all the views of one release together. The tables below are
+release 1.0's.
 
 .. list-table::
    :header-rows: 1
