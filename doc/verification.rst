@@ -516,7 +516,9 @@ stays argued, not proved.
 FREQUENCY register
 ------------------
 
-Release 1.1 adds the FREQUENCY register. Its testbench is ``tb/frx_tb.sv`` with
+Release 1.1 adds the FREQUENCY register. The reference model gained the seed in place, and
+without seeds it is unchanged: ``tests/gen_cases.py`` rewrites the case files of all ten
+release 1.0 runs byte for byte. Its testbench is ``tb/frx_tb.sv`` with
 ``eco/frequency/tb.patch`` applied to a copy, and ``eco/frequency/design.json`` lists the
 patched copies of the RTL and the bench under ``build/eco/frequency`` and the twelve runs,
 the ten above and two more. The patch moves ID to 0x4652_5803, takes FREQUENCY (0x06) out of
