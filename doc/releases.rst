@@ -21,9 +21,12 @@ release, check out its commit and run ``make release``.
        fast, routed netlist, SPEF and stand-alone constraints for both modes.
      - R11, SIGNOFF PASS with the release bars and nothing open, own checks pass
    * - 1.1
-     - in progress on main
-     - FREQUENCY register, added as an ECO on the database of release 1.0.
-     - not yet run
+     - 50c1d02 (50c1d02fed2d75663e5e249bb4c00ee088afc098)
+     - FREQUENCY register at 0x06 (read the tracking's frequency word, write a seed that the
+       next taken frame loads), ID version 3, added as a functional ECO on release 1.0's routed
+       database, with its own sign-off configuration, frozen items and goals.
+     - R14, SIGNOFF PASS of release 1.0's and release 1.1's configurations with the release
+       bars and nothing open, own checks pass on both databases
 
 Release 1.0
 -----------
@@ -36,5 +39,8 @@ views are byte for byte R10's except for the dates in the GDS.
 Release 1.1
 -----------
 
-Release 1.1 is being made on main. Its commit and sign-off run will be entered here when it is
-signed off.
+Release 1.1 leaves release 1.0's RTL and scripts as they were, so ``make`` still rebuilds release
+1.0's database, and R14 repeated its figures. The change is the patch ``eco/frequency/rtl.patch``
+with the testbench patch beside it, and the ECO stage adds the changed logic to release 1.0's
+routed database. The ECO's runs are R12 (failed the RTL check) and R13 (SIGNOFF PASS). Release
+1.1's views are those of ``make eco-views``, in ``build/eco/frequency/views``.

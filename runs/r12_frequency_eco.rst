@@ -154,6 +154,10 @@ the floorplan check.
      - 0
      - 0, clean, 0
      - 0, clean, 0
+   * - Outline, pins and pin order, routing layers
+     - as specified
+     - as specified
+     - unchanged (frozen check)
 
 The worst setup path is the same in both, from ``sym_rst_n`` to the first stage of its
 synchronizer under the reset pin's 3.0 ns bound. It lost 32 ps because the ECO copied the
@@ -161,8 +165,8 @@ test-mode reset selection into the new flops' cones, which adds a load to the re
 The ``cfg_clk`` port skew of 0.364 ns comes from ``u_regs.wdata_q[19]``, one of the six new
 port flops. Its new leaf buffer hangs on a branch near the root of the ``cfg_clk`` tree, so its
 clock arrives at 0.411 ns against the port registers' mean of 0.776 ns. Both stay within their
-limits. Release 1.0's configuration was not run in this build folder; run R14 runs both from a
-clean checkout.
+limits. Release 1.0's configuration was not run in this build folder. Run R14 later ran both
+from a clean checkout and repeated every figure of R11 and R13.
 
 Not done here: the frozen check takes the release's routed DEF of this build as its start, so
 it compares the ECO with the database that make rebuilt, not with the one of R11 itself. Release

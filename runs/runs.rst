@@ -145,3 +145,13 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.1% of 4.31 mm2 core
+   * - R14
+     - release 1.1, commit 50c1d02, clean checkout, lock compared
+     - ``make release``: SIGNOFF PASS of release 1.0 and of release 1.1 with nothing open, own
+       checks pass on both databases, figures equal to R11 and R13
+     - +0.520 and +0.488 (sign-off, slow)
+     - 0.00
+     - +0.077 and +0.082 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 49.8% and 50.1% of 4.31 mm2 core
