@@ -226,7 +226,7 @@ ECO_VARIABLES = FINAL=$(ECO)/final GDS_DIR=$(ECO)/gds VIEWS=$(ECO)/views VIEWS_W
     VERIF=$(ECO)/verif VERIF_NETLIST=$(ECO)/final/$(TOP).v VERIF_DESIGN=$(ECO_DESIGN) \
     FLOORPLAN_DEF=$(ECO)/final/$(TOP).def FLOORPLAN_NETLIST=$(ECO)/synth/$(TOP).v
 
-.PHONY: eco-ci eco-sources eco-synth eco-frequency eco-views eco-picture eco-checks eco-frozen
+.PHONY: test-eco-frozen eco-ci eco-sources eco-synth eco-frequency eco-views eco-picture eco-checks eco-frozen
 
 eco-sources: $(ECO)/applied
 
@@ -263,6 +263,11 @@ $(ECO)/final/final.odb: $(FLOW)/final/final.odb $(ECO)/patch.tcl flow/functional
 # the [frozen] exceptions of the eco's configuration, from the cells that the eco removed
 eco-frozen: $(ECO)/final/final.odb
 	$(PYTHON) flow/eco_frozen.py --changes $(ECO)/final/changes.txt --write $(ECO_CONFIG)
+
+# the eco's frozen exceptions must fail against a list that misses a removed cell
+test-eco-frozen:
+	! $(PYTHON) flow/eco_frozen.py --changes tests/cases/checks/eco_changes.txt --check tests/cases/checks/eco_frozen_bad.toml
+	@echo "frozen exception check failed on tests/cases/checks/eco_frozen_bad.toml as it must"
 
 eco-views: $(ECO)/final/final.odb $(ECO)/gds/frx_eco.png
 	$(MAKE) --no-print-directory gds views $(ECO_VARIABLES)
@@ -352,7 +357,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-eco-frozen test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
