@@ -67,3 +67,8 @@ release 1.0 are in ``runs/r12_frequency_eco.rst``.
 Not run in R14: the kit's extra and density DRC rules, as the sign-off allows above 10,000 cells,
 and the mutant proofs and the drop's bad feed on the ECO database, which check the flow and the
 release 1.0 RTL rather than the change.
+
+CI (``.ci/run`` with an empty HOME on a fresh clone of commit 753ad7f, which adds records,
+documents and the frozen-exception bad input to 50c1d02) gave 16 steps passed and none failed in
+12 minutes 56 seconds, release 1.1's lock, design and bench checks on the patched copies among
+them (60 s).
