@@ -213,82 +213,6 @@ view-tables:
 	@test -n "$(RUN)" || { echo "view-tables: name the run of $(VIEWS) with RUN=NAME"; exit 1; }
 	$(PYTHON) scripts/view_tables.py --views $(VIEWS) --run $(RUN) -o doc/view_tables.rst
 
-# release 1.1: the FREQUENCY register as a functional eco on release 1.0's routed database. The
-# patches apply to copies of the rtl and bench, whose synthesis is the eco's netlist.
-ECO ?= build/eco/frequency
-ECO_PATCHES := eco/frequency/rtl.patch eco/frequency/tb.patch
-ECO_DESIGN := eco/frequency/design.json
-ECO_CONFIG := signoff/frx_frequency.toml
-ECO_FILES = $(shell $(PYTHON) scripts/design_files.py --design $(ECO_DESIGN))
-ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir check-floorplan
-ECO_VARIABLES = FINAL=$(ECO)/final GDS_DIR=$(ECO)/gds VIEWS=$(ECO)/views VIEWS_WORK=$(ECO)/views_work \
-    VERIF=$(ECO)/verif VERIF_NETLIST=$(ECO)/final/$(TOP).v VERIF_DESIGN=$(ECO_DESIGN) \
-    FLOORPLAN_DEF=$(ECO)/final/$(TOP).def FLOORPLAN_NETLIST=$(ECO)/synth/$(TOP).v
-
-.PHONY: test-eco-frozen eco-ci eco-sources eco-synth eco-frequency eco-views eco-picture eco-checks eco-frozen
-
-eco-sources: $(ECO)/applied
-
-$(ECO)/sources.sum: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_FILES) tb/frx_tb.sv $(ECO_PATCHES)
-
-$(ECO)/applied: $(ECO)/sources.sum
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	cp -r rtl tb $(ECO)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	touch $@
-
-eco-synth: $(ECO)/synth/$(TOP).v
-
-$(ECO)/synth/$(TOP).v: $(ECO)/applied $(FUNC_SDC) tools/synth.tcl
-	@mkdir -p $(@D)
-	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
-
-# the changed and new registers' cones, found by simulating both netlists
-$(ECO)/patch.tcl: $(FLOW)/synth/$(TOP).v $(ECO)/synth/$(TOP).v flow/eco_patch.py flow/eco_cones.py flow/netlist.py
-	$(PYTHON) flow/eco_patch.py --start $(FLOW)/synth/$(TOP).v --changed $(ECO)/synth/$(TOP).v \
-	    --liberty $(ECO_LIBERTY) --prefix eco_frequency -o $@ --report $(ECO)/patch.txt
-
-eco-frequency: $(ECO)/final/final.odb
-
-$(ECO)/final/final.odb: $(FLOW)/final/final.odb $(ECO)/patch.tcl flow/functional_eco.tcl flow/settings.tcl flow/load.tcl flow/spef_scale.py
-	@mkdir -p $(@D)
-	FLOW_PATCH=$(ECO)/patch.tcl FLOW_IN=$(FLOW)/final/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
-	    $(PNR) flow/functional_eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	grep -E "^(eco: [0-9]|eco: repair|worst slack|tns)" $(@D)/eco.log
-	$(PYTHON) flow/eco_frozen.py --changes $(@D)/changes.txt --check $(ECO_CONFIG)
-
-# the [frozen] exceptions of the eco's configuration, from the cells that the eco removed
-eco-frozen: $(ECO)/final/final.odb
-	$(PYTHON) flow/eco_frozen.py --changes $(ECO)/final/changes.txt --write $(ECO_CONFIG)
-
-# the eco's frozen exceptions must fail against a list that misses a removed cell
-test-eco-frozen:
-	! $(PYTHON) flow/eco_frozen.py --changes tests/cases/checks/eco_changes.txt --check tests/cases/checks/eco_frozen_bad.toml
-	@echo "frozen exception check failed on tests/cases/checks/eco_frozen_bad.toml as it must"
-
-eco-views: $(ECO)/final/final.odb $(ECO)/gds/frx_eco.png
-	$(MAKE) --no-print-directory gds views $(ECO_VARIABLES)
-
-# the eco's added and removed cells marked on the greyed block
-eco-picture: $(ECO)/gds/frx_eco.png
-
-$(ECO)/gds/frx_eco.png: $(ECO)/final/final.odb flow/picture.py
-	@mkdir -p $(@D)
-	PICTURE_DEF=$(ECO)/final/frx.def PICTURE_START=$(FLOW)/final/frx.def PICTURE_MARK=$(ECO)/final/changes.txt PICTURE_PNG=$@ \
-	    klayout -zz -r flow/picture.py > $(@D)/eco_picture.log 2>&1 || { tail -20 $(@D)/eco_picture.log; exit 1; }
-	tail -1 $(@D)/eco_picture.log
-
-eco-checks:
-	@status=0; \
-	for target in $(ECO_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$target $(ECO_VARIABLES) > $(RESULTS)/eco_$$target.log 2>&1; then echo "eco $$target: pass"; \
-	    else echo "eco $$target: FAIL"; status=1; fi; \
-	done; \
-	exit $$status
-
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
@@ -298,7 +222,7 @@ OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir tes
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(RESULTS) $(ECO)
+	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
 	@mkdir -p $(RESULTS)
 	$(MAKE) --no-print-directory gds views
 	status=0; \
@@ -308,11 +232,6 @@ signoff:
 	    if $(MAKE) --no-print-directory $$target > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
 	done > $(RESULTS)/summary.txt; \
-	if $(MAKE) --no-print-directory eco-views > $(RESULTS)/eco_build.log 2>&1; then \
-	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) -D eco=$(ECO) $(SIGNOFF_FLAGS) > $(RESULTS)/eco_signoff.log 2>&1 || status=1; \
-	    tail -1 $(RESULTS)/eco_signoff.log; \
-	    $(MAKE) --no-print-directory eco-checks >> $(RESULTS)/summary.txt || status=1; \
-	else echo "eco build: FAIL" >> $(RESULTS)/summary.txt; tail -20 $(RESULTS)/eco_build.log; status=1; fi; \
 	cat $(RESULTS)/summary.txt; \
 	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
@@ -357,14 +276,10 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-eco-frozen test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
-
-# the eco's configuration on the patched copies
-eco-ci: eco-sources
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/signoff_ci
 
 ci:
 	@passed=0; failed=0; \

@@ -67,7 +67,10 @@
       "+test=rejects",
       "+test=resets",
       "+test=control",
-      "+test=registers", "+test=reset_config"
+      "+test=registers",
+      "+test=reset_config",
+      "+test=frequency",
+      "+test=frequency_resets"
     ]
   },
   "spec": "doc/spec.rst",

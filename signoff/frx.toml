@@ -53,11 +53,17 @@ scheme = "qualified"
 from = ["u_regs.sym_index_q", "u_regs.sym_clear_q", "u_regs.xfer_rx_enable_q", "u_regs.xfer_llr_shift_q", "u_regs.xfer_scramble_root_q", "u_regs.xfer_scramble_bypass_q", "u_regs.sym_rdata_q"]
 reason = "held while the request or acknowledge that qualifies them crosses, and taken only after its synchronizer"
 
+# the frequency seed rides in the configuration transfer, and the word read back in the read handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_seed_q", "u_regs.xfer_seed_load_q", "u_regs.xfer_seed_cancel_q", "u_regs.sym_frequency_q"]
+reason = "the seed and its load and cancel flags are held while the transfer request crosses and taken into sym_clk only when the synchronized request arrives; the captured frequency word is held while the acknowledge crosses back and read only after its synchronizer"
+
 # register port
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
-reason = "no writable register has a field in bits 30 to 18 (SCRAMBLE holds [17:0] and [31], the others fewer), so the register port leaves them unread"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no writable register has a field in bits 30 to 24 (FREQUENCY holds [23:0], SCRAMBLE [17:0] and [31]), so the register port leaves them unread"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
