@@ -28,7 +28,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 # floorplan, scan flops and power grid
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
@@ -50,7 +50,7 @@ $(FLOW)/place/place.odb: $(FLOW)/place.sum
 	@mkdir -p $(@D)
 	FLOW_IN=$(FLOW)/floorplan/floorplan.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
 	    $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
-	grep -E "^(worst slack|tns)" $(@D)/place.log
+	grep -E "^(stage|worst slack|tns)" $(@D)/place.log
 
 # clock trees, timing repair at both corners
 cts: $(FLOW)/cts/cts.odb
@@ -64,13 +64,13 @@ $(FLOW)/cts/cts.odb: $(FLOW)/cts.sum
 	@mkdir -p $(@D)
 	FLOW_IN=$(FLOW)/place/place.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
 	    $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
-	grep -E "^(worst slack|tns)" $(@D)/cts.log
+	grep -E "^(stage|worst slack|tns)" $(@D)/cts.log
 
 # global and detailed routing, antennas, fill
 route: $(FLOW)/route/route.odb
 global-route: $(FLOW)/global/global.odb
 
-ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/spef_scale.py
 
 $(FLOW)/route.sum: $(FLOW)/cts/cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/cts/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS)
@@ -79,13 +79,13 @@ $(FLOW)/route/route.odb: $(FLOW)/route.sum
 	@mkdir -p $(@D)
 	FLOW_IN=$(FLOW)/cts/cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
 	    $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
-	grep -E "^(worst slack|tns)" $(@D)/route.log
+	grep -E "^(stage|worst slack|tns)" $(@D)/route.log
 
 $(FLOW)/global/global.odb: $(FLOW)/route.sum
 	@mkdir -p $(@D)
 	FLOW_IN=$(FLOW)/cts/cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_GLOBAL_ONLY=1 \
 	    $(PNR) flow/route.tcl > $(@D)/global.log 2>&1 || { tail -30 $(@D)/global.log; exit 1; }
-	grep -E "^(worst slack|tns)|overflow" $(@D)/global.log
+	grep -E "^(stage|worst slack|tns)|overflow" $(@D)/global.log
 
 # eco on the routed database for the last design rule misses
 eco: $(FLOW)/final/final.odb
@@ -99,7 +99,7 @@ $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	@mkdir -p $(@D)
 	FLOW_IN=$(FLOW)/route/route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
 	    $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	grep -E "^(eco: [0-9]|worst slack|tns)" $(@D)/eco.log
+	grep -E "^(eco: [0-9]|stage|worst slack|tns)" $(@D)/eco.log
 
 # layout stream with the kit's cell and sram views, and a small picture of units, macros, straps and pins
 gds: $(GDS_DIR)/frx.gds $(GDS_DIR)/frx.png
@@ -168,15 +168,15 @@ test-ir: $(FINAL)/final.odb
 	grep -q "ir: VSS feed point .* lies on no TopMetal1 strap of VSS" $(FLOW)/ir_bad/ir.log
 	@echo "drop check failed on tests/cases/checks/ir_bad_feed.toml as it must"
 
-# hand-off views; each Liberty corner in a session of its own, from constraints without the driving cell,
-# which would otherwise be counted into every arc of the model
+# hand-off views; each Liberty corner in a session of its own, timed on its own scaled parasitics, from
+# constraints without the driving cell, which would otherwise be counted into every arc of the model
 VIEWS ?= build/views
 VIEWS_WORK ?= $(FLOW)/views
 STA ?= sta
 
 views: $(VIEWS)/$(TOP).lef $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_slow.sdc $(VIEWS)/$(TOP)_$(mode)_fast.sdc)
 
-$(VIEWS)/$(TOP).lef: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl
+$(VIEWS)/$(TOP).lef: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl flow/spef_scale.py
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/$(TOP)_model.sdc
 	for corner in fast slow; do \
@@ -190,11 +190,11 @@ $(VIEWS)/$(TOP).lef: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds $(FUNC_SDC) flow/s
 # and parasitics, where any warning fails
 $(VIEWS)/$(TOP)_%_slow.sdc $(VIEWS)/$(TOP)_%_fast.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
 	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP).spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
 	        $(PNR) flow/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/arrivals_$*_$$corner.log; exit 1; }; \
 	    $(PYTHON) scripts/handoff_sdc.py $< $$corner=$(VIEWS_WORK)/$*_$$corner.txt \
 	        --routed $(FINAL)/final.odb -o $(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc || exit 1; \
-	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP).spef) || exit 1; \
+	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP)_$$corner.spef) || exit 1; \
 	done
 	cp $(VIEWS_WORK)/$(TOP)_$*_slow.sdc $(VIEWS_WORK)/$(TOP)_$*_fast.sdc $(@D)/
 

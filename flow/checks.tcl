@@ -35,7 +35,7 @@ foreach sdc [list $::env(FLOW_FUNC_SDC) $::env(FLOW_SHIFT_SDC)] {
 
 # unconstrained endpoints, functional mode
 read_sdc $::env(FLOW_FUNC_SDC)
-source $rc_script
+set_corner_wires
 estimate_parasitics -placement
 sta::with_output_to_variable report { check_setup -unconstrained_endpoints -verbose }
 set count 0

@@ -4,9 +4,7 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rc_rules
-write_spef [file rootname $::env(FLOW_IN)]_clock.spef
-read_spef [file rootname $::env(FLOW_IN)]_clock.spef
+read_scaled_parasitics [file dirname $::env(FLOW_IN)] clock
 
 # sinks: every sym_clk flop and both clock pins of every sram
 set sinks {}

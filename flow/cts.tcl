@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
 read_sdc $::env(FLOW_SDC)
-source $rc_script
+set_corner_wires
 set_dont_use $dont_use_cells
 
 # clock nets above the leaves stay on Metal4 and Metal5
@@ -63,6 +63,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_stage_slacks clock_tree
 report_clock_skew
 report_clock_latency
 report_worst_slack -max

@@ -4,11 +4,10 @@ set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $rc_script
+set_corner_wires
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set spef_scale [file join [file dirname [info script]] spef_scale.py]
 
 proc cell_states {block} {
     set states {}
@@ -16,19 +15,6 @@ proc cell_states {block} {
         dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $states
-}
-
-# wires as routed, scaled per corner as sign-off scales them
-proc read_scaled_parasitics {out_dir name} {
-    global rc_rules eco_slow_cap_factor eco_fast_cap_factor spef_scale
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $out_dir/$name.spef
-    foreach corner {slow fast} {
-        set factor [set eco_${corner}_cap_factor]
-        exec python3 $spef_scale $out_dir/$name.spef $factor \
-            -o $out_dir/${name}_$corner.spef
-        read_spef -corner $corner $out_dir/${name}_$corner.spef
-    }
 }
 
 read_scaled_parasitics $out_dir before
@@ -97,6 +83,7 @@ write_verilog $out_dir/frx.v
 
 # timing and limits on the scaled extracted wires; frx.spef stays as extracted
 read_scaled_parasitics $out_dir frx
+report_stage_slacks eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -4,7 +4,7 @@ set out_dir $::env(FLOW_OUT)
 read_verilog $::env(FLOW_NETLIST)
 link_design $design_top
 read_sdc $::env(FLOW_SDC)
-source $rc_script
+set_corner_wires
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -73,10 +73,6 @@ foreach {side names} $columns {
         }
     }
 }
-foreach {side names} $columns {
-    set lowest [find_macro [lindex $names end]]
-    set band_top($side) [expr {double([[$lowest getBBox] yMin]) / $dbu}]
-}
 
 # keep-outs around the macros, the gaps between pairs and the channel mouths
 cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
@@ -92,35 +88,32 @@ foreach channel $channels {
     }
 }
 
-# pins by edge
-set spine_x0 [expr {$core_x0 + [lindex [macro_size [find_macro u_bank_0]] 0] + $macro_halo_um}]
-set spine_x1 [expr {$core_x1 - [lindex [macro_size [find_macro u_bank_4]] 0] - $macro_halo_um}]
-set groups {west {} east {} north {} south {}}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || $name eq "sym_clk"} {
+# pins where release 1.1 had them, so the chip's floorplan takes the block unchanged; the table was
+# written from that release's routed DEF, where the edges and order came from the first floorplan
+set table [open [file join [file dirname [info script]] pins.txt]]
+set placed {}
+foreach line [split [read $table] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
         continue
     }
-    switch -regexp -- $name {
-        {^sym_} { dict lappend groups west $name }
-        {^ldpc_} { dict lappend groups east $name }
-        {^dfr_} { dict lappend groups north $name }
-        {^(cfg_|bist_|scan_|test_mode)} { dict lappend groups south $name }
-        default { error "port $name has no edge" }
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: pin table names $name, which the netlist lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
+}
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+        error "floorplan: port [$bterm getName] has no row in the pin table"
     }
 }
-place_pin -pin_name sym_clk -layer $pin_layer_horizontal \
-    -location [list 0 [expr {$core_y0 + $clock_pin_offset_um}]] -force_to_die_boundary
-set west_low [expr {$core_y0 + $clock_pin_offset_um + 10}]
-set_io_pin_constraint -pin_names [dict get $groups west] \
-    -region left:$west_low-[expr {$band_top(west) - $macro_halo_um}]
-set_io_pin_constraint -pin_names [dict get $groups east] \
-    -region right:$pin_corner_avoidance_um-[expr {$band_top(east) - $macro_halo_um}]
-set_io_pin_constraint -pin_names [dict get $groups north] -region top:$spine_x0-$spine_x1
-set_io_pin_constraint -pin_names [dict get $groups south] \
-    -region bottom:$pin_corner_avoidance_um-[expr {$die_width_um - $pin_corner_avoidance_um}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_avoidance_um -min_distance 2 -min_distance_in_tracks
+puts "floorplan: [llength $placed] pins from the table"
 
 # scan flops before the grid
 source [file join [file dirname [info script]] scan_swap.tcl]

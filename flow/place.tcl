@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
 read_sdc $::env(FLOW_SDC)
-source $rc_script
+set_corner_wires
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
@@ -34,6 +34,7 @@ global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
+report_stage_slacks placement
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -12,9 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[string match *.odb $design_in]} {
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef [file rootname $design_in]_reset.spef
-    read_spef [file rootname $design_in]_reset.spef
+    read_scaled_parasitics [file dirname $design_in] reset
 }
 
 # the timer skips clear and preset arcs by default, so a port that a reset clears directly has an

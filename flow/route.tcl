@@ -4,7 +4,7 @@ set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $rc_script
+set_corner_wires
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
@@ -37,6 +37,7 @@ repair_timing -hold -hold_margin $route_hold_margin_ns
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
+report_stage_slacks global_route
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -67,10 +68,9 @@ write_db $out_dir/route.odb
 write_def $out_dir/frx.def
 write_verilog $out_dir/frx.v
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/frx.spef
-read_spef $out_dir/frx.spef
+# timing on the extracted wires, scaled per corner
+read_scaled_parasitics $out_dir frx
+report_stage_slacks detailed_route
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -13,6 +13,11 @@ set sram_fast_suffix fast_1p32V_m55C
 set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# wire parasitics per corner; sign-off takes the extracted capacitance times 1.12 at the slow corner and
+# 0.88 at the fast one, so every stage from placement on estimates and extracts the same scaled wires
+set slow_cap_factor 1.12
+set fast_cap_factor 0.88
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp}
 
 # floorplan; the outline is fixed since the rtl froze, at 46% starting utilization of cells (flops at their
@@ -31,12 +36,6 @@ set channel_height_um 200.0
 set pair_gap_um 11.34
 set macro_halo_um 5.0
 set mouth_blockage_um 40.0
-
-# pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-set clock_pin_offset_um 20.0
-set pin_corner_avoidance_um 30.0
 
 # routing layers and tracks
 set signal_layers Metal1-Metal5
@@ -93,10 +92,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# eco on the routed database; sign-off takes the extracted capacitance times 1.12 at the slow corner
-# and 0.88 at the fast one, so the eco times and repairs the same scaled wires
-set eco_slow_cap_factor 1.12
-set eco_fast_cap_factor 0.88
+# eco on the routed database, repaired on the extracted wires scaled per corner
 set eco_cap_margin_percent 5
 set eco_setup_margin_ns 0.05
 set eco_hold_margin_ns 0.05

@@ -6,9 +6,10 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/$design_top.spef
-read_spef $out_dir/$design_top.spef
+# the corner's own parasitics, scaled as sign-off scales them
+read_scaled_parasitics $out_dir ${design_top}_extracted
+file rename -force $out_dir/${design_top}_extracted_$corner.spef $out_dir/${design_top}_$corner.spef
+file delete $out_dir/${design_top}_extracted.spef
 
 # timing model of this corner alone, so that it carries its own clock to output
 write_timing_model -corner $corner -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
