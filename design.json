@@ -65,12 +65,12 @@
       "+test=bist",
       "+test=returns",
       "+test=rejects",
-      "+test=resets",
+      "+test=resets +then=reset_config",
       "+test=control",
       "+test=registers",
-      "+test=reset_config",
       "+test=frequency",
-      "+test=frequency_resets"
+      "+test=frequency_resets",
+      "+test=frequency_rounds"
     ]
   },
   "spec": "doc/spec.rst",

@@ -32,6 +32,8 @@ OP_WAIT = 8
 OP_REG_BESIDE = 9
 OP_REG_SET = 10
 OP_RELEASE_ACCESS = 11
+OP_RESET_ACCESS = 12
+OP_ROUND_RESET = 13
 WAIT_RETURN = 1 << 15
 WAIT_LLR = 1 << 14
 CFG_RESET_HELD = 1 << 15
@@ -43,6 +45,8 @@ ROLE_STATUS = 2
 ROLE_SCRAMBLE = 3
 ROLE_FREQUENCY = 4
 ROLE_FREQUENCY_READ = 5
+ROLE_SEED_READ = 6
+ROLE_KEPT_READ = 7
 
 SCRAMBLE_BYPASS = 1 << 31
 
@@ -257,13 +261,17 @@ class Run:
             self.scramble_next = None
         return record
 
-    def sym_reset(self, cycles=100, wait=0, release=None):
+    def sym_reset(self, cycles=100, wait=0, release=None, during=None):
         """sym_rst_n alone, with a FREQUENCY access at the release if release is given.
 
-        release is ("write", value) or ("read", None), and a read expects 0.
+        release is ("write", value) or ("read", None), and a read expects 0. during is a
+        FREQUENCY value written while the reset is asserted, after the bench's STATUS read.
         """
         if release is not None:
             self.release_access(release, lambda: 0)
+        if during is not None:
+            self.reg_writes.append((ROLE_FREQUENCY, during))
+            self.control(OP_RESET_ACCESS, len(self.reg_writes) - 1)
         self.control(OP_SYM_RESET, wait | cycles)
 
         # tracking restarts from reset, so the model starts a new list, and the counters
@@ -271,6 +279,8 @@ class Run:
         self.segments.append([])
         self.epoch += 1
         self.seed_pending = self.seed_value
+        if during is not None:
+            self.seed_written(during)
         if release is not None and release[0] == "write":
             self.seed_written(release[1])
 
@@ -318,6 +328,54 @@ class Run:
         if release[0] == "write":
             self.after_frame.append(("seed", release[1]))
         return marks
+
+    def round_reset_mark(self, symbol, value, edges):
+        """Control word that writes FREQUENCY beside the stream and asserts cfg_rst_n for 6
+        cycles, the pin falling edges cfg_clk edges after the write's acknowledge.
+
+        The reset drops the write's load and returns SEED to 0, so no later frame loads it.
+        """
+        if self.shift != c.LLR_SHIFT_DEFAULT or self.scramble != c.SCRAMBLE_ROOT_DEFAULT:
+            raise SystemExit(f"{self.name}: cfg_rst_n beside the stream changes the settings")
+        self.reg_writes.append((ROLE_FREQUENCY, value))
+        self.after_frame.append(("seed", value))
+        self.after_frame.append(("cfg_reset", None))
+        return (symbol, OP_ROUND_RESET, (edges << 8) | (len(self.reg_writes) - 1))
+
+    def frequency_read_mark(self, symbol):
+        """Control word that reads FREQUENCY beside the stream at symbol of the next frame."""
+        holder = {}
+        self.reg_writes.append((ROLE_FREQUENCY_READ, lambda: self.word_at(holder, symbol)))
+        self.frame_reads.append(lambda record: holder.update(record=record))
+        return (symbol, OP_REG_BESIDE, len(self.reg_writes) - 1)
+
+    def start_word_mark(self, symbol, seed=None):
+        """Control word that reads FREQUENCY at symbol of the next frame, before its first pilot
+        block: the seed that the frame must load, or with seed None the word that it keeps.
+
+        The model must give the same word as the specification.
+        """
+        holder = {}
+
+        def expected():
+            record = holder["record"]
+            word = self.word_at(holder, symbol)
+            if seed is None:
+                wanted = record["model"]["frequency_before"]
+                if record["seed"] is not None:
+                    raise SystemExit(f"{self.name}: a frame that must keep its word loads a seed")
+            else:
+                wanted = frontend.wrap(seed, FREQUENCY_BITS)
+                if record["seed"] != wanted:
+                    raise SystemExit(f"{self.name}: a frame loads {record['seed']}, not {wanted}")
+            if word != wanted:
+                raise SystemExit(f"{self.name}: the model reads {word} at symbol {symbol}, "
+                                 f"not {wanted}")
+            return word
+
+        self.reg_writes.append((ROLE_KEPT_READ if seed is None else ROLE_SEED_READ, expected))
+        self.frame_reads.append(lambda record: holder.update(record=record))
+        return (symbol, OP_REG_BESIDE, len(self.reg_writes) - 1)
 
     def word_at(self, holder, symbol):
         model = holder["record"]["model"]
@@ -943,10 +1001,48 @@ def run_frequency_resets():
     return run
 
 
+def run_frequency_rounds():
+    # A round held across sym_rst_n with a newer write behind it. One seed is written just
+    # before sym_rst_n cuts a frame, so the round that waits over the reset carries it, and a
+    # newer one during the reset. The frame that starts as the domain leaves reset is skipped,
+    # and the next one starts from the newer seed, that of the last round to arrive, and loads
+    # it once.
+    run = Run("frequency_rounds", 1414, frequency=-4e-5, noisy=False)
+    held = -300
+    newer = frequency_word(-4e-5) - 9
+    run.frame(24, errors=2)
+    run.frequency_check()
+    run.frame(25, errors=3, llr="optional", dfr="none")
+    run.frame(24, llr="none", keep=120, marks=[(100, *run.frequency_mark(held))])
+    run.sym_reset(cycles=200, wait=WAIT_LLR, during=newer)
+    run.frame(26, counted=False)
+    run.frame(27, errors=4, unlike_seed=held, marks=[run.start_word_mark(600, seed=newer)])
+    run.frequency_check()
+    run.frame(19, errors=5, unlike_seed=newer)
+    run.frequency_check()
+
+    # cfg_rst_n 1, 2 and 3 edges after the acknowledge of a FREQUENCY write, so that the reset
+    # meets the round that carries the write at different points of its crossing. The next
+    # frame must load no seed and keeps the word of the frame before, and a write after the
+    # resets is loaded by the frame after it.
+    run.frame(20, errors=1, marks=[run.round_reset_mark(300, 150, 1),
+                                   run.round_reset_mark(1200, -1200, 2),
+                                   run.round_reset_mark(2100, 400, 3),
+                                   run.frequency_read_mark(2400)])
+    run.frequency_check()
+    run.frame(21, errors=2, unlike_seed=400, marks=[run.start_word_mark(600),
+                                                    (1000, *run.frequency_mark(-660))])
+    run.frequency_check()
+    run.frame(25, errors=3, marks=[run.start_word_mark(600, seed=-660)])
+    run.frequency_check()
+    return run
+
+
 RUNS = dict(workload=run_workload, backpressure=run_backpressure, bch_errors=run_bch_errors,
             bist=run_bist, returns=run_returns, rejects=run_rejects, resets=run_resets,
             control=run_control, registers=run_registers, reset_config=run_reset_config,
-            frequency=run_frequency, frequency_resets=run_frequency_resets)
+            frequency=run_frequency, frequency_resets=run_frequency_resets,
+            frequency_rounds=run_frequency_rounds)
 
 
 def main():
