@@ -291,3 +291,40 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# testbench checks shown failing: each patch of tests/cases/faults puts one fault into a copy of
+# the rtl, which must pass its run unpatched and stop with the listed message once patched
+BENCH_FAULTS := tests/cases/faults/faults.txt
+BENCH_FAULT_WORK ?= build/bench_faults
+BENCH_KIT_MODELS := sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+.PHONY: test-bench-faults
+
+test-bench-faults:
+	@grep -v '^#' $(BENCH_FAULTS) | while read -r name run message; do \
+	    for copy in original $$name; do \
+	        work=$(BENCH_FAULT_WORK)/$$name/$$copy; \
+	        rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
+	        if [ $$copy != original ]; then \
+	            patch -s -p1 -d $$work < tests/cases/faults/$$name.patch || { echo "$$name.patch does not apply"; exit 1; }; \
+	        fi; \
+	        { echo '+define+FUNCTIONAL'; \
+	          for model in $(BENCH_KIT_MODELS); do echo '$${PDK_ROOT}/ihp-sg13g2/libs.ref/'$$model; done; \
+	          for file in $(DESIGN_FILES); do echo $$work/$$file; done; \
+	          echo tb/frx_tb.sv; } > $$work/files.f; \
+	        command=$$(echo "$$VERIF_SIM_RTL" | sed -e "s#{top}#frx_tb#" -e "s#{files}#$$work/files.f#"); \
+	        $$command +test=$$run > $$work/run.log 2>&1; \
+	        result=$$(grep -a '^BENCH ' $$work/run.log | head -1); \
+	        if [ $$copy = original ]; then \
+	            [ "$$result" = "BENCH PASS" ] || { echo "$$name: run $$run fails on the original rtl: $$result"; exit 1; }; \
+	        elif echo "$$result" | grep -q "^BENCH FAIL $$run: $$message"; then \
+	            echo "$$name: $$result"; \
+	        else \
+	            echo "$$name: run $$run did not stop with \"$$message\": $${result:-no verdict}"; exit 1; \
+	        fi; \
+	    done; \
+	done
+
+CI_STEPS += test-bench-faults
