@@ -204,6 +204,13 @@ DR-05, DR-06 and DR-09 are covered by equivalence, the scan shift simulation and
 tree script. DR-08 needs LANES = 2, which is not built, so it has no bench case. ``workload``
 covers DR-02 at LANES = 1 only.
 
+``resets`` and ``reset_config`` are two case sets that run in turn in one simulation
+(``+test=resets +then=reset_config``). When the first set has drained and its counters are
+checked, both resets are asserted again and the bench clears its own state. The second set
+starts when the two clocks are back at the phase that they had at time zero, which recurs every
+33.88 µs at 8.47 ns, so it runs exactly as it does alone. A failure names the set in which it
+occurs.
+
 Expected counts are exact except ABORTED in ``bist`` (3 or 4). Frame 2 is in the front end
 when BIST starts, and it may also have its first words in the deinterleaver, and each unit that
 holds a frame counts it.
@@ -353,8 +360,9 @@ Running
 -------
 
 The ``bench`` entry of ``design.json`` lists the file, the data folder and the plusargs of the
-ten runs. Each run starts from the repository root. The cycle counts and times below are those
-of the sign-off of run R10:
+twelve runs, which is as many as sign-off takes. Each run starts from the repository root. The
+cycle counts and times below are those of the bench check on the release 1.1 RTL, and the
+count of the combined run is its last cycle, which includes the wait for the clock phase:
 
 .. list-table::
    :header-rows: 1
@@ -380,21 +388,28 @@ of the sign-off of run R10:
    * - ``+test=rejects``
      - 53,208
      - 0.45 ms
-   * - ``+test=resets``
-     - 31,319
-     - 0.27 ms
+   * - ``+test=resets +then=reset_config``
+     - 87,838
+     - 0.74 ms
    * - ``+test=control``
      - 116,924
      - 0.99 ms
    * - ``+test=registers``
-     - 15,300
+     - 15,607
      - 0.13 ms
-   * - ``+test=reset_config``
-     - 55,838
-     - 0.47 ms
+   * - ``+test=frequency``
+     - 60,740
+     - 0.51 ms
+   * - ``+test=frequency_resets``
+     - 67,881
+     - 0.58 ms
+   * - ``+test=frequency_rounds``
+     - 38,941
+     - 0.33 ms
 
-All ten runs together take about 22 s of processor time in Verilator. The SRAM macros and the
-clock gate cell come from the kit's Verilog models with ``FUNCTIONAL`` defined.
+All twelve runs together take 32 s of processor time in Verilator, below the 40 s that sign-off
+allows, and the bench check passes them in 150 s. The SRAM macros and the clock gate cell come
+from the kit's Verilog models with ``FUNCTIONAL`` defined.
 
 Status
 ------
@@ -404,6 +419,14 @@ with all 25 frames decoded. The coverage check of that sign-off counts 99.06% of
 (1,900 of 1,918) and 97.84% of the branches (905 of 925) as covered. The first integrated RTL
 gave wrong LLRs after the second pilot block of a frame. That came from the sign of the
 frequency term in the tracked phase, and it was corrected in the RTL.
+
+On the release 1.1 RTL, with the twelve runs listed under Running, the bench check passes every
+run and ``workload`` gives 118.06 Msym/s. The coverage check counts 99.08% of the lines (1,939
+of 1,957) and 97.87% of the branches (920 of 940) as covered. The mutants check catches 29 of 30
+mutants drawn over all modules and 20 of 20 in control logic, where one more was proved
+equivalent. The survivor is the lane mutant of Mutant proofs below, and the mutant of the
+configuration transfer's request (``frx_regs.sv`` line 294 in this RTL) is caught by
+``frequency_rounds``.
 
 Mutants
 -------
@@ -518,11 +541,9 @@ FREQUENCY register
 
 Release 1.1 adds the FREQUENCY register. The reference model gained the seed in place, and
 without seeds it is unchanged: ``tests/gen_cases.py`` rewrites the case files of all ten
-release 1.0 runs byte for byte. Its testbench is ``tb/frx_tb.sv`` with
-``eco/frequency/tb.patch`` applied to a copy, and ``eco/frequency/design.json`` lists the
-patched copies of the RTL and the bench under ``build/eco/frequency`` and the twelve runs,
-the ten above and two more. The patch moves ID to 0x4652_5803, takes FREQUENCY (0x06) out of
-the unmapped addresses (0x07 takes its place) and adds the checks below. ``registers`` also
+release 1.0 case sets byte for byte, and those of ``frequency`` and ``frequency_resets`` as
+well. For release 1.1 the bench moved ID to 0x4652_5803, took FREQUENCY (0x06) out of the
+unmapped addresses (0x07 takes its place) and added the checks below. ``registers`` also
 reads FREQUENCY at reset, writes it with the four patterns and reads 0 each time, because a
 read returns the word of the tracking and never SEED, and last writes 0, so that its frame
 loads a seed of 0 into a word that is 0 and keeps the LLRs of release 1.0.
@@ -545,6 +566,14 @@ loads a seed of 0 into a word that is 0 and keeps the LLRs of release 1.0.
        rises, or is raised during ``cfg_rst_n`` and held over its release. There the write is
        acknowledged after the fifth edge of the release and the read after the eighth or
        ninth, with the value of the model.
+   * - Access during ``sym_rst_n``
+     - A FREQUENCY write armed for the reset is made after the STATUS read while the reset is
+       asserted, and it must be acknowledged before the release.
+   * - Word at the start of a frame
+     - FREQUENCY is read at symbol 600 of a frame, before its first pilot block corrects F at
+       symbol 1630. In a frame that must load a seed the value must be that seed, and in a
+       frame that must load none it must be the word that the frame before left. The generator
+       stops unless the model gives the same word.
    * - LLR signs
      - In a frame marked for it, the signs of the 16,200 LLRs are compared with the sent
        codeword (a zero LLR counts as wrong). Either every sign must be right, or at least
@@ -580,6 +609,19 @@ loads a seed of 0 into a word that is 0 and keeps the LLRs of release 1.0.
        seed. The second time 350 is written over the release, and the next frame loads it.
      - FREQUENCY after every frame, the frames skipped as the ``sym_clk`` domain leaves reset,
        reset timing at the ports
+   * - ``frequency_rounds``
+     - Noise-free frames at -4e-5 cycles per symbol. ``sym_rst_n`` alone for 200 cycles cuts
+       an LLR read-out and a frame in the front end at symbol 120. -300 is written at symbol
+       100 of that frame, and -680 (round(-4e-5 x 2^24) - 9) during the reset. The frame that
+       starts as the domain leaves reset is skipped, the next one must load -680, and the one
+       after it loads nothing. Then, within
+       one frame, three FREQUENCY writes (150, -1200 and 400), each followed by ``cfg_rst_n``
+       alone whose pin falls 1, 2 and 3 ``cfg_clk`` edges after the write's acknowledge. The
+       next frame must load nothing, and -660, written 1000 symbols into it, is loaded by the
+       frame after it.
+     - FREQUENCY at the start of the three frames that follow the resets, after every frame
+       and after the last ``cfg_rst_n``, the reset values after each ``cfg_rst_n``, reset
+       timing at the ports
 
 Every write that a frame must load is made at least 12 ``cfg_clk`` cycles before that frame's
 ``sym_sof`` (the specification asks for 10), and every write that a frame must not load is made
@@ -588,7 +630,7 @@ model's word stays unchanged for the next 600 symbols, and between frames the st
 for 150 cycles while the read is out.
 
 The case files add the following. Files and roles that a run does not use are left out, so
-the files of the ten release 1.0 runs are unchanged.
+the files of the ten release 1.0 case sets are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -603,31 +645,95 @@ the files of the ten release 1.0 runs are unchanged.
    * - Frame flags 2 and 3
      - Bit 2 of ``llf.hex`` asks that every LLR sign be right, bit 3 that at least one be
        wrong.
-   * - ``reg.hex`` roles 4 and 5
-     - Role 4 writes value to FREQUENCY. Role 5 reads FREQUENCY and expects value.
+   * - ``reg.hex`` roles 4 to 7
+     - Role 4 writes value to FREQUENCY. Role 5 reads FREQUENCY and expects value. Roles 6
+       and 7 do the same at the start of a frame, for a frame that loads value as its seed and
+       for one that keeps value from the frame before.
    * - Opcode 11
      - Release access: line argument of ``reg.hex`` is made at the release of the next
        reset, in the first ``cfg_clk`` cycle after ``sym_rst_n`` rises or as the request held
        over the release of ``cfg_rst_n``.
+   * - Opcode 12
+     - Reset access: line argument of ``reg.hex`` is made while the next ``sym_rst_n`` is
+       asserted.
+   * - Opcode 13
+     - Round reset: beside the stream, writes line argument[7:0] of ``reg.hex`` to FREQUENCY
+       and asserts ``cfg_rst_n`` for 6 cycles, the pin falling 13 ns after the edge that is
+       argument[11:8] ``cfg_clk`` edges after the one at which ``cfg_ack`` of the write rose.
 
-Opcode 9 also carries out roles 4 and 5 beside the stream, and opcode 10 writes role 4 with the
+Opcode 9 also carries out roles 4 to 7 beside the stream, and opcode 10 writes role 4 with the
 stream held until the copy has followed.
+
+Transfer rounds over a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frequency_rounds`` covers findings F-3 and F-4 of the design review. Each check compares with
+an outcome that the interface specification states in its section Resets, and the value that
+it expects is the model's, which the generator holds to the same outcome.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 45 45
 
-   * - Plusargs
-     - sym_clk cycles
-     - Simulated time
-   * - ``+test=frequency``
-     - 60,740
-     - 0.51 ms
-   * - ``+test=frequency_resets``
-     - 67,881
-     - 0.58 ms
+   * - Finding
+     - Outcome in the specification
+     - Check
+   * - F-3
+     - After ``sym_rst_n`` alone, "the first frame taken starts from the seed of the last
+       transfer to arrive before its header symbol 0 reaches the tracking", and a value
+       written during the reset arrives within 10 ``cfg_clk`` cycles after it ends. The first
+       transfer to arrive can have been captured before or during the reset.
+     - The first frame taken starts thousands of cycles after the release. It must read -680
+       at symbol 600 and have the LLRs of a load of -680, which differ from those of a load of
+       -300. The frame after it must have the LLRs of no load, which differ from those of a
+       second load of -680.
+   * - F-4
+     - After ``cfg_rst_n`` alone, "F keeps its value. The first transfer after the reset drops
+       a pending load, and the seed that it carries, which may be the old one, is not
+       loaded", and a FREQUENCY write after the reset is loaded as any write.
+     - FREQUENCY read after the last reset returns the word of the frame. The next frame must
+       read at symbol 600 the word that the frame before left, and its LLRs differ from those
+       of a load of 400. The frame after it must read -660 at symbol 600.
 
-The twelve runs on the patched copy take 18 to 21 s of processor time in Verilator, and
-the bench check of sign-off passes all twelve in 83 s.
+A copy of the bench that printed the configuration transfer was used once to see what these
+cases reach in the RTL. The round that waits over ``sym_rst_n`` is captured during the reset
+with -300 and arrives 5 ``sym_clk`` edges after the release, and the round with -680 and its
+load request arrives 33 edges after the release. The three ``cfg_rst_n`` pulses clear the
+domain at the edge at which the round with the write is captured (1 edge after the
+acknowledge), before that round is captured (2 edges), and after it has arrived with its load
+pending (3 edges). In the first case the round after the reset delivers the written seed with
+CANCEL, and in the third it drops the pending load.
+
+``make test-bench-faults`` shows each check failing. For each patch of ``tests/cases/faults``
+listed in ``faults.txt`` it copies the RTL under ``build/bench_faults``, runs the named run on
+the original copy, where it must pass, and on the patched copy, where it must stop with the
+listed message. The target takes about 15 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Patch
+     - Fault
+     - ``frequency_rounds`` stops with
+   * - ``held_round_seed``
+     - After ``sym_rst_n`` the seed of the first round to arrive is kept until a frame
+       starts, so the round held over the reset wins over the newer one.
+     - ``FREQUENCY reads fffffed4 in the frame that loads a seed, expected the seed fffffd58
+       (line 3)``
+   * - ``first_round_cancel``
+     - ``seed_fresh_q`` resets to 0, so the first round after ``cfg_rst_n`` carries no
+       CANCEL and a pending load survives the reset.
+     - ``FREQUENCY reads 00000000 in a frame that loads no seed, expected the word kept from
+       the frame before, fffffd60 (line 11)``
+
+Two parts of the findings are not shown at the ports. A torn seed cannot be loaded, because a
+round whose seed register is cleared or loaded in reset is the first round after the reset,
+which carries CANCEL. A copy of the RTL whose round seed register has a reset, and one whose
+register is loaded while the domain is in reset, both pass ``frequency_rounds``. That part of
+F-4 therefore rests on the RTL's structure. Nor is a frame placed between the two arrivals
+after ``sym_rst_n``, where it would load -300 and a later frame -680, because the specification
+does not bound when the round held over the reset arrives.
 
 Not covered
 -----------
