@@ -41,7 +41,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 # global placement, scan chains, repair and detailed placement
 place: $(FLOW)/place/place.odb
 
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 
 # setup repair with ideal clocks

@@ -48,11 +48,17 @@ proc flop_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# flops by clock, and the first stages of synchronizers with the stage that follows each
+# flops by clock, and the first stages of synchronizers with the stage that follows each; spare flops have
+# their clock tied low and stay off the chains until an eco uses them
 set flops {sym_clk {} cfg_clk {}}
 set domain_of {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set root [clock_root [$inst findITerm CLK]]
@@ -228,3 +234,4 @@ dict for {chain insts} $chains {
     puts "scan: chain $chain has [llength $insts] flops on [dict get $domain_of [[lindex $insts 0] getName]], ends at [$last getName]"
 }
 puts "scan: [dict size $follower] synchronizer first stages kept beside their second stage"
+puts "scan: $spare_flops spare flops left out of the chains"

@@ -72,6 +72,33 @@ set asynchronous_ports {sym_rst_n cfg_rst_n}
 set place_density 0.62
 set setup_margin_ns 0.0
 
+# spare cells
+set spare_prefix spare_
+set spare_pitch_um 200.0
+set spare_reach_um 150.0
+set spare_row_width_um 25.0
+set spare_clearance_um 10.0
+set spare_search_step_um 10.0
+set spare_cells {
+    flop sg13g2_sdfrbpq_1 1
+    clkbuf sg13g2_buf_4 1
+    wirebuf sg13g2_buf_2 1
+    fanoutbuf sg13g2_buf_1 1
+    inv sg13g2_inv_1 2
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    aoi21 sg13g2_a21oi_1 1
+    oai21 sg13g2_o21ai_1 1
+    mux2 sg13g2_mux2_1 1
+    xor2 sg13g2_xor2_1 1
+    diode sg13g2_antennanp 2
+    tielo sg13g2_tielo 1
+    tiehi sg13g2_tiehi 1
+}
+# each input waits at the value that lets the gate's other inputs through, so an eco that uses part of a
+# gate moves only the pins it uses; every other input, the flop's clock and scan enable included, is tied low
+set spare_high_pins {nand2 {A B} aoi21 {A1 A2} oai21 B1 flop RESET_B}
+
 # clock trees
 set clock_cluster_size 8
 set clock_max_skew_ns 0.3
