@@ -291,3 +291,13 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# spare cells: the chain trace must fail on a spare stitched into a chain
+.PHONY: test-scan-spares
+CI_STEPS += test-scan-spares
+
+test-scan-spares:
+	@mkdir -p $(FLOW)
+	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_on_chain.v > $(FLOW)/spare_on_chain_scan.log
+	grep "^chain 0 holds spare flops spare_0_flop_1" $(FLOW)/spare_on_chain_scan.log
+	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v as it must"

@@ -75,16 +75,21 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--include", help="write the chain lengths and macro paths for the testbench")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
     chains = trace(netlist, arguments.chains)
-    flops = netlist.instances_of(SCAN_FLOP)
+    spares = {name for name in netlist.instances_of(SCAN_FLOP) if name.startswith(arguments.spare_prefix)}
+    flops = [name for name in netlist.instances_of(SCAN_FLOP) if name not in spares]
     stitched = sum(len(chain["flops"]) for chain in chains)
+    on_chain = {chain["chain"]: [name for name in chain["flops"] if name in spares] for chain in chains}
+    spares_stitched = sum(len(names) for names in on_chain.values())
     for chain in chains:
         print(f"chain {chain['chain']}: {len(chain['flops'])} flops, clock {' '.join(chain['clocks'])}"
               f"{', inverting' if chain['inverted'] else ''}")
-    print(f"chains hold {stitched} of {len(flops)} scan flops")
+    print(f"chains hold {stitched - spares_stitched} of {len(flops)} scan flops")
+    print(f"spare flops: {len(spares)}, {spares_stitched} of them on a chain")
     macros = sorted(netlist.instances_of(r"RM_IHPSG13_\w+"))
 
     if arguments.include:
@@ -103,8 +108,11 @@ def main():
         pathlib.Path(arguments.include).write_text("\n".join(lines) + "\n")
 
     problems = []
-    if stitched != len(flops):
-        problems.append(f"{len(flops) - stitched} scan flops are on no chain")
+    for chain, names in on_chain.items():
+        if names:
+            problems.append(f"chain {chain} holds spare flops {', '.join(names)}")
+    if stitched - spares_stitched != len(flops):
+        problems.append(f"{len(flops) - stitched + spares_stitched} scan flops are on no chain")
     for chain in chains:
         if len(chain["clocks"]) != 1:
             problems.append(f"chain {chain['chain']} mixes clocks {chain['clocks']}")
