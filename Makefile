@@ -254,6 +254,8 @@ check-floorplan: $(FLOORPLAN_DEF)
 
 test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_on_chain.def > $(FLOW)/spare_on_chain.log
+	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
 
 picture: $(GDS_DIR)/frx.png
 

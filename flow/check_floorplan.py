@@ -26,10 +26,28 @@ MACRO_SIZES = {
 }
 
 
+def cell_lef():
+    return (Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef").read_text()
+
+
+def cell_sizes():
+    return {name: (float(width), float(height)) for name, width, height in
+            re.findall(r"^MACRO (\S+).*?^\s*SIZE (\S+) BY (\S+) ;", cell_lef(), re.S | re.M)}
+
+
 def cell_areas():
-    lef = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
-    return {name: float(width) * float(height) for name, width, height in
-            re.findall(r"^MACRO (\S+).*?^\s*SIZE (\S+) BY (\S+) ;", lef.read_text(), re.S | re.M)}
+    return {name: width * height for name, (width, height) in cell_sizes().items()}
+
+
+def signal_pins(master):
+    """Input and output signal pins of a standard cell, from its LEF view."""
+    body = re.search(rf"^MACRO {master}\n(.*?)^END {master}$", cell_lef(), re.S | re.M).group(1)
+    pins = {"INPUT": [], "OUTPUT": []}
+    for name, text in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1$", body, re.S | re.M):
+        direction = re.search(r"DIRECTION (\w+)", text).group(1)
+        if direction in pins and not re.search(r"USE (POWER|GROUND)", text):
+            pins[direction].append(name)
+    return pins
 
 
 def netlist_area(path, scan_map):
@@ -163,6 +181,131 @@ def clock_root(design, instance):
     return None
 
 
+CLOCK_PORTS = ("sym_clk", "cfg_clk")
+
+
+def clock_nets(design):
+    """Nets from the clock ports through buffers, inverters and clock gates."""
+    loads = {}
+    for net, terminals in design.nets.items():
+        for instance, pin in terminals:
+            loads.setdefault(net, []).append((instance, pin))
+    found = set()
+    pending = [design.net_of[("PIN", port)] for port in CLOCK_PORTS if ("PIN", port) in design.net_of]
+    while pending:
+        net = pending.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance, pin in loads.get(net, []):
+            if instance == "PIN":
+                continue
+            master = design.components[instance]["master"]
+            passing = (master.startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A") or \
+                ("lgcp" in master and pin == "CLK")
+            if passing:
+                pending += [design.net_of[(instance, output)] for output in ("X", "Y", "GCLK")
+                            if (instance, output) in design.net_of]
+    return found
+
+
+def tcl_pairs(text):
+    return {key: value.strip("{}").split() for key, value in re.findall(r"(\S+)\s+(\{[^}]*\}|\S+)", text)}
+
+
+def check_spares(design, settings, expect):
+    """Spare groups: cells by kind, reach, tied inputs, open outputs, and no clock net."""
+    prefix = settings["spare_prefix"]
+    words = settings["spare_cells"].split()
+    wanted = {kind: (master, int(count)) for kind, master, count in zip(words[0::3], words[1::3], words[2::3])}
+    high_pins = tcl_pairs(settings["spare_high_pins"])
+    groups = {}
+    for name, component in design.components.items():
+        if not name.startswith(prefix):
+            continue
+        match = re.fullmatch(rf"{prefix}(\d+)_([a-z0-9]+)_(\d+)", name)
+        if not match:
+            expect(False, f"spare {name} has no group, kind and number in its name")
+            continue
+        groups.setdefault(int(match.group(1)), []).append((match.group(2), name))
+    expect(bool(groups), "no spare cells")
+    if not groups:
+        return
+    missing = sorted(set(range(max(groups) + 1)) - set(groups))
+    expect(not missing, f"spare groups {missing} missing")
+
+    # cells by kind in every group
+    for group, members in sorted(groups.items()):
+        for kind, (master, count) in wanted.items():
+            found = [name for member_kind, name in members if member_kind == kind]
+            masters = {design.components[name]["master"] for name in found}
+            expect(len(found) == count and masters <= {master},
+                   f"spare group {group} has {len(found)} {kind} ({', '.join(sorted(masters))}), not {count} {master}")
+        extra = sorted({kind for kind, _ in members} - set(wanted))
+        expect(not extra, f"spare group {group} has cells of no kind in the settings: {extra}")
+
+    # inputs on the tie of their value in their own group, outputs open, no pin on a clock net
+    pins = {master: signal_pins(master) for master, _ in wanted.values()}
+    clocks = clock_nets(design)
+    untied, driven, clocked = [], [], []
+    for group, members in groups.items():
+        tie = {"low": (f"{prefix}{group}_tielo_1", "L_LO"), "high": (f"{prefix}{group}_tiehi_1", "L_HI")}
+        for kind, name in members:
+            master = design.components[name]["master"]
+            if master not in pins:
+                pins[master] = signal_pins(master)
+            for pin in pins[master]["INPUT"]:
+                value = "high" if pin in high_pins.get(kind, []) else "low"
+                net = design.net_of.get((name, pin))
+                if net is None or design.driver(net) != tie[value]:
+                    untied.append(f"{name}/{pin}")
+                if net in clocks:
+                    clocked.append(f"{name}/{pin}")
+            for pin in pins[master]["OUTPUT"]:
+                net = design.net_of.get((name, pin))
+                if net is None:
+                    continue
+                if net in clocks:
+                    clocked.append(f"{name}/{pin}")
+                if kind in ("tielo", "tiehi"):
+                    strangers = [instance for instance, _ in design.nets[net]
+                                 if not instance.startswith(f"{prefix}{group}_")]
+                    if strangers:
+                        driven.append(f"{name}/{pin} drives {strangers[0]}")
+                elif len(design.nets[net]) > 1:
+                    driven.append(f"{name}/{pin}")
+    expect(not untied, f"{len(untied)} spare inputs not on their group's tie, such as {untied[:3]}")
+    expect(not driven, f"{len(driven)} spare outputs connected, such as {driven[:3]}")
+    expect(not clocked, f"{len(clocked)} spare pins on a clock net, such as {clocked[:3]}")
+
+    # every standard cell within reach of the centre of a group
+    sizes = cell_sizes()
+
+    def centre(name):
+        x, y = design.components[name]["location"]
+        width, height = sizes.get(design.components[name]["master"], (0.0, 0.0))
+        return x + width / 2, y + height / 2
+
+    centres = []
+    for members in groups.values():
+        points = [centre(name) for _, name in members if design.components[name]["location"]]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    farthest, far_cell = 0.0, None
+    for name, component in design.components.items():
+        master = component["master"]
+        if name.startswith(prefix) or component["location"] is None or not master.startswith("sg13g2_") or \
+                master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        x, y = centre(name)
+        nearest = min((gx - x) ** 2 + (gy - y) ** 2 for gx, gy in centres)
+        if nearest > farthest:
+            farthest, far_cell = nearest, name
+    farthest **= 0.5
+    reach = float(settings["spare_reach_um"])
+    expect(farthest <= reach, f"{far_cell} lies {farthest:.1f} um from the nearest spare group, over {reach:.0f} um")
+    cells = sum(len(members) for members in groups.values())
+    print(f"spares: {len(groups)} groups, {cells} cells, every standard cell within {farthest:.1f} um of a group "
+          f"(limit {reach:.0f} um, farthest {far_cell})")
 def check(design, settings, netlist):
     failures = []
 
@@ -265,7 +408,9 @@ def check(design, settings, netlist):
     # scan chains, traced back from each scan output; repair may put buffers and inverters on any link
     chains = int(settings["scan_chain_count"])
     cfg_chain = int(settings["scan_cfg_chain"])
+    prefix = settings["spare_prefix"]
     flops = {name for name, component in design.components.items() if component["master"] in SCAN_FLOPS}
+    spare_flops = {name for name in flops if name.startswith(prefix)}
     seen = set()
     for chain in range(chains):
         driver, inverted = source(design, design.net_of.get(("PIN", f"scan_out[{chain}]")))
@@ -275,6 +420,8 @@ def check(design, settings, netlist):
             driver, flip = source(design, design.net_of.get((driver[0], "SCD")))
             inverted ^= flip
         members.reverse()
+        on_chain = [member for member in members if member in spare_flops]
+        expect(not on_chain, f"spare {', '.join(on_chain)} sits on chain {chain}")
         expect(bool(members), f"chain {chain} is empty")
         if not members:
             continue
@@ -295,7 +442,10 @@ def check(design, settings, netlist):
         expect(not no_reset, f"chain {chain} ends on {last}, which has no reset")
         seen.update(members)
         print(f"chain {chain}: {len(members)} flops on {wanted}{', inverting' if inverted else ''}, ends at {last}")
-    expect(seen == flops, f"{len(flops - seen)} scan flops in no chain")
+    expect(seen - spare_flops == flops - spare_flops, f"{len(flops - spare_flops - seen)} scan flops in no chain")
+    print(f"scan: {len(spare_flops - seen)} spare flops in no chain")
+
+    check_spares(design, settings, expect)
     return failures
 
 
