@@ -97,8 +97,15 @@ for name in cells:
     instance = name.split(".")[0]
     if instance in unit_of_instance:
         unit[name] = unit_of_instance[instance]
+# spare cells are drawn as their groups, not as part of a unit
+spare_groups = defaultdict(list)
+for name in cells:
+    match = re.match(r"spare_(\d+)_", name)
+    if match:
+        spare_groups[int(match.group(1))].append(name)
+spares = {name for names in spare_groups.values() for name in names}
 standard = [name for name, (master, *_) in cells.items()
-            if master.startswith("sg13g2_") and not master.startswith(("sg13g2_fill", "sg13g2_decap"))]
+            if master.startswith("sg13g2_") and not master.startswith(("sg13g2_fill", "sg13g2_decap")) and name not in spares]
 named = sum(1 for name in standard if name in unit)
 neighbours = defaultdict(list)
 for members in nets:
@@ -138,49 +145,6 @@ for name in standard:
             unit[name] = votes.most_common(1)[0][0]
             break
 
-# eco changes by kind, fill cells left out
-mark = os.environ.get("PICTURE_MARK")
-kinds = [("New register", 0xD62728), ("Cone cell", 0x1F4FD8), ("Clock leaf buffer", 0x00A03C),
-         ("Repair buffer", 0xFF8C00)]
-marked = [[] for _ in kinds]
-removed = set()
-for line in open(mark) if mark else []:
-    words = line.split()
-    if words[:1] not in (["added"], ["removed"]) or words[2].startswith("sg13g2_fill") or words[1].startswith("FILLER_"):
-        continue
-    name = words[1]
-    leaf = name.split(".")[-1]
-    if words[0] == "removed":
-        removed.add(name)
-    elif words[2].startswith("sg13g2_sdf"):
-        marked[0].append(name)
-    elif leaf.startswith(("eco_frequency_", "eco_hold_mux_", "eco_input_")):
-        marked[1].append(name)
-    elif leaf.startswith("clkbuf_eco_"):
-        marked[2].append(name)
-    else:
-        marked[3].append(name)
-
-# removed cells are found where the start def had them
-removed_at = {}
-statement = ""
-section = None
-for line in open(os.environ["PICTURE_START"]) if removed else []:
-    words = line.split()
-    if words[:1] == ["COMPONENTS"]:
-        section = "COMPONENTS"
-    elif words[:1] == ["END"]:
-        section = None
-    elif section:
-        statement += " " + line.strip()
-        if not statement.endswith(";"):
-            continue
-        match = placement.search(statement)
-        if match and match.group(1) in removed:
-            name, master, x, y, orientation = match.groups()
-            removed_at[name] = (master, float(x) / scale, float(y) / scale, orientation)
-        statement = ""
-
 # shapes in a layout of their own, one layer a colour
 layout = pya.Layout()
 layout.dbu = 0.01
@@ -192,8 +156,7 @@ strap_layers = {("VDD", "TopMetal1"): layout.layer(101, 0), ("VSS", "TopMetal1")
 pin_layer = layout.layer(104, 0)
 outline_layer = layout.layer(105, 0)
 text_layer = layout.layer(106, 0)
-kind_layers = [layout.layer(110 + index, 0) for index in range(len(kinds))]
-removed_layer = layout.layer(120, 0)
+spare_layer = layout.layer(110, 0)
 
 
 def box(x1, y1, x2, y2):
@@ -206,11 +169,6 @@ def centre(master, x, y, orientation):
         width, height = height, width
     return x + width / 2, y + height / 2
 
-
-def cross(layer, x, y, size):
-    for sign in (1, -1):
-        top.shapes(layer).insert(pya.DPath([pya.DPoint(x - size, y - sign * size),
-                                            pya.DPoint(x + size, y + sign * size)], size / 2))
 
 
 for name, (master, x, y, orientation) in cells.items():
@@ -226,19 +184,13 @@ for name, (master, x, y, orientation) in cells.items():
     elif name in unit:
         top.shapes(unit_layers[unit[name]]).insert(box(x, y, x + width, y + height))
 
-# marked cells as squares and crosses a few pixels wide, since at true size they would not show
-dot = 7.0
-missing = 0
-for layer, names in zip(kind_layers, marked):
-    for name in names:
-        if name not in cells:
-            missing += 1
-            continue
-        x, y = centre(*cells[name])
-        top.shapes(layer).insert(box(x - dot, y - dot, x + dot, y + dot))
-for name in removed_at:
-    cross(removed_layer, *centre(*removed_at[name]), dot)
-missing += len(removed) - len(removed_at)
+# spare groups as squares a few pixels wide at the centre of their cells, since at true size they would not show
+dot = 12.0
+for names in spare_groups.values():
+    points = [centre(*cells[name]) for name in names]
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    top.shapes(spare_layer).insert(box(x - dot, y - dot, x + dot, y + dot))
 
 # straps as hairlines along their centres, since at their drawn width they hide the cells
 for net, layer, width, x1, y1, x2, y2 in stripes:
@@ -266,22 +218,16 @@ for name, x, y in pins:
         top.shapes(text_layer).insert(pya.DText("sym_clk", pya.DTrans(x1 + tick + 8, y)))
 
 # legend to the right of the die
-legend = []
-if mark:
-    legend += [(f"{name} ({len(names)})", layer) for (name, _), names, layer in zip(kinds, marked, kind_layers)]
-    legend += [(f"Removed cell ({len(removed)})", removed_layer)]
-legend += [(name, unit_layers[index]) for index, (name, _, _) in enumerate(units)]
+legend = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(units)]
 legend += [("SRAM macro", macro_layer), ("VDD strap, TopMetal1", strap_layers[("VDD", "TopMetal1")]),
            ("VSS strap, TopMetal1", strap_layers[("VSS", "TopMetal1")]),
-           ("Supply strap, Metal5", strap_layers[("VDD", "Metal5")]), ("Signal pin", pin_layer)]
+           ("Supply strap, Metal5", strap_layers[("VDD", "Metal5")]), ("Signal pin", pin_layer),
+           (f"Spare cell group ({len(spare_groups)})", spare_layer)]
 step = (y2 - y1) / (len(legend) + 1)
 left = x2 + 80.0
 for row, (name, layer) in enumerate(legend):
     y = y2 - (row + 1) * step
-    if layer == removed_layer:
-        cross(layer, left + 35.0, y, 30.0)
-    else:
-        top.shapes(layer).insert(box(left, y - 35.0, left + 70.0, y + 35.0))
+    top.shapes(layer).insert(box(left, y - 35.0, left + 70.0, y + 35.0))
     text = pya.DText(name, pya.DTrans(left + 110.0, y))
     text.valign = pya.VAlign.VAlignCenter
     top.shapes(text_layer).insert(text)
@@ -299,14 +245,6 @@ view.max_hier()
 view.clear_layers()
 
 
-# the block is greyed when cells are marked
-def pale(color):
-    if not mark:
-        return color
-    channels = [255 - (255 - ((color >> shift) & 0xFF)) * 3 // 10 for shift in (16, 8, 0)]
-    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
-
-
 def show(layer_index, fill, frame, dither=0, width=1, transparent=False):
     info = layout.get_info(layer_index)
     properties = pya.LayerPropertiesNode()
@@ -320,29 +258,19 @@ def show(layer_index, fill, frame, dither=0, width=1, transparent=False):
 
 
 for (_, _, color), layer in zip(units, unit_layers):
-    show(layer, pale(color), pale(color))
-show(macro_layer, pale(0xCFCFCF), pale(0x404040), width=2)
-show(strap_layers[("VDD", "Metal5")], pale(0x8F8F8F), pale(0x8F8F8F))
-show(strap_layers[("VDD", "TopMetal1")], pale(0xB00000), pale(0xB00000))
-show(strap_layers[("VSS", "TopMetal1")], pale(0x1F1FA0), pale(0x1F1FA0))
-show(pin_layer, pale(0x000000), pale(0x000000))
+    show(layer, color, color)
+show(macro_layer, 0xCFCFCF, 0x404040, width=2)
+show(strap_layers[("VDD", "Metal5")], 0x8F8F8F, 0x8F8F8F)
+show(strap_layers[("VDD", "TopMetal1")], 0xB00000, 0xB00000)
+show(strap_layers[("VSS", "TopMetal1")], 0x1F1FA0, 0x1F1FA0)
+show(pin_layer, 0x000000, 0x000000)
 show(outline_layer, 0x000000, 0x000000)
 show(text_layer, 0xFFFFFF, 0xFFFFFF)
-
-# later layers are drawn over earlier ones, so the removed cells and the large cone group go first and the
-# few clock buffers last
-show(removed_layer, 0x000000, 0x000000)
-for kind in (1, 3, 0, 2):
-    show(kind_layers[kind], kinds[kind][1], kinds[kind][1])
+show(spare_layer, 0xE000E0, 0x000000)
 
 view.zoom_box(pya.DBox(x1 - 30.0, y1 - 30.0, left + 800.0, y2 + 30.0))
-if mark:
-    view.save_image(os.environ["PICTURE_PNG"], 1000, 545)
-else:
-    view.save_image(os.environ["PICTURE_PNG"], 1300, 700)
+view.save_image(os.environ["PICTURE_PNG"], 1300, 700)
 placed = sum(1 for name in standard if name in unit) - named - connected
 print(f"picture: {len(standard)} standard cells, unit by name {named}, by nets {connected}, by place {placed}; "
-      f"{len(stripes)} straps, {len(pins)} pins, written to {os.environ['PICTURE_PNG']}")
-if mark:
-    print(f"picture: marked {', '.join(f'{len(names)} {name.lower()}' for (name, _), names in zip(kinds, marked))}, "
-          f"{len(removed)} removed; {missing} not found")
+      f"{len(stripes)} straps, {len(pins)} pins, {len(spare_groups)} spare groups of {len(spares)} cells, "
+      f"written to {os.environ['PICTURE_PNG']}")
