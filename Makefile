@@ -303,3 +303,10 @@ test-scan-spares:
 	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_on_chain.v > $(FLOW)/spare_on_chain_scan.log
 	grep "^chain 0 holds spare flops spare_0_flop_1" $(FLOW)/spare_on_chain_scan.log
 	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v as it must"
+
+# reset and scan-enable nets at the fanout limit near each spare group, on a placed or routed DEF
+.PHONY: full-nets
+SPARE_DEF ?= $(FLOW)/place/place.def
+
+full-nets: $(SPARE_DEF)
+	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
