@@ -531,7 +531,8 @@ holds the ``cfg_clk`` flip-flops and chains 0 to 6 the ``sym_clk`` flip-flops, s
 clocks, and no chain ends on a synchroniser's first stage. The scan ports are declared in the RTL
 with outputs tied low. The SRAM wrappers' gates are enabled by the access request, never by
 ``scan_en``, and block every edge while ``scan_en`` is high. A_MEN and A_BIST_MEN are forced low
-while ``scan_en`` is high, so scan shift never clocks or writes a macro.
+while ``scan_en`` is high, so scan shift never clocks or writes a macro. The spare flip-flops
+(section Spare cells) stay off the chains until an ECO uses them.
 
 Floorplan
 ---------
@@ -574,10 +575,10 @@ Layout stages
 Each stage reads the database of the one before and saves its own, so a run restarts from the
 stage whose inputs changed. Synthesis maps the RTL at the slow corner. The floorplan stage fixes
 the outline, places the macros and pins, swaps the flip-flops for scan flip-flops and builds the
-power grid. Placement places and repairs the cells and stitches the chains by location. The
-clock tree stage builds the ``sym_clk`` trunk and tree and repairs setup and hold at both
-corners. Routing repairs design rules, setup and hold once more on the global routes, adds
-antenna diodes, routes in detail and fills.
+power grid. Placement places and repairs the cells, adds the spare cells (section Spare cells)
+and stitches the chains by location. The clock tree stage builds the ``sym_clk`` trunk and tree
+and repairs setup and hold at both corners. Routing repairs design rules, setup and hold once
+more on the global routes, adds antenna diodes, routes in detail and fills.
 
 The last stage is an ECO on the routed database. Sign-off times the slow corner with the
 extracted capacitance multiplied by 1.12 and the fast corner with it multiplied by 0.88, while
@@ -588,6 +589,220 @@ extracts the routed wires, scales them per corner as sign-off does (``flow/spef_
 repairs capacitance, setup and hold on the scaled wires with small margins, and routes again only
 the nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage
 are the ones handed off and signed off.
+
+Spare cells
+-----------
+
+A change after tape-out must be possible in the metal layers alone, which can connect existing
+cells but place none. The block therefore carries groups of unused cells spread over the
+standard-cell area. A metal-only ECO takes its cells from the group nearest to the registers
+that it changes and wires them on Metal1 to Metal5.
+
+Group
+~~~~~
+
+A group holds what such an ECO usually needs beside one register: a few gates of new logic, a
+register with its clock, drive for a longer wire or a full net, and antenna diodes for its
+longer routes.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+   :widths: 12 22 8 58
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv``, ``nand2``, ``nor2``
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - new logic
+   * - ``aoi21``, ``oai21``, ``mux2``, ``xor2``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - new logic
+   * - ``wirebuf``
+     - ``sg13g2_buf_2``
+     - 1
+     - a longer wire
+   * - ``fanoutbuf``
+     - ``sg13g2_buf_1``
+     - 1
+     - a reset or scan-enable net that already carries 8 loads
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, of the scan flip-flop kind that synthesis gives every register after the scan
+       swap
+   * - ``clkbuf``
+     - ``sg13g2_buf_4``
+     - 1
+     - the clock of the spare flip-flop, from a branch net of the tree
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - a rerouted gate input that breaks the antenna ratio
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the inputs of the group
+
+The buffers are of the kinds that repair uses in this block. All 814 reset and scan-enable nets
+that fanout repair filled to 8 loads are driven by ``sg13g2_buf_1``. Most of the wire buffers
+that design repair adds at placement are ``sg13g2_buf_1`` (2,213) and ``sg13g2_buf_2`` (732),
+and the stronger of the two is taken for the wire. The clock buffer is of the tree's leaf kind,
+as 813 of the 927 leaf buffers (``clkbuf_leaf_*``) of the clock tree database are
+``sg13g2_buf_4``. Liberty's fanout limit of 8 also binds the leaves, so a leaf has no room for
+another flip-flop, and the group's own clock buffer hangs on a branch net above them instead. A
+metal-only ECO cannot place a diode, and a gate input rerouted about 200 um from its driver on
+Metal2 can exceed the kit's antenna ratio, so each group has two.
+
+A group takes 55.68 um of row (210.5 um2), packed in three rows of at most 25 um. Every input is tied,
+on the group's own tie-low cell (23 loads, the two diodes among them) or tie-high cell (8
+loads). Each gate input waits at the value that lets the other inputs of its gate through, so an
+ECO that uses part of a gate moves only the pins that it uses. The NAND2 inputs and the AND
+inputs of the AOI21 (``A1``, ``A2``) are high, the NOR2 inputs and the OR inputs of the OAI21
+(``A1``, ``A2``) are low, and ``B1`` takes the opposite value of its gate's pair. The other
+inputs are low. The flip-flop's clock, data, scan data and scan enable are low and its reset is
+high (inactive). Outputs are left open. A spare thus adds no clock sink, no chain member and no
+switching. The timer does not hold tie nets to the fanout limit, and the placement stage's
+design-rule report lists none of them.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The placed design holds a median of 537 standard cells and 62 registers in a 200 um square of
+the core, and at most 2,668 cells and 238 registers. A group within about 150 um of every cell
+keeps the new wires of a change near a register to about 300 um, to the group and back, which a
+gate of the group or its wire buffer can drive and one diode can protect. A pitch of 200 um
+divides the core (2455.68 x 1753.92 um) into 12 x 9 grid cells of 204.6 x 194.9 um, and a group
+at the middle of each grid cell leaves no point of the core farther than half the diagonal,
+141.3 um, from a group.
+
+``flow/spares.tcl`` runs in the placement stage after global placement and the first design
+repair, and before the first detailed placement. It finds the rows, the macros with their 5 um
+halos, the placement blockages and the fixed read-data flip-flops by query. A group whose
+footprint does not fit at its grid point, with 10 um of clearance from these, moves to the
+nearest place with room within half a grid cell. Then every third row is sampled at 10 um, and
+the farthest spot on the rows that lies more than 150 um from every group gets a group of its
+own, until none is left.
+
+.. list-table:: Spare groups, placed database
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Grid points, with room at the point, moved, without room
+     - 108, 76, 17, 15 (over macros)
+   * - Groups added where rows lay over 150 um from a group
+     - 1 (north end of the spine, beside ``u_bchbuf_1``, 160 um)
+   * - Groups, cells
+     - 94, 1,692
+   * - Cell area of the spares
+     - 19,784 um2 (0.46% of the core)
+   * - Utilization after placement, without and with spares
+     - 49.4%, 49.9%
+   * - Farthest standard cell from a group (floorplan check, limit 150 um)
+     - 147.3 um
+
+Names
+~~~~~
+
+An ECO finds the spares by name. Every spare is named ``spare_GROUP_KIND_N``, with the group's
+index, the kind of the table above and a number from 1 within the kind (``spare_12_nand2_1``,
+``spare_12_nand2_2``). The tie nets are ``spare_GROUP_low`` and ``spare_GROUP_high``. Groups are
+numbered by grid line from the south, and from the west within a line. ``make full-nets`` prints
+the centre of each group.
+
+Marking and later stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created on legal sites and fixed (``FIRM``), so no later detailed placement moves
+them. Gates, buffers, diodes, ties and both tie nets are marked don't-touch, so no repair
+resizes, removes or buffers them. The flip-flop is only fixed, because the tree builder stops on
+a marked flip-flop (ODB-0370). Nothing in the flow removes a flip-flop, and with its clock on a
+tie net the spare flip-flop is neither a clock sink nor a timed endpoint. The flow's setup check
+lists the spare clock pins as unclocked, and the sign-off's constraint checks pass with them
+(early run). Tie fanout repair runs
+only before the spares exist. Antenna repair and filler placement add cells beside the spares
+and move none. The scan stitching skips the prefix and prints the number of spare flip-flops
+that it left out.
+
+Between the placed database and the clock tree database of the same build, all 1,692 spares kept
+their cell, place, orientation and connections, and the tree builder accepted the unmarked
+flip-flops. The routing and ECO stages, and the sign-off checks after routing (equivalence,
+structure, fanout, LVS), have not yet been run with the spares.
+
+Use in a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+New logic takes the gates of the nearest group. Each used input is cut from its tie, and the
+unused inputs of a used gate stay tied.
+
+A spare flip-flop is connected as the table shows.
+
+.. list-table:: Pins of a used spare flip-flop
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Pin
+     - Connection
+   * - ``CLK``
+     - The output of the group's clock buffer, whose input joins a branch net of the register's
+       clock within reach (a net that drives leaf buffers). Setup and hold of the new register
+       are then timed like those of any flip-flop.
+   * - ``D``
+     - The new logic.
+   * - ``RESET_B``
+     - A reset net of the register's domain with fewer than 8 loads. Where every such net within
+       reach carries 8, the group's fanout buffer takes over one load of a full net. Its input
+       joins the net in that load's place, and its output drives that load and the new
+       flip-flop, so the net keeps 8 loads and the buffer has 2.
+   * - ``SCE``
+     - A scan-enable net, by the same rule.
+   * - ``SCD``, ``Q``
+     - The chain of the register's clock, which the used spare joins in the same ECO between two
+       neighbouring flip-flops that are not the two stages of a synchronizer.
+
+The ECO renames every spare that it uses (names are not part of the masks), so that the scan
+checks and the floorplan check count it with the design's cells. A flip-flop left on a chain
+under its spare name fails both checks. A rerouted input that breaks the antenna ratio takes one
+of the group's diodes off the tie-low net.
+
+Full reset and scan-enable nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fanout repair splits every reset and scan-enable net into nets of at most 8 loads, and a full
+net has no room for a new register. ``make full-nets`` (``flow/full_nets.py``) counts, for each
+group, the reset and scan-enable nets with a load within 150 um of its centre. On the placed
+database of commit 6ce30d1 it gives:
+
+.. list-table:: Reset and scan-enable nets near the groups, placed database of commit 6ce30d1
+   :header-rows: 1
+   :widths: 55 22 23
+
+   * - Figure
+     - Reset
+     - Scan enable
+   * - Nets, of them with 8 loads
+     - 292, 96
+     - 1,048, 718
+   * - Full nets within 150 um of a group, median and range
+     - 0 (0 to 26)
+     - 15 (0 to 55)
+   * - Groups with only full nets within 150 um
+     - 0
+     - 7
+   * - Groups with no such net within 150 um
+     - 42
+     - 9
+
+No group has only full nets of both kinds within reach, so a used spare flip-flop needs the
+fanout buffer for one net at most, and the group's single fanout buffer suffices. At the 42
+groups without a reset net in reach, a reset brought from farther takes the group's wire
+buffer. The count is to be repeated on the routed database
+(``make full-nets SPARE_DEF=build/flow/final/frx.def``) once it is built with the spares.
 
 Release 1.1 ECO
 ---------------
