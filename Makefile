@@ -41,7 +41,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 # global placement, scan chains, repair and detailed placement
 place: $(FLOW)/place/place.odb
 
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)
@@ -254,6 +254,8 @@ check-floorplan: $(FLOORPLAN_DEF)
 
 test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_on_chain.def > $(FLOW)/spare_on_chain.log
+	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
 
 picture: $(GDS_DIR)/frx.png
 
@@ -276,7 +278,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-reset-paths test-exceptions test-handoff-sdc test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
@@ -327,4 +329,19 @@ test-bench-faults:
 	    done; \
 	done
 
-CI_STEPS += test-bench-faults
+
+# spare cells: the chain trace must fail on a spare stitched into a chain
+.PHONY: test-scan-spares
+
+test-scan-spares:
+	@mkdir -p $(FLOW)
+	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_on_chain.v > $(FLOW)/spare_on_chain_scan.log
+	grep "^chain 0 holds spare flops spare_0_flop_1" $(FLOW)/spare_on_chain_scan.log
+	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v as it must"
+
+# reset and scan-enable nets at the fanout limit near each spare group, on a placed or routed DEF
+.PHONY: full-nets
+SPARE_DEF ?= $(FLOW)/place/place.def
+
+full-nets: $(SPARE_DEF)
+	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
