@@ -319,8 +319,10 @@ and the RTL for F-4. The covering runs are the ECO's testbench runs ``frequency`
        reset or within about one round before the release is loaded by a later taken frame under
        its own load request.
      - Run ``frequency_resets``: ``sym_rst_n`` alone in mid-traffic, then a write in the first
-       ``cfg_clk`` cycle after the release, which the first frame taken loads once. A round
-       held across the reset with a newer write behind it is not provoked.
+       ``cfg_clk`` cycle after the release, which the first frame taken loads once. Run
+       ``frequency_rounds``: a round held across ``sym_rst_n`` with a newer write made during
+       the reset, whose first taken frame must load the newer seed once. A frame between the
+       held round's arrival and the newer one's is not provoked.
    * - F-4
      - ``cfg_rst_n`` clears the ``cfg_clk`` domain in mid-round while the ``sym_clk`` side may
        still take the round's data, so the 24-bit seed could mix old bits with 0 and be loaded.
@@ -329,8 +331,11 @@ and the RTL for F-4. The covering runs are the ECO's testbench runs ``frequency`
        ``cfg_clk`` domain is in reset. The first round after the reset carries CANCEL, so its
        seed, which may be the old one, is never loaded.
      - Run ``frequency_resets``: ``cfg_rst_n`` alone drops a pending load, and a write held
-       over the release is loaded by the next frame. A reset in mid-round is not provoked, so
-       the torn seed itself rests on the RTL's structure.
+       over the release is loaded by the next frame. Run ``frequency_rounds``: ``cfg_rst_n``
+       1, 2 and 3 edges after a write's acknowledge, in mid-round, after which the next frame
+       keeps its word and a later write is loaded. A torn seed cannot be seen at the ports,
+       because it travels in the round that carries CANCEL, so that part rests on the RTL's
+       structure.
    * - F-5
      - A seeded frame is truncated after its first pilot block. The next frame starts from the
        corrected F, not from the seed as stated, and whether a rejected frame's pilot blocks
@@ -397,3 +402,60 @@ and the RTL for F-4. The covering runs are the ECO's testbench runs ``frequency`
      - The interface specification notes that FREQUENCY should be written before RX_ENABLE is
        set to 1, and again after ``sym_rst_n`` if the seed must be current.
      - Specification text.
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 lays the block out again with release 1.1's function in the RTL, spare cells for
+metal-only ECOs, wires scaled per corner through every stage and one SPEF per corner in the
+views. The plan was reviewed once, by reading, against the requirements and the scripts that
+release 1.1 left, and each finding was checked against the script that it names. The plan was
+changed for every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - DR2-01
+     - A spare scan flip-flop with a tied clock stops the chain stitching, which traces each
+       scan flip-flop's clock to a port and stops on an empty root, and the chain check reports
+       70 to 90 scan flip-flops on no chain.
+     - high
+     - Spares carry the prefix ``spare_``. The stitching and the chain check skip it and count
+       the spares on their own. A spare that an ECO uses joins the chain of its clock in that
+       ECO.
+     - The placement stage and the scan shift simulation on the release database (RUN_RELEASE).
+       The floorplan check's spare count, and its bad input with a spare on a chain.
+   * - DR2-02
+     - A spare flip-flop marked against repair stops the tree builder (ODB-0370).
+     - medium
+     - The gates, buffers, diodes and ties are marked, and the flip-flops are left free.
+     - The clock tree stage of every release 2.0 run (RUN_FIRST, RUN_RELEASE).
+   * - DR2-03
+     - A metal-only ECO can place no antenna diode, and an inverter input rerouted about 240 um
+       on Metal2 from its driver breaks the kit's ratio of 200.
+     - medium
+     - Two antenna diodes in every group.
+     - The antenna and DRC checks of a later metal-only ECO. No such ECO has been made, so the
+       diodes are counted by the floorplan check only.
+   * - DR2-04
+     - A spare used as a register beside ``frx_regs`` must join a reset net and a scan-enable
+       net that fanout repair packed to 8, and the group's one buffer is also the one for a
+       long wire.
+     - medium
+     - A second drive buffer in every group.
+     - The count of full reset and scan-enable nets near each group on the release database,
+       in the specification (Spare cells).
+   * - DR2-05
+     - Retiring the FREQUENCY configuration drops the only listing of the seed and
+       frequency-word crossings, so the block's crossings check fails, and its unread-input
+       list still names ``cfg_wdata[23:18]``, which the RTL now reads.
+     - medium
+     - The crossing entry moves into the block's configuration, and the list narrows to
+       ``cfg_wdata[30:24]``.
+     - The crossings and structure checks of the release sign-off (RUN_RELEASE).

@@ -4,7 +4,8 @@ Releases
 A release of Himlung-FRX is a commit on the main branch, named by its hash. The repository
 carries no tags. A release is signed off by a release run, which is ``make release`` in a clean
 clone of that commit, and the views handed to the chip are the ones that run wrote. To rebuild a
-release, check out its commit and run ``make release``.
+release, clone the repository, check out its commit and run ``make release`` there. The head
+builds only the latest release.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,21 @@ views are byte for byte R10's except for the dates in the GDS.
 Release 1.1
 -----------
 
-Release 1.1 leaves release 1.0's RTL and scripts as they were, so ``make`` still rebuilds release
-1.0's database, and R14 repeated its figures. The change is the patch ``eco/frequency/rtl.patch``
-with the testbench patch beside it, and the ECO stage adds the changed logic to release 1.0's
-routed database. The ECO's runs are R12 (failed the RTL check) and R13 (SIGNOFF PASS). Release
-1.1's views are those of ``make eco-views``, in ``build/eco/frequency/views``.
+Release 1.1 leaves release 1.0's RTL and scripts as they were, so ``make`` at its commit still
+rebuilds release 1.0's database, and R14 repeated its figures. The change is a patch of the RTL
+with a testbench patch beside it, which make applies to copies, and an ECO stage adds the changed
+logic to release 1.0's routed database. The ECO's runs are R12 (failed the RTL check) and R13
+(SIGNOFF PASS). At commit 50c1d02, ``make release`` builds and signs off both releases, and
+``make eco-views`` writes release 1.1's views into ``build/eco/frequency/views``.
+
+Release 2.0
+-----------
+
+Release 2.0 holds release 1.1's function in its RTL: release 1.0's RTL with the FREQUENCY patch
+applied, byte for byte, and the testbench with its patch folded in. The ID register still reads
+0x4652_5803, because the function and the register map are release 1.1's. The ECO
+configuration of release 1.1 and its patches are retired, so the head no longer builds release
+1.0 or 1.1. The block is laid out again from synthesis with the same outline, pins, pin order,
+macro places and orientations and supply grid, so the chip's floorplan takes it without change.
+It adds spare cell groups for metal-only ECOs, and every stage from placement on times its wires
+as sign-off does.

@@ -254,10 +254,10 @@ LANES = 1 (1701 at LANES = 2).
 Frequency seed
 ~~~~~~~~~~~~~~
 
-Release 1.1 adds the register FREQUENCY as an ECO to the frozen design. A write seeds the
-tracking's frequency word ``f`` (F in the interface specification) at the start of a later
-frame, and a read returns ``f``. The change touches ``frx_regs``, ``frx_track``, ``frx_sym_in``
-and the top level.
+Release 1.1 added the register FREQUENCY as an ECO to the frozen design, and release 2.0
+holds it in the RTL. A write seeds the tracking's frequency word ``f`` (F in the interface
+specification) at the start of a later frame, and a read returns ``f``. The change touches
+``frx_regs``, ``frx_track``, ``frx_sym_in`` and the top level.
 
 On ``cfg_clk`` a write stores SEED in ``seed_q`` (reset 0) and sets ``seed_written_q``, and
 ``cfg_rst_n`` sets ``seed_fresh_q``. Each transfer round takes ``seed_q`` into ``xfer_seed_q``,
@@ -580,15 +580,20 @@ and stitches the chains by location. The clock tree stage builds the ``sym_clk``
 and repairs setup and hold at both corners. Routing repairs design rules, setup and hold once
 more on the global routes, adds antenna diodes, routes in detail and fills.
 
-The last stage is an ECO on the routed database. Sign-off times the slow corner with the
-extracted capacitance multiplied by 1.12 and the fast corner with it multiplied by 0.88, while
-the flow's own extraction is nominal. Weak cells that drive long wires are the most sensitive
-to that factor: in run R09 sign-off read 305 fF on a buffer whose limit is 300 fF, and +0.02 ns
-of setup slack on a path for which the routed flow reported +0.45 ns. The ECO therefore
-extracts the routed wires, scales them per corner as sign-off does (``flow/spef_scale.py``),
-repairs capacitance, setup and hold on the scaled wires with small margins, and routes again only
-the nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage
-are the ones handed off and signed off.
+Sign-off extracts the routed wires at nominal capacitance and times the slow corner with that
+capacitance multiplied by 1.12 and the fast corner with it multiplied by 0.88. Every stage from
+placement on does the same with its own wires: placement, the clock tree and global routing
+estimate them with the platform's layer resistance and capacitance at each corner, the
+capacitance scaled by the corner's factor, and repair against those estimates. Routing ends by
+extracting the routed wires and scaling a copy for each corner (``flow/spef_scale.py``). Weak
+cells that drive long wires are the most sensitive to the factor: in run R09, before the stages
+scaled their wires, sign-off read 305 fF on a buffer whose limit is 300 fF.
+
+The last stage is an ECO on the routed database. It extracts and scales the wires as routing
+does, repairs capacitance, setup and hold on them with small margins, and routes again only the
+nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage are
+the ones handed off and signed off. Each stage reports its worst setup slack at the slow corner
+and its worst hold slack at the fast corner, and the run records set them beside sign-off's.
 
 Spare cells
 -----------
@@ -804,63 +809,6 @@ groups without a reset net in reach, a reset brought from farther takes the grou
 buffer. The count is to be repeated on the routed database
 (``make full-nets SPARE_DEF=build/flow/final/frx.def``) once it is built with the spares.
 
-Release 1.1 ECO
----------------
-
-Release 1.1 is made as a functional ECO on release 1.0's routed database, which make rebuilds
-from the release's own RTL and scripts. The RTL change and the testbench change are patches
-(``eco/frequency``) that make applies to copies. Synthesis of the patched copy gives the ECO's
-netlist, 56,606 cells against release 1.0's 56,102 (108 more registers and 4 more clock gates).
-
-Synthesis restructures logic far from the change, so the netlists are not compared gate by gate.
-``flow/eco_patch.py`` instead simulates every register's next state in both netlists on 65,536
-random patterns, with registers, ports and macro outputs as inputs matched by name and clock
-gates taken as enables. 66 registers change their next state (the 32 read-data bits, the 24 bits
-of the frequency word, the access state and request, the sym index, clear and acknowledge), and
-108 registers are new. Their fan-in cones are copied from the new netlist down to registers,
-ports and macro outputs, which the database finds by name: 689 cells. Together with the 108
-registers this is the patch as synthesized, 797 cells. The old cones of the 66 registers hold
-370 cells in release 1.0's netlist. A register that synthesis puts behind a new clock gate gets
-a hold multiplexer instead, so that the clock tree keeps its gates. The sign-off's equivalence
-check then proves the final netlist equal to the ECO's netlist, which covers a register that the
-random patterns might miss.
-
-``flow/functional_eco.tcl`` adds the cones and the registers (as scan flops) to the database,
-removes every cell that no longer drives anything, and places the new cells in free sites with
-every start cell held in place. Each new flop joins the nearest leaf of its clock's tree that has
-room under the fanout limit of 8 within 100 um. Where none has, up to 8 new flops share a new
-leaf buffer, of the leaf buffers' size, on the nearest branch net that has room. Each new flop
-enters the scan chain of its clock just ahead of the nearest flop there, never between a
-synchronizer's two stages. The nets of new cells and every net that gained or lost a pin are
-routed again. Design rules, setup and hold are then repaired on the extracted wires scaled per
-corner as the release's ECO stage does, with the start cells neither resized nor moved, and
-antennas and fill follow.
-
-The ECO's sign-off configuration has the release's limits and a ``[frozen]`` table whose start is
-release 1.0's routed DEF. Pins, pin order, outline, placement and the clock tree must stay, except
-for the new flops and leaf buffers and the cells that the ECO removes (listed by ``make
-eco-frozen`` and checked by the ECO stage). Its goals bound the ECO's size:
-
-.. list-table:: Goals of the ECO
-   :header-rows: 1
-   :widths: 22 12 66
-
-   * - Figure
-     - At most
-     - Reason
-   * - ``cells_added``
-     - 1,200
-     - 1.5 times the patch as synthesized (797 cells), for the hold multiplexers, tie cells,
-       leaf and port buffers and repair buffers that come with it
-   * - ``cells_removed``
-     - 450
-     - the 370 cells of the old cones and the repair buffers that the release placed in them
-   * - ``cells_resized``, ``cells_moved``
-     - 0
-     - no start cell changes or moves
-   * - ``nets_rerouted``
-     - 2,400
-     - two nets for each added cell, its own and one start net that it joins
 
 RTL freeze
 ----------
@@ -871,5 +819,5 @@ change needs a reason from a report, a review finding or a failing test, named i
 The second review of the plan changed the RTL once since (findings DR-10 and DR-11, run R07).
 The review of the implementation changed it again (findings R-01 to R-03 and R-08): the lane's
 8PSK frame and 32APSK outer-ring choice, the header decoder's scrambling constant and the ID
-version. The outline stayed unchanged both times. Since release 1.0 the RTL is locked, and
-release 1.1 changes it only through the ECO's patch.
+version. The outline stayed unchanged both times. Since release 1.0 the RTL is locked. Release
+1.1 changed it through an ECO's patch, which release 2.0 holds in the RTL itself.
