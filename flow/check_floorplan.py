@@ -113,7 +113,7 @@ class Design:
         self.nets = {}
         for record in records(part["NETS"]):
             name = record.split()[0]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", record)
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", record.split(" + ")[0])
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", part["SPECIALNETS"]))
         self.blockages = records(part["BLOCKAGES"])
         self.rows = [tuple(float(value) / self.dbu for value in match) for match in
