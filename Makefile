@@ -216,7 +216,10 @@ view-tables:
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan full-nets
+
+# the floorplan check and the count of full nets near the spares read the final layout
+FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
 
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -229,16 +232,16 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) $(SIGNOFF_FLAGS) > $(RESULTS)/signoff.log 2>&1 || status=1; \
 	tail -1 $(RESULTS)/signoff.log; \
 	for target in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$target > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
+	    if $(MAKE) --no-print-directory $$target $(FINAL_LAYOUT) > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
 	done > $(RESULTS)/summary.txt; \
 	cat $(RESULTS)/summary.txt; \
 	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
 
-# the same rebuild and sign-off, judged by the release bars
+# the same rebuild and sign-off, judged by the release bars, with its figures recorded in runs/signoff.csv
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb
