@@ -665,8 +665,8 @@ inputs of the AOI21 (``A1``, ``A2``) are high, the NOR2 inputs and the OR inputs
 (``A1``, ``A2``) are low, and ``B1`` takes the opposite value of its gate's pair. The other
 inputs are low. The flip-flop's clock, data, scan data and scan enable are low and its reset is
 high (inactive). Outputs are left open. A spare thus adds no clock sink, no chain member and no
-switching. The timer does not hold tie nets to the fanout limit, and the placement stage's
-design-rule report lists none of them.
+switching. The timer does not hold tie nets to the fanout limit, so one tie of each value serves
+the group.
 
 Grid and reach
 ~~~~~~~~~~~~~~
@@ -729,10 +729,14 @@ only before the spares exist. Antenna repair and filler placement add cells besi
 and move none. The scan stitching skips the prefix and prints the number of spare flip-flops
 that it left out.
 
-Between the placed database and the clock tree database of the same build, all 1,692 spares kept
-their cell, place, orientation and connections, and the tree builder accepted the unmarked
-flip-flops. The routing and ECO stages, and the sign-off checks after routing (equivalence,
-structure, fanout, LVS), have not yet been run with the spares.
+Through the clock tree, routing and ECO stages of the same build, all 1,692 spares kept their
+cell, place, orientation and connections, and the tree builder accepted the unmarked
+flip-flops. Antenna repair added 11 diodes elsewhere, and the ECO stage changed 112 cells, none of
+them a spare. The floorplan check passes on the routed database as well (farthest cell
+147.4 um). A sign-off run on that database, limited to equivalence, RTL, structure, crossings,
+placement, macros, grid, routing, antenna, LVS, DRC, electrical, slack and clocks, passed all 14
+checks with the spares in it (setup slack +0.342 ns, hold +0.038 ns). Its electrical check, like
+the flow's design-rule reports, does not hold the tie nets to the fanout limit.
 
 Use in a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,34 +779,45 @@ Full reset and scan-enable nets
 
 Fanout repair splits every reset and scan-enable net into nets of at most 8 loads, and a full
 net has no room for a new register. ``make full-nets`` (``flow/full_nets.py``) counts, for each
-group, the reset and scan-enable nets with a load within 150 um of its centre. On the placed
-database of commit 6ce30d1 it gives:
+group, the reset and scan-enable nets with a load within 150 um of its centre. The table gives
+its figures on the placed and on the routed database (after the ECO stage) built from commit
+6ce30d1.
 
-.. list-table:: Reset and scan-enable nets near the groups, placed database of commit 6ce30d1
+.. list-table:: Reset and scan-enable nets near the groups, commit 6ce30d1
    :header-rows: 1
-   :widths: 55 22 23
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - Reset
-     - Scan enable
+     - Reset, placed
+     - Scan enable, placed
+     - Reset, routed
+     - Scan enable, routed
    * - Nets, of them with 8 loads
      - 292, 96
      - 1,048, 718
+     - 344, 56
+     - 1,081, 685
    * - Full nets within 150 um of a group, median and range
      - 0 (0 to 26)
      - 15 (0 to 55)
+     - 0 (0 to 18)
+     - 12.5 (0 to 50)
    * - Groups with only full nets within 150 um
      - 0
      - 7
+     - 0
+     - 5
    * - Groups with no such net within 150 um
+     - 42
+     - 9
      - 42
      - 9
 
 No group has only full nets of both kinds within reach, so a used spare flip-flop needs the
 fanout buffer for one net at most, and the group's single fanout buffer suffices. At the 42
 groups without a reset net in reach, a reset brought from farther takes the group's wire
-buffer. The count is to be repeated on the routed database
-(``make full-nets SPARE_DEF=build/flow/final/frx.def``) once it is built with the spares.
+buffer. The count is repeated on a release's routed database with ``make full-nets
+SPARE_DEF=build/flow/final/frx.def``.
 
 Release 1.1 ECO
 ---------------
