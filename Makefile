@@ -239,9 +239,9 @@ signoff:
 	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
 
-# the same rebuild and sign-off, judged by the release bars, with its figures recorded in runs/signoff.csv
+# the same rebuild and sign-off, judged by the release bars against the figures in runs/signoff.csv
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb

@@ -132,8 +132,8 @@ proc insert_followers {chain} {
     return $result
 }
 
-# a chain must end on a flop that reset clears, or scan_out is unknown after reset, and never on a
-# synchronizer stage; the nearest such flop before the end is moved there
+# a chain must end on a flop that reset clears and that keeps a known value after it, or scan_out is
+# unknown after reset, and never on a synchronizer stage; the nearest such flop before the end is moved there
 proc has_reset {inst} {
     set net [[$inst findITerm RESET_B] getNet]
     if {$net eq "NULL"} {
@@ -146,12 +146,51 @@ proc has_reset {inst} {
     return [expr {$kind eq "pin" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# a flop with a reset can still take an unknown value after reset from a flop without one (the
+# frequency seed of a transfer round has none), so the data cone must reach only flops with a reset,
+# ports and ties; a cone too large to search counts as unknown
+proc known_after_reset {inst} {
+    set pending [list [[$inst findITerm D] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        if {[dict size $seen] > 400} {
+            return 0
+        }
+        lassign [net_driver $net] kind driver
+        if {$kind ne "pin"} {
+            continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock]} {
+            return 0
+        }
+        if {[$source findITerm RESET_B] ne "NULL" || [$source findITerm CLK] ne "NULL"} {
+            if {![has_reset $source]} {
+                return 0
+            }
+            continue
+        }
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    return 1
+}
+
 proc end_on_reset {chain} {
     upvar first_stages first_stages followers followers
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
         set inst [lindex $chain $index]
         set name [$inst getName]
-        if {$name in $first_stages || $name in $followers || ![has_reset $inst]} {
+        if {$name in $first_stages || $name in $followers || ![has_reset $inst] || ![known_after_reset $inst]} {
             continue
         }
         return [concat [lreplace $chain $index $index] [list $inst]]
