@@ -46,7 +46,9 @@ inverters and delay cells (``sg13g2_dlygate4sd1`` to ``sg13g2_dlygate4sd3``), an
 inverters to find the polarity of each chain. The delay cells come from the hold repair on the
 global routes, which treats short scan links like any other hold path. Any other cell on a link
 breaks the chain. The script fails if a chain is broken, starts elsewhere, mixes clocks, or if
-any scan flip-flop is on no chain. It writes the lengths, the inversion of each chain and the
+any scan flip-flop is on no chain. Spare flip-flops (prefix ``spare_``, specification, Spare
+cells) are counted apart and must be on no chain. ``make test-scan-spares`` shows the trace
+failing on a netlist with a spare stitched into chain 0. It writes the lengths, the inversion of each chain and the
 macro pin names for the testbench.
 
 The testbench holds ``scan_en`` = 1, ``test_mode`` = 1 and both resets high, and runs both
@@ -170,6 +172,28 @@ On the routed database of run R06, whose port registers still had asynchronous c
 check found 131 outputs reached through a clear, among them ``ldpc_hard_ready`` at -1.864 ns
 and ``dfr_valid`` at -0.458 ns of slack. On run R10 it checks 6,890 asynchronous pins and 251
 outputs and finds none.
+
+Floorplan, scan and spares
+--------------------------
+
+``flow/check_floorplan.py`` holds a placed or routed DEF and the flow's settings to the
+floorplan and scan targets. ``make check-floorplan`` runs it on the placed DEF in continuous
+integration and on the final DEF in a sign-off run. It fails when any of these is off:
+
+- the core's size and aspect against the outline fixed at RTL freeze, and the starting
+  utilization within 2 points of 46% (placed DEF only);
+- eight macros in their columns, each flush with its core edge and in its orientation, no cell
+  inside a macro keep-out, and the four soft blockages at the channel mouths;
+- every pin on its edge, ``sym_clk`` within 50 um of the southwest corner, signal pins and
+  wires on Metal1 to Metal5, supply straps on Metal5 and TopMetal1 and none on TopMetal2;
+- eight chains from ``scan_in[n]``, each on one clock, none ending on a synchronizer's first
+  stage or a flop without reset, and every scan flip-flop but the spares on a chain;
+- the spare groups (specification, Spare cells): numbered without gaps, each with its cells by
+  kind, every input on its own group's tie at its value, every output open, no pin on a clock
+  net or a chain, and every standard cell within 150 um of a group.
+
+``make test-check-floorplan`` shows it failing on two bad inputs: a DEF of another outline with
+missing and misplaced macros, and a DEF with a spare stitched into chain 0.
 
 Static drop
 -----------

@@ -10,15 +10,15 @@ come from run R10 unless another run is named.
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.0 into ``build/views`` from the final
-routed layout, the database of the ECO stage. ``make eco-views`` writes release 1.1's views, the
-same files, into ``build/eco/frequency/views`` from the database of the FREQUENCY ECO. The ECO
-keeps the outline, the pins and their order, so release 1.1's LEF has the same pins as release
-1.0's. The six pins ``cfg_wdata[23:18]``, which now reach logic, gain antenna figures, and the
-obstructions follow the ECO's new wires (compared on this project's builds of both releases).
-Its Liberty models and constraints carry the ECO's own arrivals and
-arcs, and the chip should take all the views of one release together. The tables below are
-release 1.0's.
+``make views`` writes the hand-off views of release 2.0 into ``build/views`` from the final
+routed layout, the database of the ECO stage. Release 2.0 keeps release 1.1's outline, pins, pin
+order, macro places and orientations and supply grid, so the chip's floorplan takes it without
+change. For the chip, two things differ from release 1.1. The block holds 94 groups of spare
+cells for metal-only ECOs (specification, Spare cells), and the views carry one SPEF for each
+corner in place of one nominal SPEF. The LEF's outline and every pin's layer and shape equal
+release 1.1's (``scripts/lef_compare.py``, run R20), while its obstructions and the
+pins' antenna figures follow the new routing. The chip should take all the views of one release
+together.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +31,12 @@ release 1.0's.
      - abstract, 2475.84 x 1776.60 um, class BLOCK
    * - ``frx_slow.lib``, ``frx_fast.lib``
      - timing models at slow_1p08V_125C and fast_1p32V_m40C, each written in a session of its
-       own from constraints without the driving cell
+       own from its corner's SPEF and constraints without the driving cell
    * - ``frx.v``
      - routed netlist, scan chains stitched
-   * - ``frx.spef``
-     - parasitics of the routed layout
+   * - ``frx_slow.spef``, ``frx_fast.spef``
+     - parasitics of the routed layout at each corner, the extracted capacitance multiplied by
+       1.12 at the slow corner and 0.88 at the fast one, as the sign-off times it
    * - ``frx_func_slow.sdc``, ``frx_func_fast.sdc``, ``frx_shift_slow.sdc``,
        ``frx_shift_fast.sdc``
      - constraints of each mode at each corner, with that corner's clock arrivals of the routed
@@ -54,8 +55,10 @@ The arrivals differ between the corners (Clock arrivals in the constraints), so 
 the arrivals of its own corner only and is read as it is, with no variable set beforehand. The
 ``_slow`` files go with ``frx_slow.lib`` and the ``_fast`` files with ``frx_fast.lib``.
 ``make views`` fails unless each file reads in plain OpenSTA (``sta``) at its own corner with
-``frx.v``, ``frx.spef`` and the kit's Liberty, without an error or warning and with a clean
-``check_setup``. ``make test-handoff-sdc`` shows the same read failing on constraints that
+``frx.v``, its corner's SPEF and the kit's Liberty, without an error or warning and with a
+clean ``check_setup``. The only registers without a clock are the 94 spare flip-flops
+(``spare_*_flop_1``), whose clock pins are tied low, and the check counts them apart. The chip's
+timing will list the same 94 clock pins as unclocked. ``make test-handoff-sdc`` shows the same read failing on constraints that
 still call ``at_mean_arrival``.
 
 The files were compared with the project's constraints on the views rebuilt from release 1.0,
