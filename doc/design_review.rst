@@ -429,13 +429,13 @@ changed for every finding.
      - Spares carry the prefix ``spare_``. The stitching and the chain check skip it and count
        the spares on their own. A spare that an ECO uses joins the chain of its clock in that
        ECO.
-     - The placement stage and the scan shift simulation on the release database (RUN_RELEASE).
+     - The placement stage and the scan shift simulation on the release database (R20).
        The floorplan check's spare count, and its bad input with a spare on a chain.
    * - DR2-02
      - A spare flip-flop marked against repair stops the tree builder (ODB-0370).
      - medium
      - The gates, buffers, diodes and ties are marked, and the flip-flops are left free.
-     - The clock tree stage of every release 2.0 run (RUN_FIRST, RUN_RELEASE).
+     - The clock tree stage of every release 2.0 run (R15, R20).
    * - DR2-03
      - A metal-only ECO can place no antenna diode, and an inverter input rerouted about 240 um
        on Metal2 from its driver breaks the kit's ratio of 200.
@@ -458,4 +458,4 @@ changed for every finding.
      - medium
      - The crossing entry moves into the block's configuration, and the list narrows to
        ``cfg_wdata[30:24]``.
-     - The crossings and structure checks of the release sign-off (RUN_RELEASE).
+     - The crossings and structure checks of the release sign-off (R20).

@@ -155,3 +155,41 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 49.8% and 50.1% of 4.31 mm2 core
+   * - R15
+     - release 2.0: release 1.1's RTL, wires scaled per corner in every stage, no spares
+     - views; LEF against release 1.1: 488 pins moved by the pin placer
+     - +0.107 (flow, ECO stage)
+     - 0.00
+     - +0.121 (flow, fast)
+     - 0
+     - 0 router
+     - 56,606 synthesized cells
+   * - R16
+     - R15 with pins from release 1.1's table
+     - views; sign-off slack, electrical and clocks pass; flow setup 0.3 ns under sign-off's
+     - +0.679 (sign-off, slow)
+     - 0.00
+     - +0.060 (sign-off, worst)
+     - 0
+     - 0 router
+     - 56,606 synthesized cells
+   * - R17
+     - R16 with 94 spare groups
+     - views failed on the 94 unclocked spare flip-flops, then passed; eleven sign-off checks
+       pass
+     - +0.453 (flow, ECO stage)
+     - 0.00
+     - +0.102 (flow, fast)
+     - 0
+     - 0 router
+     - 56,606 synthesized cells, 1,692 spares
+   * - R18
+     - R17, commit 0f5f23a, clean checkout
+     - first release attempt: SIGNOFF ERROR (the release bars and ``--record`` in one run);
+       own checks: gate-level reset check FAIL (``scan_out[2]`` unknown after reset)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 56,606 synthesized cells, 1,692 spares
