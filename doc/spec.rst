@@ -332,11 +332,11 @@ core of 4.35 mm2, or 2.47 x 1.76 mm at 1.4:1.
 
 The outline was computed in the same way from each synthesized netlist until RTL freeze and
 is fixed since (run R04): a core of 2455.68 x 1753.92 um (4.307 mm2) inside a die of 2475.84
-x 1776.60 um (4.3986 mm2), at an aspect of 1.400. The measured count fits it. The floorplan
-check of run R10 gives a starting utilization of 46.4% (913,197 um2 of cells and 1,086,975 um2
-of macros), within the 2 points that it allows around 46%. After the clock tree and repair, the
-detailed placement of R10's routing stage reports 50.2%. On the final layout of run R10, after
-the ECO, sign-off counts 49.8% of the core in cells and macros.
+x 1776.60 um (4.3986 mm2), at an aspect of 1.400. The measured count fits it. For release 2.0
+the floorplan check of run R19 gives a starting utilization of 46.7% (923,657 um2 of cells and
+1,086,975 um2 of macros), within the 2 points that it allows around 46%. On the final layout of
+run R19, with the spare cells, sign-off counts 50.7% of the core in cells and macros (release
+1.1: 50.1%).
 
 Clock tree
 ~~~~~~~~~~
@@ -348,6 +348,14 @@ levels are routed on Metal4 and Metal5 at double width and spacing (about 0.2 ns
 0.7 ns for the local tree, with at most one clock gate between the root and any flip-flop,
 which leaves 1.0 ns of margin against the 2.7 ns limit. Skew must stay within 0.6 ns over every
 flip-flop and SRAM clock pin. ``cfg_clk`` has a small tree in the south spine.
+
+The tree of release 2.0 uses that margin more than release 1.1's did. It has ten levels against
+nine, and the project's clock script reads 2.175 ns of insertion and 0.398 ns of skew at the slow
+corner on the release database (run R19), against 1.639 ns and 0.290 ns. About 0.11 ns of the
+difference is the slow corner's capacitance factor, which the script now applies as the sign-off
+does (2.065 ns on the nominal extraction of the same layout). The tree builder's own estimate
+rose from 1.56 ns to 1.67 ns with the nominal wires on release 2.0's placement, and to 1.95 ns
+with the scaled wires that the stage now uses.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -676,7 +684,7 @@ the group.
 Grid and reach
 ~~~~~~~~~~~~~~
 
-The placed design holds a median of 537 standard cells and 62 registers in a 200 um square of
+The placed design of commit 6ce30d1 holds a median of 537 standard cells and 62 registers in a 200 um square of
 the core, and at most 2,668 cells and 238 registers. A group within about 150 um of every cell
 keeps the new wires of a change near a register to about 300 um, to the group and back, which a
 gate of the group or its wire buffer can drive and one diode can protect. A pitch of 200 um
@@ -692,7 +700,7 @@ nearest place with room within half a grid cell. Then every third row is sampled
 the farthest spot on the rows that lies more than 150 um from every group gets a group of its
 own, until none is left.
 
-.. list-table:: Spare groups, placed database
+.. list-table:: Spare groups, placed database of commit 6ce30d1 (utilization, farthest cell) and run R19
    :header-rows: 1
    :widths: 60 40
 
@@ -709,7 +717,7 @@ own, until none is left.
    * - Utilization after placement, without and with spares
      - 49.4%, 49.9%
    * - Farthest standard cell from a group (floorplan check, limit 150 um)
-     - 147.3 um
+     - 147.3 um (R19: 145.2 um)
 
 Names
 ~~~~~
@@ -734,14 +742,12 @@ only before the spares exist. Antenna repair and filler placement add cells besi
 and move none. The scan stitching skips the prefix and prints the number of spare flip-flops
 that it left out.
 
-Through the clock tree, routing and ECO stages of the same build, all 1,692 spares kept their
-cell, place, orientation and connections, and the tree builder accepted the unmarked
-flip-flops. Antenna repair added 11 diodes elsewhere, and the ECO stage changed 112 cells, none of
-them a spare. The floorplan check passes on the routed database as well (farthest cell
-147.4 um). A sign-off run on that database, limited to equivalence, RTL, structure, crossings,
-placement, macros, grid, routing, antenna, LVS, DRC, electrical, slack and clocks, passed all 14
-checks with the spares in it (setup slack +0.342 ns, hold +0.038 ns). Its electrical check, like
-the flow's design-rule reports, does not hold the tie nets to the fanout limit.
+Through the clock tree, routing and ECO stages of the release database (run R19), all 1,692
+spares kept their cell, place, orientation and connections, and the tree builder accepted the
+unmarked flip-flops. The ECO stage changed 19 cells, none of them a spare. The floorplan check
+passes on the routed database (farthest cell 145.2 um), and the sign-off passed with the
+spares in it. Its electrical check, like the flow's design-rule reports, does not hold the tie
+nets to the fanout limit.
 
 Use in a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,44 +791,46 @@ Full reset and scan-enable nets
 Fanout repair splits every reset and scan-enable net into nets of at most 8 loads, and a full
 net has no room for a new register. ``make full-nets`` (``flow/full_nets.py``) counts, for each
 group, the reset and scan-enable nets with a load within 150 um of its centre. The table gives
-its figures on the placed and on the routed database (after the ECO stage) built from commit
-6ce30d1.
+its figures on the placed and on the final database of run R19.
 
-.. list-table:: Reset and scan-enable nets near the groups, commit 6ce30d1
+.. list-table:: Reset and scan-enable nets near the groups, run R19
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Figure
      - Reset, placed
      - Scan enable, placed
-     - Reset, routed
-     - Scan enable, routed
+     - Reset, final
+     - Scan enable, final
    * - Nets, of them with 8 loads
-     - 292, 96
-     - 1,048, 718
-     - 344, 56
-     - 1,081, 685
+     - 276, 123
+     - 1,120, 605
+     - 299, 107
+     - 1,136, 590
    * - Full nets within 150 um of a group, median and range
-     - 0 (0 to 26)
-     - 15 (0 to 55)
-     - 0 (0 to 18)
-     - 12.5 (0 to 50)
+     - 0 (0 to 35)
+     - 11 (0 to 53)
+     - 0 (0 to 31)
+     - 10.5 (0 to 52)
    * - Groups with only full nets within 150 um
-     - 0
-     - 7
-     - 0
+     - 1
+     - 5
+     - 1
      - 5
    * - Groups with no such net within 150 um
      - 42
-     - 9
+     - 8
      - 42
-     - 9
+     - 8
 
-No group has only full nets of both kinds within reach, so a used spare flip-flop needs the
-fanout buffer for one net at most, and the group's single fanout buffer suffices. At the 42
-groups without a reset net in reach, a reset brought from farther takes the group's wire
-buffer. The count is repeated on a release's routed database with ``make full-nets
-SPARE_DEF=build/flow/final/frx.def``.
+At every group but one, a used spare flip-flop finds a net with room for at least one of its
+reset and scan enable, so it needs the fanout buffer for one net at most. Group 9, at (1951.7,
+107.7) um in the south-east corner, sees one reset net and one scan-enable net in reach, both
+full. A flip-flop there takes the fanout buffer for one and the wire buffer for the other, or a
+net with room from beyond 150 um. At the 42 groups without a reset net in reach, a reset brought
+from farther takes the group's wire buffer. ``make full-nets SPARE_DEF=build/flow/final/frx.def``
+repeats the count on a release's final database, and a sign-off run prints it with the project's
+own checks.
 
 
 RTL freeze
