@@ -5,7 +5,7 @@ Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This p
 what the chip needs around it. Port behaviour is in the interface specification and the
 budgets behind these figures are in the specification. The interface tables, pins, clock
 arrivals and libraries are generated from the views and name their run. The other figures
-come from run R10 unless another run is named.
+come from run R19, whose rebuild the release run R20 repeated, unless another run is named.
 
 Views
 -----
@@ -96,9 +96,11 @@ whole core height, and TopMetal2 is free for the chip.
 Clocks and timing
 -----------------
 
-In run R10, ``sym_clk`` reaches the block's port registers 1.59 ns after its pin at the slow
-corner (mean arrival, port skew 0.07 ns), and reaches every flip-flop and SRAM clock pin within
-1.64 ns. ``cfg_clk`` reaches its port registers 0.72 ns after its pin. The port budgets of the
+In run R19, ``sym_clk`` reaches the block's port registers 1.92 ns after its pin at the slow
+corner (mean arrival, port skew 0.14 ns), and reaches every flip-flop and SRAM clock pin within
+2.18 ns. ``cfg_clk`` reaches its port registers 0.68 ns after its pin. Release 1.1's arrivals were
+1.59 ns and 0.72 ns, so the chip must rebalance its neighbours' clocks to release 2.0's
+constraints. The port budgets of the
 specification count from the mean arrival over the clock's registers, so the neighbours' clock
 trees must be balanced to that arrival. The constraints for the chip give it at each corner
 (Clock arrivals in the constraints). ``sym_clk`` and ``cfg_clk`` are asynchronous and need no
@@ -119,8 +121,8 @@ register SCRAMBLE.
 Power
 -----
 
-The block draws 58.9 mW at the typical corner on the sustained workload (sign-off power check,
-run R10). The static drop limit of 3% per rail belongs to the block alone because it
+The block draws 60.3 mW at the typical corner on the sustained workload (sign-off power check,
+run R19). The static drop limit of 3% per rail belongs to the block alone because it
 is flat. The chip's own drop above TopMetal1 adds to it.
 
 The block's supply pins are vertical TopMetal1 straps, 6 um wide, from about 11 um to 1765.5 um
@@ -179,11 +181,19 @@ and ``make ir`` reads the same list.
      - Power
      - ``VDD``
      - ``VSS``
-   * - sign-off ir check, crossings only (run R10)
+   * - sign-off ir check, crossings only (run R19)
+     - 60.3 mW, typical corner (1.2 V)
+     - 0.0608%
+     - 0.0739%
+   * - ``make ir``, crossings only (run R19)
+     - 107 mW, slow corner (1.08 V)
+     - 0.630%
+     - 0.682%
+   * - sign-off ir check, crossings only (run R10, release 1.0)
      - 58.9 mW, typical corner (1.2 V)
      - 0.0605%
      - 0.131%
-   * - ``make ir``, crossings only (run R10)
+   * - ``make ir``, crossings only (run R10, release 1.0)
      - 105 mW, slow corner (1.08 V)
      - 0.741%
      - 1.130%
@@ -196,8 +206,10 @@ and ``make ir`` reads the same list.
      - 0.394%
      - 1.083%
 
-The crossings rows come from the sign-off of run R10 and from ``make ir`` on its routed
-database. The whole-pin rows are from the routed database of run R08. In run R10 the worst
+The crossings rows come from the sign-offs of runs R19 and R10 and from ``make ir`` on their
+routed databases. The whole-pin rows are from the routed database of run R08. In run R19 the
+sign-off's worst ``VSS`` pin is the ``sym_clk`` buffer ``clkbuf_5_2__f_sym_clk`` near (806,
+1131) um, and its worst ``VDD`` pin a cell near (1668, 831) um. In run R10 the worst
 ``VSS`` pin lies at the west edge of the central cell area, near (805, 1258) um, on the
 ``sym_clk`` buffer ``clkbuf_4_1__f_sym_clk`` in the sign-off and on a cell beside it in
 ``make ir``. In all four checks of run R08 it lay near (805, 624) um, beside the buffer
@@ -206,9 +218,10 @@ database. The whole-pin rows are from the routed database of run R08. In run R10
 Test
 ----
 
-Scan is full, in eight chains. In run R10 chains 0, 1, 4 and 5 hold 963 ``sym_clk`` flip-flops
-each, chain 2 holds 964, chain 3 holds 962, chain 6 holds 959 and chain 7 holds 153 ``cfg_clk``
-flip-flops. Shift runs at 40 ns on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which
+Scan is full, in eight chains. In run R19 chains 0, 1, 2 and 5 hold 970 ``sym_clk`` flip-flops
+each, chain 3 holds 971, chain 4 holds 969, chain 6 holds 966 and chain 7 holds 212 ``cfg_clk``
+flip-flops. The 94 spare flip-flops are on no chain, and an ECO that uses one stitches it into
+the chain of its clock. Shift runs at 40 ns on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which
 also makes each synchronised reset follow its pin. The SRAM macros are never clocked while
 ``scan_en`` is high. The chip's memory test controller reaches all eight macros through the BIST
 port, with a read latency of 4 cycles.
