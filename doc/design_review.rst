@@ -273,8 +273,9 @@ Review of the FREQUENCY change
 Release 1.1 adds the FREQUENCY register to the released block as an ECO. Its specification was
 reviewed in the same way as the plan, by a review that worked from the requirements and the
 change's specification only. The specification was changed for every finding but F-6 and F-8,
-and the RTL for F-4. The covering runs are the ECO's testbench runs ``frequency`` and
-``frequency_resets`` (Verification, FREQUENCY register), which pass on the patched RTL.
+and the RTL for F-4. The covering runs are the testbench runs ``frequency``,
+``frequency_resets`` and, since release 2.0, ``frequency_rounds`` (Verification, FREQUENCY
+register), which passed on release 1.1's patched RTL and pass on release 2.0's RTL.
 
 .. list-table::
    :header-rows: 1
