@@ -28,6 +28,12 @@ builds only the latest release.
        database, with its own sign-off configuration, frozen items and goals.
      - R14, SIGNOFF PASS of release 1.0's and release 1.1's configurations with the release
        bars and nothing open, own checks pass on both databases
+   * - 2.0
+     - 82a5934 (82a59346043958f19618f6111c68c810ba85bb1f)
+     - Release 1.1's function in the RTL, laid out again with release 1.1's outline, pins,
+       macros and supply grid, 94 spare cell groups for metal-only ECOs, wires scaled per corner
+       in every stage, and one SPEF for each corner in the views. ID still 0x4652_5803.
+     - R20, SIGNOFF PASS with the release bars and nothing open, own checks pass
 
 Release 1.0
 -----------
@@ -58,3 +64,8 @@ configuration of release 1.1 and its patches are retired, so the head no longer 
 macro places and orientations and supply grid, so the chip's floorplan takes it without change.
 It adds spare cell groups for metal-only ECOs, and every stage from placement on times its wires
 as sign-off does.
+
+Run R19 recorded release 2.0's figures with a whole sign-off of its own, because the sign-off
+records no figures in a run with the release bars, and R20 at commit 82a5934 compared against
+them with the release bars. The commits after 82a5934 add records and documents only. Release
+2.0's views are those of ``make views``, in ``build/views``.

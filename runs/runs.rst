@@ -193,3 +193,23 @@ Runs
      - 0
      - n/a
      - 56,606 synthesized cells, 1,692 spares
+   * - R19
+     - release 2.0, commit e7d0f1b (chains end on flops known after reset), clean checkout
+     - ``make signoff`` with ``--record``: SIGNOFF PASS (29 passed, record written), own checks
+       pass
+     - +0.571 (sign-off, slow)
+     - 0.00
+     - +0.051 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.7% of 4.31 mm2 core
+   * - R20
+     - release 2.0, commit 82a5934, clean checkout, lock compared
+     - ``make release``: SIGNOFF PASS with nothing open (30 passed), own checks pass, figures
+       and views equal to R19
+     - +0.571 (sign-off, slow)
+     - 0.00
+     - +0.051 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.7% of 4.31 mm2 core
