@@ -46,6 +46,10 @@ module ctrl_regs_tb;
   logic        st_dint_busy = 1'b0;
   logic        st_bch_busy = 1'b0;
   logic        bist_active = 1'b0;
+  logic        frame_start = 1'b0;
+  logic [23:0] trk_frequency = 24'hF0_1234;
+  logic        cfg_seed_load;
+  logic [23:0] cfg_seed;
 
   int          errors = 0;
   int          checks = 0;
@@ -109,7 +113,11 @@ module ctrl_regs_tb;
     .st_fe_busy       (st_fe_busy),
     .st_dint_busy     (st_dint_busy),
     .st_bch_busy      (st_bch_busy),
-    .bist_active      (bist_active)
+    .bist_active      (bist_active),
+    .cfg_seed_load    (cfg_seed_load),
+    .cfg_seed         (cfg_seed),
+    .frame_start      (frame_start),
+    .trk_frequency    (trk_frequency)
   );
 
   task automatic fail(input string text);
@@ -384,24 +392,24 @@ module ctrl_regs_tb;
     cfg_wdata = '0;
     repeat (3) @(posedge cfg_clk);
     #2;
-    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, 32'h4652_5802);
+    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, 32'h4652_5803);
 
     // assertion
     #10;
     cfg_rst_n_raw = 1'b0;
     if (bypass) begin
       #1;
-      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, 32'h4652_5802);
+      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, 32'h4652_5803);
       @(posedge cfg_clk);
       #0.5;
       expect_port({mode, ", edge 1 after the pin falls"}, 1'b0, 1'b0, 1'b0, 32'd0);
     end else begin
       @(posedge cfg_clk);
       #0.5;
-      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, 32'h4652_5802);
+      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, 32'h4652_5803);
       @(posedge cfg_clk);
       #0.5;
-      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, 32'h4652_5802);
+      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, 32'h4652_5803);
       @(posedge cfg_clk);
       #0.5;
       expect_port({mode, ", edge 3, ports reset and domain cleared"}, 1'b0, 1'b0, 1'b0, 32'd0);
@@ -434,13 +442,13 @@ module ctrl_regs_tb;
     expect_port({mode, ", first edge of the port registers, idle logic"}, 1'b1, 1'b1, 1'b0, 32'd0);
     @(posedge cfg_clk);
     #0.5;
-    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, 32'h4652_5802);
+    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, 32'h4652_5803);
 
     #2;
     cfg_req = 1'b0;
     repeat (2) @(posedge cfg_clk);
     #2;
-    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, 32'h4652_5802);
+    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, 32'h4652_5803);
     test_mode = 1'b0;
     repeat (4) @(posedge cfg_clk);
   endtask
@@ -456,14 +464,15 @@ module ctrl_regs_tb;
 
     // reset values
     measure = 1'b1;
-    check_read(8'h00, 32'h4652_5802, "id");
+    check_read(8'h00, 32'h4652_5803, "id");
     check_read(8'h01, 32'd1, "control");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift");
     check_read(8'h03, 32'd0, "count_clear");
     check_read(8'h04, 32'h10, "status");
     check_read(8'h05, SCRAMBLE_DEFAULT, "scramble");
     check_counters("after reset");
-    check_read(8'h06, 32'd0, "unmapped 06");
+    check_read(8'h06, {{8{trk_frequency[23]}}, trk_frequency}, "frequency word, sign-extended");
+    check_read(8'h07, 32'd0, "unmapped 07");
     check_read(8'h31, 32'd0, "unmapped 31");
     check_read(8'hFF, 32'd0, "unmapped ff");
     check_sym_copies(1'b1, LLR_DEFAULT, SCRAMBLE_DEFAULT, "after reset");
@@ -493,7 +502,7 @@ module ctrl_regs_tb;
     write(8'h04, 32'hFFFF_FFFF);
     write(8'h21, 32'h0000_0055);
     write(8'h77, 32'h0000_0055);
-    check_read(8'h00, 32'h4652_5802, "id after write");
+    check_read(8'h00, 32'h4652_5803, "id after write");
     check_read(8'h04, 32'h10, "status after write");
     check_read(8'h05, 32'h8001_2345, "scramble after ignored writes");
     check_counters("after ignored writes");
@@ -575,7 +584,7 @@ module ctrl_regs_tb;
     check_read(8'h2C, 32'd0, "pass count in sym reset");
     write(8'h03, 32'd1);
     check_read(8'h01, 32'd1, "control in sym reset");
-    check_read(8'h00, 32'h4652_5802, "id in sym reset");
+    check_read(8'h00, 32'h4652_5803, "id in sym reset");
 
     // first cycle after the sym reset ends: zero or the value, never a hang
     @(posedge cfg_clk);
@@ -684,7 +693,7 @@ module ctrl_regs_tb;
     cfg_rst_n_raw = 1'b1;
     wait (rst_cfg_n === 1'b1);
     #1;
-    check_read(8'h00, 32'h4652_5802, "id in the first cycle after cfg reset");
+    check_read(8'h00, 32'h4652_5803, "id in the first cycle after cfg reset");
 
     // both resets
     write(8'h05, 32'h8000_0F0F);

@@ -45,6 +45,7 @@ module fe_tb;
   logic fe_trk_valid;
   logic fe_trk_center;
   logic fe_trk_load;
+  logic fe_trk_start;
   logic signed [4:0] fe_phasor_re;
   logic signed [4:0] fe_phasor_im;
   logic [3:0] fe_soft_shift;
@@ -75,6 +76,7 @@ module fe_tb;
     .trk_valid(fe_trk_valid),
     .trk_center(fe_trk_center),
     .trk_load(fe_trk_load),
+    .trk_start(fe_trk_start),
     .fe_valid(fe_valid),
     .fe_sof(fe_sof),
     .fe_eof(fe_eof),
@@ -114,10 +116,14 @@ module fe_tb;
     .trk_valid(fe_trk_valid),
     .trk_center(fe_trk_center),
     .trk_load(fe_trk_load),
+    .trk_start(fe_trk_start),
+    .seed_load(1'b0),
+    .seed_value(24'd0),
     .phasor_re(fe_phasor_re),
     .phasor_im(fe_phasor_im),
     .soft_shift(fe_soft_shift),
-    .fe_rot(fe_rot)
+    .fe_rot(fe_rot),
+    .frequency_word()
   );
 
   // vectors from the model

@@ -29,10 +29,14 @@ module track_tb;
     .trk_valid(1'b0),
     .trk_center(1'b0),
     .trk_load(1'b0),
+    .trk_start(1'b0),
+    .seed_load(1'b0),
+    .seed_value(24'd0),
     .phasor_re(phasor_re),
     .phasor_im(phasor_im),
     .soft_shift(soft_shift),
-    .fe_rot(fe_rot)
+    .fe_rot(fe_rot),
+    .frequency_word()
   );
 
   // phasor and shift of the last finished block, as {re, im, shift}, from reset 0, 0 and 6
