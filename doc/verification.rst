@@ -5,7 +5,10 @@ The top-level testbench ``frx_tb`` (``tb/frx_tb.sv``) checks ``frx`` at its port
 reference model. It was written from the interface specification and the specification, not
 from the RTL. It instantiates the design once as ``dut`` with its default parameters (LANES =
 1), never reaches inside it, and uses no DPI and no file output. The unit testbenches under
-``tb/unit`` cover what the ports cannot show, such as the header latency at the lanes.
+``tb/unit`` cover what the ports cannot show, such as the header latency at the lanes. Since
+release 2.0 they take the FREQUENCY change's ports: the front-end and tracking benches hold the
+seed inputs at 0, and the register-port bench drives a tracking word, reads it back
+sign-extended at 0x06 and expects ID 0x4652_5803.
 
 Testbench
 ---------
