@@ -150,3 +150,18 @@ Every target of the specification holds. The worst hold slack fell from +0.082 t
 on a scan input path that the flow's functional constraints leave untimed (R19). The clock tree
 is deeper than release 1.1's and its insertion rose by 0.54 ns, of which 0.11 ns is the scaled
 capacitance that the clock script now applies (specification, Clock tree).
+
+Not covered by the release run
+------------------------------
+
+The CI steps are not part of a release run. On a fresh clone of the tree after R20, continuous
+integration passed 15 steps and failed the unit benches: the register-port bench still expected
+release 1.0's ID and an unmapped 0x06, and the front-end and tracking benches left the new seed
+inputs open. The benches were brought to release 1.1's ports and ID after the release, in
+``tb/unit`` alone, and all ten pass. No RTL, constraint or flow file changed, so R20's database
+and figures stand. The mutant catch of the release run uses the tracking bench, which passed
+both before and after the change.
+
+No metal-only ECO has used the spares yet, so the antenna diodes of finding DR2-03 and the rule
+that a used spare is renamed are untried. The kit's stricter antenna deck and its extra and
+density DRC rules were not run.
