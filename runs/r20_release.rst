@@ -158,8 +158,9 @@ The CI steps are not part of a release run. On a fresh clone of the tree after R
 integration passed 15 steps and failed the unit benches: the register-port bench still expected
 release 1.0's ID and an unmapped 0x06, and the front-end and tracking benches left the new seed
 inputs open. The benches were brought to release 1.1's ports and ID after the release, in
-``tb/unit`` alone, and all ten pass. No RTL, constraint or flow file changed, so R20's database
-and figures stand. The mutant catch of the release run uses the tracking bench, which passed
+``tb/unit`` alone, and all ten pass. Continuous integration (``.ci/run`` with an empty HOME on
+a fresh clone of commit 54863b9) then passed all 16 steps in 10 minutes 37 seconds. No RTL,
+constraint or flow file changed, so R20's database and figures stand. The mutant catch of the release run uses the tracking bench, which passed
 both before and after the change.
 
 No metal-only ECO has used the spares yet, so the antenna diodes of finding DR2-03 and the rule
