@@ -11,7 +11,7 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 
 def design_files():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / os.environ.get("VERIF_DESIGN", "design.json")).read_text())
     return [ROOT / name for name in design["files"]]
 
 
