@@ -780,10 +780,15 @@ A spare flip-flop is connected as the table shows.
      - The chain of the register's clock, which the used spare joins in the same ECO between two
        neighbouring flip-flops that are not the two stages of a synchronizer.
 
-The ECO renames every spare that it uses (names are not part of the masks), so that the scan
-checks and the floorplan check count it with the design's cells. A flip-flop left on a chain
-under its spare name fails both checks. A rerouted input that breaks the antenna ratio takes one
-of the group's diodes off the tie-low net.
+A used spare keeps its name. The sign-off's frozen comparison pairs cells by name, and it counted
+a spare flip-flop renamed after its register as one cell added and one removed (run R21), where a
+metal-only change adds and removes none. The chip's flow also follows the spares of a base by
+name from one metal release to the next, so a renamed spare would look used up and gone. The
+equivalence check pairs a used spare flip-flop with its RTL register by function, and the ECO's
+record names the register that each spare serves. The scan checks and the floorplan check tell a
+used spare by its connections: a spare with an input off its group's tie nets counts as a design
+cell, a used flip-flop must sit on a chain, and an unused spare on a chain still fails. A
+rerouted input that breaks the antenna ratio takes one of the group's diodes off the tie-low net.
 
 Full reset and scan-enable nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -831,6 +836,179 @@ net with room from beyond 150 um. At the 42 groups without a reset net in reach,
 from farther takes the group's wire buffer. ``make full-nets SPARE_DEF=build/flow/final/frx.def``
 repeats the count on a release's final database, and a sign-off run prints it with the project's
 own checks.
+
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 adds STATUS bit 5 (LDPC_STALL) and ID version 4 (interface specification, section
+Registers) in metal alone. Make rebuilds release 2.0's routed database from its own RTL and
+scripts, and one stage (``eco/ldpc_stall/eco.tcl``) changes it. No cell is added, removed,
+resized or moved, the fillers stay, and only the wires and vias of Metal1 to Metal5 change. The
+RTL and testbench changes are patches (``eco/ldpc_stall``) that make applies to copies.
+Synthesis of the patched copy gives the netlist with which the sign-off's equivalence check
+compares the routed netlist of the ECO, register by register.
+
+Nets of the change
+~~~~~~~~~~~~~~~~~~
+
+Gate names of release 2.0's netlist come from synthesis and carry no meaning, so the stage finds
+the nets that it taps by their logic function. ``eco/ldpc_stall/find_nets.py`` simulates the
+fan-in cones of a few named registers in release 2.0's routed netlist, with the function's own
+inputs taken through every value and the other inputs of the cone at random in four rounds,
+and keeps every net whose value equals the function in every pattern. Where several nets carry
+a function, the stage takes the one nearest to the gate that it feeds. The sign-off's
+equivalence check then proves the result.
+
+.. list-table:: Nets taken from release 2.0, by function (run R22)
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Function
+     - Net
+     - Loads before the ECO
+   * - Register port address 0x00 (``addr_q`` all zero)
+     - ``_007194_``
+     - 3
+   * - Access state idle, request, write
+     - ``_006752_``, ``u_regs.req_q``, ``u_regs.write_q``
+     - 6, 6, 4
+   * - Reset of the ``cfg_clk`` port registers, active high
+     - ``_019288_``
+     - 6
+   * - No ``sym_clk`` read or clear starts this cycle
+     - ``_006593_``
+     - 4
+   * - The counters' clear (a COUNT_CLEAR request starts)
+     - ``_015447_``
+     - 4
+   * - Read index bit 4, and index bits 3 to 0 all ones
+     - ``u_regs.sym_index_q[4]``, ``_006615_``
+     - 6, 6
+   * - The ``ldpc_llr_valid`` port register, the ``ldpc_llr_ready`` pin's input buffer
+     - ``net6495``, ``net6221``
+     - 4, 2
+   * - ``sym_clk`` domain reset with room, nearest to the flag
+     - ``net20757`` (also resets ``u_dint_rd.skid_full``)
+     - 2
+   * - Scan enable with room, nearest to the flag
+     - ``net7748``
+     - 7
+
+Logic
+~~~~~
+
+Each cluster of new logic takes the spare group nearest to the registers that it feeds and that
+still holds every cell it needs. The flag comes first, then STATUS bit 5 on ``sym_clk``, then the
+ID bits on the 40 ns ``cfg_clk``, which can take the longer way.
+
+.. list-table:: Spares used (run R22)
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Group
+     - Cells
+     - Logic
+   * - 42
+     - ``flop_1``, ``clkbuf_1``, ``inv_1``, ``aoi21_1``, ``nor2_1``, ``wirebuf_1``
+     - the flag register, 37 um from the ``ldpc_llr_valid`` register. Its next state is
+       ``NOR2(AOI21(valid, not ready, flag), clear)``, which is ``(flag or valid and not ready)
+       and not clear``. The wire buffer starts the flag's way to the read word.
+   * - 7
+     - ``nand2_1``, ``nor2_1``, ``mux2_1``
+     - STATUS bit 5, 55 um from ``u_regs.sym_rdata_q[5]``. The capture register's next state
+       becomes the flag when a read starts with index 31 (STATUS), and stays as it was otherwise,
+       since release 2.0 reads 0 in that bit and case.
+   * - 6
+     - ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``, ``mux2_1``, ``inv_1``, ``aoi21_1``,
+       ``xor2_1``
+     - ID bits, 272 um from ``u_regs.rdata_q[2:0]``. The load of the ID is ``idle and request and
+       not write and address 0x00 and not reset``. Bit 0 and bit 1 become 0 under it, through the
+       multiplexer (other input tied low) and the and-or-invert (second and-input tied high).
+       Bit 2 is 0 in every cycle that loads release 2.0's ID, so an exclusive-or with the load
+       sets it in those cycles alone.
+   * - 20, 33
+     - ``wirebuf_1``
+     - the counters' clear on its way to the flag (two hops of 86 and 397 um, then 197 um)
+   * - 40, 19
+     - ``wirebuf_1``
+     - the flag's way to the read word (hops of 409, 389 and 197 um after group 42)
+
+Every used input is cut from its tie net, and the unused inputs of a used gate stay tied. A long
+net takes a wire buffer of the group nearest to its source first, so that the long wire loads
+no existing driver, and then one every 450 um at most, from the group that leaves the shortest
+way to the end.
+
+The flag register is connected as section Spare cells says. Its clock buffer hangs on
+``clknet_7_90__f_sym_clk``, the branch net that feeds the leaf buffer of the ``ldpc_llr_valid``
+register and seven others (7 loads before, 8 after, 43 um away). It joins the scan chain between
+``u_dint_rd.beat_data[7]`` and ``u_dint_rd.beat_data[69]``, two flip-flops clocked by leaves of
+the same branch. Before the scan link is routed, the stage reports the new sink's clock arrival
+on the global routes beside its neighbours':
+
+.. list-table:: Clock arrival of the flag and its neighbours, global routes, early and late (run R22)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pin
+     - Slow, ns
+     - Fast, ns
+   * - Flag register (``spare_42_flop_1``)
+     - 1.878, 2.106
+     - 0.828, 0.939
+   * - Scan neighbours (``beat_data[7]``, ``beat_data[69]``)
+     - 1.919, 2.154
+     - 0.845, 0.959
+   * - ``ldpc_llr_valid`` register
+     - 1.925, 2.161
+     - 0.847, 0.962
+
+The flag's clock passes one buffer where its neighbours pass a leaf buffer of 8 loads, so it
+arrives 17 to 48 ps earlier. That lengthens the hold check of the link from the flag to
+``beat_data[69]`` by as much, against a clock-to-output of about 150 ps at the fast corner, so
+the link needs no delay. The sign-off's hold in shift mode at the fast corner holds it.
+
+Routing
+~~~~~~~
+
+The stage lifts the don't-touch mark of a spare and its tie net for the edit alone. Every net
+that gains or loses a pin, and every new net, loses its wires, and incremental global routing
+and detailed routing route them again. Detailed routing keeps every other wire unless a new one
+needs its place. A rerouted input that breaks the antenna ratio would take a diode of the
+nearest group, and the stage routes again (twice at most). The stage ends with setup and hold of
+both modes at both corners on extracted wires scaled per corner (``make mode-timing``).
+
+Goals and frozen layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan connects 21 spares, each driving a net of its own, and changes the pins of 29 nets of
+release 2.0: ten tie nets of the seven groups, the eight nets tapped for logic, the four read
+data inputs that the new logic takes over, the valid, ready, reset, scan-enable, branch clock
+and scan nets of the flag, and the counters' clear. That makes 50 nets routed again. Detailed
+routing also moves a neighbour where a new wire needs its track. Release 1.1's ECO rerouted
+1,799 nets for 1,373 touched, 1.31 times as many, so the estimate is 66 nets, and the goal
+allows 70.
+
+.. list-table:: Goals of release 2.1's configuration
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Figure
+     - At most
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - a metal-only change places, removes, resizes and moves nothing
+   * - ``nets_rerouted``
+     - 70
+     - 50 nets whose pins change, times 1.31 for the neighbours that the router moves
+
+The ``[frozen]`` table of the configuration starts at release 2.0's routed DEF as make rebuilds it
+and keeps ``base_layers`` (every cell and filler in its place, with its master and orientation),
+``pins``, ``pin_order`` and ``outline``. Its ``layers`` key lists the layers whose wires and vias
+must not change, TopVia1 and TopMetal1, which carry the supply grid. Metal1 to Metal5 and Via1 to
+Via4 are left out of that list because they carry the change. ``scripts/mask_list.py`` compares
+the GDS of both releases layer by layer and fails if any other layer differs.
 
 
 RTL freeze
