@@ -10,7 +10,7 @@ GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci base-fingerprint FORCE
 
 all: place
 
@@ -112,6 +112,18 @@ $(GDS_DIR)/frx.png: $(FINAL)/final.odb flow/picture.py
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FINAL)/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	tail -1 $(@D)/picture.log
+
+# fingerprint of the base layers and placement, which release 2.1's sign-off compares with the committed
+# one of release 2.0, so that its masks are held to the base as released and not only as rebuilt
+BASE_RELEASE := release 2.0, built by release run R20 from commit 82a5934
+BASE_COMMITTED := signoff/frx_2_0.base
+
+base-fingerprint: $(FLOW)/base/$(TOP).base
+
+$(FLOW)/base/$(TOP).base: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds scripts/base_fingerprint.py scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/base_fingerprint.py $(FINAL)/$(TOP).def $(GDS_DIR)/$(TOP).gds \
+	    --release "$(BASE_RELEASE)" --committed $(BASE_COMMITTED) -o $@
 
 # clock insertion and skew, and static drop, on the routed layout
 clock-report: $(FINAL)/final.odb
