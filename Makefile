@@ -10,7 +10,7 @@ GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci base-fingerprint FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci base-fingerprint mask-list test-mask-list FORCE
 
 all: place
 
@@ -124,6 +124,28 @@ $(FLOW)/base/$(TOP).base: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds scripts/base_
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/base_fingerprint.py $(FINAL)/$(TOP).def $(GDS_DIR)/$(TOP).gds \
 	    --release "$(BASE_RELEASE)" --committed $(BASE_COMMITTED) -o $@
+
+# layers that differ between release 2.0's GDS and release 2.1's, where only Metal1 to Metal5 and Via1 to
+# Via4 may; the test takes copies of release 2.0's GDS with a moved cell, a TopMetal1 shape and a Metal2 shape
+MASK_BASE ?= $(FLOW)/gds/$(TOP).gds
+MASK_ECO ?= build/eco/ldpc_stall/gds/$(TOP).gds
+MASK_TEST := $(FLOW)/mask_test
+
+mask-list:
+	$(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_ECO)
+
+test-mask-list:
+	@mkdir -p $(MASK_TEST)
+	$(PYTHON) tests/gen_base_faults.py moved-cell $(MASK_BASE) $(MASK_TEST)/moved_cell.gds
+	$(PYTHON) tests/gen_base_faults.py added-shape --layer 126/0 $(MASK_BASE) $(MASK_TEST)/topmetal1.gds
+	$(PYTHON) tests/gen_base_faults.py added-shape --layer 10/0 $(MASK_BASE) $(MASK_TEST)/metal2.gds
+	! $(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/moved_cell.gds > $(MASK_TEST)/moved_cell.log
+	grep "^mask list: FAIL, base layers differ: 1/0 Activ.drawing" $(MASK_TEST)/moved_cell.log
+	! $(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/topmetal1.gds > $(MASK_TEST)/topmetal1.log
+	grep "^mask list: FAIL, base layers differ: 126/0 TopMetal1.drawing$$" $(MASK_TEST)/topmetal1.log
+	$(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/metal2.gds > $(MASK_TEST)/metal2.log
+	grep "^mask list: 10/0 Metal2.drawing differs" $(MASK_TEST)/metal2.log
+	@echo "mask list failed on a moved cell and on a TopMetal1 shape, and passed a Metal2 shape, as it must"
 
 # clock insertion and skew, and static drop, on the routed layout
 clock-report: $(FINAL)/final.odb

@@ -76,20 +76,27 @@ def shape_term(shape, orientation):
     if shape.is_text():
         text = shape.text.transformed(orientation)
         return outline_hash("text " + text.string) * shift(text.x, text.y) % PRIME
+    polygon = None
     if shape.is_box():
-        box = shape.box.transformed(orientation)
-        left, bottom = box.left, box.bottom
-        outline = f"0,0 0,{box.height()} {box.width()},{box.height()} {box.width()},0"
+        box = shape.box
     else:
         polygon = shape.polygon
         if polygon is None:
             raise ValueError(f"shape {shape} has no outline")
-        polygon = polygon.transformed(orientation)
-        left, bottom = polygon.bbox().left, polygon.bbox().bottom
-        hull = [(point.x - left, point.y - bottom) for point in polygon.each_point_hull()]
-        holes = sorted(contour([(point.x - left, point.y - bottom) for point in polygon.each_point_hole(index)])
-                       for index in range(polygon.holes()))
-        outline = " | ".join([contour(hull)] + holes)
+        box = polygon.bbox() if polygon.is_box() else None
+
+    # rectangles, which most wires are, without walking their points
+    if box is not None:
+        box = box.transformed(orientation)
+        outline = f"0,0 0,{box.height()} {box.width()},{box.height()} {box.width()},0"
+        return outline_hash(outline) * shift(box.left, box.bottom) % PRIME
+
+    polygon = polygon.transformed(orientation)
+    left, bottom = polygon.bbox().left, polygon.bbox().bottom
+    hull = [(point.x - left, point.y - bottom) for point in polygon.each_point_hull()]
+    holes = sorted(contour([(point.x - left, point.y - bottom) for point in polygon.each_point_hole(index)])
+                   for index in range(polygon.holes()))
+    outline = " | ".join([contour(hull)] + holes)
     return outline_hash(outline) * shift(left, bottom) % PRIME
 
 
@@ -120,8 +127,9 @@ class LayerDigests:
             array = instance.cell_inst
             if array.is_complex():
                 raise ValueError(f"{self.layout.cell(cell).name} places {instance.cell.name} scaled or at an angle")
-            placed = orientation * array.trans
-            weight = shift(placed.disp.x, placed.disp.y)
+            placed = orientation * array.trans if code else array.trans
+            displacement = placed.disp
+            weight = shift(displacement.x, displacement.y)
             count = 1
             if array.is_regular_array():
                 for step, steps in ((array.a, array.na), (array.b, array.nb)):
