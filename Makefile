@@ -293,6 +293,8 @@ test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_on_chain.def > $(FLOW)/spare_on_chain.log
 	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
+	grep "^floorplan check: used spare spare_0_flop_1 sits on no chain" $(FLOW)/spare_off_chain.log
 
 picture: $(GDS_DIR)/frx.png
 
@@ -367,14 +369,16 @@ test-bench-faults:
 	done
 
 
-# spare cells: the chain trace must fail on a spare stitched into a chain
+# spare cells: the chain trace must fail on an unused spare stitched into a chain, and on a used one left out
 .PHONY: test-scan-spares
 
 test-scan-spares:
 	@mkdir -p $(FLOW)
 	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_on_chain.v > $(FLOW)/spare_on_chain_scan.log
 	grep "^chain 0 holds spare flops spare_0_flop_1" $(FLOW)/spare_on_chain_scan.log
-	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v as it must"
+	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_off_chain.v > $(FLOW)/spare_off_chain_scan.log
+	grep "^used spare flop spare_0_flop_1 is on no chain" $(FLOW)/spare_off_chain_scan.log
+	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v and spare_off_chain.v as it must"
 
 # reset and scan-enable nets at the fanout limit near each spare group, on a placed or routed DEF
 .PHONY: full-nets

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 SCAN_FLOPS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
@@ -213,8 +214,25 @@ def tcl_pairs(text):
     return {key: value.strip("{}").split() for key, value in re.findall(r"(\S+)\s+(\{[^}]*\}|\S+)", text)}
 
 
-def check_spares(design, settings, expect):
-    """Spare groups: cells by kind, reach, tied inputs, open outputs, and no clock net."""
+def used_spares(design, prefix):
+    """Spares that an ECO took: any input off its group's ties, or for a flip-flop its clock."""
+    inputs = {}
+    used = set()
+    for name, component in design.components.items():
+        match = re.match(rf"{prefix}(\d+)_([a-z0-9]+)_", name)
+        if not match:
+            continue
+        if component["master"] not in inputs:
+            inputs[component["master"]] = signal_pins(component["master"])["INPUT"]
+        ties = {(f"{prefix}{match.group(1)}_tielo_1", "L_LO"), (f"{prefix}{match.group(1)}_tiehi_1", "L_HI")}
+        pins = ["CLK"] if match.group(2) == "flop" else inputs[component["master"]]
+        if any(design.driver(design.net_of.get((name, pin))) not in ties for pin in pins):
+            used.add(name)
+    return used
+
+
+def check_spares(design, settings, expect, used):
+    """Spare groups: cells by kind and reach; unused spares with tied inputs, open outputs and no clock net."""
     prefix = settings["spare_prefix"]
     words = settings["spare_cells"].split()
     wanted = {kind: (master, int(count)) for kind, master, count in zip(words[0::3], words[1::3], words[2::3])}
@@ -244,16 +262,19 @@ def check_spares(design, settings, expect):
         extra = sorted({kind for kind, _ in members} - set(wanted))
         expect(not extra, f"spare group {group} has cells of no kind in the settings: {extra}")
 
-    # inputs on the tie of their value in their own group, outputs open, no pin on a clock net
+    # unused spares: inputs on the tie of their value in their own group, outputs open, no pin on a clock net
     pins = {master: signal_pins(master) for master, _ in wanted.values()}
     clocks = clock_nets(design)
-    untied, driven, clocked = [], [], []
+    untied, driven, clocked, floating = [], [], [], []
     for group, members in groups.items():
         tie = {"low": (f"{prefix}{group}_tielo_1", "L_LO"), "high": (f"{prefix}{group}_tiehi_1", "L_HI")}
         for kind, name in members:
             master = design.components[name]["master"]
             if master not in pins:
                 pins[master] = signal_pins(master)
+            if name in used:
+                floating += [f"{name}/{pin}" for pin in pins[master]["INPUT"] if design.net_of.get((name, pin)) is None]
+                continue
             for pin in pins[master]["INPUT"]:
                 value = "high" if pin in high_pins.get(kind, []) else "low"
                 net = design.net_of.get((name, pin))
@@ -277,6 +298,7 @@ def check_spares(design, settings, expect):
     expect(not untied, f"{len(untied)} spare inputs not on their group's tie, such as {untied[:3]}")
     expect(not driven, f"{len(driven)} spare outputs connected, such as {driven[:3]}")
     expect(not clocked, f"{len(clocked)} spare pins on a clock net, such as {clocked[:3]}")
+    expect(not floating, f"{len(floating)} inputs of used spares unconnected, such as {floating[:3]}")
 
     # every standard cell within reach of the centre of a group
     sizes = cell_sizes()
@@ -306,6 +328,11 @@ def check_spares(design, settings, expect):
     cells = sum(len(members) for members in groups.values())
     print(f"spares: {len(groups)} groups, {cells} cells, every standard cell within {farthest:.1f} um of a group "
           f"(limit {reach:.0f} um, farthest {far_cell})")
+    kinds = Counter(kind for members in groups.values() for kind, name in members if name in used)
+    detail = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+    print(f"spares: {len(used)} used{f' ({detail})' if used else ''}, {cells - len(used)} unused")
+
+
 def check(design, settings, netlist):
     failures = []
 
@@ -409,8 +436,9 @@ def check(design, settings, netlist):
     chains = int(settings["scan_chain_count"])
     cfg_chain = int(settings["scan_cfg_chain"])
     prefix = settings["spare_prefix"]
+    used = used_spares(design, prefix)
     flops = {name for name, component in design.components.items() if component["master"] in SCAN_FLOPS}
-    spare_flops = {name for name in flops if name.startswith(prefix)}
+    spare_flops = {name for name in flops if name.startswith(prefix) and name not in used}
     seen = set()
     for chain in range(chains):
         driver, inverted = source(design, design.net_of.get(("PIN", f"scan_out[{chain}]")))
@@ -442,10 +470,17 @@ def check(design, settings, netlist):
         expect(not no_reset, f"chain {chain} ends on {last}, which has no reset")
         seen.update(members)
         print(f"chain {chain}: {len(members)} flops on {wanted}{', inverting' if inverted else ''}, ends at {last}")
-    expect(seen - spare_flops == flops - spare_flops, f"{len(flops - spare_flops - seen)} scan flops in no chain")
-    print(f"scan: {len(spare_flops - seen)} spare flops in no chain")
+    unchained = sorted(flops - spare_flops - used - seen)
+    expect(not unchained, f"{len(unchained)} scan flops in no chain, such as {unchained[:3]}")
 
-    check_spares(design, settings, expect)
+    # a used spare flip-flop is a design flop, so it must be on a chain
+    used_flops = sorted(flops & used)
+    off_chain = [name for name in used_flops if name not in seen]
+    expect(not off_chain, f"used spare {', '.join(off_chain)} sits on no chain")
+    print(f"scan: {len(used_flops) - len(off_chain)} used spare flops on a chain, "
+          f"{len(spare_flops - seen)} unused spare flops in no chain")
+
+    check_spares(design, settings, expect, used)
     return failures
 
 

@@ -7,7 +7,7 @@ import statistics
 import sys
 from pathlib import Path
 
-from check_floorplan import OUTPUT_PINS, Design, cell_sizes, read_settings
+from check_floorplan import OUTPUT_PINS, Design, cell_sizes, read_settings, used_spares
 
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
@@ -46,14 +46,15 @@ def main():
     groups = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
               for group, points in sorted(members.items())}
 
-    # reset and scan-enable nets of the design, with their loads; tie nets and spares are left out
+    # reset and scan-enable nets of the design, with their loads; tie nets and unused spares are left out
+    used = used_spares(design, prefix)
     nets = {"reset": {}, "scan enable": {}}
     for net, terminals in design.nets.items():
         driver = design.driver(net)
         if driver is None or (driver[0] != "PIN" and design.components[driver[0]]["master"].startswith("sg13g2_tie")):
             continue
-        loads = [(instance, pin) for instance, pin in terminals
-                 if instance != "PIN" and pin not in OUTPUT_PINS and not instance.startswith(prefix)]
+        loads = [(instance, pin) for instance, pin in terminals if instance != "PIN" and pin not in OUTPUT_PINS
+                 and (instance in used or not instance.startswith(prefix))]
         pins = {pin for _, pin in loads}
         for kind, pin in (("reset", "RESET_B"), ("scan enable", "SCE")):
             if pin in pins:

@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
-from netlist import Netlist  # noqa: E402
+from netlist import Netlist, output_pin  # noqa: E402
 
 SCAN_FLOP = r"sg13g2_sdfrbpq_\d+"
 # cells that pass a scan link on, and whether they invert it
@@ -47,6 +47,23 @@ def clock_port(netlist, net):
     return None
 
 
+def used_spares(netlist, prefix):
+    """Spares that an ECO took: any input off its group's ties, or for a flip-flop its clock."""
+    used = set()
+    for name, cell in netlist.cells.items():
+        match = re.match(rf"{re.escape(prefix)}(\d+)_([a-z0-9]+)_", name)
+        if not match:
+            continue
+        group = f"{prefix}{match.group(1)}_"
+        pins = netlist.pins[name]
+        inputs = ["CLK"] if match.group(2) == "flop" else [pin for pin in pins if not output_pin(cell, pin)]
+        for pin in inputs:
+            driver = netlist.drivers.get(pins.get(pin))
+            if driver is None or not driver[0].startswith(group) or not netlist.cells[driver[0]].startswith("sg13g2_tie"):
+                used.add(name)
+    return used
+
+
 def trace(netlist, chains):
     result = []
     for chain in range(chains):
@@ -78,18 +95,24 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
+    # a used spare flip-flop is a design flop and must be on a chain, an unused one on none
     netlist = Netlist(arguments.netlist)
     chains = trace(netlist, arguments.chains)
-    spares = {name for name in netlist.instances_of(SCAN_FLOP) if name.startswith(arguments.spare_prefix)}
+    prefix = arguments.spare_prefix
+    spare_cells = [name for name in netlist.cells if re.match(rf"{re.escape(prefix)}\d+_", name)]
+    used = used_spares(netlist, prefix)
+    spares = {name for name in netlist.instances_of(SCAN_FLOP) if name.startswith(prefix) and name not in used}
     flops = [name for name in netlist.instances_of(SCAN_FLOP) if name not in spares]
-    stitched = sum(len(chain["flops"]) for chain in chains)
+    chained = {name for chain in chains for name in chain["flops"]}
     on_chain = {chain["chain"]: [name for name in chain["flops"] if name in spares] for chain in chains}
     spares_stitched = sum(len(names) for names in on_chain.values())
+    used_flops = sorted(name for name in flops if name in used)
     for chain in chains:
         print(f"chain {chain['chain']}: {len(chain['flops'])} flops, clock {' '.join(chain['clocks'])}"
               f"{', inverting' if chain['inverted'] else ''}")
-    print(f"chains hold {stitched - spares_stitched} of {len(flops)} scan flops")
-    print(f"spare flops: {len(spares)}, {spares_stitched} of them on a chain")
+    print(f"chains hold {len(chained) - spares_stitched} of {len(flops)} scan flops")
+    print(f"spare cells: {len(used)} used, {len(spare_cells) - len(used)} unused")
+    print(f"spare flops: {len(used_flops)} used, {len(spares)} unused, {spares_stitched} of the unused on a chain")
     macros = sorted(netlist.instances_of(r"RM_IHPSG13_\w+"))
 
     if arguments.include:
@@ -111,8 +134,12 @@ def main():
     for chain, names in on_chain.items():
         if names:
             problems.append(f"chain {chain} holds spare flops {', '.join(names)}")
-    if stitched - spares_stitched != len(flops):
-        problems.append(f"{len(flops) - stitched + spares_stitched} scan flops are on no chain")
+    for name in used_flops:
+        if name not in chained:
+            problems.append(f"used spare flop {name} is on no chain")
+    unchained = [name for name in flops if name not in chained and name not in used]
+    if unchained:
+        problems.append(f"{len(unchained)} scan flops are on no chain")
     for chain in chains:
         if len(chain["clocks"]) != 1:
             problems.append(f"chain {chain['chain']} mixes clocks {chain['clocks']}")

@@ -1,0 +1,61 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN frx ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2475840 1776600 ) ;
+ROW ROW_0 CoreSite 10080 11340 N DO 5116 BY 1 STEP 480 0 ;
+ROW ROW_24 CoreSite 10080 102060 N DO 5116 BY 1 STEP 480 0 ;
+COMPONENTS 19 ;
+    - spare_0_flop_1 sg13g2_sdfrbpq_1 + FIXED ( 100320 102060 ) N ;
+    - spare_0_clkbuf_1 sg13g2_buf_4 + FIXED ( 117120 102060 ) N ;
+    - spare_0_wirebuf_1 sg13g2_buf_2 + FIXED ( 120960 102060 ) N ;
+    - spare_0_fanoutbuf_1 sg13g2_buf_1 + FIXED ( 123360 102060 ) N ;
+    - spare_0_inv_1 sg13g2_inv_1 + FIXED ( 125280 102060 ) N ;
+    - spare_0_inv_2 sg13g2_inv_1 + FIXED ( 126720 102060 ) N ;
+    - spare_0_nand2_1 sg13g2_nand2_1 + FIXED ( 128160 102060 ) N ;
+    - spare_0_nand2_2 sg13g2_nand2_1 + FIXED ( 130080 102060 ) N ;
+    - spare_0_nor2_1 sg13g2_nor2_1 + FIXED ( 132000 102060 ) N ;
+    - spare_0_nor2_2 sg13g2_nor2_1 + FIXED ( 133920 102060 ) N ;
+    - spare_0_aoi21_1 sg13g2_a21oi_1 + FIXED ( 135840 102060 ) N ;
+    - spare_0_oai21_1 sg13g2_o21ai_1 + FIXED ( 138240 102060 ) N ;
+    - spare_0_mux2_1 sg13g2_mux2_1 + FIXED ( 140640 102060 ) N ;
+    - spare_0_xor2_1 sg13g2_xor2_1 + FIXED ( 145440 102060 ) N ;
+    - spare_0_diode_1 sg13g2_antennanp + FIXED ( 149280 102060 ) N ;
+    - spare_0_diode_2 sg13g2_antennanp + FIXED ( 150720 102060 ) N ;
+    - spare_0_tielo_1 sg13g2_tielo + FIXED ( 152160 102060 ) N ;
+    - spare_0_tiehi_1 sg13g2_tiehi + FIXED ( 154080 102060 ) N ;
+    - c0_0 sg13g2_sdfrbpq_1 + PLACED ( 100320 11340 ) N ;
+END COMPONENTS
+PINS 5 ;
+    - sym_clk + NET sym_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 31340 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 100080 360 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 120000 360 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 140000 360 ) N ;
+    - sym_rst_n + NET sym_rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 61340 ) N ;
+END PINS
+NETS 7 ;
+    - sym_clk ( PIN sym_clk ) ( c0_0 CLK ) ( spare_0_flop_1 CLK ) + USE SIGNAL ;
+    - sym_rst_n ( PIN sym_rst_n ) ( c0_0 RESET_B ) ( spare_0_flop_1 RESET_B ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( c0_0 SCE ) ( spare_0_flop_1 SCE ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( c0_0 SCD ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( c0_0 Q ) ( spare_0_flop_1 D ) + USE SIGNAL ;
+    - spare_0_low ( spare_0_tielo_1 L_LO ) ( spare_0_flop_1 SCD ) ( spare_0_clkbuf_1 A ) ( spare_0_wirebuf_1 A ) ( spare_0_fanoutbuf_1 A ) ( spare_0_inv_1 A ) ( spare_0_inv_2 A ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) ( spare_0_nor2_2 A ) ( spare_0_nor2_2 B ) ( spare_0_aoi21_1 B1 ) ( spare_0_oai21_1 A1 ) ( spare_0_oai21_1 A2 ) ( spare_0_mux2_1 A0 ) ( spare_0_mux2_1 A1 ) ( spare_0_mux2_1 S ) ( spare_0_xor2_1 A ) ( spare_0_xor2_1 B ) ( spare_0_diode_1 A ) ( spare_0_diode_2 A ) + USE SIGNAL ;
+    - spare_0_high ( spare_0_tiehi_1 L_HI ) ( spare_0_nand2_1 A ) ( spare_0_nand2_1 B ) ( spare_0_nand2_2 A ) ( spare_0_nand2_2 B ) ( spare_0_aoi21_1 A1 ) ( spare_0_aoi21_1 A2 ) ( spare_0_oai21_1 B1 ) + USE SIGNAL ;
+END NETS
+END DESIGN
