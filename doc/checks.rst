@@ -46,10 +46,13 @@ inverters and delay cells (``sg13g2_dlygate4sd1`` to ``sg13g2_dlygate4sd3``), an
 inverters to find the polarity of each chain. The delay cells come from the hold repair on the
 global routes, which treats short scan links like any other hold path. Any other cell on a link
 breaks the chain. The script fails if a chain is broken, starts elsewhere, mixes clocks, or if
-any scan flip-flop is on no chain. Spare flip-flops (prefix ``spare_``, specification, Spare
-cells) are counted apart and must be on no chain. ``make test-scan-spares`` shows the trace
-failing on a netlist with a spare stitched into chain 0. It writes the lengths, the inversion of each chain and the
-macro pin names for the testbench.
+any scan flip-flop is on no chain. Spare cells (prefix ``spare_``, specification, Spare cells)
+are counted apart, and the script prints how many are used and unused. A spare is used once an
+input has left its group's tie nets, and a spare flip-flop once its clock has. A used spare
+flip-flop is a design flip-flop and must be on a chain, and an unused one must be on none.
+``make test-scan-spares`` shows the trace failing on two netlists, one with an unused spare
+stitched into chain 0 and one with a used spare on no chain. The script writes the lengths, the
+inversion of each chain and the macro pin names for the testbench.
 
 The testbench holds ``scan_en`` = 1, ``test_mode`` = 1 and both resets high, and runs both
 clocks at 40 ns, with ``cfg_clk`` 13 ns behind ``sym_clk``. Every chain shifts its own
@@ -187,13 +190,16 @@ integration and on the final DEF in a sign-off run. It fails when any of these i
 - every pin on its edge, ``sym_clk`` within 50 um of the southwest corner, signal pins and
   wires on Metal1 to Metal5, supply straps on Metal5 and TopMetal1 and none on TopMetal2;
 - eight chains from ``scan_in[n]``, each on one clock, none ending on a synchronizer's first
-  stage or a flop without reset, and every scan flip-flop but the spares on a chain;
+  stage or a flop without reset, and every scan flip-flop but the unused spares on a chain;
 - the spare groups (specification, Spare cells): numbered without gaps, each with its cells by
-  kind, every input on its own group's tie at its value, every output open, no pin on a clock
-  net or a chain, and every standard cell within 150 um of a group.
+  kind, and every standard cell within 150 um of a group;
+- every unused spare with each input on its own group's tie at its value, every output open,
+  and no pin on a clock net or a chain, and every used spare with all inputs connected.
 
-``make test-check-floorplan`` shows it failing on two bad inputs: a DEF of another outline with
-missing and misplaced macros, and a DEF with a spare stitched into chain 0.
+Used and unused spares are told apart as in the chain trace (section Scan shift), and the check
+prints both counts. ``make test-check-floorplan`` shows it failing on three bad inputs: a DEF of
+another outline with missing and misplaced macros, a DEF with an unused spare stitched into
+chain 0, and a DEF with a used spare flip-flop on no chain.
 
 Static drop
 -----------

@@ -780,10 +780,12 @@ A spare flip-flop is connected as the table shows.
      - The chain of the register's clock, which the used spare joins in the same ECO between two
        neighbouring flip-flops that are not the two stages of a synchronizer.
 
-The ECO renames every spare that it uses (names are not part of the masks), so that the scan
-checks and the floorplan check count it with the design's cells. A flip-flop left on a chain
-under its spare name fails both checks. A rerouted input that breaks the antenna ratio takes one
-of the group's diodes off the tie-low net.
+A used spare keeps its name. The scan checks and the floorplan check tell it by its connections:
+a spare counts as used once one of its inputs has left its group's tie nets, and a spare
+flip-flop once its clock has. A used spare counts with the design's cells, so a used flip-flop
+must be on a chain. An unused spare flip-flop on a chain fails both checks, and an unused spare
+with an input off its ties fails the floorplan check. A rerouted input that breaks the antenna
+ratio takes one of the group's diodes off the tie-low net.
 
 Full reset and scan-enable nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
