@@ -19,6 +19,8 @@ def moved_def(source, target):
     for match in pattern.finditer(text, start):
         if not match.group(3).startswith(SKIPPED):
             break
+    else:
+        raise SystemExit(f"{source} places no standard cell to move")
     x = int(match.group(4))
     text = text[:match.start(4)] + str(x + int(step)) + text[match.end(4):]
     Path(target).write_text(text)
@@ -32,6 +34,8 @@ def moved_cell(source, target):
     for instance in top.each_inst():
         if instance.cell.name.startswith("sg13g2_") and not instance.cell.name.startswith(SKIPPED):
             break
+    else:
+        raise SystemExit(f"{source} places no standard cell to move")
     step = round(SITE_UM / layout.dbu)
     instance.transform(db.Trans(step, 0))
     layout.write(target)
