@@ -10,7 +10,7 @@ GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci base-fingerprint mask-list test-mask-list FORCE
 
 all: place
 
@@ -112,6 +112,40 @@ $(GDS_DIR)/frx.png: $(FINAL)/final.odb flow/picture.py
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FINAL)/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	tail -1 $(@D)/picture.log
+
+# fingerprint of the base layers and placement, which release 2.1's sign-off compares with the committed
+# one of release 2.0, so that its masks are held to the base as released and not only as rebuilt
+BASE_RELEASE := release 2.0, built by release run R20 from commit 82a5934
+BASE_COMMITTED := signoff/frx_2_0.base
+
+base-fingerprint: $(FLOW)/base/$(TOP).base
+
+$(FLOW)/base/$(TOP).base: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds scripts/base_fingerprint.py scripts/gds_layers.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/base_fingerprint.py $(FINAL)/$(TOP).def $(GDS_DIR)/$(TOP).gds \
+	    --release "$(BASE_RELEASE)" --committed $(BASE_COMMITTED) -o $@
+
+# layers that differ between release 2.0's GDS and release 2.1's, where only Metal1 to Metal5 and Via1 to
+# Via4 may; the test takes copies of release 2.0's GDS with a moved cell, a TopMetal1 shape and a Metal2 shape
+MASK_BASE ?= $(FLOW)/gds/$(TOP).gds
+MASK_ECO ?= build/eco/ldpc_stall/gds/$(TOP).gds
+MASK_TEST := $(FLOW)/mask_test
+
+mask-list:
+	$(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_ECO)
+
+test-mask-list:
+	@mkdir -p $(MASK_TEST)
+	$(PYTHON) tests/gen_base_faults.py moved-cell $(MASK_BASE) $(MASK_TEST)/moved_cell.gds
+	$(PYTHON) tests/gen_base_faults.py added-shape --layer 126/0 $(MASK_BASE) $(MASK_TEST)/topmetal1.gds
+	$(PYTHON) tests/gen_base_faults.py added-shape --layer 10/0 $(MASK_BASE) $(MASK_TEST)/metal2.gds
+	! $(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/moved_cell.gds > $(MASK_TEST)/moved_cell.log
+	grep "^mask list: FAIL, base layers differ: 1/0 Activ.drawing" $(MASK_TEST)/moved_cell.log
+	! $(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/topmetal1.gds > $(MASK_TEST)/topmetal1.log
+	grep "^mask list: FAIL, base layers differ: 126/0 TopMetal1.drawing$$" $(MASK_TEST)/topmetal1.log
+	$(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/metal2.gds > $(MASK_TEST)/metal2.log
+	grep "^mask list: 10/0 Metal2.drawing differs" $(MASK_TEST)/metal2.log
+	@echo "mask list failed on a moved cell and on a TopMetal1 shape, and passed a Metal2 shape, as it must"
 
 # clock insertion and skew, and static drop, on the routed layout
 clock-report: $(FINAL)/final.odb
@@ -259,6 +293,8 @@ test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_on_chain.def > $(FLOW)/spare_on_chain.log
 	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
+	grep "^floorplan check: used spare spare_0_flop_1 sits on no chain" $(FLOW)/spare_off_chain.log
 
 picture: $(GDS_DIR)/frx.png
 
@@ -333,14 +369,16 @@ test-bench-faults:
 	done
 
 
-# spare cells: the chain trace must fail on a spare stitched into a chain
+# spare cells: the chain trace must fail on an unused spare stitched into a chain, and on a used one left out
 .PHONY: test-scan-spares
 
 test-scan-spares:
 	@mkdir -p $(FLOW)
 	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_on_chain.v > $(FLOW)/spare_on_chain_scan.log
 	grep "^chain 0 holds spare flops spare_0_flop_1" $(FLOW)/spare_on_chain_scan.log
-	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v as it must"
+	! $(PYTHON) verif/scan/chains.py tests/cases/checks/spare_off_chain.v > $(FLOW)/spare_off_chain_scan.log
+	grep "^used spare flop spare_0_flop_1 is on no chain" $(FLOW)/spare_off_chain_scan.log
+	@echo "chain trace failed on tests/cases/checks/spare_on_chain.v and spare_off_chain.v as it must"
 
 # reset and scan-enable nets at the fanout limit near each spare group, on a placed or routed DEF
 .PHONY: full-nets

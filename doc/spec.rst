@@ -785,10 +785,14 @@ a spare flip-flop renamed after its register as one cell added and one removed (
 metal-only change adds and removes none. The chip's flow also follows the spares of a base by
 name from one metal release to the next, so a renamed spare would look used up and gone. The
 equivalence check pairs a used spare flip-flop with its RTL register by function, and the ECO's
-record names the register that each spare serves. The scan checks and the floorplan check tell a
-used spare by its connections: a spare with an input off its group's tie nets counts as a design
-cell, a used flip-flop must sit on a chain, and an unused spare on a chain still fails. A
-rerouted input that breaks the antenna ratio takes one of the group's diodes off the tie-low net.
+record names the register that each spare serves.
+
+The scan checks and the floorplan check tell a used spare by its connections: a spare counts as
+used once one of its inputs has left its group's tie nets, and a spare flip-flop once its clock
+has. A used spare counts with the design's cells, so a used flip-flop must be on a chain. An
+unused spare flip-flop on a chain fails both checks, and an unused spare with an input off its
+ties fails the floorplan check. A rerouted input that breaks the antenna ratio takes one of the
+group's diodes off the tie-low net.
 
 Full reset and scan-enable nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
