@@ -250,7 +250,8 @@ view-tables:
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan full-nets
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan full-nets \
+    mode-timing
 
 # the floorplan check and the count of full nets near the spares read the final layout
 FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
@@ -258,10 +259,11 @@ FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# release 2.0 first, then release 2.1 on its rebuilt database, each with its configuration and own checks
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
+	rm -rf $(FLOW) $(VIEWS) $(RESULTS) $(ECO)
 	@mkdir -p $(RESULTS)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds views base-fingerprint
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) $(SIGNOFF_FLAGS) > $(RESULTS)/signoff.log 2>&1 || status=1; \
 	tail -1 $(RESULTS)/signoff.log; \
@@ -269,8 +271,13 @@ signoff:
 	    if $(MAKE) --no-print-directory $$target $(FINAL_LAYOUT) > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
 	done > $(RESULTS)/summary.txt; \
+	if $(MAKE) --no-print-directory eco-sources eco-synth eco-layout eco-views eco-picture > $(RESULTS)/eco_build.log 2>&1; then \
+	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) -D eco=$(ECO) $(SIGNOFF_FLAGS) > $(RESULTS)/eco_signoff.log 2>&1 || status=1; \
+	    tail -1 $(RESULTS)/eco_signoff.log; \
+	    $(MAKE) --no-print-directory eco-checks >> $(RESULTS)/summary.txt || status=1; \
+	else echo "eco build: FAIL" >> $(RESULTS)/summary.txt; tail -20 $(RESULTS)/eco_build.log; status=1; fi; \
 	cat $(RESULTS)/summary.txt; \
-	grep -h "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
+	grep -H "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
 
 # the same rebuild and sign-off, judged by the release bars against the figures in runs/signoff.csv
@@ -386,3 +393,5 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
+
+include eco/ldpc_stall/layout.mk
