@@ -297,9 +297,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# testbench checks shown failing: each patch of tests/cases/faults puts one fault into a copy of
+# testbench checks shown failing: each patch of the fault folder puts one fault into a copy of
 # the rtl, which must pass its run unpatched and stop with the listed message once patched
-BENCH_FAULTS := tests/cases/faults/faults.txt
+BENCH_FAULT_DIR ?= tests/cases/faults
+BENCH_FAULT_SOURCES ?= .
+BENCH_FAULTS = $(BENCH_FAULT_DIR)/faults.txt
 BENCH_FAULT_WORK ?= build/bench_faults
 BENCH_KIT_MODELS := sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -311,14 +313,14 @@ test-bench-faults:
 	@grep -v '^#' $(BENCH_FAULTS) | while read -r name run message; do \
 	    for copy in original $$name; do \
 	        work=$(BENCH_FAULT_WORK)/$$name/$$copy; \
-	        rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
+	        rm -rf $$work; mkdir -p $$work; cp -r $(BENCH_FAULT_SOURCES)/rtl $$work/; \
 	        if [ $$copy != original ]; then \
-	            patch -s -p1 -d $$work < tests/cases/faults/$$name.patch || { echo "$$name.patch does not apply"; exit 1; }; \
+	            patch -s -p1 -d $$work < $(BENCH_FAULT_DIR)/$$name.patch || { echo "$$name.patch does not apply"; exit 1; }; \
 	        fi; \
 	        { echo '+define+FUNCTIONAL'; \
 	          for model in $(BENCH_KIT_MODELS); do echo '$${PDK_ROOT}/ihp-sg13g2/libs.ref/'$$model; done; \
 	          for file in $(DESIGN_FILES); do echo $$work/$$file; done; \
-	          echo tb/frx_tb.sv; } > $$work/files.f; \
+	          echo $(BENCH_FAULT_SOURCES)/tb/frx_tb.sv; } > $$work/files.f; \
 	        command=$$(echo "$$VERIF_SIM_RTL" | sed -e "s#{top}#frx_tb#" -e "s#{files}#$$work/files.f#"); \
 	        $$command +test=$$run > $$work/run.log 2>&1; \
 	        result=$$(grep -a '^BENCH ' $$work/run.log | head -1); \
@@ -348,3 +350,4 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
+
