@@ -411,8 +411,8 @@ meet`_).
      - ID
      - RO
      - cfg
-     - 0x4652_5803
-     - fixed value ("FRX", version 3)
+     - 0x4652_5804
+     - fixed value ("FRX", version 4). Release 2.0 reads 0x4652_5803 (version 3).
    * - 0x01
      - CONTROL
      - RW
@@ -431,14 +431,16 @@ meet`_).
      - WO
      - sym
      - reads 0
-     - a write of any value sets every counter to 0 before it is acknowledged
+     - a write of any value sets every counter to 0 before it is acknowledged, and clears
+       LDPC_STALL
    * - 0x04
      - STATUS
      - RO
      - sym
      - 0x0000_0010
      - [0] FE_BUSY, [1] DINT_BUSY, [2] BCH_BUSY (a frame in flight in that unit), [3]
-       BIST_ACTIVE, [4] SYM_ALIVE (1, the whole register reads 0 while ``sym_clk`` is in reset)
+       BIST_ACTIVE, [4] SYM_ALIVE (1, the whole register reads 0 while ``sym_clk`` is in reset),
+       [5] LDPC_STALL (the LDPC core refused an LLR beat, see `LDPC stall flag`_)
    * - 0x05
      - SCRAMBLE
      - RW
@@ -592,6 +594,28 @@ written before RX_ENABLE is set to 1. Transfer rounds arrive in order, so the se
 means writing CONTROL to 0 first. After ``sym_rst_n`` FREQUENCY should be written again if the
 seed must be current.
 
+LDPC stall flag
+---------------
+
+STATUS.LDPC_STALL is present from ID version 4 (release 2.1), and release 2.0 reads 0 in bit 5.
+It tells software whether the LDPC core has held the LLR stream back since the counters were
+last cleared, which no counter shows.
+
+The flag is set at a ``sym_clk`` edge at which ``ldpc_llr_valid`` is 1 and ``ldpc_llr_ready`` is
+0. It stays set over traffic and reads until a COUNT_CLEAR write or ``sym_rst_n`` clears it, and
+``cfg_rst_n`` leaves it as it is. Both terms are taken at the same edge, so:
+
+* one edge with a beat offered and refused sets the flag,
+* a beat taken at the first edge at which it is offered sets nothing, even when
+  ``ldpc_llr_ready`` was 0 at the edges before,
+* a refused beat at edge a+1 of BIST entry (see `BIST port`_), the last edge at which a beat is
+  offered, sets the flag. BIST neither sets nor clears it otherwise.
+
+The flag enters the STATUS word on ``sym_clk`` and crosses to ``cfg_clk`` in the word captured
+for the read, as the other STATUS bits do. A read during a stall therefore completes as any STATUS
+read, and returns 1 when a refused beat came at an edge before the request reached ``sym_clk``.
+How the flag meets a COUNT_CLEAR and the resets is given in `Resets`_ and `Where requests meet`_.
+
 BIST port
 ---------
 
@@ -650,7 +674,8 @@ With ``test_mode`` = 1 both steps follow the pin directly.
        progress is abandoned, ``cfg_ack`` is low and no request is taken. A request still held
        when the reset ends is then served in full, and a FREQUENCY write after the reset is
        loaded as any write.
-     - The counters, status and BIST keep running. ``cfg_rx_enable`` and ``cfg_llr_shift``
+     - The counters, status and BIST keep running, and LDPC_STALL keeps its value.
+       ``cfg_rx_enable`` and ``cfg_llr_shift``
        keep their values until the reset values arrive through the normal transfer, within 10
        ``cfg_clk`` cycles after the reset ends. F keeps its value. The first transfer after the
        reset drops a pending load, and the seed that it carries, which may be the old one, is
@@ -658,7 +683,8 @@ With ``test_mode`` = 1 both steps follow the pin directly.
        transfer arrives can still load the old seed once.
    * - ``sym_rst_n`` alone
      - Every counter is 0, every unit drops its frame, ``ldpc_llr_valid``, ``ldpc_hard_ready``
-       and ``dfr_valid`` are low, BIST stages and ``bist_dout`` are 0. The RX_ENABLE copy is 0
+       and ``dfr_valid`` are low, BIST stages, ``bist_dout`` and LDPC_STALL are 0. The RX_ENABLE
+       copy is 0
        until the first transfer arrives after the reset ends. The LLR_SHIFT copy returns to its
        reset value and the seed copy to 0 until then. F is 0, and one load is pending, requested
        by the reset itself and not by a write. The first transfer to arrive can have been
@@ -695,9 +721,12 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - COUNT_CLEAR and a counter event
-     - The counters are cleared in one ``sym_clk`` cycle. An event that reaches the counters in
-       that cycle is lost, and later events count from 0.
+   * - COUNT_CLEAR and a counter event or an LDPC stall
+     - The counters and LDPC_STALL are cleared at one ``sym_clk`` edge, the third after
+       ``cfg_clk`` edge R+1, where edge R is the first that samples the write's request (the
+       fourth if the synchroniser resolves late). An event that reaches the counters at that
+       edge is lost, and so is a refused LLR beat at that edge, which leaves LDPC_STALL at 0.
+       Later events count from 0, and a later refused beat sets the flag.
    * - A read of a counter or STATUS and updates in ``sym_clk``
      - The read returns the whole 32-bit value of one ``sym_clk`` cycle, taken when the request
        reaches that domain. Events of the cycle before are not yet included, because events are
@@ -717,6 +746,10 @@ Where requests meet
        act at the same ``sym_sof``.
    * - A FREQUENCY write and either reset
      - See `Resets`_. A pending load is dropped by ``cfg_rst_n`` and not by ``sym_rst_n``.
+   * - A STATUS read and an LDPC stall
+     - The read returns LDPC_STALL with the rest of the word of one ``sym_clk`` cycle, so it is
+       1 if a beat was refused at an edge before the request reached ``sym_clk``. A read
+       while ``ldpc_llr_ready`` is held low completes as usual and does not clear the flag.
    * - Register access and BIST
      - Independent. STATUS.BIST_ACTIVE reads 1 for a copy taken in a ``sym_clk`` cycle from
        edge a to edge f+2, with the edges defined in `BIST port`_.
