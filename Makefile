@@ -350,4 +350,36 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
+# release 2.1: STATUS.LDPC_STALL and ID version 4, made in metal on release 2.0's routed database.
+# rtl/ stays release 2.0's. The patches apply to copies of the rtl and bench, and the copy's
+# synthesis is the netlist that the metal change must match.
+ECO ?= build/eco/ldpc_stall
+ECO_PATCHES := eco/ldpc_stall/rtl.patch
+ECO_DESIGN := eco/ldpc_stall/design.json
+ECO_CONFIG := signoff/frx_ldpc_stall.toml
+ECO_FILES = $(shell $(PYTHON) scripts/design_files.py --design $(ECO_DESIGN))
+ECO_SOURCES = $(sort $(shell find rtl tb -type f))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO)/applied
+
+$(ECO)/sources.sum: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO)/applied: $(ECO)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth.sum: $(ECO)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_FILES) $(FUNC_SDC) tools/synth.tcl
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
 
