@@ -281,7 +281,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-bench-faults-eco test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
@@ -350,17 +350,18 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
+
 # release 2.1: STATUS.LDPC_STALL and ID version 4, made in metal on release 2.0's routed database.
 # rtl/ stays release 2.0's. The patches apply to copies of the rtl and bench, and the copy's
 # synthesis is the netlist that the metal change must match.
 ECO ?= build/eco/ldpc_stall
-ECO_PATCHES := eco/ldpc_stall/rtl.patch
+ECO_PATCHES := eco/ldpc_stall/rtl.patch eco/ldpc_stall/tb.patch
 ECO_DESIGN := eco/ldpc_stall/design.json
 ECO_CONFIG := signoff/frx_ldpc_stall.toml
 ECO_FILES = $(shell $(PYTHON) scripts/design_files.py --design $(ECO_DESIGN))
 ECO_SOURCES = $(sort $(shell find rtl tb -type f))
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-ci test-bench-faults-eco
 
 eco-sources: $(ECO)/applied
 
@@ -383,3 +384,11 @@ $(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
 	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
 
+# the release 2.1 configuration on the patched copies
+eco-ci: eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(ECO)/signoff_ci
+
+# the new bench checks shown failing, with each fault patch applied after rtl.patch
+test-bench-faults-eco: eco-sources
+	@$(MAKE) --no-print-directory test-bench-faults BENCH_FAULT_DIR=eco/ldpc_stall/faults BENCH_FAULT_SOURCES=$(ECO) \
+	    BENCH_FAULT_WORK=$(ECO)/bench_faults
