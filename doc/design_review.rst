@@ -460,3 +460,47 @@ changed for every finding.
      - The crossing entry moves into the block's configuration, and the list narrows to
        ``cfg_wdata[30:24]``.
      - The crossings and structure checks of the release sign-off (R20).
+
+Release 2.1 plan
+----------------
+
+Release 2.1 adds STATUS.LDPC_STALL and ID version 4 as a change in metal alone, on release 2.0's
+routed database and its spare cells. The plan was reviewed once, by reading, against the
+requirements and the whole plan, and each finding that rests on the implementation was checked
+against release 2.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - DR3-01
+     - The flag is a ``sym_clk`` register and enters the read data of the register port, which
+       runs on ``cfg_clk``. Without a synchronizer, a STATUS read during a stall could capture
+       it metastable, and the crossings check would fail.
+     - high as raised
+     - None needed. A STATUS read is answered from the 32-bit ``sym_clk`` capture register of
+       the read handshake, whose bit 5 already exists. The flag enters STATUS on the ``sym_clk``
+       side and crosses with the rest of the captured word, which is held while the
+       acknowledge crosses back. No new crossing appears, and the plan says so.
+     - The crossings and equivalence checks of the release 2.1 configuration. Bench run
+       ``resets``: a STATUS read with ``ldpc_llr_ready`` held low over it completes and reads 1.
+   * - DR3-02
+     - With both terms taken from port registers, the ``ldpc_llr_valid`` register already shows
+       the next edge while a registered ``ldpc_llr_ready`` shows the last one. A frame whose
+       first beat is taken on the edge after one with ready at 0 sets the flag without a stall,
+       and a stall on the last edge before BIST entry is lost, because valid is low by the time
+       the registered ready shows it.
+     - medium
+     - The flag register stands beside the port registers and takes ``ldpc_llr_ready`` at the
+       pin with the ``ldpc_llr_valid`` register, so both terms describe the same edge and
+       ``ldpc_llr_ready`` is still taken only by registers beside its pin. The flag's output
+       and the counters' clear run the 1 mm to and from ``frx_regs``.
+     - Bench runs ``registers`` (a beat taken at its first edge after ready was low leaves the
+       flag at 0, and a one-edge stall sets it) and ``bist`` (a stall at edge a+1 of BIST entry
+       sets it). The fault patches ``stall_next_state`` and ``stall_bist_gate`` of
+       ``eco/ldpc_stall/faults`` show both checks failing.

@@ -34,6 +34,12 @@ builds only the latest release.
        macros and supply grid, 94 spare cell groups for metal-only ECOs, wires scaled per corner
        in every stage, and one SPEF for each corner in the views. ID still 0x4652_5803.
      - R20, SIGNOFF PASS with the release bars and nothing open, own checks pass
+   * - 2.1
+     - not yet built
+     - STATUS[5] LDPC_STALL (the LDPC core refused an LLR beat since the last COUNT_CLEAR or
+       ``sym_rst_n``) and ID version 4 (0x4652_5804), made in metal alone on release 2.0's
+       routed database, with its own sign-off configuration.
+     - not yet built
 
 Release 1.0
 -----------
@@ -69,3 +75,16 @@ Run R19 recorded release 2.0's figures with a whole sign-off of its own, because
 records no figures in a run with the release bars, and R20 at commit 82a5934 compared against
 them with the release bars. The commits after 82a5934 add records and documents only. Release
 2.0's views are those of ``make views``, in ``build/views``.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the LDPC_STALL flag in STATUS bit 5 and reads 0x4652_5804 in ID. It is made as
+a change after the base layers are committed: release 2.0's cells stay as placed, and only the
+wires and vias of Metal1 to Metal5 change, using the spare cells. ``rtl/`` and the testbench stay
+release 2.0's, so the head builds and signs off release 2.0 as before. The change is
+``eco/ldpc_stall/rtl.patch``, with the testbench's new checks in ``eco/ldpc_stall/tb.patch``.
+``make eco-sources`` applies both to copies in ``build/eco/ldpc_stall``, and ``make eco-synth``
+synthesizes the patched copy into the netlist that the metal change must match.
+``signoff/frx_ldpc_stall.toml`` judges release 2.1 with the block's limits, and ``make eco-ci``
+runs its lock, design, bench, coverage and mutant checks on the patched copies.

@@ -738,11 +738,146 @@ F-4 therefore rests on the RTL's structure. Nor is a frame placed between the tw
 after ``sym_rst_n``, where it would load -300 and a later frame -680, because the specification
 does not bound when the round held over the reset arrives.
 
+LDPC stall flag
+---------------
+
+Release 2.1's checks are in ``eco/ldpc_stall/tb.patch``, which make applies with the RTL patch
+to copies in ``build/eco/ldpc_stall``. The patched bench keeps the twelve runs, their names and
+their case files, expects ID 0x4652_5804, and adds the checks of STATUS.LDPC_STALL below. Each
+comes from the section LDPC stall flag of the interface specification and the rows of Resets
+and Where requests meet that name the flag. The bench on ``tb/`` stays release 2.0's and still
+runs on ``rtl/``.
+
+The bench keeps its own view of the flag from the ports. It counts every ``sym_clk`` edge at
+which it sees ``ldpc_llr_valid`` at 1 and ``ldpc_llr_ready`` at 0 while ``sym_rst_n`` is high,
+sets its view to 0 when ``sym_rst_n`` falls, and leaves it alone at ``cfg_rst_n``. After a
+COUNT_CLEAR its view is 0, or open when a stall was seen between the request and the
+acknowledge. Every STATUS read of every run then checks bit 5:
+
+* 1 when the view was 1 as the request rose, since no clear can come while a read is out,
+* 0 when the view was 0 and no stall was seen up to the acknowledge,
+* 0 or 1 otherwise, and never an unknown value.
+
+A read that ``sym_rst_n`` meets is left to the reset checks. A failure names the event that set
+the view, for example ``LDPC_STALL reads 0 after a one-edge stall, expected 1``.
+
+Stalls are made on purpose through the LDPC core's stand-in, which samples its stall request at
+the edge before the one at which ``ldpc_llr_ready`` is sampled. A one-edge stall is set up a
+quarter period after edge n-2 and dropped after edge n-1, once ``ldpc_llr_valid`` shows a beat
+for edge n, and the bench checks that it counted a stall at edge n. To take a beat at its first
+edge, ``ldpc_llr_ready`` is driven to the value of ``ldpc_llr_valid`` a quarter period after
+each edge, so it is 0 while no beat is offered and 1 at the first edge of each beat. The
+clearing edge of a COUNT_CLEAR is found from the rule of Where requests meet: the third
+``sym_clk`` edge after ``cfg_clk`` edge R+1. Stalls are placed at that edge and two edges after
+it, and not one edge after it, which the specification leaves open for a late synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - LDPC_STALL check
+   * - ``registers``
+     - ID reads 0x4652_5804 at reset and after a write. The frame's first LLR beat is taken at
+       its first edge after ``ldpc_llr_ready`` was 0, and STATUS then reads the flag 0. A
+       one-edge stall follows, and two STATUS reads return 1. The flag is still 1 at the end of
+       the run, after the frame's return and deframer beats, and COUNT_CLEAR then leaves STATUS
+       at 0x10.
+   * - ``bist``
+     - The flag must be 0 when ``bist_en`` rises. ``ldpc_llr_ready`` is 0 at edge a+1 alone,
+       the last edge at which frame 1's read-out offers a beat, and a STATUS read after it
+       returns 1.
+   * - ``resets``
+     - Before ``sym_rst_n`` cuts frame 1's read-out (at beat 299): a one-edge stall and a
+       COUNT_CLEAR, after which STATUS reads 0. Then ``ldpc_llr_ready`` is held low from a
+       refused beat until a STATUS read has completed, which returns 1. Then a COUNT_CLEAR with
+       a one-edge stall at its clearing edge (0), and one with a stall two edges after it (1).
+       ``sym_rst_n`` alone then cuts the traffic with the flag at 1, and STATUS reads 0 in the
+       first ``cfg_clk`` cycle after the release and again after the settings have been read
+       back. The STATUS read held over the release of ``cfg_rst_n`` reads 0.
+   * - ``reset_config``
+     - A one-edge stall while the last frame's LLRs are read out, then ``cfg_rst_n`` alone with
+       a STATUS read held over its release, which returns 1. After each ``sym_rst_n`` STATUS
+       reads 0 in the first ``cfg_clk`` cycle after the release.
+   * - every run
+     - Every STATUS read is checked against the bench's view. In ``backpressure``, ``returns``
+       and the runs whose LDPC core falls behind, the runs' own stalls set it.
+
+A STATUS read held over the release of ``cfg_rst_n`` takes the place of the LLR_SHIFT read of
+release 2.0's bench, wherever no FREQUENCY access is armed there. LLR_SHIFT is still read back
+right after it. STATUS must then show SYM_ALIVE, and the acknowledge rises after the eighth or
+ninth edge of the release, as for any ``sym_clk`` register.
+
+``make test-bench-faults-eco`` shows each check failing, as ``make test-bench-faults`` does for
+release 2.0. Each patch of ``eco/ldpc_stall/faults`` is applied after ``rtl.patch`` to a copy of
+the patched RTL, which must pass the listed run unpatched and stop with the listed message once
+patched. The fault patches run in the four-state simulator, and the target takes about 35 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Patch
+     - Fault
+     - Run stops with
+   * - ``stall_next_state``
+     - The flag takes the next state of the ``ldpc_llr_valid`` register with the ready pin
+       (DR3-02).
+     - ``registers``: ``LDPC_STALL reads 1 after a beat taken on its first edge after
+       ldpc_llr_ready was low, expected 0``
+   * - ``stall_status_bit``
+     - The flag enters STATUS at bit 6.
+     - ``registers``: ``LDPC_STALL reads 0 after a one-edge stall, expected 1``
+   * - ``stall_clear_on_read``
+     - Every access to a ``sym_clk`` register clears the flag.
+     - ``registers``: ``LDPC_STALL reads 0 after a one-edge stall held over a STATUS read,
+       expected 1``
+   * - ``stall_old_id``
+     - ID keeps release 2.0's value.
+     - ``registers``: ``reset value: register 00 reads 46525803, expected 46525804``
+   * - ``stall_bist_gate``
+     - The flag ignores stalls once BIST is active, so the stall at edge a+1 is lost (DR3-02).
+     - ``bist``: ``LDPC_STALL reads 0 after a stall at the edge before BIST entry, expected 1``
+   * - ``stall_no_count_clear``
+     - The counters' clear does not reach the flag.
+     - ``resets``: ``LDPC_STALL reads 1 after COUNT_CLEAR, expected 0``
+   * - ``stall_held_read``
+     - The flag is set only when a refused beat is finally taken.
+     - ``resets``: ``LDPC_STALL reads 0 after a stall held over a STATUS read, expected 1``
+   * - ``stall_set_wins``
+     - A stall in the clearing cycle wins over the clear.
+     - ``resets``: ``LDPC_STALL reads 1 after a stall in the clearing cycle of COUNT_CLEAR,
+       expected 0``
+   * - ``stall_clear_level``
+     - The flag is held clear while the synchronized COUNT_CLEAR request is high.
+     - ``resets``: ``LDPC_STALL reads 0 after a stall two edges after the clearing cycle of
+       COUNT_CLEAR, expected 1``
+   * - ``stall_no_sym_reset``
+     - The flag has no reset.
+     - ``resets``: ``LDPC_STALL reads 1 after sym_rst_n alone, expected 0``
+   * - ``stall_cfg_reset``
+     - ``cfg_rst_n`` clears the flag as well.
+     - ``reset_config``: ``LDPC_STALL reads 0 after cfg_rst_n alone, expected 1``
+
+``resets`` and ``reset_config`` run alone here, as each can. A STATUS read in the first
+``cfg_clk`` cycle after the ``sym_rst_n`` release can still see the reset and read 0 as a whole,
+as the specification allows, so a second read follows once the settings have been read back.
+
+With ``make eco-ci`` on the patched copies, the bench check passes all twelve runs and
+``workload`` gives 118.06 Msym/s. The coverage check counts 99.08% of the lines (1,946 of 1,964)
+and 97.88% of the branches (924 of 944), and every line and branch of the flag is covered. The
+mutants check catches 29 of 30 mutants drawn over all modules and 20 of 20 in control logic,
+where one more was proved equivalent. The survivor is the lane mutant of Mutant proofs, and no
+mutant of this draw falls on the flag. The twelve runs take about 22 s of processor time in
+Verilator, as release 2.0's do. The added STATUS reads lengthen ``registers`` to 15,654 cycles,
+``frequency`` to 60,816 and the combined reset run to 87,857.
+
 Not covered
 -----------
 
 The bench does not cover LANES = 2, the header latency at the lanes, scan, counter saturation,
-or a COUNT_CLEAR that meets an event. It writes 3 words per macro in BIST, and the unit bench
+or a COUNT_CLEAR that meets a counter event. Release 2.1's bench makes a COUNT_CLEAR meet a
+stall, but not a counter event. It writes 3 words per macro in BIST, and the unit bench
 of the memory test covers every word. Two Gold codes besides the default are used, and one frame
 is sent with a code other than the one the receiver is set to. No frame is sent scrambled while
 BYPASS is set, or unscrambled while it is clear. A ROOT of 0 is written only in
