@@ -324,7 +324,7 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-bench-faults-eco test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
@@ -340,9 +340,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# testbench checks shown failing: each patch of tests/cases/faults puts one fault into a copy of
+# testbench checks shown failing: each patch of the fault folder puts one fault into a copy of
 # the rtl, which must pass its run unpatched and stop with the listed message once patched
-BENCH_FAULTS := tests/cases/faults/faults.txt
+BENCH_FAULT_DIR ?= tests/cases/faults
+BENCH_FAULT_SOURCES ?= .
+BENCH_FAULTS = $(BENCH_FAULT_DIR)/faults.txt
 BENCH_FAULT_WORK ?= build/bench_faults
 BENCH_KIT_MODELS := sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -354,14 +356,14 @@ test-bench-faults:
 	@grep -v '^#' $(BENCH_FAULTS) | while read -r name run message; do \
 	    for copy in original $$name; do \
 	        work=$(BENCH_FAULT_WORK)/$$name/$$copy; \
-	        rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
+	        rm -rf $$work; mkdir -p $$work; cp -r $(BENCH_FAULT_SOURCES)/rtl $$work/; \
 	        if [ $$copy != original ]; then \
-	            patch -s -p1 -d $$work < tests/cases/faults/$$name.patch || { echo "$$name.patch does not apply"; exit 1; }; \
+	            patch -s -p1 -d $$work < $(BENCH_FAULT_DIR)/$$name.patch || { echo "$$name.patch does not apply"; exit 1; }; \
 	        fi; \
 	        { echo '+define+FUNCTIONAL'; \
 	          for model in $(BENCH_KIT_MODELS); do echo '$${PDK_ROOT}/ihp-sg13g2/libs.ref/'$$model; done; \
 	          for file in $(DESIGN_FILES); do echo $$work/$$file; done; \
-	          echo tb/frx_tb.sv; } > $$work/files.f; \
+	          echo $(BENCH_FAULT_SOURCES)/tb/frx_tb.sv; } > $$work/files.f; \
 	        command=$$(echo "$$VERIF_SIM_RTL" | sed -e "s#{top}#frx_tb#" -e "s#{files}#$$work/files.f#"); \
 	        $$command +test=$$run > $$work/run.log 2>&1; \
 	        result=$$(grep -a '^BENCH ' $$work/run.log | head -1); \
@@ -393,5 +395,47 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
+
+# release 2.1: STATUS.LDPC_STALL and ID version 4, made in metal on release 2.0's routed database.
+# rtl/ stays release 2.0's. The patches apply to copies of the rtl and bench, and the copy's
+# synthesis is the netlist that the metal change must match.
+ECO ?= build/eco/ldpc_stall
+ECO_PATCHES := eco/ldpc_stall/rtl.patch eco/ldpc_stall/tb.patch
+ECO_DESIGN := eco/ldpc_stall/design.json
+ECO_CONFIG := signoff/frx_ldpc_stall.toml
+ECO_FILES = $(shell $(PYTHON) scripts/design_files.py --design $(ECO_DESIGN))
+ECO_SOURCES = $(sort $(shell find rtl tb -type f))
+
+.PHONY: eco-sources eco-synth eco-ci test-bench-faults-eco
+
+eco-sources: $(ECO)/applied
+
+$(ECO)/sources.sum: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO)/applied: $(ECO)/sources.sum
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth.sum: $(ECO)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_FILES) $(FUNC_SDC) tools/synth.tcl
+
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
+
+# the release 2.1 configuration on the patched copies
+eco-ci: eco-sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(ECO)/signoff_ci
+
+# the new bench checks shown failing, with each fault patch applied after rtl.patch
+test-bench-faults-eco: eco-sources
+	@$(MAKE) --no-print-directory test-bench-faults BENCH_FAULT_DIR=eco/ldpc_stall/faults BENCH_FAULT_SOURCES=$(ECO) \
+	    BENCH_FAULT_WORK=$(ECO)/bench_faults
 
 include eco/ldpc_stall/layout.mk

@@ -1,8 +1,5 @@
 # release 2.1 in metal: spare cells of release 2.0's routed database take the change, and only the wires and
 # vias of Metal1 to Metal5 move
-ECO ?= build/eco/ldpc_stall
-ECO_DESIGN ?= eco/ldpc_stall/design.json
-ECO_CONFIG ?= signoff/frx_ldpc_stall.toml
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_LAYOUT_SCRIPTS := eco/ldpc_stall/eco.tcl eco/ldpc_stall/find_nets.py verif/netlist.py flow/settings.tcl \
     flow/load.tcl flow/spef_scale.py flow/mode_slacks.tcl
