@@ -504,3 +504,28 @@ against release 2.0's RTL.
        flag at 0, and a one-edge stall sets it) and ``bist`` (a stall at edge a+1 of BIST entry
        sets it). The fault patches ``stall_next_state`` and ``stall_bist_gate`` of
        ``eco/ldpc_stall/faults`` show both checks failing.
+   * - DR3-03
+     - A flag clocked from a branch net through one buffer skips the local tree's gate, so it
+       can arrive 0.2 to 0.5 ns before a gated scan neighbour and fail hold on the scan link in
+       shift at the fast corner, where no spare delay cell can mend it. A branch net that
+       already carries 8 loads would break the fanout limit.
+     - medium
+     - The clock buffer hangs on a branch net with fewer than 8 loads that feeds the leaf
+       buffers of the port registers' own ungated tree, the scan place lies between two
+       flip-flops clocked from that branch, and the stage reports the new sink's arrival
+       against its neighbours at both corners before the scan link is routed.
+     - The ECO stage's arrival report (the flag 17 to 48 ps ahead of its neighbours, R22).
+       Sign-off slack in both modes at every corner and skew at the port registers, the
+       project's insertion and skew script, and the scan shift through every chain (R22, R23).
+   * - DR3-04
+     - The frozen comparison and the mask comparison are made against a rebuilt release 2.0
+       database. A rebuild that legalizes a cell differently, after a tool update say, would
+       let release 2.1's masks pass while they no longer fit release 2.0's base as released.
+     - medium
+     - A fingerprint of release 2.0's base (the sorted instances with master, place and
+       orientation, and a digest of each base layer of its GDS), written from the build of
+       release run R20 and committed as ``signoff/frx_2_0.base``, is compared with the
+       rebuild through the sign-off's check of rebuilt views.
+     - The rebuilt check of the release 2.1 configuration, and its fault ``moved_base_cell``,
+       a fingerprint made from a DEF with one cell moved by one site, which fails that check
+       in every sign-off run of the configuration (R22, R23).
