@@ -429,9 +429,9 @@ $(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
 	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
 
-# the release 2.1 configuration on the patched copies
+# lock, design and bench of the release 2.1 configuration on the patched copies; its coverage and mutants run in make signoff
 eco-ci: eco-sources
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(ECO)/signoff_ci
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/signoff_ci
 
 # the new bench checks shown failing, with each fault patch applied after rtl.patch
 test-bench-faults-eco: eco-sources

@@ -87,4 +87,4 @@ release 2.0's, so the head builds and signs off release 2.0 as before. The chang
 ``make eco-sources`` applies both to copies in ``build/eco/ldpc_stall``, and ``make eco-synth``
 synthesizes the patched copy into the netlist that the metal change must match.
 ``signoff/frx_ldpc_stall.toml`` judges release 2.1 with the block's limits, and ``make eco-ci``
-runs its lock, design, bench, coverage and mutant checks on the patched copies.
+runs its lock, design and bench checks on the patched copies in CI.

@@ -863,7 +863,8 @@ patched. The fault patches run in the four-state simulator, and the target takes
 ``cfg_clk`` cycle after the ``sym_rst_n`` release can still see the reset and read 0 as a whole,
 as the specification allows, so a second read follows once the settings have been read back.
 
-With ``make eco-ci`` on the patched copies, the bench check passes all twelve runs and
+On the patched copies (the sign-off's bench, coverage and mutant checks of release 2.1's
+configuration, of which ``make eco-ci`` runs the bench in CI), the bench check passes all twelve runs and
 ``workload`` gives 118.06 Msym/s. The coverage check counts 99.08% of the lines (1,946 of 1,964)
 and 97.88% of the branches (924 of 944), and every line and branch of the flag is covered. The
 mutants check catches 29 of 30 mutants drawn over all modules and 20 of 20 in control logic,
