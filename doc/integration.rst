@@ -69,6 +69,43 @@ the outputs agreed within 1 ps.
 The reference model is ``model/frx_model`` (Python 3.11 with NumPy), and its README says how to
 compare it with captured ports.
 
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS bit 5 (LDPC_STALL) and reads 0x4652_5804 in ID, so that software tells it
+from release 2.0 (interface specification). It is made in metal on release 2.0, and for the chip
+it changes the following. ``make eco-views`` writes its views into ``build/eco/ldpc_stall/views``,
+with the same files as release 2.0's. The figures are from run R22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - Masks
+     - Only Metal1 to Metal5 and Via1 to Via4 differ (9 of the GDS's 34 layers, ``make
+       mask-list``). Every base layer, TopVia1 and TopMetal1 are unchanged, and the rebuilt base
+       equals release 2.0's as released by release run R20 (``signoff/frx_2_0.base``).
+   * - Cells
+     - None added, removed, resized or moved. 21 of the 1,692 spare cells are in use, in groups
+       42, 7, 6, 20, 33, 40 and 19 (specification, Release 2.1 ECO).
+   * - LEF
+     - Outline, the 509 pins and their antenna figures equal release 2.0's. The obstructions on
+       Metal2 to Metal5 follow the new wires (Metal2 4,091 to 4,089 rectangles, Metal5 3,888 to
+       3,882).
+   * - Timing
+     - Clock insertion and skew are unchanged (2.175 ns and 0.398 ns at the slow corner). The flag
+       register is one more ``sym_clk`` sink, clocked from the LDPC port registers' branch net, and
+       the port budgets and constraints are release 2.0's.
+   * - Scan
+     - Chain 6 grows from 966 to 967 flip-flops, with the flag register (``spare_42_flop_1``)
+       between ``u_dint_rd.beat_data[7]`` and ``u_dint_rd.beat_data[69]``, so the chip's test
+       patterns change. 93 spare flip-flops stay off the chains, and the constraints read check
+       counts their 93 tied clock pins apart.
+   * - Registers
+     - STATUS bit 5 reads the stall flag, and ID reads 0x4652_5804.
+
 Physical
 --------
 
