@@ -213,3 +213,23 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.7% of 4.31 mm2 core
+   * - R21
+     - release 2.1 trial, commit 7e8180b, on the head's release 2.0 database
+     - metal-only ECO stage by hand; sign-off frozen, equiv and rtl: frozen FAIL (the layers of
+       the change listed as held), equiv and rtl pass; a renamed spare reads as one cell added
+     - +0.371 (flow, slow)
+     - 0.00
+     - +0.097 (flow, fast)
+     - 0
+     - 0 router
+     - 21 spares used, 51 nets rerouted
+   * - R22
+     - release 2.1, commit 8b169a5, on the head's release 2.0 database
+     - ``signoff run signoff/frx_ldpc_stall.toml --record``: SIGNOFF PASS (32 passed), own checks
+       on the release 2.1 database pass
+     - +0.571 (sign-off, slow)
+     - 0.00
+     - +0.051 (sign-off, worst)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.7% of 4.31 mm2 core, 21 spares used
