@@ -11,12 +11,19 @@ with LANES = 1.
 
 Release 2.0 is the block laid out again with release 1.1's FREQUENCY register in its RTL, the
 same outline, pins, macros and supply grid, 94 groups of spare cells for metal-only ECOs, and a
-flow that times its wires as the sign-off does from placement on.
+flow that times its wires as the sign-off does from placement on. Release 2.1 adds the
+LDPC_STALL flag in STATUS bit 5 and ID version 4 in metal alone: 21 spare cells of release 2.0
+take the change, and only Metal1 to Metal5 and Via1 to Via4 differ from release 2.0's masks.
 
 ![Layout of the routed block](runs/frx.png)
 
 Standard cells coloured by unit, SRAM macros, supply straps, signal pins and the spare groups
 (magenta squares) of release 2.0's routed database, from run R20, drawn by `make picture`.
+
+![Release 2.1's change on release 2.0](runs/frx_ldpc_stall.png)
+
+Release 2.1's used spares (black, by group) and new wires on the block, from run R22, drawn by
+`make eco-picture`.
 
 **Status: release 2.0 signed off.** `make release` from a clean checkout (run R20) rebuilt
 the block from its RTL to GDS and its views and signed it off with the sign-off's release bars:
@@ -31,31 +38,33 @@ of release 2.0 are recorded in [runs/r19_record.rst](runs/r19_record.rst) and
 
 ## Targets
 
-Release 2.0's figures are from run R19 and repeated by R20. Release 1.1's are from run R13,
-repeated by R14. Sign-off times the slow corner at 1.08 V, 125 C with 5% OCV, and hold also at
-the typical and fast corners.
+Release 2.1's figures are from run R22, release 2.0's from run R19, repeated by R20. Sign-off
+times the slow corner at 1.08 V, 125 C with 5% OCV, and hold also at the typical and fast
+corners.
 
-| Target | Limit | Release 2.0 | Release 1.1 | Source |
+| Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.571 / +1.696 / +2.139 ns | +0.488 / +1.402 / +1.939 ns | sign-off slack |
-| Hold, func, slow / typical / fast | 0 ns | +0.331 / +0.153 / +0.051 ns | +0.350 / +0.194 / +0.094 ns | sign-off slack |
-| Setup, shift at 25 MHz, slow / typical / fast | 0 ns | +11.210 / +14.553 / +16.387 ns | +10.588 / +14.214 / +16.205 ns | sign-off slack |
-| Hold, shift, slow / typical / fast | 0 ns | +0.222 / +0.122 / +0.051 ns | +0.260 / +0.154 / +0.082 ns | sign-off slack |
+| Setup, func, slow / typical / fast | 0 ns | +0.571 / +1.696 / +2.139 ns | +0.571 / +1.696 / +2.139 ns | sign-off slack |
+| Hold, func, slow / typical / fast | 0 ns | +0.333 / +0.152 / +0.051 ns | +0.331 / +0.153 / +0.051 ns | sign-off slack |
+| Setup, shift at 25 MHz, slow / typical / fast | 0 ns | +11.207 / +14.551 / +16.386 ns | +11.210 / +14.553 / +16.387 ns | sign-off slack |
+| Hold, shift, slow / typical / fast | 0 ns | +0.222 / +0.122 / +0.051 ns | +0.222 / +0.122 / +0.051 ns | sign-off slack |
 | Port budgets: symbol input 3.4 ns, LDPC 3.8 ns, deframer 4.2 ns, register port 20 ns, BIST 4.2 ns | met in every mode and corner | met | met | sign-off slack, constraints by interface |
-| Skew at the port registers, slow: sym_clk, cfg_clk | 0.5 ns, 1.2 ns | 0.144 ns, 0.010 ns | 0.070 ns, 0.364 ns | sign-off clocks |
-| sym_clk insertion delay, slow corner, every flip-flop and SRAM clock pin | 2.7 ns | 2.175 ns | 1.639 ns | `make clock-report` (release 2.0 on wires scaled by 1.12) |
-| sym_clk skew over the same pins | 0.6 ns | 0.398 ns | 0.290 ns | `make clock-report` |
+| Skew at the port registers, slow: sym_clk, cfg_clk | 0.5 ns, 1.2 ns | 0.144 ns, 0.010 ns | 0.144 ns, 0.010 ns | sign-off clocks |
+| sym_clk insertion delay, slow corner, every flip-flop and SRAM clock pin | 2.7 ns | 2.175 ns | 2.175 ns | `make clock-report` (on wires scaled by 1.12) |
+| sym_clk skew over the same pins | 0.6 ns | 0.398 ns | 0.398 ns | `make clock-report` |
 | Header latency, MODCOD at the lanes | 16 cycles | 12 cycles on RTL and routed netlist | 12 cycles | `make verif` |
 | Sustained throughput, workload run | 118 Msym/s | 118.06 Msym/s | 118.06 Msym/s | sign-off bench, `test=workload` |
-| Static drop per rail, fed at the chip's TopMetal2 crossings | 3% | sign-off 0.074% (VSS); own 0.630% VDD, 0.682% VSS | sign-off 0.131% (VSS); own 0.741% VDD, 1.130% VSS | sign-off ir, `make ir` |
-| Standard cells (estimate about 32,000) | 64,000 | 56,598 synthesized, 75,311 placed (1,692 spares) | 56,598 synthesized, 73,554 placed | synthesis, sign-off size |
-| Outline, aspect, utilization | 1.4:1, 46% at the start | die 2475.84 x 1776.60 um, 1.400, 46.7% at the floorplan, 50.7% routed | same outline, 50.1% routed | floorplan check, sign-off placement |
-| Pin edges, pins, macros, supply grid | as specified, as release 1.1 | as release 1.1 (LEF outline and every pin compared) | frozen from release 1.0 | `scripts/lef_compare.py`, floorplan check |
+| Static drop per rail, fed at the chip's TopMetal2 crossings | 3% | sign-off 0.074% (VSS); own 0.630% VDD, 0.682% VSS | the same | sign-off ir, `make ir` |
+| Standard cells (estimate about 32,000) | 64,000 | 75,311 placed, 21 spares in use; 56,441 synthesized from the patched RTL | 56,598 synthesized, 75,311 placed (1,692 spares) | synthesis, sign-off size |
+| Outline, aspect, utilization | 1.4:1, 46% at the start | as release 2.0 | die 2475.84 x 1776.60 um, 1.400, 46.7% at the floorplan, 50.7% routed | floorplan check, sign-off placement |
+| Pin edges, pins, macros, supply grid | as specified | LEF outline and pins equal to release 2.0's | as release 1.1 | `scripts/lef_compare.py`, floorplan check |
+| Metal-only change: cells added, removed, resized, moved; nets rerouted | 0; 70 (estimate 66) | 0; 51 | not applicable | sign-off frozen and goals |
+| Masks that differ from release 2.0's | Metal1 to Metal5, Via1 to Via4 | those 9 layers only | not applicable | `make mask-list` |
 | DRC, LVS, antenna | 0 | 0 markers (main rules), clean, 0 | 0 markers (main rules), clean, 0 | sign-off drc, lvs, antenna |
-| Coverage, lines and branches | 90% | 99.08% and 97.87% | 99.08% and 97.87% | sign-off coverage |
+| Coverage, lines and branches | 90% | 99.08% and 97.88% | 99.08% and 97.87% | sign-off coverage |
 | Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Power on the workload, typical corner | none | 60.3 mW | 59.4 mW | sign-off power |
-| Spare groups, farthest standard cell from a group | 150 um (specification) | 94 groups of 18 cells, 145.2 um | none | floorplan check |
+| Power on the workload, typical corner | none | 60.3 mW | 60.3 mW | sign-off power |
+| Spare groups, farthest standard cell from a group | 150 um (specification) | 1,671 spares unused in 94 groups, 145.2 um | 94 groups of 18 cells, 145.2 um | floorplan check |
 
 ## Use
 
@@ -75,9 +84,14 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 | `make full-nets` | Full reset and scan-enable nets near each spare group |
 | `make signoff` | Rebuilds the block to GDS and the views, signs it off and runs the project's own checks |
 | `make release` | The same, with the sign-off's release bars |
+| `make eco-sources eco-synth` | Release 2.1's patches applied to copies of the RTL and testbench, and the copy synthesized |
+| `make eco-layout eco-views eco-picture` | Release 2.1's metal-only change on release 2.0's routed database, its views in `build/eco/ldpc_stall/views`, and its picture |
+| `make eco-checks` | The project's own checks on release 2.1's database, with the mask list and the LEF comparison against release 2.0 |
+| `make base-fingerprint`, `make mask-list` | Release 2.0's base as rebuilt, for comparison with `signoff/frx_2_0.base`, and the GDS layers that differ between the releases |
 
-The head builds release 2.0 only. Releases 1.0 and 1.1 are rebuilt by `make release` at their
-own commits, as [doc/releases.rst](doc/releases.rst) says.
+The head builds release 2.0 and, on its routed database, release 2.1; `make signoff` and `make
+release` sign off both. Releases 1.0 and 1.1 are rebuilt by `make release` at their own commits,
+as [doc/releases.rst](doc/releases.rst) says.
 
 ## Documents
 
@@ -117,13 +131,25 @@ own commits, as [doc/releases.rst](doc/releases.rst) says.
   few picoseconds. The ECO stage still changes 19 cells (release 1.0: 17), most of them hold
   buffers, because the estimated wires of global routing are longer than the routed ones.
 - The clock tree is slower than release 1.1's: insertion 2.175 ns against 1.639 ns, with one
-  more level, and the mean arrival at the `sym_clk` port registers moved from 1.59 to 1.92 ns.
-  The chip must take release 2.0's constraints, which carry the new arrivals.
-- The spares have not yet served a metal-only ECO, so their reach, the two antenna diodes and
-  the rule that a used spare is renamed are untried. Each group's tie-low cell drives 23 pins,
-  which neither the flow nor the sign-off holds to the fanout limit. The farthest cell lies
-  145 um from a group against 150 um. There are 94 groups, a few more than the 70 to 90
-  planned, because every row is kept within reach.
+  more level, which uses about half of the 1.0 ns margin that the specification leaves under the 2.7 ns
+  limit, and the mean arrival at the `sym_clk` port registers moved from 1.59 to 1.92 ns. The
+  chip must take release 2.0's constraints, which carry the new arrivals. Release 2.1 is made
+  in metal alone and cannot change the tree, so it keeps both figures.
+- The spares served one change (release 2.1, 21 of 1,692 cells). No route needed a diode, so the
+  diodes are still untried in use. Each group's tie-low cell drives 23 pins, which neither the
+  flow nor the sign-off holds to the fanout limit. The farthest cell lies 145 um from a group
+  against 150 um. There are 94 groups, a few more than the 70 to 90 planned, because every row
+  is kept within reach. The groups hold no delay cell, so a spare flip-flop far from a branch
+  net would have nothing to mend hold with.
+- Release 2.1's stage finds the nets it taps by simulating their function on random and
+  exhaustive patterns in release 2.0's netlist. Only the sign-off's equivalence check proves the
+  result. The stage and its net finder serve this change alone, and the ID logic sits 272 um
+  from its registers because the nearer group serves STATUS bit 5. Release 2.1 rests on the
+  head rebuilding release 2.0 exactly; the base fingerprint fails the sign-off if it does not.
+- The bench cannot show that a STATUS read during a stall is free of metastability, which rests
+  on the crossings check, and it does not drive a stall on the edge after a COUNT_CLEAR takes
+  effect, which the interface specification leaves open. The register-port and deinterleaver
+  unit benches still test release 2.0's RTL.
 - A transfer that moves on the edge where a reset takes effect is taken and then lost with
   the domain's state, as the interface specification says. A seed torn by `cfg_rst_n` in
   mid-round cannot be seen at the ports, so that case rests on the RTL's structure, and a
