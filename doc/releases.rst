@@ -35,11 +35,12 @@ builds only the latest release.
        in every stage, and one SPEF for each corner in the views. ID still 0x4652_5803.
      - R20, SIGNOFF PASS with the release bars and nothing open, own checks pass
    * - 2.1
-     - not yet built
+     - b9079c7 (b9079c7a8273001a813abddb4eecad97050ed236)
      - STATUS[5] LDPC_STALL (the LDPC core refused an LLR beat since the last COUNT_CLEAR or
        ``sym_rst_n``) and ID version 4 (0x4652_5804), made in metal alone on release 2.0's
        routed database, with its own sign-off configuration.
-     - not yet built
+     - R23, SIGNOFF PASS of release 2.0's and release 2.1's configurations with the release
+       bars and nothing open, own checks pass on both databases
 
 Release 1.0
 -----------
@@ -88,3 +89,8 @@ release 2.0's, so the head builds and signs off release 2.0 as before. The chang
 synthesizes the patched copy into the netlist that the metal change must match.
 ``signoff/frx_ldpc_stall.toml`` judges release 2.1 with the block's limits, and ``make eco-ci``
 runs its lock, design and bench checks on the patched copies in CI.
+
+Run R22 recorded release 2.1's figures, and R23 at commit b9079c7 signed off both releases with
+the release bars. At that commit ``make release`` builds release 2.0, then release 2.1 on its
+database, and ``make eco-views`` writes release 2.1's views into
+``build/eco/ldpc_stall/views``. The commits after b9079c7 add records and documents only.

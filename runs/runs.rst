@@ -233,3 +233,13 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.7% of 4.31 mm2 core, 21 spares used
+   * - R23
+     - releases 2.0 and 2.1, commit b9079c7, clean checkout, lock compared
+     - ``make release``: SIGNOFF PASS for both configurations with nothing open (30 and 33
+       passed), own checks pass on both databases, views equal to R20's and R22's
+     - +0.571 (sign-off, slow, both)
+     - 0.00
+     - +0.051 (sign-off, worst, both)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.7% of 4.31 mm2 core, 21 spares used in 2.1

@@ -25,16 +25,19 @@ Standard cells coloured by unit, SRAM macros, supply straps, signal pins and the
 Release 2.1's used spares (black, by group) and new wires on the block, from run R22, drawn by
 `make eco-picture`.
 
-**Status: release 2.0 signed off.** `make release` from a clean checkout (run R20) rebuilt
-the block from its RTL to GDS and its views and signed it off with the sign-off's release bars:
-SIGNOFF PASS for `frx`, with the figures compared against those that run R19 recorded. The
-project's own checks (scan shift, four-state reset on RTL and routed netlist, header latency,
-reset paths to the outputs, timing exceptions, clock insertion and skew, static drop and its bad
-feed, floorplan with the spares, mutant proofs) passed on the release database, and
+**Status: releases 2.0 and 2.1 signed off.** `make release` from a clean checkout of commit
+b9079c7 (run R23) rebuilt release 2.0 from its RTL to GDS and its views, built release 2.1 on
+its routed database in metal alone, and signed off both with the sign-off's release bars:
+SIGNOFF PASS for `frx` and for `frx_ldpc_stall`, with the figures compared against those that
+runs R19 and R22 recorded. The project's own checks (scan shift, four-state reset on RTL and
+routed netlist, header latency, reset paths to the outputs, timing exceptions, clock insertion
+and skew, static drop and its bad feed, floorplan with the spares, mutant proofs, both modes'
+timing, and for release 2.1 the mask list and the LEF comparison) passed on both databases, and
 `signoff/pending` is empty. Releases are named by their commits
 ([doc/releases.rst](doc/releases.rst)); releases 1.0 and 1.1 are rebuilt from theirs. The runs
-of release 2.0 are recorded in [runs/r19_record.rst](runs/r19_record.rst) and
-[runs/r20_release.rst](runs/r20_release.rst).
+of release 2.1 are recorded in [runs/r22_eco.rst](runs/r22_eco.rst) and
+[runs/r23_release.rst](runs/r23_release.rst), those of release 2.0 in
+[runs/r19_record.rst](runs/r19_record.rst) and [runs/r20_release.rst](runs/r20_release.rst).
 
 ## Targets
 
