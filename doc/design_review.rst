@@ -442,8 +442,10 @@ changed for every finding.
        on Metal2 from its driver breaks the kit's ratio of 200.
      - medium
      - Two antenna diodes in every group.
-     - The antenna and DRC checks of a later metal-only ECO. No such ECO has been made, so the
-       diodes are counted by the floorplan check only.
+     - The antenna and DRC checks of release 2.1's metal-only ECO (R22, R23), which passed with
+       no diode in use: its longest hops run 409 um between wire buffers, and the router kept
+       every input under the ratio. A diode has not yet been connected, so that path of the
+       stage is untried, and the diodes are otherwise counted by the floorplan check only.
    * - DR2-04
      - A spare used as a register beside ``frx_regs`` must join a reset net and a scan-enable
        net that fanout repair packed to 8, and the group's one buffer is also the one for a
