@@ -4,13 +4,17 @@ FLOW ?= build/flow
 DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/frx.toml
+# one database serves both grades; the flow closes at the 130 MHz grade's period
+SYM_PERIOD ?= 7.69
+export SYM_PERIOD
+SIGNOFF_CONFIG := signoff/frx_130.toml
+GRADE_CONFIGS := signoff/frx_130.toml signoff/frx.toml
 FINAL ?= $(FLOW)/final
 GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci base-fingerprint mask-list test-mask-list FORCE
+.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci mode-timing FORCE
 
 all: place
 
@@ -18,7 +22,7 @@ all: place
 synth: $(FLOW)/synth/$(TOP).v
 
 $(FLOW)/synth.sum: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 	@mkdir -p $(@D)
@@ -31,7 +35,7 @@ floorplan: $(FLOW)/floorplan/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
 
 $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 	@mkdir -p $(@D)
@@ -44,7 +48,7 @@ place: $(FLOW)/place/place.odb
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)
 
 $(FLOW)/place/place.odb: $(FLOW)/place.sum
 	@mkdir -p $(@D)
@@ -58,7 +62,7 @@ cts: $(FLOW)/cts/cts.odb
 CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl
 
 $(FLOW)/cts.sum: $(FLOW)/place/place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/place/place.def $(FUNC_SDC) $(CTS_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/place/place.def $(FUNC_SDC) $(CTS_SCRIPTS)
 
 $(FLOW)/cts/cts.odb: $(FLOW)/cts.sum
 	@mkdir -p $(@D)
@@ -73,7 +77,7 @@ global-route: $(FLOW)/global/global.odb
 ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/spef_scale.py
 
 $(FLOW)/route.sum: $(FLOW)/cts/cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/cts/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/cts/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS)
 
 $(FLOW)/route/route.odb: $(FLOW)/route.sum
 	@mkdir -p $(@D)
@@ -93,7 +97,7 @@ eco: $(FLOW)/final/final.odb
 ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/spef_scale.py
 
 $(FLOW)/final.sum: $(FLOW)/route/route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW)/route/frx.def $(FUNC_SDC) $(ECO_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/route/frx.def $(FUNC_SDC) $(ECO_SCRIPTS)
 
 $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	@mkdir -p $(@D)
@@ -112,40 +116,6 @@ $(GDS_DIR)/frx.png: $(FINAL)/final.odb flow/picture.py
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(FINAL)/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	tail -1 $(@D)/picture.log
-
-# fingerprint of the base layers and placement, which release 2.1's sign-off compares with the committed
-# one of release 2.0, so that its masks are held to the base as released and not only as rebuilt
-BASE_RELEASE := release 2.0, built by release run R20 from commit 82a5934
-BASE_COMMITTED := signoff/frx_2_0.base
-
-base-fingerprint: $(FLOW)/base/$(TOP).base
-
-$(FLOW)/base/$(TOP).base: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds scripts/base_fingerprint.py scripts/gds_layers.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/base_fingerprint.py $(FINAL)/$(TOP).def $(GDS_DIR)/$(TOP).gds \
-	    --release "$(BASE_RELEASE)" --committed $(BASE_COMMITTED) -o $@
-
-# layers that differ between release 2.0's GDS and release 2.1's, where only Metal1 to Metal5 and Via1 to
-# Via4 may; the test takes copies of release 2.0's GDS with a moved cell, a TopMetal1 shape and a Metal2 shape
-MASK_BASE ?= $(FLOW)/gds/$(TOP).gds
-MASK_ECO ?= build/eco/ldpc_stall/gds/$(TOP).gds
-MASK_TEST := $(FLOW)/mask_test
-
-mask-list:
-	$(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_ECO)
-
-test-mask-list:
-	@mkdir -p $(MASK_TEST)
-	$(PYTHON) tests/gen_base_faults.py moved-cell $(MASK_BASE) $(MASK_TEST)/moved_cell.gds
-	$(PYTHON) tests/gen_base_faults.py added-shape --layer 126/0 $(MASK_BASE) $(MASK_TEST)/topmetal1.gds
-	$(PYTHON) tests/gen_base_faults.py added-shape --layer 10/0 $(MASK_BASE) $(MASK_TEST)/metal2.gds
-	! $(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/moved_cell.gds > $(MASK_TEST)/moved_cell.log
-	grep "^mask list: FAIL, base layers differ: 1/0 Activ.drawing" $(MASK_TEST)/moved_cell.log
-	! $(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/topmetal1.gds > $(MASK_TEST)/topmetal1.log
-	grep "^mask list: FAIL, base layers differ: 126/0 TopMetal1.drawing$$" $(MASK_TEST)/topmetal1.log
-	$(PYTHON) scripts/mask_list.py $(MASK_BASE) $(MASK_TEST)/metal2.gds > $(MASK_TEST)/metal2.log
-	grep "^mask list: 10/0 Metal2.drawing differs" $(MASK_TEST)/metal2.log
-	@echo "mask list failed on a moved cell and on a TopMetal1 shape, and passed a Metal2 shape, as it must"
 
 # clock insertion and skew, and static drop, on the routed layout
 clock-report: $(FINAL)/final.odb
@@ -259,23 +229,21 @@ FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# release 2.0 first, then release 2.1 on its rebuilt database, each with its configuration and own checks
+# both grades judge the one routed database, one sign-off at a time, then the project's own checks
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(RESULTS) $(ECO)
+	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
 	@mkdir -p $(RESULTS)
-	$(MAKE) --no-print-directory gds views base-fingerprint
+	$(MAKE) --no-print-directory gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) $(SIGNOFF_FLAGS) > $(RESULTS)/signoff.log 2>&1 || status=1; \
-	tail -1 $(RESULTS)/signoff.log; \
+	for config in $(GRADE_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(SIGNOFF_CORES) -D flow=$(FLOW) $(SIGNOFF_FLAGS) > $(RESULTS)/signoff_$$name.log 2>&1 || status=1; \
+	    echo "$$name: $$(tail -1 $(RESULTS)/signoff_$$name.log)"; \
+	done; \
 	for target in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target $(FINAL_LAYOUT) > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
 	done > $(RESULTS)/summary.txt; \
-	if $(MAKE) --no-print-directory eco-sources eco-synth eco-layout eco-views eco-picture > $(RESULTS)/eco_build.log 2>&1; then \
-	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) -D flow=$(FLOW) -D eco=$(ECO) $(SIGNOFF_FLAGS) > $(RESULTS)/eco_signoff.log 2>&1 || status=1; \
-	    tail -1 $(RESULTS)/eco_signoff.log; \
-	    $(MAKE) --no-print-directory eco-checks >> $(RESULTS)/summary.txt || status=1; \
-	else echo "eco build: FAIL" >> $(RESULTS)/summary.txt; tail -20 $(RESULTS)/eco_build.log; status=1; fi; \
 	cat $(RESULTS)/summary.txt; \
 	grep -H "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
@@ -283,6 +251,14 @@ signoff:
 # the same rebuild and sign-off, judged by the release bars against the figures in runs/signoff.csv
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# setup and hold of both modes at both corners, on a routed stage's scaled parasitics
+mode-timing: $(FINAL)/final.odb
+	for mode in func shift; do \
+	    FLOW_MODE=$$mode FLOW_IN=$(FINAL)/final.odb FLOW_SDC=constraints/$$mode.sdc \
+	        $(PNR) flow/mode_slacks.tcl > $(FINAL)/timing_$$mode.log 2>&1 || { tail -20 $(FINAL)/timing_$$mode.log; exit 1; }; \
+	    grep "^mode" $(FINAL)/timing_$$mode.log; \
+	done
 
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb
@@ -324,10 +300,14 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci eco-ci place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-bench-faults-eco test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci signoff-ci-118 place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-prove-mutants test-catch-mutants equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+
+# the 118 MHz grade's bench on the same rtl; its coverage and mutants run in make signoff
+signoff-ci-118:
+	signoff run signoff/frx.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_118
 
 ci:
 	@passed=0; failed=0; \
@@ -396,46 +376,3 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
 
-# release 2.1: STATUS.LDPC_STALL and ID version 4, made in metal on release 2.0's routed database.
-# rtl/ stays release 2.0's. The patches apply to copies of the rtl and bench, and the copy's
-# synthesis is the netlist that the metal change must match.
-ECO ?= build/eco/ldpc_stall
-ECO_PATCHES := eco/ldpc_stall/rtl.patch eco/ldpc_stall/tb.patch
-ECO_DESIGN := eco/ldpc_stall/design.json
-ECO_CONFIG := signoff/frx_ldpc_stall.toml
-ECO_FILES = $(shell $(PYTHON) scripts/design_files.py --design $(ECO_DESIGN))
-ECO_SOURCES = $(sort $(shell find rtl tb -type f))
-
-.PHONY: eco-sources eco-synth eco-ci test-bench-faults-eco
-
-eco-sources: $(ECO)/applied
-
-$(ECO)/sources.sum: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_SOURCES) $(ECO_PATCHES)
-
-$(ECO)/applied: $(ECO)/sources.sum
-	rm -rf $(ECO)/rtl $(ECO)/tb
-	cp -r rtl tb $(ECO)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	touch $@
-
-eco-synth: $(ECO)/synth/$(TOP).v
-
-$(ECO)/synth.sum: $(ECO)/applied FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_FILES) $(FUNC_SDC) tools/synth.tcl
-
-$(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
-	@mkdir -p $(@D)
-	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(ECO_FILES) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	$(PYTHON) scripts/count_cells.py $@ | tee $(@D)/cells.txt
-
-# lock, design and bench of the release 2.1 configuration on the patched copies; its coverage and mutants run in make signoff
-eco-ci: eco-sources
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/signoff_ci
-
-# the new bench checks shown failing, with each fault patch applied after rtl.patch
-test-bench-faults-eco: eco-sources
-	@$(MAKE) --no-print-directory test-bench-faults BENCH_FAULT_DIR=eco/ldpc_stall/faults BENCH_FAULT_SOURCES=$(ECO) \
-	    BENCH_FAULT_WORK=$(ECO)/bench_faults
-
-include eco/ldpc_stall/layout.mk

@@ -1,6 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-set sym_period 8.47
+# the grade's symbol clock period comes from the flow's make or the grade's sign-off configuration
+set sym_period $::env(SYM_PERIOD)
 set cfg_period 40.0
 
 # clocks

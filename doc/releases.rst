@@ -94,3 +94,14 @@ Run R22 recorded release 2.1's figures, and R23 at commit b9079c7 signed off bot
 the release bars. At that commit ``make release`` builds release 2.0, then release 2.1 on its
 database, and ``make eco-views`` writes release 2.1's views into
 ``build/eco/ldpc_stall/views``. The commits after b9079c7 add records and documents only.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base at the 130 MHz grade with release 2.1's function. Release 2.1's RTL and
+testbench patches are folded into ``rtl/`` and ``tb/`` byte for byte, and the release 2.1 ECO
+configuration with its patches, layout stage and base fingerprint is retired at the head.
+Releases 2.0 and 2.1 are therefore no longer built at the head. Both are rebuilt at commit
+b9079c7, where ``make release`` builds release 2.0, then release 2.1 on its database. The ID
+register still reads 0x4652_5804, because the register map and the behaviour of every port are
+release 2.1's.

@@ -8,3 +8,13 @@ flow = "build/flow"
 synth = "$flow/synth/frx.v"
 def = "$flow/final/frx.def"
 gds = "$flow/gds/frx.gds"
+
+# the grade's symbol clock period reaches the functional constraints through SYM_PERIOD
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SYM_PERIOD = "8.47" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
