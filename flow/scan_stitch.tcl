@@ -185,17 +185,21 @@ proc known_after_reset {inst} {
     return 1
 }
 
+proc can_end {inst} {
+    upvar first_stages first_stages followers followers
+    set name [$inst getName]
+    expr {$name ni $first_stages && $name ni $followers && [has_reset $inst] && [known_after_reset $inst]}
+}
+
 proc end_on_reset {chain} {
     upvar first_stages first_stages followers followers
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
         set inst [lindex $chain $index]
-        set name [$inst getName]
-        if {$name in $first_stages || $name in $followers || ![has_reset $inst] || ![known_after_reset $inst]} {
-            continue
+        if {[can_end $inst]} {
+            return [concat [lreplace $chain $index $index] [list $inst]]
         }
-        return [concat [lreplace $chain $index $index] [list $inst]]
     }
-    error "scan: no flop with a reset to end a chain on"
+    return ""
 }
 
 set chains {}
@@ -204,9 +208,49 @@ set sym_chains [expr {$scan_chain_count - 1}]
 set per_chain [expr {int(ceil(double([llength $sym_flops]) / $sym_chains))}]
 for {set chain 0} {$chain < $sym_chains} {incr chain} {
     set strip [lmap entry [lrange $sym_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 0 }]
-    dict set chains $chain [end_on_reset [insert_followers [order_chain $strip]]]
+    dict set chains $chain [insert_followers [order_chain $strip]]
 }
-dict set chains $scan_cfg_chain [end_on_reset [insert_followers [order_chain [dict get $flops cfg_clk]]]]
+dict set chains $scan_cfg_chain [insert_followers [order_chain [dict get $flops cfg_clk]]]
+
+# a strip of flops that no reset reaches (read data, held words) borrows its last flop from the nearest
+# strip that has one to spare, the one nearest to the end of that strip's chain
+set unended {}
+dict for {chain insts} $chains {
+    set ended [end_on_reset $insts]
+    if {[llength $ended]} {
+        dict set chains $chain $ended
+    } elseif {$chain == $scan_cfg_chain} {
+        error "scan: no flop with a reset to end chain $chain on"
+    } else {
+        lappend unended $chain
+    }
+}
+foreach chain $unended {
+    set donors [lsort -integer -index 0 [lmap other [dict keys $chains] {
+        if {$other == $chain || $other == $scan_cfg_chain || $other in $unended} continue
+        list [expr {abs($other - $chain)}] $other
+    }]]
+    set borrowed ""
+    foreach entry $donors {
+        set other [lindex $entry 1]
+        set donor [dict get $chains $other]
+        for {set index [expr {[llength $donor] - 2}]} {$index >= 0} {incr index -1} {
+            if {[can_end [lindex $donor $index]]} {
+                set borrowed [lindex $donor $index]
+                dict set chains $other [lreplace $donor $index $index]
+                break
+            }
+        }
+        if {$borrowed ne ""} {
+            break
+        }
+    }
+    if {$borrowed eq ""} {
+        error "scan: no flop with a reset to end chain $chain on"
+    }
+    puts "scan: chain $chain ends on [$borrowed getName], taken from chain $other"
+    dict set chains $chain [concat [dict get $chains $chain] [list $borrowed]]
+}
 
 # stitch
 proc output_net {inst} {
