@@ -651,6 +651,10 @@ longer routes.
      - ``sg13g2_buf_4``
      - 1
      - the clock of the spare flip-flop, from a branch net of the tree
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a link into or out of a used spare flip-flop
    * - ``diode``
      - ``sg13g2_antennanp``
      - 2
@@ -670,8 +674,15 @@ another flip-flop, and the group's own clock buffer hangs on a branch net above 
 metal-only ECO cannot place a diode, and a gate input rerouted about 200 um from its driver on
 Metal2 can exceed the kit's antenna ratio, so each group has two.
 
-A group takes 55.68 um of row (210.5 um2), packed in three rows of at most 25 um. Every input is tied,
-on the group's own tie-low cell (23 loads, the two diodes among them) or tie-high cell (8
+The delay cell is the kind that hold repair adds in this flow. Of the hold cells in the routed
+database of release 2.1, 324 are ``sg13g2_dlygate4sd3_1``, 330 ``sg13g2_dlygate4sd1_1`` and 161
+``sg13g2_dlygate4sd2_1``, and the longest of the three is taken because a group has one. Its input
+is tied low, its output is left open, and it is marked like the other gates. The chain trace and
+the floorplan check pass a scan link through a delay cell, so a used one on a spare flip-flop's
+scan link keeps the chain whole.
+
+A group takes 60.00 um of row (226.8 um2), packed in three rows of at most 25 um. Every input is tied,
+on the group's own tie-low cell (24 loads, the two diodes and the delay cell among them) or tie-high cell (8
 loads). Each gate input waits at the value that lets the other inputs of its gate through, so an
 ECO that uses part of a gate moves only the pins that it uses. The NAND2 inputs and the AND
 inputs of the AOI21 (``A1``, ``A2``) are high, the NOR2 inputs and the OR inputs of the OAI21

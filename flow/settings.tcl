@@ -90,6 +90,7 @@ set spare_cells {
     oai21 sg13g2_o21ai_1 1
     mux2 sg13g2_mux2_1 1
     xor2 sg13g2_xor2_1 1
+    delay sg13g2_dlygate4sd3_1 1
     diode sg13g2_antennanp 2
     tielo sg13g2_tielo 1
     tiehi sg13g2_tiehi 1

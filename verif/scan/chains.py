@@ -113,6 +113,8 @@ def main():
     print(f"chains hold {len(chained) - spares_stitched} of {len(flops)} scan flops")
     print(f"spare cells: {len(used)} used, {len(spare_cells) - len(used)} unused")
     print(f"spare flops: {len(used_flops)} used, {len(spares)} unused, {spares_stitched} of the unused on a chain")
+    delays = [name for name in spare_cells if re.fullmatch(r"sg13g2_dlygate4sd\d_\d+", netlist.cells[name])]
+    print(f"spare delay cells: {sum(name in used for name in delays)} used, {sum(name not in used for name in delays)} unused")
     macros = sorted(netlist.instances_of(r"RM_IHPSG13_\w+"))
 
     if arguments.include:

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2475840 1776600 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 5116 BY 1 STEP 480 0 ;
 ROW ROW_24 CoreSite 10080 102060 N DO 5116 BY 1 STEP 480 0 ;
-COMPONENTS 19 ;
+COMPONENTS 20 ;
     - spare_0_flop_1 sg13g2_sdfrbpq_1 + FIXED ( 100320 102060 ) N ;
     - spare_0_clkbuf_1 sg13g2_buf_4 + FIXED ( 117120 102060 ) N ;
     - spare_0_wirebuf_1 sg13g2_buf_2 + FIXED ( 120960 102060 ) N ;
@@ -21,6 +21,7 @@ COMPONENTS 19 ;
     - spare_0_oai21_1 sg13g2_o21ai_1 + FIXED ( 138240 102060 ) N ;
     - spare_0_mux2_1 sg13g2_mux2_1 + FIXED ( 140640 102060 ) N ;
     - spare_0_xor2_1 sg13g2_xor2_1 + FIXED ( 145440 102060 ) N ;
+    - spare_0_delay_1 sg13g2_dlygate4sd3_1 + FIXED ( 158400 102060 ) N ;
     - spare_0_diode_1 sg13g2_antennanp + FIXED ( 149280 102060 ) N ;
     - spare_0_diode_2 sg13g2_antennanp + FIXED ( 150720 102060 ) N ;
     - spare_0_tielo_1 sg13g2_tielo + FIXED ( 152160 102060 ) N ;
@@ -55,7 +56,7 @@ NETS 7 ;
     - scan_en ( PIN scan_en ) ( c0_0 SCE ) ( spare_0_flop_1 SCE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( c0_0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( c0_0 Q ) ( spare_0_flop_1 D ) + USE SIGNAL ;
-    - spare_0_low ( spare_0_tielo_1 L_LO ) ( spare_0_flop_1 SCD ) ( spare_0_clkbuf_1 A ) ( spare_0_wirebuf_1 A ) ( spare_0_fanoutbuf_1 A ) ( spare_0_inv_1 A ) ( spare_0_inv_2 A ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) ( spare_0_nor2_2 A ) ( spare_0_nor2_2 B ) ( spare_0_aoi21_1 B1 ) ( spare_0_oai21_1 A1 ) ( spare_0_oai21_1 A2 ) ( spare_0_mux2_1 A0 ) ( spare_0_mux2_1 A1 ) ( spare_0_mux2_1 S ) ( spare_0_xor2_1 A ) ( spare_0_xor2_1 B ) ( spare_0_diode_1 A ) ( spare_0_diode_2 A ) + USE SIGNAL ;
+    - spare_0_low ( spare_0_tielo_1 L_LO ) ( spare_0_flop_1 SCD ) ( spare_0_clkbuf_1 A ) ( spare_0_wirebuf_1 A ) ( spare_0_fanoutbuf_1 A ) ( spare_0_inv_1 A ) ( spare_0_inv_2 A ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) ( spare_0_nor2_2 A ) ( spare_0_nor2_2 B ) ( spare_0_aoi21_1 B1 ) ( spare_0_oai21_1 A1 ) ( spare_0_oai21_1 A2 ) ( spare_0_mux2_1 A0 ) ( spare_0_mux2_1 A1 ) ( spare_0_mux2_1 S ) ( spare_0_xor2_1 A ) ( spare_0_xor2_1 B ) ( spare_0_delay_1 A ) ( spare_0_diode_1 A ) ( spare_0_diode_2 A ) + USE SIGNAL ;
     - spare_0_high ( spare_0_tiehi_1 L_HI ) ( spare_0_nand2_1 A ) ( spare_0_nand2_1 B ) ( spare_0_nand2_2 A ) ( spare_0_nand2_2 B ) ( spare_0_aoi21_1 A1 ) ( spare_0_aoi21_1 A2 ) ( spare_0_oai21_1 B1 ) + USE SIGNAL ;
 END NETS
 END DESIGN
