@@ -32,7 +32,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 # floorplan, scan flops and power grid
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl flow/version_ties.tcl
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
@@ -45,7 +45,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 # global placement, scan chains, repair and detailed placement
 place: $(FLOW)/place/place.odb
 
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/version_row.tcl
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)
@@ -278,6 +278,9 @@ test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
 	grep "^floorplan check: used spare spare_0_flop_1 sits on no chain" $(FLOW)/spare_off_chain.log
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/version_row_wrong.def > $(FLOW)/version_row_wrong.log
+	grep "^floorplan check: version bits not wired for 0x04: 2 on low" $(FLOW)/version_row_wrong.log
+	grep "^floorplan check: version bit 5: .* do not abut" $(FLOW)/version_row_wrong.log
 
 picture: $(GDS_DIR)/frx.png
 

@@ -18,6 +18,7 @@
     "rtl/frx_bch_bm.sv",
     "rtl/frx_bch_chien.sv",
     "rtl/frx_bch_out.sv",
+    "rtl/frx_version_ties.sv",
     "rtl/frx_regs.sv",
     "rtl/frx_bist.sv",
     "rtl/frx.sv"

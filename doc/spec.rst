@@ -852,6 +852,40 @@ from farther takes the group's wire buffer. ``make full-nets SPARE_DEF=build/flo
 repeats the count on a release's final database, and a sign-off run prints it with the project's
 own checks.
 
+ID version row
+~~~~~~~~~~~~~~
+
+The version byte of ID (bits 7 to 0, 0x04 in this release) comes from a row of tie cells, so a
+metal-only release can change it. ``frx_version_ties`` holds a ``sg13g2_tiehi`` (``u_high``) and a
+``sg13g2_tielo`` (``u_low``) for every bit, and the bit is wired to the one that gives its value.
+The other output is left open. A new version moves one via per changed bit, from one tie's output
+to the other's, and the ECO's RTL patch changes the low byte of ``ID_VALUE`` to match.
+
+.. list-table:: Version row for ID version 4
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bit
+     - Wired to
+     - Open
+   * - 2
+     - ``u_regs.u_version.g_bit[2].u_high``
+     - ``g_bit[2].u_low``
+   * - 7 to 3, 1, 0
+     - ``g_bit[N].u_low``
+     - ``g_bit[N].u_high``
+
+Synthesis keeps all 16 cells and their nets, which carry the ``keep`` attribute in the RTL. The
+floorplan marks them don't-touch before tie fanout repair, which would otherwise replace each tie
+that has a reader with a new one beside that reader and delete the open ones.
+``flow/version_row.tcl`` runs right after global placement. It places the 16 cells as one row on
+the legal site nearest the mean position of the gates that read the byte, in the registers' area
+at the south edge, with bit 0 at the west end and each bit's tie-high abutting its tie-low, and
+fixes them (``FIRM``) before detailed placement and before the spares, which keep their
+clearance from it. The row is 30.72 um long (116.1 um2). The floorplan check requires the 16
+cells, the pairs abutting, each bit's net on the tie of the value in ``ID_VALUE`` and the other
+output open, and it fails on ``tests/cases/checks/version_row_wrong.def``.
+
 
 Release 2.1 ECO
 ---------------

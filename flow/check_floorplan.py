@@ -333,6 +333,55 @@ def check_spares(design, settings, expect, used):
     print(f"spares: {len(used)} used{f' ({detail})' if used else ''}, {cells - len(used)} unused")
 
 
+def id_version(path=Path(__file__).resolve().parent.parent / "rtl/frx_regs.sv"):
+    """Low byte of the ID that the register file reads out."""
+    value = re.search(r"ID_VALUE = 32'h([0-9A-Fa-f_]+);", path.read_text()).group(1)
+    return int(value.replace("_", ""), 16) & 0xFF
+
+
+def check_version_row(design, settings, expect, version):
+    """The ID's version byte: a tie-high and a tie-low abutting for each bit, the bit's net on the one of its value."""
+    ties = {}
+    for name, component in design.components.items():
+        match = re.match(settings["version_tie_pattern"], name)
+        if match:
+            ties[(int(match.group(1)), match.group(2))] = name
+    expect(len(ties) == 16 and {bit for bit, _ in ties} == set(range(8)),
+           f"version row has {len(ties)} tie cells, not a tie-high and a tie-low for each of 8 bits")
+    sizes = cell_sizes()
+    masters = {"high": ("sg13g2_tiehi", "L_HI"), "low": ("sg13g2_tielo", "L_LO")}
+    wrong = []
+    for bit in range(8):
+        if (bit, "high") not in ties or (bit, "low") not in ties:
+            continue
+        for side, (master, _) in masters.items():
+            found = design.components[ties[(bit, side)]]["master"]
+            expect(found == master, f"version bit {bit} {side} tie is {found}, not {master}")
+        high, low = (design.components[ties[(bit, side)]] for side in ("high", "low"))
+        if high["location"] is None or low["location"] is None:
+            expect(False, f"version bit {bit} is not placed")
+            continue
+        (hx, hy), (lx, ly) = high["location"], low["location"]
+        abutting = abs(hy - ly) < 0.001 and (abs(hx + sizes[high["master"]][0] - lx) < 0.001 or
+                                             abs(lx + sizes[low["master"]][0] - hx) < 0.001)
+        expect(abutting, f"version bit {bit}: ties at ({hx:.2f}, {hy:.2f}) and ({lx:.2f}, {ly:.2f}) do not abut")
+        value = "high" if version >> bit & 1 else "low"
+        loaded = []
+        for side, (_, pin) in masters.items():
+            net = design.net_of.get((ties[(bit, side)], pin))
+            if net and len(design.nets[net]) > 1:
+                loaded.append(side)
+        if loaded != [value]:
+            wrong.append(f"{bit} on {' and '.join(loaded) or 'neither'}")
+    expect(not wrong, f"version bits not wired for 0x{version:02X}: {', '.join(wrong)}")
+    if len(ties) == 16:
+        xs = [design.components[name]["location"][0] for name in ties.values() if design.components[name]["location"]]
+        ys = [design.components[name]["location"][1] for name in ties.values() if design.components[name]["location"]]
+        if xs:
+            print(f"version row: 16 ties at ({min(xs):.2f}, {min(ys):.2f}) to ({max(xs):.2f}, {max(ys):.2f}) um, "
+                  f"wired for 0x{version:02X}")
+
+
 def check(design, settings, netlist):
     failures = []
 
@@ -481,6 +530,7 @@ def check(design, settings, netlist):
           f"{len(spare_flops - seen)} unused spare flops in no chain")
 
     check_spares(design, settings, expect, used)
+    check_version_row(design, settings, expect, id_version())
     return failures
 
 

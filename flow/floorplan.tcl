@@ -117,6 +117,7 @@ puts "floorplan: [llength $placed] pins from the table"
 
 # scan flops before the grid
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] version_ties.tcl]
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 

@@ -104,8 +104,10 @@ for name in cells:
     if match:
         spare_groups[int(match.group(1))].append(name)
 spares = {name for names in spare_groups.values() for name in names}
+# the tie row of the ID's version byte is drawn apart too
+version_row = [name for name in cells if re.match(r"u_regs\.u_version\.g_bit", name)]
 standard = [name for name, (master, *_) in cells.items()
-            if master.startswith("sg13g2_") and not master.startswith(("sg13g2_fill", "sg13g2_decap")) and name not in spares]
+            if master.startswith("sg13g2_") and not master.startswith(("sg13g2_fill", "sg13g2_decap")) and name not in spares and name not in version_row]
 named = sum(1 for name in standard if name in unit)
 neighbours = defaultdict(list)
 for members in nets:
@@ -157,6 +159,7 @@ pin_layer = layout.layer(104, 0)
 outline_layer = layout.layer(105, 0)
 text_layer = layout.layer(106, 0)
 spare_layer = layout.layer(110, 0)
+version_layer = layout.layer(111, 0)
 
 
 def box(x1, y1, x2, y2):
@@ -192,6 +195,12 @@ for names in spare_groups.values():
     y = sum(point[1] for point in points) / len(points)
     top.shapes(spare_layer).insert(box(x - dot, y - dot, x + dot, y + dot))
 
+# the version row as a bar around its cells, widened as the spare groups are
+if version_row:
+    xs = [cells[name][1] for name in version_row]
+    ys = [cells[name][2] for name in version_row]
+    top.shapes(version_layer).insert(box(min(xs) - dot, min(ys) - dot, max(xs) + dot, max(ys) + dot))
+
 # straps as hairlines along their centres, since at their drawn width they hide the cells
 for net, layer, width, x1, y1, x2, y2 in stripes:
     top.shapes(strap_layers[(net, layer)]).insert(box(x1 - 0.5, y1 - 0.5, x2 + 0.5, y2 + 0.5))
@@ -222,7 +231,8 @@ legend = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(units)
 legend += [("SRAM macro", macro_layer), ("VDD strap, TopMetal1", strap_layers[("VDD", "TopMetal1")]),
            ("VSS strap, TopMetal1", strap_layers[("VSS", "TopMetal1")]),
            ("Supply strap, Metal5", strap_layers[("VDD", "Metal5")]), ("Signal pin", pin_layer),
-           (f"Spare cell group ({len(spare_groups)})", spare_layer)]
+           (f"Spare cell group ({len(spare_groups)})", spare_layer),
+           (f"ID version tie row ({len(version_row)} cells)", version_layer)]
 step = (y2 - y1) / (len(legend) + 1)
 left = x2 + 80.0
 for row, (name, layer) in enumerate(legend):
@@ -267,10 +277,12 @@ show(pin_layer, 0x000000, 0x000000)
 show(outline_layer, 0x000000, 0x000000)
 show(text_layer, 0xFFFFFF, 0xFFFFFF)
 show(spare_layer, 0xE000E0, 0x000000)
+show(version_layer, 0x00C0C0, 0x000000)
 
 view.zoom_box(pya.DBox(x1 - 30.0, y1 - 30.0, left + 800.0, y2 + 30.0))
 view.save_image(os.environ["PICTURE_PNG"], 1300, 700)
 placed = sum(1 for name in standard if name in unit) - named - connected
 print(f"picture: {len(standard)} standard cells, unit by name {named}, by nets {connected}, by place {placed}; "
       f"{len(stripes)} straps, {len(pins)} pins, {len(spare_groups)} spare groups of {len(spares)} cells, "
+      f"version row of {len(version_row)} cells, "
       f"written to {os.environ['PICTURE_PNG']}")

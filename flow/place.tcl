@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers
 # sram read flops first, so that the placer draws their enable muxes to the macro pins
 source [file join [file dirname [info script]] read_flops.tcl]
 global_placement -density $place_density
+source [file join [file dirname [info script]] version_row.tcl]
 
 # every port that switches gets a buffer of its own; the scan ports get theirs when the chains are stitched
 buffer_ports -inputs -outputs

@@ -98,6 +98,9 @@ set spare_cells {
 # each input waits at the value that lets the gate's other inputs through, so an eco that uses part of a
 # gate moves only the pins it uses; every other input, the flop's clock and scan enable included, is tied low
 set spare_high_pins {nand2 {A B} aoi21 {A1 A2} oai21 B1 flop RESET_B}
+# the tie pairs of the ID's version byte, by bit, and how far from their readers the row may go
+set version_tie_pattern {^u_regs\.u_version\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$}
+set version_row_search_um 60.0
 
 # clock trees
 set clock_cluster_size 8
