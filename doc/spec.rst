@@ -651,6 +651,10 @@ longer routes.
      - ``sg13g2_buf_4``
      - 1
      - the clock of the spare flip-flop, from a branch net of the tree
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a link into or out of a used spare flip-flop
    * - ``diode``
      - ``sg13g2_antennanp``
      - 2
@@ -670,8 +674,15 @@ another flip-flop, and the group's own clock buffer hangs on a branch net above 
 metal-only ECO cannot place a diode, and a gate input rerouted about 200 um from its driver on
 Metal2 can exceed the kit's antenna ratio, so each group has two.
 
-A group takes 55.68 um of row (210.5 um2), packed in three rows of at most 25 um. Every input is tied,
-on the group's own tie-low cell (23 loads, the two diodes among them) or tie-high cell (8
+The delay cell is the kind that hold repair adds in this flow. Of the hold cells in the routed
+database of release 2.1, 324 are ``sg13g2_dlygate4sd3_1``, 330 ``sg13g2_dlygate4sd1_1`` and 161
+``sg13g2_dlygate4sd2_1``, and the longest of the three is taken because a group has one. Its input
+is tied low, its output is left open, and it is marked like the other gates. The chain trace and
+the floorplan check pass a scan link through a delay cell, so a used one on a spare flip-flop's
+scan link keeps the chain whole.
+
+A group takes 60.00 um of row (226.8 um2), packed in three rows of at most 25 um. Every input is tied,
+on the group's own tie-low cell (24 loads, the two diodes and the delay cell among them) or tie-high cell (8
 loads). Each gate input waits at the value that lets the other inputs of its gate through, so an
 ECO that uses part of a gate moves only the pins that it uses. The NAND2 inputs and the AND
 inputs of the AOI21 (``A1``, ``A2``) are high, the NOR2 inputs and the OR inputs of the OAI21
@@ -840,6 +851,40 @@ net with room from beyond 150 um. At the 42 groups without a reset net in reach,
 from farther takes the group's wire buffer. ``make full-nets SPARE_DEF=build/flow/final/frx.def``
 repeats the count on a release's final database, and a sign-off run prints it with the project's
 own checks.
+
+ID version row
+~~~~~~~~~~~~~~
+
+The version byte of ID (bits 7 to 0, 0x04 in this release) comes from a row of tie cells, so a
+metal-only release can change it. ``frx_version_ties`` holds a ``sg13g2_tiehi`` (``u_high``) and a
+``sg13g2_tielo`` (``u_low``) for every bit, and the bit is wired to the one that gives its value.
+The other output is left open. A new version moves one via per changed bit, from one tie's output
+to the other's, and the ECO's RTL patch changes the low byte of ``ID_VALUE`` to match.
+
+.. list-table:: Version row for ID version 4
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bit
+     - Wired to
+     - Open
+   * - 2
+     - ``u_regs.u_version.g_bit[2].u_high``
+     - ``g_bit[2].u_low``
+   * - 7 to 3, 1, 0
+     - ``g_bit[N].u_low``
+     - ``g_bit[N].u_high``
+
+Synthesis keeps all 16 cells and their nets, which carry the ``keep`` attribute in the RTL. The
+floorplan marks them don't-touch before tie fanout repair, which would otherwise replace each tie
+that has a reader with a new one beside that reader and delete the open ones.
+``flow/version_row.tcl`` runs right after global placement. It places the 16 cells as one row on
+the legal site nearest the mean position of the gates that read the byte, in the registers' area
+at the south edge, with bit 0 at the west end and each bit's tie-high abutting its tie-low, and
+fixes them (``FIRM``) before detailed placement and before the spares, which keep their
+clearance from it. The row is 30.72 um long (116.1 um2). The floorplan check requires the 16
+cells, the pairs abutting, each bit's net on the tie of the value in ``ID_VALUE`` and the other
+output open, and it fails on ``tests/cases/checks/version_row_wrong.def``.
 
 
 Release 2.1 ECO
