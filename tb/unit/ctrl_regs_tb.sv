@@ -7,6 +7,7 @@ module ctrl_regs_tb;
   localparam logic [15:0] LLR_DEFAULT = 16'hABBD;
   localparam logic [31:0] SCRAMBLE_DEFAULT = 32'h0000_0001;
   localparam int COUNTERS = 17;
+  localparam logic [31:0] ID_VALUE = 32'h4652_5804;
 
   logic        sym_clk = 1'b0;
   logic        cfg_clk = 1'b0;
@@ -46,6 +47,8 @@ module ctrl_regs_tb;
   logic        st_dint_busy = 1'b0;
   logic        st_bch_busy = 1'b0;
   logic        bist_active = 1'b0;
+  logic        ldpc_stall = 1'b0;
+  logic        count_clear;
   logic        frame_start = 1'b0;
   logic [23:0] trk_frequency = 24'hF0_1234;
   logic        cfg_seed_load;
@@ -55,6 +58,7 @@ module ctrl_regs_tb;
   int          checks = 0;
   logic [31:0] expected [COUNTERS];
   bit          events_on = 1'b0;
+  int          step_add [COUNTERS];
 
   // asynchronous clocks, the symbol clock starts with an odd phase
   initial begin
@@ -114,6 +118,8 @@ module ctrl_regs_tb;
     .st_dint_busy     (st_dint_busy),
     .st_bch_busy      (st_bch_busy),
     .bist_active      (bist_active),
+    .ldpc_stall       (ldpc_stall),
+    .count_clear      (count_clear),
     .cfg_seed_load    (cfg_seed_load),
     .cfg_seed         (cfg_seed),
     .frame_start      (frame_start),
@@ -188,6 +194,38 @@ module ctrl_regs_tb;
     end
   end
 
+  // count_clear is sampled between edges, so that the edge it acts on is the next rising one;
+  // every pulse must come from a COUNT_CLEAR write and leave every counter at 0 after its edge
+  logic        clear_level = 1'b0;
+  bit          clear_allowed = 1'b0;
+  int          clear_edges = 0;
+  bit          counts_before_clear = 1'b0;
+
+  always @(negedge sym_clk) clear_level = count_clear;
+
+  always @(posedge sym_clk) begin
+    if (clear_level === 1'b1) begin
+      clear_edges++;
+      counts_before_clear = |u_regs.count_q;
+
+      // events driven before the previous edge reach the counters at this edge and are lost
+      for (int index = 0; index < COUNTERS; index++) begin
+        expected[index] = 32'(step_add[index]);
+      end
+      if (!clear_allowed) begin
+        fail("count_clear high without a COUNT_CLEAR write");
+      end
+      #0.2;
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (u_regs.count_q[index] !== '0) begin
+          fail($sformatf("counter %0d is %0d after the count_clear edge", index, u_regs.count_q[index]));
+        end
+      end
+    end else if (rst_sym_n === 1'b1 && clear_level !== 1'b0) begin
+      fail("count_clear unknown");
+    end
+  end
+
   // acknowledge latency in cfg_clk edges after the request is raised, by kind of register
   int          local_min = 1000;
   int          local_max = 0;
@@ -206,6 +244,7 @@ module ctrl_regs_tb;
     cfg_write = is_write;
     cfg_addr = addr;
     cfg_wdata = wdata;
+    clear_allowed = is_write && addr == 8'h03;
     cycles = 0;
     do begin
       @(posedge cfg_clk);
@@ -237,6 +276,7 @@ module ctrl_regs_tb;
     if (cfg_ack !== 1'b0) begin
       fail("cfg_ack stays high after cfg_req falls");
     end
+    clear_allowed = 1'b0;
   endtask
 
   task automatic check_read(input logic [7:0] addr, input logic [31:0] value, input string name);
@@ -293,8 +333,10 @@ module ctrl_regs_tb;
 
   // random events on sym_clk, counted by the bench
   always @(posedge sym_clk) begin
-    int aborts;
     #0.5;
+    for (int index = 0; index < COUNTERS; index++) begin
+      step_add[index] = 0;
+    end
     ev_frame_mod = '0;
     ev_reject = '0;
     ev_truncated = 1'b0;
@@ -325,20 +367,22 @@ module ctrl_regs_tb;
       ev_bch_len_error = ev_bch_fail && ($urandom_range(1) == 0);
       ev_bch_dropped = ($urandom_range(13) == 0);
       for (int bit_index = 0; bit_index < 4; bit_index++) begin
-        expected[bit_index] = saturate(expected[bit_index], int'(ev_frame_mod[bit_index]));
+        step_add[bit_index] = int'(ev_frame_mod[bit_index]);
       end
       for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        expected[4 + bit_index] = saturate(expected[4 + bit_index], int'(ev_reject[bit_index]));
+        step_add[4 + bit_index] = int'(ev_reject[bit_index]);
       end
-      aborts = int'(ev_abort_fe) + int'(ev_abort_dint) + int'(ev_abort_bch);
-      expected[9] = saturate(expected[9], int'(ev_truncated));
-      expected[10] = saturate(expected[10], int'(ev_drop_busy));
-      expected[11] = saturate(expected[11], aborts);
-      expected[12] = saturate(expected[12], int'(ev_bch_pass));
-      expected[13] = saturate(expected[13], int'(ev_bch_fail));
-      expected[14] = saturate(expected[14], ev_bch_pass ? int'(ev_bch_corrected) : 0);
-      expected[15] = saturate(expected[15], int'(ev_bch_len_error));
-      expected[16] = saturate(expected[16], int'(ev_bch_dropped));
+      step_add[9] = int'(ev_truncated);
+      step_add[10] = int'(ev_drop_busy);
+      step_add[11] = int'(ev_abort_fe) + int'(ev_abort_dint) + int'(ev_abort_bch);
+      step_add[12] = int'(ev_bch_pass);
+      step_add[13] = int'(ev_bch_fail);
+      step_add[14] = ev_bch_pass ? int'(ev_bch_corrected) : 0;
+      step_add[15] = int'(ev_bch_len_error);
+      step_add[16] = int'(ev_bch_dropped);
+      for (int index = 0; index < COUNTERS; index++) begin
+        expected[index] = saturate(expected[index], step_add[index]);
+      end
     end
   end
 
@@ -354,7 +398,41 @@ module ctrl_regs_tb;
     @(posedge sym_clk);
     #0.5;
     {bist_active, st_bch_busy, st_dint_busy, st_fe_busy} = bits;
-    check_read(8'h04, {27'd0, 1'b1, bits}, $sformatf("status %b", bits));
+    check_read(8'h04, {26'd0, ldpc_stall, 1'b1, bits}, $sformatf("status %b, ldpc_stall %b", bits, ldpc_stall));
+  endtask
+
+  // a COUNT_CLEAR write clears at exactly one sym_clk edge, the third after cfg_clk edge R+1 or the
+  // fourth, where R is the first edge that samples the request
+  int          clear_offset_min = 1000;
+  int          clear_offset_max = 0;
+
+  task automatic timed_clear(input string when);
+    int edges_before;
+    int sym_edges;
+    edges_before = clear_edges;
+    sym_edges = 0;
+    fork
+      write(8'h03, 32'd1);
+      begin
+        repeat (3) @(posedge cfg_clk);
+        if (clear_edges != edges_before) begin
+          fail($sformatf("%s: counters cleared before cfg_clk edge R+1", when));
+        end
+        while (clear_edges == edges_before && sym_edges < 12) begin
+          @(posedge sym_clk);
+          #0.1;
+          sym_edges++;
+        end
+      end
+    join
+    checks++;
+    clear_offset_min = sym_edges < clear_offset_min ? sym_edges : clear_offset_min;
+    clear_offset_max = sym_edges > clear_offset_max ? sym_edges : clear_offset_max;
+    if (clear_edges != edges_before + 1) begin
+      fail($sformatf("%s: %0d count_clear edges for one write", when, clear_edges - edges_before));
+    end else if (sym_edges < 3 || sym_edges > 4) begin
+      fail($sformatf("%s: clear at sym_clk edge %0d after cfg_clk edge R+1, expected 3 or 4", when, sym_edges));
+    end
   endtask
 
   task automatic sym_reset(input real low_ns);
@@ -392,24 +470,24 @@ module ctrl_regs_tb;
     cfg_wdata = '0;
     repeat (3) @(posedge cfg_clk);
     #2;
-    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, 32'h4652_5803);
+    expect_port({mode, ", request held"}, 1'b1, 1'b1, 1'b1, ID_VALUE);
 
     // assertion
     #10;
     cfg_rst_n_raw = 1'b0;
     if (bypass) begin
       #1;
-      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, 32'h4652_5803);
+      expect_port({mode, ", pin low, before the next edge"}, 1'b0, 1'b0, 1'b1, ID_VALUE);
       @(posedge cfg_clk);
       #0.5;
       expect_port({mode, ", edge 1 after the pin falls"}, 1'b0, 1'b0, 1'b0, 32'd0);
     end else begin
       @(posedge cfg_clk);
       #0.5;
-      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, 32'h4652_5803);
+      expect_port({mode, ", edge 1 after the pin falls"}, 1'b1, 1'b1, 1'b1, ID_VALUE);
       @(posedge cfg_clk);
       #0.5;
-      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, 32'h4652_5803);
+      expect_port({mode, ", edge 2, stage 2 low"}, 1'b0, 1'b1, 1'b1, ID_VALUE);
       @(posedge cfg_clk);
       #0.5;
       expect_port({mode, ", edge 3, ports reset and domain cleared"}, 1'b0, 1'b0, 1'b0, 32'd0);
@@ -442,13 +520,13 @@ module ctrl_regs_tb;
     expect_port({mode, ", first edge of the port registers, idle logic"}, 1'b1, 1'b1, 1'b0, 32'd0);
     @(posedge cfg_clk);
     #0.5;
-    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, 32'h4652_5803);
+    expect_port({mode, ", held request answered"}, 1'b1, 1'b1, 1'b1, ID_VALUE);
 
     #2;
     cfg_req = 1'b0;
     repeat (2) @(posedge cfg_clk);
     #2;
-    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, 32'h4652_5803);
+    expect_port({mode, ", request dropped"}, 1'b1, 1'b1, 1'b0, ID_VALUE);
     test_mode = 1'b0;
     repeat (4) @(posedge cfg_clk);
   endtask
@@ -464,7 +542,7 @@ module ctrl_regs_tb;
 
     // reset values
     measure = 1'b1;
-    check_read(8'h00, 32'h4652_5803, "id");
+    check_read(8'h00, ID_VALUE, "id");
     check_read(8'h01, 32'd1, "control");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift");
     check_read(8'h03, 32'd0, "count_clear");
@@ -502,7 +580,7 @@ module ctrl_regs_tb;
     write(8'h04, 32'hFFFF_FFFF);
     write(8'h21, 32'h0000_0055);
     write(8'h77, 32'h0000_0055);
-    check_read(8'h00, 32'h4652_5803, "id after write");
+    check_read(8'h00, ID_VALUE, "id after write");
     check_read(8'h04, 32'h10, "status after write");
     check_read(8'h05, 32'h8001_2345, "scramble after ignored writes");
     check_counters("after ignored writes");
@@ -538,6 +616,37 @@ module ctrl_regs_tb;
     write(8'h03, 32'd1);
     clear_expected();
     check_counters("after clear");
+
+    // the clear edge, with events running up to it
+    for (int round = 0; round < 16; round++) begin
+      run_events(50 + 7 * round);
+      fork
+        run_events(60);
+        timed_clear($sformatf("clear %0d", round));
+      join
+      checks++;
+      if (!counts_before_clear) begin
+        fail($sformatf("clear %0d: counters were 0 before the count_clear edge", round));
+      end
+      if (round % 4 == 3) begin
+        check_counters($sformatf("after timed clear %0d", round));
+      end
+    end
+    check_counters("after timed clears");
+
+    // LDPC_STALL in STATUS, taken with the rest of the word
+    ldpc_stall = 1'b1;
+    check_status(4'h0);
+    check_status(4'hF);
+    check_status(4'h5);
+    ldpc_stall = 1'b0;
+    check_status(4'h5);
+    check_status(4'h0);
+    ldpc_stall = 1'b1;
+    check_read(8'h04, 32'h30, "status with ldpc_stall, read twice");
+    check_read(8'h04, 32'h30, "status with ldpc_stall, read twice");
+    ldpc_stall = 1'b0;
+    check_read(8'h04, 32'h10, "status with ldpc_stall low");
 
     // saturation
     run_events(200);
@@ -581,10 +690,13 @@ module ctrl_regs_tb;
     clear_expected();
     #100;
     check_read(8'h04, 32'd0, "status in sym reset");
+    ldpc_stall = 1'b1;
+    check_read(8'h04, 32'd0, "status in sym reset, ldpc_stall high");
+    ldpc_stall = 1'b0;
     check_read(8'h2C, 32'd0, "pass count in sym reset");
     write(8'h03, 32'd1);
     check_read(8'h01, 32'd1, "control in sym reset");
-    check_read(8'h00, 32'h4652_5803, "id in sym reset");
+    check_read(8'h00, ID_VALUE, "id in sym reset");
 
     // first cycle after the sym reset ends: zero or the value, never a hang
     @(posedge cfg_clk);
@@ -640,7 +752,10 @@ module ctrl_regs_tb;
     write(8'h02, 32'h0000_5A5A);
     write(8'h01, 32'd0);
     check_sym_copies(1'b0, 16'h5A5A, 32'h8001_2345, "before cfg reset");
+    ldpc_stall = 1'b1;
     cfg_reset(100.0);
+    check_read(8'h04, 32'h30, "status after cfg reset, ldpc_stall kept");
+    ldpc_stall = 1'b0;
     check_read(8'h01, 32'd1, "control after cfg reset");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift after cfg reset");
     check_read(8'h05, SCRAMBLE_DEFAULT, "scramble after cfg reset");
@@ -693,7 +808,7 @@ module ctrl_regs_tb;
     cfg_rst_n_raw = 1'b1;
     wait (rst_cfg_n === 1'b1);
     #1;
-    check_read(8'h00, 32'h4652_5803, "id in the first cycle after cfg reset");
+    check_read(8'h00, ID_VALUE, "id in the first cycle after cfg reset");
 
     // both resets
     write(8'h05, 32'h8000_0F0F);
@@ -716,6 +831,8 @@ module ctrl_regs_tb;
       fail("no handshake was cut by a sym reset");
     end
     $display("ctrl_regs_tb: acknowledge after %0d to %0d cfg_clk edges (cfg registers), %0d to %0d (sym registers)", local_min, local_max, sym_min, sym_max);
+    $display("ctrl_regs_tb: %0d count_clear edges, timed clears at sym_clk edge %0d to %0d after cfg_clk edge R+1",
+             clear_edges, clear_offset_min, clear_offset_max);
     $display("ctrl_regs_tb: sym copies settled at most %0d cfg_clk cycles after the acknowledge or reset", copy_max);
     $display("ctrl_regs_tb: %0d changes of cfg_ack or cfg_rdata, every one on a cfg_clk edge", port_changes);
     $display("ctrl_regs_tb: %0d checks, %0d errors", checks, errors);

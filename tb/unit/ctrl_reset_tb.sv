@@ -41,6 +41,7 @@ module ctrl_reset_tb;
   logic         ldpc_llr_eof;
   logic [4:0]   ldpc_llr_modcod;
   logic [119:0] ldpc_llr_data;
+  logic         llr_stall;
 
   frx_dint_rd u_dint_rd (
     .clk             (clk),
@@ -60,7 +61,9 @@ module ctrl_reset_tb;
     .ldpc_llr_sof    (ldpc_llr_sof),
     .ldpc_llr_eof    (ldpc_llr_eof),
     .ldpc_llr_modcod (ldpc_llr_modcod),
-    .ldpc_llr_data   (ldpc_llr_data)
+    .ldpc_llr_data   (ldpc_llr_data),
+    .stall_clear     (1'b0),
+    .llr_stall       (llr_stall)
   );
 
   // syndrome side, only its ready register matters here
@@ -326,28 +329,42 @@ module ctrl_reset_tb;
     end
   endtask
 
+  // the stall flag belongs to the domain, not to the port registers
+  task automatic expect_stall(input string when, input logic value);
+    checks++;
+    if (llr_stall !== value) begin
+      fail($sformatf("%s: llr_stall %b, expected %b", when, llr_stall, value));
+    end
+  endtask
+
   // the pin falls and rises between edges; during the reset every input asks for a transfer
   task automatic reset_edges(input string name);
     logic [PORT_BITS-1:0] held;
+    step();
     held = ports;
     if ((held & ~READY_BIT) == '0) begin
       fail({name, ": nothing to reset"});
     end
+    expect_stall({name, ", one edge refused before the reset"}, 1'b1);
     #3;
     rst_raw_n = 1'b0;
     if (test_mode) begin
       #0.5;
       expect_edge({name, ", pin low, before the next edge"}, 1'b0, 1'b0, held);
+      expect_stall({name, ", pin low, before the next edge"}, 1'b0);
       step();
       expect_edge({name, ", edge 1 after the pin falls"}, 1'b0, 1'b0, '0);
     end else begin
       step();
       expect_edge({name, ", edge 1 after the pin falls"}, 1'b1, 1'b1, held);
+      expect_stall({name, ", edge 1 after the pin falls"}, 1'b1);
       step();
       expect_edge({name, ", edge 2, stage 2 low"}, 1'b0, 1'b1, held);
+      expect_stall({name, ", edge 2, stage 2 low"}, 1'b1);
       step();
       expect_edge({name, ", edge 3, ports reset and domain cleared"}, 1'b0, 1'b0, '0);
     end
+    expect_stall({name, ", domain cleared"}, 1'b0);
 
     hold = FLOW;
     ldpc_hard_valid = 1'b1;
@@ -359,6 +376,7 @@ module ctrl_reset_tb;
     repeat (5) begin
       step();
       expect_edge({name, ", in reset"}, 1'b0, 1'b0, '0);
+      expect_stall({name, ", in reset"}, 1'b0);
     end
 
     #3;
@@ -376,6 +394,7 @@ module ctrl_reset_tb;
     end
     step();
     expect_edge({name, ", first edge of the port registers, idle logic"}, 1'b1, 1'b1, READY_BIT);
+    expect_stall({name, ", first edge of the port registers"}, 1'b0);
 
     rd_start = 1'b0;
     ldpc_hard_valid = 1'b0;
@@ -383,6 +402,7 @@ module ctrl_reset_tb;
     bist_men = 1'b0;
     bist_ren = 1'b0;
     repeat (3000) step();
+    expect_stall({name, ", frames taken at once after the reset"}, 1'b0);
   endtask
 
   // a pin sampled low at one edge only still runs the whole sequence
@@ -397,8 +417,10 @@ module ctrl_reset_tb;
     expect_edge("short pulse, edge 1", 1'b1, 1'b1, held);
     step();
     expect_edge("short pulse, edge 2", 1'b0, 1'b1, held);
+    expect_stall("short pulse, edge 2", 1'b1);
     step();
     expect_edge("short pulse, edge 3", 1'b0, 1'b0, '0);
+    expect_stall("short pulse, edge 3", 1'b0);
     step();
     expect_edge("short pulse, edge 4, domain released", 1'b1, 1'b1, '0);
     step();

@@ -30,6 +30,8 @@ module dint_tb;
   logic         ldpc_llr_eof;
   logic [4:0]   ldpc_llr_modcod;
   logic [119:0] ldpc_llr_data;
+  logic         stall_clear = 1'b0;
+  logic         llr_stall;
 
   // banks
   logic [5:0]   bank_req;
@@ -99,7 +101,9 @@ module dint_tb;
     .ldpc_llr_sof    (ldpc_llr_sof),
     .ldpc_llr_eof    (ldpc_llr_eof),
     .ldpc_llr_modcod (ldpc_llr_modcod),
-    .ldpc_llr_data   (ldpc_llr_data)
+    .ldpc_llr_data   (ldpc_llr_data),
+    .stall_clear     (stall_clear),
+    .llr_stall       (llr_stall)
   );
 
   frx_dint_ctl u_dint_ctl (
@@ -227,6 +231,7 @@ module dint_tb;
       frames_sent++;
     end
     feeding_done = 1;
+    clears_on = 1'b0;
   end
 
   // ldpc side: free flow, random back-pressure, one long stall that must cost a frame
@@ -322,6 +327,45 @@ module dint_tb;
     end
   end
 
+  // stall flag: set by a beat offered and refused at an edge, a clear at that edge wins
+  logic stall_flag = 1'b0;
+  int   stall_sets = 0;
+  int   stall_clears = 0;
+  int   clears_on_stall = 0;
+  bit   clears_on = 1'b1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_flag <= 1'b0;
+    end else begin
+      if (llr_stall !== stall_flag)
+        report($sformatf("llr_stall %b, expected %b", llr_stall, stall_flag));
+      if (stall_clear) begin
+        if (stall_flag)
+          stall_clears++;
+        if (ldpc_llr_valid && !ldpc_llr_ready)
+          clears_on_stall++;
+        stall_flag <= 1'b0;
+      end else if (ldpc_llr_valid && !ldpc_llr_ready) begin
+        if (!stall_flag)
+          stall_sets++;
+        stall_flag <= 1'b1;
+      end
+    end
+  end
+
+  // one-cycle clear pulses, some of them on an edge that refuses a beat
+  always @(posedge clk) begin
+    #0.5;
+    stall_clear = 1'b0;
+    if (clears_on && rst_n) begin
+      if (ldpc_llr_valid && !ldpc_llr_ready)
+        stall_clear = ($urandom % 40) == 0;
+      else
+        stall_clear = ($urandom % 400) == 0;
+    end
+  end
+
   // bank rules
   logic bist_seen = 1'b0;
 
@@ -370,6 +414,28 @@ module dint_tb;
     $display("frames %0d, delivered %0d, dropped busy %0d (frame %0d), aborted %0d",
              frames, delivered, drops, dropped_frame, aborts);
     $display("stalled beats %0d, replays %0d", stalled, rewinds);
+
+    // the flag stays set over idle cycles until the unit is reset
+    if (!stall_flag)
+      report("no stall flag left set at the end of the traffic");
+    repeat (20) @(posedge clk);
+    #1;
+    if (llr_stall !== 1'b1)
+      report($sformatf("llr_stall %b after idle cycles, expected 1", llr_stall));
+    rst_n <= 1'b0;
+    #1;
+    if (llr_stall !== 1'b0)
+      report($sformatf("llr_stall %b in reset", llr_stall));
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (10) @(posedge clk);
+    #1;
+    if (llr_stall !== 1'b0)
+      report($sformatf("llr_stall %b after reset", llr_stall));
+    $display("stall flag set %0d times, cleared %0d times while set, %0d clears on a refused beat",
+             stall_sets, stall_clears, clears_on_stall);
+    if (stall_sets < 2 || stall_clears < 2 || clears_on_stall < 1)
+      report("too few stall flag sets or clears");
     if (drops != 1)
       report($sformatf("expected exactly one busy drop, saw %0d", drops));
     if (aborts < 1)
