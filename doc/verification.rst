@@ -5,10 +5,37 @@ The top-level testbench ``frx_tb`` (``tb/frx_tb.sv``) checks ``frx`` at its port
 reference model. It was written from the interface specification and the specification, not
 from the RTL. It instantiates the design once as ``dut`` with its default parameters (LANES =
 1), never reaches inside it, and uses no DPI and no file output. The unit testbenches under
-``tb/unit`` cover what the ports cannot show, such as the header latency at the lanes. Since
-release 2.0 they take the FREQUENCY change's ports: the front-end and tracking benches hold the
-seed inputs at 0, and the register-port bench drives a tracking word, reads it back
-sign-extended at 0x06 and expects ID 0x4652_5803.
+``tb/unit`` cover what the ports cannot show, such as the header latency at the lanes. They
+test the RTL in ``rtl/``, which holds release 2.1's function. The front-end and tracking
+benches hold the seed inputs at 0, and the register-port bench drives a tracking word, reads it
+back sign-extended at 0x06 and expects ID 0x4652_5804.
+
+The unit benches check LDPC_STALL in the two units that hold it, from the section LDPC stall
+flag of the interface specification and its rows in Resets and Where requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bench
+     - Checks of the flag
+   * - ``ctrl_regs``
+     - STATUS bit 5 follows the flag input with the rest of the word, reads 0 with the whole
+       register while ``sym_clk`` is in reset, and keeps its value over ``cfg_rst_n``. The
+       clear output is high at exactly one ``sym_clk`` edge per COUNT_CLEAR write, the third
+       or fourth after ``cfg_clk`` edge R+1, never on another access or a reset, and every
+       counter is 0 after that edge. In 16 clears made while counter events run, events that
+       reach the counters at the clear edge are lost and later ones are counted.
+   * - ``dint``
+     - The bench keeps its own flag, set at an edge with ``ldpc_llr_valid`` at 1 and
+       ``ldpc_llr_ready`` at 0 and cleared by a one-cycle clear pulse, which wins at the same
+       edge. It compares the unit's flag at every edge over 16 frames with random
+       back-pressure and random clear pulses, some of them on a refused beat. The flag must
+       then stay set over idle cycles and fall with the reset.
+   * - ``ctrl_reset``
+     - The flag is set by one refused edge before each reset, kept at edges 1 and 2 after the
+       pin falls, 0 from edge 3 (at once in test mode), 0 in reset, and still 0 after the
+       release while beats are taken at the first edge at which they are offered.
 
 Testbench
 ---------
@@ -428,7 +455,7 @@ run and ``workload`` gives 118.06 Msym/s. The coverage check counts 99.08% of th
 of 1,957) and 97.87% of the branches (920 of 940) as covered. The mutants check catches 29 of 30
 mutants drawn over all modules and 20 of 20 in control logic, where one more was proved
 equivalent. The survivor is the lane mutant of Mutant proofs below, and the mutant of the
-configuration transfer's request (``frx_regs.sv`` line 294 in this RTL) is caught by
+configuration transfer's request (``frx_regs.sv`` line 304 in the current RTL) is caught by
 ``frequency_rounds``.
 
 Mutants
@@ -439,7 +466,7 @@ of 20 in control logic, with the ten runs on the RTL that descrambles. Two mutan
 draw change only idle SRAM pins and one of the second was proved equivalent, and sign-off
 replaced all three. The draw now holds a mutant of the descrambler's saturating negation, caught
 by ``registers``, and one of the request of the configuration transfer (``frx_regs.sv`` line
-252), caught by ``reset_config``. Five mutants had survived an earlier revision of the bench.
+304), caught by ``reset_config``. Five mutants had survived an earlier revision of the bench.
 Three are now caught by the bench. Of the other two, one is proved equivalent to the RTL. The
 other changes an output of the tracking unit, though no output of the block in any bench run,
 and the tracking unit's testbench now catches it (see Mutant proofs below).
@@ -450,9 +477,9 @@ and the tracking unit's testbench now catches it (see Mutant proofs below).
 
    * - Mutant
      - Outcome
-   * - ``frx_bch_out.sv`` line 329, ``dfr_modcod`` without its reset
+   * - ``frx_bch_out.sv`` line 338, ``dfr_modcod`` without its reset
      - Caught by the check of the deframer outputs after reset, at the start of every run.
-   * - ``frx_dint_rd.sv`` line 244, ``issue_end`` inverted where it holds its value
+   * - ``frx_dint_rd.sv`` line 247, ``issue_end`` inverted where it holds its value
      - Caught by the restart check. ``issue_end`` then toggles while no pair is issued, so
        after a stall of odd length the read-out restarts one cycle late and the pause lasts
        6 cycles. ``returns`` makes such stalls, and ``backpressure`` has a few.
@@ -464,7 +491,7 @@ and the tracking unit's testbench now catches it (see Mutant proofs below).
      - Proved equivalent to ``frx_lane``, register by register. ``cos_c`` is 118 or 126 and
        ``sin_c`` is 49 or 25, so the sum is odd whenever the lost bit is 1, and taking 1 from
        an odd sum never changes ``axis_c >>> 7``, the only use of ``axis_c``.
-   * - ``frx_track.sv`` line 268, ``correlation_done`` stuck at 1 for ``normal_re``
+   * - ``frx_track.sv`` line 272, ``correlation_done`` stuck at 1 for ``normal_re``
      - Not equivalent to ``frx_track``, and caught by its unit testbench. ``normal_re`` then
        follows the running correlation, so ``phasor_re`` changes while a block accumulates.
        The block's outputs do not change in any bench run. The estimator reads ``normal_re``
