@@ -220,25 +220,6 @@ On the routed database of run R10 it reads 0.741% on ``VDD`` and 1.130% on ``VSS
 270 points. On run R08, fed over the whole TopMetal1 straps as that run's sign-off was, it read
 0.394% and 1.083%.
 
-Masks and base of a metal-only release
---------------------------------------
-
-``scripts/base_fingerprint.py`` reads a routed DEF and its GDS and writes the digest of the
-sorted instances (master, place and orientation, without names) and one digest for each GDS layer
-other than Metal1 to Metal5 and Via1 to Via4, each taken over the flattened layer. ``make
-base-fingerprint`` writes it for release 2.0's rebuilt database, and release 2.1's sign-off
-compares that file with ``signoff/frx_2_0.base``, written from release run R20's build, through
-its rebuilt check. The configuration's fault ``moved_base_cell`` makes the fingerprint from a DEF
-with one inverter moved by one site, and the rebuilt check must fail on it.
-
-``scripts/mask_list.py`` compares two GDS files layer by layer with the same digests and lists
-the layers that differ. ``make mask-list`` compares release 2.0's GDS with release 2.1's and fails
-when a layer outside Metal1 to Metal5 and Via1 to Via4 differs, when a file cannot be read, or
-when no layer differs. ``make test-mask-list`` makes three copies of release 2.0's GDS
-(``tests/gen_base_faults.py``): one with a standard cell moved, which must fail on the base
-layers, one with a TopMetal1 square, which must fail on TopMetal1, and one with a Metal2 square,
-which must pass. On run R22, 9 of the 34 layers differ, all of them metal.
-
 Failure inputs
 --------------
 
