@@ -504,8 +504,8 @@ against release 2.0's RTL.
        and the counters' clear run the 1 mm to and from ``frx_regs``.
      - Bench runs ``registers`` (a beat taken at its first edge after ready was low leaves the
        flag at 0, and a one-edge stall sets it) and ``bist`` (a stall at edge a+1 of BIST entry
-       sets it). The fault patches ``stall_next_state`` and ``stall_bist_gate`` of
-       ``eco/ldpc_stall/faults`` show both checks failing.
+       sets it). The fault patches ``stall_next_state`` and ``stall_bist_gate`` (now in
+       ``tests/cases/faults``) show both checks failing.
    * - DR3-03
      - A flag clocked from a branch net through one buffer skips the local tree's gate, so it
        can arrive 0.2 to 0.5 ns before a gated scan neighbour and fail hold on the scan link in
@@ -531,3 +531,74 @@ against release 2.0's RTL.
      - The rebuilt check of the release 2.1 configuration, and its fault ``moved_base_cell``,
        a fingerprint made from a DEF with one cell moved by one site, which fails that check
        in every sign-off run of the configuration (R22, R23).
+
+Release 3.0 plan
+----------------
+
+Release 3.0 is a new base that closes at 130 MHz (7.69 ns) with release 2.1's function and is
+signed off at 118 MHz on the same database. The plan was reviewed once, by reading, against the
+requirements, the whole plan, and the RTL, testbench, specification and run records that release
+2.1 left. Each finding was checked against those files, and the plan was fixed for all four. For
+DR4-01 the fix differs from the one first proposed, because the locked testbench is release
+2.1's as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - DR4-01
+     - A new ID of 0x4652_5805 fails the reset-value read of the locked testbench's
+       ``registers`` run, which expects 0x4652_5804, at both grades on the RTL and on both
+       netlists, so no configuration can pass.
+     - high
+     - The ID stays 0x4652_5804, because the register map and the behaviour of every port are
+       release 2.1's. The version byte comes from a row of tie cells
+       (``frx_version_ties``), so that a later metal-only release can change it by one via a
+       bit.
+     - Bench run ``registers`` at both periods on the RTL and the routed netlist (the bench and
+       gate-level checks of both configurations). Equivalence of the final netlist. The floorplan
+       check holds the row's wiring for 0x04 and fails on ``version_row_wrong.def``.
+   * - DR4-02
+     - Release 2.0's worst path, ``tag_member`` to ``held`` in the read alignment network, lies
+       in the loop that restarts the LLR stream after a stall. At 7.69 ns it was expected to
+       fail by 0.21 ns, and a register added there would stretch the restart to 6 cycles and
+       move the bank-set release that ``backpressure`` checks. A stage ahead of the tracking
+       would move the seed-load window, which no bench run checks.
+     - high
+     - Every cycle count of the interface specification is kept. A failing path is mended
+       within its cycle, a stage that a wire still needs comes with one more skid entry, and a
+       stage ahead of the tracking brings its own check of the seed-load window. In the netlist
+       that synthesis maps at 7.69 ns the path has +1.99 ns at placement, and no logic path
+       needed an RTL change (R24), so none of these was used.
+     - The placed and routed path reports by unit of R24. The locked bench's ``returns`` and
+       ``backpressure`` runs at 7.69 ns on the RTL and the routed netlist.
+   * - DR4-03
+     - Skew counts the latest sink against the earliest, so an SRAM advance adds to the
+       flip-flop spread. Release 2.0's 0.398 ns spread and 0.25 ns of advance exceed the
+       0.6 ns limit, and useful skew offered to logic paths would spend the same margin twice.
+     - medium
+     - The read margin is won on the data side first: the 512x64 read-data flops are clocked
+       through a wrapper gate enabled by the read, which takes the hold multiplexer out of the
+       A_DOUT path. Advance and spread together stay within 0.5 ns, and useful skew serves no
+       logic path.
+     - R25 (read gate), R26 (the clock script's advance of each macro against its read-data
+       flops on the routed database), sign-off setup into the read-data flops.
+   * - DR4-04
+     - The lock still held release 2.0's RTL, so folding release 2.1's patch or any timing
+       change would fail the lock check in CI and in both configurations.
+     - medium
+     - The RTL leaves the lock. The lock holds the testbench with its case files and pending
+       list, and both grades' limits.
+     - The lock check of both configurations in CI.
+
+Checked and found sound: the SRAM read margin of about +0.08 ns at 7.69 ns before any change,
+hold at the SRAM pins with an advance, the port budgets at 7.69 ns (3.24 ns for outputs and
+2.91 ns for inputs from the mean arrival), the clock ratio against the bench's acknowledge
+counts and the crossing bounds, the bench's reset lengths, the BIST read latency of 4 cycles,
+the header latency, the throughput of 130.03 Msym/s, closing both grades on one database, scan
+shift, the cell ceiling, and the static drop.

@@ -768,12 +768,11 @@ does not bound when the round held over the reset arrives.
 LDPC stall flag
 ---------------
 
-Release 2.1's checks are in ``eco/ldpc_stall/tb.patch``, which make applies with the RTL patch
-to copies in ``build/eco/ldpc_stall``. The patched bench keeps the twelve runs, their names and
-their case files, expects ID 0x4652_5804, and adds the checks of STATUS.LDPC_STALL below. Each
-comes from the section LDPC stall flag of the interface specification and the rows of Resets
-and Where requests meet that name the flag. The bench on ``tb/`` stays release 2.0's and still
-runs on ``rtl/``.
+Release 2.1 added the checks of STATUS.LDPC_STALL below as a patch of the bench, which is
+folded into ``tb/frx_tb.sv`` since release 3.0. The bench keeps the twelve runs, their names and
+their case files, expects ID 0x4652_5804, and checks the flag. Each check comes from the section
+LDPC stall flag of the interface specification and the rows of Resets and Where requests meet
+that name the flag.
 
 The bench keeps its own view of the flag from the ports. It counts every ``sym_clk`` edge at
 which it sees ``ldpc_llr_valid`` at 1 and ``ldpc_llr_ready`` at 0 while ``sym_rst_n`` is high,
@@ -835,9 +834,8 @@ release 2.0's bench, wherever no FREQUENCY access is armed there. LLR_SHIFT is s
 right after it. STATUS must then show SYM_ALIVE, and the acknowledge rises after the eighth or
 ninth edge of the release, as for any ``sym_clk`` register.
 
-``make test-bench-faults-eco`` shows each check failing, as ``make test-bench-faults`` does for
-release 2.0. Each patch of ``eco/ldpc_stall/faults`` is applied after ``rtl.patch`` to a copy of
-the patched RTL, which must pass the listed run unpatched and stop with the listed message once
+``make test-bench-faults`` shows each check failing. Each patch of ``tests/cases/faults`` is
+applied to a copy of the RTL, which must pass the listed run unpatched and stop with the listed message once
 patched. The fault patches run in the four-state simulator, and the target takes about 35 s.
 
 .. list-table::
@@ -890,8 +888,8 @@ patched. The fault patches run in the four-state simulator, and the target takes
 ``cfg_clk`` cycle after the ``sym_rst_n`` release can still see the reset and read 0 as a whole,
 as the specification allows, so a second read follows once the settings have been read back.
 
-On the patched copies (the sign-off's bench, coverage and mutant checks of release 2.1's
-configuration, of which ``make eco-ci`` runs the bench in CI), the bench check passes all twelve runs and
+On release 2.1's RTL (the sign-off's bench, coverage and mutant checks of release 2.1's
+configuration at 8.47 ns), the bench check passes all twelve runs and
 ``workload`` gives 118.06 Msym/s. The coverage check counts 99.08% of the lines (1,946 of 1,964)
 and 97.88% of the branches (924 of 944), and every line and branch of the flag is covered. The
 mutants check catches 29 of 30 mutants drawn over all modules and 20 of 20 in control logic,
