@@ -56,6 +56,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # timing repair at both corners, hold with a margin for the srams
+# both modes are repaired together, so that hold buffers on the scan links are timed against the functional
+# mode's setup; the shift mode counts its port budgets from the tree as the functional one does
+read_modes
+set_corner_wires
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
-read_sdc $::env(FLOW_SDC)
+read_modes
 set_corner_wires
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers

@@ -3,10 +3,9 @@ source [file join [file dirname [info script]] load.tcl]
 set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_modes
 set_corner_wires
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
 
 # layers and capacity; Metal2 and Metal3 are cut most because the cells' pins crowd them
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
