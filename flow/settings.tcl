@@ -119,7 +119,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# eco on the routed database, repaired on the extracted wires scaled per corner
+# eco on the routed database, repaired on the extracted wires scaled per corner; hold in both modes is brought
+# back to 0.1 ns there, because detailed routes left functional hold at +0.017 ns and the shift links at +0.078 ns
 set eco_cap_margin_percent 5
 set eco_setup_margin_ns 0.05
-set eco_hold_margin_ns 0.05
+set eco_hold_margin_ns 0.1
