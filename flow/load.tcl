@@ -46,6 +46,8 @@ if {[info exists ::env(FLOW_SHIFT_SDC)]} {
 
 proc read_modes {} {
     global corners corner_libraries scene_corners shift_sdc
+
+    # the first named mode takes over the default one and drops what was read into it, so func is read first
     read_sdc -mode func $::env(FLOW_SDC)
     read_sdc -mode shift $shift_sdc
     foreach corner $corners {
