@@ -35,7 +35,7 @@ floorplan: $(FLOW)/floorplan/floorplan.odb
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl flow/version_ties.tcl
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
-	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $< $(FUNC_SDC) $(FLOORPLAN_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOORPLAN_SCRIPTS)
 
 $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 	@mkdir -p $(@D)
@@ -48,7 +48,7 @@ place: $(FLOW)/place/place.odb
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/version_row.tcl
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(PLACE_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS)
 
 $(FLOW)/place/place.odb: $(FLOW)/place.sum
 	@mkdir -p $(@D)
@@ -62,7 +62,7 @@ cts: $(FLOW)/cts/cts.odb
 CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl
 
 $(FLOW)/cts.sum: $(FLOW)/place/place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/place/place.def $(FUNC_SDC) $(CTS_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/place/place.def $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS)
 
 $(FLOW)/cts/cts.odb: $(FLOW)/cts.sum
 	@mkdir -p $(@D)
@@ -77,7 +77,7 @@ global-route: $(FLOW)/global/global.odb
 ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/spef_scale.py
 
 $(FLOW)/route.sum: $(FLOW)/cts/cts.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/cts/cts.def $(FUNC_SDC) $(ROUTE_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/cts/cts.def $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS)
 
 $(FLOW)/route/route.odb: $(FLOW)/route.sum
 	@mkdir -p $(@D)
@@ -97,7 +97,7 @@ eco: $(FLOW)/final/final.odb
 ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/spef_scale.py
 
 $(FLOW)/final.sum: $(FLOW)/route/route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/route/frx.def $(FUNC_SDC) $(ECO_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/route/frx.def $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS)
 
 $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	@mkdir -p $(@D)
