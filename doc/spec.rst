@@ -887,178 +887,105 @@ cells, the pairs abutting, each bit's net on the tie of the value in ``ID_VALUE`
 output open, and it fails on ``tests/cases/checks/version_row_wrong.def``.
 
 
-Release 2.1 ECO
----------------
+Release 2.1
+-----------
 
-Release 2.1 adds STATUS bit 5 (LDPC_STALL) and ID version 4 (interface specification, section
-Registers) in metal alone. Make rebuilds release 2.0's routed database from its own RTL and
-scripts, and one stage (``eco/ldpc_stall/eco.tcl``) changes it. No cell is added, removed,
-resized or moved, the fillers stay, and only the wires and vias of Metal1 to Metal5 change. The
-RTL and testbench changes are patches (``eco/ldpc_stall``) that make applies to copies.
-Synthesis of the patched copy gives the netlist with which the sign-off's equivalence check
-compares the routed netlist of the ECO, register by register.
+Release 2.1 added STATUS bit 5 (LDPC_STALL) and ID version 4 in metal alone on release 2.0's
+routed database, using 21 spare cells (runs R21 to R23, commit b9079c7). Release 3.0 holds that
+function in its RTL: the patches of release 2.1 are folded into ``rtl/`` and ``tb/`` byte for
+byte, and the flag register ``u_dint_rd.stall_q`` is an ordinary register of the new base.
 
-Nets of the change
+130 MHz grade
+-------------
+
+Release 3.0 is one routed database signed off at two grades of the symbol clock. The flow
+closes it at the faster grade, and the slower grade's period only adds margin, because no limit
+other than the period and the throughput differs between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``sym_clk`` period
+     - Throughput at LANES = 1
+     - Sign-off configuration
+   * - 130 MHz
+     - 7.69 ns
+     - at least 130.0 Msym/s
+     - ``signoff/frx_130.toml`` with ``design_130.json``
+   * - 118 MHz
+     - 8.47 ns
+     - at least 118.0 Msym/s
+     - ``signoff/frx.toml`` with ``design.json``
+
+The functional constraints take the period from ``SYM_PERIOD``, which the Makefile sets to
+7.69 ns for the flow and each configuration sets for its own mode. Port budgets in ns,
+uncertainty, OCV, the ``cfg_clk`` and shift periods and every other limit are the same at both
+grades.
+
+Budgets at 7.69 ns
 ~~~~~~~~~~~~~~~~~~
 
-Gate names of release 2.0's netlist come from synthesis and carry no meaning, so the stage finds
-the nets that it taps by their logic function. ``eco/ldpc_stall/find_nets.py`` simulates the
-fan-in cones of a few named registers in release 2.0's routed netlist, with the function's own
-inputs taken through every value and the other inputs of the cone at random in four rounds,
-and keeps every net whose value equals the function in every pattern. Where several nets carry
-a function, the stage takes the one nearest to the gate that it feeds. The sign-off's
-equivalence check then proves the result.
+The SRAM read sets the grade. The 512x64 macro gives A_DOUT 6.47 ns after A_CLK at the slow
+corner with a real clock slew, 6.80 ns with the late derate of 5%. With 0.25 ns of setup
+uncertainty and the scan flip-flop's setup of about 0.32 ns, a read whose macro and read-data
+flops are clocked at the same time keeps about +0.3 ns, less the early derate of the capture
+clock. An enabled read-data register puts a hold multiplexer in that path and leaves about
++0.08 ns, so the read-data flops are clocked through a gate enabled by the read (run R25). Any
+advance of A_CLK against these flops adds to the read directly, but also to the skew between
+sinks, so advance and flip-flop spread together stay within 0.5 ns, 0.1 ns inside the limit.
+The 256x64 buffers read in 5.15 ns and keep about 1.4 ns.
 
-.. list-table:: Nets taken from release 2.0, by function (run R22)
+A logic stage has 7.69 ns less 0.25 ns of uncertainty, about 0.3 ns of setup and 0.35 ns of
+clock to output, near 6.8 ns for gates and wires at the slow corner with 5% OCV. At the first
+placement at 7.69 ns (run R24), before the stage's setup repair, 170 endpoints in six units
+missed it. The placement stage's own repair mended every one of them by sizing and buffering, so
+no cycle of the interface specification changed.
+
+.. list-table:: Failing paths of the first placement at 7.69 ns and their fix (run R24)
    :header-rows: 1
-   :widths: 44 30 26
 
-   * - Function
-     - Net
-     - Loads before the ECO
-   * - Register port address 0x00 (``addr_q`` all zero)
-     - ``_007194_``
-     - 3
-   * - Access state idle, request, write
-     - ``_006752_``, ``u_regs.req_q``, ``u_regs.write_q``
-     - 6, 6, 4
-   * - Reset of the ``cfg_clk`` port registers, active high
-     - ``_019288_``
-     - 6
-   * - No ``sym_clk`` read or clear starts this cycle
-     - ``_006593_``
-     - 4
-   * - The counters' clear (a COUNT_CLEAR request starts)
-     - ``_015447_``
-     - 4
-   * - Read index bit 4, and index bits 3 to 0 all ones
-     - ``u_regs.sym_index_q[4]``, ``_006615_``
-     - 6, 6
-   * - The ``ldpc_llr_valid`` port register, the ``ldpc_llr_ready`` pin's input buffer
-     - ``net6495``, ``net6221``
-     - 4, 2
-   * - ``sym_clk`` domain reset with room, nearest to the flag
-     - ``net20757`` (also resets ``u_dint_rd.skid_full``)
-     - 2
-   * - Scan enable with room, nearest to the flag
-     - ``net7748``
-     - 7
+   * - Unit
+     - Worst slack (failing endpoints)
+     - Worst path
+     - Fix
+   * - ``u_hdr_dec``
+     - -0.796 (56)
+     - soft correlation metric to the second-best comparison
+     - placement repair, +0.292 after it
+   * - ``u_track``
+     - -0.607 (13)
+     - start of frame to the header correlation
+     - placement repair, +0.201
+   * - ``u_lane_0``
+     - -0.517 (79)
+     - MODCOD register to the ring gain product
+     - placement repair, -0.007, met after the tree
+   * - ``u_bch_bm``
+     - -0.442 (11)
+     - odd-step select to the discrepancy factor
+     - placement repair, +0.863
+   * - ``u_bch_syn``
+     - -0.363 (9)
+     - input FIFO to the syndrome data register
+     - placement repair, +0.746
+   * - ``u_dint_ctl``
+     - -0.195 (2)
+     - BIST stage 1 to a bank address register
+     - placement repair, +1.203
+   * - 512x64 read data
+     - +0.128 to +0.172, least of the routed design
+     - A_DOUT through the hold multiplexer
+     - read-data flops behind a gate enabled by the read (R25)
 
-Logic
-~~~~~
+The port budgets count from the mean clock arrival at the registers. An output to the deframer
+has 7.69 - 4.2 - 0.25 = 3.24 ns for clock to output and the wire to its north pin, an LDPC
+output 3.64 ns, and an input 7.69 - 4.2 - 0.25 - 0.33 = 2.91 ns at the tightest budget. The
+registers next to the ports must therefore arrive close together: sign-off holds their spread
+within 0.5 ns.
 
-Each cluster of new logic takes the spare group nearest to the registers that it feeds and that
-still holds every cell it needs. The flag comes first, then STATUS bit 5 on ``sym_clk``, then the
-ID bits on the 40 ns ``cfg_clk``, which can take the longer way.
-
-.. list-table:: Spares used (run R22)
-   :header-rows: 1
-   :widths: 12 38 50
-
-   * - Group
-     - Cells
-     - Logic
-   * - 42
-     - ``flop_1``, ``clkbuf_1``, ``inv_1``, ``aoi21_1``, ``nor2_1``, ``wirebuf_1``
-     - the flag register, 37 um from the ``ldpc_llr_valid`` register. Its next state is
-       ``NOR2(AOI21(valid, not ready, flag), clear)``, which is ``(flag or valid and not ready)
-       and not clear``. The wire buffer starts the flag's way to the read word.
-   * - 7
-     - ``nand2_1``, ``nor2_1``, ``mux2_1``
-     - STATUS bit 5, 55 um from ``u_regs.sym_rdata_q[5]``. The capture register's next state
-       becomes the flag when a read starts with index 31 (STATUS), and stays as it was otherwise,
-       since release 2.0 reads 0 in that bit and case.
-   * - 6
-     - ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``, ``mux2_1``, ``inv_1``, ``aoi21_1``,
-       ``xor2_1``
-     - ID bits, 272 um from ``u_regs.rdata_q[2:0]``. The load of the ID is ``idle and request and
-       not write and address 0x00 and not reset``. Bit 0 and bit 1 become 0 under it, through the
-       multiplexer (other input tied low) and the and-or-invert (second and-input tied high).
-       Bit 2 is 0 in every cycle that loads release 2.0's ID, so an exclusive-or with the load
-       sets it in those cycles alone.
-   * - 20, 33
-     - ``wirebuf_1``
-     - the counters' clear on its way to the flag (two hops of 86 and 397 um, then 197 um)
-   * - 40, 19
-     - ``wirebuf_1``
-     - the flag's way to the read word (hops of 409, 389 and 197 um after group 42)
-
-Every used input is cut from its tie net, and the unused inputs of a used gate stay tied. A long
-net takes a wire buffer of the group nearest to its source first, so that the long wire loads
-no existing driver, and then one every 450 um at most, from the group that leaves the shortest
-way to the end.
-
-The flag register is connected as section Spare cells says. Its clock buffer hangs on
-``clknet_7_90__f_sym_clk``, the branch net that feeds the leaf buffer of the ``ldpc_llr_valid``
-register and seven others (7 loads before, 8 after, 43 um away). It joins the scan chain between
-``u_dint_rd.beat_data[7]`` and ``u_dint_rd.beat_data[69]``, two flip-flops clocked by leaves of
-the same branch. Before the scan link is routed, the stage reports the new sink's clock arrival
-on the global routes beside its neighbours':
-
-.. list-table:: Clock arrival of the flag and its neighbours, global routes, early and late (run R22)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Pin
-     - Slow, ns
-     - Fast, ns
-   * - Flag register (``spare_42_flop_1``)
-     - 1.878, 2.106
-     - 0.828, 0.939
-   * - Scan neighbours (``beat_data[7]``, ``beat_data[69]``)
-     - 1.919, 2.154
-     - 0.845, 0.959
-   * - ``ldpc_llr_valid`` register
-     - 1.925, 2.161
-     - 0.847, 0.962
-
-The flag's clock passes one buffer where its neighbours pass a leaf buffer of 8 loads, so it
-arrives 17 to 48 ps earlier. That lengthens the hold check of the link from the flag to
-``beat_data[69]`` by as much, against a clock-to-output of about 150 ps at the fast corner, so
-the link needs no delay. The sign-off's hold in shift mode at the fast corner holds it.
-
-Routing
-~~~~~~~
-
-The stage lifts the don't-touch mark of a spare and its tie net for the edit alone. Every net
-that gains or loses a pin, and every new net, loses its wires, and incremental global routing
-and detailed routing route them again. Detailed routing keeps every other wire unless a new one
-needs its place. A rerouted input that breaks the antenna ratio would take a diode of the
-nearest group, and the stage routes again (twice at most). The stage ends with setup and hold of
-both modes at both corners on extracted wires scaled per corner (``make mode-timing``).
-
-Goals and frozen layout
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The plan connects 21 spares, each driving a net of its own, and changes the pins of 29 nets of
-release 2.0: ten tie nets of the seven groups, the eight nets tapped for logic, the four read
-data inputs that the new logic takes over, the valid, ready, reset, scan-enable, branch clock
-and scan nets of the flag, and the counters' clear. That makes 50 nets routed again. Detailed
-routing also moves a neighbour where a new wire needs its track. Release 1.1's ECO rerouted
-1,799 nets for 1,373 touched, 1.31 times as many, so the estimate is 66 nets, and the goal
-allows 70.
-
-.. list-table:: Goals of release 2.1's configuration
-   :header-rows: 1
-   :widths: 28 12 60
-
-   * - Figure
-     - At most
-     - Reason
-   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
-     - 0
-     - a metal-only change places, removes, resizes and moves nothing
-   * - ``nets_rerouted``
-     - 70
-     - 50 nets whose pins change, times 1.31 for the neighbours that the router moves
-
-The ``[frozen]`` table of the configuration starts at release 2.0's routed DEF as make rebuilds it
-and keeps ``base_layers`` (every cell and filler in its place, with its master and orientation),
-``pins``, ``pin_order`` and ``outline``. Its ``layers`` key lists the layers whose wires and vias
-must not change, TopVia1 and TopMetal1, which carry the supply grid. Metal1 to Metal5 and Via1 to
-Via4 are left out of that list because they carry the change. ``scripts/mask_list.py`` compares
-the GDS of both releases layer by layer and fails if any other layer differs.
-
+The tree has an insertion aim of 2.0 ns, against the limit of 2.7 ns, so that the port
+registers' spread and the SRAM advance are not paid for with insertion.
 
 RTL freeze
 ----------
@@ -1069,5 +996,9 @@ change needs a reason from a report, a review finding or a failing test, named i
 The second review of the plan changed the RTL once since (findings DR-10 and DR-11, run R07).
 The review of the implementation changed it again (findings R-01 to R-03 and R-08): the lane's
 8PSK frame and 32APSK outer-ring choice, the header decoder's scrambling constant and the ID
-version. The outline stayed unchanged both times. Since release 1.0 the RTL is locked. Release
-1.1 changed it through an ECO's patch, which release 2.0 holds in the RTL itself.
+version. The outline stayed unchanged both times. From release 1.0 to release 2.1 the RTL was
+locked. Release 1.1 changed it through an ECO's patch, which release 2.0 holds in the RTL
+itself, and release 3.0 folds release 2.1's patch in. Since release 3.0 the RTL may change for
+timing, with the path report that asks for the change, and the locked testbench holds the
+function. Release 3.0 clocks the 512x64 read-data flops through a gate (R25) and takes the ID's
+version byte from a row of tie cells (section Spare cells), and changes nothing else.
