@@ -178,32 +178,50 @@ VIEWS ?= build/views
 VIEWS_WORK ?= $(FLOW)/views
 STA ?= sta
 
-views: $(VIEWS)/$(TOP).lef $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_slow.sdc $(VIEWS)/$(TOP)_$(mode)_fast.sdc)
+# the functional constraints are written once for each grade with its symbol clock period as a number
+# (frx_130_func_slow.sdc), while shift runs at 40 ns in both grades and so gets one file per corner
+# (frx_shift_slow.sdc)
+HANDOFF_GRADES := frx_130:7.69 frx_118:8.47
+HANDOFF_CORNERS := slow fast
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(firstword $(subst :, ,$(grade)))_func_$(corner).sdc)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).sdc)
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS_WORK)/func_sdc.done $(VIEWS_WORK)/shift_sdc.done
+	@for file in $(HANDOFF_SDC); do test -s $$file || { echo "views: $$file was not written"; exit 1; }; done
+	@echo "views: $(words $(HANDOFF_SDC)) constraint files, LEF, netlist, and Liberty and SPEF at $(HANDOFF_CORNERS) in $(VIEWS)"
 
 $(VIEWS)/$(TOP).lef: $(FINAL)/final.odb $(GDS_DIR)/$(TOP).gds $(FUNC_SDC) flow/settings.tcl flow/load.tcl flow/views.tcl flow/spef_scale.py
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/$(TOP)_model.sdc
-	for corner in fast slow; do \
+	for corner in $(HANDOFF_CORNERS); do \
 	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(VIEWS_WORK)/$(TOP)_model.sdc FLOW_OUT=$(@D) \
 	        $(PNR) flow/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(GDS_DIR)/$(TOP).gds $(@D)/$(TOP).gds
 
-# constraints for the chip, one file for each mode and corner with the clock arrivals of the routed
-# tree at that corner as numbers, each read at its corner in plain OpenSTA with the views' netlist
-# and parasitics, where any warning fails
-$(VIEWS)/$(TOP)_%_slow.sdc $(VIEWS)/$(TOP)_%_fast.sdc: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
-	for corner in slow fast; do \
+# constraints for the chip with the clock arrivals of the routed tree at each corner as numbers, each file
+# read at its corner in plain OpenSTA with the views' netlist and parasitics, where any warning fails.
+# The arrivals do not depend on the period, so one session per mode and corner serves both grades.
+$(VIEWS_WORK)/%_sdc.done: constraints/%.sdc $(VIEWS)/$(TOP).lef flow/arrivals.tcl flow/sdc_read.tcl scripts/handoff_sdc.py
+	for corner in $(HANDOFF_CORNERS); do \
 	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef FLOW_SDC=$< FLOW_OUT=$(VIEWS_WORK)/$*_$$corner.txt \
 	        $(PNR) flow/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/arrivals_$*_$$corner.log; exit 1; }; \
-	    $(PYTHON) scripts/handoff_sdc.py $< $$corner=$(VIEWS_WORK)/$*_$$corner.txt \
-	        --routed $(FINAL)/final.odb -o $(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc || exit 1; \
-	    $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$(TOP)_$*_$$corner.sdc,$$corner,$(VIEWS_WORK)/read_$*_$$corner.log,$(VIEWS)/$(TOP)_$$corner.spef) || exit 1; \
+	    if grep -q 'env(SYM_PERIOD)' $<; then grades="$(HANDOFF_GRADES)"; else grades=$(TOP); fi; \
+	    for grade in $$grades; do \
+	        name=$${grade%%:*}_$*_$$corner; period=$${grade#*:}; \
+	        $(PYTHON) scripts/handoff_sdc.py $< $$corner=$(VIEWS_WORK)/$*_$$corner.txt --routed $(FINAL)/final.odb \
+	            $$([ "$$period" != "$$grade" ] && echo "--set SYM_PERIOD=$$period --grade $${grade%%:*}") \
+	            -o $(VIEWS_WORK)/$$name.sdc || exit 1; \
+	        $(call read_sdc_alone,$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS_WORK)/$$name.sdc,$$corner,$(VIEWS_WORK)/read_$$name.log,$(VIEWS)/$(TOP)_$$corner.spef) || exit 1; \
+	        grep -H -m1 "^set [a-z]*_period" $(VIEWS_WORK)/$$name.sdc; \
+	        cp $(VIEWS_WORK)/$$name.sdc $(VIEWS)/; \
+	    done; \
 	done
-	cp $(VIEWS_WORK)/$(TOP)_$*_slow.sdc $(VIEWS_WORK)/$(TOP)_$*_fast.sdc $(@D)/
+	touch $@
 
-# netlist, top, constraints, corner, log and optional parasitics
-read_sdc_alone = { SDC_NETLIST=$(1) SDC_TOP=$(2) SDC_FILE=$(3) SDC_CORNER=$(4) $(if $(6),SDC_SPEF=$(6)) \
+# netlist, top, constraints, corner, log and optional parasitics; the period variable is unset so that
+# a file that still reads it fails
+read_sdc_alone = { env -u SYM_PERIOD SDC_NETLIST=$(1) SDC_TOP=$(2) SDC_FILE=$(3) SDC_CORNER=$(4) $(if $(6),SDC_SPEF=$(6)) \
     $(STA) -no_init -exit flow/sdc_read.tcl > $(5) 2>&1 && ! grep -E "^(Warning|Error)" $(5); }
 
 test-handoff-sdc:
@@ -211,6 +229,37 @@ test-handoff-sdc:
 	! $(call read_sdc_alone,tests/cases/checks/reset_paths_bad.v,reset_paths_bad,tests/cases/checks/handoff_bad.sdc,slow,$(FLOW)/handoff_bad.log)
 	grep -q 'invalid command name "at_mean_arrival"' $(FLOW)/handoff_bad.log
 	@echo "constraints read check failed on tests/cases/checks/handoff_bad.sdc as it must"
+	printf "sym_clk 1.0 1.0 1.0 a/CLK\ncfg_clk 1.0 1.0 1.0 b/CLK\n" > $(FLOW)/handoff_arrivals.txt
+	! $(PYTHON) scripts/handoff_sdc.py $(FUNC_SDC) slow=$(FLOW)/handoff_arrivals.txt --routed none \
+	    -o $(FLOW)/handoff_no_period.sdc 2> $(FLOW)/handoff_no_period.log
+	grep -F "no value given for" $(FLOW)/handoff_no_period.log | grep -F "env(SYM_PERIOD)"
+	@echo "hand-off constraints without a grade's period were refused as they must be"
+
+# the views' LEF against release 2.0's: outline and pins must be equal, obstructions are reported by layer.
+# The reference is a summary of release 2.0's LEF, which make lef-reference rewrites from LEF_RELEASE.
+LEF_REFERENCE := signoff/frx_2_0.lef_summary
+LEF_RELEASE ?=
+LEF_RELEASE_SOURCE ?= release 2.0's LEF of release run R23 at commit b9079c7 (byte-identical to release run R20's)
+
+.PHONY: lef-compare lef-reference test-lef-compare
+
+lef-compare: $(VIEWS)/$(TOP).lef
+	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $<
+
+lef-reference:
+	@test -n "$(LEF_RELEASE)" || { echo "lef-reference: give release 2.0's LEF with LEF_RELEASE=PATH"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py --summarize $(LEF_RELEASE) --source "$(LEF_RELEASE_SOURCE)" -o $(LEF_REFERENCE)
+
+# a LEF written from the reference must compare equal, and the same with sym_clk moved 2 um up the west edge must not
+test-lef-compare:
+	@mkdir -p $(FLOW)
+	awk -v moved= -f tests/cases/checks/summary_to_lef.awk $(LEF_REFERENCE) > $(FLOW)/lef_same.lef
+	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(FLOW)/lef_same.lef > $(FLOW)/lef_same.log
+	awk -v moved=sym_clk -f tests/cases/checks/summary_to_lef.awk $(LEF_REFERENCE) > $(FLOW)/lef_moved_pin.lef
+	! $(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(FLOW)/lef_moved_pin.lef > $(FLOW)/lef_moved_pin.log
+	grep "^  pin sym_clk: " $(FLOW)/lef_moved_pin.log
+	grep "^lef_compare: 1 differences in outline and pins" $(FLOW)/lef_moved_pin.log
+	@echo "LEF comparison failed on the reference with sym_clk moved as it must"
 
 # interface tables of the integration notes, from the views of the run named by RUN (make view-tables RUN=R08)
 view-tables:
@@ -221,7 +270,7 @@ view-tables:
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan full-nets \
-    mode-timing
+    mode-timing lef-compare
 
 # the floorplan check and the count of full nets near the spares read the final layout
 FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
@@ -252,8 +301,10 @@ signoff:
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-# setup and hold of both modes at both corners, on a routed stage's scaled parasitics
+# setup and hold of both modes at both corners, on a routed stage's scaled parasitics, with the flow's
+# symbol clock period (the 130 MHz grade's unless SYM_PERIOD is given)
 mode-timing: $(FINAL)/final.odb
+	@echo "mode-timing: sym_clk period $(SYM_PERIOD) ns in func, 40 ns in shift"
 	for mode in func shift; do \
 	    FLOW_MODE=$$mode FLOW_IN=$(FINAL)/final.odb FLOW_SDC=constraints/$$mode.sdc \
 	        $(PNR) flow/mode_slacks.tcl > $(FINAL)/timing_$$mode.log 2>&1 || { tail -20 $(FINAL)/timing_$$mode.log; exit 1; }; \
@@ -300,7 +351,9 @@ unit:
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci signoff-ci-118 place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths test-exceptions test-handoff-sdc test-bench-faults test-prove-mutants test-catch-mutants equiv early unit model
+CI_STEPS := signoff-ci signoff-ci-118 place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths \
+    test-exceptions test-handoff-sdc test-lef-compare test-verif-throughput test-bench-faults test-prove-mutants test-catch-mutants \
+    equiv early unit model
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
@@ -309,7 +362,9 @@ signoff-ci:
 signoff-ci-118:
 	signoff run signoff/frx.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_118
 
+# the flow and the early sign-off run at the 130 MHz grade's period, SYM_PERIOD's default
 ci:
+	@echo "ci: sym_clk period $(SYM_PERIOD) ns, early sign-off with $(SIGNOFF_CONFIG)"
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); echo "=== $$step"; \

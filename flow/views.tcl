@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] load.tcl]
 
 set out_dir $::env(FLOW_OUT)
 set corner $::env(FLOW_CORNER)
+
+# with a second corner loaded the model of one corner is written with the other's delays
+if {$corners ne [list $corner]} {
+    error "views: the session holds corners $corners, so run it with FLOW_CORNER alone"
+}
+
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

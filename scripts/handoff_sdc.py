@@ -4,7 +4,9 @@
 The project's constraints count port budgets from at_mean_arrival, which only the sign-off command
 defines: the clock arrival at the register nearest the mean, late for -max and early for -min delays.
 Each use becomes a plain -clock with that arrival added to the delay (inputs) or taken from it
-(outputs). Arrivals differ between corners, so each corner gets a file of its own.
+(outputs). Arrivals differ between corners, so each corner gets a file of its own. Values that the project's
+constraints take from the environment (the grade's symbol clock period) are written in as numbers,
+so each grade gets a file of its own as well.
 """
 import argparse
 import re
@@ -14,7 +16,8 @@ from pathlib import Path
 ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+)( -max| -min)? (.*)$")
 SOURCE = re.compile(r"^source\s+\S*/signoff/sdc\.tcl$")
-HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "{*}$")
+ENVIRONMENT = re.compile(r"\$(?:::)?env\((\w+)\)")
+HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "{*}$", "env(")
 
 
 def read_arrivals(path):
@@ -47,12 +50,23 @@ def shifted(delay, variable, sign):
     return f"[expr {{{delay} {sign} ${variable}}}]"
 
 
-def convert(lines, corner, arrivals, source_name, routed_name):
+def fixed(line, number, values):
+    def value(match):
+        if match.group(1) not in values:
+            raise ValueError(f"line {number}: no value given for {match.group(0)} (--set {match.group(1)}=VALUE)")
+        return values[match.group(1)]
+    return ENVIRONMENT.sub(value, line)
+
+
+def convert(lines, corner, arrivals, source_name, routed_name, values, grade):
     clocks = {}
     out = [
         f"# generated from {source_name} by scripts/handoff_sdc.py, with the {corner} corner's clock arrivals of {routed_name}",
-        "",
     ]
+    if values:
+        settings = ", ".join(f"{name} = {value}" for name, value in sorted(values.items()))
+        out.append(f"# for the {grade} grade, {settings}")
+    out.append("")
     skip_blank = False
     for number, line in enumerate(lines, 1):
         text = line.strip()
@@ -63,6 +77,13 @@ def convert(lines, corner, arrivals, source_name, routed_name):
             skip_blank = False
             continue
         skip_blank = False
+
+        # a value from the environment is this grade's number, so the comment on where it comes from is dropped
+        if ENVIRONMENT.search(line):
+            while out and out[-1].lstrip().startswith("#"):
+                out.pop()
+            line = fixed(line, number, values)
+            text = line.strip()
 
         match = ARRIVAL.match(text)
         if match:
@@ -105,13 +126,23 @@ def main():
     parser.add_argument("constraints")
     parser.add_argument("arrivals", help="CORNER=FILE, with one line a clock as flow/arrivals.tcl writes it")
     parser.add_argument("--routed", required=True, help="routed database named in the first line")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="value of an environment variable that the constraints read")
+    parser.add_argument("--grade", default="", help="grade named in the heading when values are set")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    values = {}
+    for setting in args.set:
+        name, equals, value = setting.partition("=")
+        if not equals or not re.fullmatch(r"[0-9.]+", value):
+            sys.exit(f"handoff_sdc: --set {setting}: give NAME=NUMBER")
+        values[name] = value
 
     corner, _, path = args.arrivals.partition("=")
     source = Path(args.constraints)
     try:
-        lines = convert(source.read_text().splitlines(), corner, read_arrivals(path), args.constraints, args.routed)
+        lines = convert(source.read_text().splitlines(), corner, read_arrivals(path), args.constraints, args.routed,
+                        values, args.grade)
     except (ValueError, KeyError) as error:
         sys.exit(f"handoff_sdc: {args.constraints}: {error}")
     Path(args.output).write_text("\n".join(lines) + "\n")

@@ -71,3 +71,10 @@ def relative(path):
         return pathlib.Path("build") / named if base == (ROOT / "build").resolve() else named
     return path
 
+
+
+def environ_template(variable):
+    template = os.environ.get(variable)
+    if not template:
+        print(f"{variable} is not set: give the simulator command with {{top}} and {{files}}")
+    return template
