@@ -6,10 +6,10 @@ export PYTHONDONTWRITEBYTECODE = 1
 export VERIF_SIM_RTL = $(SIMULATE) --seed 1 --threads 4 --build-threads 4 --top {top} -f {files}
 export VERIF_SIM_GATES = $(SIMULATE) -nospecify --seed 1 --threads 4 --build-threads 4 --top {top} -f {files}
 
-.PHONY: verif verif-scan verif-reset verif-reset-gates verif-latency verif-latency-rtl verif-latency-gates \
-        test-verif test-verif-scan test-verif-reset test-verif-latency
+.PHONY: verif verif-scan verif-reset verif-reset-gates verif-latency verif-latency-rtl verif-latency-gates verif-throughput \
+        test-verif test-verif-scan test-verif-reset test-verif-latency test-verif-throughput
 
-verif: verif-scan verif-reset verif-latency
+verif: verif-scan verif-reset verif-latency verif-throughput
 
 verif-scan:
 	$(PYTHON) verif/scan/run.py --netlist $(VERIF_NETLIST) --work $(VERIF)/scan
@@ -28,8 +28,12 @@ verif-latency-rtl:
 verif-latency-gates:
 	$(PYTHON) verif/latency/run.py --netlist $(VERIF_NETLIST) --work $(VERIF)/latency_gates
 
+# the workload at each grade's symbol clock period against that grade's minimum
+verif-throughput:
+	$(PYTHON) verif/throughput/run.py $(addprefix --config ,$(GRADE_CONFIGS)) --work $(VERIF)/throughput
+
 # each check must fail on its bad input
-test-verif: test-verif-scan test-verif-reset test-verif-latency
+test-verif: test-verif-scan test-verif-reset test-verif-latency test-verif-throughput
 
 test-verif-scan:
 	! $(PYTHON) verif/scan/run.py --netlist tests/cases/checks/bad_netlist.v --work $(VERIF)/scan_bad
@@ -80,3 +84,10 @@ test-catch-mutants:
 	    --work $(VERIF)/mutants/track_sine_sign_catch > $(VERIF)/mutants_uncaught.txt 2>&1
 	grep "track_sine_sign.patch NOT caught" $(VERIF)/mutants_uncaught.txt
 	@echo "mutant catch failed on tests/cases/checks/track_sine_sign.patch as it must"
+
+# the 130 MHz grade's minimum is not met at the 118 MHz grade's period
+test-verif-throughput:
+	@mkdir -p $(VERIF)
+	! $(PYTHON) verif/throughput/run.py --config signoff/frx_130.toml --period 8.47 --work $(VERIF)/throughput_bad > $(VERIF)/throughput_bad.txt
+	grep "^throughput frx_130: .* at 8.47 ns misses the minimum of 130.0 Msym/s" $(VERIF)/throughput_bad.txt
+	@echo "throughput check failed at 8.47 ns against the 130 MHz grade's minimum as it must"
