@@ -229,6 +229,9 @@ test-handoff-sdc:
 	! $(call read_sdc_alone,tests/cases/checks/reset_paths_bad.v,reset_paths_bad,tests/cases/checks/handoff_bad.sdc,slow,$(FLOW)/handoff_bad.log)
 	grep -q 'invalid command name "at_mean_arrival"' $(FLOW)/handoff_bad.log
 	@echo "constraints read check failed on tests/cases/checks/handoff_bad.sdc as it must"
+	! $(call read_sdc_alone,tests/cases/checks/reset_paths_bad.v,reset_paths_bad,tests/cases/checks/handoff_unconstrained.sdc,slow,$(FLOW)/handoff_unconstrained.log)
+	grep "^Warning: q is an unconstrained endpoint" $(FLOW)/handoff_unconstrained.log
+	@echo "constraints read check failed on tests/cases/checks/handoff_unconstrained.sdc as it must"
 	printf "sym_clk 1.0 1.0 1.0 a/CLK\ncfg_clk 1.0 1.0 1.0 b/CLK\n" > $(FLOW)/handoff_arrivals.txt
 	! $(PYTHON) scripts/handoff_sdc.py $(FUNC_SDC) slow=$(FLOW)/handoff_arrivals.txt --routed none \
 	    -o $(FLOW)/handoff_no_period.sdc 2> $(FLOW)/handoff_no_period.log

@@ -11,13 +11,17 @@ ROOT = Path(__file__).resolve().parent.parent
 # transition at the block's inputs and clock pins where the tables are read, in ns
 TRANSITION_NS = 0.1
 
-# interfaces with their ports, clock, period and budget in ns, as the specification sets them
+# the grades of the one routed database and their symbol clock periods in ns
+GRADES = [("frx_130", 7.69), ("frx_118", 8.47)]
+SYM_PERIODS = tuple(period for _, period in GRADES)
+
+# interfaces with their ports, clock, periods and budget in ns, as the specification sets them
 INTERFACES = [
-    ("Symbol input", r"sym_(valid|sof|iq\[\d+\])", "sym_clk", 8.47, 3.4, None),
-    ("LDPC", r"ldpc_.*", "sym_clk", 8.47, 3.8, 3.8),
-    ("Deframer", r"dfr_.*", "sym_clk", 8.47, 4.2, 4.2),
-    ("Register port", r"cfg_(req|ack|write|addr\[\d+\]|wdata\[\d+\]|rdata\[\d+\])", "cfg_clk", 40.0, 20.0, 20.0),
-    ("SRAM BIST", r"bist_.*", "sym_clk", 8.47, 4.2, 4.2),
+    ("Symbol input", r"sym_(valid|sof|iq\[\d+\])", "sym_clk", SYM_PERIODS, 3.4, None),
+    ("LDPC", r"ldpc_.*", "sym_clk", SYM_PERIODS, 3.8, 3.8),
+    ("Deframer", r"dfr_.*", "sym_clk", SYM_PERIODS, 4.2, 4.2),
+    ("Register port", r"cfg_(req|ack|write|addr\[\d+\]|wdata\[\d+\]|rdata\[\d+\])", "cfg_clk", (40.0,), 20.0, 20.0),
+    ("SRAM BIST", r"bist_.*", "sym_clk", SYM_PERIODS, 4.2, 4.2),
 ]
 LOADS_FF = [(r"dfr_.*", 25.0), (r".*", 10.0)]
 SCAN_PORTS = r"scan_(en|in\[\d+\]|out\[\d+\])|test_mode"
@@ -197,11 +201,17 @@ def interface_rows(corners, estimate, pattern):
 def interface_tables(corners, estimate):
     header = ["Corner", "Input bits", "Setup (ns)", "Hold (ns)", "Output bits", "Clock to output (ns)"]
     lines = []
-    for title, pattern, clock, period, budget_in, budget_out in INTERFACES:
+    for title, pattern, clock, periods, budget_in, budget_out in INTERFACES:
         budgets = f"{budget_in:g} ns in" + (f" and {budget_out:g} ns out" if budget_out else "")
         lines += [title, "~" * len(title), ""]
-        lines += [f"Clock ``{clock}`` at {period:g} ns. The specification's budget is {budgets}, which leaves",
-                  f"{period - budget_in:.2f} ns of the period to the block.", ""]
+        if len(periods) == 1:
+            lines += [f"Clock ``{clock}`` at {periods[0]:g} ns. The specification's budget is {budgets}, which leaves",
+                      f"{periods[0] - budget_in:.2f} ns of the period to the block.", ""]
+        else:
+            grades = " and ".join(f"{period:g} ns ({name})" for name, period in GRADES)
+            shares = " and ".join(f"{period - budget_in:.2f} ns at {period:g} ns" for period in periods)
+            lines += [f"Clock ``{clock}`` at {grades}. The specification's budget is {budgets}, which",
+                      f"leaves {shares} to the block.", ""]
         lines += list_table(header, interface_rows(corners, estimate, pattern))
     lines += ["Scan", "~~~~", ""]
     lines += ["The models are of the functional mode, in which the scan ports keep half the period of",
@@ -286,7 +296,9 @@ def arrival_rows(views):
     rows = []
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
-            text = (views / f"frx_{mode}_{corner}.sdc").read_text()
+            # the arrivals do not depend on the grade, so the first grade's file serves for both
+            name = f"{GRADES[0][0]}_{mode}" if mode == "func" else f"frx_{mode}"
+            text = (views / f"{name}_{corner}.sdc").read_text()
             found = {}
             for variable, side, value in re.findall(r"^set (\w+)_(early|late) ([-\d.]+)$", text, re.M):
                 clock = re.search(rf"-clock (\w+) -(?:max|min) [^\n]*?\${variable}_(?:early|late)\b", text)
@@ -332,6 +344,16 @@ def library_rows(corners):
     return rows, estimate, temperatures
 
 
+def minimum_period(path, clock):
+    text = Path(path).read_text()
+    pattern = (rf'related_pin\s*:\s*"{clock}"\s*;\s*timing_type\s*:\s*minimum_period\s*;\s*'
+               r'rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-\d.]+)"')
+    match = re.search(pattern, text)
+    if not match:
+        raise SystemExit(f"view_tables: {path} gives {clock} no minimum period")
+    return float(match.group(1))
+
+
 def conditions(attrs):
     return f"{float(attrs['nom_voltage']):.2f} V, {float(attrs['nom_temperature']):g} C"
 
@@ -369,17 +391,24 @@ def main():
         + ".",
         "",
     ]
+    periods = {corner: minimum_period(views / f"frx_{corner}.lib", "sym_clk") for corner in ("slow", "fast")}
+    below = "below both grades' periods" if max(periods.values()) <= min(SYM_PERIODS) else "above a grade's period"
+    lines += ["Setup, hold and clock to output count from the clock edge and do not depend on the period, so",
+              "the same two models serve both grades. The models give ``sym_clk`` a minimum period of",
+              f"{periods['slow']:.3f} ns at the slow corner and {periods['fast']:.3f} ns at the fast corner, {below}.", ""]
     if any(estimate.values()):
         lines += ["Figures marked as estimates rest on a typical-only SRAM model.", ""]
     lines += interface_tables(corners, estimate)
     lines += ["Pins and obstructions", "---------------------", ""]
     lines += lef_tables(views / "frx.lef")
     lines += ["Clock arrivals in the constraints", "---------------------------------", ""]
-    lines += ["The constraints of each mode and corner (``frx_func_slow.sdc`` and the three like it) count",
-              "the port budgets from these clock arrivals of their own corner, in ns after the edge at the",
+    lines += ["The functional constraints are written for each grade and corner (``frx_130_func_slow.sdc``,",
+              "``frx_118_func_slow.sdc`` and their fast counterparts) with the grade's symbol clock period, and the",
+              "shift constraints for each corner (``frx_shift_slow.sdc``, ``frx_shift_fast.sdc``). Each file counts",
+              "the port budgets from these clock arrivals of its own corner, in ns after the edge at the",
               "clock pin, at the register nearest the mean arrival over the clock's registers. The early",
               "arrival goes into the -min delays and the late one into the -max delays, added at the",
-              "inputs and taken off at the outputs.", ""]
+              "inputs and taken off at the outputs. The arrivals are the same for both grades.", ""]
     lines += list_table(["Mode", "Clock", "Corner", "Early (ns)", "Late (ns)"], arrival_rows(views))
     lines += ["Libraries behind the views", "--------------------------", ""]
     lines += ["Each model was written with these Liberty files of the PDK (``libs.ref`` of ihp-sg13g2).", ""]
