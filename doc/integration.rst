@@ -10,15 +10,13 @@ come from run R19, whose rebuild the release run R20 repeated, unless another ru
 Views
 -----
 
-``make views`` writes the hand-off views of release 2.0 into ``build/views`` from the final
-routed layout, the database of the ECO stage. Release 2.0 keeps release 1.1's outline, pins, pin
-order, macro places and orientations and supply grid, so the chip's floorplan takes it without
-change. For the chip, two things differ from release 1.1. The block holds 94 groups of spare
-cells for metal-only ECOs (specification, Spare cells), and the views carry one SPEF for each
-corner in place of one nominal SPEF. The LEF's outline and every pin's layer and shape equal
-release 1.1's (``scripts/lef_compare.py``, run R20), while its obstructions and the
-pins' antenna figures follow the new routing. The chip should take all the views of one release
-together.
+``make views`` writes the hand-off views of release 3.0 into ``build/views`` from the final
+routed layout, the database of the ECO stage. One database serves both grades, 130 MHz
+(``sym_clk`` at 7.69 ns) and 118 MHz (8.47 ns). Release 3.0 keeps release 2.0's outline, pins,
+pin order, macro places and orientations and supply grid, so the chip's floorplan takes it
+without change. The LEF's outline and every pin's name, direction, layer and shape equal release
+2.0's (``make lef-compare`` against ``signoff/frx_2_0.lef_summary``), while its obstructions
+follow the new routing. The chip should take all the views of one release together.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +29,20 @@ together.
      - abstract, 2475.84 x 1776.60 um, class BLOCK
    * - ``frx_slow.lib``, ``frx_fast.lib``
      - timing models at slow_1p08V_125C and fast_1p32V_m40C, each written in a session of its
-       own from its corner's SPEF and constraints without the driving cell
+       own from its corner's SPEF and constraints without the driving cell. Their setup, hold
+       and clock-to-output arcs do not depend on the period, so both grades use the same two
+       files.
    * - ``frx.v``
      - routed netlist, scan chains stitched
    * - ``frx_slow.spef``, ``frx_fast.spef``
      - parasitics of the routed layout at each corner, the extracted capacitance multiplied by
        1.12 at the slow corner and 0.88 at the fast one, as the sign-off times it
-   * - ``frx_func_slow.sdc``, ``frx_func_fast.sdc``, ``frx_shift_slow.sdc``,
-       ``frx_shift_fast.sdc``
-     - constraints of each mode at each corner, with that corner's clock arrivals of the routed
-       tree as numbers
+   * - ``frx_130_func_slow.sdc``, ``frx_130_func_fast.sdc``
+     - functional constraints of the 130 MHz grade at each corner
+   * - ``frx_118_func_slow.sdc``, ``frx_118_func_fast.sdc``
+     - functional constraints of the 118 MHz grade at each corner
+   * - ``frx_shift_slow.sdc``, ``frx_shift_fast.sdc``
+     - scan shift constraints at each corner, the same at both grades (40 ns)
 
 The project's constraints count each port budget from the clock arrival at the register
 nearest the mean arrival, which the sign-off command's ``at_mean_arrival`` gives as a reference
@@ -58,7 +60,10 @@ the arrivals of its own corner only and is read as it is, with no variable set b
 ``frx.v``, its corner's SPEF and the kit's Liberty, without an error or warning and with a
 clean ``check_setup``. The only registers without a clock are the 94 spare flip-flops
 (``spare_*_flop_1``), whose clock pins are tied low, and the check counts them apart. The chip's
-timing will list the same 94 clock pins as unclocked. ``make test-handoff-sdc`` shows the same read failing on constraints that
+timing will list the same 94 clock pins as unclocked. In shift, the 384 read-data flops of the
+512x64 wrappers have no timed data input, because their only data comes from macros whose clock
+is stopped in shift. The check lets through only endpoints whose every start is such a macro
+output, and the chip's timing will list them as unconstrained in shift. ``make test-handoff-sdc`` shows the same read failing on constraints that
 still call ``at_mean_arrival``.
 
 The files were compared with the project's constraints on the views rebuilt from release 1.0,
@@ -69,42 +74,34 @@ the outputs agreed within 1 ps.
 The reference model is ``model/frx_model`` (Python 3.11 with NumPy), and its README says how to
 compare it with captured ports.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 adds STATUS bit 5 (LDPC_STALL) and reads 0x4652_5804 in ID, so that software tells it
-from release 2.0 (interface specification). It is made in metal on release 2.0, and for the chip
-it changes the following. ``make eco-views`` writes its views into ``build/eco/ldpc_stall/views``,
-with the same files as release 2.0's. The figures are from run R22.
+Release 3.0 has release 2.1's function, registers and port behaviour (ID 0x4652_5804), and is
+a new base laid out again from synthesis. For the chip it changes the following.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Release 2.1 against release 2.0
-   * - Masks
-     - Only Metal1 to Metal5 and Via1 to Via4 differ (9 of the GDS's 34 layers, ``make
-       mask-list``). Every base layer, TopVia1 and TopMetal1 are unchanged, and the rebuilt base
-       equals release 2.0's as released by release run R20 (``signoff/frx_2_0.base``).
-   * - Cells
-     - None added, removed, resized or moved. 21 of the 1,692 spare cells are in use, in groups
-       42, 7, 6, 20, 33, 40 and 19 (specification, Release 2.1 ECO).
-   * - LEF
-     - Outline, the 509 pins and their antenna figures equal release 2.0's. The obstructions on
-       Metal2 to Metal5 follow the new wires (Metal2 4,091 to 4,089 rectangles, Metal5 3,888 to
-       3,882).
-   * - Timing
-     - Clock insertion and skew are unchanged (2.175 ns and 0.398 ns at the slow corner). The flag
-       register is one more ``sym_clk`` sink, clocked from the LDPC port registers' branch net, and
-       the port budgets and constraints are release 2.0's.
+     - Release 3.0 against release 2.1
+   * - Grade
+     - Signed off at 130 MHz and at 118 MHz on one database. The port budgets in ns are the same
+       at both grades.
+   * - Constraints and models
+     - One set of functional constraints for each grade and corner, and one Liberty for each
+       corner that serves both grades.
+   * - Pins and outline
+     - The same outline and the same 509 pins, with the same layers and shapes, as release 2.0
+       and 2.1. Obstructions follow the new routing.
    * - Scan
-     - Chain 6 grows from 966 to 967 flip-flops, with the flag register (``spare_42_flop_1``)
-       between ``u_dint_rd.beat_data[7]`` and ``u_dint_rd.beat_data[69]``, so the chip's test
-       patterns change. 93 spare flip-flops stay off the chains, and the constraints read check
-       counts their 93 tied clock pins apart.
-   * - Registers
-     - STATUS bit 5 reads the stall flag, and ID reads 0x4652_5804.
+     - The same 8 chains on the same ports, with new lengths (Scan below), so the chip's test
+       patterns change.
+   * - Spares
+     - 94 groups of 19 cells, each with one delay cell more than release 2.0's. The ID's
+       version byte comes from a row of 16 tie cells at the ID read logic (specification, Spare
+       cells), so a metal-only release can change it by one via a bit.
 
 Physical
 --------
