@@ -243,3 +243,31 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.7% of 4.31 mm2 core, 21 spares used in 2.1
+   * - R24
+     - release 2.1's function in ``rtl/``, commit 077323b, flow at 7.69 ns
+     - ECO stage; sign-off timing groups at 7.69 ns pass; first placed timing by unit before and
+       after the placement stage's setup repair
+     - +0.196 (sign-off, slow, 7.69 ns)
+     - 0.00
+     - +0.067 (sign-off, shift, fast)
+     - 0
+     - 0 router
+     - 56,998 cells synthesized
+   * - R25
+     - 512x64 read-data flops behind a gate, commit e7148d2, 7.69 ns
+     - ECO stage; sign-off timing groups pass
+     - +0.220 (sign-off, slow, 7.69 ns)
+     - 0.00
+     - +0.069 (sign-off, shift, fast)
+     - 0
+     - 0 router
+     - 55,463 cells synthesized
+   * - R27
+     - both modes repaired in every stage, branch commit 365e6de, 7.69 ns
+     - ECO stage; sign-off slack group passes
+     - +0.139 (sign-off, slow, 7.69 ns)
+     - 0.00
+     - +0.031 (sign-off, both modes, fast)
+     - 0
+     - 0 router
+     - 130 cells changed by the ECO stage
