@@ -90,6 +90,7 @@ set spare_cells {
     oai21 sg13g2_o21ai_1 1
     mux2 sg13g2_mux2_1 1
     xor2 sg13g2_xor2_1 1
+    delay sg13g2_dlygate4sd3_1 1
     diode sg13g2_antennanp 2
     tielo sg13g2_tielo 1
     tiehi sg13g2_tiehi 1
@@ -97,6 +98,9 @@ set spare_cells {
 # each input waits at the value that lets the gate's other inputs through, so an eco that uses part of a
 # gate moves only the pins it uses; every other input, the flop's clock and scan enable included, is tied low
 set spare_high_pins {nand2 {A B} aoi21 {A1 A2} oai21 B1 flop RESET_B}
+# the tie pairs of the ID's version byte, by bit, and how far from their readers the row may go
+set version_tie_pattern {^u_regs\.u_version\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$}
+set version_row_search_um 60.0
 
 # clock trees
 set clock_cluster_size 8
@@ -124,7 +128,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# eco on the routed database, repaired on the extracted wires scaled per corner
+# eco on the routed database, repaired on the extracted wires scaled per corner; hold in both modes is brought
+# back to 0.1 ns there, because detailed routes left functional hold at +0.017 ns and the shift links at +0.078 ns
 set eco_cap_margin_percent 5
 set eco_setup_margin_ns 0.05
-set eco_hold_margin_ns 0.05
+set eco_hold_margin_ns 0.1
