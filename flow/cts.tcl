@@ -107,6 +107,37 @@ dict for {tap iterms} $taps {
     dict set merged $tap $nearest
 }
 
+# a large tap is halved across its longer side, as local trees of 1000 sinks or more run a level deeper
+set splitting 1
+while {$splitting} {
+    set splitting 0
+    dict for {tap iterms} $taps {
+        if {[llength $iterms] <= $clock_tap_max_sinks} {
+            continue
+        }
+        set points {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+            set points [lsort -integer -index 0 $points]
+            set halves {west east}
+        } else {
+            set points [lsort -integer -index 1 $points]
+            set halves {south north}
+        }
+        set middle [expr {[llength $points] / 2}]
+        dict set taps ${tap}_[lindex $halves 0] [lmap point [lrange $points 0 $middle-1] {lindex $point 2}]
+        dict set taps ${tap}_[lindex $halves 1] [lmap point [lrange $points $middle end] {lindex $point 2}]
+        dict unset taps $tap
+        set splitting 1
+        break
+    }
+}
+
 # one tap buffer at the center of its sinks
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 proc add_buffer {name x y} {
@@ -158,11 +189,16 @@ set spine_center_x [expr {($west_edge + $east_edge) / 2}]
 set spine_center_y [expr {[$core yMin] + $core_height / 2}]
 set root [add_buffer clock_trunk_0 $pin_x $pin_y]
 [$root findITerm A] connect $clock_net
-set hub [add_buffer clock_hub $spine_center_x $spine_center_y]
+
+# two hub buffers side by side share the branches by side of the spine center
+set hub [add_buffer clock_hub_west $spine_center_x $spine_center_y]
+set east_hub [add_buffer clock_hub_east $spine_center_x $spine_center_y]
 repeat_line clock_trunk $root $hub $pin_x $pin_y $spine_center_x $spine_center_y
+[$east_hub findITerm A] connect [[$hub findITerm A] getNet]
 dict for {tap buffer} $tap_buffers {
     lassign [$buffer getLocation] x y
-    repeat_line clock_branch_$tap $hub $buffer $spine_center_x $spine_center_y $x $y
+    set driver [expr {$x < $spine_center_x ? $hub : $east_hub}]
+    repeat_line clock_branch_$tap $driver $buffer $spine_center_x $spine_center_y $x $y
 }
 
 # gates wait on a holding buffer beside the hub until the local trees stand
@@ -209,13 +245,6 @@ proc arrival {pin} {
         error "cts: no sym_clk arrival at [get_full_name $pin]"
     }
     return $late
-}
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [arrival $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
 }
 proc sinks_below {pin} {
     return [get_fanout -from [get_pins $pin] -endpoints_only -trace_arcs all]
@@ -283,6 +312,7 @@ proc nearest_net {gate nets} {
 # tap's; the sram gate beside it hangs a set number of levels lower, which advances the sram clock by
 # about the levels left; a 256x64 sram gate, whose read has room, hangs one level above the leaves,
 # and any other gate two levels above them, as the gate is slower than a buffer
+set gate_nets [dict create]
 foreach gate $gates {
     lassign [$gate getLocation] gate_x gate_y
     set nearest {}
@@ -302,9 +332,22 @@ foreach gate $gates {
                 lappend gated $iterm
             }
         }
-        set nearest [tap_of {*}[centroid $gated]]
-        if {[dict exists $merged $nearest]} {
-            set nearest [dict get $merged $nearest]
+        lassign [centroid $gated] gated_x gated_y
+        set band [tap_of $gated_x $gated_y]
+        if {[dict exists $merged $band]} {
+            set band [dict get $merged $band]
+        }
+        set nearest_distance 1e12
+        dict for {tap buffer} $tap_buffers {
+            if {$tap ne $band && ![string match ${band}_* $tap]} {
+                continue
+            }
+            lassign [$buffer getLocation] x y
+            set distance [expr {abs($x - $gated_x) + abs($y - $gated_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $tap
+                set nearest_distance $distance
+            }
         }
     }
     set levels [dict get $tap_levels $nearest]
@@ -333,39 +376,103 @@ foreach gate $gates {
         error "cts: no tree net with room for [$gate getName]"
     }
     puts "cts: [$gate getName] on [$net getName], level $level of tap $nearest"
+    dict set gate_nets [$net getName] $net
+}
+
+# the builder sized each tree buffer for its own loads only, so a buffer that now also drives gates
+# becomes a buf_16 to avoid a slow edge on every flop below it
+dict for {name net} $gate_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match clkbuf_* [$inst getName]]} {
+            $inst swapMaster $buffer_master
+        }
+    }
 }
 set holder_net [[$holder findITerm X] getNet]
 odb::dbInst_destroy $holder
 odb::dbNet_destroy $holder_net
 
-# taps that come early wait behind delay buffers on their branch, so that every tap's flops meet
-# at the latest tap's mean arrival
+# a gate moves beside the root buffer of its own tree, because the only gate cell is a weak one and
+# left at its placed spot it drives up to 0.05 pF of wire with 0.3 ns slew
+foreach gate $gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf_0_* [$inst getName]]} {
+            $gate setLocation {*}[$inst getLocation]
+        }
+    }
+}
+
+# early taps wait behind delay buffers on their branch; each buffer is timed once it is in and kept
+# only if its tap then lies nearer the latest tap's mean with no sink past the tree's latest, because a
+# buf_2 between a long branch wire and a buf_16 takes 0.11 to 0.21 ns rather than a fixed step
+proc tap_figures {buffer} {
+    set arrivals {}
+    foreach pin [sinks_below [$buffer getName]/X] {
+        lappend arrivals [arrival $pin]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+proc insert_delay {buffer name} {
+    global block delay_master
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    [$delay findITerm X] connect $net
+    $input connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    return $delay
+}
+proc remove_delay {buffer delay} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set branch [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $branch
+}
+
 estimate_parasitics -placement
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set tap_means [dict create]
+set tap_figures [dict create]
 dict for {tap buffer} $tap_buffers {
-    dict set tap_means $tap [mean_arrival [sinks_below [$buffer getName]/X]]
+    dict set tap_figures $tap [tap_figures $buffer]
 }
-set latest_mean [tcl::mathfunc::max {*}[dict values $tap_means]]
+set latest_mean 0.0
+set latest_max 0.0
+dict for {tap figures} $tap_figures {
+    lassign $figures mean max
+    set latest_mean [expr {max($latest_mean, $mean)}]
+    set latest_max [expr {max($latest_max, $max)}]
+}
+puts [format "cts: latest tap mean %.3f ns, latest sink %.3f ns" $latest_mean $latest_max]
+
 dict for {tap buffer} $tap_buffers {
-    set wait [expr {$latest_mean - [dict get $tap_means $tap]}]
-    set input [$buffer findITerm A]
-    for {set step 0} {$wait > $clock_delay_step_ns / 2} {incr step} {
-        lassign [$buffer getLocation] x y
-        set delay [odb::dbInst_create $block $delay_master clock_delay_${tap}_$step]
-        set net [odb::dbNet_create $block clock_delay_${tap}_${step}_out]
-        $net setSigType CLOCK
-        [$delay findITerm A] connect [$input getNet]
-        $input disconnect
-        [$delay findITerm X] connect $net
-        $input connect $net
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set wait [expr {$wait - $clock_delay_step_ns}]
+    lassign [dict get $tap_figures $tap] mean max
+    set count 0
+    while 1 {
+        set delay [insert_delay $buffer clock_delay_${tap}_$count]
+        estimate_parasitics -placement
+        lassign [tap_figures $buffer] new_mean new_max
+        if {abs($latest_mean - $new_mean) >= abs($latest_mean - $mean) || $new_max > $latest_max} {
+            remove_delay $buffer $delay
+            break
+        }
+        set mean $new_mean
+        set max $new_max
+        incr count
     }
-    puts [format "cts: tap %s in %.3f ns, flops mean %.3f ns, %d delay buffers" $tap \
-        [arrival [get_pins [$buffer getName]/A]] [dict get $tap_means $tap] $step]
+    puts [format "cts: tap %s in %.3f ns, %d delay buffers, sinks mean %.3f ns, latest %.3f ns" $tap \
+        [arrival [get_pins [$buffer getName]/A]] $count $mean $max]
 }
+estimate_parasitics -placement
 detailed_placement
 
 write_db $out_dir/tree.odb

@@ -107,9 +107,9 @@ set clock_cluster_size 8
 set clock_max_skew_ns 0.3
 set clock_trunk_step_um 800.0
 set clock_delay_buffer sg13g2_buf_2
-set clock_delay_step_ns 0.08
-set clock_sram_gate_depth 2
+set clock_sram_gate_depth 1
 set clock_tap_min_sinks 16
+set clock_tap_max_sinks 600
 set clock_spine_bands 4
 set clock_trunk_layers Metal4-Metal5
 set clock_root_buffer sg13g2_buf_16

@@ -91,7 +91,7 @@ is a fault of the settings, which were unchanged from release 1.1.
 The planned tree
 ----------------
 
-``flow/cts.tcl`` now builds the tree by hand above the taps and leaves the local trees to the
+The first planned tree (run t4) was built by hand above the taps, with the local trees left to the
 builder:
 
 - Sinks are sorted into taps by place: the bands of each macro column, cut at the macros' centers,
@@ -202,7 +202,7 @@ flops.
      - +0.001 / +0.051
      - +0.079 / +0.101 (20)
 
-Run t4 is the one committed. Its clock report:
+Run t4 was the first planned tree committed. Its clock report:
 
 .. code-block:: text
 
@@ -233,21 +233,171 @@ their limits. t0's second tree clocked every read gate from a leaf of its tap, s
 flops came 0.5 to 0.6 ns after their macro's clock, and t1 hung the gates by estimated arrival,
 which missed the routed arrival by up to 0.7 ns (``clockgate$_12`` drives its flops at 2.811 ns).
 
+Second attempt
+--------------
+
+The second attempt runs on the placement of the current main branch (both-mode repair, spare delay
+cells, the ID tie row), which has more sinks in the LDPC band. The stock tree measures 1.943 ns of
+insertion and 0.359 ns of skew on it.
+
+The routed arrivals of t4 were read again before any change. The estimated tap inputs of its tree
+stage (0.970 to 1.313 ns) lie within 0.02 ns of the routed ones (0.981 to 1.334 ns), so the
+estimate of the trunk and branch wires on Metal4 and Metal5 was sound. What went wrong was the
+step of 0.08 ns that the balance assumed for each ``sg13g2_buf_2``. Routed, the first buffer behind
+a long branch wire takes 0.18 ns and each further one 0.11 to 0.15 ns:
+
+.. code-block:: text
+
+   tap clock_delay_spine_2_0  in 0.760
+   tap clock_delay_spine_2_1  in 0.944
+   tap clock_delay_spine_2_2  in 1.051
+   tap clock_tap_spine_2      in 1.193 sinks   870 min 1.956 max 2.030 mean 2.004
+
+Three buffers were meant to add 0.24 ns and added 0.43 ns, and every balanced tap overshot the
+front-end tap that set the target. The tree step now puts in one buffer at a time, times the tap
+again on the estimated wires, and keeps the buffer only if the tap's mean then lies nearer the
+latest tap's mean and none of its sinks passes the latest sink of the whole tree. With that alone
+(t5) the routed insertion was still 2.310 ns. Reading the latest paths of t5 and of the next
+tree stage showed three more causes, each fixed in turn:
+
+- The single hub ``sg13g2_buf_16`` drove nine branches (0.664 pF, 0.273 ns slew) and took
+  0.285 ns, with 0.237 ns more in each first branch repeater. Two hub buffers side by side now
+  share the branches by side of the spine center (0.39 pF each).
+- Local trees of 1000 sinks or more came out a level deeper (the LDPC band at 1004 sinks had five
+  levels and 0.75 to 0.82 ns of builder latency). A tap of more than 600 sinks is now halved across
+  its longer side, which gives 14 taps of 338 to 622 sinks here, all of four levels or less.
+- Hung gates overloaded the tree buffers that they were hung on, which the builder had sized for
+  their own loads. In t7, ``clkbuf_3_3_0_clock_tap_east_0_east_out`` was an ``sg13g2_buf_2`` with
+  seven loads (0.094 pF, 0.305 ns slew, 0.315 ns), and both the gated LDPC output flops below it
+  and the leaves beside them were the latest sinks at 2.14 to 2.22 ns (estimated). Such a buffer
+  is now made an ``sg13g2_buf_16``.
+- The only clock gate cell (``sg13g2_slgcp_1``) drove the wire to the root buffer of its own tree
+  from its placed spot. Bank 5's read gate took 0.335 ns into 0.047 pF, and the root buffer
+  behind it 0.226 ns on the 0.306 ns slew, which made bank 5's read-data flops the latest sinks in
+  t4, t5 and t6. Every gate is now moved beside its tree's root buffer.
+
+Because the read gates now come about 0.15 ns earlier, the SRAM gates hang one level below the read
+gates instead of two, which keeps the SRAM advance at 0.11 to 0.28 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - tree stage, latest tap mean / latest sink, estimated (ns)
+     - insertion (ns)
+     - skew (ns)
+     - port registers (ns)
+     - 512x64 advance (ns)
+     - setup / hold, tree stage
+     - global route
+     - detailed route
+     - ECO stage, functional (cells changed)
+     - ECO stage, shift
+   * - stock
+     - builder from the pin
+     -
+     - 1.943
+     - 0.359
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - t5
+     - t4 with timed delay buffers
+     - 1.915 / 2.143
+     - 2.310
+     - 0.523
+     - 0.360
+     - 0.025 to 0.182
+     - +0.146 / +0.100
+     - +0.165 / +0.174
+     - +0.247 / +0.041
+     - +0.247 / +0.143 (161)
+     - +12.418 / +0.143
+   * - t6
+     - t5, taps of at most 600 sinks, two hub buffers
+     - 1.879 / 2.145
+     - 2.235
+     - 0.522
+     - 0.406
+     - 0.027 to 0.189
+     - +0.146 / +0.100
+     - -0.452 / +0.168
+     - +0.121 / +0.056
+     - +0.129 / +0.130 (167)
+     - +12.051 / +0.130
+   * - t7
+     - t6, gates beside their root buffers, SRAM gates one level below the read gates
+     - 1.884 / 2.151
+     - not routed
+     -
+     -
+     -
+     - +0.166 / +0.100
+     -
+     -
+     -
+     -
+   * - t8
+     - t7, tree buffers that drive gates made ``sg13g2_buf_16``
+     - 1.828 / 1.869
+     - 1.919
+     - 0.389
+     - 0.315
+     - 0.112 to 0.282
+     - +0.166 / +0.100
+     - -0.403 / +0.183
+     - +0.213 / +0.074
+     - +0.213 / +0.158 (108)
+     - +11.752 / +0.158
+
+t7 was not routed, because its tree stage already put the latest sink at 2.151 ns. Run t8 is the
+one committed. The script was then rid of an unused procedure, and ``make eco`` with it on a copy of
+t8's placement (``t8b``) gave the same figures at every stage and the same clock report:
+
+.. code-block:: text
+
+   clock: 6787 flops and 16 sram clock pins on sym_clk
+   clock: earliest 1.531 ns at u_bank_4.u_macro/A_CLK (sram)
+   clock: latest 1.919 ns at u_bank_2.rdata_q[55]$_DFF_P_/CLK (flop)
+   FIGURE sym_clk_insertion_ns 1.919
+   FIGURE sym_clk_skew_ns 0.389
+   clock: u_bank_0           A_CLK 1.571 ns, 64 read flops mean 1.837 earliest 1.834, advance 0.266 on the mean, 0.263 on the earliest
+   clock: u_bank_1           A_CLK 1.565 ns, 64 read flops mean 1.847 earliest 1.844, advance 0.282 on the mean, 0.279 on the earliest
+   clock: u_bank_2           A_CLK 1.662 ns, 64 read flops mean 1.917 earliest 1.914, advance 0.255 on the mean, 0.252 on the earliest
+   clock: u_bank_3           A_CLK 1.668 ns, 64 read flops mean 1.913 earliest 1.910, advance 0.245 on the mean, 0.242 on the earliest
+   clock: u_bank_4           A_CLK 1.531 ns, 64 read flops mean 1.809 earliest 1.805, advance 0.278 on the mean, 0.275 on the earliest
+   clock: u_bank_5           A_CLK 1.709 ns, 64 read flops mean 1.821 earliest 1.817, advance 0.112 on the mean, 0.107 on the earliest
+   clock: u_bchbuf_0         A_CLK 1.752 ns, 64 read flops mean 1.679 earliest 1.670, advance -0.074 on the mean, -0.083 on the earliest
+   clock: u_bchbuf_1         A_CLK 1.739 ns, 64 read flops mean 1.677 earliest 1.664, advance -0.062 on the mean, -0.075 on the earliest
+   clock: 434 port registers from 1.554 to 1.869 ns
+   FIGURE sym_clk_port_spread_ns 0.315
+
+In t8 the hub buffers switch at 0.49 ns, the tap inputs lie at 0.94 to 1.18 ns routed (0.91 to
+1.18 ns estimated), and the taps' sinks have routed means of 1.577 to 1.850 ns against 1.611 to
+1.848 ns estimated. The local trees take 0.60 to 0.90 ns from tap input to mean, the deepest being
+the small west tap that holds the read gates of banks 0 to 3. The worst setup into the 512x64
+read-data flops (``flow/unit_slacks.tcl`` on t8's routed database) is +0.461 to +0.504 ns for
+banks 0 to 4 and +0.257 ns for bank 5, whose advance is the smallest, against +0.309 to +0.479 ns
+in t4.
+
 Open points
 -----------
 
-- Insertion is 2.277 ns against the plan's aim of 2.0 ns and the stock tree's 1.962 ns. The
-  limit of 2.7 ns is met. About 0.3 ns of it is delay buffers that even out the taps, and those
-  are placed from estimated wires: the two taps with the longest branches (the front-end band and
-  the north spine, which also carry the west banks' read gates) come out 0.1 to 0.15 ns earlier
-  when routed than the estimate says, and balancing them to the latest estimate costs the rest.
-  Balancing on the flops alone (gated ones left out) changed nothing in a trial of the tree step.
-- Skew is 0.499 ns against the aim of 0.5 ns for spread and advance together, with no margin, and
-  the stock tree's 0.313 ns. Bank 5's read-data flops are the latest sinks.
-- The local trees below the taps are four levels deep and take 0.8 to 0.87 ns routed, more than
-  the plan's 0.7 ns. Smaller taps were not tried.
-- The global route stage's setup slack (-0.242 ns) is a stage figure only. The detailed route
-  and ECO stages meet, and the stock tree's global route stage showed -1.612 ns.
+- Skew is 0.389 ns, within the aim of 0.5 ns but above the stock tree's 0.359 ns. Most of it is the
+  SRAM advance, since the earliest sink is bank 4's A_CLK. One tap (the east half of the north
+  spine band, mean 1.577 ns) gets no delay buffer, because one of them would lift its latest sink
+  past the tree's latest.
+- The ECO stage inserts 105 hold buffers in t8 against 20 in t4. Both modes still meet, but where
+  they sit was not traced.
+- The global route stage's setup slack (-0.403 ns) is a stage figure only. The detailed route and
+  ECO stages meet.
+- The stock tree's stage slacks and port-register spread on the current placement are not in this
+  record.
 - Sign-off was not run on any of these databases. The port-register spread is the clock script's
   count of registers that a port reaches, or that reach a port, in ``func``, and not sign-off's.
 - Why the spare cells cost the stock builder a level was not traced into the builder.
