@@ -105,7 +105,12 @@ set version_row_search_um 60.0
 # clock trees
 set clock_cluster_size 8
 set clock_max_skew_ns 0.3
-set clock_trunk_levels 2
+set clock_trunk_step_um 800.0
+set clock_delay_buffer sg13g2_buf_2
+set clock_sram_gate_depth 1
+set clock_tap_min_sinks 16
+set clock_tap_max_sinks 600
+set clock_spine_bands 4
 set clock_trunk_layers Metal4-Metal5
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
