@@ -349,13 +349,49 @@ levels are routed on Metal4 and Metal5 at double width and spacing (about 0.2 ns
 which leaves 1.0 ns of margin against the 2.7 ns limit. Skew must stay within 0.6 ns over every
 flip-flop and SRAM clock pin. ``cfg_clk`` has a small tree in the south spine.
 
-The tree of release 2.0 uses that margin more than release 1.1's did. It has ten levels against
-nine, and the project's clock script reads 2.175 ns of insertion and 0.398 ns of skew at the slow
-corner on the release database (run R19), against 1.639 ns and 0.290 ns. About 0.11 ns of the
-difference is the slow corner's capacitance factor, which the script now applies as the sign-off
-does (2.065 ns on the nominal extraction of the same layout). The tree builder's own estimate
-rose from 1.56 ns to 1.67 ns with the nominal wires on release 2.0's placement, and to 1.95 ns
-with the scaled wires that the stage now uses.
+Release 2.0's tree was one level deeper than release 1.1's (2.175 ns of insertion against
+1.639 ns). Run R26 reproduced both trees from their placements and changed one input at a time:
+0.08 ns of the difference is the clock script's scaled wires, about 0.2 ns is the scaled wire
+model of the tree step, and the level and about 0.23 ns come from the spare groups, without which
+the stock builder makes release 2.0's tree in 9 levels again.
+
+Release 3.0 builds the tree from the data flow instead (``flow/cts.tcl``). The sinks are sorted
+into taps by place: the bands of each macro column between the macros' centers and four bands of
+the spine, a band of fewer than 16 sinks joining its nearest tap, and a tap of more than 600 sinks
+halved across its longer side. A trunk of ``sg13g2_buf_16`` repeaters, one every 800 um, runs
+from the southwest pin to two hub buffers at the spine center, and a branch runs from a hub to
+each tap buffer. Trunk and branches carry double width and spacing on Metal4 and Metal5. The
+tree builder makes the local trees below the taps, at most four levels, and ``cfg_clk`` has its
+own. Each clock gate stands beside the root buffer of its own tree and hangs at a set depth of
+the tap tree: a 512x64 read gate at the top, its SRAM gate one level below, which advances the
+macro clock against its read-data flops, a 256x64 gate one level above the leaves, and any other
+gate two levels above them. Early taps wait behind ``sg13g2_buf_2`` cells on their branch, each
+kept only if the re-timed tap comes nearer the latest tap's mean arrival without any sink passing
+the latest.
+
+.. list-table:: ``sym_clk`` tree at the slow corner on routed wires scaled by 1.12 (run R26, t8)
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+     - Release 3.0
+     - Release 2.0
+   * - insertion, every flip-flop and SRAM clock pin
+     - 2.0 ns
+     - 1.919 ns
+     - 2.175 ns
+   * - skew, flip-flop spread with the SRAM advance
+     - 0.5 ns
+     - 0.389 ns
+     - 0.398 ns
+   * - spread of the 434 registers at the ports
+     - 0.5 ns
+     - 0.315 ns
+     - not measured
+   * - advance of the 512x64 clocks on their read-data flops
+     - as the read needs
+     - 0.112 to 0.282 ns
+     - none planned
 
 Static IR drop
 ~~~~~~~~~~~~~~
