@@ -13,17 +13,3 @@ frx,setup_slack_ns,0.571453
 frx,synth_cells,56598
 frx,timed_endpoints,33370
 frx,wire_length_um,4.76132e+06
-frx_ldpc_stall,bench_throughput_msym_s,118.06
-frx_ldpc_stall,cell_area_um2,1.0976e+06
-frx_ldpc_stall,core_area_um2,4.30707e+06
-frx_ldpc_stall,die_area_um2,4.39858e+06
-frx_ldpc_stall,excepted_endpoints,2712
-frx_ldpc_stall,exceptions,14
-frx_ldpc_stall,hold_slack_ns,0.050524
-frx_ldpc_stall,max_delays_ns,51.47
-frx_ldpc_stall,period_ns,8.47
-frx_ldpc_stall,power_mw,60.3155
-frx_ldpc_stall,setup_slack_ns,0.571452
-frx_ldpc_stall,synth_cells,56441
-frx_ldpc_stall,timed_endpoints,33376
-frx_ldpc_stall,wire_length_um,4.7663e+06
