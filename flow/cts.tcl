@@ -190,14 +190,22 @@ set spine_center_y [expr {[$core yMin] + $core_height / 2}]
 set root [add_buffer clock_trunk_0 $pin_x $pin_y]
 [$root findITerm A] connect $clock_net
 
-# two hub buffers side by side share the branches by side of the spine center
+# two hub buffers side by side share the branches, the western half of the taps on the west hub;
+# each hub stays within the fanout limit of 8 that binds clock nets too
 set hub [add_buffer clock_hub_west $spine_center_x $spine_center_y]
 set east_hub [add_buffer clock_hub_east $spine_center_x $spine_center_y]
 repeat_line clock_trunk $root $hub $pin_x $pin_y $spine_center_x $spine_center_y
 [$east_hub findITerm A] connect [[$hub findITerm A] getNet]
-dict for {tap buffer} $tap_buffers {
+set taps_by_x [lsort -integer -index 1 [lmap {tap buffer} $tap_buffers { list $tap [lindex [$buffer getLocation] 0] }]]
+set west_count [expr {[llength $taps_by_x] / 2}]
+if {[llength $taps_by_x] - $west_count > $clock_cluster_size - 1} {
+    error "cts: [llength $taps_by_x] taps are more than two hubs can drive"
+}
+foreach entry $taps_by_x {
+    set tap [lindex $entry 0]
+    set buffer [dict get $tap_buffers $tap]
     lassign [$buffer getLocation] x y
-    set driver [expr {$x < $spine_center_x ? $hub : $east_hub}]
+    set driver [expr {[lsearch -index 0 $taps_by_x $tap] < $west_count ? $hub : $east_hub}]
     repeat_line clock_branch_$tap $driver $buffer $spine_center_x $spine_center_y $x $y
 }
 
