@@ -401,3 +401,42 @@ Open points
 - Sign-off was not run on any of these databases. The port-register spread is the clock script's
   count of registers that a port reaches, or that reach a port, in ``func``, and not sign-off's.
 - Why the spare cells cost the stock builder a level was not traced into the builder.
+
+On the merged head (R28)
+------------------------
+
+Merged with the both-mode repair, the t8 tree reproduced its figures exactly in build R28, and
+sign-off's timing groups on it failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_hub_east/X 9 (at most 8)
+
+The hubs split the taps by the side of the spine center on which each tap buffer stands, and
+9 of the 14 taps stood east of it. The hubs now share the taps evenly, the western half by tap
+place on the west hub, and the stage stops when a hub would drive more than 8. The rebuilt tree
+is better on every figure, and sign-off's parasitics, electrical, slack and corners groups pass
+on it.
+
+.. list-table:: Routed tree at the slow corner, wires scaled by 1.12 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - t8, 9 taps on the east hub
+     - R28, 7 taps on each hub
+   * - insertion
+     - 1.919
+     - 1.823
+   * - skew over flip-flops and SRAM clock pins
+     - 0.389
+     - 0.368
+   * - port registers
+     - 0.315
+     - 0.271
+   * - 512x64 advance on the mean of the read-data flops
+     - 0.112 to 0.282
+     - 0.131 to 0.279
+   * - ECO stage, functional setup / hold
+     - +0.213 / +0.158
+     - +0.288 / +0.140

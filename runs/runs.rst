@@ -271,3 +271,25 @@ Runs
      - 0
      - 0 router
      - 130 cells changed by the ECO stage
+   * - R26
+     - planned ``sym_clk`` tree, runs t0 to t8 on commit e7148d2's placement, 7.69 ns
+     - ECO stage and the clock script; first planned tree 2.277 ns insertion (t4), second
+       attempt 1.919 ns, skew 0.389 ns (t8); why release 2.0's tree grew a level
+     - +0.213 (flow, slow, t8)
+     - 0.00
+     - +0.158 (flow, both modes, t8)
+     - 0
+     - 0 router
+     - 14 taps, two hubs
+   * - R28
+     - merged head (read gate, spares with delay cells, ID tie row, both modes, planned tree),
+       commit 0740f8b and the hub fix, 7.69 ns
+     - whole sign-off of ``frx_130`` on the stock-tree build: 29 passed, record not yet written;
+       timing groups on the planned-tree build fail fanout of ``clock_hub_east`` (9), pass after
+       the hub fix; own checks pass on the stock-tree build
+     - +0.288 (flow, slow)
+     - 0.00
+     - +0.140 (flow, fast)
+     - 0
+     - 0 router
+     - 1.823 ns insertion, 0.368 ns skew
