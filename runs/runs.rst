@@ -293,3 +293,13 @@ Runs
      - 0
      - 0 router
      - 1.823 ns insertion, 0.368 ns skew
+   * - R29
+     - release 3.0 recorded, commit 105df53, clean checkout, lock compared
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS for ``frx_130`` and ``frx`` (29
+       passed each), own checks pass
+     - +0.308 (sign-off, slow, 7.69 ns); +1.088 at 8.47 ns
+     - 0.00
+     - +0.136 (sign-off, worst, both)
+     - 0
+     - 0 (kit deck, main rules)
+     - 51.0% of 4.31 mm2 core, 75,521 placed cells
