@@ -5,7 +5,7 @@ Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This p
 what the chip needs around it. Port behaviour is in the interface specification and the
 budgets behind these figures are in the specification. The interface tables, pins, clock
 arrivals and libraries are generated from the views and name their run. The other figures
-come from run R19, whose rebuild the release run R20 repeated, unless another run is named.
+come from run R29, whose rebuild the release run R30 repeated, unless another run is named.
 
 Views
 -----
@@ -96,8 +96,9 @@ a new base laid out again from synthesis. For the chip it changes the following.
      - The same outline and the same 509 pins, with the same layers and shapes, as release 2.0
        and 2.1. Obstructions follow the new routing.
    * - Scan
-     - The same 8 chains on the same ports, with new lengths (Scan below), so the chip's test
-       patterns change.
+     - The same 8 chains on the same ports with the same lengths as release 2.1 (Scan below),
+       but the order of the flip-flops follows the new placement, so the chip's test patterns
+       change.
    * - Spares
      - 94 groups of 19 cells, each with one delay cell more than release 2.0's. The ID's
        version byte comes from a row of 16 tie cells at the ID read logic (specification, Spare
@@ -130,11 +131,12 @@ whole core height, and TopMetal2 is free for the chip.
 Clocks and timing
 -----------------
 
-In run R19, ``sym_clk`` reaches the block's port registers 1.92 ns after its pin at the slow
-corner (mean arrival, port skew 0.14 ns), and reaches every flip-flop and SRAM clock pin within
-2.18 ns. ``cfg_clk`` reaches its port registers 0.68 ns after its pin. Release 1.1's arrivals were
-1.59 ns and 0.72 ns, so the chip must rebalance its neighbours' clocks to release 2.0's
-constraints. The port budgets of the
+In run R29, ``sym_clk`` reaches the block's port registers 1.68 ns after its pin at the slow
+corner (mean arrival, port skew 0.28 ns), and reaches every flip-flop and SRAM clock pin within
+1.82 ns. ``cfg_clk`` reaches its port registers 0.61 ns after its pin. Release 2.1's arrivals were
+1.92 ns and 0.68 ns, so the chip must rebalance its neighbours' clocks to release 3.0's
+constraints. The arrivals are the same at both grades, because the tree does not depend on the
+period. The port budgets of the
 specification count from the mean arrival over the clock's registers, so the neighbours' clock
 trees must be balanced to that arrival. The constraints for the chip give it at each corner
 (Clock arrivals in the constraints). ``sym_clk`` and ``cfg_clk`` are asynchronous and need no
@@ -155,8 +157,8 @@ register SCRAMBLE.
 Power
 -----
 
-The block draws 60.3 mW at the typical corner on the sustained workload (sign-off power check,
-run R19). The static drop limit of 3% per rail belongs to the block alone because it
+The block draws 68.8 mW at 130 MHz and 62.5 mW at 118 MHz at the typical corner on the sustained
+workload (sign-off power check, run R29). The static drop limit of 3% per rail belongs to the block alone because it
 is flat. The chip's own drop above TopMetal1 adds to it.
 
 The block's supply pins are vertical TopMetal1 straps, 6 um wide, from about 11 um to 1765.5 um
@@ -215,14 +217,18 @@ and ``make ir`` reads the same list.
      - Power
      - ``VDD``
      - ``VSS``
-   * - sign-off ir check, crossings only (run R19)
+   * - sign-off ir check, crossings only (run R29, 130 MHz)
+     - 68.8 mW, typical corner (1.2 V)
+     - 0.0638%
+     - 0.0620%
+   * - ``make ir``, crossings only (run R29)
+     - 122 mW, slow corner (1.08 V)
+     - 0.376%
+     - 0.602%
+   * - sign-off ir check, crossings only (run R19, release 2.0)
      - 60.3 mW, typical corner (1.2 V)
      - 0.0608%
      - 0.0739%
-   * - ``make ir``, crossings only (run R19)
-     - 107 mW, slow corner (1.08 V)
-     - 0.630%
-     - 0.682%
    * - sign-off ir check, crossings only (run R10, release 1.0)
      - 58.9 mW, typical corner (1.2 V)
      - 0.0605%
@@ -240,8 +246,10 @@ and ``make ir`` reads the same list.
      - 0.394%
      - 1.083%
 
-The crossings rows come from the sign-offs of runs R19 and R10 and from ``make ir`` on their
-routed databases. The whole-pin rows are from the routed database of run R08. In run R19 the
+The crossings rows come from the sign-offs of runs R29, R19 and R10 and from ``make ir`` on their
+routed databases. The whole-pin rows are from the routed database of run R08. In run R29 the
+sign-off's worst ``VDD`` pin lies near (1608, 1543) um and its worst ``VSS`` pin near (805,
+609) um. In run R19 the
 sign-off's worst ``VSS`` pin is the ``sym_clk`` buffer ``clkbuf_5_2__f_sym_clk`` near (806,
 1131) um, and its worst ``VDD`` pin a cell near (1668, 831) um. In run R10 the worst
 ``VSS`` pin lies at the west edge of the central cell area, near (805, 1258) um, on the
@@ -252,9 +260,9 @@ sign-off's worst ``VSS`` pin is the ``sym_clk`` buffer ``clkbuf_5_2__f_sym_clk``
 Test
 ----
 
-Scan is full, in eight chains. In run R19 chains 0, 1, 2 and 5 hold 970 ``sym_clk`` flip-flops
-each, chain 3 holds 971, chain 4 holds 969, chain 6 holds 966 and chain 7 holds 212 ``cfg_clk``
-flip-flops. The 94 spare flip-flops are on no chain, and an ECO that uses one stitches it into
+Scan is full, in eight chains. In run R29 chains 0, 1, 2 and 5 hold 970 ``sym_clk`` flip-flops
+each, chain 3 holds 971, chain 4 holds 969, chain 6 holds 967 and chain 7 holds 212 ``cfg_clk``
+flip-flops (release 2.1: chain 6 held 967 with the flag register, release 2.0 966). The 94 spare flip-flops are on no chain, and an ECO that uses one stitches it into
 the chain of its clock. Shift runs at 40 ns on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which
 also makes each synchronised reset follow its pin. The SRAM macros are never clocked while
 ``scan_en`` is high. The chip's memory test controller reaches all eight macros through the BIST
