@@ -26,7 +26,10 @@ Target                              Design                    Passes when
                                                               netlist rule for ``scan_out``
 =================================== ========================= ==================================
 
-``make verif`` runs the first four. ``VERIF_NETLIST`` defaults to the routed netlist
+``make verif`` runs the first four, and ``make verif-throughput``, which plays the bench's
+``workload`` run on the RTL at each grade's period and fails below that grade's throughput
+(130.0 Msym/s at 7.69 ns, 118.0 Msym/s at 8.47 ns). ``make test-verif-throughput`` shows it failing
+when the 130 MHz grade's minimum is asked of the 8.47 ns period. ``VERIF_NETLIST`` defaults to the routed netlist
 (``build/flow/final/frx.v``), which the ECO stage writes beside the DEF that sign-off reads.
 Another netlist, such as the placed one (``build/flow/place/place.v``), can be given on the make
 command line. Each script copies the netlist into its work folder first, because the flow may
@@ -194,12 +197,36 @@ integration and on the final DEF in a sign-off run. It fails when any of these i
 - the spare groups (specification, Spare cells): numbered without gaps, each with its cells by
   kind, and every standard cell within 150 um of a group;
 - every unused spare with each input on its own group's tie at its value, every output open,
-  and no pin on a clock net or a chain, and every used spare with all inputs connected.
+  and no pin on a clock net or a chain, and every used spare with all inputs connected;
+- the ID's version row: its 16 tie cells, each bit's tie-high and tie-low abutting, each bit's
+  net on the tie that gives the version byte of ``ID_VALUE`` and the other output open.
 
 Used and unused spares are told apart as in the chain trace (section Scan shift), and the check
-prints both counts. ``make test-check-floorplan`` shows it failing on three bad inputs: a DEF of
+prints both counts. ``make test-check-floorplan`` shows it failing on four bad inputs: a DEF of
 another outline with missing and misplaced macros, a DEF with an unused spare stitched into
-chain 0, and a DEF with a used spare flip-flop on no chain.
+chain 0, a DEF with a used spare flip-flop on no chain, and a DEF whose version row has bit 2 on
+the wrong tie and bit 5's pair apart.
+
+Clock tree
+----------
+
+``flow/clock_report.tcl`` reads the routed database with its wires extracted and scaled by 1.12
+and gives the late arrival at the slow corner at every ``sym_clk`` flip-flop and SRAM clock pin.
+It prints insertion (the latest arrival) and skew (the latest against the earliest), fails
+above 2.7 ns or 0.6 ns, and prints for each macro its A_CLK arrival and its advance on the mean
+and the earliest of its own read-data flops, and the spread of the 434 registers that a port
+reaches or that reach a port in ``func``. On run R29 it reads 1.823 ns, 0.368 ns, an advance of
+0.131 to 0.279 ns on the six 512x64 macros, and 0.271 ns at the port registers.
+
+LEF against release 2.0
+-----------------------
+
+``make lef-compare`` holds the block's LEF to ``signoff/frx_2_0.lef_summary``, which
+``scripts/lef_compare.py --summarize`` wrote from release 2.0's LEF (release run R23, commit
+b9079c7) and which names that file's digest. The outline, every pin's name, direction, layer
+and rectangles must be equal, and the obstructions are reported by layer with their change.
+``make test-lef-compare`` writes a LEF from the summary, which must compare equal, and one with
+``sym_clk`` moved by 2 um, which must fail.
 
 Static drop
 -----------

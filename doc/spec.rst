@@ -636,8 +636,12 @@ scaled their wires, sign-off read 305 fF on a buffer whose limit is 300 fF.
 The last stage is an ECO on the routed database. It extracts and scales the wires as routing
 does, repairs capacitance, setup and hold on them with small margins, and routes again only the
 nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage are
-the ones handed off and signed off. Each stage reports its worst setup slack at the slow corner
-and its worst hold slack at the fast corner, and the run records set them beside sign-off's.
+the ones handed off and signed off. From placement on, every stage loads both modes, the
+functional constraints at the slow and fast corners and the shift constraints in scenes of their
+own at the same corners, so that one repair covers the scan links from ``scan_in`` and between
+chain flops as well as the functional paths. Each stage reports its worst setup slack at the
+slow corner and its worst hold slack at the fast corner in both modes, and the run records set
+them beside sign-off's.
 
 Spare cells
 -----------

@@ -68,7 +68,9 @@ The bench plays the three neighbours of the block and the chip's controllers.
      - Drives the BIST port in the ``bist`` run.
 
 ``sym_clk`` runs at the ``+period_ns`` plusarg (8.47 ns by default) and ``cfg_clk`` at 40 ns
-with a phase of 13.7 ns, so at 8.47 ns the two never share an edge. Both resets are asserted from time
+with a phase of 13.7 ns, so at 8.47 ns the two never share an edge. Each grade's sign-off passes
+the period of its own design file: 7.69 ns for the 130 MHz grade (``design_130.json``) and
+8.47 ns for the 118 MHz grade (``design.json``), so every run plays at both periods. Both resets are asserted from time
 zero and released between edges. The ready and valid patterns come from a xorshift generator
 seeded by ``+seed`` (default 1), so a run repeats exactly.
 
@@ -272,7 +274,8 @@ by the input window, in symbols per microsecond. A frame counts when every one o
 beats and deframer beats has matched. The window runs from the cycle that carries the first
 symbol to the cycle that carries the last symbol, inclusive, times the ``sym_clk`` period.
 
-The stream has no gaps, so the figure equals 1000 / period (118.06 at 8.47 ns) exactly when no
+The stream has no gaps, so the figure equals 1000 / period (118.06 at 8.47 ns, 130.04 at
+7.69 ns) exactly when no
 frame is lost, and each lost frame takes its share off. The input has no back-pressure, so a
 downstream stage that falls behind must drop frames, which lowers the figure. This includes
 the BCH decoder, because the LDPC core holds only two frames. The run also prints the time from

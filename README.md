@@ -9,65 +9,51 @@ register port on its own clock gives control, counters, status and the tracking'
 word. It is one flat IHP SG13G2 block, to be signed off at 118 MHz (8.47 ns) at the slow corner,
 with LANES = 1.
 
-Release 2.0 is the block laid out again with release 1.1's FREQUENCY register in its RTL, the
-same outline, pins, macros and supply grid, 94 groups of spare cells for metal-only ECOs, and a
-flow that times its wires as the sign-off does from placement on. Release 2.1 adds the
-LDPC_STALL flag in STATUS bit 5 and ID version 4 in metal alone: 21 spare cells of release 2.0
-take the change, and only Metal1 to Metal5 and Via1 to Via4 differ from release 2.0's masks.
+Release 3.0 is a new base with release 2.1's function (the LDPC_STALL flag in STATUS bit 5 and
+ID 0x4652_5804) that closes at the 130 MHz grade (7.69 ns), and the same routed database is also
+signed off at the 118 MHz grade. It keeps the outline, pins, macro places and supply grid of
+releases 2.0 and 2.1, clocks the 512x64 read-data flops through a gate enabled by the read,
+builds the `sym_clk` tree from the data flow (a trunk on Metal4 and Metal5 to the spine center,
+branches to 14 taps, local trees), repairs both modes at both corners in every stage, adds a
+delay cell to each of the 94 spare groups, and takes the ID's version byte from a row of tie
+cells that a metal-only release can rewire.
 
 ![Layout of the routed block](runs/frx.png)
 
-Standard cells coloured by unit, SRAM macros, supply straps, signal pins and the spare groups
-(magenta squares) of release 2.0's routed database, from run R20, drawn by `make picture`.
+Standard cells coloured by unit, SRAM macros, supply straps, signal pins, the spare groups
+(magenta squares) and the ID's tie row (cyan) of release 3.0's routed database, from run R29,
+drawn by `make picture`.
 
-![Release 2.1's change on release 2.0](runs/frx_ldpc_stall.png)
-
-Release 2.1's used spares (black, by group) and new wires on the block, from run R22, drawn by
-`make eco-picture`.
-
-**Status: releases 2.0 and 2.1 signed off.** `make release` from a clean checkout of commit
-b9079c7 (run R23) rebuilt release 2.0 from its RTL to GDS and its views, built release 2.1 on
-its routed database in metal alone, and signed off both with the sign-off's release bars:
-SIGNOFF PASS for `frx` and for `frx_ldpc_stall`, with the figures compared against those that
-runs R19 and R22 recorded. The project's own checks (scan shift, four-state reset on RTL and
-routed netlist, header latency, reset paths to the outputs, timing exceptions, clock insertion
-and skew, static drop and its bad feed, floorplan with the spares, mutant proofs, both modes'
-timing, and for release 2.1 the mask list and the LEF comparison) passed on both databases, and
-`signoff/pending` is empty. Releases are named by their commits
-([doc/releases.rst](doc/releases.rst)); releases 1.0 and 1.1 are rebuilt from theirs. The runs
-of release 2.1 are recorded in [runs/r22_eco.rst](runs/r22_eco.rst) and
-[runs/r23_release.rst](runs/r23_release.rst), those of release 2.0 in
-[runs/r19_record.rst](runs/r19_record.rst) and [runs/r20_release.rst](runs/r20_release.rst).
+**Status: STATUS_LINE**
 
 ## Targets
 
-Release 2.1's figures are from run R22, release 2.0's from run R19, repeated by R20. Sign-off
-times the slow corner at 1.08 V, 125 C with 5% OCV, and hold also at the typical and fast
-corners.
+Release 3.0's figures are from run R29, release 2.1's from run R22. Sign-off times the slow
+corner at 1.08 V, 125 C with 5% OCV, and hold also at the typical and fast corners. Both grades
+judge the one routed database of release 3.0.
 
-| Target | Limit | Release 2.1 | Release 2.0 | Source |
-|---|---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.571 / +1.696 / +2.139 ns | +0.571 / +1.696 / +2.139 ns | sign-off slack |
-| Hold, func, slow / typical / fast | 0 ns | +0.333 / +0.152 / +0.051 ns | +0.331 / +0.153 / +0.051 ns | sign-off slack |
-| Setup, shift at 25 MHz, slow / typical / fast | 0 ns | +11.207 / +14.551 / +16.386 ns | +11.210 / +14.553 / +16.387 ns | sign-off slack |
-| Hold, shift, slow / typical / fast | 0 ns | +0.222 / +0.122 / +0.051 ns | +0.222 / +0.122 / +0.051 ns | sign-off slack |
-| Port budgets: symbol input 3.4 ns, LDPC 3.8 ns, deframer 4.2 ns, register port 20 ns, BIST 4.2 ns | met in every mode and corner | met | met | sign-off slack, constraints by interface |
-| Skew at the port registers, slow: sym_clk, cfg_clk | 0.5 ns, 1.2 ns | 0.144 ns, 0.010 ns | 0.144 ns, 0.010 ns | sign-off clocks |
-| sym_clk insertion delay, slow corner, every flip-flop and SRAM clock pin | 2.7 ns | 2.175 ns | 2.175 ns | `make clock-report` (on wires scaled by 1.12) |
-| sym_clk skew over the same pins | 0.6 ns | 0.398 ns | 0.398 ns | `make clock-report` |
-| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles on RTL and routed netlist | 12 cycles | `make verif` |
-| Sustained throughput, workload run | 118 Msym/s | 118.06 Msym/s | 118.06 Msym/s | sign-off bench, `test=workload` |
-| Static drop per rail, fed at the chip's TopMetal2 crossings | 3% | sign-off 0.074% (VSS); own 0.630% VDD, 0.682% VSS | the same | sign-off ir, `make ir` |
-| Standard cells (estimate about 32,000) | 64,000 | 75,311 placed, 21 spares in use; 56,441 synthesized from the patched RTL | 56,598 synthesized, 75,311 placed (1,692 spares) | synthesis, sign-off size |
-| Outline, aspect, utilization | 1.4:1, 46% at the start | as release 2.0 | die 2475.84 x 1776.60 um, 1.400, 46.7% at the floorplan, 50.7% routed | floorplan check, sign-off placement |
-| Pin edges, pins, macros, supply grid | as specified | LEF outline and pins equal to release 2.0's | as release 1.1 | `scripts/lef_compare.py`, floorplan check |
-| Metal-only change: cells added, removed, resized, moved; nets rerouted | 0; 70 (estimate 66) | 0; 51 | not applicable | sign-off frozen and goals |
-| Masks that differ from release 2.0's | Metal1 to Metal5, Via1 to Via4 | those 9 layers only | not applicable | `make mask-list` |
-| DRC, LVS, antenna | 0 | 0 markers (main rules), clean, 0 | 0 markers (main rules), clean, 0 | sign-off drc, lvs, antenna |
-| Coverage, lines and branches | 90% | 99.08% and 97.88% | 99.08% and 97.87% | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Power on the workload, typical corner | none | 60.3 mW | 60.3 mW | sign-off power |
-| Spare groups, farthest standard cell from a group | 150 um (specification) | 1,671 spares unused in 94 groups, 145.2 um | 94 groups of 18 cells, 145.2 um | floorplan check |
+| Target | Limit | Release 3.0, 130 MHz (7.69 ns) | Release 3.0, 118 MHz (8.47 ns) | Release 2.1, 118 MHz | Source |
+|---|---|---|---|---|---|
+| Setup, func, slow / typical / fast | 0 ns | +0.308 / +1.763 / +2.295 ns | +1.088 / +2.091 / +2.404 ns | +0.571 / +1.696 / +2.139 ns | sign-off slack |
+| Hold, func, slow / typical / fast | 0 ns | +0.431 / +0.267 / +0.136 ns | the same | +0.333 / +0.152 / +0.051 ns | sign-off slack |
+| Setup, shift at 25 MHz, slow / typical / fast | 0 ns | +11.918 / +15.070 / +16.635 ns | the same | +11.207 / +14.551 / +16.386 ns | sign-off slack |
+| Hold, shift, slow / typical / fast | 0 ns | +0.481 / +0.280 / +0.161 ns | the same | +0.222 / +0.122 / +0.051 ns | sign-off slack |
+| Port budgets: symbol input 3.4 ns, LDPC 3.8 ns, deframer 4.2 ns, register port 20 ns, BIST 4.2 ns | met in every mode and corner | met | met | met | sign-off slack, constraints by interface |
+| Skew at the `sym_clk` port registers, slow | 0.5 ns | 0.280 ns | 0.280 ns | 0.144 ns | sign-off clocks |
+| `sym_clk` insertion delay, slow, every flip-flop and SRAM clock pin | 2.7 ns (aim 2.0 ns) | 1.823 ns | 1.823 ns | 2.175 ns | `make clock-report` (wires scaled by 1.12) |
+| `sym_clk` skew over the same pins, with the SRAM advance | 0.6 ns (aim 0.5 ns) | 0.368 ns | 0.368 ns | 0.398 ns | `make clock-report` |
+| Advance of the 512x64 clocks on their read-data flops | within the skew aim | 0.131 to 0.279 ns | the same | none | `make clock-report` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles on RTL and routed netlist | 12 cycles | 12 cycles | `make verif` |
+| Sustained throughput, workload run | 130 / 118 Msym/s | 130.04 Msym/s | 118.06 Msym/s | 118.06 Msym/s | sign-off bench, `make verif` |
+| Static drop per rail, fed at the chip's TopMetal2 crossings | 3% | sign-off 0.064%; own 0.376% VDD, 0.602% VSS | sign-off 0.058% | sign-off 0.074%; own 0.630%, 0.682% | sign-off ir, `make ir` |
+| Standard cells (estimate about 32,000) | 64,000 | 56,367 synthesized, 75,521 placed with 1,786 spares | the same | 56,441 synthesized, 75,311 placed | synthesis, sign-off size |
+| Outline, aspect, utilization | 1.4:1, 46% at the start | die 2475.84 x 1776.60 um, 1.400, 46.7% at the floorplan, 51.0% routed | the same | 46.7%, 50.7% | floorplan check, sign-off placement |
+| Pin edges, pins, macros, supply grid | as specified | LEF outline and 509 pins equal to release 2.0's | the same | equal to release 2.0's | `make lef-compare`, floorplan check |
+| DRC, LVS, antenna | 0 | 0 markers (main rules), clean, 0 | the same | 0, clean, 0 | sign-off drc, lvs, antenna |
+| Coverage, lines and branches | 90% | 99.08% and 97.88% | the same | 99.08% and 97.88% | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Power on the workload, typical corner | none | 68.8 mW | 62.5 mW | 60.3 mW | sign-off power |
+| Spare groups, farthest standard cell from a group | 150 um (specification) | 94 groups of 19 cells, 146.5 um | the same | 94 groups of 18 cells, 145.2 um | floorplan check |
 
 ## Use
 
@@ -77,24 +63,22 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off's lock, design, bench, coverage and mutant checks, the unit benches and model tests, the flow through placement with its checks, the bad inputs of the project's checks and the bench's fault patches, equivalence and the early sign-off |
+| `make ci` | The test command: both grades' lock, design and bench checks, coverage and mutants at 130 MHz, the unit benches and model tests, the flow through placement at 7.69 ns with its checks, the bad inputs of the project's checks and the bench's fault patches, equivalence and the early sign-off |
 | `make unit` | Unit testbenches under `tb/unit` |
 | `make model` | Reference model tests |
-| `make verif` | Scan shift, reset and header latency checks |
-| `make synth floorplan place cts route eco gds` | The flow, a database saved after each stage |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, one SPEF for each corner, SDC for each mode and corner |
-| `make picture` | The layout picture with units, macros, straps, pins and spare groups |
+| `make verif` | Scan shift, reset, header latency and the workload's throughput at both grades' periods |
+| `make synth floorplan place cts route eco gds` | The flow at `SYM_PERIOD` (7.69 ns), a database saved after each stage |
+| `make clock-report` | Insertion, skew, each macro's clock advance on its read-data flops, and the port registers' spread |
+| `make mode-timing` | Setup and hold of both modes at both corners on the routed database |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, one SPEF for each corner, SDC for each grade, mode and corner |
+| `make lef-compare` | The LEF's outline, pins and obstructions against release 2.0's |
+| `make picture` | The layout picture with units, macros, straps, pins, spare groups and the ID's tie row |
 | `make full-nets` | Full reset and scan-enable nets near each spare group |
-| `make signoff` | Rebuilds the block to GDS and the views, signs it off and runs the project's own checks |
+| `make signoff` | Rebuilds the block to GDS and the views, signs it off at both grades and runs the project's own checks |
 | `make release` | The same, with the sign-off's release bars |
-| `make eco-sources eco-synth` | Release 2.1's patches applied to copies of the RTL and testbench, and the copy synthesized |
-| `make eco-layout eco-views eco-picture` | Release 2.1's metal-only change on release 2.0's routed database, its views in `build/eco/ldpc_stall/views`, and its picture |
-| `make eco-checks` | The project's own checks on release 2.1's database, with the mask list and the LEF comparison against release 2.0 |
-| `make base-fingerprint`, `make mask-list` | Release 2.0's base as rebuilt, for comparison with `signoff/frx_2_0.base`, and the GDS layers that differ between the releases |
 
-The head builds release 2.0 and, on its routed database, release 2.1; `make signoff` and `make
-release` sign off both. Releases 1.0 and 1.1 are rebuilt by `make release` at their own commits,
-as [doc/releases.rst](doc/releases.rst) says.
+The head builds release 3.0. Releases 2.0 and 2.1 are rebuilt by `make release` at commit
+b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/releases.rst) says.
 
 ## Documents
 
@@ -108,7 +92,7 @@ as [doc/releases.rst](doc/releases.rst) says.
 
 ## Known weaknesses
 
-- The block has 56,598 synthesized cells, 1.75 times the estimate of 32,000 and within the
+- The block has 56,367 synthesized cells, 1.76 times the estimate of 32,000 and within the
   limits' ceiling of 64,000. The specification plans the measured count, with a table by unit:
   the demapper lane, the BCH decoder and the front end are the largest.
 - Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
@@ -130,29 +114,32 @@ as [doc/releases.rst](doc/releases.rst) says.
   integration notes ask of the chip cross the block's TopMetal1 straps. The chip's own drop
   in those straps adds to the block's. Current density in the wires and vias was not checked.
 - The flow's extraction gives about 2.5% more wire capacitance than the sign-off's, so the
-  flow reads setup about 0.3 ns worse than sign-off after routing (R16). Hold agrees within a
-  few picoseconds. The ECO stage still changes 19 cells (release 1.0: 17), most of them hold
-  buffers, because the estimated wires of global routing are longer than the routed ones.
-- The clock tree is slower than release 1.1's: insertion 2.175 ns against 1.639 ns, with one
-  more level, which uses about half of the 1.0 ns margin that the specification leaves under the 2.7 ns
-  limit, and the mean arrival at the `sym_clk` port registers moved from 1.59 to 1.92 ns. The
-  chip must take release 2.0's constraints, which carry the new arrivals. Release 2.1 is made
-  in metal alone and cannot change the tree, so it keeps both figures.
-- The spares served one change (release 2.1, 21 of 1,692 cells). No route needed a diode, so the
-  diodes are still untried in use. Each group's tie-low cell drives 23 pins, which neither the
-  flow nor the sign-off holds to the fanout limit. The farthest cell lies 145 um from a group
-  against 150 um. There are 94 groups, a few more than the 70 to 90 planned, because every row
-  is kept within reach. The groups hold no delay cell, so a spare flip-flop far from a branch
-  net would have nothing to mend hold with.
-- Release 2.1's stage finds the nets it taps by simulating their function on random and
-  exhaustive patterns in release 2.0's netlist. Only the sign-off's equivalence check proves the
-  result. The stage and its net finder serve this change alone, and the ID logic sits 272 um
-  from its registers because the nearer group serves STATUS bit 5. Release 2.1 rests on the
-  head rebuilding release 2.0 exactly; the base fingerprint fails the sign-off if it does not.
+  flow reads setup worse than sign-off after routing (R16). The ECO stage changes about 100
+  cells, most of them hold buffers, because it repairs both modes with a margin of 0.1 ns.
+- Port budgets count from the register nearest the mean arrival, which sign-off chooses over
+  three corners and the flow over two. The flow therefore reads the hold of a port path about
+  0.08 ns better than sign-off does (R27), and sign-off's worst hold, +0.031 ns on
+  `ldpc_hard_data[8]` in R27, is such a path.
+- The planned clock tree balances its taps with delay buffers on estimated wires, one at a time.
+  Its skew (0.368 ns in R28) is mostly the 512x64 advance, 0.13 to 0.28 ns, which serves the
+  read paths. Bank 5's clock is advanced least, so its read keeps the least margin among the
+  banks. Why the stock builder paid a level for the spare cells in release 2.0 was traced to the
+  spares but not into the builder (R26).
+- No logic path needed an RTL change for 7.69 ns: the placement stage's repair mended the 170
+  endpoints that the first placement missed (R24). The path that the plan expected to fail,
+  `tag_member` to `held`, is far from critical in this netlist and was left as it is, so the
+  margin for a faster grade rests on the placer's repair rather than on the RTL.
+- In shift, the 384 read-data flops of the 512x64 wrappers have no timed data input, since
+  their macros are not clocked there. The project's constraints check lets exactly those
+  through, and the chip's timing will list them as unconstrained in shift.
+- The spares have served one change (release 2.1 on release 2.0's base). No route needed a
+  diode, so the diodes are still untried in use, and no change has used a delay cell yet. Each
+  group's tie-low cell drives every tied input of its group, which neither the flow nor the
+  sign-off holds to the fanout limit. The farthest cell lies 146.5 um from a group against
+  150 um.
 - The bench cannot show that a STATUS read during a stall is free of metastability, which rests
   on the crossings check, and it does not drive a stall on the edge after a COUNT_CLEAR takes
-  effect, which the interface specification leaves open. The register-port and deinterleaver
-  unit benches still test release 2.0's RTL.
+  effect, which the interface specification leaves open.
 - A transfer that moves on the edge where a reset takes effect is taken and then lost with
   the domain's state, as the interface specification says. A seed torn by `cfg_rst_n` in
   mid-round cannot be seen at the ports, so that case rests on the RTL's structure, and a
