@@ -336,7 +336,9 @@ x 1776.60 um (4.3986 mm2), at an aspect of 1.400. The measured count fits it. Fo
 the floorplan check of run R19 gives a starting utilization of 46.7% (923,657 um2 of cells and
 1,086,975 um2 of macros), within the 2 points that it allows around 46%. On the final layout of
 run R19, with the spare cells, sign-off counts 50.7% of the core in cells and macros (release
-1.1: 50.1%).
+1.1: 50.1%). For release 3.0 the floorplan check of run R29 gives 46.7% (923,274 um2 of
+cells and 1,086,975 um2 of macros), and sign-off counts 51.0% on its final layout, with the
+spare groups' delay cells, the ID's tie row and the tree's buffers.
 
 Clock tree
 ~~~~~~~~~~
