@@ -847,6 +847,14 @@ unused spare flip-flop on a chain fails both checks, and an unused spare with an
 ties fails the floorplan check. A rerouted input that breaks the antenna ratio takes one of the
 group's diodes off the tie-low net.
 
+A metal-only release on this base may change the wires and vias of Metal1 to Metal5 only, but
+the grid's Metal5 straps lie on that layer too, beside the signals. The sign-off's frozen
+``layers`` key can hold only whole layers, so neither it nor a layer-by-layer mask comparison
+holds the straps. Such a release must compare the supply nets' own shapes on Metal5 (the
+special nets of the DEF, or the Metal5 shapes on ``VDD`` and ``VSS``) with the base, and the
+delay cell of each group mends hold on a spare flip-flop's new links, whose clock arrival the
+stage must report before the links are routed.
+
 Full reset and scan-enable nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
