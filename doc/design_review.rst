@@ -561,8 +561,9 @@ DR4-01 the fix differs from the one first proposed, because the locked testbench
        (``frx_version_ties``), so that a later metal-only release can change it by one via a
        bit.
      - Bench run ``registers`` at both periods on the RTL and the routed netlist (the bench and
-       gate-level checks of both configurations). Equivalence of the final netlist. The floorplan
-       check holds the row's wiring for 0x04 and fails on ``version_row_wrong.def``.
+       gate-level checks of both configurations, R29 and R30). Equivalence of the final netlist.
+       The floorplan check holds the row's wiring for 0x04 and fails on
+       ``version_row_wrong.def``.
    * - DR4-02
      - Release 2.0's worst path, ``tag_member`` to ``held`` in the read alignment network, lies
        in the loop that restarts the LLR stream after a stall. At 7.69 ns it was expected to
@@ -576,7 +577,7 @@ DR4-01 the fix differs from the one first proposed, because the locked testbench
        that synthesis maps at 7.69 ns the path has +1.99 ns at placement, and no logic path
        needed an RTL change (R24), so none of these was used.
      - The placed and routed path reports by unit of R24. The locked bench's ``returns`` and
-       ``backpressure`` runs at 7.69 ns on the RTL and the routed netlist.
+       ``backpressure`` runs at 7.69 ns on the RTL and the routed netlist (R29, R30).
    * - DR4-03
      - Skew counts the latest sink against the earliest, so an SRAM advance adds to the
        flip-flop spread. Release 2.0's 0.398 ns spread and 0.25 ns of advance exceed the
@@ -586,8 +587,9 @@ DR4-01 the fix differs from the one first proposed, because the locked testbench
        through a wrapper gate enabled by the read, which takes the hold multiplexer out of the
        A_DOUT path. Advance and spread together stay within 0.5 ns, and useful skew serves no
        logic path.
-     - R25 (read gate), R26 (the clock script's advance of each macro against its read-data
-       flops on the routed database), sign-off setup into the read-data flops.
+     - R25 (read gate), R26 and R29 (the clock script's advance of each macro against its
+       read-data flops on the routed database: 0.131 to 0.279 ns with a skew of 0.368 ns), and
+       sign-off setup into the read-data flops (+0.308 ns into ``u_bank_5`` at 7.69 ns, R29).
    * - DR4-04
      - The lock still held release 2.0's RTL, so folding release 2.1's patch or any timing
        change would fail the lock check in CI and in both configurations.
