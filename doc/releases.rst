@@ -41,6 +41,15 @@ builds only the latest release.
        routed database, with its own sign-off configuration.
      - R23, SIGNOFF PASS of release 2.0's and release 2.1's configurations with the release
        bars and nothing open, own checks pass on both databases
+   * - 3.0
+     - 65f7312 (65f7312f53ca27dabf9462224af45273c774c14d)
+     - A new base at the 130 MHz grade (7.69 ns) with release 2.1's function in the RTL, signed
+       off at 130 MHz and at 118 MHz on one routed database. Read-data flops of the 512x64
+       wrappers behind a gate, a clock tree built from the data flow, both modes repaired in every
+       stage, a delay cell in each spare group, and the ID's version byte from a row of tie
+       cells. Same outline and pins as release 2.0. ID still 0x4652_5804.
+     - R30, SIGNOFF PASS of ``frx_130`` and ``frx`` with the release bars and nothing open, own
+       checks pass
 
 Release 1.0
 -----------
@@ -105,3 +114,7 @@ Releases 2.0 and 2.1 are therefore no longer built at the head. Both are rebuilt
 b9079c7, where ``make release`` builds release 2.0, then release 2.1 on its database. The ID
 register still reads 0x4652_5804, because the register map and the behaviour of every port are
 release 2.1's.
+
+Run R29 recorded release 3.0's figures for both grades, and R30 at commit 65f7312 signed off
+both with the release bars. The commits after 65f7312 add records and documents only. Release
+3.0's views are those of ``make views``, in ``build/views``.

@@ -303,3 +303,13 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 51.0% of 4.31 mm2 core, 75,521 placed cells
+   * - R30
+     - release 3.0, commit 65f7312, clean checkout, lock compared
+     - ``make release``: SIGNOFF PASS for ``frx_130`` and ``frx`` with nothing open (30 passed
+       each), own checks pass, views equal to R29's
+     - +0.308 (sign-off, slow, 7.69 ns); +1.088 at 8.47 ns
+     - 0.00
+     - +0.136 (sign-off, worst, both)
+     - 0
+     - 0 (kit deck, main rules)
+     - 51.0% of 4.31 mm2 core, 75,521 placed cells

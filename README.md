@@ -6,8 +6,8 @@ tracks phase and gain, demaps the data symbols to 5-bit LLRs, deinterleaves them
 512x64 SRAM banks into codeword order for the LDPC decoder core, and BCH-decodes the hard bits
 that the core returns, through two 256x64 buffers, for the deframer. A request/acknowledge
 register port on its own clock gives control, counters, status and the tracking's frequency
-word. It is one flat IHP SG13G2 block, to be signed off at 118 MHz (8.47 ns) at the slow corner,
-with LANES = 1.
+word. It is one flat IHP SG13G2 block with LANES = 1, signed off at the slow corner in two speed
+grades, 130 MHz (7.69 ns) and 118 MHz (8.47 ns), on one routed database.
 
 Release 3.0 is a new base with release 2.1's function (the LDPC_STALL flag in STATUS bit 5 and
 ID 0x4652_5804) that closes at the 130 MHz grade (7.69 ns), and the same routed database is also
@@ -24,7 +24,18 @@ Standard cells coloured by unit, SRAM macros, supply straps, signal pins, the sp
 (magenta squares) and the ID's tie row (cyan) of release 3.0's routed database, from run R29,
 drawn by `make picture`.
 
-**Status: STATUS_LINE**
+**Status: release 3.0 signed off at 130 MHz and at 118 MHz.** `make release` from a clean checkout
+of commit 65f7312 (run R30) rebuilt the block from its RTL to GDS and its views at 7.69 ns and
+signed off the one routed database with the sign-off's release bars: SIGNOFF PASS for `frx_130`
+(7.69 ns) and for `frx` (8.47 ns), with the figures compared against those that run R29
+recorded. The project's own checks (scan shift, four-state reset on RTL and routed netlist,
+header latency, throughput at both periods, reset paths to the outputs, timing exceptions, clock
+insertion, skew and SRAM advance, static drop and its bad feed, floorplan with the spares and
+the ID's tie row, mutant proofs, both modes' timing at 7.69 ns, and the LEF against release
+2.0's) passed, and `tb/pending` is empty. Releases are named by their commits
+([doc/releases.rst](doc/releases.rst)); releases 2.0 and 2.1 are rebuilt at commit b9079c7. The
+runs of release 3.0 are recorded in [runs/r24_first_timing_130.rst](runs/r24_first_timing_130.rst)
+to [runs/r30_release.rst](runs/r30_release.rst).
 
 ## Targets
 
