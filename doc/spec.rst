@@ -371,7 +371,7 @@ gate two levels above them. Early taps wait behind ``sg13g2_buf_2`` cells on the
 kept only if the re-timed tap comes nearer the latest tap's mean arrival without any sink passing
 the latest.
 
-.. list-table:: ``sym_clk`` tree at the slow corner on routed wires scaled by 1.12 (run R26, t8)
+.. list-table:: ``sym_clk`` tree at the slow corner on routed wires scaled by 1.12 (run R29)
    :header-rows: 1
 
    * - Figure
@@ -380,19 +380,19 @@ the latest.
      - Release 2.0
    * - insertion, every flip-flop and SRAM clock pin
      - 2.0 ns
-     - 1.919 ns
+     - 1.823 ns
      - 2.175 ns
    * - skew, flip-flop spread with the SRAM advance
      - 0.5 ns
-     - 0.389 ns
+     - 0.368 ns
      - 0.398 ns
    * - spread of the 434 registers at the ports
      - 0.5 ns
-     - 0.315 ns
+     - 0.271 ns
      - not measured
    * - advance of the 512x64 clocks on their read-data flops
      - as the read needs
-     - 0.112 to 0.282 ns
+     - 0.131 to 0.279 ns
      - none planned
 
 Static IR drop
