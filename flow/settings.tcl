@@ -1,5 +1,9 @@
 set design_top frx
+# results repeat exactly at one thread count, so a release runs at the default
 set thread_count 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set thread_count $::env(FLOW_THREADS)
+}
 
 # libraries; the layout uses the flow platform's LEF views, which sign-off reads too
 set pdk_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
