@@ -66,6 +66,7 @@ module bch_tb;
   logic [8*LANES-1:0] bch_flags;
 
   frx_bch_syn u_bch_syn (
+    .scan_en (1'b0),
     .clk              (clk),
     .rst_n            (rst_n),
     .rst_port_n       (rst_n),
@@ -96,6 +97,7 @@ module bch_tb;
   );
 
   frx_bch_bm u_bch_bm (
+    .scan_en (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .bist_active   (bist_active),

@@ -55,6 +55,7 @@ module ctrl_bist_tb;
   always #HALF sym_clk = ~sym_clk;
 
   frx_bist u_bist (
+    .scan_en (1'b0),
     .clk           (sym_clk),
     .rst_n         (rst_sym_n),
     .rst_port_n    (rst_sym_n),

@@ -87,6 +87,7 @@ module ctrl_regs_tb;
   frx_regs #(
     .LLR_SHIFT_DEFAULT (LLR_DEFAULT)
   ) u_regs (
+    .scan_en (1'b0),
     .cfg_clk          (cfg_clk),
     .rst_cfg_n        (rst_cfg_n),
     .rst_port_n       (rst_port_cfg_n),

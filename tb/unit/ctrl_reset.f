@@ -1,3 +1,7 @@
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/frx_clock_gate.sv
 rtl/frx_gf_pkg.sv
 rtl/frx_reset_sync.sv
 rtl/frx_dint_rd.sv

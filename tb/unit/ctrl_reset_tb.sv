@@ -76,6 +76,7 @@ module ctrl_reset_tb;
   logic [63:0]  wr_data;
 
   frx_bch_syn u_bch_syn (
+    .scan_en (1'b0),
     .clk              (clk),
     .rst_n            (rst_n),
     .rst_port_n       (rst_port_n),
@@ -169,6 +170,7 @@ module ctrl_reset_tb;
   logic         bist_active;
 
   frx_bist u_bist (
+    .scan_en (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .rst_port_n    (rst_port_n),

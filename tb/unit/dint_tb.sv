@@ -107,6 +107,7 @@ module dint_tb;
   );
 
   frx_dint_ctl u_dint_ctl (
+    .scan_en (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .bist_active   (bist_active),

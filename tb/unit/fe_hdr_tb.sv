@@ -14,6 +14,7 @@ module fe_hdr_tb;
   always #4 sym_clk = ~sym_clk;
 
   frx_hdr_dec u_hdr_dec (
+    .scan_en (1'b0),
     .sym_clk(sym_clk),
     .rst_sym_n(rst_sym_n),
     .hdr_valid(hdr_valid),

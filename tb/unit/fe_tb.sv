@@ -90,6 +90,7 @@ module fe_tb;
   );
 
   frx_hdr_dec u_hdr_dec (
+    .scan_en (1'b0),
     .sym_clk(sym_clk),
     .rst_sym_n(rst_sym_n),
     .hdr_valid(fe_hdr_valid),
