@@ -172,6 +172,26 @@ test-ir: $(FINAL)/final.odb
 	grep -q "ir: VSS feed point .* lies on no TopMetal1 strap of VSS" $(FLOW)/ir_bad/ir.log
 	@echo "drop check failed on tests/cases/checks/ir_bad_feed.toml as it must"
 
+# current density of the supply straps and vias, from the segment currents of the 130 MHz grade's
+# sign-off drop check on the routed DEF; another run's files can be given with CURRENT_DIR and CURRENT_DEF
+CURRENT_DIR ?= build/signoff/frx_130/ir
+CURRENT_DEF ?= $(FINAL)/$(TOP).def
+CURRENT_BAD := tests/cases/checks/current_density_bad
+
+.PHONY: current-density test-current-density
+
+current-density:
+	$(PYTHON) scripts/current_density.py $(CURRENT_DEF) $(CURRENT_DIR)/VDD.current.csv $(CURRENT_DIR)/VSS.current.csv
+
+test-current-density:
+	@mkdir -p $(FLOW)
+	! $(PYTHON) scripts/current_density.py $(CURRENT_BAD)/grid.def $(CURRENT_BAD)/VDD.current.csv $(CURRENT_BAD)/VSS.current.csv \
+	    > $(FLOW)/current_density_bad.log
+	grep "^current density: over the kit's limit on Metal1 wire, TopVia1 via" $(FLOW)/current_density_bad.log
+	! $(PYTHON) scripts/current_density.py $(CURRENT_BAD)/grid.def $(CURRENT_BAD)/VSS.unreadable.csv > $(FLOW)/current_density_unreadable.log
+	grep "VSS.unreadable.csv:3: cannot read the line" $(FLOW)/current_density_unreadable.log
+	@echo "current density check failed on $(CURRENT_BAD) as it must"
+
 # hand-off views; each Liberty corner in a session of its own, timed on its own scaled parasitics, from
 # constraints without the driving cell, which would otherwise be counted into every arc of the model
 VIEWS ?= build/views
@@ -272,8 +292,8 @@ view-tables:
 # full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir prove-mutants catch-mutants check-floorplan full-nets \
-    mode-timing lef-compare
+OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density test-current-density prove-mutants \
+    catch-mutants check-floorplan full-nets mode-timing lef-compare
 
 # the floorplan check and the count of full nets near the spares read the final layout
 FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
@@ -358,7 +378,7 @@ ci-flow: place flow-checks check-floorplan test-check-floorplan
 
 # every landing: each step runs even when one before it fails, and prints its time
 CI_STEPS := signoff-ci signoff-ci-118 place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths \
-    test-exceptions test-handoff-sdc test-lef-compare test-verif-throughput test-bench-faults test-prove-mutants test-catch-mutants \
+    test-exceptions test-current-density test-handoff-sdc test-lef-compare test-verif-throughput test-bench-faults test-prove-mutants test-catch-mutants \
     equiv early unit model
 
 signoff-ci:
