@@ -9,7 +9,9 @@ exit code. The simulator commands stand in ``tools/verif.mk``, and every output 
 ``build/verif/``. Three more checks are layout scripts on the routed database:
 ``flow/reset_paths.tcl`` (section Reset paths), ``flow/exceptions.tcl``, which shows that no
 ``sym_clk`` to ``sym_clk`` path lies under a timing exception (specification, section Timing
-exceptions), and ``flow/ir.tcl`` (section Static drop).
+exceptions), and ``flow/ir.tcl`` (section Static drop). ``scripts/current_density.py`` reads the
+sign-off's own drop results and holds the supply grid to the kit's current-density rules
+(section Current density).
 
 =================================== ========================= ==================================
 Target                              Design                    Passes when
@@ -247,6 +249,80 @@ On the routed database of run R10 it reads 0.741% on ``VDD`` and 1.130% on ``VSS
 270 points. On run R08, fed over the whole TopMetal1 straps as that run's sign-off was, it read
 0.394% and 1.083%.
 
+Current density
+---------------
+
+``make current-density`` reads the per-segment currents that the sign-off's ir check writes for
+the 130 MHz grade (``build/signoff/frx_130/ir/VDD.current.csv`` and ``VSS.current.csv``, in
+amperes) together with the routed DEF. Each line of a current file is one resistor of the
+solved grid, between two nodes given by layer and position. A resistor between two layers is a
+via. A resistor along one axis that lies inside the special wiring of its net (rails, straps,
+the metal of the via arrays) is a wire, and its width is that of the widest such shape across
+it. Every other resistor on one layer is a joint, which the solver adds from a cell or macro pin
+to the grid, or between two nodes of one wide shape. Joints are held to the limit of the layer's
+narrowest line, the least that any drawn shape may carry. Another run's DEF and current files
+can be given with ``CURRENT_DEF`` and ``CURRENT_DIR``.
+
+The kit states its current-density rules in the SG13G2 Process Specification, section 2.15
+Maximum Current Densities, as the values that give less than 0.01% failures in 11 years at
+105 C (Attachment A, condition A.v). The SG13G2 Layout Rules hold no such rule, and give the
+minimum widths (rules M1.a, Mn.a and TM1.a).
+
+=================== ============= ===================================================
+Layer               Minimum width Limit
+=================== ============= ===================================================
+Metal1              0.16 um       0.36 mA up to 0.36 um wide, 1 mA per um above
+Metal2 to Metal5    0.20 um       0.6 mA up to 0.30 um wide, 2 mA per um above
+TopMetal1           1.64 um       15 mA per um
+Via1 to Via4                      0.4 mA per cut
+TopVia1                           1.4 mA per cut
+=================== ============= ===================================================
+
+The block's slow corner lies at 125 C, 20 C above the rules' temperature, and the kit gives no
+figure for it. The check applies the 105 C limits as they stand, so its ratios must be read with
+that in mind. The currents are the sign-off's, at the workload's power and the typical corner.
+
+The solver lumps the cuts of a via array that meet the same two nodes into one resistor, and
+the file does not say how many cuts each stands for. The check therefore takes each via
+resistor's current as the current of one cut, which bounds every cut behind it.
+
+The technology LEF carries the same numbers as ``DCCURRENTDENSITY``. For the metals they agree
+in mA per um of width, but the LEF has no narrow-line current and so allows only 0.16 mA on a
+0.16 um Metal1 line. For the cut layers the LEF's unit is mA per um2 of cut, whereas the process
+specification rates each via. Read in the LEF's unit, a 0.19 um Via1 to Via4 cut would be
+allowed 0.0144 mA and a 0.42 um TopVia1 cut 0.247 mA. The check follows the process
+specification.
+
+The script prints the worst wire, joint and via of each layer with its net, current, width,
+density, limit, ratio and position, and ``FIGURE current_density_ratio`` for the worst of all.
+It exits 1 when a ratio exceeds 1, and also when a file is missing, a line cannot be read, a
+layer has no rule, a wire is narrower than its layer's minimum, or the DEF holds a shape it does
+not read (polygons, turned vias).
+
+On release 3.0's sign-off files (run R30), 1,077,398 resistors of both nets:
+
+=========== ====== ===== ========== ========== ============ ========== =======
+Layer       Kind   Net   Current    Width      Density      Limit      Ratio
+=========== ====== ===== ========== ========== ============ ========== =======
+Metal1      wire   VSS   0.1144 mA  0.44 um    0.260 mA/um  0.44 mA    0.260
+Metal1      joint  VDD   0.0638 mA  (0.16 um)  0.399 mA/um  0.36 mA    0.177
+Metal2      wire   VDD   0.0053 mA  0.29 um    0.018 mA/um  0.60 mA    0.009
+Metal3      wire   VDD   0.0006 mA  0.20 um    0.003 mA/um  0.60 mA    0.001
+Metal4      joint  VDD   0.0097 mA  (0.20 um)  0.049 mA/um  0.60 mA    0.016
+Metal5      wire   VDD   0.0068 mA  0.62 um    0.011 mA/um  1.24 mA    0.006
+TopMetal1   wire   VDD   0.4435 mA  6.00 um    0.074 mA/um  90.0 mA    0.005
+Via1        via    VDD   0.0381 mA                          0.40 mA    0.095
+Via2        via    VDD   0.0355 mA                          0.40 mA    0.089
+Via3        via    VDD   0.0353 mA                          0.40 mA    0.088
+Via4        via    VDD   0.0349 mA                          0.40 mA    0.087
+TopVia1     via    VDD   0.0403 mA                          1.40 mA    0.029
+=========== ====== ===== ========== ========== ============ ========== =======
+
+The worst wire is a ``VSS`` rail at (1265.2, 888.3) um, beside the via stack under a TopMetal1
+pin of ``VSS``. The 118 MHz grade's files of the same run give a worst ratio of 0.236. Held to
+the LEF's via figures in the LEF's own unit, the worst Via1 resistor (0.0381 mA) would be 2.6
+times over its 0.0144 mA.
+
 Failure inputs
 --------------
 
@@ -254,7 +330,8 @@ Each check has a small bad input that it must fail on. ``make test-verif`` runs 
 simulations and passes only when each check fails. The targets ``test-reset-paths`` and
 ``test-exceptions`` do the same for two of the layout scripts and run in continuous integration.
 ``make test-ir`` needs the routed database, so it runs with the other checks after
-``make signoff``.
+``make signoff``. ``make test-current-density`` reads only its own small files and runs in
+continuous integration as well as after ``make signoff``.
 The two mutant targets, which prove a mutant equivalent to its unit or show that a unit
 testbench catches it (Verification, section Mutant proofs), have their bad inputs in the same
 table, and the four run in continuous integration too.
@@ -289,6 +366,11 @@ table, and the four run in continuous integration too.
        ``VSS`` point on a ``VDD`` strap
      - ``VDD`` drops 27.8% (run R10) and is reported over its limit, then the ``VSS`` point is
        reported on no strap of its net, and the script exits 1
+   * - ``test-current-density``
+     - ``tests/cases/checks/current_density_bad/``: a small grid whose Metal1 rail carries 0.5 mA
+       and whose TopVia1 resistor carries 1.5 mA, and a current file with a line of six fields
+     - the Metal1 wire (ratio 1.136) and the TopVia1 via (1.071) are reported over the limit,
+       then line 3 is reported unreadable, and the script exits 1 both times
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected

@@ -257,6 +257,17 @@ sign-off's worst ``VSS`` pin is the ``sym_clk`` buffer ``clkbuf_5_2__f_sym_clk``
 ``make ir``. In all four checks of run R08 it lay near (805, 624) um, beside the buffer
 ``clkbuf_4_0__f_sym_clk``.
 
+The block's grid meets the kit's current-density rules, which the SG13G2 Process Specification
+gives in section 2.15 Maximum Current Densities for 105 C (project checks, section Current
+density). On release 3.0's sign-off files (run R30), at the workload's power, the worst wire is
+a ``VSS`` rail with 0.114 mA at 0.26 of its limit. The worst via is a Via1 resistor of ``VDD``
+with 0.038 mA at 0.095 of its limit, and the TopMetal1 pins carry at most 0.44 mA, which is
+0.005 of theirs. The block's slow corner of 125 C lies above the rules' temperature, and the kit
+gives no figure for it. The flow's slow-corner estimate of 122 mW at 1.08 V draws about twice
+the sign-off's current, which would bring the worst ratio to about 0.5 (estimate, every current
+scaled alike). The same section rates TopVia2 at 10 mA per cut, so the crossings above keep the
+margin that the LEF's figure gave them.
+
 Test
 ----
 

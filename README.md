@@ -123,7 +123,11 @@ b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/re
   (Verification, Mutant proofs).
 - Both drop figures feed the grid at ideal sources where the TopMetal2 straps that the
   integration notes ask of the chip cross the block's TopMetal1 straps. The chip's own drop
-  in those straps adds to the block's. Current density in the wires and vias was not checked.
+  in those straps adds to the block's.
+- The grid's current density is held to the kit's rules, which are given for 105 C only, below
+  the slow corner's 125 C (`make current-density`). On release 3.0's sign-off files (run R30)
+  the worst ratio is 0.26, on a Metal1 rail. The check was added after that run's `make release`
+  and was run on its files afterwards.
 - The flow's extraction gives about 2.5% more wire capacitance than the sign-off's, so the
   flow reads setup worse than sign-off after routing (R16). The ECO stage changes about 100
   cells, most of them hold buffers, because it repairs both modes with a margin of 0.1 ns.
