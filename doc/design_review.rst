@@ -604,3 +604,80 @@ hold at the SRAM pins with an advance, the port budgets at 7.69 ns (3.24 ns for 
 counts and the crossing bounds, the bench's reset lengths, the BIST read latency of 4 cycles,
 the header latency, the throughput of 130.03 Msym/s, closing both grades on one database, scan
 shift, the cell ceiling, and the static drop.
+
+Release 3.1 plan
+----------------
+
+Release 3.1 is a new base with release 3.0's function, pins and outline that brings the workload
+power of the 130 MHz grade to at most 61.9 mW, 10% below release 3.0's 68.8 mW, with both grades
+signed off on one database. The plan was reviewed once, by reading, against the requirements, the
+whole plan, release 3.0's RTL, clock script and run records, and the SRAM Liberty tables. Each
+finding was checked against those files, and the plan was fixed for all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - DR5-01
+     - The clock script hangs every gate at a fixed depth above the leaves and stops when no
+       tree net near the gate has room. Release 3.0 keeps only 0.18 ns of insertion and 0.13 ns
+       of skew against the aims, about one routed level, so one new gate with a deeper tree, or
+       one hung a level off, breaks the aims or stops the stage. Gate clock pins arrive about two
+       levels early, so new enable paths lose 0.2 to 0.35 ns.
+     - high
+     - Each gate hangs at a depth found from its own built tree, a gate whose flops span several
+       taps is split per tap before the tree is built, the clock stage fails on a missed aim,
+       the new gates take the margin before any trunk resizing, and an enable that misses timing
+       is taken from one stage earlier within the cycle counts.
+     - R32 shows the failing case: the new gates on release 3.0's clock script give 2.450 ns of
+       insertion and 1.044 ns of skew. The clock stage and ``make clock-report`` on every later
+       run; sign-off setup of the gate enables at 7.69 ns.
+   * - DR5-02
+     - The plan put the banks at 7.7 mW from back-to-back 32APSK frames, while the workload's
+       25 mixed frames make 4.4 mW (BCH buffers 0.4 mW). It missed the largest macro-side item:
+       the deinterleaver's one write-data register loads on every edge and drives A_DIN of all
+       six banks (360 pins, about 2.3 to 3.9 mW). A_BM is tied high, so holding it saves
+       nothing.
+     - medium
+     - Split corrected. The write-data register loads only on a write request, through a clock
+       gate, and stays in the spine, where the wire gives A_DIN its hold. Ranked first.
+     - R31 (split by unit and macro), R32 (the change's gain), sign-off hold at the A_DIN pins
+       at the fast corner.
+   * - DR5-03
+     - The workload carries a symbol on every edge, so valid-based enables on the symbol path
+       never stop a clock and only add gates. The Chien search's terms already hold between
+       searches and sign-off counts no glitches, so data gating them gains nothing.
+     - medium
+     - Levers chosen from the first run's list of registers whose clock runs while their data
+       holds and of idle units that load on every edge. Data gating only where the run shows
+       wide logic toggling unused.
+     - R31 (register list), R32 (each change's gain).
+   * - DR5-04
+     - Cutting hold repair to what sign-off needs removes the 0.1 ns margin that covers port
+       paths, which the flow reads about 0.08 ns better than sign-off. Release 3.0's review run
+       saw +0.031 ns at sign-off on ``ldpc_hard_data[8]`` with that margin, so without it hold
+       fails at the fast corner for well under 0.5 mW.
+     - medium
+     - Hold repair keeps its 0.1 ns margin.
+     - Sign-off hold in both modes at the fast corner.
+   * - DR5-05
+     - A full rebuild moves the total by a few mW on its own (release 3.0 at 118 MHz draws
+       2.2 mW more than release 2.1 with the same function), so a sub-mW change measured as the
+       difference of two rebuilt totals can be kept or dropped on noise.
+     - medium
+     - Each gain is read from sign-off's power of each instance summed over the changed unit,
+       with the rest of the block's change beside it, and kept only when the rest moved little.
+       Flow levers are compared on one routed database.
+     - R32 (each unit's sum and the rest beside it).
+
+Checked and found sound: the target of 61.9 mW (0.9 x 68.8 mW), with 68.8 x 118/130 = 62.45 mW
+against the measured 62.5 mW showing that the power is almost all dynamic; the Liberty energies
+quoted; the power check simulating the final netlist with clock pins, so that gating counts; the
+rule that no register is removed; the SRAM wrapper gates closed in shift and around A_BIST_EN
+changes; at most one gate on any clock path through synthesis; the cell ceiling, outline and
+static drop with room for the changes; the units' duty figures.

@@ -18,3 +18,8 @@ vars = { SYM_PERIOD = "7.69" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# release 3.1: workload power at this grade at least 10% below release 3.0's 68.8 mW
+[[goal]]
+figure = "power_mw"
+max = 61.9
