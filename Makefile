@@ -59,7 +59,7 @@ $(FLOW)/place/place.odb: $(FLOW)/place.sum
 # clock trees, timing repair at both corners
 cts: $(FLOW)/cts/cts.odb
 
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_figures.tcl
 
 $(FLOW)/cts.sum: $(FLOW)/place/place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/place/place.def $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
 
 set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
@@ -107,7 +108,9 @@ dict for {tap iterms} $taps {
     dict set merged $tap $nearest
 }
 
-# a large tap is halved across its longer side, as local trees of 1000 sinks or more run a level deeper
+# a large tap is halved across its longer side, as local trees of 1000 sinks or more run a level deeper;
+# each cut is kept, so that the flops behind gates find their half too
+set tap_cuts [dict create]
 set splitting 1
 while {$splitting} {
     set splitting 0
@@ -123,15 +126,19 @@ while {$splitting} {
         set xs [lmap point $points {lindex $point 0}]
         set ys [lmap point $points {lindex $point 1}]
         if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
-            set points [lsort -integer -index 0 $points]
+            set axis 0
             set halves {west east}
         } else {
-            set points [lsort -integer -index 1 $points]
+            set axis 1
             set halves {south north}
         }
+        set points [lsort -integer -index $axis $points]
         set middle [expr {[llength $points] / 2}]
-        dict set taps ${tap}_[lindex $halves 0] [lmap point [lrange $points 0 $middle-1] {lindex $point 2}]
-        dict set taps ${tap}_[lindex $halves 1] [lmap point [lrange $points $middle end] {lindex $point 2}]
+        set lower ${tap}_[lindex $halves 0]
+        set upper ${tap}_[lindex $halves 1]
+        dict set taps $lower [lmap point [lrange $points 0 $middle-1] {lindex $point 2}]
+        dict set taps $upper [lmap point [lrange $points $middle end] {lindex $point 2}]
+        dict set tap_cuts $tap [list $axis [lindex $points $middle $axis] $lower $upper]
         dict unset taps $tap
         set splitting 1
         break
@@ -165,6 +172,156 @@ dict for {tap iterms} $taps {
     dict set tap_buffers $tap $buffer
     puts [format "cts: tap %s drives %d sinks" $tap $count]
 }
+
+# the tap of any place, found as the sinks were sorted, or else the tap buffer nearest to it
+proc nearest_tap {x y} {
+    global tap_buffers
+    set nearest {}
+    set nearest_distance 1e12
+    dict for {tap buffer} $tap_buffers {
+        lassign [$buffer getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $tap
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
+}
+proc tap_at {x y} {
+    global merged tap_cuts tap_buffers
+    set tap [tap_of $x $y]
+    if {[dict exists $merged $tap]} {
+        set tap [dict get $merged $tap]
+    }
+    while {[dict exists $tap_cuts $tap]} {
+        lassign [dict get $tap_cuts $tap] axis cut lower upper
+        set tap [expr {[lindex [list $x $y] $axis] < $cut ? $lower : $upper}]
+    }
+    if {![dict exists $tap_buffers $tap]} {
+        set tap [nearest_tap $x $y]
+    }
+    return $tap
+}
+
+# gates by what they clock: an sram wrapper's gate drives its macro, the wrapper's read gate its read-data
+# flops, and every other gate is a logic gate; a read gate takes the tap nearest to it, and the sram gate
+# beside it the same tap, as its advance is counted in that tap's levels
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc gated_sinks {gate} {
+    return [loads_of [[$gate findITerm GCLK] getNet]]
+}
+set macro_wrappers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_wrappers [join [lrange [split [$inst getName] .] 0 end-1] .]
+    }
+}
+set gate_kinds [dict create]
+set gate_taps [dict create]
+foreach gate $gates {
+    set name [$gate getName]
+    set sinks [gated_sinks $gate]
+    if {![llength $sinks]} {
+        error "cts: $name clocks nothing"
+    }
+    if {[join [lrange [split $name .] 0 end-2] .] ni $macro_wrappers} {
+        dict set gate_kinds $name logic
+        continue
+    }
+    dict set gate_kinds $name read
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict set gate_kinds $name sram
+        }
+    }
+    dict set gate_taps $name [nearest_tap {*}[$gate getLocation]]
+}
+foreach gate $gates {
+    set name [$gate getName]
+    set read_gate [join [lrange [split $name .] 0 end-2] .].u_read_gate.u_icg
+    if {[dict get $gate_kinds $name] eq "sram" && [dict exists $gate_taps $read_gate]} {
+        dict set gate_taps $name [dict get $gate_taps $read_gate]
+    }
+}
+
+# every gate but an sram gate takes its test enable from scan_en, through buffers and pairs of inverters
+foreach gate $gates {
+    if {[dict get $gate_kinds [$gate getName]] eq "sram"} {
+        continue
+    }
+    set net [[$gate findITerm SCE] getNet]
+    set inversions 0
+    while {![llength [$net getBTerms]]} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName] -> kind]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "cts: the test enable of [$gate getName] does not come from $scan_enable_port"
+        }
+        incr inversions [expr {$kind eq "inv"}]
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[[lindex [$net getBTerms] 0] getName] ne $scan_enable_port || $inversions % 2} {
+        error "cts: the test enable of [$gate getName] is not $scan_enable_port"
+    }
+}
+
+# a logic gate whose flops lie in several taps is split, one gate per tap, so that each gate's tree lies
+# in one tap; the original keeps its largest share, and each copy shares its enable and test enable
+set copies {}
+foreach gate $gates {
+    set name [$gate getName]
+    if {[dict get $gate_kinds $name] ne "logic"} {
+        continue
+    }
+    set shares [dict create]
+    foreach iterm [gated_sinks $gate] {
+        dict lappend shares [tap_at {*}[lrange [$iterm getAvgXY] 1 2]] $iterm
+    }
+    set largest {}
+    dict for {tap iterms} $shares {
+        if {$largest eq "" || [llength $iterms] > [llength [dict get $shares $largest]]} {
+            set largest $tap
+        }
+    }
+    dict set gate_taps $name $largest
+    dict for {tap iterms} $shares {
+        if {$tap eq $largest} {
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$tap]
+        foreach pin {GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_${tap}_clk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [centroid $iterms] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend copies $copy
+        dict set gate_kinds [$copy getName] logic
+        dict set gate_taps [$copy getName] $tap
+        puts [format "cts: %s split, %d of its sinks in tap %s" $name [llength $iterms] $tap]
+    }
+}
+lappend gates {*}$copies
 
 # repeaters every trunk step along a straight line, from a driver to a load
 proc repeat_line {name driver load from_x from_y to_x to_y} {
@@ -232,193 +389,266 @@ foreach name $trunk_nets {
 }
 puts "cts: [llength $trunk_nets] sym_clk trunk and branch nets get the double rule"
 
-# local trees below the taps and the gates, and the cfg_clk tree of its own
+# local trees below the taps and the gates, and the cfg_clk tree of its own; an sram gate drives its macro alone
 set tree_names [list [[[$block findBTerm cfg_clk] getNet] getName]]
 dict for {tap buffer} $tap_buffers {
     lappend tree_names [[[$buffer findITerm X] getNet] getName]
 }
-foreach inst [$block getInsts] {
-    if {[string match *slgcp* [[$inst getMaster] getName]] && ![string match *.u_gate.* [$inst getName]]} {
-        lappend tree_names [[[$inst findITerm GCLK] getNet] getName]
+foreach gate $gates {
+    if {[dict get $gate_kinds [$gate getName]] ne "sram"} {
+        lappend tree_names [[[$gate findITerm GCLK] getNet] getName]
     }
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -apply_ndr none -clk_nets $tree_names {*}$tree_options
-
-# late arrival at the slow corner on the estimated wires
 set_propagated_clock [all_clocks]
-proc arrival {pin} {
-    sta::with_output_to_variable report { report_arrival -scene slow -digits 4 $pin }
-    if {![regexp {\(sym_clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
-        error "cts: no sym_clk arrival at [get_full_name $pin]"
+
+# the builder puts its root buffer and the top buffer of its tree in a row below a gate; the root buffer is
+# removed, and the gate moves beside the buffer that it then drives, because the only gate cell is a weak
+# one and left at its placed spot it drives up to 0.05 pF of wire with 0.3 ns slew
+foreach gate $gates {
+    set clock [[$gate findITerm GCLK] getNet]
+    set loads [gated_sinks $gate]
+    if {[llength $loads] != 1 || ![is_tree_buffer [[lindex $loads 0] getInst]]} {
+        continue
     }
-    return $late
-}
-proc sinks_below {pin} {
-    return [get_fanout -from [get_pins $pin] -endpoints_only -trace_arcs all]
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm X] getNet]
+    set below [loads_of $root_net]
+    if {[llength $below] == 1 && [is_tree_buffer [[lindex $below 0] getInst]]} {
+        set root [[lindex $below 0] getInst]
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy [[lindex $loads 0] getInst]
+        odb::dbNet_destroy $root_net
+        [$root findITerm A] connect $clock
+    }
+    $gate setLocation {*}[$root getLocation]
 }
 
-# tree nets below each tap by depth, the tap net at depth 0
+# tree nets of each tap by depth, the tap net at depth 0, and the tap's own sinks, taken while the gates
+# still wait on the holder
 set tap_levels [dict create]
+set tap_sinks [dict create]
 dict for {tap buffer} $tap_buffers {
-    set level [list [[$buffer findITerm X] getNet]]
-    set levels {}
-    while {[llength $level]} {
-        lappend levels $level
-        set next {}
-        foreach net $level {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
-                    lappend next [[$inst findITerm X] getNet]
-                }
-            }
-        }
-        set level $next
-    }
-    dict set tap_levels $tap $levels
+    set tap_net [[$buffer findITerm X] getNet]
+    dict set tap_levels $tap [tree_levels $tap_net]
+    dict set tap_sinks $tap [lmap iterm [tree_sinks $tap_net] {iterm_pin $iterm}]
 }
-proc load_count {net} {
-    set count 0
+
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
     }
-    return $count
+    error "cts: [$net getName] has no driver"
 }
-proc nearest_net {gate nets} {
+
+# the mean arrival of each tap's own sinks and the arrival at the driver of every net of its tree, then
+# each gate's clock pin and the mean of its sinks
+proc time_tree {} {
+    global tap_buffers tap_levels tap_sinks gates tap_timing net_arrivals gate_timing
+    estimate_parasitics -placement
+    set tap_timing [dict create]
+    set net_arrivals [dict create]
+    dict for {tap buffer} $tap_buffers {
+        set level_arrivals {}
+        foreach level [dict get $tap_levels $tap] {
+            set arrivals {}
+            foreach net $level {
+                set arrival [sym_clk_arrival [iterm_pin [driver_of $net]]]
+                dict set net_arrivals [$net getName] $arrival
+                lappend arrivals $arrival
+            }
+            lappend level_arrivals [mean $arrivals]
+        }
+        dict set tap_timing $tap [list [mean [lmap pin [dict get $tap_sinks $tap] {sym_clk_arrival $pin}]] $level_arrivals]
+    }
+    set gate_timing [dict create]
+    foreach gate $gates {
+        set name [$gate getName]
+        set sinks [lmap iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {sym_clk_arrival [iterm_pin $iterm]}]
+        dict set gate_timing $name [list [sym_clk_arrival [get_pins $name/CLK]] \
+            [sym_clk_arrival [get_pins $name/GCLK]] [llength $sinks] [mean $sinks]]
+    }
+}
+
+# the net with room nearest to a gate
+proc room_net {gate nets} {
     global clock_cluster_size
     lassign [$gate getLocation] gate_x gate_y
     set best {}
     set best_distance 1e12
     foreach net $nets {
-        if {[load_count $net] >= $clock_cluster_size} {
+        if {[llength [loads_of $net]] >= $clock_cluster_size} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-            }
-        }
+        lassign [[[driver_of $net] getInst] getLocation] x y
         set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        return ""
-    }
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $best
     return $best
 }
 
-# a read gate takes the top of the nearest tap's tree, because its own tree below it is as deep as the
-# tap's; the sram gate beside it hangs a set number of levels lower, which advances the sram clock by
-# about the levels left; a 256x64 sram gate, whose read has room, hangs one level above the leaves,
-# and any other gate two levels above them, as the gate is slower than a buffer
-set gate_nets [dict create]
-foreach gate $gates {
-    lassign [$gate getLocation] gate_x gate_y
-    set nearest {}
-    set nearest_distance 1e12
-    dict for {tap buffer} $tap_buffers {
-        lassign [$buffer getLocation] x y
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $tap
-            set nearest_distance $distance
+# a gate hangs on the nearest net of its level with room; where the level is full, a feed buffer of the
+# level's kind, driven from the level above, gives it a net of that depth rather than a level off
+set feed_count 0
+proc hang {gate tap level} {
+    global block tap_levels feed_count
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    set levels [dict get $tap_levels $tap]
+    set net [room_net $gate [lindex $levels $level]]
+    if {$net eq "" && $level > 0} {
+        set parent [room_net $gate [lindex $levels $level-1]]
+        if {$parent eq ""} {
+            error "cts: levels $level and [expr {$level - 1}] of tap $tap are full, no room for [$gate getName]"
         }
-    }
-    if {![string match *.u_*gate.* [$gate getName]]} {
-        set gated {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend gated $iterm
-            }
-        }
-        lassign [centroid $gated] gated_x gated_y
-        set band [tap_of $gated_x $gated_y]
-        if {[dict exists $merged $band]} {
-            set band [dict get $merged $band]
-        }
-        set nearest_distance 1e12
-        dict for {tap buffer} $tap_buffers {
-            if {$tap ne $band && ![string match ${band}_* $tap]} {
-                continue
-            }
-            lassign [$buffer getLocation] x y
-            set distance [expr {abs($x - $gated_x) + abs($y - $gated_y)}]
-            if {$distance < $nearest_distance} {
-                set nearest $tap
-                set nearest_distance $distance
-            }
-        }
-    }
-    set levels [dict get $tap_levels $nearest]
-    set wrapper [lindex [split [$gate getName] .] 0]
-    if {[string match *.u_read_gate.* [$gate getName]]} {
-        set depth 0
-    } elseif {[$block findInst $wrapper.u_read_gate.u_icg] ne "NULL"} {
-        set depth $clock_sram_gate_depth
-    } elseif {[string match *.u_gate.* [$gate getName]]} {
-        set depth [expr {[llength $levels] - 2}]
-    } else {
-        set depth [expr {max(0, [llength $levels] - 3)}]
-    }
-    # a full level gives way to the nearest level with room
-    set net ""
-    foreach offset {0 1 -1 2 -2} {
-        set level [expr {$depth + $offset}]
-        if {$level >= 0 && $level < [llength $levels]} {
-            set net [nearest_net $gate [lindex $levels $level]]
-        }
-        if {$net ne ""} {
-            break
-        }
+        set kind [[[driver_of [lindex $levels $level 0]] getInst] getMaster]
+        set feed [odb::dbInst_create $block $kind clkbuf_feed_$feed_count]
+        incr feed_count
+        set net [odb::dbNet_create $block [$feed getName]_out]
+        $net setSigType CLOCK
+        [$feed findITerm A] connect $parent
+        [$feed findITerm X] connect $net
+        $feed setLocation {*}[$gate getLocation]
+        $feed setPlacementStatus PLACED
+        lset levels $level end+1 $net
+        dict set tap_levels $tap $levels
+        puts "cts: level $level of tap $tap is full, feed buffer [$feed getName] added for [$gate getName]"
     }
     if {$net eq ""} {
-        error "cts: no tree net with room for [$gate getName]"
+        error "cts: the net of tap $tap is full, no room for [$gate getName]"
     }
-    puts "cts: [$gate getName] on [$net getName], level $level of tap $nearest"
-    dict set gate_nets [$net getName] $net
+    $clock_pin connect $net
+    return $net
 }
 
-# the builder sized each tree buffer for its own loads only, so a buffer that now also drives gates
-# becomes a buf_16 to avoid a slow edge on every flop below it
-dict for {name net} $gate_nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match clkbuf_* [$inst getName]]} {
-            $inst swapMaster $buffer_master
+# the builder sized each tree buffer for its own loads only, so a buffer that also drives gates becomes a
+# buf_16 to avoid a slow edge on every flop below it, and gets its own kind back once no gate hangs there
+set resized [dict create]
+proc size_gate_drivers {} {
+    global tap_levels resized buffer_master
+    dict for {tap levels} $tap_levels {
+        foreach level [lrange $levels 1 end] {
+            foreach net $level {
+                set driver [[driver_of $net] getInst]
+                set gated 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+                        set gated 1
+                    }
+                }
+                set name [$driver getName]
+                if {$gated && [$driver getMaster] ne $buffer_master} {
+                    dict set resized $name [$driver getMaster]
+                    $driver swapMaster $buffer_master
+                } elseif {!$gated && [dict exists $resized $name]} {
+                    $driver swapMaster [dict get $resized $name]
+                    dict unset resized $name
+                }
+            }
         }
     }
+}
+
+# the wrapper gates keep set places: a read gate takes the top of its tap, because its own tree below it is
+# as deep as the tap's; the sram gate beside it hangs a set number of levels lower, which advances the sram
+# clock by about the levels left; a 256x64 sram gate, whose read has room, hangs one level above the leaves.
+# A logic gate first hangs as deep as the buffer levels of its own tree leave room for, the gate itself
+# counted as one level, until its own delay is timed
+set gate_levels [dict create]
+set gate_tried [dict create]
+foreach gate $gates {
+    set name [$gate getName]
+    set tap [dict get $gate_taps $name]
+    set levels [llength [dict get $tap_levels $tap]]
+    set wrapper [join [lrange [split $name .] 0 end-2] .]
+    switch [dict get $gate_kinds $name] {
+        read {
+            set level 0
+        }
+        sram {
+            set level [expr {[dict exists $gate_kinds $wrapper.u_read_gate.u_icg] ? $clock_sram_gate_depth : $levels - 2}]
+        }
+        logic {
+            set own_depth [expr {[llength [tree_levels [[$gate findITerm GCLK] getNet]]] - 1}]
+            set level [expr {min(max($levels - 2 - $own_depth, 1), $levels - 1)}]
+            puts "cts: $name first at level $level of $levels in tap $tap, own depth $own_depth"
+        }
+    }
+    hang $gate $tap $level
+    dict set gate_levels $name $level
+    dict set gate_tried $name $level
 }
 set holder_net [[$holder findITerm X] getNet]
 odb::dbInst_destroy $holder
 odb::dbNet_destroy $holder_net
+size_gate_drivers
 
-# a gate moves beside the root buffer of its own tree, because the only gate cell is a weak one and
-# left at its placed spot it drives up to 0.05 pF of wire with 0.3 ns slew
-foreach gate $gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match clkbuf_0_* [$inst getName]]} {
-            $gate setLocation {*}[$inst getLocation]
+# each logic gate is then timed where it hangs and moves to the level whose net brings its sinks nearest
+# to the mean of its tap's own sinks, until no gate moves; a gate never goes back to a level that it left,
+# as one half a level off either way would swing between the two
+for {set round 1} {$round <= $clock_gate_rounds} {incr round} {
+    time_tree
+    set moves 0
+    foreach gate $gates {
+        set name [$gate getName]
+        if {[dict get $gate_kinds $name] ne "logic"} {
+            continue
+        }
+        set tap [dict get $gate_taps $name]
+        lassign [dict get $tap_timing $tap] tap_mean level_arrivals
+        lassign [dict get $gate_timing $name] clock_arrival gated_arrival count gate_mean
+        set own_delay [expr {$gate_mean - [dict get $net_arrivals [[[$gate findITerm CLK] getNet] getName]]}]
+        set current [dict get $gate_levels $name]
+        set best $current
+        set best_error [expr {abs($gate_mean - $tap_mean)}]
+        set level 0
+        foreach nets [dict get $tap_levels $tap] {
+            set net [room_net $gate $nets]
+            if {$net ne "" && [dict exists $net_arrivals [$net getName]]} {
+                set arrival [dict get $net_arrivals [$net getName]]
+            } elseif {$net ne "" || ($level > 0 && [room_net $gate [lindex [dict get $tap_levels $tap] $level-1]] ne "")} {
+                set arrival [lindex $level_arrivals $level]
+            } else {
+                incr level
+                continue
+            }
+            set error [expr {abs($arrival + $own_delay - $tap_mean)}]
+            if {$level ni [dict get $gate_tried $name] && $error < $best_error} {
+                set best $level
+                set best_error $error
+            }
+            incr level
+        }
+        if {$best != $current} {
+            puts [format "cts: %s moves from level %d to %d of tap %s, sinks %+.3f ns off the tap's mean, gate %.3f ns, own tree %.3f ns" \
+                $name $current $best $tap [expr {$gate_mean - $tap_mean}] [expr {$gated_arrival - $clock_arrival}] \
+                [expr {$gate_mean - $gated_arrival}]]
+            hang $gate $tap $best
+            dict set gate_levels $name $best
+            dict lappend gate_tried $name $best
+            incr moves
         }
     }
+    if {!$moves} {
+        break
+    }
+    size_gate_drivers
 }
 
-# early taps wait behind delay buffers on their branch; each buffer is timed once it is in and kept
-# only if its tap then lies nearer the latest tap's mean with no sink past the tree's latest, because a
-# buf_2 between a long branch wire and a buf_16 takes 0.11 to 0.21 ns rather than a fixed step
+# early taps wait behind delay buffers on their branch once every gate hangs, so that the gates take the
+# tree's margin first; each buffer is timed once it is in and kept only if its tap then lies nearer the
+# latest tap's mean with no sink past the tree's latest, because a buf_2 between a long branch wire and a
+# buf_16 takes 0.11 to 0.21 ns rather than a fixed step
 proc tap_figures {buffer} {
     set arrivals {}
-    foreach pin [sinks_below [$buffer getName]/X] {
-        lappend arrivals [arrival $pin]
+    foreach pin [get_fanout -from [get_pins [$buffer getName]/X] -endpoints_only -trace_arcs all] {
+        lappend arrivals [sym_clk_arrival $pin]
     }
     return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
 }
@@ -478,12 +708,45 @@ dict for {tap buffer} $tap_buffers {
         incr count
     }
     puts [format "cts: tap %s in %.3f ns, %d delay buffers, sinks mean %.3f ns, latest %.3f ns" $tap \
-        [arrival [get_pins [$buffer getName]/A]] $count $mean $max]
+        [sym_clk_arrival [get_pins [$buffer getName]/A]] $count $mean $max]
 }
 estimate_parasitics -placement
 detailed_placement
 
 write_db $out_dir/tree.odb
+
+# the tree's aims on the estimated wires, measured as the clock report measures the routed tree
+set arrivals [sym_clk_sink_arrivals]
+set earliest [lindex $arrivals 0 0]
+set latest [lindex $arrivals end 0]
+set arrival_at [dict create]
+foreach entry $arrivals {
+    dict set arrival_at [lindex $entry 2] [lindex $entry 0]
+}
+set port_arrivals [port_register_arrivals $arrival_at]
+set port_spread [expr {[tcl::mathfunc::max {*}$port_arrivals] - [tcl::mathfunc::min {*}$port_arrivals]}]
+foreach advance [sram_advances $arrival_at] {
+    lassign $advance wrapper clock_arrival count read_mean
+    puts [format "cts: %s clock %.3f ns, advance %.3f ns on its read-data flops" $wrapper $clock_arrival \
+        [expr {$read_mean - $clock_arrival}]]
+}
+foreach entry [gate_figures $arrival_at] {
+    lassign $entry gate tap depth level count gate_mean tap_mean
+    puts [format "cts: gate %s in tap %s, own depth %d, level %d, %d sinks mean %.3f ns, tap mean %.3f ns, %+.3f ns" \
+        $gate $tap $depth $level $count $gate_mean $tap_mean [expr {$gate_mean - $tap_mean}]]
+}
+set misses 0
+foreach {figure value aim} [list insertion $latest $clock_insertion_aim_ns skew [expr {$latest - $earliest}] $clock_skew_aim_ns \
+        "port spread" $port_spread $clock_port_spread_aim_ns] {
+    puts [format "cts: sym_clk %s %.3f ns, aim %.3f ns" $figure $value $aim]
+    if {$value > $aim} {
+        puts "cts: sym_clk $figure misses its aim"
+        incr misses
+    }
+}
+if {$misses} {
+    error "cts: the tree misses $misses of its aims"
+}
 
 # port budgets now count from the mean arrival of the tree
 set ::clock_tree_built 1
@@ -510,6 +773,14 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# setup of each gate's enable at its clock pin after repair
+foreach gate $gates {
+    set path [lindex [find_timing_paths -to [get_pins [$gate getName]/GATE] -path_delay max] 0]
+    set slack [get_property $path slack]
+    puts [format "cts: enable %s -> %s, slack %.3f ns%s" [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] $slack [expr {$slack < 0 ? ", misses setup" : ""}]]
+}
 
 write_db $out_dir/cts.odb
 write_def $out_dir/cts.def
