@@ -220,6 +220,17 @@ and the earliest of its own read-data flops, and the spread of the 434 registers
 reaches or that reach a port in ``func``. On run R29 it reads 1.823 ns, 0.368 ns, an advance of
 0.131 to 0.279 ns on the six 512x64 macros, and 0.271 ns at the port registers.
 
+For each ``sym_clk`` gate it also prints the tap, the level of the tap tree on which the gate hangs,
+the buffer levels of its own tree, and the mean arrival of its sinks against the mean of the tap's
+ungated sinks. It fails when a gate is clocked through another gate, clocks another gate, or hangs
+above the taps.
+
+The clock tree stage takes the same measurements from ``flow/clock_figures.tcl`` on its estimated
+wires, and fails when insertion, skew or the port registers' spread misses its aim (specification,
+section Clock tree). Run with an insertion aim of 1.8 ns, below the 1.894 ns that it estimates for
+the release 3.1 RTL, the stage stopped before timing repair with "the tree misses 1 of its aims"
+and exit status 1.
+
 LEF against release 2.0
 -----------------------
 

@@ -357,19 +357,38 @@ Release 2.0's tree was one level deeper than release 1.1's (2.175 ns of insertio
 model of the tree step, and the level and about 0.23 ns come from the spare groups, without which
 the stock builder makes release 2.0's tree in 9 levels again.
 
-Release 3.0 builds the tree from the data flow instead (``flow/cts.tcl``). The sinks are sorted
-into taps by place: the bands of each macro column between the macros' centers and four bands of
-the spine, a band of fewer than 16 sinks joining its nearest tap, and a tap of more than 600 sinks
-halved across its longer side. A trunk of ``sg13g2_buf_16`` repeaters, one every 800 um, runs
-from the southwest pin to two hub buffers at the spine center, and a branch runs from a hub to
-each tap buffer. Trunk and branches carry double width and spacing on Metal4 and Metal5. The
-tree builder makes the local trees below the taps, at most four levels, and ``cfg_clk`` has its
-own. Each clock gate stands beside the root buffer of its own tree and hangs at a set depth of
-the tap tree: a 512x64 read gate at the top, its SRAM gate one level below, which advances the
-macro clock against its read-data flops, a 256x64 gate one level above the leaves, and any other
-gate two levels above them. Early taps wait behind ``sg13g2_buf_2`` cells on their branch, each
+Release 3.0 builds the tree from the data flow instead (``flow/cts.tcl``). The ungated sinks are
+sorted into taps by place: the bands of each macro column between the macros' centers and four
+bands of the spine, a band of fewer than 16 sinks joining its nearest tap, and a tap of more than
+600 sinks halved across its longer side. A trunk of ``sg13g2_buf_16`` repeaters, one every 800 um,
+runs from the southwest pin to two hub buffers at the spine center, and a branch runs from a hub
+to each tap buffer. Trunk and branches carry double width and spacing on Metal4 and Metal5.
+
+A gate whose flip-flops lie in several taps is split into one gate per tap before any local tree
+is built. Each copy shares the gate's enable and test enable, is placed at the center of its
+flip-flops and takes the gate's name with the tap's appended (``u_regs.u_count_gate.u_icg_spine_0``).
+The original keeps its largest share. The tree builder then makes the local trees below the taps
+and below every gate that does not drive a macro, at most four levels, and ``cfg_clk`` has its
+own. Where the builder's root buffer below a gate drives only the top buffer of the tree, the root
+buffer is removed. Each gate stands beside the buffer that it drives.
+
+The SRAM wrapper gates keep set places, because sign-off's read timing rests on them. A 512x64
+read gate hangs at the top of the tap nearest to it and its SRAM gate one level lower in the same
+tap, which advances the macro clock against its read-data flops. A 256x64 gate hangs one level
+above the leaves. Every other gate first hangs as deep as the buffer levels of its own tree allow,
+with the gate counted as one level. It is then timed where it hangs and moved to the level whose
+net brings the mean arrival of its flip-flops nearest to the mean of its tap's ungated sinks, for
+at most three rounds and never back to a level that it left. A gate takes the nearest net of its
+level with fewer than 8 loads. Where the level has none, a feed buffer of the level's kind, driven
+from the level above, gives it a net of that depth. A tree buffer that drives a gate becomes an
+``sg13g2_buf_16``. Only then do early taps wait behind ``sg13g2_buf_2`` cells on their branch, each
 kept only if the re-timed tap comes nearer the latest tap's mean arrival without any sink passing
-the latest.
+the latest, so that the gates take the tree's margin before the balance does.
+
+The clock tree stage measures the tree on its estimated wires as the clock report measures the
+routed one, and stops with an error when insertion, skew or the spread of the port registers
+misses its aim in the table below. It also stops when a gate's test enable does not come from
+``scan_en``, or when a flip-flop would have more than one gate between it and the root.
 
 .. list-table:: ``sym_clk`` tree at the slow corner on routed wires scaled by 1.12 (run R29)
    :header-rows: 1
