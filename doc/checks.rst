@@ -223,7 +223,9 @@ reaches or that reach a port in ``func``. On run R29 it reads 1.823 ns, 0.368 ns
 For each ``sym_clk`` gate it also prints the tap, the level of the tap tree on which the gate hangs,
 the buffer levels of its own tree, and the mean arrival of its sinks against the mean of the tap's
 ungated sinks. It fails when a gate is clocked through another gate, clocks another gate, or hangs
-above the taps.
+above the taps. On a copy of the release 3.1 routed database with the clock pin of
+``u_hdr_dec.u_soft_gate.u_icg`` moved below ``u_hdr_dec.u_pair_gate.u_icg``, it stopped with
+"u_hdr_dec.u_pair_gate.u_icg clocks another gate".
 
 The clock tree stage takes the same measurements from ``flow/clock_figures.tcl`` on its estimated
 wires, and fails when insertion, skew or the port registers' spread misses its aim (specification,
