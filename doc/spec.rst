@@ -1037,6 +1037,117 @@ within 0.5 ns.
 The tree has an insertion aim of 2.0 ns, against the limit of 2.7 ns, so that the port
 registers' spread and the SRAM advance are not paid for with insertion.
 
+Power
+-----
+
+Power is judged on the bench's sustained workload: 25 frames of mixed MODCODs, ten of them QPSK,
+one symbol on every edge, 149,760 cycles and about 158,000 with the bench's start and end. Sign-off
+simulates the final netlist on it, annotates every pin's activity and computes the power at the
+typical corner (1.2 V, 25 C) with the routed parasitics. The activity has no cell delays, so
+glitches are not counted. The 130 MHz grade has a goal of at most 61.9 mW, 10% below release
+3.0's 68.8 mW.
+
+Nearly all of it is dynamic and scales with the clock: release 3.0 draws 68.75 mW at 7.69 ns and
+62.46 mW at 8.47 ns, in the ratio of the periods, with 0.02 mW of leakage. The expected parts
+follow from the Liberty energies at the typical corner and the workload's counts:
+
+.. list-table:: Expected power of release 3.0 at 7.69 ns, from the Liberty and the workload
+   :header-rows: 1
+
+   * - Part
+     - Count on the workload
+     - Energy
+     - Power
+   * - flip-flop clock pins, data held
+     - 6,999 flip-flops on every edge
+     - 0.022 pJ a cycle (``sg13g2_sdfrbpq_1``)
+     - 20.0 mW
+   * - 512x64 accesses
+     - 33,760 writes and 33,760 reads
+     - 80.0 pJ a write, 68.9 pJ a read
+     - 4.1 mW
+   * - 256x64 accesses
+     - 4,384 words written and read
+     - 63.4 and 49.6 pJ
+     - 0.4 mW
+   * - 512x64 A_DIN pins
+     - 3.24 million toggles a bank
+     - 0.23 pJ a rising, 0.10 pJ a falling edge
+     - 2.6 mW
+
+The flip-flops' clock pins and the tree that drives them are therefore the largest part, and the
+macros' accesses a small one. Sign-off's split of release 3.0 (run R31) agrees for the flip-flops
+(36.4 mW sequential, their clock pins and data together) and puts 19.0 mW in the tree, 9.6 mW in
+logic and 3.0 mW in the macros. The macro figure is nearly all A_DIN pin energy: the check weights
+each access by the probabilities of A_MEN, A_WEN and A_REN taken as independent, while at a gated
+macro's clock edge A_MEN is always 1 and A_REN is the complement of A_WEN, so it counts about
+0.3 mW of the 4.5 mW of accesses. The figures of both releases carry that under-count.
+
+Run R31 found almost every register clocked on every edge, while the header decoder, the
+tracking's estimators, Berlekamp-Massey, the syndrome registers, the event counters and the BIST
+registers hold their data in over 95% of cycles. Synthesis leaves their enables as multiplexers in
+the flat build, so release 3.1 puts a clock gate into the RTL for each load condition, through the
+wrapper ``frx_clock_gate`` with ``scan_en`` as test enable:
+
+.. list-table:: Clock gates of release 3.1
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers
+     - Enable
+   * - ``u_hdr_dec``
+     - ``u_product_gate``, ``u_soft_gate``, ``u_pair_gate``
+     - 70
+     - a header symbol in the stage before
+   * - ``u_hdr_dec``
+     - ``u_ring_gate``, ``u_half_gate``
+     - 704
+     - a Walsh update or search step, the update of pair 16
+   * - ``u_hdr_dec``
+     - ``u_metric_gate``, ``u_best_gate``
+     - 124
+     - a search step, a metric in the stage before
+   * - ``u_track``
+     - ``u_correlation_gate``, ``u_estimate_gate``
+     - 112
+     - a reference symbol, the CORDIC or the divider at work
+   * - ``u_bch_syn``
+     - ``u_syndrome_gate``, ``u_gather_gate``
+     - 232
+     - a return beat, a beat to be written
+   * - ``u_bch_bm``
+     - ``u_data_gate``
+     - 616
+     - a frame being solved, or the syndromes taken
+   * - ``u_regs``
+     - ``u_count_gate``
+     - 544
+     - a counter clear or any event
+   * - ``u_bist``
+     - ``u_pin_gate``, ``u_access_gate``, ``u_dout_gate``
+     - 348
+     - ``bist_en`` at the pin, an access in stage 1, a read-back or the port reset
+   * - ``u_dint_ctl``
+     - ``u_write_gate``
+     - 60
+     - a bank write
+
+A register that loaded on every edge now loads only when its value is read later, and keeps it
+otherwise, so no cycle count changes and no register is removed: sign-off counts no glitches, and
+removing a pipeline register would move power where the check does not see it. The deinterleaver's
+write data drives A_DIN of all six banks, whose pins draw power on every change whether or not the
+bank is enabled, so it loads only with a write. The symbol path (input, lanes, deinterleaver write
+columns and read port) carries a symbol on every edge of the workload, and gains nothing from a
+valid-based gate. The Chien search's terms already hold between searches.
+
+Each gain is read from sign-off's power of each instance summed over the changed unit, with the
+change of the rest of the block beside it, because a full rebuild moves the total by a few mW on
+its own. ``scripts/power_split.py`` makes the tables from the power check's instance list and
+activity, by group (registers, clock gates, tree buffers, hold cells, logic, macros), by unit and
+by macro, with the gating efficiency of each unit (register-cycles with a stopped clock over all
+register-cycles) and the registers clocked while their data holds.
+
 RTL freeze
 ----------
 

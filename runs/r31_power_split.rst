@@ -63,9 +63,9 @@ u_bch_out    300        1.51   1.9%   8.0%       90.1%
 "Data" is the share of register-cycles in which a register's output changes, "stopped" the gating
 efficiency (register-cycles with a stopped clock over all register-cycles), and "held while
 clocked" their difference. Every unit but the banks clocks nearly every register on every edge.
-Synthesis had put 35 gates in front of 203 bits only (SEQ-011 in the synthesis log); run alone on
-the header decoder, the same settings gave 126 gates for 751 bits, so the flat build leaves the
-enables of the idle units as multiplexers.
+Synthesis had put 35 gates in front of 203 bits only; run alone on the header decoder, the same
+settings gave 126 gates for 751 bits, so the flat build leaves the enables of the idle units as
+multiplexers (the synthesis log lines are kept in ``tools/README.rst``).
 
 The registers with most bits held while clocked, at 7.69 ns:
 

@@ -4,10 +4,10 @@ R32: clock gates for the idle registers
 Run R31 found nearly every register of the block clocked on every edge while most of them hold:
 synthesis had gated 203 bits. Run alone on the header decoder, synthesis with the same settings
 put in 126 gates for 751 bits, but in the flat build of the block the enables of the idle units
-stay multiplexers (SEQ-011 counts 271 candidate bits, whatever the settings of
-``-min_bits``, ``-max_bits``, ``-not_behind_gates``, register keeping or a power weight). The
-gates were therefore written into the RTL, behind the clock gate wrapper ``frx_clock_gate``, with
-``scan_en`` as test enable, one gate for each load condition:
+stay multiplexers, whatever the gating settings, register keeping or power weight that were tried
+(``tools/README.rst`` keeps the trials and their log lines). The gates were therefore written
+into the RTL, behind the clock gate wrapper ``frx_clock_gate``, with ``scan_en`` as test enable,
+one gate for each load condition:
 
 ==============================  ====  ====================================================
 gate                            bits  enable
