@@ -78,6 +78,15 @@ synthesized cells       56,375       53,384
 clock gates             49           64
 ======================  ===========  ======
 
+The tracking's estimators were gated next (commit 9b98717): the correlation registers behind
+``u_track.u_correlation_gate`` (35 bits, enabled by a reference symbol) and the CORDIC and
+divider registers behind ``u_track.u_estimate_gate`` (77 bits, enabled while they compute). On a
+second rebuild with the same clock script the unit's sum fell from 1.887 to 1.495 mW (-0.392 mW,
+gating efficiency 30.8%) and the total rose from 46.10 to 46.41 mW: the rest of the block moved by
++0.69 mW, +0.76 mW of it in the tree that the old script built again with two more gates, and
+-0.07 mW elsewhere. That movement lies within what a rebuild gives on its own (design review
+DR5-05), the unit's own sum is the measure, and the change was kept.
+
 What failed
 -----------
 
