@@ -82,6 +82,8 @@ set spare_reach_um 150.0
 set spare_row_width_um 25.0
 set spare_clearance_um 10.0
 set spare_search_step_um 10.0
+# a group has 24 inputs tied low and 8 tied high, and the cell library's fanout limit of 8 also holds tie
+# cells, so three tie-lows share the low inputs
 set spare_cells {
     flop sg13g2_sdfrbpq_1 1
     clkbuf sg13g2_buf_4 1
@@ -96,7 +98,7 @@ set spare_cells {
     xor2 sg13g2_xor2_1 1
     delay sg13g2_dlygate4sd3_1 1
     diode sg13g2_antennanp 2
-    tielo sg13g2_tielo 1
+    tielo sg13g2_tielo 3
     tiehi sg13g2_tiehi 1
 }
 # each input waits at the value that lets the gate's other inputs through, so an eco that uses part of a

@@ -209,10 +209,12 @@ set group 0
 set order [lmap origin $origins {
     list [expr {int(([lindex $origin 1] - [$core yMin]) / $step_y)}] {*}$origin
 }]
+set widest_tie 0
 foreach origin [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
     lassign $origin - x0 y0
-    set low [odb::dbNet_create $block "${spare_prefix}${group}_low"]
-    set high [odb::dbNet_create $block "${spare_prefix}${group}_high"]
+    set tie_outputs {low {} high {}}
+    set tied_inputs {low {} high {}}
+    set untouched {}
     foreach entry $layout {
         lassign $entry kind number master x line
         set inst [odb::dbInst_create $block $master "${spare_prefix}${group}_${kind}_${number}"]
@@ -231,25 +233,48 @@ foreach origin [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
             }
             set pin [$mterm getName]
             if {$pin eq "L_LO"} {
-                $iterm connect $low
+                dict lappend tie_outputs low $iterm
             } elseif {$pin eq "L_HI"} {
-                $iterm connect $high
+                dict lappend tie_outputs high $iterm
             } elseif {[$mterm getIoType] eq "INPUT"} {
                 set tied_high [expr {[dict exists $high_pins $kind] && $pin in [dict get $high_pins $kind]}]
-                $iterm connect [expr {$tied_high ? $high : $low}]
+                dict lappend tied_inputs [expr {$tied_high ? "high" : "low"}] $iterm
             }
         }
         # the tree builder stops on a flop that repair may not touch, so the flop is only held in place
         if {$kind ne "flop"} {
-            $inst setDoNotTouch 1
+            lappend untouched $inst
         }
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+
+    # the ties of a value share its inputs in layout order; repair leaves tie nets alone, so the split
+    # is what keeps each tie within the fanout limit
+    foreach value {low high} {
+        set outputs [dict get $tie_outputs $value]
+        set inputs [dict get $tied_inputs $value]
+        set share [expr {([llength $inputs] + [llength $outputs] - 1) / [llength $outputs]}]
+        set widest_tie [expr {max($widest_tie, $share)}]
+        for {set index 0} {$index < [llength $outputs]} {incr index} {
+            set name ${spare_prefix}${group}_${value}
+            if {$index > 0} {
+                append name _[expr {$index + 1}]
+            }
+            set net [odb::dbNet_create $block $name]
+            [lindex $outputs $index] connect $net
+            foreach iterm [lrange $inputs [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {
+                $iterm connect $net
+            }
+            $net setDoNotTouch 1
+        }
+    }
+    foreach inst $untouched {
+        $inst setDoNotTouch 1
+    }
     incr group
 }
 global_connect
 
 set cells [expr {$group * [llength $layout]}]
+puts "spares: each tie drives at most $widest_tie inputs"
 puts [format "spares: %d groups of %d cells (%d), grid %d x %d at %.1f x %.1f um, %d moved off their point, %d without room, %d added within %.0f um of every row" \
     $group [llength $layout] $cells $columns $lines [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $moved $dropped $added $spare_reach_um]
