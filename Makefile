@@ -332,6 +332,8 @@ test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
 	grep "^floorplan check: used spare spare_0_flop_1 sits on no chain" $(FLOW)/spare_off_chain.log
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_tie_fanout.def > $(FLOW)/spare_tie_fanout.log
+	grep "^floorplan check: 1 tie cells over the fanout limit of 8, such as \['spare_0_tielo_1 drives 24'\]" $(FLOW)/spare_tie_fanout.log
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/version_row_wrong.def > $(FLOW)/version_row_wrong.log
 	grep "^floorplan check: version bits not wired for 0x04: 2 on low" $(FLOW)/version_row_wrong.log
 	grep "^floorplan check: version bit 5: .* do not abut" $(FLOW)/version_row_wrong.log

@@ -51,6 +51,28 @@ def signal_pins(master):
     return pins
 
 
+def library_path(settings, name):
+    """A path of the settings, with the kit's root and the settings' own variables filled in."""
+    path = settings[name].replace("$::env(PDK_ROOT)", os.environ["PDK_ROOT"])
+    return Path(re.sub(r"\$(\w+)", lambda match: str(library_path(settings, match.group(1))), path))
+
+
+def fanout_limits(path, cells):
+    """Fanout limit of each cell's output pins: the pin's max_fanout, else the library's default_max_fanout."""
+    text = Path(path).read_text()
+    default = re.search(r"^\s*default_max_fanout\s*:\s*([0-9.]+)\s*;", text, re.M)
+    limits = {}
+    for cell in cells:
+        body = re.search(rf"^\s*cell\s*\(\s*\"?{cell}\"?\s*\)\s*\{{(.*?)^  \}}", text, re.S | re.M)
+        if body is None:
+            raise ValueError(f"{path} has no cell {cell}")
+        own = re.search(r"^\s*max_fanout\s*:\s*([0-9.]+)\s*;", body.group(1), re.M)
+        if own is None and default is None:
+            raise ValueError(f"{path} gives {cell} no fanout limit")
+        limits[cell] = float((own or default).group(1))
+    return limits
+
+
 def netlist_area(path, scan_map):
     """Cell and macro area of a synthesized netlist, with each flop counted at its scan twin's area."""
     sizes = cell_areas()
@@ -214,6 +236,13 @@ def tcl_pairs(text):
     return {key: value.strip("{}").split() for key, value in re.findall(r"(\S+)\s+(\{[^}]*\}|\S+)", text)}
 
 
+def group_tie(driver, prefix, group):
+    """The value of a driver that is one of a spare group's tie cells, else None."""
+    if driver is None or not re.fullmatch(rf"{prefix}{group}_tie(lo|hi)_\d+", driver[0]):
+        return None
+    return {"L_LO": "low", "L_HI": "high"}.get(driver[1])
+
+
 def used_spares(design, prefix):
     """Spares that an ECO took: any input off its group's ties, or for a flip-flop its clock."""
     inputs = {}
@@ -224,9 +253,8 @@ def used_spares(design, prefix):
             continue
         if component["master"] not in inputs:
             inputs[component["master"]] = signal_pins(component["master"])["INPUT"]
-        ties = {(f"{prefix}{match.group(1)}_tielo_1", "L_LO"), (f"{prefix}{match.group(1)}_tiehi_1", "L_HI")}
         pins = ["CLK"] if match.group(2) == "flop" else inputs[component["master"]]
-        if any(design.driver(design.net_of.get((name, pin))) not in ties for pin in pins):
+        if any(group_tie(design.driver(design.net_of.get((name, pin))), prefix, match.group(1)) is None for pin in pins):
             used.add(name)
     return used
 
@@ -267,7 +295,6 @@ def check_spares(design, settings, expect, used):
     clocks = clock_nets(design)
     untied, driven, clocked, floating = [], [], [], []
     for group, members in groups.items():
-        tie = {"low": (f"{prefix}{group}_tielo_1", "L_LO"), "high": (f"{prefix}{group}_tiehi_1", "L_HI")}
         for kind, name in members:
             master = design.components[name]["master"]
             if master not in pins:
@@ -278,7 +305,7 @@ def check_spares(design, settings, expect, used):
             for pin in pins[master]["INPUT"]:
                 value = "high" if pin in high_pins.get(kind, []) else "low"
                 net = design.net_of.get((name, pin))
-                if net is None or design.driver(net) != tie[value]:
+                if net is None or group_tie(design.driver(net), prefix, group) != value:
                     untied.append(f"{name}/{pin}")
                 if net in clocks:
                     clocked.append(f"{name}/{pin}")
@@ -331,6 +358,31 @@ def check_spares(design, settings, expect, used):
     kinds = Counter(kind for members in groups.values() for kind, name in members if name in used)
     detail = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
     print(f"spares: {len(used)} used{f' ({detail})' if used else ''}, {cells - len(used)} unused")
+
+
+TIE_CELLS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+
+
+def check_ties(design, settings, expect):
+    """Every tie cell within the library's fanout limit, which the timer leaves unchecked on tie nets."""
+    try:
+        limits = fanout_limits(library_path(settings, "slow_lib"), TIE_CELLS)
+    except (KeyError, OSError, ValueError) as error:
+        expect(False, f"no fanout limit for the tie cells: {error}")
+        return
+    over, loads = [], {}
+    for name, component in design.components.items():
+        pin = TIE_CELLS.get(component["master"])
+        if pin is None:
+            continue
+        net = design.net_of.get((name, pin))
+        loads[name] = len(design.nets[net]) - 1 if net else 0
+        if loads[name] > limits[component["master"]]:
+            over.append(f"{name} drives {loads[name]}")
+    expect(not over, f"{len(over)} tie cells over the fanout limit of {min(limits.values()):g}, such as {over[:3]}")
+    if loads:
+        most = max(loads, key=loads.get)
+        print(f"ties: {len(loads)} tie cells, at most {loads[most]} loads ({most}), limit {min(limits.values()):g}")
 
 
 def id_version(path=Path(__file__).resolve().parent.parent / "rtl/frx_regs.sv"):
@@ -530,6 +582,7 @@ def check(design, settings, netlist):
           f"{len(spare_flops - seen)} unused spare flops in no chain")
 
     check_spares(design, settings, expect, used)
+    check_ties(design, settings, expect)
     check_version_row(design, settings, expect, id_version())
     return failures
 

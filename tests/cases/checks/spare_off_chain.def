@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2475840 1776600 ) ;
 ROW ROW_0 CoreSite 10080 11340 N DO 5116 BY 1 STEP 480 0 ;
 ROW ROW_24 CoreSite 10080 102060 N DO 5116 BY 1 STEP 480 0 ;
-COMPONENTS 20 ;
+COMPONENTS 22 ;
     - spare_0_flop_1 sg13g2_sdfrbpq_1 + FIXED ( 100320 102060 ) N ;
     - spare_0_clkbuf_1 sg13g2_buf_4 + FIXED ( 117120 102060 ) N ;
     - spare_0_wirebuf_1 sg13g2_buf_2 + FIXED ( 120960 102060 ) N ;
@@ -26,6 +26,8 @@ COMPONENTS 20 ;
     - spare_0_diode_2 sg13g2_antennanp + FIXED ( 150720 102060 ) N ;
     - spare_0_tielo_1 sg13g2_tielo + FIXED ( 152160 102060 ) N ;
     - spare_0_tiehi_1 sg13g2_tiehi + FIXED ( 154080 102060 ) N ;
+    - spare_0_tielo_2 sg13g2_tielo + FIXED ( 156000 102060 ) N ;
+    - spare_0_tielo_3 sg13g2_tielo + FIXED ( 166080 102060 ) N ;
     - c0_0 sg13g2_sdfrbpq_1 + PLACED ( 100320 11340 ) N ;
 END COMPONENTS
 PINS 5 ;
@@ -50,13 +52,15 @@ PINS 5 ;
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
         + PLACED ( 360 61340 ) N ;
 END PINS
-NETS 7 ;
+NETS 9 ;
     - sym_clk ( PIN sym_clk ) ( c0_0 CLK ) ( spare_0_flop_1 CLK ) + USE SIGNAL ;
     - sym_rst_n ( PIN sym_rst_n ) ( c0_0 RESET_B ) ( spare_0_flop_1 RESET_B ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( c0_0 SCE ) ( spare_0_flop_1 SCE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( c0_0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( c0_0 Q ) ( spare_0_flop_1 D ) + USE SIGNAL ;
-    - spare_0_low ( spare_0_tielo_1 L_LO ) ( spare_0_flop_1 SCD ) ( spare_0_clkbuf_1 A ) ( spare_0_wirebuf_1 A ) ( spare_0_fanoutbuf_1 A ) ( spare_0_inv_1 A ) ( spare_0_inv_2 A ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) ( spare_0_nor2_2 A ) ( spare_0_nor2_2 B ) ( spare_0_aoi21_1 B1 ) ( spare_0_oai21_1 A1 ) ( spare_0_oai21_1 A2 ) ( spare_0_mux2_1 A0 ) ( spare_0_mux2_1 A1 ) ( spare_0_mux2_1 S ) ( spare_0_xor2_1 A ) ( spare_0_xor2_1 B ) ( spare_0_delay_1 A ) ( spare_0_diode_1 A ) ( spare_0_diode_2 A ) + USE SIGNAL ;
+    - spare_0_low ( spare_0_tielo_1 L_LO ) ( spare_0_flop_1 SCD ) ( spare_0_clkbuf_1 A ) ( spare_0_wirebuf_1 A ) ( spare_0_fanoutbuf_1 A ) ( spare_0_inv_1 A ) ( spare_0_inv_2 A ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) + USE SIGNAL ;
+    - spare_0_low_2 ( spare_0_tielo_2 L_LO ) ( spare_0_nor2_2 A ) ( spare_0_nor2_2 B ) ( spare_0_aoi21_1 B1 ) ( spare_0_oai21_1 A1 ) ( spare_0_oai21_1 A2 ) ( spare_0_mux2_1 A0 ) ( spare_0_mux2_1 A1 ) ( spare_0_mux2_1 S ) + USE SIGNAL ;
+    - spare_0_low_3 ( spare_0_tielo_3 L_LO ) ( spare_0_xor2_1 A ) ( spare_0_xor2_1 B ) ( spare_0_delay_1 A ) ( spare_0_diode_1 A ) ( spare_0_diode_2 A ) + USE SIGNAL ;
     - spare_0_high ( spare_0_tiehi_1 L_HI ) ( spare_0_nand2_1 A ) ( spare_0_nand2_1 B ) ( spare_0_nand2_2 A ) ( spare_0_nand2_2 B ) ( spare_0_aoi21_1 A1 ) ( spare_0_aoi21_1 A2 ) ( spare_0_oai21_1 B1 ) + USE SIGNAL ;
 END NETS
 END DESIGN
