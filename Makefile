@@ -232,6 +232,11 @@ test-handoff-sdc:
 	! $(call read_sdc_alone,tests/cases/checks/reset_paths_bad.v,reset_paths_bad,tests/cases/checks/handoff_unconstrained.sdc,slow,$(FLOW)/handoff_unconstrained.log)
 	grep "^Warning: q is an unconstrained endpoint" $(FLOW)/handoff_unconstrained.log
 	@echo "constraints read check failed on tests/cases/checks/handoff_unconstrained.sdc as it must"
+	! $(call read_sdc_alone,tests/cases/checks/handoff_held_read.v,handoff_held_read,tests/cases/checks/handoff_held_read.sdc,slow,$(FLOW)/handoff_held_read.log)
+	grep "^Warning: mixed_reg/D is an unconstrained endpoint" $(FLOW)/handoff_held_read.log
+	! grep "read_reg/D" $(FLOW)/handoff_held_read.log
+	grep "^sdc: 1 endpoints fed only by macros without a clock" $(FLOW)/handoff_held_read.log
+	@echo "constraints read check failed on tests/cases/checks/handoff_held_read.v, where an unconstrained port joins the held macro data, as it must"
 	printf "sym_clk 1.0 1.0 1.0 a/CLK\ncfg_clk 1.0 1.0 1.0 b/CLK\n" > $(FLOW)/handoff_arrivals.txt
 	! $(PYTHON) scripts/handoff_sdc.py $(FUNC_SDC) slow=$(FLOW)/handoff_arrivals.txt --routed none \
 	    -o $(FLOW)/handoff_no_period.sdc 2> $(FLOW)/handoff_no_period.log

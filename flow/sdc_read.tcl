@@ -41,7 +41,9 @@ foreach pin [listed_pins -no_clock] {
     }
 }
 
-# an endpoint fed only by macros whose clock a mode stops (the read-data flops in shift) holds its value
+# an endpoint fed only by macros whose clock a mode stops (the read-data flops in shift) holds its value,
+# and no constraint can give it an arrival short of clocking the macro or an input delay on the macro's
+# output pin, which sign-off bars, so such endpoints are counted apart and nothing else is let through
 set held 0
 foreach name [listed_pins -unconstrained_endpoints] {
     set endpoint [get_pins -quiet $name]
