@@ -198,14 +198,17 @@ integration and on the final DEF in a sign-off run. It fails when any of these i
   kind, and every standard cell within 150 um of a group;
 - every unused spare with each input on its own group's tie at its value, every output open,
   and no pin on a clock net or a chain, and every used spare with all inputs connected;
+- every tie cell of the block within the fanout limit that the slow corner's Liberty gives
+  its output (``default_max_fanout``, 8), which the timer does not apply to tie nets;
 - the ID's version row: its 16 tie cells, each bit's tie-high and tie-low abutting, each bit's
   net on the tie that gives the version byte of ``ID_VALUE`` and the other output open.
 
 Used and unused spares are told apart as in the chain trace (section Scan shift), and the check
-prints both counts. ``make test-check-floorplan`` shows it failing on four bad inputs: a DEF of
-another outline with missing and misplaced macros, a DEF with an unused spare stitched into
-chain 0, a DEF with a used spare flip-flop on no chain, and a DEF whose version row has bit 2 on
-the wrong tie and bit 5's pair apart.
+prints both counts, and the most loaded tie cell. ``make test-check-floorplan`` shows it failing
+on five bad inputs: a DEF of another outline with missing and misplaced macros, a DEF with an
+unused spare stitched into chain 0, a DEF with a used spare flip-flop on no chain, a DEF whose
+spare group has all 24 low inputs on its first tie-low (``spare_tie_fanout.def``), and a DEF
+whose version row has bit 2 on the wrong tie and bit 5's pair apart.
 
 Clock tree
 ----------

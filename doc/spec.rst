@@ -528,6 +528,21 @@ The shift mode has no exception on the reset pins, because ``test_mode`` = 1 pas
 straight to the flip-flops and they are timed as ``sym_clk`` and ``cfg_clk`` inputs with the
 tester's half period.
 
+In shift the banks' macro clocks stay stopped (section Test), so the A_DOUT pins of the six
+512x64 macros hold their last read, and the D pins of the 384 read-data flip-flops
+(``u_bank_*.rdata_q``), whose only data comes from those pins, have no clocked path. They need
+none, because the flip-flops take ``SCD`` while ``scan_en`` is high, but the timer lists them as
+unconstrained endpoints of the shift mode. No constraint can state them truly. A clocked arrival
+would need a clock at the macros' A_CLK, which would say that shift clocks the macros and would
+time their inputs under a clock that never reaches them. An input delay on the A_DOUT pins gives
+both checks of each D pin about 20 ns of slack in shift, but the sign-off's constraints check
+bars an input delay on an inner pin, and failed on all 384 pins (run R31). A maximum delay or a
+false path to the D pins gives them no arrival, so the timer still lists them. The constraints
+read check of ``make views`` therefore lets through an endpoint only when every start of its
+fan-in is a listed SRAM macro without a clock in the mode, counts those endpoints, and fails on
+any other unconstrained endpoint. The scan shift check holds the premise on the routed netlist,
+because it fails when a macro clock pin moves while ``scan_en`` is high.
+
 ``make exceptions`` (``flow/exceptions.tcl``) shows from the timer that no path launched and
 captured by ``sym_clk`` lies under an exception. It loads the routed database in the layout tool
 at the slow corner, once for each mode, and reads the mode's constraints with the path
@@ -701,10 +716,14 @@ longer routes.
      - ``sg13g2_antennanp``
      - 2
      - a rerouted gate input that breaks the antenna ratio
-   * - ``tielo``, ``tiehi``
-     - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 1 each
-     - the inputs of the group
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 3
+     - the inputs of the group that wait low
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - the inputs of the group that wait high
 
 The buffers are of the kinds that repair uses in this block. All 814 reset and scan-enable nets
 that fanout repair filled to 8 loads are driven by ``sg13g2_buf_1``. Most of the wire buffers
@@ -723,16 +742,21 @@ is tied low, its output is left open, and it is marked like the other gates. The
 the floorplan check pass a scan link through a delay cell, so a used one on a spare flip-flop's
 scan link keeps the chain whole.
 
-A group takes 60.00 um of row (226.8 um2), packed in three rows of at most 25 um. Every input is tied,
-on the group's own tie-low cell (24 loads, the two diodes and the delay cell among them) or tie-high cell (8
-loads). Each gate input waits at the value that lets the other inputs of its gate through, so an
-ECO that uses part of a gate moves only the pins that it uses. The NAND2 inputs and the AND
-inputs of the AOI21 (``A1``, ``A2``) are high, the NOR2 inputs and the OR inputs of the OAI21
-(``A1``, ``A2``) are low, and ``B1`` takes the opposite value of its gate's pair. The other
-inputs are low. The flip-flop's clock, data, scan data and scan enable are low and its reset is
-high (inactive). Outputs are left open. A spare thus adds no clock sink, no chain member and no
-switching. The timer does not hold tie nets to the fanout limit, so one tie of each value serves
-the group.
+A group takes 63.84 um of row (241.3 um2), packed in three rows of at most 25 um. Every input is
+tied, 24 of them low (the two diodes and the delay cell among them) and 8 high. Each gate input
+waits at the value that lets the other inputs of its gate through, so an ECO that uses part of a
+gate moves only the pins that it uses. The NAND2 inputs and the AND inputs of the AOI21 (``A1``,
+``A2``) are high, the NOR2 inputs and the OR inputs of the OAI21 (``A1``, ``A2``) are low, and
+``B1`` takes the opposite value of its gate's pair. The other inputs are low. The flip-flop's clock,
+data, scan data and scan enable are low and its reset is high (inactive). Outputs are left open. A
+spare thus adds no clock sink, no chain member and no switching.
+
+The cell library's Liberty gives every output a fanout limit of 8 (``default_max_fanout``), and
+the sign-off's electrical check applies it to every net but the tie nets, which the timer leaves
+out. The ties are held to it all the same. The three tie-lows share the low inputs in the order
+of the group's layout, 8 each, and the tie-high drives the 8 high ones. Each tie is thus at the
+limit, and the floorplan check fails on any tie cell of the block that drives more than its
+Liberty allows.
 
 Grid and reach
 ~~~~~~~~~~~~~~
@@ -753,7 +777,8 @@ nearest place with room within half a grid cell. Then every third row is sampled
 the farthest spot on the rows that lies more than 150 um from every group gets a group of its
 own, until none is left.
 
-.. list-table:: Spare groups, placed database of commit 6ce30d1 (utilization, farthest cell) and run R19
+.. list-table:: Spare groups, placed database of commit 6ce30d1 (utilization, farthest cell), run R19,
+   and run R31 (cells, area)
    :header-rows: 1
    :widths: 60 40
 
@@ -764,9 +789,9 @@ own, until none is left.
    * - Groups added where rows lay over 150 um from a group
      - 1 (north end of the spine, beside ``u_bchbuf_1``, 160 um)
    * - Groups, cells
-     - 94, 1,692
+     - 94, 1,974 (21 a group since run R31)
    * - Cell area of the spares
-     - 19,784 um2 (0.46% of the core)
+     - 22,684 um2, 0.53% of the core (release 3.0's 19 cells a group: 21,319 um2)
    * - Utilization after placement, without and with spares
      - 49.4%, 49.9%
    * - Farthest standard cell from a group (floorplan check, limit 150 um)
@@ -777,7 +802,8 @@ Names
 
 An ECO finds the spares by name. Every spare is named ``spare_GROUP_KIND_N``, with the group's
 index, the kind of the table above and a number from 1 within the kind (``spare_12_nand2_1``,
-``spare_12_nand2_2``). The tie nets are ``spare_GROUP_low`` and ``spare_GROUP_high``. Groups are
+``spare_12_nand2_2``). The tie nets are ``spare_GROUP_low``, ``spare_GROUP_low_2`` and
+``spare_GROUP_low_3``, on ``tielo_1`` to ``tielo_3``, and ``spare_GROUP_high``. Groups are
 numbered by grid line from the south, and from the west within a line. ``make full-nets`` prints
 the centre of each group.
 
@@ -785,7 +811,7 @@ Marking and later stages
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spares are created on legal sites and fixed (``FIRM``), so no later detailed placement moves
-them. Gates, buffers, diodes, ties and both tie nets are marked don't-touch, so no repair
+them. Gates, buffers, diodes, ties and the four tie nets are marked don't-touch, so no repair
 resizes, removes or buffers them. The flip-flop is only fixed, because the tree builder stops on
 a marked flip-flop (ODB-0370). Nothing in the flow removes a flip-flop, and with its clock on a
 tie net the spare flip-flop is neither a clock sink nor a timed endpoint. The flow's setup check
@@ -806,7 +832,9 @@ Use in a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 New logic takes the gates of the nearest group. Each used input is cut from its tie, and the
-unused inputs of a used gate stay tied.
+unused inputs of a used gate stay tied. Every tie of a group already drives 8 inputs, so an ECO
+that needs a constant takes it from a tie of its value that has lost a load to the change, and
+never adds a ninth. The floorplan check run on the changed layout holds this.
 
 A spare flip-flop is connected as the table shows.
 
