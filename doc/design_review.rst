@@ -604,3 +604,50 @@ hold at the SRAM pins with an advance, the port budgets at 7.69 ns (3.24 ns for 
 counts and the crossing bounds, the bench's reset lengths, the BIST read latency of 4 cycles,
 the header latency, the throughput of 130.03 Msym/s, closing both grades on one database, scan
 shift, the cell ceiling, and the static drop.
+
+Findings on release 3.0
+-----------------------
+
+A review of release 3.0 read its constraints, its own checks and the spare groups against the
+routed database of run R30. R-23 changed the flow and the floorplan check, and R-22 the
+constraints read check's test. Neither changed the RTL or the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - R-22
+     - The shift constraints leave the D pins of the 384 read-data flops (``u_bank_*.rdata_q``)
+       unconstrained, because their only data comes from the 512x64 macros, whose clock is
+       stopped in shift. The constraints read check of ``make views`` lets exactly those
+       endpoints through, as fed only by unclocked macros.
+     - low
+     - None in the constraints, because no correct one exists. The flops take ``SCD`` in shift,
+       so the D pins carry no requirement there, but only a clocked arrival takes them off the
+       timer's list. A clock at A_CLK would say that shift clocks the macros, against the
+       specification. An input delay on the A_DOUT pins was tried, timed both checks with
+       about 20 ns of slack, and failed the sign-off's constraints check, which bars an input
+       delay on an inner pin. A maximum delay or a false path to the D pins leaves them without
+       an arrival. The check keeps its exception, which lets an endpoint through only when
+       every start of its fan-in is a listed macro without a clock in that mode.
+     - R31 (sign-off's constraints check on the input delay). ``make test-handoff-sdc`` fails on
+       ``handoff_held_read.v``, where a port without an input delay joins the held macro data,
+       and lets its macro-only flop through. The scan shift check fails when a macro clock pin
+       moves while ``scan_en`` is high.
+   * - R-23
+     - Each spare group's tie-low cell drove all 24 tied-low inputs of its group, three times
+       the cell library's fanout limit of 8, and no check held tie nets to that limit (the
+       timer and the sign-off's electrical check leave them out).
+     - low
+     - Each group has three tie-lows (``spare_GROUP_tielo_1`` to ``_3``) on the nets
+       ``spare_GROUP_low``, ``_low_2`` and ``_low_3``, 8 inputs each, beside the tie-high with
+       its 8. Every other cell keeps its name, and all but the tie-high, which follows the
+       tie-lows, keep their places in the group.
+     - The floorplan check holds every tie cell of the block to its Liberty fanout limit
+       (R31: at most 8) and ``make test-check-floorplan`` fails on ``spare_tie_fanout.def``.
+       The chain trace and ``make test-scan-spares`` pass with the new groups.

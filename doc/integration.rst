@@ -62,9 +62,11 @@ clean ``check_setup``. The only registers without a clock are the 94 spare flip-
 (``spare_*_flop_1``), whose clock pins are tied low, and the check counts them apart. The chip's
 timing will list the same 94 clock pins as unclocked. In shift, the 384 read-data flops of the
 512x64 wrappers have no timed data input, because their only data comes from macros whose clock
-is stopped in shift. The check lets through only endpoints whose every start is such a macro
-output, and the chip's timing will list them as unconstrained in shift. ``make test-handoff-sdc`` shows the same read failing on constraints that
-still call ``at_mean_arrival``.
+is stopped in shift. No constraint can time them truly (specification, Timing exceptions). The
+check lets through only endpoints whose every start is such a macro output, and the chip's
+timing will list them as unconstrained in shift. ``make test-handoff-sdc`` shows the same read
+failing on constraints that still call ``at_mean_arrival``, and on a flop whose data joins such a
+macro output with a port that has no input delay (``tests/cases/checks/handoff_held_read.v``).
 
 The files were compared with the project's constraints on the views rebuilt from release 1.0,
 in plain OpenSTA with the sign-off command's ``at_mean_arrival`` sourced for the project's

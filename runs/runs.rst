@@ -313,3 +313,14 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 51.0% of 4.31 mm2 core, 75,521 placed cells
+   * - R31
+     - release 3.0's RTL, three tie-lows in each spare group, four threads
+     - final database and views; sign-off timing checks of ``frx_130`` only (pass), own checks
+       pass; an input delay on the banks' A_DOUT in shift failed sign-off's constraints check
+       and was taken out
+     - +0.220 (sign-off, slow, 7.69 ns)
+     - 0.00
+     - +0.159 (sign-off, worst)
+     - 0
+     - 0 router, decks not run
+     - 51.2% of 4.31 mm2 core, 77,298 placed cells

@@ -35,7 +35,9 @@ the ID's tie row, mutant proofs, both modes' timing at 7.69 ns, and the LEF agai
 2.0's) passed, and `tb/pending` is empty. Releases are named by their commits
 ([doc/releases.rst](doc/releases.rst)); releases 2.0 and 2.1 are rebuilt at commit b9079c7. The
 runs of release 3.0 are recorded in [runs/r24_first_timing_130.rst](runs/r24_first_timing_130.rst)
-to [runs/r30_release.rst](runs/r30_release.rst).
+to [runs/r30_release.rst](runs/r30_release.rst). Later commits give each spare group three
+tie-lows ([runs/r31_review_fixes.rst](runs/r31_review_fixes.rst)). Their layout has passed the
+flow and the project's checks but not yet the whole sign-off.
 
 ## Targets
 
@@ -142,11 +144,12 @@ b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/re
   margin for a faster grade rests on the placer's repair rather than on the RTL.
 - In shift, the 384 read-data flops of the 512x64 wrappers have no timed data input, since
   their macros are not clocked there. The project's constraints check lets exactly those
-  through, and the chip's timing will list them as unconstrained in shift.
+  through, and the chip's timing will list them as unconstrained in shift. An input delay on
+  the macros' outputs would time them, but the sign-off bars it (R31).
 - The spares have served one change (release 2.1 on release 2.0's base). No route needed a
-  diode, so the diodes are still untried in use, and no change has used a delay cell yet. Each
-  group's tie-low cell drives every tied input of its group, which neither the flow nor the
-  sign-off holds to the fanout limit. The farthest cell lies 146.5 um from a group against
+  diode, so the diodes are still untried in use, and no change has used a delay cell yet. Every
+  tie of a group drives 8 inputs, the fanout limit, so an ECO that needs a constant must take
+  it from a tie that the change has freed. The farthest cell lies 146.5 um from a group against
   150 um.
 - The bench cannot show that a STATUS read during a stall is free of metastability, which rests
   on the crossings check, and it does not drive a stall on the edge after a COUNT_CLEAR takes
