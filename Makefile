@@ -252,6 +252,11 @@ test-handoff-sdc:
 	! $(call read_sdc_alone,tests/cases/checks/reset_paths_bad.v,reset_paths_bad,tests/cases/checks/handoff_unconstrained.sdc,slow,$(FLOW)/handoff_unconstrained.log)
 	grep "^Warning: q is an unconstrained endpoint" $(FLOW)/handoff_unconstrained.log
 	@echo "constraints read check failed on tests/cases/checks/handoff_unconstrained.sdc as it must"
+	! $(call read_sdc_alone,tests/cases/checks/handoff_held_read.v,handoff_held_read,tests/cases/checks/handoff_held_read.sdc,slow,$(FLOW)/handoff_held_read.log)
+	grep "^Warning: mixed_reg/D is an unconstrained endpoint" $(FLOW)/handoff_held_read.log
+	! grep "read_reg/D" $(FLOW)/handoff_held_read.log
+	grep "^sdc: 1 endpoints fed only by macros without a clock" $(FLOW)/handoff_held_read.log
+	@echo "constraints read check failed on tests/cases/checks/handoff_held_read.v, where an unconstrained port joins the held macro data, as it must"
 	printf "sym_clk 1.0 1.0 1.0 a/CLK\ncfg_clk 1.0 1.0 1.0 b/CLK\n" > $(FLOW)/handoff_arrivals.txt
 	! $(PYTHON) scripts/handoff_sdc.py $(FUNC_SDC) slow=$(FLOW)/handoff_arrivals.txt --routed none \
 	    -o $(FLOW)/handoff_no_period.sdc 2> $(FLOW)/handoff_no_period.log
@@ -352,6 +357,8 @@ test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
 	grep "^floorplan check: used spare spare_0_flop_1 sits on no chain" $(FLOW)/spare_off_chain.log
+	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_tie_fanout.def > $(FLOW)/spare_tie_fanout.log
+	grep "^floorplan check: 1 tie cells over the fanout limit of 8, such as \['spare_0_tielo_1 drives 24'\]" $(FLOW)/spare_tie_fanout.log
 	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/version_row_wrong.def > $(FLOW)/version_row_wrong.log
 	grep "^floorplan check: version bits not wired for 0x04: 2 on low" $(FLOW)/version_row_wrong.log
 	grep "^floorplan check: version bit 5: .* do not abut" $(FLOW)/version_row_wrong.log

@@ -313,3 +313,41 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 51.0% of 4.31 mm2 core, 75,521 placed cells
+   * - R31
+     - release 3.0 (R30's sign-off files)
+     - power split by group, unit, register and macro; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68.75 mW at 7.69 ns, 62.46 mW at 8.47 ns
+   * - R32
+     - 16 new clock gates, then the tracking's 2
+     - final database, sign-off power only; tree over its aims (skew 1.044 ns) with release 3.0's clock stage
+     - +0.29 (flow, routed)
+     - 0.00
+     - +0.07 (flow)
+     - 0
+     - 0 router
+     - 46.10 mW, then 46.41 mW; 53,384 synthesized cells
+   * - R33
+     - R32's, clock stage splitting and timing the gates
+     - final database; tree 1.907 ns insertion, 0.374 ns skew, 0.179 ns port spread
+     - +0.23 (flow, routed)
+     - 0.00
+     - +0.14 (flow)
+     - 0
+     - 0 router
+     - 53,412 synthesized cells
+   * - R34
+     - release 3.0's RTL, three tie-lows in each spare group, four threads
+     - final database and views; sign-off timing checks of ``frx_130`` only (pass), own checks
+       pass; an input delay on the banks' A_DOUT in shift failed sign-off's constraints check
+       and was taken out
+     - +0.220 (sign-off, slow, 7.69 ns)
+     - 0.00
+     - +0.159 (sign-off, worst)
+     - 0
+     - 0 router, decks not run
+     - 51.2% of 4.31 mm2 core, 77,298 placed cells
