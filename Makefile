@@ -339,6 +339,25 @@ mode-timing: $(FINAL)/final.odb
 	    grep "^mode" $(FINAL)/timing_$$mode.log; \
 	done
 
+# workload power of the routed database at the typical, slow and fast corners for each grade, from the
+# activity that the grade's sign-off power check annotated (so after a sign-off run)
+POWER_SIGNOFF ?= build/signoff
+POWER_GRADES := frx_130:7.69 frx:8.47
+OPENROAD ?= openroad -exit
+
+.PHONY: power-corners
+power-corners: $(FINAL)/final.odb
+	for grade in $(POWER_GRADES); do \
+	    name=$${grade%%:*}; period=$${grade##*:}; \
+	    for corner in typ slow fast; do \
+	        spef=$(FINAL)/$(TOP)_$$corner.spef; [ $$corner = typ ] && spef=$(FINAL)/$(TOP).spef; \
+	        SYM_PERIOD=$$period FLOW_CORNER=$$corner FLOW_DEF=$(FINAL)/$(TOP).def FLOW_SDC=$(FUNC_SDC) FLOW_SPEF=$$spef \
+	            FLOW_ACTIVITY=$(POWER_SIGNOFF)/$$name/activity/activity.tcl \
+	            $(OPENROAD) flow/power_corners.tcl > $(FINAL)/power_$${name}_$$corner.log 2>&1 || { tail -20 $(FINAL)/power_$${name}_$$corner.log; exit 1; }; \
+	        grep "^power" $(FINAL)/power_$${name}_$$corner.log | sed "s/^/$$name /"; \
+	    done; \
+	done
+
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb
 	FLOW_IN=$(FLOW)/place/place.odb FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \

@@ -14,6 +14,8 @@ set slow_lib $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fast_lib $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_slow_suffix slow_1p08V_125C
 set sram_fast_suffix fast_1p32V_m55C
+set typ_lib $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_typ_suffix typ_1p20V_25C
 set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -22,6 +24,7 @@ set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # 0.88 at the fast one, so every stage from placement on estimates and extracts the same scaled wires
 set slow_cap_factor 1.12
 set fast_cap_factor 0.88
+set typ_cap_factor 1.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp}
 
 # floorplan; the outline is fixed since the rtl froze, at 46% starting utilization of cells (flops at their
