@@ -298,7 +298,7 @@ view-tables:
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
 OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density test-current-density prove-mutants \
-    catch-mutants check-floorplan full-nets mode-timing lef-compare
+    catch-mutants check-floorplan full-nets mode-timing lef-compare power-corners
 
 # the floorplan check and the count of full nets near the spares read the final layout
 FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
