@@ -105,8 +105,6 @@ module fe_tb;
   );
 
   frx_track #(.LANES(LANES)) u_track (
-
-    .scan_en (1'b0),
     .sym_clk(sym_clk),
     .rst_sym_n(rst_sym_n),
     .ref_valid(fe_ref_valid),

@@ -17,8 +17,6 @@ module track_tb;
   always #4 sym_clk = ~sym_clk;
 
   frx_track #(.LANES(1)) u_track (
-
-    .scan_en (1'b0),
     .sym_clk(sym_clk),
     .rst_sym_n(rst_sym_n),
     .ref_valid(ref_valid),
