@@ -1132,7 +1132,9 @@ macro's clock edge A_MEN is always 1 and A_REN is the complement of A_WEN, so it
 
 Run R31 found almost every register clocked on every edge, while the header decoder, the
 tracking's estimators, Berlekamp-Massey, the syndrome registers, the event counters and the BIST
-registers hold their data in over 95% of cycles. Synthesis leaves their enables as multiplexers in
+registers hold their data in over 95% of cycles. The tracking's estimators were gated and taken
+out again, because they gained 0.39 mW and their correlation registers were not proved equal to
+the RTL within the equivalence budget (run R32). Synthesis leaves their enables as multiplexers in
 the flat build, so release 3.1 puts a clock gate into the RTL for each load condition, through the
 wrapper ``frx_clock_gate`` with ``scan_en`` as test enable:
 
@@ -1155,10 +1157,6 @@ wrapper ``frx_clock_gate`` with ``scan_en`` as test enable:
      - ``u_metric_gate``, ``u_best_gate``
      - 124
      - a search step, a metric in the stage before
-   * - ``u_track``
-     - ``u_correlation_gate``, ``u_estimate_gate``
-     - 112
-     - a reference symbol, the CORDIC or the divider at work
    * - ``u_bch_syn``
      - ``u_syndrome_gate``, ``u_gather_gate``
      - 232

@@ -84,8 +84,13 @@ divider registers behind ``u_track.u_estimate_gate`` (77 bits, enabled while the
 second rebuild with the same clock script the unit's sum fell from 1.887 to 1.495 mW (-0.392 mW,
 gating efficiency 30.8%) and the total rose from 46.10 to 46.41 mW: the rest of the block moved by
 +0.69 mW, +0.76 mW of it in the tree that the old script built again with two more gates, and
--0.07 mW elsewhere. That movement lies within what a rebuild gives on its own (design review
-DR5-05), the unit's own sum is the measure, and the change was kept.
+-0.07 mW elsewhere, more than the unit gained. In continuous integration at that commit the
+equivalence of the synthesized netlist with the RTL then found no answer within its 600 s budget:
+57 compare points, all in ``u_track.correlation_re`` and ``correlation_im``, stayed undecided,
+where the RTL without these gates is proved in about a minute. Sign-off's own equivalence check
+had passed on the same RTL (run R33). With a gain of 0.39 mW against a rest that moved by more
+(design review DR5-05), and a proof that the project's check could not settle, the two gates were
+taken out again (commit 0ba5b19). The release keeps the other fifteen.
 
 What failed
 -----------

@@ -5,7 +5,8 @@ Run R32 put release 3.0's clock script on the RTL with the new gates: each gate 
 above the leaves of its nearest tap, and the builder made a tree of one to four levels behind it,
 so the gated registers came late, the retimed taps' ungated ones early, and skew reached 1.044 ns
 (design review DR5-01). The RTL at commit 9b98717 has 51 ``sym_clk`` gates, 17 of them new, some
-with 350 to 616 flip-flops whose places span two or three taps.
+with 350 to 616 flip-flops whose places span two or three taps. The release takes the tracking's
+two gates out again (run R32), so its RTL has 49.
 
 The clock stage (``flow/cts.tcl``) was changed as the review asks:
 
