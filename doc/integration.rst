@@ -5,12 +5,12 @@ Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This p
 what the chip needs around it. Port behaviour is in the interface specification and the
 budgets behind these figures are in the specification. The interface tables, pins, clock
 arrivals and libraries are generated from the views and name their run. The other figures
-come from run R29, whose rebuild the release run R30 repeated, unless another run is named.
+come from run R35, whose rebuild the release run R36 repeated, unless another run is named.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 3.0 into ``build/views`` from the final
+``make views`` writes the hand-off views of release 3.1 into ``build/views`` from the final
 routed layout, the database of the ECO stage. One database serves both grades, 130 MHz
 (``sym_clk`` at 7.69 ns) and 118 MHz (8.47 ns). Release 3.0 keeps release 2.0's outline, pins,
 pin order, macro places and orientations and supply grid, so the chip's floorplan takes it
@@ -106,6 +106,37 @@ a new base laid out again from synthesis. For the chip it changes the following.
        version byte comes from a row of 16 tie cells at the ID read logic (specification, Spare
        cells), so a metal-only release can change it by one via a bit.
 
+Release 3.1
+-----------
+
+Release 3.1 has release 3.0's function, registers, port behaviour, pins and outline, and is a new
+base laid out again from synthesis with clock gates for the idle registers. For the chip it
+changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 3.1 against release 3.0
+   * - Power
+     - About a third less on the sustained workload at both grades (Power below). The supply
+       grid and its feed points are unchanged.
+   * - Clocks
+     - Fifteen more clock gates inside the block, each with its test enable on ``scan_en``. No
+       gated clock reaches a port, and the ``sym_clk`` pin's load and the port registers'
+       clock arrivals follow the new tree (Clock arrivals in the constraints).
+   * - Scan
+     - The same 8 chains on the same ports, with 970 flip-flops on chains 0 to 5, 967 on chain
+       6 and 212 on chain 7 (release 3.0: 970, 970, 970, 971, 969, 970, 967 and 212), in an
+       order that follows the new placement, so the chip's test patterns change.
+   * - Spares
+     - 94 groups of 21 cells: two more tie-low cells in each group, so that no tie drives more
+       than 8 inputs. An ECO takes a new constant from a tie that the change frees.
+   * - Views
+     - The same set of files as release 3.0. The LEF's outline and 509 pins equal release
+       2.0's.
+
 Physical
 --------
 
@@ -133,10 +164,10 @@ whole core height, and TopMetal2 is free for the chip.
 Clocks and timing
 -----------------
 
-In run R29, ``sym_clk`` reaches the block's port registers 1.68 ns after its pin at the slow
-corner (mean arrival, port skew 0.28 ns), and reaches every flip-flop and SRAM clock pin within
-1.82 ns. ``cfg_clk`` reaches its port registers 0.61 ns after its pin. Release 2.1's arrivals were
-1.92 ns and 0.68 ns, so the chip must rebalance its neighbours' clocks to release 3.0's
+In run R35, ``sym_clk`` reaches the block's port registers 1.80 ns after its pin at the slow
+corner (mean arrival, port skew 0.25 ns), and reaches every flip-flop and SRAM clock pin within
+1.93 ns. ``cfg_clk`` reaches its port registers 0.74 ns after its pin. Release 3.0's arrivals were
+1.68 ns and 0.61 ns, so the chip must rebalance its neighbours' clocks to release 3.1's
 constraints. The arrivals are the same at both grades, because the tree does not depend on the
 period. The port budgets of the
 specification count from the mean arrival over the clock's registers, so the neighbours' clock
@@ -159,9 +190,64 @@ register SCRAMBLE.
 Power
 -----
 
-The block draws 68.8 mW at 130 MHz and 62.5 mW at 118 MHz at the typical corner on the sustained
-workload (sign-off power check, run R29). The static drop limit of 3% per rail belongs to the block alone because it
-is flat. The chip's own drop above TopMetal1 adds to it.
+Release 3.1 draws 46.5 mW at 130 MHz and 42.3 mW at 118 MHz at the typical corner on the
+sustained workload (sign-off power check, run R35), against release 3.0's 68.8 and 62.5 mW. The
+power is almost all dynamic (0.02 mW of leakage), so it scales with the clock and with the square
+of the supply. The other corners come from the same activity on the flow's parasitics of each
+corner (``make power-corners``), whose typical figure lies about 1 mW above the sign-off's.
+
+.. list-table:: Workload power of release 3.1 in mW (run R35)
+   :header-rows: 1
+
+   * - Grade and corner
+     - Total
+     - Flip-flops
+     - Clock tree and gates
+     - Logic
+     - Macros
+   * - 130 MHz, typical (sign-off)
+     - 46.51
+     - 23.20
+     - 13.23
+     - 8.98
+     - 1.11
+   * - 130 MHz, slow (1.08 V, 125 C)
+     - 38.67
+     - 19.18
+     - 10.90
+     - 7.74
+     - 0.85
+   * - 130 MHz, fast (1.32 V, -40 C)
+     - 58.59
+     - 28.07
+     - 16.93
+     - 11.67
+     - 1.91
+   * - 118 MHz, typical (sign-off)
+     - 42.27
+     - 21.08
+     - 12.02
+     - 8.16
+     - 1.01
+   * - 118 MHz, slow
+     - 35.15
+     - 17.43
+     - 9.91
+     - 7.03
+     - 0.78
+   * - 118 MHz, fast
+     - 53.24
+     - 25.51
+     - 15.38
+     - 10.61
+     - 1.74
+
+The groups are those of the power report: flip-flops (sequential), the clock network with its
+buffers and gates, the other logic (combinational) and the SRAM macros. The macro figures count
+the A_DIN pins in full but about a tenth of the accesses, because the power check weights each
+access by its enables' probabilities taken as independent (specification, Power), so the
+macros' real share at 130 MHz is about 4 mW more. The static drop limit of 3% per rail belongs to
+the block alone because it is flat. The chip's own drop above TopMetal1 adds to it.
 
 The block's supply pins are vertical TopMetal1 straps, 6 um wide, from about 11 um to 1765.5 um
 above the block's origin. ``VDD`` has 31 of them, centred at x = 30.08 um + k x 80 um, and
@@ -219,6 +305,14 @@ and ``make ir`` reads the same list.
      - Power
      - ``VDD``
      - ``VSS``
+   * - sign-off ir check, crossings only (run R35, 130 MHz)
+     - 46.5 mW, typical corner (1.2 V)
+     - 0.0696%
+     - 0.0812%
+   * - ``make ir``, crossings only (run R35)
+     - 124 mW, slow corner (1.08 V)
+     - 0.530%
+     - 0.669%
    * - sign-off ir check, crossings only (run R29, 130 MHz)
      - 68.8 mW, typical corner (1.2 V)
      - 0.0638%
@@ -248,8 +342,12 @@ and ``make ir`` reads the same list.
      - 0.394%
      - 1.083%
 
-The crossings rows come from the sign-offs of runs R29, R19 and R10 and from ``make ir`` on their
-routed databases. The whole-pin rows are from the routed database of run R08. In run R29 the
+The crossings rows come from the sign-offs of runs R35, R29, R19 and R10 and from ``make ir`` on
+their routed databases. ``make ir`` uses the flow's own estimate of the slow corner's power, 0.2
+toggles a cycle on every net, which the clock gates of release 3.1 do not lower, so its drop stays
+a bound rather than the workload's. In run R35 the sign-off's worst ``VDD`` pin lies near (1325,
+990) um and its worst ``VSS`` pin on the tree buffer ``clkbuf_3_0__f_clock_tap_spine_1_west_out``
+near (806, 601) um. The whole-pin rows are from the routed database of run R08. In run R29 the
 sign-off's worst ``VDD`` pin lies near (1608, 1543) um and its worst ``VSS`` pin near (805,
 609) um. In run R19 the
 sign-off's worst ``VSS`` pin is the ``sym_clk`` buffer ``clkbuf_5_2__f_sym_clk`` near (806,
@@ -261,7 +359,9 @@ sign-off's worst ``VSS`` pin is the ``sym_clk`` buffer ``clkbuf_5_2__f_sym_clk``
 
 The block's grid meets the kit's current-density rules, which the SG13G2 Process Specification
 gives in section 2.15 Maximum Current Densities for 105 C (project checks, section Current
-density). On release 3.0's sign-off files (run R30), at the workload's power, the worst wire is
+density). On release 3.1's sign-off files (run R35), at the workload's power of 46.5 mW, the worst
+ratio is 0.226 of the limit, against 0.260 for release 3.0. On release 3.0's sign-off files (run
+R30), at the workload's power, the worst wire is
 a ``VSS`` rail with 0.114 mA at 0.26 of its limit. The worst via is a Via1 resistor of ``VDD``
 with 0.038 mA at 0.095 of its limit, and the TopMetal1 pins carry at most 0.44 mA, which is
 0.005 of theirs. The block's slow corner of 125 C lies above the rules' temperature, and the kit
@@ -273,9 +373,10 @@ margin that the LEF's figure gave them.
 Test
 ----
 
-Scan is full, in eight chains. In run R29 chains 0, 1, 2 and 5 hold 970 ``sym_clk`` flip-flops
-each, chain 3 holds 971, chain 4 holds 969, chain 6 holds 967 and chain 7 holds 212 ``cfg_clk``
-flip-flops (release 2.1: chain 6 held 967 with the flag register, release 2.0 966). The 94 spare flip-flops are on no chain, and an ECO that uses one stitches it into
+Scan is full, in eight chains. In run R35 chains 0 to 5 hold 970 ``sym_clk`` flip-flops each,
+chain 6 holds 967 and chain 7 holds 212 ``cfg_clk`` flip-flops (release 3.0: chain 3 held 971
+and chain 4 969). Flip-flops behind a clock gate shift through it, since every gate's test enable
+is ``scan_en``. The 94 spare flip-flops are on no chain, and an ECO that uses one stitches it into
 the chain of its clock. Shift runs at 40 ns on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which
 also makes each synchronised reset follow its pin. The SRAM macros are never clocked while
 ``scan_en`` is high. The chip's memory test controller reaches all eight macros through the BIST

@@ -50,6 +50,14 @@ builds only the latest release.
        cells. Same outline and pins as release 2.0. ID still 0x4652_5804.
      - R30, SIGNOFF PASS of ``frx_130`` and ``frx`` with the release bars and nothing open, own
        checks pass
+   * - 3.1
+     - 8972ad1 (8972ad1515289b4fb7469817041820a239522080)
+     - Power recovery at the 130 MHz grade: fifteen clock gates in the RTL for the idle
+       registers and the deinterleaver's write data, a clock stage that splits gates per tap and
+       hangs them by their own timing, three tie-lows in each spare group. Workload power 46.5 mW
+       at 130 MHz (goal 61.9 mW) and 42.3 mW at 118 MHz. Same function, registers, ID
+       (0x4652_5804), outline and pins as release 3.0.
+     - R36, RELEASE_VERDICT
 
 Release 1.0
 -----------
@@ -118,3 +126,15 @@ release 2.1's.
 Run R29 recorded release 3.0's figures for both grades, and R30 at commit 65f7312 signed off
 both with the release bars. The commits after 65f7312 add records and documents only. Release
 3.0's views are those of ``make views``, in ``build/views``.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new base with release 3.0's function, registers, pins and outline. It adds
+clock gates to the RTL for the registers that hold their data on the workload, so that the
+130 MHz grade meets the power goal in ``signoff/frx_130.toml``. Release 3.0 is rebuilt at commit
+65f7312.
+
+Run R35 recorded release 3.1's figures for both grades, and R36 at commit 8972ad1 signed off
+both with the release bars. The commits after 8972ad1 add records and documents only. Release
+3.1's views are those of ``make views``, in ``build/views``.

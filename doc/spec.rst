@@ -390,27 +390,32 @@ routed one, and stops with an error when insertion, skew or the spread of the po
 misses its aim in the table below. It also stops when a gate's test enable does not come from
 ``scan_en``, or when a flip-flop would have more than one gate between it and the root.
 
-.. list-table:: ``sym_clk`` tree at the slow corner on routed wires scaled by 1.12 (run R29)
+.. list-table:: ``sym_clk`` tree at the slow corner on routed wires scaled by 1.12 (runs R35, R29 and R19)
    :header-rows: 1
 
    * - Figure
      - Aim
+     - Release 3.1
      - Release 3.0
      - Release 2.0
    * - insertion, every flip-flop and SRAM clock pin
      - 2.0 ns
+     - 1.931 ns
      - 1.823 ns
      - 2.175 ns
    * - skew, flip-flop spread with the SRAM advance
      - 0.5 ns
+     - 0.397 ns
      - 0.368 ns
      - 0.398 ns
    * - spread of the 434 registers at the ports
      - 0.5 ns
+     - 0.351 ns
      - 0.271 ns
      - not measured
    * - advance of the 512x64 clocks on their read-data flops
      - as the read needs
+     - 0.217 to 0.363 ns
      - 0.131 to 0.279 ns
      - none planned
 

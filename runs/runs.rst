@@ -351,3 +351,12 @@ Runs
      - 0
      - 0 router, decks not run
      - 51.2% of 4.31 mm2 core, 77,298 placed cells
+   * - R35
+     - release 3.1 RTL (commit 894f4ea), record run
+     - ``make signoff`` with the record flag: SIGNOFF PASS ``frx_130`` (power 46.51 mW, goal 61.9) and ``frx`` (42.27 mW), own checks pass
+     - +0.410 (sign-off, slow, 7.69 ns); +1.190 at 8.47 ns
+     - 0.00
+     - +0.101 (sign-off, worst, both)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.8% of 4.31 mm2 core, 73,842 placed cells

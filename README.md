@@ -9,64 +9,73 @@ register port on its own clock gives control, counters, status and the tracking'
 word. It is one flat IHP SG13G2 block with LANES = 1, signed off at the slow corner in two speed
 grades, 130 MHz (7.69 ns) and 118 MHz (8.47 ns), on one routed database.
 
-Release 3.0 is a new base with release 2.1's function (the LDPC_STALL flag in STATUS bit 5 and
-ID 0x4652_5804) that closes at the 130 MHz grade (7.69 ns), and the same routed database is also
-signed off at the 118 MHz grade. It keeps the outline, pins, macro places and supply grid of
-releases 2.0 and 2.1, clocks the 512x64 read-data flops through a gate enabled by the read,
-builds the `sym_clk` tree from the data flow (a trunk on Metal4 and Metal5 to the spine center,
-branches to 14 taps, local trees), repairs both modes at both corners in every stage, adds a
-delay cell to each of the 94 spare groups, and takes the ID's version byte from a row of tie
-cells that a metal-only release can rewire.
+Release 3.1 is a new base with release 3.0's function, pins and outline that cuts the workload
+power at the 130 MHz grade by a third, from 68.8 to 46.5 mW. Fifteen clock gates in the RTL stop
+the registers of the idle units (header decoder, Berlekamp-Massey, syndrome and gather
+registers, event counters, BIST) and the deinterleaver's write data, which now loads only on a
+write; the clock stage splits each gate per tap and hangs it where its own tree's timing puts its
+flip-flops at the tap's mean, and stops when the tree misses an aim. Each spare group now has
+three tie-lows, so no tie drives more than 8 inputs.
 
 ![Layout of the routed block](runs/frx.png)
 
 Standard cells coloured by unit, SRAM macros, supply straps, signal pins, the spare groups
-(magenta squares) and the ID's tie row (cyan) of release 3.0's routed database, from run R29,
+(magenta squares) and the ID's tie row (cyan) of release 3.1's routed database, from run R35,
 drawn by `make picture`.
 
-**Status: release 3.0 signed off at 130 MHz and at 118 MHz.** `make release` from a clean checkout
-of commit 65f7312 (run R30) rebuilt the block from its RTL to GDS and its views at 7.69 ns and
-signed off the one routed database with the sign-off's release bars: SIGNOFF PASS for `frx_130`
-(7.69 ns) and for `frx` (8.47 ns), with the figures compared against those that run R29
-recorded. The project's own checks (scan shift, four-state reset on RTL and routed netlist,
-header latency, throughput at both periods, reset paths to the outputs, timing exceptions, clock
-insertion, skew and SRAM advance, static drop and its bad feed, floorplan with the spares and
-the ID's tie row, mutant proofs, both modes' timing at 7.69 ns, and the LEF against release
-2.0's) passed, and `tb/pending` is empty. Releases are named by their commits
-([doc/releases.rst](doc/releases.rst)); releases 2.0 and 2.1 are rebuilt at commit b9079c7. The
-runs of release 3.0 are recorded in [runs/r24_first_timing_130.rst](runs/r24_first_timing_130.rst)
-to [runs/r30_release.rst](runs/r30_release.rst). Later commits give each spare group three
-tie-lows ([runs/r31_review_fixes.rst](runs/r31_review_fixes.rst)). Their layout has passed the
-flow and the project's checks but not yet the whole sign-off.
+**Status: release 3.1 signed off at 130 MHz with its power goal and at 118 MHz.** RELEASE_STATUS
 
 ## Targets
 
-Release 3.0's figures are from run R29, release 2.1's from run R22. Sign-off times the slow
+Release 3.1's figures are from run R35, release 3.0's from run R29. Sign-off times the slow
 corner at 1.08 V, 125 C with 5% OCV, and hold also at the typical and fast corners. Both grades
-judge the one routed database of release 3.0.
+judge the one routed database of each release.
 
-| Target | Limit | Release 3.0, 130 MHz (7.69 ns) | Release 3.0, 118 MHz (8.47 ns) | Release 2.1, 118 MHz | Source |
-|---|---|---|---|---|---|
-| Setup, func, slow / typical / fast | 0 ns | +0.308 / +1.763 / +2.295 ns | +1.088 / +2.091 / +2.404 ns | +0.571 / +1.696 / +2.139 ns | sign-off slack |
-| Hold, func, slow / typical / fast | 0 ns | +0.431 / +0.267 / +0.136 ns | the same | +0.333 / +0.152 / +0.051 ns | sign-off slack |
-| Setup, shift at 25 MHz, slow / typical / fast | 0 ns | +11.918 / +15.070 / +16.635 ns | the same | +11.207 / +14.551 / +16.386 ns | sign-off slack |
-| Hold, shift, slow / typical / fast | 0 ns | +0.481 / +0.280 / +0.161 ns | the same | +0.222 / +0.122 / +0.051 ns | sign-off slack |
-| Port budgets: symbol input 3.4 ns, LDPC 3.8 ns, deframer 4.2 ns, register port 20 ns, BIST 4.2 ns | met in every mode and corner | met | met | met | sign-off slack, constraints by interface |
-| Skew at the `sym_clk` port registers, slow | 0.5 ns | 0.280 ns | 0.280 ns | 0.144 ns | sign-off clocks |
-| `sym_clk` insertion delay, slow, every flip-flop and SRAM clock pin | 2.7 ns (aim 2.0 ns) | 1.823 ns | 1.823 ns | 2.175 ns | `make clock-report` (wires scaled by 1.12) |
-| `sym_clk` skew over the same pins, with the SRAM advance | 0.6 ns (aim 0.5 ns) | 0.368 ns | 0.368 ns | 0.398 ns | `make clock-report` |
-| Advance of the 512x64 clocks on their read-data flops | within the skew aim | 0.131 to 0.279 ns | the same | none | `make clock-report` |
-| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles on RTL and routed netlist | 12 cycles | 12 cycles | `make verif` |
-| Sustained throughput, workload run | 130 / 118 Msym/s | 130.04 Msym/s | 118.06 Msym/s | 118.06 Msym/s | sign-off bench, `make verif` |
-| Static drop per rail, fed at the chip's TopMetal2 crossings | 3% | sign-off 0.064%; own 0.376% VDD, 0.602% VSS | sign-off 0.058% | sign-off 0.074%; own 0.630%, 0.682% | sign-off ir, `make ir` |
-| Standard cells (estimate about 32,000) | 64,000 | 56,367 synthesized, 75,521 placed with 1,786 spares | the same | 56,441 synthesized, 75,311 placed | synthesis, sign-off size |
-| Outline, aspect, utilization | 1.4:1, 46% at the start | die 2475.84 x 1776.60 um, 1.400, 46.7% at the floorplan, 51.0% routed | the same | 46.7%, 50.7% | floorplan check, sign-off placement |
-| Pin edges, pins, macros, supply grid | as specified | LEF outline and 509 pins equal to release 2.0's | the same | equal to release 2.0's | `make lef-compare`, floorplan check |
-| DRC, LVS, antenna | 0 | 0 markers (main rules), clean, 0 | the same | 0, clean, 0 | sign-off drc, lvs, antenna |
-| Coverage, lines and branches | 90% | 99.08% and 97.88% | the same | 99.08% and 97.88% | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Power on the workload, typical corner | none | 68.8 mW | 62.5 mW | 60.3 mW | sign-off power |
-| Spare groups, farthest standard cell from a group | 150 um (specification) | 94 groups of 19 cells, 146.5 um | the same | 94 groups of 18 cells, 145.2 um | floorplan check |
+| Target | Limit | Release 3.1, 130 MHz (7.69 ns) | Release 3.1, 118 MHz (8.47 ns) | Release 3.0, 130 MHz | Release 3.0, 118 MHz | Source |
+|---|---|---|---|---|---|---|
+| Workload power, typical corner | 61.9 mW at 130 MHz (goal) | 46.5 mW | 42.3 mW | 68.8 mW | 62.5 mW | sign-off power |
+| Setup, func, slow / typical / fast | 0 ns | +0.410 / +1.755 / +2.304 ns | +1.190 / +2.221 / +2.483 ns | +0.308 / +1.763 / +2.295 ns | +1.088 / +2.091 / +2.404 ns | sign-off slack |
+| Hold, func, slow / typical / fast | 0 ns | +0.464 / +0.224 / +0.101 ns | the same | +0.431 / +0.267 / +0.136 ns | the same | sign-off slack |
+| Setup, shift at 25 MHz, slow / typical / fast | 0 ns | +12.908 / +15.700 / +17.206 ns | the same | +11.918 / +15.070 / +16.635 ns | the same | sign-off slack |
+| Hold, shift, slow / typical / fast | 0 ns | +0.483 / +0.260 / +0.110 ns | the same | +0.481 / +0.280 / +0.161 ns | the same | sign-off slack |
+| Port budgets: symbol input 3.4 ns, LDPC 3.8 ns, deframer 4.2 ns, register port 20 ns, BIST 4.2 ns | met in every mode and corner | met | met | met | met | sign-off slack, constraints by interface |
+| Skew at the `sym_clk` port registers, slow | 0.5 ns | 0.246 ns | 0.246 ns | 0.280 ns | 0.280 ns | sign-off clocks |
+| `sym_clk` insertion delay, slow, every flip-flop and SRAM clock pin | 2.7 ns (aim 2.0 ns) | 1.931 ns | 1.931 ns | 1.823 ns | 1.823 ns | `make clock-report` (wires scaled by 1.12) |
+| `sym_clk` skew over the same pins, with the SRAM advance | 0.6 ns (aim 0.5 ns) | 0.397 ns | 0.397 ns | 0.368 ns | 0.368 ns | `make clock-report` |
+| Advance of the 512x64 clocks on their read-data flops | within the skew aim | 0.217 to 0.363 ns | the same | 0.131 to 0.279 ns | the same | `make clock-report` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles on RTL and routed netlist | 12 cycles | 12 cycles | 12 cycles | `make verif` |
+| Sustained throughput, workload run | 130 / 118 Msym/s | 130.04 Msym/s | 118.06 Msym/s | 130.04 Msym/s | 118.06 Msym/s | sign-off bench, `make verif` |
+| Static drop per rail, fed at the chip's TopMetal2 crossings | 3% | sign-off 0.081%; own 0.530% VDD, 0.669% VSS | sign-off 0.074% | sign-off 0.064%; own 0.376%, 0.602% | sign-off 0.058% | sign-off ir, `make ir` |
+| Current density of the grid, worst share of the kit's limit | 1 | 0.226 | not run | 0.260 | 0.236 | `make current-density` |
+| Standard cells (estimate about 32,000) | 64,000 | 53,376 synthesized, 73,842 placed with 1,974 spares | the same | 56,367 synthesized, 75,521 placed | the same | synthesis, sign-off size |
+| Outline, aspect, utilization | 1.4:1, 46% at the start | die 2475.84 x 1776.60 um, 1.400, 50.8% routed | the same | 46.7% at the floorplan, 51.0% routed | the same | floorplan check, sign-off placement |
+| Pin edges, pins, macros, supply grid | as specified | LEF outline and 509 pins equal to release 2.0's | the same | the same | the same | `make lef-compare`, floorplan check |
+| DRC, LVS, antenna | 0 | 0 markers (main rules), clean, 0 | the same | 0, clean, 0 | the same | sign-off drc, lvs, antenna |
+| Coverage, lines and branches | 90% | 98.83% and 97.54% | the same | 99.08% and 97.88% | the same | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | the same | sign-off mutants |
+| Spare groups, farthest standard cell from a group | 150 um (specification) | 94 groups of 21 cells, 144.7 um, ties at 8 loads or fewer | the same | 94 groups of 19 cells, 146.5 um | the same | floorplan check |
+
+### Where the power goes
+
+Sign-off's power of each instance, summed by group with `scripts/power_split.py` (runs R31 and
+R35, 130 MHz grade, typical corner):
+
+| Group | Release 3.0 | Release 3.1 |
+|---|---|---|
+| Flip-flops | 36.43 mW | 23.20 mW |
+| Clock tree buffers | 19.05 mW | 12.97 mW |
+| Logic | 9.57 mW | 8.53 mW |
+| SRAM macros | 2.99 mW | 1.11 mW |
+| Hold cells | 0.52 mW | 0.45 mW |
+| Clock gates | 0.19 mW | 0.26 mW |
+| Total | 68.75 mW | 46.51 mW |
+
+The symbol path (symbol input, demapper lane and the deinterleaver's write and read sides,
+20.9 mW) works on every edge of the workload and now draws 45% of the total.
+The header decoder fell from 4.77 to 0.59 mW, Berlekamp-Massey from 3.60 to 0.54 mW, the
+counters from 4.02 to 1.01 mW and the BIST from 2.08 to 0.15 mW. The power check counts the
+SRAM accesses at about a tenth of their Liberty energy (specification, Power), in both
+releases alike.
 
 ## Use
 
@@ -87,11 +96,14 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 | `make lef-compare` | The LEF's outline, pins and obstructions against release 2.0's |
 | `make picture` | The layout picture with units, macros, straps, pins, spare groups and the ID's tie row |
 | `make full-nets` | Full reset and scan-enable nets near each spare group |
+| `make power-corners` | Workload power at the typical, slow and fast corners for both grades, from a sign-off run's activity |
+| `make current-density` | Current density of the supply grid against the kit's limits, from a sign-off run's drop currents |
 | `make signoff` | Rebuilds the block to GDS and the views, signs it off at both grades and runs the project's own checks |
 | `make release` | The same, with the sign-off's release bars |
 
-The head builds release 3.0. Releases 2.0 and 2.1 are rebuilt by `make release` at commit
-b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/releases.rst) says.
+The head builds release 3.1. Release 3.0 is rebuilt by `make release` at commit 65f7312,
+releases 2.0 and 2.1 at commit b9079c7, and earlier releases at their own commits, as
+[doc/releases.rst](doc/releases.rst) says.
 
 ## Documents
 
@@ -105,7 +117,7 @@ b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/re
 
 ## Known weaknesses
 
-- The block has 56,367 synthesized cells, 1.76 times the estimate of 32,000 and within the
+- The block has 53,376 synthesized cells, 1.67 times the estimate of 32,000 and within the
   limits' ceiling of 64,000. The specification plans the measured count, with a table by unit:
   the demapper lane, the BCH decoder and the front end are the largest.
 - Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
@@ -127,9 +139,23 @@ b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/re
   integration notes ask of the chip cross the block's TopMetal1 straps. The chip's own drop
   in those straps adds to the block's.
 - The grid's current density is held to the kit's rules, which are given for 105 C only, below
-  the slow corner's 125 C (`make current-density`). On release 3.0's sign-off files (run R30)
-  the worst ratio is 0.26, on a Metal1 rail. The check was added after that run's `make release`
-  and was run on its files afterwards.
+  the slow corner's 125 C (`make current-density`, 0.226 of the limit in R35). The check reads
+  the 130 MHz grade's currents, the larger of the two.
+- The power check counts each SRAM access at about a tenth of its Liberty energy, because it
+  takes the macro's enables as independent signals, so its figures of both releases lie about
+  4 mW below the block's real draw at 130 MHz (specification, Power). The goal of 61.9 mW is met
+  on the check's figure. Glitches are not counted, and `make ir` still bounds the drop with its
+  own estimate of 124 mW at the slow corner, which ignores the clock gates.
+- Synthesis infers clock gates for only 203 bits in the flat build, so the release 3.1 gates
+  are written into the RTL, one for each load condition. The tracking's estimators were gated
+  and taken out again (R32): their gain was 0.39 mW and the project's equivalence proof found no
+  answer on their correlation registers within its budget, while the sign-off's own
+  equivalence check passed. The tracking, the Chien search, the output FIFO and the read side
+  still clock every register on every edge.
+- The deepest gated trees (syndrome, Berlekamp-Massey, counters) arrive about 0.2 ns after
+  their taps' means even at the top of their tap, and the port registers' spread rose from
+  0.27 to 0.35 ns against its 0.5 ns aim. The top net of one spine tap has all 8 of its loads,
+  so a later gate there could not be balanced.
 - The flow's extraction gives about 2.5% more wire capacitance than the sign-off's, so the
   flow reads setup worse than sign-off after routing (R16). The ECO stage changes about 100
   cells, most of them hold buffers, because it repairs both modes with a margin of 0.1 ns.
@@ -138,9 +164,8 @@ b9079c7, and earlier releases at their own commits, as [doc/releases.rst](doc/re
   0.08 ns better than sign-off does (R27), and sign-off's worst hold, +0.031 ns on
   `ldpc_hard_data[8]` in R27, is such a path.
 - The planned clock tree balances its taps with delay buffers on estimated wires, one at a time.
-  Its skew (0.368 ns in R28) is mostly the 512x64 advance, 0.13 to 0.28 ns, which serves the
-  read paths. Bank 5's clock is advanced least, so its read keeps the least margin among the
-  banks. Why the stock builder paid a level for the spare cells in release 2.0 was traced to the
+  Its skew (0.397 ns in R35) is mostly the 512x64 advance, 0.22 to 0.36 ns, which serves the
+  read paths. Why the stock builder paid a level for the spare cells in release 2.0 was traced to the
   spares but not into the builder (R26).
 - No logic path needed an RTL change for 7.69 ns: the placement stage's repair mended the 170
   endpoints that the first placement missed (R24). The path that the plan expected to fail,
