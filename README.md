@@ -23,7 +23,12 @@ Standard cells coloured by unit, SRAM macros, supply straps, signal pins, the sp
 (magenta squares) and the ID's tie row (cyan) of release 3.1's routed database, from run R35,
 drawn by `make picture`.
 
-**Status: release 3.1 signed off at 130 MHz with its power goal and at 118 MHz.** RELEASE_STATUS
+**Status: release 3.1 recorded at both grades; its release run has not finished.** `make signoff`
+with the record flag in a clean clone of commit 894f4ea (run R35) rebuilt the block from its RTL to
+GDS and its views at 7.69 ns and gave SIGNOFF PASS for `frx_130` (7.69 ns, with the power goal of
+61.9 mW met at 46.5 mW) and for `frx` (8.47 ns) on the one routed database, and every own check
+passed. The release run at commit 8972ad1, which adds only the recorded figures, was started as
+run R36. `tb/pending` is empty.
 
 ## Targets
 
