@@ -221,7 +221,8 @@ It prints insertion (the latest arrival) and skew (the latest against the earlie
 above 2.7 ns or 0.6 ns, and prints for each macro its A_CLK arrival and its advance on the mean
 and the earliest of its own read-data flops, and the spread of the 434 registers that a port
 reaches or that reach a port in ``func``. On run R29 it reads 1.823 ns, 0.368 ns, an advance of
-0.131 to 0.279 ns on the six 512x64 macros, and 0.271 ns at the port registers.
+0.131 to 0.279 ns on the six 512x64 macros, and 0.271 ns at the port registers. On run R35, with the
+release 3.1 gates, it reads 1.931 ns, 0.397 ns, an advance of 0.217 to 0.363 ns and 0.351 ns.
 
 For each ``sym_clk`` gate it also prints the tap, the level of the tap tree on which the gate hangs,
 the buffer levels of its own tree, and the mean arrival of its sinks against the mean of the tap's
@@ -338,6 +339,18 @@ The worst wire is a ``VSS`` rail at (1265.2, 888.3) um, beside the via stack und
 pin of ``VSS``. The 118 MHz grade's files of the same run give a worst ratio of 0.236. Held to
 the LEF's via figures in the LEF's own unit, the worst Via1 resistor (0.0381 mA) would be 2.6
 times over its 0.0144 mA.
+
+Power at the corners
+--------------------
+
+Sign-off computes the workload's power at the typical corner only. ``flow/power_corners.tcl``
+(``make power-corners``) reads the routed layout with the flow's parasitics of one corner and that
+corner's libraries, annotates the activity that a grade's sign-off power check wrote, and prints
+the total with its sequential, combinational, clock and macro parts, for both grades at the
+typical, slow and fast corners. It fails when the power report lacks one of these lines. At the
+typical corner it reads about 1 mW above the sign-off's figure (47.47 against 46.51 mW in run
+R35), since its parasitics are the flow's. It is a report for the integration notes, not a check
+with a limit, and has no bad input.
 
 Failure inputs
 --------------

@@ -901,6 +901,18 @@ mutant of this draw falls on the flag. The twelve runs take about 22 s of proces
 Verilator, as release 2.0's do. The added STATUS reads lengthen ``registers`` to 15,654 cycles,
 ``frequency`` to 60,816 and the combined reset run to 87,857.
 
+Release 3.1
+-----------
+
+Release 3.1 changes no port behaviour, so the locked bench runs unchanged. Its clock gates change
+when registers load, but a register that now holds instead of loading is read only after a load,
+so the bench's twelve runs pass on the RTL and on both netlists at both periods (run R35). On the
+RTL at 7.69 ns the coverage check counts 98.83% of the lines (1,940 of 1,963) and 97.54% of the
+branches (910 of 933): the multiplexers that the gates replace took some of the branches that
+release 3.0 counted. The mutants check catches 29 of 30 and 20 of 20, with the lane survivor of
+Mutant proofs. The unit benches tie each unit's new ``scan_en`` input low and instantiate the
+gate wrapper with the kit's cell model, and all ten pass.
+
 Not covered
 -----------
 
