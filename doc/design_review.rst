@@ -635,8 +635,10 @@ finding was checked against those files, and the plan was fixed for all five.
        the new gates take the margin before any trunk resizing, and an enable that misses timing
        is taken from one stage earlier within the cycle counts.
      - R32 shows the failing case: the new gates on release 3.0's clock script give 2.450 ns of
-       insertion and 1.044 ns of skew. The clock stage and ``make clock-report`` on every later
-       run; sign-off setup of the gate enables at 7.69 ns.
+       insertion and 1.044 ns of skew. R33 (the changed stage, seen stopping on a missed aim).
+       R35: ``make clock-report`` reads 1.931 ns of insertion, 0.397 ns of skew and 0.351 ns
+       of port spread, and the worst sign-off setup into a gate enable at 7.69 ns is +1.338 ns.
+       No enable needed an earlier stage.
    * - DR5-02
      - The plan put the banks at 7.7 mW from back-to-back 32APSK frames, while the workload's
        25 mixed frames make 4.4 mW (BCH buffers 0.4 mW). It missed the largest macro-side item:
@@ -646,8 +648,8 @@ finding was checked against those files, and the plan was fixed for all five.
      - medium
      - Split corrected. The write-data register loads only on a write request, through a clock
        gate, and stays in the spine, where the wire gives A_DIN its hold. Ranked first.
-     - R31 (split by unit and macro), R32 (the change's gain), sign-off hold at the A_DIN pins
-       at the fast corner.
+     - R31 (split by unit and macro), R32 (the change's gain: the six banks from 3.27 to
+       1.39 mW). Sign-off hold at the banks' A_DIN pins at the fast corner is +0.156 ns (R35).
    * - DR5-03
      - The workload carries a symbol on every edge, so valid-based enables on the symbol path
        never stop a clock and only add gates. The Chien search's terms already hold between
@@ -664,7 +666,8 @@ finding was checked against those files, and the plan was fixed for all five.
        fails at the fast corner for well under 0.5 mW.
      - medium
      - Hold repair keeps its 0.1 ns margin.
-     - Sign-off hold in both modes at the fast corner.
+     - Sign-off hold in both modes at the fast corner: +0.101 ns in ``func`` and +0.110 ns in
+       ``shift`` (R35).
    * - DR5-05
      - A full rebuild moves the total by a few mW on its own (release 3.0 at 118 MHz draws
        2.2 mW more than release 2.1 with the same function), so a sub-mW change measured as the
@@ -673,7 +676,9 @@ finding was checked against those files, and the plan was fixed for all five.
      - Each gain is read from sign-off's power of each instance summed over the changed unit,
        with the rest of the block's change beside it, and kept only when the rest moved little.
        Flow levers are compared on one routed database.
-     - R32 (each unit's sum and the rest beside it).
+     - R32 (each unit's sum and the rest beside it; the tracking's gates were taken out, as
+       the rest moved more than they gained), R35 (the release's sums against release 3.0's:
+       the unchanged units moved by -0.08 mW).
 
 Checked and found sound: the target of 61.9 mW (0.9 x 68.8 mW), with 68.8 x 118/130 = 62.45 mW
 against the measured 62.5 mW showing that the power is almost all dynamic; the Liberty energies
