@@ -29,6 +29,16 @@ u_bist.u_access_gate            142   a BIST access in stage 1
 u_bist.u_dout_gate              64    a read-back or the port reset
 ==============================  ====  ====================================================
 
+Each gate answers lines of R31's list of registers clocked while their data holds:
+``u_regs.count_q`` (544 bits, 3.01 mW) the count gate, ``u_hdr_dec.first_half`` (352, 1.52 mW)
+the half gate, ``ring_head`` and ``ring_tail`` (352, 1.54 mW) the ring gate, ``u_hdr_dec.metric``
+(88, 0.45 mW) the metric gate, ``u_bch_bm.shifted_q``, ``locator_q`` and ``odd_q`` (532,
+2.88 mW) the data gate, ``u_bch_syn.syndrome_q`` (168, 0.83 mW) and ``gather_q`` (64, 0.28 mW)
+their gates, the BIST's stage and read-back registers (320, 1.80 mW) its three gates, and
+``u_dint_ctl.write_data`` (60, 0.43 mW, and the banks' A_DIN energy) the write gate. The header
+decoder's input and product stages load on every edge in release 3.0 and were not in the list's
+first rows, but their unit holds its data in 97.4% of register-cycles.
+
 Registers that loaded on every edge (the header decoder's product, soft and metric stages, the
 Berlekamp-Massey data path in IDLE, the BIST pin registers) now load only when the value is read
 afterwards, so their contents differ only in cycles in which nothing reads them. No register was
