@@ -57,7 +57,8 @@ builds only the latest release.
        hangs them by their own timing, three tie-lows in each spare group. Workload power 46.5 mW
        at 130 MHz (goal 61.9 mW) and 42.3 mW at 118 MHz. Same function, registers, ID
        (0x4652_5804), outline and pins as release 3.0.
-     - R36 (started; the record run R35 gave SIGNOFF PASS of both configurations)
+     - R36, SIGNOFF PASS of ``frx_130`` (with its power goal) and ``frx`` with the release bars
+       and nothing open, own checks pass
 
 Release 1.0
 -----------

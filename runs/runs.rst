@@ -360,3 +360,12 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.8% of 4.31 mm2 core, 73,842 placed cells
+   * - R36
+     - commit 8972ad1 (release 3.1), release run
+     - ``make release``: SIGNOFF PASS ``frx_130`` with its power goal and ``frx``, release bars, record compared with R35, own checks pass, views equal to R35's
+     - +0.410 (sign-off, slow, 7.69 ns); +1.190 at 8.47 ns
+     - 0.00
+     - +0.101 (sign-off, worst, both)
+     - 0
+     - 0 (kit deck, main rules)
+     - 50.8% of 4.31 mm2 core, 73,842 placed cells

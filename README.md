@@ -23,12 +23,19 @@ Standard cells coloured by unit, SRAM macros, supply straps, signal pins, the sp
 (magenta squares) and the ID's tie row (cyan) of release 3.1's routed database, from run R35,
 drawn by `make picture`.
 
-**Status: release 3.1 recorded at both grades; its release run has not finished.** `make signoff`
-with the record flag in a clean clone of commit 894f4ea (run R35) rebuilt the block from its RTL to
-GDS and its views at 7.69 ns and gave SIGNOFF PASS for `frx_130` (7.69 ns, with the power goal of
-61.9 mW met at 46.5 mW) and for `frx` (8.47 ns) on the one routed database, and every own check
-passed. The release run at commit 8972ad1, which adds only the recorded figures, was started as
-run R36. `tb/pending` is empty.
+**Status: release 3.1 signed off at 130 MHz with its power goal and at 118 MHz.** `make release`
+from a clean checkout of commit 8972ad1 (run R36) rebuilt the block from its RTL to GDS and its
+views at 7.69 ns and signed off the one routed database with the sign-off's release bars: SIGNOFF
+PASS for `frx_130` (7.69 ns, workload power 46.5 mW against the goal of 61.9 mW) and for `frx`
+(8.47 ns, 42.3 mW), with the figures compared against those that run R35 recorded. The project's
+own checks (scan shift, four-state reset on RTL and routed netlist, header latency, throughput at
+both periods, reset paths, timing exceptions, clock insertion, skew and SRAM advance, static drop
+and its bad feed, current density of the grid and its bad input, floorplan with the spares, their
+ties and the ID's tie row, mutant proofs, both modes' timing, the LEF against release 2.0's, and
+the power at three corners) passed, and `tb/pending` is empty. Releases are named by their
+commits ([doc/releases.rst](doc/releases.rst)). The runs of release 3.1 are recorded in
+[runs/r31_power_split.rst](runs/r31_power_split.rst) to
+[runs/r36_release.rst](runs/r36_release.rst).
 
 ## Targets
 
