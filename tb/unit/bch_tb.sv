@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module bch_tb;
+module bch_tb #(
+  parameter int LANES = 1
+);
 
-  localparam int LANES = 1;
   localparam int MAX_RETURN = 40000;
   localparam int MAX_OUTPUT = 40000;
 
@@ -425,6 +426,12 @@ module bch_tb;
       $display("FIGURE bch_latency_eof_to_eof_14400 %0d", latency_max);
     end
     $display("FIGURE bch_bm_cycles %0d", bm_cycles_max);
+    // the longest code must leave within the shortest frame time, 3402 symbols
+    if (periods == 0 || period_sum / periods > 3402 / LANES) begin
+      errors++;
+      $error("frame period of the longest code %0d cycles, more than the shortest frame's %0d",
+             periods == 0 ? 0 : period_sum / periods, 3402 / LANES);
+    end
     if (bm_cycles_max > 400) begin
       errors++;
       $error("berlekamp-massey takes %0d cycles, more than 400", bm_cycles_max);

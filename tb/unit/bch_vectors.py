@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the BCH unit testbench vectors under build/bch/ (or the folder given)."""
+"""Writes the BCH unit testbench vectors under build/bch/, build/bch_x2/ at two lanes, or the folder given."""
 
+import argparse
 import os
 import random
 import sys
@@ -102,7 +103,11 @@ def dfr_word(beat):
 
 
 def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "bch")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", nargs="?")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1)
+    args = parser.parse_args()
+    folder = args.folder or os.path.join(ROOT, "build", "bch" if args.lanes == 1 else "bch_x2")
     os.makedirs(folder, exist_ok=True)
     rng = random.Random(2024)
 

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module ctrl_regs_tb;
+module ctrl_regs_tb #(
+  parameter int LANES = 1
+);
 
   localparam real SYM_HALF = 4.235;
   localparam real CFG_HALF = 20.0;
@@ -8,6 +10,8 @@ module ctrl_regs_tb;
   localparam logic [31:0] SCRAMBLE_DEFAULT = 32'h0000_0001;
   localparam int COUNTERS = 17;
   localparam logic [31:0] ID_VALUE = 32'h4652_5804;
+  // CONTROL[8] DUAL_LANE reads LANES - 1 and ignores writes
+  localparam logic [31:0] DUAL_LANE = 32'(LANES - 1) << 8;
 
   logic        sym_clk = 1'b0;
   logic        cfg_clk = 1'b0;
@@ -85,7 +89,8 @@ module ctrl_regs_tb;
   );
 
   frx_regs #(
-    .LLR_SHIFT_DEFAULT (LLR_DEFAULT)
+    .LLR_SHIFT_DEFAULT (LLR_DEFAULT),
+    .LANES             (LANES)
   ) u_regs (
     .scan_en (1'b0),
     .cfg_clk          (cfg_clk),
@@ -544,7 +549,7 @@ module ctrl_regs_tb;
     // reset values
     measure = 1'b1;
     check_read(8'h00, ID_VALUE, "id");
-    check_read(8'h01, 32'd1, "control");
+    check_read(8'h01, DUAL_LANE | 32'd1, "control");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift");
     check_read(8'h03, 32'd0, "count_clear");
     check_read(8'h04, 32'h10, "status");
@@ -560,7 +565,11 @@ module ctrl_regs_tb;
     write(8'h01, 32'hFFFF_FFFE);
     write(8'h02, 32'h1234_A5C3);
     check_sym_copies(1'b0, 16'hA5C3, SCRAMBLE_DEFAULT, "right after the write");
-    check_read(8'h01, 32'd0, "control written");
+    check_read(8'h01, DUAL_LANE, "control written");
+    if (LANES == 2) begin
+      write(8'h01, 32'h0000_0000);
+      check_read(8'h01, DUAL_LANE, "control written with zeros");
+    end
     check_read(8'h02, 32'h0000_A5C3, "llr_shift written");
     check_sym_copies(1'b0, 16'hA5C3, SCRAMBLE_DEFAULT, "after writes");
 
@@ -696,7 +705,7 @@ module ctrl_regs_tb;
     ldpc_stall = 1'b0;
     check_read(8'h2C, 32'd0, "pass count in sym reset");
     write(8'h03, 32'd1);
-    check_read(8'h01, 32'd1, "control in sym reset");
+    check_read(8'h01, DUAL_LANE | 32'd1, "control in sym reset");
     check_read(8'h00, ID_VALUE, "id in sym reset");
 
     // first cycle after the sym reset ends: zero or the value, never a hang
@@ -757,7 +766,7 @@ module ctrl_regs_tb;
     cfg_reset(100.0);
     check_read(8'h04, 32'h30, "status after cfg reset, ldpc_stall kept");
     ldpc_stall = 1'b0;
-    check_read(8'h01, 32'd1, "control after cfg reset");
+    check_read(8'h01, DUAL_LANE | 32'd1, "control after cfg reset");
     check_read(8'h02, {16'd0, LLR_DEFAULT}, "llr_shift after cfg reset");
     check_read(8'h05, SCRAMBLE_DEFAULT, "scramble after cfg reset");
     check_sym_copies(1'b1, LLR_DEFAULT, SCRAMBLE_DEFAULT, "after cfg reset");

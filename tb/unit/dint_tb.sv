@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module dint_tb;
+module dint_tb #(
+  parameter int LANES = 1
+);
 
-  localparam int LANES = 1;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_ROWS = 1 << 18;
   localparam int BEATS = 675;
@@ -83,7 +84,9 @@ module dint_tb;
     .ev_drop_busy (ev_drop_busy)
   );
 
-  frx_dint_rd u_dint_rd (
+  frx_dint_rd #(
+    .LANES (LANES)
+  ) u_dint_rd (
     .clk             (clk),
     .rst_n           (rst_n),
     .rst_port_n      (rst_n),
@@ -192,7 +195,7 @@ module dint_tb;
       $display("ERROR at %0t: %s", $time, message);
   endtask
 
-  // lanes side: header gap, data rows, a pilot gap after every 16 slots
+  // lanes side: header gap, data rows, a pilot gap after every 16 slots, LANES rows a cycle
   initial begin
     int row_base;
     row_base = 0;
@@ -204,18 +207,19 @@ module dint_tb;
       logic [4:0] modcod;
       modcod = frame_info[f][20:16];
       rows = int'(frame_info[f][15:0]);
-      repeat (90) @(posedge clk);
+      repeat (90 / LANES) @(posedge clk);
       input_frame = f;
-      for (int r = 0; r < rows; r++) begin
+      for (int r = 0; r < rows; r += LANES) begin
         if (r > 0 && r % 1440 == 0) begin
           ln_valid <= 1'b0;
-          repeat (36) @(posedge clk);
+          repeat (36 / LANES) @(posedge clk);
         end
         ln_valid <= 1'b1;
         ln_sof <= r == 0;
-        ln_eof <= r == rows - 1;
+        ln_eof <= r + LANES >= rows;
         ln_modcod <= modcod;
-        ln_llr <= row_values[row_base + r];
+        for (int l = 0; l < LANES; l++)
+          ln_llr[25*l +: 25] <= row_values[row_base + r + l];
         @(posedge clk);
         if (f == BIST_FRAME && r == BIST_ROW) begin
           ln_valid <= 1'b0;
@@ -238,8 +242,15 @@ module dint_tb;
   // ldpc side: free flow, random back-pressure, one long stall that must cost a frame
   int stall_release = -1;
 
+  // the last frames of a two-lane run come back to back in 32APSK with ready in 70% of the cycles
+  bit share_phase = 0;
+
   always @(posedge clk) begin
-    if (stall_release > 0) begin
+    if (input_frame >= 0 && frame_info[input_frame][23])
+      share_phase = 1;
+    if (share_phase) begin
+      ldpc_llr_ready <= ($urandom % 10) < 7;
+    end else if (stall_release > 0) begin
       ldpc_llr_ready <= 1'b0;
       stall_release <= stall_release - 1;
     end else if (started == STALL_FRAME + 1 && drops == 0) begin
@@ -377,6 +388,10 @@ module dint_tb;
         report("write and read to one bank in one cycle");
       if (bist_seen && (bank_req != 6'd0 || ldpc_llr_valid))
         report("bank request or valid beat during bist");
+      // every word of a group written before the next group completes
+      if (u_dint_wr.group_done && u_dint_wr.write_busy && !(u_dint_wr.wr_req && u_dint_wr.column_end))
+        report($sformatf("group of modcod %0d complete before its column %0d of the group before",
+                         u_dint_wr.frame_modcod, u_dint_wr.write_column));
     end
   end
 
@@ -403,6 +418,62 @@ module dint_tb;
       stalled++;
   end
 
+  // two lanes: each pair read once, a ready core never idle inside a frame, no drop at 70% ready
+  int  share_cycles = 0;
+  int  share_ready = 0;
+  int  share_drops = 0;
+  int  share_read_max = 0;
+  int  fill_max = 0;
+  int  frames_checked = 0;
+
+  if (LANES == 2) begin : g_two_lanes
+    int  pairs = 0;
+    int  idle = 0;
+    bit  in_window = 0;
+    bit  apsk16 = 0;
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (dint_rd_start)
+          pairs = 0;
+        else if (u_dint_rd.issue)
+          pairs++;
+        if (dint_rd_done) begin
+          if (pairs != (u_dint_rd.apsk16 ? 676 : 675))
+            report($sformatf("frame modcod %0d read with %0d pairs", u_dint_rd.frame_modcod, pairs));
+          if (share_phase && cycle - read_start > share_read_max)
+            share_read_max = cycle - read_start;
+        end
+
+        if (in_window && ldpc_llr_ready && !ldpc_llr_valid)
+          idle++;
+        if (ldpc_llr_valid && ldpc_llr_ready && ldpc_llr_sof) begin
+          in_window = 1;
+          idle = 0;
+          apsk16 = ldpc_llr_modcod >= 5'd18 && ldpc_llr_modcod <= 5'd23;
+        end
+        if (ldpc_llr_valid && ldpc_llr_ready && ldpc_llr_eof && in_window) begin
+          in_window = 0;
+          frames_checked++;
+          // the 16APSK pair at the column boundary yields no beat
+          if (idle > (apsk16 ? 1 : 0))
+            report($sformatf("frame modcod %0d: %0d cycles of a ready core without a beat",
+                             ldpc_llr_modcod, idle));
+        end
+        if (bist_active)
+          in_window = 0;
+
+        if (u_dint_rd.g_fifo.u_fifo.count > fill_max)
+          fill_max = u_dint_rd.g_fifo.u_fifo.count;
+        if (share_phase) begin
+          share_cycles++;
+          share_ready += int'(ldpc_llr_ready);
+          share_drops += int'(ev_drop_busy);
+        end
+      end
+    end
+  end
+
   // end of run
   initial begin
     int idle;
@@ -415,6 +486,15 @@ module dint_tb;
     $display("frames %0d, delivered %0d, dropped busy %0d (frame %0d), aborted %0d",
              frames, delivered, drops, dropped_frame, aborts);
     $display("stalled beats %0d, replays %0d", stalled, rewinds);
+    if (LANES == 2) begin
+      $display("fifo filled to %0d, %0d frames checked for a ready core left idle", fill_max, frames_checked);
+      $display("back to back 32APSK: ready in %0d of %0d cycles, longest read %0d cycles, %0d dropped",
+               share_ready, share_cycles, share_read_max, share_drops);
+      if (fill_max != 5)
+        report($sformatf("fifo filled to %0d, expected 5", fill_max));
+      if (share_cycles == 0 || share_read_max == 0 || share_drops != 0)
+        report("back to back 32APSK frames dropped or not run");
+    end
 
     // the flag stays set over idle cycles until the unit is reset
     if (!stall_flag)

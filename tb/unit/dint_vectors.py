@@ -13,6 +13,10 @@ from frx_model.constants import BITS_PER_SYMBOL, FRAME_BITS, modulation  # noqa:
 # every modulation, 8PSK rate 3/5 twice, several frames back to back
 FRAMES = [18, 12, 24, 4, 13, 20, 27, 12, 1, 22, 26, 18, 15, 24, 5, 19]
 
+# two lanes end on 32APSK frames back to back, marked for the bench's 70% ready share
+SHARE_FRAMES = [24, 25, 26, 27, 24, 26]
+SHARE_MARK = 1 << 23
+
 
 def random_rows(modcod, rng):
     m = BITS_PER_SYMBOL[modulation(modcod)]
@@ -24,18 +28,22 @@ def random_rows(modcod, rng):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(ROOT / "build" / "dint"))
+    parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1)
     args = parser.parse_args()
-    out = pathlib.Path(args.out)
+    out = pathlib.Path(args.out or ROOT / "build" / ("dint" if args.lanes == 1 else "dint_x2"))
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
 
     frame_lines, row_lines, beat_lines = [], [], []
-    for modcod in FRAMES:
+    frames = [(modcod, 0) for modcod in FRAMES]
+    if args.lanes == 2:
+        frames += [(modcod, SHARE_MARK) for modcod in SHARE_FRAMES]
+    for modcod, mark in frames:
         rows = random_rows(modcod, rng)
         m = BITS_PER_SYMBOL[modulation(modcod)]
-        frame_lines.append(f"{modcod << 16 | len(rows):06x}")
+        frame_lines.append(f"{mark | modcod << 16 | len(rows):06x}")
         row_lines += [f"{dint.pack(row):07x}" for row in rows]
         beats = dint.ldpc_beats(dint.deinterleave([row[:m] for row in rows], modcod))
         beat_lines += [f"{beat:030x}" for beat in beats]
@@ -43,7 +51,7 @@ def main():
     (out / "frames.hex").write_text("\n".join(frame_lines) + "\n")
     (out / "rows.hex").write_text("\n".join(row_lines) + "\n")
     (out / "beats.hex").write_text("\n".join(beat_lines) + "\n")
-    print(f"{len(FRAMES)} frames, {len(row_lines)} rows, {len(beat_lines)} beats in {out}")
+    print(f"{len(frames)} frames, {len(row_lines)} rows, {len(beat_lines)} beats in {out}")
 
 
 if __name__ == "__main__":

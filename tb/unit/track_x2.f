@@ -1,0 +1,2 @@
+rtl/frx_track.sv
+tb/unit/track_x2_tb.sv
