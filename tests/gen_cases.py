@@ -2,6 +2,7 @@
 """Write the top-level testbench's case files from the reference model."""
 
 import argparse
+import contextlib
 import math
 import pathlib
 import sys
@@ -14,8 +15,9 @@ sys.path.insert(0, str(ROOT / "model"))
 from frx_model import bch, channel, dint, frontend, frx, lane, scrambler, tx  # noqa: E402
 from frx_model import constants as c  # noqa: E402
 
-CASES = ROOT / "tests" / "cases"
-HEADER = "// made by tests/gen_cases.py from the reference model, do not edit\n"
+CASES = {1: ROOT / "tests" / "cases", 2: ROOT / "tests" / "cases_x2"}
+HEADERS = {1: "// made by tests/gen_cases.py from the reference model, do not edit\n",
+           2: "// made by tests/gen_cases.py --lanes 2 from the reference model, do not edit\n"}
 LLR_BEATS = c.FRAME_BITS // 24
 
 # stream control words: valid = 0, sof = 1, opcode in iq[19:16], argument in iq[15:0]; a reset
@@ -34,6 +36,8 @@ OP_REG_SET = 10
 OP_RELEASE_ACCESS = 11
 OP_RESET_ACCESS = 12
 OP_ROUND_RESET = 13
+OP_DFR_STALL_ON = 14
+OP_DFR_STALL_OFF = 15
 WAIT_RETURN = 1 << 15
 WAIT_LLR = 1 << 14
 CFG_RESET_HELD = 1 << 15
@@ -142,8 +146,9 @@ def scramble_setting(value):
 class Run:
     """One bench run: the symbol stream, the expected port traffic and the counters."""
 
-    def __init__(self, name, seed, frequency=0.0, noisy=True):
+    def __init__(self, name, seed, lanes, frequency=0.0, noisy=True):
         self.name = name
+        self.lanes = lanes
         self.rng = numpy.random.default_rng(seed)
         self.frequency = frequency
         self.noisy = noisy
@@ -174,6 +179,28 @@ class Run:
     def control(self, opcode, argument=0):
         self.stream.append((0, 1, (opcode << 16) | (argument & 0xFFFF)))
 
+    def cycles(self, count):
+        """Symbols that count cycles carry, for a mark that is meant in cycles."""
+        return count * self.lanes
+
+    def frame_time(self, modcod):
+        """Hold the stream for the cycles that a frame of modcod is shorter than at one lane.
+
+        A reset that waits for the LLRs of the next frame then comes as long after the frame
+        before it as at one lane, when that frame has left the deframer port.
+        """
+        symbols = c.frame_symbols(c.modulation(modcod))
+        self.wait(symbols - symbols // self.lanes)
+
+    @contextlib.contextmanager
+    def own_draws(self, seed):
+        """Frames streamed inside draw from a generator of their own, so that the error
+        positions drawn later for the frames before them stay those of the one-lane case."""
+        shared = self.rng
+        self.rng = numpy.random.default_rng(seed)
+        yield
+        self.rng = shared
+
     def wait(self, cycles):
         while cycles > 0:
             step = min(cycles, 0xFFFF)
@@ -184,7 +211,7 @@ class Run:
               errors=0, error_positions=None, ret="normal", keep=None,
               gap_pct=0, counted=True, fresh_check=False, hold=False, delay=8, marks=(),
               root="receiver", core="converged", check_signs=False, signs=None,
-              unlike_seed=None):
+              unlike_seed=None, lane=0):
         """Stream one frame and return its record.
 
         llr and dfr are "required", "optional" (may be missing or cut) or "none" (must not
@@ -202,7 +229,10 @@ class Run:
         give the sent codeword. signs is "right" or "wrong" for a frame whose LLR signs the
         bench compares with its codeword: every sign must be right, or at least one wrong.
         unlike_seed is a seed whose load in this frame would change its LLRs, which the
-        generator checks.
+        generator checks. lane 1 (two lanes only) sends header symbol 0 on lane 1 of the
+        cycle with sym_sof, behind an empty symbol on lane 0, and one more empty symbol after
+        the frame brings the next one back to lane 0. The block reads such a frame from the
+        empty symbol, and so does the model.
         """
         seed = int(self.rng.integers(0, 2 ** 31))
         if root == "receiver":
@@ -218,24 +248,43 @@ class Run:
                             snr_db=snr)
         if keep is not None:
             iq = iq[:keep]
+        if lane:
+            iq = [(0, 0), *iq, (0, 0)]
         self.symbols_sent += len(iq)
+        if len(iq) % self.lanes:
+            raise SystemExit(f"{self.name}: a frame of {len(iq)} symbols ends inside a cycle")
 
         controls = {}
         for symbol, opcode, argument in marks:
+            if symbol % self.lanes:
+                raise SystemExit(f"{self.name}: a mark at symbol {symbol} falls inside a cycle")
             controls.setdefault(symbol, []).append((opcode, argument))
+
+        # Gaps are drawn for every symbol as at one lane, so that the frames are the same at
+        # two lanes. Those drawn for a symbol on lane 1 wait for the next cycle.
+        gaps = 0
         for index, (i, q) in enumerate(iq):
             for opcode, argument in controls.get(index, []):
                 self.control(opcode, argument)
             while gap_pct and self.rng.uniform(0, 100) < gap_pct:
-                self.stream.append((0, 0, 0))
-            self.stream.append((1, int(index == 0), ((i & 0x3FF) << 10) | (q & 0x3FF)))
+                gaps += 1
+            word = ((i & 0x3FF) << 10) | (q & 0x3FF)
+            position = index % self.lanes
+            if position == 0:
+                self.stream += [(0, 0, 0)] * gaps
+                gaps = 0
+                self.stream.append((1, int(index == 0), word))
+            else:
+                valid, sof, low = self.stream[-1]
+                self.stream[-1] = (valid, sof, low | word << (20 * position))
+        self.stream += [(0, 0, 0)] * gaps
 
         record = dict(built=built, iq=iq, modcod=modcod, pls_modcod=pls_modcod,
                       pls_type=pls_type, llr=llr, dfr=dfr, errors=errors,
                       error_positions=error_positions, ret=ret,
                       counted=counted, fresh_check=fresh_check, hold=hold, delay=delay,
                       core=core, check_signs=check_signs, signs=signs, unlike_seed=unlike_seed,
-                      seed=None, shift=dict(self.shift), scramble=self.scramble,
+                      misaligned=bool(lane), seed=None, shift=dict(self.shift), scramble=self.scramble,
                       epoch=self.epoch)
         self.frames.append(record)
         self.segments[-1].append(record)
@@ -482,6 +531,13 @@ class Run:
 
     def check_header(self, record):
         model = record["model"]
+
+        # a frame on lane 1 is expected as the model reads it, which must be a reject
+        if record["misaligned"]:
+            if model["accepted"]:
+                raise SystemExit(f"{self.name}: a frame on lane 1 decodes as MODCOD "
+                                 f"{model['modcod']}, send another")
+            return model["reject_cause"]
         header = record["modcod"] if record["pls_modcod"] is None else record["pls_modcod"]
         cause = expected_cause(header, record["pls_type"])
         if cause is None:
@@ -624,13 +680,16 @@ class Run:
 
     # files
 
-    def write(self):
-        folder = CASES / self.name
+    def write(self, cases):
+        folder = cases / self.name
         folder.mkdir(parents=True, exist_ok=True)
         for old in folder.glob("*.hex"):
             old.unlink()
 
-        sym = [f"{(valid << 21) | (sof << 20) | iq:06x}" for valid, sof, iq in self.stream]
+        width = 20 * self.lanes
+        digits = (width + 5) // 4
+        sym = [f"{(valid << (width + 1)) | (sof << width) | iq:0{digits}x}"
+               for valid, sof, iq in self.stream]
 
         llr, ret, llf = [], [], []
         for frame in self.llr_frames:
@@ -663,9 +722,10 @@ class Run:
         if cwd:
             files["cwd"] = cwd
         for name, lines in files.items():
-            (folder / f"{name}.hex").write_text(HEADER + "".join(f"{line}\n" for line in lines))
+            (folder / f"{name}.hex").write_text(HEADERS[self.lanes]
+                                                + "".join(f"{line}\n" for line in lines))
         (folder / "len.hex").write_text(
-            HEADER + "".join(f"{len(lines):08x}\n" for lines in files.values()))
+            HEADERS[self.lanes] + "".join(f"{len(lines):08x}\n" for lines in files.values()))
 
         required = sum(1 for frame in self.dfr_frames if not frame["flags"] & OPTIONAL)
         print(f"{self.name}: {len(sym)} stream words, {len(self.llr_frames)} LLR frames, "
@@ -674,10 +734,10 @@ class Run:
 
 # runs
 
-def run_workload():
+def run_workload(lanes):
     # every valid MODCOD back to back at one symbol per cycle; 32APSK 8/9 twice in a row,
     # the shortest frame with the longest BCH code
-    run = Run("workload", 101, frequency=2.0e-6)
+    run = Run("workload", 101, lanes, frequency=2.0e-6)
     order = (1, 24, 12, 2, 18, 3, 25, 13, 4, 19, 5, 26, 14, 6, 20, 7, 27, 27, 15, 8, 21, 9,
              16, 22, 10)
     for modcod in order:
@@ -685,31 +745,52 @@ def run_workload():
     return run
 
 
-def run_backpressure():
+def run_backpressure(lanes):
     # ldpc_llr_ready is forced low from the cycle after frame 0's last symbol, before any LLR
     # of frame 0 can have left, until 1000 symbols into frame 2. Frame 0 holds one bank set
     # and frame 1 finds the other free. When frame 2's first data word is due, a few hundred
     # cycles after its header, frame 0's set is still being read, so the specification's
     # rule drops frame 2 whole. After the stall frames 0 and 1 need about 2 x 675 / 0.7 =
     # 1930 cycles of read-out, well inside the 4600 symbols left of frame 2 (8PSK), so
-    # frame 3 finds a free set whichever set it is given.
-    run = Run("backpressure", 202)
+    # frame 3 finds a free set whichever set it is given. The stall is meant in cycles, so at
+    # two lanes it ends 2000 symbols into frame 2, and frame 0's set is free again about 1000
+    # cycles before frame 3 (32APSK) is due, which takes the set at the write pointer.
+    run = Run("backpressure", 202, lanes)
     run.parameters.update(queue_depth=3, llr_ready_pct=70, dfr_ready_pct=60, hard_valid_pct=80)
     run.frame(25, errors=3)
     run.control(OP_STALL_ON)
     run.frame(19, errors=12)
-    run.frame(13, llr="none", marks=[(1000, OP_STALL_OFF, 0)])
+    run.frame(13, llr="none", marks=[(run.cycles(1000), OP_STALL_OFF, 0)])
     run.count("drop_busy", 1)
     run.frame(27, errors=5)
     run.frame(21, errors=0)
     run.frame(24, errors=8)
     run.frame(14, errors=1)
+
+    # At two lanes the deframer then refuses every beat while three frames come back. The
+    # first waits in the BCH decoder's output, and STATUS must show BCH_BUSY alone. The second
+    # takes the other buffer, and the third's return must wait at the LDPC port until the
+    # first has left, so that no buffer is written while its frame is still being sent.
+    if lanes == 2:
+        with run.own_draws(2020):
+            run.wait(6000)
+            run.control(OP_DFR_STALL_ON)
+            run.frame(27, errors=4)
+            run.wait(4000)
+            run.control(*run.status_mark(0x07, 0x04))
+            run.wait(READ_HOLD)
+            run.frame(26, errors=9)
+            run.frame(25, errors=2)
+            run.wait(5000)
+            run.control(*run.status_mark(0x07, 0x04))
+            run.wait(READ_HOLD)
+            run.control(OP_DFR_STALL_OFF)
     return run
 
 
-def run_bch_errors():
+def run_bch_errors(lanes):
     # returns with 0, 1, 12 and 13 or more bit errors; gaps in the symbol input
-    run = Run("bch_errors", 303)
+    run = Run("bch_errors", 303, lanes)
     k_bch, n_bch = c.bch_sizes(24)
     spread = [0, n_bch - 1] + [int(p) for p in run.rng.choice(range(1, n_bch - 1), 10,
                                                                  replace=False)]
@@ -725,20 +806,58 @@ def run_bch_errors():
 
     # The return of frame 8 waits until the LLRs of frame 9 are out, so the return of frame 9
     # follows it at once and its syndromes build up while Berlekamp-Massey works on frame 8.
-    run.frame(27, errors=12, gap_pct=8, delay=4600)
+    run.frame(27, errors=12, gap_pct=8, delay=4600 // lanes)
     run.frame(24, errors=5, gap_pct=8)
+
+    # At two lanes the Chien search takes 16 positions a cycle, so a code ends on a whole
+    # group or, where N_bch is not a multiple of 16, half way into one. 32APSK 8/9 (N_bch
+    # 14400) ends on a whole group, whose last 12 bits are all in error, and must pass. The
+    # return of a 32APSK 3/4 frame (N_bch 11880) has a locator root just past the end of the
+    # code and must fail.
+    if lanes == 2:
+        n_bch = c.bch_sizes(27)[1]
+        with run.own_draws(3030):
+            run.frame(27, error_positions=list(range(n_bch - 12, n_bch)), gap_pct=8)
+            run.frame(24, error_positions=root_past_code(run.rng, 24), gap_pct=8)
     return run
 
 
-def run_bist():
+def root_past_code(rng, modcod):
+    """Error positions of a return that lies within 12 errors of a codeword of the unshortened
+    code, the twelfth error on the first position past N_bch, in the ignored half of the last
+    beat.
+
+    Position p stands for x^(N'-1-p), N' being N_bch padded to whole beats, so x^7 g(x) has
+    its x^7 term on position N_bch when N' = N_bch + 8 and its other terms in the parity.
+    Flipping those, and 11 more bits, leaves the 11 and position N_bch as the locator's roots.
+    """
+    k_bch, n_bch = c.bch_sizes(modcod)
+    if bch.padded_length(n_bch) != n_bch + 8:
+        raise SystemExit(f"MODCOD {modcod} fills its last beat")
+    generator = bch.generator_polynomial()
+    parity = [n_bch - k for k in range(1, bch.PARITY_BITS + 1) if generator >> k & 1]
+    inside = [0] + sorted(int(p) for p in rng.choice(range(1, k_bch), 10, replace=False))
+
+    # the error pattern alone gives the syndromes, so the zero codeword stands for any
+    word = [0] * n_bch
+    for position in parity + inside:
+        word[position] ^= 1
+    locator, length = bch.berlekamp_massey(bch.odd_syndromes(word))
+    roots = bch.search(bch.scaled_locator(locator, n_bch), n_bch + 8)
+    if length != c.BCH_T or roots != inside + [n_bch] or bch.decode(word, modcod)["pass"]:
+        raise SystemExit(f"MODCOD {modcod}: the locator has no root just past the code")
+    return parity + inside
+
+
+def run_bist(lanes):
     # Frame 0's return stops halfway, and bist_en rises 120 symbols into frame 2 (its header
     # is decoded by then) once frame 1's LLRs are partly out. So BIST entry finds a return,
     # an LLR read-out and a frame in the front end, and none of frames 0 to 2 may reach the
-    # deframer. Frame 3 streams during BIST and is never seen. bist_en falls 2 symbols before
+    # deframer. Frame 3 streams during BIST and is never seen. bist_en falls 2 cycles before
     # frame 4, whose sym_sof is then sampled at the third edge after the first edge that
     # samples bist_en low, the earliest at which traffic restarts. Frames 4 and 5 must decode.
-    run = Run("bist", 404, noisy=False)
-    last = c.frame_symbols(c.APSK32) - 2
+    run = Run("bist", 404, lanes, noisy=False)
+    last = c.frame_symbols(c.APSK32) - run.cycles(2)
     run.frame(24, errors=4, hold=True, dfr="none")
     run.frame(26, errors=2, llr="optional", dfr="none")
     run.frame(25, llr="none", marks=[(120, OP_BIST_ON, WAIT_RETURN | WAIT_LLR)])
@@ -753,11 +872,11 @@ def run_bist():
     return run
 
 
-def run_returns():
+def run_returns(lanes):
     # Truncated, long, missing and start-less LDPC returns, each followed by good frames.
     # ldpc_llr_ready also stalls for 8 to 15 cycles in every 101, so the read-out restarts
     # after stalls of even and odd length.
-    run = Run("returns", 505)
+    run = Run("returns", 505, lanes)
     run.parameters.update(stall_period=101, stall_cycles=LONG_STALL)
     run.frame(24, errors=2)
     run.frame(25, errors=3, ret="truncated")
@@ -770,28 +889,34 @@ def run_returns():
     return run
 
 
-def run_rejects():
+def run_rejects(lanes):
     # One header of every rejected kind, each followed by a frame that must decode. The
     # front end drops a rejected frame and waits for the next sym_sof, so each rejected frame
     # is cut to 5 slots to keep the case small.
-    run = Run("rejects", 606)
+    run = Run("rejects", 606, lanes)
     headers = ((0, 3), (11, 3), (17, 3), (23, 3), (28, 3), (29, 3), (31, 3), (20, 1),
                (26, 2), (30, 0))
     valid = (24, 18, 25, 13, 26, 19, 27, 20, 24, 21)
     for (pls_modcod, pls_type), modcod in zip(headers, valid):
         run.frame(24, pls_modcod=pls_modcod, pls_type=pls_type, keep=540)
         run.frame(modcod, errors=int(run.rng.integers(0, 5)))
+
+    # at two lanes a frame whose header symbol 0 is on lane 1 is read one symbol early; the
+    # model rejects the header it then reads, and the next frame is back on lane 0
+    if lanes == 2:
+        run.frame(24, keep=540, lane=1)
+        run.frame(27, errors=3)
     return run
 
 
-def run_resets():
+def run_resets(lanes):
     # Frame 0's return stops halfway, and sym_rst_n falls 120 symbols into frame 2 once frame
     # 1's LLRs are partly out, so the reset cuts a return, an LLR read-out and a frame in the
     # front end. Frame 3 starts in the first cycle after the reset ends, when the RX_ENABLE
     # copy is still 0, so the front end must skip it. The rest of frame 0's return must be
     # dropped and counted. cfg_rst_n then pulses during frame 4 and must not disturb any
     # frame. The counters start from 0 at the sym_clk reset.
-    run = Run("resets", 707, noisy=False)
+    run = Run("resets", 707, lanes, noisy=False)
     run.frame(24, errors=3, hold=True, dfr="none")
     run.frame(25, errors=4, llr="optional", dfr="none")
     run.frame(26, llr="none", keep=120)
@@ -804,10 +929,10 @@ def run_resets():
     return run
 
 
-def run_control():
+def run_control(lanes):
     # RX_ENABLE off for one frame, a changed LLR shift for two frames, and a frame cut short
     # by the next sym_sof
-    run = Run("control", 808, noisy=False)
+    run = Run("control", 808, lanes, noisy=False)
     shifts = {mod: value + 1 for mod, value in c.LLR_SHIFT_DEFAULT.items()}
     run.frame(24, errors=1)
     run.reg_write(ROLE_RX_ENABLE, 0)
@@ -855,7 +980,7 @@ def run_control():
     return run
 
 
-def run_reset_config():
+def run_reset_config(lanes):
     # Non-default LLR_SHIFT and SCRAMBLE, and CONTROL written, before sym_rst_n alone cuts a
     # held return, an LLR read-out and a frame in the front end, as in resets. The frame that
     # starts as the domain leaves reset is skipped, and the frames after it must come out
@@ -863,7 +988,7 @@ def run_reset_config():
     # so a frame that starts well after the reset is skipped too. cfg_rst_n alone then comes
     # with the stream held while the last frame's LLRs and return are in flight, and the
     # frames after it are sent with the default root and decoded with the default shift.
-    run = Run("reset_config", 1010, noisy=False)
+    run = Run("reset_config", 1010, lanes, noisy=False)
     shifts = {c.QPSK: 12, c.PSK8: 12, c.APSK16: 10, c.APSK32: 11}
     run.reg_write(ROLE_LLR_SHIFT, shift_register(shifts))
     run.reg_write(ROLE_SCRAMBLE, scrambler.root_from_code(90001))
@@ -892,21 +1017,21 @@ def run_reset_config():
     return run
 
 
-def run_registers():
+def run_registers(lanes):
     # reset values and access rules (in the bench), then one frame with STATUS read while
     # the frame is in the front end
-    run = Run("registers", 909, noisy=False)
+    run = Run("registers", 909, lanes, noisy=False)
     run.wait(64)
     run.frame(24, errors=5, marks=[(1500, *run.status_mark(0x11, 0x11))])
     return run
 
 
-def run_frequency():
+def run_frequency(lanes):
     # 32APSK 8/9 at -5e-5 cycles per symbol, beyond the first frame's tolerance and within
     # that of later frames: the first frame after reset has wrong LLR signs, and the second
     # has learned the offset. FREQUENCY is read before the first frame and after every frame,
     # with the stream held while the read is out, and reads the word sign-extended.
-    run = Run("frequency", 1212, frequency=-5e-5, noisy=False)
+    run = Run("frequency", 1212, lanes, frequency=-5e-5, noisy=False)
     word = frequency_word(-5e-5)
     run.frequency_check()
     run.frame(27, errors=2, signs="wrong")
@@ -950,7 +1075,7 @@ def run_frequency():
     return run
 
 
-def run_frequency_resets():
+def run_frequency_resets(lanes):
     # Each reset alone in mid-traffic, twice, with a FREQUENCY access in the first cfg_clk
     # cycle in which the register port takes one: a read and then a write at sym_rst_n, a read
     # and then a write held over the release of cfg_rst_n. After sym_rst_n the frame that
@@ -958,11 +1083,14 @@ def run_frequency_resets():
     # written, once. cfg_rst_n comes 300 symbols into a frame. The first time a write at
     # symbol 100 has its load pending, which the reset drops, and the read returns the word
     # of that frame. SEED is 0 after it, so the frame after the second sym_rst_n starts from 0.
-    run = Run("frequency_resets", 1313, frequency=3e-5, noisy=False)
+    # At two lanes the stream is held before each frame whose LLRs a sym_rst_n cuts, so the
+    # frame before it has left the deframer port, as it has at one lane.
+    run = Run("frequency_resets", 1313, lanes, frequency=3e-5, noisy=False)
     run.frequency_set(frequency_word(3e-5))
     run.frame(19, errors=2)
     run.frequency_check()
 
+    run.frame_time(25)
     run.frame(25, errors=3, llr="optional", dfr="none")
     run.frame(24, llr="none", keep=120)
     run.sym_reset(wait=WAIT_LLR, release=("read", None))
@@ -978,6 +1106,7 @@ def run_frequency_resets():
     run.frame(26, errors=2, unlike_seed=200)
     run.frequency_check()
 
+    run.frame_time(24)
     run.frame(24, errors=3, llr="optional", dfr="none")
     run.frame(25, llr="none", keep=120)
     run.sym_reset(wait=WAIT_LLR)
@@ -990,6 +1119,7 @@ def run_frequency_resets():
     run.frame(26, errors=6)
     run.frequency_check()
 
+    run.frame_time(24)
     run.frame(24, errors=1, llr="optional", dfr="none")
     run.frame(25, llr="none", keep=120)
     run.sym_reset(wait=WAIT_LLR, release=("write", 620))
@@ -1001,17 +1131,19 @@ def run_frequency_resets():
     return run
 
 
-def run_frequency_rounds():
+def run_frequency_rounds(lanes):
     # A round held across sym_rst_n with a newer write behind it. One seed is written just
     # before sym_rst_n cuts a frame, so the round that waits over the reset carries it, and a
     # newer one during the reset. The frame that starts as the domain leaves reset is skipped,
     # and the next one starts from the newer seed, that of the last round to arrive, and loads
-    # it once.
-    run = Run("frequency_rounds", 1414, frequency=-4e-5, noisy=False)
+    # it once. At two lanes the stream is held before the frame whose LLRs the reset cuts, as
+    # in frequency_resets.
+    run = Run("frequency_rounds", 1414, lanes, frequency=-4e-5, noisy=False)
     held = -300
     newer = frequency_word(-4e-5) - 9
     run.frame(24, errors=2)
     run.frequency_check()
+    run.frame_time(25)
     run.frame(25, errors=3, llr="optional", dfr="none")
     run.frame(24, llr="none", keep=120, marks=[(100, *run.frequency_mark(held))])
     run.sym_reset(cycles=200, wait=WAIT_LLR, during=newer)
@@ -1038,23 +1170,46 @@ def run_frequency_rounds():
     return run
 
 
+def run_llr_ready(lanes):
+    # Back-to-back 32APSK frames, the shortest, with ldpc_llr_ready high at random in 70% of
+    # the cycles. At two lanes the core then takes 1.4 times the beats that the stream needs,
+    # and no frame may be dropped.
+    run = Run("llr_ready", 1515, lanes)
+    run.parameters.update(queue_depth=3, llr_ready_pct=70)
+    for modcod in (24, 25, 26, 27, 27, 26, 25, 24):
+        run.frame(modcod, errors=int(run.rng.integers(0, c.BCH_T + 1)))
+    return run
+
+
 RUNS = dict(workload=run_workload, backpressure=run_backpressure, bch_errors=run_bch_errors,
             bist=run_bist, returns=run_returns, rejects=run_rejects, resets=run_resets,
             control=run_control, registers=run_registers, reset_config=run_reset_config,
             frequency=run_frequency, frequency_resets=run_frequency_resets,
             frequency_rounds=run_frequency_rounds)
 
+# runs made only at two lanes
+RUNS_X2 = dict(llr_ready=run_llr_ready)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("runs", nargs="*", help=f"runs to write (default all: {', '.join(RUNS)})")
+    parser.add_argument("runs", nargs="*", help=f"runs to write (default all: {', '.join(RUNS)}, "
+                        f"and at two lanes {', '.join(RUNS_X2)})")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1,
+                        help="symbols per cycle: 1 for frx, 2 for frx_x2, whose stream words "
+                        "carry lane 0 in iq[19:0] and lane 1 in iq[39:20] (default 1)")
+    parser.add_argument("--out", type=pathlib.Path,
+                        help="folder of the runs' folders (default tests/cases, or tests/cases_x2 "
+                        "at two lanes)")
     arguments = parser.parse_args()
-    for name in arguments.runs or RUNS:
-        if name not in RUNS:
-            parser.error(f"no run {name}")
-        run = RUNS[name]()
+    runs = dict(RUNS, **RUNS_X2) if arguments.lanes == 2 else RUNS
+    cases = arguments.out or CASES[arguments.lanes]
+    for name in arguments.runs or runs:
+        if name not in runs:
+            parser.error(f"no run {name} at {arguments.lanes} lanes")
+        run = runs[name](arguments.lanes)
         run.build()
-        run.write()
+        run.write(cases)
 
 
 if __name__ == "__main__":
