@@ -9,10 +9,37 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
+# each level's design file, symbol lanes, and the path from a testbench's dut to frx's own logic
+LEVELS = {
+    "frx": {"design": "design.json", "lanes": 1, "core": "dut"},
+    "frx_x2": {"design": "design_x2.json", "lanes": 2, "core": "dut.u_frx"},
+}
 
-def design_files():
-    design = json.loads((ROOT / os.environ.get("VERIF_DESIGN", "design.json")).read_text())
-    return [ROOT / name for name in design["files"]]
+
+def level(name=None):
+    name = name or os.environ.get("VERIF_LEVEL", "frx")
+    if name not in LEVELS:
+        raise SystemExit(f"level {name} is not one of {', '.join(LEVELS)}")
+    settings = dict(LEVELS[name], name=name)
+    settings["top"] = json.loads((ROOT / settings["design"]).read_text())["top"]
+    return settings
+
+
+def design_files(name=None):
+    path = os.environ.get("VERIF_DESIGN") if name is None else None
+    design = json.loads((ROOT / (path or level(name)["design"])).read_text())
+    return [ROOT / file for file in design["files"]]
+
+
+def level_header(work, name=None):
+    """The testbenches' top module and symbol port width for one level."""
+    settings = level(name)
+    path = pathlib.Path(work) / "level.svh"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(f"`define DUT {settings['top']}\n"
+                    f"`define CORE {settings['core']}\n"
+                    f"`define SYM_BITS {20 * settings['lanes']}\n")
+    return settings
 
 
 def cell_models(work):

@@ -1,5 +1,7 @@
 `timescale 1ns/10ps
 
+`include "level.svh"
+
 module latency_tb;
 
   `include "sizes.svh"
@@ -12,7 +14,7 @@ module latency_tb;
   logic          sym_rst_n = 1'b0;
   logic          sym_valid = 1'b0;
   logic          sym_sof = 1'b0;
-  logic [19:0]   sym_iq = '0;
+  logic [`SYM_BITS-1:0] sym_iq = '0;
   logic          ldpc_llr_valid;
   logic          ldpc_llr_ready = 1'b1;
   logic          ldpc_llr_sof;
@@ -54,12 +56,12 @@ module latency_tb;
   logic [7:0]    scan_in = '0;
   logic [7:0]    scan_out;
 
-  frx dut (.*);
+  `DUT dut (.*);
 
   always #(SYM_PERIOD_NS / 2) sym_clk = ~sym_clk;
   always #(CFG_PERIOD_NS / 2) cfg_clk = ~cfg_clk;
 
-  logic [21:0] stimulus [CYCLES];
+  logic [`SYM_BITS+1:0] stimulus [CYCLES];
   logic [31:0] expected [FRAMES];
 
   int errors = 0;
@@ -133,7 +135,7 @@ module latency_tb;
       @(negedge sym_clk);
       if (index > 0) begin
 `ifdef PROBE_FRONT_END
-        observe(FRONT_END, index - 1, dut.fe_valid & dut.fe_sof, dut.fe_modcod);
+        observe(FRONT_END, index - 1, `CORE.fe_valid & `CORE.fe_sof, `CORE.fe_modcod);
 `endif
         observe(LANE, index - 1, `LANE_SOF, `LANE_MODCOD);
       end

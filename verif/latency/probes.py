@@ -19,8 +19,12 @@ def reference(name):
 
 
 def flop_output(netlist, register):
-    found = [name for name in netlist.cells
-             if (name == register or name.startswith(register + "$")) and "Q" in netlist.pins[name]]
+    found = []
+    for name in netlist.cells:
+        # the two-lane macro holds the lanes one level down, in u_frx
+        own = re.sub(r"^u_frx\.", "", name)
+        if (own == register or own.startswith(register + "$")) and "Q" in netlist.pins[name]:
+            found.append(name)
     if len(found) != 1:
         raise SystemExit(f"{register}: {len(found)} flops in the netlist")
     return reference(netlist.pins[found[0]]["Q"])
@@ -29,6 +33,7 @@ def flop_output(netlist, register):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
+    parser.add_argument("--core", default="dut", help="path from the testbench to frx's own logic")
     parser.add_argument("out")
     arguments = parser.parse_args()
 
@@ -38,8 +43,8 @@ def main():
         modcod = [flop_output(netlist, MODCOD.format(bit=bit)) for bit in range(4, -1, -1)]
         lines = [f"`define LANE_SOF {sof}", "`define LANE_MODCOD {" + ", ".join(modcod) + "}"]
     else:
-        lines = ["`define PROBE_FRONT_END", "`define LANE_SOF dut.u_lane_0.sof_q[0]",
-                 "`define LANE_MODCOD dut.u_lane_0.modcod_q[0]"]
+        lines = ["`define PROBE_FRONT_END", f"`define LANE_SOF {arguments.core}.{SOF}",
+                 f"`define LANE_MODCOD {arguments.core}.u_lane_0.modcod_q[0]"]
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     for line in lines:
         print(line)

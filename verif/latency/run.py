@@ -25,13 +25,15 @@ def main():
     parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.json without it")
     parser.add_argument("--frames", default=str(HERE.parent.parent / "tests" / "cases" / "checks" / "frames.txt"))
     parser.add_argument("--limit", type=int, default=16)
+    parser.add_argument("--level", help="frx or frx_x2; VERIF_LEVEL or frx by default")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    level = sim.level_header(work, arguments.level)
 
     # stimulus from the reference model
-    if not step([HERE / "frames.py", arguments.frames, work]):
+    if not step([HERE / "frames.py", arguments.frames, work, "--lanes", level["lanes"]]):
         return sim.verdict("LATENCY", False, "the reference model could not build the frames")
     with open(work / "sizes.svh", "a") as sizes:
         sizes.write(f"localparam int LIMIT = {arguments.limit};\n")
@@ -49,8 +51,8 @@ def main():
         design = sim.memory_models() + [netlist]
         variable = "VERIF_SIM_GATES"
     else:
-        step([HERE / "probes.py", work / "probes.svh"])
-        design = sim.memory_models() + sim.design_files()
+        step([HERE / "probes.py", "--core", level["core"], work / "probes.svh"])
+        design = sim.memory_models() + sim.design_files(arguments.level)
         variable = "VERIF_SIM_RTL"
 
     files = sim.cell_models(work) + design + [HERE / "latency_tb.sv"]

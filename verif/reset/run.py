@@ -17,11 +17,13 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--patch", help="a change to a copy of the RTL, to show the check failing")
     parser.add_argument("--netlist", help="a gate-level netlist in place of the RTL")
+    parser.add_argument("--level", help="frx or frx_x2; VERIF_LEVEL or frx by default")
     arguments = parser.parse_args()
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
+    sim.level_header(work, arguments.level)
 
-    design = sim.design_files()
+    design = sim.design_files(arguments.level)
     variable = "VERIF_SIM_RTL"
     if arguments.netlist:
         if not pathlib.Path(arguments.netlist).exists():
@@ -46,7 +48,7 @@ def main():
 
     files = sim.cell_models(work) + sim.memory_models() + design + [HERE / "reset_tb.sv"]
     defines = ("FUNCTIONAL", "NETLIST") if arguments.netlist else ("FUNCTIONAL",)
-    file_list = sim.write_list(work / "files.f", files, defines=defines)
+    file_list = sim.write_list(work / "files.f", files, includes=[work], defines=defines)
     result = sim.simulate(variable, "reset_tb", file_list, work / "sim.log")
     if result is None:
         return sim.verdict("RESET", False, "no simulator")

@@ -15,10 +15,12 @@ HERE = pathlib.Path(__file__).resolve().parent
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--level", help="frx or frx_x2; VERIF_LEVEL or frx by default")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     work = pathlib.Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
+    sim.level_header(work, arguments.level)
 
     # a private copy, because the flow may rewrite the netlist during the run
     netlist = work / "netlist.v"

@@ -1,5 +1,7 @@
 `timescale 1ns/10ps
 
+`include "level.svh"
+
 module scan_tb;
 
   `include "chains.svh"
@@ -12,7 +14,7 @@ module scan_tb;
   logic          sym_rst_n = 1'b1;
   logic          sym_valid = 1'b0;
   logic          sym_sof = 1'b0;
-  logic [19:0]   sym_iq = '0;
+  logic [`SYM_BITS-1:0] sym_iq = '0;
   logic          ldpc_llr_valid;
   logic          ldpc_llr_ready = 1'b0;
   logic          ldpc_llr_sof;
@@ -54,7 +56,7 @@ module scan_tb;
   logic [7:0]    scan_in = '0;
   logic [7:0]    scan_out;
 
-  frx dut (.*);
+  `DUT dut (.*);
 
   int errors = 0;
   int finished = 0;

@@ -34,14 +34,18 @@ def grade(config):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", action="append", required=True, help="sign-off configuration of a grade")
-    parser.add_argument("--bench", default=str(sim.ROOT / "tb" / "frx_tb.sv"))
+    parser.add_argument("--bench", help="the level's own testbench by default")
     parser.add_argument("--period", type=float, help="run at this period instead of the grade's")
+    parser.add_argument("--level", help="frx or frx_x2; VERIF_LEVEL or frx by default")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     work = pathlib.Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    files = sim.memory_models() + sim.design_files() + [pathlib.Path(arguments.bench)]
+    bench = json.loads((sim.ROOT / sim.level(arguments.level)["design"]).read_text())["bench"]
+    bench_file = pathlib.Path(arguments.bench or sim.ROOT / bench["files"][0])
+    bench_top = re.search(r"^\s*module\s+(\w+)", bench_file.read_text(), re.M).group(1)
+    files = sim.memory_models() + sim.design_files(arguments.level) + [bench_file]
     file_list = sim.write_list(work / "files.f", sim.cell_models(work) + files)
     template = sim.environ_template("VERIF_SIM_RTL")
     if template is None:
@@ -53,7 +57,7 @@ def main():
         if arguments.period:
             period = arguments.period
         log = work / f"{name}.log"
-        command = shlex.split(template.format(top="frx_tb", files=file_list))
+        command = shlex.split(template.format(top=bench_top, files=file_list))
         command += ["+test=workload", f"+period_ns={period}"]
         with open(log, "w") as output:
             status = subprocess.run(command, cwd=sim.ROOT, stdout=output, stderr=subprocess.STDOUT).returncode
