@@ -185,7 +185,7 @@ def macro_box(design, name):
 
 def find_macro(design, prefix):
     for name, component in design.components.items():
-        if component["master"].startswith("RM_") and re.match(rf"^{prefix}[./]u_macro$", name.replace("\\", "")):
+        if component["master"].startswith("RM_") and re.match(rf"^(?:u_frx[./])?{prefix}[./]u_macro$", name.replace("\\", "")):
             return name
     return None
 
@@ -523,6 +523,16 @@ def check(design, settings, netlist):
         if name == "sym_clk":
             expect(y - design.die[1] <= 50.0, f"sym_clk {y - design.die[1]:.1f} um from the southwest corner")
 
+    # symbol pins in the front-end band below the west column
+    lowest = find_macro(design, COLUMNS["west"][-1])
+    if lowest is not None:
+        band_top = macro_box(design, lowest)[1]
+        symbols = {name.replace("\\", ""): data for name, data in design.pins.items() if name.replace("\\", "").startswith("sym_")}
+        above = sorted(name for name, data in symbols.items() if data["location"] and data["location"][1] > band_top)
+        expect(not above, f"{len(above)} symbol pins above the front-end band, which ends at {band_top:.1f} um, such as {above[:3]}")
+        lanes = sum(1 for name in symbols if name.startswith("sym_iq["))
+        print(f"pins: {len(symbols)} symbol pins, {lanes} of them sym_iq, in the front-end band below {band_top:.1f} um")
+
     # layers
     expect(settings["signal_layers"] == "Metal1-Metal5", f"signal layers {settings['signal_layers']}")
     signal_layers = {f"Metal{index}" for index in range(1, 6)}
@@ -591,10 +601,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
+    parser.add_argument("--level", default=os.environ.get("FLOW_LEVEL", "frx"),
+                        help="a level other than frx adds its own settings file (settings_LEVEL.tcl)")
     parser.add_argument("--netlist", help="synthesized netlist for the starting utilization")
     parser.add_argument("--expect-failure", action="store_true")
     arguments = parser.parse_args()
-    failures = check(Design(arguments.def_file), read_settings(arguments.settings), arguments.netlist)
+    settings = read_settings(arguments.settings)
+    if arguments.level != "frx":
+        settings.update(read_settings(Path(arguments.settings).with_name(f"settings_{arguments.level}.tcl")))
+    failures = check(Design(arguments.def_file), settings, arguments.netlist)
     for failure in failures:
         print(f"floorplan check: {failure}")
     if arguments.expect_failure:

@@ -473,14 +473,15 @@ proc time_tree {} {
     }
 }
 
-# the net with room nearest to a gate
-proc room_net {gate nets} {
-    global clock_cluster_size
+# the net with room nearest to a gate; a tap's own net, level 0, keeps its free loads for a later gate
+proc room_net {gate nets level} {
+    global clock_cluster_size clock_tap_free_loads
+    set limit [expr {$level == 0 ? $clock_cluster_size - $clock_tap_free_loads : $clock_cluster_size}]
     lassign [$gate getLocation] gate_x gate_y
     set best {}
     set best_distance 1e12
     foreach net $nets {
-        if {[llength [loads_of $net]] >= $clock_cluster_size} {
+        if {[llength [loads_of $net]] >= $limit} {
             continue
         }
         lassign [[[driver_of $net] getInst] getLocation] x y
@@ -501,9 +502,9 @@ proc hang {gate tap level} {
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     set levels [dict get $tap_levels $tap]
-    set net [room_net $gate [lindex $levels $level]]
+    set net [room_net $gate [lindex $levels $level] $level]
     if {$net eq "" && $level > 0} {
-        set parent [room_net $gate [lindex $levels $level-1]]
+        set parent [room_net $gate [lindex $levels $level-1] [expr {$level - 1}]]
         if {$parent eq ""} {
             error "cts: levels $level and [expr {$level - 1}] of tap $tap are full, no room for [$gate getName]"
         }
@@ -609,10 +610,10 @@ for {set round 1} {$round <= $clock_gate_rounds} {incr round} {
         set best_error [expr {abs($gate_mean - $tap_mean)}]
         set level 0
         foreach nets [dict get $tap_levels $tap] {
-            set net [room_net $gate $nets]
+            set net [room_net $gate $nets $level]
             if {$net ne "" && [dict exists $net_arrivals [$net getName]]} {
                 set arrival [dict get $net_arrivals [$net getName]]
-            } elseif {$net ne "" || ($level > 0 && [room_net $gate [lindex [dict get $tap_levels $tap] $level-1]] ne "")} {
+            } elseif {$net ne "" || ($level > 0 && [room_net $gate [lindex [dict get $tap_levels $tap] $level-1] [expr {$level - 1}]] ne "")} {
                 set arrival [lindex $level_arrivals $level]
             } else {
                 incr level
@@ -712,6 +713,19 @@ dict for {tap buffer} $tap_buffers {
 }
 estimate_parasitics -placement
 detailed_placement
+
+# room on each tap's own net for a gate that a later change adds
+set full_taps 0
+dict for {tap buffer} $tap_buffers {
+    set loads [llength [loads_of [[$buffer findITerm X] getNet]]]
+    puts [format "cts: tap %s net has %d of %d loads" $tap $loads $clock_cluster_size]
+    if {$loads > $clock_cluster_size - $clock_tap_free_loads} {
+        incr full_taps
+    }
+}
+if {$full_taps} {
+    error "cts: $full_taps tap nets keep no room for a later gate"
+}
 
 write_db $out_dir/tree.odb
 

@@ -77,11 +77,11 @@ global_connect
 check_placement -verbose
 
 write_db $out_dir/final.odb
-write_def $out_dir/frx.def
-write_verilog $out_dir/frx.v
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
 
-# timing and limits on the scaled extracted wires; frx.spef stays as extracted
-read_scaled_parasitics $out_dir frx
+# timing and limits on the scaled extracted wires; the extracted SPEF stays as it is
+read_scaled_parasitics $out_dir $design_top
 report_stage_slacks eco
 report_worst_slack -max
 report_worst_slack -min

@@ -31,7 +31,7 @@ set_routing_layers -signal $signal_layers
 # macro columns
 proc find_macro {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp "^${pattern}\[./\]u_macro$" [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] && [regexp "^(?:u_frx\[./\])?${pattern}\[./\]u_macro$" [$inst getName]]} {
             return $inst
         }
     }
@@ -88,32 +88,67 @@ foreach channel $channels {
     }
 }
 
-# pins where release 1.1 had them, so the chip's floorplan takes the block unchanged; the table was
+# frx's pins where release 1.1 had them, so the chip's floorplan takes the block unchanged; the table was
 # written from that release's routed DEF, where the edges and order came from the first floorplan
-set table [open [file join [file dirname [info script]] pins.txt]]
-set placed {}
-foreach line [split [read $table] \n] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-        continue
+if {$pin_table ne ""} {
+    set table [open [file join [file dirname [info script]] $pin_table]]
+    set placed {}
+    foreach line [split [read $table] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin table names $name, which the netlist lacks"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        $bpin setPlacementStatus PLACED
+        lappend placed $name
     }
-    lassign $line name layer x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "floorplan: pin table names $name, which the netlist lacks"
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+            error "floorplan: port [$bterm getName] has no row in the pin table"
+        }
     }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
-        {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
-    $bpin setPlacementStatus PLACED
-    lappend placed $name
+    puts "floorplan: [llength $placed] pins from the table"
+} else {
+    # pins by edge: symbols and the clock in the front-end band below the west column, the ldpc ports in the
+    # band below the east column, the deframer in the north spine, the rest along the south edge
+    set west_band_top [expr {double([[[find_macro u_bank_0] getBBox] yMin]) / $dbu - $macro_halo_um}]
+    set east_band_top [expr {double([[[find_macro u_bank_4] getBBox] yMin]) / $dbu - $macro_halo_um}]
+    set spine_x0 [expr {double([[[find_macro u_bank_0] getBBox] xMax]) / $dbu + $macro_halo_um}]
+    set spine_x1 [expr {double([[[find_macro u_bank_4] getBBox] xMin]) / $dbu - $macro_halo_um}]
+    set groups {west {} east {} north {} south {}}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name eq "sym_clk"} {
+            continue
+        }
+        switch -regexp -- $name {
+            {^sym_} { dict lappend groups west $name }
+            {^ldpc_} { dict lappend groups east $name }
+            {^dfr_} { dict lappend groups north $name }
+            {^(cfg_|bist_|scan_|test_mode)} { dict lappend groups south $name }
+            default { error "floorplan: port $name has no edge" }
+        }
+    }
+    place_pin -pin_name sym_clk -layer $pin_layer_horizontal -pin_size $clock_pin_size_um \
+        -location [list 0 [expr {$core_y0 + $clock_pin_offset_um}]] -force_to_die_boundary
+    set west_low [expr {$core_y0 + $clock_pin_offset_um + 10}]
+    set_io_pin_constraint -pin_names [dict get $groups west] -region left:$west_low-$west_band_top
+    set_io_pin_constraint -pin_names [dict get $groups east] -region right:$pin_corner_avoidance_um-$east_band_top
+    set_io_pin_constraint -pin_names [dict get $groups north] -region top:$spine_x0-$spine_x1
+    set_io_pin_constraint -pin_names [dict get $groups south] \
+        -region bottom:$pin_corner_avoidance_um-[expr {$die_width_um - $pin_corner_avoidance_um}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_avoidance_um -min_distance 2 -min_distance_in_tracks
+    puts [format "floorplan: pins by edge, the west band %.1f to %.1f um, the east band up to %.1f um, the north spine %.1f to %.1f um" \
+        $west_low $west_band_top $east_band_top $spine_x0 $spine_x1]
 }
-close $table
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
-        error "floorplan: port [$bterm getName] has no row in the pin table"
-    }
-}
-puts "floorplan: [llength $placed] pins from the table"
 
 # scan flops before the grid
 source [file join [file dirname [info script]] scan_swap.tcl]

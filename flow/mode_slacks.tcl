@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-    read_spef -corner $corner [file dirname $::env(FLOW_IN)]/frx_$corner.spef
+    read_spef -corner $corner [file dirname $::env(FLOW_IN)]/${design_top}_$corner.spef
 }
 
 set mode $::env(FLOW_MODE)

@@ -13,6 +13,7 @@ units = [
     ("Header decoder", ["u_hdr_dec"], 0xF28E2B),
     ("Tracking", ["u_track"], 0xEDC948),
     ("Demapper lane", ["u_lane_0"], 0x59A14F),
+    ("Second demapper lane", ["g_lane_1.u_lane_1"], 0x2E6B2A),
     ("Deinterleaver", ["u_dint_ctl", "u_dint_rd", "u_dint_wr"], 0x4E79A7),
     ("BCH decoder", ["u_bch_bm", "u_bch_chien", "u_bch_out", "u_bch_syn"], 0xB07AA1),
     ("Registers and resets", ["u_regs", "u_rst_cfg", "u_rst_sym"], 0x76B7B2),
@@ -21,6 +22,12 @@ units = [
                        "u_bchbuf_0", "u_bchbuf_1"], 0x9C755F),
 ]
 unit_of_instance = {instance: index for index, (_, instances, _) in enumerate(units) for instance in instances}
+
+
+# the unit instance of a cell, below the two-lane wrapper where there is one
+def instance_of(name):
+    match = re.match(r"(?:u_frx\.)?((?:g_lane_1\.)?[^.]+)\.", name)
+    return match.group(1) if match else name
 
 # cell sizes from the lef views
 sizes = {}
@@ -37,6 +44,7 @@ for name in ["sg13g2_stdcell.lef"] + [macro + ".lef" for macro in sram_macros]:
 placement = re.compile(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
 scale = 1000.0
 die = None
+design = "frx"
 cells = {}
 pins = []
 stripes = []
@@ -49,6 +57,8 @@ for line in open(os.environ["PICTURE_DEF"]):
         continue
     if words[0] == "UNITS":
         scale = float(words[3])
+    elif words[0] == "DESIGN":
+        design = words[1]
     elif words[0] == "DIEAREA":
         die = [float(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
     elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
@@ -94,7 +104,7 @@ for line in open(os.environ["PICTURE_DEF"]):
 # the unit most common around them
 unit = {}
 for name in cells:
-    instance = name.split(".")[0]
+    instance = instance_of(name)
     if instance in unit_of_instance:
         unit[name] = unit_of_instance[instance]
 # spare cells are drawn as their groups, not as part of a unit
@@ -105,7 +115,7 @@ for name in cells:
         spare_groups[int(match.group(1))].append(name)
 spares = {name for names in spare_groups.values() for name in names}
 # the tie row of the ID's version byte is drawn apart too
-version_row = [name for name in cells if re.match(r"u_regs\.u_version\.g_bit", name)]
+version_row = [name for name in cells if re.match(r"(?:u_frx\.)?u_regs\.u_version\.g_bit", name)]
 standard = [name for name, (master, *_) in cells.items()
             if master.startswith("sg13g2_") and not master.startswith(("sg13g2_fill", "sg13g2_decap")) and name not in spares and name not in version_row]
 named = sum(1 for name in standard if name in unit)
@@ -150,7 +160,7 @@ for name in standard:
 # shapes in a layout of their own, one layer a colour
 layout = pya.Layout()
 layout.dbu = 0.01
-top = layout.create_cell("frx")
+top = layout.create_cell(design)
 unit_layers = [layout.layer(index + 1, 0) for index in range(len(units))]
 macro_layer = layout.layer(100, 0)
 strap_layers = {("VDD", "TopMetal1"): layout.layer(101, 0), ("VSS", "TopMetal1"): layout.layer(102, 0),
@@ -180,7 +190,7 @@ for name, (master, x, y, orientation) in cells.items():
         width, height = height, width
     if master in sram_macros:
         top.shapes(macro_layer).insert(box(x, y, x + width, y + height))
-        label = pya.DText(name.split(".")[0], pya.DTrans(x + width / 2, y + height / 2))
+        label = pya.DText(instance_of(name), pya.DTrans(x + width / 2, y + height / 2))
         label.halign = pya.HAlign.HAlignCenter
         label.valign = pya.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
@@ -227,7 +237,9 @@ for name, x, y in pins:
         top.shapes(text_layer).insert(pya.DText("sym_clk", pya.DTrans(x1 + tick + 8, y)))
 
 # legend to the right of the die
-legend = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(units)]
+# a unit that the level does not have, such as the second lane of frx, stays out of the legend
+drawn = set(unit.values())
+legend = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(units) if index in drawn]
 legend += [("SRAM macro", macro_layer), ("VDD strap, TopMetal1", strap_layers[("VDD", "TopMetal1")]),
            ("VSS strap, TopMetal1", strap_layers[("VSS", "TopMetal1")]),
            ("Supply strap, Metal5", strap_layers[("VDD", "Metal5")]), ("Signal pin", pin_layer),

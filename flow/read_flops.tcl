@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 # sram wrappers and their macros
 set wrappers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^(u_bank_\d+|u_bchbuf_\d+)[./]u_macro$} [$inst getName] -> wrapper]} {
+    if {[[$inst getMaster] isBlock] && [regexp {^((?:u_frx[./])?(?:u_bank_\d+|u_bchbuf_\d+))[./]u_macro$} [$inst getName] -> wrapper]} {
         dict set wrappers $wrapper $inst
     }
 }
@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
-    if {[regexp {^(u_bank_\d+|u_bchbuf_\d+)\.rdata_q\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
+    if {[regexp {^((?:u_frx[./])?(?:u_bank_\d+|u_bchbuf_\d+))\.rdata_q\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
         dict set read_flops $wrapper $bit $inst
     }
 }

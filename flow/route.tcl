@@ -64,11 +64,11 @@ global_connect
 check_placement -verbose
 
 write_db $out_dir/route.odb
-write_def $out_dir/frx.def
-write_verilog $out_dir/frx.v
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
 
 # timing on the extracted wires, scaled per corner
-read_scaled_parasitics $out_dir frx
+read_scaled_parasitics $out_dir $design_top
 report_stage_slacks detailed_route
 report_worst_slack -max
 report_worst_slack -min

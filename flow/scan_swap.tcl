@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
         continue
     }
-    if {[regexp {^u_(bank|bchbuf)_[0-9]+[./]u_gate[./]} [$inst getName]]} {
+    if {[regexp {^(?:u_frx[./])?u_(bank|bchbuf)_[0-9]+[./]u_gate[./]} [$inst getName]]} {
         continue
     }
     set test_pin [$inst findITerm SCE]

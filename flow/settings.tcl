@@ -43,6 +43,8 @@ set channel_height_um 200.0
 set pair_gap_um 11.34
 set macro_halo_um 5.0
 set mouth_blockage_um 40.0
+# pins where release 1.1 had them; a level without a table places its pins by edge
+set pin_table pins.txt
 
 # routing layers and tracks
 set signal_layers Metal1-Metal5
@@ -85,6 +87,11 @@ set spare_reach_um 150.0
 set spare_row_width_um 25.0
 set spare_clearance_um 10.0
 set spare_search_step_um 10.0
+# groups are added until every sample of the rows lies within the reach less a margin; frx samples every third
+# row every 10 um with no margin and keeps the groups of its release
+set spare_sample_rows 3
+set spare_sample_step_um 10.0
+set spare_sample_margin_um 0.0
 # a group has 24 inputs tied low and 8 tied high, and the cell library's fanout limit of 8 also holds tie
 # cells, so three tie-lows share the low inputs
 set spare_cells {
@@ -108,7 +115,7 @@ set spare_cells {
 # gate moves only the pins it uses; every other input, the flop's clock and scan enable included, is tied low
 set spare_high_pins {nand2 {A B} aoi21 {A1 A2} oai21 B1 flop RESET_B}
 # the tie pairs of the ID's version byte, by bit, and how far from their readers the row may go
-set version_tie_pattern {^u_regs\.u_version\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$}
+set version_tie_pattern {^(?:u_frx\.)?u_regs\.u_version\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$}
 set version_row_search_um 60.0
 
 # clock trees
@@ -130,6 +137,8 @@ set clock_insertion_aim_ns 2.0
 set clock_skew_aim_ns 0.5
 set clock_port_spread_aim_ns 0.5
 set clock_gate_rounds 3
+# loads that no gate may take on a tap's own net, where a later gate hangs to be balanced
+set clock_tap_free_loads 0
 
 # routing
 set route_layers Metal2-Metal5
@@ -146,3 +155,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_cap_margin_percent 5
 set eco_setup_margin_ns 0.05
 set eco_hold_margin_ns 0.1
+
+# a derivative level sets what differs from frx in a file of its own
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "frx"} {
+    source [file join [file dirname [info script]] settings_$::env(FLOW_LEVEL).tcl]
+}

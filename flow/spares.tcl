@@ -160,14 +160,14 @@ for {set line_index 0} {$line_index < $lines} {incr line_index} {
 
 # where macros moved or removed grid points, rows can lie beyond the reach of every group: the farthest
 # such spot on the rows gets a group of its own, until none is left
-set reach [to_dbu $spare_reach_um]
+set reach [to_dbu [expr {$spare_reach_um - $spare_sample_margin_um}]]
 set samples {}
 dict for {y spans} $row_spans {
-    if {($y - $row_bottom) / $row_height % 3} {
+    if {($y - $row_bottom) / $row_height % $spare_sample_rows} {
         continue
     }
     foreach span $spans {
-        for {set x [lindex $span 0]} {$x <= [lindex $span 1]} {incr x $search} {
+        for {set x [lindex $span 0]} {$x <= [lindex $span 1]} {incr x [to_dbu $spare_sample_step_um]} {
             lappend samples [list $x [expr {$y + $row_height / 2}]]
         }
     }

@@ -4,12 +4,12 @@ source [file join [file dirname [info script]] load.tcl]
 # with the scaled parasitics that its stage wrote
 read_db $::env(FLOW_IN)
 set stage_dir [file dirname $::env(FLOW_IN)]
-if {[file exists $stage_dir/frx_slow.spef]} {
+if {[file exists $stage_dir/${design_top}_slow.spef]} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     foreach corner $corners {
-        read_spef -corner $corner $stage_dir/frx_$corner.spef
+        read_spef -corner $corner $stage_dir/${design_top}_$corner.spef
     }
 } else {
     read_sdc $::env(FLOW_SDC)
@@ -20,7 +20,8 @@ if {[file exists $stage_dir/frx_slow.spef]} {
     estimate_parasitics -placement
 }
 
-# endpoints by the unit instance that holds them; ports and glue at the top count as frx
+# endpoints by the unit instance that holds them, below the two-lane wrapper where there is one; ports and glue
+# at the top count as the top
 set margin [expr {[info exists ::env(FLOW_MARGIN)] ? $::env(FLOW_MARGIN) : 0.0}]
 set units {}
 foreach pin [all_registers -data_pins] {
@@ -29,7 +30,7 @@ foreach pin [all_registers -data_pins] {
         continue
     }
     set name [get_full_name $pin]
-    set unit [expr {[regexp {^(u_[a-z0-9_]+)\.} $name -> prefix] ? $prefix : "frx"}]
+    set unit [expr {[regexp {^(?:u_frx\.)?(?:g_lane_1\.)?(u_[a-z0-9_]+)\.} $name -> prefix] ? $prefix : $design_top}]
     if {![dict exists $units $unit]} {
         dict set units $unit [list $slack $name 0 0]
     }
@@ -54,7 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set wrapper [lindex [split [$inst getName] .] 0]
+    set wrapper [join [lrange [split [$inst getName] .] 0 end-1] .]
     set pins [get_pins -quiet "${wrapper}.rdata_q*/D"]
     if {![llength $pins]} {
         error "unit slacks: no read-data flops found for [$inst getName]"

@@ -76,7 +76,7 @@ def totals(netlist, area):
 def instance_of(name):
     name = name.lstrip("\\")
     for label, pattern in UNITS:
-        match = re.match(rf"({pattern})\.", name)
+        match = re.match(rf"(?:u_frx\.)?({pattern})\.", name)
         if match:
             return label, match.group(1)
     return None, None
@@ -222,8 +222,9 @@ def unit_table(netlist, run):
 
 def register_groups(netlist, instance):
     def group_of(name):
-        if name.lstrip("\\").startswith(instance + "."):
-            return re.sub(r"(\[\d+\])*(\$\S*)?$", "", name.lstrip("\\"))
+        name = re.sub(r"^u_frx\.", "", name.lstrip("\\"))
+        if name.startswith(instance + "."):
+            return re.sub(r"(\[\d+\])*(\$\S*)?$", "", name)
         return unit_of(name)
 
     area, outputs = read_libraries()

@@ -85,7 +85,7 @@ def read_netlist(path):
 
 
 def unit_of(name):
-    head = name.split(".", 1)
+    head = re.sub(r"^(u_frx\.)?(g_lane_1\.)?", "", name).split(".", 1)
     if len(head) == 2 and head[0].startswith("u_"):
         return head[0]
     return None

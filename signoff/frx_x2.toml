@@ -1,0 +1,24 @@
+include = ["signoff/frx_x2.limits.toml", "signoff/frx_x2.sources.toml", "signoff/frx_x2.common.toml"]
+design = "design_x2.json"
+
+[vars]
+flow = "build/x2"
+
+[files]
+synth = "$flow/synth/frx_x2.v"
+def = "$flow/final/frx_x2.def"
+gds = "$flow/gds/frx_x2.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SYM_PERIOD = "8.47" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# outline fixed at the derivative's rtl freeze: 1.4:1 at 46% starting utilization, die 2693.76 x 1935.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 5213396
