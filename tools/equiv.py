@@ -29,7 +29,7 @@ liberty_files: [{", ".join(repr(str(library)) for library in LIBRARIES)}]
 clock: ['sym_clk', 'cfg_clk']
 control_rule: off
 constants: {{{{scan_en: 0}}}}
-threads: 8
+threads: {{threads}}
 budget_wall_s: {{wall}}
 report_json: {{name}}.json
 log_file: {{name}}.log
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--wall", type=int, default=600)
+    parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
@@ -84,7 +85,7 @@ def main():
 
     status = 0
     for name, job in (("synthesis", SYNTHESIS_JOB), ("layout", LAYOUT_JOB)):
-        (work / f"{name}.yaml").write_text(job + COMMON.format(top=arguments.top, wall=arguments.wall, name=name))
+        (work / f"{name}.yaml").write_text(job + COMMON.format(top=arguments.top, wall=arguments.wall, threads=arguments.threads, name=name))
         result = subprocess.run(["eqcheck", "--config", f"{name}.yaml"], cwd=work)
         print(f"equivalence of {name}: {VERDICTS.get(result.returncode, 'failed')} (exit {result.returncode}), "
               f"report in {work / name}.json")

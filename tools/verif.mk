@@ -1,5 +1,14 @@
 VERIF ?= build/verif
-VERIF_NETLIST ?= $(FLOW)/final/frx.v
+VERIF_NETLIST ?= $(FLOW)/final/$(TOP).v
+export VERIF_LEVEL := $(LEVEL)
+
+# bad inputs of the checks, which a level may set to its own
+SCAN_BAD_NETLIST ?= tests/cases/checks/bad_netlist.v
+THROUGHPUT_BAD_CONFIG ?= signoff/frx_130.toml
+THROUGHPUT_BAD_PERIOD ?= 8.47
+THROUGHPUT_BAD_MINIMUM ?= 130.0
+MACRO_POWER_BAD_GRADE ?= frx_130
+MACRO_POWER_CORE ?=
 export PYTHONDONTWRITEBYTECODE = 1
 
 # the scripts fill in {top} and {files}, and gate-level runs drop the cells' specify blocks
@@ -36,8 +45,8 @@ verif-throughput:
 test-verif: test-verif-scan test-verif-reset test-verif-latency test-verif-throughput
 
 test-verif-scan:
-	! $(PYTHON) verif/scan/run.py --netlist tests/cases/checks/bad_netlist.v --work $(VERIF)/scan_bad
-	@echo "scan check failed on tests/cases/checks/bad_netlist.v as it must"
+	! $(PYTHON) verif/scan/run.py --netlist $(SCAN_BAD_NETLIST) --work $(VERIF)/scan_bad
+	@echo "scan check failed on $(SCAN_BAD_NETLIST) as it must"
 
 test-verif-reset:
 	@mkdir -p $(VERIF)
@@ -85,9 +94,36 @@ test-catch-mutants:
 	grep "track_sine_sign.patch NOT caught" $(VERIF)/mutants_uncaught.txt
 	@echo "mutant catch failed on tests/cases/checks/track_sine_sign.patch as it must"
 
-# the 130 MHz grade's minimum is not met at the 118 MHz grade's period
+# each SRAM macro's accesses and pin toggles on the workload at each grade, at the Liberty's energies, beside
+# the power list of a sign-off run (POWER_SIGNOFF, so after one)
+
+.PHONY: macro-power test-macro-power
+
+macro-power:
+	$(PYTHON) verif/macro_power/run.py $(addprefix --config ,$(GRADE_CONFIGS)) --signoff $(POWER_SIGNOFF) \
+	    --work $(VERIF)/macro_power
+
+# the workload count without u_bchbuf_1, then a Liberty whose 256x64 clock pin has no internal power
+test-macro-power:
+	@test -e $(VERIF)/macro_power/$(MACRO_POWER_BAD_GRADE).log || $(MAKE) --no-print-directory macro-power
+	@mkdir -p $(VERIF)/macro_power_bad
+	grep -v "u_bchbuf_1\\." $(VERIF)/macro_power/$(MACRO_POWER_BAD_GRADE).log > $(VERIF)/macro_power_bad/no_bchbuf_1.log
+	! $(PYTHON) verif/macro_power/run.py --config signoff/$(MACRO_POWER_BAD_GRADE).toml --signoff $(POWER_SIGNOFF) \
+	    --counts $(MACRO_POWER_BAD_GRADE)=$(VERIF)/macro_power_bad/no_bchbuf_1.log --work $(VERIF)/macro_power_bad > $(VERIF)/macro_power_bad/missing.txt
+	grep "^macro power $(MACRO_POWER_BAD_GRADE): no count for $(MACRO_POWER_CORE)u_bchbuf_1.u_macro in the workload run" $(VERIF)/macro_power_bad/missing.txt
+	! $(PYTHON) verif/macro_power/run.py --config signoff/$(MACRO_POWER_BAD_GRADE).toml --signoff $(POWER_SIGNOFF) \
+	    --counts $(MACRO_POWER_BAD_GRADE)=$(VERIF)/macro_power/$(MACRO_POWER_BAD_GRADE).log \
+	    --liberty RM_IHPSG13_1P_256x64_c2_bm_bist=tests/cases/checks/sram_no_clock_power.lib \
+	    --work $(VERIF)/macro_power_bad > $(VERIF)/macro_power_bad/liberty.txt
+	grep "^macro power $(MACRO_POWER_BAD_GRADE): .*pin A_CLK has no internal power table" $(VERIF)/macro_power_bad/liberty.txt
+	@echo "macro power count failed without u_bchbuf_1 and on tests/cases/checks/sram_no_clock_power.lib as it must"
+
+# frx: the 130 MHz grade's minimum is not met at the 118 MHz grade's period; frx_x2: its own minimum is not
+# met at a period 0.03 ns longer than its grade's
 test-verif-throughput:
 	@mkdir -p $(VERIF)
-	! $(PYTHON) verif/throughput/run.py --config signoff/frx_130.toml --period 8.47 --work $(VERIF)/throughput_bad > $(VERIF)/throughput_bad.txt
-	grep "^throughput frx_130: .* at 8.47 ns misses the minimum of 130.0 Msym/s" $(VERIF)/throughput_bad.txt
-	@echo "throughput check failed at 8.47 ns against the 130 MHz grade's minimum as it must"
+	! $(PYTHON) verif/throughput/run.py --config $(THROUGHPUT_BAD_CONFIG) --period $(THROUGHPUT_BAD_PERIOD) \
+	    --work $(VERIF)/throughput_bad > $(VERIF)/throughput_bad.txt
+	grep "^throughput $(basename $(notdir $(THROUGHPUT_BAD_CONFIG))): .* at $(THROUGHPUT_BAD_PERIOD) ns misses the minimum of $(THROUGHPUT_BAD_MINIMUM) Msym/s" \
+	    $(VERIF)/throughput_bad.txt
+	@echo "throughput check failed at $(THROUGHPUT_BAD_PERIOD) ns against the minimum of $(THROUGHPUT_BAD_MINIMUM) Msym/s as it must"
