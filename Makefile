@@ -1,20 +1,52 @@
 PYTHON ?= python3
-TOP := frx
-FLOW ?= build/flow
-DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+
+# levels: frx, release 3.1's macro at one lane and both grades, and frx_x2, the two-lane derivative at 118 MHz,
+# each in a flow folder of its own (make LEVEL=frx_x2 place)
+LEVEL ?= frx
+ifeq ($(LEVEL),frx)
+TOP := frx
+FLOW ?= build/flow
+DESIGN := design.json
 # one database serves both grades; the flow closes at the 130 MHz grade's period
 SYM_PERIOD ?= 7.69
-export SYM_PERIOD
 SIGNOFF_CONFIG := signoff/frx_130.toml
 GRADE_CONFIGS := signoff/frx_130.toml signoff/frx.toml
+LEVEL_SETTINGS :=
+else ifeq ($(LEVEL),frx_x2)
+TOP := frx_x2
+FLOW ?= build/x2
+DESIGN := design_x2.json
+SYM_PERIOD ?= 8.47
+SIGNOFF_CONFIG := signoff/frx_x2.toml
+GRADE_CONFIGS := signoff/frx_x2.toml
+LEVEL_SETTINGS := flow/settings_frx_x2.tcl
+VIEWS ?= build/views_x2
+RESULTS ?= build/results_x2
+HANDOFF_GRADES ?= frx_x2:8.47
+POWER_GRADES ?= frx_x2:8.47
+CURRENT_DIR ?= build/signoff/frx_x2/ir
+CI_SIGNOFF_OUT ?= build/signoff_ci_x2
+VERIF ?= build/verif_x2
+SCAN_BAD_NETLIST := tests/cases/checks/bad_netlist_x2.v
+THROUGHPUT_BAD_CONFIG := signoff/frx_x2.toml
+THROUGHPUT_BAD_PERIOD := 8.5
+THROUGHPUT_BAD_MINIMUM := 236.0
+MACRO_POWER_BAD_GRADE := frx_x2
+MACRO_POWER_CORE := u_frx.
+else
+$(error LEVEL is frx or frx_x2, not $(LEVEL))
+endif
+export SYM_PERIOD
+export FLOW_LEVEL := $(LEVEL)
+DESIGN_FILES ?= $(shell $(PYTHON) scripts/design_files.py --design $(DESIGN))
 FINAL ?= $(FLOW)/final
 GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci mode-timing FORCE
+.PHONY: all outline synth floorplan place unit-slacks cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci mode-timing FORCE
 
 all: place
 
@@ -32,7 +64,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 # floorplan, scan flops and power grid
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl flow/version_ties.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl flow/version_ties.tcl $(LEVEL_SETTINGS)
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOORPLAN_SCRIPTS)
@@ -45,7 +77,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 # global placement, scan chains, repair and detailed placement
 place: $(FLOW)/place/place.odb
 
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/version_row.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/version_row.tcl $(LEVEL_SETTINGS)
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS)
@@ -59,7 +91,7 @@ $(FLOW)/place/place.odb: $(FLOW)/place.sum
 # clock trees, timing repair at both corners
 cts: $(FLOW)/cts/cts.odb
 
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_figures.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_figures.tcl $(LEVEL_SETTINGS)
 
 $(FLOW)/cts.sum: $(FLOW)/place/place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/place/place.def $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS)
@@ -74,7 +106,7 @@ $(FLOW)/cts/cts.odb: $(FLOW)/cts.sum
 route: $(FLOW)/route/route.odb
 global-route: $(FLOW)/global/global.odb
 
-ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/spef_scale.py
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/spef_scale.py $(LEVEL_SETTINGS)
 
 $(FLOW)/route.sum: $(FLOW)/cts/cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/cts/cts.def $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS)
@@ -94,10 +126,10 @@ $(FLOW)/global/global.odb: $(FLOW)/route.sum
 # eco on the routed database for the last design rule misses
 eco: $(FLOW)/final/final.odb
 
-ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/spef_scale.py
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/spef_scale.py $(LEVEL_SETTINGS)
 
 $(FLOW)/final.sum: $(FLOW)/route/route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/route/frx.def $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS)
+	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/route/$(TOP).def $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS)
 
 $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	@mkdir -p $(@D)
@@ -106,15 +138,15 @@ $(FLOW)/final/final.odb: $(FLOW)/final.sum
 	grep -E "^(eco: [0-9]|stage|worst slack|tns)" $(@D)/eco.log
 
 # layout stream with the kit's cell and sram views, and a small picture of units, macros, straps and pins
-gds: $(GDS_DIR)/frx.gds $(GDS_DIR)/frx.png
+gds: $(GDS_DIR)/$(TOP).gds $(GDS_DIR)/$(TOP).png
 
-$(GDS_DIR)/frx.gds: $(FINAL)/final.odb flow/gds.py
+$(GDS_DIR)/$(TOP).gds: $(FINAL)/final.odb flow/gds.py
 	@mkdir -p $(@D)
-	GDS_DEF=$(FINAL)/frx.def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	GDS_DEF=$(FINAL)/$(TOP).def GDS_OUT=$@ klayout -zz -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-$(GDS_DIR)/frx.png: $(FINAL)/final.odb flow/picture.py
+$(GDS_DIR)/$(TOP).png: $(FINAL)/final.odb flow/picture.py
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FINAL)/frx.def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=$@ klayout -zz -r flow/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	tail -1 $(@D)/picture.log
 
 # clock insertion and skew, and static drop, on the routed layout
@@ -153,13 +185,13 @@ test-exceptions:
 
 # static drop, fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The feed points are
 # the sign-off's, so the check stops when that list differs from the routed layout's crossings.
-FEED_POINTS := signoff/frx.sources.toml
+FEED_POINTS := signoff/$(TOP).sources.toml
 
 feed-points: $(FINAL)/final.odb
-	$(PYTHON) flow/feed_points.py $(FINAL)/frx.def -o $(FEED_POINTS)
+	$(PYTHON) flow/feed_points.py $(FINAL)/$(TOP).def -o $(FEED_POINTS)
 
 ir: $(FINAL)/final.odb
-	$(PYTHON) flow/feed_points.py $(FINAL)/frx.def -o $(FINAL)/feed_points.toml
+	$(PYTHON) flow/feed_points.py $(FINAL)/$(TOP).def -o $(FINAL)/feed_points.toml
 	@cmp -s $(FINAL)/feed_points.toml $(FEED_POINTS) || { echo "ir: $(FEED_POINTS) differs from the crossings of this layout (make feed-points)"; exit 1; }
 	FLOW_FEED=$(FEED_POINTS) FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(FINAL) $(PNR) flow/ir.tcl > $(FINAL)/ir.log 2>&1; \
 	    status=$$?; grep -E "^(ir|FIGURE|Error)" $(FINAL)/ir.log; exit $$status
@@ -201,7 +233,7 @@ STA ?= sta
 # the functional constraints are written once for each grade with its symbol clock period as a number
 # (frx_130_func_slow.sdc), while shift runs at 40 ns in both grades and so gets one file per corner
 # (frx_shift_slow.sdc)
-HANDOFF_GRADES := frx_130:7.69 frx_118:8.47
+HANDOFF_GRADES ?= frx_130:7.69 frx_118:8.47
 HANDOFF_CORNERS := slow fast
 HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(firstword $(subst :, ,$(grade)))_func_$(corner).sdc)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).sdc)
@@ -265,7 +297,9 @@ test-handoff-sdc:
 
 # the views' LEF against release 2.0's: outline and pins must be equal, obstructions are reported by layer.
 # The reference is a summary of release 2.0's LEF, which make lef-reference rewrites from LEF_RELEASE.
-LEF_REFERENCE := signoff/frx_2_0.lef_summary
+LEF_REFERENCE_frx := signoff/frx_2_0.lef_summary
+LEF_REFERENCE_frx_x2 := signoff/frx_x2_4_0.lef_summary
+LEF_REFERENCE := $(LEF_REFERENCE_$(LEVEL))
 LEF_RELEASE ?=
 LEF_RELEASE_SOURCE ?= release 2.0's LEF of release run R23 at commit b9079c7 (byte-identical to release run R20's)
 
@@ -294,11 +328,21 @@ view-tables:
 	@test -n "$(RUN)" || { echo "view-tables: name the run of $(VIEWS) with RUN=NAME"; exit 1; }
 	$(PYTHON) scripts/view_tables.py --views $(VIEWS) --run $(RUN) -o doc/view_tables.rst
 
-# full rebuild from a clean flow folder to the layout stream, then sign-off and the project's own checks
+# full rebuild of every level from a clean flow folder to the layout stream, then sign-off and the project's own checks
+LEVELS := frx frx_x2
+SIGNOFF_NAMES := frx_130 frx frx_x2
 RESULTS ?= build/results
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density test-current-density prove-mutants \
-    catch-mutants check-floorplan full-nets mode-timing lef-compare power-corners
+
+# the levels build side by side, each at the flow's default thread count, at which its results repeat
+SIGNOFF_THREADS ?= 8
+
+# frx_x2 has no LEF of an earlier release to compare with, and the mutant targets judge units at one lane
+OWN_CHECKS_frx := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density test-current-density \
+    prove-mutants catch-mutants check-floorplan full-nets mode-timing lef-compare power-corners macro-power test-macro-power
+OWN_CHECKS_frx_x2 := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density check-floorplan \
+    full-nets mode-timing lef-compare power-corners macro-power test-macro-power
+OWN_CHECKS := $(OWN_CHECKS_$(LEVEL))
 
 # the floorplan check and the count of full nets near the spares read the final layout
 FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
@@ -306,27 +350,48 @@ FINAL_LAYOUT := FLOORPLAN_DEF=$(FINAL)/$(TOP).def SPARE_DEF=$(FINAL)/$(TOP).def
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# both grades judge the one routed database, one sign-off at a time, then the project's own checks
+.PHONY: signoff-build signoff-level
+
 signoff:
+	for level in $(LEVELS); do $(call level_make,$$level) signoff-build & done; wait
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(call level_make,$$level) signoff-level || status=1; \
+	done; \
+	exit $$status
+
+signoff-build:
 	rm -rf $(FLOW) $(VIEWS) $(RESULTS)
 	@mkdir -p $(RESULTS)
-	$(MAKE) --no-print-directory gds views
+	FLOW_THREADS=$(SIGNOFF_THREADS) SYNTH_THREADS=$(SIGNOFF_THREADS) $(MAKE) --no-print-directory gds views > $(RESULTS)/build.log 2>&1 \
+	    || { tail -30 $(RESULTS)/build.log; exit 1; }
+	grep -E "^(stage|eco: [0-9]|views:)" $(RESULTS)/build.log | sed "s/^/$(LEVEL) /"
+	touch $(RESULTS)/built
+
+# each grade judges the level's one routed database, one sign-off at a time, then the project's own checks
+signoff-level:
+	@mkdir -p $(RESULTS)
+	@test -e $(RESULTS)/built || { echo "$(LEVEL): not built, see $(RESULTS)/build.log" | tee $(RESULTS)/summary.txt; exit 1; }
 	status=0; \
 	for config in $(GRADE_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    signoff run $$config -j $(SIGNOFF_CORES) -D flow=$(FLOW) $(SIGNOFF_FLAGS) > $(RESULTS)/signoff_$$name.log 2>&1 || status=1; \
 	    echo "$$name: $$(tail -1 $(RESULTS)/signoff_$$name.log)"; \
-	done; \
+	done > $(RESULTS)/summary.txt; \
 	for target in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target $(FINAL_LAYOUT) > $(RESULTS)/$$target.log 2>&1; then echo "$$target: pass"; \
 	    else echo "$$target: FAIL"; status=1; fi; \
-	done > $(RESULTS)/summary.txt; \
-	cat $(RESULTS)/summary.txt; \
+	done >> $(RESULTS)/summary.txt; \
+	sed "s/^/$(LEVEL) /" $(RESULTS)/summary.txt; \
 	grep -H "^FIGURE" $(RESULTS)/*.log | tee $(RESULTS)/figures.txt; \
 	exit $$status
 
-# the same rebuild and sign-off, judged by the release bars against the figures in runs/signoff.csv
+# the same rebuild and sign-off, judged by the release bars against the figures in runs/signoff.csv, which a
+# recording run (make signoff SIGNOFF_FLAGS=--record) must have written for every configuration
 release:
+	@for name in $(SIGNOFF_NAMES); do \
+	    grep -q "^$$name," runs/signoff.csv || { echo "release: runs/signoff.csv holds no figures of $$name"; exit 1; }; \
+	done
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # setup and hold of both modes at both corners, on a routed stage's scaled parasitics, with the flow's
@@ -342,7 +407,7 @@ mode-timing: $(FINAL)/final.odb
 # workload power of the routed database at the typical, slow and fast corners for each grade, from the
 # activity that the grade's sign-off power check annotated (so after a sign-off run)
 POWER_SIGNOFF ?= build/signoff
-POWER_GRADES := frx_130:7.69 frx:8.47
+POWER_GRADES ?= frx_130:7.69 frx:8.47
 OPENROAD ?= openroad -exit
 
 .PHONY: power-corners
@@ -358,6 +423,12 @@ power-corners: $(FINAL)/final.odb
 	    done; \
 	done
 
+# worst setup slack by unit at the slow corner on the placed database, with ideal clocks
+unit-slacks: $(FLOW)/place/place.odb
+	FLOW_CORNER=slow FLOW_IN=$< FLOW_SDC=$(FUNC_SDC) $(PNR) flow/unit_slacks.tcl > $(FLOW)/place/unit_slacks.log 2>&1 \
+	    || { tail -20 $(FLOW)/place/unit_slacks.log; exit 1; }
+	grep -E "^(unit|read) " $(FLOW)/place/unit_slacks.log
+
 # checks of the placed design
 flow-checks: $(FLOW)/place/place.odb
 	FLOW_IN=$(FLOW)/place/place.odb FLOW_FUNC_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
@@ -367,22 +438,33 @@ flow-checks: $(FLOW)/place/place.odb
 FLOORPLAN_DEF ?= $(FLOW)/place/place.def
 FLOORPLAN_NETLIST ?= $(FLOW)/synth/$(TOP).v
 
+# the outline that the synthesized netlist asks for; until a level's rtl freezes, OUTLINE_WRITE=1 writes it into
+# the level's own settings
+outline: $(FLOW)/synth/$(TOP).v
+	$(PYTHON) scripts/outline.py $< --settings flow/settings.tcl $(if $(LEVEL_SETTINGS),--settings $(LEVEL_SETTINGS)) \
+	    $(if $(and $(OUTLINE_WRITE),$(LEVEL_SETTINGS)),--write $(LEVEL_SETTINGS))
+
 check-floorplan: $(FLOORPLAN_DEF)
 	$(PYTHON) flow/check_floorplan.py --netlist $(FLOORPLAN_NETLIST) $(FLOORPLAN_DEF)
 
 test-check-floorplan: $(FLOW)/synth/$(TOP).v
-	$(PYTHON) flow/check_floorplan.py --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
-	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_on_chain.def > $(FLOW)/spare_on_chain.log
+	$(PYTHON) flow/check_floorplan.py --level frx --expect-failure --netlist $< tests/cases/checks/bad_floorplan.def
+	$(PYTHON) flow/check_floorplan.py --level frx --expect-failure tests/cases/checks/spare_on_chain.def > $(FLOW)/spare_on_chain.log
 	grep "^floorplan check: spare spare_0_flop_1 sits on chain 0" $(FLOW)/spare_on_chain.log
-	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
+	$(PYTHON) flow/check_floorplan.py --level frx --expect-failure tests/cases/checks/spare_off_chain.def > $(FLOW)/spare_off_chain.log
 	grep "^floorplan check: used spare spare_0_flop_1 sits on no chain" $(FLOW)/spare_off_chain.log
-	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/spare_tie_fanout.def > $(FLOW)/spare_tie_fanout.log
+	$(PYTHON) flow/check_floorplan.py --level frx --expect-failure tests/cases/checks/spare_tie_fanout.def > $(FLOW)/spare_tie_fanout.log
 	grep "^floorplan check: 1 tie cells over the fanout limit of 8, such as \['spare_0_tielo_1 drives 24'\]" $(FLOW)/spare_tie_fanout.log
-	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/checks/version_row_wrong.def > $(FLOW)/version_row_wrong.log
+	$(PYTHON) flow/check_floorplan.py --level frx --expect-failure tests/cases/checks/version_row_wrong.def > $(FLOW)/version_row_wrong.log
 	grep "^floorplan check: version bits not wired for 0x04: 2 on low" $(FLOW)/version_row_wrong.log
 	grep "^floorplan check: version bit 5: .* do not abut" $(FLOW)/version_row_wrong.log
+	$(PYTHON) flow/check_floorplan.py --level frx_x2 --expect-failure tests/cases/checks/bad_floorplan_x2.def > $(FLOW)/bad_floorplan_x2.log
+	grep "^floorplan check: u_bank_3 is MX, not R0" $(FLOW)/bad_floorplan_x2.log
+	grep "^floorplan check: sym_clk 80.0 um from the southwest corner" $(FLOW)/bad_floorplan_x2.log
+	grep "^floorplan check: pin ldpc_llr_valid on the north edge, not east" $(FLOW)/bad_floorplan_x2.log
+	grep "^floorplan check: 1 symbol pins above the front-end band" $(FLOW)/bad_floorplan_x2.log
 
-picture: $(GDS_DIR)/frx.png
+picture: $(GDS_DIR)/$(TOP).png
 
 equiv: $(FLOW)/place/place.odb
 	$(PROVE) --top $(TOP) --synth $(FLOW)/synth/$(TOP).v --netlist $(FLOW)/place/place.v --hints $(FLOW)/synth/hints \
@@ -402,30 +484,53 @@ unit:
 
 ci-flow: place flow-checks check-floorplan test-check-floorplan
 
-# every landing: each step runs even when one before it fails, and prints its time
-CI_STEPS := signoff-ci signoff-ci-118 place flow-checks check-floorplan test-check-floorplan test-scan-spares test-reset-paths \
-    test-exceptions test-current-density test-handoff-sdc test-lef-compare test-verif-throughput test-bench-faults test-prove-mutants test-catch-mutants \
-    equiv early unit model
+# every landing: the lanes run side by side and the steps of a lane in order, each step as LEVEL:TARGET; every
+# step runs even when one before it fails, and prints its time. A lane holds all that reads one flow folder.
+CI_LANES := flow_x2 bench_x2 bench flow checks
+CI_flow_x2 := $(addprefix frx_x2:,place flow-checks check-floorplan test-check-floorplan equiv early)
+CI_bench_x2 := frx_x2:signoff-ci
+CI_bench := frx:signoff-ci frx:signoff-ci-118
+CI_flow := $(addprefix frx:,place flow-checks check-floorplan test-check-floorplan equiv early)
+CI_checks := $(addprefix frx:,test-scan-spares test-reset-paths test-exceptions test-current-density test-handoff-sdc \
+    test-lef-compare test-verif-throughput test-bench-faults test-prove-mutants test-catch-mutants unit model) \
+    $(addprefix frx_x2:,test-verif-scan test-verif-reset test-verif-latency test-verif-throughput)
+CI_LOGS ?= build/ci
+
+# the level's own period comes from its block above, not from the calling make's
+level_make = env -u SYM_PERIOD $(MAKE) --no-print-directory LEVEL=$(1)
+
+CI_SIGNOFF_OUT ?= build/signoff_ci
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_OUT)
 
 # the 118 MHz grade's bench on the same rtl; its coverage and mutants run in make signoff
 signoff-ci-118:
 	signoff run signoff/frx.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_ci_118
 
-# the flow and the early sign-off run at the 130 MHz grade's period, SYM_PERIOD's default
+# frx's flow and early sign-off run at the 130 MHz grade's period, frx_x2's at 8.47 ns
 ci:
-	@echo "ci: sym_clk period $(SYM_PERIOD) ns, early sign-off with $(SIGNOFF_CONFIG)"
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=pass; \
-	    else failed=$$((failed + 1)); result=FAIL; fi; \
-	    echo "=== $$step: $$result ($$(( $$(date +%s) - start )) s)"; \
+	@echo "ci: lanes $(CI_LANES), early sign-off with $(SIGNOFF_CONFIG) and signoff/frx_x2.toml"
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	for lane in $(CI_LANES); do $(MAKE) --no-print-directory ci-lane-$$lane & done; wait; \
+	for step in $(foreach lane,$(CI_LANES),$(CI_$(lane))); do \
+	    name=$$(echo $$step | tr : -); \
+	    grep -q ": pass " $(CI_LOGS)/$$name.result 2>/dev/null && continue; \
+	    echo "=== $$step failed, its output:"; cat $(CI_LOGS)/$$name.log 2>/dev/null | tail -40; \
 	done; \
+	passed=$$(cat $(CI_LOGS)/*.result 2>/dev/null | grep -c ": pass "); \
+	failed=$$(( $(words $(foreach lane,$(CI_LANES),$(CI_$(lane)))) - passed )); \
+	echo "ci: all lanes took $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+ci-lane-%:
+	@for step in $(CI_$*); do \
+	    level=$${step%%:*}; target=$${step#*:}; name=$$level-$$target; start=$$(date +%s); \
+	    if $(call level_make,$$level) $$target > $(CI_LOGS)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "=== $$level $$target: $$result ($$(( $$(date +%s) - start )) s, lane $*)" | tee $(CI_LOGS)/$$name.result; \
+	done
 
 # testbench checks shown failing: each patch of the fault folder puts one fault into a copy of
 # the rtl, which must pass its run unpatched and stop with the listed message once patched
