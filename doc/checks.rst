@@ -42,6 +42,127 @@ functional SRAM models, and the simulator's four-state mode, starting from X. Th
 are copied into ``build/verif/`` with a clock-to-Q delay of 0.1 ns on every flip-flop, so that
 a clock tree of zero-delay buffers can't let a flop see data launched on the same edge.
 
+Levels
+------
+
+The checks run on both macros, ``frx`` and the two-lane ``frx_x2``, but for the two rows that
+the table below marks, and ``make LEVEL=frx_x2 TARGET`` runs a target on ``frx_x2``. The pass rule
+of a check is the same at both levels. For
+``frx_x2`` the scripts read ``design_x2.json`` and the bench ``tb/frx_x2_tb.sv`` (with its cases
+in ``tests/cases_x2``), take the netlist ``build/x2/final/frx_x2.v`` and write under
+``build/verif_x2/``. Each script takes the level from ``--level`` or from ``VERIF_LEVEL``, which
+the Makefile sets from ``LEVEL``, and writes ``level.svh`` into its work folder. The three
+testbenches include that file, which names the top module, the path from ``dut`` to the logic of
+``frx`` (``dut`` in ``frx``, ``dut.u_frx`` in ``frx_x2``) and the width of ``sym_iq`` (20 or 40
+bits). The layout checks read the level's settings through ``FLOW_LEVEL`` as the flow does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Target
+     - ``frx``
+     - ``frx_x2``
+     - Bad input of ``frx_x2``
+   * - ``verif-scan``
+     - sign-off run
+     - sign-off run
+     - ``tests/cases/checks/bad_netlist_x2.v``
+   * - ``verif-reset``, ``verif-reset-gates``
+     - sign-off run
+     - sign-off run
+     - ``no_pass_reset.patch``, as ``frx``
+   * - ``verif-latency-rtl``, ``verif-latency-gates``
+     - sign-off run
+     - sign-off run
+     - ``bad_frames.txt``, as ``frx``
+   * - ``verif-throughput``
+     - sign-off run
+     - sign-off run
+     - the workload at 8.5 ns
+   * - ``clock-report``, ``reset-paths``, ``exceptions``, ``ir``, ``mode-timing``
+     - sign-off run
+     - sign-off run
+     - ``test-ir`` on its own layout, the others as ``frx``
+   * - ``current-density``, ``power-corners``, ``full-nets``
+     - sign-off run
+     - sign-off run
+     - as ``frx``
+   * - ``macro-power``
+     - sign-off run
+     - sign-off run
+     - the count without ``u_frx.u_bchbuf_1``
+   * - ``check-floorplan``, ``flow-checks``
+     - CI and sign-off run
+     - CI and sign-off run
+     - ``bad_floorplan_x2.def`` (``test-check-floorplan``)
+   * - ``lef-compare``
+     - sign-off run
+     - not run
+     - none
+   * - ``prove-mutants``, ``catch-mutants``
+     - sign-off run
+     - not run
+     - none
+
+``make signoff`` rebuilds both levels side by side, each at 8 threads, then runs the sign-off
+command on ``frx_130``, ``frx`` and ``frx_x2`` one at a time, and every check of the table on
+the level's routed database. Each level writes its logs and a summary of every sign-off verdict
+and check to its own results folder (``build/results`` and ``build/results_x2``). ``frx_x2`` has
+no earlier release whose LEF it could be held to, and the two mutant targets judge units that
+are the same at both levels, so these run on ``frx`` only. ``make release`` does the same with
+the release bars, and stops before the build when ``runs/signoff.csv`` lacks the figures of one
+of the three configurations, which a run of ``make signoff SIGNOFF_FLAGS=--record`` writes.
+
+The first routed database of ``frx_x2`` (commit 80d202a) gives these results. The current
+density, power and macro power checks read the drop currents, activity and power list of its
+first sign-off run. For ``frx`` the make commands of every check are unchanged, and the
+verification scripts give the same results as before on its RTL and routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Result on ``frx_x2``
+   * - ``verif-scan``
+     - pass, 8 chains and 8,666 scan flip-flops, 120 unused spare flip-flops on no chain
+   * - ``verif-reset``, ``verif-reset-gates``
+     - pass, 14,445 samples each on the RTL and the routed netlist
+   * - ``verif-latency-rtl``, ``verif-latency-gates``
+     - pass, 12 cycles on the RTL and the routed netlist
+   * - ``verif-throughput``
+     - pass, 236.13 Msym/s at 8.47 ns against 236.0
+   * - ``clock-report``
+     - pass, insertion 1.992 ns, skew 0.440 ns, port registers' spread 0.385 ns (465 registers)
+   * - ``reset-paths``
+     - pass, 8,786 asynchronous pins and 251 outputs, none reached through a clear or preset
+   * - ``exceptions``
+     - pass, 6 exceptions in ``func`` and 4 in ``shift``, no ``sym_clk`` to ``sym_clk`` path
+       among the endpoints they cover
+   * - ``ir``
+     - fails, because ``signoff/frx_x2.sources.toml`` lacks the 10 ``VDD`` points of the
+       strap at x = 2670.08 um that the routed grid has. Fed at the layout's own 637 crossings
+       (``FEED_POINTS`` set to the list that the check writes), it reads 0.395% on ``VDD`` and
+       0.792% on ``VSS``
+   * - ``mode-timing``
+     - pass, setup 0.290 ns and hold 0.142 ns in ``func``, 11.511 ns and 0.142 ns in ``shift``
+   * - ``check-floorplan``, ``full-nets``
+     - pass on the final DEF, every standard cell within 145.8 um of a spare group
+   * - ``current-density``
+     - pass, worst ratio 0.131 (a ``VSS`` joint on Metal1) over 1,425,193 resistors
+   * - ``power-corners``
+     - pass, 68.44 mW typical, 55.87 mW slow and 84.59 mW fast
+   * - ``macro-power``
+     - pass, 9.54 mW for the eight macros against sign-off's 2.36 mW, and 74.20 mW for the block
+       with the accesses counted in full (sign-off 67.02 mW)
+
+Continuous integration runs five lanes side by side: the flow of each level through placement
+with ``flow-checks``, ``check-floorplan``, ``test-check-floorplan``, ``equiv`` and ``early``, the
+sign-off command's lock, design, bench, coverage and mutants checks of each level (and the bench
+of the 118 MHz grade), and the short checks. Among these are the bad inputs of the scan, reset,
+latency and throughput checks of ``frx_x2``. Each step prints its result and time.
+
 Scan shift
 ----------
 
@@ -86,6 +207,12 @@ In run R06 (6,789 scan flip-flops) the links of the routed netlist passed throug
 through no inverter. The placed and clock tree netlists (``place.v`` and ``cts.v``) hold the
 same chains with 95 buffers on their links and no delay cell, and pass as well. No macro clock
 pin moved and no macro enable rose in 1,210 shift cycles. A run takes about 6 s.
+
+The clock tree netlist of ``frx_x2`` at commit 80d202a holds 8,666 scan flip-flops: chains 0 to 4 of 1,208,
+chains 5 and 6 of 1,207, and chain 7 of 212 on ``cfg_clk``, with all 120 spare flip-flops unused and
+on no chain. Every chain passes, and no clock pin of the 16 on the macros moved. The run takes
+about 10 s. ``tests/cases/checks/bad_netlist_x2.v`` is the bad netlist of ``frx`` with its top
+named ``frx_x2`` and its macro under ``u_frx``, and fails in the same chains and counts.
 
 Reset outputs
 -------------
@@ -134,6 +261,10 @@ same 131 and 754 samples of ``ldpc_hard_ready`` (run R10). To see the netlist ru
 reset pin of the last flip-flop of chain 7 (``u_regs.rdata_q[18]``) was tied high in a copy of
 the routed netlist of run R06. All 195 samples of ``scan_out[7]`` were then X, the first at 200 ns.
 
+``frx_x2`` has the same outputs and reset timing. On its RTL and on its clock tree netlist at
+commit 80d202a all 14,445 samples pass, with ``ldpc_hard_ready`` judged low in 131 samples and
+high in 754, and ``no_pass_reset.patch`` makes ``dfr_pass`` X in all 937 of its samples.
+
 Header latency
 --------------
 
@@ -163,7 +294,14 @@ QPSK 1/2                      4        12              12
 
 In run R10 both runs print ``FIGURE header_latency_cycles 12``, against the limit of 16. The
 latency was measured with an unbroken symbol stream only. Gaps in ``sym_valid`` during the
-header, or a second lane, were not simulated.
+header were not simulated.
+
+At two lanes ``frames.py --lanes 2`` packs two symbols into each cycle's word, symbol 2k on lane 0
+(``sym_iq[19:0]``) and 2k+1 on lane 1, so header symbol 89 enters on lane 1 in the frame's 45th
+cycle, and latency counts from that edge. The frames, gaps and probes are those of ``frx``, one
+level down in ``u_frx``. Lane 1 takes the same MODCOD and start from the front end, and is not
+probed. ``frx_x2`` presents every frame's MODCOD 12 cycles after header symbol 89, on the RTL
+(both probes) and on the clock tree netlist, and the bad frames fail as on ``frx``.
 
 Reset paths
 -----------
@@ -352,18 +490,47 @@ typical corner it reads about 1 mW above the sign-off's figure (47.47 against 46
 R35), since its parasitics are the flow's. It is a report for the integration notes, not a check
 with a limit, and has no bad input.
 
+Macro power
+-----------
+
+Sign-off's power check weights each macro access by the probabilities of A_MEN, A_WEN and A_REN
+taken as independent (specification, Power), so it counts about a tenth of the accesses.
+``verif/macro_power/run.py`` (``make macro-power``) counts them instead. It runs the bench's
+``workload`` on the RTL at each grade's period with a monitor bound to both SRAM wrappers
+(``verif/macro_power/macro_monitor.sv`` and ``binds.sv``). At every rising edge of A_CLK and
+A_BIST_CLK the monitor records the state of the enables in the cycle before, and once a cycle, at
+the falling edge of ``sym_clk``, it counts the rising and falling toggles of every input pin with
+the state of A_MEN and A_BIST_MEN. Each count is priced with the matching internal power group of
+the macro's Liberty at the typical corner, and the cell's leakage is added. A pin that is unknown
+in the run is taken at the largest energy that its values allow, and that share is printed.
+Beside each macro the script puts the total of the same instance in the power list of a sign-off
+run (``POWER_SIGNOFF``, ``build/signoff`` by default), and it gives the block total with the
+sign-off's macro figures replaced by its own.
+
+The script fails when the bench fails, when a macro of the sign-off's list has no count or a
+counted macro is not in the list, and when the Liberty lacks the cell, a counted pin, or an
+internal power group for a counted state, or holds a table with indices over slew or load, which
+it does not interpolate. The top, the bench file and its plusargs are options (``--top``,
+``--bench``, ``--plusarg``), and the grade's configuration names the design files.
+
 Failure inputs
 --------------
 
 Each check has a small bad input that it must fail on. ``make test-verif`` runs the three
 simulations and passes only when each check fails. The targets ``test-reset-paths`` and
 ``test-exceptions`` do the same for two of the layout scripts and run in continuous integration.
-``make test-ir`` needs the routed database, so it runs with the other checks after
-``make signoff``. ``make test-current-density`` reads only its own small files and runs in
+``make test-ir`` needs the routed database, and ``make test-macro-power`` a sign-off run's power
+list, so both run with the other checks after ``make signoff``. ``make test-current-density`` reads only its own small files and runs in
 continuous integration as well as after ``make signoff``.
 The two mutant targets, which prove a mutant equivalent to its unit or show that a unit
 testbench catches it (Verification, section Mutant proofs), have their bad inputs in the same
-table, and the four run in continuous integration too.
+table, and the four run in continuous integration too. ``make test-verif-throughput`` asks the
+130 MHz grade's minimum of the 118 MHz period and runs in continuous integration.
+
+With ``LEVEL=frx_x2`` the same targets run on the bad inputs of ``frx_x2`` in the last rows of
+the table. Continuous integration runs its four ``test-verif`` targets, and ``test-ir`` and
+``test-macro-power`` follow its sign-off run. The power list, activity and drop currents of the
+first sign-off run of ``frx_x2`` are read through ``POWER_SIGNOFF`` and ``CURRENT_DIR``.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +567,12 @@ table, and the four run in continuous integration too.
        and whose TopVia1 resistor carries 1.5 mA, and a current file with a line of six fields
      - the Metal1 wire (ratio 1.136) and the TopVia1 via (1.071) are reported over the limit,
        then line 3 is reported unreadable, and the script exits 1 both times
+   * - ``test-macro-power``
+     - the 130 MHz count of ``make macro-power`` without the lines of ``u_bchbuf_1``, then the
+       whole count with ``tests/cases/checks/sram_no_clock_power.lib``, a 256x64 cell whose A_CLK
+       has no internal power
+     - ``no count for u_bchbuf_1.u_macro in the workload run``, then ``pin A_CLK has no internal
+       power table``, and the script exits 1 both times (run R37)
    * - ``test-verif-latency``
      - ``tests/cases/checks/bad_frames.txt``: a header that carries another MODCOD than its
        payload, and one with MODCOD 11, which is rejected
@@ -412,6 +585,32 @@ table, and the four run in continuous integration too.
      - ``tests/cases/checks/track_sine_sign.patch``: the sine sign of the rotation word
        inverted in a copy of the tracking unit
      - the tracking unit bench passes on it, so it is reported as not caught
+   * - ``test-verif-throughput``
+     - the workload at 8.47 ns held to the 130 MHz grade's minimum of 130.0 Msym/s
+     - 118.06 Msym/s is reported below the minimum, and the script exits 1
+   * - ``test-verif-scan`` (``frx_x2``)
+     - ``tests/cases/checks/bad_netlist_x2.v``: ``bad_netlist.v`` with the top ``frx_x2`` and the
+       macro ``u_frx.u_bchbuf_0.u_macro``
+     - as on ``frx``: chain 2 wrong in 138 and chain 5 in all 256 bits, 250 macro clock changes
+       and 121 cycles of macro enable in shift
+   * - ``test-verif-reset`` (``frx_x2``)
+     - ``no_pass_reset.patch`` on a copy of the two-lane RTL
+     - ``dfr_pass`` is X in all 937 of its samples
+   * - ``test-verif-latency`` (``frx_x2``)
+     - ``bad_frames.txt`` at two symbols per cycle
+     - wrong MODCOD on the first frame, no start within 16 cycles on the second
+   * - ``test-verif-throughput`` (``frx_x2``)
+     - the workload at 8.5 ns held to the minimum of ``frx_x2``, 236.0 Msym/s
+     - 235.29 Msym/s is reported below the minimum, and the script exits 1
+   * - ``test-ir`` (``frx_x2``)
+     - ``ir_bad_feed.toml`` on the routed database of ``frx_x2``
+     - ``VDD`` drops 34.9% and is reported over its limit, then the ``VSS`` point is reported on
+       no strap of its net, and the script exits 1
+   * - ``test-macro-power`` (``frx_x2``)
+     - the count of ``make macro-power`` without the lines of ``u_frx.u_bchbuf_1``, then the
+       whole count with ``sram_no_clock_power.lib``
+     - ``no count for u_frx.u_bchbuf_1.u_macro in the workload run``, then ``pin A_CLK has no
+       internal power table``, and the script exits 1 both times
 
 Not covered
 -----------

@@ -734,3 +734,101 @@ constraints read check's test. Neither changed the RTL or the outline.
      - The floorplan check holds every tie cell of the block to its Liberty fanout limit
        (R34: at most 8) and ``make test-check-floorplan`` fails on ``spare_tie_fanout.def``.
        The chain trace and ``make test-scan-spares`` pass with the new groups.
+
+Findings on release 3.1
+-----------------------
+
+A review of release 3.1 read its integration notes against the specification's Power section.
+R-24 changed the integration notes and added an own count, and changed neither the RTL nor the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - R-24
+     - The integration notes hand the chip the power check's figures, which count each SRAM
+       access at about a tenth of its Liberty energy, so the chip's budget for the block is
+       about 4 mW low at 130 MHz.
+     - medium
+     - The integration notes give, for each macro and grade, the power with every access of the
+       workload counted at its Liberty energy, marked as the project's own estimate beside
+       sign-off's figure (``make macro-power``).
+     - R37: 5.48 mW for the macros and 50.88 mW for the block at 130 MHz, against sign-off's
+       1.11 and 46.51 mW. ``make test-macro-power`` fails on a missing macro count and on a
+       Liberty file without an internal power table.
+
+Release 4.0 plan
+----------------
+
+Release 4.0 builds the same RTL at ``LANES`` = 2 as a second macro, ``frx_x2``, which takes two
+symbols per cycle (236 Msym/s at 8.47 ns) with its own outline, while release 3.1's ``frx`` and
+``frx_130`` stay signed off from the same head. The plan was reviewed once, by reading, against
+the requirements, the whole plan, release 3.1's documents and RTL, the case generator and the
+locked testbench. Each finding was checked against those files, and the plan was fixed for all
+three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - DR6-01
+     - A refused LLR beat is discarded and replayed from the banks, so a one-cycle stall costs
+       about six cycles. With ``ldpc_llr_ready`` high at random in 70% of the cycles a read takes
+       about 1,800 cycles against the 1,748 that two lanes leave before a bank set is needed
+       again, so back-to-back 32APSK frames are dropped while the core accepts 1.76 times the
+       beats that the stream needs, and the ``backpressure`` stream at two lanes drops a second
+       frame where one is expected.
+     - high
+     - At two lanes the LLR output has a FIFO deep enough for every read in flight, and a bank
+       read starts only when the FIFO has room for its beat, so a refused edge costs one beat
+       time. Built only at ``LANES`` = 2, so ``frx`` is unchanged. The interface specification
+       gives the ready share that the core must give (at least 40% of the cycles at two lanes
+       with back-to-back 32APSK frames).
+     - The derivative's bench: back-to-back 32APSK frames with ready high at random in 70% of the
+       cycles and no frame dropped, and its ``backpressure`` run. The deinterleaver's unit bench
+       at two lanes.
+   * - DR6-02
+     - The locked ``bist`` case drops ``bist_en`` two symbols before frame 3 ends so that frame
+       4's ``sym_sof`` is sampled at the first edge at which traffic may restart. At two lanes
+       the same symbols are sampled one edge earlier, frame 4 is not taken, and a correct design
+       fails a case whose model output expects it.
+     - medium
+     - The derivative's cases are made by the case generator at two lanes from the same frames,
+       and marks meant in cycles (the BIST exit, the stall-off of ``backpressure``) keep their
+       distance in cycles.
+     - The derivative's ``bist`` and ``backpressure`` runs.
+   * - DR6-03
+     - The plan put every block's centre capture on lane 1 and an estimate's effect between the
+       lanes. A pilot block's centre (frame symbol 1548 + 1476g) is on lane 0, so capturing lane
+       1's phase there puts every pilot residual off by one symbol's turn (839 steps in the
+       ``frequency`` case). Every estimate takes effect on lane 0 (symbols 90 and 1630 + 1476g),
+       so a case with an estimate taking effect between the lanes cannot be driven, and logic
+       for it would never be reached.
+     - medium
+     - The SOF centre is captured on lane 1, a pilot centre on lane 0, and every estimate takes
+       effect on lane 0. An assertion holds that an estimate is only loaded on lane 0. The
+       specification derives the estimate's readiness margin from the built pipeline.
+     - The derivative's ``frequency`` and ``frequency_rounds`` runs against the model, which
+       stop at the first LLR beat on a copy of the tracking whose estimate takes effect on lane
+       1. The assertion ``estimate_on_lane_0`` in the front end's unit bench at two lanes
+       (``fe_x2``), which the top-level bench cannot hold because it may not reach into the
+       design, seen failing on a load moved to symbol 92. The tracking's unit bench at two
+       lanes.
+
+Checked and found sound: the header latency (symbol 90 still follows symbol 89 by one cycle, so
+12 cycles as at one lane), the deinterleaver's writes (at most one a cycle, each 32APSK or 8PSK
+group to one bank, 16APSK words to different banks), the BCH decoder's frame period at two lanes
+(1,043 cycles in its unit bench, within 1,701), the outline of about 2.70 x 1.93 mm, 44 pins in a
+front-end band about 1 mm tall on the west edge, about 4.2 mm of clock wire to the far corner
+within the 2.2 ns aim, the cell estimate and its ceiling, and the static drop.

@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-Himlung-FRX is delivered as one flat hard macro, ``frx``, with LANES = 1. This page gives
-what the chip needs around it. Port behaviour is in the interface specification and the
+Himlung-FRX is delivered as flat hard macros: ``frx``, with LANES = 1, and the two-lane
+derivative ``frx_x2`` (section The two-lane macro frx_x2). This page gives what the chip needs
+around them. Port behaviour is in the interface specification and the
 budgets behind these figures are in the specification. The interface tables, pins, clock
 arrivals and libraries are generated from the views and name their run. The other figures
 come from run R35, whose rebuild the release run R36 repeated, unless another run is named.
@@ -137,6 +138,60 @@ changes the following.
      - The same set of files as release 3.0. The LEF's outline and 509 pins equal release
        2.0's.
 
+The two-lane macro frx_x2
+-------------------------
+
+``frx_x2`` (release 4.0) is a second macro built from the same RTL with ``LANES`` = 2. It takes two
+symbols per ``sym_clk`` cycle and is signed off at 118 MHz (8.47 ns) only. Its figures here come
+from run R40, which the release run R42 repeated. For the chip it
+differs from ``frx`` as follows, and everything not listed is as for ``frx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - ``frx_x2`` against ``frx``
+   * - Name
+     - ``frx_x2`` in every view (GDS cell, LEF macro, Liberty cell, netlist top), so both macros
+       can stand in one library. Views are written by ``make LEVEL=frx_x2 views`` into
+       ``build/views_x2`` with the same file kinds, named ``frx_x2*``, and one set of functional
+       constraints per corner at 8.47 ns.
+   * - Ports
+     - ``sym_iq[39:0]``, two symbols per cycle with lane 0 in [19:0] (interface specification,
+       Two lanes). 529 pins against 509. Every other port, budget, load and driver is the same.
+   * - Registers
+     - The same map and ID (0x4652_5804). CONTROL[8] DUAL_LANE reads 1, so CONTROL resets to
+       0x0000_0101.
+   * - LDPC port
+     - The LLR output has a FIFO, and the core must be ready in at least 40% of the cycles for
+       back-to-back 32APSK frames. The beats of a frame follow without a gap while the core is
+       ready, but for one cycle in a 16APSK frame.
+   * - Outline and pins
+     - Die 2693.76 x 1935.36 um (5.2134 mm2), 1.4:1. The pins are placed by edge as for ``frx``,
+       with the 44 symbol and clock pins in the front-end band of the west edge below 709.5 um and
+       ``sym_clk`` 31.5 um above the southwest corner. ``make LEVEL=frx_x2 lef-compare`` holds
+       the LEF's outline and pins to run R40's (``signoff/frx_x2_4_0.lef_summary``).
+   * - Supply
+     - The same grid rule: TopMetal1 straps 6 um wide at an 80 um pitch as the supply pins, Metal5
+       straps, TopMetal2 free for the chip. Sign-off's drop fed at the chip's TopMetal2 crossings
+       is 0.043% on VDD and 0.073% on VSS.
+   * - Clocks
+     - ``sym_clk`` reaches the port registers 1.80 ns after its pin at the slow corner (mean
+       arrival, port skew 0.21 ns) and every flip-flop and SRAM clock pin within 1.99 ns.
+       ``cfg_clk`` reaches its port registers 0.67 ns after its pin.
+   * - Power
+     - 67.0 mW on the two-lane workload at 118 MHz at the typical corner (sign-off), against
+       42.3 mW for ``frx``. The project's own figures on the same activity are 68.4 mW typical,
+       55.9 mW slow and 84.6 mW fast (``make power-corners``). Counted in full at the Liberty's
+       energies (``make macro-power``, the project's estimate), the macros draw 9.54 mW instead
+       of sign-off's 2.36 mW, and the block about 74.2 mW.
+   * - Scan
+     - The same 8 chains on the same ports, with 1,208 ``sym_clk`` flip-flops on chains 0 to 4,
+       1,207 on chains 5 and 6, and 212 ``cfg_clk`` flip-flops on chain 7.
+   * - Spares
+     - 120 groups of 21 cells, every standard cell within 145.8 um of a group.
+
 Physical
 --------
 
@@ -245,9 +300,129 @@ corner (``make power-corners``), whose typical figure lies about 1 mW above the 
 The groups are those of the power report: flip-flops (sequential), the clock network with its
 buffers and gates, the other logic (combinational) and the SRAM macros. The macro figures count
 the A_DIN pins in full but about a tenth of the accesses, because the power check weights each
-access by its enables' probabilities taken as independent (specification, Power), so the
-macros' real share at 130 MHz is about 4 mW more. The static drop limit of 3% per rail belongs to
-the block alone because it is flat. The chip's own drop above TopMetal1 adds to it.
+access by its enables' probabilities taken as independent (specification, Power). The chip
+should therefore budget the macros at the estimate below, which adds 4.4 mW at 130 MHz and
+4.0 mW at 118 MHz. The static drop limit of 3% per rail belongs to the block alone because it is
+flat. The chip's own drop above TopMetal1 adds to it.
+
+SRAM macros with every access counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates in the tables below are the project's own, not sign-off figures. They come from
+``make macro-power`` (``verif/macro_power/run.py``, run R37), which simulates the RTL on the
+bench's sustained workload at each grade's period, counts every macro clock edge with its
+enables and every toggle of the macro input pins, and prices them at the internal power of the
+macros' Liberty at the typical corner (1.2 V, 25 C), with the cells' leakage added. Those
+Liberty tables are scalar, so no slew or load point enters. Each macro is written and read
+equally often and never both at one edge. A write costs 80.0 pJ and a read 68.9 pJ in a 512x64
+bank, and 63.4 and 49.6 pJ in a 256x64 buffer. Sign-off's figure beside each estimate is that
+instance's total in the power check of run R36 (typical corner, routed parasitics).
+
+.. list-table:: Macro power at 130 MHz (7.69 ns, 158,382 cycles): estimate of run R37 against sign-off's power check of run R36
+   :header-rows: 1
+
+   * - Macro
+     - Writes and reads, each
+     - Estimate, accesses counted (mW)
+     - Sign-off power check (mW)
+   * - ``u_bank_0``
+     - 5,853
+     - 0.864
+     - 0.180
+   * - ``u_bank_1``
+     - 5,853
+     - 0.864
+     - 0.180
+   * - ``u_bank_2``
+     - 5,850
+     - 0.864
+     - 0.180
+   * - ``u_bank_3``
+     - 5,402
+     - 0.807
+     - 0.172
+   * - ``u_bank_4``
+     - 5,402
+     - 0.807
+     - 0.173
+   * - ``u_bank_5``
+     - 5,400
+     - 0.807
+     - 0.172
+   * - ``u_bchbuf_0``
+     - 2,279
+     - 0.239
+     - 0.027
+   * - ``u_bchbuf_1``
+     - 2,117
+     - 0.223
+     - 0.026
+   * - All eight macros
+     - 38,156
+     - 5.48
+     - 1.11
+   * - Block
+     -
+     - 50.88 (estimate)
+     - 46.51
+
+.. list-table:: Macro power at 118 MHz (8.47 ns, 158,304 cycles): estimate of run R37 against sign-off's power check of run R36
+   :header-rows: 1
+
+   * - Macro
+     - Writes and reads, each
+     - Estimate, accesses counted (mW)
+     - Sign-off power check (mW)
+   * - ``u_bank_0``
+     - 5,853
+     - 0.785
+     - 0.163
+   * - ``u_bank_1``
+     - 5,853
+     - 0.785
+     - 0.163
+   * - ``u_bank_2``
+     - 5,850
+     - 0.784
+     - 0.163
+   * - ``u_bank_3``
+     - 5,402
+     - 0.733
+     - 0.157
+   * - ``u_bank_4``
+     - 5,402
+     - 0.733
+     - 0.157
+   * - ``u_bank_5``
+     - 5,400
+     - 0.733
+     - 0.157
+   * - ``u_bchbuf_0``
+     - 2,279
+     - 0.217
+     - 0.024
+   * - ``u_bchbuf_1``
+     - 2,117
+     - 0.203
+     - 0.024
+   * - All eight macros
+     - 38,156
+     - 4.97
+     - 1.01
+   * - Block
+     -
+     - 46.23 (estimate)
+     - 42.27
+
+The block estimate is sign-off's total with its eight macro figures replaced by the estimates.
+At 130 MHz the accesses make 4.67 mW of the macros' 5.48 mW, the input pins 0.81 mW (mostly
+A_DIN, which toggles 932,260 times on each bank) and leakage 0.003 mW. The 130 MHz grade's
+workload power stays below its goal of 61.9 mW with the estimate as well. The BIST write and
+read enables of the macros (A_BIST_WEN, A_BIST_REN) are not reset and hold unknown values until
+the first BIST access. Their energy at each A_BIST_CLK edge is therefore taken at its largest,
+which puts 0.13 mW of the 130 MHz estimate (0.12 mW at 118 MHz) on them. The estimate leaves out
+the switching of the macros' A_DOUT nets, 0.004 mW in all in sign-off's list, and glitches,
+which a zero-delay simulation does not show.
 
 The block's supply pins are vertical TopMetal1 straps, 6 um wide, from about 11 um to 1765.5 um
 above the block's origin. ``VDD`` has 31 of them, centred at x = 30.08 um + k x 80 um, and

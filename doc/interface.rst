@@ -1,14 +1,32 @@
 Himlung-FRX interface specification
 ===================================
 
-Himlung-FRX (top module ``frx``, parameter ``LANES`` = 1 or 2, default 1) takes ``LANES``
-symbols per ``sym_clk`` cycle from the timing-recovery and frame-sync stage, sends LLRs in
-codeword order to the LDPC decoder core, takes the core's hard bits back, and sends the
-BCH-decoded information bits to the deframer. A register port on ``cfg_clk`` controls it and
-reports counters and status, and a BIST port gives the chip's memory test controller access to
-the eight SRAM macros. This document specifies what is seen at the ports and registers. The
-frame format, header rules and decoding are specified in the sections of the specification named
-below.
+Himlung-FRX takes ``LANES`` symbols per ``sym_clk`` cycle from the timing-recovery and
+frame-sync stage, sends LLRs in codeword order to the LDPC decoder core, takes the core's hard
+bits back, and sends the BCH-decoded information bits to the deframer. A register port on
+``cfg_clk`` controls it and reports counters and status, and a BIST port gives the chip's memory
+test controller access to the eight SRAM macros. It is delivered as two macros built from the
+same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``LANES``
+     - Symbols per cycle
+     - Symbol clock
+   * - ``frx`` (RTL top ``frx``)
+     - 1
+     - 1
+     - 8.47 ns, or 7.69 ns for the grade ``frx_130``
+   * - ``frx_x2`` (RTL top ``frx_x2``, which holds ``frx`` with ``LANES`` = 2)
+     - 2
+     - 2
+     - 8.47 ns
+
+This document specifies what is seen at the ports and registers of both. Where the macros
+differ, the text says so, and `Two lanes`_ lists every difference. The frame format, header
+rules and decoding are specified in the sections of the specification named below.
 
 Clocks
 ------
@@ -66,7 +84,8 @@ Ports
      - in
      - 20 x LANES
      - sym
-     - lane l: I in [20l+19:20l+10], Q in [20l+9:20l], signed 10 bit
+     - lane l: I in [20l+19:20l+10], Q in [20l+9:20l], signed 10 bit (20 bits in ``frx``, 40 in
+       ``frx_x2``)
    * - ``ldpc_llr_valid``
      - out
      - 1
@@ -269,7 +288,8 @@ first in time, and a cycle with ``sym_valid`` = 0 carries nothing. Gaps can occu
 The LLR, hard-bit and deframer ports use valid/ready. A beat moves on a rising edge of
 ``sym_clk`` at which valid and ready are both high. The sender never waits for ready before it
 raises valid, and while valid is high and ready is low it holds the beat and all its side bits
-unchanged. Ready may rise and fall at any time.
+unchanged. Ready may rise and fall at any time. While valid is low, the data and side bits of
+the port carry no meaning and may change.
 
 The register port is a four-phase request/acknowledge port:
 
@@ -350,11 +370,24 @@ counted in DROP_BUSY, so a long stall of ``ldpc_llr_ready`` costs frames but nev
 one. The codeword order of each modulation is specified in the section Deinterleaver of the
 specification.
 
-Within a frame the read-out restarts from the banks after a stall. When ``ldpc_llr_ready`` has
+In ``frx`` the read-out restarts from the banks after a stall. When ``ldpc_llr_ready`` has
 refused a beat at 8 or more edges in a row and is then high, the port first sends the beat it
 holds and the next one. ``ldpc_llr_valid`` is then low for at most 5 cycles before the beat
 after them is offered, or 6 cycles when that is beat 169 of a 16APSK frame, where one bank read
 of the column alignment carries no beat.
+
+In ``frx_x2`` the beats read from the banks wait in an output FIFO, and a bank read is started
+only when the FIFO has room for its beat. A refused beat is therefore offered again at the next
+edge, and each refused edge delays the frame by one beat time and no more. While the core is
+ready, ``ldpc_llr_valid`` stays high from a frame's first beat to its last, except for one cycle
+in a 16APSK frame, where one bank read of the column alignment carries no beat.
+
+For no frame to be dropped, the read of a frame must end before its bank set is needed for the
+frame after next, so the core must take 675 beats in about one frame time. With back-to-back
+32APSK frames, the shortest, that is 675 beats in 1,701 cycles in ``frx_x2``, so the core must
+be ready in at least 40% of the cycles, spread over the frame. ``frx`` has 3,402 cycles for the
+same 675 beats, but every refused beat there costs the restart above. The stall margins are
+derived in the section Deinterleaver of the specification.
 
 Hard bits from the LDPC core
 ----------------------------
@@ -417,8 +450,10 @@ meet`_).
      - CONTROL
      - RW
      - cfg
-     - 0x0000_0001
-     - [0] RX_ENABLE: 1 accepts new frames, taken at the next ``sym_sof``
+     - 0x0000_0001 (``frx``), 0x0000_0101 (``frx_x2``)
+     - [0] RX_ENABLE: 1 accepts new frames, taken at the next ``sym_sof``. [8] DUAL_LANE
+       (read-only): ``LANES`` - 1, so 0 in ``frx`` and 1 in ``frx_x2``. A write to it is
+       ignored.
    * - 0x02
      - LLR_SHIFT
      - RW
@@ -711,6 +746,40 @@ With ``test_mode`` = 1 both steps follow the pin directly.
 ``sym_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles (160 ns) for the register port
 to see it. A shorter pulse resets the ``sym_clk`` domain all the same, but an access that it cuts
 may then return any value, and it may complete after the release with the value read then.
+
+Two lanes
+---------
+
+``frx_x2`` has the ports, registers, resets, BIST port and register timing of ``frx``, with these
+differences:
+
+* ``sym_iq`` is 40 bits wide. Lane 0 is in [19:0] and lane 1 in [39:20], and lane 0 is the
+  earlier symbol. ``sym_valid`` covers both lanes.
+* Every cycle carries two symbols, so a frame lasts half as many cycles. The frame lengths of
+  8370, 5598, 4212 and 3402 symbols (QPSK, 8PSK, 16APSK, 32APSK) take 4185, 2799, 2106 and 1701
+  cycles.
+* CONTROL.DUAL_LANE reads 1.
+* The LLR port has the output FIFO described in `LLRs to the LDPC core`_, and the core must be
+  ready in at least 40% of the cycles for back-to-back 32APSK frames.
+* The deframer port can carry a beat in every cycle, because the Chien search takes 16 positions
+  per cycle.
+
+Header symbol 0 must be on lane 0. Because every frame length, slot, pilot block and the header
+are even in symbols, frames that follow one another without a gap stay on lane 0. A frame whose
+header symbol 0 falls on lane 1 of the cycle that carries ``sym_sof`` is read one symbol early,
+so its header is decoded from the wrong symbols. The result is the one that the reference model
+gives for the symbols as they were read: for such a shifted header it is normally a reject,
+counted under its cause, and otherwise a MODCOD that the frame was not sent with. Either way the
+frame produces no correct LLRs, and the next frame aligned to lane 0 is decoded as usual.
+
+What the interface ties to cycles is the same in both macros: the header latency (the MODCOD
+reaches the demapper lanes 12 cycles after the cycle that carries header symbol 89, within the
+specification's 16), the BIST edges a, a+1, a+2, f+1 and f+2 and the restart at the first
+``sym_sof`` after edge f+2, the register port's acknowledge edges, the reset steps, and the load
+window of `Frequency word`_ (the tracking takes header symbol 0 at edge S+9). Rules that count
+symbols also stay as they are: a pilot block corrects F at the 65th symbol after its last, which
+is frame symbol 1630 for the first block, and the tracking's estimates take effect at the
+symbols that the reference model gives in both macros.
 
 Where requests meet
 -------------------

@@ -59,6 +59,16 @@ builds only the latest release.
        (0x4652_5804), outline and pins as release 3.0.
      - R36, SIGNOFF PASS of ``frx_130`` (with its power goal) and ``frx`` with the release bars
        and nothing open, own checks pass
+   * - 4.0
+     - the commit of release run R43, under way
+     - The two-lane derivative ``frx_x2`` (``LANES`` = 2, two symbols per cycle, 236 Msym/s at
+       118 MHz) on its own outline of 2693.76 x 1935.36 um, from the same RTL as ``frx``, with
+       its own views named ``frx_x2``. CONTROL[8] DUAL_LANE reads ``LANES`` - 1. ``frx`` and its
+       130 MHz grade are release 3.1's (same views but for the GDS dates). The integration notes
+       give each SRAM macro's power with every access counted (R-24).
+     - R42 at commit 4451e7e of an earlier history, SIGNOFF PASS of ``frx_130`` (with its power
+       goal), ``frx`` and ``frx_x2`` (with its throughput and outline goals) with the release bars,
+       own checks pass on both databases; R43 repeats it from this history's commits
 
 Release 1.0
 -----------
@@ -139,3 +149,16 @@ clock gates to the RTL for the registers that hold their data on the workload, s
 Run R35 recorded release 3.1's figures for both grades, and R36 at commit 8972ad1 signed off
 both with the release bars. The commits after 8972ad1 add records and documents only. Release
 3.1's views are those of ``make views``, in ``build/views``.
+
+Release 4.0
+-----------
+
+Release 4.0 adds the two-lane derivative ``frx_x2``, built from the same RTL with ``LANES`` = 2 and
+signed off at 118 MHz, and keeps release 3.1's ``frx`` and its two grades unchanged. The head
+builds both macros, and ``make release`` signs off ``frx_130``, ``frx`` and ``frx_x2``.
+
+Run R40 recorded ``frx_x2``'s figures, and R42 at commit 4451e7e signed off all three
+configurations with the release bars. Those commits belong to an earlier history of the
+repository that never reached its main branch. The work was committed again, and release run
+R43 repeats the release from the new commits.
+``frx_x2``'s views are those of ``make LEVEL=frx_x2 views``, in ``build/views_x2``.

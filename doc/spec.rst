@@ -221,30 +221,35 @@ dropped and counted, so that a header misread as a longer frame costs that frame
      - Pilot blocks
      - Frame symbols
      - Cycles at LANES = 1
+     - Cycles at LANES = 2
    * - QPSK
      - 2
      - 90
      - 5
      - 8370
      - 8370
+     - 4185
    * - 8PSK
      - 3
      - 60
      - 3
      - 5598
      - 5598
+     - 2799
    * - 16APSK
      - 4
      - 45
      - 2
      - 4212
      - 4212
+     - 2106
    * - 32APSK
      - 5
      - 36
      - 2
      - 3402
      - 3402
+     - 1701
 
 Every stage downstream of the header must therefore finish a frame within 3402 cycles at
 LANES = 1 (1701 at LANES = 2).
@@ -1198,6 +1203,240 @@ activity, by group (registers, clock gates, tree buffers, hold cells, logic, mac
 by macro, with the gating efficiency of each unit (register-cycles with a stopped clock over all
 register-cycles) and the registers clocked while their data holds.
 
+Two-lane derivative
+-------------------
+
+Release 4.0 builds the same RTL at ``LANES`` = 2 as a second macro, ``frx_x2``, which takes two
+symbols per cycle, 236 Msym/s at 8.47 ns. Its RTL top ``frx_x2`` holds ``frx`` with
+``LANES`` = 2 as ``u_frx``, so its cell names begin with ``u_frx.``, and the macro is named
+``frx_x2`` in every view. The ports are ``frx``'s with a 40-bit ``sym_iq``, and the interface
+specification lists what differs at the ports (section Two lanes). ``frx_x2`` is signed off at
+8.47 ns only, against the same targets as ``frx``, with its own outline and a throughput of at
+least 236.0 Msym/s. Its limits are the specification's for ``frx_x2``.
+
+Every part that two lanes add stands behind ``LANES`` = 2, and at one lane the RTL reduces to
+release 3.1's logic. The synthesized one-lane netlist of the head was proved equal to release
+3.1's RTL, and the logic that serves one lane was left as it was, so the change costs ``frx``
+no cell, slack or power.
+
+Two symbols per cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+The header is 90 symbols, and every slot, pilot block and frame is even in symbols, so a frame
+whose header symbol 0 is on lane 0 keeps every even symbol on lane 0. The symbol input counts
+positions in steps of two, and the descrambler steps twice a cycle, starting from lane 0's
+position 88. The holding buffer keeps the ten stages of one lane at twice the width, so the MODCOD
+still reaches the lanes 12 cycles after the cycle that carries header symbol 89.
+
+The PLS code is pi/2-BPSK, and each PLS pair (symbols 2k and 2k+1 of the header) arrives in one
+cycle. The header decoder descrambles both symbols and forms both soft values in one cycle, and
+a second set of 16 Walsh units takes the second hypothesis's update in the same cycle. The
+search starts one cycle after the last pair, as at one lane, so the decision comes at the same
+edge.
+
+The tracking turns lane 0 by ``theta`` and lane 1 by ``theta + f``, and steps ``theta`` by
+``2f`` per cycle. Both lanes enter the block correlations. The centre capture of the SOF
+(symbol 13) falls on lane 1, and that of a pilot block (frame symbol 1548 + 1476g) on lane 0.
+Every estimate takes effect 65 symbols after its block's last symbol, which is lane 1 of a
+cycle, so the effect falls on lane 0 of the 33rd cycle after, at frame symbol 90 and at
+1630 + 1476g. The symbols are the reference model's in both macros.
+
+.. list-table:: Estimate readiness at two lanes, in edges after the block's last symbol is sampled
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - correlation, normalisation, angle load, 12 angle steps, 15 division steps, finish flag
+     - 31, the estimate's registers are loaded
+   * - effect symbol (65 symbols, 33 cycles later) reaches the tracking's stage 8
+     - 41
+   * - ``theta`` and gain take the estimate
+     - 42
+
+The estimate is therefore ready 10 cycles before it is needed at two lanes, against 42 at one
+lane. Gaps in the input only add to the margin. The front end's unit bench at two lanes measured
+31, 41 and 10 as the least over 52 loads, and holds with an assertion that an estimate is only
+ever loaded with a lane-0 symbol at the model's index.
+
+Deinterleaver and LLR output at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both lanes have the same fixed pipeline and share valid, start, end and MODCOD, so their LLRs
+enter the deinterleaver together. The column registers are 12 + 2c LLRs long, and one word is
+still written per cycle: in 32APSK a group of 12 rows completes every 6 cycles and its five
+words go to one bank in five consecutive cycles, 8PSK groups go to one bank as at one lane, and
+16APSK words go to different banks.
+
+The read side keeps 24 LLRs per beat and 675 beats per frame. A bank set is needed again about
+1,748 cycles after its frame's last word at two lanes, so a frame's read must end within that.
+At one lane a refused beat is discarded and replayed from the banks, which costs about six
+cycles for a one-cycle stall, and with ``ldpc_llr_ready`` high at random in 70% of the cycles a
+read takes about 1,800 cycles. At two lanes the LLR output therefore has a FIFO
+(``frx_llr_fifo``) and the read side issues a bank read only when a place is free for its beat.
+A read issued at cycle t is registered at the bank at t+1, its data arrives at t+3, the beat
+register takes it at t+4 and the port register at t+5, the first edge at which it can be taken,
+and the read side counts it as taken at t+6. Each beat thus holds a place for 6 cycles, and one
+beat per cycle needs 6 places: the port register and 5 FIFO entries. A refused edge then costs
+one beat time and nothing is replayed.
+
+Back-to-back 32APSK frames, the shortest, carry 675 beats in 1,701 cycles, so the core must be
+ready in at least 675/1,701 = 0.397 of the cycles. The deinterleaver's unit bench at two lanes
+measured:
+
+.. list-table:: Ready share at two lanes, six back-to-back 32APSK frames, deinterleaver unit bench
+   :header-rows: 1
+
+   * - Ready share set
+     - Ready share seen
+     - Longest read (cycles)
+     - Frames dropped
+   * - 0.70
+     - 0.700 (7,949 of 11,358 cycles)
+     - 987
+     - 0
+   * - 0.42
+     - 0.414
+     - 1,665
+     - 0
+   * - 0.40
+     - 0.394
+     - 1,753
+     - 1
+   * - 0.35
+     - not recorded
+     - 2,004
+     - 2
+
+The FIFO is built only at ``LANES`` = 2, and at one lane the read side is release 3.1's, whose
+share is 675/3,402 = 0.198 only while no beat is refused.
+
+BCH decoder at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Chien search takes 16 positions per cycle. The BCH unit bench at two lanes measured a frame
+period of 1,043 cycles for the longest code (1,804 at one lane), with 350 cycles of
+Berlekamp-Massey, within the 1,701 cycles of the shortest frame. The deframer port can then
+carry a beat on every cycle.
+
+Size and outline of frx_x2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the two-lane RTL (run R38) gives 81,113 standard cells and eight SRAM
+macros, 1.01 times the plan's 80,000 and half the ceiling of 160,000 in the specification's
+limits for ``frx_x2``. The second lane doubles the demapper, the Chien search doubles, and the
+front end grows by about 40% for the second symbol of each pair. The registers, BIST, wrappers
+and reset synchronizers stay as at one lane.
+
+.. list-table:: Standard cells by unit at both lane counts, synthesis of run R38 (``frx`` at 7.69 ns, ``frx_x2`` at 8.47 ns)
+   :header-rows: 1
+
+   * - Unit
+     - Cells, ``LANES`` = 1
+     - Registers
+     - Cells, ``LANES`` = 2
+     - Registers
+   * - Symbol input
+     - 1,127
+     - 450
+     - 1,538
+     - 720
+   * - Header decoder
+     - 4,645
+     - 917
+     - 6,284
+     - 938
+   * - Tracking
+     - 4,810
+     - 356
+     - 6,803
+     - 412
+   * - Demapper lanes
+     - 17,267
+     - 694
+     - 33,801
+     - 1,355
+   * - Deinterleaver
+     - 5,496
+     - 1,116
+     - 7,844
+     - 1,654
+   * - BCH decoder
+     - 13,573
+     - 1,673
+     - 18,469
+     - 1,794
+   * - Registers
+     - 4,729
+     - 899
+     - 4,629
+     - 899
+   * - Memory test
+     - 803
+     - 368
+     - 818
+     - 368
+   * - SRAM wrappers
+     - 903
+     - 520
+     - 904
+     - 520
+   * - Reset synchronisers and top level
+     - 23
+     - 6
+     - 23
+     - 6
+   * - Total
+     - 53,376
+     - 6,999
+     - 81,113
+     - 8,666
+
+The outline follows the rule of ``frx``: cells at their scan flip-flops' area (1,261,442 um2
+with 8,666 flip-flops) and macros (1,086,975 um2) make 2.348 mm2, and a starting utilization
+of 46% asks for a core of 5.105 mm2, 2673.5 x 1909.6 um at 1.4:1. On the site and row grid
+the core is 2673.60 x 1912.68 um (5,570 sites, 506 rows, aspect 1.398, utilization 45.9%) inside
+a die of 2693.76 x 1935.36 um (5,213,395 um2). ``scripts/outline.py`` computes it from the
+netlist (``make LEVEL=frx_x2 outline``), and the outline is fixed at the derivative's RTL freeze.
+
+``frx_x2`` has no power target, and its power is recorded: 67.0 mW at the typical corner on the
+two-lane workload at 118 MHz in run R40, against 42.3 mW for ``frx``. ``scripts/power_split.py``
+on that run's instance list puts 17.3 mW in the clock tree's buffers, 8.9 and 8.6 mW in the two
+demapper lanes, 6.6 mW in the symbol input, 6.0 mW in the read side with its FIFO and 3.3 mW in
+the Chien search. The symbol path works on every edge of the workload, and its registers are
+not gated, as at one lane.
+
+Floorplan and clock tree of frx_x2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frx_x2`` keeps ``frx``'s plan on its own outline, and the same scripts lay it out with the
+settings of ``flow/settings_frx_x2.tcl``: the two macro columns of facing pairs flush with the
+west and east edges, the spine between them, the front-end band below the west column, the
+LDPC band below the east column, the grid, the spare groups with their ties and delay cells, and
+the ID's tie row. The placer puts the two demapper lanes between the front-end band and the
+spine centre, lane 0 towards the west column and lane 1 towards the south of the spine, beside
+the deinterleaver's write side that takes both.
+
+No earlier release fixes the derivative's pins, so the floorplan places them by edge: the 44
+symbol and clock pins in the front-end band of the west edge, below 709.5 um, with ``sym_clk``
+31.5 um above the southwest corner, the LDPC ports on the east edge at the LDPC band and the
+east column's channels, the deframer ports on the north edge at the spine, and the register,
+BIST and scan ports on the south edge. The floorplan check holds these edges and the band.
+
+The spare groups follow the rule of ``frx`` (every standard cell within 150 um of a group),
+with the rows sampled every row at 5 um steps and 4 um inside the reach, because ``frx``'s
+coarser sampling left a buffer 151.6 um from its nearest group on this outline. The layout has
+120 groups of 21 cells.
+
+The clock tree is ``frx``'s planned tree on the larger outline: a ``sg13g2_buf_16`` trunk from
+the southwest pin to two hubs at the spine centre, branches on Metal4 and Metal5 at double
+width and spacing to 14 taps, and local trees below them, with release 3.1's gates split per
+tap. It aims at an insertion of 2.2 ns, because about 4.2 mm of clock wire lead to the far
+corner, and at 0.5 ns of skew and port spread. Every tap's own net keeps at least one of its 8
+loads free, so that a later gate can hang at the top of its tap. The 512x64 gates hang three
+levels below their tap, because the read at 8.47 ns needs no advance of the macro clock. One
+level down, as in ``frx``, left ``u_bank_2`` and ``u_bank_3`` 0.27 ns early and the skew at
+0.683 ns.
+
 RTL freeze
 ----------
 
@@ -1213,3 +1452,14 @@ itself, and release 3.0 folds release 2.1's patch in. Since release 3.0 the RTL 
 timing, with the path report that asks for the change, and the locked testbench holds the
 function. Release 3.0 clocks the 512x64 read-data flops through a gate (R25) and takes the ID's
 version byte from a row of tie cells (section Spare cells), and changes nothing else.
+
+The two-lane derivative's RTL is frozen from commit a016bc1, which fixes its outline and holds
+the RTL of release 4.0 for both lane counts. The freeze was first declared at commit 1302ba4,
+which, like the other commits that runs R37 to R42 name, belongs to an earlier history of the
+repository that never reached its main branch. Its files were committed again, and run R43
+rebuilt and signed off release 4.0 from the new commits. The first placement of ``frx_x2``
+(run R39, slow corner, scan flip-flops, gates, OCV and uncertainty in, ideal clocks) met the
+8.47 ns period in every unit after the placement stage's own repair, with +0.615 ns at the worst
+endpoint in the demapper lane, so no long path asked for an RTL change before the freeze. The
+outline stands as a goal on the die area in ``frx_x2``'s sign-off configuration, and every later
+change to the derivative's RTL needs a reason from a report, a review finding or a failing test.

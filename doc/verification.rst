@@ -296,6 +296,25 @@ that is in force when its header passes, so a write beside the stream reaches th
 Seeds are fixed, so the files are the same on every run of the generator.
 ``python3 tests/gen_cases.py [RUN ...]`` rewrites them.
 
+``python3 tests/gen_cases.py --lanes 2 [RUN ...]`` writes the cases of ``frx_x2`` into
+``tests/cases_x2/RUN/`` (``--out`` names another folder). They are built from the same frames
+and seeds, and the model gives the same expected outputs. Each stream word then carries two
+symbols, {valid, sof, iq[39:0]} with the earlier symbol in iq[19:0], and gaps drawn for a
+symbol on lane 1 wait for the next cycle, so every run draws its frames as at one lane. Marks
+are placed in symbols, except two that are meant in cycles and keep their distance in cycles:
+the BIST exit two cycles before frame 4 of ``bist`` and the end of the stall 1000 cycles into
+frame 2 of ``backpressure``. The held return of frame 8 in ``bch_errors`` waits 2300 cycles,
+half of the one-lane delay, which still lets the LLRs of frame 9 out first. In
+``frequency_resets`` and ``frequency_rounds`` a ``sym_rst_n`` waits for beat 100 of a frame's
+LLRs, and the frame before that one must have left the deframer port by then. At two lanes that
+frame lasts half as many cycles, so the stream is held for the other half before it. At two lanes
+``rejects`` ends with a frame sent with header symbol 0 on lane 1 and a frame that must decode,
+``backpressure`` with a deframer stall over three frames, and ``bch_errors`` with two frames
+whose errors sit at the end of the code. The run ``llr_ready`` is added. Frames added at two
+lanes draw from a random generator of their own, because the generator draws the error
+positions of every return after the whole stream is built, so the frames before them keep the
+returns of the one-lane case.
+
 Each file holds one hexadecimal value per line after a first comment line that names the
 generator. The bench reads them with ``$readmemh``.
 
@@ -913,11 +932,249 @@ release 3.0 counted. The mutants check catches 29 of 30 and 20 of 20, with the l
 Mutant proofs. The unit benches tie each unit's new ``scan_en`` input low and instantiate the
 gate wrapper with the kit's cell model, and all ten pass.
 
+Two lanes
+---------
+
+``frx_x2_tb`` (``tb/frx_x2_tb.sv``) checks ``frx_x2`` at its ports against the reference model
+with the case files of ``tests/cases_x2``. It was written from the interface specification, the
+section Two lanes in particular, and not from the two-lane RTL. It is the locked bench with the
+changes below and keeps its rules: the design stands once as ``dut``, and the bench never reaches
+inside it, uses no DPI, writes no file and overrides no parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Two-lane bench
+   * - Symbol source
+     - Drives two symbols per cycle from stream words of 42 bits, {valid, sof, iq[39:0]}, the
+       earlier symbol on lane 0 in ``sym_iq[19:0]``.
+   * - CONTROL
+     - Reads 0x0000_0101 at reset and after each reset, and bit 8 (DUAL_LANE) reads 1 after
+       each of the four patterns is written, 0x0000_0000 among them.
+   * - Deframer
+     - Stream control words 14 and 15 force ``dfr_ready`` low and release it, as 5 and 6 do
+       for ``ldpc_llr_ready``.
+   * - LLR read-out
+     - Replaces the restart check of ``frx``. From the first beat of a frame to its last,
+       ``ldpc_llr_valid`` is high in every cycle, whatever ``ldpc_llr_ready`` does, but for one
+       pause of one cycle before beat 168 or 169 of a 16APSK frame, the beat that joins columns
+       0 and 1 and the one after it. This is checked in every run.
+   * - Figures
+     - ``workload`` prints ``FIGURE throughput_msym_s`` as at one lane, 236.13 at 8.47 ns when
+       every frame is delivered. Every run prints ``FIGURE cycles`` with its last cycle, which
+       sign-off reads as ``bench_cycles``.
+
+The twelve runs are those of the locked bench, at two symbols per cycle, with two case sets
+added in the ways shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Plusargs
+     - Content at two lanes
+     - Findings
+   * - ``+test=workload``
+     - The 25 frames of the locked case, 149,760 symbols in 74,880 cycles without a gap.
+     - DR-02
+   * - ``+test=backpressure +seed=7 +then=llr_ready``
+     - ``backpressure`` with the stall ending 1000 cycles into frame 2, which drops exactly
+       frame 2. After frame 6 the stream is held for 6000 cycles and ``dfr_ready`` is forced low
+       while three 32APSK frames come back. 4000 cycles after the last symbol of the first, with
+       that frame waiting at the deframer port, STATUS must read BCH_BUSY alone (0x04 in bits 2
+       to 0), and again 5000 cycles after the third, whose return then waits at the LDPC port
+       because both BCH buffers are held. Every beat of the three frames must match once the
+       stall ends. Then
+       ``llr_ready``: eight back-to-back 32APSK frames with ``ldpc_llr_ready`` high at random
+       in 70% of the cycles, every frame delivered and DROP_BUSY = 0.
+     - DR6-01, DR6-02
+   * - ``+test=bist``
+     - ``bist_en`` falls two cycles before frame 4, so its ``sym_sof`` is sampled at edge f+3.
+     - DR-01, DR6-02
+   * - ``+test=rejects``
+     - The locked headers, then a 32APSK frame sent with header symbol 0 on lane 1 of the
+       ``sym_sof`` cycle, behind an empty symbol on lane 0, and one more empty symbol after it.
+       The model reads a dummy header there, so REJECT_DUMMY = 2, and the 32APSK 8/9 frame after
+       it, back on lane 0, must decode.
+     - DR-04, DR-08
+   * - ``+test=resets +then=reset_config``
+     - Each reset alone in mid-traffic, with an access in the first cycle after it ends: a
+       register read in the first ``cfg_clk`` cycle after ``sym_rst_n`` rises, a ``sym_sof`` in
+       the first cycle after the domain leaves reset, a return beat that must move at the fifth
+       edge, and a request held over the release of ``cfg_rst_n``.
+     - DR-03, DR-07
+   * - ``+test=frequency``, ``+test=frequency_resets``, ``+test=frequency_rounds``
+     - As at one lane. FREQUENCY is read after every frame and must equal the model's word.
+     - DR6-03
+   * - ``+test=bch_errors``
+     - As at one lane, with the held return waiting 2300 cycles. Two frames follow. The return
+       of a 32APSK 8/9 frame (N_bch 14400, a multiple of the 16 positions that the Chien
+       search takes per cycle) has the last 12 bits of its code in error and must pass. The
+       return of a 32APSK 3/4 frame (N_bch 11880) lies within 12 errors of a codeword of the
+       unshortened code, and one of those errors falls on position 11880, in the ignored half
+       of the last beat. The locator then has 11 roots inside the code, so the frame must fail
+       with those 11 bits corrected. The generator stops unless the model finds that root.
+     -
+   * - ``+test=returns``, ``+test=control``, ``+test=registers``
+     - As at one lane.
+     -
+
+The bench cannot see on which lane an estimate is loaded. An estimate that took effect one
+symbol early or late, or a pilot residual taken on the wrong lane, turns the symbols after it,
+so every LLR beat of every frame is compared with the model's, and in the three frequency runs
+FREQUENCY after every frame is compared with the model's word. The assertion that an estimate is
+only loaded on lane 0 is part of the tracking RTL.
+
+Two checks were seen to fail on ``frx`` through one-lane copies of the bench, made in the build
+folder and run on release 3.1's RTL. With the read-out check as written, ``workload`` passes and
+``returns`` stops with ``LLR frame 0 paused for 1 cycles before beat 7 after 11 refused edges in
+the frame``, which is the replay that DR6-01 removes. A copy that expects DUAL_LANE stops
+``registers`` with ``reset value: register 01 reads 00000001, expected 00000101``. With the
+read-out check relaxed, the copy passes all twelve runs.
+
+On the two-lane RTL of commit 7df4a52, with ``rtl/frx_llr_fifo.sv`` and ``rtl/frx_x2.sv`` added
+to the files of ``design.json``, all twelve runs pass in the four-state simulator and in
+Verilator, where they take 27 s of wall time together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - sym_clk cycles
+     - Result
+   * - ``+test=workload``
+     - 82,525
+     - pass, 236.13 Msym/s, 25 frames
+   * - ``+test=backpressure +seed=7 +then=llr_ready``
+     - 45,250
+     - pass, DROP_BUSY 1 and then 0, 8 of 8 frames
+   * - ``+test=bch_errors``
+     - 33,397
+     - pass
+   * - ``+test=bist``
+     - 18,015
+     - pass, ABORTED 4
+   * - ``+test=returns``
+     - 21,033
+     - pass
+   * - ``+test=rejects``
+     - 32,051
+     - pass, REJECT_DUMMY 2
+   * - ``+test=resets +then=reset_config``
+     - 55,158
+     - pass
+   * - ``+test=control``
+     - 64,759
+     - pass
+   * - ``+test=registers``
+     - 13,203
+     - pass
+   * - ``+test=frequency``
+     - 38,889
+     - pass
+   * - ``+test=frequency_resets``
+     - 43,404
+     - pass
+   * - ``+test=frequency_rounds``
+     - 25,033
+     - pass
+
+The added cases were also seen to fail on bad inputs made in the build folder. ``llr_ready`` made
+with ``ldpc_llr_ready`` high in 30% of the cycles, below the 40% that the interface specification
+asks for, stops with ``unexpected LLR frame (MODCOD 27) where frame 2 was due``, and at 45% it
+passes. ``rejects`` with a count file that does not count the frame on lane 1 stops with ``counter
+24 reads 2, expected 1 to 1``. A copy of ``frx_track.sv`` whose lane 0 keeps the old phase in the
+cycle of a load, so that the estimate takes effect on lane 1 one symbol late, stops ``frequency``,
+``workload`` and ``registers`` at beat 0 of their first frame (for example ``LLR frame 0 beat 0:
+got ...e7bd6f, expected ...e7bd77``).
+
+Mutants at two lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check of ``frx_x2`` (``signoff run signoff/frx_x2.toml --only
+design,bench,coverage,mutants``) first caught 28 of the 30 mutants drawn over all modules and 17
+of the 20 in control logic, above both bars, and five survived. Each survivor was replayed with
+the check's own mutated netlist and run commands (``+signoff_mutant=N``) in a copy of the bench,
+kept in the build folder, that prints every output at every edge. Its traces over the twelve
+runs were compared with those of the netlist with no mutant on. The two that change a port
+behaviour that the interface specification gives now fail a run. Their changes were also made by
+hand in copies of the RTL, which stop the same runs with the same messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Mutant
+     - Change at the ports
+     - Outcome
+   * - 4, ``frx_bch_syn.sv`` line 332, ``abort_q`` stuck at 1 for ``busy_q``
+     - Neither BCH buffer ever counts as busy. STATUS.BCH_BUSY reads 0 while a frame past its
+       syndromes waits in the decoder's output, and a third return is taken into the buffer
+       whose frame is still being sent. In the first twelve runs only a STATUS poll of
+       ``control`` differs, which ends sooner.
+     - Caught by ``backpressure``: ``STATUS reads 00000030, expected 04 in bits 07``. Without
+       the first STATUS read it stops at ``deframer frame 6 beat 8: got 1b65e0, expected
+       1b2a07``, the overwritten buffer.
+   * - 99, ``frx_bch_out.sv`` line 251, ``lambda_taken`` stuck at 0 for ``length_partial_q``
+     - The flag of a code that ends half way into a group of 16 positions never loads and
+       keeps its power-up value. At 1, the value that the check starts from, the last 8
+       positions of a code whose N_bch is a multiple of 16 are not counted as roots. At 0, roots
+       on the 8 positions past the end of the other codes are counted. No return of the first twelve runs
+       had an error there.
+     - Caught by ``bch_errors``: ``deframer frame 10 beat 889: got 5b0001, expected 7b0001``
+       from 1, and ``deframer frame 11 beat 731: got 786721, expected 586721`` from 0.
+   * - 11, ``frx_dint_ctl.sv`` line 77, ``rd_read[0]`` stuck at 1 in ``read_select``
+     - Bank 0 of the set being read is read in every cycle of a read-out. A bank's word is
+       used in the cycle after its read register loads, and an extra read loads that register
+       a cycle later, so no beat changes. The extra words reach ``ldpc_llr_data`` only while
+       ``ldpc_llr_valid`` is 0.
+     - Not caught. The interface specification gives the LLR outputs only with a beat, so no
+       value between beats can be expected.
+   * - 94, ``frx_dint_rd.sv`` line 194, ``rd_start`` stuck at 1 for ``frame_modcod``
+     - The MODCOD register follows the MODCOD of the set being read in every cycle, which is
+       the frame's own during its read-out. After the last beat the read set turns, so
+       between frames ``ldpc_llr_modcod`` shows the MODCOD of the frame two back, or 0, with
+       ``ldpc_llr_valid`` at 0.
+     - Not caught, for the reason of mutant 11. No beat changes.
+   * - 113, ``frx_track.sv`` line 365, ``est_state[0]`` stuck at 1 in the state multiplexer
+     - The estimator leaves IDLE for LOAD, so it repeats its last estimate every 29 cycles and
+       loads the pending phase, frequency and gain again. These are used only at a load. Every
+       load (frame symbol 90, and 1630 + 1476g) comes at least 10 cycles after the fresh
+       estimate of its block, and neither the block's correlation, the captured phase nor the
+       frequency word changes between the two, so the repeated estimate equals the fresh one.
+       No output differs in any run.
+     - Equivalent by this argument, which holds for any input. The sign-off's proof did not
+       settle it in its time, so it stays a survivor.
+
+With the added cases the check catches 29 of 30 over all modules and 18 of 20 in control logic,
+on the same draw, and its coverage is unchanged at 98.68% of the lines (1,943 of 1,969) and
+97.50% of the branches (935 of 959). The sign-off gives 28.9 s of RTL simulation for the twelve
+runs, against 29.8 s before. All twelve pass in Verilator, and ``backpressure`` and
+``bch_errors`` also in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - sym_clk cycles before
+     - sym_clk cycles after
+   * - ``+test=backpressure +seed=7 +then=llr_ready``
+     - 45,250
+     - 69,250
+   * - ``+test=bch_errors``
+     - 33,397
+     - 35,956
+
+Coverage and mutants run in continuous integration for ``frx_x2`` as for ``frx``, with their own
+output folder (``build/signoff_ci_x2``).
+
 Not covered
 -----------
 
-The bench does not cover LANES = 2, the header latency at the lanes, scan, counter saturation,
-or a COUNT_CLEAR that meets a counter event. Release 2.1's bench makes a COUNT_CLEAR meet a
+``frx_tb`` does not cover LANES = 2, which ``frx_x2_tb`` covers. Neither bench covers the header
+latency at the lanes, scan, counter saturation, or a COUNT_CLEAR that meets a counter event. Release 2.1's bench makes a COUNT_CLEAR meet a
 stall, but not a counter event. It writes 3 words per macro in BIST, and the unit bench
 of the memory test covers every word. Two Gold codes besides the default are used, and one frame
 is sent with a code other than the one the receiver is set to. No frame is sent scrambled while

@@ -6,8 +6,10 @@ tracks phase and gain, demaps the data symbols to 5-bit LLRs, deinterleaves them
 512x64 SRAM banks into codeword order for the LDPC decoder core, and BCH-decodes the hard bits
 that the core returns, through two 256x64 buffers, for the deframer. A request/acknowledge
 register port on its own clock gives control, counters, status and the tracking's frequency
-word. It is one flat IHP SG13G2 block with LANES = 1, signed off at the slow corner in two speed
-grades, 130 MHz (7.69 ns) and 118 MHz (8.47 ns), on one routed database.
+word. It is delivered as two flat IHP SG13G2 macros built from one RTL: `frx`, with LANES = 1,
+signed off at the slow corner in two speed grades, 130 MHz (7.69 ns) and 118 MHz (8.47 ns), on
+one routed database, and the two-lane derivative `frx_x2`, with LANES = 2, which takes two
+symbols per cycle (236 Msym/s at 118 MHz) on its own outline.
 
 Release 3.1 is a new base with release 3.0's function, pins and outline that cuts the workload
 power at the 130 MHz grade by a third, from 68.8 to 46.5 mW. Fifteen clock gates in the RTL stop
@@ -17,13 +19,40 @@ write; the clock stage splits each gate per tap and hangs it where its own tree'
 flip-flops at the tap's mean, and stops when the tree misses an aim. Each spare group now has
 three tie-lows, so no tie drives more than 8 inputs.
 
+Release 4.0 adds `frx_x2`. Its front end takes one symbol pair per cycle (two descrambler
+steps, one PLS pair into the header decoder, both lanes in the tracking's estimates, lane 1
+turned by one more symbol's frequency step), a second demapper lane feeds the deinterleaver's
+longer column registers, the LLR output has a FIFO so that a refused beat costs one beat time,
+and the Chien search takes 16 positions per cycle. Every part that two lanes add stands behind
+LANES = 2, and the head's one-lane synthesis is byte for byte release 3.1's netlist, so `frx` is
+unchanged. CONTROL[8] reads LANES - 1.
+
 ![Layout of the routed block](runs/frx.png)
 
 Standard cells coloured by unit, SRAM macros, supply straps, signal pins, the spare groups
 (magenta squares) and the ID's tie row (cyan) of release 3.1's routed database, from run R35,
 drawn by `make picture`.
 
-**Status: release 3.1 signed off at 130 MHz with its power goal and at 118 MHz.** `make release`
+![Layout of the routed two-lane macro](runs/frx_x2.png)
+
+The same picture of `frx_x2`'s routed database, from run R40 (R42 rebuilt it unchanged), with the
+second demapper lane in dark green.
+
+**Status: release 4.0 signed off in run R42, with `frx_x2` at 118 MHz and release 3.1's `frx`
+at 130 and 118 MHz; release run R43 repeats it from this history's commits and is under way.**
+Run R42 was made at commit 4451e7e of an earlier history of the repository that never reached
+its main branch. `make release` from a clean checkout of that commit rebuilt both macros
+from their RTL to GDS and their views, and signed off the three configurations one after the
+other with the sign-off's release bars: SIGNOFF PASS for `frx_x2` (236.13 Msym/s against 236.0,
+die area within its outline goal, setup +0.494 ns, hold +0.154 ns, 67.0 mW on the two-lane
+workload), for `frx_130` (46.5 mW against its goal of 61.9 mW) and for `frx`, with each
+configuration's figures compared against those recorded (R35 for `frx`, R40 for `frx_x2`). The
+project's own checks passed on both databases, `frx`'s with release 3.1's figures and views, and
+`tb/pending` is empty. The runs of release 4.0 are recorded in
+[runs/r38_first_synthesis_x2.rst](runs/r38_first_synthesis_x2.rst) to
+[runs/r42_release.rst](runs/r42_release.rst).
+
+**Release 3.1**, which release 4.0 keeps as `frx`, was signed off the same way. `make release`
 from a clean checkout of commit 8972ad1 (run R36) rebuilt the block from its RTL to GDS and its
 views at 7.69 ns and signed off the one routed database with the sign-off's release bars: SIGNOFF
 PASS for `frx_130` (7.69 ns, workload power 46.5 mW against the goal of 61.9 mW) and for `frx`
@@ -35,7 +64,8 @@ ties and the ID's tie row, mutant proofs, both modes' timing, the LEF against re
 the power at three corners) passed, and `tb/pending` is empty. Releases are named by their
 commits ([doc/releases.rst](doc/releases.rst)). The runs of release 3.1 are recorded in
 [runs/r31_power_split.rst](runs/r31_power_split.rst) to
-[runs/r36_release.rst](runs/r36_release.rst).
+[runs/r36_release.rst](runs/r36_release.rst), and the macros' power with every access counted
+in [runs/r37_macro_power.rst](runs/r37_macro_power.rst).
 
 ## Targets
 
@@ -67,6 +97,36 @@ judge the one routed database of each release.
 | Mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | the same | sign-off mutants |
 | Spare groups, farthest standard cell from a group | 150 um (specification) | 94 groups of 21 cells, 144.7 um, ties at 8 loads or fewer | the same | 94 groups of 19 cells, 146.5 um | the same | floorplan check |
 
+### frx_x2 beside frx at 118 MHz
+
+`frx_x2`'s figures are from run R40, which release run R42 repeated, and `frx`'s from run R35,
+release 3.1 at 8.47 ns, which R42 repeated too. Both are signed off against the same targets,
+with throughput at LANES symbols per cycle.
+
+| Target | Limit | `frx_x2`, 118 MHz | `frx`, 118 MHz | Source |
+|---|---|---|---|---|
+| Sustained throughput, workload run | 236 / 118 Msym/s | 236.13 Msym/s | 118.06 Msym/s | sign-off bench, `make verif` |
+| Setup, func, slow / typical / fast | 0 ns | +0.494 / +1.471 / +1.993 ns | +1.190 / +2.221 / +2.483 ns | sign-off slack |
+| Hold, func, slow / typical / fast | 0 ns | +0.445 / +0.270 / +0.154 ns | +0.464 / +0.224 / +0.101 ns | sign-off slack |
+| Setup, shift, slow / typical / fast | 0 ns | +11.561 / +14.887 / +16.635 ns | +12.908 / +15.700 / +17.206 ns | sign-off slack |
+| Hold, shift, slow / typical / fast | 0 ns | +0.461 / +0.270 / +0.154 ns | +0.483 / +0.260 / +0.110 ns | sign-off slack |
+| Port budgets | met in every mode and corner | met | met | sign-off slack |
+| Skew at the `sym_clk` port registers, slow | 0.5 ns | 0.209 ns | 0.246 ns | sign-off clocks |
+| `sym_clk` insertion delay, slow | 2.7 ns (aim 2.2 / 2.0 ns) | 1.992 ns | 1.931 ns | `make clock-report` |
+| `sym_clk` skew with the SRAM advance | 0.6 ns (aim 0.5 ns) | 0.440 ns | 0.397 ns | `make clock-report` |
+| Advance of the 512x64 clocks on their read-data flops | within the skew aim | -0.084 to +0.098 ns | +0.217 to +0.363 ns | `make clock-report` |
+| Header latency, MODCOD at the lanes | 16 cycles | 12 cycles on RTL and routed netlist | 12 cycles | `make verif` |
+| Static drop per rail | 3% | sign-off 0.043% VDD, 0.073% VSS; own 0.395%, 0.792% | sign-off 0.074% | sign-off ir, `make ir` |
+| Current density of the grid, worst share of the kit's limit | 1 | 0.131 | 0.226 at 130 MHz | `make current-density` |
+| Workload power, typical corner | none (recorded) | 67.0 mW | 42.3 mW | sign-off power |
+| Standard cells | 160,000 / 64,000 | 81,113 synthesized | 53,376 synthesized | synthesis, sign-off size |
+| Outline, aspect, utilization | 1.4:1, 46% at the start | die 2693.76 x 1935.36 um, 45.9% at the start, 51.0% routed | die 2475.84 x 1776.60 um, 50.8% routed | floorplan check, sign-off |
+| Signal and supply pins | as specified | 529, 44 of them in the west front-end band | 509 | sign-off lvs, floorplan check |
+| DRC, LVS, antenna | 0 | 0 (main rules), clean, 0 | 0, clean, 0 | sign-off |
+| Coverage, lines and branches | 90% | 98.68% and 97.50% (two-lane bench) | 98.83% and 97.54% | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Spare groups, farthest cell from a group | 150 um | 120 groups of 21 cells, 145.8 um | 94 groups, 144.7 um | floorplan check |
+
 ### Where the power goes
 
 Sign-off's power of each instance, summed by group with `scripts/power_split.py` (runs R31 and
@@ -87,7 +147,9 @@ The symbol path (symbol input, demapper lane and the deinterleaver's write and r
 The header decoder fell from 4.77 to 0.59 mW, Berlekamp-Massey from 3.60 to 0.54 mW, the
 counters from 4.02 to 1.01 mW and the BIST from 2.08 to 0.15 mW. The power check counts the
 SRAM accesses at about a tenth of their Liberty energy (specification, Power), in both
-releases alike.
+releases alike. Counted in full on the workload and priced at the typical Liberty (`make
+macro-power`, run R37), the macros draw 5.48 mW instead of 1.11 mW at 130 MHz, and the block
+about 50.9 mW (estimate).
 
 ## Use
 
@@ -97,10 +159,10 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both grades' lock, design and bench checks, coverage and mutants at 130 MHz, the unit benches and model tests, the flow through placement at 7.69 ns with its checks, the bad inputs of the project's checks and the bench's fault patches, equivalence and the early sign-off |
+| `make ci` | The test command, in lanes side by side: the lock, design and bench checks of `frx_130`, `frx` and `frx_x2`, coverage and mutants of `frx_130` and `frx_x2`, the unit benches and model tests, each level's flow through placement (`frx` at 7.69 ns, `frx_x2` at 8.47 ns) with its checks, equivalence and early sign-off, the bad inputs of the project's checks and the bench's fault patches |
 | `make unit` | Unit testbenches under `tb/unit` |
 | `make model` | Reference model tests |
-| `make verif` | Scan shift, reset, header latency and the workload's throughput at both grades' periods |
+| `make verif` | Scan shift, reset, header latency and the workload's throughput at each grade's period; `make LEVEL=frx_x2 verif` runs them on `frx_x2` |
 | `make synth floorplan place cts route eco gds` | The flow at `SYM_PERIOD` (7.69 ns), a database saved after each stage |
 | `make clock-report` | Insertion, skew, each macro's clock advance on its read-data flops, and the port registers' spread |
 | `make mode-timing` | Setup and hold of both modes at both corners on the routed database |
@@ -109,9 +171,10 @@ SG13G2 PDK under `$PDK_ROOT`. `build/` holds every generated file.
 | `make picture` | The layout picture with units, macros, straps, pins, spare groups and the ID's tie row |
 | `make full-nets` | Full reset and scan-enable nets near each spare group |
 | `make power-corners` | Workload power at the typical, slow and fast corners for both grades, from a sign-off run's activity |
+| `make macro-power` | Each SRAM macro's accesses counted on the workload and priced at the Liberty's energies for both grades, beside a sign-off run's figures |
 | `make current-density` | Current density of the supply grid against the kit's limits, from a sign-off run's drop currents |
-| `make signoff` | Rebuilds the block to GDS and the views, signs it off at both grades and runs the project's own checks |
-| `make release` | The same, with the sign-off's release bars |
+| `make signoff` | Rebuilds `frx` and `frx_x2` side by side to GDS and the views, signs off `frx_130`, `frx` and `frx_x2` one at a time, and runs the project's own checks on both databases (`build/results`, `build/results_x2`) |
+| `make release` | The same, with the sign-off's release bars, once `runs/signoff.csv` holds the figures of all three configurations |
 
 The head builds release 3.1. Release 3.0 is rebuilt by `make release` at commit 65f7312,
 releases 2.0 and 2.1 at commit b9079c7, and earlier releases at their own commits, as
@@ -132,8 +195,19 @@ releases 2.0 and 2.1 at commit b9079c7, and earlier releases at their own commit
 - The block has 53,376 synthesized cells, 1.67 times the estimate of 32,000 and within the
   limits' ceiling of 64,000. The specification plans the measured count, with a table by unit:
   the demapper lane, the BCH decoder and the front end are the largest.
-- Only LANES = 1 is built and verified. LANES = 2 elaborates in parts but is neither
-  synthesized nor simulated as a whole.
+- `frx_x2`'s placer puts the two demapper lanes between the front-end band and the spine centre,
+  but lane 0 towards the west column and lane 1 towards the south of the spine rather than
+  beside each other in one band. No placement guidance holds them, as none holds `frx`'s units.
+- Three mutants survive `frx_x2`'s bench. Two change `ldpc_llr_data` or `ldpc_llr_modcod` only
+  while `ldpc_llr_valid` is 0, where the interface specification gives no value. The third
+  repeats an estimate of the tracking that is used only at a load and is argued, not proved,
+  to be equal (Verification, Mutants at two lanes).
+- In `frx_x2`'s clock tree the 512x64 clocks arrive up to 0.084 ns after their read-data flops,
+  since the read needs no advance at 8.47 ns. The deepest gated trees arrive up to 0.32 ns after
+  their taps' means (counters), and the port registers spread over 0.385 ns.
+- Placement laid `frx_x2`'s reset net as a string of about 30 slew-repair buffers, whose
+  recovery check read +0.025 ns after the clock tree. Routing's repair left +2.04 ns at
+  sign-off, so the net was not rebuilt as a tree.
 - The standard's constants, scrambling recurrences and direction of rotation were typed from
   the standard and not compared with its text here. The model, the bench and the RTL share
   them, so a wrong constant would pass every check.
