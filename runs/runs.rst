@@ -369,3 +369,54 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - 50.8% of 4.31 mm2 core, 73,842 placed cells
+   * - R37
+     - release 3.1 RTL (R36's sign-off files)
+     - SRAM accesses counted on the RTL workload and priced at the typical Liberty; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - macros 5.48 mW (sign-off 1.11 mW), block 50.88 mW (sign-off 46.51 mW) at 7.69 ns, estimate
+   * - R38
+     - two-lane RTL (commit 7df4a52), ``frx_x2`` at 8.47 ns; ``frx`` at 7.69 ns from the same head
+     - synthesis; outline of ``frx_x2`` from it
+     - -1.279 (ideal, unrepaired)
+     - -463.6
+     - n/a
+     - n/a
+     - n/a
+     - 81,113 cells, 1,135,221 um2; ``frx`` 53,376 cells, equal to release 3.1's netlist
+   * - R39
+     - R38, ``frx_x2``
+     - placement with the stage's repair; RTL frozen at commit 1302ba4
+     - +0.615 (slow, ideal clocks; -1.735 before repair)
+     - 0.00
+     - -0.255 (before the tree's repair)
+     - n/a
+     - n/a
+     - 49.2% of 5.11 mm2 core
+   * - R40
+     - R38, ``frx_x2``, RTL frozen at commit 1302ba4
+     - clock tree, routing, ECO, views; sign-off with the record flag: 28 checks pass, gatesim fails one item on a bench changed during the run and passes alone; own checks pass
+     - +0.494 (sign-off, slow)
+     - 0.00
+     - +0.154 (sign-off, worst, both modes)
+     - 0
+     - 0 (kit deck, main rules)
+     - 51.0% of 5.11 mm2 core, 67.0 mW at 118 MHz
+   * - R42
+     - commit 4451e7e (release 4.0), release run
+     - ``make release``: SIGNOFF PASS ``frx_130`` with its power goal, ``frx``, and ``frx_x2`` with its throughput and outline goals, release bars, records compared, own checks pass on both databases
+     - +0.494 (``frx_x2``, sign-off, slow); ``frx`` as R36
+     - 0.00
+     - +0.154 (``frx_x2``); ``frx`` +0.101
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx_x2`` 51.0% of 5.11 mm2 core; ``frx`` as R36
+
+Runs R37 to R42 were made at commits of an earlier history of the repository that never reached
+its main branch (among them 7df4a52, the first two-lane synthesis, 1302ba4, the derivative's RTL
+freeze, and 4451e7e, the first release commit of 4.0). The work was committed again,
+with the freeze at commit a016bc1, and release run R43 repeats the release from the new
+commits.

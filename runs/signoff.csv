@@ -27,3 +27,18 @@ frx_130,setup_slack_ns,0.410014
 frx_130,synth_cells,53376
 frx_130,timed_endpoints,33066
 frx_130,wire_length_um,4.59387e+06
+frx_x2,bench_cycles,82525
+frx_x2,bench_throughput_msym_s,236.13
+frx_x2,cell_area_um2,1.51996e+06
+frx_x2,core_area_um2,5.11374e+06
+frx_x2,die_area_um2,5.2134e+06
+frx_x2,excepted_endpoints,2716
+frx_x2,exceptions,14
+frx_x2,hold_slack_ns,0.154318
+frx_x2,max_delays_ns,51.47
+frx_x2,period_ns,8.47
+frx_x2,power_mw,67.0183
+frx_x2,setup_slack_ns,0.493595
+frx_x2,synth_cells,81113
+frx_x2,timed_endpoints,39772
+frx_x2,wire_length_um,6.25307e+06
