@@ -143,7 +143,7 @@ The two-lane macro frx_x2
 
 ``frx_x2`` (release 4.0) is a second macro built from the same RTL with ``LANES`` = 2. It takes two
 symbols per ``sym_clk`` cycle and is signed off at 118 MHz (8.47 ns) only. Its figures here come
-from run R40, which the release run R42 repeated. For the chip it
+from run R40, which the release runs R42 and R43 repeated. For the chip it
 differs from ``frx`` as follows, and everything not listed is as for ``frx``.
 
 .. list-table::

@@ -60,15 +60,15 @@ builds only the latest release.
      - R36, SIGNOFF PASS of ``frx_130`` (with its power goal) and ``frx`` with the release bars
        and nothing open, own checks pass
    * - 4.0
-     - the commit of release run R43, under way
+     - 4b76b1d (4b76b1dd3b585ad90df92e39b4a9348f2998cef0)
      - The two-lane derivative ``frx_x2`` (``LANES`` = 2, two symbols per cycle, 236 Msym/s at
        118 MHz) on its own outline of 2693.76 x 1935.36 um, from the same RTL as ``frx``, with
        its own views named ``frx_x2``. CONTROL[8] DUAL_LANE reads ``LANES`` - 1. ``frx`` and its
-       130 MHz grade are release 3.1's (same views but for the GDS dates). The integration notes
-       give each SRAM macro's power with every access counted (R-24).
-     - R42 at commit 4451e7e of an earlier history, SIGNOFF PASS of ``frx_130`` (with its power
-       goal), ``frx`` and ``frx_x2`` (with its throughput and outline goals) with the release bars,
-       own checks pass on both databases; R43 repeats it from this history's commits
+       130 MHz grade are release 3.1's (R42 found its views equal to R36's but for the GDS
+       dates). The integration notes give each SRAM macro's power with every access counted
+       (R-24).
+     - R43, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
+       throughput and outline goals) with the release bars, own checks pass on both databases
 
 Release 1.0
 -----------
@@ -160,5 +160,6 @@ builds both macros, and ``make release`` signs off ``frx_130``, ``frx`` and ``fr
 Run R40 recorded ``frx_x2``'s figures, and R42 at commit 4451e7e signed off all three
 configurations with the release bars. Those commits belong to an earlier history of the
 repository that never reached its main branch. The work was committed again, and release run
-R43 repeats the release from the new commits.
+R43 at commit 4b76b1d repeated every figure of R42 with the same verdicts. The commits after
+4b76b1d add records and documents only.
 ``frx_x2``'s views are those of ``make LEVEL=frx_x2 views``, in ``build/views_x2``.

@@ -414,9 +414,18 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - ``frx_x2`` 51.0% of 5.11 mm2 core; ``frx`` as R36
+   * - R43
+     - commit 4b76b1d (release 4.0), release run
+     - ``make release``: SIGNOFF PASS ``frx_130`` with its power goal, ``frx``, and ``frx_x2`` with its throughput and outline goals, release bars, records compared, own checks pass on both databases; every figure equal to R42's
+     - +0.494 (``frx_x2``, sign-off, slow); ``frx`` as R36
+     - 0.00
+     - +0.154 (``frx_x2``); ``frx`` +0.101
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx_x2`` 51.0% of 5.11 mm2 core; ``frx`` as R36
 
 Runs R37 to R42 were made at commits of an earlier history of the repository that never reached
 its main branch (among them 7df4a52, the first two-lane synthesis, 1302ba4, the derivative's RTL
 freeze, and 4451e7e, the first release commit of 4.0). The work was committed again,
-with the freeze at commit a016bc1, and release run R43 repeats the release from the new
-commits.
+with the freeze at commit a016bc1 and the release at commit 4b76b1d, and release run R43
+repeated the release from the new commits.

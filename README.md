@@ -35,22 +35,22 @@ drawn by `make picture`.
 
 ![Layout of the routed two-lane macro](runs/frx_x2.png)
 
-The same picture of `frx_x2`'s routed database, from run R40 (R42 rebuilt it unchanged), with the
+The same picture of `frx_x2`'s routed database, from run R40 (R42 and R43 rebuilt it unchanged), with the
 second demapper lane in dark green.
 
-**Status: release 4.0 signed off in run R42, with `frx_x2` at 118 MHz and release 3.1's `frx`
-at 130 and 118 MHz; release run R43 repeats it from this history's commits and is under way.**
-Run R42 was made at commit 4451e7e of an earlier history of the repository that never reached
-its main branch. `make release` from a clean checkout of that commit rebuilt both macros
+**Status: release 4.0 signed off, with `frx_x2` at 118 MHz and release 3.1's `frx` at 130 and
+118 MHz.** `make release` from a clean checkout of commit 4b76b1d (run R43) rebuilt both macros
 from their RTL to GDS and their views, and signed off the three configurations one after the
 other with the sign-off's release bars: SIGNOFF PASS for `frx_x2` (236.13 Msym/s against 236.0,
 die area within its outline goal, setup +0.494 ns, hold +0.154 ns, 67.0 mW on the two-lane
 workload), for `frx_130` (46.5 mW against its goal of 61.9 mW) and for `frx`, with each
 configuration's figures compared against those recorded (R35 for `frx`, R40 for `frx_x2`). The
-project's own checks passed on both databases, `frx`'s with release 3.1's figures and views, and
-`tb/pending` is empty. The runs of release 4.0 are recorded in
+project's own checks passed on both databases, `frx`'s with release 3.1's figures, and
+`tb/pending` is empty. Run R42 had given the same result at commit 4451e7e, which belongs to an
+earlier history of the repository that never reached its main branch, and R43 repeated every
+figure of it. The runs of release 4.0 are recorded in
 [runs/r38_first_synthesis_x2.rst](runs/r38_first_synthesis_x2.rst) to
-[runs/r42_release.rst](runs/r42_release.rst).
+[runs/r43_release.rst](runs/r43_release.rst).
 
 **Release 3.1**, which release 4.0 keeps as `frx`, was signed off the same way. `make release`
 from a clean checkout of commit 8972ad1 (run R36) rebuilt the block from its RTL to GDS and its
@@ -99,8 +99,8 @@ judge the one routed database of each release.
 
 ### frx_x2 beside frx at 118 MHz
 
-`frx_x2`'s figures are from run R40, which release run R42 repeated, and `frx`'s from run R35,
-release 3.1 at 8.47 ns, which R42 repeated too. Both are signed off against the same targets,
+`frx_x2`'s figures are from run R40, which release runs R42 and R43 repeated, and `frx`'s from
+run R35, release 3.1 at 8.47 ns, which R42 and R43 repeated too. Both are signed off against the same targets,
 with throughput at LANES symbols per cycle.
 
 | Target | Limit | `frx_x2`, 118 MHz | `frx`, 118 MHz | Source |
