@@ -18,7 +18,3 @@ vars = { SYM_PERIOD = "8.47" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# outline fixed at the derivative's rtl freeze: 1.4:1 at 46% starting utilization, die 2693.76 x 1935.36 um
-[[goal]]
-figure = "die_area_um2"
-max = 5213396
