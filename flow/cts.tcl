@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] reset_nets.tcl]
 
 set out_dir $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)
@@ -57,6 +58,34 @@ proc tap_of {x y} {
         return east_[band $y [dict get $column_cuts east]]
     }
     return spine_[band $y $spine_cuts]
+}
+
+# a gate's copy takes its test enable from the nearest leaf of the scan-enable tree that has room; the
+# tree is don't-touch, so the mark is lifted for the one connection
+proc scan_enable_leaf {copy x y} {
+    global distribution_fanout
+    set best {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_enable_level0_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst getFirstOutput] getNet]
+        if {[llength [$net getITerms]] > $distribution_fanout} {
+            continue
+        }
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no scan-enable leaf with room for [$copy getName]"
+    }
+    set net [lindex $best 1]
+    $net setDoNotTouch 0
+    [$copy findITerm SCE] connect $net
+    $net setDoNotTouch 1
 }
 
 # clock gates are held out of the taps and hung into the built tree afterwards
@@ -302,9 +331,7 @@ foreach gate $gates {
             continue
         }
         set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$tap]
-        foreach pin {GATE SCE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
+        [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
         set net [odb::dbNet_create $block ${name}_${tap}_clk]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
@@ -315,6 +342,7 @@ foreach gate $gates {
         lassign [centroid $iterms] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        scan_enable_leaf $copy $x $y
         lappend copies $copy
         dict set gate_kinds [$copy getName] logic
         dict set gate_taps [$copy getName] $tap
@@ -794,6 +822,13 @@ foreach gate $gates {
     set slack [get_property $path slack]
     puts [format "cts: enable %s -> %s, slack %.3f ns%s" [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]] $slack [expr {$slack < 0 ? ", misses setup" : ""}]]
+}
+
+# the reset distribution's aims, now against the clock's own arrivals
+set misses [distribution_report {slow shift_slow fast shift_fast} $distribution_string_limit]
+if {$misses} {
+    write_db $out_dir/cts_missed.odb
+    error "reset: the distribution misses $misses of its aims"
 }
 
 write_db $out_dir/cts.odb

@@ -73,12 +73,34 @@ set scan_map {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set scan_port_buffer sg13g2_buf_2
 set asynchronous_ports {sym_rst_n cfg_rst_n}
 
 # placement
 set place_density 0.62
 set setup_margin_ns 0.0
+
+# reset and scan-enable distribution; a leaf keeps one of the fanout limit's 8 loads free for a spare flop,
+# and a trunk or branch repeater drives at most one step of wire
+set synchronizer_search_um 60.0
+set distribution_leaf_loads 7
+set distribution_fanout 8
+set distribution_leaf_buffer sg13g2_buf_4
+set distribution_leaf_span_um 150.0
+set distribution_buffers {200 sg13g2_buf_4 600 sg13g2_buf_8 1e9 sg13g2_buf_16}
+set distribution_inverter sg13g2_inv_4
+set distribution_trunk_buffer sg13g2_buf_8
+set distribution_trunk_step_um 800.0
+set distribution_branch_step_um 500.0
+# a clear tree takes half of what the recovery check leaves it once the setup uncertainty (0.25 ns), the
+# library's recovery time at the tree's slews (0.4 ns) and the clock's skew limit (0.6 ns) are taken off
+# its clock's period
+set reset_delay_share 0.5
+set reset_period_deduction_ns 1.25
+# three trunk repeaters and the top buffer, as the trunk from a synchronizer on the edge to the centre of
+# the loads takes three steps on both outlines
+set distribution_string_limit 4
 
 # spare cells
 set spare_prefix spare_
