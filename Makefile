@@ -46,7 +46,7 @@ GDS_DIR ?= $(FLOW)/gds
 
 include tools/tools.mk
 
-.PHONY: all outline synth floorplan place unit-slacks cts route global-route eco gds clock-report reset-paths test-reset-paths exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci mode-timing FORCE
+.PHONY: all outline synth floorplan place unit-slacks cts route global-route eco gds clock-report reset-paths test-reset-paths reset-tree test-reset-tree exceptions test-exceptions ir test-ir feed-points views test-handoff-sdc view-tables signoff release model picture check-floorplan test-check-floorplan flow-checks equiv early unit ci-flow signoff-ci ci mode-timing FORCE
 
 all: place
 
@@ -77,7 +77,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.sum
 # global placement, scan chains, repair and detailed placement
 place: $(FLOW)/place/place.odb
 
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/scan_stitch.tcl flow/spares.tcl flow/version_row.tcl $(LEVEL_SETTINGS)
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/read_flops.tcl flow/reset_nets.tcl flow/reset_synchronizers.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spares.tcl flow/version_row.tcl $(LEVEL_SETTINGS)
 
 $(FLOW)/place.sum: $(FLOW)/floorplan/floorplan.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/floorplan/floorplan.def $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS)
@@ -91,7 +91,7 @@ $(FLOW)/place/place.odb: $(FLOW)/place.sum
 # clock trees, timing repair at both corners
 cts: $(FLOW)/cts/cts.odb
 
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_figures.tcl $(LEVEL_SETTINGS)
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_figures.tcl flow/reset_nets.tcl $(LEVEL_SETTINGS)
 
 $(FLOW)/cts.sum: $(FLOW)/place/place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $(FLOW)/place/place.def $(FUNC_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS)
@@ -165,6 +165,27 @@ test-reset-paths:
 	    $(PNR) flow/reset_paths.tcl > $(FLOW)/reset_paths_bad.log 2>&1
 	grep -q "^reset: q is driven through a clear or preset" $(FLOW)/reset_paths_bad.log
 	@echo "reset path check failed on tests/cases/checks/reset_paths_bad.v as it must"
+
+# the reset, scan-enable and test-mode distribution on the routed layout, each corner in a session of its own;
+# the bad input, a clear net behind a string of six buffers on a short period, must fail
+RESET_CORNERS := slow typ fast
+
+reset-tree: $(FINAL)/final.odb
+	status=0; \
+	for corner in $(RESET_CORNERS); do \
+	    FLOW_CORNER=$$corner FLOW_IN=$(FINAL)/final.odb FLOW_SDC=$(FUNC_SDC) $(PNR) flow/reset_report.tcl \
+	        > $(FINAL)/reset_tree_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(reset|FIGURE)" $(FINAL)/reset_tree_$$corner.log; \
+	done; \
+	exit $$status
+
+test-reset-tree:
+	@mkdir -p $(FLOW)
+	! FLOW_CORNER=slow FLOW_IN=tests/cases/checks/reset_tree_bad.v FLOW_TOP=reset_tree_bad FLOW_SDC=tests/cases/checks/reset_tree_bad.sdc \
+	    FLOW_SHIFT_SDC=tests/cases/checks/reset_tree_bad.sdc $(PNR) flow/reset_report.tcl > $(FLOW)/reset_tree_bad.log 2>&1
+	grep -q "^reset: sym_clear holds a string of 6 repeaters, over its aim of 4" $(FLOW)/reset_tree_bad.log
+	grep -q "^reset: sym_clear misses its delay aim in slow" $(FLOW)/reset_tree_bad.log
+	@echo "reset distribution check failed on tests/cases/checks/reset_tree_bad.v as it must"
 
 # no path launched and captured by sym_clk may lie under an exception, in either mode; the bad input must fail
 exceptions: $(FINAL)/final.odb
@@ -338,10 +359,11 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_THREADS ?= 8
 
 # frx_x2 has no LEF of an earlier release to compare with, and the mutant targets judge units at one lane
-OWN_CHECKS_frx := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density test-current-density \
-    prove-mutants catch-mutants check-floorplan full-nets mode-timing lef-compare power-corners macro-power test-macro-power
-OWN_CHECKS_frx_x2 := verif verif-reset-gates clock-report reset-paths exceptions ir test-ir current-density check-floorplan \
-    full-nets mode-timing lef-compare power-corners macro-power test-macro-power
+OWN_CHECKS_frx := verif verif-reset-gates clock-report reset-tree test-reset-tree reset-paths exceptions ir test-ir current-density \
+    test-current-density prove-mutants catch-mutants check-floorplan full-nets test-full-nets mode-timing lef-compare power-corners \
+    macro-power test-macro-power
+OWN_CHECKS_frx_x2 := verif verif-reset-gates clock-report reset-tree reset-paths exceptions ir test-ir current-density \
+    check-floorplan full-nets mode-timing lef-compare power-corners macro-power test-macro-power
 OWN_CHECKS := $(OWN_CHECKS_$(LEVEL))
 
 # the floorplan check and the count of full nets near the spares read the final layout
@@ -491,7 +513,7 @@ CI_flow_x2 := $(addprefix frx_x2:,place flow-checks check-floorplan test-check-f
 CI_bench_x2 := frx_x2:signoff-ci
 CI_bench := frx:signoff-ci frx:signoff-ci-118
 CI_flow := $(addprefix frx:,place flow-checks check-floorplan test-check-floorplan equiv early)
-CI_checks := $(addprefix frx:,test-scan-spares test-reset-paths test-exceptions test-current-density test-handoff-sdc \
+CI_checks := $(addprefix frx:,test-scan-spares test-reset-paths test-reset-tree test-full-nets test-exceptions test-current-density test-handoff-sdc \
     test-lef-compare test-verif-throughput test-bench-faults test-prove-mutants test-catch-mutants unit model) \
     $(addprefix frx_x2:,test-verif-scan test-verif-reset test-verif-latency test-verif-throughput)
 CI_LOGS ?= build/ci
@@ -587,4 +609,13 @@ SPARE_DEF ?= $(FLOW)/place/place.def
 
 full-nets: $(SPARE_DEF)
 	$(PYTHON) flow/full_nets.py $(SPARE_DEF)
+
+# a group beside one reset net and one scan-enable net, both at the fanout limit, must fail
+.PHONY: test-full-nets
+test-full-nets:
+	@mkdir -p $(FLOW)
+	! $(PYTHON) flow/full_nets.py tests/cases/checks/full_nets_crowded.def > $(FLOW)/full_nets_crowded.log
+	grep "^full nets: group(s) 0 see only full reset nets within 150 um" $(FLOW)/full_nets_crowded.log
+	grep "^full nets: group(s) 0 see only full scan enable nets within 150 um" $(FLOW)/full_nets_crowded.log
+	@echo "full net count failed on tests/cases/checks/full_nets_crowded.def as it must"
 

@@ -83,6 +83,14 @@ def main():
         print(f"full nets: {kind} nets full within {reach:.0f} um of a group: median {statistics.median(full):g}, "
               f"range {min(full)} to {max(full)}; {only_full} of {len(rows)} groups have only full ones, {none} have none")
 
+    # a group that sees reset or scan-enable nets within reach must find room on one of them
+    crowded = 0
+    for kind in nets:
+        groups_full = [group for group, _, _, counts in rows if counts[kind][0] and not counts[kind][1]]
+        if groups_full:
+            print(f"full nets: group(s) {', '.join(map(str, groups_full))} see only full {kind} nets within {reach:.0f} um")
+            crowded += 1
+
     # standard cells and registers for which each group is the nearest
     served = {group: [0, 0] for group in groups}
     for name, component in design.components.items():
@@ -98,7 +106,7 @@ def main():
     registers = [count for _, count in served.values()]
     print(f"full nets: each group is nearest to a median of {statistics.median(cells):g} cells "
           f"({min(cells)} to {max(cells)}) and {statistics.median(registers):g} registers ({min(registers)} to {max(registers)})")
-    return 0
+    return 1 if crowded else 0
 
 
 if __name__ == "__main__":
