@@ -486,7 +486,14 @@ test-check-floorplan: $(FLOW)/synth/$(TOP).v
 	grep "^floorplan check: pin ldpc_llr_valid on the north edge, not east" $(FLOW)/bad_floorplan_x2.log
 	grep "^floorplan check: 1 symbol pins above the front-end band" $(FLOW)/bad_floorplan_x2.log
 
-picture: $(GDS_DIR)/$(TOP).png
+# both routed macros side by side at one scale, for the README
+picture:
+	$(call level_make,frx) eco
+	$(call level_make,frx_x2) eco
+	@mkdir -p build
+	PICTURE_DEFS="build/flow/final/frx.def build/x2/final/frx_x2.def" PICTURE_PNG=runs/layout.png \
+	    klayout -zz -r flow/picture_pair.py > build/picture_pair.log 2>&1 || { tail -20 build/picture_pair.log; exit 1; }
+	tail -1 build/picture_pair.log
 
 equiv: $(FLOW)/place/place.odb
 	$(PROVE) --top $(TOP) --synth $(FLOW)/synth/$(TOP).v --netlist $(FLOW)/place/place.v --hints $(FLOW)/synth/hints \
