@@ -64,7 +64,7 @@ proc centroid {points} {
 proc new_buffer {name master x y} {
     global block db tree_nets
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$inst getFirstOutput] connect $net
     lappend tree_nets $net
     lappend ::tree_buffers $inst
