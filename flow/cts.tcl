@@ -417,6 +417,24 @@ foreach name $trunk_nets {
 }
 puts "cts: [llength $trunk_nets] sym_clk trunk and branch nets get the double rule"
 
+# a cfg_clk gate drives its flip-flops with no tree below it, and the only gate cell is a weak one, so each
+# moves to the mean of its flip-flops; left where placement put it, one drove six flip-flops 290 um away
+# with 225 ps of slew against sign-off's 150 ps
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+foreach iterm [$cfg_net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_clock_gate $gate]} {
+        continue
+    }
+    set sinks [loads_of [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    lassign [centroid $sinks] x y
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    puts [format "cts: cfg_clk gate %s moved to the mean of its %d flip-flops" [$gate getName] [llength $sinks]]
+}
+
 # local trees below the taps and the gates, and the cfg_clk tree of its own; an sram gate drives its macro alone
 set tree_names [list [[[$block findBTerm cfg_clk] getNet] getName]]
 dict for {tap buffer} $tap_buffers {

@@ -177,6 +177,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_cap_margin_percent 5
 set eco_setup_margin_ns 0.05
 set eco_hold_margin_ns 0.1
+set eco_rounds 2
 
 # a derivative level sets what differs from frx in a file of its own
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "frx"} {
