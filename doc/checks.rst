@@ -6,8 +6,9 @@ chain of a gate-level netlist, the state of the control outputs around each rese
 header latency. Each is a Python script under ``verif/`` that writes its inputs, runs one
 simulation in four states, and ends with a line ``NAME PASS`` or ``NAME FAIL`` and a matching
 exit code. The simulator commands stand in ``tools/verif.mk``, and every output goes under
-``build/verif/``. Three more checks are layout scripts on the routed database:
-``flow/reset_paths.tcl`` (section Reset paths), ``flow/exceptions.tcl``, which shows that no
+``build/verif/``. Four more checks are layout scripts on the routed database:
+``flow/reset_paths.tcl`` (section Reset paths), ``flow/reset_report.tcl`` (section Reset
+distribution), ``flow/exceptions.tcl``, which shows that no
 ``sym_clk`` to ``sym_clk`` path lies under a timing exception (specification, section Timing
 exceptions), and ``flow/ir.tcl`` (section Static drop). ``scripts/current_density.py`` reads the
 sign-off's own drop results and holds the supply grid to the kit's current-density rules
@@ -80,7 +81,7 @@ bits). The layout checks read the level's settings through ``FLOW_LEVEL`` as the
      - sign-off run
      - sign-off run
      - the workload at 8.5 ns
-   * - ``clock-report``, ``reset-paths``, ``exceptions``, ``ir``, ``mode-timing``
+   * - ``clock-report``, ``reset-tree``, ``reset-paths``, ``exceptions``, ``ir``, ``mode-timing``
      - sign-off run
      - sign-off run
      - ``test-ir`` on its own layout, the others as ``frx``
@@ -319,6 +320,30 @@ check found 131 outputs reached through a clear, among them ``ldpc_hard_ready`` 
 and ``dfr_valid`` at -0.458 ns of slack. On run R10 it checks 6,890 asynchronous pins and 251
 outputs and finds none.
 
+Reset distribution
+------------------
+
+``make reset-tree`` (``flow/reset_report.tcl``) loads the routed database once for each of the
+slow, typical and fast corners, each in a session of its own with both modes, extracts it, and
+reads the wires scaled as sign-off scales them. It finds the clear nets of both synchronizers,
+``scan_en``, ``test_mode`` and the port reset nets by query, as the placement stage does, and
+walks each one through every buffer and inverter below it. For each net it prints the loads,
+clear pins, repeaters, levels, the longest string of repeaters that each drive only the next,
+and the fullest repeater net. For each clear net it prints the farthest and the latest clear
+pin with their arrival, the worst recovery and removal slack in each mode, and at the slow
+corner the tree's delay from the clock edge at the synchronizer's last stage to the latest
+clear pin. It fails, with a line starting ``reset:`` and exit code 1, when a clear net, the
+scan enable or the test mode holds a string longer than 4, when a clear net's delay exceeds
+its aim (specification, Reset distribution), when recovery or removal is missed in any mode
+at any corner, and when it finds no clear pin below either synchronizer or a clear pin without
+a timed recovery check. The port reset nets are reported and not judged, because they are data
+paths. The placement and clock stages run the same figures on their estimated wires and stop
+on the same misses.
+
+``make full-nets`` counts the reset and scan-enable nets near each spare group (specification,
+Full reset and scan-enable nets) and fails when a group that sees such nets within 150 um of
+its centre sees only full ones.
+
 Floorplan, scan and spares
 --------------------------
 
@@ -517,8 +542,9 @@ Failure inputs
 --------------
 
 Each check has a small bad input that it must fail on. ``make test-verif`` runs the three
-simulations and passes only when each check fails. The targets ``test-reset-paths`` and
-``test-exceptions`` do the same for two of the layout scripts and run in continuous integration.
+simulations and passes only when each check fails. The targets ``test-reset-paths``,
+``test-reset-tree``, ``test-full-nets`` and ``test-exceptions`` do the same for four of the layout
+scripts and run in continuous integration.
 ``make test-ir`` needs the routed database, and ``make test-macro-power`` a sign-off run's power
 list, so both run with the other checks after ``make signoff``. ``make test-current-density`` reads only its own small files and runs in
 continuous integration as well as after ``make signoff``.
@@ -556,6 +582,17 @@ first sign-off run of ``frx_x2`` are read through ``POWER_SIGNOFF`` and ``CURREN
      - ``tests/cases/checks/exceptions_bad.v`` and ``exceptions_bad.sdc``: a false path between
        two ``sym_clk`` flip-flops, beside a bounded crossing and a bounded reset pin
      - the path from ``launch_reg/Q`` to ``capture_reg/D`` is reported on both sides, and the
+       script exits 1
+   * - ``test-reset-tree``
+     - ``tests/cases/checks/reset_tree_bad.v`` and ``reset_tree_bad.sdc``: both synchronizers,
+       the ``sym_clk`` one driving a clear pin through a string of six buffers, on a 2.0 ns
+       period
+     - ``holds a string of 6 repeaters, over its aim of 4`` and ``misses its delay aim`` (0.916 ns
+       against 0.375 ns), and the script exits 1
+   * - ``test-full-nets``
+     - ``tests/cases/checks/full_nets_crowded.def``: one spare group beside a reset net and a
+       scan-enable net of 8 loads each
+     - group 0 is reported to see only full reset nets and only full scan-enable nets, and the
        script exits 1
    * - ``test-ir``
      - ``tests/cases/checks/ir_bad_feed.toml``: one ``VDD`` point at the southwest corner, and a

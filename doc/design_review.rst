@@ -832,3 +832,47 @@ group to one bank, 16APSK words to different banks), the BCH decoder's frame per
 (1,043 cycles in its unit bench, within 1,701), the outline of about 2.70 x 1.93 mm, 44 pins in a
 front-end band about 1 mm tall on the west edge, about 4.2 mm of clock wire to the far corner
 within the 2.2 ns aim, the cell estimate and its ceiling, and the static drop.
+
+Findings on release 4.0
+-----------------------
+
+A review of release 4.0 read its layout flow, run records and README as a chip team reads a
+hand-off. R-25 changed the placement and clock stages and added an own check. R-26 changed the
+README and the integration notes. Neither changed the RTL, the pins or the outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - R-25
+     - No stage plans the reset nets. Placement's slew repair laid the ``sym_clk`` clear net of
+       ``frx_x2`` as 441 buffers in 36 levels with strings of up to 10 buffers, and after the
+       clock tree its recovery check into the tracking read +0.025 ns with 7.71 ns of arrival on
+       an 8.47 ns period (R40). Routing's repair happened to leave +2.04 ns, and nothing in the
+       flow would hold it.
+     - high
+     - Placement builds the clear nets, ``scan_en`` and ``test_mode`` as trees from
+       synchronizers held beside their pins, marked don't-touch, with an aim on the clear
+       trees' delay derived from the period, the recovery time and the clock's skew limit, and
+       a limit on strings (specification, Reset distribution). The placement and clock stages
+       stop on a missed aim.
+     - R44 measures releases 3.1 and 4.0. ``make reset-tree`` on the routed databases of runs
+       R48 and R49, at three corners and in both modes, fails on
+       ``tests/cases/checks/reset_tree_bad.v`` (``make test-reset-tree``). ``make full-nets``
+       holds the spares' room and fails on ``full_nets_crowded.def``.
+   * - R-26
+     - The README is no longer short: 285 lines with two pictures, two target tables with
+       earlier releases' columns and a list of 25 weaknesses, some with figures of older runs
+       (the farthest spare at 146.5 um is release 3.0's, run R29).
+     - low
+     - The README is about 100 lines with one picture of both macros at one scale and one table
+       of targets with a column for each configuration. The weaknesses move, complete, to the
+       integration notes (section Known weaknesses), each with the run of its figure, and
+       earlier releases' figures to the release notes.
+     - The README holds release run R49's figures in 103 lines, and the integration notes list
+       the 26 weaknesses of release 4.0's README and those found since, each with its run.

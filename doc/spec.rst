@@ -464,6 +464,155 @@ the first edge after it (``seed_running_q`` is 0 until then), so a ``cfg_rst_n``
 ``sym_clk`` side may still take. The first round after that reset carries CANCEL, so its seed,
 which may be the old one, is never loaded.
 
+Reset distribution
+------------------
+
+Each domain's clear net runs from its synchronizer's select, the ``test_mode`` multiplexer behind
+the third stage, to the asynchronous clear of every register of the domain that has a reset.
+``sym_clk`` has 1,431 such flip-flops in ``frx`` and 1,455 in ``frx_x2``, and ``cfg_clk`` has 118
+in both. ``scan_en`` reaches the scan enable of every flip-flop and clock gate (7,087 loads in
+``frx``, 8,751 in ``frx_x2``), and ``test_mode`` reaches both selects and the port reset gates.
+The port reset (``port_rst_n``) leaves each synchronizer through logic gates to about 20 gates
+beside the port registers. It is a data path, timed at the full period against the port
+registers' setup, and design repair buffers it like any other data net.
+
+Up to release 4.0 no stage planned these nets. Placement's design repair split each one into
+nets of at most 8 loads and buffered it against slew wherever it ran long, which laid the
+``sym_clk`` clear net of ``frx_x2`` as 441 buffers in 36 levels with strings of up to 10
+buffers that each drove only the next. Its release reached the latest clear pin 6.0 ns after
+the clock edge at the synchronizer, on an 8.47 ns period (run R44).
+
+Trees
+~~~~~
+
+The placement stage builds the clear nets of both synchronizers, ``scan_en`` and ``test_mode``
+as buffer trees (``flow/reset_synchronizers.tcl`` and ``flow/reset_tree.tcl``). Before global
+placement the three stages of each synchronizer and its select are placed in one run of sites
+on the row nearest the synchronizer's reset pin and fixed there. ``u_rst_sym`` sits 38 um from
+``sym_rst_n`` in the southwest corner and ``u_rst_cfg`` 11 um from ``cfg_rst_n`` on the south
+edge. The clear pins leave their nets during global placement and join them again after it, so that
+the clear net, which carries no data, does not draw the cleared flip-flops towards the select
+fixed at the edge.
+
+The trees are built after setup repair with ideal clocks, where the loads have found their
+places. The script finds each root by query: the outputs of the cells that read a
+synchronizer's last two stages, of which the one that reaches clear pins is the clear net, and
+the nets behind the input buffers of ``scan_en`` and ``test_mode``. It takes out every buffer
+and inverter below a root and keeps each load with the number of inverters that stood above it.
+
+* The loads are cut into leaves across the longer side of their spread, into as few leaves of
+  at most 7 loads as their count allows, and a leaf is cut further while its loads spread over
+  more than 150 um (half perimeter). Each leaf gets an ``sg13g2_buf_4`` at the mean of its loads.
+* The leaf buffers are grouped in the same way into groups of at most 8, level by level, each
+  group's buffer at the mean of the buffers that it drives, until one group is left. Its buffer,
+  the top of the tree, stands at the centre of the loads' spread. A branch buffer is an
+  ``sg13g2_buf_4`` up to 200 um of spread, an ``sg13g2_buf_8`` up to 600 um and an
+  ``sg13g2_buf_16`` beyond.
+* A branch longer than 500 um gets an ``sg13g2_buf_8`` repeater at each 500 um step, because
+  the signal layers' resistance of about 2.1 ohm per um would make a longer run slower than
+  the repeater. Without them the top buffer of ``frx`` drove five branches of about 1.2 mm, and the
+  farthest took 0.92 ns (run R46).
+* A trunk of ``sg13g2_buf_8`` repeaters runs from the select to the top buffer, one beside the
+  select and one at each further 800 um. The trunk is 2.1 mm long in ``frx`` and 2.3 mm in
+  ``frx_x2``, so three repeaters.
+* Loads that read the net inverted hang below an ``sg13g2_inv_4`` of their own at their mean
+  (one reader of ``scan_en`` in ``frx``, 12 in ``frx_x2``). A load on a clear net that is not a
+  clear pin, the port reset gate that reads the select's output, stays on the select's net.
+
+Every net and buffer of a tree is marked don't-touch. Later stages time the trees as they are
+built and repair leaves them alone. Without the mark, setup repair sized the buffers down
+wherever recovery had slack, and design repair buffered the nets again into strings (run R45).
+Every leaf keeps one of the cell library's 8 loads free, so a spare flip-flop can join any leaf
+(section Full reset and scan-enable nets). The clock stage gives each copy of a
+split clock gate the test enable of the nearest ``scan_en`` leaf that still has a free load,
+lifting the mark for that one connection.
+
+Aims
+~~~~
+
+The release of a reset leaves the synchronizer's last stage on a clock edge and must pass the
+recovery check at each clear pin against the next edge there::
+
+    L_sync + D + t_rec  <=  T + L_flop - u
+
+``L_sync`` and ``L_flop`` are the clock's own arrivals at the synchronizer and at the flip-flop,
+``D`` is the tree's delay from the clock edge at the synchronizer's last stage to the clear pin
+(clock to output, select, trunk and tree), ``t_rec`` is the recovery time and ``u`` the setup
+uncertainty of 0.25 ns. The clock tree holds ``L_sync - L_flop`` within the skew limit of
+0.6 ns, and the library gives ``sg13g2_sdfrbpq_1`` a recovery time of 0.2 to 0.4 ns at the
+slow corner for the slews that a tree drives. A tree with ``D`` up to ``T - 1.25`` ns would
+therefore meet recovery with no margin left. The aim gives the tree half of that:
+
+    D  <=  (T - 1.25 ns) / 2
+
+This is 3.22 ns at 7.69 ns, 3.61 ns at 8.47 ns and 19.38 ns on ``cfg_clk``. The other half is
+left for the routed wires, the derates, the repair of the logic around the trees and a clock
+that comes out later at the synchronizer than planned. A tree also must not hold a run of more
+than 4 repeaters that each drive only the next, which the trunk's three repeaters and the top
+buffer fill. Removal and recovery must be met in both modes at every corner.
+
+The placement stage measures these aims with ideal clocks and the clock stage again on its
+tree, both on the estimated wires, and each stops with an error on a missed aim, as the clock
+stage does on its own aims. ``make reset-tree`` (``flow/reset_report.tcl``) measures the routed
+database at the slow, typical and fast corners, each in a session of its own, and fails on a
+missed aim (checks, section Reset distribution).
+
+.. list-table:: Reset distribution on the routed databases, before (run R44, on the databases of release run R43) and after (run R48)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - ``frx``, R44
+     - ``frx``, R48
+     - ``frx_x2``, R44
+     - ``frx_x2``, R48
+   * - ``sym_clk`` clear net: buffers, levels, longest string
+     - 292, 16, 9
+     - 322, 10, 4
+     - 441, 36, 10
+     - 330, 10, 4
+   * - tree delay ``D`` to the latest clear pin at the slow corner, aim
+     - 5.034 ns, 3.22 ns
+     - 2.546 ns, 3.22 ns
+     - 6.009 ns, 3.61 ns
+     - 2.595 ns, 3.61 ns
+   * - recovery slack, ``func``, slow / typical / fast
+     - +2.199 / +4.235 / +5.419 ns
+     - +4.363 / +5.557 / +6.220 ns
+     - +2.028 / +4.434 / +5.749 ns
+     - +5.227 / +6.379 / +7.012 ns
+   * - removal slack, ``func``, slow / typical / fast
+     - +0.808 / +0.438 / +0.247 ns
+     - +1.669 / +0.979 / +0.604 ns
+     - +0.875 / +0.495 / +0.300 ns
+     - +1.610 / +0.955 / +0.596 ns
+   * - removal slack, ``shift``, slow / typical / fast
+     - +1.539 / +0.912 / +0.548 ns
+     - +1.653 / +0.974 / +0.595 ns
+     - +2.349 / +1.403 / +0.880 ns
+     - +1.377 / +0.745 / +0.495 ns
+   * - ``cfg_clk`` clear net: buffers, levels, longest string, ``D``
+     - 27, 5, 2, 1.733 ns
+     - 23, 3, 1, 1.544 ns
+     - 34, 4, 2, 1.530 ns
+     - 23, 3, 1, 1.403 ns
+   * - ``scan_en``: buffers, levels, longest string
+     - 1,268, 25, 5
+     - 1,246, 11, 3
+     - 1,535, 26, 12
+     - 1,604, 11, 3
+   * - ``test_mode``: buffers, levels, longest string
+     - 1, 1, 1
+     - 7, 3, 2
+     - 4, 3, 2
+     - 6, 3, 2
+
+The port reset nets are left to repair as data nets. With the synchronizer in the southwest
+corner, repair reached the 18 loads of ``frx``'s port reset net at the port registers through
+11 buffers with a string of 5 (run R48, against 5 buffers and a string of 2 in
+R44). Its worst path, from ``u_rst_sym.stage3_q`` to ``u_bist.dout_q[17]``, keeps 1.153 ns of
+setup slack at 7.69 ns on the flow's extraction.
+
 Timing exceptions
 -----------------
 
@@ -665,8 +814,9 @@ Layout stages
 Each stage reads the database of the one before and saves its own, so a run restarts from the
 stage whose inputs changed. Synthesis maps the RTL at the slow corner. The floorplan stage fixes
 the outline, places the macros and pins, swaps the flip-flops for scan flip-flops and builds the
-power grid. Placement places and repairs the cells, adds the spare cells (section Spare cells)
-and stitches the chains by location. The clock tree stage builds the ``sym_clk`` trunk and tree
+power grid. Placement places and repairs the cells, adds the spare cells (section Spare cells),
+builds the reset, scan-enable and test-mode trees (section Reset distribution) and stitches
+the chains by location. The clock tree stage builds the ``sym_clk`` trunk and tree
 and repairs setup and hold at both corners. Routing repairs design rules, setup and hold once
 more on the global routes, adds antenna diodes, routes in detail and fills.
 
@@ -880,8 +1030,10 @@ A spare flip-flop is connected as the table shows.
    * - ``D``
      - The new logic.
    * - ``RESET_B``
-     - A reset net of the register's domain with fewer than 8 loads. Where every such net within
-       reach carries 8, the group's fanout buffer takes over one load of a full net. Its input
+     - A reset net of the register's domain with fewer than 8 loads, from release 4.1 a leaf of
+       the domain's clear tree. Where every such net within reach carries 8, the group's fanout
+       buffer takes over one load of a full net. The tree's nets are marked don't-touch, so the
+       ECO lifts the mark for the connection it makes. Its input
        joins the net in that load's place, and its output drives that load and the new
        flip-flop, so the net keeps 8 loads and the buffer has 2.
    * - ``SCE``
@@ -958,6 +1110,44 @@ net with room from beyond 150 um. At the 42 groups without a reset net in reach,
 from farther takes the group's wire buffer. ``make full-nets SPARE_DEF=build/flow/final/frx.def``
 repeats the count on a release's final database, and a sign-off run prints it with the project's
 own checks.
+
+From release 4.1 the clear and scan-enable nets are trees whose leaves hold at most 7 loads
+(section Reset distribution), so every leaf has room for a spare flip-flop. ``make full-nets``
+fails when a group that sees reset or scan-enable nets within 150 um sees only full ones. The
+scan-enable leaves that reach 8 loads are those that the clock stage gave a clock gate's copy.
+The leaves stay among their loads, where repair's strings used to cross empty areas, so more
+groups see no reset net at all, and those take a reset from farther as above.
+
+.. list-table:: Reset and scan-enable nets near the groups on the final databases, release run
+   R43 (release 4.0) and run R48 (release 4.1)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - ``frx``, R43
+     - ``frx``, R48
+     - ``frx_x2``, R43
+     - ``frx_x2``, R48
+   * - Reset nets, of them with 8 loads
+     - 293, 106
+     - 280, 0
+     - 391, 30
+     - 289, 0
+   * - Scan-enable nets, of them with 8 loads
+     - 1,180, 512
+     - 1,068, 16
+     - 1,441, 683
+     - 1,371, 12
+   * - Groups that see only full reset or only full scan-enable nets
+     - 2 and 1
+     - 0 and 0
+     - 0 and 1
+     - 0 and 0
+   * - Groups that see no reset or no scan-enable net
+     - 36 and 9
+     - 41 and 8
+     - 45 and 12
+     - 55 and 10
 
 ID version row
 ~~~~~~~~~~~~~~
@@ -1461,5 +1651,6 @@ rebuilt and signed off release 4.0 from the new commits. The first placement of 
 (run R39, slow corner, scan flip-flops, gates, OCV and uncertainty in, ideal clocks) met the
 8.47 ns period in every unit after the placement stage's own repair, with +0.615 ns at the worst
 endpoint in the demapper lane, so no long path asked for an RTL change before the freeze. The
-outline stands as a goal on the die area in ``frx_x2``'s sign-off configuration, and every later
+outline stands as a goal on the die area in the specification's limits for ``frx_x2`` (from
+release 4.1; release 4.0 held it in the derivative's own sign-off configuration), and every later
 change to the derivative's RTL needs a reason from a report, a review finding or a failing test.

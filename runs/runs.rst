@@ -423,6 +423,42 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - ``frx_x2`` 51.0% of 5.11 mm2 core; ``frx`` as R36
+   * - R44
+     - R43's routed databases (release 3.1 ``frx``, release 4.0 ``frx_x2``), measurement only
+     - reset, scan-enable and test-mode nets at three corners and both modes: ``sym_clk`` clear net 292 buffers, 16 levels, string 9 (``frx``) and 441, 36, 10 (``frx_x2``); tree delay 5.034 and 6.009 ns
+     - as R43
+     - 0.00
+     - as R43
+     - 0
+     - 0 (kit deck, main rules)
+     - as R43
+   * - R45
+     - the first tree scripts, uncommitted, on commit 73fb214, both macros
+     - placement: trees built after global placement and left free were laid out again by repair, ``frx`` clear net 447 buffers in 40 levels with a string of 11
+     - -0.438 (``frx``, placement, ideal clocks), +0.236 (``frx_x2``)
+     - n/a
+     - -0.263 (before the tree's repair)
+     - n/a
+     - n/a
+     - n/a
+   * - R46
+     - trials on commit 73fb214 leading to commit 0658d6c, both macros
+     - placement and clock tree in six trials, the last routed: trees marked don't-touch, aim restated on the tree's delay; ``frx`` 3.086 ns against 3.22 ns after the clock tree, ``frx_x2`` 3.271 against 3.61 ns
+     - +0.061 (``frx``, ECO stage), +0.689 (``frx_x2``, ECO stage); sign-off slack of ``frx_130`` +0.118
+     - 0.00
+     - +0.142 (``frx_130`` sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+   * - R47
+     - commits 0658d6c and c0c82fd, record runs
+     - first: views of ``frx`` stopped on SPEF node names of the trees' nets; second: both macros rebuilt, ``frx_130`` SIGNOFF FAIL on one clock check (``cfg_clk`` gate slew 225 ps against 150 ps), stopped
+     - +0.118 (``frx_130``, sign-off)
+     - 0.00
+     - +0.142 (``frx_130``)
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx`` 51.3% of 4.31 mm2 core, 46.9 mW at 130 MHz
 
 Runs R37 to R42 were made at commits of an earlier history of the repository that never reached
 its main branch (among them 7df4a52, the first two-lane synthesis, 1302ba4, the derivative's RTL
