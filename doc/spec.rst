@@ -354,7 +354,10 @@ levels are routed on Metal4 and Metal5 at double width and spacing (about 0.2 ns
 0.44 ns/mm on Metal2 and Metal3). The insertion budget is about 1.0 ns for trunk and branches and
 0.7 ns for the local tree, with at most one clock gate between the root and any flip-flop,
 which leaves 1.0 ns of margin against the 2.7 ns limit. Skew must stay within 0.6 ns over every
-flip-flop and SRAM clock pin. ``cfg_clk`` has a small tree in the south spine.
+flip-flop and SRAM clock pin. ``cfg_clk`` has a small tree in the south spine. No tree is built
+below a ``cfg_clk`` gate, so the clock stage moves each one to the mean of its flip-flops before
+the tree is built (run R47 found one 290 um from its six flip-flops, with 225 ps of clock slew
+against sign-off's 150 ps).
 
 Release 2.0's tree was one level deeper than release 1.1's (2.175 ns of insertion against
 1.639 ns). Run R26 reproduced both trees from their placements and changed one input at a time:
@@ -831,7 +834,9 @@ scaled their wires, sign-off read 305 fF on a buffer whose limit is 300 fF.
 
 The last stage is an ECO on the routed database. It extracts and scales the wires as routing
 does, repairs capacitance, setup and hold on them with small margins, and routes again only the
-nets of the cells that it changed or moved. The DEF, netlist and parasitics of this stage are
+nets of the cells that it changed or moved. When hold then comes out under half its margin of
+0.1 ns on the rerouted wires, the stage repeats the round once. A port path of ``frx`` came out at +0.011 ns after the first
+round (run R47), and the second round brought it to +0.152 ns (run R48). The DEF, netlist and parasitics of this stage are
 the ones handed off and signed off. From placement on, every stage loads both modes, the
 functional constraints at the slow and fast corners and the shift constraints in scenes of their
 own at the same corners, so that one repair covers the scan links from ``scan_in`` and between
