@@ -854,3 +854,14 @@ that gave its figure.
    * - DRC ran the kit's main rules only. The extra and density rules were left out, as the
        sign-off allows above 10,000 cells.
      - R48 (all three sign-offs), as every release run
+   * - The routed ``sym_clk`` tree of ``frx`` reaches its latest sink in 2.028 ns with 0.487 ns of
+       skew, over the clock stage's own aim of 2.0 ns and near its skew aim of 0.5 ns, which the
+       stage met on its estimated wires (1.985 and 0.467 ns). The specification's limits of
+       2.7 and 0.6 ns hold. Release 3.1 had 1.931 and 0.397 ns.
+     - R48's clock report and clock stage, R35 for release 3.1
+   * - The port reset nets are not planned. They leave each synchronizer through logic and are
+       timed as data paths, so design repair buffers them like other long nets. In ``frx`` the
+       net reaches its 18 gates at the port registers through 11 buffers with a string of 5
+       (release 4.0: 5 buffers, a string of 2), because the synchronizer now stands in the
+       southwest corner.
+     - R48's reset distribution report, R44 for release 4.0
