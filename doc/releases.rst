@@ -69,6 +69,16 @@ builds only the latest release.
        (R-24).
      - R43, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
        throughput and outline goals) with the release bars, own checks pass on both databases
+   * - 4.1
+     - 3b93d01 (3b93d01cd203d7a23c3c5d03a555e0210128c42c)
+     - Release 4.0's RTL, function, registers, pins and outlines for both macros, laid out again
+       with a planned reset, scan-enable and test-mode distribution: synchronizers beside their
+       reset pins and buffer trees built in placement, with an aim on the clear trees' delay
+       (R-25). New views and timing models for both macros. A short README, with the known
+       weaknesses in the integration notes (R-26). ``frx_x2``'s outline is a goal of the
+       specification's limits.
+     - R49, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
+       throughput and outline goals) with the release bars, own checks pass on both databases
 
 Release 1.0
 -----------
@@ -138,6 +148,81 @@ Run R29 recorded release 3.0's figures for both grades, and R30 at commit 65f731
 both with the release bars. The commits after 65f7312 add records and documents only. Release
 3.0's views are those of ``make views``, in ``build/views``.
 
+Sign-off timed both grades on the one routed database at the slow corner (1.08 V, 125 C) with 5%
+OCV, and hold also at the typical and fast corners. The figures below are R29's, which R30
+repeated, and the current density was read on R30's sign-off files.
+
+.. list-table:: Release 3.0's figures (runs R29 and R30)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 130 MHz (7.69 ns)
+     - 118 MHz (8.47 ns)
+   * - Workload power, typical corner
+     - 68.8 mW
+     - 62.5 mW
+   * - Setup, func, slow / typical / fast
+     - +0.308 / +1.763 / +2.295 ns
+     - +1.088 / +2.091 / +2.404 ns
+   * - Hold, func, slow / typical / fast
+     - +0.431 / +0.267 / +0.136 ns
+     - the same
+   * - Setup, shift at 25 MHz, slow / typical / fast
+     - +11.918 / +15.070 / +16.635 ns
+     - the same
+   * - Hold, shift, slow / typical / fast
+     - +0.481 / +0.280 / +0.161 ns
+     - the same
+   * - Port budgets
+     - met in every mode and corner
+     - the same
+   * - Skew at the ``sym_clk`` port registers, slow
+     - 0.280 ns
+     - the same
+   * - ``sym_clk`` insertion delay and skew (``make clock-report``)
+     - 1.823 ns and 0.368 ns
+     - the same
+   * - Advance of the 512x64 clocks on their read-data flops
+     - 0.131 to 0.279 ns
+     - the same
+   * - Header latency
+     - 12 cycles
+     - 12 cycles
+   * - Sustained throughput
+     - 130.04 Msym/s
+     - 118.06 Msym/s
+   * - Static drop, sign-off
+     - 0.064%
+     - 0.058%
+   * - Static drop, ``make ir``, ``VDD`` and ``VSS``
+     - 0.376% and 0.602%
+     - the same
+   * - Current density of the grid, worst share of the kit's limit
+     - 0.260
+     - 0.236
+   * - Standard cells
+     - 56,367 synthesized, 75,521 placed
+     - the same
+   * - Utilization
+     - 46.7% at the floorplan, 51.0% routed
+     - the same
+   * - LEF outline and pins
+     - equal to release 2.0's (509 pins)
+     - the same
+   * - DRC, LVS, antenna
+     - 0 (main rules), clean, 0
+     - the same
+   * - Coverage, lines and branches
+     - 99.08% and 97.88%
+     - the same
+   * - Mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - the same
+   * - Spare groups, farthest standard cell from a group
+     - 94 groups of 19 cells, 146.5 um
+     - the same
+
 Release 3.1
 -----------
 
@@ -146,9 +231,62 @@ clock gates to the RTL for the registers that hold their data on the workload, s
 130 MHz grade meets the power goal in ``signoff/frx_130.toml``. Release 3.0 is rebuilt at commit
 65f7312.
 
+Fifteen gates stop the registers of the idle units (header decoder, Berlekamp-Massey, syndrome
+and gather registers, event counters, BIST) and the deinterleaver's write data, which loads only
+on a write. The clock stage splits each gate per tap, hangs it where its own tree's timing puts
+its flip-flops at the tap's mean, and stops when the tree misses an aim. Each spare group has
+three tie-lows, so no tie drives more than 8 inputs. The workload power of the 130 MHz grade
+fell by a third, from 68.8 mW in run R29 to 46.5 mW in run R35.
+
 Run R35 recorded release 3.1's figures for both grades, and R36 at commit 8972ad1 signed off
-both with the release bars. The commits after 8972ad1 add records and documents only. Release
-3.1's views are those of ``make views``, in ``build/views``.
+both with the release bars. R36 rebuilt the block from its RTL to GDS and its views at 7.69 ns
+and gave SIGNOFF PASS for ``frx_130`` (46.5 mW against the goal of 61.9 mW) and for ``frx``
+(8.47 ns, 42.3 mW), with the figures compared against R35's. The project's own checks passed
+on the same database: scan shift, four-state reset on the RTL and the routed netlist, header
+latency, throughput at both periods, reset paths, timing exceptions, clock insertion, skew and
+SRAM advance, static drop and its bad feed, current density of the grid and its bad input, the
+floorplan with the spares, their ties and the ID's tie row, mutant proofs, both modes' timing,
+the LEF against release 2.0's, and the power at three corners. The commits after 8972ad1 add
+records and documents only. Release 3.1's views are those of ``make views``, in
+``build/views``.
+
+The sign-off's power of each instance, summed by group with ``scripts/power_split.py``, shows
+where the power went at the 130 MHz grade (typical corner).
+
+.. list-table:: Workload power by group at 130 MHz, typical corner (runs R31 and R35)
+   :header-rows: 1
+
+   * - Group
+     - Release 3.0 (R31)
+     - Release 3.1 (R35)
+   * - Flip-flops
+     - 36.43 mW
+     - 23.20 mW
+   * - Clock tree buffers
+     - 19.05 mW
+     - 12.97 mW
+   * - Logic
+     - 9.57 mW
+     - 8.53 mW
+   * - SRAM macros
+     - 2.99 mW
+     - 1.11 mW
+   * - Hold cells
+     - 0.52 mW
+     - 0.45 mW
+   * - Clock gates
+     - 0.19 mW
+     - 0.26 mW
+   * - Total
+     - 68.75 mW
+     - 46.51 mW
+
+The symbol path (symbol input, demapper lane and the deinterleaver's write and read sides) works
+on every edge of the workload. At 20.9 mW it draws 45% of release 3.1's total. The header
+decoder fell from 4.77 to 0.59 mW, Berlekamp-Massey from 3.60 to 0.54 mW, the counters from 4.02
+to 1.01 mW and the BIST from 2.08 to 0.15 mW. The power check counts the SRAM accesses at about a
+tenth of their Liberty energy in both releases alike (specification, Power). The integration
+notes give the macros' power with every access counted (run R37).
 
 Release 4.0
 -----------
@@ -157,9 +295,34 @@ Release 4.0 adds the two-lane derivative ``frx_x2``, built from the same RTL wit
 signed off at 118 MHz, and keeps release 3.1's ``frx`` and its two grades unchanged. The head
 builds both macros, and ``make release`` signs off ``frx_130``, ``frx`` and ``frx_x2``.
 
+The front end of ``frx_x2`` takes one symbol pair per cycle: two descrambler steps, one PLS pair
+into the header decoder, both lanes in the tracking's estimates, and lane 1 turned by one more
+symbol's frequency step. A second demapper lane feeds the deinterleaver's longer column
+registers, the LLR output has a FIFO so that a refused beat costs one beat time, and the Chien
+search takes 16 positions per cycle. Every part that two lanes add stands behind ``LANES`` = 2,
+and the one-lane synthesis gives release 3.1's netlist byte for byte (run R38), so ``frx`` is
+unchanged.
+
 Run R40 recorded ``frx_x2``'s figures, and R42 at commit 4451e7e signed off all three
 configurations with the release bars. Those commits belong to an earlier history of the
 repository that never reached its main branch. The work was committed again, and release run
 R43 at commit 4b76b1d repeated every figure of R42 with the same verdicts. The commits after
 4b76b1d add records and documents only.
 ``frx_x2``'s views are those of ``make LEVEL=frx_x2 views``, in ``build/views_x2``.
+
+Release 4.1
+-----------
+
+Release 4.1 keeps release 4.0's RTL, function, registers, pins and outlines for both macros and
+lays both out again. The placement stage now plans the reset, scan-enable and test-mode nets as
+buffer trees from synchronizers held beside their reset pins, and the placement and clock stages
+stop when a clear tree's delay exceeds its aim (specification, Reset distribution). Release
+4.0's flow left these nets to slew repair, which laid the ``sym_clk`` clear net of ``frx_x2`` as
+441 buffers in 36 levels with strings of up to 10 buffers (run R44).
+
+Run R48 recorded the figures of the three configurations at commit 38f5900, and release run
+R49 at commit 3b93d01 signed them off with the release bars. The RTL is release 4.0's, so the
+synthesized netlists, the benches' coverage and the mutant results are release 4.0's, while the
+layouts, the views and the Liberty models of both macros are new. ``frx`` keeps +0.302 ns of
+setup at 7.69 ns, against +0.410 ns in release 3.1, and ``frx_x2`` +0.827 ns at 8.47 ns, against
++0.494 ns in release 4.0. The commits after 3b93d01 add records and documents only.
