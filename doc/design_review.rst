@@ -874,5 +874,6 @@ README and the integration notes. Neither changed the RTL, the pins or the outli
        of targets with a column for each configuration. The weaknesses move, complete, to the
        integration notes (section Known weaknesses), each with the run of its figure, and
        earlier releases' figures to the release notes.
-     - The README holds release run R49's figures in 103 lines, and the integration notes list
-       the 26 weaknesses of release 4.0's README and those found since, each with its run.
+     - The README holds in 110 lines the figures of record run R48, which release run R49
+       repeated, and the integration notes list the 26 weaknesses of release 4.0's README and
+       those found since, each with its run.

@@ -22,7 +22,7 @@ own check on both databases.
 Every stage figure equals R48's, and the routed DEFs and the views below are byte for byte
 R48's. Every own check passed on both databases, among them ``make reset-tree`` at the slow,
 typical and fast corners and its bad input (specification, Reset distribution, for the
-figures). ``tb/pending`` and ``signoff/pending`` are empty, so nothing is open.
+figures). ``tb/pending`` is empty and no sign-off item is pending, so nothing is open.
 
 .. list-table:: Views of R49, equal to R48's
    :header-rows: 1
