@@ -54,8 +54,38 @@ both databases. Every stage figure equals the working folder's last build.
    reset: u_rst_sym  tree delay 2.546 ns from the synchronizer's clock edge, aim 3.220 ns, in slow
    reset: u_rst_sym  tree delay 2.595 ns from the synchronizer's clock edge, aim 3.610 ns, in slow   (frx_x2)
 
-The reset distribution of both macros meets its aims at every corner (specification, Reset
-distribution, where the table compares it with release 4.0's). Against release 3.1's record run
+The reset distribution of both macros meets its aims at every corner.
+
+.. list-table:: ``sym_clk`` clear net at the slow corner, release 4.0's databases (R44) and R48
+   :header-rows: 1
+
+   * - Figure
+     - ``frx``, R44
+     - ``frx``, R48
+     - ``frx_x2``, R44
+     - ``frx_x2``, R48
+   * - buffers, levels, longest string
+     - 292, 16, 9
+     - 322, 10, 4
+     - 441, 36, 10
+     - 330, 10, 4
+   * - tree delay, aim
+     - 5.034 ns, 3.22 ns
+     - 2.546 ns, 3.22 ns
+     - 6.009 ns, 3.61 ns
+     - 2.595 ns, 3.61 ns
+   * - recovery, slow; removal, fast (``func``)
+     - +2.199 ns; +0.247 ns
+     - +4.363 ns; +0.604 ns
+     - +2.028 ns; +0.300 ns
+     - +5.227 ns; +0.596 ns
+   * - ``scan_en`` longest string
+     - 5
+     - 3
+     - 12
+     - 3
+
+The specification's section Reset distribution gives the other nets and corners. Against release 3.1's record run
 R35, ``frx`` loses setup at 7.69 ns (+0.302 against +0.410 ns) and gains hold (+0.151 against
 +0.101 ns). Its clock tree comes out at 2.028 ns of insertion and 0.487 ns of skew on the routed
 wires (release 3.1: 1.931 and 0.397 ns), over the clock stage's own aim of 2.0 ns on the
