@@ -370,11 +370,14 @@ counted in DROP_BUSY, so a long stall of ``ldpc_llr_ready`` costs frames but nev
 one. The codeword order of each modulation is specified in the section Deinterleaver of the
 specification.
 
-In ``frx`` the read-out restarts from the banks after a stall. When ``ldpc_llr_ready`` has
-refused a beat at 8 or more edges in a row and is then high, the port first sends the beat it
-holds and the next one. ``ldpc_llr_valid`` is then low for at most 5 cycles before the beat
-after them is offered, or 6 cycles when that is beat 169 of a 16APSK frame, where one bank read
-of the column alignment carries no beat.
+In ``frx``, when ``ldpc_llr_ready`` has been high since 20 cycles before a frame's first beat,
+``ldpc_llr_valid`` stays high from that beat to the last, except for one cycle in a 16APSK
+frame, where one bank read of the column alignment carries no beat. The read-out restarts from
+the banks after a stall. When ``ldpc_llr_ready`` has refused a beat at 8 or more edges in a row
+and is then high, the port first sends the beat it holds and the next one. ``ldpc_llr_valid``
+is then low for at most 5 cycles before the beat after them is offered, or 6 cycles when that is
+beat 168 of a 16APSK frame. After fewer than 8 refused edges, ``ldpc_llr_valid`` is low for at
+most 6 cycles while the core is ready, or 7 before beat 168 of a 16APSK frame.
 
 In ``frx_x2`` the beats read from the banks wait in an output FIFO, and a bank read is started
 only when the FIFO has room for its beat. A refused beat is therefore offered again at the next
@@ -467,7 +470,7 @@ meet`_).
      - sym
      - reads 0
      - a write of any value sets every counter to 0 before it is acknowledged, and clears
-       LDPC_STALL
+       LDPC_STALL. A read returns 0 and is acknowledged as a register on ``cfg_clk``.
    * - 0x04
      - STATUS
      - RO
@@ -532,7 +535,8 @@ meet`_).
      - RO
      - sym
      - 0
-     - frames sent with ``dfr_pass`` = 0, length errors included
+     - frames sent with ``dfr_pass`` = 0, and returns that fail their checks (a length error
+       or a MODCOD without a short code), which send nothing
    * - 0x2E
      - CORRECTED
      - RO
@@ -555,8 +559,10 @@ meet`_).
 The counters are 32 bits wide and saturate at 0xFFFF_FFFF. The reset value of LLR_SHIFT is the
 reference model's ``LLR_SHIFT_DEFAULT``. Note that CONTROL, LLR_SHIFT and SCRAMBLE read back the
 ``cfg_clk`` registers. Their ``sym_clk`` copies are sent again and again in one transfer, and
-follow within 10 ``cfg_clk`` cycles of the acknowledge. Because the lanes use LLR_SHIFT as it
-arrives, it should be changed only while RX_ENABLE is 0 and STATUS shows no frame in flight.
+follow no earlier than 40 + 2 x 8.47 = 56.9 ns and no later than 10 ``cfg_clk`` cycles after
+edge A, the ``cfg_clk`` edge at which ``cfg_ack`` of the write rises. Because the lanes use
+LLR_SHIFT as it arrives, it should be changed only while RX_ENABLE is 0 and STATUS shows no
+frame in flight.
 SCRAMBLE is taken with each header. FREQUENCY is written on ``cfg_clk`` and read from
 ``sym_clk``, and SEED cannot be read back.
 
@@ -589,9 +595,9 @@ old F, and every later symbol by the seed, until the frame's first pilot block c
 in that time returns the seed. Frames that are not taken leave the load pending. A rejected or
 truncated frame uses the load like any other taken frame. A pilot block corrects F at the 65th
 symbol after its last one (symbol 1630 of the frame for the first block), if the frame is still
-running there, and a rejected frame has no pilot blocks processed. The next frame therefore
-starts from the seed only when the loading frame was rejected or was truncated before its symbol
-1630.
+running there (neither cut nor dropped by BIST), and a rejected frame has no pilot blocks
+processed. The next frame therefore starts from the seed only when the loading frame was
+rejected, or was truncated or dropped by BIST before its symbol 1630.
 
 Loads are decided in the ``sym_clk`` domain. Let edge A be the ``cfg_clk`` edge at which
 ``cfg_ack`` of the write rises, and edge S the ``sym_clk`` edge that samples a frame's
@@ -668,11 +674,14 @@ low again.
   cycle after raising ``bist_en`` and ends one cycle before dropping it. Other accesses are
   ignored.
 * ``bist_wen`` writes ``bist_din`` to the bits where ``bist_bm`` is 1. ``bist_ren`` reads. With
-  both high the macro writes and returns the written word.
+  both high the macro writes and returns the word as stored, where bits with ``bist_bm`` = 0
+  keep their old value.
 * Read latency is 4 cycles: the word read by an access sampled at edge n is on ``bist_dout``
   after edge n+4. ``bist_dout`` holds it until the next read's word arrives, and is 0 after
   ``sym_rst_n``.
 * One access per cycle is allowed, to any memory, including back-to-back accesses to one memory.
+* ``bist_en`` held high through ``sym_rst_n`` starts BIST again, with edge a at the fourth edge
+  after the pin rises.
 
 The macro datasheet forbids an access on the clock edge before and the edge after A_BIST_EN
 changes. frx closes every macro clock on those two edges, which fall at edges a+1 and a+2 on
@@ -820,8 +829,8 @@ Where requests meet
        1 if a beat was refused at an edge before the request reached ``sym_clk``. A read
        while ``ldpc_llr_ready`` is held low completes as usual and does not clear the flag.
    * - Register access and BIST
-     - Independent. STATUS.BIST_ACTIVE reads 1 for a copy taken in a ``sym_clk`` cycle from
-       edge a to edge f+2, with the edges defined in `BIST port`_.
+     - Independent. STATUS.BIST_ACTIVE reads 1 when the read's copy is taken at a ``sym_clk``
+       edge from a+1 to f+2, with the edges defined in `BIST port`_.
    * - BIST and functional traffic on a memory
      - BIST wins. A functional request taken at a macro edge from a+1 to f+2 is ignored, and
        the units drop their frames, so no frame is sent with data from BIST.
