@@ -368,7 +368,16 @@ A frame leaves as 675 beats of 24 LLRs, in LDPC codeword order:
 A frame whose bank set is still being read when its first data word is due is dropped whole and
 counted in DROP_BUSY, so a long stall of ``ldpc_llr_ready`` costs frames but never corrupts
 one. The codeword order of each modulation is specified in the section Deinterleaver of the
-specification.
+specification. In port terms, in both macros, the first data word is due at the 19th edge after
+the edge that samples frame symbol 101 (95 in QPSK), and gaps in ``sym_valid`` after that
+symbol do not move it. The set is the one of the kept frame before last, and the frame is kept
+when that set is freed at the 18th edge or earlier:
+
+* In ``frx`` the set is freed when its frame's beat 674 enters the output register or the skid
+  entry, which is at the latest the edge after which that beat is first offered.
+* In ``frx_x2`` the set is freed when the last bank read is issued into the output FIFO, which
+  is the fifth edge after the edge that takes the frame's beat 668. While the core is ready,
+  this is the edge after which beat 674 is first offered.
 
 In ``frx``, when ``ldpc_llr_ready`` has been high since 20 cycles before a frame's first beat,
 ``ldpc_llr_valid`` stays high from that beat to the last, except for one cycle in a 16APSK
