@@ -194,13 +194,13 @@ The search of one frame overlaps the return and the syndromes of the next one, a
 Berlekamp-Massey algorithm of a frame runs while the previous frame is still searched, so the
 period is set by the search. The period of 1804 cycles is well within the 3402 cycles of the
 shortest frame. From the last return beat of a frame to its last deframer beat takes about 2160
-cycles when the decoder is idle, and at most 2711 cycles in a back-to-back stream where the
+cycles when the decoder is idle, and at most 2709 cycles in a back-to-back stream where the
 frame waits for the search of the one before it.
 
-A frame owns its buffer from its first write until its last step has been consumed. A start
-of frame waits in the skid buffer until the next buffer is free and the syndromes of the
-previous frame have been taken by the Berlekamp-Massey unit. ``ldpc_hard_ready`` then falls once
-the skid buffer holds three beats.
+A frame owns its buffer from its first write until the deframer takes its ``dfr_eof`` beat.
+A start of frame waits in the skid buffer until the next buffer is free and the syndromes of
+the previous frame have been taken by the Berlekamp-Massey unit. ``ldpc_hard_ready`` then falls
+once the skid buffer holds three beats.
 
 Ports
 ~~~~~
@@ -300,7 +300,7 @@ Events are one-cycle pulses from registers.
      - one pulse for each frame in flight at the second edge of ``bist_active``, on
        successive cycles from its fourth cycle
    * - ``st_bch_busy``
-     - level, while a frame is received, waits or is searched
+     - level, while a frame is in flight
 
 Decoder failures and failed returns share ``ev_bch_fail``. When both fall in one cycle, the
 failure of the return is held and given in the next cycle without a decoder failure.
@@ -325,6 +325,11 @@ sees only complete frames of the expected length.
 
 ``ldpc_hard_ready`` stays high while beats are discarded, so the core is never held by a
 failed return.
+
+A frame is in flight from the cycle after its ``ldpc_hard_sof`` beat is taken until the deframer
+takes its ``dfr_eof`` beat. That includes a start of frame that waits in the pin register or the
+skid buffer, and a frame whose last beats wait in the beat FIFO, the skid register or the
+deframer port. A return that fails at once is never in flight.
 
 While ``bist_active`` is high, every frame in flight is dropped and counted on
 ``ev_abort_bch``, the skid buffer is emptied, ``ldpc_hard_ready`` and ``dfr_valid`` are low from
@@ -383,12 +388,21 @@ holds, that no control output is unknown after reset, and that the ports stay id
    * - BIST
      - ``bist_active`` for 30 cycles with one frame in the search and the next one half
        received, then a frame with 12 errors
+   * - last beats refused
+     - ``dfr_ready`` low with 3 beats of a frame left for 1000 cycles, ``st_bch_busy`` high
+       throughout, then ``bist_active`` for 10 cycles and one ``ev_abort_bch``. Then a frame with
+       2 beats left for 300 cycles, busy until its ``dfr_eof`` beat is taken
+   * - return waiting for a buffer
+     - ``dfr_ready`` low, two frames held in both buffers and the start of a third in the skid
+       buffer, then ``bist_active`` for 10 cycles and three ``ev_abort_bch``, and the rest of the
+       third return dropped
 
 It also fails on a beat that reaches the deframer after BIST before the first ``dfr_sof``,
-and on a Berlekamp-Massey run longer than the budget of 400 cycles.
+on a deframer beat taken while ``st_bch_busy`` is low, and on a Berlekamp-Massey run longer
+than the budget of 400 cycles.
 
 The bench passes in the four-state simulator and in Verilator at ``LANES`` = 1. With ``LANES``
-= 2 it also passes in the four-state simulator, with a frame period of 1043 cycles for
+= 2 it also passes in the four-state simulator, with a frame period of 1044 cycles for
 back-to-back returns of N = 14400 against the 1701 cycles of the shortest frame. That build has
 not been synthesized. A ``bist_active`` pulse of one cycle is not in the bench.
 

@@ -195,15 +195,20 @@ module bch_tb #(
   logic [31:0] returns_bist [8000];
   logic [23:0] expected_bist [4000];
   logic [31:0] counts [13];
+  logic [31:0] returns_hold [4000];
+  logic [23:0] expected_hold [2000];
+  logic [31:0] hold_counts [7];
 
   string folder;
   int errors = 0;
+  int received;
+  int checked;
 
   // return driver, valid never waits for ready
   int          send_index;
   int          send_total;
   int          idle_count;
-  logic        sending_bist;
+  int          source;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,7 +225,7 @@ module bch_tb #(
       if (!ldpc_hard_valid || ldpc_hard_ready) begin
         ldpc_hard_valid <= 1'b0;
         if (index < send_total) begin
-          word = sending_bist ? returns_bist[index] : returns[index];
+          word = source == 2 ? returns_hold[index] : source == 1 ? returns_bist[index] : returns[index];
           if (idle_count >= int'(word[30:23])) begin
             ldpc_hard_valid <= 1'b1;
             {ldpc_hard_sof, ldpc_hard_eof, ldpc_hard_modcod, ldpc_hard_data} <= word[22:0];
@@ -236,19 +241,19 @@ module bch_tb #(
   // deframer back-pressure
   logic [15:0] lfsr = 16'hACE1;
   logic        ready_always;
+  int          stall_at = 32'h7FFF_FFFF;
 
   always @(posedge clk) begin
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
   end
 
-  assign dfr_ready = ready_always || lfsr[2:0] > 3'd1;
+  assign dfr_ready = checked < stall_at && (ready_always || lfsr[2:0] > 3'd1);
 
   // checker
-  int          received;
-  int          checked;
   logic        checking;
   logic        bist_phase;
   logic        bist_done;
+  logic        hold_phase;
   int          count_pass;
   int          count_fail;
   int          count_len_error;
@@ -261,6 +266,7 @@ module bch_tb #(
   int          periods;
   longint      return_eof_cycle;
   longint      latency_max;
+  int          busy_low;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -287,7 +293,7 @@ module bch_tb #(
       if (checking || bist_phase && bist_done && dfr_sof) begin
         logic [23:0] want;
         logic [23:0] got;
-        want = bist_phase ? expected_bist[checked] : expected[checked];
+        want = hold_phase ? expected_hold[checked] : bist_phase ? expected_bist[checked] : expected[checked];
         got = {dfr_sof, dfr_eof, dfr_pass, dfr_modcod, dfr_data};
         if (got !== want) begin
           errors++;
@@ -307,6 +313,14 @@ module bch_tb #(
           latency_max <= cycle - return_eof_cycle;
         end
       end
+    end
+  end
+
+  // a frame stays busy until its last beat is taken
+  always @(posedge clk) begin
+    if (rst_n && dfr_valid && dfr_ready && !st_bch_busy) begin
+      errors++;
+      $error("deframer beat taken while st_bch_busy is low");
     end
   end
 
@@ -379,10 +393,14 @@ module bch_tb #(
     $readmemh({folder, "/ret_bist.hex"}, returns_bist);
     $readmemh({folder, "/dfr_bist.hex"}, expected_bist);
     $readmemh({folder, "/bch_len.hex"}, counts);
+    $readmemh({folder, "/ret_hold.hex"}, returns_hold);
+    $readmemh({folder, "/dfr_hold.hex"}, expected_hold);
+    $readmemh({folder, "/hold_len.hex"}, hold_counts);
 
     send_index = 0;
     send_total = counts[0];
-    sending_bist = 1'b0;
+    source = 0;
+    hold_phase = 1'b0;
     ready_always = 1'b0;
     checking = 1'b1;
     bist_phase = 1'b0;
@@ -444,7 +462,7 @@ module bch_tb #(
     // bist in mid-traffic: one frame in the search, the next half received
     {count_pass, count_fail, count_len_error, count_dropped, count_abort, count_corrected} = '0;
     @(posedge clk);
-    sending_bist = 1'b1;
+    source = 1;
     send_index = 0;
     send_total = counts[8] + counts[9];
     bist_phase = 1'b1;
@@ -464,6 +482,82 @@ module bch_tb #(
     expect_count("bist ev_bch_pass", count_pass, counts[11]);
     expect_count("bist ev_bch_fail", count_fail, 0);
     expect_count("bist ev_bch_corrected sum", count_corrected, counts[12]);
+
+    // last beats of a frame refused for 1000 cycles, then bist
+    @(posedge clk);
+    source = 2;
+    send_index = 0;
+    send_total = hold_counts[0];
+    bist_phase = 1'b0;
+    hold_phase = 1'b1;
+    checking = 1'b1;
+    checked = 0;
+    @(negedge clk);
+    stall_at = hold_counts[4] - 3;
+    {count_pass, count_fail, count_len_error, count_dropped, count_abort, count_corrected} = '0;
+    wait (checked == stall_at);
+    busy_low = 0;
+    repeat (1000) begin
+      @(posedge clk);
+      busy_low += int'(!st_bch_busy);
+    end
+    expect_count("cycles without st_bch_busy, 3 beats refused", busy_low, 0);
+    @(posedge clk);
+    bist_active <= 1'b1;
+    repeat (10) @(posedge clk);
+    bist_active <= 1'b0;
+    repeat (20) @(posedge clk);
+    expect_count("ev_abort_bch, 3 beats refused", count_abort, 1);
+    expect_count("ev_bch_pass and ev_bch_fail, 3 beats refused", count_pass + count_fail, 0);
+
+    // last two beats refused for 300 cycles, then taken
+    @(negedge clk);
+    stall_at = hold_counts[4] - 3 + hold_counts[5] - 2;
+    send_total = hold_counts[1];
+    wait (checked == stall_at);
+    busy_low = 0;
+    repeat (300) begin
+      @(posedge clk);
+      busy_low += int'(!st_bch_busy);
+    end
+    expect_count("cycles without st_bch_busy, 2 beats refused", busy_low, 0);
+    @(negedge clk);
+    stall_at = 32'h7FFF_FFFF;
+    wait (checked == int'(hold_counts[4] - 3 + hold_counts[5]));
+    repeat (10) @(posedge clk);
+    if (st_bch_busy) begin
+      errors++;
+      $error("busy after the refused frame left");
+    end
+    expect_count("ev_bch_pass, 2 beats refused", count_pass, hold_counts[6]);
+
+    // both buffers held, a third return waiting for one, then bist
+    @(negedge clk);
+    stall_at = checked;
+    {count_pass, count_fail, count_len_error, count_dropped, count_abort, count_corrected} = '0;
+    send_total = hold_counts[2];
+    wait (send_index > int'(hold_counts[3]));
+    repeat (50) @(posedge clk);
+    if (ldpc_hard_ready) begin
+      errors++;
+      $error("ldpc_hard_ready high with both buffers held");
+    end
+    $display("beats of the waiting return taken %0d", send_index - int'(hold_counts[3]));
+    @(posedge clk);
+    bist_active <= 1'b1;
+    repeat (10) @(posedge clk);
+    bist_active <= 1'b0;
+    repeat (20) @(posedge clk);
+    expect_count("ev_abort_bch, both buffers held and a return waiting", count_abort, 3);
+    wait (send_index == int'(hold_counts[2]));
+    repeat (20) @(posedge clk);
+    expect_count("ev_bch_dropped, rest of the waiting return", count_dropped, 1);
+    expect_count("ev_bch_pass and ev_bch_fail, both buffers held", count_pass + count_fail, 0);
+
+    if (st_bch_busy) begin
+      errors++;
+      $error("busy after the held frames");
+    end
 
     if (errors == 0) begin
       $display("PASS bch_tb");

@@ -131,6 +131,20 @@ def main():
               len(before_bist), len(after_bist), len(bist_output), bist_events["pass"],
               bist_events["corrected"]]
     write_hex(os.path.join(folder, "bch_len.hex"), counts, 8)
+
+    # frames held at the deframer port, and a return waiting while both buffers are held
+    tail = [frame(rng, 1, 2), frame(rng, 4, 6)]
+    held = [frame(rng, 1, 1), frame(rng, 1, 4), frame(rng, 1, 0)]
+    tail_output = [bch.run_returns(returns)[0] for returns in tail]
+    tail_events = bch.run_returns(tail[1])[1]
+    held_part = sum(held, [])
+    hold_returns = tail[0] + tail[1] + held_part
+    hold_output = tail_output[0][:-3] + tail_output[1]
+    write_hex(os.path.join(folder, "ret_hold.hex"), [ret_word(beat) for beat in hold_returns], 8)
+    write_hex(os.path.join(folder, "dfr_hold.hex"), [dfr_word(beat) for beat in hold_output], 6)
+    hold_counts = [len(tail[0]), len(tail[0] + tail[1]), len(hold_returns), len(hold_returns) - len(held[2]),
+                   len(tail_output[0]), len(tail_output[1]), tail_events["pass"]]
+    write_hex(os.path.join(folder, "hold_len.hex"), hold_counts, 8)
     print(f"returns {len(returns)} beats, deframer {len(output)} beats, events {events}")
 
 
