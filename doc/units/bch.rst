@@ -200,7 +200,8 @@ frame waits for the search of the one before it.
 A frame owns its buffer from its first write until the deframer takes its ``dfr_eof`` beat.
 A start of frame waits in the skid buffer until the next buffer is free and the syndromes of
 the previous frame have been taken by the Berlekamp-Massey unit. ``ldpc_hard_ready`` then falls
-once the skid buffer holds three beats.
+once the skid buffer holds three beats. A start of frame that fails at once, because its MODCOD
+has no short code or it carries ``ldpc_hard_eof`` as well, needs no buffer and never waits.
 
 Ports
 ~~~~~
@@ -396,6 +397,11 @@ holds, that no control output is unknown after reset, and that the ports stay id
      - ``dfr_ready`` low, two frames held in both buffers and the start of a third in the skid
        buffer, then ``bist_active`` for 10 cycles and three ``ev_abort_bch``, and the rest of the
        third return dropped
+   * - failed returns while both buffers are held
+     - a return of MODCOD 29 (221 beats), a one-beat return of MODCOD 29, three beats without a
+       start of frame, a one-beat return of MODCOD 1 and two more beats without a start of frame,
+       all taken at one beat per cycle, with ``ev_bch_fail`` at most 8 cycles after the first
+       ``ldpc_hard_sof`` beat
 
 It also fails on a beat that reaches the deframer after BIST before the first ``dfr_sof``,
 on a deframer beat taken while ``st_bch_busy`` is low, and on a Berlekamp-Massey run longer

@@ -197,7 +197,7 @@ module bch_tb #(
   logic [31:0] counts [13];
   logic [31:0] returns_hold [4000];
   logic [23:0] expected_hold [2000];
-  logic [31:0] hold_counts [7];
+  logic [31:0] hold_counts [16];
 
   string folder;
   int errors = 0;
@@ -324,6 +324,23 @@ module bch_tb #(
     end
   end
 
+  // return port timing of the failed returns
+  longint      failed_first_cycle;
+  longint      failed_last_cycle;
+  longint      failed_event_cycle;
+
+  always @(posedge clk) begin
+    if (hold_phase && ldpc_hard_valid && ldpc_hard_ready && send_index == int'(hold_counts[8])) begin
+      failed_first_cycle <= cycle;
+    end
+    if (hold_phase && ldpc_hard_valid && ldpc_hard_ready && send_index == int'(hold_counts[9])) begin
+      failed_last_cycle <= cycle;
+    end
+    if (hold_phase && ev_bch_fail && failed_first_cycle > 0 && failed_event_cycle == 0) begin
+      failed_event_cycle <= cycle;
+    end
+  end
+
   // protocol at the deframer port
   logic        held_valid;
   logic [23:0] held_beat;
@@ -401,6 +418,9 @@ module bch_tb #(
     send_total = counts[0];
     source = 0;
     hold_phase = 1'b0;
+    failed_first_cycle = 0;
+    failed_last_cycle = 0;
+    failed_event_cycle = 0;
     ready_always = 1'b0;
     checking = 1'b1;
     bist_phase = 1'b0;
@@ -554,6 +574,43 @@ module bch_tb #(
     expect_count("ev_bch_dropped, rest of the waiting return", count_dropped, 1);
     expect_count("ev_bch_pass and ev_bch_fail, both buffers held", count_pass + count_fail, 0);
 
+    // returns that fail at once while both buffers are held
+    @(negedge clk);
+    {count_pass, count_fail, count_len_error, count_dropped, count_abort, count_corrected} = '0;
+    send_total = hold_counts[7];
+    repeat (3000) begin
+      if (failed_last_cycle > 0) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    if (failed_last_cycle == 0) begin
+      errors++;
+      $error("failed returns held at the return port: %0d of %0d beats taken", send_index - int'(hold_counts[8]),
+             hold_counts[9] - hold_counts[8] + 1);
+    end else begin
+      expect_count("cycles from the first to the last failed beat", int'(failed_last_cycle - failed_first_cycle),
+                   hold_counts[9] - hold_counts[8]);
+      $display("cycles from the sof beat of a failed return to ev_bch_fail %0d", failed_event_cycle - failed_first_cycle);
+      if (failed_event_cycle - failed_first_cycle > 8) begin
+        errors++;
+        $error("ev_bch_fail %0d cycles after the sof beat of a failed return", failed_event_cycle - failed_first_cycle);
+      end
+    end
+    repeat (20) @(posedge clk);
+    expect_count("ev_bch_fail, failed returns with both buffers held", count_fail, 3);
+    expect_count("ev_bch_len_error, failed returns with both buffers held", count_len_error, 1);
+    expect_count("ev_bch_dropped, failed returns with both buffers held", count_dropped, 2);
+    @(negedge clk);
+    stall_at = 32'h7FFF_FFFF;
+    wait (checked >= int'(hold_counts[10]));
+    repeat (50) @(posedge clk);
+    expect_count("held deframer beats", checked, hold_counts[10]);
+    expect_count("held ev_bch_pass", count_pass, hold_counts[11]);
+    expect_count("held ev_bch_fail", count_fail, hold_counts[12]);
+    expect_count("held ev_bch_len_error", count_len_error, hold_counts[13]);
+    expect_count("held ev_bch_dropped", count_dropped, hold_counts[14]);
+    expect_count("held ev_bch_corrected sum", count_corrected, hold_counts[15]);
     if (st_bch_busy) begin
       errors++;
       $error("busy after the held frames");

@@ -86,6 +86,23 @@ def measure_stream(rng):
     return returns
 
 
+def failed_stream(rng):
+    # returns that fail at once, then beats without a start of frame after each
+    returns = []
+    no_code = frame(rng, 2, 0)[:221]
+    for beat in no_code:
+        beat["modcod"] = 29
+    no_code[-1]["eof"] = 1
+    returns += no_code
+    returns += [{"sof": 1, "eof": 1, "modcod": 29, "data": rng.randrange(65536), "idle": 0}]
+    returns += [{"sof": 0, "eof": int(j == 2), "modcod": 29, "data": rng.randrange(65536), "idle": 0}
+                for j in range(3)]
+    returns += [{"sof": 1, "eof": 1, "modcod": 1, "data": rng.randrange(65536), "idle": 0}]
+    returns += [{"sof": 0, "eof": int(j == 1), "modcod": 1, "data": rng.randrange(65536), "idle": 0}
+                for j in range(2)]
+    return returns
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         for value in values:
@@ -132,18 +149,28 @@ def main():
               bist_events["corrected"]]
     write_hex(os.path.join(folder, "bch_len.hex"), counts, 8)
 
-    # frames held at the deframer port, and a return waiting while both buffers are held
+    # frames held at the deframer port, and failed returns while both buffers are held
     tail = [frame(rng, 1, 2), frame(rng, 4, 6)]
     held = [frame(rng, 1, 1), frame(rng, 1, 4), frame(rng, 1, 0)]
+    waiting = [frame(rng, 1, 3), frame(rng, 1, 5)]
+    failed = failed_stream(rng)
+    after_failed = frame(rng, 1, 0)
+    failed_part = waiting[0] + waiting[1] + failed + after_failed
     tail_output = [bch.run_returns(returns)[0] for returns in tail]
     tail_events = bch.run_returns(tail[1])[1]
+    failed_output, failed_events = bch.run_returns(failed_part)
     held_part = sum(held, [])
-    hold_returns = tail[0] + tail[1] + held_part
-    hold_output = tail_output[0][:-3] + tail_output[1]
+    hold_returns = tail[0] + tail[1] + held_part + failed_part
+    hold_output = tail_output[0][:-3] + tail_output[1] + failed_output
+    failed_from = len(tail[0] + tail[1] + held_part)
+    failed_first = failed_from + len(waiting[0] + waiting[1])
     write_hex(os.path.join(folder, "ret_hold.hex"), [ret_word(beat) for beat in hold_returns], 8)
     write_hex(os.path.join(folder, "dfr_hold.hex"), [dfr_word(beat) for beat in hold_output], 6)
-    hold_counts = [len(tail[0]), len(tail[0] + tail[1]), len(hold_returns), len(hold_returns) - len(held[2]),
-                   len(tail_output[0]), len(tail_output[1]), tail_events["pass"]]
+    hold_counts = [len(tail[0]), len(tail[0] + tail[1]), failed_from, failed_from - len(held[2]),
+                   len(tail_output[0]), len(tail_output[1]), tail_events["pass"],
+                   len(hold_returns), failed_first, failed_first + len(failed) - 1, len(hold_output),
+                   failed_events["pass"], failed_events["fail"], failed_events["len_error"],
+                   failed_events["dropped"], failed_events["corrected"]]
     write_hex(os.path.join(folder, "hold_len.hex"), hold_counts, 8)
     print(f"returns {len(returns)} beats, deframer {len(output)} beats, events {events}")
 
