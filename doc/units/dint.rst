@@ -146,9 +146,10 @@ Output pipeline
 
 The LDPC port is driven by the output register, and a skid entry of one beat stands in front of
 it. The pin ``ldpc_llr_ready`` drives only the load enable of the output register and the next
-state of ``ldpc_llr_valid`` and of the skid flag, which are placed at the east pins. A beat
-must hold while it is valid and not ready, so the output register's next state cannot wait a
-cycle for a registered copy of the ready. All other logic sees only the skid flag, a flip-flop.
+state of ``ldpc_llr_valid``, the skid flag, the stall flag and ``rd_pending``, which are placed
+at the east pins. A beat must hold while it is valid and not ready, so the output register's
+next state cannot wait a cycle for a registered copy of the ready. All other logic sees only
+these flip-flops.
 
 Every beat carries its number. The output side keeps the number of the next beat it needs.
 A beat with another number is discarded. A beat with that number is stored when the skid entry
@@ -177,11 +178,14 @@ abandons that frame without a count and starts the new one. The front end never 
 frame.
 
 While ``bist_active`` is high, the deinterleaver drops every frame in flight, keeps
-``ldpc_llr_valid`` low, issues no bank request and ignores ``ln_*``. At the first cycle of
-``bist_active``, ``frx_dint_ctl`` counts the frames in flight (one being written, one per set
-that holds a frame, and one whose last beats wait at the output) and pulses ``ev_abort_dint``
-once per frame in consecutive cycles. Both sets are released and both pointers return to set
-A. The next frame starts at the next ``ln_sof`` after ``bist_active`` falls.
+``ldpc_llr_valid`` low, issues no bank request and ignores ``ln_*``. ``frx_dint_ctl`` counts
+the frames in flight and pulses ``ev_abort_dint`` once per frame in consecutive cycles. The
+frame being written and one frame for each set that holds one are counted at the first cycle
+of ``bist_active``. A frame whose set has been released and whose ``ldpc_llr_eof`` beat has not
+been taken is counted at the second cycle, also while the next frame is already being read.
+Its eof beat can still be taken at the first edge of ``bist_active``, and the frame is then
+delivered and not counted. Both sets are released and both pointers return to set A. The next
+frame starts at the next ``ln_sof`` after ``bist_active`` falls.
 
 ``st_dint_busy`` is high while a frame is being written, a set holds a frame, or a beat waits
 at the output.
@@ -218,7 +222,8 @@ Internal signals
      - last beat stored; the set is free
    * - ``rd_pending``
      - read side, control
-     - a beat waits in the output register or the skid entry
+     - the last beat of a frame has been stored and its ``ldpc_llr_eof`` beat is still at the
+       output
 
 Window figures
 ~~~~~~~~~~~~~~
@@ -297,12 +302,23 @@ and check the round trip, the word counts, the padding and that the aligned read
 same beats as the codeword order.
 
 The unit testbench (``tb/unit/dint_tb.sv``) joins the three modules with six SRAM wrappers and
-the PDK's SRAM model. It feeds 16 frames of random LLRs of every modulation back to back, with
-a 90-cycle header gap and the pilot gaps, and checks every beat against the model. The ready
-is held high for the first frames, then high at random in 70% of the cycles, then low from the
-start of one frame until a frame has been dropped, then high at random in 90% of the cycles.
+the PDK's SRAM model. It feeds 19 frames (25 at two lanes) of random LLRs of every modulation
+back to back, with a 90-cycle header gap and the pilot gaps, and checks every beat against the
+model. The ready is held high for the first frames, then high at random in 70% of the cycles,
+then low from the start of one frame until a frame has been dropped, then high at random in 90%
+of the cycles.
 ``bist_active`` is raised in the middle of a later frame. The testbench finds each output
 frame by its first beat and checks that every frame that is not delivered is counted by
 exactly one ``ev_drop_busy`` or ``ev_abort_dint`` pulse, that exactly one frame is dropped
 by the stall, that a beat holds while valid and not ready, that no control output is unknown
 after reset, and that no bank request or valid beat appears during ``bist_active``.
+
+The last three frames raise ``bist_active`` twice more, each time with the last beats of a held
+frame waiting at the output. The ready is held high from the first beat of a held frame until
+its last beats remain, and then low. The first held frame keeps its last beat in the output
+register at one lane, and its last six beats in the output FIFO and the output register at two
+lanes, while the next frame is written whole into the other set and its read starts. The
+``bist_active`` that follows must give exactly two ``ev_abort_dint`` pulses. The last frame is held alone
+with its last beat in the output register, and the ready is high at the first edge of
+``bist_active``, so the frame must be delivered and give no pulse. The testbench checks that
+each state was reached before ``bist_active`` rises.

@@ -10,6 +10,8 @@ module dint_tb #(
   localparam int STALL_FRAME = 5;
   localparam int BIST_FRAME = 12;
   localparam int BIST_ROW = 200;
+  // beats of a held frame refused until bist, all that the output holds at two lanes
+  localparam int HELD_BEATS = (LANES == 1) ? 1 : 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -188,6 +190,9 @@ module dint_tb #(
   int input_frame = -1;
   int dropped_frame = -1;
   bit feeding_done = 0;
+  int held_taken = 0;
+  int held_limit = 0;
+  bit ready_at_bist = 0;
 
   task automatic report(input string message);
     errors++;
@@ -228,6 +233,39 @@ module dint_tb #(
           bist_active <= 1'b0;
           break;
         end
+        // bist after a marked frame, with the last beats of a held frame waiting at the output
+        if (frame_info[f][21] && r + LANES >= rows) begin
+          bit alone;
+          int aborts_before;
+          int delivered_before;
+          alone = frame_info[f][22];
+          ln_valid <= 1'b0;
+          ln_eof <= 1'b0;
+          clears_on = 1'b0;
+          for (int w = 0; w < 3000 && !(held_taken > 0 && held_taken == held_limit); w++)
+            @(posedge clk);
+          repeat (20) @(posedge clk);
+          if (!(ldpc_llr_valid && held_taken == held_limit && !dint_wr_active && st_dint_busy
+                && u_dint_ctl.busy != 2'b11 && (u_dint_ctl.busy == 2'b00) == alone))
+            report($sformatf("held frame %0s: state before bist not reached",
+                             alone ? "alone" : "beside a frame"));
+          aborts_before = aborts;
+          delivered_before = delivered;
+          // a held frame alone gives its last beat at the first edge of bist_active
+          if (alone) begin
+            #1 ready_at_bist = 1'b1;
+            @(posedge clk);
+          end
+          bist_active <= 1'b1;
+          repeat (40) @(posedge clk);
+          bist_active <= 1'b0;
+          if (aborts - aborts_before != (alone ? 0 : 2))
+            report($sformatf("bist over a held frame %0s aborted %0d frames, expected %0d",
+                             alone ? "alone" : "beside a frame", aborts - aborts_before, alone ? 0 : 2));
+          if (delivered - delivered_before != (alone ? 1 : 0))
+            report($sformatf("bist over a held frame %0s: %0d frames delivered",
+                             alone ? "alone" : "beside a frame", delivered - delivered_before));
+        end
       end
       ln_valid <= 1'b0;
       ln_sof <= 1'b0;
@@ -246,9 +284,35 @@ module dint_tb #(
   bit share_phase = 0;
 
   always @(posedge clk) begin
+    // a held frame flows with ready high until only its last beats remain
+    if (ldpc_llr_valid && ldpc_llr_ready) begin
+      if (ldpc_llr_sof) begin
+        held_taken = 0;
+        for (int k = 0; k < frames; k++) begin
+          if (frame_info[k][22] && ldpc_llr_data === beat_values[k*BEATS]) begin
+            held_taken = 1;
+            held_limit = BEATS - (frame_info[k][21] ? 1 : HELD_BEATS);
+          end
+        end
+      end else if (held_taken > 0) begin
+        held_taken++;
+      end
+    end
+    if (bist_active)
+      held_taken = 0;
+
     if (input_frame >= 0 && frame_info[input_frame][23])
       share_phase = 1;
-    if (share_phase) begin
+    if (held_taken > 0)
+      share_phase = 0;
+    if (ready_at_bist) begin
+      ldpc_llr_ready <= 1'b1;
+      ready_at_bist = 1'b0;
+    end else if (held_taken > 0 && held_taken >= held_limit) begin
+      ldpc_llr_ready <= 1'b0;
+    end else if (held_taken > 0) begin
+      ldpc_llr_ready <= 1'b1;
+    end else if (share_phase) begin
       ldpc_llr_ready <= ($urandom % 10) < 7;
     end else if (stall_release > 0) begin
       ldpc_llr_ready <= 1'b0;

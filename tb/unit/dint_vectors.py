@@ -17,6 +17,12 @@ FRAMES = [18, 12, 24, 4, 13, 20, 27, 12, 1, 22, 26, 18, 15, 24, 5, 19]
 SHARE_FRAMES = [24, 25, 26, 27, 24, 26]
 SHARE_MARK = 1 << 23
 
+# the last frames meet bist with the last beats of a held frame waiting at the output, first
+# beside a whole frame in the other set, then alone
+HELD_MARK = 1 << 22
+BIST_MARK = 1 << 21
+TAIL_FRAMES = [(20, HELD_MARK), (5, BIST_MARK), (26, HELD_MARK | BIST_MARK)]
+
 
 def random_rows(modcod, rng):
     m = BITS_PER_SYMBOL[modulation(modcod)]
@@ -40,6 +46,7 @@ def main():
     frames = [(modcod, 0) for modcod in FRAMES]
     if args.lanes == 2:
         frames += [(modcod, SHARE_MARK) for modcod in SHARE_FRAMES]
+    frames += TAIL_FRAMES
     for modcod, mark in frames:
         rows = random_rows(modcod, rng)
         m = BITS_PER_SYMBOL[modulation(modcod)]
