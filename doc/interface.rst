@@ -416,7 +416,9 @@ transmission order), 16 per beat:
 A return whose beat count differs from its MODCOD's fails and is counted in LEN_ERROR and in
 BCH_FAIL. Beats that arrive without a start of frame (after a reset, or after a failed or
 aborted return, until the next ``ldpc_hard_sof``) are dropped, and each such return is counted
-in RET_DROPPED at its ``ldpc_hard_eof``. ``ldpc_hard_ready`` is low while no BCH buffer is free.
+in RET_DROPPED at its ``ldpc_hard_eof``. ``ldpc_hard_ready`` falls while a return that needs a
+BCH buffer waits for one to be free. A return that fails at once (a MODCOD without a short code)
+needs no buffer, so its beats are taken at one per cycle and discarded.
 
 Deframer
 --------
@@ -485,7 +487,8 @@ meet`_).
      - RO
      - sym
      - 0x0000_0010
-     - [0] FE_BUSY, [1] DINT_BUSY, [2] BCH_BUSY (a frame in flight in that unit), [3]
+     - [0] FE_BUSY, [1] DINT_BUSY, [2] BCH_BUSY (a frame in flight in that unit, in the BCH
+       decoder from its ``ldpc_hard_sof`` beat until its ``dfr_eof`` beat is taken), [3]
        BIST_ACTIVE, [4] SYM_ALIVE (1, the whole register reads 0 while ``sym_clk`` is in reset),
        [5] LDPC_STALL (the LDPC core refused an LLR beat, see `LDPC stall flag`_)
    * - 0x05

@@ -1509,7 +1509,7 @@ BCH decoder at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Chien search takes 16 positions per cycle. The BCH unit bench at two lanes measured a frame
-period of 1,043 cycles for the longest code (1,804 at one lane), with 350 cycles of
+period of 1,044 cycles for the longest code (1,804 at one lane), with 350 cycles of
 Berlekamp-Massey, within the 1,701 cycles of the shortest frame. The deframer port can then
 carry a beat on every cycle.
 
