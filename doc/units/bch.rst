@@ -193,9 +193,11 @@ at ``LANES`` = 1, measured in the unit testbench:
 The search of one frame overlaps the return and the syndromes of the next one, and the
 Berlekamp-Massey algorithm of a frame runs while the previous frame is still searched, so the
 period is set by the search. The period of 1804 cycles is well within the 3402 cycles of the
-shortest frame. From the last return beat of a frame to its last deframer beat takes about 2160
-cycles when the decoder is idle, and at most 2709 cycles in a back-to-back stream where the
-frame waits for the search of the one before it.
+shortest frame. From the last return beat of a frame to its last deframer beat takes 2159
+cycles when the decoder is idle (1259 at ``LANES`` = 2), and up to 3061 cycles (1261) when a
+frame waits for the whole search of the one before it, as the second of two returns sent back
+to back to an idle decoder does. Every later frame of a back-to-back stream takes 2709 cycles
+(1259).
 
 A frame owns its buffer from its first write until the deframer takes its ``dfr_eof`` beat.
 A start of frame waits in the skid buffer until the next buffer is free and the syndromes of
@@ -409,8 +411,12 @@ than the budget of 400 cycles.
 
 The bench passes in the four-state simulator and in Verilator at ``LANES`` = 1. With ``LANES``
 = 2 it also passes in the four-state simulator, with a frame period of 1044 cycles for
-back-to-back returns of N = 14400 against the 1701 cycles of the shortest frame. That build has
-not been synthesized. A ``bist_active`` pulse of one cycle is not in the bench.
+back-to-back returns of N = 14400 against the 1701 cycles of the shortest frame. That build is
+the BCH decoder of ``frx_x2``, which is synthesized, laid out and signed off with the rest of
+that macro. The bench's latency figure (``bch_latency_eof_to_eof_14400``) subtracts the latest
+return's ``ldpc_hard_eof``, which is usually the next frame's, so it gives 2709 and 1259 and
+misses the 3061 and 1261 cycles of the second frame. A ``bist_active`` pulse of one cycle is
+not in the bench.
 
 Size and timing
 ~~~~~~~~~~~~~~~
