@@ -259,6 +259,27 @@ module drop_tb;
     expect_idle(name);
     expect_counts(name, 1, 0, 1, 0, 0);
 
+    // Short BIST near a sym_sof at edge S. Edge a is S+offset, edge f is a+cycles, and a sof
+    // is taken when sampled at edge a or earlier, or after edge f+2.
+    foreach (BIST_LENGTHS[k]) begin
+      int cycles;
+      cycles = BIST_LENGTHS[k];
+      for (int offset = -cycles - 2; offset <= 8; offset++) begin
+        name = $sformatf("BIST of %0d cycles at edge S%s%0d", cycles, offset < 0 ? "-" : "+",
+                         offset < 0 ? -offset : offset);
+        send(HEADER_32APSK, 90 + 40 * LANES, offset, cycles);
+        idle(300);
+        expect_idle(name);
+        expect_counts(name, offset >= 0 ? 1 : 0, 0, 0, 0, 0);
+      end
+      name = $sformatf("sof sampled at edge f+3 after BIST of %0d cycles", cycles);
+      send(HEADER_32APSK, FRAME_SYMBOLS, -cycles - 3, cycles);
+      idle(1500);
+      beats_expected += FRAME_BEATS;
+      expect_idle(name);
+      expect_counts(name, 0, 0, 1, 0, 0);
+    end
+
     name = "full frame at the end";
     send(HEADER_32APSK, FRAME_SYMBOLS, 0, 0);
     idle(1500);
