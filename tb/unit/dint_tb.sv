@@ -71,6 +71,7 @@ module dint_tb #(
     .ln_valid     (ln_valid),
     .ln_sof       (ln_sof),
     .ln_eof       (ln_eof),
+    .ln_cut       (1'b0),
     .ln_modcod    (ln_modcod),
     .ln_llr       (ln_llr),
     .set_busy     (dint_set_busy),

@@ -227,6 +227,31 @@ module drop_tb;
     repeat (200) @(negedge sym_clk);
     expect_idle("after reset");
 
+    // a frame cut in its data, by a dummy frame or by a frame that is not taken
+    foreach (CUTS[k]) begin
+      int cut;
+      cut = CUTS[k];
+      name = $sformatf("32APSK frame cut after %0d symbols", cut);
+      send(HEADER_32APSK, cut, 0, 0);
+      send(HEADER_DUMMY, 90, 0, 0);
+      idle(3000);
+      expect_idle(name);
+      expect_counts(name, 0, 1, 1, 1, 0);
+      bist_pulse(10);
+      idle(100);
+      expect_idle({name, ", then BIST"});
+      expect_counts({name, ", then BIST"}, 0, 0, 0, 0, 0);
+    end
+
+    name = "32APSK frame cut by a frame with RX_ENABLE = 0";
+    send(HEADER_32APSK, 300, 0, 0);
+    cfg_write_word(REG_CONTROL, 32'h0);
+    send(HEADER_DUMMY, 90, 0, 0);
+    idle(3000);
+    expect_idle(name);
+    expect_counts(name, 0, 1, 1, 0, 0);
+    cfg_write_word(REG_CONTROL, 32'h1);
+
     // rejected headers followed by a pause
     name = "normal FECFRAME header, then a pause";
     send(HEADER_NORMAL, 90, 0, 0);
@@ -258,6 +283,19 @@ module drop_tb;
     idle(3000);
     expect_idle(name);
     expect_counts(name, 1, 0, 1, 0, 0);
+
+    // Short BIST around the header decision and the first data rows. The decision latches at
+    // edge H+11 and the first row reaches the deinterleaver at edge H+19, where edge H samples
+    // header symbol 89.
+    for (int after = 9; after <= 21; after++) begin
+      for (int cycles = 1; cycles <= 2; cycles++) begin
+        name = $sformatf("BIST of %0d cycles at edge H+%0d", cycles, after);
+        send(HEADER_32APSK, 90 + 40 * LANES, HEADER_END + after, cycles);
+        idle(300);
+        expect_idle(name);
+        expect_counts(name, after >= 19 ? 2 : 1, 0, after >= 11 ? 1 : 0, 0, 0);
+      end
+    end
 
     // Short BIST near a sym_sof at edge S. Edge a is S+offset, edge f is a+cycles, and a sof
     // is taken when sampled at edge a or earlier, or after edge f+2.

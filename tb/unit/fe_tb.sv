@@ -80,6 +80,7 @@ module fe_tb;
     .fe_valid(fe_valid),
     .fe_sof(fe_sof),
     .fe_eof(fe_eof),
+    .fe_cut(),
     .fe_modcod(fe_modcod),
     .fe_iq(fe_iq),
     .ev_frame_mod(ev_frame_mod),

@@ -21,9 +21,11 @@ module tb;
   frx_lane dut (
     .sym_clk(sym_clk),
     .rst_sym_n(rst_sym_n),
+    .bist_active(1'b0),
     .fe_valid(fe_valid),
     .fe_sof(fe_sof),
     .fe_eof(fe_eof),
+    .fe_cut(1'b0),
     .fe_modcod(fe_modcod),
     .fe_iq(fe_iq),
     .fe_rot(fe_rot),
@@ -31,6 +33,7 @@ module tb;
     .ln_valid(ln_valid),
     .ln_sof(ln_sof),
     .ln_eof(ln_eof),
+    .ln_cut(),
     .ln_modcod(ln_modcod),
     .ln_llr(ln_llr)
   );
