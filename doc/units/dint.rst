@@ -172,9 +172,11 @@ stays, so frames leave in the order they arrived. A long stall of ``ldpc_llr_rea
 frames but never mixes them. An ``ln_sof`` that arrives while the previous frame's last group
 is being written is also dropped and counted by ``ev_drop_busy``. Frames at the lanes are
 separated by a header less the front end's holding delay, more than 30 cycles, so this does
-not happen in operation. An ``ln_sof`` in the middle of a frame that is still being gathered
-abandons that frame without a count and starts the new one. The front end never sends such a
-frame.
+not happen in operation. A frame that the front end cuts short ends with ``ln_cut`` instead of
+``ln_eof``. The pulse abandons the frame that is being gathered, without a count because the
+front end counts it in TRUNCATED, and leaves the set at the write pointer free. An ``ln_sof`` in
+the middle of a frame that is still being gathered also abandons that frame without a count
+and starts the new one, but the cut always comes first in operation.
 
 While ``bist_active`` is high, the deinterleaver drops every frame in flight, keeps
 ``ldpc_llr_valid`` low, issues no bank request and ignores ``ln_*``. At the first cycle of

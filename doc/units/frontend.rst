@@ -277,9 +277,9 @@ values because ``(256 - g * m) >> 9 = -((g * m + 255) >> 9)``.
 Frame rules
 ~~~~~~~~~~~
 
-A frame is taken when ``cfg_rx_enable`` is 1 and ``bist_active`` is 0 in the cycle in which its
-``sym_sof`` is in the input register. A frame that is not taken produces no output and no event.
-Its symbols still advance ``theta``.
+A frame is taken when ``cfg_rx_enable`` is 1 in the cycle in which its ``sym_sof`` is in the
+input register and ``bist_active`` was 0 in the cycle before. A frame that is not taken produces
+no output and no event. Its symbols still advance ``theta``.
 
 .. list-table::
    :header-rows: 1
@@ -297,18 +297,33 @@ Its symbols still advance ``theta``.
      - nothing
      - ``ev_truncated``
    * - ``sym_sof`` after header symbol 89 of an accepted frame, before its last symbol
-     - data symbols up to the cut, without ``fe_eof``
+     - data symbols up to the cut, without ``fe_eof``, then ``fe_cut``
      - ``ev_frame_mod``, then ``ev_truncated``
    * - ``bist_active`` while a frame is in flight
      - nothing from then on, without ``fe_eof``
      - ``ev_abort_fe``
 
 A truncated or aborted frame can have reached the lanes in part, because the holding buffer is
-far shorter than a frame. It never ends with ``fe_eof``, so the next ``fe_sof`` or
-``bist_active`` tells the deinterleaver to drop it. A header whose frame is cut after symbol 89
-is still decoded and counted. While ``bist_active`` is high no frame starts, and the first
-``sym_sof`` after it falls starts the next frame. ``st_fe_busy`` is high while a taken frame is
-in its header or an accepted frame is still being sent.
+far shorter than a frame. It never ends with ``fe_eof``. A truncated frame ends instead with a
+pulse of ``fe_cut``, registered with ``ev_truncated`` when the cutting ``sym_sof`` leaves stage
+10, and the deinterleaver drops the frame when the pulse reaches it through the lanes. An
+aborted frame is dropped by every unit on ``bist_active`` itself. A header whose frame is cut
+after symbol 89 is still decoded and counted.
+
+Every cycle of ``bist_active`` returns the output state to idle and clears the take tags of the
+input register and the holding buffer, together with the pending estimate loads for the
+tracking. A frame dropped there never reaches the output state or the tracking again, however
+short the BIST, so it loads no seed if its header symbol 0 has not reached stage 8, and no
+estimate of its pilot blocks is applied. Each frame dropped is counted by one ``ev_abort_fe``
+pulse, in consecutive cycles from the first cycle of ``bist_active``. These are the frame at the
+output state and every taken ``sym_sof`` in the input register or the buffer. A header decision
+or a cut that the output state makes in a cycle before ``bist_active`` is counted as usual. While
+``bist_active`` is high no frame is taken, and the first ``sym_sof`` after it falls starts the
+next frame.
+
+``st_fe_busy`` is high while a taken ``sym_sof`` is in the holding buffer or the output state
+holds a frame, that is from the cycle after the ``sym_sof`` enters stage 1 until the header is
+rejected, the last data symbol is sent, the frame is cut or BIST drops it.
 
 Size
 ~~~~
@@ -361,6 +376,7 @@ pilots, a frame cut in its data, a frame cut in its header and a frame sent with
 that ``f`` turns negative. It holds a QPSK frame with five pilot blocks, a 32APSK frame, and a
 rejected header, a frame cut in its data and a frame cut in its header, each followed directly
 by a good frame. A third part sends two frames loud enough for the outer 32APSK ring to clip.
+This testbench keeps ``bist_active`` low.
 The generator stops with an error if ``f`` never changes sign at a block centre, or if no
 sample of -512 in an accepted frame is negated by the descrambler.
 
@@ -371,6 +387,17 @@ on, so every frame must keep the values that it took with its header. The bench 
 ``fe_*`` value of every data symbol and every event pulse with the model, checks that no
 control output is unknown after reset, and prints the header latency. It reads the vectors from
 ``build/fe``, or from the folder given by ``+vectors=DIR``.
+
+The frame drops that span the front end, the lanes and the deinterleaver are checked at the
+ports of the whole block by ``tb/unit/drop_tb.sv``, at one and two lanes, with headers from
+``tb/unit/drop_vectors.py``. Through the register port it reads STATUS and the counters ABORTED,
+TRUNCATED, FRAMES_32APSK, REJECT_DUMMY and REJECT_NORMAL after every case, and it counts the LLR
+beats. The cases are a 32APSK frame cut after 91, 300 or 3000 symbols by a dummy frame or by a
+frame that is not taken, a rejected header followed by a long pause, BIST in a header and
+between a header and its first data symbol, BIST of 1 or 2 cycles from 9 to 21 edges after the
+edge that samples header symbol 89, and BIST of 1, 2, 4 or 8 cycles from two edges before to 8
+edges after the edge that samples ``sym_sof``. Every case must leave STATUS at 0x10 and count
+exactly the frames that its timing gives.
 
 A fourth testbench (``tb/unit/track_tb.sv``) drives the tracking unit alone with four
 directed reference blocks: two pilot blocks of opposite sign, the second with a gap of 7
@@ -385,4 +412,4 @@ The front end handles one symbol per cycle and is verified at ``LANES`` = 1 only
 ``LANES`` = 2 the ports have their full width, but the header decoder and the tracking still
 take lane 0 alone, so that setting is not supported. The descrambler steps ``LANES`` times per
 cycle and gives lane l the rotation of step l, which elaborates at ``LANES`` = 2 but is not
-simulated there. The ``bist_active`` abort is not exercised by the unit testbench.
+simulated there.
