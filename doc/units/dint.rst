@@ -174,7 +174,9 @@ is being written is also dropped and counted by ``ev_drop_busy``. Frames at the 
 separated by a header less the front end's holding delay, more than 30 cycles, so this does
 not happen in operation. A frame that the front end cuts short ends with ``ln_cut`` instead of
 ``ln_eof``. The pulse abandons the frame that is being gathered, without a count because the
-front end counts it in TRUNCATED, and leaves the set at the write pointer free. An ``ln_sof`` in
+front end counts it in TRUNCATED, and leaves the set at the write pointer free. From the cycle
+after the front end cuts the frame until then, ``ln_cut_pending`` from lane 0 keeps
+``wr_active`` low, so ``st_dint_busy`` falls and a BIST in that time does not count the frame. An ``ln_sof`` in
 the middle of a frame that is still being gathered also abandons that frame without a count
 and starts the new one, but the cut always comes first in operation.
 
@@ -205,7 +207,7 @@ Internal signals
      - last word of the frame written; the set holds a frame
    * - ``wr_active``
      - write side, control
-     - a frame is being gathered or written
+     - a frame is being gathered or written and has not been cut
    * - ``set_busy``
      - control, write side
      - the set at the write pointer holds a frame

@@ -11,27 +11,28 @@ for bit.
 Ports
 ~~~~~
 
-=================  =====  ===  ===============================================
-signal             width  dir  meaning
-=================  =====  ===  ===============================================
-``sym_clk``        1      in   symbol clock
-``rst_sym_n``      1      in   synchronized reset, active low
-``bist_active``    1      in   BIST entry, clears the control pipeline
-``fe_valid``       1      in   a data symbol is present
-``fe_sof``         1      in   first data symbol of a frame
-``fe_eof``         1      in   last data symbol of a frame
-``fe_cut``         1      in   the frame being sent was cut short
-``fe_modcod``      5      in   MODCOD of the frame
-``fe_iq``          20     in   I in [19:10], Q in [9:0], signed
-``fe_rot``         24     in   zr in [23:12], zi in [11:0], signed
-``cfg_llr_shift``  16     in   LLR shift, 4 bits per modulation
-``ln_valid``       1      out  ``fe_valid`` delayed by 6 cycles
-``ln_sof``         1      out  ``fe_sof`` delayed, qualified by valid
-``ln_eof``         1      out  ``fe_eof`` delayed, qualified by valid
-``ln_cut``         1      out  ``fe_cut`` delayed by 6 cycles
-``ln_modcod``      5      out  ``fe_modcod`` delayed
-``ln_llr``         25     out  LLR of label bit b in [5b+4:5b]
-=================  =====  ===  ===============================================
+====================  =====  ===  ===============================================
+signal                width  dir  meaning
+====================  =====  ===  ===============================================
+``sym_clk``           1      in   symbol clock
+``rst_sym_n``         1      in   synchronized reset, active low
+``bist_active``       1      in   BIST entry, clears the control pipeline
+``fe_valid``          1      in   a data symbol is present
+``fe_sof``            1      in   first data symbol of a frame
+``fe_eof``            1      in   last data symbol of a frame
+``fe_cut``            1      in   the frame being sent was cut short
+``fe_modcod``         5      in   MODCOD of the frame
+``fe_iq``             20     in   I in [19:10], Q in [9:0], signed
+``fe_rot``            24     in   zr in [23:12], zi in [11:0], signed
+``cfg_llr_shift``     16     in   LLR shift, 4 bits per modulation
+``ln_valid``          1      out  ``fe_valid`` delayed by 6 cycles
+``ln_sof``            1      out  ``fe_sof`` delayed, qualified by valid
+``ln_eof``            1      out  ``fe_eof`` delayed, qualified by valid
+``ln_cut``            1      out  ``fe_cut`` delayed by 6 cycles
+``ln_cut_pending``    1      out  ``fe_cut`` or a cut in any stage
+``ln_modcod``         5      out  ``fe_modcod`` delayed
+``ln_llr``            25     out  LLR of label bit b in [5b+4:5b]
+====================  =====  ===  ===============================================
 
 The control outputs are reset. Every cycle of ``bist_active`` clears the valid, sof, eof and
 cut stages, so no row of a frame that BIST drops leaves the lane after ``bist_active`` falls.

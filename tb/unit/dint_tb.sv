@@ -72,6 +72,7 @@ module dint_tb #(
     .ln_sof       (ln_sof),
     .ln_eof       (ln_eof),
     .ln_cut       (1'b0),
+    .ln_cut_pending (1'b0),
     .ln_modcod    (ln_modcod),
     .ln_llr       (ln_llr),
     .set_busy     (dint_set_busy),

@@ -252,6 +252,18 @@ module drop_tb;
     expect_counts(name, 0, 1, 1, 0, 0);
     cfg_write_word(REG_CONTROL, 32'h1);
 
+    // BIST while a cut travels from the front end to the deinterleaver. The cut is made at edge
+    // S+11, where edge S samples the cutting sym_sof, and the cut frame then counts in TRUNCATED
+    // alone. Before that edge it is still in flight in the front end and the deinterleaver.
+    for (int after = 9; after <= 19; after++) begin
+      name = $sformatf("32APSK frame cut at edge S and BIST of 2 cycles at edge S+%0d", after);
+      send(HEADER_32APSK, 300, 0, 0);
+      send(HEADER_DUMMY, 90, after, 2);
+      idle(300);
+      expect_idle(name);
+      expect_counts(name, after >= 11 ? 1 : 3, after >= 11 ? 1 : 0, 1, 0, 0);
+    end
+
     // rejected headers followed by a pause
     name = "normal FECFRAME header, then a pause";
     send(HEADER_NORMAL, 90, 0, 0);

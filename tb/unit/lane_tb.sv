@@ -34,6 +34,7 @@ module tb;
     .ln_sof(ln_sof),
     .ln_eof(ln_eof),
     .ln_cut(),
+    .ln_cut_pending(),
     .ln_modcod(ln_modcod),
     .ln_llr(ln_llr)
   );
