@@ -341,9 +341,9 @@ trades spare time for area and always ends close to the period, so the modules a
      - Cells at 7.97 ns
      - Registers
    * - ``frx_sym_in``
-     - 1022
-     - 1029
-     - 447
+     - 1134
+     - 1136
+     - 452
    * - ``frx_hdr_dec``
      - 5942
      - 5988
