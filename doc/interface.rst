@@ -602,7 +602,9 @@ of the configuration. The ``sym_clk`` copy of SEED follows SEED with every trans
 takes the copy as it stands.
 
 A taken frame loads the seed when a load is pending at the moment its header symbol 0 reaches the
-tracking, and the load is then no longer pending. Header symbol 0 still advances the phase by the
+tracking, and the load is then no longer pending. A frame that BIST drops before that moment,
+because its ``sym_sof`` was sampled from edge a-7 to edge a (see `BIST port`_), leaves the load
+pending. Header symbol 0 still advances the phase by the
 old F, and every later symbol by the seed, until the frame's first pilot block corrects F. A read
 in that time returns the seed. Frames that are not taken leave the load pending. A rejected or
 truncated frame uses the load like any other taken frame. A pilot block corrects F at the 65th
@@ -681,6 +683,15 @@ low again.
   are dropped and counted in ABORTED. A beat that moved at edge a+1 or earlier belongs to its
   frame as usual, so a frame that had started at the LDPC or deframer port ends there without
   its eof beat. Functional traffic restarts at the first ``sym_sof`` sampled after edge f+2.
+* A ``sym_sof`` sampled at edge a is taken, and its frame is then dropped and counted in
+  ABORTED. None sampled from edge a+1 to edge f+2 is taken.
+* A header is decided at the 11th edge after the edge that samples header symbol 89, and a cut
+  is made at the 11th edge after the edge that samples the cutting ``sym_sof``. A decision or
+  cut made at edge a or earlier is counted in FRAMES, REJECT or TRUNCATED as usual. An accepted
+  frame then counts in ABORTED as well, once for the front end and once more for the
+  deinterleaver when edge a is the 19th edge after header symbol 89 or later. A rejected or cut
+  frame counts nowhere else. A cut not yet made at edge a is never made, and the frame that it
+  would have cut counts in ABORTED instead of TRUNCATED, once for each unit that held it.
 * An access whose ``bist_men`` is sampled high at edge n is carried out if and only if
   ``bist_en`` is sampled high at edges n-1, n and n+1. The controller therefore starts one
   cycle after raising ``bist_en`` and ends one cycle before dropping it. Other accesses are

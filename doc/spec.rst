@@ -273,10 +273,10 @@ On ``cfg_clk`` a write stores SEED in ``seed_q`` (reset 0) and sets ``seed_writt
 ``seed_pending_q`` resets to 1, which is the load that ``sym_rst_n`` requests, and on each
 arrival becomes LOAD when CANCEL is set and LOAD or its old value otherwise.
 
-``frx_sym_in`` marks header symbol 0 of a taken frame as it reaches the tracking at stage 8
-(``trk_start``). In that symbol's cycle ``frx_track`` loads ``f`` with ``seed_sym_q`` if
-``seed_pending_q`` is set, while the phase still advances by the old ``f``, and the pending flag
-clears. A round that arrives at the same edge is not seen by that frame and leaves the flag at
+``frx_sym_in`` marks header symbol 0 of a taken frame that BIST has not dropped as it reaches
+the tracking at stage 8 (``trk_start``). In that symbol's cycle ``frx_track`` loads ``f`` with
+``seed_sym_q`` if ``seed_pending_q`` is set, while the phase still advances by the old ``f``, and
+the pending flag clears. A round that arrives at the same edge is not seen by that frame and leaves the flag at
 its LOAD. A FREQUENCY read goes through the access handshake like a STATUS read.
 ``sym_frequency_q`` takes ``f`` at the edge at which the request reaches ``sym_clk``, and the
 ``cfg_clk`` side answers with it sign-extended. Like ``sym_rdata_q`` it has no reset.

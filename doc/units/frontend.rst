@@ -408,8 +408,10 @@ after the last symbol of the block before. In every cycle it checks the phasor a
 Limits
 ~~~~~~
 
-The front end handles one symbol per cycle and is verified at ``LANES`` = 1 only. At
-``LANES`` = 2 the ports have their full width, but the header decoder and the tracking still
-take lane 0 alone, so that setting is not supported. The descrambler steps ``LANES`` times per
-cycle and gives lane l the rotation of step l, which elaborates at ``LANES`` = 2 but is not
-simulated there.
+The front end takes ``LANES`` symbols per cycle, with ``LANES`` = 1 in ``frx`` and 2 in
+``frx_x2``, and both are delivered. At two lanes the header decoder takes each
+PLS pair in one cycle, the tracking turns and correlates both lanes, and the descrambler gives
+lane l the rotation of step l (specification, Two-lane derivative). The unit testbenches
+``tb/unit/fe_x2_tb.sv`` and ``fe_hdr_x2_tb.sv`` run the front end at two lanes, and the
+top-level bench runs ``frx_x2``, which is synthesized, laid out and signed off. No other value
+of ``LANES`` is supported.
