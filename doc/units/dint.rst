@@ -185,8 +185,10 @@ While ``bist_active`` is high, the deinterleaver drops every frame in flight, ke
 ``ldpc_llr_valid`` low, issues no bank request and ignores ``ln_*``. ``frx_dint_ctl`` counts
 the frames in flight and pulses ``ev_abort_dint`` once per frame in consecutive cycles. The
 frame being written and one frame for each set that holds one are counted at the first cycle
-of ``bist_active``. A frame whose set has been released and whose ``ldpc_llr_eof`` beat has not
-been taken is counted at the second cycle, also while the next frame is already being read.
+of ``bist_active``. A frame that is dropped in that cycle because its set is busy is counted
+there as the frame being written and gives no ``ev_drop_busy`` pulse. A frame whose set has
+been released and whose ``ldpc_llr_eof`` beat has not been taken is counted at the second
+cycle, also while the next frame is already being read.
 Its eof beat can still be taken at the first edge of ``bist_active``, and the frame is then
 delivered and not counted. Both sets are released and both pointers return to set A. The next
 frame starts at the next ``ln_sof`` after ``bist_active`` falls.
@@ -306,7 +308,7 @@ and check the round trip, the word counts, the padding and that the aligned read
 same beats as the codeword order.
 
 The unit testbench (``tb/unit/dint_tb.sv``) joins the three modules with six SRAM wrappers and
-the PDK's SRAM model. It feeds 19 frames (25 at two lanes) of random LLRs of every modulation
+the PDK's SRAM model. It feeds 22 frames (28 at two lanes) of random LLRs of every modulation
 back to back, with a 90-cycle header gap and the pilot gaps, and checks every beat against the
 model. The ready is held high for the first frames, then high at random in 70% of the cycles,
 then low from the start of one frame until a frame has been dropped, then high at random in 90%
@@ -316,6 +318,12 @@ frame by its first beat and checks that every frame that is not delivered is cou
 exactly one ``ev_drop_busy`` or ``ev_abort_dint`` pulse, that exactly one frame is dropped
 by the stall, that a beat holds while valid and not ready, that no control output is unknown
 after reset, and that no bank request or valid beat appears during ``bist_active``.
+
+Three frames near the end raise ``bist_active`` in the cycle where a frame is dropped because
+its set is busy. The ready is held low from the start of the second frame, so the first two
+stay in both sets and the third is dropped at its first data word. This ``bist_active`` must
+give exactly three ``ev_abort_dint`` pulses and no ``ev_drop_busy`` pulse, and the testbench
+checks that the drop fell in its first cycle.
 
 The last three frames raise ``bist_active`` twice more, each time with the last beats of a held
 frame waiting at the output. The ready is held high from the first beat of a held frame until

@@ -164,7 +164,7 @@ module dint_tb #(
   end
 
   // vectors from the model
-  logic [23:0]  frame_info [MAX_FRAMES];
+  logic [27:0]  frame_info [MAX_FRAMES];
   logic [24:0]  row_values [MAX_ROWS];
   logic [119:0] beat_values [MAX_FRAMES*BEATS];
   int           frames;
@@ -177,7 +177,7 @@ module dint_tb #(
     $readmemh({vectors, "/rows.hex"}, row_values);
     $readmemh({vectors, "/beats.hex"}, beat_values);
     frames = 0;
-    while (frames < MAX_FRAMES && !$isunknown(frame_info[frames]) && frame_info[frames] != 24'd0)
+    while (frames < MAX_FRAMES && !$isunknown(frame_info[frames]) && frame_info[frames] != 28'd0)
       frames++;
     if (frames == 0)
       $fatal(1, "no vectors in %s", vectors);
@@ -195,6 +195,8 @@ module dint_tb #(
   int held_taken = 0;
   int held_limit = 0;
   bit ready_at_bist = 0;
+  bit drop_hold = 0;
+  int drops_at_bist = 0;
 
   task automatic report(input string message);
     errors++;
@@ -216,6 +218,8 @@ module dint_tb #(
       rows = int'(frame_info[f][15:0]);
       repeat (90 / LANES) @(posedge clk);
       input_frame = f;
+      if (f + 1 < frames && frame_info[f + 1][24])
+        drop_hold = 1;
       for (int r = 0; r < rows; r += LANES) begin
         if (r > 0 && r % 1440 == 0) begin
           ln_valid <= 1'b0;
@@ -233,6 +237,25 @@ module dint_tb #(
           bist_active <= 1'b1;
           repeat (40) @(posedge clk);
           bist_active <= 1'b0;
+          break;
+        end
+        // bist in the cycle where the marked frame is dropped at its first word
+        if (frame_info[f][24] && r + LANES == ((modcod <= 5'd11) ? 6 : 12)) begin
+          int drops_before;
+          int aborts_before;
+          drops_before = drops;
+          aborts_before = aborts;
+          ln_valid <= 1'b0;
+          bist_active <= 1'b1;
+          repeat (40) @(posedge clk);
+          bist_active <= 1'b0;
+          drop_hold = 0;
+          if (drops_at_bist != 1)
+            report("no busy drop in the first cycle of bist");
+          // the two held frames and the dropped one, each counted once and by bist alone
+          if (drops - drops_before != 0 || aborts - aborts_before != 3)
+            report($sformatf("busy drop at bist counted %0d busy drops and %0d aborts, expected 0 and 3",
+                             drops - drops_before, aborts - aborts_before));
           break;
         end
         // bist after a marked frame, with the last beats of a held frame waiting at the output
@@ -305,7 +328,7 @@ module dint_tb #(
 
     if (input_frame >= 0 && frame_info[input_frame][23])
       share_phase = 1;
-    if (held_taken > 0)
+    if (held_taken > 0 || drop_hold)
       share_phase = 0;
     if (ready_at_bist) begin
       ldpc_llr_ready <= 1'b1;
@@ -314,6 +337,8 @@ module dint_tb #(
       ldpc_llr_ready <= 1'b0;
     end else if (held_taken > 0) begin
       ldpc_llr_ready <= 1'b1;
+    end else if (drop_hold) begin
+      ldpc_llr_ready <= 1'b0;
     end else if (share_phase) begin
       ldpc_llr_ready <= ($urandom % 10) < 7;
     end else if (stall_release > 0) begin
@@ -454,6 +479,8 @@ module dint_tb #(
         report("write and read to one bank in one cycle");
       if (bist_seen && (bank_req != 6'd0 || ldpc_llr_valid))
         report("bank request or valid beat during bist");
+      if (bist_active && !bist_seen && u_dint_wr.drop_busy)
+        drops_at_bist++;
       // every word of a group written before the next group completes
       if (u_dint_wr.group_done && u_dint_wr.write_busy && !(u_dint_wr.wr_req && u_dint_wr.column_end))
         report($sformatf("group of modcod %0d complete before its column %0d of the group before",

@@ -23,6 +23,11 @@ HELD_MARK = 1 << 22
 BIST_MARK = 1 << 21
 TAIL_FRAMES = [(20, HELD_MARK), (5, BIST_MARK), (26, HELD_MARK | BIST_MARK)]
 
+# before them, bist rises in the cycle where a frame is dropped because both sets still hold
+# the two frames before it
+DROP_MARK = 1 << 24
+DROP_FRAMES = [(4, 0), (14, 0), (19, DROP_MARK)]
+
 
 def random_rows(modcod, rng):
     m = BITS_PER_SYMBOL[modulation(modcod)]
@@ -46,7 +51,7 @@ def main():
     frames = [(modcod, 0) for modcod in FRAMES]
     if args.lanes == 2:
         frames += [(modcod, SHARE_MARK) for modcod in SHARE_FRAMES]
-    frames += TAIL_FRAMES
+    frames += DROP_FRAMES + TAIL_FRAMES
     for modcod, mark in frames:
         rows = random_rows(modcod, rng)
         m = BITS_PER_SYMBOL[modulation(modcod)]
