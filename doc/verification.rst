@@ -6,7 +6,7 @@ reference model. It was written from the interface specification and the specifi
 from the RTL. It instantiates the design once as ``dut`` with its default parameters (LANES =
 1), never reaches inside it, and uses no DPI and no file output. The unit testbenches under
 ``tb/unit`` cover what the ports cannot show, such as the header latency at the lanes. They
-test the RTL in ``rtl/``, which holds release 2.1's function. The front-end and tracking
+test the RTL in ``rtl/``. The front-end and tracking
 benches hold the seed inputs at 0, and the register-port bench drives a tracking word, reads it
 back sign-extended at 0x06 and expects ID 0x4652_5804.
 
@@ -36,6 +36,34 @@ flag of the interface specification and its rows in Resets and Where requests me
      - The flag is set by one refused edge before each reset, kept at edges 1 and 2 after the
        pin falls, 0 from edge 3 (at once in test mode), 0 in reset, and still 0 after the
        release while beats are taken at the first edge at which they are offered.
+
+The rules for frames that a cut or BIST drops, the busy bits and ABORTED are checked in unit
+benches, at one and two lanes each, because the locked top-level cases do not place BIST or a
+cut at the edges where these rules differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bench
+     - Checks of dropped frames
+   * - ``drop``
+     - Runs the whole block at its ports and reads STATUS, ABORTED, TRUNCATED, FRAMES_32APSK,
+       REJECT_DUMMY and REJECT_NORMAL through the register port after every case. A 32APSK
+       frame is cut after 91, 300 or 3000 symbols, a rejected header is followed by a long
+       pause, and BIST of 1 to 8 cycles is swept across the edges around a ``sym_sof``, inside
+       a header and as the first data symbols reach the lanes. Every case must leave STATUS at
+       0x10, count exactly the frames that its timing gives and send no LLR of a dropped frame.
+   * - ``dint``
+     - BIST with one frame waiting at the output and the next held whole in the other set
+       counts 2, a frame whose eof beat leaves at the first edge of BIST counts 0, and a frame
+       dropped for a busy set in the first cycle of BIST counts in ABORTED alone.
+   * - ``bch``
+     - ``st_bch_busy`` stays high while the last beats wait for ``dfr_ready`` and until the
+       ``dfr_eof`` beat is taken, and no deframer beat is taken while it is low. BIST counts a
+       frame whose last beats wait at the port and a return whose start waits for a buffer.
+       Returns with a MODCOD without a short code, and one-beat returns, are taken at one beat
+       per cycle while both buffers are held.
 
 Testbench
 ---------
