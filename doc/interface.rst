@@ -371,7 +371,9 @@ one. The codeword order of each modulation is specified in the section Deinterle
 specification. In port terms, in both macros, the first data word is due at the 19th edge after
 the edge that samples frame symbol 101 (95 in QPSK), and gaps in ``sym_valid`` after that
 symbol do not move it. The set is the one of the kept frame before last, and the frame is kept
-when that set is freed at the 18th edge or earlier:
+when that set is freed at the 18th edge or earlier. A frame whose first data word falls due at
+edge a+2 of a BIST entry (see `BIST port`_) is dropped by BIST and counted in ABORTED, not in
+DROP_BUSY. The set is freed as follows:
 
 * In ``frx`` the set is freed when its frame's beat 674 enters the output register or the skid
   entry, which is at the latest the edge after which that beat is first offered.
