@@ -319,6 +319,51 @@ from those of run R48.
      - 8.180
      - 7.947
 
+Release 4.2
+-----------
+
+Release 4.2 corrects how both macros count and report frames that a cut or BIST drops, and lets
+a failed return pass the LDPC port without waiting for a BCH buffer. Every LLR and deframer
+beat, the header latency, the registers' addresses and fields, the pins and the outlines stay
+as in release 4.1, and ID still reads 0x4652_5804. The RTL changes, so both macros are
+synthesized and laid out again (run R50). For the chip it changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 4.2 against release 4.1
+   * - STATUS
+     - FE_BUSY falls once a rejected header is decided and when BIST drops the frame, where it
+       stayed 1 until the next symbol. DINT_BUSY falls after a cut, where it stayed 1 until the
+       next accepted frame. BCH_BUSY holds until the ``dfr_eof`` beat is taken, so software
+       that waits for STATUS to show no frame in flight (before it changes LLR_SHIFT) now sees
+       the block idle after a cut and no longer sees it idle while deframer beats wait.
+   * - ABORTED
+     - Every frame that BIST drops counts once in each unit that held it, as specified: a
+       frame taken at edge a, a frame at the LLR output beside a full bank set, a frame whose
+       last deframer beats wait and a return whose start waits for a buffer now count. A cut
+       frame counts in TRUNCATED alone, and a frame dropped for a busy set in the first cycle
+       of BIST in ABORTED alone.
+   * - BIST and frame starts
+     - A short BIST after a taken ``sym_sof`` now drops that frame, which release 4.1 could
+       still decode and send. A frame whose ``sym_sof`` is sampled from edge a-7 to edge a
+       leaves a pending seed load to the next taken frame.
+   * - LDPC return port
+     - A return with a MODCOD without a short code is taken at one beat per cycle and
+       discarded while both BCH buffers are held, where release 4.1 held ``ldpc_hard_ready``
+       low until a buffer was free. A BCH buffer is released when the deframer takes the frame's
+       ``dfr_eof`` beat instead of when the frame's last beat enters the output FIFO, so a
+       return that waits for a buffer is taken a few cycles later. The two-lane BCH frame
+       period is 1,044 cycles (release 4.1: 1,043).
+   * - Views
+     - All new, from run R50: GDS, the LEF's obstructions, the Liberty models, the netlist, the
+       SPEF and the clock arrivals in the constraints. The outline and every pin of both LEFs
+       stay release 4.1's (``make lef-compare``).
+   * - Sign-off
+     - FIGURES_SIGNOFF
+
 Physical
 --------
 

@@ -621,8 +621,8 @@ Timing exceptions
 
 Every path inside one clock domain is timed at that clock's period in both modes. Exceptions
 cover only the crossings between ``sym_clk`` and ``cfg_clk`` and the two reset pins, and case
-settings hold the test inputs. Sign-off counts 14 exceptions in run R10, four case settings and
-ten path exceptions. The path exceptions cover 2,608 endpoints when each one's endpoints are
+settings hold the test inputs. Sign-off counts 14 exceptions in run R50, four case settings and
+ten path exceptions. The path exceptions cover 2,724 endpoints when each one's endpoints are
 added up, so an endpoint under a bound and under the matching hold exception counts twice.
 
 .. list-table:: Exceptions of the functional mode (``constraints/func.sdc``)
@@ -633,45 +633,47 @@ added up, so an endpoint under a bound and under the matching hold exception cou
      - Endpoints
      - Endpoints covered
      - Written reason
-   * - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode`` (lines 13 and 14)
+   * - ``set_case_analysis 0`` on ``scan_en`` and on ``test_mode`` (lines 14 and 15)
      - none
      - a constant, not a path
      - scan stays idle, so shift paths and the reset bypass are left to the shift mode
    * - ``set_max_delay 3.0 -ignore_clock_latency -from`` ``sym_rst_n`` and ``cfg_rst_n``
-       (line 81)
+       (line 82)
      - 6
      - D of ``u_rst_sym.stage1_q`` and ``u_rst_cfg.stage1_q``, and two gate inputs of each
        synchronizer's ``test_mode`` bypass, where ``test_mode`` = 0 ends the path
      - the reset pins are asynchronous and reach only the first stage of their own
        synchronizer, so their delay is bounded to the synchronizer beside the pin
-   * - ``set_false_path -hold`` from the same pins (line 82)
+   * - ``set_false_path -hold`` from the same pins (line 83)
      - 6
-     - as line 81
-     - as line 81, and hold is not checked
+     - as line 82
+     - as line 82, and hold is not checked
    * - ``set_max_delay`` of one ``sym_clk`` period ``-ignore_clock_latency`` from
-       ``cfg_clk`` to ``sym_clk`` (line 86)
-     - 614
+       ``cfg_clk`` to ``sym_clk`` (line 87)
+     - 643
      - ``u_regs``: the 17 event counters ``count_q`` (544), cleared by a request held on
-       ``cfg_clk``, the read word ``sym_rdata_q`` (32), the configuration copies
-       ``llr_shift_sym_q`` (16), ``scramble_root_sym_q`` (18), ``rx_enable_sym_q`` and
-       ``scramble_bypass_sym_q``, and the first stages of ``u_sync_sym_req`` and
-       ``u_sync_xfer_req``
+       ``cfg_clk``, and the enables of their clock gate and its two branch gates (3), the read
+       word ``sym_rdata_q`` (32), the configuration copies ``llr_shift_sym_q`` (16),
+       ``scramble_root_sym_q`` (18), ``rx_enable_sym_q`` and ``scramble_bypass_sym_q``, the seed
+       copy ``seed_sym_q`` (24) and its pending flag ``seed_pending_q``, and the first stages of
+       ``u_sync_sym_req`` and ``u_sync_xfer_req``. ``u_dint_rd``: the LDPC stall flag
+       ``stall_q``, cleared by the same request as the counters
      - configuration and status cross through two-flop synchronizers and held data, so each
        path is bounded to one symbol clock period
-   * - ``set_false_path -hold`` from ``cfg_clk`` to ``sym_clk`` (line 87)
-     - 614
-     - as line 86
-     - as line 86, and hold is not checked
+   * - ``set_false_path -hold`` from ``cfg_clk`` to ``sym_clk`` (line 88)
+     - 643
+     - as line 87
+     - as line 87, and hold is not checked
    * - ``set_max_delay`` of one ``sym_clk`` period ``-ignore_clock_latency`` from
-       ``sym_clk`` to ``cfg_clk`` (line 88)
+       ``sym_clk`` to ``cfg_clk`` (line 89)
      - 35
      - ``u_regs``: the port read data ``rdata_q`` (32) and the first stages of
        ``u_sync_alive``, ``u_sync_sym_ack`` and ``u_sync_xfer_ack``
-     - as line 86
-   * - ``set_false_path -hold`` from ``sym_clk`` to ``cfg_clk`` (line 89)
+     - as line 87
+   * - ``set_false_path -hold`` from ``sym_clk`` to ``cfg_clk`` (line 90)
      - 35
-     - as line 88
-     - as line 86, and hold is not checked
+     - as line 89
+     - as line 87, and hold is not checked
 
 .. list-table:: Exceptions of the shift mode (``constraints/shift.sdc``)
    :header-rows: 1
@@ -687,18 +689,18 @@ added up, so an endpoint under a bound and under the matching hold exception cou
      - scan shift with the reset synchronizers bypassed
    * - ``set_max_delay`` of one shift period (40 ns) ``-ignore_clock_latency`` from
        ``cfg_clk`` to ``sym_clk`` (line 48)
-     - 614
-     - as line 86 of the functional mode
+     - 643
+     - as line 87 of the functional mode
      - functional data still crosses the clocks through the scan flip-flops' data inputs,
        which ``scan_en`` deselects, so what remains is bounded to one shift period
    * - ``set_false_path -hold`` from ``cfg_clk`` to ``sym_clk`` (line 49)
-     - 614
+     - 643
      - as line 48
      - as line 48, and hold is not checked
    * - ``set_max_delay`` of one shift period ``-ignore_clock_latency`` from ``sym_clk`` to
        ``cfg_clk`` (line 50)
      - 35
-     - as line 88 of the functional mode
+     - as line 89 of the functional mode
      - as line 48
    * - ``set_false_path -hold`` from ``sym_clk`` to ``cfg_clk`` (line 51)
      - 35
@@ -740,7 +742,7 @@ because the pin's input delay gives the bound a reference edge. The script repor
 the asynchronous pins of the flow settings (``asynchronous_ports``) apart and does not fail on
 them.
 
-.. list-table:: ``make exceptions`` on the routed database of run R10
+.. list-table:: ``make exceptions`` on the routed database of run R50
    :header-rows: 1
 
    * - Mode
@@ -749,18 +751,18 @@ them.
      - Endpoints covered, added up
      - ``sym_clk`` to ``sym_clk`` paths covered
    * - func
-     - 16,830
+     - 17,037
      - 6
-     - 1,310
+     - 1,368
      - 0
    * - shift
-     - 15,114
+     - 14,937
      - 4
-     - 1,298
+     - 1,356
      - 0
 
-Each exception covers the same number of endpoints as the sign-off of run R10 records for it,
-and the two modes add up to its 2,608. Each mode takes about 5 s. The bad input of ``make test-exceptions``
+Each exception covers the same number of endpoints as the sign-off of run R50 records for it,
+and the two modes add up to its 2,724. Each mode takes about 5 s. The bad input of ``make test-exceptions``
 (``tests/cases/checks/exceptions_bad.v`` and ``exceptions_bad.sdc``) holds a false path between
 two ``sym_clk`` flip-flops beside a bounded crossing and a bounded reset pin. The check reports
 the path from ``launch_reg/Q`` to ``capture_reg/D`` on both sides and exits 1.
