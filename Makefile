@@ -14,6 +14,7 @@ SYM_PERIOD ?= 7.69
 SIGNOFF_CONFIG := signoff/frx_130.toml
 GRADE_CONFIGS := signoff/frx_130.toml signoff/frx.toml
 LEVEL_SETTINGS :=
+LEVEL_PINS :=
 else ifeq ($(LEVEL),frx_x2)
 TOP := frx_x2
 FLOW ?= build/x2
@@ -22,6 +23,7 @@ SYM_PERIOD ?= 8.47
 SIGNOFF_CONFIG := signoff/frx_x2.toml
 GRADE_CONFIGS := signoff/frx_x2.toml
 LEVEL_SETTINGS := flow/settings_frx_x2.tcl
+LEVEL_PINS := flow/pins_x2.txt
 VIEWS ?= build/views_x2
 RESULTS ?= build/results_x2
 HANDOFF_GRADES ?= frx_x2:8.47
@@ -64,7 +66,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 # floorplan, scan flops and power grid
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl flow/version_ties.tcl $(LEVEL_SETTINGS)
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/pins.txt flow/scan_swap.tcl flow/pdn.tcl flow/version_ties.tcl $(LEVEL_SETTINGS) $(LEVEL_PINS)
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth/$(TOP).v FORCE
 	@$(PYTHON) scripts/stamp.py $@ SYM_PERIOD=$(SYM_PERIOD) $< $(FUNC_SDC) $(SHIFT_SDC) $(FLOORPLAN_SCRIPTS)

@@ -7,8 +7,9 @@ set core_height_um 1912.68
 set die_width_um 2693.76
 set die_height_um 1935.36
 
-# no earlier release fixes this macro's pins, so they are placed by edge
-set pin_table {}
+# pins where release 4.0 had them, so the chip's floorplan takes the macro unchanged; placing them by edge
+# follows the netlist and moved 506 of them after an RTL change (run R50)
+set pin_table pins_x2.txt
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set clock_pin_size_um {0.72 0.2}

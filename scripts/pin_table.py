@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the signal pins of a routed DEF as a table of layers and rectangles for the floorplan."""
+"""Write the signal pins of a routed DEF, or of a LEF summary, as a table of layers and rectangles for the floorplan."""
 
 import argparse
 import re
@@ -55,15 +55,35 @@ def read_pins(path):
     return pins
 
 
+def read_summary(path):
+    pins = []
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if not fields or fields[0] != "pin" or fields[1] in ("VDD", "VSS"):
+                continue
+            if len(fields) != 8:
+                raise SystemExit(f"pin_table: unreadable line in {path}: {line.strip()}")
+            pins.append((fields[1], fields[3], [float(value) for value in fields[4:8]]))
+    if not pins:
+        raise SystemExit(f"pin_table: {path} has no signal pins")
+    names = [name for name, _, _ in pins]
+    if len(set(names)) != len(names):
+        raise SystemExit(f"pin_table: {path} gives a pin more than one shape")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="a routed DEF, or a LEF summary written by scripts/lef_compare.py --summarize")
+    parser.add_argument("--summary", action="store_true", help="read a LEF summary, whose origin is the die's")
     parser.add_argument("--source", required=True, help="the release and run that wrote the DEF, for the header")
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
-    pins = read_pins(options.def_file)
+    pins = read_summary(options.def_file) if options.summary else read_pins(options.def_file)
+    kind = "the LEF summary" if options.summary else "the routed DEF"
     with open(options.output, "w") as target:
-        target.write(f"# written by scripts/pin_table.py from the routed DEF of {options.source}\n")
+        target.write(f"# written by scripts/pin_table.py from {kind} of {options.source}\n")
         target.write("# pin layer x1 y1 x2 y2 (um)\n")
         for name, layer, box in pins:
             target.write(f"{name} {layer} " + " ".join(f"{value:.3f}" for value in box) + "\n")
