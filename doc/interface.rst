@@ -372,8 +372,8 @@ specification. In port terms, in both macros, the first data word is due at the 
 the edge that samples frame symbol 101 (95 in QPSK), and gaps in ``sym_valid`` after that
 symbol do not move it. The set is the one of the kept frame before last, and the frame is kept
 when that set is freed at the 18th edge or earlier. A frame whose first data word falls due at
-edge a+2 of a BIST entry (see `BIST port`_) is dropped by BIST and counted in ABORTED, not in
-DROP_BUSY. The set is freed as follows:
+edge a+1 of a BIST entry (see `BIST port`_) or later is dropped by BIST and counted in ABORTED,
+not in DROP_BUSY. The set is freed as follows:
 
 * In ``frx`` the set is freed when its frame's beat 674 enters the output register or the skid
   entry, which is at the latest the edge after which that beat is first offered.
@@ -612,8 +612,10 @@ in that time returns the seed. Frames that are not taken leave the load pending.
 truncated frame uses the load like any other taken frame. A pilot block corrects F at the 65th
 symbol after its last one (symbol 1630 of the frame for the first block), if the frame is still
 running there (neither cut nor dropped by BIST), and a rejected frame has no pilot blocks
-processed. The next frame therefore starts from the seed only when the loading frame was
-rejected, or was truncated or dropped by BIST before its symbol 1630.
+processed. A correction whose 65th symbol is sampled from edge a-7 to edge a of a BIST entry is
+not applied. The next frame therefore starts from the seed only when the loading frame was
+rejected, truncated before its symbol 1630, or dropped by BIST before its first correction was
+applied.
 
 Loads are decided in the ``sym_clk`` domain. Let edge A be the ``cfg_clk`` edge at which
 ``cfg_ack`` of the write rises, and edge S the ``sym_clk`` edge that samples a frame's
@@ -691,9 +693,10 @@ low again.
   is made at the 11th edge after the edge that samples the cutting ``sym_sof``. A decision or
   cut made at edge a or earlier is counted in FRAMES, REJECT or TRUNCATED as usual. An accepted
   frame then counts in ABORTED as well, once for the front end and once more for the
-  deinterleaver when edge a is the 19th edge after header symbol 89 or later. A rejected or cut
-  frame counts nowhere else. A cut not yet made at edge a is never made, and the frame that it
-  would have cut counts in ABORTED instead of TRUNCATED, once for each unit that held it.
+  deinterleaver when edge a is the 18th edge after the edge that samples data symbol 90, or
+  later. A rejected or cut frame counts nowhere else. A cut not yet made at edge a is never
+  made, and the frame that it would have cut counts in ABORTED instead of TRUNCATED, once for
+  each unit that held it.
 * An access whose ``bist_men`` is sampled high at edge n is carried out if and only if
   ``bist_en`` is sampled high at edges n-1, n and n+1. The controller therefore starts one
   cycle after raising ``bist_en`` and ends one cycle before dropping it. Other accesses are

@@ -138,9 +138,7 @@ ends the run.
      - After ``ldpc_llr_ready`` has refused a beat at 8 or more edges in a row, the first pause
        inside the frame that follows lasts at most 5 cycles, or 6 before beat 168 of a 16APSK
        frame. This is checked wherever such a stall occurs, and ``returns`` makes them on
-       purpose. The bench allows the sixth cycle before beat 169 (``APSK16_PAUSE_BEAT``), one
-       beat later than the rule, so a 6-cycle pause before beat 168 would fail it. No run of the
-       bench meets such a pause after a long stall.
+       purpose. No run of the bench meets such a pause after a long stall.
    * - Output timing
      - Every output changes only at an edge of its own clock, since all outputs are
        registered. This also catches a reset that reaches an output between edges (DR-07).
