@@ -560,61 +560,61 @@ stage does on its own aims. ``make reset-tree`` (``flow/reset_report.tcl``) meas
 database at the slow, typical and fast corners, each in a session of its own, and fails on a
 missed aim (checks, section Reset distribution).
 
-.. list-table:: Reset distribution on the routed databases, before (run R44, on the databases of release run R43) and after (run R48)
+.. list-table:: Reset distribution on the routed databases, before (run R44, on the databases of release run R43) and in release 4.2 (run R52)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
    * - Figure
      - ``frx``, R44
-     - ``frx``, R48
+     - ``frx``, R52
      - ``frx_x2``, R44
-     - ``frx_x2``, R48
+     - ``frx_x2``, R52
    * - ``sym_clk`` clear net: buffers, levels, longest string
      - 292, 16, 9
-     - 322, 10, 4
+     - 318, 10, 4
      - 441, 36, 10
-     - 330, 10, 4
+     - 353, 10, 4
    * - tree delay ``D`` to the latest clear pin at the slow corner, aim
      - 5.034 ns, 3.22 ns
-     - 2.546 ns, 3.22 ns
+     - 2.443 ns, 3.22 ns
      - 6.009 ns, 3.61 ns
-     - 2.595 ns, 3.61 ns
+     - 2.539 ns, 3.61 ns
    * - recovery slack, ``func``, slow / typical / fast
      - +2.199 / +4.235 / +5.419 ns
-     - +4.363 / +5.557 / +6.220 ns
+     - +4.703 / +5.751 / +6.327 ns
      - +2.028 / +4.434 / +5.749 ns
-     - +5.227 / +6.379 / +7.012 ns
+     - +5.331 / +6.431 / +7.039 ns
    * - removal slack, ``func``, slow / typical / fast
      - +0.808 / +0.438 / +0.247 ns
-     - +1.669 / +0.979 / +0.604 ns
+     - +1.566 / +0.930 / +0.591 ns
      - +0.875 / +0.495 / +0.300 ns
-     - +1.610 / +0.955 / +0.596 ns
+     - +1.623 / +0.977 / +0.608 ns
    * - removal slack, ``shift``, slow / typical / fast
      - +1.539 / +0.912 / +0.548 ns
-     - +1.653 / +0.974 / +0.595 ns
+     - +1.537 / +0.913 / +0.572 ns
      - +2.349 / +1.403 / +0.880 ns
-     - +1.377 / +0.745 / +0.495 ns
+     - +1.565 / +0.940 / +0.604 ns
    * - ``cfg_clk`` clear net: buffers, levels, longest string, ``D``
      - 27, 5, 2, 1.733 ns
-     - 23, 3, 1, 1.544 ns
+     - 22, 3, 1, 1.505 ns
      - 34, 4, 2, 1.530 ns
-     - 23, 3, 1, 1.403 ns
+     - 24, 3, 1, 1.392 ns
    * - ``scan_en``: buffers, levels, longest string
      - 1,268, 25, 5
-     - 1,246, 11, 3
+     - 1,292, 11, 3
      - 1,535, 26, 12
-     - 1,604, 11, 3
+     - 1,610, 12, 3
    * - ``test_mode``: buffers, levels, longest string
      - 1, 1, 1
      - 7, 3, 2
      - 4, 3, 2
-     - 6, 3, 2
+     - 8, 3, 2
 
 The port reset nets are left to repair as data nets. With the synchronizer in the southwest
-corner, repair reached the 18 loads of ``frx``'s port reset net at the port registers through
-11 buffers with a string of 5 (run R48, against 5 buffers and a string of 2 in
-R44). Its worst path, from ``u_rst_sym.stage3_q`` to ``u_bist.dout_q[17]``, keeps 1.153 ns of
-setup slack at 7.69 ns on the flow's extraction.
+corner, repair reached the 16 loads of ``frx``'s port reset net at the port registers through
+6 buffers in 5 levels with a string of 3 (run R52, against 5 buffers and a string of 2 in
+R44). Its worst path, from ``u_rst_sym.stage3_q`` to ``u_bist.dout_q[62]``, keeps 0.881 ns of
+setup slack at 7.69 ns on the flow's extraction at the slow corner.
 
 Timing exceptions
 -----------------
@@ -838,7 +838,8 @@ The last stage is an ECO on the routed database. It extracts and scales the wire
 does, repairs capacitance, setup and hold on them with small margins, and routes again only the
 nets of the cells that it changed or moved. When hold then comes out under half its margin of
 0.1 ns on the rerouted wires, the stage repeats the round once. A port path of ``frx`` came out at +0.011 ns after the first
-round (run R47), and the second round brought it to +0.152 ns (run R48). The DEF, netlist and parasitics of this stage are
+round (run R47), and the second round brought it to +0.152 ns (run R48). In run R52 one round
+left hold at +0.151 ns in ``frx`` and +0.139 ns in ``frx_x2``. The DEF, netlist and parasitics of this stage are
 the ones handed off and signed off. From placement on, every stage loads both modes, the
 functional constraints at the slow and fast corners and the shift constraints in scenes of their
 own at the same corners, so that one repair covers the scan links from ``scan_in`` and between
@@ -1126,25 +1127,25 @@ The leaves stay among their loads, where repair's strings used to cross empty ar
 groups see no reset net at all, and those take a reset from farther as above.
 
 .. list-table:: Reset and scan-enable nets near the groups on the final databases, release run
-   R43 (release 4.0) and run R48 (release 4.1)
+   R43 (release 4.0) and run R52 (release 4.2)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
    * - Figure
      - ``frx``, R43
-     - ``frx``, R48
+     - ``frx``, R52
      - ``frx_x2``, R43
-     - ``frx_x2``, R48
+     - ``frx_x2``, R52
    * - Reset nets, of them with 8 loads
      - 293, 106
-     - 280, 0
+     - 281, 0
      - 391, 30
-     - 289, 0
+     - 306, 0
    * - Scan-enable nets, of them with 8 loads
      - 1,180, 512
-     - 1,068, 16
+     - 1,110, 12
      - 1,441, 683
-     - 1,371, 12
+     - 1,370, 13
    * - Groups that see only full reset or only full scan-enable nets
      - 2 and 1
      - 0 and 0
@@ -1152,9 +1153,9 @@ groups see no reset net at all, and those take a reset from farther as above.
      - 0 and 0
    * - Groups that see no reset or no scan-enable net
      - 36 and 9
-     - 41 and 8
+     - 42 and 11
      - 45 and 12
-     - 55 and 10
+     - 57 and 11
 
 ID version row
 ~~~~~~~~~~~~~~
