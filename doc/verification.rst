@@ -505,8 +505,8 @@ run and ``workload`` gives 118.06 Msym/s. The coverage check counts 99.08% of th
 of 1,957) and 97.87% of the branches (920 of 940) as covered. The mutants check catches 29 of 30
 mutants drawn over all modules and 20 of 20 in control logic, where one more was proved
 equivalent. The survivor is the lane mutant of Mutant proofs below, and the mutant of the
-configuration transfer's request (``frx_regs.sv`` line 304 in the current RTL) is caught by
-``frequency_rounds``.
+configuration transfer's request (``frx_regs.sv`` line 294 in release 1.1, line 307 in the
+present RTL) is caught by ``frequency_rounds``.
 
 Mutants
 -------
@@ -516,10 +516,11 @@ of 20 in control logic, with the ten runs on the RTL that descrambles. Two mutan
 draw change only idle SRAM pins and one of the second was proved equivalent, and sign-off
 replaced all three. The draw now holds a mutant of the descrambler's saturating negation, caught
 by ``registers``, and one of the request of the configuration transfer (``frx_regs.sv`` line
-304), caught by ``reset_config``. Five mutants had survived an earlier revision of the bench.
-Three are now caught by the bench. Of the other two, one is proved equivalent to the RTL. The
-other changes an output of the tracking unit, though no output of the block in any bench run,
-and the tracking unit's testbench now catches it (see Mutant proofs below).
+307 of the present RTL), caught by ``reset_config``. Five mutants had survived an earlier
+revision of the bench. Three are now caught by the bench. Of the other two, one is proved
+equivalent to the RTL. The other changes an output of the tracking unit, though no output of the
+block in any bench run, and the tracking unit's testbench now catches it (see Mutant proofs
+below). The table gives each mutant's line in the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -527,21 +528,21 @@ and the tracking unit's testbench now catches it (see Mutant proofs below).
 
    * - Mutant
      - Outcome
-   * - ``frx_bch_out.sv`` line 338, ``dfr_modcod`` without its reset
+   * - ``frx_bch_out.sv`` line 337, ``dfr_modcod`` without its reset
      - Caught by the check of the deframer outputs after reset, at the start of every run.
-   * - ``frx_dint_rd.sv`` line 247, ``issue_end`` inverted where it holds its value
+   * - ``frx_dint_rd.sv`` line 208, ``issue_end`` inverted where it holds its value
      - Caught by the restart check. ``issue_end`` then toggles while no pair is issued, so
        after a stall of odd length the read-out restarts one cycle late and the pause lasts
        6 cycles. ``returns`` makes such stalls, and ``backpressure`` has a few.
-   * - ``frx_bch_bm.sv`` line 221, the ``IDLE`` match inverted for ``odd_q``
+   * - ``frx_bch_bm.sv`` line 235, the ``IDLE`` match inverted for ``odd_q``
      - Caught by the back-to-back returns of ``bch_errors``. The syndromes are then reloaded
        in every cycle of Berlekamp-Massey instead of in ``IDLE``, so those of the next return
        reach frame 8, which is corrected wrongly.
-   * - ``frx_lane.sv`` line 176, bit 0 of ``fold_wc * sin_c`` stuck at 0
+   * - ``frx_lane.sv`` line 185, bit 0 of ``fold_wc * sin_c`` stuck at 0
      - Proved equivalent to ``frx_lane``, register by register. ``cos_c`` is 118 or 126 and
        ``sin_c`` is 49 or 25, so the sum is odd whenever the lost bit is 1, and taking 1 from
        an odd sum never changes ``axis_c >>> 7``, the only use of ``axis_c``.
-   * - ``frx_track.sv`` line 272, ``correlation_done`` stuck at 1 for ``normal_re``
+   * - ``frx_track.sv`` line 304, ``correlation_done`` stuck at 1 for ``normal_re``
      - Not equivalent to ``frx_track``, and caught by its unit testbench. ``normal_re`` then
        follows the running correlation, so ``phasor_re`` changes while a block accumulates.
        The block's outputs do not change in any bench run. The estimator reads ``normal_re``
@@ -1128,7 +1129,8 @@ the check's own mutated netlist and run commands (``+signoff_mutant=N``) in a co
 kept in the build folder, that prints every output at every edge. Its traces over the twelve
 runs were compared with those of the netlist with no mutant on. The two that change a port
 behaviour that the interface specification gives now fail a run. Their changes were also made by
-hand in copies of the RTL, which stop the same runs with the same messages.
+hand in copies of the RTL, which stop the same runs with the same messages. The table keeps the
+numbers of that draw and gives each line in the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1137,7 +1139,7 @@ hand in copies of the RTL, which stop the same runs with the same messages.
    * - Mutant
      - Change at the ports
      - Outcome
-   * - 4, ``frx_bch_syn.sv`` line 332, ``abort_q`` stuck at 1 for ``busy_q``
+   * - 4, ``frx_bch_syn.sv`` line 340, ``abort_q`` stuck at 1 for ``busy_q``
      - Neither BCH buffer ever counts as busy. STATUS.BCH_BUSY reads 0 while a frame past its
        syndromes waits in the decoder's output, and a third return is taken into the buffer
        whose frame is still being sent. In the first twelve runs only a STATUS poll of
@@ -1145,7 +1147,7 @@ hand in copies of the RTL, which stop the same runs with the same messages.
      - Caught by ``backpressure``: ``STATUS reads 00000030, expected 04 in bits 07``. Without
        the first STATUS read it stops at ``deframer frame 6 beat 8: got 1b65e0, expected
        1b2a07``, the overwritten buffer.
-   * - 99, ``frx_bch_out.sv`` line 251, ``lambda_taken`` stuck at 0 for ``length_partial_q``
+   * - 99, ``frx_bch_out.sv`` line 247, ``lambda_taken`` stuck at 0 for ``length_partial_q``
      - The flag of a code that ends half way into a group of 16 positions never loads and
        keeps its power-up value. At 1, the value that the check starts from, the last 8
        positions of a code whose N_bch is a multiple of 16 are not counted as roots. At 0, roots
@@ -1160,13 +1162,13 @@ hand in copies of the RTL, which stop the same runs with the same messages.
        ``ldpc_llr_valid`` is 0.
      - Not caught. The interface specification gives the LLR outputs only with a beat, so no
        value between beats can be expected.
-   * - 94, ``frx_dint_rd.sv`` line 194, ``rd_start`` stuck at 1 for ``frame_modcod``
+   * - 94 (93 in run R52), ``frx_dint_rd.sv`` line 194, ``rd_start`` stuck at 1 for ``frame_modcod``
      - The MODCOD register follows the MODCOD of the set being read in every cycle, which is
        the frame's own during its read-out. After the last beat the read set turns, so
        between frames ``ldpc_llr_modcod`` shows the MODCOD of the frame two back, or 0, with
        ``ldpc_llr_valid`` at 0.
      - Not caught, for the reason of mutant 11. No beat changes.
-   * - 113, ``frx_track.sv`` line 365, ``est_state[0]`` stuck at 1 in the state multiplexer
+   * - 113 (112 in run R52), ``frx_track.sv`` line 365, ``est_state[0]`` stuck at 1 in the state multiplexer
      - The estimator leaves IDLE for LOAD, so it repeats its last estimate every 29 cycles and
        loads the pending phase, frequency and gain again. These are used only at a load. Every
        load (frame symbol 90, and 1630 + 1476g) comes at least 10 cycles after the fresh
