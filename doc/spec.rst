@@ -472,9 +472,9 @@ Reset distribution
 
 Each domain's clear net runs from its synchronizer's select, the ``test_mode`` multiplexer behind
 the third stage, to the asynchronous clear of every register of the domain that has a reset.
-``sym_clk`` has 1,431 such flip-flops in ``frx`` and 1,455 in ``frx_x2``, and ``cfg_clk`` has 118
-in both. ``scan_en`` reaches the scan enable of every flip-flop and clock gate (7,087 loads in
-``frx``, 8,751 in ``frx_x2``), and ``test_mode`` reaches both selects and the port reset gates.
+``sym_clk`` has 1,444 such flip-flops in ``frx`` and 1,468 in ``frx_x2``, and ``cfg_clk`` has 118
+in both. ``scan_en`` reaches the scan enable of every flip-flop and clock gate (7,096 loads in
+``frx``, 8,768 in ``frx_x2``, run R52), and ``test_mode`` reaches both selects and the port reset gates.
 The port reset (``port_rst_n``) leaves each synchronizer through logic gates to about 20 gates
 beside the port registers. It is a data path, timed at the full period against the port
 registers' setup, and design repair buffers it like any other data net.
@@ -1614,8 +1614,11 @@ the ID's tie row. The placer puts the two demapper lanes between the front-end b
 spine centre, lane 0 towards the west column and lane 1 towards the south of the spine, beside
 the deinterleaver's write side that takes both.
 
-No earlier release fixes the derivative's pins, so the floorplan places them by edge: the 44
-symbol and clock pins in the front-end band of the west edge, below 709.5 um, with ``sym_clk``
+The floorplan places the derivative's pins from a table of release 4.0's pins
+(``flow/pins_x2.txt``, written by ``scripts/pin_table.py`` from the committed LEF summary of
+run R40), as it places ``frx``'s from release 1.1's, so that a new netlist cannot move them. Release
+4.0 placed them by edge: the 44 symbol and clock pins in the front-end band of the west edge
+(below 747.3 um in the floorplan check of run R52), with ``sym_clk``
 31.5 um above the southwest corner, the LDPC ports on the east edge at the LDPC band and the
 east column's channels, the deframer ports on the north edge at the spine, and the register,
 BIST and scan ports on the south edge. The floorplan check holds these edges and the band.
