@@ -79,6 +79,14 @@ builds only the latest release.
        specification's limits.
      - R49, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
        throughput and outline goals) with the release bars, own checks pass on both databases
+   * - 4.2
+     - 4767e43 (4767e43251cb12739e99f168c0dadb72f9827c6f)
+     - Corrections of how both macros count and report frames that a cut or BIST drops: STATUS's
+       busy bits, ABORTED, a short BIST after a taken ``sym_sof``, and a failed return that no
+       longer waits for a BCH buffer. Both macros synthesized and laid out again with release
+       4.1's pins and outlines. ID still 0x4652_5804.
+     - R53, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
+       throughput and outline goals) with the release bars, own checks pass on both databases
 
 Release 1.0
 -----------
@@ -326,3 +334,23 @@ synthesized netlists, the benches' coverage and the mutant results are release 4
 layouts, the views and the Liberty models of both macros are new. ``frx`` keeps +0.302 ns of
 setup at 7.69 ns, against +0.410 ns in release 3.1, and ``frx_x2`` +0.827 ns at 8.47 ns, against
 +0.494 ns in release 4.0. The commits after 3b93d01 add records and documents only.
+
+Release 4.2
+-----------
+
+Release 4.2 corrects six faults of release 4.1 in the RTL of the front end, the demapper lanes,
+the deinterleaver and the BCH decoder, where frames that a cut or BIST drops were miscounted or
+left a unit busy, a short BIST could miss a frame that had just been taken, and a return that
+failed its checks held the LDPC port while both BCH buffers were in use. Every LLR and deframer
+beat, the registers' addresses and fields, the pins and the outlines stay as in release 4.1.
+The integration notes list what changes for the chip (section Release 4.2).
+
+The RTL changes, so both macros were synthesized and laid out again. Run R50 at commit 0d17caf
+signed off all three configurations but found 506 of ``frx_x2``'s pins moved, because its
+floorplan placed them by the netlist. ``frx_x2`` now takes its pins from a table of release
+4.0's, as ``frx`` takes release 1.1's. Run R52 recorded the figures of the three configurations
+at commit e814e4c, and release run R53 at commit 4767e43 signed them off with the release
+bars. ``frx`` has +0.286 ns of setup at 7.69 ns (release 4.1: +0.302 ns) and ``frx_x2``
++0.437 ns at 8.47 ns (release 4.1: +0.827 ns). The commits after 4767e43 add records and
+documents only.
+

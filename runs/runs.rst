@@ -477,6 +477,42 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - ``frx`` 51.3% of 4.31 mm2 core, 47.0 mW at 130 MHz; ``frx_x2`` 51.3% of 5.11 mm2 core, 66.4 mW
+   * - R50
+     - commit 0d17caf, first record run of release 4.2
+     - ``make signoff`` with the record flag: SIGNOFF PASS ``frx_130``, ``frx`` and ``frx_x2``, but ``make lef-compare`` failed on ``frx_x2`` (506 pins moved); build folder lost with its session
+     - +0.286 (``frx_130``), +1.066 (``frx``), +0.467 (``frx_x2``), sign-off, slow
+     - 0.00
+     - +0.130 (``frx``), +0.154 (``frx_x2``)
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx`` 51.1% of 4.31 mm2 core, 46.8 mW at 130 MHz
+   * - R51
+     - commit 3d1bf21, ``frx_x2`` with its pins from a table
+     - ``make LEVEL=frx_x2 signoff-build``, stopped in routing by the end of its session
+     - +0.409 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R52
+     - commit e814e4c, record run of release 4.2
+     - ``make signoff`` with the record flag: SIGNOFF PASS ``frx_130`` with its power goal, ``frx``, and ``frx_x2`` with its throughput and outline goals; own checks pass on both databases, LEFs equal to the references
+     - +0.286 (``frx_130``), +1.066 (``frx``), +0.437 (``frx_x2``), sign-off, slow
+     - 0.00
+     - +0.130 (``frx``), +0.154 (``frx_x2``)
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx`` 51.1% of 4.31 mm2 core, 46.8 mW at 130 MHz; ``frx_x2`` 51.4% of 5.11 mm2 core, 66.9 mW
+   * - R53
+     - commit 4767e43 (release 4.2), release run
+     - ``make release``: SIGNOFF PASS ``frx_130`` with its power goal, ``frx``, and ``frx_x2`` with its throughput and outline goals, release bars, records compared, own checks pass on both databases; DEFs and views equal to R52's
+     - +0.286 (``frx_130``), +1.066 (``frx``), +0.437 (``frx_x2``), sign-off, slow
+     - 0.00
+     - +0.130 (``frx``), +0.154 (``frx_x2``)
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx`` 51.1% of 4.31 mm2 core, 46.8 mW at 130 MHz; ``frx_x2`` 51.4% of 5.11 mm2 core, 66.9 mW
 
 Runs R37 to R42 were made at commits of an earlier history of the repository that never reached
 its main branch (among them 7df4a52, the first two-lane synthesis, 1302ba4, the derivative's RTL
