@@ -397,7 +397,9 @@ synthesized and laid out again (run R52). For the chip it changes the following.
        check passed. ``frx`` has +0.286 ns of setup at 130 MHz and +1.066 ns at 118 MHz, and
        +0.130 ns of hold (release 4.1: +0.302 ns, +1.082 ns and +0.151 ns, run R48). ``frx_x2``
        has +0.437 ns of setup and +0.154 ns of hold (release 4.1: +0.827 ns and +0.172 ns). The
-       figures of ``frx`` equal those of the earlier record run R50 on the same RTL.
+       figures of ``frx`` equal those of the earlier record run R50 on the same RTL. Release run
+       R53 at commit 4767e43 repeated every figure with the release bars, and its views are
+       byte for byte R52's, the GDS apart from its dates.
 
 The table gives the worst figure over each interface's ports in the slow models at 0.1 ns
 transition, as section Interface timing does for ``frx``, and the clock arrivals of the slow
