@@ -198,6 +198,8 @@ module bch_tb #(
   logic [31:0] returns_hold [4000];
   logic [23:0] expected_hold [2000];
   logic [31:0] hold_counts [16];
+  logic [31:0] returns_abort [2000];
+  logic [31:0] abort_counts [7];
 
   string folder;
   int errors = 0;
@@ -225,7 +227,8 @@ module bch_tb #(
       if (!ldpc_hard_valid || ldpc_hard_ready) begin
         ldpc_hard_valid <= 1'b0;
         if (index < send_total) begin
-          word = source == 2 ? returns_hold[index] : source == 1 ? returns_bist[index] : returns[index];
+          word = source == 3 ? returns_abort[index] : source == 2 ? returns_hold[index] :
+                 source == 1 ? returns_bist[index] : returns[index];
           if (idle_count >= int'(word[30:23])) begin
             ldpc_hard_valid <= 1'b1;
             {ldpc_hard_sof, ldpc_hard_eof, ldpc_hard_modcod, ldpc_hard_data} <= word[22:0];
@@ -341,6 +344,21 @@ module bch_tb #(
     end
   end
 
+  // edges of the last start of frame taken and of the first cycle of bist
+  longint      sof_taken_cycle;
+  longint      bist_first_cycle;
+  logic        bist_seen;
+
+  always @(posedge clk) begin
+    bist_seen <= bist_active;
+    if (ldpc_hard_valid && ldpc_hard_ready && ldpc_hard_sof) begin
+      sof_taken_cycle <= cycle;
+    end
+    if (bist_active && !bist_seen) begin
+      bist_first_cycle <= cycle;
+    end
+  end
+
   // protocol at the deframer port
   logic        held_valid;
   logic [23:0] held_beat;
@@ -413,6 +431,8 @@ module bch_tb #(
     $readmemh({folder, "/ret_hold.hex"}, returns_hold);
     $readmemh({folder, "/dfr_hold.hex"}, expected_hold);
     $readmemh({folder, "/hold_len.hex"}, hold_counts);
+    $readmemh({folder, "/ret_abort.hex"}, returns_abort);
+    $readmemh({folder, "/abort_len.hex"}, abort_counts);
 
     send_index = 0;
     send_total = counts[0];
@@ -614,6 +634,78 @@ module bch_tb #(
     if (st_bch_busy) begin
       errors++;
       $error("busy after the held frames");
+    end
+
+    // a one-beat return that fails at once, taken 0 to 5 edges before bist is first sampled;
+    // it is counted once, in ev_abort_bch when bist drops it before it has failed
+    hold_phase = 1'b0;
+    checking = 1'b0;
+    source = 3;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        string name;
+        @(negedge clk);
+        {count_pass, count_fail, count_len_error, count_dropped, count_abort, count_corrected} = '0;
+        send_index = kind;
+        send_total = kind + 1;
+        repeat (offset + 1) @(negedge clk);
+        bist_active <= 1'b1;
+        repeat (10) @(posedge clk);
+        bist_active <= 1'b0;
+        repeat (30) @(posedge clk);
+        name = $sformatf("modcod %0d taken %0d edges before bist", returns_abort[kind][20:16], offset);
+        expect_count({name, ", edges measured"}, int'(bist_first_cycle - sof_taken_cycle), offset);
+        expect_count({name, ", ev_abort_bch"}, count_abort, int'(offset < 2));
+        expect_count({name, ", ev_bch_fail"}, count_fail, int'(offset >= 2));
+        expect_count({name, ", ev_bch_len_error"}, count_len_error, int'(offset >= 2 && kind == 2));
+        expect_count({name, ", ev_bch_pass"}, count_pass, 0);
+        if (st_bch_busy) begin
+          errors++;
+          $error("%s: busy after bist", name);
+        end
+      end
+    end
+
+    // two returns held on the buffers, a return waiting for one and a return that fails at once
+    // behind it, then bist: all four counted in ev_abort_bch
+    for (int form = 0; form < 3; form++) begin
+      int first;
+      int received_before;
+      string name;
+      name = $sformatf("failed return of modcod %0d behind a waiting return",
+                       returns_abort[abort_counts[2 * form + 1]][20:16]);
+      @(negedge clk);
+      stall_at = checked;
+      {count_pass, count_fail, count_len_error, count_dropped, count_abort, count_corrected} = '0;
+      received_before = received;
+      first = int'(abort_counts[2 * form + 1]);
+      send_index = int'(abort_counts[2 * form]);
+      send_total = int'(abort_counts[2 * form + 2]);
+      wait (send_index == first + 1);
+      repeat (4000) @(posedge clk);
+      expect_count({name, ", beats taken"}, send_index, first + 1);
+      if (ldpc_hard_ready) begin
+        errors++;
+        $error("%s: ldpc_hard_ready high with a return waiting", name);
+      end
+      @(negedge clk);
+      bist_active <= 1'b1;
+      repeat (10) @(posedge clk);
+      bist_active <= 1'b0;
+      @(negedge clk);
+      stall_at = 32'h7FFF_FFFF;
+      wait (send_index == send_total);
+      repeat (30) @(posedge clk);
+      expect_count({name, ", ev_abort_bch"}, count_abort, 4);
+      expect_count({name, ", ev_bch_fail"}, count_fail, 0);
+      expect_count({name, ", ev_bch_len_error"}, count_len_error, 0);
+      expect_count({name, ", ev_bch_pass"}, count_pass, 0);
+      expect_count({name, ", ev_bch_dropped"}, count_dropped, int'(send_total - first > 1));
+      expect_count({name, ", deframer beats after bist"}, received - received_before, 0);
+      if (st_bch_busy) begin
+        errors++;
+        $error("%s: busy after bist", name);
+      end
     end
 
     if (errors == 0) begin

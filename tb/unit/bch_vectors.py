@@ -172,6 +172,25 @@ def main():
                    failed_events["pass"], failed_events["fail"], failed_events["len_error"],
                    failed_events["dropped"], failed_events["corrected"]]
     write_hex(os.path.join(folder, "hold_len.hex"), hold_counts, 8)
+
+    # one-beat returns that fail at once, without a short code or with a length error
+    aborted = [{"sof": 1, "eof": 1, "modcod": modcod, "data": rng.randrange(65536), "idle": 0}
+               for modcod in (23, 0, 10)]
+    abort_counts = []
+
+    # two returns held on the buffers, a return waiting for one, then a return that fails at once
+    for failing_modcod, failing_beats in ((23, 1), (10, 1), (29, 6)):
+        waiting_return = frame(rng, 10, 0)[:2]
+        waiting_return[-1]["eof"] = 1
+        failing = [{"sof": int(j == 0), "eof": int(j == failing_beats - 1), "modcod": failing_modcod,
+                    "data": rng.randrange(65536), "idle": 0} for j in range(failing_beats)]
+        abort_counts.append(len(aborted))
+        aborted += frame(rng, 1, 0) + frame(rng, 1, 0) + waiting_return
+        abort_counts.append(len(aborted))
+        aborted += failing
+    abort_counts.append(len(aborted))
+    write_hex(os.path.join(folder, "ret_abort.hex"), [ret_word(beat) for beat in aborted], 8)
+    write_hex(os.path.join(folder, "abort_len.hex"), abort_counts, 8)
     print(f"returns {len(returns)} beats, deframer {len(output)} beats, events {events}")
 
 
