@@ -900,12 +900,9 @@ that gave its figure.
        is driven between a held round's arrival after ``sym_rst_n`` and a newer round's. The
        bench uses the sign-off's twelve runs, so a later change must merge runs again.
      - no figure
-   * - A return that fails its checks (a length error or a MODCOD without a short code) and
-       waits in the BCH decoder's input behind a return that waits for a buffer is dropped by
-       BIST and counted in no unit's ABORTED, where the interface specification counts every
-       frame that BIST drops. A cut frame whose first data word is dropped for a busy set while
-       its cut still travels through the lanes may count in both TRUNCATED and DROP_BUSY. No
-       test drives either case, which were found by reading the RTL.
+   * - A cut frame whose first data word is dropped for a busy set while its cut still travels
+       through the lanes may count in both TRUNCATED and DROP_BUSY. No test drives the case,
+       which was found by reading the RTL.
      - no run, reading of the RTL
    * - The drop of a frame for a busy set in the first cycle of BIST is checked only in the
        deinterleaver's unit testbench, through an internal signal. The BCH

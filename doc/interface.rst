@@ -868,6 +868,8 @@ Where requests meet
    * - An LDPC return and BIST
      - ``ldpc_hard_ready`` is low while BIST is active. The return in progress is dropped and
        counted in ABORTED, its remaining beats after BIST are dropped as after a reset, and the
-       next return with ``ldpc_hard_sof`` is decoded.
+       next return with ``ldpc_hard_sof`` is decoded. A return that would fail at once (a
+       MODCOD without a short code, or its start and end of frame on one beat) also counts in
+       ABORTED when BIST drops it before it has failed.
    * - A register access and either reset
      - See `Resets`_.

@@ -63,7 +63,14 @@ cut at the edges where these rules differ.
        ``dfr_eof`` beat is taken, and no deframer beat is taken while it is low. BIST counts a
        frame whose last beats wait at the port and a return whose start waits for a buffer.
        Returns with a MODCOD without a short code, and one-beat returns, are taken at one beat
-       per cycle while both buffers are held.
+       per cycle while both buffers are held. A one-beat return of MODCOD 23, 0 or 10, taken 0
+       to 5 edges before ``bist_active`` is first sampled (the bench measures the distance),
+       counts once: on ``ev_abort_bch`` when taken at the last two edges, on ``ev_bch_fail``
+       (with ``ev_bch_len_error`` for MODCOD 10) before them. A return that fails at once
+       (MODCOD 23, a one-beat MODCOD 10, or six beats of MODCOD 29) behind a return that waits
+       for a buffer, with both buffers held, gives four ``ev_abort_bch`` pulses, no other event,
+       no deframer beat and, for the six beats, one ``ev_bch_dropped``. On the release 4.2 RTL
+       these cases gave 9 errors.
 
 Testbench
 ---------

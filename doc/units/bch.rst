@@ -300,8 +300,8 @@ Events are one-cycle pulses from registers.
    * - ``ev_bch_dropped``
      - after the ``ldpc_hard_eof`` beat of a return without a start of frame
    * - ``ev_abort_bch``
-     - one pulse for each frame in flight at the second edge of ``bist_active``, on
-       successive cycles from its fourth cycle
+     - one pulse for each frame in flight and each return waiting to fail at once at the
+       second edge of ``bist_active``, on successive cycles from its fourth cycle
    * - ``st_bch_busy``
      - level, while a frame is in flight
 
@@ -332,7 +332,10 @@ failed return.
 A frame is in flight from the cycle after its ``ldpc_hard_sof`` beat is taken until the deframer
 takes its ``dfr_eof`` beat. That includes a start of frame that waits in the pin register or the
 skid buffer, and a frame whose last beats wait in the beat FIFO, the skid register or the
-deframer port. A return that fails at once is never in flight.
+deframer port. A return that fails at once is not in flight. It waits in the pin register and
+the skid buffer only until the parser reaches it, but BIST can drop it there, and the abort then
+counts it on ``ev_abort_bch`` like a frame in flight. Every return whose start of frame was
+taken therefore counts once, on ``ev_bch_fail`` or on ``ev_abort_bch``.
 
 While ``bist_active`` is high, every frame in flight is dropped and counted on
 ``ev_abort_bch``, the skid buffer is emptied, ``ldpc_hard_ready`` and ``dfr_valid`` are low from

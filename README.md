@@ -107,9 +107,8 @@ figure (section Known weaknesses). The main ones are these:
 - One mutant survives `frx`'s bench and is proved equivalent. Three survive `frx_x2`'s: two
   change the LLR outputs only between beats, and the equivalence of the third is argued, not
   proved.
-- A failed return that waits behind another return when BIST comes is counted in no unit's
-  ABORTED. A cut frame whose first word is dropped for a busy set while its cut travels may count
-  in both TRUNCATED and DROP_BUSY, which no test drives. The drop of a frame for a busy set in
+- A cut frame whose first word is dropped for a busy set while its cut travels may count in both
+  TRUNCATED and DROP_BUSY, which no test drives. The drop of a frame for a busy set in
   the first cycle of BIST is checked in the deinterleaver's unit testbench only. The
   specification's cell tables by unit were not measured again for release 4.2.
 - The standard's constants were typed in and not compared with its text.
