@@ -65,3 +65,27 @@ dict for {wrapper macro} $wrappers {
     }
 }
 puts "read flops: $moved rdata_q flops placed beside their A_DOUT pins"
+
+# the sram clock gate in the next row out, at the A_CLK pin; global placement sees no clock net, so it
+# would otherwise follow its enable logic away from the macro
+set gates 0
+dict for {wrapper macro} $wrappers {
+    set gate [$block findInst $wrapper.u_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "read flops: $wrapper has no clock gate u_gate.u_icg"
+    }
+    set macro_box [$macro getBBox]
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set below [expr {[$pin_box yMin] + [$pin_box yMax] < [$macro_box yMin] + [$macro_box yMax]}]
+    set row [lindex [rows_beside $macro $below 3] 2]
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set width [[$gate getMaster] getWidth]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {[$row_box xMin] + $site_width * round(double($pin_x - $width / 2 - [$row_box xMin]) / $site_width)}]
+    $gate setOrient [$row getOrient]
+    $gate setLocation [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - $width)}] [$row_box yMin]
+    $gate setPlacementStatus FIRM
+    incr gates
+}
+puts "read flops: $gates sram clock gates placed beside their A_CLK pins"

@@ -30,22 +30,36 @@ proc free_point {x y} {
     return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]]
 }
 
+proc on_macro {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # split points {x y item} into as few groups of at most limit as the count allows, cutting across the longer
 # side of their spread; a leaf group is cut further while it spreads over more than span
-proc bisect {points limit {span 0}} {
+# a group whose centre falls on a macro is cut as well where apart is set, because its buffer would stand
+# at the macro's edge and drive the loads on the far side across it
+proc bisect {points limit {span 0} {apart 0}} {
     set count [llength $points]
     if {$count <= 1} {
         return [list $points]
     }
     lassign [spread $points] x0 y0 x1 y1
     set wide [expr {$span > 0 && ($x1 - $x0 + $y1 - $y0) > $span}]
-    if {$count <= $limit && !$wide} {
+    set across [expr {$apart && [on_macro {*}[centroid $points]]}]
+    if {$count <= $limit && !$wide && !$across} {
         return [list $points]
     }
     set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
     set first [expr {round(double($count) * ($groups / 2) / $groups)}]
     set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}] $points]
-    return [concat [bisect [lrange $sorted 0 $first-1] $limit $span] [bisect [lrange $sorted $first end] $limit $span]]
+    return [concat [bisect [lrange $sorted 0 $first-1] $limit $span $apart] [bisect [lrange $sorted $first end] $limit $span $apart]]
 }
 
 proc spread {points} {
@@ -151,10 +165,20 @@ proc build_levels {prefix iterms} {
     set span [expr {$distribution_leaf_span_um * $dbu}]
     set level 0
     while {1} {
-        set groups [bisect $points $limit $span]
+        # the top group stays whole, and a level that the cuts leave no smaller is formed without them
+        set apart [expr {[llength $points] > $limit}]
+        set groups [bisect $points $limit $span $apart]
+        if {$apart && [llength $groups] == [llength $points]} {
+            set groups [bisect $points $limit $span]
+        }
         set next {}
         set index 0
         foreach group $groups {
+            # a branch cut down to one child takes no buffer of its own, which would only lengthen a string
+            if {$level > 0 && [llength $group] == 1 && [llength $groups] > 1} {
+                lappend next [lindex $group 0]
+                continue
+            }
             if {[llength $groups] == 1} {
                 lassign [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] x y
             } else {

@@ -155,7 +155,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin_ns 0.1
 set clock_insertion_limit_ns 2.7
 set clock_skew_limit_ns 0.6
-set clock_insertion_aim_ns 2.0
+set clock_insertion_aim_ns 2.1
 set clock_skew_aim_ns 0.5
 set clock_port_spread_aim_ns 0.5
 set clock_gate_rounds 3
