@@ -513,6 +513,51 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - ``frx`` 51.1% of 4.31 mm2 core, 46.8 mW at 130 MHz; ``frx_x2`` 51.4% of 5.11 mm2 core, 66.9 mW
+   * - R54
+     - commit cf3a727 (release 4.3 RTL), record run
+     - ``make signoff`` with the record flag, stopped at ``frx``'s placement: the clear tree reached 3.621 ns against its aim of 3.220 ns
+     - -0.503 (``frx`` placement, ideal clocks)
+     - -6.06
+     - -0.260 (unrepaired)
+     - n/a
+     - n/a
+     - 53,458 cells (``frx``), 81,417 (``frx_x2``)
+   * - R55
+     - R54, tree groups kept off the macros (trial)
+     - ``frx`` to detailed routing; ``frx_x2`` stopped in the clock stage at 3.086 ns of insertion (aim 2.2 ns)
+     - +0.200 (``frx`` detailed route)
+     - n/a
+     - +0.066 (``frx``)
+     - n/a
+     - n/a
+     - n/a
+   * - R56
+     - R55, SRAM clock gates placed at their macros (trial)
+     - ``frx`` stopped in the clock stage at 2.009 ns of insertion (aim 2.0 ns); ``frx_x2`` to detailed routing
+     - -0.505 (``frx_x2`` detailed route)
+     - n/a
+     - +0.041 (``frx_x2``)
+     - n/a
+     - n/a
+     - n/a
+   * - R57
+     - R56, taps halved by their gated flip-flops (trial, dropped)
+     - clock stage of both stopped: 18 and 19 taps, more than two hubs drive
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R58
+     - R56, clock insertion aim 2.1 ns for ``frx`` (trial)
+     - both macros built to GDS and views, no sign-off
+     - +0.465 (``frx``), +0.081 (``frx_x2``), ECO stage
+     - 0.00
+     - +0.121 (``frx``), +0.139 (``frx_x2``)
+     - 0
+     - n/a
+     - ``frx`` 51.7%, ``frx_x2`` 51.7% (detailed placement)
 
 Runs R37 to R42 were made at commits of an earlier history of the repository that never reached
 its main branch (among them 7df4a52, the first two-lane synthesis, 1302ba4, the derivative's RTL
