@@ -7,8 +7,8 @@ and 81,417 for ``frx_x2`` (81,083). The new netlists placed differently from rel
 three of the flow's own aims stopped it before any sign-off. R54 was a record run
 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of cf3a727). R55 to R58 were builds of
 both macros (``make gds views`` at eight threads, as the record run builds) in a work copy of
-the same commit with the flow changes below, judged at each stage. The record run R59 then
-repeated R58 from commit f845e3c.
+the same commit with the flow changes below, judged at each stage. Record runs R59, which stopped
+with the end of a work session, and R60 then repeated R58 from commits f845e3c and 4b10c73.
 
 R54: the clear tree misses its aim at placement
 -----------------------------------------------
@@ -154,4 +154,4 @@ R58: both macros built
 The congestion report of global routing lists 1,416 entries for ``frx`` against 514 in release
 4.2, and 805 for ``frx_x2`` against 789. Global routing finished in both, and the route stage
 stops on overflow. The ECO stage mended ``frx_x2``'s
-Chien search path by sizing. No sign-off was run on R55 to R58. R59 is the record run.
+Chien search path by sizing. No sign-off was run on R55 to R58.
