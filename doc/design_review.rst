@@ -862,7 +862,7 @@ README and the integration notes. Neither changed the RTL, the pins or the outli
        a limit on strings (specification, Reset distribution). The placement and clock stages
        stop on a missed aim.
      - R44 measures releases 3.1 and 4.0. ``make reset-tree`` on the routed databases of runs
-       R48, R49, R52 and R53, at three corners and in both modes, fails on
+       R48, R49, R52, R53 and R60, at three corners and in both modes, fails on
        ``tests/cases/checks/reset_tree_bad.v`` (``make test-reset-tree``). ``make full-nets``
        holds the spares' room and fails on ``full_nets_crowded.def``.
    * - R-26
@@ -874,6 +874,6 @@ README and the integration notes. Neither changed the RTL, the pins or the outli
        of targets with a column for each configuration. The weaknesses move, complete, to the
        integration notes (section Known weaknesses), each with the run of its figure, and
        earlier releases' figures to the release notes.
-     - The README holds in 118 lines the figures of record run R52, which release run R53
-       repeated, and the integration notes list the 26 weaknesses of release 4.0's README and
-       those found since, each with its run.
+     - The README holds one picture and one table of targets with the figures of record run
+       R60, and the integration notes list the 26 weaknesses of release 4.0's README and those
+       found since, each with its run.

@@ -6,10 +6,10 @@ derivative ``frx_x2`` (section The two-lane macro frx_x2). This page gives what 
 around them. Port behaviour is in the interface specification and the
 budgets behind these figures are in the specification. The interface tables, pins, clock
 arrivals and libraries are generated from the views and name their run. The other figures
-come from run R52, the record run of release 4.2, unless another run is named. R52 laid out
+come from run R60, the record run of release 4.3, unless another run is named. R60 laid out
 both macros, wrote their views, and signed off ``frx`` at 130 MHz and at 118 MHz and ``frx_x2``
 at 118 MHz, all three with a pass. Its figures here were read from those three sign-off reports,
-from the flow's stage logs and routed databases, and from the project's own checks that R52 ran
+from the flow's stage logs and routed databases, and from the project's own checks that R60 ran
 on the same databases and views: the clock report, the reset-tree report, ``make ir``, current
 density, the mutant proofs, the floorplan check, the full-net count, the LEF comparison, the
 power at three corners and the macro power estimate.
@@ -17,12 +17,12 @@ power at three corners and the macro power estimate.
 Views
 -----
 
-``make views`` writes the hand-off views of release 4.2 into ``build/views`` from the final
+``make views`` writes the hand-off views of release 4.3 into ``build/views`` from the final
 routed layout, the database of the ECO stage. One database serves both grades, 130 MHz
-(``sym_clk`` at 7.69 ns) and 118 MHz (8.47 ns). Release 4.2 keeps release 2.0's outline, pins,
+(``sym_clk`` at 7.69 ns) and 118 MHz (8.47 ns). Release 4.3 keeps release 2.0's outline, pins,
 pin order, macro places and orientations and supply grid, so the chip's floorplan takes it
 without change. The LEF's outline and every pin's name, direction, layer and shape in the views
-of run R52 equal release 2.0's (``make lef-compare`` against ``signoff/frx_2_0.lef_summary``),
+of run R60 equal release 2.0's (``make lef-compare`` against ``signoff/frx_2_0.lef_summary``),
 while its obstructions follow the new routing. The chip should take all the views of one
 release together.
 
@@ -150,9 +150,9 @@ The two-lane macro frx_x2
 
 ``frx_x2`` is a second macro, added in release 4.0 and built from the same RTL with ``LANES`` = 2.
 It takes two symbols per ``sym_clk`` cycle and is signed off at 118 MHz (8.47 ns) only. Releases
-4.1 and 4.2 lay it out again (sections Release 4.1 and Release 4.2), and its figures here are
-those of release 4.2's layout in run R52. For the chip it differs from ``frx`` as follows, and
-everything not listed is as for ``frx``.
+4.1, 4.2 and 4.3 lay it out again (sections Release 4.1, Release 4.2 and Release 4.3), and its
+figures here are those of release 4.3's layout in run R60. For the chip it differs from ``frx``
+as follows, and everything not listed is as for ``frx``.
 
 .. list-table::
    :header-rows: 1
@@ -181,31 +181,32 @@ everything not listed is as for ``frx``.
        release 1.1's. The 44 symbol and clock pins lie in the front-end band of the west edge,
        below the west macro column at 747.3 um, and ``sym_clk`` 31.5 um above the southwest
        corner. ``make LEVEL=frx_x2 lef-compare`` holds the LEF's outline and pins to run R40's
-       (``signoff/frx_x2_4_0.lef_summary``), and the LEF of run R52 equals them.
+       (``signoff/frx_x2_4_0.lef_summary``), and the LEF of run R60 equals them.
    * - Supply
      - The same grid rule: TopMetal1 straps 6 um wide at an 80 um pitch as the supply pins, Metal5
        straps, TopMetal2 free for the chip. Sign-off's drop fed at the chip's TopMetal2 crossings
-       is 0.059% on VDD and 0.056% on VSS.
+       is 0.056% on VDD and 0.068% on VSS.
    * - Clocks
-     - ``sym_clk`` reaches the port registers 1.86 ns after its pin at the slow corner (mean
-       arrival, port skew 0.30 ns), and ``cfg_clk`` its port registers 0.57 ns after its pin
-       (sign-off), against 1.81 ns, 0.28 ns and 0.59 ns in release 4.1 (run R48). The clock report
-       puts every flip-flop and SRAM clock pin within 2.04 ns and the port registers between 1.58
-       and 1.98 ns, and the constraints count the ``sym_clk`` ports from 1.663 to 1.889 ns and the
-       ``cfg_clk`` ports from 0.526 to 0.597 ns at the slow corner (section Release 4.2).
+     - ``sym_clk`` reaches the port registers 1.82 ns after its pin at the slow corner (mean
+       arrival, port skew 0.20 ns in the functional mode), and ``cfg_clk`` its port registers
+       0.68 ns after its pin (sign-off), against 1.86 ns, 0.30 ns and 0.57 ns in release 4.2 (run
+       R52). The clock report puts every flip-flop and SRAM clock pin within 1.99 ns and the port
+       registers between 1.56 and 1.87 ns, and the constraints count the ``sym_clk`` ports from
+       1.573 to 1.788 ns and the ``cfg_clk`` ports from 0.633 to 0.718 ns at the slow corner
+       (section Release 4.3).
    * - Power
-     - 66.9 mW on the two-lane workload at 118 MHz at the typical corner (sign-off), against
-       42.5 mW for ``frx``. The project's own figures on the same activity are 68.4 mW typical,
-       55.8 mW slow and 84.5 mW fast (``make power-corners``). Counted in full at the Liberty's
+     - 67.3 mW on the two-lane workload at 118 MHz at the typical corner (sign-off), against
+       42.8 mW for ``frx``. The project's own figures on the same activity are 68.7 mW typical,
+       56.1 mW slow and 85.0 mW fast (``make power-corners``). Counted in full at the Liberty's
        energies (``make macro-power``, the project's estimate), the macros draw 9.54 mW instead
-       of sign-off's 2.36 mW, and the block about 74.1 mW.
+       of sign-off's 2.36 mW, and the block about 74.5 mW.
    * - Scan
      - The same 8 chains on the same ports, with 1,211 ``sym_clk`` flip-flops on chains 0 to 5,
-       1,205 on chain 6, and 212 ``cfg_clk`` flip-flops on chain 7 in run R52 (release 4.1: 1,208
-       on chains 0 to 4 and 1,207 on chains 5 and 6, run R48).
+       1,205 on chain 6, and 212 ``cfg_clk`` flip-flops on chain 7 in run R60, the same lengths
+       as in release 4.2 (run R52).
    * - Spares
-     - 120 groups of 21 cells. In run R52 every standard cell lies within 142.7 um of a group
-       (R48: 143.2 um).
+     - 120 groups of 21 cells. In run R60 every standard cell lies within 142.3 um of a group
+       (R52: 142.7 um).
 
 Release 4.1
 -----------
@@ -328,7 +329,8 @@ Release 4.2 corrects how both macros count and report frames that a cut or BIST 
 a failed return pass the LDPC port without waiting for a BCH buffer. Every LLR and deframer
 beat, the header latency, the registers' addresses and fields, the pins and the outlines stay
 as in release 4.1, and ID still reads 0x4652_5804. The RTL changes, so both macros are
-synthesized and laid out again (run R52). For the chip it changes the following.
+synthesized and laid out again (run R52). Release 4.3 replaced these views with its own
+(section Release 4.3). For the chip release 4.2 changes the following.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +458,125 @@ from those of run R52.
      - 7.947
      - 8.339
 
+Release 4.3
+-----------
+
+Release 4.3 corrects one count of the BCH decoder. A return that would fail at once (a MODCOD
+without a short code, or its start and end of frame on one beat) and that BIST drops while its
+start still waits in the decoder's input now counts in ABORTED. Every LLR and deframer beat, the
+header latency, the registers' addresses and fields, the pins and the outlines stay as in release
+4.2, and ID still reads 0x4652_5804. The RTL changes, so both macros are synthesized and laid out
+again (run R60). The new netlists placed differently, and the layout changes in three places.
+Below the top of the reset and scan-enable trees, a group whose mean falls on a macro is cut
+further and a branch left with one child takes no buffer (specification, Reset distribution).
+Each SRAM clock gate is placed beside its macro's A_CLK pin before global placement
+(specification, SRAM read path). The clock stage's insertion aim for ``frx`` rose from 2.0 to
+2.1 ns (specification, Clock tree). For the chip release 4.3 changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 4.3 against release 4.2
+   * - ABORTED
+     - A return that would fail at once and is dropped by BIST before it has failed counts in
+       ABORTED, as the interface specification's row An LDPC return and BIST gives (section Where
+       requests meet). Release 4.2 dropped such a return without counting it in ABORTED or
+       BCH_FAIL. Every other count is unchanged.
+   * - Views
+     - All new, from run R60: GDS, the LEF's obstructions, the Liberty models, the netlist, the
+       SPEF and the clock arrivals in the constraints. The outline and every pin of both LEFs
+       stay release 4.2's (``make lef-compare``). The chip must take the new views of a macro
+       together and time it again.
+   * - Timing models
+     - Every arc follows the new layout (table below). In ``frx`` the symbol inputs now need
+       0.44 ns of setup instead of 0.12 ns, and the latest LDPC output comes 3.11 ns after the
+       clock edge instead of 2.98 ns, at the slow corner. The slow model of ``frx_x2`` gives
+       ``sym_clk`` a minimum period of 8.389 ns, 0.081 ns below its period of 8.47 ns, where
+       release 4.2's gave 8.339 ns.
+   * - Clocks
+     - ``sym_clk`` reaches the port registers of ``frx`` 1.90 ns after its pin at the slow corner
+       (mean arrival, port skew 0.14 ns) and ``cfg_clk`` its port registers 0.66 ns after its
+       pin, against 1.67 ns, 0.16 ns and 0.65 ns in release 4.2. In ``frx_x2`` the same figures
+       are 1.82 ns, 0.20 ns and 0.68 ns, against 1.86 ns, 0.30 ns and 0.57 ns (sign-off, runs R60
+       and R52). The chip must rebalance its neighbours' clocks to the new constraints.
+   * - Reset
+     - The behaviour at the ports is unchanged. The ``sym_clk`` clear net of ``frx`` is a tree of
+       346 buffers in 10 levels with strings of at most 4, whose release reaches the latest clear
+       pin 2.441 ns after the clock edge at the synchronizer, and that of ``frx_x2`` 349 buffers
+       in 10 levels, at most 4, in 2.553 ns. Release 4.2's nets held 318 buffers, in 2.443 ns, and
+       353 buffers, in 2.539 ns (run R52, routed databases at the slow corner).
+   * - Scan
+     - The same 8 chains on the same ports with the same lengths in both macros: 972
+       ``sym_clk`` flip-flops on each of chains 0 to 6 in ``frx``, 1,211 on chains 0 to 5 and
+       1,205 on chain 6 in ``frx_x2``, and 212 ``cfg_clk`` flip-flops on chain 7 in both. The
+       order follows the new placement, so the chip's test patterns change.
+   * - Power
+     - ``frx`` draws 47.1 mW at 130 MHz and 42.8 mW at 118 MHz on the sustained workload at the
+       typical corner (sign-off), against 46.8 and 42.5 mW (run R52), and ``frx_x2`` 67.3 mW
+       against 66.9 mW.
+   * - Sign-off
+     - Run R60 signed off ``frx`` at 130 MHz and at 118 MHz and ``frx_x2`` at 118 MHz, and every
+       check passed. ``frx`` has +0.476 ns of setup at 130 MHz and +1.247 ns at 118 MHz, and
+       +0.136 ns of hold (release 4.2: +0.286 ns, +1.066 ns and +0.130 ns, run R52). ``frx_x2``
+       has +0.335 ns of setup and +0.153 ns of hold (release 4.2: +0.437 ns and +0.154 ns).
+
+The table gives the worst figure over each interface's ports in the slow models at 0.1 ns
+transition, as section Interface timing does for ``frx``, and the clock arrivals of the slow
+functional constraints. Release 4.2's figures come from the views of run R52 and release 4.3's
+from those of run R60.
+
+.. list-table:: Slow corner, release 4.2 against release 4.3, in ns
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - ``frx``, 4.2
+     - ``frx``, 4.3
+     - ``frx_x2``, 4.2
+     - ``frx_x2``, 4.3
+   * - ``sym_clk`` arrival in the constraints, early to late
+     - 1.511 to 1.718
+     - 1.693 to 1.916
+     - 1.663 to 1.889
+     - 1.573 to 1.788
+   * - ``cfg_clk`` arrival in the constraints, early to late
+     - 0.601 to 0.681
+     - 0.602 to 0.683
+     - 0.526 to 0.597
+     - 0.633 to 0.718
+   * - Symbol input, setup and hold
+     - 0.12, 0.80
+     - 0.44, 0.64
+     - -0.32, 1.02
+     - -0.39, 0.87
+   * - LDPC, setup and hold
+     - 0.47, 0.85
+     - 0.68, 0.95
+     - 1.49, 1.03
+     - 1.70, 0.94
+   * - LDPC, clock to output
+     - 2.35 to 2.98
+     - 2.51 to 3.11
+     - 2.64 to 3.33
+     - 2.47 to 3.33
+   * - Register port, setup and hold
+     - 0.69, -0.14
+     - 0.62, -0.10
+     - 0.65, -0.09
+     - 0.56, -0.13
+   * - Register port, clock to output
+     - 1.26 to 1.49
+     - 1.22 to 1.48
+     - 1.21 to 1.41
+     - 1.28 to 1.52
+   * - ``sym_clk`` minimum period in the model
+     - 7.434
+     - 7.225
+     - 8.339
+     - 8.389
+
 Physical
 --------
 
@@ -483,10 +604,10 @@ whole core height, and TopMetal2 is free for the chip.
 Clocks and timing
 -----------------
 
-In run R52, ``sym_clk`` reaches the block's port registers 1.67 ns after its pin at the slow
-corner (mean arrival, port skew 0.16 ns), and reaches every flip-flop and SRAM clock pin within
-1.88 ns. ``cfg_clk`` reaches its port registers 0.65 ns after its pin. Release 4.1's arrivals were
-1.89 ns and 0.73 ns (run R48), so the chip must rebalance its neighbours' clocks to release 4.2's
+In run R60, ``sym_clk`` reaches the block's port registers 1.90 ns after its pin at the slow
+corner (mean arrival, port skew 0.14 ns), and reaches every flip-flop and SRAM clock pin within
+2.05 ns. ``cfg_clk`` reaches its port registers 0.66 ns after its pin. Release 4.2's arrivals were
+1.67 ns and 0.65 ns (run R52), so the chip must rebalance its neighbours' clocks to release 4.3's
 constraints. The arrivals are the same at both grades, because the tree does not depend on the
 period. The port budgets of the
 specification count from the mean arrival over the clock's registers, so the neighbours' clock
@@ -509,14 +630,14 @@ register SCRAMBLE.
 Power
 -----
 
-Release 4.2 draws 46.8 mW at 130 MHz and 42.5 mW at 118 MHz at the typical corner on the
-sustained workload (sign-off power check, run R52), against release 4.1's 47.0 and 42.7 mW
-(run R48). The power is almost all dynamic (0.02 mW of leakage), so it scales with the clock
+Release 4.3 draws 47.1 mW at 130 MHz and 42.8 mW at 118 MHz at the typical corner on the
+sustained workload (sign-off power check, run R60), against release 4.2's 46.8 and 42.5 mW
+(run R52). The power is almost all dynamic (0.02 mW of leakage), so it scales with the clock
 and with the square of the supply. The other corners come from the same activity on the flow's
 parasitics of each corner (``make power-corners``), whose typical figure lies about 1 mW above
 the sign-off's.
 
-.. list-table:: Workload power of release 4.2 in mW (run R52)
+.. list-table:: Workload power of release 4.3 in mW (run R60)
    :header-rows: 1
 
    * - Grade and corner
@@ -526,40 +647,40 @@ the sign-off's.
      - Logic
      - Macros
    * - 130 MHz, typical (sign-off)
-     - 46.76
-     - 23.33
-     - 13.27
-     - 9.04
+     - 47.12
+     - 23.34
+     - 13.52
+     - 9.15
      - 1.11
    * - 130 MHz, slow (1.08 V, 125 C)
-     - 38.89
-     - 19.30
-     - 10.93
-     - 7.80
+     - 39.20
+     - 19.33
+     - 11.13
+     - 7.89
      - 0.85
    * - 130 MHz, fast (1.32 V, -40 C)
-     - 58.84
-     - 28.20
-     - 16.99
-     - 11.73
+     - 59.32
+     - 28.22
+     - 17.29
+     - 11.89
      - 1.91
    * - 118 MHz, typical (sign-off)
-     - 42.48
-     - 21.20
-     - 12.06
-     - 8.21
+     - 42.81
+     - 21.21
+     - 12.28
+     - 8.31
      - 1.01
    * - 118 MHz, slow
-     - 35.34
-     - 17.54
-     - 9.94
-     - 7.09
+     - 35.63
+     - 17.57
+     - 10.12
+     - 7.17
      - 0.78
    * - 118 MHz, fast
-     - 53.47
-     - 25.63
-     - 15.44
-     - 10.66
+     - 53.90
+     - 25.65
+     - 15.71
+     - 10.80
      - 1.74
 
 The groups are those of the power report: flip-flops (sequential), the clock network with its
@@ -574,7 +695,7 @@ SRAM macros with every access counted
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimates in the tables below are the project's own, not sign-off figures. They come from
-``make macro-power`` (``verif/macro_power/run.py``, run R52), which simulates the RTL on the
+``make macro-power`` (``verif/macro_power/run.py``, run R60), which simulates the RTL on the
 bench's sustained workload at each grade's period, counts every macro clock edge with its
 enables and every toggle of the macro input pins, and prices them at the internal power of the
 macros' Liberty at the typical corner (1.2 V, 25 C), with the cells' leakage added. Those
@@ -583,7 +704,7 @@ equally often and never both at one edge. A write costs 80.0 pJ and a read 68.9 
 bank, and 63.4 and 49.6 pJ in a 256x64 buffer. Sign-off's figure beside each estimate is that
 instance's total in the power check of the same run (typical corner, routed parasitics).
 
-.. list-table:: Macro power at 130 MHz (7.69 ns, 158,382 cycles), run R52
+.. list-table:: Macro power at 130 MHz (7.69 ns, 158,382 cycles), run R60
    :header-rows: 1
 
    * - Macro
@@ -628,10 +749,10 @@ instance's total in the power check of the same run (typical corner, routed para
      - 1.11
    * - Block
      -
-     - 51.12 (estimate)
-     - 46.76
+     - 51.49 (estimate)
+     - 47.12
 
-.. list-table:: Macro power at 118 MHz (8.47 ns, 158,304 cycles), run R52
+.. list-table:: Macro power at 118 MHz (8.47 ns, 158,304 cycles), run R60
    :header-rows: 1
 
    * - Macro
@@ -676,8 +797,8 @@ instance's total in the power check of the same run (typical corner, routed para
      - 1.01
    * - Block
      -
-     - 46.45 (estimate)
-     - 42.48
+     - 46.78 (estimate)
+     - 42.81
 
 The block estimate is sign-off's total with its eight macro figures replaced by the estimates.
 At 130 MHz the accesses make 4.67 mW of the macros' 5.48 mW, the input pins 0.81 mW (mostly
@@ -745,6 +866,14 @@ and ``make ir`` reads the same list.
      - Power
      - ``VDD``
      - ``VSS``
+   * - sign-off ir check, crossings only (run R60, 130 MHz)
+     - 47.1 mW, typical corner (1.2 V)
+     - 0.0624%
+     - 0.0539%
+   * - ``make ir``, crossings only (run R60)
+     - 125 mW, slow corner (1.08 V)
+     - 0.408%
+     - 0.652%
    * - sign-off ir check, crossings only (run R52, 130 MHz)
      - 46.8 mW, typical corner (1.2 V)
      - 0.0593%
@@ -798,15 +927,18 @@ and ``make ir`` reads the same list.
      - 0.394%
      - 1.083%
 
-The crossings rows come from the sign-offs of runs R52, R48, R35, R29, R19 and R10 and from
+The crossings rows come from the sign-offs of runs R60, R52, R48, R35, R29, R19 and R10 and from
 ``make ir`` on their routed databases. ``make ir`` uses the flow's own estimate of the slow corner's
 power, 0.2 toggles a cycle on every net, which the clock gates of release 3.1 do not lower, so its
-drop stays a bound rather than the workload's. In run R52 the sign-off's worst ``VDD`` pin lies on
-the NAND gate ``_049464_`` near (1253, 893) um and its worst ``VSS`` pin on the tree buffer
-``clkbuf_leaf_4_clock_tap_spine_2_out`` near (820, 1017) um. In run R48 the sign-off's worst ``VDD``
-pin lay on the hold buffer ``hold23166`` near (1674, 832) um and its worst ``VSS`` pin on the spare
-delay cell ``spare_36_delay_1`` near (816, 699) um. In run R35 the sign-off's worst ``VDD`` pin lay
-near (1325, 990) um and its worst ``VSS`` pin on the tree buffer
+drop stays a bound rather than the workload's. In run R60 the sign-off's worst ``VDD`` pin lies on
+the clock tree buffer ``clkbuf_3_4__f_clock_tap_spine_1_east_out`` near (1520, 757) um and its
+worst ``VSS`` pin on the scan-enable tree buffer ``scan_enable_level5_0_branch0_2`` near
+(803, 631) um. In run R52 the sign-off's worst ``VDD`` pin lay on the NAND gate ``_049464_`` near
+(1253, 893) um and its worst ``VSS`` pin on the tree buffer ``clkbuf_leaf_4_clock_tap_spine_2_out``
+near (820, 1017) um. In run R48 the sign-off's worst ``VDD`` pin lay on the hold buffer
+``hold23166`` near (1674, 832) um and its worst ``VSS`` pin on the spare delay cell
+``spare_36_delay_1`` near (816, 699) um. In run R35 the sign-off's worst ``VDD`` pin lay near
+(1325, 990) um and its worst ``VSS`` pin on the tree buffer
 ``clkbuf_3_0__f_clock_tap_spine_1_west_out`` near (806, 601) um. The whole-pin rows are from the
 routed database of run R08. In run R29 the sign-off's worst ``VDD`` pin lies near (1608, 1543) um
 and its worst ``VSS`` pin near (805, 609) um. In run R19 the sign-off's worst ``VSS`` pin is the
@@ -818,22 +950,24 @@ the buffer ``clkbuf_4_0__f_sym_clk``.
 
 The block's grid meets the kit's current-density rules, which the SG13G2 Process Specification
 gives in section 2.15 Maximum Current Densities for 105 C (project checks, section Current
-density). On release 4.2's sign-off files (run R52), at the workload's power of 46.8 mW, the worst
-ratio is 0.172 of the limit, against 0.167 for release 4.1 (run R48), 0.226 for release 4.0 (run
-R35) and 0.260 for release 3.0. The worst wire is a ``VSS`` rail with 0.076 mA at 0.172 of its
-limit. The worst via is a Via3 resistor of ``VDD`` with 0.0395 mA at 0.099 of its limit, and the
-TopMetal1 pins carry at most 0.44 mA, which is 0.005 of theirs. The block's slow corner of 125 C
-lies above the rules' temperature, and the kit gives no figure for it. The flow's slow-corner
-estimate of 124 mW at 1.08 V draws about three times the sign-off's current, which would bring
-the worst ratio to about 0.5 (estimate, every current scaled alike). The same section rates
-TopVia2 at 10 mA per cut, so the crossings above keep the margin that the LEF's figure gave them.
+density). On release 4.3's sign-off files (run R60), at the workload's power of 47.1 mW, the worst
+ratio is 0.158 of the limit, against 0.172 for release 4.2 (run R52), 0.167 for release 4.1 (run
+R48), 0.226 for release 4.0 (run R35) and 0.260 for release 3.0. The worst resistor is a Metal1
+joint of ``VDD`` with 0.057 mA at 0.158 of its limit, and the worst wire a ``VDD`` rail with
+0.0575 mA at 0.131 of its limit. The worst via is a Via3 resistor of ``VSS`` with 0.0328 mA at
+0.082 of its limit, and the TopMetal1 pins carry at most 0.42 mA, which is 0.005 of theirs. The
+block's slow corner of 125 C lies above the rules' temperature, and the kit gives no figure for
+it. The flow's slow-corner estimate of 125 mW at 1.08 V draws about three times the sign-off's
+current, which would bring the worst ratio to about 0.5 (estimate, every current scaled
+alike). The same section rates TopVia2 at 10 mA per cut, so the crossings above keep the margin
+that the LEF's figure gave them.
 
 Test
 ----
 
-Scan is full, in eight chains. In run R52 chains 0 to 6 hold 972 ``sym_clk`` flip-flops each and
-chain 7 holds 212 ``cfg_clk`` flip-flops, in an order that follows release 4.2's placement (release
-4.1: 970 on chains 0 to 5 and 967 on chain 6). Flip-flops behind a clock gate shift through it,
+Scan is full, in eight chains. In run R60 chains 0 to 6 hold 972 ``sym_clk`` flip-flops each and
+chain 7 holds 212 ``cfg_clk`` flip-flops, the same lengths as in release 4.2 (run R52), in an
+order that follows release 4.3's placement. Flip-flops behind a clock gate shift through it,
 since every gate's test enable is ``scan_en``. The 94 spare flip-flops are on no chain, and an ECO
 that uses one stitches it into the chain of its clock. Shift runs at 40 ns on both clocks with
 ``scan_en`` = 1 and ``test_mode`` = 1, which also makes each synchronised reset follow its pin. The
@@ -852,16 +986,16 @@ that gave its figure.
 
    * - Weakness
      - Run
-   * - ``frx`` has 53,173 synthesized cells, 1.66 times the estimate of 32,000 and within the
+   * - ``frx`` has 53,450 synthesized cells, 1.67 times the estimate of 32,000 and within the
        ceiling of 64,000 in the specification's limits. The specification plans the measured
        count with a table by unit, in which the demapper lane, the BCH decoder and the front end
        are the largest.
-     - R52 (release 4.1: 53,376, R48)
+     - R60 (release 4.2: 53,173, R52)
    * - In ``frx_x2`` the placer puts both demapper lanes between the front-end band and the spine
        centre, but lane 0 towards the west column and lane 1 towards the south of the spine,
        not side by side in one band. No placement guidance holds them, as none holds the units
        of ``frx``.
-     - R40, rebuilt unchanged by R43, and R48 and R52 again
+     - R40, rebuilt unchanged by R43, and R48, R52 and R60 again
    * - The standard's constants, scrambling recurrences and direction of rotation were typed in
        from the standard and not compared with its text here. The model, the bench and the RTL
        share them, so a wrong constant would pass every check.
@@ -884,12 +1018,12 @@ that gave its figure.
        changes the tracking unit's phasor while the next block accumulates, and the tracking
        unit's bench catches it, but that it changes no output of the block is argued and not
        proved (Verification, Mutant proofs).
-     - R35's mutant check and mutant proofs, repeated by R43, R48 and R52
+     - R35's mutant check and mutant proofs, repeated by R43, R48, R52 and R60
    * - Three mutants survive the bench of ``frx_x2``. Two change ``ldpc_llr_data`` or
        ``ldpc_llr_modcod`` only while ``ldpc_llr_valid`` is 0, where the interface specification
        gives no value. The third repeats a tracking estimate that is used only at a load, and
        its equivalence is argued, not proved (Verification, Mutants at two lanes).
-     - R43, R48 and R52 (29 of 30 and 18 of 20 caught)
+     - R43, R48, R52 and R60 (29 of 30 and 18 of 20 caught)
    * - The bench cannot show that a STATUS read during a stall is free of metastability, which
        rests on the crossings check. It does not drive a stall on the edge after a COUNT_CLEAR
        takes effect, which the interface specification leaves open.
@@ -909,30 +1043,31 @@ that gave its figure.
        decoder's bench pairs its latency figure with the latest ``dfr_eof`` rather than with
        each frame's own, and drives no BIST of a single cycle. The rebuild stamp of the drop
        bench does not cover the front end's vector generator. The specification's cell tables by
-       unit were not measured again on the release 4.2 RTL.
+       unit were not measured again on the release 4.2 or 4.3 RTL.
      - no run, the unit benches as committed
    * - Headers misread as another frame length are tested in a noise-free channel only. One
        top-level frame is sent under another Gold code than the receiver's (run ``control``),
        and no frame is sent scrambled while BYPASS is set, or unscrambled while it is clear.
      - no figure
    * - The planned clock tree balances its taps with delay buffers on estimated wires, one at a
-       time. Its skew of 0.468 ns runs from the clock pin of ``u_bank_5``, which the tree
-       advances 0.33 ns before that bank's read-data flops to serve the read, to the read-data
-       flops of ``u_bank_4``, the latest sinks. Why the stock tree builder of release 2.0 paid a
-       level for the spare cells was traced to the spares but not into the builder.
-     - R52 (release 4.1: 0.487 ns, R48), and R26 for the stock builder
-   * - The deepest gated trees (syndrome and Berlekamp-Massey, in the tap ``east_1``) arrive 0.25
-       to 0.27 ns after their tap's mean even at the top of their tap. The port registers spread
-       over 0.361 ns against the aim of 0.5 ns, and sign-off's port skew at the slow corner is
-       0.16 ns (release 4.1: 0.480 and 0.31 ns). The top net of the tap ``spine_1_east`` has all
-       8 of its loads, so a later gate there could not be balanced.
-     - R52, against R48 for release 4.1
+       time. Its skew of 0.486 ns runs from the clock pin of ``u_bank_0``, which the tree
+       advances 0.34 ns before that bank's read-data flops to serve the read, to
+       ``u_bch_bm.discrepancy_q[8]`` in Berlekamp-Massey, the latest sink. Why the stock tree
+       builder of release 2.0 paid a level for the spare cells was traced to the spares but not
+       into the builder.
+     - R60 (release 4.2: 0.468 ns, R52), and R26 for the stock builder
+   * - The deepest gated trees (syndrome and Berlekamp-Massey, in the taps ``east_3`` and
+       ``spine_3``) arrive 0.20 to 0.22 ns after their tap's mean even at the top of their tap.
+       The port registers spread over 0.264 ns against the aim of 0.5 ns, and sign-off's port
+       skew at the slow corner is 0.14 ns (release 4.2: 0.361 and 0.16 ns).
+     - R60, against R52 for release 4.2
    * - In the clock tree of ``frx_x2`` the read needs no advance at 8.47 ns. The 512x64 clocks
-       arrive from 0.111 ns before to 0.131 ns after the mean of their read-data flops, and the
-       256x64 clocks up to 0.012 ns after theirs. The deepest gated trees arrive up to 0.29 ns
-       after their taps' means (syndrome), and the port registers spread over 0.406 ns.
-     - R52's clock report (release 4.1: 512x64 clocks at most 0.079 ns early, 0.29 ns and
-       0.425 ns, R48)
+       arrive from 0.104 ns to 0.009 ns before the mean of their read-data flops, and the 256x64
+       clocks up to 0.068 ns after theirs. The deepest gated trees arrive up to 0.25 ns after
+       their taps' means (counters, syndrome and Berlekamp-Massey), and the port registers spread
+       over 0.310 ns.
+     - R60's clock report (release 4.2: 512x64 clocks from 0.111 ns early to 0.131 ns late,
+       0.29 ns and 0.406 ns, R52)
    * - Removed in release 4.1. In run R47 the clock gate ``clockgate$_28`` of ``frx``, which
        synthesis inferred on ``cfg_clk``, stood about 290 um from its six flip-flops
        (``u_regs.seed_q[18]`` to ``[23]``). Their clock slew of 225 ps at the typical corner
@@ -949,35 +1084,37 @@ that gave its figure.
        and +5.227 ns on the routed wires at the slow corner.
      - R40 and R44 before, R48 after
    * - The flow's extraction gives about 2.5% more wire capacitance than the sign-off's, so the
-       flow reads setup worse than sign-off after routing (+0.256 against +0.286 ns on ``frx`` at
-       7.69 ns). In ``frx_x2`` the gap is wider, +0.131 against +0.437 ns at 8.47 ns, and its cause
-       was not traced. The ECO stage repairs both modes with a margin of 0.1 ns. It changed 52
-       cells of ``frx`` in one round, 36 of them new hold buffers, and 251 of ``frx_x2`` in one
-       round, 204 of them new hold buffers.
-     - R16 for the extraction, R52 for the slacks and the ECO stage
+       flow reads setup worse than sign-off after routing (+0.465 against +0.476 ns on ``frx`` at
+       7.69 ns). In ``frx_x2`` the gap is wider, +0.081 ns after the ECO stage (-0.505 ns after
+       detailed routing) against sign-off's +0.335 ns at 8.47 ns, and its cause was not traced.
+       The ECO stage repairs both modes with a margin of 0.1 ns. It changed 95 cells of ``frx``
+       in one round, 88 of them new hold buffers, and 166 of ``frx_x2`` in one round, 134 of them
+       new hold buffers.
+     - R16 for the extraction, R60 for the slacks and the ECO stage
    * - Port budgets count from the register nearest the mean arrival, which sign-off chooses
-       over three corners and the flow over two. The flow therefore reads the hold of a port path
-       about 0.08 ns better than sign-off does. Sign-off's worst hold of ``frx`` in release 4.2,
-       +0.130 ns at the fast corner, lies inside the block (``u_dint_ctl.bank_addr[28]`` to the
-       address of ``u_bank_3``). Its worst port path, +0.177 ns from ``scan_in[4]`` in the
-       functional mode at the fast corner, is such a path.
-     - R27 for the 0.08 ns, R52 for the worst holds
+       over three corners and the flow over two, so the two read the hold of a port path
+       differently. In run R27 the flow read it about 0.08 ns better than sign-off. Sign-off's
+       worst hold of ``frx`` in release 4.3, +0.136 ns at the fast corner in both modes, is such a
+       path, from ``scan_in[7]`` to ``u_regs.wdata_q[22]``, which the flow's mode timing reads at
+       +0.121 ns.
+     - R27 for the 0.08 ns, R60 for the worst holds
    * - No logic path needed an RTL change for 7.69 ns, because the placement stage's repair
-       mended the 230 endpoints that the first placement missed. After the trees built after it
-       and the repair that followed them, the stage ended at +0.140 ns with ideal clocks, and the
-       clock stage at +0.103 ns. The path that the plan expected to fail, ``tag_member`` to
+       mended the 184 endpoints that the first placement missed. After the trees built after it
+       and the repair that followed them, the stage ended at +0.127 ns with ideal clocks, and the
+       clock stage at +0.244 ns. The path that the plan expected to fail, ``tag_member`` to
        ``held``, is far from critical in this netlist (every ``held`` register keeps at least
-       +1.44 ns at sign-off) and was left as it is, so the margin for a faster grade rests on the
+       +1.61 ns at sign-off) and was left as it is, so the margin for a faster grade rests on the
        placer's repair rather than on the RTL.
-     - R24, and R52 for its figures
+     - R24, and R60 for its figures
    * - Sign-off's setup slack of ``frx`` at 7.69 ns fell from +0.410 ns in release 3.1 and
-       +0.302 ns in release 4.1 to +0.286 ns. The worst path is now the read of ``u_bank_4``
-       into its read-data flop (``A_DOUT[51]`` to ``u_bank_4.rdata_q[51]``). The tree advances
-       that bank's clock by 0.118 ns on the mean of its read-data flops, the least of the six
-       banks (0.202 to 0.326 ns for the others). Sign-off's setup slack of ``frx_x2`` fell from
-       +0.827 to +0.437 ns, on a path inside the Chien search (``u_bch_chien.term_q[6][3]`` to
-       ``u_bch_chien.sum_q[15][4]``).
-     - R52, against R35 and R48
+       +0.302 ns in release 4.1 to +0.286 ns in release 4.2, and is +0.476 ns in release 4.3.
+       The worst path is the read of a bank into its read-data flop, now ``u_bank_2``
+       (``A_DOUT[23]`` to ``u_bank_2.rdata_q[23]``). The tree advances that bank's clock by
+       0.248 ns on the mean of its read-data flops, the least of the six banks (0.256 to 0.337 ns
+       for the others). Sign-off's setup slack of ``frx_x2`` fell from +0.827 ns in release 4.1
+       to +0.437 ns in release 4.2 and +0.335 ns in release 4.3, on a path inside the Chien search
+       (``u_bch_chien.term_q[3][4]`` to ``u_bch_chien.sum_q[9][6]``).
+     - R60, against R35, R48 and R52
    * - In shift the 384 read-data flops of the 512x64 wrappers have no timed data input, since
        their macros are not clocked there. The project's constraints check lets exactly those
        through, and the chip's timing will list them as unconstrained in shift. An input delay
@@ -986,18 +1123,19 @@ that gave its figure.
    * - Both drop figures feed the grid at ideal sources where the TopMetal2 straps that these
        notes ask of the chip cross the block's TopMetal1 straps (Power). The chip's own drop in
        those straps adds to the block's.
-     - R52 (sign-off ir checks and ``make ir`` on both macros)
+     - R60 (sign-off ir checks and ``make ir`` on both macros)
    * - The grid's current density is held to the kit's rules, which are given for 105 C only,
        below the slow corner's 125 C. The check reads the currents of the 130 MHz grade, the
-       larger of the two, and gives 0.172 of the limit.
-     - R52 (release 4.1: 0.167, R48)
+       larger of the two, and gives 0.158 of the limit.
+     - R60 (release 4.2: 0.172, R52)
    * - The power check counts each SRAM access at about a tenth of its Liberty energy, because
        it takes the macro's enables as independent signals. Its figures therefore lie about
        4 mW below the block's real draw at 130 MHz (specification, Power), and the goal of
        61.9 mW is met on the check's figure. Glitches are not counted. ``make ir`` still bounds
-       the drop with its own estimate of 124 mW at the slow corner, which ignores the clock
+       the drop with its own estimate of 125 mW at the slow corner, which ignores the clock
        gates.
-     - R37 for the macros counted in full, repeated by R43, R48 and R52, and R52 for ``make ir``
+     - R37 for the macros counted in full, repeated by R43, R48, R52 and R60, and R60 for
+       ``make ir``
    * - Synthesis infers clock gates for only 203 bits in the flat build, so release 3.1's gates
        are written into the RTL, one for each load condition. The tracking's estimators were
        gated and taken out again. Their gain was 0.39 mW, and the project's equivalence proof
@@ -1008,30 +1146,34 @@ that gave its figure.
    * - The spares have served one change, release 2.1 on release 2.0's base. No route needed a
        diode, so the diodes are still untried in use, and no change has used a delay cell yet.
        Every tie of a group drives 8 inputs, the fanout limit, so an ECO that needs a constant
-       must take it from a tie that the change has freed. The farthest cell lies 147.1 um from a
-       group in ``frx`` and 142.7 um in ``frx_x2``, against 150 um.
-     - R22 for the change, R35 for the ties, R52 for the distances
-   * - More spare groups see no reset net within 150 um than in release 4.0: 42 of 94 in
-       ``frx`` against 36, and 57 of 120 in ``frx_x2`` against 45 (release 4.1: 41 and 55). An ECO
-       that uses a spare flip-flop with a clear in such a group must route the clear from a leaf
-       farther away.
-     - R52, against R43 and R48
+       must take it from a tie that the change has freed. The farthest cell lies 145.7 um from a
+       group in ``frx`` and 142.3 um in ``frx_x2``, against 150 um.
+     - R22 for the change, R35 for the ties, R60 for the distances
+   * - More spare groups see no reset net within 150 um than in release 4.0: 39 of 94 in
+       ``frx`` against 36, and 56 of 120 in ``frx_x2`` against 45 (release 4.1: 41 and 55,
+       release 4.2: 42 and 57). An ECO that uses a spare flip-flop with a clear in such a group
+       must route the clear from a leaf farther away.
+     - R60, against R43, R48 and R52
    * - The Liberty tables of these notes are read at 0.1 ns transition.
-     - R52's views
+     - R60's views
    * - DRC ran the kit's main rules only. The extra and density rules were left out, as the
        sign-off allows above 10,000 cells.
-     - R52 (all three sign-offs), as every release run
+     - R60 (all three sign-offs), as every release run
    * - Removed in release 4.2. In run R48 the routed ``sym_clk`` tree of ``frx`` reached its
        latest sink in 2.028 ns with 0.487 ns of skew, over the clock stage's own aim of 2.0 ns,
-       which the stage had met on its estimated wires (1.985 ns). In run R52 it reaches its
+       which the stage had met on its estimated wires (1.985 ns). In run R52 it reached its
        latest sink in 1.884 ns with 0.468 ns of skew (clock stage, estimated wires: 1.864 and
-       0.488 ns), within the aims of 2.0 and 0.5 ns. The routed tree of ``frx_x2`` reaches
-       2.043 ns, within its own aim of 2.2 ns. The specification's limits of 2.7 and 0.6 ns hold
-       in both.
-     - R48 before, R52 after (clock reports and clock stages)
+       0.488 ns), within the aims of 2.0 and 0.5 ns, and the routed tree of ``frx_x2`` reached
+       2.043 ns, within its own aim of 2.2 ns. Release 4.3 raised the aim of ``frx`` to 2.1 ns
+       (specification, Clock tree). In run R60 its routed tree reaches 2.049 ns with 0.486 ns of
+       skew (clock stage: 2.009 and 0.432 ns), and that of ``frx_x2`` 1.988 ns with 0.441 ns.
+       The specification's limits of 2.7 and 0.6 ns hold in both.
+     - R48 before, R52 after, R60 for release 4.3 (clock reports and clock stages)
    * - The port reset nets are not planned. They leave each synchronizer through logic and are
        timed as data paths, so design repair buffers them like other long nets. In ``frx`` the
-       net reaches its 16 gates at the port registers through 6 buffers in 5 levels with a string
-       of 3 (release 4.1: 18 gates, 11 buffers and a string of 5; release 4.0: 5 buffers and a
-       string of 2), because the synchronizer stands in the southwest corner.
-     - R52's reset distribution report, R48 for release 4.1, R44 for release 4.0
+       net reaches the 2 gates that read it through 3 buffers in 3 levels with a string of 3
+       (release 4.2: 16 gates, 6 buffers in 5 levels and a string of 3; release 4.1: 18 gates,
+       11 buffers and a string of 5; release 4.0: 5 buffers and a string of 2), because the
+       synchronizer stands in the southwest corner.
+     - R60's reset distribution report, R52 for release 4.2, R48 for release 4.1, R44 for
+       release 4.0

@@ -478,8 +478,8 @@ Reset distribution
 Each domain's clear net runs from its synchronizer's select, the ``test_mode`` multiplexer behind
 the third stage, to the asynchronous clear of every register of the domain that has a reset.
 ``sym_clk`` has 1,444 such flip-flops in ``frx`` and 1,468 in ``frx_x2``, and ``cfg_clk`` has 118
-in both. ``scan_en`` reaches the scan enable of every flip-flop and clock gate (7,096 loads in
-``frx``, 8,768 in ``frx_x2``, run R52), and ``test_mode`` reaches both selects and the port reset gates.
+in both. ``scan_en`` reaches the scan enable of every flip-flop and clock gate (7,095 loads in
+``frx``, 8,772 in ``frx_x2``, run R60), and ``test_mode`` reaches both selects and the port reset gates.
 The port reset (``port_rst_n``) leaves each synchronizer through logic gates to about 20 gates
 beside the port registers. It is a data path, timed at the full period against the port
 registers' setup, and design repair buffers it like any other data net.
@@ -531,8 +531,9 @@ and inverter below a root and keeps each load with the number of inverters that 
   select and one at each further 800 um. The trunk is 2.1 mm long in ``frx`` and 2.3 mm in
   ``frx_x2``, so three repeaters.
 * Loads that read the net inverted hang below an ``sg13g2_inv_4`` of their own at their mean
-  (one reader of ``scan_en`` in ``frx``, 12 in ``frx_x2``). A load on a clear net that is not a
-  clear pin, the port reset gate that reads the select's output, stays on the select's net.
+  (5 readers of ``scan_en`` in ``frx`` and 14 in ``frx_x2`` in run R60). A load on a clear net
+  that is not a clear pin, the port reset gate that reads the select's output, stays on the
+  select's net.
 
 Every net and buffer of a tree is marked don't-touch. Later stages time the trees as they are
 built and repair leaves them alone. Without the mark, setup repair sized the buffers down
@@ -572,61 +573,81 @@ stage does on its own aims. ``make reset-tree`` (``flow/reset_report.tcl``) meas
 database at the slow, typical and fast corners, each in a session of its own, and fails on a
 missed aim (checks, section Reset distribution).
 
-.. list-table:: Reset distribution on the routed databases, before (run R44, on the databases of release run R43) and in release 4.2 (run R52)
+.. list-table:: Reset distribution on the routed databases, before (run R44, on the databases of release run R43), in release 4.2 (run R52) and in release 4.3 (run R60)
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - Figure
      - ``frx``, R44
      - ``frx``, R52
+     - ``frx``, R60
      - ``frx_x2``, R44
      - ``frx_x2``, R52
+     - ``frx_x2``, R60
    * - ``sym_clk`` clear net: buffers, levels, longest string
      - 292, 16, 9
      - 318, 10, 4
+     - 346, 10, 4
      - 441, 36, 10
      - 353, 10, 4
+     - 349, 10, 4
    * - tree delay ``D`` to the latest clear pin at the slow corner, aim
      - 5.034 ns, 3.22 ns
      - 2.443 ns, 3.22 ns
+     - 2.441 ns, 3.22 ns
      - 6.009 ns, 3.61 ns
      - 2.539 ns, 3.61 ns
+     - 2.553 ns, 3.61 ns
    * - recovery slack, ``func``, slow / typical / fast
      - +2.199 / +4.235 / +5.419 ns
      - +4.703 / +5.751 / +6.327 ns
+     - +4.680 / +5.699 / +6.270 ns
      - +2.028 / +4.434 / +5.749 ns
      - +5.331 / +6.431 / +7.039 ns
+     - +5.370 / +6.458 / +7.066 ns
    * - removal slack, ``func``, slow / typical / fast
      - +0.808 / +0.438 / +0.247 ns
      - +1.566 / +0.930 / +0.591 ns
+     - +1.662 / +1.021 / +0.665 ns
      - +0.875 / +0.495 / +0.300 ns
      - +1.623 / +0.977 / +0.608 ns
+     - +1.508 / +0.902 / +0.564 ns
    * - removal slack, ``shift``, slow / typical / fast
      - +1.539 / +0.912 / +0.548 ns
      - +1.537 / +0.913 / +0.572 ns
+     - +1.408 / +0.887 / +0.557 ns
      - +2.349 / +1.403 / +0.880 ns
      - +1.565 / +0.940 / +0.604 ns
+     - +1.632 / +0.979 / +0.611 ns
    * - ``cfg_clk`` clear net: buffers, levels, longest string, ``D``
      - 27, 5, 2, 1.733 ns
      - 22, 3, 1, 1.505 ns
+     - 22, 3, 1, 1.453 ns
      - 34, 4, 2, 1.530 ns
      - 24, 3, 1, 1.392 ns
+     - 21, 3, 1, 1.548 ns
    * - ``scan_en``: buffers, levels, longest string
      - 1,268, 25, 5
      - 1,292, 11, 3
+     - 1,300, 11, 4
      - 1,535, 26, 12
      - 1,610, 12, 3
+     - 1,600, 10, 4
    * - ``test_mode``: buffers, levels, longest string
      - 1, 1, 1
      - 7, 3, 2
+     - 8, 3, 2
      - 4, 3, 2
+     - 8, 3, 2
      - 8, 3, 2
 
 The port reset nets are left to repair as data nets. With the synchronizer in the southwest
-corner, repair reached the 16 loads of ``frx``'s port reset net at the port registers through
-6 buffers in 5 levels with a string of 3 (run R52, against 5 buffers and a string of 2 in
-R44). Its worst path, from ``u_rst_sym.stage3_q`` to ``u_bist.dout_q[62]``, keeps 0.881 ns of
-setup slack at 7.69 ns on the flow's extraction at the slow corner.
+corner, repair reaches the 2 gates that read ``frx``'s port reset net through 3 buffers in 3
+levels with a string of 3 (run R60), where it reached 16 loads through 6 buffers in 5 levels with
+a string of 3 in run R52 and used 5 buffers with a string of 2 in R44. In run R52 the worst path
+of the port reset, from ``u_rst_sym.stage3_q`` to ``u_bist.dout_q[62]``, kept 0.881 ns of setup
+slack at 7.69 ns on the flow's extraction at the slow corner. Run R60 did not report this path
+again.
 
 Timing exceptions
 -----------------
@@ -849,10 +870,11 @@ scaled their wires, sign-off read 305 fF on a buffer whose limit is 300 fF.
 The last stage is an ECO on the routed database. It extracts and scales the wires as routing
 does, repairs capacitance, setup and hold on them with small margins, and routes again only the
 nets of the cells that it changed or moved. When hold then comes out under half its margin of
-0.1 ns on the rerouted wires, the stage repeats the round once. A port path of ``frx`` came out at +0.011 ns after the first
-round (run R47), and the second round brought it to +0.152 ns (run R48). In run R52 one round
-left hold at +0.151 ns in ``frx`` and +0.139 ns in ``frx_x2``. The DEF, netlist and parasitics of this stage are
-the ones handed off and signed off. From placement on, every stage loads both modes, the
+0.1 ns on the rerouted wires, the stage repeats the round once. A port path of ``frx`` came out
+at +0.011 ns after the first round (run R47), and the second round brought it to +0.152 ns (run
+R48). In run R60 one round left hold at +0.121 ns in ``frx`` and +0.139 ns in ``frx_x2`` (run
+R52: +0.151 and +0.139 ns). The DEF, netlist and parasitics of this stage are the ones handed
+off and signed off. From placement on, every stage loads both modes, the
 functional constraints at the slow and fast corners and the shift constraints in scenes of their
 own at the same corners, so that one repair covers the scan links from ``scan_in`` and between
 chain flops as well as the functional paths. Each stage reports its worst setup slack at the
@@ -1139,35 +1161,45 @@ The leaves stay among their loads, where repair's strings used to cross empty ar
 groups see no reset net at all, and those take a reset from farther as above.
 
 .. list-table:: Reset and scan-enable nets near the groups on the final databases, release run
-   R43 (release 4.0) and run R52 (release 4.2)
+   R43 (release 4.0), run R52 (release 4.2) and run R60 (release 4.3)
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 28 12 12 12 12 12 12
 
    * - Figure
      - ``frx``, R43
      - ``frx``, R52
+     - ``frx``, R60
      - ``frx_x2``, R43
      - ``frx_x2``, R52
+     - ``frx_x2``, R60
    * - Reset nets, of them with 8 loads
      - 293, 106
      - 281, 0
+     - 295, 0
      - 391, 30
      - 306, 0
+     - 297, 0
    * - Scan-enable nets, of them with 8 loads
      - 1,180, 512
      - 1,110, 12
+     - 1,104, 8
      - 1,441, 683
      - 1,370, 13
+     - 1,334, 17
    * - Groups that see only full reset or only full scan-enable nets
      - 2 and 1
      - 0 and 0
+     - 0 and 0
      - 0 and 1
+     - 0 and 0
      - 0 and 0
    * - Groups that see no reset or no scan-enable net
      - 36 and 9
      - 42 and 11
+     - 39 and 5
      - 45 and 12
      - 57 and 11
+     - 56 and 11
 
 ID version row
 ~~~~~~~~~~~~~~
@@ -1305,7 +1337,7 @@ The tree has an insertion aim of 2.1 ns, against the limit of 2.7 ns, so that th
 registers' spread and the SRAM advance are not paid for with insertion. Up to release 4.2 the
 aim was 2.0 ns. In the layout of release 4.3 (run R56) every clock gate of the header decoder
 lies in the west tap, whose sinks then sit behind gated trees of three levels, and the tap's
-mean arrival of 1.92 ns set the whole tree. The stage measured 2.013 ns and stopped, so the aim
+mean arrival of 1.92 ns set the whole tree. The stage measured 2.009 ns and stopped, so the aim
 was raised by 0.1 ns, which leaves 0.6 ns to the limit.
 
 Power
@@ -1634,7 +1666,7 @@ The floorplan places the derivative's pins from a table of release 4.0's pins
 (``flow/pins_x2.txt``, written by ``scripts/pin_table.py`` from the committed LEF summary of
 run R40), as it places ``frx``'s from release 1.1's, so that a new netlist cannot move them. Release
 4.0 placed them by edge: the 44 symbol and clock pins in the front-end band of the west edge
-(below 747.3 um in the floorplan check of run R52), with ``sym_clk``
+(below 747.3 um in the floorplan check of run R60), with ``sym_clk``
 31.5 um above the southwest corner, the LDPC ports on the east edge at the LDPC band and the
 east column's channels, the deframer ports on the north edge at the spine, and the register,
 BIST and scan ports on the south edge. The floorplan check holds these edges and the band.

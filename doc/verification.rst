@@ -537,7 +537,7 @@ below). The table gives each mutant's line in the present RTL.
      - Outcome
    * - ``frx_bch_out.sv`` line 337, ``dfr_modcod`` without its reset
      - Caught by the check of the deframer outputs after reset, at the start of every run.
-   * - ``frx_dint_rd.sv`` line 208, ``issue_end`` inverted where it holds its value
+   * - ``frx_dint_rd.sv`` line 207, ``issue_end`` inverted where it holds its value
      - Caught by the restart check. ``issue_end`` then toggles while no pair is issued, so
        after a stall of odd length the read-out restarts one cycle late and the pause lasts
        6 cycles. ``returns`` makes such stalls, and ``backpressure`` has a few.
@@ -616,8 +616,10 @@ changes, so they can be rerun as they are on a later RTL.
 Run R10 gives the results of the first two rows and the time of the first. The other three
 rows were not run in R10.
 
-Sign-off's mutants check runs the top-level bench only, so it still lists both mutants as
-survivors. For the tracking mutant the whole block was also tried by hand, with the mutated
+Sign-off's mutants check runs the top-level bench only, so it still lists the lane mutant as a
+survivor, the only one in the draw of run R60. That draw holds no mutant of ``normal_re``, and
+its mutant of ``correlation_done`` (stuck at 0, ``frx_track.sv`` line 245) is caught by the
+bench. For the tracking mutant the whole block was also tried by hand, with the mutated
 block synthesized as in the flow and the job of the flow's own equivalence proof, registers
 free. The tool gave no answer and found no trace that reaches a port, once without a reset
 after 696 s, and once after 812 s of a 900 s budget with both resets held for 4 cycles and
@@ -1154,7 +1156,7 @@ numbers of that draw and gives each line in the present RTL.
      - Caught by ``backpressure``: ``STATUS reads 00000030, expected 04 in bits 07``. Without
        the first STATUS read it stops at ``deframer frame 6 beat 8: got 1b65e0, expected
        1b2a07``, the overwritten buffer.
-   * - 99, ``frx_bch_out.sv`` line 247, ``lambda_taken`` stuck at 0 for ``length_partial_q``
+   * - 99 (97 in run R60), ``frx_bch_out.sv`` line 247, ``lambda_taken`` stuck at 0 for ``length_partial_q``
      - The flag of a code that ends half way into a group of 16 positions never loads and
        keeps its power-up value. At 1, the value that the check starts from, the last 8
        positions of a code whose N_bch is a multiple of 16 are not counted as roots. At 0, roots
@@ -1169,13 +1171,13 @@ numbers of that draw and gives each line in the present RTL.
        ``ldpc_llr_valid`` is 0.
      - Not caught. The interface specification gives the LLR outputs only with a beat, so no
        value between beats can be expected.
-   * - 94 (93 in run R52), ``frx_dint_rd.sv`` line 194, ``rd_start`` stuck at 1 for ``frame_modcod``
+   * - 94 (93 in runs R52 and R60), ``frx_dint_rd.sv`` line 194, ``rd_start`` stuck at 1 for ``frame_modcod``
      - The MODCOD register follows the MODCOD of the set being read in every cycle, which is
        the frame's own during its read-out. After the last beat the read set turns, so
        between frames ``ldpc_llr_modcod`` shows the MODCOD of the frame two back, or 0, with
        ``ldpc_llr_valid`` at 0.
      - Not caught, for the reason of mutant 11. No beat changes.
-   * - 113 (112 in run R52), ``frx_track.sv`` line 365, ``est_state[0]`` stuck at 1 in the state multiplexer
+   * - 113 (112 in runs R52 and R60), ``frx_track.sv`` line 365, ``est_state[0]`` stuck at 1 in the state multiplexer
      - The estimator leaves IDLE for LOAD, so it repeats its last estimate every 29 cycles and
        loads the pending phase, frequency and gain again. These are used only at a load. Every
        load (frame symbol 90, and 1630 + 1476g) comes at least 10 cycles after the fresh
