@@ -334,8 +334,8 @@ takes its ``dfr_eof`` beat. That includes a start of frame that waits in the pin
 skid buffer, and a frame whose last beats wait in the beat FIFO, the skid register or the
 deframer port. A return that fails at once is not in flight. It waits in the pin register and
 the skid buffer only until the parser reaches it, but BIST can drop it there, and the abort then
-counts it on ``ev_abort_bch`` like a frame in flight. Every return whose start of frame was
-taken therefore counts once, on ``ev_bch_fail`` or on ``ev_abort_bch``.
+counts it on ``ev_abort_bch`` like a frame in flight. Every such return whose start of frame
+was taken therefore counts once, on ``ev_bch_fail`` or on ``ev_abort_bch``.
 
 While ``bist_active`` is high, every frame in flight is dropped and counted on
 ``ev_abort_bch``, the skid buffer is emptied, ``ldpc_hard_ready`` and ``dfr_valid`` are low from
