@@ -875,5 +875,5 @@ README and the integration notes. Neither changed the RTL, the pins or the outli
        integration notes (section Known weaknesses), each with the run of its figure, and
        earlier releases' figures to the release notes.
      - The README holds one picture and one table of targets with the figures of record run
-       R60, and the integration notes list the 26 weaknesses of release 4.0's README and those
-       found since, each with its run.
+       R60, which release run R61 repeated, and the integration notes list the 26 weaknesses of
+       release 4.0's README and those found since, each with its run.

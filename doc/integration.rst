@@ -521,6 +521,8 @@ Each SRAM clock gate is placed beside its macro's A_CLK pin before global placem
        check passed. ``frx`` has +0.476 ns of setup at 130 MHz and +1.247 ns at 118 MHz, and
        +0.136 ns of hold (release 4.2: +0.286 ns, +1.066 ns and +0.130 ns, run R52). ``frx_x2``
        has +0.335 ns of setup and +0.153 ns of hold (release 4.2: +0.437 ns and +0.154 ns).
+       Release run R61 at commit 6c75f24 repeated every figure with the release bars, and its
+       views are byte for byte R60's, the GDS apart from its dates.
 
 The table gives the worst figure over each interface's ports in the slow models at 0.1 ns
 transition, as section Interface timing does for ``frx``, and the clock arrivals of the slow

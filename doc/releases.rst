@@ -87,6 +87,13 @@ builds only the latest release.
        4.1's pins and outlines. ID still 0x4652_5804.
      - R53, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
        throughput and outline goals) with the release bars, own checks pass on both databases
+   * - 4.3
+     - 6c75f24 (6c75f243ccd9a909f0ed67811d6219608be5adb8)
+     - The BCH decoder counts in ABORTED a return that fails at once and that BIST drops while
+       its start waits in the decoder's input. Both macros synthesized and laid out again with
+       release 4.2's pins and outlines. ID still 0x4652_5804.
+     - R61, SIGNOFF PASS of ``frx_130`` (with its power goal), ``frx`` and ``frx_x2`` (with its
+       throughput and outline goals) with the release bars, own checks pass on both databases
 
 Release 1.0
 -----------
@@ -354,3 +361,22 @@ bars. ``frx`` has +0.286 ns of setup at 7.69 ns (release 4.1: +0.302 ns) and ``f
 +0.437 ns at 8.47 ns (release 4.1: +0.827 ns). The commits after 4767e43 add records and
 documents only.
 
+Release 4.3
+-----------
+
+Release 4.3 corrects one count of release 4.2. When BIST drops the BCH decoder's input, a
+return that would fail at once (a MODCOD without a BCH code or a wrong length) and whose start
+still waited in the decoder's input was dropped before it failed and counted in no event. It now
+counts in ABORTED, as the interface specification states in the row "An LDPC return and BIST".
+Every other count, beat, register, pin and outline stays as in release 4.2.
+
+The RTL changes, so both macros were synthesized and laid out again. The new netlists placed
+differently, and two of the flow's aims stopped the layout: the clear tree of ``frx`` at
+placement in record run R54, then the clock insertion of each macro in the trials. The reset
+tree now keeps its groups off the macros, each SRAM clock gate is placed beside its macro's
+clock pin, and the clock insertion aim of ``frx`` is 2.1 ns instead of 2.0 ns (runs R54 to R58).
+Record run R59 stopped with the end of a work session before ``frx_x2`` was signed off. Record
+run R60 at commit 4b10c73 recorded the figures of the three configurations, and release run R61
+at commit 6c75f24 signed them off with the release bars. ``frx`` has +0.476 ns of setup at
+7.69 ns (release 4.2: +0.286 ns) and ``frx_x2`` +0.335 ns at 8.47 ns (release 4.2: +0.437 ns).
+The commits after 6c75f24 add records and documents only.

@@ -14,7 +14,7 @@ work session stopped it while ``frx_x2`` was being signed off, so it recorded no
 routed DEFs, LEFs and netlists were byte for byte R58's.
 
 R60, at commit 4b10c73 from 01:25 to 02:32 UTC on 2026-12-23, repeated R59. The commits
-between f845e3c and 4b10c73 change documents and one excerpt script only. Every stage figure and
+between f845e3c and 4b10c73 add records and documents only. Every stage figure and
 every sign-off figure of ``frx`` equals R59's.
 
 .. list-table:: Worst slack after each stage, slow corner for setup, fast for hold, functional mode (ns)

@@ -576,6 +576,15 @@ Runs
      - 0
      - 0 (kit deck, main rules)
      - ``frx`` 51.2% of 4.31 mm2 core, 47.1 mW at 130 MHz; ``frx_x2`` 51.3% of 5.11 mm2 core, 67.3 mW
+   * - R61
+     - commit 6c75f24 (release 4.3), release run
+     - ``make release``: SIGNOFF PASS ``frx_130`` with its power goal, ``frx``, and ``frx_x2`` with its throughput and outline goals, release bars, records compared, own checks pass on both databases; DEFs and views equal to R60's
+     - +0.476 (``frx_130``), +1.247 (``frx``), +0.335 (``frx_x2``), sign-off, slow
+     - 0.00
+     - +0.136 (``frx``), +0.153 (``frx_x2``)
+     - 0
+     - 0 (kit deck, main rules)
+     - ``frx`` 51.2% of 4.31 mm2 core, 47.1 mW at 130 MHz; ``frx_x2`` 51.3% of 5.11 mm2 core, 67.3 mW
 
 Runs R37 to R42 were made at commits of an earlier history of the repository that never reached
 its main branch (among them 7df4a52, the first two-lane synthesis, 1302ba4, the derivative's RTL
